@@ -52,7 +52,7 @@ multiple of 8. L is ``RECORD_BLOCKS`` x 8 (24,576 samples at the reset value
 the record interval, ``RECORD_INTERVAL`` x 8 samples (40,000 at the reset value
 5,000). The record interval is also the trigger holdoff: values below 5,000
 blocks are raised to 5,000, so starts are at least 40,000 samples apart and the
-rate never exceeds 25,000 records/s. Because both synchronized channels zero
+rate never exceeds 25,000 records/s, in every mode. Because both synchronized channels zero
 their time bases on the same sample, both start each free-running record on the
 same sample without any message between them. Only synchronized channels start
 records.
@@ -60,6 +60,72 @@ records.
 Every started record is given the next record number of the channel (32 bits,
 zero after a capture reset). A start that finds no buffer is skipped and counted
 (``SKIP_NO_BUFFER``). The host pairs A and B records by start time.
+
+Triggers
+--------
+
+``TRIGGER_CTRL`` selects how a channel starts its records. Free-running is the
+reset mode. A leader starts records at its own triggers and sends each accepted
+trigger time to the other channel. A follower starts records only at the trigger
+times that it receives from the other channel. A typical setting makes one channel
+the leader and the other the follower, so both start every triggered record on
+the same sample. Times received by a channel that is not a follower are ignored
+and not counted.
+
+A leader has two trigger sources:
+
+* the event trigger, when enabled, on the channel's own samples. With a rising
+  slope sample n triggers when sample n−1 is below the level and sample n is at
+  or above it; with a falling slope when sample n−1 is at or above the level and
+  sample n is below it. Samples are compared as signed 8-bit values (the raw code
+  with the MSB inverted), and sample n−1 of the first sample of a word is the last
+  sample of the previous word. Of several trigger samples in one word only the
+  first counts. The trigger time t is the time of the trigger sample.
+* the software trigger. Writing ``TRIGGER_FIRE`` triggers at the time t of the
+  word that enters the delay when the write takes effect.
+
+The record of a trigger starts at S = t rounded down to a multiple of 8, the
+first sample of the word that holds the trigger sample. ``TRIGGER_TIME`` keeps t
+of the last accepted trigger, so the host finds the trigger sample at offset
+t − S in the record.
+
+Only a synchronized channel with records enabled triggers, sends or accepts.
+Every trigger and every received time first passes the holdoff. A start S is
+accepted only if S is at least ``RECORD_INTERVAL`` x 8 samples after the previous
+accepted start of the channel, free-running, own or received; the first start
+after a synchronization always passes. A word with a trigger sample, a software
+trigger or a received time that fails the holdoff is counted in ``SKIP_HOLDOFF``.
+An accepted start counts for the holdoff even when no buffer is free and the
+record is skipped, so both channels of a leader and follower pair make the same
+holdoff decisions.
+
+A leader sends every accepted start S to the other channel by a four-phase
+handshake between the two capture clocks. When the other channel's capture is in
+reset, or it has not yet taken the previous time, the time is not sent and is
+counted in ``TRIGGER_NOT_SENT``. The handshake takes far less than the holdoff, so
+in normal operation this happens only while the other channel is stopped.
+
+A follower judges a received time T against W, the time of the word that enters
+its delay in the cycle it takes T, in this order:
+
+1. channel unsynchronized or records disabled: discarded, ``DISCARD_UNSYNC``;
+2. T < W − 224, the start word has left or is about to leave the delay:
+   discarded, ``DISCARD_LATE``;
+3. T > W + ``RECORD_INTERVAL`` x 8, more than one record interval ahead:
+   discarded, ``DISCARD_EARLY``;
+4. inside the holdoff of the previous accepted start: ``SKIP_HOLDOFF``;
+5. otherwise accepted as the next start.
+
+The margin of 4 words between the 224 samples and the 256 of the delay is the
+time the follower takes to decide. With both channels synchronized the two time
+bases agree, and the handshake delivers a time within a few capture cycles, so a
+leader's times reach a follower about 28 words before their start word leaves the
+delay. A discarded time never leaves a record waiting.
+
+An accepted start, own or received, takes effect when its start word leaves the
+delay, and at most one start is waiting in the delay at a time, because the holdoff
+is far longer than the delay. Changing ``TRIGGER_CTRL`` takes effect at once and
+keeps the previous accepted start for the holdoff.
 
 Record buffers and ownership
 ----------------------------

@@ -100,13 +100,17 @@ pack: synth
 
 SEED ?= 1
 RELEASE_SEEDS := $(SEED) 2 3 4
-FLOORPLAN ?=
+# each channel in its own half, the two halves sharing a band of 16 columns in the middle
+FLOORPLAN ?= 1
+FLOORPLAN_BAND ?= 8
+export FLOORPLAN_BAND
 export FLOORPLAN
 PNR_DIR = $(BUILD)/pnr/seed$(1)
 
 define pnr_stage
 $(STAGE) $(call PNR_DIR,$(1))/stamp --in $(NETLIST) --in constraints --in flow/pnr.sh --in flow/export_nets.py \
-  --out $(call PNR_DIR,$(1))/report.json -- flow/pnr.sh $(NETLIST) $(call PNR_DIR,$(1)) $(1)
+  --in flow/export_placement.py --in flow/partition.py --in flow/floorplan.py \
+  --out $(call PNR_DIR,$(1))/report.json -- env FLOORPLAN="$(FLOORPLAN)" FLOORPLAN_BAND="$(FLOORPLAN_BAND)" flow/pnr.sh $(NETLIST) $(call PNR_DIR,$(1)) $(1)
 endef
 
 # all three checks report even when the first one fails

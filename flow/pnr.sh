@@ -6,24 +6,22 @@ seed=$3
 clocks=${CLOCK_LPF:-constraints/clocks.lpf}
 mkdir -p "$out"
 
-# the half-device regions of the floorplan do not hold a channel yet, so they are asked for
 floorplan=()
 if [ -n "${FLOORPLAN:-}" ]; then
   floorplan=(--pre-place flow/floorplan.py)
 fi
 rm -f "$out/report.json" "$out/nets.json" "$out/sda_top.config" "$out/sda_top.sdf" "$out/nextpnr.rc" \
-  "$out/placed.svg" "$out/placement.png"
+  "$out/placement.csv" "$out/placement.png"
 
 # a run that misses timing still writes its reports, and the checks judge it
 status=0
-SDA_NETS="$out/nets.json" nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json "$netlist" \
+SDA_NETS="$out/nets.json" SDA_PLACEMENT="$out/placement.csv" nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json "$netlist" \
   --lpf constraints/pins.lpf --lpf "$clocks" \
   --placer static --router router2 --seed "$seed" "${floorplan[@]}" \
   --report "$out/report.json" --textcfg "$out/sda_top.config" --sdf "$out/sda_top.sdf" \
-  --placed-svg "$out/placed.svg" \
-  --post-route flow/export_nets.py -l "$out/nextpnr.log" -q || status=$?
+  --pre-route flow/export_placement.py --post-route flow/export_nets.py -l "$out/nextpnr.log" -q || status=$?
 echo "$status" > "$out/nextpnr.rc"
-if [ -s "$out/placed.svg" ]; then
-  python3 scripts/placement_png.py "$out/placed.svg" "$out/placement.png"
+if [ -s "$out/placement.csv" ]; then
+  python3 scripts/placement_png.py "$out/placement.csv" "$out/placement.png"
 fi
 [ -s "$out/report.json" ] && [ -s "$out/sda_top.config" ]

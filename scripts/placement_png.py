@@ -1,14 +1,18 @@
 #!/usr/bin/env python3
-"""Draws the placement density of a nextpnr --placed-svg render as a small PNG."""
+"""Draws the placement exported by flow/export_placement.py as a small PNG: channel A blue,
+channel B orange, host and control green, darker where a tile is fuller."""
 
 import argparse
-import re
+import csv
 import struct
 import sys
 import zlib
 
-TILE_PITCH = 50.0
 SCALE = 5
+COLUMNS = 127
+ROWS = 96
+CELLS_PER_TILE = 16  # eight logic cells and eight flip-flops
+COLOURS = {"a": (40, 90, 220), "b": (235, 120, 20), "rest": (30, 160, 60)}
 
 
 def write_png(path, width, height, rows):
@@ -26,45 +30,42 @@ def write_png(path, width, height, rows):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("svg")
+    parser.add_argument("placement", help="CSV of x, y, type and group per placed cell")
     parser.add_argument("png")
     args = parser.parse_args()
 
-    # every bel is a rectangle; placed ones are filled
-    pattern = re.compile(r'<rect x="([0-9.]+)" y="([0-9.]+)"[^>]*fill="([^"]+)"')
-    used = {}
-    total = {}
-    columns = rows = 0
-    with open(args.svg) as svg:
-        for line in svg:
-            match = pattern.search(line)
-            if not match or match.group(3) == "#fff":
-                continue
-            x = int(float(match.group(1)) // TILE_PITCH)
-            y = int(float(match.group(2)) // TILE_PITCH)
-            columns = max(columns, x + 1)
-            rows = max(rows, y + 1)
-            total[(x, y)] = total.get((x, y), 0) + 1
-            if match.group(3) != "none":
-                used[(x, y)] = used.get((x, y), 0) + 1
-    if not total:
-        sys.exit("placement_png: no bels found in " + args.svg)
+    tiles = {}
+    with open(args.placement) as handle:
+        for row in csv.DictReader(handle):
+            if row["group"] not in COLOURS:
+                sys.exit("placement_png: unknown group %r" % row["group"])
+            key = (int(row["x"]), int(row["y"]))
+            weight = CELLS_PER_TILE if row["type"] in ("DP16KD", "MULT18X18D") else 1
+            counts = tiles.setdefault(key, {})
+            counts[row["group"]] = counts.get(row["group"], 0) + weight
+    if not tiles:
+        sys.exit("placement_png: no placed cells in " + args.placement)
 
     image = []
-    for y in range(rows):
+    for y in range(ROWS):
         row = []
-        for x in range(columns):
-            if (x, y) not in total:
-                pixel = (255, 255, 255)
+        for x in range(COLUMNS):
+            counts = tiles.get((x, y))
+            if not counts:
+                pixel = (245, 245, 245)
             else:
-                share = used.get((x, y), 0) / total[(x, y)]
-                level = int(255 * (1.0 - share))
-                pixel = (255, level, level) if share else (235, 235, 235)
+                group = max(sorted(counts), key=counts.get)
+                share = min(1.0, sum(counts.values()) / CELLS_PER_TILE)
+                pixel = tuple(int(255 - (255 - channel) * (0.35 + 0.65 * share)) for channel in COLOURS[group])
             row.extend(pixel * SCALE)
         for _ in range(SCALE):
             image.append(row)
-    write_png(args.png, columns * SCALE, rows * SCALE, image)
-    print("placement_png: %d of %d bels used, %d x %d tiles" % (sum(used.values()), sum(total.values()), columns, rows))
+    write_png(args.png, COLUMNS * SCALE, ROWS * SCALE, image)
+    placed = {}
+    for counts in tiles.values():
+        for group, count in counts.items():
+            placed[group] = placed.get(group, 0) + count
+    print("placement_png: %d tiles used; %s" % (len(tiles), ", ".join("%s %d" % item for item in sorted(placed.items()))))
 
 
 if __name__ == "__main__":

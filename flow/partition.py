@@ -1,0 +1,103 @@
+# sorts the packed cells of sda_top into channel A, channel B and the rest, for the
+# floorplan and the placement picture
+
+CHANNEL_PREFIXES = {"u_channel_a.": "a", "u_channel_b.": "b"}
+PLACEABLE = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D", "ALU54B"}
+
+# nets with more users than this say nothing about where a cell belongs
+VOTE_FANOUT = 32
+
+
+def entries(mapping):
+    # the map iterators of the nextpnr bindings have no __iter__ of their own
+    iterator = mapping.__iter__()
+    while True:
+        try:
+            yield next(iterator)
+        except StopIteration:
+            return
+
+
+def named_group(name):
+    for prefix, group in CHANNEL_PREFIXES.items():
+        if name.startswith(prefix):
+            return group
+    if name.startswith("u_") or name.startswith("$"):
+        return None if name.startswith("$") else "rest"
+    return None
+
+
+def find(parent, name):
+    root = name
+    while parent[root] != root:
+        root = parent[root]
+    while parent[name] != root:
+        parent[name], name = root, parent[name]
+    return root
+
+
+def assign_groups(ctx):
+    cells = {name: cell for name, cell in entries(ctx.cells) if cell.type in PLACEABLE}
+    group = {name: named_group(name) for name in cells}
+    parent = {name: name for name in cells}
+
+    def join(first, second):
+        if first in parent and second in parent:
+            parent[find(parent, first)] = find(parent, second)
+
+    # cells that the packer keeps together: the halves of a carry cell, carry chains,
+    # and a flip-flop fed by a lone logic output, which shares its slice
+    neighbours = {name: set() for name in cells}
+    for name, net in entries(ctx.nets):
+        driver = net.driver.cell.name if net.driver.cell is not None else None
+        users = [user for user in entries(net.users)]
+        if driver in cells:
+            if net.driver.port in ("FCO", "FXA", "FXB", "OFX0", "OFX1"):
+                for user in users:
+                    join(driver, user.cell.name)
+            if net.driver.port in ("F0", "F1", "F", "OFX") and len(users) == 1 \
+                    and users[0].cell.type == "TRELLIS_FF":
+                join(driver, users[0].cell.name)
+        if len(users) <= VOTE_FANOUT:
+            members = [driver] + [user.cell.name for user in users]
+            members = [member for member in members if member in cells]
+            for member in members:
+                neighbours[member].update(members)
+    for name in cells:
+        if name.startswith("$nextpnr_CCU2C_") and "$" in name[1:]:
+            stem = name[: name.index("$", 1)]
+            for half in ("$CCU2_COMB0", "$CCU2_COMB1"):
+                join(name, stem + half)
+
+    # unnamed cells take the group of most of their neighbours, in a few passes
+    for _ in range(4):
+        changed = False
+        for name in cells:
+            if group[name] is not None:
+                continue
+            votes = {}
+            for other in neighbours[name]:
+                if other != name and group[other] is not None:
+                    votes[group[other]] = votes.get(group[other], 0) + 1
+            if votes:
+                group[name] = max(sorted(votes), key=votes.get)
+                changed = True
+        if not changed:
+            break
+
+    # every cluster goes whole to the group of most of its members
+    members = {}
+    for name in cells:
+        members.setdefault(find(parent, name), []).append(name)
+    for cluster in members.values():
+        if len(cluster) == 1:
+            continue
+        votes = {}
+        for name in cluster:
+            if group[name] is not None:
+                votes[group[name]] = votes.get(group[name], 0) + 1
+        chosen = max(sorted(votes), key=votes.get) if votes else "rest"
+        for name in cluster:
+            group[name] = chosen
+
+    return {name: (value or "rest") for name, value in group.items()}

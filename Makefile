@@ -16,7 +16,7 @@ help:
 	@echo "make pnr [SEED=n]   place and route one seed, then its checks"
 	@echo "make bit            bitstream of the committed seed"
 	@echo "make release        four seeds side by side, all checks, bitstream"
-	@echo "make ooc UNIT=m FREQ=f   out-of-context place and route of one unit"
+	@echo "make ooc UNIT=m FREQ=f [SEED=n]   out-of-context place and route of one unit"
 	@echo "make pin-probe      place the pin plan with a stand-in top level"
 	@echo "make flow-selftest  every report check shown failing on a spoiled report"
 	@echo "make faults         planted faults, each must be caught"
@@ -144,11 +144,13 @@ release: synth
 UNIT ?=
 FREQ ?=
 
+OOC_DIR = $(BUILD)/ooc/$(UNIT)/seed$(SEED)
+
 ooc:
 	@if [ -z "$(UNIT)" ] || [ -z "$(FREQ)" ]; then echo "ooc: give UNIT=<module> FREQ=<MHz>"; exit 1; fi
-	$(STAGE) $(BUILD)/ooc/$(UNIT)/stamp --in flow/rtl_files.f --in flow/ooc.sh --out $(BUILD)/ooc/$(UNIT)/report.json \
-	  -- env SYNTH_OPTIONS="$(SYNTH_OPTIONS)" flow/ooc.sh $(UNIT) $(FREQ) $(BUILD)/ooc/$(UNIT)
-	$(PYTHON) scripts/check_timing.py --ooc $(FREQ) --run $(BUILD)/ooc/$(UNIT)
+	$(STAGE) $(OOC_DIR)/stamp --in flow/rtl_files.f --in flow/ooc.sh --out $(OOC_DIR)/report.json \
+	  -- env SYNTH_OPTIONS="$(SYNTH_OPTIONS)" flow/ooc.sh $(UNIT) $(FREQ) $(OOC_DIR) $(SEED)
+	$(PYTHON) scripts/check_timing.py --ooc $(FREQ) --run $(OOC_DIR)
 
 # pin plan and report checks on a stand-in top level
 

@@ -3,6 +3,7 @@ set -euo pipefail
 unit=$1
 frequency=$2
 out=$3
+seed=${4:-1}
 mkdir -p "$out"
 
 yosys -l "$out/synth.log" -p "
@@ -13,7 +14,7 @@ tee -q -o $out/stat.txt stat
 
 status=0
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json "$out/$unit.json" \
-  --out-of-context --freq "$frequency" --placer static --seed 1 \
+  --out-of-context --freq "$frequency" --placer static --seed "$seed" \
   --report "$out/report.json" -l "$out/nextpnr.log" -q || status=$?
 echo "$status" > "$out/nextpnr.rc"
 [ -s "$out/report.json" ]

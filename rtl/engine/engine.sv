@@ -241,20 +241,65 @@ module engine
     return value;
   endfunction
 
-  // The emitted uis are taken into registers before the crc, because they come
-  // straight from the front's distributed RAM and the crc is a wide xor tree.
-  // The record log reads the crc only after the record has ended.
-  logic             emitted_take, emitted_pair;
+  // The crc is linear, so one word advances the register by a fixed matrix and adds a term of
+  // the data alone. Both are written as rows of constant masks, which synthesis maps to
+  // balanced xor trees, where the unrolled bit steps gave a chain twenty levels deep.
+  function automatic logic [32*32-1:0] advance_rows(input int words);
+    logic [32*32-1:0] rows;
+    rows = '0;
+    for (int i = 0; i < 32; i++) begin
+      logic [31:0] column;
+      column = 32'd1 << i;
+      for (int w = 0; w < words; w++) column = crc_word(column, 32'd0);
+      for (int j = 0; j < 32; j++) rows[32 * j + i] = column[j];
+    end
+    return rows;
+  endfunction
+
+  function automatic logic [32*64-1:0] term_rows(input int words);
+    logic [32*64-1:0] rows;
+    rows = '0;
+    for (int i = 0; i < 32 * words; i++) begin
+      logic [31:0] column;
+      column = crc_word(32'd0, 32'd1 << (i % 32));
+      if (words == 2 && i < 32) column = crc_word(column, 32'd0);
+      for (int j = 0; j < 32; j++) rows[64 * j + i] = column[j];
+    end
+    return rows;
+  endfunction
+
+  localparam logic [32*32-1:0] ADVANCE_ONE = advance_rows(1);
+  localparam logic [32*32-1:0] ADVANCE_TWO = advance_rows(2);
+  localparam logic [32*64-1:0] TERM_ONE = term_rows(1);
+  localparam logic [32*64-1:0] TERM_TWO = term_rows(2);
+
+  // The emitted uis and the decisions are taken into registers before the crcs,
+  // because they come from the other units. The record log reads the crcs only
+  // after the record has ended.
+  logic             emitted_take, emitted_pair, term_valid, term_pair;
   logic [1:0][31:0] emitted_tau;
+  logic [31:0]      term;
+  logic [1:0]       decided_valid, decided;
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) emitted_take <= 1'b0;
-    else emitted_take <= ui_ready && ui_valid[0] && !front_start;
+    if (rst) begin
+      emitted_take <= 1'b0;
+      term_valid <= 1'b0;
+      decided_valid <= 2'b00;
+    end else begin
+      emitted_take <= ui_ready && ui_valid[0] && !front_start;
+      term_valid <= emitted_take && !front_start;
+      decided_valid <= front_start ? 2'b00 : decision_valid;
+    end
   end
 
   always_ff @(posedge clk) begin
     emitted_pair <= ui_valid[1];
     emitted_tau <= ui_tau;
+    decided <= decision;
+    term_pair <= emitted_pair;
+    for (int j = 0; j < 32; j++)
+      term[j] <= emitted_pair ? ^(TERM_TWO[64 * j +: 64] & emitted_tau) : ^(TERM_ONE[64 * j +: 32] & emitted_tau[0]);
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -267,14 +312,14 @@ module engine
       tau_crc <= 32'hFFFFFFFF;
       ui_emitted <= '0;
     end else begin
-      if (decision_valid[0]) begin
-        decision_crc <= decision_valid[1] ? crc_step(crc_step(decision_crc, decision[0]), decision[1])
-                                          : crc_step(decision_crc, decision[0]);
+      if (decided_valid[0]) begin
+        decision_crc <= decided_valid[1] ? crc_step(crc_step(decision_crc, decided[0]), decided[1])
+                                         : crc_step(decision_crc, decided[0]);
       end
-      if (emitted_take) begin
-        tau_crc <= emitted_pair ? crc_word(crc_word(tau_crc, emitted_tau[0]), emitted_tau[1])
-                                : crc_word(tau_crc, emitted_tau[0]);
-        ui_emitted <= ui_emitted + (emitted_pair ? 16'd2 : 16'd1);
+      if (term_valid) begin
+        for (int j = 0; j < 32; j++)
+          tau_crc[j] <= term[j] ^ (term_pair ? ^(ADVANCE_TWO[32 * j +: 32] & tau_crc) : ^(ADVANCE_ONE[32 * j +: 32] & tau_crc));
+        ui_emitted <= ui_emitted + (term_pair ? 16'd2 : 16'd1);
       end
     end
   end

@@ -9,6 +9,7 @@ rtl/lib/sync_event.sv
 rtl/lib/sync_handshake.sv
 rtl/lib/async_fifo.sv
 rtl/engine/registered_product.sv
+rtl/engine/skid_buffer.sv
 rtl/engine/edge_reciprocal.sv
 rtl/engine/edge_finder.sv
 rtl/engine/front_crossings.sv

@@ -13,6 +13,7 @@ module back_scheduler #(
   input  logic [1:0][31:0]         ui_tau,
   input  logic [1:0][15:0]         ui_index,
   input  logic                     ui_last,
+  output logic                     accepting,
 
   input  logic                     window_ready,
   input  logic                     block_available,
@@ -107,7 +108,8 @@ module back_scheduler #(
     else enabled <= enable;
   end
 
-  assign ui_ready = running && enabled && !last_seen && !queue_full;
+  assign accepting = running && enabled && !last_seen;
+  assign ui_ready = accepting && !queue_full;
   assign starving = queue_empty && !instant_valid && !distance_valid;
   assign accept = ui_ready && (ui_valid[0] || ui_last);
 

@@ -13,6 +13,8 @@ module back_window #(
   input  logic [63:0]       block_data,
   input  logic [11:0]       block_index,
   output logic              record_block,
+  output logic [63:0]       arrived_data,
+  output logic [11:0]       arrived_index,
 
   input  logic              advance,
   output logic              window_ready,
@@ -29,16 +31,29 @@ module back_window #(
   logic [1:0]  filled;
   logic        shift;
 
-  // Blocks that belong to no record are taken and dropped, so that a front
-  // that runs on after the last ui never stalls. Stale blocks of the previous
-  // record that arrive before block 0 are dropped too. A stored block waits a
-  // cycle in a register, so that the queue write starts from flip-flops.
-  logic        held, incoming;
+  // Blocks enter through a register stage at the port. Blocks that belong to
+  // no record are taken and dropped, so that a front that runs on after the
+  // last ui never stalls. Stale blocks of the previous record that arrive
+  // before block 0 are dropped too. A stored block waits a cycle in a
+  // register, so that the queue write starts from flip-flops.
+  logic        held, incoming, arrived_valid, arrived_ready;
   logic [63:0] incoming_data;
 
-  assign block_ready = !held && !(active && (fifo_full || (fifo_nearly_full && incoming)));
-  assign taken = block_valid && block_ready;
-  assign record_block = taken && (synced || block_index == 12'd0);
+  skid_buffer #(.WIDTH(76)) u_block_in (
+    .clk, .rst,
+    .flush(start),
+    .hold(held),
+    .in_valid(block_valid),
+    .in_ready(block_ready),
+    .in_data({block_index, block_data}),
+    .out_valid(arrived_valid),
+    .out_ready(arrived_ready),
+    .out_data({arrived_index, arrived_data})
+  );
+
+  assign arrived_ready = !held && !(active && (fifo_full || (fifo_nearly_full && incoming)));
+  assign taken = arrived_valid && arrived_ready;
+  assign record_block = taken && (synced || arrived_index == 12'd0);
   assign store = record_block && active;
 
   always_ff @(posedge clk or posedge rst) begin
@@ -62,7 +77,7 @@ module back_window #(
   end
 
   always_ff @(posedge clk) begin
-    incoming_data <= block_data;
+    incoming_data <= arrived_data;
   end
 
   back_fifo #(.WIDTH(64), .DEPTH(DEPTH), .BLOCK_RAM(1'b1)) u_blocks (

@@ -45,20 +45,22 @@ module engine_back (
   output logic [1:0]             eye_saturated
 );
 
-  // phases of the eye instants and of the decision instant
+  // phases of the eye instants and of the decision instant, held from the start
+  logic [5:0] phase_in [4];
   logic [5:0] phase [4];
 
-  assign phase[0] = record_m;
-  assign phase[1] = record_m + 6'd21;
-  assign phase[2] = record_m + 6'd42;
-  assign phase[3] = decision_phase;
+  assign phase_in[0] = record_m;
+  assign phase_in[1] = record_m + 6'd21;
+  assign phase_in[2] = record_m + 6'd42;
+  assign phase_in[3] = decision_phase;
 
   // record setup
   logic               setup_busy, setup_done;
   logic [2:0]         setup_step;
   logic [29:0]        scaled [4];
   logic [1:0]         rank [4];
-  logic [5:0]         sorted_phase [4], setup_phase [4];
+  logic [1:0]         phase_rank [4];
+  logic [5:0]         setup_phase [4];
   logic signed [24:0] sorted_offset [4];
   logic [1:0]         eye_rank [3];
   logic [1:0]         decision_position;
@@ -73,11 +75,7 @@ module engine_back (
         if (j != i && (phase[j] < phase[i] || (phase[j] == phase[i] && j < i))) rank[i] = rank[i] + 2'd1;
       end
     end
-    for (int i = 0; i < 3; i++) eye_rank[i] = rank[i] - 2'(rank[3] < rank[i]);
-    for (int k = 0; k < 4; k++) begin
-      sorted_phase[k] = phase[0];
-      for (int i = 1; i < 4; i++) if (rank[i] == 2'(k)) sorted_phase[k] = phase[i];
-    end
+    for (int i = 0; i < 3; i++) eye_rank[i] = phase_rank[i] - 2'(phase_rank[3] < phase_rank[i]);
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -99,12 +97,14 @@ module engine_back (
   end
 
   always_ff @(posedge clk) begin
-    // the sorted phases are taken at the start and shifted out from the top,
-    // so that neither the sort nor a bit select sits in front of the adders
+    // The offsets are formed in phase order of the inputs and sorted at the
+    // last step, so that the ranks have the setup steps to settle and no sort
+    // sits in front of the adders. The phases are shifted out from the top.
     if (start) begin
       for (int k = 0; k < 4; k++) begin
         scaled[k] <= 30'd0;
-        setup_phase[k] <= sorted_phase[k];
+        phase[k] <= phase_in[k];
+        setup_phase[k] <= phase_in[k];
       end
     end else if (setup_busy && setup_step != 3'd6) begin
       for (int k = 0; k < 4; k++) begin
@@ -112,14 +112,20 @@ module engine_back (
         setup_phase[k] <= {setup_phase[k][4:0], 1'b0};
       end
     end
+    for (int k = 0; k < 4; k++) phase_rank[k] <= rank[k];
 
     // the offsets are sorted by phase, so that the instants of a ui reach the
     // lanes in time order, and kept one sample short, so that tau plus an
     // offset gives the first tap
     if (setup_busy && setup_step == 3'd6) begin
-      for (int k = 0; k < 4; k++) sorted_offset[k] <= $signed({1'b0, scaled[k][29:6]}) - 25'sh0010000;
-      decision_position <= rank[3];
-      for (int k = 0; k < 3; k++) rank_moved[k] <= rank[3] <= 2'(k);
+      for (int k = 0; k < 4; k++) begin
+        logic [23:0] picked;
+        picked = '0;
+        for (int i = 0; i < 4; i++) if (phase_rank[i] == 2'(k)) picked = picked | scaled[i][29:6];
+        sorted_offset[k] <= $signed({1'b0, picked}) - 25'sh0010000;
+      end
+      decision_position <= phase_rank[3];
+      for (int k = 0; k < 3; k++) rank_moved[k] <= phase_rank[3] <= 2'(k);
       quarter_used <= 4'b0000;
       for (int j = 0; j < 3; j++) begin
         quarter_used[phase[j][5:4]] <= 1'b1;
@@ -132,6 +138,8 @@ module engine_back (
   // block window and instant scheduling
   logic             clearing;
   logic             advance, finished, window_ready, block_available, crowded, record_block;
+  logic [63:0]      arrived_data;
+  logic [11:0]      arrived_index;
   logic [2:0][63:0] window;
   logic [7:0]       lane_fire;
   logic [5:0]       lane_phase [8];
@@ -147,7 +155,7 @@ module engine_back (
     .finished,
     .hold(clearing),
     .block_valid, .block_ready, .block_data, .block_index,
-    .record_block,
+    .record_block, .arrived_data, .arrived_index,
     .advance,
     .window_ready,
     .block_available,
@@ -155,12 +163,36 @@ module engine_back (
     .window
   );
 
+  // uis enter through a register stage at the port
+  logic             accepting, taken_valid, taken_last, scheduler_ready, scheduler_running;
+  logic [1:0]       taken_lanes;
+  logic [1:0][31:0] taken_tau;
+  logic [1:0][15:0] taken_index;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) accepting <= 1'b0;
+    else accepting <= scheduler_running;
+  end
+
+  skid_buffer #(.WIDTH(1 + 2 + 64 + 32)) u_ui_in (
+    .clk, .rst,
+    .flush(start),
+    .hold(!accepting),
+    .in_valid(ui_valid[0] || ui_last),
+    .in_ready(ui_ready),
+    .in_data({ui_last, ui_valid, ui_tau, ui_index}),
+    .out_valid(taken_valid),
+    .out_ready(scheduler_ready),
+    .out_data({taken_last, taken_lanes, taken_tau, taken_index})
+  );
+
   back_scheduler u_scheduler (
     .clk, .rst,
     .start,
     .enable(setup_done && !clearing),
     .offset(sorted_offset),
-    .ui_valid, .ui_ready, .ui_tau, .ui_index, .ui_last,
+    .ui_valid(taken_valid ? taken_lanes : 2'b00), .ui_ready(scheduler_ready), .ui_tau(taken_tau),
+    .ui_index(taken_index), .ui_last(taken_valid && taken_last), .accepting(scheduler_running),
     .window_ready,
     .block_available,
     .crowded,
@@ -312,9 +344,22 @@ module engine_back (
   logic [13:0] sweep_entry [4];
   logic [18:0] sweep_data [4];
 
+  // chunk requests, registered at this end
+  logic       chunk_request;
+  logic [4:0] chunk_number;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) chunk_request <= 1'b0;
+    else chunk_request <= chunk_start;
+  end
+
+  always_ff @(posedge clk) begin
+    chunk_number <= chunk;
+  end
+
   eye_sweep u_sweep (
     .clk, .rst,
-    .chunk_start, .chunk, .chunk_done, .chunk_saturated,
+    .chunk_start(chunk_request), .chunk(chunk_number), .chunk_done, .chunk_saturated,
     .clearing,
     .clear(sweep_clear),
     .clear_address(sweep_address),
@@ -335,8 +380,8 @@ module engine_back (
   end
 
   always_ff @(posedge clk) begin
-    snapshot_block <= block_index;
-    snapshot_data <= block_data;
+    snapshot_block <= arrived_index;
+    snapshot_data <= arrived_data;
   end
 
   logic        store_write;

@@ -81,14 +81,24 @@ module engine_front (
     read_last <= read_pointer == record_blocks - 12'd1;
   end
 
-  // blocks to the back
+  // blocks to the back, through a register stage at the port
   logic [75:0] block_slots [4];
   logic [1:0]  block_write, block_read;
-  logic        block_pop;
+  logic        block_pop, block_accepted;
 
-  assign block_pop = block_valid && block_ready;
-  assign block_valid = block_count != 3'd0;
-  assign {block_index, block_data} = block_slots[block_read];
+  assign block_pop = block_count != 3'd0 && block_accepted;
+
+  skid_buffer #(.WIDTH(76)) u_block_out (
+    .clk, .rst,
+    .flush(start),
+    .hold(1'b0),
+    .in_valid(block_count != 3'd0),
+    .in_ready(block_accepted),
+    .in_data(block_slots[block_read]),
+    .out_valid(block_valid),
+    .out_ready(block_ready),
+    .out_data({block_index, block_data})
+  );
 
   always_ff @(posedge clk) begin
     if (read_valid) block_slots[block_write] <= {read_index, rd_data};
@@ -182,6 +192,8 @@ module engine_front (
   logic [31:0]        result_tau_a, result_tau_b, result_tau_next;
   logic signed [17:0] result_error_a;
   logic [22:0]        result_time_a, result_time_b;
+  logic signed [35:0] loop_nu_end;
+  logic               loop_nu_limited;
 
   loop_tracker u_loop (
     .clk, .rst, .start,
@@ -195,7 +207,7 @@ module engine_front (
     .result_tau_a, .result_tau_b, .result_error_a,
     .result_a, .result_b, .result_time_a, .result_time_b,
     .result_rising_a, .result_rising_b, .result_successor, .result_tau_next,
-    .nu_end, .nu_limited
+    .nu_end(loop_nu_end), .nu_limited(loop_nu_limited)
   );
 
   // uis and crossings out
@@ -214,7 +226,12 @@ module engine_front (
     .ui_processed, .crossing_count, .wide_errors, .tau_last
   );
 
-  assign locked = {wide_errors, 4'd0} <= {4'd0, crossing_count} && !nu_limited;
+  // results leave the unit from registers
+  always_ff @(posedge clk) begin
+    nu_end <= loop_nu_end;
+    nu_limited <= loop_nu_limited;
+    locked <= {wide_errors, 4'd0} <= {4'd0, crossing_count} && !loop_nu_limited;
+  end
 
   // record end
   always_ff @(posedge clk or posedge rst) begin
@@ -226,7 +243,7 @@ module engine_front (
       if (start) begin
         running <= 1'b1;
       end else if (running && ui_done && crossings_finished && read_pointer == record_blocks
-                   && block_count == 3'd0 && !read_valid) begin
+                   && block_count == 3'd0 && !read_valid && !block_valid) begin
         running <= 1'b0;
         done <= 1'b1;
       end

@@ -206,16 +206,32 @@ module front_emit (
   logic [BEAT-1:0]    beats [DEPTH];
   logic [3:0]         write_pointer, read_pointer;
   logic [4:0]         count;
-  logic [BEAT-1:0]    head;
-  logic               pop;
+  logic               pop, accepted;
 
   always_ff @(posedge clk) begin
     if (push) beats[write_pointer] <= {push_last, push_lanes, held_tau, held_index};
   end
 
-  assign head = beats[read_pointer];
-  assign {ui_last, ui_valid, ui_tau, ui_index} = count != 5'd0 ? head : '0;
-  assign pop = count != 5'd0 && ui_ready;
+  assign pop = count != 5'd0 && accepted;
+
+  // the port is driven from registers
+  logic               out_valid, out_last;
+  logic [1:0]         out_lanes;
+
+  skid_buffer #(.WIDTH(BEAT)) u_out (
+    .clk, .rst,
+    .flush(start),
+    .hold(1'b0),
+    .in_valid(count != 5'd0),
+    .in_ready(accepted),
+    .in_data(beats[read_pointer]),
+    .out_valid,
+    .out_ready(ui_ready),
+    .out_data({out_last, out_lanes, ui_tau, ui_index})
+  );
+
+  assign ui_last = out_valid && out_last;
+  assign ui_valid = out_valid ? out_lanes : 2'b00;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -232,7 +248,7 @@ module front_emit (
       if (push) write_pointer <= write_pointer + 4'd1;
       if (pop) read_pointer <= read_pointer + 4'd1;
       count <= push ? count + 5'd1 - 5'(pop) : count - 5'(pop);
-      if (pop && head[BEAT-1]) ui_done <= 1'b1;
+      if (ui_ready && ui_last) ui_done <= 1'b1;
     end
   end
 

@@ -10,7 +10,8 @@ import sys
 ROOT = pathlib.Path(__file__).resolve().parents[3]
 HERE = pathlib.Path(__file__).resolve().parent
 SOURCES = ["back_fifo.sv", "back_window.sv", "back_scheduler.sv", "resampler_lane.sv", "back_collect.sv",
-           "equalizer.sv", "eye_bank.sv", "eye_memory.sv", "eye_sweep.sv", "readout_store.sv", "engine_back.sv"]
+           "equalizer.sv", "eye_bank.sv", "eye_memory.sv", "eye_sweep.sv", "readout_store.sv", "engine_back.sv",
+           "skid_buffer.sv"]
 
 # file, text, replacement, stimulus that must catch it
 RTL_FAULTS = [

@@ -34,24 +34,32 @@ module engine
 );
 
   // The register request is taken into local registers first, so that the bus
-  // from the bridge ends here and the decode and memory addresses fan out from
-  // this channel's own copy. They load only on this engine's own request,
-  // because synthesis would otherwise merge the copies of the two engines.
+  // from the bridge ends here. They load only on this engine's own request,
+  // and the memories of the timestamps, the record log and the readout store
+  // read from copies of their own. Every copy is kept, because synthesis would
+  // otherwise merge identical registers, also across the two engines.
   logic        reg_req, reg_we;
   logic [31:0] reg_addr, reg_wdata;
+  logic [11:0] ts_read_address;
+  logic [3:0]  log_read_word;
+  logic [13:0] store_read_address;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) reg_req <= 1'b0;
     else reg_req <= bus_req;
   end
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     if (bus_req) begin
       reg_we <= bus_we;
       reg_addr <= bus_addr;
       reg_wdata <= bus_wdata;
     end
   end
+
+  (* keep *) always_ff @(posedge clk) if (bus_req) ts_read_address <= bus_addr[15:4];
+  (* keep *) always_ff @(posedge clk) if (bus_req) log_read_word <= bus_addr[5:2];
+  (* keep *) always_ff @(posedge clk) if (bus_req) store_read_address <= bus_addr[15:2];
 
   localparam int SETTINGS_WIDTH = 24 + 17 + 17 + 4 + 16 + 8 + 7 + 16 + 6 + 16 * 7 + 4 + 11;
 
@@ -159,8 +167,6 @@ module engine
   logic        back_start, back_done;
   logic [1:0]  decision_valid, decision;
   logic        chunk_start, chunk_done, chunk_saturated;
-  logic        store_rd_en;
-  logic [13:0] store_rd_addr;
   logic [18:0] store_rd_data;
   logic        snapshot_enable;
   logic [1:0]  eye_saturated;
@@ -189,19 +195,70 @@ module engine
   logic [15:0] offset;
   logic        in_channel, in_store, in_timestamps, store_readable;
   logic        record_taken, ts_taken, snapshot_taken;
-  logic        store_read_pending;
+  logic        store_read, store_read_pending;
   logic [1:0]  store_read_delay;
 
   logic        record_buffer;
   assign rd_buffer = record_buffer;
 
+  // Each unit takes the settings from a copy of its own, loaded every cycle
+  // from the record's set. The set changes one cycle ahead of the start, so
+  // every copy holds it when the start arrives, and the copies are kept apart
+  // so that each can sit beside its unit.
+  logic [11:0]        front_blocks;
+  logic [23:0]        front_period;
+  logic [16:0]        front_kp, front_ki_mant;
+  logic [3:0]         front_ki_exp;
+  logic [15:0]        front_nu_limit;
+  logic signed [7:0]  front_threshold;
+  logic [6:0]         front_hysteresis;
+  logic signed [35:0] front_nu_start;
+
+  (* keep *) always_ff @(posedge clk) begin
+    front_blocks <= record_blocks;
+    front_period <= ui_period;
+    front_kp <= kp;
+    front_ki_mant <= ki_mant;
+    front_ki_exp <= ki_exp;
+    front_nu_limit <= nu_limit;
+    front_threshold <= edge_threshold;
+    front_hysteresis <= edge_hysteresis;
+    front_nu_start <= nu_start;
+  end
+
+  logic [23:0]        back_period;
+  logic [5:0]         back_m, back_decision_phase;
+  logic signed [15:0] back_ffe_pre, back_ffe_main, back_ffe_post, back_dfe1, back_dfe2, back_slicer;
+  logic signed [15:0] back_amplitude_offset;
+  logic [3:0]         back_amplitude_shift;
+  logic [15:0]        back_settle;
+  logic               back_binned, back_snapshot;
+
+  (* keep *) always_ff @(posedge clk) begin
+    back_period <= ui_period;
+    back_m <= record_number[5:0];
+    back_decision_phase <= decision_phase;
+    back_ffe_pre <= ffe_pre;
+    back_ffe_main <= ffe_main;
+    back_ffe_post <= ffe_post;
+    back_dfe1 <= dfe1;
+    back_dfe2 <= dfe2;
+    back_slicer <= slicer;
+    back_amplitude_offset <= amplitude_offset;
+    back_amplitude_shift <= amplitude_shift;
+    back_settle <= settle;
+    back_binned <= record_binned;
+    back_snapshot <= snapshot_enable;
+  end
+
   engine_front u_front (
     .clk, .rst,
     .start(front_start),
-    .record_blocks,
-    .ui_period, .kp, .ki_mant, .ki_exp, .nu_limit,
-    .edge_threshold, .edge_hysteresis,
-    .nu_start,
+    .record_blocks(front_blocks),
+    .ui_period(front_period), .kp(front_kp), .ki_mant(front_ki_mant), .ki_exp(front_ki_exp),
+    .nu_limit(front_nu_limit),
+    .edge_threshold(front_threshold), .edge_hysteresis(front_hysteresis),
+    .nu_start(front_nu_start),
     .done(front_done), .nu_end, .nu_limited, .locked,
     .ui_processed, .crossing_count, .extra_crossings, .wide_errors, .tau_last,
     .rd_en, .rd_addr, .rd_data,
@@ -213,21 +270,46 @@ module engine
   engine_back u_back (
     .clk, .rst,
     .start(back_start),
-    .ui_period,
-    .record_m(record_number[5:0]),
-    .decision_phase,
-    .ffe_pre, .ffe_main, .ffe_post, .dfe1, .dfe2, .slicer,
-    .amplitude_offset, .amplitude_shift, .settle,
-    .bin_enable(record_binned),
+    .ui_period(back_period),
+    .record_m(back_m),
+    .decision_phase(back_decision_phase),
+    .ffe_pre(back_ffe_pre), .ffe_main(back_ffe_main), .ffe_post(back_ffe_post),
+    .dfe1(back_dfe1), .dfe2(back_dfe2), .slicer(back_slicer),
+    .amplitude_offset(back_amplitude_offset), .amplitude_shift(back_amplitude_shift), .settle(back_settle),
+    .bin_enable(back_binned),
     .done(back_done),
     .block_valid, .block_ready, .block_data, .block_index,
     .ui_valid, .ui_ready, .ui_tau, .ui_index, .ui_last,
     .decision_valid, .decision,
     .chunk_start, .chunk(sweep_chunk), .chunk_done, .chunk_saturated,
-    .store_rd_en, .store_rd_addr, .store_rd_data,
-    .snapshot_enable,
+    .store_rd_en(store_read), .store_rd_addr(store_read_address), .store_rd_data,
+    .snapshot_enable(back_snapshot),
     .eye_saturated
   );
+
+  // unit outputs, registered at this end
+  logic               front_finished, back_finished, chunk_finished, chunk_flagged;
+  logic [1:0]         eyes_saturated;
+  logic [18:0]        store_word;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      front_finished <= 1'b0;
+      back_finished <= 1'b0;
+      chunk_finished <= 1'b0;
+      eyes_saturated <= 2'b00;
+    end else begin
+      front_finished <= front_done;
+      back_finished <= back_done;
+      chunk_finished <= chunk_done;
+      eyes_saturated <= eye_saturated;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    chunk_flagged <= chunk_saturated;
+    store_word <= store_rd_data;
+  end
 
   // crc of decisions and phases
   function automatic logic [31:0] crc_step(input logic [31:0] crc, input logic bit_in);
@@ -327,6 +409,25 @@ module engine
   // sweep scheduling
   assign sweep_due = !sweep_active && (exposure >= eye_records || pending);
 
+  // results of the record, taken from the front's registers once it is done
+  logic [31:0]        result_nu_end;
+  logic               result_nu_limited, result_locked;
+  logic [15:0]        result_processed, result_crossings, result_extra, result_wide;
+  logic [31:0]        result_tau_last;
+
+  always_ff @(posedge clk) begin
+    if (state == RUN && front_finished) begin
+      result_nu_end <= nu_end[35:4];
+      result_nu_limited <= nu_limited;
+      result_locked <= locked;
+      result_processed <= ui_processed;
+      result_crossings <= crossing_count;
+      result_extra <= extra_crossings;
+      result_wide <= wide_errors;
+      result_tau_last <= tau_last;
+    end
+  end
+
   // record log entry
   always_comb begin
     log_value = 32'h0;
@@ -338,45 +439,62 @@ module engine
                          record_snapshot,
                          record_ts,
                          record_binned && !record_dropped,
-                         nu_limited && !record_dropped,
-                         locked && !record_dropped,
+                         result_nu_limited && !record_dropped,
+                         result_locked && !record_dropped,
                          record_flags[4], record_flags[3], record_flags[2], record_flags[1], record_flags[0],
                          !record_dropped};
-      4'd4: log_value = record_dropped ? 32'h0 : {ui_emitted, ui_processed};
-      4'd5: log_value = record_dropped ? 32'h0 : {extra_crossings, crossing_count};
-      4'd6: log_value = record_dropped ? 32'h0 : {16'h0, wide_errors};
-      4'd7: log_value = record_dropped ? 32'h0 : nu_end[35:4];
+      4'd4: log_value = record_dropped ? 32'h0 : {ui_emitted, result_processed};
+      4'd5: log_value = record_dropped ? 32'h0 : {result_extra, result_crossings};
+      4'd6: log_value = record_dropped ? 32'h0 : {16'h0, result_wide};
+      4'd7: log_value = record_dropped ? 32'h0 : result_nu_end;
       4'd8: log_value = record_dropped ? 32'h0 : ~decision_crc;
       4'd9: log_value = record_dropped ? 32'h0 : ~tau_crc;
-      4'd10: log_value = record_dropped ? 32'h0 : tau_last;
+      4'd10: log_value = record_dropped ? 32'h0 : result_tau_last;
       default: log_value = 32'h0;
     endcase
   end
 
+  // The words of an entry reach the block ram through registers. An entry is
+  // kept or dropped as a whole, on the state of the log at its first word,
+  // because a pop in the middle of the entry would otherwise let only its
+  // later words in. It is counted as its last word is written.
+  logic        log_keep, log_keep_now, log_write;
+  logic [7:0]  log_write_address;
+  logic [31:0] log_write_data, log_read_data;
+
   assign log_full = log_count == 5'd16;
-  assign log_push = state == LOG && log_word == 4'd15 && !log_full;
+  assign log_keep_now = log_word == 4'd0 ? !log_full : log_keep;
   assign log_pop_now = log_pop && log_count != 5'd0;
 
   always_ff @(posedge clk) begin
-    if (state == LOG && !log_full) log_memory[{log_tail, log_word}] <= log_value;
-    log_read <= log_memory[{log_head, offset[5:2]}];
+    if (state == LOG && log_word == 4'd0) log_keep <= !log_full;
+    log_write_address <= {log_tail, log_word};
+    log_write_data <= log_value;
+    if (log_write) log_memory[log_write_address] <= log_write_data;
+    log_read <= log_memory[{log_head, log_read_word}];
+    log_read_data <= log_read;
   end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
+      log_write <= 1'b0;
+      log_push <= 1'b0;
       log_head <= '0;
       log_tail <= '0;
       log_count <= '0;
       log_dropped <= '0;
     end else begin
+      log_write <= state == LOG && log_keep_now;
+      log_push <= state == LOG && log_word == 4'd15 && log_keep_now;
       if (log_push) log_tail <= log_tail + 4'd1;
-      if (state == LOG && log_word == 4'd15 && log_full) log_dropped <= log_dropped + 32'd1;
+      if (state == LOG && log_word == 4'd15 && !log_keep_now) log_dropped <= log_dropped + 32'd1;
       if (log_pop_now) log_head <= log_head + 4'd1;
       log_count <= log_count + {4'b0, log_push} - {4'b0, log_pop_now};
     end
   end
 
-  // timestamp entries, lane 0 is the earlier crossing
+  // timestamp entries, lane 0 is the earlier crossing, registered at this end
+  // and again ahead of the block rams
   function automatic logic [11:0] error_s47(input logic [17:0] error);
     logic signed [17:0] value;
     value = $signed(error) >>> 3;
@@ -385,30 +503,59 @@ module engine
     return value[11:0];
   endfunction
 
+  logic [1:0]       crossing_valid;
+  logic [1:0][22:0] crossing_time;
+  logic [1:0]       crossing_rising;
+  logic [1:0][17:0] crossing_error;
+  logic [1:0]       ts_write_next;
+  logic [1:0][11:0] ts_address_next;
+  logic [1:0][35:0] ts_data_next;
+  logic [35:0]      ts_word_even, ts_word_odd;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) crossing_valid <= 2'b00;
+    else crossing_valid <= cross_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    crossing_time <= cross_time;
+    crossing_rising <= cross_rising;
+    crossing_error <= cross_error;
+  end
+
   always_comb begin
-    ts_write = '0;
-    ts_address = '0;
-    ts_data = '0;
+    ts_write_next = '0;
+    ts_address_next = '0;
+    ts_data_next = '0;
     for (int lane = 0; lane < 2; lane++) begin
       logic [12:0] entry;
-      entry = ts_count + ((lane == 1 && cross_valid[0]) ? 13'd1 : 13'd0);
-      ts_entry[lane] = {cross_rising[lane], cross_time[lane], error_s47(cross_error[lane])};
-      if (record_ts && cross_valid[lane] && {1'b0, entry} < 14'd7168) begin
-        ts_write[entry[0]] = 1'b1;
-        ts_address[entry[0]] = entry[12:1];
-        ts_data[entry[0]] = ts_entry[lane];
+      entry = ts_count + ((lane == 1 && crossing_valid[0]) ? 13'd1 : 13'd0);
+      ts_entry[lane] = {crossing_rising[lane], crossing_time[lane], error_s47(crossing_error[lane])};
+      if (record_ts && crossing_valid[lane] && {1'b0, entry} < 14'd7168) begin
+        ts_write_next[entry[0]] = 1'b1;
+        ts_address_next[entry[0]] = entry[12:1];
+        ts_data_next[entry[0]] = ts_entry[lane];
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (ts_write[0]) ts_bank_even[ts_address[0]] <= ts_data[0];
-    if (ts_write[1]) ts_bank_odd[ts_address[1]] <= ts_data[1];
-    ts_read_even <= ts_bank_even[reg_addr[15:4]];
-    ts_read_odd <= ts_bank_odd[reg_addr[15:4]];
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) ts_write <= 2'b00;
+    else ts_write <= ts_write_next;
   end
 
-  assign ts_total = {1'b0, ts_count} + {13'b0, cross_valid[0]} + {13'b0, cross_valid[1]};
+  always_ff @(posedge clk) begin
+    ts_address <= ts_address_next;
+    ts_data <= ts_data_next;
+    if (ts_write[0]) ts_bank_even[ts_address[0]] <= ts_data[0];
+    if (ts_write[1]) ts_bank_odd[ts_address[1]] <= ts_data[1];
+    ts_read_even <= ts_bank_even[ts_read_address];
+    ts_read_odd <= ts_bank_odd[ts_read_address];
+    ts_word_even <= ts_read_even;
+    ts_word_odd <= ts_read_odd;
+  end
+
+  assign ts_total = {1'b0, ts_count} + {13'b0, crossing_valid[0]} + {13'b0, crossing_valid[1]};
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -432,13 +579,12 @@ module engine
   // after 32 later groups have closed, and each needs a chunk swept in between,
   // so the group of a chunk stays readable until the chunk is swept again. A
   // chunk never swept belongs to group 0, the one open after reset.
-  logic [5:0] swept_group;
-  logic       swept_group_closed, group_closing, chunk_swept;
+  logic [5:0]  swept_group;
+  logic        swept_seen, group_closing, chunk_swept;
+  logic [31:0] swept_first, swept_at;
 
   assign group_closing = state == START && record_binned && open_group_used;
-  assign chunk_swept = state == CHUNK_WAIT && chunk_done;
-  assign swept_group = chunk_history[sweep_chunk] ? chunk_group[sweep_chunk] : 6'd0;
-  assign swept_group_closed = swept_group != open_group;
+  assign chunk_swept = state == CHUNK_WAIT && chunk_finished;
 
   always_ff @(posedge clk) begin
     if (group_closing) group_first[open_group[4:0]] <= record_number;
@@ -457,10 +603,29 @@ module engine
     end
   end
 
+  // The header terms of the chunk are read into registers while it is swept,
+  // two stages deep, because they come from distributed RAM indexed by the
+  // chunk. A chunk runs for more than a hundred cycles with its number, the
+  // groups and the counts unchanged, which the check below holds to.
+  always_ff @(posedge clk) begin
+    swept_seen <= chunk_history[sweep_chunk];
+    swept_group <= chunk_history[sweep_chunk] ? chunk_group[sweep_chunk] : 6'd0;
+    swept_first <= group_first[swept_group[4:0]];
+    swept_at <= chunk_history[sweep_chunk] ? chunk_swept_at[sweep_chunk] : 32'd0;
+  end
+
 `ifndef SYNTHESIS
   // the first record of every chunk kept directly, to check the groups against
   logic [31:0] shadow_first [32];
   logic [31:0] shadow_pending;
+  int          chunk_cycles;
+
+  always @(posedge clk) begin
+    chunk_cycles <= state == CHUNK_WAIT ? chunk_cycles + 1 : 0;
+    if (!rst && chunk_swept && chunk_cycles < 3)
+      $error("engine: chunk %0d swept %0d cycles after its start, before its header terms were read",
+             sweep_chunk, chunk_cycles);
+  end
 
   always @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -471,8 +636,8 @@ module engine
       shadow_pending <= '0;
     end else if (chunk_swept) begin
       shadow_pending[sweep_chunk] <= 1'b1;
-      if ((swept_group_closed ? group_first[swept_group[4:0]] :
-           chunk_history[sweep_chunk] ? chunk_header_first[sweep_chunk] : 32'd0) != shadow_first[sweep_chunk])
+      if ((swept_group != open_group ? swept_first : swept_seen ? chunk_header_first[sweep_chunk] : 32'd0)
+          != shadow_first[sweep_chunk])
         $error("engine: chunk %0d first record from its group differs from the direct count", sweep_chunk);
     end
   end
@@ -481,10 +646,10 @@ module engine
   // chunk headers, one chunk written at a time
   always_ff @(posedge clk) begin
     if (chunk_swept) begin
-      if (swept_group_closed) chunk_header_first[sweep_chunk] <= group_first[swept_group[4:0]];
-      else if (!chunk_history[sweep_chunk]) chunk_header_first[sweep_chunk] <= '0;
+      if (swept_group != open_group) chunk_header_first[sweep_chunk] <= swept_first;
+      else if (!swept_seen) chunk_header_first[sweep_chunk] <= '0;
       chunk_last[sweep_chunk] <= last_binned;
-      chunk_count[sweep_chunk] <= binned_total - (chunk_history[sweep_chunk] ? chunk_swept_at[sweep_chunk] : 32'd0);
+      chunk_count[sweep_chunk] <= binned_total - swept_at;
       chunk_generation[sweep_chunk] <= generation;
       chunk_swept_at[sweep_chunk] <= binned_total;
     end
@@ -638,9 +803,9 @@ module engine
         end
 
         RUN: begin
-          if (front_done) front_done_seen <= 1'b1;
-          if (back_done) back_done_seen <= 1'b1;
-          if ((front_done_seen || front_done) && (back_done_seen || back_done)) begin
+          if (front_finished) front_done_seen <= 1'b1;
+          if (back_finished) back_done_seen <= 1'b1;
+          if ((front_done_seen || front_finished) && (back_done_seen || back_finished)) begin
             records_processed <= records_processed + 32'd1;
             snapshot_enable <= 1'b0;
             if (record_ts) ts_complete <= 1'b1;
@@ -661,8 +826,8 @@ module engine
         end
 
         CHUNK_WAIT: begin
-          if (chunk_done) begin
-            chunk_saturated_flag[sweep_chunk] <= chunk_saturated;
+          if (chunk_finished) begin
+            chunk_saturated_flag[sweep_chunk] <= chunk_flagged;
             chunk_swept_flag[sweep_chunk] <= 1'b1;
             chunk_history[sweep_chunk] <= 1'b1;
             if (sweep_chunk == 5'd31) begin
@@ -682,7 +847,8 @@ module engine
     end
   end
 
-  // register slave
+  // register slave; a request is decoded in the cycle after it is taken and
+  // answered from registers in the cycle after that, or later for memories
   assign offset = reg_addr[15:0] - CHANNEL_BASE[15:0];
   assign in_channel = reg_addr[31:16] == CHANNEL_BASE[31:16];
   assign in_store = reg_addr[31:16] == STORE_BASE[31:16];
@@ -691,14 +857,65 @@ module engine
   assign record_taken = state == TAKE && !record_flags[0] && !record_flags[1];
   assign ts_taken = record_taken && ts_select;
   assign snapshot_taken = record_taken && snapshot_request && store_state == STORE_FREE && !sweep_active;
-  assign store_rd_en = reg_req && !reg_we && in_store && store_readable;
-  assign store_rd_addr = reg_addr[15:2];
 
   function automatic logic [10:0] limit_records(input logic [31:0] value);
     if (value == 32'd0) return 11'd1;
     if (value > 32'd896) return 11'd896;
     return value[10:0];
   endfunction
+
+  typedef enum logic [2:0] {ACCESS_ERROR, ACCESS_REGISTER, ACCESS_CHUNK, ACCESS_LOG, ACCESS_TIMESTAMP,
+                            ACCESS_STORE} access_t;
+
+  logic        access;
+  access_t     access_kind;
+  logic [9:0]  access_offset;
+  logic        access_refused;
+  logic [31:0] chunk_word;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      access <= 1'b0;
+      store_read <= 1'b0;
+    end else begin
+      access <= reg_req;
+      store_read <= reg_req && !reg_we && in_store && store_readable;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    access_offset <= offset[9:0];
+    if (in_timestamps) begin
+      access_kind <= ACCESS_TIMESTAMP;
+      access_refused <= reg_we || !ts_complete || reg_addr[15:3] >= ts_count;
+    end else if (in_store) begin
+      access_kind <= ACCESS_STORE;
+      access_refused <= reg_we || !store_readable;
+    end else if (!in_channel) begin
+      access_kind <= ACCESS_ERROR;
+      access_refused <= 1'b1;
+    end else if (offset >= RECLOG_DATA_OFFSET[15:0] && offset < RECLOG_DATA_OFFSET[15:0] + 16'h40) begin
+      access_kind <= ACCESS_LOG;
+      access_refused <= reg_we;
+    end else if (offset >= CHUNK_OFFSET[15:0] && offset < CHUNK_OFFSET[15:0] + 16'h200) begin
+      access_kind <= ACCESS_CHUNK;
+      access_refused <= reg_we;
+    end else begin
+      access_kind <= ACCESS_REGISTER;
+      access_refused <= offset[15:10] != 6'd0;
+    end
+
+    if (!chunk_history[offset[8:4]]) chunk_word <= '0;
+    else begin
+      unique case (offset[3:2])
+        2'd0: chunk_word <= chunk_header_first[offset[8:4]];
+        2'd1: chunk_word <= chunk_last[offset[8:4]];
+        2'd2: chunk_word <= chunk_count[offset[8:4]];
+        default: chunk_word <= {14'b0, chunk_swept_flag[offset[8:4]], chunk_saturated_flag[offset[8:4]],
+                                chunk_generation[offset[8:4]]};
+      endcase
+    end
+  end
 
   logic [23:0] stage_ui_period;
   logic [16:0] stage_kp, stage_ki_mant;
@@ -750,141 +967,122 @@ module engine
       if (ts_taken) ts_select <= 1'b0;
       if (snapshot_taken) snapshot_request <= 1'b0;
 
-      // timestamp data arrives one cycle after the read
+      // timestamp and record log words are registered once after their memory
       if (ts_read_pending) begin
         reg_ack <= 1'b1;
         ts_read_pending <= 1'b0;
-        if (ts_read_word) reg_rdata <= {{20{ts_read_bank ? ts_read_odd[11] : ts_read_even[11]}},
-                                        ts_read_bank ? ts_read_odd[11:0] : ts_read_even[11:0]};
-        else reg_rdata <= ts_read_bank ? {ts_read_odd[35], 8'b0, ts_read_odd[34:12]}
-                                       : {ts_read_even[35], 8'b0, ts_read_even[34:12]};
+        if (ts_read_word) reg_rdata <= {{20{ts_read_bank ? ts_word_odd[11] : ts_word_even[11]}},
+                                        ts_read_bank ? ts_word_odd[11:0] : ts_word_even[11:0]};
+        else reg_rdata <= ts_read_bank ? {ts_word_odd[35], 8'b0, ts_word_odd[34:12]}
+                                       : {ts_word_even[35], 8'b0, ts_word_even[34:12]};
       end
 
-      // record log data arrives one cycle after the read
       if (log_read_pending) begin
         reg_ack <= 1'b1;
-        reg_rdata <= log_read_empty ? 32'h0 : log_read;
+        reg_rdata <= log_read_empty ? 32'h0 : log_read_data;
         log_read_pending <= 1'b0;
       end
 
-      // store data arrives two cycles after the read
+      // store words reach this end three cycles after the access
       if (store_read_pending) begin
         store_read_delay <= store_read_delay + 2'd1;
-        if (store_read_delay == 2'd1) begin
+        if (store_read_delay == 2'd2) begin
           reg_ack <= 1'b1;
-          reg_rdata <= {13'b0, store_rd_data};
+          reg_rdata <= {13'b0, store_word};
           store_read_pending <= 1'b0;
         end
       end
 
-      if (reg_req) begin
-        if (in_timestamps) begin
-          if (reg_we || !ts_complete || reg_addr[15:3] >= ts_count) begin
-            reg_ack <= 1'b1;
-            reg_err <= 1'b1;
-          end else begin
+      if (access && access_refused) begin
+        reg_ack <= 1'b1;
+        reg_err <= 1'b1;
+        if (access_kind == ACCESS_REGISTER) reg_rdata <= '0;
+      end else if (access) begin
+        unique case (access_kind)
+          ACCESS_TIMESTAMP: begin
             ts_read_pending <= 1'b1;
-            ts_read_word <= reg_addr[2];
-            ts_read_bank <= reg_addr[3];
+            ts_read_word <= access_offset[2];
+            ts_read_bank <= access_offset[3];
           end
-        end else if (in_store) begin
-          if (reg_we || !store_readable) begin
-            reg_ack <= 1'b1;
-            reg_err <= 1'b1;
-          end else begin
+          ACCESS_STORE: begin
             store_read_pending <= 1'b1;
             store_read_delay <= '0;
           end
-        end else if (!in_channel) begin
-          reg_ack <= 1'b1;
-          reg_err <= 1'b1;
-        end else if (offset >= RECLOG_DATA_OFFSET[15:0] && offset < RECLOG_DATA_OFFSET[15:0] + 16'h40) begin
-          if (reg_we) begin
-            reg_ack <= 1'b1;
-            reg_err <= 1'b1;
-          end else begin
+          ACCESS_LOG: begin
             log_read_pending <= 1'b1;
             log_read_empty <= log_count == 5'd0;
           end
-        end else if (offset >= CHUNK_OFFSET[15:0] && offset < CHUNK_OFFSET[15:0] + 16'h200) begin
-          reg_ack <= 1'b1;
-          if (reg_we) reg_err <= 1'b1;
-          else if (!chunk_history[offset[8:4]]) reg_rdata <= '0;
-          else begin
-            unique case (offset[3:2])
-              2'd0: reg_rdata <= chunk_header_first[offset[8:4]];
-              2'd1: reg_rdata <= chunk_last[offset[8:4]];
-              2'd2: reg_rdata <= chunk_count[offset[8:4]];
-              default: reg_rdata <= {14'b0, chunk_swept_flag[offset[8:4]], chunk_saturated_flag[offset[8:4]],
-                                     chunk_generation[offset[8:4]]};
+          ACCESS_CHUNK: begin
+            reg_ack <= 1'b1;
+            reg_rdata <= chunk_word;
+          end
+          default: begin
+            reg_ack <= 1'b1;
+            reg_rdata <= '0;
+            unique case ({22'h0, access_offset})
+              CH_UI_PERIOD: if (reg_we) stage_ui_period <= reg_wdata[23:0]; else reg_rdata <= {8'b0, stage_ui_period};
+              CH_KP: if (reg_we) stage_kp <= reg_wdata[16:0]; else reg_rdata <= {15'b0, stage_kp};
+              CH_KI: begin
+                if (reg_we) begin
+                  stage_ki_mant <= reg_wdata[16:0];
+                  stage_ki_exp <= reg_wdata[27:24];
+                end else reg_rdata <= {4'b0, stage_ki_exp, 7'b0, stage_ki_mant};
+              end
+              CH_NU_LIMIT: if (reg_we) stage_nu_limit <= reg_wdata[15:0]; else reg_rdata <= {16'b0, stage_nu_limit};
+              CH_EDGE: begin
+                if (reg_we) begin
+                  stage_edge_threshold <= reg_wdata[7:0];
+                  stage_edge_hysteresis <= reg_wdata[14:8];
+                end else reg_rdata <= {17'b0, stage_edge_hysteresis, stage_edge_threshold};
+              end
+              CH_SETTLE: if (reg_we) stage_settle <= reg_wdata[15:0]; else reg_rdata <= {16'b0, stage_settle};
+              CH_DECISION_PHASE: begin
+                if (reg_we) stage_decision_phase <= reg_wdata[5:0];
+                else reg_rdata <= {26'b0, stage_decision_phase};
+              end
+              CH_FFE_PRE: if (reg_we) stage_ffe_pre <= reg_wdata[15:0]; else reg_rdata <= {16'b0, stage_ffe_pre};
+              CH_FFE_MAIN: if (reg_we) stage_ffe_main <= reg_wdata[15:0]; else reg_rdata <= {16'b0, stage_ffe_main};
+              CH_FFE_POST: if (reg_we) stage_ffe_post <= reg_wdata[15:0]; else reg_rdata <= {16'b0, stage_ffe_post};
+              CH_DFE1: if (reg_we) stage_dfe1 <= reg_wdata[15:0]; else reg_rdata <= {16'b0, stage_dfe1};
+              CH_DFE2: if (reg_we) stage_dfe2 <= reg_wdata[15:0]; else reg_rdata <= {16'b0, stage_dfe2};
+              CH_SLICER: if (reg_we) stage_slicer <= reg_wdata[15:0]; else reg_rdata <= {16'b0, stage_slicer};
+              CH_AMPLITUDE: begin
+                if (reg_we) begin
+                  stage_amplitude_offset <= reg_wdata[15:0];
+                  stage_amplitude_shift <= reg_wdata[19:16];
+                end else reg_rdata <= {12'b0, stage_amplitude_shift, stage_amplitude_offset};
+              end
+              CH_EYE_RECORDS: begin
+                if (reg_we) stage_eye_records <= limit_records(reg_wdata);
+                else reg_rdata <= {21'b0, stage_eye_records};
+              end
+              CH_TS_SELECT: if (reg_we) ts_select <= reg_wdata[0]; else reg_rdata <= {31'b0, ts_select};
+              CH_COMMIT: if (reg_we) commit_write <= reg_wdata[0]; else reg_rdata <= {generation, 15'b0, pending};
+              CH_ENGINE_CTRL: begin
+                if (reg_we) begin
+                  engine_enable <= reg_wdata[0];
+                  snapshot_request <= reg_wdata[1];
+                end else reg_rdata <= {30'b0, snapshot_request, engine_enable};
+              end
+              CH_ENGINE_STATUS: begin
+                if (!reg_we) reg_rdata <= {25'b0, eyes_saturated[1], eyes_saturated[0],
+                                   state != IDLE && state != CHUNK_WAIT, pending, sweep_due, store_state};
+              end
+              CH_RECORDS_PROCESSED: if (!reg_we) reg_rdata <= records_processed;
+              CH_RECORDS_UNBINNED: if (!reg_we) reg_rdata <= records_unbinned;
+              CH_SWEEP_WAITS: if (!reg_we) reg_rdata <= sweep_waits;
+              CH_SWEEPS_DONE: if (!reg_we) reg_rdata <= sweeps_done;
+              CH_RECORDS_SKIPPED: if (!reg_we) reg_rdata <= records_skipped;
+              CH_STORE_RELEASE: if (reg_we) store_release <= reg_wdata[0];
+              CH_RECLOG_COUNT: if (!reg_we) reg_rdata <= {27'b0, log_count};
+              CH_RECLOG_POP: if (reg_we) log_pop <= reg_wdata[0];
+              CH_RECLOG_DROPPED: if (!reg_we) reg_rdata <= log_dropped;
+              CH_TS_STATUS: if (!reg_we) reg_rdata <= {17'b0, ts_complete, ts_overflow, ts_count};
+              CH_TS_RECORD: if (!reg_we) reg_rdata <= ts_record;
+              default: reg_err <= 1'b1;
             endcase
           end
-        end else begin
-          reg_ack <= 1'b1;
-          reg_rdata <= '0;
-          unique case ({16'h0, offset})
-            CH_UI_PERIOD: if (reg_we) stage_ui_period <= reg_wdata[23:0]; else reg_rdata <= {8'b0, stage_ui_period};
-            CH_KP: if (reg_we) stage_kp <= reg_wdata[16:0]; else reg_rdata <= {15'b0, stage_kp};
-            CH_KI: begin
-              if (reg_we) begin
-                stage_ki_mant <= reg_wdata[16:0];
-                stage_ki_exp <= reg_wdata[27:24];
-              end else reg_rdata <= {4'b0, stage_ki_exp, 7'b0, stage_ki_mant};
-            end
-            CH_NU_LIMIT: if (reg_we) stage_nu_limit <= reg_wdata[15:0]; else reg_rdata <= {16'b0, stage_nu_limit};
-            CH_EDGE: begin
-              if (reg_we) begin
-                stage_edge_threshold <= reg_wdata[7:0];
-                stage_edge_hysteresis <= reg_wdata[14:8];
-              end else reg_rdata <= {17'b0, stage_edge_hysteresis, stage_edge_threshold};
-            end
-            CH_SETTLE: if (reg_we) stage_settle <= reg_wdata[15:0]; else reg_rdata <= {16'b0, stage_settle};
-            CH_DECISION_PHASE: begin
-              if (reg_we) stage_decision_phase <= reg_wdata[5:0];
-              else reg_rdata <= {26'b0, stage_decision_phase};
-            end
-            CH_FFE_PRE: if (reg_we) stage_ffe_pre <= reg_wdata[15:0]; else reg_rdata <= {16'b0, stage_ffe_pre};
-            CH_FFE_MAIN: if (reg_we) stage_ffe_main <= reg_wdata[15:0]; else reg_rdata <= {16'b0, stage_ffe_main};
-            CH_FFE_POST: if (reg_we) stage_ffe_post <= reg_wdata[15:0]; else reg_rdata <= {16'b0, stage_ffe_post};
-            CH_DFE1: if (reg_we) stage_dfe1 <= reg_wdata[15:0]; else reg_rdata <= {16'b0, stage_dfe1};
-            CH_DFE2: if (reg_we) stage_dfe2 <= reg_wdata[15:0]; else reg_rdata <= {16'b0, stage_dfe2};
-            CH_SLICER: if (reg_we) stage_slicer <= reg_wdata[15:0]; else reg_rdata <= {16'b0, stage_slicer};
-            CH_AMPLITUDE: begin
-              if (reg_we) begin
-                stage_amplitude_offset <= reg_wdata[15:0];
-                stage_amplitude_shift <= reg_wdata[19:16];
-              end else reg_rdata <= {12'b0, stage_amplitude_shift, stage_amplitude_offset};
-            end
-            CH_EYE_RECORDS: begin
-              if (reg_we) stage_eye_records <= limit_records(reg_wdata);
-              else reg_rdata <= {21'b0, stage_eye_records};
-            end
-            CH_TS_SELECT: if (reg_we) ts_select <= reg_wdata[0]; else reg_rdata <= {31'b0, ts_select};
-            CH_COMMIT: if (reg_we) commit_write <= reg_wdata[0]; else reg_rdata <= {generation, 15'b0, pending};
-            CH_ENGINE_CTRL: begin
-              if (reg_we) begin
-                engine_enable <= reg_wdata[0];
-                snapshot_request <= reg_wdata[1];
-              end else reg_rdata <= {30'b0, snapshot_request, engine_enable};
-            end
-            CH_ENGINE_STATUS: begin
-              if (!reg_we) reg_rdata <= {25'b0, eye_saturated[1], eye_saturated[0],
-                                 state != IDLE && state != CHUNK_WAIT, pending, sweep_due, store_state};
-            end
-            CH_RECORDS_PROCESSED: if (!reg_we) reg_rdata <= records_processed;
-            CH_RECORDS_UNBINNED: if (!reg_we) reg_rdata <= records_unbinned;
-            CH_SWEEP_WAITS: if (!reg_we) reg_rdata <= sweep_waits;
-            CH_SWEEPS_DONE: if (!reg_we) reg_rdata <= sweeps_done;
-            CH_RECORDS_SKIPPED: if (!reg_we) reg_rdata <= records_skipped;
-            CH_STORE_RELEASE: if (reg_we) store_release <= reg_wdata[0];
-            CH_RECLOG_COUNT: if (!reg_we) reg_rdata <= {27'b0, log_count};
-            CH_RECLOG_POP: if (reg_we) log_pop <= reg_wdata[0];
-            CH_RECLOG_DROPPED: if (!reg_we) reg_rdata <= log_dropped;
-            CH_TS_STATUS: if (!reg_we) reg_rdata <= {17'b0, ts_complete, ts_overflow, ts_count};
-            CH_TS_RECORD: if (!reg_we) reg_rdata <= ts_record;
-            default: reg_err <= 1'b1;
-          endcase
-        end
+        endcase
       end
     end
   end

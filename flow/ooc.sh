@@ -15,6 +15,6 @@ tee -q -o $out/stat.txt stat
 status=0
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json "$out/$unit.json" \
   --out-of-context --freq "$frequency" --placer static --seed "$seed" \
-  --report "$out/report.json" -l "$out/nextpnr.log" -q || status=$?
+  --report "$out/report.json" --sdf "$out/$unit.sdf" -l "$out/nextpnr.log" -q || status=$?
 echo "$status" > "$out/nextpnr.rc"
 [ -s "$out/report.json" ]

@@ -1,5 +1,5 @@
 module back_collect #(
-  parameter int DELAY = 7
+  parameter int DELAY = 8
 ) (
   input  logic                      clk,
   input  logic                      rst,

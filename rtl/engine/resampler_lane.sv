@@ -36,11 +36,12 @@ module resampler_lane (
   logic [4:0][7:0]          by_two;
   logic [3:0][7:0]          taps;
 
-  // center tap, tap differences and coefficients, which the multipliers
-  // register at their inputs
-  logic                     tap_valid;
-  logic [1:0]               tap_entry;
-  logic signed [7:0]        center [3];
+  // center tap, tap differences and coefficients, registered in the fabric
+  // and again at the multiplier inputs, because the multipliers sit in their
+  // own rows away from the lane
+  logic                     tap_valid, operand_valid;
+  logic [1:0]               tap_entry, operand_entry;
+  logic signed [7:0]        center [4];
   logic signed [8:0]        slope [3];
   logic signed [11:0]       coefficient [3];
 
@@ -58,6 +59,7 @@ module resampler_lane (
     if (rst) begin
       group_valid <= 1'b0;
       tap_valid <= 1'b0;
+      operand_valid <= 1'b0;
       raw_valid <= 1'b0;
       product_valid <= 1'b0;
       pair_valid <= 1'b0;
@@ -65,7 +67,8 @@ module resampler_lane (
     end else begin
       group_valid <= fire;
       tap_valid <= group_valid;
-      raw_valid <= tap_valid;
+      operand_valid <= tap_valid;
+      raw_valid <= operand_valid;
       product_valid <= raw_valid;
       pair_valid <= product_valid;
       y_valid <= pair_valid;
@@ -86,16 +89,22 @@ module resampler_lane (
 
     tap_entry <= group_entry;
     center[0] <= taps[1];
+    for (int n = 0; n < 3; n++) begin
+      slope[n] <= 9'($signed(taps[outer(n)])) - 9'($signed(taps[1]));
+      coefficient[n] <= candidate[group_high][n];
+    end
 
-    raw_entry <= tap_entry;
+    operand_entry <= tap_entry;
     center[1] <= center[0];
-    product_entry <= raw_entry;
+    raw_entry <= operand_entry;
     center[2] <= center[1];
+    product_entry <= raw_entry;
+    center[3] <= center[2];
 
     // the rounding constant of (sum + 16) >>> 5 rides in the low bits of 1024 x1
     pair_entry <= product_entry;
     pair_sum[0] <= product[0] + product[1];
-    pair_sum[1] <= product[2] + WIDTH'($signed({center[2], 10'd16}));
+    pair_sum[1] <= product[2] + WIDTH'($signed({center[3], 10'd16}));
 
     y_entry <= pair_entry;
     y <= 16'(sum >>> 5);
@@ -108,8 +117,6 @@ module resampler_lane (
   assign sum = pair_sum[0] + pair_sum[1];
 
   for (genvar n = 0; n < 3; n++) begin : g_product
-    assign slope[n] = 9'($signed(taps[outer(n)])) - 9'($signed(taps[1]));
-    assign coefficient[n] = candidate[group_high][n];
     assign product[n] = WIDTH'(full_product[n]);
 
     registered_product #(.A_WIDTH(9), .B_WIDTH(12)) u_product (

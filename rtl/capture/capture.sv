@@ -43,6 +43,13 @@ module capture
   output logic [7:0]  word_count,
   output logic        channel_synchronized,
 
+  // trigger times to and from the other channel
+  output logic        trigger_out_valid,
+  input  logic        trigger_out_ready,
+  output logic [47:0] trigger_out_time,
+  input  logic        trigger_in_valid,
+  input  logic [47:0] trigger_in_time,
+
   // control domain events
   input  logic        clk_control,
   input  logic        rst_control,
@@ -200,7 +207,7 @@ module capture
   // gets time 8
   logic [15:0][7:0] window_delayed_2;
   logic [7:0][7:0]  aligned;
-  logic [47:0]      time_base;
+  logic [47:0]      time_base, time_next;
   logic             hit_1;
 
   always_ff @(posedge clk) begin
@@ -218,15 +225,19 @@ module capture
       if (hit_1)
         time_base <= 48'd8;
       else
-        time_base <= time_base + 48'd8;
+        time_base <= time_next;
     end
 
+  assign time_next  = time_base + 48'd8;
   assign word_count = time_base[10:3];
 
   // settings
   logic        records_enabled, auto_resync;
   logic [11:0] record_blocks;
   logic [23:0] record_interval;
+  logic [1:0]  trigger_mode;
+  logic        event_enabled, falling_slope;
+  logic [7:0]  trigger_level;
 
   // words to the next start point, a multiple of the interval in the time
   // base; an interval change finds the remainder of a word index 48 words
@@ -234,9 +245,10 @@ module capture
   localparam int DIVIDE_LEAD = 48;
 
   logic        interval_changed;
-  logic [23:0] interval_less_one;
+  logic [23:0] interval_less_one, interval_less_two, interval_less_four;
   logic        phase_valid;
   logic [23:0] countdown;
+  logic        countdown_zero;
   logic        dividing;
   logic [5:0]  divide_step;
   logic [44:0] dividend;
@@ -253,6 +265,7 @@ module capture
     if (rst_datapath) begin
       phase_valid <= 1'b0;
       countdown   <= '0;
+      countdown_zero <= 1'b1;
       dividing    <= 1'b0;
       divide_step <= '0;
       dividend    <= '0;
@@ -261,6 +274,7 @@ module capture
     end else if (hit_1) begin
       phase_valid <= 1'b1;
       countdown   <= interval_less_one;
+      countdown_zero <= interval_less_one == '0;
       dividing    <= 1'b0;
     end else if (interval_changed && channel_synchronized) begin
       phase_valid <= 1'b0;
@@ -280,14 +294,290 @@ module capture
         dividing    <= 1'b0;
         phase_valid <= 1'b1;
         countdown   <= reload;
+        countdown_zero <= reload == '0;
       end
-    end else if (phase_valid)
-      countdown <= countdown == '0 ? interval_less_one : countdown - 24'd1;
+    end else if (phase_valid) begin
+      countdown      <= countdown == '0 ? interval_less_one : countdown - 24'd1;
+      countdown_zero <= countdown == '0 ? interval_less_one == '0 : countdown == 24'd1;
+    end
 
-  // record start marks, taken where the word enters the delay
+  // free-running start marks, taken where the word enters the delay
+  logic free_running, leader, follower;
   logic start_mark;
 
-  assign start_mark = channel_synchronized && records_enabled && phase_valid && !hit_1 && countdown == '0;
+  assign leader       = trigger_mode == 2'd1;
+  assign follower     = trigger_mode == 2'd2;
+  assign free_running = !leader && !follower;
+
+  assign start_mark = free_running && channel_synchronized && records_enabled && phase_valid && !hit_1
+                      && countdown_zero;
+
+  // a word has a valid time from the second cycle after the alignment hit
+  logic word_valid, word_valid_1, triggers_allowed;
+
+  assign word_valid       = channel_synchronized && !hit_1;
+  assign triggers_allowed = word_valid && records_enabled;
+
+  always_ff @(posedge clk or posedge rst_datapath)
+    if (rst_datapath)
+      word_valid_1 <= 1'b0;
+    else
+      word_valid_1 <= word_valid;
+
+  // event trigger: level compare of the word entering the delay, then the
+  // first crossing against the sample before it; the sample before is
+  // compared again with the level of the new word, so a change of the level
+  // makes no crossing
+  logic [7:0]  level_reached, level_reached_1, crossing;
+  logic [7:0]  last_sample;
+  logic        last_level_reached;
+  logic        event_armed_1, fire_1;
+  logic [44:0] own_time_1, own_time_2;
+  logic        fire_request;
+  logic [2:0]  first_crossing, own_position_2;
+  logic        own_2;
+
+  always_comb
+    for (int i = 0; i < 8; i++)
+      level_reached[i] = $signed(aligned[i]) >= $signed(trigger_level);
+
+  logic [7:0] level_before;
+
+  assign level_before = {level_reached_1[6:0], last_level_reached};
+  assign crossing     = falling_slope ? level_before & ~level_reached_1 : ~level_before & level_reached_1;
+
+  always_comb begin
+    first_crossing = '0;
+    for (int i = 7; i >= 0; i--)
+      if (crossing[i])
+        first_crossing = 3'(i);
+  end
+
+  always_ff @(posedge clk) begin
+    level_reached_1    <= level_reached;
+    last_sample        <= aligned[7];
+    last_level_reached <= $signed(last_sample) >= $signed(trigger_level);
+    own_time_1         <= time_base[47:3];
+    own_time_2         <= own_time_1;
+    own_position_2     <= fire_1 ? 3'd0 : first_crossing;
+  end
+
+  always_ff @(posedge clk or posedge rst_datapath)
+    if (rst_datapath) begin
+      event_armed_1 <= 1'b0;
+      fire_1        <= 1'b0;
+      own_2         <= 1'b0;
+    end else begin
+      event_armed_1 <= leader && event_enabled && triggers_allowed && word_valid_1;
+      fire_1        <= leader && triggers_allowed && fire_request;
+      own_2         <= fire_1 || (event_armed_1 && crossing != '0);
+    end
+
+  // received time less the time of the word that enters the delay in the
+  // next cycle, split so that each carry chain is about half the width
+  logic [47:0] received_time;
+  logic        received_1, received_2, received_allowed_1, received_allowed_2;
+  logic        difference_borrow;
+  logic [23:0] difference_low;
+  logic [20:0] difference_high;
+
+  always_ff @(posedge clk) begin
+    if (trigger_in_valid)
+      received_time <= trigger_in_time;
+    {difference_borrow, difference_low} <= {1'b0, received_time[26:3]} - {1'b0, time_next[26:3]};
+    difference_high <= received_time[47:27] - time_next[47:27];
+  end
+
+  always_ff @(posedge clk or posedge rst_datapath)
+    if (rst_datapath) begin
+      received_1         <= 1'b0;
+      received_2         <= 1'b0;
+      received_allowed_1 <= 1'b0;
+      received_allowed_2 <= 1'b0;
+    end else begin
+      received_1         <= trigger_in_valid;
+      received_2         <= received_1;
+      received_allowed_1 <= triggers_allowed;
+      received_allowed_2 <= received_allowed_1;
+    end
+
+  // candidate of the cycle before the decision; words count from the word
+  // entering the delay now, an own start being 2 words back, and the
+  // holdoff is judged for both outcomes of the decision that is being made
+  // now
+  localparam logic [26:0] HOLDOFF_FLOOR = 27'h4000000;
+
+  logic              high_zero, high_ones, received_negative, received_sign, received_late, received_early;
+  logic signed [26:0] received_words, holdoff_words;
+  logic              candidate_valid, candidate_own, candidate_inside;
+
+  assign high_zero = difference_borrow ? difference_high == 21'd1 : difference_high == '0;
+  assign high_ones = difference_borrow ? difference_high == '0 : difference_high == '1;
+  assign received_negative = difference_high[20] ^ (difference_borrow && difference_high[19:0] == '0);
+
+  // inside the window the high part less the borrow is 0 or -1, so its
+  // sign is bit 0 against the borrow; outside it the time is discarded and
+  // the words do not matter
+  assign received_sign  = difference_high[0] ^ difference_borrow;
+  assign received_words = {{3{received_sign}}, difference_low};
+
+  assign received_late     = received_negative
+                             && !(high_ones && received_words[23:5] == '1 && received_words[4:0] >= 5'd2);
+  assign received_early    = !received_negative && !(high_zero && received_words[23:0] < interval_less_one);
+
+  assign candidate_own    = own_2 && leader;
+  assign candidate_valid  = candidate_own || (received_2 && follower);
+  assign candidate_inside = candidate_own || received_sign || received_words[23:1] == '0;
+
+  // the judgement in the order of the specification, all but the holdoff
+  logic              candidate_allowed;
+  logic              decision_valid, decision_own, decision_go, decision_unsync, decision_late, decision_early;
+  logic              decision_inside, decision_clear, decision_clear_after;
+  logic [23:0]       decision_words;
+  logic signed [26:0] decision_reach;
+  logic [47:0]       decision_time;
+
+  assign candidate_allowed = (candidate_own || received_allowed_2) && triggers_allowed;
+
+  always_ff @(posedge clk) begin
+    decision_own         <= candidate_own;
+    decision_go          <= candidate_allowed && (candidate_own || (!received_late && !received_early));
+    decision_unsync      <= !candidate_own && !candidate_allowed;
+    decision_late        <= !candidate_own && candidate_allowed && received_late;
+    decision_early       <= !candidate_own && candidate_allowed && !received_late && received_early;
+    decision_inside      <= candidate_inside;
+    decision_clear       <= candidate_own ? holdoff_words <= -27'sd2 : received_words >= holdoff_words;
+    decision_clear_after <= candidate_own ? decision_reach <= -27'sd3 : received_words > decision_reach;
+    decision_words       <= candidate_own ? 24'hFFFFFE : received_words[23:0];
+    decision_reach       <= candidate_own ? $signed({3'd0, interval_less_four})
+                                          : received_words + $signed({3'd0, interval_less_two});
+    decision_time        <= candidate_own ? {own_time_2, own_position_2} : received_time;
+  end
+
+  // decision; its counts, the trigger time and the send follow a cycle later
+  logic judged, accepted_last, holdoff_clear, accept;
+  logic sending, skipped, discarded_unsync, discarded_late, discarded_early;
+  logic [47:0] decided_time;
+
+  assign judged        = decision_valid && (decision_own ? leader : follower);
+  assign holdoff_clear = accepted_last ? decision_clear_after : decision_clear;
+  assign accept        = judged && decision_go && holdoff_clear;
+
+  assign trigger_out_valid = sending;
+  assign trigger_out_time  = {decided_time[47:3], 3'd0};
+
+  always_ff @(posedge clk)
+    decided_time <= decision_time;
+
+  always_ff @(posedge clk or posedge rst_datapath)
+    if (rst_datapath) begin
+      sending          <= 1'b0;
+      skipped          <= 1'b0;
+      discarded_unsync <= 1'b0;
+      discarded_late   <= 1'b0;
+      discarded_early  <= 1'b0;
+    end else begin
+      sending          <= accept && decision_own;
+      skipped          <= judged && decision_go && !holdoff_clear;
+      discarded_unsync <= judged && decision_unsync;
+      discarded_late   <= judged && decision_late;
+      discarded_early  <= judged && decision_early;
+    end
+
+  // holdoff end in words from the word entering now, held at the floor once
+  // far in the past, so the first start after a synchronization passes
+  always_ff @(posedge clk or posedge rst_datapath)
+    if (rst_datapath) begin
+      decision_valid <= 1'b0;
+      accepted_last  <= 1'b0;
+      holdoff_words  <= HOLDOFF_FLOOR;
+    end else begin
+      decision_valid <= candidate_valid;
+      accepted_last  <= accept;
+      if (!word_valid)
+        holdoff_words <= HOLDOFF_FLOOR;
+      else if (accept)
+        holdoff_words <= decision_reach;
+      else if (start_mark)
+        holdoff_words <= $signed({3'd0, interval_less_one});
+      else if (holdoff_words[26:25] != 2'b10)
+        holdoff_words <= holdoff_words - 27'sd1;
+    end
+
+  // accepted start waiting for its word: a word already inside the delay
+  // begins by count, and a later word is marked when it enters, as a
+  // free-running start is
+  logic        inside_new, inside_armed, inside_begin;
+  logic [4:0]  inside_count;
+  logic        future_armed;
+  logic [23:0] future_count;
+  logic        future_due, inside_mark, entry_mark, trigger_mark;
+
+  assign inside_mark  = inside_new && records_enabled;
+  assign entry_mark   = future_due && word_valid && records_enabled;
+  assign trigger_mark = inside_mark || entry_mark;
+
+  always_ff @(posedge clk or posedge rst_datapath)
+    if (rst_datapath) begin
+      inside_new   <= 1'b0;
+      inside_armed <= 1'b0;
+      inside_count <= '0;
+      inside_begin <= 1'b0;
+      future_armed <= 1'b0;
+      future_count <= '0;
+      future_due   <= 1'b0;
+    end else begin
+      inside_new   <= accept && decision_inside;
+      inside_begin <= inside_armed && inside_count == '0;
+      if (accept && decision_inside) begin
+        inside_armed <= 1'b1;
+        inside_count <= decision_words[4:0] + 5'd30;
+      end else if (inside_armed) begin
+        inside_count <= inside_count - 5'd1;
+        if (inside_count == '0)
+          inside_armed <= 1'b0;
+      end
+
+      // the word enters when the count reaches 2, flagged a cycle ahead
+      if (accept && !decision_inside) begin
+        future_armed <= 1'b1;
+        future_count <= decision_words[23:0];
+        future_due   <= decision_words[23:0] == 24'd2;
+      end else if (!word_valid || future_due) begin
+        future_armed <= 1'b0;
+        future_due   <= 1'b0;
+      end else begin
+        future_count <= future_count - 24'd1;
+        future_due   <= future_armed && future_count == 24'd3;
+      end
+    end
+
+  // trigger time and counts
+  logic [47:0] trigger_time;
+  logic [31:0] holdoff_skips, late_discards, early_discards, unsync_discards, unsent_triggers;
+
+  always_ff @(posedge clk or posedge rst_datapath)
+    if (rst_datapath) begin
+      trigger_time    <= '0;
+      holdoff_skips   <= '0;
+      late_discards   <= '0;
+      early_discards  <= '0;
+      unsync_discards <= '0;
+      unsent_triggers <= '0;
+    end else begin
+      if (accepted_last)
+        trigger_time <= decided_time;
+      if (skipped)
+        holdoff_skips <= holdoff_skips + 32'd1;
+      if (discarded_late)
+        late_discards <= late_discards + 32'd1;
+      if (discarded_early)
+        early_discards <= early_discards + 32'd1;
+      if (discarded_unsync)
+        unsync_discards <= unsync_discards + 32'd1;
+      if (sending && !trigger_out_ready)
+        unsent_triggers <= unsent_triggers + 32'd1;
+    end
 
   // buffer held and record being written; a record is announced when its
   // start is marked, so the owner knows of it before the first word is
@@ -302,12 +592,13 @@ module capture
   logic        start_pending, end_pending;
   logic        record_marks, record_begins, record_ends, record_aborts;
   logic        skip_start;
+  logic        announced_inside;
   logic        delayed_start;
   logic [63:0] delayed_word;
 
-  assign record_marks  = start_mark && link_up && holding && !announced && !writing && !end_pending;
-  assign skip_start    = start_mark && !record_marks;
-  assign record_begins = delayed_start && announced;
+  assign record_marks  = (start_mark || trigger_mark) && link_up && holding && !announced && !writing && !end_pending;
+  assign skip_start    = (start_mark || trigger_mark) && !record_marks;
+  assign record_begins = announced && (announced_inside ? inside_begin : delayed_start);
   assign record_ends   = writing && write_address == write_last;
   assign record_aborts = writing && !records_enabled && !record_ends;
 
@@ -330,7 +621,7 @@ module capture
     end
 
   always_ff @(posedge clk)
-    delay_memory[delay_index] <= {record_marks, aligned};
+    delay_memory[delay_index] <= {record_marks && !inside_mark, aligned};
 
   always_ff @(posedge clk or posedge rst_datapath)
     if (rst_datapath)
@@ -372,6 +663,7 @@ module capture
       holding         <= 1'b0;
       requested       <= 1'b0;
       announced       <= 1'b0;
+      announced_inside <= 1'b0;
       writing         <= 1'b0;
       buffer          <= 1'b0;
       write_address   <= '0;
@@ -409,7 +701,8 @@ module capture
 
         if (record_marks) begin
           announced       <= 1'b1;
-          record_start    <= time_base;
+          announced_inside <= inside_mark;
+          record_start    <= inside_mark ? {decided_time[47:3], 3'd0} : time_base;
           record_length   <= record_blocks;
           record_flags    <= '0;
           start_pending   <= 1'b1;
@@ -489,7 +782,7 @@ module capture
 
   // registers
   logic        clock_stopped;
-  logic [15:0] time_high;
+  logic [15:0] time_high, trigger_time_high;
   logic [11:0] blocks_limited;
   logic [23:0] interval_raised;
   logic        access;
@@ -497,6 +790,7 @@ module capture
   assign access         = reg_req && !rst_datapath;
   assign blocks_limited = reg_wdata[11:0] < 12'd16 ? 12'd16 : reg_wdata[11:0] > 12'd3072 ? 12'd3072 : reg_wdata[11:0];
   assign interval_raised = reg_wdata[23:0] < 24'(RECORD_INTERVAL_MIN) ? 24'(RECORD_INTERVAL_MIN) : reg_wdata[23:0];
+  assign fire_request   = access && reg_we && reg_addr[11:0] == CH_TRIGGER_FIRE[11:0] && reg_wdata[0];
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -505,16 +799,25 @@ module capture
       record_blocks    <= RESET_RECORD_BLOCKS[11:0];
       record_interval  <= RESET_RECORD_INTERVAL[23:0] < 24'(RECORD_INTERVAL_MIN) ? 24'(RECORD_INTERVAL_MIN)
                                                                                : RESET_RECORD_INTERVAL[23:0];
+      trigger_mode     <= RESET_TRIGGER_CTRL[1:0];
+      event_enabled    <= RESET_TRIGGER_CTRL[2];
+      falling_slope    <= RESET_TRIGGER_CTRL[3];
+      trigger_level    <= RESET_TRIGGER_CTRL[15:8];
       interval_changed <= 1'b0;
       interval_less_one <= '0;
+      interval_less_two <= '0;
+      interval_less_four <= '0;
       clock_stopped    <= 1'b0;
       time_high        <= '0;
+      trigger_time_high <= '0;
       reg_ack          <= 1'b0;
       reg_err          <= 1'b0;
       reg_rdata        <= '0;
     end else begin
       interval_changed  <= 1'b0;
       interval_less_one <= record_interval - 24'd1;
+      interval_less_two <= record_interval - 24'd2;
+      interval_less_four <= record_interval - 24'd4;
       if (rst_datapath && !datapath_was_reset)
         clock_stopped <= 1'b1;
 
@@ -559,6 +862,27 @@ module capture
           CH_RECORDS_STARTED[11:0]: reg_rdata <= records_started;
           CH_SKIP_NO_BUFFER[11:0]:  reg_rdata <= records_skipped;
           CH_RECORDS_INVALID[11:0]: reg_rdata <= records_invalid;
+          CH_TRIGGER_CTRL[11:0]: begin
+            reg_rdata <= {16'd0, trigger_level, 4'd0, falling_slope, event_enabled, trigger_mode};
+            if (reg_we) begin
+              trigger_mode  <= reg_wdata[1:0];
+              event_enabled <= reg_wdata[2];
+              falling_slope <= reg_wdata[3];
+              trigger_level <= reg_wdata[15:8];
+            end
+          end
+          CH_TRIGGER_FIRE[11:0]: ;
+          CH_TRIGGER_TIME_LO[11:0]: begin
+            reg_rdata <= trigger_time[31:0];
+            if (!reg_we)
+              trigger_time_high <= trigger_time[47:32];
+          end
+          CH_TRIGGER_TIME_HI[11:0]: reg_rdata <= {16'd0, trigger_time_high};
+          CH_SKIP_HOLDOFF[11:0]:    reg_rdata <= holdoff_skips;
+          CH_DISCARD_LATE[11:0]:    reg_rdata <= late_discards;
+          CH_DISCARD_EARLY[11:0]:   reg_rdata <= early_discards;
+          CH_DISCARD_UNSYNC[11:0]:  reg_rdata <= unsync_discards;
+          CH_TRIGGER_NOT_SENT[11:0]: reg_rdata <= unsent_triggers;
           default:                  reg_err   <= 1'b1;
         endcase
     end

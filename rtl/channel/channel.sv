@@ -31,6 +31,13 @@ module channel
   output logic        channel_synchronized,
   input  logic        slip_record,
 
+  // trigger times to and from the other channel, capture domain
+  output logic        trigger_out_valid,
+  input  logic        trigger_out_ready,
+  output logic [47:0] trigger_out_time,
+  input  logic        trigger_in_valid,
+  input  logic [47:0] trigger_in_time,
+
   // capture register slave, capture domain
   input  logic        cap_reg_req,
   input  logic        cap_reg_we,
@@ -87,6 +94,7 @@ module channel
     .notice_start_time, .notice_flags, .notice_blocks, .grant_valid, .grant_buffer,
     .wr_en, .wr_buffer, .wr_addr, .wr_data,
     .word_count, .channel_synchronized,
+    .trigger_out_valid, .trigger_out_ready, .trigger_out_time, .trigger_in_valid, .trigger_in_time,
     .clk_control, .rst_control, .align_arm, .resync_request,
     .reg_req(cap_reg_req), .reg_we(cap_reg_we), .reg_addr(cap_reg_addr), .reg_wdata(cap_reg_wdata),
     .reg_ack(cap_reg_ack), .reg_err(cap_reg_err), .reg_rdata(cap_reg_rdata)

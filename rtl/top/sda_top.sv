@@ -89,6 +89,11 @@ module sda_top #(
   logic        slip_record;
   logic [7:0]  slip_difference;
 
+  // trigger times between the capture domains
+  logic        trigger_a_valid, trigger_a_ready, trigger_b_valid, trigger_b_ready;
+  logic        trigger_to_a_valid, trigger_to_b_valid;
+  logic [47:0] trigger_a_time, trigger_b_time, trigger_to_a_time, trigger_to_b_time;
+
   channel #(
     .CHANNEL_BASE(CHANNEL_A_BASE), .STORE_BASE(STORE_A_BASE), .RECORD_INTERVAL_MIN(RECORD_INTERVAL_MIN)
   ) u_channel_a (
@@ -98,6 +103,8 @@ module sda_top #(
     .clk_control, .rst_control, .align_arm(align_arm_a), .resync_request(resync_request[0]),
     .adc_write_stop(adc_write_stop[0]),
     .word_count(word_count_a), .channel_synchronized(synchronized_a), .slip_record,
+    .trigger_out_valid(trigger_a_valid), .trigger_out_ready(trigger_a_ready), .trigger_out_time(trigger_a_time),
+    .trigger_in_valid(trigger_to_a_valid), .trigger_in_time(trigger_to_a_time),
     .cap_reg_req(cap_a_reg_req), .cap_reg_we(cap_a_reg_we), .cap_reg_addr(cap_a_reg_addr),
     .cap_reg_wdata(cap_a_reg_wdata), .cap_reg_ack(cap_a_reg_ack), .cap_reg_err(cap_a_reg_err),
     .cap_reg_rdata(cap_a_reg_rdata),
@@ -115,12 +122,29 @@ module sda_top #(
     .clk_control, .rst_control, .align_arm(align_arm_b), .resync_request(resync_request[1]),
     .adc_write_stop(adc_write_stop[1]),
     .word_count(word_count_b), .channel_synchronized(synchronized_b), .slip_record,
+    .trigger_out_valid(trigger_b_valid), .trigger_out_ready(trigger_b_ready), .trigger_out_time(trigger_b_time),
+    .trigger_in_valid(trigger_to_b_valid), .trigger_in_time(trigger_to_b_time),
     .cap_reg_req(cap_b_reg_req), .cap_reg_we(cap_b_reg_we), .cap_reg_addr(cap_b_reg_addr),
     .cap_reg_wdata(cap_b_reg_wdata), .cap_reg_ack(cap_b_reg_ack), .cap_reg_err(cap_b_reg_err),
     .cap_reg_rdata(cap_b_reg_rdata),
     .engine_reg_req(engine_b_reg_req), .engine_reg_we(engine_reg_we), .engine_reg_addr(engine_reg_addr),
     .engine_reg_wdata(engine_reg_wdata), .engine_reg_ack(engine_b_reg_ack), .engine_reg_err(engine_b_reg_err),
     .engine_reg_rdata(engine_b_reg_rdata)
+  );
+
+  // each receiving capture takes a time in the cycle it is offered
+  sync_handshake #(.WIDTH(48)) u_trigger_to_b (
+    .src_clk(cap_a_clk), .src_rst(rst_datapath_a),
+    .src_valid(trigger_a_valid), .src_ready(trigger_a_ready), .src_data(trigger_a_time),
+    .dst_clk(cap_b_clk), .dst_rst(rst_datapath_b),
+    .dst_valid(trigger_to_b_valid), .dst_ready(1'b1), .dst_data(trigger_to_b_time)
+  );
+
+  sync_handshake #(.WIDTH(48)) u_trigger_to_a (
+    .src_clk(cap_b_clk), .src_rst(rst_datapath_b),
+    .src_valid(trigger_b_valid), .src_ready(trigger_b_ready), .src_data(trigger_b_time),
+    .dst_clk(cap_a_clk), .dst_rst(rst_datapath_a),
+    .dst_valid(trigger_to_a_valid), .dst_ready(1'b1), .dst_data(trigger_to_a_time)
   );
 
   // the sticky slip is kept in the control domain, so the compare's own copy is left open

@@ -145,6 +145,9 @@ module capture_tb;
   logic [7:0]  difference;
   logic        synchronized_seen_a, synchronized_seen_b;
   logic        write_stop_a, write_stop_b;
+  logic        trigger_a_valid, trigger_a_ready, trigger_b_valid, trigger_b_ready;
+  logic        trigger_to_a_valid, trigger_to_b_valid;
+  logic [47:0] trigger_a_time, trigger_b_time, trigger_to_a_time, trigger_to_b_time;
 
   initial begin
     align_arm    = 1'b0;
@@ -171,6 +174,8 @@ module capture_tb;
     .grant_valid(grant_valid_a), .grant_buffer(grant_buffer_a),
     .wr_en(wr_en_a), .wr_buffer(wr_buffer_a), .wr_addr(wr_addr_a), .wr_data(wr_data_a),
     .word_count(word_count_a), .channel_synchronized(synchronized_a),
+    .trigger_out_valid(trigger_a_valid), .trigger_out_ready(trigger_a_ready), .trigger_out_time(trigger_a_time),
+    .trigger_in_valid(trigger_to_a_valid), .trigger_in_time(trigger_to_a_time),
     .clk_control(clk_control), .rst_control(rst_control), .align_arm(align_arm),
     .resync_request(resync_request_a),
     .reg_req(reg_req_a), .reg_we(reg_we_a), .reg_addr(reg_addr_a), .reg_wdata(reg_wdata_a),
@@ -187,10 +192,27 @@ module capture_tb;
     .grant_valid(grant_valid_b), .grant_buffer(grant_buffer_b),
     .wr_en(wr_en_b), .wr_buffer(wr_buffer_b), .wr_addr(wr_addr_b), .wr_data(wr_data_b),
     .word_count(word_count_b), .channel_synchronized(synchronized_b),
+    .trigger_out_valid(trigger_b_valid), .trigger_out_ready(trigger_b_ready), .trigger_out_time(trigger_b_time),
+    .trigger_in_valid(trigger_to_b_valid), .trigger_in_time(trigger_to_b_time),
     .clk_control(clk_control), .rst_control(rst_control), .align_arm(align_arm),
     .resync_request(resync_request_b),
     .reg_req(reg_req_b), .reg_we(reg_we_b), .reg_addr(reg_addr_b), .reg_wdata(reg_wdata_b),
     .reg_ack(reg_ack_b), .reg_err(reg_err_b), .reg_rdata(reg_rdata_b)
+  );
+
+  // trigger times between the channels, as in the top level
+  sync_handshake #(.WIDTH(48)) trigger_to_b (
+    .src_clk(cap_a_clk), .src_rst(rst_datapath_a),
+    .src_valid(trigger_a_valid), .src_ready(trigger_a_ready), .src_data(trigger_a_time),
+    .dst_clk(cap_b_clk), .dst_rst(rst_datapath_b),
+    .dst_valid(trigger_to_b_valid), .dst_ready(1'b1), .dst_data(trigger_to_b_time)
+  );
+
+  sync_handshake #(.WIDTH(48)) trigger_to_a (
+    .src_clk(cap_b_clk), .src_rst(rst_datapath_b),
+    .src_valid(trigger_b_valid), .src_ready(trigger_b_ready), .src_data(trigger_b_time),
+    .dst_clk(cap_a_clk), .dst_rst(rst_datapath_a),
+    .dst_valid(trigger_to_a_valid), .dst_ready(1'b1), .dst_data(trigger_to_a_time)
   );
 
   record_buffers buffers_a (

@@ -62,6 +62,29 @@ bringup-verilator:
 	$(TIMEOUT) $(BUILD)/bringup_obj/Vcapture_tb > $(BUILD)/bringup_verilator.log
 	grep -B 3 -x PASS $(BUILD)/bringup_verilator.log
 
+# event and software triggers, the holdoff and the judgement of received times
+
+.PHONY: trigger trigger-icarus trigger-verilator
+
+all: trigger
+
+trigger: trigger-icarus trigger-verilator
+
+TRIGGER_ARGS ?=
+
+trigger-icarus:
+	mkdir -p $(BUILD)
+	iverilog -g2012 -s trigger_tb -o $(BUILD)/trigger_tb.vvp timescale.sv $(RTL) trigger_tb.sv
+	$(TIMEOUT) vvp -n $(BUILD)/trigger_tb.vvp $(TRIGGER_ARGS) > $(BUILD)/trigger_icarus.log
+	grep -B 1 -x PASS $(BUILD)/trigger_icarus.log
+
+trigger-verilator:
+	mkdir -p $(BUILD)
+	verilator $(VERILATOR_FLAGS) --top-module trigger_tb -Mdir $(BUILD)/trigger_obj $(RTL) trigger_tb.sv \
+	  > $(BUILD)/trigger_build.log
+	$(TIMEOUT) $(BUILD)/trigger_obj/Vtrigger_tb $(TRIGGER_ARGS) > $(BUILD)/trigger_verilator.log
+	grep -B 1 -x PASS $(BUILD)/trigger_verilator.log
+
 # PLL settings through the clock and reset unit, and the DDR cell models
 .PHONY: primitives primitives-icarus primitives-verilator
 

@@ -207,7 +207,7 @@ module capture
   // gets time 8
   logic [15:0][7:0] window_delayed_2;
   logic [7:0][7:0]  aligned;
-  logic [47:0]      time_base, time_next;
+  logic [47:0]      time_base;
   logic             hit_1;
 
   always_ff @(posedge clk) begin
@@ -225,10 +225,9 @@ module capture
       if (hit_1)
         time_base <= 48'd8;
       else
-        time_base <= time_next;
+        time_base <= time_base + 48'd8;
     end
 
-  assign time_next  = time_base + 48'd8;
   assign word_count = time_base[10:3];
 
   // settings
@@ -245,7 +244,7 @@ module capture
   localparam int DIVIDE_LEAD = 48;
 
   logic        interval_changed;
-  logic [23:0] interval_less_one, interval_less_two, interval_less_four;
+  logic [23:0] interval_less_one, interval_less_two;
   logic        phase_valid;
   logic [23:0] countdown;
   logic        countdown_zero;
@@ -328,20 +327,17 @@ module capture
   // first crossing against the sample before it; the sample before is
   // compared again with the level of the new word, so a change of the level
   // makes no crossing
-  logic [7:0]  level_reached, level_reached_1, crossing;
+  logic [7:0]  level_reached, level_reached_1, level_before, crossing;
   logic [7:0]  last_sample;
   logic        last_level_reached;
-  logic        event_armed_1, fire_1;
-  logic [44:0] own_time_1, own_time_2;
-  logic        fire_request;
-  logic [2:0]  first_crossing, own_position_2;
-  logic        own_2;
+  logic        event_armed_1, fire_1, fire_request;
+  logic [44:0] own_time_1;
+  logic [2:0]  first_crossing;
+  logic        own_next;
 
   always_comb
     for (int i = 0; i < 8; i++)
       level_reached[i] = $signed(aligned[i]) >= $signed(trigger_level);
-
-  logic [7:0] level_before;
 
   assign level_before = {level_reached_1[6:0], last_level_reached};
   assign crossing     = falling_slope ? level_before & ~level_reached_1 : ~level_before & level_reached_1;
@@ -353,105 +349,112 @@ module capture
         first_crossing = 3'(i);
   end
 
+  assign own_next = leader && (fire_1 || (event_armed_1 && crossing != '0));
+
   always_ff @(posedge clk) begin
     level_reached_1    <= level_reached;
     last_sample        <= aligned[7];
     last_level_reached <= $signed(last_sample) >= $signed(trigger_level);
     own_time_1         <= time_base[47:3];
-    own_time_2         <= own_time_1;
-    own_position_2     <= fire_1 ? 3'd0 : first_crossing;
   end
 
   always_ff @(posedge clk or posedge rst_datapath)
     if (rst_datapath) begin
       event_armed_1 <= 1'b0;
       fire_1        <= 1'b0;
-      own_2         <= 1'b0;
     end else begin
       event_armed_1 <= leader && event_enabled && triggers_allowed && word_valid_1;
       fire_1        <= leader && triggers_allowed && fire_request;
-      own_2         <= fire_1 || (event_armed_1 && crossing != '0);
     end
 
-  // received time less the time of the word that enters the delay in the
-  // next cycle, split so that each carry chain is about half the width
-  logic [47:0] received_time;
-  logic        received_1, received_2, received_allowed_1, received_allowed_2;
+  // one candidate a cycle, own or received, as the words from the word that
+  // enters the delay in the next cycle to its start word; a received time
+  // less that word is split so that each carry chain is about half the
+  // width, and an own start, whose word entered two cycles earlier, is put
+  // in the same form
+  logic [47:0] received_time, candidate_time;
+  logic        received_1, received_allowed_1;
+  logic        candidate_valid, candidate_own, candidate_taken_allowed;
+  logic        low_carry;
+  logic [23:0] low_sum;
   logic        difference_borrow;
   logic [23:0] difference_low;
   logic [20:0] difference_high;
 
+  assign {low_carry, low_sum} = {1'b0, received_time[26:3]} + {1'b0, ~time_base[26:3]};
+
   always_ff @(posedge clk) begin
     if (trigger_in_valid)
       received_time <= trigger_in_time;
-    {difference_borrow, difference_low} <= {1'b0, received_time[26:3]} - {1'b0, time_next[26:3]};
-    difference_high <= received_time[47:27] - time_next[47:27];
+    if (own_next) begin
+      candidate_time    <= {own_time_1, fire_1 ? 3'd0 : first_crossing};
+      difference_borrow <= 1'b1;
+      difference_low    <= 24'hFFFFFE;
+      difference_high   <= '0;
+    end else begin
+      candidate_time    <= received_time;
+      difference_borrow <= !low_carry;
+      difference_low    <= low_sum;
+      difference_high   <= received_time[47:27] - time_base[47:27];
+    end
   end
 
   always_ff @(posedge clk or posedge rst_datapath)
     if (rst_datapath) begin
-      received_1         <= 1'b0;
-      received_2         <= 1'b0;
-      received_allowed_1 <= 1'b0;
-      received_allowed_2 <= 1'b0;
+      received_1              <= 1'b0;
+      received_allowed_1      <= 1'b0;
+      candidate_valid         <= 1'b0;
+      candidate_own           <= 1'b0;
+      candidate_taken_allowed <= 1'b0;
     end else begin
-      received_1         <= trigger_in_valid;
-      received_2         <= received_1;
-      received_allowed_1 <= triggers_allowed;
-      received_allowed_2 <= received_allowed_1;
+      received_1              <= trigger_in_valid;
+      received_allowed_1      <= triggers_allowed;
+      candidate_valid         <= own_next || (received_1 && follower);
+      candidate_own           <= own_next;
+      candidate_taken_allowed <= own_next || received_allowed_1;
     end
 
-  // candidate of the cycle before the decision; words count from the word
-  // entering the delay now, an own start being 2 words back, and the
-  // holdoff is judged for both outcomes of the decision that is being made
-  // now
+  // the candidate's words from the word entering the delay now; inside the
+  // window the high part less the borrow is 0 or -1, so its sign is bit 0
+  // against the borrow, and outside it the time is discarded and the words
+  // do not matter
   localparam logic [26:0] HOLDOFF_FLOOR = 27'h4000000;
 
-  logic              high_zero, high_ones, received_negative, received_sign, received_late, received_early;
-  logic signed [26:0] received_words, holdoff_words;
-  logic              candidate_valid, candidate_own, candidate_inside;
+  logic              high_zero, high_ones, candidate_negative, candidate_sign;
+  logic              candidate_late, candidate_early, candidate_allowed;
+  logic signed [26:0] candidate_words, holdoff_words;
 
-  assign high_zero = difference_borrow ? difference_high == 21'd1 : difference_high == '0;
-  assign high_ones = difference_borrow ? difference_high == '0 : difference_high == '1;
-  assign received_negative = difference_high[20] ^ (difference_borrow && difference_high[19:0] == '0);
+  assign high_zero          = difference_borrow ? difference_high == 21'd1 : difference_high == '0;
+  assign high_ones          = difference_borrow ? difference_high == '0 : difference_high == '1;
+  assign candidate_negative = difference_high[20] ^ (difference_borrow && difference_high[19:0] == '0);
+  assign candidate_sign     = difference_high[0] ^ difference_borrow;
+  assign candidate_words    = {{3{candidate_sign}}, difference_low};
 
-  // inside the window the high part less the borrow is 0 or -1, so its
-  // sign is bit 0 against the borrow; outside it the time is discarded and
-  // the words do not matter
-  assign received_sign  = difference_high[0] ^ difference_borrow;
-  assign received_words = {{3{received_sign}}, difference_low};
+  assign candidate_late    = candidate_negative
+                             && !(high_ones && candidate_words[23:5] == '1 && candidate_words[4:0] >= 5'd2);
+  assign candidate_early   = !candidate_negative && !(high_zero && candidate_words[23:0] < interval_less_one);
+  assign candidate_allowed = candidate_taken_allowed && triggers_allowed;
 
-  assign received_late     = received_negative
-                             && !(high_ones && received_words[23:5] == '1 && received_words[4:0] >= 5'd2);
-  assign received_early    = !received_negative && !(high_zero && received_words[23:0] < interval_less_one);
-
-  assign candidate_own    = own_2 && leader;
-  assign candidate_valid  = candidate_own || (received_2 && follower);
-  assign candidate_inside = candidate_own || received_sign || received_words[23:1] == '0;
-
-  // the judgement in the order of the specification, all but the holdoff
-  logic              candidate_allowed;
+  // the judgement in the order of the specification; the holdoff is judged
+  // for both outcomes of the decision that is being made now
   logic              decision_valid, decision_own, decision_go, decision_unsync, decision_late, decision_early;
   logic              decision_inside, decision_clear, decision_clear_after;
   logic [23:0]       decision_words;
   logic signed [26:0] decision_reach;
   logic [47:0]       decision_time;
 
-  assign candidate_allowed = (candidate_own || received_allowed_2) && triggers_allowed;
-
   always_ff @(posedge clk) begin
     decision_own         <= candidate_own;
-    decision_go          <= candidate_allowed && (candidate_own || (!received_late && !received_early));
-    decision_unsync      <= !candidate_own && !candidate_allowed;
-    decision_late        <= !candidate_own && candidate_allowed && received_late;
-    decision_early       <= !candidate_own && candidate_allowed && !received_late && received_early;
-    decision_inside      <= candidate_inside;
-    decision_clear       <= candidate_own ? holdoff_words <= -27'sd2 : received_words >= holdoff_words;
-    decision_clear_after <= candidate_own ? decision_reach <= -27'sd3 : received_words > decision_reach;
-    decision_words       <= candidate_own ? 24'hFFFFFE : received_words[23:0];
-    decision_reach       <= candidate_own ? $signed({3'd0, interval_less_four})
-                                          : received_words + $signed({3'd0, interval_less_two});
-    decision_time        <= candidate_own ? {own_time_2, own_position_2} : received_time;
+    decision_go          <= candidate_allowed && !candidate_late && !candidate_early;
+    decision_unsync      <= !candidate_allowed;
+    decision_late        <= candidate_allowed && candidate_late;
+    decision_early       <= candidate_allowed && !candidate_late && candidate_early;
+    decision_inside      <= candidate_sign || candidate_words[23:1] == '0;
+    decision_clear       <= candidate_words >= holdoff_words;
+    decision_clear_after <= candidate_words > decision_reach;
+    decision_words       <= candidate_words[23:0];
+    decision_reach       <= candidate_words + $signed({3'd0, interval_less_two});
+    decision_time        <= candidate_time;
   end
 
   // decision; its counts, the trigger time and the send follow a cycle later
@@ -479,7 +482,7 @@ module capture
     end else begin
       sending          <= accept && decision_own;
       skipped          <= judged && decision_go && !holdoff_clear;
-      discarded_unsync <= judged && decision_unsync;
+      discarded_unsync <= judged && !decision_own && decision_unsync;
       discarded_late   <= judged && decision_late;
       discarded_early  <= judged && decision_early;
     end
@@ -603,7 +606,7 @@ module capture
   assign record_aborts = writing && !records_enabled && !record_ends;
 
   // delay line in distributed memory, read before it is written
-  logic [64:0] delay_memory [DELAY_WORDS];
+  logic [63:0] delay_memory [DELAY_WORDS];
   logic [4:0]  delay_index;
 
   // marks left in the memory from before a reset are ignored until it has
@@ -621,16 +624,35 @@ module capture
     end
 
   always_ff @(posedge clk)
-    delay_memory[delay_index] <= {record_marks && !inside_mark, aligned};
+    delay_memory[delay_index] <= aligned;
+
+  always_ff @(posedge clk)
+    delayed_word <= delay_memory[delay_index];
+
+  // the start mark is registered and written a cycle after its word, into
+  // the entry that the word took, to keep the mark logic off the memory's
+  // write port; it is still read 32 cycles after the word entered
+  logic       mark_memory [DELAY_WORDS];
+  logic       mark_1;
+  logic [4:0] mark_index;
+
+  always_ff @(posedge clk or posedge rst_datapath)
+    if (rst_datapath) begin
+      mark_1     <= 1'b0;
+      mark_index <= '0;
+    end else begin
+      mark_1     <= record_marks && !inside_mark;
+      mark_index <= delay_index;
+    end
+
+  always_ff @(posedge clk)
+    mark_memory[mark_index] <= mark_1;
 
   always_ff @(posedge clk or posedge rst_datapath)
     if (rst_datapath)
       delayed_start <= 1'b0;
     else
-      delayed_start <= delay_filled && delay_memory[delay_index][64];
-
-  always_ff @(posedge clk)
-    delayed_word <= delay_memory[delay_index][63:0];
+      delayed_start <= delay_filled && mark_memory[delay_index];
 
   // notices, in the order start, end, request
   always_comb begin
@@ -792,6 +814,32 @@ module capture
   assign interval_raised = reg_wdata[23:0] < 24'(RECORD_INTERVAL_MIN) ? 24'(RECORD_INTERVAL_MIN) : reg_wdata[23:0];
   assign fire_request   = access && reg_we && reg_addr[11:0] == CH_TRIGGER_FIRE[11:0] && reg_wdata[0];
 
+  // read data by word offset, kept apart from the writes, which synthesis
+  // maps into far fewer cells; offsets outside the block read 0
+  logic [31:0] read_word;
+
+  always_comb
+    case (reg_addr[6:2])
+      CH_CAP_CTRL[6:2]:         read_word = {30'd0, auto_resync, records_enabled};
+      CH_ALIGN_STATUS[6:2]:     read_word = {23'd0, clock_stopped, 1'b0, offset, 2'd0, channel_synchronized, armed};
+      CH_RECORD_BLOCKS[6:2]:    read_word = {20'd0, record_blocks};
+      CH_RECORD_INTERVAL[6:2]:  read_word = {8'd0, record_interval};
+      CH_TIMEBASE_LO[6:2]:      read_word = time_base[31:0];
+      CH_TIMEBASE_HI[6:2]:      read_word = {16'd0, time_high};
+      CH_RECORDS_STARTED[6:2]:  read_word = records_started;
+      CH_SKIP_NO_BUFFER[6:2]:   read_word = records_skipped;
+      CH_RECORDS_INVALID[6:2]:  read_word = records_invalid;
+      CH_TRIGGER_CTRL[6:2]:     read_word = {16'd0, trigger_level, 4'd0, falling_slope, event_enabled, trigger_mode};
+      CH_TRIGGER_TIME_LO[6:2]:  read_word = trigger_time[31:0];
+      CH_TRIGGER_TIME_HI[6:2]:  read_word = {16'd0, trigger_time_high};
+      CH_SKIP_HOLDOFF[6:2]:     read_word = holdoff_skips;
+      CH_DISCARD_LATE[6:2]:     read_word = late_discards;
+      CH_DISCARD_EARLY[6:2]:    read_word = early_discards;
+      CH_DISCARD_UNSYNC[6:2]:   read_word = unsync_discards;
+      CH_TRIGGER_NOT_SENT[6:2]: read_word = unsent_triggers;
+      default:                  read_word = '0;
+    endcase
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       records_enabled  <= RESET_CAP_CTRL[0];
@@ -806,7 +854,6 @@ module capture
       interval_changed <= 1'b0;
       interval_less_one <= '0;
       interval_less_two <= '0;
-      interval_less_four <= '0;
       clock_stopped    <= 1'b0;
       time_high        <= '0;
       trigger_time_high <= '0;
@@ -817,7 +864,6 @@ module capture
       interval_changed  <= 1'b0;
       interval_less_one <= record_interval - 24'd1;
       interval_less_two <= record_interval - 24'd2;
-      interval_less_four <= record_interval - 24'd4;
       if (rst_datapath && !datapath_was_reset)
         clock_stopped <= 1'b1;
 
@@ -825,65 +871,47 @@ module capture
       reg_err   <= 1'b0;
       reg_rdata <= '0;
 
+      if (access && reg_addr[11:7] == '0 && reg_addr[1:0] == '0)
+        reg_rdata <= read_word;
+
       if (reg_req && rst_datapath)
         reg_err <= 1'b1;
       else if (access)
         case (reg_addr[11:0])
-          CH_CAP_CTRL[11:0]: begin
-            reg_rdata <= {30'd0, auto_resync, records_enabled};
+          CH_CAP_CTRL[11:0]:
             if (reg_we) begin
               records_enabled <= reg_wdata[0];
               auto_resync     <= reg_wdata[1];
             end
-          end
-          CH_ALIGN_STATUS[11:0]: begin
-            reg_rdata <= {23'd0, clock_stopped, 1'b0, offset, 2'd0, channel_synchronized, armed};
+          CH_ALIGN_STATUS[11:0]:
             if (!reg_we)
               clock_stopped <= 1'b0;
-          end
-          CH_RECORD_BLOCKS[11:0]: begin
-            reg_rdata <= {20'd0, record_blocks};
+          CH_RECORD_BLOCKS[11:0]:
             if (reg_we)
               record_blocks <= blocks_limited;
-          end
-          CH_RECORD_INTERVAL[11:0]: begin
-            reg_rdata <= {8'd0, record_interval};
+          CH_RECORD_INTERVAL[11:0]:
             if (reg_we) begin
               record_interval  <= interval_raised;
               interval_changed <= 1'b1;
             end
-          end
-          CH_TIMEBASE_LO[11:0]: begin
-            reg_rdata <= time_base[31:0];
+          CH_TIMEBASE_LO[11:0]:
             if (!reg_we)
               time_high <= time_base[47:32];
-          end
-          CH_TIMEBASE_HI[11:0]:     reg_rdata <= {16'd0, time_high};
-          CH_RECORDS_STARTED[11:0]: reg_rdata <= records_started;
-          CH_SKIP_NO_BUFFER[11:0]:  reg_rdata <= records_skipped;
-          CH_RECORDS_INVALID[11:0]: reg_rdata <= records_invalid;
-          CH_TRIGGER_CTRL[11:0]: begin
-            reg_rdata <= {16'd0, trigger_level, 4'd0, falling_slope, event_enabled, trigger_mode};
+          CH_TRIGGER_CTRL[11:0]:
             if (reg_we) begin
               trigger_mode  <= reg_wdata[1:0];
               event_enabled <= reg_wdata[2];
               falling_slope <= reg_wdata[3];
               trigger_level <= reg_wdata[15:8];
             end
-          end
-          CH_TRIGGER_FIRE[11:0]: ;
-          CH_TRIGGER_TIME_LO[11:0]: begin
-            reg_rdata <= trigger_time[31:0];
+          CH_TRIGGER_TIME_LO[11:0]:
             if (!reg_we)
               trigger_time_high <= trigger_time[47:32];
-          end
-          CH_TRIGGER_TIME_HI[11:0]: reg_rdata <= {16'd0, trigger_time_high};
-          CH_SKIP_HOLDOFF[11:0]:    reg_rdata <= holdoff_skips;
-          CH_DISCARD_LATE[11:0]:    reg_rdata <= late_discards;
-          CH_DISCARD_EARLY[11:0]:   reg_rdata <= early_discards;
-          CH_DISCARD_UNSYNC[11:0]:  reg_rdata <= unsync_discards;
-          CH_TRIGGER_NOT_SENT[11:0]: reg_rdata <= unsent_triggers;
-          default:                  reg_err   <= 1'b1;
+          CH_TIMEBASE_HI[11:0], CH_RECORDS_STARTED[11:0], CH_SKIP_NO_BUFFER[11:0], CH_RECORDS_INVALID[11:0],
+          CH_TRIGGER_FIRE[11:0], CH_TRIGGER_TIME_HI[11:0], CH_SKIP_HOLDOFF[11:0], CH_DISCARD_LATE[11:0],
+          CH_DISCARD_EARLY[11:0], CH_DISCARD_UNSYNC[11:0], CH_TRIGGER_NOT_SENT[11:0]: ;
+          default:
+            reg_err <= 1'b1;
         endcase
     end
 

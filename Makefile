@@ -64,7 +64,7 @@ model:
 # unit testbenches, which catch the planted faults of their units
 
 unit-capture:
-	$(MAKE) -C tests/unit/capture cdc bringup
+	$(MAKE) -C tests/unit/capture cdc bringup trigger
 
 unit-engine-front:
 	$(PYTHON) tests/unit/engine_front/run.py

@@ -117,15 +117,63 @@ its delay in the cycle it takes T, in this order:
 5. otherwise accepted as the next start.
 
 The margin of 4 words between the 224 samples and the 256 of the delay is the
-time the follower takes to decide. With both channels synchronized the two time
-bases agree, and the handshake delivers a time within a few capture cycles, so a
-leader's times reach a follower about 28 words before their start word leaves the
-delay. A discarded time never leaves a record waiting.
+time the follower takes to decide (see Trigger timing). With both channels
+synchronized the two time bases agree, and the handshake delivers a time within a
+few capture cycles, so a leader's times reach a follower about 26 words before
+their start word leaves the delay. A discarded time never leaves a record waiting.
 
 An accepted start, own or received, takes effect when its start word leaves the
 delay, and at most one start is waiting in the delay at a time, because the holdoff
 is far longer than the delay. Changing ``TRIGGER_CTRL`` takes effect at once and
 keeps the previous accepted start for the holdoff.
+
+Free-running starts are not held off themselves, so they stay on every multiple
+of the interval, but each one counts as the previous accepted start for the
+triggers and received times that follow it. The end of the holdoff is fixed when
+a start is accepted, from ``RECORD_INTERVAL`` at that time. Times are compared
+modulo 2^48, and the times that a leader sends are multiples of 8.
+
+The level and the slope in force when a word enters the delay apply to all its
+samples and to the sample before it, so a change of ``TRIGGER_CTRL`` never makes
+a crossing by itself. A software trigger and an event trigger in the same word
+count once, with the t of the software trigger. A received time is judged only if
+the channel is a follower both in the cycle after it is taken and in the cycle of
+the decision, and an own trigger only if the channel is a leader from the cycle
+its word enters the delay to the decision.
+
+Trigger timing
+--------------
+
+The decision is pipelined. Cycle 0 below is the cycle in which a follower takes
+T, or in which the word of an own trigger enters the delay.
+
+=====  ==================================================  ==========================================
+Cycle  Received time                                       Own trigger
+=====  ==================================================  ==========================================
+0      T taken, W is the time of the word entering         samples compared with the level
+1      T less the time of the word entering in cycle 2     first crossing, or the software trigger
+2      window and holdoff compares                         holdoff compares
+3      decision                                            decision
+4      start announced, counts updated                     start announced, counts updated, time sent
+=====  ==================================================  ==========================================
+
+The start word of T = W − 224 entered the delay in cycle −28 and is read from it in
+cycle 4, the cycle in which the start is announced to the buffer owner and in which
+the count that finds the word at the delay output ends. Its first word is written
+in cycle 6, 34 cycles after the word entered the delay, as for every record. The
+start word of T = W − 232 would be read in cycle 3, before the decision, so it is
+discarded as late. The 4 words between 224 and the 256 of the delay are therefore
+exactly the 4 cycles from taking T to announcing its start. A start whose word
+enters the delay after cycle 3 is announced when its word enters, as a
+free-running start is.
+
+A leader sends its time in cycle 4, and the handshake delivers it two or three
+cycles of the follower later, so the follower takes it about 6 words after the
+start word entered its delay and announces the start about 24 cycles before the
+first word is written. A start accepted near the late limit is announced as little
+as two cycles before its first word is written, against 34 for a free-running
+start. A clock stop in those cycles can reach the buffer owner before the start
+notice does, and the record is then dropped without an invalid hand-back.
 
 Record buffers and ownership
 ----------------------------

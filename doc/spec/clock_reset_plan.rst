@@ -81,9 +81,10 @@ has been restarted, so a capture comes out of every datapath reset with a
 fresh CLKDIVF phase.
 
 The settings registers of a capture (CAP_CTRL, RECORD_BLOCKS,
-RECORD_INTERVAL) and the clock-stopped bit of ALIGN_STATUS are reset only by
-``rst_cap_a/b``, so a clock stop does not lose the host's settings. The
-record number, the counters RECORDS_STARTED to RECORDS_INVALID, the
+RECORD_INTERVAL, TRIGGER_CTRL) and the clock-stopped bit of ALIGN_STATUS are
+reset only by ``rst_cap_a/b``, so a clock stop does not lose the host's
+settings. The record number, the counters RECORDS_STARTED to RECORDS_INVALID
+and SKIP_HOLDOFF to TRIGGER_NOT_SENT, TRIGGER_TIME, the holdoff, the
 alignment and the time base are reset by the datapath reset.
 
 Gearing start
@@ -255,10 +256,18 @@ gearing RST, STOP        engine         eclk, cap      sequenced   ``*.*.edge_sy
 word count A             cap_a          engine         Gray        ``*.count_a_sync.gray_sync``                                                    6 ns
 word count B             cap_b          engine         Gray        ``*.count_b_sync.gray_sync``                                                    6 ns
 synchronized A, B        cap_a, cap_b   engine         level       ``*.synchronized_sync``                                                         10 ns
+trigger request          cap_a, cap_b   cap_b, cap_a   handshake   ``u_trigger_to_*.request_sync``                                                 7 ns
+trigger acknowledge      cap_b, cap_a   cap_a, cap_b   handshake   ``u_trigger_to_*.acknowledge_sync``                                             7 ns
+trigger time             cap_a, cap_b   cap_b, cap_a   held data   ``u_trigger_to_*.hold``                                                         7 ns
+receiving capture reset  cap_b, cap_a   cap_a, cap_b   reset       ``u_trigger_to_*.far_reset``                                                    20 ns
+sending capture reset    cap_a, cap_b   cap_b, cap_a   reset       ``u_trigger_to_*.near_reset``                                                   20 ns
 =======================  =============  =============  ==========  ==============================================================================  =====
 
-The register bridges to the capture and engine domains, the STATUS and
-RESET_CTRL bits and the Ethernet packet buffers belong to the control and
+The trigger times cross between the two capture clocks in both directions,
+through ``u_trigger_to_a`` and ``u_trigger_to_b`` of the top level, each
+reset on its two sides by the datapath resets of the sending and receiving
+captures. The register bridges to the capture and engine domains, the STATUS
+and RESET_CTRL bits and the Ethernet packet buffers belong to the control and
 host units and are listed with them.
 
 Capture ports
@@ -286,11 +295,16 @@ Port                      Dir  Width  Domain   Use
 ``wr_en`` ..              out         capture  record buffer write port of the Units section
 ``word_count``            out  8      capture  time base bits 10:3, for the comparison
 ``channel_synchronized``  out  1      capture  the channel is synchronized
+``trigger_out_valid``     out  1      capture  one cycle: an accepted own start for the other channel
+``trigger_out_ready``     in   1      capture  the other channel can take a time (``src_ready``)
+``trigger_out_time``      out  48     capture  the start S, valid with ``trigger_out_valid``
+``trigger_in_valid``      in   1      capture  one cycle: a received time, two or more cycles apart
+``trigger_in_time``       in   48     capture  the received time T, valid with ``trigger_in_valid``
 ``clk_control``           in   1      control  control clock
 ``rst_control``           in   1      control  control reset
 ``align_arm``             in   1      control  one cycle: arm alignment (RESYNC or an automatic resync)
 ``resync_request``        out  1      control  one cycle: the channel asks for a resync after recovery
-``reg_req`` ..                        capture  register slave, CAP_CTRL to RECORDS_INVALID
+``reg_req`` ..                        capture  register slave, CAP_CTRL to TRIGGER_NOT_SENT
 ========================  ===  =====  =======  ==========================================================
 
 The notice carries ``notice_kind`` (0 request, 1 start, 2 end),
@@ -301,7 +315,8 @@ full-buffer descriptor. The register slave decodes bits 11:0 of
 routes by the upper bits. An offset not in the register map ends with
 ``reg_err``. It answers one cycle after
 ``reg_req``, and with ``reg_err`` while the datapath is in reset. Reads of
-ALIGN_STATUS clear its bit 8, and reads of TIMEBASE_LO latch TIMEBASE_HI.
+ALIGN_STATUS clear its bit 8, and reads of TIMEBASE_LO and TRIGGER_TIME_LO
+latch TIMEBASE_HI and TRIGGER_TIME_HI.
 
 ``capture`` has the parameter ``RECORD_INTERVAL_MIN``, the trigger holdoff in
 blocks and the lowest value of RECORD_INTERVAL. It is 5,000 in the image.

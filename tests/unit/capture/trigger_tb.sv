@@ -484,6 +484,16 @@ module trigger_tb;
     direct_valid = 1'b0;
   endtask
 
+  // words from the start word of a time that B takes from the handshake to
+  // the word entering B's delay in that cycle
+  longint handshake_words;
+
+  initial handshake_words = -1;
+
+  always @(posedge cap_b_clk)
+    if (trigger_to_b_valid && !direct_b)
+      handshake_words <= (now(1'b1) - longint'(trigger_to_b_time)) / 8;
+
   // the input takes a time at most every second cycle, as the handshake
   // delivers them
   int since_offer;
@@ -794,6 +804,8 @@ module trigger_tb;
     expect_start(1'b1, before_b, t - 4, "pair");
     check_trigger_time(1'b0, t, "pair");
     check_trigger_time(1'b1, t - 4, "pair");
+    $display("%0t pair: B took the time %0d words after its start word entered the delay", $realtime,
+             handshake_words);
     check_counts(1'b0, "pair");
     check_counts(1'b1, "pair");
 

@@ -76,7 +76,10 @@ commit 29dfd10 did not route on any of four seeds, and with wide LUTs it routed 
 seed 1 (see the full-size run record). The whole design is routed with router2, because
 router1 does not finish at its density.
 The out-of-context runs keep the default router, so that their figures compare with the
-run records of the units.
+run records of the units. Because an out-of-context run has no I/O pads, which IDDRX2F
+needs, it turns the IDDRX2F, ECLKSYNCB and CLKDIVF cells into ports before synthesis,
+so a capture or channel run times its capture clock from the divider output port and
+leaves the input gearing to the whole design.
 
 ``FLOORPLAN=1`` adds ``flow/floorplan.py`` before placement, which holds each channel's
 logic, block RAM and multipliers in its own half of the device. It is off by default

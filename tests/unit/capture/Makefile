@@ -85,6 +85,16 @@ trigger-verilator:
 	$(TIMEOUT) $(BUILD)/trigger_obj/Vtrigger_tb $(TRIGGER_ARGS) > $(BUILD)/trigger_verilator.log
 	grep -B 1 -x PASS $(BUILD)/trigger_verilator.log
 
+# every check of the trigger test, given a wrong expectation, must fail it
+.PHONY: trigger-wrong
+
+trigger-wrong: trigger-verilator
+	for name in $$(sed -n 's/.*check_names\[[0-9]*\] *= "\(.*\)";/\1/p' trigger_tb.sv); do \
+	  $(TIMEOUT) $(BUILD)/trigger_obj/Vtrigger_tb +wrong=$$name > $(BUILD)/trigger_wrong_$$name.log 2>&1; \
+	  if grep -qx PASS $(BUILD)/trigger_wrong_$$name.log; then echo "check $$name: NOT seen to fail"; exit 1; fi; \
+	  echo "check $$name: fails, $$(grep -m1 ERROR $(BUILD)/trigger_wrong_$$name.log | cut -c1-110)"; \
+	done
+
 # PLL settings through the clock and reset unit, and the DDR cell models
 .PHONY: primitives primitives-icarus primitives-verilator
 

@@ -930,6 +930,11 @@ module record_check #(
     next_buffer  = 1'b0;
   end
 
+  function automatic logic [7:0] expected_sample(input int i);
+    return trigger_tb.sample_at(record_epoch[wr_buffer], record_start[wr_buffer] + 8 * wr_addr + i)
+           + 8'(trigger_tb.shift("record_data"));
+  endfunction
+
   assign notice_ready = 1'b1;
   assign time_now     = CHANNEL_B ? longint'(trigger_tb.capture_b.time_base) : longint'(trigger_tb.capture_a.time_base);
 
@@ -957,13 +962,9 @@ module record_check #(
       if (wr_en) begin
         words <= words + 1;
         for (int i = 0; i < 8; i++)
-          if (wr_data[8 * i +: 8] !== trigger_tb.sample_at(record_epoch[wr_buffer],
-                                                               record_start[wr_buffer] + 8 * wr_addr + i)
-                                      + 8'(trigger_tb.shift("record_data"))) begin
+          if (wr_data[8 * i +: 8] !== expected_sample(i)) begin
             trigger_tb.fail($sformatf("%s record at %0d word %0d sample %0d: %02h, expected %02h", NAME,
-                                      record_start[wr_buffer], wr_addr, i, wr_data[8 * i +: 8],
-                                      trigger_tb.sample_at(record_epoch[wr_buffer],
-                                                           record_start[wr_buffer] + 8 * wr_addr + i)));
+                                      record_start[wr_buffer], wr_addr, i, wr_data[8 * i +: 8], expected_sample(i)));
             break;
           end
         if (wr_addr == 0 && time_now - record_start[wr_buffer]

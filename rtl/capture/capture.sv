@@ -487,8 +487,9 @@ module capture
       discarded_early  <= judged && decision_early;
     end
 
-  // holdoff end in words from the word entering now, held at the floor once
-  // far in the past, so the first start after a synchronization passes
+  // holdoff end in words from the word entering now; it rests at the floor
+  // once far in the past and is put there while the channel has no valid
+  // time, so the first start after a synchronization passes
   always_ff @(posedge clk or posedge rst_datapath)
     if (rst_datapath) begin
       decision_valid <= 1'b0;

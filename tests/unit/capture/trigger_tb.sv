@@ -427,9 +427,11 @@ module trigger_tb;
   endtask
 
   task automatic expect_no_start(input bit channel_b, input int earlier, input string name);
-    if (started(channel_b) != earlier + shift(name))
-      fail($sformatf("%s: %s started %0d records, expected none", name, channel_b ? "B" : "A",
-                     started(channel_b) - earlier));
+    int expected;
+    expected = shift(name);
+    if (started(channel_b) != earlier + expected)
+      fail($sformatf("%s: %s started %0d records, expected %0d", name, channel_b ? "B" : "A",
+                     started(channel_b) - earlier, expected));
   endtask
 
   // one step of the signal at time t of channel A, whose epoch B shares

@@ -1,6 +1,6 @@
 # Capture unit tests
 
-These testbenches check the synchronizer cells, the models of the ECP5 primitives and the capture channel from capture to the full-buffer queue. Each runs in Icarus Verilog and in Verilator with `--timing`, and each target fails unless the run ends with a line reading `PASS`. Outputs go to `build/capture`.
+These testbenches check the synchronizer cells, the models of the ECP5 primitives, the capture channel from capture to the full-buffer queue, and the triggers of capture. Each runs in Icarus Verilog and in Verilator with `--timing`, and each target fails unless the run ends with a line reading `PASS`. Outputs go to `build/capture`.
 
 | Target | Testbench | Run time (Icarus, Verilator) |
 |---|---|---|
@@ -8,7 +8,9 @@ These testbenches check the synchronizer cells, the models of the ECP5 primitive
 | `make cdc` | `cdc_tb.sv`, the cells of `rtl/lib` between an 8 ns and an 11.1 ns clock | 1 s, 10 s |
 | `make primitives` | `primitives_tb.sv`, both PLLs, the 90 degree clock and the DDR cell models | 1 s, 10 s |
 | `make bringup` | `capture_tb.sv`, two channels with ADC models, owners, buffers and the time-base comparison | 55 s, 30 s |
-| `make mutants` | the bring-up testbench on eight planted faults | 3 min |
+| `make trigger` | `trigger_tb.sv`, event and software triggers, the holdoff and received trigger times, cycle by cycle | 5 s, 35 s |
+| `make trigger-wrong` | the trigger testbench once for every check, each time with that check's expectation wrong | 10 s |
+| `make mutants` | the bring-up and trigger testbenches on twenty planted faults | 15 min on one core |
 
 ## Bring-up testbench
 
@@ -30,17 +32,77 @@ Two ADC models share one sample clock, which wanders by up to 100 ppm, and send 
 
 Icarus reports `$isunknown` as true for any concatenation, so the testbench tests for unknown bits with a reduction instead.
 
+The two channels are joined by the trigger handshakes of the top level. They run free-running throughout, and the output of a run is not line for line the same after a change of the design, because the CLKDIVF models and the engine models draw their random numbers in the order in which the simulator schedules them.
+
+## Trigger testbench
+
+Two captures share one ADC sample clock (channel B 0.37 ns behind) and are aligned to the same ramp, so their time bases agree. Between ramps each ADC sends a level that the test moves in steps placed at chosen sample times, so every trigger sample is known in advance. A model of the buffer owner grants at once and checks every record word against the samples sent, and checks that the first word of every record is written 34 words after its start word entered the delay (272 samples of time base), which is where a free-running record is written. The channels are joined by the two trigger handshakes of the top level, and the input of B can instead be driven directly, one cycle at a time, with a time T against W, B's time base in the cycle the time is taken. `RECORD_INTERVAL_MIN` is 64, records are 16 blocks, and the interval is 64 blocks (512 samples). Counters and TRIGGER_TIME are read through the register port.
+
+| Check | Drives | Expected |
+|---|---|---|
+| free_running | both channels free-running, before and after the trigger cases | starts on consecutive multiples of 512, all counts zero |
+| record_data, record_latency | every record of the run | every word equal to the samples sent, first word written 272 samples after the start |
+| rising, falling | A leader at level 0, an edge at each of the 8 positions of a word, position 0 against the last sample of the word before | a record at the word of the edge, TRIGGER_TIME the edge sample, B free-running ignores the times that A sends |
+| level_top | level 127, 126 to 127 | a rising trigger |
+| level_bottom | level −128, swings from −128 to 127, both slopes | no trigger |
+| level_equal | level 10: 9 to 10, then 10 to 11 and back; falling 10 to 9 | a sample equal to the level is at or above it |
+| first_of_word | rising samples at positions 2, 5 and 7 of one word | one trigger, t at position 2 |
+| software | TRIGGER_FIRE on a leader | a record at W of the write, TRIGGER_TIME W |
+| software_ignored | TRIGGER_FIRE free-running and as a follower | no trigger, no start, no count |
+| holdoff_accept, holdoff_skip | events whose starts are 512 and then 504 samples apart | the first two start, the third is counted in SKIP_HOLDOFF |
+| holdoff_consecutive | rising samples in two adjacent words | one start, one skip |
+| holdoff_free_running | a free-running start, then leader: TRIGGER_FIRE 44 and then 68 words later | the first skipped, the second started |
+| received_in_range | T = W | a record at T |
+| received_boundary | T = W − 224 | a record at T, written in time |
+| received_late | T = W − 232 | DISCARD_LATE |
+| received_far | T = W + 512 | a record at T, 64 words later |
+| received_early | T = W + 520 | DISCARD_EARLY |
+| received_holdoff | T1 = W, then T1 + 504, then T1 + 512 | starts at T1 and T1 + 512, one SKIP_HOLDOFF |
+| received_unsync | records disabled, then B armed and not yet aligned | two DISCARD_UNSYNC, no start |
+| received_ignored | B free-running and leader | no count, TRIGGER_TIME unchanged |
+| pair | A leader, B follower through the handshake, an event on A | both start on the same sample; TRIGGER_TIME t on A and S on B |
+| not_sent | B's datapath held in reset, TRIGGER_FIRE on A | A starts, TRIGGER_NOT_SENT on A |
+| holdoff_resync | B follower with an interval of 4,096 blocks, a start, a resync, a start 3 µs later | both start |
+
+A check that never runs fails the test. In the pair case B takes A's time 6 words after the start word entered its delay.
+
+### Checks seen to fail
+
+`make trigger-wrong` runs the testbench once for every check with `+wrong=NAME`, which moves that check's expectation by one (a start by a word, a time or a count by one, a sample by one code), and fails unless every such run fails. On the RTL of commit 6c0730d, whose later changes are comments, all 26 checks failed as they should, for example:
+
+```
+check record_latency: fails, 3029000 ERROR A record at 512 written at time 784, 272 samples after its start
+check received_boundary: fails, 61109370 ERROR received_boundary: B record starts at 58480, expected 58488
+check received_late: fails, 64145370 ERROR received_late: B started 0 records, expected none
+```
+
 ## Planted faults
 
-| Fault | Caught by |
-|---|---|
-| aligned word one sample late | sample check of the first record |
-| record one block short | sample check of the last block |
-| RECORD_BLOCKS lower limit lost | register read after a write of 5 |
-| no invalid flag on a record cut by a stop | invalid count after the 16 ns stop |
-| clock monitor never in range | time-out, the channel stays held |
-| grant always of buffer 0 | sample check, records overwritten |
-| learned range closed at its top | records flagged as slipped, too few checked |
-| handshake delivers a transfer twice | too few records after the first resync |
+`make mutants` plants each fault in a copy of the RTL and runs the testbench named for it. On the same RTL all twenty were caught (one core, 16 minutes).
+
+| Fault | Testbench | Caught by |
+|---|---|---|
+| aligned word one sample late | bring-up | sample check of the first record |
+| record one block short | bring-up | sample check of the last block |
+| RECORD_BLOCKS lower limit lost | bring-up | register read after a write of 5 |
+| no invalid flag on a record cut by a stop | bring-up | invalid count after the 16 ns stop |
+| clock monitor never in range | bring-up | time-out, the channel stays held |
+| grant always of buffer 0 | bring-up | sample check, records overwritten |
+| learned range closed at its top | bring-up | records flagged as slipped, too few checked |
+| handshake delivers a transfer twice | bring-up | too few records after the first resync |
+| T = W − 224 taken as late | trigger | received_boundary, no record |
+| T = W + 520 taken as in range | trigger | received_early, a record started |
+| a start exactly one interval after the last held off | trigger | holdoff_accept, no record |
+| the last rising sample of a word counted, not the first | trigger | first_of_word, TRIGGER_TIME |
+| sample 0 compared with sample 7 of its own word | trigger | rising at position 0, no record |
+| a sample equal to the level taken as below it | trigger | level_top, no record |
+| the count to the delay output one cycle long | trigger | record_latency, 280 samples |
+| no holdoff against a start accepted in the cycle before | trigger | two starts in the delay, record data |
+| every sent time counted in TRIGGER_NOT_SENT | trigger | falling, 16 counted |
+| DISCARD_UNSYNC never counted | trigger | received_unsync |
+| free-running starts kept in leader mode | trigger | rising, 4 records |
+| the trigger sample time sent instead of S | trigger | pair, TRIGGER_TIME of B |
+
+The handshake fault had not followed a rewrite of its line (the `src_in_reset` term), so the script stopped at it; it now names the line as it stands.
 
 A fault that raises `reclaim_done` without waiting for `alive` was not caught. It opens a race between a late notice and the reclaim that these runs do not reach.

@@ -43,6 +43,13 @@ module capture
   output logic [7:0]  word_count,
   output logic        channel_synchronized,
 
+  // trigger times to and from the other channel
+  output logic        trigger_out_valid,
+  input  logic        trigger_out_ready,
+  output logic [47:0] trigger_out_time,
+  input  logic        trigger_in_valid,
+  input  logic [47:0] trigger_in_time,
+
   // control domain events
   input  logic        clk_control,
   input  logic        rst_control,
@@ -227,6 +234,9 @@ module capture
   logic        records_enabled, auto_resync;
   logic [11:0] record_blocks;
   logic [23:0] record_interval;
+  logic [1:0]  trigger_mode;
+  logic        event_enabled, falling_slope;
+  logic [7:0]  trigger_level;
 
   // words to the next start point, a multiple of the interval in the time
   // base; an interval change finds the remainder of a word index 48 words
@@ -234,9 +244,10 @@ module capture
   localparam int DIVIDE_LEAD = 48;
 
   logic        interval_changed;
-  logic [23:0] interval_less_one;
+  logic [23:0] interval_less_one, interval_less_two;
   logic        phase_valid;
   logic [23:0] countdown;
+  logic        countdown_zero;
   logic        dividing;
   logic [5:0]  divide_step;
   logic [44:0] dividend;
@@ -253,6 +264,7 @@ module capture
     if (rst_datapath) begin
       phase_valid <= 1'b0;
       countdown   <= '0;
+      countdown_zero <= 1'b1;
       dividing    <= 1'b0;
       divide_step <= '0;
       dividend    <= '0;
@@ -261,6 +273,7 @@ module capture
     end else if (hit_1) begin
       phase_valid <= 1'b1;
       countdown   <= interval_less_one;
+      countdown_zero <= interval_less_one == '0;
       dividing    <= 1'b0;
     end else if (interval_changed && channel_synchronized) begin
       phase_valid <= 1'b0;
@@ -280,14 +293,295 @@ module capture
         dividing    <= 1'b0;
         phase_valid <= 1'b1;
         countdown   <= reload;
+        countdown_zero <= reload == '0;
       end
-    end else if (phase_valid)
-      countdown <= countdown == '0 ? interval_less_one : countdown - 24'd1;
+    end else if (phase_valid) begin
+      countdown      <= countdown == '0 ? interval_less_one : countdown - 24'd1;
+      countdown_zero <= countdown == '0 ? interval_less_one == '0 : countdown == 24'd1;
+    end
 
-  // record start marks, taken where the word enters the delay
+  // free-running start marks, taken where the word enters the delay
+  logic free_running, leader, follower;
   logic start_mark;
 
-  assign start_mark = channel_synchronized && records_enabled && phase_valid && !hit_1 && countdown == '0;
+  assign leader       = trigger_mode == 2'd1;
+  assign follower     = trigger_mode == 2'd2;
+  assign free_running = !leader && !follower;
+
+  assign start_mark = free_running && channel_synchronized && records_enabled && phase_valid && !hit_1
+                      && countdown_zero;
+
+  // a word has a valid time from the second cycle after the alignment hit
+  logic word_valid, word_valid_1, triggers_allowed;
+
+  assign word_valid       = channel_synchronized && !hit_1;
+  assign triggers_allowed = word_valid && records_enabled;
+
+  always_ff @(posedge clk or posedge rst_datapath)
+    if (rst_datapath)
+      word_valid_1 <= 1'b0;
+    else
+      word_valid_1 <= word_valid;
+
+  // event trigger: level compare of the word entering the delay, then the
+  // first crossing against the sample before it; the sample before is
+  // compared again with the level of the new word, so a change of the level
+  // makes no crossing
+  logic [7:0]  level_reached, level_reached_1, level_before, crossing;
+  logic [7:0]  last_sample;
+  logic        last_level_reached;
+  logic        event_armed_1, fire_1, fire_request;
+  logic [44:0] own_time_1;
+  logic [2:0]  first_crossing;
+  logic        own_next;
+
+  always_comb
+    for (int i = 0; i < 8; i++)
+      level_reached[i] = $signed(aligned[i]) >= $signed(trigger_level);
+
+  assign level_before = {level_reached_1[6:0], last_level_reached};
+  assign crossing     = falling_slope ? level_before & ~level_reached_1 : ~level_before & level_reached_1;
+
+  always_comb begin
+    first_crossing = '0;
+    for (int i = 7; i >= 0; i--)
+      if (crossing[i])
+        first_crossing = 3'(i);
+  end
+
+  assign own_next = leader && (fire_1 || (event_armed_1 && crossing != '0));
+
+  always_ff @(posedge clk) begin
+    level_reached_1    <= level_reached;
+    last_sample        <= aligned[7];
+    last_level_reached <= $signed(last_sample) >= $signed(trigger_level);
+    own_time_1         <= time_base[47:3];
+  end
+
+  always_ff @(posedge clk or posedge rst_datapath)
+    if (rst_datapath) begin
+      event_armed_1 <= 1'b0;
+      fire_1        <= 1'b0;
+    end else begin
+      event_armed_1 <= leader && event_enabled && triggers_allowed && word_valid_1;
+      fire_1        <= leader && triggers_allowed && fire_request;
+    end
+
+  // one candidate a cycle, own or received, as the words from the word that
+  // enters the delay in the next cycle to its start word; a received time
+  // less that word is split so that each carry chain is about half the
+  // width, and an own start, whose word entered two cycles earlier, is put
+  // in the same form
+  logic [47:0] received_time, candidate_time;
+  logic        received_1, received_allowed_1;
+  logic        candidate_valid, candidate_own, candidate_taken_allowed;
+  logic        low_carry;
+  logic [23:0] low_sum;
+  logic        difference_borrow;
+  logic [23:0] difference_low;
+  logic [20:0] difference_high;
+
+  assign {low_carry, low_sum} = {1'b0, received_time[26:3]} + {1'b0, ~time_base[26:3]};
+
+  always_ff @(posedge clk) begin
+    if (trigger_in_valid)
+      received_time <= trigger_in_time;
+    if (own_next) begin
+      candidate_time    <= {own_time_1, fire_1 ? 3'd0 : first_crossing};
+      difference_borrow <= 1'b1;
+      difference_low    <= 24'hFFFFFE;
+      difference_high   <= '0;
+    end else begin
+      candidate_time    <= received_time;
+      difference_borrow <= !low_carry;
+      difference_low    <= low_sum;
+      difference_high   <= received_time[47:27] - time_base[47:27];
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst_datapath)
+    if (rst_datapath) begin
+      received_1              <= 1'b0;
+      received_allowed_1      <= 1'b0;
+      candidate_valid         <= 1'b0;
+      candidate_own           <= 1'b0;
+      candidate_taken_allowed <= 1'b0;
+    end else begin
+      received_1              <= trigger_in_valid;
+      received_allowed_1      <= triggers_allowed;
+      candidate_valid         <= own_next || (received_1 && follower);
+      candidate_own           <= own_next;
+      candidate_taken_allowed <= own_next || received_allowed_1;
+    end
+
+  // the candidate's words from the word entering the delay now; inside the
+  // window the high part less the borrow is 0 or -1, so its sign is bit 0
+  // against the borrow, and outside it the time is discarded and the words
+  // do not matter
+  localparam logic [26:0] HOLDOFF_FLOOR = 27'h4000000;
+
+  logic              high_zero, high_ones, candidate_negative, candidate_sign;
+  logic              candidate_late, candidate_early, candidate_allowed;
+  logic signed [26:0] candidate_words, holdoff_words;
+
+  assign high_zero          = difference_borrow ? difference_high == 21'd1 : difference_high == '0;
+  assign high_ones          = difference_borrow ? difference_high == '0 : difference_high == '1;
+  assign candidate_negative = difference_high[20] ^ (difference_borrow && difference_high[19:0] == '0);
+  assign candidate_sign     = difference_high[0] ^ difference_borrow;
+  assign candidate_words    = {{3{candidate_sign}}, difference_low};
+
+  assign candidate_late    = candidate_negative
+                             && !(high_ones && candidate_words[23:5] == '1 && candidate_words[4:0] >= 5'd2);
+  assign candidate_early   = !candidate_negative && !(high_zero && candidate_words[23:0] < interval_less_one);
+  assign candidate_allowed = candidate_taken_allowed && triggers_allowed;
+
+  // the judgement in the order of the specification; the holdoff is judged
+  // for both outcomes of the decision that is being made now
+  logic              decision_valid, decision_own, decision_go, decision_unsync, decision_late, decision_early;
+  logic              decision_inside, decision_clear, decision_clear_after;
+  logic [23:0]       decision_words;
+  logic signed [26:0] decision_reach;
+  logic [47:0]       decision_time;
+
+  always_ff @(posedge clk) begin
+    decision_own         <= candidate_own;
+    decision_go          <= candidate_allowed && !candidate_late && !candidate_early;
+    decision_unsync      <= !candidate_allowed;
+    decision_late        <= candidate_allowed && candidate_late;
+    decision_early       <= candidate_allowed && !candidate_late && candidate_early;
+    decision_inside      <= candidate_sign || candidate_words[23:1] == '0;
+    decision_clear       <= candidate_words >= holdoff_words;
+    decision_clear_after <= candidate_words > decision_reach;
+    decision_words       <= candidate_words[23:0];
+    decision_reach       <= candidate_words + $signed({3'd0, interval_less_two});
+    decision_time        <= candidate_time;
+  end
+
+  // decision; its counts, the trigger time and the send follow a cycle later
+  logic judged, accepted_last, holdoff_clear, accept;
+  logic sending, skipped, discarded_unsync, discarded_late, discarded_early;
+  logic [47:0] decided_time;
+
+  assign judged        = decision_valid && (decision_own ? leader : follower);
+  assign holdoff_clear = accepted_last ? decision_clear_after : decision_clear;
+  assign accept        = judged && decision_go && holdoff_clear;
+
+  assign trigger_out_valid = sending;
+  assign trigger_out_time  = {decided_time[47:3], 3'd0};
+
+  always_ff @(posedge clk)
+    decided_time <= decision_time;
+
+  always_ff @(posedge clk or posedge rst_datapath)
+    if (rst_datapath) begin
+      sending          <= 1'b0;
+      skipped          <= 1'b0;
+      discarded_unsync <= 1'b0;
+      discarded_late   <= 1'b0;
+      discarded_early  <= 1'b0;
+    end else begin
+      sending          <= accept && decision_own;
+      skipped          <= judged && decision_go && !holdoff_clear;
+      discarded_unsync <= judged && !decision_own && decision_unsync;
+      discarded_late   <= judged && decision_late;
+      discarded_early  <= judged && decision_early;
+    end
+
+  // holdoff end in words from the word entering now; it rests at the floor
+  // once far in the past and is put there while the channel has no valid
+  // time, so the first start after a synchronization passes
+  always_ff @(posedge clk or posedge rst_datapath)
+    if (rst_datapath) begin
+      decision_valid <= 1'b0;
+      accepted_last  <= 1'b0;
+      holdoff_words  <= HOLDOFF_FLOOR;
+    end else begin
+      decision_valid <= candidate_valid;
+      accepted_last  <= accept;
+      if (!word_valid)
+        holdoff_words <= HOLDOFF_FLOOR;
+      else if (accept)
+        holdoff_words <= decision_reach;
+      else if (start_mark)
+        holdoff_words <= $signed({3'd0, interval_less_one});
+      else if (holdoff_words[26:25] != 2'b10)
+        holdoff_words <= holdoff_words - 27'sd1;
+    end
+
+  // accepted start waiting for its word: a word already inside the delay
+  // begins by count, and a later word is marked when it enters, as a
+  // free-running start is
+  logic        inside_new, inside_armed, inside_begin;
+  logic [4:0]  inside_count;
+  logic        future_armed;
+  logic [23:0] future_count;
+  logic        future_due, inside_mark, entry_mark, trigger_mark;
+
+  assign inside_mark  = inside_new && records_enabled;
+  assign entry_mark   = future_due && word_valid && records_enabled;
+  assign trigger_mark = inside_mark || entry_mark;
+
+  always_ff @(posedge clk or posedge rst_datapath)
+    if (rst_datapath) begin
+      inside_new   <= 1'b0;
+      inside_armed <= 1'b0;
+      inside_count <= '0;
+      inside_begin <= 1'b0;
+      future_armed <= 1'b0;
+      future_count <= '0;
+      future_due   <= 1'b0;
+    end else begin
+      inside_new   <= accept && decision_inside;
+      inside_begin <= inside_armed && inside_count == '0;
+      if (accept && decision_inside) begin
+        inside_armed <= 1'b1;
+        inside_count <= decision_words[4:0] + 5'd30;
+      end else if (inside_armed) begin
+        inside_count <= inside_count - 5'd1;
+        if (inside_count == '0)
+          inside_armed <= 1'b0;
+      end
+
+      // the word enters when the count reaches 2, flagged a cycle ahead
+      if (accept && !decision_inside) begin
+        future_armed <= 1'b1;
+        future_count <= decision_words[23:0];
+        future_due   <= decision_words[23:0] == 24'd2;
+      end else if (!word_valid || future_due) begin
+        future_armed <= 1'b0;
+        future_due   <= 1'b0;
+      end else begin
+        future_count <= future_count - 24'd1;
+        future_due   <= future_armed && future_count == 24'd3;
+      end
+    end
+
+  // trigger time and counts
+  logic [47:0] trigger_time;
+  logic [31:0] holdoff_skips, late_discards, early_discards, unsync_discards, unsent_triggers;
+
+  always_ff @(posedge clk or posedge rst_datapath)
+    if (rst_datapath) begin
+      trigger_time    <= '0;
+      holdoff_skips   <= '0;
+      late_discards   <= '0;
+      early_discards  <= '0;
+      unsync_discards <= '0;
+      unsent_triggers <= '0;
+    end else begin
+      if (accepted_last)
+        trigger_time <= decided_time;
+      if (skipped)
+        holdoff_skips <= holdoff_skips + 32'd1;
+      if (discarded_late)
+        late_discards <= late_discards + 32'd1;
+      if (discarded_early)
+        early_discards <= early_discards + 32'd1;
+      if (discarded_unsync)
+        unsync_discards <= unsync_discards + 32'd1;
+      if (sending && !trigger_out_ready)
+        unsent_triggers <= unsent_triggers + 32'd1;
+    end
 
   // buffer held and record being written; a record is announced when its
   // start is marked, so the owner knows of it before the first word is
@@ -302,17 +596,18 @@ module capture
   logic        start_pending, end_pending;
   logic        record_marks, record_begins, record_ends, record_aborts;
   logic        skip_start;
+  logic        announced_inside;
   logic        delayed_start;
   logic [63:0] delayed_word;
 
-  assign record_marks  = start_mark && link_up && holding && !announced && !writing && !end_pending;
-  assign skip_start    = start_mark && !record_marks;
-  assign record_begins = delayed_start && announced;
+  assign record_marks  = (start_mark || trigger_mark) && link_up && holding && !announced && !writing && !end_pending;
+  assign skip_start    = (start_mark || trigger_mark) && !record_marks;
+  assign record_begins = announced && (announced_inside ? inside_begin : delayed_start);
   assign record_ends   = writing && write_address == write_last;
   assign record_aborts = writing && !records_enabled && !record_ends;
 
   // delay line in distributed memory, read before it is written
-  logic [64:0] delay_memory [DELAY_WORDS];
+  logic [63:0] delay_memory [DELAY_WORDS];
   logic [4:0]  delay_index;
 
   // marks left in the memory from before a reset are ignored until it has
@@ -330,16 +625,35 @@ module capture
     end
 
   always_ff @(posedge clk)
-    delay_memory[delay_index] <= {record_marks, aligned};
+    delay_memory[delay_index] <= aligned;
+
+  always_ff @(posedge clk)
+    delayed_word <= delay_memory[delay_index];
+
+  // the start mark is registered and written a cycle after its word, into
+  // the entry that the word took, to keep the mark logic off the memory's
+  // write port; it is still read 32 cycles after the word entered
+  logic       mark_memory [DELAY_WORDS];
+  logic       mark_1;
+  logic [4:0] mark_index;
+
+  always_ff @(posedge clk or posedge rst_datapath)
+    if (rst_datapath) begin
+      mark_1     <= 1'b0;
+      mark_index <= '0;
+    end else begin
+      mark_1     <= record_marks && !inside_mark;
+      mark_index <= delay_index;
+    end
+
+  always_ff @(posedge clk)
+    mark_memory[mark_index] <= mark_1;
 
   always_ff @(posedge clk or posedge rst_datapath)
     if (rst_datapath)
       delayed_start <= 1'b0;
     else
-      delayed_start <= delay_filled && delay_memory[delay_index][64];
-
-  always_ff @(posedge clk)
-    delayed_word <= delay_memory[delay_index][63:0];
+      delayed_start <= delay_filled && mark_memory[delay_index];
 
   // notices, in the order start, end, request
   always_comb begin
@@ -372,6 +686,7 @@ module capture
       holding         <= 1'b0;
       requested       <= 1'b0;
       announced       <= 1'b0;
+      announced_inside <= 1'b0;
       writing         <= 1'b0;
       buffer          <= 1'b0;
       write_address   <= '0;
@@ -409,7 +724,8 @@ module capture
 
         if (record_marks) begin
           announced       <= 1'b1;
-          record_start    <= time_base;
+          announced_inside <= inside_mark;
+          record_start    <= inside_mark ? {decided_time[47:3], 3'd0} : time_base;
           record_length   <= record_blocks;
           record_flags    <= '0;
           start_pending   <= 1'b1;
@@ -489,7 +805,7 @@ module capture
 
   // registers
   logic        clock_stopped;
-  logic [15:0] time_high;
+  logic [15:0] time_high, trigger_time_high;
   logic [11:0] blocks_limited;
   logic [23:0] interval_raised;
   logic        access;
@@ -497,6 +813,33 @@ module capture
   assign access         = reg_req && !rst_datapath;
   assign blocks_limited = reg_wdata[11:0] < 12'd16 ? 12'd16 : reg_wdata[11:0] > 12'd3072 ? 12'd3072 : reg_wdata[11:0];
   assign interval_raised = reg_wdata[23:0] < 24'(RECORD_INTERVAL_MIN) ? 24'(RECORD_INTERVAL_MIN) : reg_wdata[23:0];
+  assign fire_request   = access && reg_we && reg_addr[11:0] == CH_TRIGGER_FIRE[11:0] && reg_wdata[0];
+
+  // read data by word offset, kept apart from the writes, which synthesis
+  // maps into far fewer cells; offsets outside the block read 0
+  logic [31:0] read_word;
+
+  always_comb
+    case (reg_addr[6:2])
+      CH_CAP_CTRL[6:2]:         read_word = {30'd0, auto_resync, records_enabled};
+      CH_ALIGN_STATUS[6:2]:     read_word = {23'd0, clock_stopped, 1'b0, offset, 2'd0, channel_synchronized, armed};
+      CH_RECORD_BLOCKS[6:2]:    read_word = {20'd0, record_blocks};
+      CH_RECORD_INTERVAL[6:2]:  read_word = {8'd0, record_interval};
+      CH_TIMEBASE_LO[6:2]:      read_word = time_base[31:0];
+      CH_TIMEBASE_HI[6:2]:      read_word = {16'd0, time_high};
+      CH_RECORDS_STARTED[6:2]:  read_word = records_started;
+      CH_SKIP_NO_BUFFER[6:2]:   read_word = records_skipped;
+      CH_RECORDS_INVALID[6:2]:  read_word = records_invalid;
+      CH_TRIGGER_CTRL[6:2]:     read_word = {16'd0, trigger_level, 4'd0, falling_slope, event_enabled, trigger_mode};
+      CH_TRIGGER_TIME_LO[6:2]:  read_word = trigger_time[31:0];
+      CH_TRIGGER_TIME_HI[6:2]:  read_word = {16'd0, trigger_time_high};
+      CH_SKIP_HOLDOFF[6:2]:     read_word = holdoff_skips;
+      CH_DISCARD_LATE[6:2]:     read_word = late_discards;
+      CH_DISCARD_EARLY[6:2]:    read_word = early_discards;
+      CH_DISCARD_UNSYNC[6:2]:   read_word = unsync_discards;
+      CH_TRIGGER_NOT_SENT[6:2]: read_word = unsent_triggers;
+      default:                  read_word = '0;
+    endcase
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -505,16 +848,23 @@ module capture
       record_blocks    <= RESET_RECORD_BLOCKS[11:0];
       record_interval  <= RESET_RECORD_INTERVAL[23:0] < 24'(RECORD_INTERVAL_MIN) ? 24'(RECORD_INTERVAL_MIN)
                                                                                : RESET_RECORD_INTERVAL[23:0];
+      trigger_mode     <= RESET_TRIGGER_CTRL[1:0];
+      event_enabled    <= RESET_TRIGGER_CTRL[2];
+      falling_slope    <= RESET_TRIGGER_CTRL[3];
+      trigger_level    <= RESET_TRIGGER_CTRL[15:8];
       interval_changed <= 1'b0;
       interval_less_one <= '0;
+      interval_less_two <= '0;
       clock_stopped    <= 1'b0;
       time_high        <= '0;
+      trigger_time_high <= '0;
       reg_ack          <= 1'b0;
       reg_err          <= 1'b0;
       reg_rdata        <= '0;
     end else begin
       interval_changed  <= 1'b0;
       interval_less_one <= record_interval - 24'd1;
+      interval_less_two <= record_interval - 24'd2;
       if (rst_datapath && !datapath_was_reset)
         clock_stopped <= 1'b1;
 
@@ -522,44 +872,47 @@ module capture
       reg_err   <= 1'b0;
       reg_rdata <= '0;
 
+      if (access && reg_addr[11:7] == '0 && reg_addr[1:0] == '0)
+        reg_rdata <= read_word;
+
       if (reg_req && rst_datapath)
         reg_err <= 1'b1;
       else if (access)
         case (reg_addr[11:0])
-          CH_CAP_CTRL[11:0]: begin
-            reg_rdata <= {30'd0, auto_resync, records_enabled};
+          CH_CAP_CTRL[11:0]:
             if (reg_we) begin
               records_enabled <= reg_wdata[0];
               auto_resync     <= reg_wdata[1];
             end
-          end
-          CH_ALIGN_STATUS[11:0]: begin
-            reg_rdata <= {23'd0, clock_stopped, 1'b0, offset, 2'd0, channel_synchronized, armed};
+          CH_ALIGN_STATUS[11:0]:
             if (!reg_we)
               clock_stopped <= 1'b0;
-          end
-          CH_RECORD_BLOCKS[11:0]: begin
-            reg_rdata <= {20'd0, record_blocks};
+          CH_RECORD_BLOCKS[11:0]:
             if (reg_we)
               record_blocks <= blocks_limited;
-          end
-          CH_RECORD_INTERVAL[11:0]: begin
-            reg_rdata <= {8'd0, record_interval};
+          CH_RECORD_INTERVAL[11:0]:
             if (reg_we) begin
               record_interval  <= interval_raised;
               interval_changed <= 1'b1;
             end
-          end
-          CH_TIMEBASE_LO[11:0]: begin
-            reg_rdata <= time_base[31:0];
+          CH_TIMEBASE_LO[11:0]:
             if (!reg_we)
               time_high <= time_base[47:32];
-          end
-          CH_TIMEBASE_HI[11:0]:     reg_rdata <= {16'd0, time_high};
-          CH_RECORDS_STARTED[11:0]: reg_rdata <= records_started;
-          CH_SKIP_NO_BUFFER[11:0]:  reg_rdata <= records_skipped;
-          CH_RECORDS_INVALID[11:0]: reg_rdata <= records_invalid;
-          default:                  reg_err   <= 1'b1;
+          CH_TRIGGER_CTRL[11:0]:
+            if (reg_we) begin
+              trigger_mode  <= reg_wdata[1:0];
+              event_enabled <= reg_wdata[2];
+              falling_slope <= reg_wdata[3];
+              trigger_level <= reg_wdata[15:8];
+            end
+          CH_TRIGGER_TIME_LO[11:0]:
+            if (!reg_we)
+              trigger_time_high <= trigger_time[47:32];
+          CH_TIMEBASE_HI[11:0], CH_RECORDS_STARTED[11:0], CH_SKIP_NO_BUFFER[11:0], CH_RECORDS_INVALID[11:0],
+          CH_TRIGGER_FIRE[11:0], CH_TRIGGER_TIME_HI[11:0], CH_SKIP_HOLDOFF[11:0], CH_DISCARD_LATE[11:0],
+          CH_DISCARD_EARLY[11:0], CH_DISCARD_UNSYNC[11:0], CH_TRIGGER_NOT_SENT[11:0]: ;
+          default:
+            reg_err <= 1'b1;
         endcase
     end
 

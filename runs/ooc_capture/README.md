@@ -47,3 +47,27 @@ The record buffers take exactly 24 DP16KD per channel. The remaining critical pa
 ## Not checked here
 
 The IDDRX2F-to-register paths and the gearing controls into the I/O cells are timed only in the full design. The record buffer read port drives no register inside this unit, so its paths into the engine are timed with the engine. Paths between clocks are not constrained by nextpnr and were not checked against the crossing list, which needs the routed full design.
+
+## Triggers, `make ooc UNIT=capture FREQ=166`
+
+The event and software triggers, the holdoff and the follower's judgement of received times were added to capture in commits c5a9cfe to 6c0730d. Capture alone was placed and routed with `make ooc UNIT=capture FREQ=166` (static placer, seed 1, wide LUTs), which now turns the gearing cells into ports as `run.sh` does, so its capture clock is reported under the name of the divider output port. Before the triggers, at commit 5c3f179, it reached 189.50 MHz.
+
+The first version with triggers reached 157.58 MHz. Its worst paths, one after the other as each was fixed, ran from the 24-bit start countdowns through the start selection into the write port of the delay memory, from the holdoff compares through the decision into the enables of about 150 registers, and from the choice between an own and a received candidate into the 27-bit holdoff compares (150.47, 143.16 and 141.54 MHz):
+
+```
+Info:      logic  0.18  5.63 Source delay_memory.0.33_DI_LUT4_Z.F
+Info:      setup  0.00  6.35 Source delay_memory.0.16$DPRAM_COMB0.WD
+Info: 1.50 ns logic, 4.84 ns routing
+```
+
+The free-running countdown and the count of a waiting start now flag their end a cycle ahead, and the start mark goes through its own 32-entry memory a cycle after its word. The counts, the trigger time and the send follow the decision by a cycle. Own and received candidates share the difference registers, so the holdoff compares read registers directly. The register read data, a case on all twelve offset bits, had also grown to about 900 LUT4, and a separate multiplexer on bits 6:2 of the offset took the unit from 2,395 to 1,824 LUT4.
+
+| Commit | Fmax, seed 1 | TRELLIS_COMB | TRELLIS_FF | LUT4 | CCU2C |
+|---|---|---|---|---|---|
+| 5c3f179, before the triggers | 189.50 MHz | 1,775 | 1,025 | 1,119 | 191 |
+| first version with triggers (not committed) | 157.58 MHz | 2,975 | 1,711 | 1,777 | 414 |
+| 6c0730d | 182.48 MHz | 3,041 | 1,727 | 1,845 | 413 |
+
+The run of the last row was repeated on commit dff4ff6, whose capture differs only in a comment, with the same result. The whole design, synthesized with `flow/synth.sh`, went from 40,185 LUT4, 7,302 CCU2C and 36,921 FF at 5c3f179 to 41,008 LUT4, 7,748 CCU2C and 38,425 FF at 6c0730d, about 1,700 logic cells (2 % of the device) for both channels and the two trigger handshakes.
+
+Paths between clocks, the trigger handshakes among them, are not timed out of context; they are judged by the crossing check of a routed whole design.

@@ -131,7 +131,8 @@ Free-running starts are not held off themselves, so they stay on every multiple
 of the interval, but each one counts as the previous accepted start for the
 triggers and received times that follow it. The end of the holdoff is fixed when
 a start is accepted, from ``RECORD_INTERVAL`` at that time. Times are compared
-modulo 2^48, and the times that a leader sends are multiples of 8.
+modulo 2^48, and the times that a leader sends are multiples of 8. A follower's
+``TRIGGER_TIME`` keeps the last received time that it accepted.
 
 The level and the slope in force when a word enters the delay apply to all its
 samples and to the sample before it, so a change of ``TRIGGER_CTRL`` never makes

@@ -71,7 +71,8 @@ CHANNEL = [
      "3 falling slope (0 rising), 15:8 trigger level, s8 sample"),
     ("TRIGGER_FIRE", 0x028, "WO", 0x00000000, "capture", "writing 1 to bit 0 fires a software trigger (leader only)"),
     ("TRIGGER_TIME_LO", 0x02C, "RO", 0x00000000, "capture",
-     "time of the last accepted trigger, bits 31:0 (reading latches TRIGGER_TIME_HI)"),
+     "time of the last accepted trigger, on a follower the last accepted received time, bits 31:0 (reading "
+     "latches TRIGGER_TIME_HI)"),
     ("TRIGGER_TIME_HI", 0x030, "RO", 0x00000000, "capture", "time of the last accepted trigger, bits 47:32, as latched"),
     ("SKIP_HOLDOFF", 0x034, "RO", 0x00000000, "capture", "triggers and received trigger times inside the holdoff"),
     ("DISCARD_LATE", 0x038, "RO", 0x00000000, "capture",

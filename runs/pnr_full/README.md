@@ -338,3 +338,21 @@ placement at 73 % spreads each unit's logic over a wide area; the same front clo
 do not yet accept, or a smaller design, as well as the logic fixes made here.
 
 `placement_run14.png` shows the placement of seed 1.
+
+## Whole design with the triggers, seed 1 at 6c0730d (stopped)
+
+The netlist of commit 6c0730d, which adds the event and software triggers to both captures
+and the two trigger handshakes, was placed and routed with `flow/pnr.sh` on seed 1 while
+the machine ran other place-and-route jobs. It packed into 63,239 logic cells (75.6 %,
+1,761 more than run 14) and 38,425 flip-flops. After placement the timing estimate gave
+clk_engine 58.98 MHz and cap_a 59.62 MHz, in the range of the earlier runs. Router2 came
+down slowly and was stopped after about 65 minutes of routing:
+
+```
+Info:     iter=4 wires=1233640 overused=24654 overuse=25438 archfail=NA
+Info:     iter=8 wires=1259582 overused=12304 overuse=12575 archfail=NA
+Info:     iter=10 wires=1267880 overused=11029 overuse=11247 archfail=NA
+```
+
+So the routed timing and the crossing check of the trigger handshakes were not obtained.
+Whether another seed or a longer run routes this netlist was not tried.

@@ -41,8 +41,14 @@ module adc_model #(
   real jitter_period_ns = 1000.0;
   logic [63:0] noise_state = 64'h9E37_79B9_7F4A_7C15 + 64'(CHANNEL);
 
-  // SYNC latch
+  // marker pulses added to the signal, [start, end) by sample index in increasing order
+  real pulse_height = 0.0;
+  longint pulse_start [$];
+  longint pulse_end [$];
+
+  // SYNC latch; pattern_shift starts the ramp that many samples later than the other ADC's
   int late_latch = 0;
+  int pattern_shift = 0;
   bit sync_pending = 0;
   real sync_rise_ns = 0.0;
 
@@ -150,6 +156,11 @@ module adc_model #(
     longint base;
     v = analog_at(t) + level_offset;
     if (noise_rms > 0.0) v += noise_rms * gaussian();
+    while (pulse_end.size() > 0 && pulse_end[0] <= n) begin
+      void'(pulse_start.pop_front());
+      void'(pulse_end.pop_front());
+    end
+    if (pulse_start.size() > 0 && pulse_start[0] <= n) v += pulse_height;
     if (pattern == PATTERN_CASE && case_length > 0 && epoch_count > 0) begin
       base = n - ramp_start[epoch_count - 1] - 256;
       if (base >= 0) return case_samples[int'(base % longint'(case_length))] ^ 8'h80;
@@ -168,7 +179,7 @@ module adc_model #(
     while (generated <= last) begin
       t = sample_time(generated) + SKEW_NS;
       if (sync_pending && sync_rise_ns + SYNC_SETUP_NS <= t && epoch_count < EPOCHS) begin
-        ramp_start[epoch_count] = generated + longint'(late_latch) + longint'(PATTERN_DELAY);
+        ramp_start[epoch_count] = generated + longint'(late_latch) + longint'(PATTERN_DELAY) + longint'(pattern_shift);
         ramp_sent[epoch_count] = -1;
         epoch_count++;
         sync_pending = 0;
@@ -208,6 +219,15 @@ module adc_model #(
     isi_tau_ns = tau_ns;
     noise_rms = noise;
   endtask
+
+  // a pulse that starts later than every sample generated so far and after the previous pulse
+  function automatic bit add_pulse(longint first, longint length);
+    if (first <= generated || length <= 0) return 0;
+    if (pulse_end.size() > 0 && first <= pulse_end[pulse_end.size() - 1]) return 0;
+    pulse_start.push_back(first);
+    pulse_end.push_back(first + length);
+    return 1;
+  endfunction
 
   task automatic load_case(string path);
     int fd;

@@ -29,6 +29,9 @@ package tb_bench;
     chandle model [2];
 `endif
 
+    // record starts against the trigger rule, in the tests that set one up
+    tb_trigger::TriggerReference trig;
+
     function new();
 `ifndef SDA_NO_MODEL
       model[0] = sda_model_create(0);
@@ -107,6 +110,11 @@ package tb_bench;
       timestamp_count[channel][record] = count;
     endfunction
 
+    function void take_trigger_errors();
+      if (trig == null) return;
+      while (trig.messages.size() > 0) fail(trig.messages.pop_front());
+    endfunction
+
     function void forget_streams(int channel, int record);
       if (ui_index_seen[channel].exists(record)) ui_index_seen[channel].delete(record);
       if (ui_tau_seen[channel].exists(record)) ui_tau_seen[channel].delete(record);
@@ -136,6 +144,10 @@ package tb_bench;
       if (skip == flags[F_PROCESSED]) fail($sformatf("%s flags %h: processed and invalid disagree", where, flags));
       record_generation[channel][record] = generation;
       record_binned[channel][record] = flags[F_BINNED];
+      if (trig != null) begin
+        trig.log_start(channel, record, longint'({entry[2][15:0], entry[1]}), first_sample_after($realtime));
+        take_trigger_errors();
+      end
 
 `ifdef SDA_NO_MODEL
       fail($sformatf("%s: reference model not linked", where));
@@ -421,7 +433,19 @@ package tb_bench;
       int status;
       int channel;
       logic [31:0] offset;
+      bit watched;
+      longint first;
+      watched = sb.trig != null && sb.trig.watches(address);
+      first = 0;
+      if (watched) begin
+        first = first_sample_after($realtime) - sb.trig.entry_lag;
+        sb.trig.open(first);
+      end
       host.write1(address, value, status);
+      if (watched) begin
+        sb.trig.close(first);
+        if (status == ST_DONE) sb.trig.register_write(address, value, first, first_sample_after($realtime));
+      end
       check(status == ST_DONE, $sformatf("write %h = %h: status %0d", address, value, status));
       if (status != ST_DONE) return;
       if (address[31:16] == 16'h0001 || address[31:16] == 16'h0002) begin

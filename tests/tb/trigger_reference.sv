@@ -1,0 +1,611 @@
+`timescale 1ns/1ps
+
+package tb_trigger;
+  import sda_regs_pkg::*;
+
+  localparam int MODE_FREE = 0;
+  localparam int MODE_LEADER = 1;
+  localparam int MODE_FOLLOWER = 2;
+
+  // what a change sets
+  localparam int SET_MODE = 0;
+  localparam int SET_EVENT = 1;
+  localparam int SET_FALLING = 2;
+  localparam int SET_LEVEL = 3;
+  localparam int SET_INTERVAL = 4;
+  localparam int SET_ENABLED = 5;
+  localparam int SET_HELD = 6;
+  localparam int SET_SYNC = 7;
+  localparam int SET_RAMP = 8;
+  localparam int SET_COUNTERS = 9;
+  localparam int FIELDS = 10;
+
+  // counters in register order
+  localparam int SKIP_HOLDOFF = 0;
+  localparam int DISCARD_LATE = 1;
+  localparam int DISCARD_EARLY = 2;
+  localparam int DISCARD_UNSYNC = 3;
+  localparam int NOT_SENT = 4;
+  localparam int COUNTERS = 5;
+
+  // a setting or state that takes effect somewhere in [first, last], by sample index
+  class Change;
+    int channel;
+    int field;
+    longint value;
+    longint first;
+    longint last;
+  endclass
+
+  // a predicted record start, S somewhere in [first, last] until its record settles it
+  class Start;
+    int channel;
+    longint first;
+    longint last;
+    longint at;
+    bit optional;
+    string cause;
+    Start partner;
+    int record = -1;
+    longint logged = -1;
+  endclass
+
+  class Arrival;
+    Start sent;
+    longint first;
+    longint last;
+    longint offset;
+  endclass
+
+  class Fire;
+    int channel;
+    longint first;
+    longint last;
+  endclass
+
+  class Logged;
+    int record;
+    longint start;
+    longint seen;
+  endclass
+
+  function automatic string channel_name(int channel);
+    return channel == 0 ? "A" : "B";
+  endfunction
+
+  function automatic longint word_of(longint t);
+    return t - (t & 64'd7);
+  endfunction
+
+  // Trigger rule of the capture specification, run on the samples that the ADC models sent.
+  // Sample indices are those of the shared sample clock, so both channels and the register
+  // writes share one time axis; a channel's time base is the index less its ramp start.
+  class TriggerReference;
+    // a register write takes effect on the word entering the delay, which trails the sample
+    // clock by the ADC and gearing latency; a sent start arrives some words after the decision
+    longint entry_lag = 128;
+    longint latency_min = 0;
+    longint latency_max = 160;
+    longint sync_settle = 64;
+    // a start is judged up to the time its word leaves the delay
+    longint lookahead = 320;
+    longint late_limit = 224;
+    int interval_min = 64;
+    string fault = "";
+
+    longint value [2][FIELDS];
+    longint ramp [2] = '{0, 0};
+    bit has_last [2] = '{0, 0};
+    longint last_first [2];
+    longint last_last [2];
+    int previous [2];
+    bit previous_valid [2] = '{0, 0};
+    longint trigger_word [2] = '{-1, -1};
+    longint reset_control = 0;
+
+    Change changes [$];
+    Change windows [2][$];
+    longint open_first [$];
+    Fire fires [$];
+    Arrival arrivals [$];
+
+    int samples [2][$];
+    longint sample_first [2] = '{0, 0};
+    longint done = -1;
+
+    Start predicted [2][$];
+    Logged logged [2][$];
+    longint counter [2][COUNTERS];
+    bit counters_known [2] = '{1, 1};
+    longint time_first [2] = '{0, 0};
+    longint time_last [2] = '{0, 0};
+    Start time_start [2];
+
+    string messages [$];
+    int errors = 0;
+    longint logged_starts [2][$];
+    int starts_matched [2] = '{0, 0};
+    int pairs_matched = 0;
+
+    function new();
+      for (int c = 0; c < 2; c++) begin
+        value[c][SET_MODE] = MODE_FREE;
+        value[c][SET_EVENT] = 0;
+        value[c][SET_FALLING] = 0;
+        value[c][SET_LEVEL] = 0;
+        value[c][SET_INTERVAL] = RESET_RECORD_INTERVAL;
+        value[c][SET_ENABLED] = 1;
+        value[c][SET_HELD] = 0;
+        value[c][SET_SYNC] = 0;
+        for (int k = 0; k < COUNTERS; k++) counter[c][k] = 0;
+      end
+    endfunction
+
+    function void fail(string message);
+      errors++;
+      if (messages.size() < 20) messages.push_back({"trigger reference: ", message});
+    endfunction
+
+    function longint holdoff(int c);
+      longint blocks;
+      blocks = value[c][SET_INTERVAL] < interval_min ? interval_min : value[c][SET_INTERVAL];
+      if (fault == "holdoff") blocks++;
+      return 8 * blocks;
+    endfunction
+
+    function bit ready(int c);
+      return value[c][SET_SYNC] == 1 && value[c][SET_ENABLED] != 0 && value[c][SET_HELD] == 0;
+    endfunction
+
+    // register writes in flight hold the reference back to where they could take effect
+    function void open(longint first);
+      open_first.push_back(first);
+    endfunction
+
+    function void close(longint first);
+      foreach (open_first[i])
+        if (open_first[i] == first) begin
+          open_first.delete(i);
+          return;
+        end
+    endfunction
+
+    function void change(int channel, int field, longint value_set, longint first, longint last);
+      Change item;
+      int position;
+      item = new();
+      item.channel = channel;
+      item.field = field;
+      item.value = value_set;
+      item.first = first;
+      item.last = last;
+      if (first <= done) fail($sformatf("change of channel %s at %0d arrives after the reference passed %0d",
+                                        channel_name(channel), first, done));
+      position = changes.size();
+      while (position > 0 && changes[position - 1].first > first) position--;
+      changes.insert(position, item);
+    endfunction
+
+    // every register write that the bench makes, with the sample window in which it takes effect
+    function bit watches(logic [31:0] address);
+      if (address == REG_RESET_CTRL || address == REG_RESYNC) return 1;
+      if (address[31:16] != 16'h0001 && address[31:16] != 16'h0002) return 0;
+      return address[15:0] == CH_CAP_CTRL[15:0] || address[15:0] == CH_RECORD_INTERVAL[15:0]
+             || address[15:0] == CH_TRIGGER_CTRL[15:0] || address[15:0] == CH_TRIGGER_FIRE[15:0];
+    endfunction
+
+    function void register_write(logic [31:0] address, logic [31:0] data, longint first, longint last);
+      int c;
+      if (address == REG_RESYNC) begin
+        if (data[0]) for (c = 0; c < 2; c++) change(c, SET_SYNC, -1, first, last);
+        return;
+      end
+      if (address == REG_RESET_CTRL) begin
+        for (c = 0; c < 2; c++) begin
+          if (data[c] && !reset_control[c]) change(c, SET_HELD, 1, first, last);
+          if (!data[c] && reset_control[c]) register_reset(c, first, last);
+        end
+        reset_control = longint'(data);
+        return;
+      end
+      c = int'(address[17]);
+      case ({16'h0, address[15:0]})
+        CH_CAP_CTRL: change(c, SET_ENABLED, longint'(data[0]), first, last);
+        CH_RECORD_INTERVAL: change(c, SET_INTERVAL, longint'(data[23:0]), first, last);
+        CH_TRIGGER_CTRL: begin
+          change(c, SET_MODE, data[1:0] == 2'd3 ? MODE_FREE : longint'(data[1:0]), first, last);
+          change(c, SET_EVENT, longint'(data[2]), first, last);
+          change(c, SET_FALLING, longint'(data[3]), first, last);
+          change(c, SET_LEVEL, longint'($signed(data[15:8])), first, last);
+        end
+        CH_TRIGGER_FIRE: if (data[0]) fire(c, first, last);
+        default: ;
+      endcase
+    endfunction
+
+    // capture released from a register reset: registers at reset values, unsynchronized
+    function void register_reset(int c, longint first, longint last);
+      change(c, SET_HELD, 0, first, last);
+      change(c, SET_SYNC, 0, first, last);
+      change(c, SET_MODE, MODE_FREE, first, last);
+      change(c, SET_EVENT, 0, first, last);
+      change(c, SET_FALLING, 0, first, last);
+      change(c, SET_LEVEL, 0, first, last);
+      change(c, SET_INTERVAL, RESET_RECORD_INTERVAL, first, last);
+      change(c, SET_ENABLED, 1, first, last);
+      change(c, SET_COUNTERS, 0, first, last);
+    endfunction
+
+    function void fire(int c, longint first, longint last);
+      Fire item;
+      item = new();
+      item.channel = c;
+      item.first = first;
+      item.last = last;
+      fires.push_back(item);
+    endfunction
+
+    // a new alignment ramp: time base zero at its first sample, synchronized a few words later
+    function void ramp_seen(int c, longint index);
+      change(c, SET_RAMP, index, index, index + sync_settle);
+      change(c, SET_SYNC, 1, index, index + sync_settle);
+    endfunction
+
+    function void push(int c, longint index, int sample);
+      if (samples[c].size() == 0) sample_first[c] = index;
+      else if (index != sample_first[c] + longint'(samples[c].size())) begin
+        fail($sformatf("channel %s sample stream jumps to %0d", channel_name(c), index));
+        samples[c].delete();
+        sample_first[c] = index;
+      end
+      samples[c].push_back(sample);
+    endfunction
+
+    // a channel is unsure where a change window or an unknown state covers [first, last]
+    function bit unsure(int c, longint first, longint last);
+      if (value[c][SET_SYNC] == -1) return 1;
+      foreach (windows[c][i]) if (windows[c][i].last >= first && windows[c][i].first <= last) return 1;
+      foreach (changes[i]) if (changes[i].channel == c && changes[i].first <= last) return 1;
+      return 0;
+    endfunction
+
+    function void ambiguous(int c, string what, longint index);
+      fail($sformatf("%s of channel %s at time base %0d lies in a settings change window; move the stimulus",
+                     what, channel_name(c), index - ramp[c]));
+    endfunction
+
+    function void apply(Change item);
+      int c;
+      c = item.channel;
+      windows[c].push_back(item);
+      case (item.field)
+        SET_RAMP: begin
+          ramp[c] = item.value;
+          has_last[c] = 0;
+          previous_valid[c] = 0;
+          trigger_word[c] = -1;
+        end
+        SET_COUNTERS: begin
+          for (int k = 0; k < COUNTERS; k++) counter[c][k] = 0;
+          counters_known[c] = 1;
+          time_first[c] = 0;
+          time_last[c] = 0;
+          time_start[c] = null;
+        end
+        default: value[c][item.field] = item.value;
+      endcase
+    endfunction
+
+    // 1 passes, 0 fails, -1 depends on where inside their windows the starts fell
+    function int passes(int c, longint first, longint last);
+      if (!has_last[c]) return 1;
+      if (first - last_last[c] >= holdoff(c)) return 1;
+      if (last - last_first[c] < holdoff(c)) return 0;
+      return -1;
+    endfunction
+
+    function Start accept(int c, longint index, longint first, longint last, string cause, bit counted);
+      Start item;
+      int result;
+      result = passes(c, first, last);
+      if (result < 0) begin
+        ambiguous(c, {cause, " near the holdoff limit"}, index);
+        return null;
+      end
+      if (result == 0) begin
+        if (counted) counter[c][SKIP_HOLDOFF]++;
+        return null;
+      end
+      has_last[c] = 1;
+      last_first[c] = first;
+      last_last[c] = last;
+      item = new();
+      item.channel = c;
+      item.first = first;
+      item.last = last;
+      item.at = ramp[c] + first;
+      item.cause = cause;
+      predicted[c].push_back(item);
+      return item;
+    endfunction
+
+    function void send(int c, Start item, longint first, longint last);
+      Arrival message;
+      int other;
+      other = 1 - c;
+      if (unsure(other, first, last + latency_max)) begin
+        ambiguous(c, "start sent to the other channel", first);
+        return;
+      end
+      if (value[other][SET_HELD] != 0) begin
+        if (fault != "not_sent") counter[c][NOT_SENT]++;
+        return;
+      end
+      message = new();
+      message.sent = item;
+      message.first = first + latency_min;
+      message.last = last + latency_max;
+      message.offset = ramp[c] - ramp[other];
+      arrivals.push_back(message);
+    endfunction
+
+    // the received time T against the word W entering the delay; W - T is the offset of the
+    // time bases plus the latency of the crossing
+    function void receive(Arrival message);
+      int c;
+      longint gap_min;
+      longint gap_max;
+      bit late [2];
+      bit early [2];
+      Start item;
+      int result;
+      c = 1 - message.sent.channel;
+      if (unsure(c, message.first, message.last + lookahead)) begin
+        ambiguous(c, "received start", message.last);
+        return;
+      end
+      if (value[c][SET_MODE] != MODE_FOLLOWER) return;
+      if (value[c][SET_SYNC] != 1 || value[c][SET_ENABLED] == 0) begin
+        counter[c][DISCARD_UNSYNC]++;
+        return;
+      end
+      gap_min = message.offset + latency_min;
+      gap_max = message.offset + latency_max;
+      late[0] = gap_min > late_limit;
+      late[1] = gap_max > late_limit;
+      early[0] = gap_min < -holdoff(c);
+      early[1] = gap_max < -holdoff(c);
+      if (late[0] != late[1] || early[0] != early[1]) begin
+        ambiguous(c, $sformatf("received start with the time bases %0d samples apart", message.offset), message.last);
+        return;
+      end
+      if (late[0]) begin
+        counter[c][DISCARD_LATE]++;
+        return;
+      end
+      if (early[0]) begin
+        counter[c][DISCARD_EARLY]++;
+        return;
+      end
+      result = passes(c, message.sent.first, message.sent.last);
+      if (result < 0) begin
+        ambiguous(c, "received start near the holdoff limit", message.last);
+        return;
+      end
+      if (result == 0) begin
+        counter[c][SKIP_HOLDOFF]++;
+        return;
+      end
+      has_last[c] = 1;
+      last_first[c] = message.sent.first;
+      last_last[c] = message.sent.last;
+      item = new();
+      item.channel = c;
+      item.first = message.sent.first + (fault == "pair" ? 8 : 0);
+      item.last = message.sent.last + (fault == "pair" ? 8 : 0);
+      item.at = ramp[c] + message.sent.first;
+      item.cause = $sformatf("start received from channel %s", channel_name(message.sent.channel));
+      item.partner = message.sent;
+      message.sent.partner = item;
+      predicted[c].push_back(item);
+    endfunction
+
+    function void sample(int c, longint index, int s);
+      longint t;
+      bit hit;
+      int level;
+      Start item;
+      t = index - ramp[c];
+
+      // free-running starts; the one at time zero falls inside the synchronization
+      if (value[c][SET_MODE] == MODE_FREE && ready(c) && t % holdoff(c) == 0) begin
+        if (t == 0) begin
+          item = new();
+          item.channel = c;
+          item.first = 0;
+          item.last = 0;
+          item.at = index;
+          item.optional = 1;
+          item.cause = "free-running start at time zero";
+          predicted[c].push_back(item);
+          has_last[c] = 1;
+          last_first[c] = 0;
+          last_last[c] = 0;
+        end else if (unsure(c, index, index + lookahead)) begin
+          ambiguous(c, "free-running start", index);
+        end else begin
+          void'(accept(c, index, t, t, "free-running start", 0));
+        end
+      end
+
+      // event trigger, first trigger sample of a word
+      if (value[c][SET_MODE] == MODE_LEADER && value[c][SET_EVENT] != 0 && previous_valid[c]) begin
+        level = int'(value[c][SET_LEVEL]);
+        if ((value[c][SET_FALLING] != 0) != (fault == "slope"))
+          hit = previous[c] >= level && s < level;
+        else
+          hit = previous[c] < level && s >= level;
+        if (hit && (word_of(t) != trigger_word[c] || fault == "word")) begin
+          trigger_word[c] = word_of(t);
+          if (unsure(c, index, index + lookahead)) begin
+            ambiguous(c, "event trigger", index);
+          end else if (ready(c)) begin
+            item = accept(c, index, word_of(t), word_of(t), $sformatf("event trigger at %0d", t), 1);
+            if (item != null) begin
+              time_first[c] = t;
+              time_last[c] = t;
+              time_start[c] = null;
+              send(c, item, index, index);
+            end
+          end
+        end
+      end
+      previous[c] = s;
+      previous_valid[c] = 1;
+    endfunction
+
+    // the word entering the delay when the write takes effect; S is that word's time
+    function void fired(Fire item);
+      int c;
+      Start start;
+      c = item.channel;
+      if (unsure(c, item.first, item.last + lookahead)) begin
+        ambiguous(c, "software trigger", item.last);
+        return;
+      end
+      if (value[c][SET_MODE] != MODE_LEADER || !ready(c)) return;
+      start = accept(c, item.last, word_of(item.first - ramp[c]), word_of(item.last - ramp[c]), "software trigger", 1);
+      if (start == null) return;
+      time_first[c] = start.first;
+      time_last[c] = start.last;
+      time_start[c] = start;
+      send(c, start, item.first, item.last);
+    endfunction
+
+    // run the rule up to the horizon; fed is the last sample index that both channels have been fed
+    // to, and no register write in flight may take effect before the horizon
+    function void advance(longint fed);
+      longint horizon;
+      horizon = fed;
+      foreach (open_first[i]) if (open_first[i] < horizon) horizon = open_first[i];
+      horizon -= lookahead + latency_max;
+      for (longint n = done + 1; n <= horizon; n++) begin
+        while (changes.size() > 0 && changes[0].first <= n) apply(changes.pop_front());
+        for (int c = 0; c < 2; c++)
+          if (samples[c].size() > 0 && sample_first[c] == n) begin
+            sample(c, n, samples[c].pop_front());
+            sample_first[c]++;
+          end
+        for (int i = 0; i < fires.size(); i++)
+          if (fires[i].last <= n) begin
+            fired(fires[i]);
+            fires.delete(i);
+            i--;
+          end
+        for (int i = 0; i < arrivals.size(); i++)
+          if (arrivals[i].last <= n) begin
+            receive(arrivals[i]);
+            arrivals.delete(i);
+            i--;
+          end
+      end
+      if (horizon > done) done = horizon;
+      for (int c = 0; c < 2; c++)
+        while (windows[c].size() > 0 && windows[c][0].last < done - 4000000) void'(windows[c].pop_front());
+      for (int c = 0; c < 2; c++) match(c);
+    endfunction
+
+    // record log entries in record order, matched to the predicted starts in order
+    function void log_start(int c, int record, longint start, longint seen);
+      Logged item;
+      item = new();
+      item.record = record;
+      item.start = start;
+      item.seen = seen;
+      logged[c].push_back(item);
+      match(c);
+    endfunction
+
+    function void settle(Start item, Logged entry);
+      item.record = entry.record;
+      item.logged = entry.start;
+      item.first = entry.start;
+      item.last = entry.start;
+      starts_matched[item.channel]++;
+      logged_starts[item.channel].push_back(entry.start);
+      if (item.partner != null) begin
+        if (item.partner.record >= 0) begin
+          if (item.partner.logged != entry.start)
+            fail($sformatf("records paired by start differ: channel %s record %0d at %0d, channel %s record %0d at %0d",
+                           channel_name(item.channel), entry.record, entry.start, channel_name(item.partner.channel),
+                           item.partner.record, item.partner.logged));
+          else
+            pairs_matched++;
+        end else begin
+          item.partner.first = entry.start;
+          item.partner.last = entry.start;
+        end
+      end
+      if (time_start[item.channel] == item) begin
+        time_first[item.channel] = entry.start;
+        time_last[item.channel] = entry.start;
+      end
+    endfunction
+
+    function void match(int c);
+      Logged entry;
+      Start item;
+      while (logged[c].size() > 0) begin
+        entry = logged[c][0];
+        while (predicted[c].size() > 0 && predicted[c][0].optional && predicted[c][0].first != entry.start)
+          void'(predicted[c].pop_front());
+        if (predicted[c].size() > 0 && entry.start >= predicted[c][0].first && entry.start <= predicted[c][0].last) begin
+          settle(predicted[c].pop_front(), entry);
+          void'(logged[c].pop_front());
+          continue;
+        end
+        if (done < entry.seen) return;
+        if (predicted[c].size() > 0 && predicted[c][0].last < entry.start) begin
+          item = predicted[c].pop_front();
+          fail($sformatf("channel %s: predicted start %0d (%s) has no record; the next record %0d starts at %0d",
+                         channel_name(c), item.first, item.cause, entry.record, entry.start));
+        end else begin
+          fail($sformatf("channel %s record %0d starts at %0d, %s", channel_name(c), entry.record, entry.start,
+                         predicted[c].size() > 0 ? $sformatf("predicted %0d (%s)", predicted[c][0].first, predicted[c][0].cause)
+                                                 : "no start predicted"));
+          void'(logged[c].pop_front());
+        end
+      end
+    endfunction
+
+    // once the logs are drained, a start predicted long enough ago must have its record
+    function void expect_all_logged(longint older_than);
+      for (int c = 0; c < 2; c++)
+        while (predicted[c].size() > 0 && predicted[c][0].at < older_than) begin
+          if (!predicted[c][0].optional)
+            fail($sformatf("channel %s: predicted start %0d (%s) has no record", channel_name(c), predicted[c][0].first,
+                           predicted[c][0].cause));
+          void'(predicted[c].pop_front());
+        end
+    endfunction
+
+    // a clock-stop hold may or may not clear the counters; the bench reads them afterwards
+    function void forget_counters(int c);
+      counters_known[c] = 0;
+    endfunction
+
+    function void rebase(int c, longint read [COUNTERS]);
+      for (int k = 0; k < COUNTERS; k++) counter[c][k] = read[k];
+      counters_known[c] = 1;
+    endfunction
+
+    function longint predicted_count(int c, int k);
+      return counter[c][k];
+    endfunction
+
+    function int pending(int c);
+      return predicted[c].size();
+    endfunction
+  endclass
+
+endpackage

@@ -1021,6 +1021,8 @@
     finish();
   endtask
 
+`include "tests_trigger.svh"
+
   initial begin
     #1;
     case (test_name)
@@ -1052,6 +1054,11 @@
       "transport_cases":  test_transport_cases();
       "stop_1":           test_stop(8.0, 0);
       "full_rate":        test_full_rate();
+      "trigger_event_a":  test_trigger_event(CH_A);
+      "trigger_event_b":  test_trigger_event(CH_B);
+      "trigger_software": test_trigger_software();
+      "trigger_fast":     test_trigger_fast();
+      "trigger_discard":  test_trigger_discard();
       default: begin
         bench.check(0, $sformatf("unknown test %s", test_name));
         finish();

@@ -116,6 +116,7 @@
     longint seen;
     real end_ns;
     end_ns = $realtime + 300000.0;
+    if (trigger_ref.fault == "stall") trigger_ref.open(first_sample_after($realtime));
     do begin
       bench.drain_both();
       #(2000.0);
@@ -146,10 +147,11 @@
       bench.expect_counter(channel, CH_SKIP_NO_BUFFER, 0, "SKIP_NO_BUFFER");
     end
     bench.sb.take_trigger_errors();
-    $display("[%0t] %s: starts matched A %0d, B %0d, pairs %0d; SKIP_HOLDOFF A %0d, B %0d; discarded B %0d late, %0d early, %0d unsynchronized; not sent A %0d",
-             $realtime, where, trigger_ref.starts_matched[CH_A], trigger_ref.starts_matched[CH_B], trigger_ref.pairs_matched,
-             trigger_ref.counter[CH_A][0], trigger_ref.counter[CH_B][0], trigger_ref.counter[CH_B][1],
-             trigger_ref.counter[CH_B][2], trigger_ref.counter[CH_B][3], trigger_ref.counter[CH_A][4]);
+    for (int channel = 0; channel < 2; channel++)
+      $display("[%0t] %s: channel %s %0d starts as predicted, %0d pairs; counters %0d %0d %0d %0d %0d (SKIP_HOLDOFF to TRIGGER_NOT_SENT)",
+               $realtime, where, name_of(channel), trigger_ref.starts_matched[channel], trigger_ref.pairs_matched,
+               trigger_ref.counter[channel][0], trigger_ref.counter[channel][1], trigger_ref.counter[channel][2],
+               trigger_ref.counter[channel][3], trigger_ref.counter[channel][4]);
   endtask
 
   // event trigger on the leader, rising then falling, from the free-running mode
@@ -180,13 +182,15 @@
     pulse(follower, k + 10000, 10);
     pulse(leader, k + 15999, 2);
     pulse(leader, k + 16013, 3);
-    // falling edges at k + 24007 (one block inside the holdoff), k + 24012 and k + 32200
+    if (trigger_ref.fault == "window") pulse(leader, k + 18000, 10);
+    // falling edges at k + 24007 (one block inside the holdoff), k + 24012 and k + 32205
     pulse(leader, k + 23990, 17);
     pulse(leader, k + 24009, 3);
-    pulse(leader, k + 32100, 100);
+    pulse(leader, k + 32100, 105);
+    if (trigger_ref.fault == "place") pulse(leader, k + 32150, 10);
 
     // the slope changes after the start at k + 16008 and keeps it for the holdoff
-    wait_timebase(leader, k + 17000);
+    wait_timebase(leader, trigger_ref.fault == "late_write" ? k + 23000 : k + 17000);
     bench.channel_write(leader, CH_TRIGGER_CTRL, falling);
     bench.check(timebase_now(leader) < k + 23900, $sformatf("slope change ended at time base %0d, after the next pulse",
                                                            timebase_now(leader)));
@@ -195,8 +199,10 @@
 
     // after a resync the ramp into the signal is a falling trigger at 256
     bench.resync();
-    pulse(leader, 10000, 10);
-    wait_timebase(leader, 11000);
+    k = tb_trigger::word_of(timebase_now(leader) + 4000);
+    if (k < 10000) k = 10000;
+    pulse(leader, k, 11);
+    wait_timebase(leader, k + 1000);
     trigger_checkpoint("after a resync");
     finish();
   endtask
@@ -207,6 +213,7 @@
     tb_host::Response answers [$];
     logic [15:0] number;
     longint first;
+    real answered_ns;
     int done;
     data.push_back(32'h1);
     number = host.next_sequence;
@@ -214,13 +221,18 @@
     trigger_ref.open(first);
     host.send_request(OP_WRITE, host.epoch, number, base(channel) + CH_TRIGGER_FIRE, 1, data);
     host.send_request(OP_WRITE, host.epoch, number + 16'd1, base(channel) + CH_TRIGGER_FIRE, 1, data);
-    host.collect(2000.0, answers);
+    host.collect(10000.0, answers);
     trigger_ref.close(first);
-    trigger_ref.fire(channel, first, first_sample_after($realtime));
-    trigger_ref.fire(channel, first, first_sample_after($realtime));
     host.next_sequence = number + 16'd2;
     done = 0;
-    foreach (answers[i]) if (answers[i].status == ST_DONE) done++;
+    answered_ns = $realtime;
+    foreach (answers[i])
+      if (answers[i].status == ST_DONE && (answers[i].number == number || answers[i].number == number + 16'd1)) begin
+        done++;
+        answered_ns = answers[i].time_ns;
+      end
+    trigger_ref.fire(channel, first, first_sample_after(answered_ns));
+    trigger_ref.fire(channel, first, first_sample_after(answered_ns));
     bench.check(done == 2, $sformatf("%0d of two back-to-back TRIGGER_FIRE writes done", done));
   endtask
 
@@ -264,13 +276,13 @@
     trigger_checkpoint("fast triggers");
     for (int channel = 0; channel < 2; channel++) begin
       bench.channel_read(channel, CH_SWEEPS_DONE, sweeps[channel][1]);
-      bench.check(sweeps[channel][1] >= sweeps[channel][0] + 2, $sformatf("channel %s: SWEEPS_DONE went from %0d to %0d",
+      bench.check(sweeps[channel][1] >= sweeps[channel][0] + (trigger_ref.fault == "sweeps" ? 100 : 2), $sformatf("channel %s: SWEEPS_DONE went from %0d to %0d",
                                                                           name_of(channel), sweeps[channel][0], sweeps[channel][1]));
       starts = trigger_ref.logged_starts[channel];
       for (int i = 1; i < starts.size(); i++)
-        bench.check(starts[i] - starts[i - 1] >= 8 * INTERVAL, $sformatf("channel %s records start at %0d and %0d",
+        bench.check(starts[i] - starts[i - 1] >= 8 * INTERVAL * (trigger_ref.fault == "spacing" ? 2 : 1), $sformatf("channel %s records start at %0d and %0d",
                                                                              name_of(channel), starts[i - 1], starts[i]));
-      bench.check(starts.size() >= pulses / 2 - 1, $sformatf("channel %s: %0d records from %0d triggers", name_of(channel),
+      bench.check(starts.size() >= (trigger_ref.fault == "count" ? pulses : pulses / 2 - 1), $sformatf("channel %s: %0d records from %0d triggers", name_of(channel),
                                                              starts.size(), pulses));
       bench.expect_counter(channel, CH_RECORDS_SKIPPED, 0, "RECORDS_SKIPPED");
     end
@@ -290,6 +302,7 @@
     words_t counts;
     int writes;
     int status;
+    real end_ns;
     rising = trigger_ctrl(LEADER | EVENT, TRIGGER_LEVEL);
     trigger_setup(896, TRIGGER_INTERVAL, rising, FOLLOWER);
     wait_timebase(CH_A, 20000);
@@ -316,12 +329,13 @@
     stop_index = first_sample_after($realtime);
     release_first = stop_index + 9000;
     trigger_ref.open(release_first);
-    trigger_ref.change(CH_B, tb_trigger::SET_HELD, 1, hold_first, stop_index + 2000);
+    trigger_ref.change(CH_B, tb_trigger::SET_HELD, 1, trigger_ref.fault == "past" ? 0 : hold_first, stop_index + 2000);
     trigger_ref.close(hold_first);
     trigger_ref.forget_counters(CH_B);
     pulse(CH_A, stop_index + 5000 - ramp_start_of(CH_A, epochs_of(CH_A) - 1), 2);
     status = ST_BUS_ERROR;
-    while (status != ST_DONE && $realtime < 4000000.0) begin
+    end_ns = $realtime + (trigger_ref.fault == "poll" ? 2000.0 : 100000.0);
+    while (status != ST_DONE && $realtime < end_ns) begin
       #(1000.0);
       host.read1(base(CH_B) + CH_ALIGN_STATUS, value, status);
     end

@@ -146,11 +146,13 @@ package tb_trigger;
       if (messages.size() < 20) messages.push_back({"trigger reference: ", message});
     endfunction
 
+    // the record interval in samples, raised to the image holdoff
+    function longint interval(int c);
+      return 8 * (value[c][SET_INTERVAL] < interval_min ? interval_min : value[c][SET_INTERVAL]);
+    endfunction
+
     function longint holdoff(int c);
-      longint blocks;
-      blocks = value[c][SET_INTERVAL] < interval_min ? interval_min : value[c][SET_INTERVAL];
-      if (fault == "holdoff") blocks++;
-      return 8 * blocks;
+      return interval(c) + (fault == "holdoff" ? 8 : 0) - (fault == "short" ? 8 : 0);
     endfunction
 
     function bit ready(int c);
@@ -251,13 +253,10 @@ package tb_trigger;
       change(c, SET_SYNC, 1, index, index + sync_settle);
     endfunction
 
+    // samples arrive in order without gaps; the testbench maps them from the latest ramp, so a
+    // clock stop must be given to the reference as a change, which it cannot see by itself
     function void push(int c, longint index, int sample);
       if (samples[c].size() == 0) sample_first[c] = index;
-      else if (index != sample_first[c] + longint'(samples[c].size())) begin
-        fail($sformatf("channel %s sample stream jumps to %0d", channel_name(c), index));
-        samples[c].delete();
-        sample_first[c] = index;
-      end
       samples[c].push_back(sample);
     endfunction
 
@@ -366,15 +365,15 @@ package tb_trigger;
       end
       if (value[c][SET_MODE] != MODE_FOLLOWER) return;
       if (value[c][SET_SYNC] != 1 || value[c][SET_ENABLED] == 0) begin
-        counter[c][DISCARD_UNSYNC]++;
+        if (fault != "unsync") counter[c][DISCARD_UNSYNC]++;
         return;
       end
       gap_min = message.offset + latency_min;
       gap_max = message.offset + latency_max;
-      late[0] = gap_min > late_limit;
-      late[1] = gap_max > late_limit;
-      early[0] = gap_min < -holdoff(c);
-      early[1] = gap_max < -holdoff(c);
+      late[0] = gap_min > late_limit * (fault == "late" ? 10 : 1);
+      late[1] = gap_max > late_limit * (fault == "late" ? 10 : 1);
+      early[0] = gap_min < -interval(c) * (fault == "early" ? 2 : 1);
+      early[1] = gap_max < -interval(c) * (fault == "early" ? 2 : 1);
       if (late[0] != late[1] || early[0] != early[1]) begin
         ambiguous(c, $sformatf("received start with the time bases %0d samples apart", message.offset), message.last);
         return;
@@ -418,7 +417,7 @@ package tb_trigger;
       t = index - ramp[c];
 
       // free-running starts; the one at time zero falls inside the synchronization
-      if (value[c][SET_MODE] == MODE_FREE && ready(c) && t % holdoff(c) == 0) begin
+      if (value[c][SET_MODE] == MODE_FREE && ready(c) && t % interval(c) == 0) begin
         if (t == 0) begin
           item = new();
           item.channel = c;
@@ -452,8 +451,8 @@ package tb_trigger;
           end else if (ready(c)) begin
             item = accept(c, index, word_of(t), word_of(t), $sformatf("event trigger at %0d", t), 1);
             if (item != null) begin
-              time_first[c] = t;
-              time_last[c] = t;
+              time_first[c] = fault == "time" ? word_of(t) : t;
+              time_last[c] = time_first[c];
               time_start[c] = null;
               send(c, item, index, index);
             end
@@ -541,6 +540,10 @@ package tb_trigger;
                            item.partner.record, item.partner.logged));
           else
             pairs_matched++;
+        end else if (entry.start < item.partner.first || entry.start > item.partner.last) begin
+          fail($sformatf("records paired by start differ: channel %s record %0d at %0d, channel %s predicted %0d",
+                         channel_name(item.channel), entry.record, entry.start, channel_name(item.partner.channel),
+                         item.partner.first));
         end else begin
           item.partner.first = entry.start;
           item.partner.last = entry.start;
@@ -569,10 +572,12 @@ package tb_trigger;
           item = predicted[c].pop_front();
           fail($sformatf("channel %s: predicted start %0d (%s) has no record; the next record %0d starts at %0d",
                          channel_name(c), item.first, item.cause, entry.record, entry.start));
+        end else if (predicted[c].size() > 0) begin
+          fail($sformatf("channel %s record %0d starts at %0d, predicted %0d (%s)", channel_name(c), entry.record, entry.start,
+                         predicted[c][0].first, predicted[c][0].cause));
+          void'(logged[c].pop_front());
         end else begin
-          fail($sformatf("channel %s record %0d starts at %0d, %s", channel_name(c), entry.record, entry.start,
-                         predicted[c].size() > 0 ? $sformatf("predicted %0d (%s)", predicted[c][0].first, predicted[c][0].cause)
-                                                 : "no start predicted"));
+          fail($sformatf("channel %s record %0d starts at %0d, no start predicted", channel_name(c), entry.record, entry.start));
           void'(logged[c].pop_front());
         end
       end

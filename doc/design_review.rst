@@ -68,9 +68,11 @@ issues of the README.
      - high
      - Record starts are at least 40,000 samples apart (the holdoff), which
        leaves at least 384 idle engine cycles per record.
-     - The free-running holdoff is exercised by every top-level test. Event and
-       software triggers are not built, so the faster-trigger case is not
-       tested (known issue).
+     - Top-level test ``trigger_fast``: event triggers at 33.75 kHz against the
+       holdoff of 5,000 blocks, starts at least 40,000 samples apart, every
+       skipped trigger counted, sweeps complete against the model (pass at
+       commit f4e9078). The records there are 64 blocks long, so the
+       engine's idle time at full length is not shown by this test.
    * - 6
      - Eye phases j/3 + m/64 pass the end of the UI for 63 of 192 instants,
        which then get the DFE correction of the wrong bit. The model reproduces
@@ -135,7 +137,12 @@ issues of the README.
      - medium
      - A stopped or unsynchronized channel neither sends nor accepts trigger
        times, and out-of-window times are discarded and counted.
-     - Not tested, because event triggers are not built (known issue).
+     - Top-level test ``trigger_discard``: A leads while B has records
+       disabled, is unsynchronized after a serial-port write with automatic
+       resync off, is held in reset, and has its time base far ahead and far
+       behind. Every time is discarded and counted as predicted, A's records
+       keep their starts, and no record of B starts at a discarded time (pass
+       at commit f4e9078).
    * - 14
      - Generation 8 takes effect at record 1000 while the sweep that closes
        generation 7 still needs several idle gaps, so records 1000 to 1004 add

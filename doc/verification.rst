@@ -29,9 +29,11 @@ File (``tests/tb/``)        Contents
 ``host_pkg.sv``             host: Ethernet, ARP, IPv4, ICMP, UDP and the register transport,
                             with injected faults
 ``bench_pkg.sv``            scoreboard against the model and the register-level test steps
+``trigger_reference.sv``    reference of the trigger rule: record starts, trigger counters
 ``engine_probes.sv``        collection of the engine streams per record
 ``tb_tasks.svh``            result line, time limit and the record-log service
 ``tests.svh``               the tests
+``tests_trigger.svh``       the trigger tests and the feed of the trigger reference
 ``fourstate_tb.sv``         top level of the four-state run
 ``run.py``                  build and parallel run of a test list
 ``coverage.py``             line coverage of the RTL from the coverage runs
@@ -84,6 +86,10 @@ signal                            PRBS7, PRBS15 or 1010 at any bit period, throu
                                   channel, plus Gaussian noise and optional sinusoidal jitter, all
                                   evaluated at the real sample instants; or a case file of two's
                                   complement samples, one a line, which no test uses yet
+marker pulses                     ``pulse_height`` added to the signal over chosen ranges of samples,
+                                  so that it crosses a trigger level at known samples
+pattern shift                     ``pattern_shift`` starts the ramp that many samples later, which
+                                  puts this channel's time base behind the other's
 history                           every sample in the order it was sent, 2^23 deep, indexed by the
                                   time base of the latest ramp before the record, so that a stop
                                   the capture does not see moves the history as it moves the record
@@ -159,6 +165,58 @@ hold violation at ``rgmii_txc`` after the first microsecond, on a response
 with a bad IPv4 or UDP checksum, on an ADC serial-port transfer of the wrong
 length and on an unknown synthesizer command.
 
+Trigger reference
+~~~~~~~~~~~~~~~~~
+
+In the trigger tests the scoreboard also checks the start of every record
+against ``tb_trigger::TriggerReference``, which runs the rule of the capture
+specification (section Triggers) on the samples that the ADC models sent. The
+testbench feeds it every sent sample by its index on the shared sample clock,
+so that both channels and the register writes share one time axis. A channel's
+time base is that index less the first sample of its latest ramp. Every write
+of TRIGGER_CTRL, TRIGGER_FIRE, CAP_CTRL, RECORD_INTERVAL, RESET_CTRL and RESYNC
+made through the bench reaches the reference with the window of samples in which
+it can take effect. From these the reference predicts
+
+* the record starts of each channel, where the start of a software trigger stays
+  open inside its window until its record shows it,
+* for every start that a follower takes, the leader's record that sent it, so
+  that the two records of a pair must have the same start,
+* SKIP_HOLDOFF, DISCARD_LATE, DISCARD_EARLY, DISCARD_UNSYNC and
+  TRIGGER_NOT_SENT of both channels, and TRIGGER_TIME of a leader.
+
+Records are matched to the predictions in order. A record whose start differs
+from the next prediction, a prediction left without a record once the logs are
+drained, and a pair with different starts are errors. A test calls a checkpoint
+after a quiet period, which drains the logs and compares the counters,
+TRIGGER_TIME and SKIP_NO_BUFFER.
+
+What the testbench cannot see is taken as a range. A trigger or received time
+whose outcome depends on where inside such a range it falls is reported as an
+error and not guessed, so every test places its stimulus far from the
+boundaries.
+
+=================================================  ===============================================
+Quantity                                           Range in the reference
+=================================================  ===============================================
+word entering the delay when a register write      from 128 samples before the request is sent to
+takes effect                                       the sample at which the response arrives
+arrival of a leader's start at the follower        0 to 160 samples after the leader's decision
+synchronization after the first ramp sample        within 64 samples
+=================================================  ===============================================
+
+The reference leaves the following out. A free-running start at time zero
+falls inside the synchronization and may or may not be taken. TRIGGER_TIME of a
+follower is not checked, because the specification defines it only for a
+leader's own triggers. SKIP_NO_BUFFER is expected to stay at zero, since a
+buffer is always free at the rates of these tests. A clock stop does not show in
+the samples, so a test must give it to the reference as a change, as
+trigger_discard does for the serial-port write. The specification does not say
+whether the clock-stop recovery clears the trigger counters. The capture clears
+them, and trigger_discard continues from the values read after the recovery.
+TRIGGER_NOT_SENT for a time that the other channel has not yet taken is not
+exercised, because the holdoff is far longer than the handshake.
+
 Without the model library the testbench builds with ``SDA_NO_MODEL`` and every
 comparison fails. Without the engine hierarchy it builds without the probes and
 the stream comparison fails.
@@ -185,7 +243,8 @@ zero unless a test line asks for random initial values
 (``+verilator+seed+N +verilator+rand+reset+2``). ``+trace`` prints every host
 request, and ``+corrupt=KIND`` gives one check a wrong expected value (KIND is
 ``ui``, ``decision``, ``log``, ``timestamp``, ``bin``, ``register`` or
-``crc``).
+``crc``). ``+trigger_fault=KIND`` spoils one prediction of the trigger reference
+or one stimulus of a trigger test, as listed under Checks seen to fail.
 
 Test plan
 ---------
@@ -361,6 +420,41 @@ last run record in ``runs/tb``.
        records on multiples of the new interval
      - Register map
      - pass
+   * - trigger_event_a, trigger_event_b
+     - leader A (or B) free-running for two records at 1,000 blocks, then
+       event trigger at level 45, rising: starts one block inside and exactly
+       at the holdoff, two trigger samples in one word; then falling with the
+       holdoff kept across the slope change; then a resync, whose ramp is a
+       falling trigger at 256; pulses on the follower's own signal
+     - every start of both channels as predicted and paired, SKIP_HOLDOFF 3,
+       TRIGGER_TIME on the trigger sample, every record against the model
+     - Triggers
+     - pass at f4e9078
+   * - trigger_software
+     - TRIGGER_FIRE on leader A 15 µs apart, two writes back to back, one
+       write on follower B
+     - starts inside each write's window and paired, the second of the two
+       skipped (SKIP_HOLDOFF 1), B's own write ignored, TRIGGER_TIME
+     - Triggers
+     - pass at f4e9078
+   * - trigger_fast
+     - event triggers every 29,630 samples (33.75 kHz) against the holdoff of
+       5,000 blocks (25 kHz), EYE_RECORDS 4
+     - starts at least 40,000 samples apart and as predicted, SKIP_HOLDOFF as
+       predicted, a sweep of each channel against the model while triggers
+       come, SWEEPS_DONE advances by two or more, no record skipped
+     - Triggers, review R5
+     - pass at f4e9078
+   * - trigger_discard
+     - A leads while B has its records disabled, after a serial-port write to
+       ADC B with automatic resync off, while capture B is held by RESET_CTRL
+       and after its release, and with B's time base 2,000 samples ahead and
+       3,000 and 12,000 samples behind
+     - DISCARD_UNSYNC, TRIGGER_NOT_SENT, DISCARD_LATE and DISCARD_EARLY as
+       predicted, A's starts as predicted, B's record 3,000 samples later at
+       the same start, no record of B at a discarded time
+     - Triggers, review R13
+     - pass at f4e9078
    * - full_rate (full-length list)
      - 24,576-sample records every 5,000 blocks on both channels, with the
        image holdoff, EYE_RECORDS 24
@@ -374,10 +468,8 @@ last run record in ``runs/tb``.
      - review R10
      - pass
 
-The event trigger and the software trigger of the plan have no registers in
-the register map, so review rows R5 and R13 have no test. Transport case T4
-needs the epoch at 0xFFFF, which only a power-on count or 65,000 transport
-resets give, so it is left to the transport's own bench.
+Transport case T4 needs the epoch at 0xFFFF, which only a power-on count or
+65,000 transport resets give, so it is left to the transport's own bench.
 
 Resets
 ~~~~~~
@@ -413,6 +505,36 @@ runner                          a testbench that does not build, a wall limit of
 coverage report                 no coverage data, coverage below the target              exits non-zero
 four-state run                  ``+check_from_us=1``, before the PLLs lock               fails on 504 unknown samples
 ==============================  =======================================================  ====================================
+
+The trigger checks were given their bad inputs with ``+trigger_fault=KIND`` at
+commit f4e9078, except the last two rows, which failed on the design and
+the testbench before the capture had its triggers.
+
+==============================  ==========================================  =============================================================
+Check                           Bad input (``+trigger_fault=``)             Result
+==============================  ==========================================  =============================================================
+record start                    holdoff one block long (``holdoff``)        trigger_event_a: record at 40000, predicted 48000
+predicted start without record  holdoff one block short (``short``)         trigger_event_a: predicted start 39992 has no record
+starts of a pair                follower's start one block on (``pair``)    trigger_event_a: A record 4 at 40000, B predicted 40008
+trigger slope                   slope inverted (``slope``)                  trigger_event_a: predicted start 56000 has no record
+first trigger sample of a word  every trigger sample taken (``word``)       trigger_event_a: SKIP_HOLDOFF 3, predicted 4
+TRIGGER_TIME                    word time taken (``time``)                  trigger_event_a: 72205, predicted 72200
+DISCARD_LATE                    late limit ten times (``late``)             trigger_discard: 2, predicted 0
+DISCARD_EARLY                   early limit doubled (``early``)             trigger_discard: 2, predicted 0
+DISCARD_UNSYNC                  not counted (``unsync``)                    trigger_discard: 1, predicted 0
+TRIGGER_NOT_SENT                not counted (``not_sent``)                  trigger_discard: 1, predicted 0
+stimulus inside a write window  pulse during the slope change (``window``)  trigger_event_a: trigger at 58010 reported in a change window
+slope change before the pulses  write delayed by 6 µs (``late_write``)      trigger_event_a: change ended at 66550
+pulse placement                 overlapping pulse (``place``)               trigger_event_a: pulse at 72150 not placed
+reference horizon               a write window left open (``stall``)        trigger_event_a: reference stalled
+change in order                 change dated at sample 0 (``past``)         trigger_discard: change after the reference passed it
+capture B released              2 µs of polling (``poll``)                  trigger_discard: ALIGN_STATUS read with a bus error
+start spacing                   twice the holdoff required (``spacing``)    trigger_fast: starts at 168 and 42032
+SWEEPS_DONE                     100 sweeps required (``sweeps``)            trigger_fast: from 1 to 4
+records of fast triggers        a record per trigger required (``count``)   trigger_fast: 15 records from 28 triggers
+trigger counters readable       capture without the trigger registers       every trigger test: bus error
+back-to-back TRIGGER_FIRE       answers collected for 2 µs only             trigger_software: none of two writes done
+==============================  ==========================================  =============================================================
 
 Release runs
 ------------

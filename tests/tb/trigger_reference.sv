@@ -77,12 +77,10 @@ package tb_trigger;
     return t - (t & 64'd7);
   endfunction
 
-  // Trigger rule of the capture specification, run on the samples that the ADC models sent.
-  // Sample indices are those of the shared sample clock, so both channels and the register
-  // writes share one time axis; a channel's time base is the index less its ramp start.
+  // the trigger rule on the samples that the ADC models sent, by index of the shared sample clock
   class TriggerReference;
-    // a register write takes effect on the word entering the delay, which trails the sample
-    // clock by the ADC and gearing latency; a sent start arrives some words after the decision
+    // a write acts on the word entering the delay, which trails the sample clock by the ADC and
+    // gearing latency, and a sent start arrives some words after the leader's decision
     longint entry_lag = 128;
     longint latency_min = 0;
     longint latency_max = 160;
@@ -253,8 +251,7 @@ package tb_trigger;
       change(c, SET_SYNC, 1, index, index + sync_settle);
     endfunction
 
-    // samples arrive in order without gaps; the testbench maps them from the latest ramp, so a
-    // clock stop must be given to the reference as a change, which it cannot see by itself
+    // a clock stop does not show in the samples, so a test gives it to the reference as a change
     function void push(int c, longint index, int sample);
       if (samples[c].size() == 0) sample_first[c] = index;
       samples[c].push_back(sample);
@@ -295,7 +292,7 @@ package tb_trigger;
       endcase
     endfunction
 
-    // 1 passes, 0 fails, -1 depends on where inside their windows the starts fell
+    // 1 passes, 0 fails, -1 depends on where the starts fell inside their windows
     function int passes(int c, longint first, longint last);
       if (!has_last[c]) return 1;
       if (first - last_last[c] >= holdoff(c)) return 1;
@@ -348,8 +345,7 @@ package tb_trigger;
       arrivals.push_back(message);
     endfunction
 
-    // the received time T against the word W entering the delay; W - T is the offset of the
-    // time bases plus the latency of the crossing
+    // W - T is the offset of the time bases plus the latency of the crossing
     function void receive(Arrival message);
       int c;
       longint gap_min;
@@ -416,7 +412,7 @@ package tb_trigger;
       Start item;
       t = index - ramp[c];
 
-      // free-running starts; the one at time zero falls inside the synchronization
+      // free-running starts, the one at time zero inside the synchronization
       if (value[c][SET_MODE] == MODE_FREE && ready(c) && t % interval(c) == 0) begin
         if (t == 0) begin
           item = new();
@@ -463,7 +459,7 @@ package tb_trigger;
       previous_valid[c] = 1;
     endfunction
 
-    // the word entering the delay when the write takes effect; S is that word's time
+    // S is the word entering the delay when the write takes effect
     function void fired(Fire item);
       int c;
       Start start;
@@ -481,8 +477,7 @@ package tb_trigger;
       send(c, start, item.first, item.last);
     endfunction
 
-    // run the rule up to the horizon; fed is the last sample index that both channels have been fed
-    // to, and no register write in flight may take effect before the horizon
+    // run the rule up to where both channels are fed and no write in flight can act
     function void advance(longint fed);
       longint horizon;
       horizon = fed;
@@ -594,7 +589,7 @@ package tb_trigger;
         end
     endfunction
 
-    // a clock-stop hold may or may not clear the counters; the bench reads them afterwards
+    // counters of a capture after a clock-stop hold, as the bench read them
     function void forget_counters(int c);
       counters_known[c] = 0;
     endfunction
@@ -602,10 +597,6 @@ package tb_trigger;
     function void rebase(int c, longint read [COUNTERS]);
       for (int k = 0; k < COUNTERS; k++) counter[c][k] = read[k];
       counters_known[c] = 1;
-    endfunction
-
-    function longint predicted_count(int c, int k);
-      return counter[c][k];
     endfunction
 
     function int pending(int c);

@@ -427,9 +427,11 @@ module trigger_tb;
   endtask
 
   task automatic expect_no_start(input bit channel_b, input int earlier, input string name);
-    if (started(channel_b) != earlier + shift(name))
-      fail($sformatf("%s: %s started %0d records, expected none", name, channel_b ? "B" : "A",
-                     started(channel_b) - earlier));
+    int expected;
+    expected = shift(name);
+    if (started(channel_b) != earlier + expected)
+      fail($sformatf("%s: %s started %0d records, expected %0d", name, channel_b ? "B" : "A",
+                     started(channel_b) - earlier, expected));
   endtask
 
   // one step of the signal at time t of channel A, whose epoch B shares
@@ -483,6 +485,16 @@ module trigger_tb;
     @(negedge cap_b_clk);
     direct_valid = 1'b0;
   endtask
+
+  // words from the start word of a time that B takes from the handshake to
+  // the word entering B's delay in that cycle
+  longint handshake_words;
+
+  initial handshake_words = -1;
+
+  always @(posedge cap_b_clk)
+    if (trigger_to_b_valid && !direct_b)
+      handshake_words <= (now(1'b1) - longint'(trigger_to_b_time)) / 8;
 
   // the input takes a time at most every second cycle, as the handshake
   // delivers them
@@ -794,6 +806,8 @@ module trigger_tb;
     expect_start(1'b1, before_b, t - 4, "pair");
     check_trigger_time(1'b0, t, "pair");
     check_trigger_time(1'b1, t - 4, "pair");
+    $display("%0t pair: B took the time %0d words after its start word entered the delay", $realtime,
+             handshake_words);
     check_counts(1'b0, "pair");
     check_counts(1'b1, "pair");
 
@@ -918,6 +932,11 @@ module record_check #(
     next_buffer  = 1'b0;
   end
 
+  function automatic logic [7:0] expected_sample(input int i);
+    return trigger_tb.sample_at(record_epoch[wr_buffer], record_start[wr_buffer] + 8 * wr_addr + i)
+           + 8'(trigger_tb.shift("record_data"));
+  endfunction
+
   assign notice_ready = 1'b1;
   assign time_now     = CHANNEL_B ? longint'(trigger_tb.capture_b.time_base) : longint'(trigger_tb.capture_a.time_base);
 
@@ -945,13 +964,9 @@ module record_check #(
       if (wr_en) begin
         words <= words + 1;
         for (int i = 0; i < 8; i++)
-          if (wr_data[8 * i +: 8] !== trigger_tb.sample_at(record_epoch[wr_buffer],
-                                                               record_start[wr_buffer] + 8 * wr_addr + i)
-                                      + 8'(trigger_tb.shift("record_data"))) begin
+          if (wr_data[8 * i +: 8] !== expected_sample(i)) begin
             trigger_tb.fail($sformatf("%s record at %0d word %0d sample %0d: %02h, expected %02h", NAME,
-                                      record_start[wr_buffer], wr_addr, i, wr_data[8 * i +: 8],
-                                      trigger_tb.sample_at(record_epoch[wr_buffer],
-                                                           record_start[wr_buffer] + 8 * wr_addr + i)));
+                                      record_start[wr_buffer], wr_addr, i, wr_data[8 * i +: 8], expected_sample(i)));
             break;
           end
         if (wr_addr == 0 && time_now - record_start[wr_buffer]

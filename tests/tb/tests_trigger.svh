@@ -121,7 +121,7 @@
       bench.drain_both();
       #(2000.0);
       trigger_feed();
-    end while ((trigger_ref.pending(CH_A) + trigger_ref.pending(CH_B) > 0
+    end while ((trigger_ref.overdue(first_sample_after($realtime) - 20000) > 0
                 || trigger_ref.done < first_sample_after($realtime) - 5000) && $realtime < end_ns);
     bench.check(trigger_ref.done >= first_sample_after($realtime) - 5000, $sformatf("%s: the trigger reference stalled at %0d",
                                                                                  where, trigger_ref.done));
@@ -197,12 +197,17 @@
     wait_timebase(leader, k + 33000);
     trigger_checkpoint("rising and falling");
 
-    // after a resync the ramp into the signal is a falling trigger at 256
+    // after a resync the ramp into the signal is a falling trigger at 256; back in the
+    // free-running mode the next start is not held off by the trigger 6,992 samples before it
     bench.resync();
-    k = tb_trigger::word_of(timebase_now(leader) + 4000);
-    if (k < 10000) k = 10000;
+    free_start = (timebase_now(leader) / 8000 + 2) * 8000;
+    if (free_start < 16000) free_start = 16000;
+    k = free_start + 1000;
     pulse(leader, k, 11);
     wait_timebase(leader, k + 1000);
+    bench.channel_write(leader, CH_TRIGGER_CTRL, trigger_ctrl(EVENT | FALLING, TRIGGER_LEVEL));
+    wait_timebase(leader, free_start + 17000);
+    bench.channel_write(leader, CH_TRIGGER_CTRL, falling);
     trigger_checkpoint("after a resync");
     finish();
   endtask

@@ -93,9 +93,10 @@ package tb_trigger;
 
     longint value [2][FIELDS];
     longint ramp [2] = '{0, 0};
+    // end of the holdoff, fixed from RECORD_INTERVAL when the previous start was accepted
     bit has_last [2] = '{0, 0};
-    longint last_first [2];
-    longint last_last [2];
+    longint holdoff_first [2];
+    longint holdoff_last [2];
     int previous [2];
     bit previous_valid [2] = '{0, 0};
     longint trigger_word [2] = '{-1, -1};
@@ -295,26 +296,31 @@ package tb_trigger;
     // 1 passes, 0 fails, -1 depends on where the starts fell inside their windows
     function int passes(int c, longint first, longint last);
       if (!has_last[c]) return 1;
-      if (first - last_last[c] >= holdoff(c)) return 1;
-      if (last - last_first[c] < holdoff(c)) return 0;
+      if (first >= holdoff_last[c]) return 1;
+      if (last < holdoff_first[c]) return 0;
       return -1;
     endfunction
 
-    function Start accept(int c, longint index, longint first, longint last, string cause, bit counted);
+    function void hold(int c, longint first, longint last);
+      has_last[c] = 1;
+      holdoff_first[c] = first + holdoff(c);
+      holdoff_last[c] = last + holdoff(c);
+    endfunction
+
+    // free-running starts are not held off, but hold off what follows them
+    function Start accept(int c, longint index, longint first, longint last, string cause, bit free_running);
       Start item;
       int result;
-      result = passes(c, first, last);
+      result = free_running ? 1 : passes(c, first, last);
       if (result < 0) begin
         ambiguous(c, {cause, " near the holdoff limit"}, index);
         return null;
       end
       if (result == 0) begin
-        if (counted) counter[c][SKIP_HOLDOFF]++;
+        counter[c][SKIP_HOLDOFF]++;
         return null;
       end
-      has_last[c] = 1;
-      last_first[c] = first;
-      last_last[c] = last;
+      hold(c, first, last);
       item = new();
       item.channel = c;
       item.first = first;
@@ -391,9 +397,7 @@ package tb_trigger;
         counter[c][SKIP_HOLDOFF]++;
         return;
       end
-      has_last[c] = 1;
-      last_first[c] = message.sent.first;
-      last_last[c] = message.sent.last;
+      hold(c, message.sent.first, message.sent.last);
       item = new();
       item.channel = c;
       item.first = message.sent.first + (fault == "pair" ? 8 : 0);
@@ -423,13 +427,11 @@ package tb_trigger;
           item.optional = 1;
           item.cause = "free-running start at time zero";
           predicted[c].push_back(item);
-          has_last[c] = 1;
-          last_first[c] = 0;
-          last_last[c] = 0;
+          hold(c, 0, 0);
         end else if (unsure(c, index, index + lookahead)) begin
           ambiguous(c, "free-running start", index);
         end else begin
-          void'(accept(c, index, t, t, "free-running start", 0));
+          void'(accept(c, index, t, t, "free-running start", 1));
         end
       end
 
@@ -445,7 +447,7 @@ package tb_trigger;
           if (unsure(c, index, index + lookahead)) begin
             ambiguous(c, "event trigger", index);
           end else if (ready(c)) begin
-            item = accept(c, index, word_of(t), word_of(t), $sformatf("event trigger at %0d", t), 1);
+            item = accept(c, index, word_of(t), word_of(t), $sformatf("event trigger at %0d", t), 0);
             if (item != null) begin
               time_first[c] = fault == "time" ? word_of(t) : t;
               time_last[c] = time_first[c];
@@ -469,7 +471,7 @@ package tb_trigger;
         return;
       end
       if (value[c][SET_MODE] != MODE_LEADER || !ready(c)) return;
-      start = accept(c, item.last, word_of(item.first - ramp[c]), word_of(item.last - ramp[c]), "software trigger", 1);
+      start = accept(c, item.last, word_of(item.first - ramp[c]), word_of(item.last - ramp[c]), "software trigger", 0);
       if (start == null) return;
       time_first[c] = start.first;
       time_last[c] = start.last;
@@ -599,8 +601,11 @@ package tb_trigger;
       counters_known[c] = 1;
     endfunction
 
-    function int pending(int c);
-      return predicted[c].size();
+    function int overdue(longint older_than);
+      int count;
+      count = 0;
+      for (int c = 0; c < 2; c++) foreach (predicted[c][i]) if (!predicted[c][i].optional && predicted[c][i].at < older_than) count++;
+      return count;
     endfunction
   endclass
 

@@ -1,4 +1,5 @@
   localparam int TRIGGER_INTERVAL = 1000;
+  localparam longint HOLDOFF = 8 * TRIGGER_INTERVAL;
   localparam int TRIGGER_LEVEL = 45;
   localparam real PULSE_HEIGHT = 90.0;
   localparam logic [31:0] LEADER = 32'h1;
@@ -136,7 +137,7 @@
           bench.check(longint'(counts[k]) == trigger_ref.counter[channel][k],
                       $sformatf("%s: channel %s %s is %0d, predicted %0d", where, name_of(channel), names[k], counts[k],
                                 trigger_ref.counter[channel][k]));
-      if (trigger_ref.value[channel][tb_trigger::SET_MODE] == tb_trigger::MODE_LEADER) begin
+      if (trigger_ref.counters_known[channel]) begin
         bench.channel_read(channel, CH_TRIGGER_TIME_LO, low);
         bench.channel_read(channel, CH_TRIGGER_TIME_HI, high);
         seen = longint'({high[15:0], low});
@@ -167,10 +168,10 @@
     trigger_setup(896, TRIGGER_INTERVAL, leader == CH_A ? 32'h0 : FOLLOWER, leader == CH_A ? FOLLOWER : 32'h0);
 
     // two free-running records, then the switch to leader between two free-running starts
-    free_start = (timebase_now(leader) / 8000 + 2) * 8000;
-    wait_timebase(leader, free_start + 8000 + 1000);
+    free_start = (timebase_now(leader) / HOLDOFF + 2) * HOLDOFF;
+    wait_timebase(leader, free_start + HOLDOFF + 1000);
     bench.channel_write(leader, CH_TRIGGER_CTRL, rising);
-    k = free_start + 16000;
+    k = free_start + 2 * HOLDOFF;
 
     // the holdoff runs from the last free-running start, one block short and exactly met
     pulse(leader, k - 5, 2);
@@ -200,13 +201,13 @@
     // after a resync the ramp into the signal is a falling trigger at 256; back in the
     // free-running mode the next start is not held off by the trigger 6,992 samples before it
     bench.resync();
-    free_start = (timebase_now(leader) / 8000 + 2) * 8000;
-    if (free_start < 16000) free_start = 16000;
+    free_start = (timebase_now(leader) / HOLDOFF + 2) * HOLDOFF;
+    if (free_start < 2 * HOLDOFF) free_start = 2 * HOLDOFF;
     k = free_start + 1000;
     pulse(leader, k, 11);
     wait_timebase(leader, k + 1000);
     bench.channel_write(leader, CH_TRIGGER_CTRL, trigger_ctrl(EVENT | FALLING, TRIGGER_LEVEL));
-    wait_timebase(leader, free_start + 17000);
+    wait_timebase(leader, free_start + 2 * HOLDOFF + 1000);
     bench.channel_write(leader, CH_TRIGGER_CTRL, falling);
     trigger_checkpoint("after a resync");
     finish();
@@ -305,6 +306,8 @@
     longint release_first;
     longint read [5];
     words_t counts;
+    logic [31:0] low;
+    logic [31:0] high;
     int writes;
     int status;
     real end_ns;
@@ -316,10 +319,10 @@
 
     // records disabled
     bench.records_enable(CH_B, 0);
-    pulse(CH_A, timebase_now(CH_A) + 8000, 2);
+    pulse(CH_A, timebase_now(CH_A) + HOLDOFF, 2);
     #(10000.0);
     bench.records_enable(CH_B, 1);
-    pulse(CH_A, timebase_now(CH_A) + 8000, 2);
+    pulse(CH_A, timebase_now(CH_A) + HOLDOFF, 2);
     #(10000.0);
     trigger_checkpoint("records disabled");
 
@@ -351,26 +354,28 @@
     $display("[%0t] capture B held for %0.1f us after the serial-port write", $realtime,
              real'(first_sample_after($realtime) - stop_index) / 1000.0);
     host.read(base(CH_B) + CH_SKIP_HOLDOFF, 5, counts, status);
+    bench.channel_read(CH_B, CH_TRIGGER_TIME_LO, low);
+    bench.channel_read(CH_B, CH_TRIGGER_TIME_HI, high);
     if (counts.size() == 5) begin
       foreach (read[k]) read[k] = longint'(counts[k]);
-      $display("channel B trigger counters after the clock-stop recovery: %0d %0d %0d %0d %0d", read[0], read[1], read[2],
-               read[3], read[4]);
-      trigger_ref.rebase(CH_B, read);
+      $display("channel B after the clock-stop recovery: counters %0d %0d %0d %0d %0d, TRIGGER_TIME %0d", read[0], read[1],
+               read[2], read[3], read[4], {high[15:0], low});
+      trigger_ref.rebase(CH_B, read, longint'({high[15:0], low}));
     end
-    pulse(CH_A, timebase_now(CH_A) + 8000, 2);
+    pulse(CH_A, timebase_now(CH_A) + HOLDOFF, 2);
     #(10000.0);
     trigger_checkpoint("serial-port write");
 
     // capture B held in reset, then released with its registers at reset values
     bench.write_register(REG_RESET_CTRL, 32'h2);
-    pulse(CH_A, timebase_now(CH_A) + 8000, 2);
+    pulse(CH_A, timebase_now(CH_A) + HOLDOFF, 2);
     #(10000.0);
     bench.write_register(REG_RESET_CTRL, 32'h0);
     bench.drain_both();
     bench.sb.restart_numbering(CH_B);
     bench.configure(CH_B, BLOCKS, TRIGGER_INTERVAL, ui_of(4.0));
     bench.channel_write(CH_B, CH_TRIGGER_CTRL, FOLLOWER);
-    pulse(CH_A, timebase_now(CH_A) + 8000, 2);
+    pulse(CH_A, timebase_now(CH_A) + HOLDOFF, 2);
     #(10000.0);
     trigger_checkpoint("capture reset");
 
@@ -379,9 +384,9 @@
     adc_a.pattern_shift = 2000;
     bench.resync();
     bench.channel_write(CH_A, CH_TRIGGER_CTRL, rising);
-    pulse(CH_A, timebase_now(CH_A) + 8000, 2);
+    pulse(CH_A, timebase_now(CH_A) + HOLDOFF, 2);
     #(10000.0);
-    pulse(CH_A, timebase_now(CH_A) + 8000, 2);
+    pulse(CH_A, timebase_now(CH_A) + HOLDOFF, 2);
     #(10000.0);
     trigger_checkpoint("time base ahead");
 
@@ -391,16 +396,16 @@
     adc_b.pattern_shift = 3000;
     bench.resync();
     bench.channel_write(CH_A, CH_TRIGGER_CTRL, rising);
-    pulse(CH_A, timebase_now(CH_A) + 8000, 2);
+    pulse(CH_A, timebase_now(CH_A) + HOLDOFF, 2);
     #(16000.0);
     trigger_checkpoint("time base 3,000 behind");
     bench.channel_write(CH_A, CH_TRIGGER_CTRL, trigger_ctrl(LEADER, TRIGGER_LEVEL));
     adc_b.pattern_shift = 12000;
     bench.resync();
     bench.channel_write(CH_A, CH_TRIGGER_CTRL, rising);
-    pulse(CH_A, timebase_now(CH_A) + 8000, 2);
+    pulse(CH_A, timebase_now(CH_A) + HOLDOFF, 2);
     #(10000.0);
-    pulse(CH_A, timebase_now(CH_A) + 8000, 2);
+    pulse(CH_A, timebase_now(CH_A) + HOLDOFF, 2);
     // no record of B may start when its time base reaches the discarded times
     #(30000.0);
     trigger_checkpoint("time base 12,000 behind");

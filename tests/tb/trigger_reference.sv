@@ -407,6 +407,11 @@ package tb_trigger;
       item.partner = message.sent;
       message.sent.partner = item;
       predicted[c].push_back(item);
+      if (fault != "follower_time") begin
+        time_first[c] = item.first;
+        time_last[c] = item.last;
+        time_start[c] = item;
+      end
     endfunction
 
     function void sample(int c, longint index, int s);
@@ -522,11 +527,19 @@ package tb_trigger;
       match(c);
     endfunction
 
+    function void narrow(Start item, longint start);
+      item.first = start;
+      item.last = start;
+      if (time_start[item.channel] == item) begin
+        time_first[item.channel] = start;
+        time_last[item.channel] = start;
+      end
+    endfunction
+
     function void settle(Start item, Logged entry);
       item.record = entry.record;
       item.logged = entry.start;
-      item.first = entry.start;
-      item.last = entry.start;
+      narrow(item, entry.start);
       starts_matched[item.channel]++;
       logged_starts[item.channel].push_back(entry.start);
       if (item.partner != null) begin
@@ -542,13 +555,8 @@ package tb_trigger;
                          channel_name(item.channel), entry.record, entry.start, channel_name(item.partner.channel),
                          item.partner.first));
         end else begin
-          item.partner.first = entry.start;
-          item.partner.last = entry.start;
+          narrow(item.partner, entry.start);
         end
-      end
-      if (time_start[item.channel] == item) begin
-        time_first[item.channel] = entry.start;
-        time_last[item.channel] = entry.start;
       end
     endfunction
 
@@ -591,13 +599,16 @@ package tb_trigger;
         end
     endfunction
 
-    // counters of a capture after a clock-stop hold, as the bench read them
+    // counters and trigger time of a capture after a clock-stop hold, as the bench read them
     function void forget_counters(int c);
       counters_known[c] = 0;
     endfunction
 
-    function void rebase(int c, longint read [COUNTERS]);
+    function void rebase(int c, longint read [COUNTERS], longint trigger_time);
       for (int k = 0; k < COUNTERS; k++) counter[c][k] = read[k];
+      time_first[c] = trigger_time;
+      time_last[c] = trigger_time;
+      time_start[c] = null;
       counters_known[c] = 1;
     endfunction
 

@@ -71,7 +71,7 @@ issues of the README.
      - Top-level test ``trigger_fast``: event triggers at 33.75 kHz against the
        holdoff of 5,000 blocks, starts at least 40,000 samples apart, every
        skipped trigger counted, sweeps complete against the model (pass at
-       commit f4e9078). The records there are 64 blocks long, so the
+       commit c45d9a3). The records there are 64 blocks long, so the
        engine's idle time at full length is not shown by this test.
    * - 6
      - Eye phases j/3 + m/64 pass the end of the UI for 63 of 192 instants,
@@ -142,7 +142,7 @@ issues of the README.
        resync off, is held in reset, and has its time base far ahead and far
        behind. Every time is discarded and counted as predicted, A's records
        keep their starts, and no record of B starts at a discarded time (pass
-       at commit f4e9078).
+       at commit c45d9a3).
    * - 14
      - Generation 8 takes effect at record 1000 while the sweep that closes
        generation 7 still needs several idle gaps, so records 1000 to 1004 add

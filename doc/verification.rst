@@ -182,8 +182,8 @@ it can take effect. From these the reference predicts
   open inside its window until its record shows it,
 * for every start that a follower takes, the leader's record that sent it, so
   that the two records of a pair must have the same start,
-* SKIP_HOLDOFF, DISCARD_LATE, DISCARD_EARLY, DISCARD_UNSYNC and
-  TRIGGER_NOT_SENT of both channels, and TRIGGER_TIME of a leader.
+* SKIP_HOLDOFF, DISCARD_LATE, DISCARD_EARLY, DISCARD_UNSYNC,
+  TRIGGER_NOT_SENT and TRIGGER_TIME of both channels.
 
 Records are matched to the predictions in order. A record whose start differs
 from the next prediction, a prediction left without a record once the logs are
@@ -206,16 +206,16 @@ synchronization after the first ramp sample        within 64 samples
 =================================================  ===============================================
 
 The reference leaves the following out. A free-running start at time zero
-falls inside the synchronization and may or may not be taken. TRIGGER_TIME of a
-follower is not checked, because the specification defines it only for a
-leader's own triggers. SKIP_NO_BUFFER is expected to stay at zero, since a
-buffer is always free at the rates of these tests. A clock stop does not show in
-the samples, so a test must give it to the reference as a change, as
-trigger_discard does for the serial-port write. The specification does not say
-whether the clock-stop recovery clears the trigger counters. The capture clears
-them, and trigger_discard continues from the values read after the recovery.
-TRIGGER_NOT_SENT for a time that the other channel has not yet taken is not
-exercised, because the holdoff is far longer than the handshake.
+falls inside the synchronization and may or may not be taken. SKIP_NO_BUFFER is
+expected to stay at zero, since a buffer is always free at the rates of these
+tests. A clock stop does not show in the samples, so a test must give it to the
+reference as a change, as trigger_discard does for the serial-port write. The
+specification does not say whether the clock-stop recovery clears the trigger
+counters and TRIGGER_TIME. The capture clears them, and trigger_discard
+continues from the values read after the recovery. TRIGGER_NOT_SENT for a time
+that the other channel has not yet taken is not exercised, because the holdoff
+is far longer than the handshake. A software trigger in the word of an event
+trigger is not modelled, and no test makes one.
 
 Without the model library the testbench builds with ``SDA_NO_MODEL`` and every
 comparison fails. Without the engine hierarchy it builds without the probes and
@@ -425,18 +425,20 @@ last run record in ``runs/tb``.
        event trigger at level 45, rising: starts one block inside and exactly
        at the holdoff, two trigger samples in one word; then falling with the
        holdoff kept across the slope change; then a resync, whose ramp is a
-       falling trigger at 256; pulses on the follower's own signal
+       falling trigger at 256; then free-running again, with the next start
+       6,992 samples after a trigger; pulses on the follower's own signal
      - every start of both channels as predicted and paired, SKIP_HOLDOFF 3,
-       TRIGGER_TIME on the trigger sample, every record against the model
+       TRIGGER_TIME on the trigger sample and on the follower's last start,
+       every record against the model
      - Triggers
-     - pass at f4e9078
+     - pass at c45d9a3
    * - trigger_software
      - TRIGGER_FIRE on leader A 15 µs apart, two writes back to back, one
        write on follower B
      - starts inside each write's window and paired, the second of the two
        skipped (SKIP_HOLDOFF 1), B's own write ignored, TRIGGER_TIME
      - Triggers
-     - pass at f4e9078
+     - pass at c45d9a3
    * - trigger_fast
      - event triggers every 29,630 samples (33.75 kHz) against the holdoff of
        5,000 blocks (25 kHz), EYE_RECORDS 4
@@ -444,7 +446,7 @@ last run record in ``runs/tb``.
        predicted, a sweep of each channel against the model while triggers
        come, SWEEPS_DONE advances by two or more, no record skipped
      - Triggers, review R5
-     - pass at f4e9078
+     - pass at c45d9a3
    * - trigger_discard
      - A leads while B has its records disabled, after a serial-port write to
        ADC B with automatic resync off, while capture B is held by RESET_CTRL
@@ -454,7 +456,7 @@ last run record in ``runs/tb``.
        predicted, A's starts as predicted, B's record 3,000 samples later at
        the same start, no record of B at a discarded time
      - Triggers, review R13
-     - pass at f4e9078
+     - pass at c45d9a3
    * - full_rate (full-length list)
      - 24,576-sample records every 5,000 blocks on both channels, with the
        image holdoff, EYE_RECORDS 24
@@ -507,7 +509,7 @@ four-state run                  ``+check_from_us=1``, before the PLLs lock      
 ==============================  =======================================================  ====================================
 
 The trigger checks were given their bad inputs with ``+trigger_fault=KIND`` at
-commit f4e9078, except the last two rows, which failed on the design and
+commit c45d9a3, except the last two rows, which failed on the design and
 the testbench before the capture had its triggers.
 
 ==============================  ==========================================  =============================================================
@@ -519,6 +521,7 @@ starts of a pair                follower's start one block on (``pair``)    trig
 trigger slope                   slope inverted (``slope``)                  trigger_event_a: predicted start 56000 has no record
 first trigger sample of a word  every trigger sample taken (``word``)       trigger_event_a: SKIP_HOLDOFF 3, predicted 4
 TRIGGER_TIME                    word time taken (``time``)                  trigger_event_a: 72205, predicted 72200
+TRIGGER_TIME of a follower      not updated (``follower_time``)             trigger_event_a: B at 72200, predicted 0
 DISCARD_LATE                    late limit ten times (``late``)             trigger_discard: 2, predicted 0
 DISCARD_EARLY                   early limit doubled (``early``)             trigger_discard: 2, predicted 0
 DISCARD_UNSYNC                  not counted (``unsync``)                    trigger_discard: 1, predicted 0

@@ -95,7 +95,7 @@
     bench.sb.trig = trigger_ref;
     bench.bring_up();
     for (int channel = 0; channel < 2; channel++) begin
-      bench.configure(channel, BLOCKS, interval, ui_of(4.0));
+      bench.configure(channel, $test$plusargs("full_length") ? 3072 : BLOCKS, interval, ui_of(4.0));
       bench.channel_write(channel, CH_EYE_RECORDS, 32'(eye_records));
       bench.channel_write(channel, CH_SETTLE, 32'd16);
       bench.commit(channel);

@@ -71,8 +71,8 @@ issues of the README.
      - Top-level test ``trigger_fast``: event triggers at 33.75 kHz against the
        holdoff of 5,000 blocks, starts at least 40,000 samples apart, every
        skipped trigger counted, sweeps complete against the model (pass at
-       commit c45d9a3). The records there are 64 blocks long, so the
-       engine's idle time at full length is not shown by this test.
+       commit c45d9a3), and the same test on full-length records in the
+       full list (pass at commit 7ba6156).
    * - 6
      - Eye phases j/3 + m/64 pass the end of the UI for 63 of 192 instants,
        which then get the DFE correction of the wrong bit. The model reproduces

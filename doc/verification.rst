@@ -464,6 +464,11 @@ last run record in ``runs/tb``.
        store of 32 chunks read while records flow, against the model
      - Rates, review R4
      - pass
+   * - trigger_fast (full-length list)
+     - the trigger_fast test on 24,576-sample records
+     - as trigger_fast
+     - review R5
+     - pass at 7ba6156
    * - timestamps (full-length list)
      - the timestamps test on a 24,576-sample record
      - 6,174 crossings stored and equal to the model

@@ -136,6 +136,7 @@ module tb;
   );
 `endif
 
+`include "port_monitors.svh"
 `include "tb_tasks.svh"
 `include "tests.svh"
 

@@ -1,0 +1,52 @@
+`timescale 1ns/1ps
+
+// a port that accepts a transfer while the logic behind it is in reset fails the test;
+// the release time and the first request after it are kept for the placement checks
+module port_monitor #(
+  parameter string NAME = ""
+) (
+  input logic clk,
+  input logic rst,
+  input logic request,
+  input logic accept
+);
+  import tb_bench::*;
+
+  int  requests_in_reset = 0;
+  int  accepted_in_reset = 0;
+  int  releases = 0;
+  real release_ns = -1.0;
+  int  cycles_out = -1;
+  int  first_request_cycle = -1;
+  real first_request_ns = -1.0;
+
+  always @(negedge rst) begin
+    release_ns = $realtime;
+    releases++;
+  end
+
+  // cycles_out counts the edges of clk since the release, 1 for the first cycle after it
+  always @(posedge clk) begin
+    if (rst !== 1'b0) begin
+      cycles_out = -1;
+      if (request === 1'b1) requests_in_reset++;
+      if (accept === 1'b1) begin
+        accepted_in_reset++;
+        if (accepted_in_reset == 1)
+          bench.check(0, $sformatf("%s: transfer accepted while the port is in reset", NAME));
+      end
+    end else begin
+      if (cycles_out < 0) begin
+        cycles_out = 0;
+        first_request_cycle = -1;
+        first_request_ns = -1.0;
+      end
+      cycles_out++;
+      if (request === 1'b1 && first_request_cycle < 0) begin
+        first_request_cycle = cycles_out;
+        first_request_ns = $realtime;
+      end
+    end
+  end
+
+endmodule

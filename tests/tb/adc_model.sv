@@ -302,6 +302,8 @@ module adc_model #(
   int spi_errors = 0;
   logic [15:0] last_command = '0;
   logic [7:0] register_file [128];
+  real range_stop_ns = ADC_RANGE_STOP_NS;
+  int range_stop_phase = -1;
 
   initial spi_miso = 0;
 
@@ -341,7 +343,7 @@ module adc_model #(
       last_command = spi_shift;
       register_file[spi_shift[14:8]] = spi_shift[7:0];
       if (spi_shift[14:8] == ADC_RANGE_REGISTER)
-        stop_clock(ADC_RANGE_STOP_NS, int'(next_random() & 64'd7));
+        stop_clock(range_stop_ns, range_stop_phase < 0 ? int'(next_random() & 64'd7) : range_stop_phase);
     end
   end
 

@@ -83,6 +83,9 @@ package tb_bench;
     bit probes = 0;
     bit gate = 0;
 
+    // every eye cell of the channel preloaded with this value before the next checked store
+    int preloaded [2] = '{0, 0};
+
     // settings as written by the host
     function void write_setting(int channel, logic [31:0] offset, logic [31:0] value);
 `ifndef SDA_NO_MODEL
@@ -299,6 +302,7 @@ package tb_bench;
             int want;
             int got;
             want = (count == 0) ? 0 : sda_model_bin_range(model[channel], c >> 4, q, a, first, last);
+            if (preloaded[channel] != 0) want = want > 0 ? 32'h7FFFF : 2 * preloaded[channel];
             got = int'(store[8192 * (c >> 4) + 128 * q + a][18:0]);
             hits += got;
             if (store[8192 * (c >> 4) + 128 * q + a][31:19] != 0)
@@ -391,6 +395,7 @@ package tb_bench;
     int invalid_records [2] = '{0, 0};
     int resync_records [2] = '{0, 0};
     int slip_records [2] = '{0, 0};
+    words_t entries [2][int];
     longint snapshot_record = -1;
     ints_t snapshot_samples;
 
@@ -521,6 +526,7 @@ package tb_bench;
         snapshot_samples = samples;
       end
       records_seen[channel] = records_seen[channel] + 1;
+      entries[channel][int'(entry[0])] = entry;
       sb.check_record(channel, entry, samples);
     endfunction
 

@@ -252,69 +252,6 @@
     finish();
   endtask
 
-  // a domain held alone in mid-traffic, with a register access right behind the release
-  task automatic test_reset_capture(int channel);
-    logic [31:0] value;
-    int status;
-    int write_status;
-    int other;
-    longint other_invalid;
-    other = 1 - channel;
-    standard_start(896);
-    bench.run_records(3, 3, 300000.0);
-    other_invalid = bench.invalid_records[other];
-    wait_sample(next_record_middle(channel));
-    bench.write_register(REG_RESET_CTRL, 32'h1 << channel);
-    host.read1(base(channel) + CH_RECORDS_STARTED, value, status);
-    bench.check(status == ST_BUS_ERROR, $sformatf("capture %s register in reset gives status %0d", name_of(channel), status));
-    bench.run_records(channel == CH_A ? 0 : 2, channel == CH_A ? 2 : 0, 200000.0);
-    host.write_then_read(REG_RESET_CTRL, 32'h0, base(channel) + CH_RECORDS_STARTED, write_status, status, value);
-    bench.check(write_status == ST_DONE, "release write failed");
-    bench.check(status == ST_BUS_ERROR || (status == ST_DONE && value == 0),
-          $sformatf("first access after the capture reset: status %0d value %h", status, value));
-    bench.expect_register(REG_STATUS, 32'h1 << (3 + channel), 32'h0, "synchronized after a capture reset");
-    bench.drain_both();
-    bench.sb.restart_numbering(channel);
-
-    // the capture registers are back at their reset values
-    bench.channel_write(channel, CH_RECORD_BLOCKS, 32'(BLOCKS));
-    bench.channel_write(channel, CH_RECORD_INTERVAL, 32'(INTERVAL));
-    bench.resync();
-    bench.run_records(3, 3, 300000.0);
-    bench.check(bench.invalid_records[other] == other_invalid, "the other channel lost records");
-    bench.no_losses();
-    finish();
-  endtask
-
-  task automatic test_reset_engine();
-    logic [31:0] value;
-    int status;
-    int write_status;
-    standard_start(896);
-    bench.run_records(3, 3, 300000.0);
-    wait_sample(next_record_middle(CH_A));
-    bench.write_register(REG_RESET_CTRL, 32'h4);
-    host.read1(base(CH_A) + CH_UI_PERIOD, value, status);
-    bench.check(status == ST_BUS_ERROR, $sformatf("engine register in reset gives status %0d", status));
-    host.read1(base(CH_B) + CH_RECORD_BLOCKS, value, status);
-    bench.check(status == ST_DONE && value == 32'(BLOCKS), $sformatf("capture register while the engine is in reset: status %0d value %h", status, value));
-    #(20000.0);
-    host.write_then_read(REG_RESET_CTRL, 32'h0, base(CH_A) + CH_RECORDS_PROCESSED, write_status, status, value);
-    bench.check(write_status == ST_DONE, "release write failed");
-    bench.check(status == ST_BUS_ERROR || (status == ST_DONE && value == 0),
-          $sformatf("first access after the engine reset: status %0d value %h", status, value));
-    bench.sb.restart_models();
-    bench.expect_register(base(CH_A) + CH_UI_PERIOD, '1, RESET_UI_PERIOD, "UI_PERIOD after an engine reset");
-    bench.expect_register(REG_STATUS, 32'h18, 32'h18, "alignment kept through an engine reset");
-    for (int channel = 0; channel < 2; channel++) begin
-      bench.channel_write(channel, CH_SETTLE, 32'd16);
-      bench.commit(channel);
-    end
-    bench.run_records(4, 4, 400000.0);
-    bench.check(bench.invalid_records[CH_A] == 0 && bench.invalid_records[CH_B] == 0, "records flagged invalid after an engine reset");
-    finish();
-  endtask
-
   // RESET_CTRL bit 3 also cuts the path the host would clear it on, so the testbench
   // ends the hold at the reset sequencer and clears the bit once the link is back.
   task automatic test_reset_ethernet();
@@ -362,73 +299,6 @@
     bench.no_losses();
     finish();
 `endif
-  endtask
-
-  // no register applies a control reset alone, so the testbench asserts the domain reset itself
-  task automatic test_reset_control();
-`ifdef TB_GATE
-    bench.check(0, "needs the RTL hierarchy, not run on the netlist");
-    finish();
-`else
-    logic [31:0] value;
-    logic [15:0] old_epoch;
-    words_t none;
-    words_t result;
-    int status;
-    bit ok;
-    standard_start(896);
-    bench.run_records(2, 2, 300000.0);
-    bench.write_register(REG_SCRATCH, 32'h5555_0005);
-    bench.write_register(REG_LED, 32'h5);
-    old_epoch = host.epoch;
-    force tb.dut.rst_control = 1'b1;
-    #(3000.0);
-
-    // a request arrives as the reset ends
-    fork
-      host.command(OP_READ, REG_SCRATCH, 1, none, result, status);
-      begin
-        #(500.0);
-        release tb.dut.rst_control;
-      end
-    join
-    bench.check(status == ST_EPOCH || status == ST_NOT_OPEN,
-                $sformatf("first request after the control reset: status %0d", status));
-    bench.check(led == 4'b0000, $sformatf("LEDs %b after the control reset", led));
-    host.open_session(ok);
-    bench.check(ok, "session-open after the control reset failed");
-    bench.check(host.epoch != old_epoch + 16'd1, "epoch unchanged by the control reset");
-    bench.expect_register(REG_SCRATCH, '1, 32'h0, "SCRATCH after the control reset");
-    bench.expect_register(REG_STATUS, 32'h18, 32'h18, "alignment after the control reset");
-    bench.run_records(3, 3, 300000.0);
-    bench.check(bench.invalid_records[CH_A] == 0 && bench.invalid_records[CH_B] == 0, "records lost across the control reset");
-    bench.no_losses();
-    finish();
-`endif
-  endtask
-
-  task automatic test_reset_transport();
-    words_t none;
-    words_t result;
-    int status;
-    bit ok;
-    logic [15:0] old_epoch;
-    standard_start(896);
-    bench.run_records(2, 2, 300000.0);
-    bench.write_register(REG_SCRATCH, 32'h4444_0004);
-    old_epoch = host.epoch;
-    host.tries = 1;
-    host.write1(REG_RESET_CTRL, 32'h100, status);
-    host.tries = 4;
-    host.command(OP_READ, REG_SCRATCH, 1, none, result, status);
-    bench.check(status == ST_EPOCH && host.last_epoch != old_epoch, $sformatf("first request after the transport reset: status %0d", status));
-    host.open_session(ok);
-    bench.check(ok, "session-open after the transport reset failed");
-    bench.expect_register(REG_SCRATCH, '1, 32'h4444_0004, "SCRATCH kept through a transport reset");
-    bench.run_records(3, 3, 300000.0);
-    bench.check(bench.invalid_records[CH_A] == 0 && bench.invalid_records[CH_B] == 0, "records lost across the transport reset");
-    bench.no_losses();
-    finish();
   endtask
 
   // sample clock off by 150 ppm with a slow wander, other oscillators off too
@@ -1021,6 +891,9 @@
     finish();
   endtask
 
+`include "tests_resets.svh"
+`include "tests_robustness.svh"
+
   initial begin
     #1;
     case (test_name)
@@ -1051,6 +924,9 @@
       "registers":        test_registers();
       "transport_cases":  test_transport_cases();
       "stop_1":           test_stop(8.0, 0);
+      "stop_one_cycle":   test_stop_one_cycle();
+      "noise":            test_noise();
+      "saturation":       test_saturation();
       "full_rate":        test_full_rate();
       default: begin
         bench.check(0, $sformatf("unknown test %s", test_name));

@@ -1,0 +1,310 @@
+  localparam int ROBUST_BLOCKS = 1024;
+  localparam logic [31:0] SATURATION_PRELOAD = 32'h3FFFE;
+
+`ifndef TB_GATE
+  // capture B's state when its forwarded clock stops
+  bit b_writing_at_stop = 0;
+  int b_record_at_stop = -1;
+
+  always @(posedge adc_b.stopped) begin
+    b_writing_at_stop = dut.u_channel_b.u_capture.writing;
+    b_record_at_stop = int'(dut.u_channel_b.u_capture.record_number);
+  end
+
+  // ν at each record start, by channel and record number
+  longint nu_start_seen [2][int];
+
+  always @(posedge dut.clk_engine) begin
+    if (dut.u_channel_a.u_engine.state == 3'd2)
+      nu_start_seen[CH_A][int'(dut.u_channel_a.u_engine.record_number)] = longint'(dut.u_channel_a.u_engine.nu_start);
+    if (dut.u_channel_b.u_engine.state == 3'd2)
+      nu_start_seen[CH_B][int'(dut.u_channel_b.u_engine.record_number)] = longint'(dut.u_channel_b.u_engine.nu_start);
+  end
+`endif
+
+  // A serial-port write to ADC B's range register ends while B writes a record, and the ADC
+  // stops its forwarded clock for exactly one capture cycle (8 ns) at the end of the write.
+  task automatic test_stop_one_cycle();
+`ifdef TB_GATE
+    bench.check(0, "needs the RTL hierarchy, not run on the netlist");
+    finish();
+`else
+    logic [31:0] value;
+    logic [31:0] flags;
+    int invalid_a;
+    int seen_a;
+    int writes;
+    int stops;
+    int record;
+    bit placed;
+    default_signal();
+    bench.bring_up();
+    bench.start_channels(ROBUST_BLOCKS, INTERVAL, ui_of(4.0), 896, 16);
+    bench.run_records(3, 3, 400000.0);
+    bench.drain_both();
+    invalid_a = bench.invalid_records[CH_A];
+    adc_b.range_stop_ns = 8.0;
+    adc_b.range_stop_phase = 0;
+    bench.write_register(REG_SPI_CTRL, 32'h1 | (32'd16 << 8));
+
+    placed = 0;
+    for (int attempt = 0; attempt < 3 && !placed; attempt++) begin
+      if (attempt > 0) begin
+        #(40000.0);
+        bench.drain_both();
+        bench.sb.restart_numbering(CH_B);
+        bench.resync();
+      end
+      wait (dut.u_channel_b.u_capture.writing === 1'b0);
+      wait (dut.u_channel_b.u_capture.writing === 1'b1);
+      #(500.0);
+      writes = adc_b.spi_writes;
+      stops = adc_b.stops;
+      bench.write_register(REG_SPI_TX, {1'b0, ADC_RANGE_REGISTER, 8'h01} << 16);
+      for (int i = 0; i < 50 && adc_b.stops == stops; i++) #(200.0);
+      placed = adc_b.stops == stops + 1 && adc_b.spi_writes == writes + 1 && b_writing_at_stop;
+      $display("[%0t] range write to ADC B, attempt %0d: %0d stops, record %0d %s", $realtime, attempt,
+               adc_b.stops - stops, b_record_at_stop, b_writing_at_stop ? "in progress" : "not in progress");
+    end
+    bench.check(placed, "the one-cycle stop of ADC B could not be placed in mid-record");
+    record = b_record_at_stop;
+    seen_a = bench.records_seen[CH_A];
+
+    // B is held until its clock has been in range for a monitor window, A runs on
+    #(30000.0);
+    bench.run_records(2, 0, 200000.0);
+    bench.drain_both();
+    bench.check(bench.entries[CH_B].exists(record), $sformatf("channel B record %0d, written during the stop, was not logged", record));
+    if (bench.entries[CH_B].exists(record)) begin
+      flags = bench.entries[CH_B][record][3];
+      bench.check(flags[1] && !flags[0], $sformatf("channel B record %0d flags %h: not invalid", record, flags));
+    end
+    bench.channel_read(CH_B, CH_ALIGN_STATUS, value);
+    bench.check(value[8] && !value[1], $sformatf("ALIGN_STATUS of B %h after the stop", value));
+    bench.expect_register(REG_STATUS, 32'h18, 32'h08, "A synchronized and B not after the stop");
+    bench.expect_register(REG_SLIP, 32'h1, 32'h0, "SLIP after a stop of one channel");
+    bench.check(bench.records_seen[CH_A] >= seen_a + 2 && bench.invalid_records[CH_A] == invalid_a,
+                "channel A did not carry on while B was held");
+    bench.check(bench.slip_records[CH_A] == 0 && bench.resync_records[CH_A] == 0,
+                "channel A records flagged by the stop of B");
+
+    // records of B resume after a resync, and match the model
+    bench.sb.restart_numbering(CH_B);
+    bench.resync();
+    bench.run_records(3, 3, 400000.0);
+    bench.check(bench.invalid_records[CH_A] == invalid_a, "channel A lost records across the resync");
+    bench.expect_counter(CH_A, CH_RECLOG_DROPPED, 0, "RECLOG_DROPPED");
+    finish();
+`endif
+  endtask
+
+  // White noise around mid-scale on B only: the loop finds crossings but nothing to lock to.
+  // ν stays within NU_LIMIT, starts from zero after every record that did not lock, every
+  // record keeps its slot, and B locks again once the data returns.
+  task automatic test_noise();
+`ifdef TB_GATE
+    bench.check(0, "needs the RTL hierarchy, not run on the netlist");
+    finish();
+`else
+    logic [31:0] value;
+    logic [31:0] flags;
+    logic [31:0] previous_flags;
+    longint limit;
+    longint nu_end;
+    longint previous_nu_end;
+    int first_noise;
+    int last_noise;
+    longint largest;
+    int carried;
+    int restarted;
+    int locked_after;
+    int limited;
+    int unlocked;
+    localparam int NOISE_RECORDS = 24;
+    localparam logic [31:0] NOISE_NU_LIMIT = 32'h8;
+    default_signal();
+    bench.bring_up();
+    bench.channel_write(CH_B, CH_NU_LIMIT, NOISE_NU_LIMIT);
+    bench.start_channels(ROBUST_BLOCKS, INTERVAL, ui_of(4.0), 896, 16);
+    bench.run_records(3, 3, 400000.0);
+    bench.drain_both();
+    first_noise = int'(bench.sb.last_record[CH_B]) + 2;
+    adc_b.set_signal(PRBS7, 4.0, 0.0, 0.0, 12.0);
+    bench.run_records(0, NOISE_RECORDS + 1, 2000000.0);
+    bench.drain_both();
+    last_noise = int'(bench.sb.last_record[CH_B]);
+    adc_b.set_signal(PRBS7, 4.0, 70.0, 1.2, 1.5);
+    bench.run_records(0, 6, 600000.0);
+    bench.drain_both();
+
+    // every noise record against the loop rules of the specification
+    limit = longint'(NOISE_NU_LIMIT[15:0]) << 12;
+    limited = 0;
+    unlocked = 0;
+    largest = 0;
+    for (int r = first_noise; r <= last_noise; r++) begin
+      if (!bench.entries[CH_B].exists(r) || !bench.entries[CH_B].exists(r - 1) || !nu_start_seen[CH_B].exists(r)) begin
+        bench.check(0, $sformatf("channel B record %0d: log entry or record start not seen", r));
+        continue;
+      end
+      flags = bench.entries[CH_B][r][3];
+      previous_flags = bench.entries[CH_B][r - 1][3];
+      nu_end = longint'($signed(bench.entries[CH_B][r][7]));
+      previous_nu_end = longint'($signed(bench.entries[CH_B][r - 1][7]));
+      if (!flags[6]) unlocked++;
+      if (nu_end > largest) largest = nu_end;
+      if (-nu_end > largest) largest = -nu_end;
+      if (flags[7]) limited++;
+      bench.check(flags[0], $sformatf("channel B noise record %0d not processed, flags %h", r, flags));
+      bench.check(nu_end <= limit && nu_end >= -limit,
+                  $sformatf("channel B record %0d ends with nu %0d beyond the limit %0d", r, nu_end, limit));
+      bench.check({bench.entries[CH_B][r][2][15:0], bench.entries[CH_B][r][1]}
+                  - {bench.entries[CH_B][r - 1][2][15:0], bench.entries[CH_B][r - 1][1]} == 48'(8 * INTERVAL),
+                  $sformatf("channel B record %0d does not start one record interval after the one before", r));
+    end
+    $display("channel B noise records %0d to %0d: %0d not locked, %0d nu limited, largest |nu| at an end %0d of %0d",
+             first_noise, last_noise, unlocked, limited, largest, limit);
+    bench.check(unlocked >= NOISE_RECORDS / 2, $sformatf("only %0d of the noise records did not lock", unlocked));
+
+    // the carry rule over every record of B, before, during and after the noise
+    carried = 0;
+    restarted = 0;
+    for (int r = 1; r <= int'(bench.sb.last_record[CH_B]); r++) begin
+      if (!bench.entries[CH_B].exists(r) || !bench.entries[CH_B].exists(r - 1) || !nu_start_seen[CH_B].exists(r)) continue;
+      previous_flags = bench.entries[CH_B][r - 1][3];
+      previous_nu_end = longint'($signed(bench.entries[CH_B][r - 1][7]));
+      if (previous_flags[0] && previous_flags[6] && !previous_flags[7]
+          && bench.entries[CH_B][r - 1][2][31:16] == bench.entries[CH_B][r][2][31:16]) begin
+        carried++;
+        bench.check((nu_start_seen[CH_B][r] >>> 4) == previous_nu_end,
+                    $sformatf("channel B record %0d starts with nu %0d, the locked record before it ended with %0d",
+                              r, nu_start_seen[CH_B][r] >>> 4, previous_nu_end));
+      end else begin
+        restarted++;
+        bench.check(nu_start_seen[CH_B][r] == 0,
+                    $sformatf("channel B record %0d starts with nu %0d after a record that did not lock (flags %h)",
+                              r, nu_start_seen[CH_B][r], previous_flags));
+      end
+    end
+    $display("channel B: nu carried into %0d records, started from zero in %0d", carried, restarted);
+    bench.check(carried > 0 && restarted >= NOISE_RECORDS, "the carry rule was not exercised both ways");
+
+    locked_after = 0;
+    largest = 0;
+    for (int r = 0; r <= int'(bench.sb.last_record[CH_B]); r++) begin
+      if (r >= first_noise - 1 && r <= last_noise + 1) continue;
+      if (!bench.entries[CH_B].exists(r)) continue;
+      nu_end = longint'($signed(bench.entries[CH_B][r][7]));
+      if (nu_end > largest) largest = nu_end;
+      if (-nu_end > largest) largest = -nu_end;
+      if (r > last_noise && bench.entries[CH_B][r][3][6]) locked_after++;
+    end
+    $display("channel B data records: largest |nu| at an end %0d, %0d locked after the noise", largest, locked_after);
+    bench.check(locked_after > 0, "channel B did not lock again after the data returned");
+    bench.check(bench.flag_count[CH_A][6] == bench.records_seen[CH_A], "channel A lost lock while B saw noise");
+    bench.expect_counter(CH_B, CH_RECORDS_SKIPPED, 0, "RECORDS_SKIPPED");
+    bench.no_losses();
+    finish();
+`endif
+  endtask
+
+  // An eye cell driven to saturation. Every cell of channel A's eyes is preloaded through the
+  // hierarchy (a backdoor) with 2^18 - 2 before the first record, so that one hit saturates
+  // it. The sweep then stores 0x7FFFF for every bin that a record hit and 2 x (2^18 - 2) for
+  // the others, and ENGINE_STATUS keeps both saturated flags.
+  task automatic test_saturation();
+`ifdef TB_GATE
+    bench.check(0, "needs the RTL hierarchy, not run on the netlist");
+    finish();
+`else
+    logic [31:0] value;
+    words_t headers;
+    int status;
+    int records;
+    int saturated_chunks;
+    bit ok;
+    default_signal();
+    bench.bring_up();
+
+    // generation 0 keeps its reset settings, so no closing sweep clears the cells before the
+    // first record; the commit afterwards closes its exposure
+    for (int channel = 0; channel < 2; channel++) begin
+      bench.channel_write(channel, CH_RECORD_BLOCKS, 32'(BLOCKS));
+      bench.channel_write(channel, CH_RECORD_INTERVAL, 32'(INTERVAL));
+      bench.channel_write(channel, CH_EYE_RECORDS, 32'd4);
+    end
+    preload_eyes(SATURATION_PRELOAD[17:0]);
+    bench.sb.preloaded[CH_A] = int'(SATURATION_PRELOAD);
+    bench.resync();
+    bench.run_records(4, 4, 400000.0);
+    bench.commit(CH_A);
+    bench.commit(CH_B);
+    bench.wait_store(CH_A, STORE_FULL, 2000000.0, ok);
+    bench.check(ok, "channel A: the closing sweep did not fill the store");
+    bench.check_sweep(CH_A, CHUNKS, 1, records);
+    bench.check(records > 0, "the preloaded exposure holds no binned record");
+    host.read(base(CH_A) + CHUNK_OFFSET, 128, headers, status);
+    saturated_chunks = 0;
+    for (int c = 0; c < 32 && headers.size() == 128; c++) begin
+      bench.check(headers[4 * c + 3][16] == chunk_hit(CH_A, c, headers),
+                  $sformatf("chunk %0d saturated flag %0d, model hits %0d", c, headers[4 * c + 3][16], chunk_hit(CH_A, c, headers)));
+      if (headers[4 * c + 3][16]) saturated_chunks++;
+    end
+    $display("%0d chunks flagged saturated", saturated_chunks);
+    bench.channel_read(CH_A, CH_ENGINE_STATUS, value);
+    bench.check(value[5] && value[6], $sformatf("ENGINE_STATUS %h: eyes not flagged saturated", value));
+    bench.sb.preloaded[CH_A] = 0;
+    bench.release_store(CH_A);
+
+    // the sweep cleared the cells, the flags stay
+    bench.sweep_and_check(CH_A, CHUNKS);
+    host.read(base(CH_A) + CHUNK_OFFSET, 128, headers, status);
+    for (int c = 0; c < 32 && headers.size() == 128; c++)
+      bench.check(!headers[4 * c + 3][16], $sformatf("chunk %0d still flagged saturated after its cells were cleared", c));
+    bench.channel_read(CH_A, CH_ENGINE_STATUS, value);
+    bench.check(value[5] && value[6], $sformatf("ENGINE_STATUS %h: saturated flags did not stay set", value));
+    bench.expect_register(base(CH_B) + CH_ENGINE_STATUS, 32'h60, 32'h0, "channel B saturated flags");
+    bench.no_losses();
+    finish();
+`endif
+  endtask
+
+  // whether the model puts a hit into a chunk over the records of its header
+  function automatic bit chunk_hit(int channel, int c, words_t headers);
+`ifdef SDA_NO_MODEL
+    return 0;
+`else
+    if (headers[4 * c + 2] == 0) return 0;
+    for (int j = 0; j < 4; j++)
+      for (int a = 0; a < 128; a++)
+        if (sda_model_bin_range(bench.sb.model[channel], c >> 4, (c & 15) + 16 * j, a,
+                                int'(headers[4 * c]), int'(headers[4 * c + 1])) > 0) return 1;
+    return 0;
+`endif
+  endfunction
+
+`ifndef TB_GATE
+`define PRELOAD_BANK(eye, bank) \
+    for (int i = 0; i < 2048; i++) dut.u_channel_a.u_engine.u_back.g_eye[eye].u_eye.g_bank[bank].u_bank.cells[i] = value;
+
+  task automatic preload_eyes(logic [17:0] value);
+    `PRELOAD_BANK(0, 0)
+    `PRELOAD_BANK(0, 1)
+    `PRELOAD_BANK(0, 2)
+    `PRELOAD_BANK(0, 3)
+    `PRELOAD_BANK(0, 4)
+    `PRELOAD_BANK(0, 5)
+    `PRELOAD_BANK(0, 6)
+    `PRELOAD_BANK(0, 7)
+    `PRELOAD_BANK(1, 0)
+    `PRELOAD_BANK(1, 1)
+    `PRELOAD_BANK(1, 2)
+    `PRELOAD_BANK(1, 3)
+    `PRELOAD_BANK(1, 4)
+    `PRELOAD_BANK(1, 5)
+    `PRELOAD_BANK(1, 6)
+    `PRELOAD_BANK(1, 7)
+  endtask
+
+`undef PRELOAD_BANK
+`endif

@@ -12,6 +12,9 @@ module port_monitor #(
 );
   import tb_bench::*;
 
+  // the state before the first release is the configuration state, and arbitrary in a run
+  // with random initial values, so checks begin at the power-on release
+  bit  armed = 0;
   int  requests_in_reset = 0;
   int  accepted_in_reset = 0;
   int  releases = 0;
@@ -23,14 +26,15 @@ module port_monitor #(
   always @(negedge rst) begin
     release_ns = $realtime;
     releases++;
+    armed = 1;
   end
 
   // cycles_out counts the edges of clk since the release, 1 for the first cycle after it
   always @(posedge clk) begin
     if (rst !== 1'b0) begin
       cycles_out = -1;
-      if (request === 1'b1) requests_in_reset++;
-      if (accept === 1'b1) begin
+      if (armed && request === 1'b1) requests_in_reset++;
+      if (armed && accept === 1'b1) begin
         accepted_in_reset++;
         if (accepted_in_reset == 1)
           bench.check(0, $sformatf("%s: transfer accepted while the port is in reset", NAME));

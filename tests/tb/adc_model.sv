@@ -304,6 +304,7 @@ module adc_model #(
   logic [7:0] register_file [128];
   real range_stop_ns = ADC_RANGE_STOP_NS;
   int range_stop_phase = -1;
+  real range_stop_delay_ns = 0.0;
 
   initial spi_miso = 0;
 
@@ -342,7 +343,14 @@ module adc_model #(
       spi_writes++;
       last_command = spi_shift;
       register_file[spi_shift[14:8]] = spi_shift[7:0];
-      if (spi_shift[14:8] == ADC_RANGE_REGISTER)
+      if (spi_shift[14:8] == ADC_RANGE_REGISTER && range_stop_delay_ns > 0.0)
+        fork
+          begin
+            #(range_stop_delay_ns);
+            stop_clock(range_stop_ns, range_stop_phase < 0 ? int'(next_random() & 64'd7) : range_stop_phase);
+          end
+        join_none
+      else if (spi_shift[14:8] == ADC_RANGE_REGISTER)
         stop_clock(range_stop_ns, range_stop_phase < 0 ? int'(next_random() & 64'd7) : range_stop_phase);
     end
   end

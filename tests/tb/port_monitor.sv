@@ -1,7 +1,5 @@
 `timescale 1ns/1ps
 
-// a port that accepts a transfer while the logic behind it is in reset fails the test;
-// the release time and the first request after it are kept for the placement checks
 module port_monitor #(
   parameter string NAME = ""
 ) (
@@ -29,7 +27,7 @@ module port_monitor #(
     armed = 1;
   end
 
-  // cycles_out counts the edges of clk since the release, 1 for the first cycle after it
+  // a transfer taken while in reset fails the test; cycles_out is 1 in the first cycle after a release
   always @(posedge clk) begin
     if (rst !== 1'b0) begin
       cycles_out = -1;

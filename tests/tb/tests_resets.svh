@@ -30,6 +30,35 @@
     processing_at_reset[1] = engine_busy(CH_B);
   end
 
+  // grants taken by each capture, by buffer
+  int grants [2][2] = '{'{0, 0}, '{0, 0}};
+
+  always @(posedge dut.cap_a_clk)
+    if (dut.u_channel_a.u_owner.cap_grant_valid && dut.u_channel_a.u_owner.cap_link_up)
+      grants[CH_A][dut.u_channel_a.u_owner.cap_grant_buffer]++;
+
+  always @(posedge dut.cap_b_clk)
+    if (dut.u_channel_b.u_owner.cap_grant_valid && dut.u_channel_b.u_owner.cap_link_up)
+      grants[CH_B][dut.u_channel_b.u_owner.cap_grant_buffer]++;
+
+  // first hand-off transfers after a reset, and both buffers granted again
+  task automatic check_hand_off(int channel, bit engine_reset, int grants_0, int grants_1);
+    int notices_out;
+    int grants_in;
+    int notices_in;
+    notices_out = channel == CH_A ? monitor_notice_out_a.first_request_cycle : monitor_notice_out_b.first_request_cycle;
+    grants_in = channel == CH_A ? monitor_grant_in_a.first_request_cycle : monitor_grant_in_b.first_request_cycle;
+    notices_in = channel == CH_A ? monitor_notice_in_a.first_request_cycle : monitor_notice_in_b.first_request_cycle;
+    $display("[%0t] channel %s hand-off after the reset: first notice offered in capture cycle %0d, first grant in capture cycle %0d%s",
+             $realtime, name_of(channel), notices_out, grants_in,
+             engine_reset ? $sformatf(", first notice in engine cycle %0d", notices_in) : "");
+    bench.check(notices_out > 1 && grants_in > 1 && (!engine_reset || notices_in > 1),
+                $sformatf("channel %s: a hand-off transfer in the first cycle after the reset", name_of(channel)));
+    bench.check(grants[channel][0] > grants_0 && grants[channel][1] > grants_1,
+                $sformatf("channel %s: buffers granted after the reset: %0d of buffer 0, %0d of buffer 1", name_of(channel),
+                          grants[channel][0] - grants_0, grants[channel][1] - grants_1));
+  endtask
+
   task automatic port_clock_edge(int port);
     case (port)
       PORT_CAPTURE_A: @(posedge dut.cap_a_clk);
@@ -134,10 +163,8 @@
     $display("[%0t] a one-word read reaches the bus %0d control cycles after its first byte", $realtime, bus_delay_cycles);
   endtask
 
-  // The reset of a capture port ends two capture edges after the owner's hold falls, and the
-  // engine reset two engine edges after its reset_hold bit falls. The bench holds the port's
-  // domain through that source (the owner's hold is forced, so its own release at the end of
-  // the gearing sequence waits for the bench) and ends it at a chosen time.
+  // a capture datapath reset ends two capture edges after the owner's hold falls, so the bench
+  // forces the hold, which keeps the datapath in reset past the owner's own gearing sequence
   task automatic hold_port(int port, bit held);
     case (port)
       PORT_CAPTURE_A: force dut.u_channel_a.u_owner.hold = held;
@@ -155,12 +182,9 @@
     endcase
   endtask
 
-  // The port's domain is held by the bench (hold_port). The hold ends so that the port's reset
-  // ends on the last edge of its clock before the access reaches the bridge (AFTER_RELEASE), or
-  // so that the bridge first sees the port out of reset in the very cycle of the access
-  // (FIRST_LAUNCH). Both clocks are measured, the bus cycle is predicted from the first byte of
-  // the request, and a miss is retried with the prediction corrected; an access that cannot be
-  // placed fails the test.
+  // the hold ends so that the port's reset ends on the last edge of its clock before the access
+  // reaches the bridge, or so that the bridge first sees the port out of reset in the cycle of
+  // the access; a miss is retried with the bus cycle corrected, and one never placed fails
   task automatic place_register_access(input int port, input int mode, input logic [31:0] address,
                                        output int status, output logic [31:0] value);
     real control_period;
@@ -229,9 +253,7 @@
   endtask
 `endif
 
-  // a capture domain held alone in mid-record; after it, one register access reaches the
-  // bridge in the first control cycle of the first capture cycle after the reset, and one in
-  // the first cycle in which the bridge carries a transfer to it again
+  // a capture domain held alone in mid-record, then register accesses at the end of its reset
   task automatic test_reset_capture(int channel);
 `ifdef TB_GATE
     bench.check(0, "needs the RTL hierarchy, not run on the netlist");
@@ -243,6 +265,8 @@
     int other_invalid;
     int other_seen;
     int invalid_before;
+    int grants_0;
+    int grants_1;
     other = 1 - channel;
     default_signal();
     bench.bring_up();
@@ -294,8 +318,11 @@
     bench.expect_register(base(channel) + CH_RECORD_BLOCKS, '1, RESET_RECORD_BLOCKS, "RECORD_BLOCKS after a capture reset");
     bench.channel_write(channel, CH_RECORD_BLOCKS, 32'(RESET_BLOCKS));
     bench.channel_write(channel, CH_RECORD_INTERVAL, 32'(INTERVAL));
+    grants_0 = grants[channel][0];
+    grants_1 = grants[channel][1];
     bench.resync();
     bench.run_records(3, 3, 400000.0);
+    check_hand_off(channel, 0, grants_0, grants_1);
     bench.check(bench.invalid_records[other] == other_invalid, "the other channel lost records");
     bench.check(bench.records_seen[other] > other_seen, "the other channel stopped while the capture was held");
     bench.no_losses();
@@ -311,6 +338,7 @@
 `else
     logic [31:0] value;
     logic [31:0] skipped [2];
+    int granted [2][2];
     int status;
     default_signal();
     bench.bring_up();
@@ -367,7 +395,10 @@
     // starts skipped while the engine was held are counted, none after it
     bench.channel_read(CH_A, CH_SKIP_NO_BUFFER, skipped[CH_A]);
     bench.channel_read(CH_B, CH_SKIP_NO_BUFFER, skipped[CH_B]);
+    granted = grants;
     bench.run_records(4, 4, 400000.0);
+    check_hand_off(CH_A, 1, granted[CH_A][0], granted[CH_A][1]);
+    check_hand_off(CH_B, 1, granted[CH_B][0], granted[CH_B][1]);
     bench.check(bench.invalid_records[CH_A] == 0 && bench.invalid_records[CH_B] == 0, "records flagged invalid after an engine reset");
     bench.expect_counter(CH_A, CH_SKIP_NO_BUFFER, skipped[CH_A], "SKIP_NO_BUFFER after the engine reset");
     bench.expect_counter(CH_B, CH_SKIP_NO_BUFFER, skipped[CH_B], "SKIP_NO_BUFFER after the engine reset");
@@ -377,8 +408,7 @@
 `endif
   endtask
 
-  // a transport reset through RESET_CTRL in mid-traffic, then one whose cycle is followed
-  // exactly by the first byte of a request at the transport
+  // a transport reset through RESET_CTRL, then one right before the first byte of a request
   task automatic test_reset_transport();
 `ifdef TB_GATE
     bench.check(0, "needs the RTL hierarchy, not run on the netlist");
@@ -455,9 +485,8 @@
 `endif
   endtask
 
-  // No register applies a control reset alone, so the testbench asserts the domain reset itself.
-  // It is asserted as capture B's request for an automatic resync leaves, so the request is in
-  // flight across the reset and reaches the control domain in the first cycle after it.
+  // no register applies a control reset alone, so the testbench asserts it, as capture B's
+  // automatic resync request leaves, so that the request is in flight across the reset
   task automatic test_reset_control();
 `ifdef TB_GATE
     bench.check(0, "needs the RTL hierarchy, not run on the netlist");
@@ -501,6 +530,9 @@
       end
     join
     bench.check(placed, "capture B's resync request was not in flight in the first cycle after the control reset");
+    $display("[%0t] first byte at the transport %0d control cycles after the control reset", $realtime,
+             monitor_transport.first_request_cycle);
+    bench.check(monitor_transport.first_request_cycle > 2, "a byte reached the transport in the first cycles after the control reset");
     bench.check(status == ST_EPOCH, $sformatf("first request after the control reset: status %0d", status));
     bench.check(led == 4'b0000, $sformatf("LEDs %b after the control reset", led));
     host.open_session(ok);

@@ -2,13 +2,20 @@
   localparam logic [31:0] SATURATION_PRELOAD = 32'h3FFFE;
 
 `ifndef TB_GATE
-  // capture B's state when its forwarded clock stops
+  // capture B's state when its forwarded clock stops, and whether the count of capture
+  // cycles alone shows the stop in the engine cycles after it
   bit b_writing_at_stop = 0;
   int b_record_at_stop = -1;
+  bit b_stop_counted = 0;
 
   always @(posedge adc_b.stopped) begin
     b_writing_at_stop = dut.u_channel_b.u_capture.writing;
     b_record_at_stop = int'(dut.u_channel_b.u_capture.record_number);
+    b_stop_counted = 0;
+    repeat (40) begin
+      @(posedge dut.clk_engine);
+      if (dut.u_channel_b.u_owner.stopped) b_stop_counted = 1;
+    end
   end
 
   // ν at each record start, by channel and record number
@@ -22,8 +29,9 @@
   end
 `endif
 
-  // A serial-port write to ADC B's range register ends while B writes a record, and the ADC
-  // stops its forwarded clock for exactly one capture cycle (8 ns) at the end of the write.
+  // A range write to ADC B in mid-record stops its clock for exactly one capture cycle. The
+  // stop is moved against the engine clock from one attempt to the next until the count of
+  // capture cycles misses it, which is the case of review row 15; every attempt is checked.
   task automatic test_stop_one_cycle();
 `ifdef TB_GATE
     bench.check(0, "needs the RTL hierarchy, not run on the netlist");
@@ -33,10 +41,13 @@
     logic [31:0] flags;
     int invalid_a;
     int seen_a;
-    int writes;
+    int slips_a;
+    int resyncs_a;
     int stops;
     int record;
-    bit placed;
+    int attempts;
+    bit counted;
+    bit missed;
     default_signal();
     bench.bring_up();
     bench.start_channels(ROBUST_BLOCKS, INTERVAL, ui_of(4.0), 896, 16);
@@ -47,60 +58,61 @@
     adc_b.range_stop_phase = 0;
     bench.write_register(REG_SPI_CTRL, 32'h1 | (32'd16 << 8));
 
-    placed = 0;
-    for (int attempt = 0; attempt < 3 && !placed; attempt++) begin
-      if (attempt > 0) begin
-        #(40000.0);
-        bench.drain_both();
-        bench.sb.restart_numbering(CH_B);
-        bench.resync();
-      end
+    missed = 0;
+    attempts = 0;
+    for (int attempt = 0; attempt < 6 && !missed; attempt++) begin
+      attempts++;
+      adc_b.range_stop_delay_ns = 2.3 * real'(attempt);
       wait (dut.u_channel_b.u_capture.writing === 1'b0);
       wait (dut.u_channel_b.u_capture.writing === 1'b1);
       #(500.0);
-      writes = adc_b.spi_writes;
       stops = adc_b.stops;
-      bench.write_register(REG_SPI_TX, {1'b0, ADC_RANGE_REGISTER, 8'h01} << 16);
+      seen_a = bench.records_seen[CH_A];
+      slips_a = bench.slip_records[CH_A];
+      resyncs_a = bench.resync_records[CH_A];
+      bench.write_register(REG_SPI_TX, 32'({1'b0, ADC_RANGE_REGISTER, 8'h01}) << 16);
+
       for (int i = 0; i < 50 && adc_b.stops == stops; i++) #(200.0);
-      placed = adc_b.stops == stops + 1 && adc_b.spi_writes == writes + 1 && b_writing_at_stop;
-      $display("[%0t] range write to ADC B, attempt %0d: %0d stops, record %0d %s", $realtime, attempt,
-               adc_b.stops - stops, b_record_at_stop, b_writing_at_stop ? "in progress" : "not in progress");
-    end
-    bench.check(placed, "the one-cycle stop of ADC B could not be placed in mid-record");
-    record = b_record_at_stop;
-    seen_a = bench.records_seen[CH_A];
+      #(1000.0);
+      counted = b_stop_counted;
+      record = b_record_at_stop;
+      bench.check(adc_b.stops == stops + 1 && b_writing_at_stop,
+                  $sformatf("attempt %0d: the one-cycle stop of ADC B was not placed in mid-record", attempt));
+      $display("[%0t] range write to ADC B, attempt %0d: stop %0.1f ns after the write in record %0d, %s by the count",
+               $realtime, attempt, adc_b.range_stop_delay_ns, record, counted ? "seen" : "missed");
+      missed = !counted;
 
-    // B is held until its clock has been in range for a monitor window, A runs on
-    #(30000.0);
-    bench.run_records(2, 0, 200000.0);
-    bench.drain_both();
-    bench.check(bench.entries[CH_B].exists(record), $sformatf("channel B record %0d, written during the stop, was not logged", record));
-    if (bench.entries[CH_B].exists(record)) begin
-      flags = bench.entries[CH_B][record][3];
-      bench.check(flags[1] && !flags[0], $sformatf("channel B record %0d flags %h: not invalid", record, flags));
-    end
-    bench.channel_read(CH_B, CH_ALIGN_STATUS, value);
-    bench.check(value[8] && !value[1], $sformatf("ALIGN_STATUS of B %h after the stop", value));
-    bench.expect_register(REG_STATUS, 32'h18, 32'h08, "A synchronized and B not after the stop");
-    bench.expect_register(REG_SLIP, 32'h1, 32'h0, "SLIP after a stop of one channel");
-    bench.check(bench.records_seen[CH_A] >= seen_a + 2 && bench.invalid_records[CH_A] == invalid_a,
-                "channel A did not carry on while B was held");
-    bench.check(bench.slip_records[CH_A] == 0 && bench.resync_records[CH_A] == 0,
-                "channel A records flagged by the stop of B");
+      // B is held until its clock has been in range for a monitor window, A runs on
+      #(30000.0);
+      bench.run_records(2, 0, 200000.0);
+      bench.drain_both();
+      bench.check(bench.entries[CH_B].exists(record), $sformatf("channel B record %0d, written during the stop, was not logged", record));
+      if (bench.entries[CH_B].exists(record)) begin
+        flags = bench.entries[CH_B][record][3];
+        bench.check(flags[1] && !flags[0], $sformatf("channel B record %0d flags %h: not invalid", record, flags));
+      end
+      bench.channel_read(CH_B, CH_ALIGN_STATUS, value);
+      bench.check(value[8] && !value[1], $sformatf("ALIGN_STATUS of B %h after the stop", value));
+      bench.expect_register(REG_STATUS, 32'h18, 32'h08, "A synchronized and B not after the stop");
+      bench.expect_register(REG_SLIP, 32'h1, 32'h0, "SLIP after a stop of one channel");
+      bench.check(bench.records_seen[CH_A] >= seen_a + 2 && bench.invalid_records[CH_A] == invalid_a,
+                  "channel A did not carry on while B was held");
+      bench.check(bench.slip_records[CH_A] == slips_a && bench.resync_records[CH_A] == resyncs_a,
+                  "channel A records flagged by the stop of B");
 
-    // records of B resume after a resync, and match the model
-    bench.sb.restart_numbering(CH_B);
-    bench.resync();
-    bench.run_records(3, 3, 400000.0);
-    bench.check(bench.invalid_records[CH_A] == invalid_a, "channel A lost records across the resync");
+      // records of B resume after a resync, and match the model
+      bench.sb.restart_numbering(CH_B);
+      bench.resync();
+      bench.run_records(2, 2, 400000.0);
+    end
+    bench.check(missed, $sformatf("the count saw each of %0d one-cycle stops, so the case of review row 15 was not reached", attempts));
+    bench.check(bench.invalid_records[CH_A] == invalid_a, "channel A lost records across the resyncs");
     bench.expect_counter(CH_A, CH_RECLOG_DROPPED, 0, "RECLOG_DROPPED");
     finish();
 `endif
   endtask
 
-  // White noise around mid-scale on B only: the loop finds crossings but nothing to lock to.
-  // ν stays within NU_LIMIT, starts from zero after every record that did not lock, every
-  // record keeps its slot, and B locks again once the data returns.
+  // white noise around mid-scale on B only, then the data again
   task automatic test_noise();
 `ifdef TB_GATE
     bench.check(0, "needs the RTL hierarchy, not run on the netlist");
@@ -208,10 +220,8 @@
 `endif
   endtask
 
-  // An eye cell driven to saturation. Every cell of channel A's eyes is preloaded through the
-  // hierarchy (a backdoor) with 2^18 - 2 before the first record, so that one hit saturates
-  // it. The sweep then stores 0x7FFFF for every bin that a record hit and 2 x (2^18 - 2) for
-  // the others, and ENGINE_STATUS keeps both saturated flags.
+  // eye cells driven to saturation: every cell of channel A's eyes is preloaded through the
+  // hierarchy (a backdoor) with 2^18 - 2 before the first record, so one hit saturates it
   task automatic test_saturation();
 `ifdef TB_GATE
     bench.check(0, "needs the RTL hierarchy, not run on the netlist");

@@ -56,8 +56,9 @@ no answer 1,024 cycles after ``bus_req``               bus error exactly 1,024 c
 answer after the limit                                 taken and dropped, never given to a later
                                                        transfer
 transfer while a dropped answer is still awaited       waits for it, within its own 1,024 cycles
-first cycle after the target domain leaves reset       bus error or done, either may happen
-four control cycles after that                         done
+first control cycle after the target's reset ends      bus error in the next cycle, no ``reg_req``
+first cycle the bridge sees the target out of reset    done, as in every cycle from four control
+                                                       cycles after the end of the reset
 control reset while a transfer is in flight            no answer; the target drops the slave's
                                                        answer, and a transfer in the first cycle
                                                        after the reset is carried out normally
@@ -69,7 +70,10 @@ transfer through it ends with the time-out error until that domain is reset
 the request to fall before it takes a new one, so a request raised before the
 reset is never carried out late. A target domain is seen in reset through a
 flop of that domain that its reset clears, so its state reaches the control
-domain two cycles later. A request that falls before the slave has answered
+domain two cycles later. The flop is set on the first target edge after the
+reset ends, so a transfer in the first control cycle after the end always finds
+the target in reset, and the bridge takes transfers again two to four control
+cycles after the end. A request that falls before the slave has answered
 marks the transfer abandoned, and the target then drops the answer instead of
 raising it.
 

@@ -146,6 +146,10 @@ open. The transport implements them as stated here.
   request.
 * A frame already handed to transmit is sent in full after a transport reset.
   The UDP layer decides whether an Ethernet reset drops it.
+* A transport reset does not stop reception. A request whose first byte is
+  taken in the cycle after the reset is received whole and decided under the
+  new epoch, so if it carries the old epoch it gets an epoch error with E + 1
+  and makes no bus transfer.
 
 The models rely on the following host behaviour, which the top-level testbench
 host must follow.

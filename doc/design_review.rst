@@ -47,10 +47,15 @@ issues of the README.
      - Ownership is kept only in the engine domain, with a reset-done handshake
        in both directions. Snapshots copy into the readout store instead of
        holding a buffer.
-     - Top-level tests ``reset_capture_a``, ``reset_capture_b``,
-       ``reset_engine``, ``reset_ethernet``, ``reset_transport`` and
-       ``reset_control`` (pass); unit benches of capture, engine back, host and
-       control reset each side in mid-traffic (pass).
+     - Top-level tests ``reset_capture_a``, ``reset_capture_b`` and
+       ``reset_engine``: each domain reset alone while it writes or processes a
+       record, a register access placed in the first cycle after the reset and
+       one in the first cycle the bridge takes, the aborted record logged once,
+       both buffers granted again and every later record equal to the model
+       (pass, CI list at commit e7ea88d). ``reset_transport``,
+       ``reset_control`` and ``reset_ethernet`` (pass); port monitors on every
+       register and hand-off port in every test; unit benches of capture,
+       engine back, host and control reset each side in mid-traffic (pass).
    * - 4
      - A 128 KB sweep must leave in seven records through 6 EBR of buffering. A
        host-paced sweep takes about 230 records, so late bins count 22 % more
@@ -154,16 +159,25 @@ issues of the README.
      - Every serial-port write to an ADC is handled as a clock stop of that
        channel. The slip check learns the spread after each resync and flags
        any value outside it, which a one-word slip always produces.
-     - Capture bring-up bench: a one-cycle stop and a serial-port write
-       (pass). The top-level testbench has no one-cycle stop test.
+     - Top-level test ``stop_one_cycle``: serial-port writes to ADC B's range
+       register that stop its clock for exactly one capture cycle in
+       mid-record, repeated until the count of capture cycles misses a stop;
+       each record is invalid, B unsynchronized, A unaffected, and records
+       resume after a resync (pass, CI list at commit e7ea88d). Top-level test
+       ``stop_1``, the one-cycle stop alone, flagged invalid or as a slip
+       (pass). Capture bring-up bench (pass).
    * - 16
      - With the probe unplugged, noise crossings drive ν in a random walk that
        is carried from record to record, reaching 40 % of T in one second.
      - medium
      - ν is limited to NU_LIMIT and restarts from zero after a settings change
        or after a record that did not lock.
-     - Model unit test ``carried_nu`` and the engine front bench case that
-       drives ν to its limit (pass). No top-level noise-only test.
+     - Top-level test ``noise``: 24 records of white noise on one channel, ν
+       within NU_LIMIT, zero at every start after a record that did not lock,
+       no record skipped, lock regained when the data returns, every record
+       equal to the model (pass, CI list at commit e7ea88d). Model unit test
+       ``carried_nu`` and the engine front bench case that drives ν to its
+       limit (pass).
    * - 17
      - An update that erases the running image and then loses power leaves no
        bootable image, and a wrong host address can do the same.
@@ -190,5 +204,10 @@ issues of the README.
      - medium
      - The sum and the readout store are 19 bits wide. A bin with a saturated
        cell is stored as 0x7FFFF.
-     - Model unit tests of the sweep sum and saturation marker (pass). No
-       top-level test holds the store long enough to saturate a cell.
+     - Top-level test ``saturation``: every eye cell preloaded through the
+       hierarchy one below the cell maximum, so a hit saturates it; the store
+       shows 0x7FFFF for each hit bin and the unwrapped 19-bit sum 0x7FFFC for
+       the others, and ENGINE_STATUS keeps its saturated flags (pass, CI list
+       at commit e7ea88d). A cell is not driven to saturation by hits alone,
+       which takes 1,790 full records. Model unit tests of the sweep sum and
+       saturation marker (pass).

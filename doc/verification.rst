@@ -30,8 +30,13 @@ File (``tests/tb/``)        Contents
                             with injected faults
 ``bench_pkg.sv``            scoreboard against the model and the register-level test steps
 ``engine_probes.sv``        collection of the engine streams per record
+``port_monitor.sv``         monitor of one port against transfers taken while it is in reset
+``port_monitors.svh``       the monitors of the register, hand-off, transport and Ethernet
+                            buffer ports
 ``tb_tasks.svh``            result line, time limit and the record-log service
-``tests.svh``               the tests
+``tests.svh``               the tests, with ``tests_resets.svh`` (resets and the placement of
+                            an access at the end of a reset) and ``tests_robustness.svh``
+                            (one-cycle stop, noise, saturation)
 ``fourstate_tb.sv``         top level of the four-state run
 ``run.py``                  build and parallel run of a test list
 ``coverage.py``             line coverage of the RTL from the coverage runs
@@ -59,7 +64,26 @@ Hierarchical name                                              Use
 ``rst_control``                                                applies a control-domain reset alone
 ``clk_control``, ``bus_req``                                   count of register-bus transfers
 ``transport_reset_request``                                    transport reset at a chosen control cycle
-``u_host.u_transport.rx_valid``, ``rx_ready``                  first byte of a request at the transport
+``u_host.u_transport.rx_valid``, ``rx_ready``, ``rx_offset``   first byte of a request at the transport
+``clk_engine``, ``cap_a_clk``, ``cap_b_clk``                   clocks of the placed accesses
+``rst_engine``, ``rst_datapath_a/b``, ``rst_cap_a/b``          ends of the domain resets
+``bus_addr``                                                   the transfer that a placed access makes
+``u_control.*_bridge.target_in_reset``                         what a bridge sees of its target's reset
+``u_channel_x.u_owner.hold``                                   ends a capture datapath reset at a chosen
+                                                               time (forced)
+``u_channel_x.u_owner.gearing``                                end of the gearing sequence
+``u_channel_x.u_owner.notice_valid``, ``cap_notice_*``,        hand-off ports, for the monitors
+``cap_grant_*``, ``cap_link_up``, ``cap_rst_link``,
+``grant_send``, ``grant_ready``, ``grant_cancel``, ``rst``
+``u_channel_x.u_capture.reg_req``, ``writing``,                capture register port, record in progress,
+``record_number``, ``resync_sync.request``                     resync request in flight
+``u_channel_x.u_engine.bus_req``, ``state``,                   engine register port, record in progress,
+``record_number``, ``nu_start``                                ν at a record start
+``u_channel_a.u_engine.u_back.g_eye[e].u_eye.g_bank[b]``       eye cells, preloaded by the saturation test
+``.u_bank.cells``
+``u_host.u_rx_unpack.state``, ``meta_index``, ``fifo_valid``   last header byte of a datagram
+``u_host.request_*``, ``reply_*``, ``response_*``,             Ethernet buffer ports, for the monitors
+``rst_eth_rx``, ``rst_eth_tx``, ``clk_eth_tx``, ``rgmii_rxc``
 =============================================================  ============================================
 
 Board models
@@ -90,7 +114,10 @@ history                           every sample in the order it was sent, 2^23 de
 clock stop                        clock and data frozen for the given time, restart at an arbitrary
                                   sample phase (0 to 7 samples)
 serial port                       16-bit commands, bit 15 read, 14:8 register, 7:0 data, mode 0; a
-                                  write to register 0x14 (range) stops the clock for 2 µs
+                                  write to register 0x14 (range) stops the clock for 2 µs with an
+                                  arbitrary restart phase, or for the length and phase that a test
+                                  sets (``range_stop_ns``, ``range_stop_phase``), starting
+                                  ``range_stop_delay_ns`` after the chip select rises
 ``adc_x_reset_n`` low or          output frozen while asserted
 ``adc_x_pdn`` high
 ================================  ====================================================================
@@ -158,6 +185,15 @@ preamble, RX_ER, fewer than 64 bytes or a gap below 12 bytes, on a setup or
 hold violation at ``rgmii_txc`` after the first microsecond, on a response
 with a bad IPv4 or UDP checksum, on an ADC serial-port transfer of the wrong
 length and on an unknown synthesizer command.
+
+A port monitor (``port_monitor.sv``) watches one port on its own clock and
+fails the test when the port takes a transfer in a cycle in which its reset is
+asserted. It begins at the power-on release, because the state before it is
+arbitrary in a run with random initial values. Each monitor keeps the time of
+the last release of its reset and the cycle of the first request after it,
+which the reset tests read. The monitors cover the four register ports, both
+ends of the notices and grants of each buffer owner, the transport's receive
+port, the register bus and the ends of the three Ethernet buffers.
 
 Without the model library the testbench builds with ``SDA_NO_MODEL`` and every
 comparison fails. Without the engine hierarchy it builds without the probes and
@@ -238,16 +274,25 @@ last run record in ``runs/tb``.
      - Register transport, Ethernet, review R9
      - pass
    * - reset_capture_a, reset_capture_b
-     - capture domain held in mid-record, then released with a register read
-       right behind the release
-     - bus error while held, the read gives a bus error or zero, the other
-       channel loses nothing, records after resync match the model
+     - records of 1,024 blocks, the capture domain held by RESET_CTRL while
+       it writes a record, then held twice more by the testbench, once ending
+       its reset just before a read reaches the bridge and once so that the
+       bridge first sees the capture out of reset in the cycle of the read
+     - bus error while held, the record aborted once, the read in the first
+       cycle after the reset ends with a bus error and reaches no slave, the
+       first read the bridge carries out is served with the reset value,
+       no hand-off transfer in the first cycle, both buffers granted again,
+       the other channel loses nothing, records after resync match the model
      - Resets, review R3
      - pass
    * - reset_engine
-     - engine domain held in mid-record, released with a read right behind
-     - bus error while held, capture registers still answer, settings back at
-       reset values, alignment kept, records after release match a fresh model
+     - the engine domain (one reset for both engines) held by RESET_CTRL
+       while both engines process a record, then the two placements of
+       reset_capture on the register port of each engine
+     - bus error while held, capture registers still answer, the placed
+       outcomes, settings and counters back at reset values, alignment kept,
+       no skipped start and no hand-off transfer in the first cycle after
+       the release, records match a fresh model
      - Resets, review R3
      - pass
    * - reset_engine_random
@@ -262,14 +307,21 @@ last run record in ``runs/tb``.
      - Resets
      - pass
    * - reset_transport
-     - transport reset through RESET_CTRL bit 8
-     - epoch error with a new epoch, session-open, SCRATCH kept, no record lost
+     - transport reset through RESET_CTRL bit 8, then a transport reset in the
+       cycle before the first byte of a read reaches the transport
+     - epoch error with a new epoch, session-open, SCRATCH kept, the placed
+       read answered with an epoch error at E + 1 and no bus transfer, no
+       record lost
      - Register transport, Resets
      - pass
    * - reset_control
-     - control domain held alone, a request arriving as it ends
-     - epoch or not-open answer, LEDs and SCRATCH at reset values, new epoch,
-       alignment kept, no record lost
+     - control domain held alone while records flow, asserted as capture B's
+       automatic resync request leaves after a 200 ns stop, released on a
+       control edge with a request arriving
+     - the resync request in flight in the first cycle after the reset and
+       delivered (one SYNC command, both channels synchronized), an epoch
+       error, LEDs and SCRATCH at reset values, epoch moved once, no byte at
+       the transport in the first two cycles, channel A loses nothing
      - Resets
      - pass
    * - drift
@@ -290,6 +342,18 @@ last run record in ``runs/tb``.
      - B's record invalid (for 2 cycles: invalid or a slip), ALIGN_STATUS shows
        the stop, A loses nothing, records after resync match the model
      - Clock stop and recovery, review R2
+     - pass
+   * - stop_one_cycle
+     - records of 1,024 blocks, a serial-port write to ADC B's range register
+       that ends while B writes a record and stops its clock for exactly one
+       capture cycle (8 ns), then a resync; repeated with the stop moved by
+       2.3 ns against the write until the count of capture cycles misses a
+       stop, at most six times
+     - in every attempt B's record in progress flagged invalid, ALIGN_STATUS
+       and STATUS show B stopped and unsynchronized, SLIP clear, A goes on
+       with no invalid, resync or slip flag, records after the resync match
+       the model; a stop that the count misses is reached
+     - Clock stop and recovery, review R15
      - pass
    * - slip
      - resync with both ADCs latching SYNC on the same sample, then a resync
@@ -361,6 +425,26 @@ last run record in ``runs/tb``.
        records on multiples of the new interval
      - Register map
      - pass
+   * - noise
+     - records of 1,024 blocks, B's NU_LIMIT at 0x8, 24 records of white
+       noise around mid-scale (12 codes rms) on B only, then the data again
+     - every record against the model, ν at each noise record's end within
+       NU_LIMIT, ν at every record start carried from a locked record of the
+       same generation and zero otherwise, every noise record processed and
+       one record interval after the one before, B locked again after the
+       noise, A locked throughout, no start or record skipped
+     - Engine loop, review R16
+     - pass
+   * - saturation
+     - every cell of channel A's eyes preloaded through the hierarchy with
+       2^18 - 2 before the first record (a backdoor), generation 0 closed by a
+       commit after four records
+     - bins with a hit in the model read 0x7FFFF and the others 0x7FFFC,
+       chunks flagged saturated exactly where the model has hits, both
+       saturated flags of ENGINE_STATUS set and still set after the next
+       sweep, which matches the model with no chunk flagged
+     - Eye binning, review R19
+     - pass
    * - full_rate (full-length list)
      - 24,576-sample records every 5,000 blocks on both channels, with the
        image holdoff, EYE_RECORDS 24
@@ -386,10 +470,34 @@ RESET_CTRL bit 3 also cuts the path that would clear it, so only a control
 reset ends it. The reset_ethernet test therefore forces ``u_clocks.reset_hold``
 to zero once the hold has been seen, clears the register over the restored
 link and releases the force. No register applies a control-domain reset alone,
-so reset_control forces ``rst_control``. An access in the first cycle after a
-reset cannot be timed over the network, so the tests send the releasing write
-and the access as two frames back to back, which the transport executes one
-after the other within a few control cycles.
+so reset_control forces ``rst_control``.
+
+Each reset is applied alone while its domain works. A capture reset lands
+while that capture writes a record and the engine reset while both engines
+process one, which the testbench checks at the rising edge of the reset.
+
+An access in the first cycle after a reset cannot be timed over the network,
+so the testbench places the end of the reset against the access. It holds the
+domain through the source of the port's reset: ``u_clocks.reset_hold`` for the
+engine, and the buffer owner's ``hold`` for a capture datapath, which keeps the
+datapath in reset past the gearing sequence that restarts its clock. It then
+sends a one-word read, takes the control cycle of the first byte at the
+transport, and predicts the cycle of its ``bus_req`` from a calibration read
+(19 control cycles in the CI build). The hold ends so that the port's reset
+ends on the last edge of the port's own clock before that cycle, or so that
+the bridge first sees the port out of reset in that cycle. Both clocks are
+measured at the boundary, so a capture port is taken in the CLKDIVF phase that
+the gearing restart gave it. The testbench then checks from the port monitor
+and the bus where the access landed and retries with a corrected prediction,
+up to six times. An access that is not placed fails the test. The transport
+reset is forced in the cycle before the first payload byte of a datagram is
+taken, and the control reset is asserted as capture B's resync request leaves.
+
+The hand-off ports cannot take a transfer in the first cycle after a reset,
+because their sources are reset with the link or withdraw their offer and
+wait for the reset-done handshake (Resets in the specification). The tests
+check instead that the first notice and grant come later and that both
+buffers are granted again.
 
 Checks seen to fail
 -------------------
@@ -412,7 +520,37 @@ engine chunk group check        group entry written one place on (RTL edited by 
 runner                          a testbench that does not build, a wall limit of 1 s     every test fails, the run exits 1
 coverage report                 no coverage data, coverage below the target              exits non-zero
 four-state run                  ``+check_from_us=1``, before the PLLs lock               fails on 504 unknown samples
+access at the end of a reset    capture A bridge's target side on ``rst_cap_a``, not     reset_capture_a fails, the access
+                                the datapath reset                                       in the first cycle is served
+access at the end of a reset    bridge blind to its target's reset                       reset_capture_a and reset_engine
+                                (``target_in_reset`` tied low)                           fail the same way
+first transfer after a reset    capture slave refusing 16 cycles past its reset          reset_capture_a fails, bus error
+port monitor                    engine bridge's target side without a reset              reset_engine fails, engine A
+                                                                                         register port took a transfer
+placed transport reset          epoch moved by two at a transport reset                  reset_transport fails at both
+                                                                                         resets
+placement of an access          transport not ready in the cycle after a reset           reset_transport fails, the first
+                                                                                         byte is never placed
+event across a control reset    ``sync_event`` dropping its request when the             reset_control fails, no SYNC
+                                destination resets
+buffer grants after a reset     buffer owner granting buffer 0 only                      reset_capture_b fails, no grant
+                                                                                         of buffer 1
+stopped record invalid          reclaimed record without the invalid flag                stop_one_cycle fails
+stop that the count misses      a serial-port write not marking the record               stop_one_cycle fails on the stop
+                                (``stop_detected`` without ``write_stop``)               the count missed
+ν at a record start             ν carried after every record                             noise fails at record 5
+ν within NU_LIMIT               the testbench expecting half the limit                   noise fails at record 4
+record starts seen              ν probe removed from the testbench                       noise fails, start not seen
+saturated bins                  sweep without the saturation marker                      saturation fails at chunk 5
+sticky saturated flags          flags that follow the cells                              saturation fails, ENGINE_STATUS
+every check of the new tests    the condition of every check in ``tests_resets.svh``     all 8 tests fail, and every
+                                and ``tests_robustness.svh`` inverted                    check is seen failing except
+                                                                                         the netlist-only ones
 ==============================  =======================================================  ====================================
+
+The bad inputs from the access at the end of a reset onward were planted in
+copies of the tree at commit e7ea88d, in the RTL or, where the table says so,
+in the testbench, and each copy ran only the tests named.
 
 Release runs
 ------------

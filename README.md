@@ -44,7 +44,7 @@ Figures below name the commit or tree they come from.
 | Loop comparison against the floating-point loop | every acceptance limit met on the lagged loop (commit 130d5dc, `runs/model_loop`) |
 | Murphi models of the transport | both complete in about 2 minutes, nine planted bugs caught (`make model`) |
 | RTL of the main path | every unit built at full width and record length, each matching the model in its own bench |
-| Top-level testbench | 28 of the 29 CI tests pass end to end against the model, one known miss (`slip`); CI clone of commit 1aa6a16 |
+| Top-level testbench | 31 of the 32 CI tests pass end to end against the model, one known miss (`slip`); `run.py --known` at commit e7ea88d on three cores, 176 s. Each reset test places an access at the end of its reset (`runs/tb`) |
 | Release testbench runs (commit c66f722, `runs/tb`) | line coverage 93.0 % (target 90 %); full-length records at 25,000 records/s on both channels with the whole store and a 6,174-crossing timestamp record equal to the model; four-state Icarus run clean after reset. Not repeated on the current RTL |
 | CI (`make ci` on a clean clone, empty HOME) | 501 s, 142 passed, 0 failed (commit 1aa6a16; 459 s at dd4e40e) |
 | Out of context, a third above each clock | capture 198 MHz (target 166), buffer owner 150 MHz (120), engine back 134.93 MHz (120, commit 20ddc86), engine front 113.84 MHz with `-nowidelut` and 120.26 MHz with wide LUTs (120, commit 785b74d), host 170 to 178 MHz (166), control 116 MHz (67) |

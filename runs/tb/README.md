@@ -86,3 +86,47 @@ the synthesized netlist (`./run.py --variant gate smoke`, netlist of 16:21,
 older than c66f722) builds in 16.5 min but fails: the device sends no ARP reply
 within 200 µs and no frame at all, with no frame error counted. The cause has
 not been looked for.
+
+## Resets placed at their end, one-cycle stop, noise, saturation
+
+`./run.py --known known_misses.txt --jobs 3` at commit e7ea88d ran the 32 tests
+of `tests.txt` in 176 s on three cores: 31 passed and `slip` stayed the known
+miss. The reworked and new tests took 4 to 27 s each (saturation is the
+longest, because every chunk of the preloaded store holds records).
+
+Before, the reset tests sent the releasing write and a read as two frames back
+to back and accepted a bus error or a served read, and no top-level test
+covered review rows 15, 16 and 19. The testbench now ends each reset itself
+against a read whose bus cycle it predicts from the first byte at the
+transport, and checks where the read landed:
+
+```
+a one-word read reaches the bus 19 control cycles after its first byte
+capture B register access, first cycle after the reset, attempt 0: reset ended at 436519.910 ns, bus_req at 436520.000 ns (predicted 436520.000), bridge saw reset 1 then 1, status 1, placed
+capture B register access, first cycle the bridge takes, attempt 0: reset ended at 444871.910 ns, bus_req at 444920.000 ns (predicted 444920.000), bridge saw reset 1 then 0, status 0, placed
+capture B: the first request reached the slave in capture cycle 10 after the reset
+```
+
+| Port | Access in the first cycle after the reset | First transfer carried out |
+|---|---|---|
+| capture A, B register | bus error, no request at the slave | served, at the slave in capture cycle 10 |
+| engine A, B register | bus error, no request at the slave | served, at the slave in engine cycle 9 |
+| transport, transport reset | epoch error with E + 1, no bus transfer | |
+| capture B resync request, control reset | delivered, one SYNC, both channels synchronized | |
+| hand-off, capture or engine reset | none can arrive | first notice in capture cycle 9 or 10, first grant in 17 or 18 |
+
+Every placement landed on its first attempt. The stop test needed three
+attempts before the count of capture cycles missed a one-cycle stop (at 4.6 ns
+after the write), and each attempt left an invalid record and an unsynchronized
+channel B while channel A ran on. With white noise on B and NU_LIMIT 0x8, all 24
+noise records ended at the limit (32,768 in units of 2^-28 sample), ν started
+from zero in 25 records and was carried into 8, and B locked again on the data.
+In the saturation test 24 of the 32 chunks held hits and were flagged, and
+both saturated flags of ENGINE_STATUS stayed set after the next sweep.
+
+Not checked: the hand-off ports cannot take a transfer in the first cycle after
+a reset, so only their first transfer is checked; the transport after a
+control reset likewise (its first byte came 29 control cycles after the end).
+Each capture test sees the one CLKDIVF phase that its gearing restart gave.
+No test drives a cell to saturation by hits alone. The Ethernet reset test is
+unchanged.

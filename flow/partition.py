@@ -1,7 +1,24 @@
 # sorts the packed cells of sda_top into channel A, channel B and the rest, for the
 # floorplan and the placement picture
 
-CHANNEL_PREFIXES = {"u_channel_a.": "a", "u_channel_b.": "b"}
+# the first matching prefix names the group; capture and its record buffers are
+# groups of their own, so that they can be held against their ADC's pins
+PREFIXES = [
+    ("u_channel_a.u_capture.", "a_capture"),
+    ("u_channel_a.u_buffers.", "a_capture"),
+    ("u_channel_a.", "a"),
+    ("u_channel_b.u_capture.", "b_capture"),
+    ("u_channel_b.u_buffers.", "b_capture"),
+    ("u_channel_b.", "b"),
+    ("u_control.cap_a_bridge.", "a_capture"),
+    ("u_control.cap_b_bridge.", "b_capture"),
+]
+
+# synthesis names a cell after the net it drives, so a channel's read logic and output
+# registers can carry the name of the unit they feed; a cell outside the channels by
+# name keeps that place only when its source line is outside them too, and the others
+# are placed by their neighbours
+CHANNEL_SOURCES = ("rtl/engine/", "rtl/capture/", "rtl/channel/")
 PLACEABLE = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D", "ALU54B"}
 
 # nets with more users than this say nothing about where a cell belongs
@@ -18,13 +35,14 @@ def entries(mapping):
             return
 
 
-def named_group(name):
-    for prefix, group in CHANNEL_PREFIXES.items():
+def named_group(name, source):
+    for prefix, group in PREFIXES:
         if name.startswith(prefix):
             return group
-    if name.startswith("u_") or name.startswith("$"):
-        return None if name.startswith("$") else "rest"
-    return None
+    if name.startswith("$") or not source.startswith("rtl/") \
+            or any(folder in source for folder in CHANNEL_SOURCES):
+        return None
+    return "rest"
 
 
 def find(parent, name):
@@ -38,7 +56,8 @@ def find(parent, name):
 
 def assign_groups(ctx):
     cells = {name: cell for name, cell in entries(ctx.cells) if cell.type in PLACEABLE}
-    group = {name: named_group(name) for name in cells}
+    group = {name: named_group(name, str(cell.attrs["src"]) if "src" in cell.attrs else "")
+             for name, cell in cells.items()}
     parent = {name: name for name in cells}
 
     def join(first, second):
@@ -70,7 +89,7 @@ def assign_groups(ctx):
                 join(name, stem + half)
 
     # unnamed cells take the group of most of their neighbours, in a few passes
-    for _ in range(4):
+    for _ in range(8):
         changed = False
         for name in cells:
             if group[name] is not None:

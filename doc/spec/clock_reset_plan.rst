@@ -358,15 +358,29 @@ Simulation models
 -----------------
 
 ``rtl/sim`` holds behavioural models of IDDRX2F, ECLKSYNCB, CLKDIVF, EHXPLLL,
-IDDRX1F, ODDRX1F, USRMCLK and MULT18X18D for simulation only. CLKDIVF leaves
-reset in a random one of its two phases. EHXPLLL measures its input and
-locks after 64 input periods within 1 %. MULT18X18D models the combinational
-mode that synthesis produces and the input, pipeline and output registers with
-their clock, enable and reset selects. A synchronous reset is taken to clear its
-register whatever the enable (an assumption, because the design ties every
-enable high). The global reset is not modelled. Each model stops the simulation
-on a setting that it does not model. The models carry no timescale, so the
-testbench must give one with 1 ps precision or finer (Verilator
-``--timescale 1ns/1ps``, or a ```timescale`` ahead of the sources in
-Icarus). Icarus reads the yosys ECP5 cell library for a netlist simulation
-only with ``-DNO_INCLUDES`` and the library folder on the include path.
+IDDRX1F, ODDRX1F, USRMCLK, MULT18X18D and DP16KD for simulation only. The RTL
+never instantiates DP16KD, but the synthesized netlist does, and the yosys cell
+library declares it only as an empty black box. CLKDIVF leaves reset in a random
+one of its two phases. EHXPLLL measures its input and locks after 64 input
+periods within 1 %. MULT18X18D models the combinational mode that synthesis
+produces and the input, pipeline and output registers with their clock, enable
+and reset selects. A synchronous reset is taken to clear its register whatever
+the enable (an assumption, because the design ties every enable high). DP16KD
+models the block RAM as synthesis configures it: equal widths of 4, 9, 18 or 36
+bits on both ports, no output register, chip selects decoded as 0b000, writes on
+port A only. The address takes ADA13 down to the bit that the width needs. A
+9-bit word is one half of an 18-bit word and a 4-bit word one quarter, the
+quarters skipping the ninth bits. An 18-bit port has byte enables on ADA1:0 and
+a 36-bit port on ADA3:0 (DIA holds bits 17:0 and DIB bits 35:18, DOA and DOB
+likewise for the read on port B). INITVAL loads 18-bit words from every 20 bits,
+the layout of the reciprocal table that synthesis writes, and is modelled for
+18-bit ports only. A read on port B of the word that port A writes on the same
+edge is taken to return the old word (an assumption). The output resets and the
+global reset are not modelled. Each model stops the simulation on a setting that
+it does not model. The models carry no timescale, so the testbench must give one
+with 1 ps precision or finer (Verilator ``--timescale 1ns/1ps``, or a
+```timescale`` ahead of the sources in Icarus). Icarus reads the yosys ECP5 cell
+library for a netlist simulation only with ``-DNO_INCLUDES`` and the library
+folder on the include path. The netlist build of the testbench reads
+``common_sim.vh`` and ``ccu2c_sim.vh`` of that library in place of
+``cells_sim.v``, whose DP16KD would clash with the model.

@@ -41,7 +41,7 @@ VERILATOR_FLAGS := --binary --timing -O2 -j $(JOBS) --x-assign unique --x-initia
 	--timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY --top-module tb \
 	-CFLAGS -O2 -LDFLAGS -lstdc++
 
-.PHONY: all build coverage full gate fourstate model-lib run clean FORCE
+.PHONY: all build coverage full gate dp16kd fourstate model-lib run clean FORCE
 all: build
 
 model-lib:
@@ -80,25 +80,37 @@ $(O)/full/Vtb: $(DEPENDS) $(O)/full/switches
 	$(call verilate,$(IMAGE_INTERVAL_MIN),)
 
 # netlist of the smoke test: the synthesized design with the yosys cell models and the
-# behavioural models of the primitives that yosys lacks
+# behavioural models of the primitives that yosys lacks. cells_sim.v is not read, because
+# it declares DP16KD as an empty black box whose outputs never change; the files that it
+# includes are read instead, and DP16KD comes from flow/sim_files.f.
 NETLIST_JSON ?= $(ROOT)/build/synth/sda_top.json
 YOSYS ?= yosys
 CELLS := $(shell $(YOSYS)-config --datdir 2>/dev/null)/ecp5
+CELL_MODELS := $(CELLS)/common_sim.vh $(CELLS)/ccu2c_sim.vh
 
 $(O)/gate/gate.v: $(NETLIST_JSON)
 	@mkdir -p $(dir $@)
 	$(YOSYS) -q -p "read_json $(NETLIST_JSON); write_verilog -noattr $@"
 
-$(O)/gate/Vtb: $(O)/gate/gate.v $(addprefix $(HERE)/,$(TB_SOURCES) $(TB_INCLUDES)) $(MODEL_LIB)
+$(O)/gate/Vtb: $(O)/gate/gate.v $(addprefix $(HERE)/,$(TB_SOURCES) $(TB_INCLUDES)) $(MODEL_LIB) $(O)/dp16kd/dp16kd.log
 	cd $(ROOT) && $(VERILATOR) $(VERILATOR_FLAGS) --Mdir $(dir $@) -o Vtb +define+TB_GATE \
 		$(filter-out +define+TB_INTERVAL_MIN=% +define+TB_ENGINE_PROBES,$(DEFINES)) -Wno-MULTIDRIVEN \
-		rtl/pkg/sda_regs_pkg.sv +incdir+$(CELLS) $(CELLS)/cells_sim.v $(CELLS)/../simcells.v -f flow/sim_files.f $(O)/gate/gate.v \
+		rtl/pkg/sda_regs_pkg.sv +incdir+$(CELLS) $(CELL_MODELS) $(CELLS)/../simcells.v -f flow/sim_files.f $(O)/gate/gate.v \
 		$(addprefix tests/tb/,$(TB_SOURCES)) +incdir+tests/tb $(MODEL_LIB)
+
+# the block RAM model against its own expectations, ahead of every netlist build
+$(O)/dp16kd/dp16kd.log: $(HERE)/dp16kd_tb.sv $(ROOT)/rtl/sim/DP16KD.sv
+	@mkdir -p $(dir $@)
+	$(IVERILOG) -g2012 -o $(O)/dp16kd/dp16kd.vvp -s dp16kd_tb $^
+	vvp -n $(O)/dp16kd/dp16kd.vvp > $@.new
+	@cat $@.new
+	@grep -q '^PASS dp16kd$$' $@.new && mv $@.new $@
 
 build: $(O)/ci/Vtb
 coverage: $(O)/coverage/Vtb
 full: $(O)/full/Vtb
 gate: $(O)/gate/Vtb
+dp16kd: $(O)/dp16kd/dp16kd.log
 
 run: build
 	$(PYTHON) run.py --no-build

@@ -1,5 +1,6 @@
 module sda_top #(
-  parameter int RECORD_INTERVAL_MIN = 5000
+  parameter int RECORD_INTERVAL_MIN = 5000,
+  parameter int PHY_RESET_CYCLES    = 500_000
 ) (
   input  logic        clk_ref,
 
@@ -142,7 +143,7 @@ module sda_top #(
     .bus_req, .bus_we, .bus_addr, .bus_wdata, .bus_ack, .bus_err, .bus_rdata
   );
 
-  control u_control (
+  control #(.PHY_RESET_CYCLES(PHY_RESET_CYCLES)) u_control (
     .clk(clk_control), .rst(rst_control),
     .bus_req, .bus_we, .bus_addr, .bus_wdata, .bus_ack, .bus_err, .bus_rdata,
     .clk_cap_a(cap_a_clk), .rst_cap_a(rst_datapath_a),

@@ -463,17 +463,20 @@ package tb_bench;
       expect_register(base(channel) + offset, '1, want, $sformatf("channel %s %s", name_of(channel), what));
     endtask
 
-    // the device answers ARP once its clocks and resets are up
+    // the device answers ARP once its clocks and resets are up and its PHY is out of
+    // reset, which the netlist holds for the 10 ms of the image
     task bring_up();
       bit ok;
       logic [31:0] value;
       real saved;
+      for (int i = 0; i < 20000 && link.in_reset; i++) #(1000.0);
+      if (link.in_reset) abort("phy_reset_n still low 20 ms after power-on");
       saved = host.timeout_ns;
       host.timeout_ns = 5000.0;
       ok = 0;
       for (int i = 0; i < 40 && !ok; i++) host.arp(ok);
       host.timeout_ns = saved;
-      if (!ok) abort("no ARP reply within 200 us of power-on");
+      if (!ok) abort("no ARP reply within 200 us of the PHY reset");
       host.open_session(ok);
       if (!ok) abort($sformatf("session-open failed, status %0d", host.last_status));
       read_register(REG_ID, value);

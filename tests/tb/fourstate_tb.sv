@@ -1,6 +1,9 @@
 `timescale 1ns/1ps
 
-module fourstate_tb;
+module fourstate_tb #(
+  // shortened so that the PHY reset ends inside the checked time
+  parameter int PHY_RESET_CYCLES = 50
+);
   import tb_pkg::*;
 
   real check_us = 2.0;
@@ -42,7 +45,7 @@ module fourstate_tb;
   wire        miso_b;
   wire        miso_synth;
 
-  sda_top #(.RECORD_INTERVAL_MIN(64)) dut (
+  sda_top #(.RECORD_INTERVAL_MIN(64), .PHY_RESET_CYCLES(PHY_RESET_CYCLES)) dut (
     .clk_ref(clk_ref),
     .adc_a_dclk(adc_a_dclk), .adc_a_data(adc_a_data), .adc_a_reset_n(adc_a_reset_n),
     .adc_a_pdn(adc_a_pdn), .adc_a_ovr(adc_a_ovr),
@@ -83,6 +86,7 @@ module fourstate_tb;
   logic [25:0] unknown_bits = '0;
   bit mdio_unknown = 0;
   bit phy_reset_seen = 0;
+  real phy_release_ns = -1.0;
 
   always @(posedge clk_ref or negedge clk_ref) if (checking) begin
     samples++;
@@ -94,6 +98,13 @@ module fourstate_tb;
     if (mdio === 1'bx) mdio_unknown = 1;
     if (phy_reset_n === 1'b0) phy_reset_seen = 1;
   end
+
+  // the PHY reset ends a fixed number of control cycles after the control reset
+  real control_released_ns = -1.0;
+
+  always @(negedge dut.rst_control) control_released_ns = $realtime;
+
+  always @(posedge phy_reset_n) if (control_released_ns > 0.0) phy_release_ns = $realtime;
 
   // the control outputs belong to the control and Ethernet transmit domains
   initial begin
@@ -114,12 +125,21 @@ module fourstate_tb;
     $display("resets released at %0.3f us, outputs sampled %0d times up to %0.3f us", released_ns / 1000.0,
              samples, $realtime / 1000.0);
     $display("unknown bits seen (msb first, %s): %b", NAMES, unknown_bits);
+    if (phy_release_ns >= 0.0)
+      $display("phy_reset_n released at %0.3f us, %0.0f ns after the control reset", phy_release_ns / 1000.0,
+               phy_release_ns - control_released_ns);
     if (samples == 0 || released_ns >= 100000.0)
       $display("FAIL fourstate: the control and Ethernet resets were not released within 100 us");
     else if (unknown != 0 || mdio_unknown)
       $display("FAIL fourstate: %0d unknown output samples%s", unknown, mdio_unknown ? ", mdio unknown" : "");
     else if (!phy_reset_seen)
       $display("FAIL fourstate: phy_reset_n never held low after reset");
+    else if (phy_release_ns < 0.0)
+      $display("FAIL fourstate: phy_reset_n not released within %0d control cycles of the control reset", PHY_RESET_CYCLES);
+    else if (phy_release_ns < control_released_ns + 20.0 * (PHY_RESET_CYCLES - 1)
+             || phy_release_ns > control_released_ns + 20.0 * (PHY_RESET_CYCLES + 1))
+      $display("FAIL fourstate: phy_reset_n released at %0.3f us, not %0d control cycles after the control reset at %0.3f us",
+               phy_release_ns / 1000.0, PHY_RESET_CYCLES, control_released_ns / 1000.0);
     else
       $display("PASS fourstate");
     $finish;

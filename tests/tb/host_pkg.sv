@@ -115,7 +115,6 @@ package tb_host;
     // line coding
     task send_frame(bytes_t frame, bit corrupt_fcs = 0, bit error_symbol = 0);
       logic [31:0] crc;
-      if (link.in_reset) link.rx_dropped_in_reset++;
       while (frame.size() < 60) frame.push_back(8'h00);
       crc = 32'hFFFFFFFF;
       foreach (frame[i]) crc = crc32_byte(crc, frame[i]);

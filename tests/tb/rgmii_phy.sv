@@ -5,8 +5,7 @@ module rgmii_phy #(
   parameter real SETUP_NS = 1.0,
   parameter real HOLD_NS = 1.0,
   parameter int  MIN_GAP = 12,
-  parameter logic [4:0] PHY_ADDRESS = 5'd1,
-  parameter bit  HONOR_RESET = 1
+  parameter logic [4:0] PHY_ADDRESS = 5'd1
 ) (
   output logic       rxc,
   output logic [3:0] rxd,
@@ -24,20 +23,27 @@ module rgmii_phy #(
   // receive side, one symbol per clock from the host: 9 error, 8 valid, 7:0 data
   real rx_period_ns = PERIOD_NS;
 
-  always @(reset_n) link.in_reset = HONOR_RESET && reset_n !== 1'b1;
+  always @(reset_n) link.in_reset = reset_n !== 1'b1;
 
+  // a frame that starts while the PHY is in reset is dropped whole, also when the
+  // reset ends before the frame does
   initial begin
     logic [9:0] symbol;
+    bit dropping;
+    dropping = 0;
     rxc = 0;
     rxd = '0;
     rx_ctl = 0;
     forever begin
       symbol = '0;
       if (link.rx_symbols.size() > 0) symbol = link.rx_symbols.pop_front();
-      if (link.in_reset && symbol[8]) begin
+      if (!symbol[8])
+        dropping = 0;
+      else if (link.in_reset && !dropping) begin
         link.rx_dropped_in_reset++;
-        symbol = '0;
+        dropping = 1;
       end
+      if (dropping) symbol = '0;
       rxd = symbol[3:0];
       rx_ctl = symbol[8];
       #(rx_period_ns / 4.0) rxc = 1;
@@ -53,10 +59,12 @@ module rgmii_phy #(
   bytes_t tx_current;
   bit tx_in_frame = 0;
   bit tx_frame_error = 0;
+  bit tx_frame_in_reset = 0;
   logic [3:0] tx_low = '0;
   logic tx_enable = 0;
   int tx_gap = 1000;
   int tx_good = 0;
+  int tx_dropped_in_reset = 0;
   int tx_bad_crc = 0;
   int tx_bad_preamble = 0;
   int tx_errors = 0;
@@ -109,8 +117,10 @@ module rgmii_phy #(
         if (tx_gap < MIN_GAP) tx_gap_violations++;
         tx_in_frame = 1;
         tx_frame_error = 0;
+        tx_frame_in_reset = 0;
         tx_current = {};
       end
+      if (link.in_reset) tx_frame_in_reset = 1;
       if ((tx_ctl ^ tx_enable) === 1'b1) tx_frame_error = 1;
       tx_current.push_back(value);
     end else begin
@@ -133,6 +143,10 @@ module rgmii_phy #(
       $display("[%0t] rgmii: %h %h %h", $realtime, {tx_current[8], tx_current[9], tx_current[10], tx_current[11],
                tx_current[12], tx_current[13]}, {tx_current[14], tx_current[15], tx_current[16], tx_current[17],
                tx_current[18], tx_current[19]}, {tx_current[20], tx_current[21]});
+    if (tx_frame_in_reset) begin
+      tx_dropped_in_reset++;
+      return;
+    end
     if (tx_frame_error) begin
       tx_errors++;
       return;

@@ -61,7 +61,7 @@ def run_one(binary, logs, name, limit_us, wall_s, extra, coverage):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("tests", nargs="*", help="tests to run (default: the whole list)")
-    parser.add_argument("--list", type=Path, default=HERE / "tests.txt")
+    parser.add_argument("--list", type=Path, help="test list (default tests.txt, tests_gate.txt for the netlist)")
     parser.add_argument("--variant", choices=["ci", "coverage", "full", "gate"], default="ci")
     parser.add_argument("--build-dir", type=Path, default=ROOT / "build" / "tb")
     parser.add_argument("--jobs", type=int, default=os.cpu_count() or 1)
@@ -71,6 +71,8 @@ def main():
     parser.add_argument("--plusarg", action="append", default=[], help="extra plusarg for every test")
     args = parser.parse_args()
     args.build_dir = args.build_dir.resolve()
+    if args.list is None:
+        args.list = HERE / ("tests_gate.txt" if args.variant == "gate" else "tests.txt")
 
     tests = read_list(args.list)
     if args.tests:

@@ -13,6 +13,9 @@ module tb;
   typedef tb_host::bytes_t bytes_t;
   typedef int ints_t[$];
 
+  // the PHY reset of the image lasts 10 ms, which every test would otherwise have to wait out
+  localparam int PHY_RESET_CYCLES = 250;
+
   // board oscillator
   logic clk_ref = 0;
   real ref_half_ns = 20.0;
@@ -51,12 +54,13 @@ module tb;
   wire        miso_b;
   wire        miso_synth;
 
-  // the synthesized netlist has the image holdoff built in
+  // the synthesized netlist has the image holdoff and PHY reset built in
 `ifdef TB_GATE
   sda_top dut (
 `else
   sda_top #(
-    .RECORD_INTERVAL_MIN(`TB_INTERVAL_MIN)
+    .RECORD_INTERVAL_MIN(`TB_INTERVAL_MIN),
+    .PHY_RESET_CYCLES(PHY_RESET_CYCLES)
   ) dut (
 `endif
     .clk_ref(clk_ref),
@@ -101,9 +105,7 @@ module tb;
   );
 `endif
 
-  // the device holds phy_reset_n for 10 ms, too long to simulate in every test, so the
-  // PHY model passes frames during it; the four-state run checks the reset output itself
-  rgmii_phy #(.HONOR_RESET(0)) phy (
+  rgmii_phy phy (
     .rxc(rgmii_rxc), .rxd(rgmii_rxd), .rx_ctl(rgmii_rx_ctl),
     .txc(rgmii_txc), .txd(rgmii_txd), .tx_ctl(rgmii_tx_ctl),
     .mdc(mdc), .mdio(mdio), .reset_n(phy_reset_n)

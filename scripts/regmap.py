@@ -16,7 +16,8 @@ GLOBAL = [
      "0 engine PLL locked, 1 Ethernet PLL locked, 2 synthesizer locked, 3 channel A synchronized, "
      "4 channel B synchronized, 5 slip seen (sticky copy of SLIP)"),
     ("RESET_CTRL", 0x010, "RW", 0x00000000, "control",
-     "1 holds a domain in reset until cleared: 0 capture A, 1 capture B, 2 engine, 3 Ethernet receive and transmit; "
+     "1 holds a domain in reset until cleared: 0 capture A, 1 capture B, 2 engine; writing 1 to bit 3 resets the "
+     "Ethernet receive and transmit domains for 64 control cycles (1.28 µs, self-clearing, reads 0); "
      "writing 1 to bit 8 resets the register transport (self-clearing)"),
     ("RESYNC", 0x014, "WO", 0x00000000, "control",
      "writing 1 to bit 0 arms alignment on both channels and sends the SYNC request to the synthesizer"),

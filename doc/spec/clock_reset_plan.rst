@@ -61,8 +61,8 @@ power-on               ``clk_ref``     configuration, either PLL out of lock    
 ``rst_control``        control         power-on                                               register bus, serial port, MDIO, flash, transport
 ``rst_engine``         engine          power-on, RESET_CTRL bit 2                             both engines, both ownership tables and links
 ``rst_engine_power``   engine          power-on                                               both clock monitors and gearing sequencers
-``rst_eth_tx``         Ethernet tx     power-on, RESET_CTRL bit 3                             MAC transmit
-``rst_eth_rx``         Ethernet rx     power-on, RESET_CTRL bit 3                             MAC receive
+``rst_eth_tx``         Ethernet tx     power-on, RESET_CTRL bit 3 (64 control cycles)         MAC transmit
+``rst_eth_rx``         Ethernet rx     power-on, RESET_CTRL bit 3 (64 control cycles)         MAC receive
 ``rst_cap_a/b``        capture         power-on, RESET_CTRL bit 0 or 1                        capture settings and the clock-stop status bit
 capture datapath       capture         ``rst_cap_a/b``, clock-stop hold                       alignment, time base, records, counters
 capture link           capture         capture datapath reset, ``rst_engine``                 capture side of the buffer handshakes
@@ -349,10 +349,10 @@ word the spread can leave the range in only a few of its samples. A slip
 also marks a full buffer that is still being kept back, as a stop does.
 
 ``clocks_resets`` takes ``clk_ref``, both capture clocks, ``clk_eth_rx`` and
-``reset_hold[3:0]`` (RESET_CTRL bits 3:0, control domain). It drives the
-clocks ``clk_engine``, ``clk_eth_tx``, ``clk_eth_tx90`` and ``clk_control``,
-the lock levels ``engine_locked`` and ``eth_locked`` (asynchronous), and the
-resets of the table above.
+``reset_hold[3:0]`` (RESET_CTRL bits 2:0 and the Ethernet reset pulse, control
+domain). It drives the clocks ``clk_engine``, ``clk_eth_tx``, ``clk_eth_tx90``
+and ``clk_control``, the lock levels ``engine_locked`` and ``eth_locked``
+(asynchronous), and the resets of the table above.
 
 Simulation models
 -----------------

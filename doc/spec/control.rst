@@ -84,8 +84,9 @@ Register       Behaviour
 STATUS         bits 0 to 4 are the synchronized inputs ``engine_pll_locked``,
                ``eth_pll_locked``, ``synth_lock``, ``cap_a_synchronized`` and
                ``cap_b_synchronized``; bit 5 is SLIP bit 0
-RESET_CTRL     bits 3:0 drive ``reset_hold`` to the reset sequencer. Bit 8 written 1
-               gives one ``transport_reset_request`` cycle and reads 0
+RESET_CTRL     bits 2:0 drive ``reset_hold[2:0]`` to the reset sequencer. Bit 3 written
+               1 drives ``reset_hold[3]`` for ``ETH_RESET_CYCLES`` cycles and reads 0.
+               Bit 8 written 1 gives one ``transport_reset_request`` cycle and reads 0
 RESYNC         writing 1 to bit 0 starts the resync sequence (below)
 SLIP           bit 0 is set by every ``slip_event`` from the engine domain and cleared by
                writing 1, unless a slip arrives in the same cycle; bits 15:8 hold the
@@ -101,9 +102,10 @@ MDIO_DATA      a write stores bits 15:0 and starts the operation of MDIO_CTRL. A
                or MDIO_DATA while busy end with a bus error and change nothing
 =============  =========================================================================
 
-Holding the Ethernet domains in reset with RESET_CTRL bit 3 also cuts the
-path that the write came on, so the bit can then only be cleared by a control
-reset. The Ethernet registers of the Ethernet section are in this block too.
+The Ethernet reset of RESET_CTRL bit 3 cuts the path that the write came on,
+so it is a pulse that ends by itself (see Resets). A write of bit 3 while the
+pulse lasts starts it again. The Ethernet registers of the Ethernet section are
+in this block too.
 
 Serial port
 -----------
@@ -265,7 +267,7 @@ Port                                Dir  Width  Domain      Use
 ``engine_b_reg_req``                out  1      engine      request to the engine of channel B
 ``engine_reg_we/addr/wdata``        out  65     engine      shared request fields
 ``engine_a_reg_ack/err/rdata``      in   34     engine      answer of engine A, and so for B
-``reset_hold``                      out  4      control     RESET_CTRL bits 3:0
+``reset_hold``                      out  4      control     RESET_CTRL bits 2:0, Ethernet reset pulse
 ``transport_reset_request``         out  1      control     one cycle, RESET_CTRL bit 8
 ``epoch``                           in   16     control     for EPOCH
 ``engine_pll_locked``               in   1      any         STATUS bit 0
@@ -293,9 +295,10 @@ Port                                Dir  Width  Domain      Use
 
 The parameters ``SPI_HALF_PERIOD`` (5), ``MDIO_HALF_PERIOD`` (10),
 ``FLASH_HALF_PERIOD`` (4), ``PHY_RESET_CYCLES`` (500,000),
-``BRIDGE_TIMEOUT`` (1,024), ``SYNC_WORD`` (0x3E000100, left aligned) and
-``SYNC_BITS`` (24) hold the image values. Testbenches may shorten
-``PHY_RESET_CYCLES``.
+``ETH_RESET_CYCLES`` (64), ``BRIDGE_TIMEOUT`` (1,024), ``SYNC_WORD``
+(0x3E000100, left aligned) and ``SYNC_BITS`` (24) hold the image values.
+``sda_top`` passes its own parameter ``PHY_RESET_CYCLES`` (500,000 in the
+image), which testbenches set lower to keep simulations short.
 
 Clock crossings
 ---------------

@@ -160,14 +160,14 @@ control reset only and wrap at 2^32.
 Resets
 ------
 
-An Ethernet reset (``rst_eth_rx`` and ``rst_eth_tx``) empties all three
-buffers, so a frame in flight in either direction is lost, and a frame cut
-short on the wire fails its FCS at the receiver. The transport gets one
-``transport_reset`` pulse when the Ethernet reset is asserted. A request that
-starts on the wire in the first cycle after the reset is received normally.
-A control reset also empties the three buffers and resets the unpacker,
-packer and transport. The address registers return to their reset values
-with it.
+An Ethernet reset (``rst_eth_rx`` and ``rst_eth_tx``, 64 control cycles from
+RESET_CTRL bit 3) empties all three buffers, so a frame in flight in either
+direction is lost, and a frame cut short on the wire fails its FCS at the
+receiver. The transport gets one ``transport_reset`` pulse when the Ethernet
+reset is asserted. A request that starts on the wire in the first cycle after
+the reset is received normally. A control reset also empties the three buffers
+and resets the unpacker, packer and transport. The address registers return to
+their reset values with it.
 
 Ports
 -----

@@ -141,9 +141,9 @@ open. The transport implements them as stated here.
 * The session-open response is cached like any executed response, so that an
   open session always has a valid cache for X.
 * A transport reset abandons the request in service with no response, also
-  when its bus transfers are complete. A write that sets RESET_CTRL bit 8 is
-  therefore never answered, and the host sees an epoch error at its next
-  request.
+  when its bus transfers are complete. A write that sets RESET_CTRL bit 8, or
+  bit 3 with its Ethernet reset, is therefore never answered, and the host sees
+  an epoch error at its next request.
 * A frame already handed to transmit is sent in full after a transport reset.
   The UDP layer decides whether an Ethernet reset drops it.
 

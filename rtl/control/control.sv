@@ -5,6 +5,7 @@ module control
   parameter int          MDIO_HALF_PERIOD  = 10,
   parameter int          FLASH_HALF_PERIOD = 4,
   parameter int          PHY_RESET_CYCLES  = 500_000,
+  parameter int          ETH_RESET_CYCLES  = 64,
   parameter int          BRIDGE_TIMEOUT    = 1024,
   parameter logic [31:0] SYNC_WORD         = 32'h3E000100,
   parameter logic [5:0]  SYNC_BITS         = 6'd24
@@ -132,7 +133,9 @@ module control
   logic [31:0] global_rdata;
 
   logic [31:0] scratch;
-  logic [3:0]  hold;
+  logic [2:0]  hold;
+  logic        eth_reset;
+  logic [$clog2(ETH_RESET_CYCLES)-1:0] eth_reset_count;
   logic [3:0]  led_register;
   logic        slip_seen;
   logic [7:0]  slip_last;
@@ -173,7 +176,9 @@ module control
       global_err              <= 1'b0;
       global_rdata            <= '0;
       scratch                 <= RESET_SCRATCH;
-      hold                    <= RESET_RESET_CTRL[3:0];
+      hold                    <= RESET_RESET_CTRL[2:0];
+      eth_reset               <= 1'b0;
+      eth_reset_count         <= '0;
       led_register            <= RESET_LED[3:0];
       slip_seen               <= 1'b0;
       slip_last               <= '0;
@@ -191,6 +196,12 @@ module control
       global_err              <= 1'b0;
       global_rdata            <= '0;
       transport_reset_request <= 1'b0;
+
+      // the ethernet reset ends by itself, because only ethernet can carry the write that would end it
+      if (eth_reset_count != '0)
+        eth_reset_count <= eth_reset_count - 1'b1;
+      else
+        eth_reset <= 1'b0;
 
       // serial port and mdio results
       if (spi_done && !sync_active)
@@ -217,10 +228,14 @@ module control
           end
           REG_STATUS[11:2]:   global_rdata <= {26'd0, slip_seen, status_seen};
           REG_RESET_CTRL[11:2]: begin
-            global_rdata <= {28'd0, hold};
+            global_rdata <= {29'd0, hold};
             if (bus_we) begin
-              hold                    <= bus_wdata[3:0];
+              hold                    <= bus_wdata[2:0];
               transport_reset_request <= bus_wdata[8];
+            end
+            if (bus_we && bus_wdata[3]) begin
+              eth_reset       <= 1'b1;
+              eth_reset_count <= ($clog2(ETH_RESET_CYCLES))'(ETH_RESET_CYCLES - 1);
             end
           end
           REG_RESYNC[11:2]: ;
@@ -280,7 +295,7 @@ module control
       end
     end
 
-  assign reset_hold  = hold;
+  assign reset_hold  = {eth_reset, hold};
   assign led         = led_register;
   assign mac_address = mac_register;
   assign ip_address  = ip_register;

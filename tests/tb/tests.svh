@@ -315,48 +315,59 @@
     finish();
   endtask
 
-  // RESET_CTRL bit 3 also cuts the path the host would clear it on, so the testbench
-  // ends the hold at the reset sequencer and clears the bit once the link is back.
+  // the Ethernet reset ends by itself; a request sent while it lasts is lost, and one that
+  // starts on the wire in the first receive cycle after it gets an epoch error with E + 1
   task automatic test_reset_ethernet();
 `ifdef TB_GATE
     bench.check(0, "needs the RTL hierarchy, not run on the netlist");
     finish();
 `else
+    tb_host::Response answers [$];
+    words_t data;
     logic [31:0] value;
     logic [15:0] old_epoch;
-    int status;
-    int write_status;
+    logic [15:0] number;
+    int frames;
+    real reset_ns;
     bit ok;
     standard_start(896);
     bench.run_records(2, 2, 300000.0);
+    bench.write_register(REG_SCRATCH, 32'h6666_0006);
     old_epoch = host.epoch;
-    host.tries = 1;
-    host.write1(REG_RESET_CTRL, 32'h8, status);
-    host.tries = 4;
-    #(10000.0);
-    host.timeout_ns = 10000.0;
-    host.arp(ok);
-    bench.check(!ok, "device answers while its Ethernet domains are held in reset");
-    #(20000.0);
+    number = host.next_sequence;
+    frames = phy.tx_good;
 
-    // an ARP request on the line as the hold ends
-    fork
-      host.arp(ok);
-      begin
-        #(100.0);
-        force tb.dut.u_clocks.reset_hold = 4'b0000;
-      end
-    join
-    host.timeout_ns = 60000.0;
-    for (int i = 0; i < 5 && !ok; i++) host.arp(ok);
-    bench.check(ok, "device unreachable after the Ethernet reset");
-    if (!ok) finish();
+    // the write that starts the reset is abandoned with the transport
+    data = {32'h8};
+    host.send_request(OP_WRITE, old_epoch, number, REG_RESET_CTRL, 1, data);
+    @(posedge tb.dut.rst_eth_rx);
+    reset_ns = $realtime;
+    data = {32'h7777_0007};
+    host.send_request(OP_WRITE, old_epoch, number + 16'd1, REG_SCRATCH, 1, data);
+
+    // the next request on the first receive cycle out of reset
+    @(negedge tb.dut.rst_eth_rx);
+    bench.check($realtime - reset_ns > 1200.0, $sformatf("Ethernet reset lasted %0.0f ns", $realtime - reset_ns));
+    data = {32'h8888_0008};
+    host.send_request(OP_WRITE, old_epoch, number + 16'd2, REG_SCRATCH, 1, data);
+    @(posedge rgmii_rxc);
+    bench.check(rgmii_rx_ctl === 1'b1, "request not on the line in the first receive cycle after the Ethernet reset");
+    host.collect(20000.0, answers);
+    bench.check(answers.size() == 1 && phy.tx_good == frames + 1,
+                $sformatf("%0d answers and %0d frames after the Ethernet reset, one expected", answers.size(), phy.tx_good - frames));
+    bench.check(answers_to(answers, number + 16'd2, ST_EPOCH) == 1 && answers[0].epoch == old_epoch + 16'd1,
+                "the first request after the Ethernet reset did not get an epoch error with the next epoch");
+    host.next_sequence = number + 16'd3;
+
+    // the host opens a new session and finds neither write executed
+    host.epoch = old_epoch + 16'd1;
     host.open_session(ok);
     bench.check(ok, "session-open after the Ethernet reset failed");
-    bench.check(host.epoch != old_epoch + 16'd1, "epoch unchanged by the Ethernet reset");
-    host.write_then_read(REG_RESET_CTRL, 32'h0, REG_SCRATCH, write_status, status, value);
-    release tb.dut.u_clocks.reset_hold;
-    bench.check(write_status == ST_DONE && status == ST_DONE, "RESET_CTRL could not be cleared after the Ethernet reset");
+    bench.expect_register(REG_EPOCH, 32'hFFFF, {16'h0, host.epoch}, "EPOCH after the Ethernet reset");
+    bench.expect_register(REG_SCRATCH, '1, 32'h6666_0006, "SCRATCH after requests around the Ethernet reset");
+    bench.expect_register(REG_RESET_CTRL, '1, 32'h0, "RESET_CTRL after the Ethernet reset");
+    host.arp(ok);
+    bench.check(ok, "no ARP reply after the Ethernet reset");
     bench.run_records(3, 3, 300000.0);
     bench.check(bench.invalid_records[CH_A] == 0 && bench.invalid_records[CH_B] == 0, "records lost across the Ethernet reset");
     bench.no_losses();

@@ -91,6 +91,11 @@ module tb_control;
 
   int passed = 0, failed = 0;
 
+  realtime eth_reset_rise = 0.0, eth_reset_fall = 0.0;
+
+  always @(posedge reset_hold[3]) eth_reset_rise = $realtime;
+  always @(negedge reset_hold[3]) eth_reset_fall = $realtime;
+
   task automatic check(input bit condition, input string what);
     if (condition) passed++;
     else begin
@@ -194,9 +199,13 @@ module tb_control;
     expect_read(REG_LED, 32'h0000000A, "LED reads back");
     write(REG_RESET_CTRL, 32'h0000010C);
     #30;
-    check(reset_hold == 4'hC, "RESET_CTRL holds engine and Ethernet");
+    check(reset_hold == 4'hC, "RESET_CTRL holds the engine and resets Ethernet");
     check(transport_resets == 1, "RESET_CTRL bit 8 resets the transport once");
-    expect_read(REG_RESET_CTRL, 32'h0000000C, "RESET_CTRL reads the hold bits");
+    expect_read(REG_RESET_CTRL, 32'h00000004, "RESET_CTRL reads the hold bits, bit 3 as 0");
+    #2000;
+    check(reset_hold == 4'h4, "the Ethernet reset ends by itself");
+    check(eth_reset_fall - eth_reset_rise == 1280.0,
+          $sformatf("the Ethernet reset lasts %0.1f ns, not 64 control cycles", eth_reset_fall - eth_reset_rise));
     write(REG_RESET_CTRL, 32'h0);
     read(32'h00000024);
     check(err === 1'b1, "unmapped global address is a bus error");

@@ -347,6 +347,7 @@
 
     // the next request on the first receive cycle out of reset
     @(negedge tb.dut.rst_eth_rx);
+    $display("Ethernet reset of %0.0f ns in the receive domain", $realtime - reset_ns);
     bench.check($realtime - reset_ns > 1200.0, $sformatf("Ethernet reset lasted %0.0f ns", $realtime - reset_ns));
     data = {32'h8888_0008};
     host.send_request(OP_WRITE, old_epoch, number + 16'd2, REG_SCRATCH, 1, data);

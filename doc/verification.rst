@@ -33,9 +33,12 @@ File (``tests/tb/``)        Contents
 ``tb_tasks.svh``            result line, time limit and the record-log service
 ``tests.svh``               the tests
 ``fourstate_tb.sv``         top level of the four-state run
+``dp16kd_tb.sv``            the block RAM model of the netlist build, against its own
+                            expectations
 ``run.py``                  build and parallel run of a test list
 ``coverage.py``             line coverage of the RTL from the coverage runs
-``tests.txt``               CI test list; ``tests_full.txt`` holds the full-length runs
+``tests.txt``               CI test list; ``tests_full.txt`` holds the full-length runs and
+                            ``tests_gate.txt`` the netlist runs
 ``known_misses.txt``        tests that fail for a recorded reason
 ==========================  =================================================================
 
@@ -55,7 +58,7 @@ Hierarchical name                                              Use
 ``u_channel_x.u_engine.u_back.decision_valid``, ``decision``   decision stream
 ``u_channel_x.u_engine.record_number``                         record that the streams belong to
 ``u_control.u_flash.u_usrmclk.MCLK``                           flash clock, which has no top-level port
-``u_clocks.reset_hold``                                        ends an Ethernet hold (see Resets)
+``rst_eth_rx``                                                 start and end of an Ethernet reset (see Resets)
 ``rst_control``                                                applies a control-domain reset alone
 ``clk_control``, ``bus_req``                                   count of register-bus transfers
 ``transport_reset_request``                                    transport reset at a chosen control cycle
@@ -106,10 +109,14 @@ edges, as a PHY with its receive delay on. It samples the transmit side on both
 edges of ``rgmii_txc`` and checks preamble, SFD, CRC, the 64-byte minimum, the
 12-byte gap and a setup and hold window of 1.0 ns each around every
 ``rgmii_txc`` edge (an assumed receiver window). Its MDIO registers answer
-clause-22 frames at PHY address 1 with the identifier 0x5DA0, 0x0C01. The
-device holds ``phy_reset_n`` low for 10 ms after power-on, which is too long to
-simulate in every test, so the model passes frames during that time. The
-four-state run checks that ``phy_reset_n`` is driven low after reset.
+clause-22 frames at PHY address 1 with the identifier 0x5DA0, 0x0C01. While
+``phy_reset_n`` is low the model passes no frame in either direction. A frame
+that starts while it is low is dropped whole, and a frame from the device that
+overlaps it is counted apart from the frame checks below. The image holds
+``phy_reset_n`` low for 10 ms after a control reset, so the testbench sets the
+``sda_top`` parameter ``PHY_RESET_CYCLES`` to 250 control cycles (5 µs), and
+every test first waits for the PHY to leave reset. The netlist keeps the 10 ms
+of the image. The four-state run checks the release of ``phy_reset_n`` itself.
 
 The flash model is a 128 Mbit serial NOR flash with the identification
 0x5D4018, a 20 µs block erase and a 5 µs page program. It counts every write
@@ -256,9 +263,12 @@ last run record in ``runs/tb``.
      - Resets
      - pass
    * - reset_ethernet
-     - Ethernet domains held by RESET_CTRL bit 3 in mid-traffic, the hold ended
-       by the testbench with an ARP request on the line
-     - no answer while held, answers after, new epoch, no record lost
+     - Ethernet reset by RESET_CTRL bit 3 while records flow, a request sent
+       into the reset and one whose preamble is sampled in the first receive
+       cycle after it
+     - the reset ends by itself after 64 control cycles, one answer in all (an
+       epoch error with E + 1 to the second request), neither write executed,
+       new session, ARP answered, no record lost
      - Resets
      - pass
    * - reset_transport
@@ -382,14 +392,22 @@ resets give, so it is left to the transport's own bench.
 Resets
 ~~~~~~
 
-RESET_CTRL bit 3 also cuts the path that would clear it, so only a control
-reset ends it. The reset_ethernet test therefore forces ``u_clocks.reset_hold``
-to zero once the hold has been seen, clears the register over the restored
-link and releases the force. No register applies a control-domain reset alone,
-so reset_control forces ``rst_control``. An access in the first cycle after a
-reset cannot be timed over the network, so the tests send the releasing write
-and the access as two frames back to back, which the transport executes one
-after the other within a few control cycles.
+The Ethernet reset ends by itself, and the reset_ethernet test times its
+requests on ``rst_eth_rx`` without forcing anything. It sends the write of
+RESET_CTRL bit 3, puts a SCRATCH write on the line as the reset starts, and
+queues a second SCRATCH write as the reset ends, so that its preamble is
+sampled in the first receive cycle out of reset, which the test checks on the
+pins. It then expects exactly the outcomes of the Resets section: one answer in
+all, an epoch error with E + 1 to the second write, no frame for the other two
+requests, and after a new session SCRATCH unchanged, RESET_CTRL at 0, ARP
+answered and no record lost. No register applies a control-domain reset alone,
+so reset_control forces ``rst_control``. The control reset also holds the PHY
+in reset for 5 µs, during which the PHY model drops the request that arrives
+as the reset ends, and the host retries it. For the capture and engine resets
+an access in the first cycle after the reset cannot be timed over the network,
+so those tests send the releasing write and the access as two frames back to
+back, which the transport executes one after the other within a few control
+cycles.
 
 Checks seen to fail
 -------------------
@@ -412,6 +430,16 @@ engine chunk group check        group entry written one place on (RTL edited by 
 runner                          a testbench that does not build, a wall limit of 1 s     every test fails, the run exits 1
 coverage report                 no coverage data, coverage below the target              exits non-zero
 four-state run                  ``+check_from_us=1``, before the PLLs lock               fails on 504 unknown samples
+four-state PHY reset            ``PHY_RESET_CYCLES`` of the image (``-P``)               fails, ``phy_reset_n`` not released
+reset_ethernet                  the RTL before the pulse (bit 3 held until cleared)      fails on its time limit, waiting for
+                                                                                         the reset to end
+reset_ethernet pulse length     ``ETH_RESET_CYCLES`` 8 (RTL edited by hand)              fails, reset lasted 174 ns
+control unit bench              the RTL before the pulse                                 3 checks fail: bit 3 reads 1, the
+                                                                                         reset does not end, no length
+block RAM model                 36-bit output halves swapped, 9-bit half at bit 8        ``dp16kd`` fails with 276 and 11
+                                (model edited by hand)                                   errors
+netlist smoke test              the netlist with the black-box DP16KD                    no ARP reply: the reply has
+                                                                                         destination 0 and EtherType 0x0800
 ==============================  =======================================================  ====================================
 
 Release runs
@@ -425,15 +453,26 @@ with ``RECORD_INTERVAL_MIN`` at its image value of 5,000 and runs the
 full-length tests. ``make -C tests/tb fourstate`` simulates the top level in
 Icarus with the ADCs idle and checks every control output on both edges of
 ``clk_ref`` for 2 µs, starting 0.5 µs after the control and Ethernet transmit
-resets are released. Its command file gives files without a timescale
-1 ns units, since Icarus would otherwise run the clock models in seconds.
-``FOURSTATE_ARGS`` passes ``+adc_running``, ``+check_us`` or
+resets are released. It sets ``PHY_RESET_CYCLES`` to 50 and checks that
+``phy_reset_n`` is low in that window and rises 50 control cycles (1 µs, within
+one cycle) after the control reset. Its command file gives files without a
+timescale 1 ns units, since Icarus would otherwise run the clock models in
+seconds. ``FOURSTATE_ARGS`` passes ``+adc_running``, ``+check_us`` or
 ``+check_from_us``.
 
-``run.py --variant gate smoke`` runs the smoke test on the synthesized netlist
-(``NETLIST_JSON``, by default ``build/synth/sda_top.json``), written out by
-yosys and simulated with its ECP5 cell models and the models of
-``flow/sim_files.f``. The netlist has the image holdoff, and the UI and
-decision streams are checked only through the CRCs of log words 8 and 9,
-because the engine probes need the RTL hierarchy. Tests that force or probe
-internal signals fail on the netlist. The results are in ``runs/tb``.
+``run.py --variant gate smoke`` runs the smoke test of ``tests_gate.txt`` on
+the synthesized netlist (``NETLIST_JSON``, by default
+``build/synth/sda_top.json``), written out by yosys and simulated with the
+models of the yosys ECP5 cell library and of ``flow/sim_files.f``. The
+library's ``cells_sim.v`` is not read, because it declares DP16KD as an empty
+black box, which left every block RAM of the netlist reading 0. The files that
+it includes are read instead, DP16KD comes from ``rtl/sim``, and
+``dp16kd_tb.sv`` runs in Icarus ahead of every netlist build (``make -C
+tests/tb dp16kd``). It checks each width that synthesis uses (4, 9, 18 and 36
+bits) against its own array: 200 random writes through port A read back
+through port B, the old word on port A while it writes, nine-bit byte enables
+and the INITVAL layout of the reciprocal table. The netlist has the image
+holdoff and the 10 ms PHY reset of the image, which the test waits out, and
+the UI and decision streams are checked only through the CRCs of log words 8
+and 9, because the engine probes need the RTL hierarchy. Tests that force or
+probe internal signals fail on the netlist. The results are in ``runs/tb``.

@@ -45,7 +45,7 @@ Figures below name the commit or tree they come from.
 | Murphi models of the transport | both complete in about 2 minutes, nine planted bugs caught (`make model`) |
 | RTL of the main path | every unit built at full width and record length, each matching the model in its own bench |
 | Top-level testbench | 28 of the 29 CI tests pass end to end against the model, one known miss (`slip`); CI clone of commit 1aa6a16 |
-| Release testbench runs (commit c66f722, `runs/tb`) | line coverage 93.0 % (target 90 %); full-length records at 25,000 records/s on both channels with the whole store and a 6,174-crossing timestamp record equal to the model; four-state Icarus run clean after reset. Not repeated on the current RTL |
+| Release testbench runs (commit c66f722, `runs/tb`) | line coverage 93.0 % (target 90 %); full-length records at 25,000 records/s on both channels with the whole store and a 6,174-crossing timestamp record equal to the model; four-state Icarus run clean after reset. Not repeated on the current RTL, except the four-state run and the netlist smoke test, which pass at commit f81f92f |
 | CI (`make ci` on a clean clone, empty HOME) | 501 s, 142 passed, 0 failed (commit 1aa6a16; 459 s at dd4e40e) |
 | Out of context, a third above each clock | capture 198 MHz (target 166), buffer owner 150 MHz (120), engine back 134.93 MHz (120, commit 20ddc86), engine front 113.84 MHz with `-nowidelut` and 120.26 MHz with wide LUTs (120, commit 785b74d), host 170 to 178 MHz (166), control 116 MHz (67) |
 | Whole design after synthesis (wide LUTs) | 40,665 LUT4, 5,506 PFUMX, 7,282 CCU2C, 532 DPR16X4, 36,711 FF, 196 DP16KD, 114 MULT18X18D (commit 6ea495d) |
@@ -72,7 +72,7 @@ Every missed target, failing test and unbuilt part is listed here with its reaso
    front and the record control spread across the device, with 15 ns of routing
    against 2 to 4 ns of logic; capture A is placed away from its bank. The release
    (every clock met on the committed seed and one other, the bitstream from
-   `make release`, the gate-level smoke test) is therefore not met.
+   `make release`) is therefore not met.
 3. The floorplan of the specification (each channel in its own half) cannot be
    applied: with the halves at 66 % the heap placer finds no legal place for a
    carry cell, and the static placer does not finish its legalisation in 40 minutes.
@@ -84,19 +84,22 @@ Every missed target, failing test and unbuilt part is listed here with its reaso
    needs the phase between the two forwarded clocks.
 6. The Ethernet receive clock has little margin: met on runs 11 and 14, missed
    on run 12 (105.94 MHz) and run 13 (119.47 MHz) against 125 MHz.
-7. The smoke test on the synthesized netlist fails: on the netlist of commit
-   6ea495d (`run.py --variant gate smoke`, built in 385 s) the device again sends
-   no ARP reply within 200 µs of power-on, as an older netlist did (`runs/tb`).
-   The cause has not been looked for. Transport case T4
-   (epoch wrap) runs only in the transport's own bench, and the PHY model passes
-   frames while `phy_reset_n` is low.
+7. Transport case T4 (epoch wrap) runs only in the transport's own bench. The
+   smoke test on the synthesized netlist no longer fails: the netlist simulation
+   had no block RAM, because the yosys cell library declares DP16KD as an empty
+   black box, so every buffer read 0 and the ARP reply left with a zero address.
+   With the DP16KD model of commit 6d03f27 the test passes on the netlist of
+   commit f81f92f (`runs/tb`). The PHY model drops frames while `phy_reset_n` is
+   low since commit 0942565.
 8. Event and software triggers are not built; records are free-running only.
    Design-review rows 5 and 13 are therefore untested.
 9. The register transport is not proved equivalent to its pipeline model; the
    correspondence rests on code structure, the unit testbench and planted
    faults.
-10. RESET_CTRL bit 3 holds the Ethernet domains in reset until a control reset,
-    because only Ethernet can clear it.
+10. Fixed in commit f81f92f: RESET_CTRL bit 3 held the Ethernet domains in reset
+    until a control reset, because only Ethernet could clear it. It now resets
+    them for 64 control cycles (1.28 µs), and the reset ends by itself.
 11. ECP5 dual-boot details and the flash block protection are assumptions.
-12. The release testbench runs (line coverage, full-length records, four-state run)
-    date from commit c66f722 and were not repeated after the area cuts of the engine.
+12. The line coverage and full-length release runs date from commit c66f722 and
+    were not repeated after the area cuts of the engine. The four-state run was
+    repeated at commit f81f92f and passes.

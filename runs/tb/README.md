@@ -85,4 +85,83 @@ wrap) is left to the transport's own bench. The PHY model passes frames while
 the synthesized netlist (`./run.py --variant gate smoke`, netlist of 16:21,
 older than c66f722) builds in 16.5 min but fails: the device sends no ARP reply
 within 200 µs and no frame at all, with no frame error counted. The cause has
-not been looked for.
+not been looked for. Both were resolved later (next section).
+
+## Netlist smoke test and the Ethernet and PHY resets, commits 5c3f179 to f81f92f
+
+Runs on this machine (15 cores shared, load 9 to 15), Verilator 5.046, Icarus
+Verilog 13, yosys with read_slang, each testbench built with 3 jobs.
+
+### Netlist smoke test
+
+The netlist of commit 5c3f179 (`make synth`, 3 min) failed the smoke test as
+before. The RTL and the netlist were then simulated side by side with a monitor
+bound into the testbench that printed the PLL locks, the resets, every receive
+byte with its frame flags and buffer commits, and the transmit enable. Both
+agree to the nanosecond up to the device's first frame: locks at 2.66 µs,
+power-on reset released at 43.74 µs, `rst_eth_rx`, `rst_eth_tx` and
+`rst_control` at 43.754, 43.756 and 43.78 µs, the ARP request received and its
+reply committed on the same cycles, and a 72-byte frame sent at 46.15 µs. The
+frames differ:
+
+```
+RTL      [46746000] rgmii: 020000000002 02005da00001 0806
+netlist  [46746000] rgmii: 000000000000 02005da00001 0800
+```
+
+The netlist's reply had a zero destination and EtherType, so the host counted it
+as a foreign frame. The transmitter builds the reply from what the parser wrote
+into the reply buffer, and every block RAM of the netlist read 0: `cells_sim.v`
+of the yosys ECP5 library declares DP16KD as an empty black box, whose undriven
+outputs Verilator reads as 0, and the build, which turns lint warnings off,
+said nothing. Synthesis maps 196 block RAMs in four configurations (52 of 18
+bits, four of them the reciprocal tables with INITVAL, 67 of 9, 40 of 4 and 37
+of 36). The receive path and the frame timing involve none of them, which is
+why they matched while the frame content did not.
+
+Commit 6d03f27 adds a DP16KD model to `rtl/sim`, its bench `dp16kd_tb.sv`, and a
+netlist build that reads the files that `cells_sim.v` includes instead of that
+file. The reply buffer of the same netlist then read 01, 02 and so on, and the
+reply went to 02:00:00:00:00:02.
+
+| Run | Netlist | Result |
+|---|---|---|
+| black-box DP16KD, bench of 5c3f179 | 5c3f179 | no ARP reply within 200 µs, 254 µs simulated in 9.6 s |
+| DP16KD model, bench of 5c3f179 | 5c3f179 | PASS, records A 91 and B 92 against the model, sweeps of 31 and 118 records (661 and 2,528 hits); 4.02 ms in 298 s (13.5 µs/s) |
+| DP16KD model, bench of f81f92f (PHY reset honoured) | f81f92f | PASS, records A 90 and B 91, sweeps of 31 and 117 records (666 and 2,541 hits); 13.98 ms simulated, of which 10 ms wait for the PHY reset of the image, in 1,094 s (12.8 µs/s), build 1,257 s |
+
+The model's bench failed, as it should, with the two output halves of the
+36-bit port swapped (276 errors) and with the 9-bit half placed at bit 8
+(11 errors).
+
+### Ethernet and PHY resets
+
+On the RTL before commit f81f92f, where RESET_CTRL bit 3 held the Ethernet
+domains until cleared, the new `reset_ethernet` waited for the end of the reset
+until its time limit (`time limit of 3000 us reached`). With the 64-cycle pulse
+it passes: the reset lasted 1,294 ns in the receive domain, the request on the
+first receive cycle after it was answered with an epoch error and E + 1, and
+nothing else was answered. With the pulse cut to 8 cycles by hand it failed on
+`Ethernet reset lasted 174 ns`. The control unit bench measures the pulse at
+exactly 1,280 ns (107 checks pass in Icarus and Verilator) and failed three
+checks on the earlier RTL.
+
+With the PHY model dropping frames while `phy_reset_n` is low, `reset_control`
+passes with one retry: its request arrives inside the 5 µs PHY reset that the
+control reset starts. The four-state run (`make fourstate`, commit f81f92f)
+releases the resets at 43.78 µs and `phy_reset_n` 1,000 ns after the control
+reset, with no unknown control output; with the image's 500,000 cycles (`-P`)
+it fails on `phy_reset_n not released`.
+
+The CI list at commit a99b506 (`run.py --known known_misses.txt --jobs 3`):
+build 71 s, whole run 217 s, `known misses: 1 (slip)`, `28 passed, 0 failed`.
+The netlist run was `run.py --variant gate smoke` with `NETLIST_JSON` set to the
+`make synth` output of commit f81f92f; commit a99b506 changes only a test that
+the netlist build leaves out.
+
+### Not checked
+
+Only the smoke test runs on the netlist; the other tests force or probe RTL
+names. The DP16KD model covers the configurations of this netlist and stops on
+any other, and a read on port B of the word that port A writes on the same edge
+is assumed to return the old word. The netlist run does not check timing.

@@ -324,7 +324,6 @@
 `else
     tb_host::Response answers [$];
     words_t data;
-    logic [31:0] value;
     logic [15:0] old_epoch;
     logic [15:0] number;
     int frames;

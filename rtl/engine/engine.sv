@@ -180,15 +180,11 @@ module engine
   logic        ts_complete, ts_overflow;
   logic [12:0] ts_count;
   logic [31:0] ts_record;
-  logic [35:0] ts_bank_even [3584];
-  logic [35:0] ts_bank_odd [3584];
   logic [35:0] ts_entry [2];
-  logic [1:0]  ts_write;
   logic [1:0][11:0] ts_address;
   logic [1:0][35:0] ts_data;
-  logic [35:0] ts_read_even, ts_read_odd;
   logic [13:0] ts_total;
-  logic        ts_read_pending, ts_read_word, ts_read_bank;
+  logic        ts_read_wait, ts_read_pending, ts_read_word, ts_read_bank;
   logic        record_snapshot;
 
   // register decode
@@ -539,20 +535,38 @@ module engine
     end
   end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) ts_write <= 2'b00;
-    else ts_write <= ts_write_next;
-  end
+  // Each bank is seven block rams of 512 entries, and each block ram output
+  // is registered on its own before the word is chosen, because a block ram
+  // output without its own register settles late in the cycle.
+  logic [1:0][6:0][35:0]  ts_part_word;
 
   always_ff @(posedge clk) begin
     ts_address <= ts_address_next;
     ts_data <= ts_data_next;
-    if (ts_write[0]) ts_bank_even[ts_address[0]] <= ts_data[0];
-    if (ts_write[1]) ts_bank_odd[ts_address[1]] <= ts_data[1];
-    ts_read_even <= ts_bank_even[ts_read_address];
-    ts_read_odd <= ts_bank_odd[ts_read_address];
-    ts_word_even <= ts_read_even;
-    ts_word_odd <= ts_read_odd;
+  end
+
+  for (genvar b = 0; b < 2; b++) begin : g_ts_bank
+    for (genvar k = 0; k < 7; k++) begin : g_part
+      logic [35:0] entries [512];
+      logic [35:0] read_word;
+      logic        write_part;
+
+      always_ff @(posedge clk or posedge rst) begin
+        if (rst) write_part <= 1'b0;
+        else write_part <= ts_write_next[b] && ts_address_next[b][11:9] == 3'(k);
+      end
+
+      always_ff @(posedge clk) begin
+        if (write_part) entries[ts_address[b][8:0]] <= ts_data[b];
+        read_word <= entries[ts_read_address[8:0]];
+        ts_part_word[b][k] <= read_word;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ts_word_even <= ts_part_word[0][ts_read_address[11:9]];
+    ts_word_odd <= ts_part_word[1][ts_read_address[11:9]];
   end
 
   assign ts_total = {1'b0, ts_count} + {13'b0, crossing_valid[0]} + {13'b0, crossing_valid[1]};
@@ -867,11 +881,29 @@ module engine
   typedef enum logic [2:0] {ACCESS_ERROR, ACCESS_REGISTER, ACCESS_CHUNK, ACCESS_LOG, ACCESS_TIMESTAMP,
                             ACCESS_STORE} access_t;
 
-  logic        access;
-  access_t     access_kind;
-  logic [9:0]  access_offset;
-  logic        access_refused;
-  logic [31:0] chunk_word;
+  // Every register has a select bit, decoded with the request, so that the
+  // read data is an and-or of the selected words
+  localparam int REGISTERS = 30;
+  localparam logic [REGISTERS*10-1:0] REGISTER_OFFSETS = {
+    CH_TS_RECORD[9:0], CH_TS_STATUS[9:0], CH_RECLOG_DROPPED[9:0], CH_RECLOG_POP[9:0], CH_RECLOG_COUNT[9:0],
+    CH_STORE_RELEASE[9:0], CH_RECORDS_SKIPPED[9:0], CH_SWEEPS_DONE[9:0], CH_SWEEP_WAITS[9:0],
+    CH_RECORDS_UNBINNED[9:0], CH_RECORDS_PROCESSED[9:0], CH_ENGINE_STATUS[9:0], CH_ENGINE_CTRL[9:0],
+    CH_COMMIT[9:0], CH_TS_SELECT[9:0], CH_EYE_RECORDS[9:0], CH_AMPLITUDE[9:0], CH_SLICER[9:0], CH_DFE2[9:0],
+    CH_DFE1[9:0], CH_FFE_POST[9:0], CH_FFE_MAIN[9:0], CH_FFE_PRE[9:0], CH_DECISION_PHASE[9:0],
+    CH_SETTLE[9:0], CH_EDGE[9:0], CH_NU_LIMIT[9:0], CH_KI[9:0], CH_KP[9:0], CH_UI_PERIOD[9:0]};
+
+  logic                  access;
+  access_t               access_kind;
+  logic [9:0]            access_offset;
+  logic                  access_refused;
+  logic [REGISTERS-1:0]  access_select, offset_match;
+  logic [31:0]           chunk_word, register_word;
+  logic [REGISTERS-1:0][31:0] register_value;
+
+  always_comb begin
+    for (int i = 0; i < REGISTERS; i++)
+      offset_match[i] = offset[15:10] == 6'd0 && offset[9:0] == REGISTER_OFFSETS[10 * i +: 10];
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -902,8 +934,9 @@ module engine
       access_refused <= reg_we;
     end else begin
       access_kind <= ACCESS_REGISTER;
-      access_refused <= offset[15:10] != 6'd0;
+      access_refused <= offset_match == '0;
     end
+    access_select <= offset_match;
 
     if (!chunk_history[offset[8:4]]) chunk_word <= '0;
     else begin
@@ -935,6 +968,26 @@ module engine
                       stage_ffe_pre, stage_ffe_main, stage_ffe_post, stage_dfe1, stage_dfe2, stage_slicer,
                       stage_amplitude_offset, stage_amplitude_shift, stage_eye_records};
 
+  // register words in the order of the offsets above; write-only ones read as zero
+  assign register_value = {
+    ts_record, {17'b0, ts_complete, ts_overflow, ts_count}, log_dropped, 32'd0, {27'b0, log_count},
+    32'd0, records_skipped, sweeps_done, sweep_waits,
+    records_unbinned, records_processed,
+    {25'b0, eyes_saturated[1], eyes_saturated[0], state != IDLE && state != CHUNK_WAIT, pending, sweep_due,
+     store_state},
+    {30'b0, snapshot_request, engine_enable},
+    {generation, 15'b0, pending}, {31'b0, ts_select}, {21'b0, stage_eye_records},
+    {12'b0, stage_amplitude_shift, stage_amplitude_offset}, {16'b0, stage_slicer}, {16'b0, stage_dfe2},
+    {16'b0, stage_dfe1}, {16'b0, stage_ffe_post}, {16'b0, stage_ffe_main}, {16'b0, stage_ffe_pre},
+    {26'b0, stage_decision_phase},
+    {16'b0, stage_settle}, {17'b0, stage_edge_hysteresis, stage_edge_threshold}, {16'b0, stage_nu_limit},
+    {4'b0, stage_ki_exp, 7'b0, stage_ki_mant}, {15'b0, stage_kp}, {8'b0, stage_ui_period}};
+
+  always_comb begin
+    register_word = '0;
+    for (int i = 0; i < REGISTERS; i++) register_word |= access_select[i] ? register_value[i] : 32'd0;
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       reg_ack <= 1'b0;
@@ -952,6 +1005,7 @@ module engine
       log_pop <= 1'b0;
       store_read_pending <= 1'b0;
       store_read_delay <= '0;
+      ts_read_wait <= 1'b0;
       ts_read_pending <= 1'b0;
       ts_read_word <= 1'b0;
       ts_read_bank <= 1'b0;
@@ -967,7 +1021,10 @@ module engine
       if (ts_taken) ts_select <= 1'b0;
       if (snapshot_taken) snapshot_request <= 1'b0;
 
-      // timestamp and record log words are registered once after their memory
+      // timestamp words reach this end three cycles after the access, record
+      // log words two
+      ts_read_wait <= 1'b0;
+      if (ts_read_wait) ts_read_pending <= 1'b1;
       if (ts_read_pending) begin
         reg_ack <= 1'b1;
         ts_read_pending <= 1'b0;
@@ -1000,7 +1057,7 @@ module engine
       end else if (access) begin
         unique case (access_kind)
           ACCESS_TIMESTAMP: begin
-            ts_read_pending <= 1'b1;
+            ts_read_wait <= 1'b1;
             ts_read_word <= access_offset[2];
             ts_read_bank <= access_offset[3];
           end
@@ -1018,69 +1075,44 @@ module engine
           end
           default: begin
             reg_ack <= 1'b1;
-            reg_rdata <= '0;
-            unique case ({22'h0, access_offset})
-              CH_UI_PERIOD: if (reg_we) stage_ui_period <= reg_wdata[23:0]; else reg_rdata <= {8'b0, stage_ui_period};
-              CH_KP: if (reg_we) stage_kp <= reg_wdata[16:0]; else reg_rdata <= {15'b0, stage_kp};
-              CH_KI: begin
-                if (reg_we) begin
+            reg_rdata <= reg_we ? 32'd0 : register_word;
+            if (reg_we) begin
+              unique case ({22'h0, access_offset})
+                CH_UI_PERIOD: stage_ui_period <= reg_wdata[23:0];
+                CH_KP: stage_kp <= reg_wdata[16:0];
+                CH_KI: begin
                   stage_ki_mant <= reg_wdata[16:0];
                   stage_ki_exp <= reg_wdata[27:24];
-                end else reg_rdata <= {4'b0, stage_ki_exp, 7'b0, stage_ki_mant};
-              end
-              CH_NU_LIMIT: if (reg_we) stage_nu_limit <= reg_wdata[15:0]; else reg_rdata <= {16'b0, stage_nu_limit};
-              CH_EDGE: begin
-                if (reg_we) begin
+                end
+                CH_NU_LIMIT: stage_nu_limit <= reg_wdata[15:0];
+                CH_EDGE: begin
                   stage_edge_threshold <= reg_wdata[7:0];
                   stage_edge_hysteresis <= reg_wdata[14:8];
-                end else reg_rdata <= {17'b0, stage_edge_hysteresis, stage_edge_threshold};
-              end
-              CH_SETTLE: if (reg_we) stage_settle <= reg_wdata[15:0]; else reg_rdata <= {16'b0, stage_settle};
-              CH_DECISION_PHASE: begin
-                if (reg_we) stage_decision_phase <= reg_wdata[5:0];
-                else reg_rdata <= {26'b0, stage_decision_phase};
-              end
-              CH_FFE_PRE: if (reg_we) stage_ffe_pre <= reg_wdata[15:0]; else reg_rdata <= {16'b0, stage_ffe_pre};
-              CH_FFE_MAIN: if (reg_we) stage_ffe_main <= reg_wdata[15:0]; else reg_rdata <= {16'b0, stage_ffe_main};
-              CH_FFE_POST: if (reg_we) stage_ffe_post <= reg_wdata[15:0]; else reg_rdata <= {16'b0, stage_ffe_post};
-              CH_DFE1: if (reg_we) stage_dfe1 <= reg_wdata[15:0]; else reg_rdata <= {16'b0, stage_dfe1};
-              CH_DFE2: if (reg_we) stage_dfe2 <= reg_wdata[15:0]; else reg_rdata <= {16'b0, stage_dfe2};
-              CH_SLICER: if (reg_we) stage_slicer <= reg_wdata[15:0]; else reg_rdata <= {16'b0, stage_slicer};
-              CH_AMPLITUDE: begin
-                if (reg_we) begin
+                end
+                CH_SETTLE: stage_settle <= reg_wdata[15:0];
+                CH_DECISION_PHASE: stage_decision_phase <= reg_wdata[5:0];
+                CH_FFE_PRE: stage_ffe_pre <= reg_wdata[15:0];
+                CH_FFE_MAIN: stage_ffe_main <= reg_wdata[15:0];
+                CH_FFE_POST: stage_ffe_post <= reg_wdata[15:0];
+                CH_DFE1: stage_dfe1 <= reg_wdata[15:0];
+                CH_DFE2: stage_dfe2 <= reg_wdata[15:0];
+                CH_SLICER: stage_slicer <= reg_wdata[15:0];
+                CH_AMPLITUDE: begin
                   stage_amplitude_offset <= reg_wdata[15:0];
                   stage_amplitude_shift <= reg_wdata[19:16];
-                end else reg_rdata <= {12'b0, stage_amplitude_shift, stage_amplitude_offset};
-              end
-              CH_EYE_RECORDS: begin
-                if (reg_we) stage_eye_records <= limit_records(reg_wdata);
-                else reg_rdata <= {21'b0, stage_eye_records};
-              end
-              CH_TS_SELECT: if (reg_we) ts_select <= reg_wdata[0]; else reg_rdata <= {31'b0, ts_select};
-              CH_COMMIT: if (reg_we) commit_write <= reg_wdata[0]; else reg_rdata <= {generation, 15'b0, pending};
-              CH_ENGINE_CTRL: begin
-                if (reg_we) begin
+                end
+                CH_EYE_RECORDS: stage_eye_records <= limit_records(reg_wdata);
+                CH_TS_SELECT: ts_select <= reg_wdata[0];
+                CH_COMMIT: commit_write <= reg_wdata[0];
+                CH_ENGINE_CTRL: begin
                   engine_enable <= reg_wdata[0];
                   snapshot_request <= reg_wdata[1];
-                end else reg_rdata <= {30'b0, snapshot_request, engine_enable};
-              end
-              CH_ENGINE_STATUS: begin
-                if (!reg_we) reg_rdata <= {25'b0, eyes_saturated[1], eyes_saturated[0],
-                                   state != IDLE && state != CHUNK_WAIT, pending, sweep_due, store_state};
-              end
-              CH_RECORDS_PROCESSED: if (!reg_we) reg_rdata <= records_processed;
-              CH_RECORDS_UNBINNED: if (!reg_we) reg_rdata <= records_unbinned;
-              CH_SWEEP_WAITS: if (!reg_we) reg_rdata <= sweep_waits;
-              CH_SWEEPS_DONE: if (!reg_we) reg_rdata <= sweeps_done;
-              CH_RECORDS_SKIPPED: if (!reg_we) reg_rdata <= records_skipped;
-              CH_STORE_RELEASE: if (reg_we) store_release <= reg_wdata[0];
-              CH_RECLOG_COUNT: if (!reg_we) reg_rdata <= {27'b0, log_count};
-              CH_RECLOG_POP: if (reg_we) log_pop <= reg_wdata[0];
-              CH_RECLOG_DROPPED: if (!reg_we) reg_rdata <= log_dropped;
-              CH_TS_STATUS: if (!reg_we) reg_rdata <= {17'b0, ts_complete, ts_overflow, ts_count};
-              CH_TS_RECORD: if (!reg_we) reg_rdata <= ts_record;
-              default: reg_err <= 1'b1;
-            endcase
+                end
+                CH_STORE_RELEASE: store_release <= reg_wdata[0];
+                CH_RECLOG_POP: log_pop <= reg_wdata[0];
+                default: ;
+              endcase
+            end
           end
         endcase
       end

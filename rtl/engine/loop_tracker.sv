@@ -288,7 +288,10 @@ module loop_tracker (
   assign under_sum = save_nu(nu_under, wide_a, wide_b) + carry_nu(nu_under, wide_a, wide_b);
   assign over = !over_sum[NU-1];
   assign under = under_sum[NU-1];
-  assign clamp = update && (over || under);
+  // The terms are zero outside an update and nu stays inside its limits, so a
+  // limit is crossed only in an update. The clamp therefore needs no update
+  // term, which leaves one level between the limit tests and the registers.
+  assign clamp = over || under;
   assign limit_pick = over ? limit_scaled : limit_scaled_negative;
   assign limit_short_pick = over ? limit_short : limit_short_negative;
   assign nu_short_next = clamp ? limit_short_pick : short_field(nu_sum, scale);
@@ -336,6 +339,18 @@ module loop_tracker (
       if (clamp) nu_limited <= 1'b1;
     end
   end
+
+`ifndef SYNTHESIS
+  // checked from a record start on, because nu is arbitrary before the first
+  // and may take a stale term after a reset
+  logic started;
+
+  always @(posedge clk or posedge rst) begin
+    if (rst) started <= 1'b0;
+    else if (start) started <= 1'b1;
+    else if (started && !update && clamp) $error("loop_tracker: nu beyond its limit outside an update");
+  end
+`endif
 
   // nu and its queue
   always_ff @(posedge clk) begin

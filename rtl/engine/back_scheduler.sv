@@ -113,25 +113,36 @@ module back_scheduler #(
   assign starving = queue_empty && !instant_valid && !distance_valid;
   assign accept = ui_ready && (ui_valid[0] || ui_last);
 
+  // The word is chosen without the handshake, which only decides the write,
+  // so the queue count and the stage flags stay off the data of the queue
+  // memory. A lone held ui is written for want of work only when no ui is
+  // offered, which the check below holds to.
   always_comb begin
     queue_write = 1'b0;
-    queue_in = {ui_last, ui_valid, ui_index[1], ui_index[0], ui_tau[1], ui_tau[0]};
     if (flush_pending) begin
       queue_write = !queue_full;
-      queue_in = {1'b1, 1'b0, held_valid, 16'd0, held_index, 32'd0, held_tau};
     end else if (accept) begin
-      if (held_valid && ui_valid[0]) begin
-        queue_write = 1'b1;
-        queue_in = {ui_last && !ui_valid[1], 2'b11, ui_index[0], held_index, ui_tau[0], held_tau};
-      end else if (held_valid || ui_valid[1] || ui_last) begin
-        queue_write = 1'b1;
-        if (held_valid) queue_in = {1'b1, 2'b01, 16'd0, held_index, 32'd0, held_tau};
-      end
+      queue_write = held_valid || ui_valid[1] || ui_last;
     end else if (held_valid && starving) begin
       queue_write = 1'b1;
-      queue_in = {1'b0, 2'b01, 16'd0, held_index, 32'd0, held_tau};
     end
+
+    queue_in = {ui_last, ui_valid, ui_index[1], ui_index[0], ui_tau[1], ui_tau[0]};
+    if (flush_pending) queue_in = {1'b1, 1'b0, held_valid, 16'd0, held_index, 32'd0, held_tau};
+    else if (held_valid && ui_valid[0]) queue_in = {ui_last && !ui_valid[1], 2'b11, ui_index[0], held_index, ui_tau[0], held_tau};
+    else if (held_valid) queue_in = {ui_last, 2'b01, 16'd0, held_index, 32'd0, held_tau};
   end
+
+`ifndef SYNTHESIS
+  // checked once a reset has been seen, because the state before it is arbitrary
+  logic reset_seen;
+
+  always @(posedge clk or posedge rst) begin
+    if (rst) reset_seen <= 1'b1;
+    else if (reset_seen && !flush_pending && !accept && held_valid && starving && (ui_valid[0] || ui_last))
+      $error("back_scheduler: a lone ui written for want of work while a ui is offered");
+  end
+`endif
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin

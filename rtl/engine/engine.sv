@@ -634,11 +634,14 @@ module engine
   logic [31:0] shadow_pending;
   int          chunk_cycles;
 
-  always @(posedge clk) begin
-    chunk_cycles <= state == CHUNK_WAIT ? chunk_cycles + 1 : 0;
-    if (!rst && chunk_swept && chunk_cycles < 3)
-      $error("engine: chunk %0d swept %0d cycles after its start, before its header terms were read",
-             sweep_chunk, chunk_cycles);
+  always @(posedge clk or posedge rst) begin
+    if (rst) chunk_cycles <= 0;
+    else begin
+      chunk_cycles <= state == CHUNK_WAIT ? chunk_cycles + 1 : 0;
+      if (chunk_swept && chunk_cycles < 3)
+        $error("engine: chunk %0d swept %0d cycles after its start, before its header terms were read",
+               sweep_chunk, chunk_cycles);
+    end
   end
 
   always @(posedge clk or posedge rst) begin

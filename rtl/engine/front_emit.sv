@@ -66,10 +66,11 @@ module front_emit (
     return (above >> 18) != 19'd0 || (below >> 18) != 19'd0;
   endfunction
 
-  // stage 1: error of ui b and the emission tests
+  // stage 1: error of ui b and the emission tests, both registered here
   logic               valid1, end1, a1, b1, rising_a1, rising_b1, successor1;
+  logic               emit_a, emit_b, emit_next;
   logic [15:0]        index1;
-  logic [31:0]        tau_a1, tau_b1, tau_next1;
+  logic [31:0]        tau_a1, tau_b1;
   logic signed [17:0] error_a1, error_b1;
   logic [22:0]        time_a1, time_b1;
 
@@ -87,25 +88,33 @@ module front_emit (
     index1 <= result_index;
     tau_a1 <= result_tau_a;
     tau_b1 <= result_tau_b;
-    tau_next1 <= result_tau_next;
     successor1 <= result_successor;
     error_a1 <= result_error_a;
     error_b1 <= result_b ? 18'(({1'b0, result_time_b, 8'd0} - result_tau_b) >> 6) : '0;
     time_a1 <= result_time_a;
     time_b1 <= result_time_b;
+    emit_a <= emitted(result_tau_a, emit_last);
+    emit_b <= emitted(result_tau_b, emit_last);
+    emit_next <= emitted(result_tau_next, emit_last);
   end
-
-  logic emit_a, emit_b, emit_next, wide_a, wide_b;
-
-  assign emit_a = emitted(tau_a1, emit_last);
-  assign emit_b = emitted(tau_b1, emit_last);
-  assign emit_next = emitted(tau_next1, emit_last);
-  assign wide_a = a1 && wide(error_a1, wide_limit);
-  assign wide_b = b1 && wide(error_b1, wide_limit);
 
   // stage 2: crossings out, counters and the held ui beat
   logic               pair1;
   assign pair1 = valid1 && !end1;
+
+  // the wide-error tests are registered before they are counted, because the
+  // error of ui b comes from a chain of its own
+  logic wide_a, wide_b;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      wide_a <= 1'b0;
+      wide_b <= 1'b0;
+    end else begin
+      wide_a <= pair1 && !start && a1 && wide(error_a1, wide_limit);
+      wide_b <= pair1 && !start && b1 && wide(error_b1, wide_limit);
+    end
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -122,11 +131,11 @@ module front_emit (
       tau_last <= '0;
     end else begin
       cross_valid <= '0;
+      wide_errors <= wide_errors + 16'(wide_a) + 16'(wide_b);
       if (pair1) begin
         cross_valid <= {a1 && b1, a1 || b1};
         ui_processed <= ui_processed + 16'd2;
         crossing_count <= crossing_count + 16'(a1) + 16'(b1);
-        wide_errors <= wide_errors + 16'(wide_a) + 16'(wide_b);
         tau_last <= tau_b1;
       end
     end
@@ -233,26 +242,32 @@ module front_emit (
   assign ui_last = out_valid && out_last;
   assign ui_valid = out_valid ? out_lanes : 2'b00;
 
+  // room for every pair already inside the loop and this unit, kept as a
+  // register beside the count, because the loop takes its pairs on it
+  logic [4:0] count_next;
+
+  assign count_next = push ? count + 5'd1 - 5'(pop) : count - 5'(pop);
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       write_pointer <= '0;
       read_pointer <= '0;
       count <= '0;
+      result_space <= 1'b1;
       ui_done <= 1'b0;
     end else if (start) begin
       write_pointer <= '0;
       read_pointer <= '0;
       count <= '0;
+      result_space <= 1'b1;
       ui_done <= 1'b0;
     end else begin
       if (push) write_pointer <= write_pointer + 4'd1;
       if (pop) read_pointer <= read_pointer + 4'd1;
-      count <= push ? count + 5'd1 - 5'(pop) : count - 5'(pop);
+      count <= count_next;
+      result_space <= count_next < 5'd8;
       if (ui_ready && ui_last) ui_done <= 1'b1;
     end
   end
-
-  // room for every pair already inside the loop and this unit
-  assign result_space = count < 5'd8;
 
 endmodule

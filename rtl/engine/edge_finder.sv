@@ -1,7 +1,6 @@
 module edge_finder (
   input  logic                   clk,
   input  logic                   rst,
-  input  logic                   start,
   input  logic signed [7:0]      threshold,
   input  logic [6:0]             hysteresis,
 
@@ -23,11 +22,9 @@ module edge_finder (
   logic signed [9:0] band_high, band_low, level;
 
   always_ff @(posedge clk) begin
-    if (start) begin
-      band_high <= 10'(threshold) + 10'(signed'({1'b0, hysteresis}));
-      band_low <= 10'(threshold) - 10'(signed'({1'b0, hysteresis}));
-      level <= 10'(threshold);
-    end
+    band_high <= 10'(threshold) + 10'(signed'({1'b0, hysteresis}));
+    band_low <= 10'(threshold) - 10'(signed'({1'b0, hysteresis}));
+    level <= 10'(threshold);
   end
 
   // stage 1: block registers

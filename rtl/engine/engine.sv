@@ -283,6 +283,25 @@ module engine
     .eye_saturated
   );
 
+  // The start reaches every register of a unit that a record clears, so each
+  // unit and the crcs have a copy of their own, kept apart.
+  logic crc_clear;
+
+  (* keep *) always_ff @(posedge clk or posedge rst) begin
+    if (rst) front_start <= 1'b0;
+    else front_start <= state == START;
+  end
+
+  (* keep *) always_ff @(posedge clk or posedge rst) begin
+    if (rst) back_start <= 1'b0;
+    else back_start <= state == START;
+  end
+
+  (* keep *) always_ff @(posedge clk or posedge rst) begin
+    if (rst) crc_clear <= 1'b0;
+    else crc_clear <= state == START;
+  end
+
   // unit outputs, registered at this end
   logic               front_finished, back_finished, chunk_finished, chunk_flagged;
   logic [1:0]         eyes_saturated;
@@ -365,9 +384,9 @@ module engine
       term_valid <= 1'b0;
       decided_valid <= 2'b00;
     end else begin
-      emitted_take <= ui_ready && ui_valid[0] && !front_start;
-      term_valid <= emitted_take && !front_start;
-      decided_valid <= front_start ? 2'b00 : decision_valid;
+      emitted_take <= ui_ready && ui_valid[0] && !crc_clear;
+      term_valid <= emitted_take && !crc_clear;
+      decided_valid <= crc_clear ? 2'b00 : decision_valid;
     end
   end
 
@@ -385,7 +404,7 @@ module engine
       decision_crc <= 32'hFFFFFFFF;
       tau_crc <= 32'hFFFFFFFF;
       ui_emitted <= '0;
-    end else if (front_start) begin
+    end else if (crc_clear) begin
       decision_crc <= 32'hFFFFFFFF;
       tau_crc <= 32'hFFFFFFFF;
       ui_emitted <= '0;
@@ -678,8 +697,6 @@ module engine
       state <= IDLE;
       full_take <= 1'b0;
       release_buffer <= 1'b0;
-      front_start <= 1'b0;
-      back_start <= 1'b0;
       chunk_start <= 1'b0;
       record_buffer <= 1'b0;
       record_number <= '0;
@@ -725,8 +742,6 @@ module engine
     end else begin
       full_take <= 1'b0;
       release_buffer <= 1'b0;
-      front_start <= 1'b0;
-      back_start <= 1'b0;
       chunk_start <= 1'b0;
 
       if (store_release && (store_state == STORE_FULL || store_state == STORE_SNAPSHOT)) begin
@@ -805,8 +820,6 @@ module engine
         end
 
         START: begin
-          front_start <= 1'b1;
-          back_start <= 1'b1;
           front_done_seen <= 1'b0;
           back_done_seen <= 1'b0;
           if (record_binned) begin

@@ -128,7 +128,7 @@ module engine_front (
   logic [3:0]       edge_rising;
 
   edge_finder u_edge (
-    .clk, .rst, .start,
+    .clk, .rst,
     .threshold(edge_threshold),
     .hysteresis(edge_hysteresis),
     .in_valid(read_valid),

@@ -117,19 +117,17 @@ module front_crossings (
     return save36(save, carry, z) + carry36(save, carry, z);
   endfunction
 
-  // record constants; the derived ones settle a few cycles after the start, long before the
-  // first crossing arrives
+  // record constants from the settings, which hold from before the start until the record is
+  // done; the derived ones settle a few cycles after the start, long before the first crossing
   logic [35:0]        end_bound, half_plus_one;
   logic signed [35:0] period_long, first_step;
   logic signed [35:0] late_a, late_b, late_end, early_a, early_b;
 
   always_ff @(posedge clk) begin
-    if (start) begin
-      end_bound <= {5'd0, {record_blocks, 3'd0} - 15'd1, 16'd0};
-      half_plus_one <= 36'(ui_period >> 1) + 36'd1;
-      period_long <= 36'(ui_period);
-      first_step <= 36'(ui_period) + 36'(nu_start_short);
-    end
+    end_bound <= {5'd0, {record_blocks, 3'd0} - 15'd1, 16'd0};
+    half_plus_one <= 36'(ui_period >> 1) + 36'd1;
+    period_long <= 36'(ui_period);
+    first_step <= 36'(ui_period) + 36'(nu_start_short);
     late_a <= (period_long <<< 4) + period_long - half_plus_one;
     late_b <= (period_long <<< 4) + (period_long <<< 1) - half_plus_one;
     late_end <= late_b - end_bound;

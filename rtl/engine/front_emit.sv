@@ -46,10 +46,8 @@ module front_emit (
   logic [15:0] wide_limit;
 
   always_ff @(posedge clk) begin
-    if (start) begin
-      emit_last <= {3'd0, {record_blocks, 3'd0} - 15'd3, 16'd0} - 34'(ui_period);
-      wide_limit <= ui_period[23:8];
-    end
+    emit_last <= {3'd0, {record_blocks, 3'd0} - 15'd3, 16'd0} - 34'(ui_period);
+    wide_limit <= ui_period[23:8];
   end
 
   // compares as the sign of a difference, which maps to one carry chain

@@ -68,23 +68,23 @@ module loop_tracker (
   logic signed [NU-1:0] over_high, over_low, under_high, under_low;
   logic signed [19:0]   limit_short, limit_short_negative;
 
+  // The settings hold from before the start until the record is done, so the
+  // constants load every cycle and need no start enable.
   always_ff @(posedge clk) begin
-    if (start) begin
-      period <= ui_period;
-      period_double <= 24'({ui_period, 1'b0});
-      period_triple <= 24'(ui_period) + 24'({ui_period, 1'b0});
-      scale <= ki_exp[3:2];
-      fine_shift <= ~ki_exp[1:0];
-      limit_scaled <= NU'({nu_limit, 16'd0}) <<< (3 + 4 * ki_exp[3:2]);
-      limit_scaled_negative <= -(NU'({nu_limit, 16'd0}) <<< (3 + 4 * ki_exp[3:2]));
-      over_high <= -(NU'(1) <<< (3 + 4 * ki_exp[3:2]));
-      over_low <= -(NU'({nu_limit, 17'd0}) + NU'(1)) <<< (3 + 4 * ki_exp[3:2]);
-      under_high <= NU'({nu_limit, 17'd0}) <<< (3 + 4 * ki_exp[3:2]);
-      under_low <= '0;
-      low_mask <= ~((NU'(1) <<< (3 + 4 * ki_exp[3:2])) - NU'(1));
-      limit_short <= 20'({4'd0, nu_limit});
-      limit_short_negative <= -20'({4'd0, nu_limit});
-    end
+    period <= ui_period;
+    period_double <= 24'({ui_period, 1'b0});
+    period_triple <= 24'(ui_period) + 24'({ui_period, 1'b0});
+    scale <= ki_exp[3:2];
+    fine_shift <= ~ki_exp[1:0];
+    limit_scaled <= NU'({nu_limit, 16'd0}) <<< (3 + 4 * ki_exp[3:2]);
+    limit_scaled_negative <= -(NU'({nu_limit, 16'd0}) <<< (3 + 4 * ki_exp[3:2]));
+    over_high <= -(NU'(1) <<< (3 + 4 * ki_exp[3:2]));
+    over_low <= -(NU'({nu_limit, 17'd0}) + NU'(1)) <<< (3 + 4 * ki_exp[3:2]);
+    under_high <= NU'({nu_limit, 17'd0}) <<< (3 + 4 * ki_exp[3:2]);
+    under_low <= '0;
+    low_mask <= ~((NU'(1) <<< (3 + 4 * ki_exp[3:2])) - NU'(1));
+    limit_short <= 20'({4'd0, nu_limit});
+    limit_short_negative <= -20'({4'd0, nu_limit});
   end
 
   // handshake; the next pair waits in its own register, so the loop reads no slot memory

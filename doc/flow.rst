@@ -46,7 +46,8 @@ Target                  Action
 ``pnr``                 place and route of ``SEED`` (default 1), then the report checks
 ``bit``                 ``pnr`` and the bitstream of the committed seed
 ``release``             seeds 1, 2, 3 and 4 side by side, every check, the bitstream
-``ooc``                 out-of-context place and route of ``UNIT`` at ``FREQ`` MHz
+``ooc``                 out-of-context place and route of ``UNIT`` at ``FREQ`` MHz, seed
+                        ``SEED`` (default 1), in ``build/ooc/<unit>/seed<n>/``
 ``pin-probe``           the pin plan and the report checks on a stand-in top level
 ``flow-selftest``       every report check shown failing on spoiled reports
 ``faults``              the planted faults of ``tests/faults/faults.csv``
@@ -66,7 +67,7 @@ packing            ``--85k --package CABGA554 --speed 8 --pack-only``
 place and route    ``--placer static --router router2 --seed N``, ``--report``, ``--sdf``,
                    ``--textcfg``, ``--placed-svg`` (drawn as ``placement.png`` by
                    ``scripts/placement_png.py``), and ``flow/export_nets.py`` after routing
-out of context     ``--out-of-context --freq FREQ --placer static --seed 1``
+out of context     ``--out-of-context --freq FREQ --placer static --seed SEED``, ``--report``, ``--sdf``
 bitstream          ``ecppack --compress``
 =================  ================================================================
 

@@ -412,7 +412,29 @@ engine chunk group check        group entry written one place on (RTL edited by 
 runner                          a testbench that does not build, a wall limit of 1 s     every test fails, the run exits 1
 coverage report                 no coverage data, coverage below the target              exits non-zero
 four-state run                  ``+check_from_us=1``, before the PLLs lock               fails on 504 unknown samples
+engine chunk header check       chunk completion taken from its start (RTL edited)       smoke and store_slow_host stop at
+                                                                                         chunk 0, swept one cycle after start
+loop clamp check                upper ν bias with the limit added instead of subtracted  39 of 40 front bench runs stop on
+                                (RTL edited)                                             the check
+scheduler lone-UI check         UIs refused while a lone UI is held (RTL edited)         8 of 8 engine back scripts stop on
+                                                                                         the check (seed 2)
+engine record time              ``+limit=3160``                                          fails at 3,168 cycles
 ==============================  =======================================================  ====================================
+
+Engine record time
+------------------
+
+``tests/unit/engine/run.sh`` drives the ``engine`` of one channel alone, with a
+record buffer model and its register bus. It writes a UI period and COMMIT,
+waits for the closing sweep, then offers full records of 3,072 blocks back to
+back, each as soon as the previous one is freed. The signal is a 1010 pattern
+at exactly the written period, at 250 Mb/s + 0.5 % (period 0x3FAE8) and at
+25 Mb/s. For every record it reads the UI counts from the record log and
+prints the cycles from ``full_take`` to ``release_buffer``, and for the
+chunks of the sweep after the first the cycles from the chunk start until the
+engine is idle again. It fails when a record of the new generation takes more
+than 3,216 cycles, more than 128 cycles above ``max(L / 8, U / 2)``, or when
+the records do not carry the new generation.
 
 Release runs
 ------------

@@ -195,7 +195,7 @@ module front_crossings (
   logic [7:0]         queue_end;
   logic [2:0]         queue_read, queue_write;
   logic [3:0]         queue_count;
-  logic               head_valid, head_end, head_pop, head_load, head_take, head_free;
+  logic               head_valid, head_end, head_pop, head_load, head_free, queue_ready;
   logic signed [23:0] limit_a, limit_b;
   logic               queue_write_enable;
 
@@ -265,11 +265,13 @@ module front_crossings (
       if (generate_go && !early) base_read <= base_read + 4'd1;
       base_count <= base_count + 4'(base_valid) - 4'(generate_go && !early);
 
+      // the late head load and pop only choose between counts formed ahead
       if (queue_write_enable) queue_write <= queue_write + 3'd1;
-      if (head_take) queue_read <= queue_read + 3'd1;
-      queue_count <= queue_count + 4'(queue_write_enable) - 4'(head_take);
-      if (head_load) head_valid <= queue_count != 4'd0 || bound_valid;
-      bounds_load <= bounds_load + 4'(generate_go) - 4'(head_pop);
+      if (head_load) queue_read <= queue_read + 3'(queue_ready);
+      queue_count <= head_load ? queue_count + 4'(queue_write_enable) - 4'(queue_ready)
+                               : queue_count + 4'(queue_write_enable);
+      if (head_load) head_valid <= queue_ready;
+      bounds_load <= head_pop ? bounds_load + 4'(generate_go) - 4'd1 : bounds_load + 4'(generate_go);
     end
   end
 
@@ -329,7 +331,7 @@ module front_crossings (
                    || (phase == WAIT_FIRST && empty && covered_all && pair_space);
   assign head_free = !head_valid || (phase == ASSIGN && head_end && pair_space);
   assign head_load = head_free || |load_term;
-  assign head_take = head_load && (queue_count != 4'd0 || bound_valid);
+  assign queue_ready = queue_count != 4'd0 || bound_valid;
   assign head_pop = pair_out || (phase == ASSIGN && head_valid && head_end && pair_space);
 
   // a pair's successor is known when the next bounds wait behind the head

@@ -241,7 +241,8 @@ module front_emit (
   assign ui_valid = out_valid ? out_lanes : 2'b00;
 
   // room for every pair already inside the loop and this unit, kept as a
-  // register beside the count, because the loop takes its pairs on it
+  // register beside the count and formed from the count alone, because the
+  // loop takes its pairs on it and push comes late
   logic [4:0] count_next;
 
   assign count_next = push ? count + 5'd1 - 5'(pop) : count - 5'(pop);
@@ -263,7 +264,7 @@ module front_emit (
       if (push) write_pointer <= write_pointer + 4'd1;
       if (pop) read_pointer <= read_pointer + 4'd1;
       count <= count_next;
-      result_space <= count_next < 5'd8;
+      result_space <= push && !pop ? count < 5'd7 : !push && pop ? count < 5'd9 : count < 5'd8;
       if (ui_ready && ui_last) ui_done <= 1'b1;
     end
   end

@@ -1,0 +1,161 @@
+`timescale 1ns / 1ps
+
+module tb_record_time;
+  import sda_regs_pkg::*;
+
+  logic clk = 1'b0;
+  logic rst = 1'b1;
+
+  always #5.5 clk = ~clk;
+
+  // device under test
+  logic        full_valid, full_buffer, full_take, release_buffer;
+  logic [31:0] full_record;
+  logic [47:0] full_start_time;
+  logic [4:0]  full_flags;
+  logic [11:0] full_blocks;
+  logic        rd_en, rd_buffer;
+  logic [11:0] rd_addr;
+  logic [63:0] rd_data;
+  logic        bus_req, bus_we, reg_ack, reg_err;
+  logic [31:0] bus_addr, bus_wdata, reg_rdata;
+
+  engine dut (.*);
+
+  // both record buffers hold the same signal
+  logic [63:0] record_memory [3072];
+
+  always_ff @(posedge clk) begin
+    if (rd_en) rd_data <= record_memory[rd_addr];
+  end
+
+  // UI period in 2^-16 sample and the number of records, from plusargs
+  int unsigned period;
+  int          records, limit;
+  real         ui;
+
+  initial begin
+    if (!$value$plusargs("period=%d", period)) period = 32'h3FAE8;
+    if (!$value$plusargs("records=%d", records)) records = 4;
+    if (!$value$plusargs("limit=%d", limit)) limit = 3216;
+    ui = real'(period) / 65536.0;
+    for (int b = 0; b < 3072; b++) begin
+      for (int s = 0; s < 8; s++) begin
+        real    angle;
+        integer code;
+        angle = 3.14159265358979 * (real'(8 * b + s) + 0.3) / ui;
+        code = $rtoi(100.0 * $sin(angle));
+        record_memory[b][8 * s +: 8] = 8'(code) ^ 8'h80;
+      end
+    end
+  end
+
+  task automatic bus_access(input logic write, input logic [31:0] address, input logic [31:0] data,
+                            output logic [31:0] value);
+    @(negedge clk);
+    bus_req = 1'b1;
+    bus_we = write;
+    bus_addr = address;
+    bus_wdata = data;
+    @(negedge clk);
+    bus_req = 1'b0;
+    while (!reg_ack) @(negedge clk);
+    if (reg_err) begin
+      $display("FAIL bus error at %08x", address);
+      $finish;
+    end
+    value = reg_rdata;
+  endtask
+
+  // records are offered back to back, each as soon as the last one is freed
+  int cycle = 0;
+  int take_cycle [64];
+  int free_cycle [64];
+  int taken = 0;
+  int freed = 0;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (full_take) begin
+      take_cycle[taken] <= cycle;
+      taken <= taken + 1;
+    end
+    if (release_buffer) begin
+      free_cycle[freed] <= cycle;
+      freed <= freed + 1;
+    end
+  end
+
+  logic offer;
+
+  assign full_valid = offer && taken == freed && taken < records;
+
+  // a chunk of the sweep holds the engine from its start until it is idle
+  // again; the first chunk after the reset also waits for the eyes to clear
+  int   chunk_began = 0;
+  int   chunk_longest = 0;
+  int   chunks = 0;
+  logic in_chunk = 1'b0;
+
+  always @(posedge clk) begin
+    if (dut.chunk_start) begin
+      in_chunk <= 1'b1;
+      chunk_began <= cycle;
+    end else if (in_chunk && dut.state == 3'd0) begin
+      in_chunk <= 1'b0;
+      chunks <= chunks + 1;
+      if (chunks != 0 && cycle - chunk_began > chunk_longest) chunk_longest <= cycle - chunk_began;
+    end
+  end
+  assign full_buffer = taken[0];
+  assign full_record = 32'(taken);
+  assign full_start_time = 48'(taken) * 48'd40000;
+  assign full_flags = 5'd0;
+  assign full_blocks = 12'd3072;
+
+  initial begin
+    logic [31:0] value;
+    int          failed, uis, emitted, cycles, overhead, generation;
+    bus_req = 1'b0;
+    bus_we = 1'b0;
+    bus_addr = '0;
+    bus_wdata = '0;
+    repeat (4) @(negedge clk);
+    rst = 1'b0;
+
+    // the new period takes effect at the first record after the closing sweep
+    offer = 1'b0;
+    bus_access(1'b1, CHANNEL_A_BASE + CH_UI_PERIOD, period, value);
+    bus_access(1'b1, CHANNEL_A_BASE + CH_COMMIT, 32'd1, value);
+    do bus_access(1'b0, CHANNEL_A_BASE + CH_ENGINE_STATUS, 32'd0, value);
+    while (value[1:0] != 2'd2);
+    offer = 1'b1;
+    $display("sweep chunks after the first hold the engine for at most %0d cycles", chunk_longest);
+
+    failed = 0;
+    for (int r = 0; r < records; r++) begin
+      while (freed <= r) @(negedge clk);
+      bus_access(1'b0, CHANNEL_A_BASE + RECLOG_DATA_OFFSET + 32'd16, 32'd0, value);
+      emitted = int'(value[31:16]);
+      uis = int'(value[15:0]);
+      bus_access(1'b0, CHANNEL_A_BASE + RECLOG_DATA_OFFSET + 32'd8, 32'd0, value);
+      generation = int'(value[31:16]);
+      bus_access(1'b1, CHANNEL_A_BASE + CH_RECLOG_POP, 32'd1, value);
+      cycles = free_cycle[r] - take_cycle[r] + 1;
+      overhead = cycles - (uis > 6144 ? (uis + 1) / 2 : 3072);
+      $display("record %0d: generation %0d, %0d uis, %0d emitted, %0d cycles from take to free, %0d above max(L / 8, U / 2)",
+               r, generation, uis, emitted, cycles, overhead);
+      if (generation != 1 || cycles > limit || overhead > 128) failed++;
+    end
+    if (failed != 0) $display("FAIL record time above %0d cycles, overhead above 128 cycles or old settings", limit);
+    else $display("PASS record time");
+    $finish;
+  end
+
+  initial begin
+    #20ms;
+    $display("FAIL time limit");
+    $finish;
+  end
+
+endmodule

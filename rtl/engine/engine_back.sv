@@ -56,11 +56,11 @@ module engine_back (
 
   // record setup
   logic               setup_busy, setup_done;
-  logic [2:0]         setup_step;
+  logic [3:0]         setup_step;
   logic [29:0]        scaled [4];
   logic [1:0]         rank [4];
   logic [1:0]         phase_rank [4];
-  logic [5:0]         setup_phase [4];
+  logic [5:0]         sorted_phase [4], setup_phase [4];
   logic signed [24:0] sorted_offset [4];
   logic [1:0]         eye_rank [3];
   logic [1:0]         decision_position;
@@ -76,20 +76,27 @@ module engine_back (
       end
     end
     for (int i = 0; i < 3; i++) eye_rank[i] = phase_rank[i] - 2'(phase_rank[3] < phase_rank[i]);
+    for (int k = 0; k < 4; k++) begin
+      sorted_phase[k] = phase[0];
+      for (int i = 1; i < 4; i++) if (phase_rank[i] == 2'(k)) sorted_phase[k] = phase[i];
+    end
   end
 
+  // The phases are held at the start and ranked in the first step, sorted in
+  // the second, and shifted out from the top in the six after it, so that
+  // neither the sort nor a bit select sits in front of the adders.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       setup_busy <= 1'b0;
       setup_done <= 1'b0;
-      setup_step <= 3'd0;
+      setup_step <= 4'd0;
     end else if (start) begin
       setup_busy <= 1'b1;
       setup_done <= 1'b0;
-      setup_step <= 3'd0;
+      setup_step <= 4'd0;
     end else if (setup_busy) begin
-      setup_step <= setup_step + 3'd1;
-      if (setup_step == 3'd6) begin
+      setup_step <= setup_step + 4'd1;
+      if (setup_step == 4'd8) begin
         setup_busy <= 1'b0;
         setup_done <= 1'b1;
       end
@@ -97,33 +104,28 @@ module engine_back (
   end
 
   always_ff @(posedge clk) begin
-    // The offsets are formed in phase order of the inputs and sorted at the
-    // last step, so that the ranks have the setup steps to settle and no sort
-    // sits in front of the adders. The phases are shifted out from the top.
     if (start) begin
+      for (int k = 0; k < 4; k++) phase[k] <= phase_in[k];
+    end
+    for (int k = 0; k < 4; k++) phase_rank[k] <= rank[k];
+
+    if (setup_busy && setup_step == 4'd1) begin
       for (int k = 0; k < 4; k++) begin
         scaled[k] <= 30'd0;
-        phase[k] <= phase_in[k];
-        setup_phase[k] <= phase_in[k];
+        setup_phase[k] <= sorted_phase[k];
       end
-    end else if (setup_busy && setup_step != 3'd6) begin
+    end else if (setup_busy && setup_step >= 4'd2 && setup_step <= 4'd7) begin
       for (int k = 0; k < 4; k++) begin
         scaled[k] <= {scaled[k][28:0], 1'b0} + (setup_phase[k][5] ? {6'd0, ui_period} : 30'd0);
         setup_phase[k] <= {setup_phase[k][4:0], 1'b0};
       end
     end
-    for (int k = 0; k < 4; k++) phase_rank[k] <= rank[k];
 
     // the offsets are sorted by phase, so that the instants of a ui reach the
     // lanes in time order, and kept one sample short, so that tau plus an
     // offset gives the first tap
-    if (setup_busy && setup_step == 3'd6) begin
-      for (int k = 0; k < 4; k++) begin
-        logic [23:0] picked;
-        picked = '0;
-        for (int i = 0; i < 4; i++) if (phase_rank[i] == 2'(k)) picked = picked | scaled[i][29:6];
-        sorted_offset[k] <= $signed({1'b0, picked}) - 25'sh0010000;
-      end
+    if (setup_busy && setup_step == 4'd8) begin
+      for (int k = 0; k < 4; k++) sorted_offset[k] <= $signed({1'b0, scaled[k][29:6]}) - 25'sh0010000;
       decision_position <= phase_rank[3];
       for (int k = 0; k < 3; k++) rank_moved[k] <= phase_rank[3] <= 2'(k);
       quarter_used <= 4'b0000;

@@ -81,27 +81,22 @@ module engine_front (
     read_last <= read_pointer == record_blocks - 12'd1;
   end
 
-  // blocks to the back, through a register stage at the port
+  // blocks to the back; the port registers load straight from the slots
   logic [75:0] block_slots [4];
   logic [1:0]  block_write, block_read;
-  logic        block_pop, block_accepted;
+  logic        block_pop;
 
-  assign block_pop = block_count != 3'd0 && block_accepted;
-
-  skid_buffer #(.WIDTH(76)) u_block_out (
-    .clk, .rst,
-    .flush(start),
-    .hold(1'b0),
-    .in_valid(block_count != 3'd0),
-    .in_ready(block_accepted),
-    .in_data(block_slots[block_read]),
-    .out_valid(block_valid),
-    .out_ready(block_ready),
-    .out_data({block_index, block_data})
-  );
+  assign block_pop = block_count != 3'd0 && (!block_valid || block_ready);
 
   always_ff @(posedge clk) begin
     if (read_valid) block_slots[block_write] <= {read_index, rd_data};
+    if (block_pop) {block_index, block_data} <= block_slots[block_read];
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) block_valid <= 1'b0;
+    else if (start) block_valid <= 1'b0;
+    else if (!block_valid || block_ready) block_valid <= block_count != 3'd0;
   end
 
   always_ff @(posedge clk or posedge rst) begin

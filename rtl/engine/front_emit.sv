@@ -213,29 +213,27 @@ module front_emit (
   logic [BEAT-1:0]    beats [DEPTH];
   logic [3:0]         write_pointer, read_pointer;
   logic [4:0]         count;
-  logic               pop, accepted;
+  logic               pop;
 
   always_ff @(posedge clk) begin
     if (push) beats[write_pointer] <= {push_last, push_lanes, held_tau, held_index};
   end
 
-  assign pop = count != 5'd0 && accepted;
-
-  // the port is driven from registers
+  // the port registers load straight from the queue
   logic               out_valid, out_last;
   logic [1:0]         out_lanes;
 
-  skid_buffer #(.WIDTH(BEAT)) u_out (
-    .clk, .rst,
-    .flush(start),
-    .hold(1'b0),
-    .in_valid(count != 5'd0),
-    .in_ready(accepted),
-    .in_data(beats[read_pointer]),
-    .out_valid,
-    .out_ready(ui_ready),
-    .out_data({out_last, out_lanes, ui_tau, ui_index})
-  );
+  assign pop = count != 5'd0 && (!out_valid || ui_ready);
+
+  always_ff @(posedge clk) begin
+    if (pop) {out_last, out_lanes, ui_tau, ui_index} <= beats[read_pointer];
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) out_valid <= 1'b0;
+    else if (start) out_valid <= 1'b0;
+    else if (!out_valid || ui_ready) out_valid <= count != 5'd0;
+  end
 
   assign ui_last = out_valid && out_last;
   assign ui_valid = out_valid ? out_lanes : 2'b00;

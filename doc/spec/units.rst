@@ -67,6 +67,16 @@ earlier UI, written below as ``name [2]``.
     output logic signed [17:0] cross_error [2]  // e(k)
 
 ``ui_last`` is also raised, with ``ui_valid = 0``, for a record that emits no UI.
+``rd_en`` is high in every cycle of a record, and the front takes the data of
+its own requests only. The front settings must hold from ``start`` until
+``done``, because the front's record constants follow them in every cycle.
+
+Every port between the units, and between the units and the record control of
+``engine``, starts and ends at a flip-flop. The front drives ``block_valid``,
+``block_data``, ``block_index`` and the UI stream from registers loaded straight
+from its queues, and the back takes both streams into skid buffers whose ready
+is the empty flag of a spare word. A ready may therefore stay high for the one
+transfer that the spare word takes after the receiver has stalled.
 
 Engine back
 -----------

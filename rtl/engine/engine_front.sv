@@ -52,12 +52,16 @@ module engine_front (
   logic [2:0]  block_count;
   logic [3:0]  edge_inflight;
   logic [6:0]  crossing_level;
-  logic        block_space, crossing_space;
+  logic        block_space, crossing_space, read_request;
   logic        edge_out_valid;
 
+  // The buffer is read in every cycle of a record, so that its read enable
+  // comes from a register. A block is taken only for a request of the cycle
+  // before.
   assign block_space = 4'(block_count) + 4'(read_valid) < 4'd4;
   assign crossing_space = 8'(crossing_level) + {2'd0, edge_inflight, 2'd0} + 8'd4 <= 8'd64;
-  assign rd_en = running && read_pointer != record_blocks && block_space && crossing_space;
+  assign read_request = running && read_pointer != record_blocks && block_space && crossing_space;
+  assign rd_en = running;
   assign rd_addr = read_pointer;
 
   always_ff @(posedge clk or posedge rst) begin
@@ -70,9 +74,9 @@ module engine_front (
       read_valid <= 1'b0;
       edge_inflight <= '0;
     end else begin
-      if (rd_en) read_pointer <= read_pointer + 12'd1;
-      read_valid <= rd_en;
-      edge_inflight <= edge_inflight + 4'(rd_en) - 4'(edge_out_valid);
+      if (read_request) read_pointer <= read_pointer + 12'd1;
+      read_valid <= read_request;
+      edge_inflight <= edge_inflight + 4'(read_request) - 4'(edge_out_valid);
     end
   end
 

@@ -52,12 +52,16 @@ module engine_front (
   logic [2:0]  block_count;
   logic [3:0]  edge_inflight;
   logic [6:0]  crossing_level;
-  logic        block_space, crossing_space;
+  logic        block_space, crossing_space, read_request;
   logic        edge_out_valid;
 
+  // The buffer is read in every cycle of a record, so that its read enable
+  // comes from a register. A block is taken only for a request of the cycle
+  // before.
   assign block_space = 4'(block_count) + 4'(read_valid) < 4'd4;
   assign crossing_space = 8'(crossing_level) + {2'd0, edge_inflight, 2'd0} + 8'd4 <= 8'd64;
-  assign rd_en = running && read_pointer != record_blocks && block_space && crossing_space;
+  assign read_request = running && read_pointer != record_blocks && block_space && crossing_space;
+  assign rd_en = running;
   assign rd_addr = read_pointer;
 
   always_ff @(posedge clk or posedge rst) begin
@@ -70,9 +74,9 @@ module engine_front (
       read_valid <= 1'b0;
       edge_inflight <= '0;
     end else begin
-      if (rd_en) read_pointer <= read_pointer + 12'd1;
-      read_valid <= rd_en;
-      edge_inflight <= edge_inflight + 4'(rd_en) - 4'(edge_out_valid);
+      if (read_request) read_pointer <= read_pointer + 12'd1;
+      read_valid <= read_request;
+      edge_inflight <= edge_inflight + 4'(read_request) - 4'(edge_out_valid);
     end
   end
 
@@ -81,27 +85,22 @@ module engine_front (
     read_last <= read_pointer == record_blocks - 12'd1;
   end
 
-  // blocks to the back, through a register stage at the port
+  // blocks to the back; the port registers load straight from the slots
   logic [75:0] block_slots [4];
   logic [1:0]  block_write, block_read;
-  logic        block_pop, block_accepted;
+  logic        block_pop;
 
-  assign block_pop = block_count != 3'd0 && block_accepted;
-
-  skid_buffer #(.WIDTH(76)) u_block_out (
-    .clk, .rst,
-    .flush(start),
-    .hold(1'b0),
-    .in_valid(block_count != 3'd0),
-    .in_ready(block_accepted),
-    .in_data(block_slots[block_read]),
-    .out_valid(block_valid),
-    .out_ready(block_ready),
-    .out_data({block_index, block_data})
-  );
+  assign block_pop = block_count != 3'd0 && (!block_valid || block_ready);
 
   always_ff @(posedge clk) begin
     if (read_valid) block_slots[block_write] <= {read_index, rd_data};
+    if (block_pop) {block_index, block_data} <= block_slots[block_read];
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) block_valid <= 1'b0;
+    else if (start) block_valid <= 1'b0;
+    else if (!block_valid || block_ready) block_valid <= block_count != 3'd0;
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -128,7 +127,7 @@ module engine_front (
   logic [3:0]       edge_rising;
 
   edge_finder u_edge (
-    .clk, .rst, .start,
+    .clk, .rst,
     .threshold(edge_threshold),
     .hysteresis(edge_hysteresis),
     .in_valid(read_valid),

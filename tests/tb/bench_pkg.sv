@@ -100,6 +100,7 @@ package tb_bench;
     int record_generation [2][int];
     bit record_binned [2][int];
     longint last_record [2] = '{-1, -1};
+    bit restart_expected [2] = '{0, 0};
     int records_checked [2] = '{0, 0};
     int records_skipped [2] = '{0, 0};
     int records_locked [2] = '{0, 0};
@@ -137,6 +138,12 @@ package tb_bench;
       where = $sformatf("channel %s record %0d", channel == 0 ? "A" : "B", record);
       checks++;
 
+      // a capture reset restarts the numbering at a time the log service can't know
+      if (restart_expected[channel] && record == 0) begin
+        restart_expected[channel] = 0;
+        last_record[channel] = -1;
+        new_exposures(channel);
+      end
       if (last_record[channel] >= 0 && longint'(record) != last_record[channel] + 1)
         fail($sformatf("%s follows record %0d, entries missing", where, last_record[channel]));
       last_record[channel] = longint'(record);
@@ -366,6 +373,10 @@ package tb_bench;
     function void restart_numbering(int channel);
       last_record[channel] = -1;
       new_exposures(channel);
+    endfunction
+
+    function void expect_restart(int channel);
+      restart_expected[channel] = 1;
     endfunction
   endclass
 

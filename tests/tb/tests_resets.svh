@@ -511,6 +511,7 @@
     old_epoch = host.epoch;
 
     // capture B stops, recovers and asks for a resync
+    bench.sb.expect_restart(CH_B);
     adc_b.stop_clock(200.0, 0);
     wait (dut.u_channel_b.u_capture.resync_sync.request === 1'b1);
     force dut.rst_control = 1'b1;
@@ -550,7 +551,7 @@
     bench.check(value[4:3] == 2'b11, $sformatf("channels not synchronized after the resync request crossed the reset, STATUS %h", value));
     bench.check(synth.syncs == syncs + 1, $sformatf("%0d SYNC commands after the control reset, expected 1", synth.syncs - syncs));
     bench.drain_both();
-    bench.sb.restart_numbering(CH_B);
+    bench.check(!bench.sb.restart_expected[CH_B], "no record 0 of channel B after its capture restarted");
     bench.run_records(3, 3, 300000.0);
     bench.check(bench.invalid_records[CH_A] == invalid_a, "channel A lost records across the control reset");
     bench.expect_counter(CH_A, CH_RECLOG_DROPPED, 0, "RECLOG_DROPPED");

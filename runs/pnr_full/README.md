@@ -356,3 +356,71 @@ Info:     iter=10 wires=1267880 overused=11029 overuse=11247 archfail=NA
 
 So the routed timing and the crossing check of the trigger handshakes were not obtained.
 Whether another seed or a longer run routes this netlist was not tried.
+
+## Run 15: half regions that the placers accept, `make release` at f7f6b62
+
+`flow/floorplan.py` had constrained every cell whose name starts with `u_channel_a.` or
+`u_channel_b.` to its half (runs 2, 3 and 9). Counting the packed cells showed why the
+placers refused it. The packer splits every CCU2C into two logic cells named
+`$nextpnr_CCU2C_<n>$CCU2_COMB0` and `COMB1`, so about 10,000 carry cells had no channel in
+their name and stayed free, while the flip-flops that share their slices and the rest of
+their chains were held in a half. A cluster with part of its cells in a region and part free
+has no legal place at most of the sites that the legaliser tries:
+
+```
+floorplan (by name):  a 25,684 logic cells, b 25,774, without a channel 8,823 carry halves
+                      and 1,197 voted to a channel by their nets
+```
+
+`flow/partition.py` now sorts every placeable cell. A cell takes its group from its name;
+one without a usable name takes the group of most of its neighbours on nets of at most 32
+users; the halves of a carry cell, a carry chain, and a flip-flop fed by a lone logic output
+are joined into one cluster, which goes whole to the group of most of its members. With this
+both placers legalise the half regions in minutes (heap placer 257 s, static placer 311 s
+on the netlist of run 14), where before the heap placer failed and the static placer had
+not finished after 40 minutes.
+
+On the netlist of run 14, halves that meet at column 63/64 did not route on seed 1 (static
+or heap placer; lowest overuse about 2,050 and 8,670). Halves that share a band of 16
+columns (columns 0 to 71 and 56 to 126) routed on seed 2 with both capture clocks met for
+the first time (cap_a 129.68 MHz, cap_b 128.27 MHz), while seed 1 turned upwards after 1,754
+overused wires. The congestion map of seed 1 put the overuse in channel A's engine back
+beside the band, on the equalizer products and the resampler lanes as before.
+
+Run 15 then placed the merged design of commit f7f6b62 (engine long paths registered, the
+triggers in, 42,786 LUT4 and 43,015 flip-flops, 6,300 flip-flops more than run 14) with that
+floorplan on four seeds. The placement estimates of the engine rose (65.78, 55.77, 79.88 and
+85.70 MHz) but no seed routed: the lowest overuse was 1,777 (seed 3, iteration 22) and
+2,580 (seed 4, iteration 21), and every seed was rising when it was stopped.
+
+## Run 16: capture boxes, and routing comparisons on the netlist of run 15
+
+The same netlist was placed four ways on one core each, with `--router2-heatmap`:
+
+| Variant | Seed | Routed | clk_engine | cap_a | cap_b | clk_eth_rx |
+|---|---|---|---|---|---|---|
+| no floorplan | 1 | no, 1,970 overused at iteration 30, 10,485 at 49 | (82.29 placed) | (94.53) | (99.98) | (99.45) |
+| halves, band 16 columns, capture boxes | 1 | yes, 57 iterations | 72.67 | 113.05 | 105.25 | 137.99 |
+| same | 2 | yes, 97 iterations | 69.42 | 123.89 | 124.42 | 145.01 |
+| halves, band 32 columns, capture boxes | 1 | yes, 57 iterations | 85.51 | 99.12 | 111.66 | 145.92 |
+
+Targets: clk_engine 90 MHz, cap_a, cap_b and clk_eth_rx 125 MHz. No hold violation was
+reported. The capture boxes hold each capture and its record buffers against its ADC's pins
+(columns 0 to 22 or 102 to 126, rows 40 to 95, which hold 27 block RAM sites in EBR rows 46,
+70 and 82 for the 24 of the buffers); they are groups of their own in the partition, so no
+cluster straddles a box. Without a floorplan the two engines overlap in the middle of the
+device, where the map of the unplaced run put the overuse (columns 40 to 80, rows 8 to 32).
+
+The engine's worst path in the band-32 run is now the phase tracker's recursion (2.74 ns of
+logic and 8.95 ns of routing through the lambda read and its carry chain). The capture
+clocks miss on paths from the target side of their register bridges, which the partition
+still put with the control unit by name, and on the alignment state into the trigger and
+record logic. In the band-16 runs the engine missed on the register read, from an engine
+register into `u_control.engine_bridge`: synthesis had named the engine's read logic and
+output registers after the bridge's net, so the partition placed them with the control unit.
+
+Fixes for run 17: the bridges' target sides join the capture groups, and a cell named after
+a net outside the channels is placed by its neighbours unless its source line lies outside
+the channel units too. `placement_run16.png` shows the band-32 run: channel A blue, channel
+B orange, capture boxes in deeper shades, host and control green (row 0 at the top, where
+the RGMII pins are).

@@ -13,18 +13,25 @@ need.
 At 250 Mb/s + 0.5 % a record holds 24,576 / 4 x 1.005 = 6,175 UIs. Two UIs per
 cycle take 3,088 cycles, and the per-record overhead (fill, drain, settings,
 record log) is at most 128 cycles, so a record takes at most 3,216 cycles and
-leaves at least 384 idle cycles in every record period. The trigger holdoff
-of 40,000 samples keeps that margin at any trigger rate.
+leaves at least 384 idle cycles in every record period. The design takes
+3,168 cycles (Record processing), which leaves 432. The trigger holdoff of
+40,000 samples keeps that margin at any trigger rate.
 
-A sweep is 32 chunks of 128 cycles. An idle gap of 384 cycles holds at least
-three chunks, so a sweep completes within 11 records, far inside the exposure
-of N = 768 records.
+A sweep is 32 chunks, each holding the engine for 137 cycles. A chunk starts
+whenever the engine is idle and no record waits, and delays a record that
+arrives meanwhile by at most 137 cycles, which 3,216 + 137 = 3,353 cycles
+still fit into a record period. The 384 idle cycles of every record period
+therefore run at least 384 / 137 = 2.8 chunks on average, and the 4,384 cycles
+of a sweep complete within 12 records, far inside the exposure of N = 768
+records.
 
 A sweep of both channels is 2 x 16,384 words of 4 bytes, 128 KB, every 768
 records or 30.72 ms, which is 34 Mb/s. A read datagram carries 360 words. Each
 word crosses from the engine domain to the control domain through the bridge
-handshake in about 10 control cycles (200 ns), so one datagram takes about
-72 µs of bus time and the transport can return about 160 Mb/s of store data.
+handshake in about 11 control cycles (222 ns: about 10 cycles for the
+handshake and 2 engine cycles of registers on the store read path), so one
+datagram takes about 80 µs of bus time and the transport can return about
+144 Mb/s of store data.
 
 Memories
 --------

@@ -41,9 +41,14 @@ A bridge carries one transfer at a time by a four-phase handshake. The
 control side holds the request fields in registers while its request is
 raised. The target side issues a one-cycle ``reg_req`` with the fields when
 it sees the request, and holds ``reg_rdata`` and ``reg_err`` from the slave's
-``reg_ack`` until the request falls. With the slaves of the capture and
-engine domains a transfer takes 8 to 10 control cycles from ``bus_req`` to
-``bus_ack``.
+``reg_ack`` until the request falls. With the slave of the capture domain a
+transfer takes 8 to 10 control cycles from ``bus_req`` to ``bus_ack``. The
+engine slave decodes a request in the cycle after it takes it and registers
+the read data of its memories at both ends. It answers registers and chunk
+headers three engine cycles after its ``reg_req``, record log words four,
+timestamps five and store words six (33 to 67 ns), so its transfers take 8 to
+12 control cycles. That range is computed from these answer times and the
+handshake, and was not measured.
 
 =====================================================  ================================================
 Case                                                   Outcome

@@ -31,10 +31,13 @@ The sweep reads and clears every bin. The value of bin (q, a) is the sum of its
 even and odd cells, 19 bits wide. If either cell is saturated the stored value
 is 2^19 - 1, which marks the bin saturated. The sweep works in 32 chunks of 512
 bins in a fixed order: chunk c covers eye ``c >> 4`` (0 raw, 1 equalized) and
-the time bins q with ``q & 15 = c & 15``, all amplitudes. A chunk takes 128
-cycles (four bins a cycle, one from each quarter). A chunk is started only while
-no record is being processed, and once started it completes, so a waiting
-record is delayed by at most 128 cycles.
+the time bins q with ``q & 15 = c & 15``, all amplitudes. A chunk reads its
+bins in 128 cycles (four bins a cycle, one from each quarter) and holds the
+engine for 137 cycles from its start until the engine is idle again, with the
+read and sum stages of the sweep and the registers at both ends of the chunk
+request and its completion. A chunk is started only while no record is being
+processed, and once started it completes, so a waiting record is delayed by at
+most 137 cycles.
 
 Hits keep being added to chunks not yet swept while a sweep runs. Each chunk
 therefore has its own exposure, and its header gives the first and last record

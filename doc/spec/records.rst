@@ -38,6 +38,16 @@ therefore takes ``max(L / 8, U / 2)`` cycles plus a fixed overhead of at most
 250 Mb/s + 0.5 % a full record is 6,175 UIs and takes at most 3,088 + 128 =
 3,216 cycles of the 3,600 in a record period at 25,000 records/s.
 
+The overhead is the latency from the first block read to the last eye hit and
+the record control around it: the cycles that take the buffer and start the
+units, the registers at both ends of every port between the units (two more
+cycles on the block and UI streams than a direct connection), the tail of the
+equalizer and the eyes, and the 16 cycles of the record log entry. The engine
+record-time bench measures 3,168 cycles from taking the buffer to freeing it
+for a full record of 6,174 UIs at 250 Mb/s + 0.5 %, which is 81 cycles above
+``U / 2``, and 77 cycles above ``L / 8`` at 25 Mb/s (commit 5162272; 77 and
+73 cycles at commit 5c3f179, before the port registers).
+
 Record log
 ----------
 

@@ -235,6 +235,15 @@ module front_crossings (
 
   assign generate_go = phase == ASSIGN && 4'(bounds_load) < 4'd8 && (early || base_count != 4'd0);
 
+  // Both counts are kept, because synthesis would otherwise share one adder
+  // behind the select and put the late head load in front of it.
+  (* keep *) logic [3:0] queue_kept, queue_taken, bounds_kept, bounds_popped;
+
+  assign queue_kept = queue_count + 4'(queue_write_enable);
+  assign queue_taken = queue_count + 4'(queue_write_enable) - 4'(queue_ready);
+  assign bounds_kept = bounds_load + 4'(generate_go);
+  assign bounds_popped = bounds_load + 4'(generate_go) - 4'd1;
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       bound_valid <= 1'b0;
@@ -268,10 +277,9 @@ module front_crossings (
       // the late head load and pop only choose between counts formed ahead
       if (queue_write_enable) queue_write <= queue_write + 3'd1;
       if (head_load) queue_read <= queue_read + 3'(queue_ready);
-      queue_count <= head_load ? queue_count + 4'(queue_write_enable) - 4'(queue_ready)
-                               : queue_count + 4'(queue_write_enable);
+      queue_count <= head_load ? queue_taken : queue_kept;
       if (head_load) head_valid <= queue_ready;
-      bounds_load <= head_pop ? bounds_load + 4'(generate_go) - 4'd1 : bounds_load + 4'(generate_go);
+      bounds_load <= head_pop ? bounds_popped : bounds_kept;
     end
   end
 

@@ -251,30 +251,33 @@ module front_crossings (
       base_count <= '0;
       base_read <= '0;
       base_write <= '0;
-      queue_count <= '0;
-      queue_read <= '0;
-      queue_write <= '0;
-      head_valid <= 1'b0;
-      bounds_load <= '0;
     end else if (start) begin
       bound_valid <= 1'b0;
       next_pair <= '0;
       base_count <= '0;
       base_read <= '0;
       base_write <= '0;
-      queue_count <= '0;
-      queue_read <= '0;
-      queue_write <= '0;
-      head_valid <= 1'b0;
-      bounds_load <= '0;
     end else begin
       bound_valid <= generate_go;
       if (generate_go) next_pair <= next_pair + 16'd1;
       if (base_valid) base_write <= base_write + 4'd1;
       if (generate_go && !early) base_read <= base_read + 4'd1;
       base_count <= base_count + 4'(base_valid) - 4'(generate_go && !early);
+    end
+  end
 
-      // the late head load and pop only choose between counts formed ahead
+  // The head and its queue act only while the phase is ASSIGN, which a reset
+  // leaves, so the start alone clears them. Without the reset the start
+  // becomes the registers' own synchronous clear, and the late head load and
+  // pop only choose between counts formed ahead.
+  always_ff @(posedge clk) begin
+    if (start) begin
+      queue_count <= '0;
+      queue_read <= '0;
+      queue_write <= '0;
+      head_valid <= 1'b0;
+      bounds_load <= '0;
+    end else begin
       if (queue_write_enable) queue_write <= queue_write + 3'd1;
       if (head_load) queue_read <= queue_read + 3'(queue_ready);
       queue_count <= head_load ? queue_taken : queue_kept;

@@ -235,6 +235,15 @@ module front_crossings (
 
   assign generate_go = phase == ASSIGN && 4'(bounds_load) < 4'd8 && (early || base_count != 4'd0);
 
+  // Both counts are kept, because synthesis would otherwise share one adder
+  // behind the select and put the late head load in front of it.
+  (* keep *) logic [3:0] queue_kept, queue_taken, bounds_kept, bounds_popped;
+
+  assign queue_kept = queue_count + 4'(queue_write_enable);
+  assign queue_taken = queue_count + 4'(queue_write_enable) - 4'(queue_ready);
+  assign bounds_kept = bounds_load + 4'(generate_go);
+  assign bounds_popped = bounds_load + 4'(generate_go) - 4'd1;
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       bound_valid <= 1'b0;
@@ -242,36 +251,38 @@ module front_crossings (
       base_count <= '0;
       base_read <= '0;
       base_write <= '0;
-      queue_count <= '0;
-      queue_read <= '0;
-      queue_write <= '0;
-      head_valid <= 1'b0;
-      bounds_load <= '0;
     end else if (start) begin
       bound_valid <= 1'b0;
       next_pair <= '0;
       base_count <= '0;
       base_read <= '0;
       base_write <= '0;
-      queue_count <= '0;
-      queue_read <= '0;
-      queue_write <= '0;
-      head_valid <= 1'b0;
-      bounds_load <= '0;
     end else begin
       bound_valid <= generate_go;
       if (generate_go) next_pair <= next_pair + 16'd1;
       if (base_valid) base_write <= base_write + 4'd1;
       if (generate_go && !early) base_read <= base_read + 4'd1;
       base_count <= base_count + 4'(base_valid) - 4'(generate_go && !early);
+    end
+  end
 
-      // the late head load and pop only choose between counts formed ahead
+  // The head and its queue act only while the phase is ASSIGN, which a reset
+  // leaves, so the start alone clears them. Without the reset the start
+  // becomes the registers' own synchronous clear, and the late head load and
+  // pop only choose between counts formed ahead.
+  always_ff @(posedge clk) begin
+    if (start) begin
+      queue_count <= '0;
+      queue_read <= '0;
+      queue_write <= '0;
+      head_valid <= 1'b0;
+      bounds_load <= '0;
+    end else begin
       if (queue_write_enable) queue_write <= queue_write + 3'd1;
       if (head_load) queue_read <= queue_read + 3'(queue_ready);
-      queue_count <= head_load ? queue_count + 4'(queue_write_enable) - 4'(queue_ready)
-                               : queue_count + 4'(queue_write_enable);
+      queue_count <= head_load ? queue_taken : queue_kept;
       if (head_load) head_valid <= queue_ready;
-      bounds_load <= head_pop ? bounds_load + 4'(generate_go) - 4'd1 : bounds_load + 4'(generate_go);
+      bounds_load <= head_pop ? bounds_popped : bounds_kept;
     end
   end
 

@@ -424,3 +424,42 @@ a net outside the channels is placed by its neighbours unless its source line li
 the channel units too. `placement_run16.png` shows the band-32 run: channel A blue, channel
 B orange, capture boxes in deeper shades, host and control green (row 0 at the top, where
 the RGMII pins are).
+
+## Run 17: three seeds route, engine at 84 to 87 MHz, `make release` at 7779e1f
+
+The netlist of commit 7779e1f (triggers, the self-timed Ethernet reset, the engine's
+boundaries registered and its register reads as and-or terms: 42,615 LUT4, 7,730 CCU2C,
+43,673 flip-flops) was placed with the partition of commit a27d9bf, halves sharing 32
+columns (`FLOORPLAN_BAND=16`). Seeds 1, 2 and 3 routed (116, 69 and 62 iterations); seed 4
+reached 161 overused wires at iteration 41 and then rose to 9,361 by iteration 92, and was
+stopped. Two more runs with a band of 16 columns on seeds 1 and 2 routed as well.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Band 16, seed 1 | Band 16, seed 2 |
+|---|---|---|---|---|---|---|
+| clk_engine | 90 MHz | 87.22 | 84.20 | 86.47 | 85.03 | 86.58 |
+| cap_a | 125 MHz | 119.19 | 119.22 | 112.13 | 109.91 | 109.27 |
+| cap_b | 125 MHz | 106.35 | 126.09 | 122.62 | 111.21 | 129.08 |
+| clk_eth_rx | 125 MHz | 164.93 | 142.71 | 143.47 | 149.39 | 148.59 |
+| clk_eth_tx | 125 MHz | 138.24 | 154.42 | 154.75 | 140.21 | 149.45 |
+| clk_control | 50 MHz | 84.28 | 82.11 | 80.50 | 76.51 | 57.94 |
+
+`scripts/check_utilization.py` counted 64,848 logic cells (77.5 %), 43,673 flip-flops, 196
+DP16KD and 114 MULT18X18D. No hold violation was reported. The crossing check on seed 1
+passed with 2,487 crossing paths; the trigger times between the captures reach 2.42 ns
+against their 7 ns bound.
+
+The engine misses by 3 to 7 %, now on the phase tracker's own recursion (seed 1: the lambda
+head of channel A's loop, 2.96 ns of logic and 8.50 ns of routing; seed 3 `open_b`, 1.88 ns
+and 9.69 ns) and on the sweep's cell-valid fan-out into the eyes (seed 2, 1.24 ns and 10.64 ns).
+The capture clocks miss by 1 to 15 % on three kinds of path, each with about 7.5 ns of
+routing: the register read of capture from the bridge's address through the read multiplexer
+(seven levels), the record-start enable (`start_pending`), and, on seed 1, a path from the
+synchronized reset of one trigger handshake into the enable of the other's hold register,
+which crossed the device twice (the handshake cells were placed beside channel B, synthesis
+had merged the two handshakes' identical reset synchronizers, and their users sat beside
+channel A).
+
+Fixes for run 18: the trigger handshakes go into a box halfway between the captures, the
+capture boxes widen to 31 columns (a third of their logic used), and the crossing assignment
+of the loop is shortened again (commits 11c55dc and 6b0b85f). `placement_run17.png` shows
+seed 1.

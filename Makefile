@@ -5,13 +5,14 @@ BUILD := build
 STAGE := $(PYTHON) scripts/stage.py
 
 .PHONY: help ci regmap-check pinplan-check pinplan lint model-test tb synth pack pnr bit checks \
-        release ooc pin-probe flow-selftest faults faults-draw model clean \
+        release ooc pin-probe flow-selftest faults faults-draw model area clean \
         unit-capture unit-engine-front unit-engine-back unit-host unit-transport
 
 help:
 	@echo "make ci             the CI stages (see doc/flow.rst)"
 	@echo "make lint           Verilator, slang and Icarus on the whole RTL"
 	@echo "make synth          yosys synthesis of sda_top"
+	@echo "make area           per-unit logic from a hierarchical synthesis"
 	@echo "make pack           nextpnr packing for the device"
 	@echo "make pnr [SEED=n]   place and route one seed, then its checks"
 	@echo "make bit            bitstream of the committed seed"
@@ -95,6 +96,15 @@ pack: synth
 	$(PYTHON) scripts/check_pins.py --netlist $(NETLIST)
 	$(PYTHON) scripts/check_timing.py --pack $(BUILD)/pack/nextpnr.log
 	$(PYTHON) scripts/check_utilization.py --report $(BUILD)/pack/report.json
+
+# per-unit logic, with the hierarchy kept
+
+AREA := $(BUILD)/area
+
+area:
+	$(STAGE) $(AREA)/stamp --in flow/rtl_files.f --in scripts/unit_area.py --out $(AREA)/units.rst \
+	  -- env SYNTH_OPTIONS="$(SYNTH_OPTIONS)" $(PYTHON) scripts/unit_area.py $(AREA) --output $(AREA)/units.rst
+	cat $(AREA)/units.rst
 
 # place and route
 
@@ -184,4 +194,4 @@ flow-selftest: pin-probe
 	$(PYTHON) scripts/check_selftest.py
 
 clean:
-	rm -rf $(BUILD)/lint $(BUILD)/synth $(BUILD)/pack $(BUILD)/pnr $(BUILD)/ooc $(BUILD)/flow $(BUILD)/faults
+	rm -rf $(BUILD)/lint $(BUILD)/synth $(BUILD)/area $(BUILD)/pack $(BUILD)/pnr $(BUILD)/ooc $(BUILD)/flow $(BUILD)/faults

@@ -211,11 +211,13 @@ def table(units, other, whole, header):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("build", type=pathlib.Path, help="folder for the synthesis log and statistics")
+    parser.add_argument("build", type=pathlib.Path, nargs="?", help="folder for the synthesis log and statistics")
     parser.add_argument("--stat", type=pathlib.Path,
                         help="tabulate this statistics file instead of synthesizing, with the tree in tree.txt beside it")
     parser.add_argument("--output", type=pathlib.Path, help="table file, standard output when omitted")
     args = parser.parse_args()
+    if not args.build and not args.stat:
+        parser.error("give a build folder or --stat")
 
     try:
         options = shlex.split(os.environ.get("SYNTH_OPTIONS", ""))

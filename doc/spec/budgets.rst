@@ -46,8 +46,9 @@ total                                                       196
 
 The device has 208 EBR, 104 in each half. A channel needs 95, and the
 mask-test upgrade adds at most a tenth of the eye and timestamp stores, five
-EBR per channel, which brings the device to 206. Synthesis at commit 29dfd10
-uses the 196 EBR of the table.
+EBR per channel, which brings the device to 206. Hierarchical synthesis at
+commit 0454faa uses the 196 EBR of the table, with every memory in the unit and
+module that the table names.
 
 Multipliers
 -----------
@@ -57,34 +58,59 @@ the loop (A or A1, B, C or D, D and the K1 product for τ(b)), 24 in the
 resampler (eight lanes of three taps, because the fourth follows from the sum
 of 1024) and 24 in the FFE (eight lanes of three taps), 57 in all. The device
 has 156 MULT18X18D, 78 in each half, so each channel fits in its own half.
+Hierarchical synthesis at commit 0454faa maps exactly these products to
+MULT18X18D, 114 in the whole design.
 
 Logic
 -----
 
-The figures below are from hierarchical synthesis of the whole design
-(``read_slang --keep-hierarchy``, ``synth_ecp5 -nowidelut -noflatten``) at commit
-29dfd10. A LUT is a LUT4 or one half of a CCU2C or DPR16X4 cell.
+The figures below are from a hierarchical synthesis of the whole design with the
+options of the real flow (``make area``, ``read_slang --keep-hierarchy`` and
+``synth_ecp5 -noflatten`` with wide LUTs) at commit 0454faa. A LUT is a LUT4 or
+one half of a CCU2C or TRELLIS_DPR16X4 cell. PFUMX and L6MUX21 cells join the
+outputs of LUTs inside a slice, and are counted in the wide mux column and never
+as LUTs. The I/O, clock and configuration cells (IDDRX2F, IDDRX1F, ODDRX1F,
+ECLKSYNCB, CLKDIVF, EHXPLLL, USRMCLK and the MDIO tristate buffer) are not
+counted.
 
-========================================  ======  ============  =========
-Unit (one copy)                           LUT     Requirement   Copies
-========================================  ======  ============  =========
-capture                                   1,540   1,800         2
-buffer owner and record buffers           680     700           2
-engine front                              7,420   8,000         2
-engine back (resampler, FFE, DFE, eyes)   11,870  11,500        2
-engine record control and timestamps      3,460                 2
-host (MAC, IPv4, UDP, transport)          4,260   4,500         1
-control                                   1,840                 1
-whole design                              56,220  48,500
-whole design (nextpnr logic cells)        60,181
-========================================  ======  ============  =========
+A cell is counted in the innermost unit that contains it, so the record control
+is the engine without its front and back. The other row holds the cells outside
+every unit: ``clocks_resets``, ``timebase_compare``, the trigger handshakes and
+the glue logic of ``sda_top`` and ``channel``. Where the two copies of a unit
+differ, the entry gives channel A and channel B in that order.
+
+===============================================  ===============  =============  ======  ===  ====  ===========  ======
+Unit (one copy)                                  LUT              Wide mux       FF      EBR  MULT  Requirement  Copies
+===============================================  ===============  =============  ======  ===  ====  ===========  ======
+capture                                          2,794            487            1,727   0    0     1,800        2
+buffer owner and record buffers                  753              219            417     24   0     700          2
+engine front                                     8,143 / 7,954    1,211 / 1,058  4,057   2    9     8,000        2
+engine back (resampler, FFE, DFE, eyes)          13,894 / 13,794  3,207 / 3,105  10,194  54   48    11,500       2
+engine record control and timestamps             4,239 / 4,318    210 / 287      3,455   15   0                  2
+host (MAC, IPv4, UDP, transport)                 4,689            682            3,505   5    0     4,500        1
+control                                          2,205            482            1,595   1    0                  1
+other (clocks, resets, time-base compare, glue)  216              44             258     0    0                  1
+whole design                                     66,546           11,698         45,058  196  114   48,500
+===============================================  ===============  =============  ======  ===  ====  ===========  ======
 
 The requirement column is the requirements' estimate for the matching units,
 halved where it covers both copies, and the host row carries the whole estimate
 for Ethernet, register bus, framing and configuration. The engine back holds
-the eight resampler lanes (about 500 LUTs each), the instant scheduler, the
-equalizer and both eyes with their sweep and readout store. The record control
-holds the timestamp store, the record log, the settings and the engine's
-registers, which the estimate places with the eyes and the register bus. The
-whole design fills 72 % of the device's 83,640 logic cells against the 58 % that
-the requirements' estimate implies. This is listed as a known issue.
+the eight resampler lanes (512 LUTs each), the instant scheduler, the equalizer and both eyes
+with their sweep and readout store. The record control holds the timestamp
+store, the record log, the settings and the engine's registers, which the
+estimate places with the eyes and the register bus.
+
+The two channels have the same RTL apart from the register bases of the engine,
+yet synthesis maps some identical modules differently in the two copies. The
+edge finder takes 1,296 LUT4 in channel A and 1,109 in channel B, and the back
+scheduler 1,119 and 972. A difference of this size between the copies is
+therefore not a design difference.
+
+A hierarchical synthesis keeps every port, so no logic is shared or removed
+across a module boundary. The flat synthesis of ``make synth`` on the same RTL
+(commit 900a3a7) gives 59,139 LUTs (42,615 LUT4, 7,730 CCU2C, 532
+TRELLIS_DPR16X4), 4,977 wide muxes and 43,673 FF, which is 11 % fewer LUTs than
+the whole-design row. The logic cells that the whole design takes after placement
+are given in the full-size place-and-route run record. The whole design exceeds
+the requirements' estimate of 48,500 LUTs, which is listed as a known issue.

@@ -61,10 +61,12 @@ of the Numerics section correct for it.
 Every missed target, failing test and unbuilt part is listed here with its reason.
 
 1. The whole design takes 73.5 % of the device's logic cells (run 14) against the
-   58 % that the requirements' estimate of 48,500 LUTs implies (hierarchical
-   synthesis: 56,220 LUTs, of which 24,970 per channel and 6,100 for host and
-   control), 196 EBR against 140 and 114 multipliers against 88. The mask-test
-   upgrade's ten more EBR would bring the device to 206 of 208.
+   58 % that the requirements' estimate of 48,500 LUTs implies, 196 EBR against
+   140 and 114 multipliers against 88. The hierarchical synthesis of `make area`
+   at commit 0454faa gives 66,546 LUTs, of which 29,823 are in channel A, 29,613
+   in channel B, 6,894 in host and control and 216 outside every unit, and the
+   flat synthesis of the same RTL gives 59,139 LUTs. The mask-test upgrade's ten
+   more EBR would bring the device to 206 of 208.
 2. Routed timing is not met, and the whole design routes on only one or two of
    four seeds. At commit ee6adf5 (run 14) seed 1 routed with clk_engine at 55.17 MHz
    against 90 MHz and cap_a at 91.71 MHz against 125 MHz; the best engine figure so

@@ -41,6 +41,8 @@ Target                  Action
 ``model-test``          ``make -C model test``
 ``tb``                  the top-level testbench, ``tests/tb/run.py`` (``TB_COMMAND``)
 ``synth``               synthesis of ``sda_top`` to ``build/synth/sda_top.json``
+``area``                hierarchical synthesis of ``sda_top`` and its per-unit logic
+                        table, in ``build/area/units.rst`` (outside CI)
 ``pack``                nextpnr packing for the device, then the pin, constraint and
                         utilization checks
 ``pnr``                 place and route of ``SEED`` (default 1), then the report checks
@@ -63,6 +65,8 @@ Settings
 Stage              Settings
 =================  ================================================================
 synthesis          ``synth_ecp5 -top sda_top`` with ``SYNTH_OPTIONS`` (empty, so wide LUTs)
+per-unit logic     ``read_slang --keep-hierarchy``, ``synth_ecp5 -top sda_top -noflatten``
+                   with ``SYNTH_OPTIONS``
 packing            ``--85k --package CABGA554 --speed 8 --pack-only``
 place and route    ``--placer static --router router2 --seed N``, ``--report``, ``--sdf``,
                    ``--textcfg``, ``--placed-svg`` (drawn as ``placement.png`` by
@@ -203,6 +207,26 @@ a special name. A synchronizer of ``rtl/lib`` takes its input in bit 0 of its ``
 and the held data of ``sync_handshake`` and ``async_fifo`` (``hold``, ``memory``) counts as
 part of an instance entry.
 
+Per-unit logic
+--------------
+
+``make area`` runs ``scripts/unit_area.py``, which synthesizes ``sda_top`` with the
+hierarchy kept and reads the per-module cell counts of ``stat -json``. Each cell is
+given to the innermost unit of the Logic table of the Budgets section that contains it,
+found by its module name, and the cells outside every unit form the other row. The table
+is written in the form of the specification's, headed by the ``git describe --dirty``
+of the tree. ``--stat`` tabulates a kept ``stat.json`` again, with the tree read from
+``tree.txt`` beside it.
+
+The generator fails when a unit's module is missing or has another number of
+instances than its copies, a module lies outside the hierarchy of ``sda_top``, a cell
+count is not an integer or the types of a module do not sum to its cell count, a cell
+type is neither counted nor listed as an I/O, clock or configuration cell, or the units
+and the other row do not add up to the whole design of yosys for every cell type. It
+also fails when yosys is missing, exits with an error or runs for more than an hour, when
+``git describe`` fails, and when the tree changes during the run. The run at commit
+0454faa took 173 s in yosys on one core.
+
 Shown failing
 -------------
 
@@ -238,6 +262,32 @@ pins                                    LVCMOS33 in 2.5 V bank 1
 pins                                    an ADC pair moved to its complement pin
 pins                                    LOCATE of a port that does not exist
 ======================================  ===============================================
+
+The per-unit logic generator is not part of ``make flow-selftest``, because it needs a
+hierarchical synthesis of about three minutes. It was run by hand with the script of
+commit 45870da on spoiled copies of the ``stat.json`` of the run at commit 0454faa, and
+failed on each of them. The unchanged copy gave the committed table again.
+
+=============================================  ==========================================
+Spoiled input                                  Failure
+=============================================  ==========================================
+``engine_front`` renamed in every module name  ``module engine_front not found``
+``capture`` of channel B renamed               ``module capture has 1 instances, 2
+                                               expected``
+a module added that nothing instantiates       ``modules outside the hierarchy``
+a LUT4 count of capture written as a string    ``'1890' is not a cell count``
+``num_cells`` of capture raised by one         ``the cell types do not sum``
+the file cut in half                           ``cannot read the statistics``
+a packet FIFO's DP16KD renamed DP16KC, in     ``cell type DP16KC is neither counted nor
+the module and in the whole design             listed``
+LUT4 of the whole design lowered by one        ``units and other do not add up to the
+                                               whole design``
+``tree.txt`` removed                           ``no tree beside``
+``PATH`` without yosys                         ``yosys-config --datdir``
+``SYNTH_OPTIONS=-nosuchoption``                ``yosys exited with 1`` (``make area``)
+run outside a git checkout                     ``git describe failed``
+a tracked file changed while yosys ran         ``the tree changed while yosys ran``
+=============================================  ==========================================
 
 Planted faults
 --------------

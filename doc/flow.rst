@@ -224,8 +224,8 @@ count is not an integer or the types of a module do not sum to its cell count, a
 type is neither counted nor listed as an I/O, clock or configuration cell, or the units
 and the other row do not add up to the whole design of yosys for every cell type. It
 also fails when yosys is missing, exits with an error or runs for more than an hour, when
-``git describe`` fails, and when the tree changes during the run. The run at commit
-0454faa took 173 s in yosys on one core.
+``git describe`` fails, and when the tree changes during the run. The runs at commits
+0454faa and 2a046c7 took 173 s and 183 s in yosys on one core and gave the same table.
 
 Shown failing
 -------------

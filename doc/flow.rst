@@ -272,16 +272,13 @@ failed on each of them. The unchanged copy gave the committed table again.
 Spoiled input                                  Failure
 =============================================  ==========================================
 ``engine_front`` renamed in every module name  ``module engine_front not found``
-``capture`` of channel B renamed               ``module capture has 1 instances, 2
-                                               expected``
+``capture`` of channel B renamed               ``module capture has 1 instances``
 a module added that nothing instantiates       ``modules outside the hierarchy``
 a LUT4 count of capture written as a string    ``'1890' is not a cell count``
 ``num_cells`` of capture raised by one         ``the cell types do not sum``
 the file cut in half                           ``cannot read the statistics``
-a packet FIFO's DP16KD renamed DP16KC, in     ``cell type DP16KC is neither counted nor
-the module and in the whole design             listed``
-LUT4 of the whole design lowered by one        ``units and other do not add up to the
-                                               whole design``
+DP16KD renamed DP16KC (a FIFO and the total)   ``cell type DP16KC is neither counted``
+LUT4 of the whole design lowered by one        ``units and other do not add up``
 ``tree.txt`` removed                           ``no tree beside``
 ``PATH`` without yosys                         ``yosys-config --datdir``
 ``SYNTH_OPTIONS=-nosuchoption``                ``yosys exited with 1`` (``make area``)

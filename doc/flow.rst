@@ -69,8 +69,9 @@ per-unit logic     ``read_slang --keep-hierarchy``, ``synth_ecp5 -top sda_top -n
                    with ``SYNTH_OPTIONS``
 packing            ``--85k --package CABGA554 --speed 8 --pack-only``
 place and route    ``--placer static --router router2 --seed N``, ``--report``, ``--sdf``,
-                   ``--textcfg``, ``--placed-svg`` (drawn as ``placement.png`` by
-                   ``scripts/placement_png.py``), and ``flow/export_nets.py`` after routing
+                   ``--textcfg``, ``flow/floorplan.py`` before placement,
+                   ``flow/export_placement.py`` after placement (drawn as ``placement.png``
+                   by ``scripts/placement_png.py``) and ``flow/export_nets.py`` after routing
 out of context     ``--out-of-context --freq FREQ --placer static --seed SEED``, ``--report``, ``--sdf``
 bitstream          ``ecppack --compress``
 =================  ================================================================
@@ -86,9 +87,14 @@ needs, it turns the IDDRX2F, ECLKSYNCB and CLKDIVF cells into ports before synth
 so a capture or channel run times its capture clock from the divider output port and
 leaves the input gearing to the whole design.
 
-``FLOORPLAN=1`` adds ``flow/floorplan.py`` before placement, which holds each channel's
-logic, block RAM and multipliers in its own half of the device. It is off by default
-because neither placer yet places the design with it (see the full-size run record). No
+``FLOORPLAN=1``, the default, adds ``flow/floorplan.py`` before placement. It sorts
+every packed cell with ``flow/partition.py`` into channel A, capture A, channel B,
+capture B, the trigger handshakes or the rest, and holds each group in the region of the
+floorplan in the specification (section Floorplan). ``FLOORPLAN_BAND`` (default 8) is
+the number of columns by which each half reaches over the middle of the device.
+``flow/export_placement.py`` writes every placed cell's tile and group after placement,
+and ``scripts/placement_png.py`` draws them as ``placement.png`` in the colours of the
+groups. ``FLOORPLAN=`` places the design without regions. No
 run uses ``--timing-allow-fail`` or ``--lpf-allow-unconstrained``. A place-and-route run
 that misses timing exits non-zero but still writes its reports, which the checks then
 judge. The committed seed is 1. A release needs it and at least one of seeds 2, 3 and 4

@@ -104,7 +104,7 @@ module loop_tracker (
   // queue read and a select off the errors.
   logic signed [19:0] lambda_queue [4];
   logic [1:0]         lambda_read, lambda_write, lambda_read_next;
-  logic signed [19:0] lambda_head, lambda_loop, lambda_quiet, lambda_queued;
+  logic signed [19:0] lambda_head, lambda_tree, lambda_loop, lambda_quiet, lambda_queued;
   logic               lambda_fresh, lambda_clamp;
   logic signed [19:0] nu_short, nu_short_next;
 
@@ -152,7 +152,7 @@ module loop_tracker (
 
   assign phase_base = tau_low + step;
   assign next_a_base = open_a - tau_low;
-  assign next_b_base = save24(open_b, ~tau_low, ~24'(lambda_head)) + carry24(open_b, ~tau_low, ~24'(lambda_head));
+  assign next_b_base = save24(open_b, ~tau_low, ~24'(lambda_tree)) + carry24(open_b, ~tau_low, ~24'(lambda_tree));
   assign tau_low_next = save24(phase_base, share_a, share_b) + carry24(phase_base, share_a, share_b);
   assign error_a_next = save24(next_a_base, ~share_a, ~share_b) + carry24(next_a_base, ~share_a, ~share_b);
   assign error_b_next = save24(next_b_base, ~share_b, ~share_a) + carry24(next_b_base, ~share_b, ~share_a);
@@ -379,6 +379,14 @@ module loop_tracker (
       term_a <= fine_a;
       term_b <= fine_b;
     end
+  end
+
+  // The phase tree of ui b takes a copy of the lambda head of its own, kept
+  // apart, so that the copy can sit at the tree while the head serves the
+  // open terms and the step.
+  (* keep *) always_ff @(posedge clk) begin
+    if (start) lambda_tree <= 20'(nu_start >>> 16);
+    else lambda_tree <= lambda_clamp ? limit_short_pick : lambda_quiet;
   end
 
   // phase and the pair taken; the first crossing enters through the step, which keeps a load mux

@@ -10,15 +10,13 @@ from partition import assign_groups
 # the two halves share a band in the middle, where the placer balances them;
 # capture and its record buffers sit against the ADC pins (rows 47 to 89 of each
 # edge), in a box that holds the 24 block RAMs of the buffers in EBR rows 46, 70, 82
-# at about a third of its logic; the trigger handshakes sit halfway between the two
-# captures, so that neither their timed paths nor their crossings span the device
+# at about a quarter of its logic
 band = int(os.environ.get("FLOORPLAN_BAND", "8"))
 regions = {
     "a": ("channel_a_half", 0, 0, 63 + band, 95),
     "b": ("channel_b_half", 64 - band, 0, 126, 95),
     "a_capture": ("capture_a", 0, 40, 30, 95),
     "b_capture": ("capture_b", 96, 40, 126, 95),
-    "trigger": ("trigger_link", 56, 60, 70, 95),
 }
 
 for region, x0, y0, x1, y1 in regions.values():

@@ -12,7 +12,6 @@ PREFIXES = [
     ("u_channel_b.", "b"),
     ("u_control.cap_a_bridge.", "a_capture"),
     ("u_control.cap_b_bridge.", "b_capture"),
-    ("u_trigger_to_", "trigger"),
 ]
 
 # synthesis names a cell after the net it drives, so a channel's read logic and output

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """Draws the placement exported by flow/export_placement.py as a small PNG: channel A blue,
-channel B orange (their capture and record buffers in deeper shades), trigger handshakes purple, host and control green,
+channel B orange (their capture and record buffers in deeper shades), host and control green,
 paler where a tile holds fewer cells."""
 
 import argparse
@@ -14,7 +14,7 @@ COLUMNS = 127
 ROWS = 96
 CELLS_PER_TILE = 16  # eight logic cells and eight flip-flops
 COLOURS = {"a": (40, 90, 220), "a_capture": (20, 40, 130), "b": (235, 120, 20), "b_capture": (150, 60, 0),
-           "trigger": (150, 40, 160), "rest": (30, 160, 60)}
+           "rest": (30, 160, 60)}
 
 
 def write_png(path, width, height, rows):

@@ -15,7 +15,6 @@ capture A box           0 to 30, 40 to 95   11,600       36    0           captu
                                                                            buffers, the target side
                                                                            of its register bridge
 capture B box           96 to 126, 40 to 95 11,600       36    0           the same for channel B
-trigger link            56 to 70, 60 to 95                                 both trigger handshakes
 ======================  ==================  ===========  ====  ==========  ===============
 
 Logic tiles lie in columns 2 to 124 and in 85 of the rows 2 to 93, with eight logic cells
@@ -24,9 +23,8 @@ share the 16 columns 56 to 71, where the placer balances the two channels. A cha
 95 EBR, 24 of them for the record buffers inside its capture box, and 57 multipliers, so
 each half holds its channel's with room for the mask-test upgrade (at most five more EBR
 per channel). The capture boxes lie against the ADC pins (rows 38 to 89 of each edge) and
-hold the 24 record-buffer EBR in rows 46, 70 and 82 at about a quarter of their logic. The
-trigger handshakes sit halfway between the two captures, so that neither their timed paths
-nor their crossings span the device.
+hold the 24 record-buffer EBR in rows 46, 70 and 82 at about a quarter of their logic.
+The trigger handshakes are left free, and the placer puts them between the two captures.
 
 A cell belongs to the unit whose instance path starts its name. Synthesis names some cells
 after a net of another unit, and the packer splits carry cells into cells without a path,

@@ -47,7 +47,7 @@ Figures below name the commit or tree they come from.
 | Top-level testbench | 28 of the 29 CI tests pass end to end against the model, one known miss (`slip`); CI clone of commit 1aa6a16 |
 | Release testbench runs (commit c66f722, `runs/tb`) | line coverage 93.0 % (target 90 %); full-length records at 25,000 records/s on both channels with the whole store and a 6,174-crossing timestamp record equal to the model; four-state Icarus run clean after reset. Not repeated on the current RTL |
 | CI (`make ci` on a clean clone, empty HOME) | 501 s, 142 passed, 0 failed (commit 1aa6a16; 459 s at dd4e40e) |
-| Out of context, a third above each clock | capture 198 MHz (target 166), buffer owner 150 MHz (120), engine back 134.93 MHz (120, commit 20ddc86), engine front 113.84 MHz with `-nowidelut` and 120.26 MHz with wide LUTs (120, commit 785b74d), host 170 to 178 MHz (166), control 116 MHz (67) |
+| Out of context, a third above each clock | capture 198 MHz (target 166), buffer owner 150 MHz (120), engine back 122.73, 144.82 and 121.68 MHz on seeds 1 to 3 (120, commit 6b0b85f), engine front 119.10, 116.52 and 116.48 MHz (120, commit cee2d8c), whole engine of one channel 121.11, 117.56 and 118.11 MHz (120, commit cee2d8c, `runs/ooc_engine`), all with wide LUTs, host 170 to 178 MHz (166), control 116 MHz (67) |
 | Whole design after synthesis (wide LUTs) | 40,665 LUT4, 5,506 PFUMX, 7,282 CCU2C, 532 DPR16X4, 36,711 FF, 196 DP16KD, 114 MULT18X18D (commit 6ea495d) |
 | Full-size place and route | routes with wide LUTs on one or two of four seeds. At commit ee6adf5 (`make release`, run 14) seed 1 routed with 61,478 logic cells (73.5 %): clk_engine 55.17 MHz against 90 MHz, cap_a 91.71 MHz against 125 MHz, every other clock met, no hold violation. Best engine figure 60.74 MHz (run 13, commit a1ed1c0, seed 2). Records in `runs/pnr_full` |
 
@@ -76,9 +76,16 @@ Every missed target, failing test and unbuilt part is listed here with its reaso
 3. The floorplan of the specification (each channel in its own half) cannot be
    applied: with the halves at 66 % the heap placer finds no legal place for a
    carry cell, and the static placer does not finish its legalisation in 40 minutes.
-4. The engine front closes at 113.84 MHz out of context with `-nowidelut` and at
-   120.26 and 120.53 MHz with wide LUTs on seeds 1 and 2 (112.25 MHz on seed 3),
-   against 120 MHz on every seed.
+4. The whole engine of one channel out of context (`runs/ooc_engine`, wide LUTs)
+   meets 120 MHz on seed 1 only at commit cee2d8c (121.11, 117.56 and 118.11 MHz on
+   seeds 1 to 3; best of the work 121.11, 120.09 and 120.90 MHz), and the engine
+   front alone reaches 119.10, 116.52 and 116.48 MHz, against 120 MHz on every seed.
+   The misses are the front's recursions (crossing assignment and phase update),
+   with 5.5 to 6 ns of routing against 2.7 to 4.3 ns of logic. Every port between
+   the engine's units now starts and ends at a register, which costs 906 logic
+   cells and 2,624 flip-flops per engine; the whole design was not placed again.
+   The record buffers' output select and the eye banks' read-modify-write adder
+   still sit at block RAM ports.
 5. Top-level test `slip` fails (known miss): a SYNC latched one sample late by
    one ADC is not visible to the word-level time-base comparison. Detecting it
    needs the phase between the two forwarded clocks.

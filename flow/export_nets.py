@@ -2,16 +2,10 @@
 
 import json
 import os
+import sys
 
-
-def entries(mapping):
-    # the map iterators of the nextpnr bindings have no __iter__ of their own
-    iterator = mapping.__iter__()
-    while True:
-        try:
-            yield next(iterator)
-        except StopIteration:
-            return
+sys.path.insert(0, os.path.join(os.getcwd(), "flow"))
+from partition import entries
 
 
 cells = {}

@@ -463,3 +463,57 @@ Fixes for run 18: the trigger handshakes go into a box halfway between the captu
 capture boxes widen to 31 columns (a third of their logic used), and the crossing assignment
 of the loop is shortened again (commits 11c55dc and 6b0b85f). `placement_run17.png` shows
 seed 1.
+
+## Run 18: every seed routes, the engine meets 90 MHz on two, `make release` at 21c874c
+
+The netlist of commit 21c874c adds a kept copy of the loop's lambda head beside the phase
+tree of UI b and the shorter crossing-assignment recursion (42,638 LUT4, 43,679 flip-flops
+after packing), and the floorplan of commit 21c874c: halves sharing 16 columns, capture
+boxes of 31 columns. A first attempt at this run also put both trigger handshakes in a box
+of their own between the captures (columns 56 to 70, rows 60 to 95); the static placer then
+did not finish its final strict legalisation on any of the four seeds within 16 minutes,
+where run 17 took under two, so the box was dropped and the handshakes are free again.
+
+All four seeds routed (82, 95, 73 and 87 iterations), with 64,752 logic cells (77.4 %),
+43,679 flip-flops, 196 DP16KD and 114 MULT18X18D. No hold violation was reported, and the
+crossing check passed on every seed with 2,487 crossing paths.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_engine | 90 MHz | 84.82, failed | 67.93, failed | 91.38 | 92.93 |
+| cap_a | 125 MHz | 118.48, failed | 127.05 | 101.17, failed | 115.92, failed |
+| cap_b | 125 MHz | 126.25 | 130.09 | 113.07, failed | 119.70, failed |
+| clk_eth_rx | 125 MHz | 129.52 | 153.54 | 134.30 | 141.02 |
+| clk_eth_tx | 125 MHz | 141.40 | 134.50 | 122.87, failed | 145.92 |
+| clk_control | 50 MHz | 75.19 | 82.60 | 76.77 | 75.20 |
+| clk_ref | 25 MHz | 326.26 | 331.67 | 332.01 | 262.47 |
+
+No seed meets every clock, so the release is not met. The worst paths:
+
+```
+seed 1 clk_engine  u_front.u_edge.slot_current4 of channel B      1.84 ns logic,  9.95 ns routing
+seed 2 clk_engine  u_front.u_loop.lambda_queue of channel B       2.67 ns logic, 12.05 ns routing
+                   (one hop of 6.01 ns, term_a (99,36) -> (95,42))
+seed 3 cap_a       bridge address -> capture read multiplexer      1.31 ns logic,  8.58 ns routing
+seed 4 cap_b       bridge address -> capture read multiplexer      1.29 ns logic,  7.06 ns routing
+seed 1 cap_a       trigger candidate, synchronous reset (LSR)      1.94 ns logic,  6.50 ns routing
+seed 3 clk_eth_tx  rst_eth_tx into a reset synchronizer            0.86 ns logic,  7.28 ns routing
+```
+
+The engine now meets its clock where the loop and the edge finder of both channels are
+placed compactly; on seeds 1 and 2 single routes of 3 to 6 ns inside channel B's front
+remain, with the phase tracker's recursion and the edge finder's slot logic at 2 to 3 ns of
+logic. The capture clocks miss on the register read of capture: the address bits from the
+bridge fan out to the 17-way read multiplexer of 32 bits, and a hop between neighbouring
+tiles takes 2.8 to 3.8 ns. That read is a single cycle today; splitting it over two cycles,
+with copies of the address per byte, is the next fix, and it was not made in this run. The
+Ethernet transmit clock missed once, on the reset of a packet buffer's read side, routed
+from row 83 to row 11.
+
+Across runs 16 to 18 the engine went from 69 to 85 MHz (run 16, floorplan), 84 to 87 MHz on
+every seed (run 17, registered unit boundaries and the engine's read logic kept in its
+channel) and 91.38 and 92.93 MHz on two seeds (run 18, the loop head and the crossing
+assignment), against 55 to 61 MHz before. The capture clocks, at 92 to 105 MHz before the
+floorplan, reached 99 to 124 MHz with the capture boxes (run 16), 106 to 129 MHz with the
+bridges in the boxes (run 17) and 101 to 130 MHz with the wider boxes (run 18).
+`placement_run18.png` shows seed 4.

@@ -467,8 +467,8 @@ seed 1.
 ## Run 18: every seed routes, the engine meets 90 MHz on two, `make release` at 21c874c
 
 The netlist of commit 21c874c adds a kept copy of the loop's lambda head beside the phase
-tree of UI b and the shorter crossing-assignment recursion (42,638 LUT4, 43,679 flip-flops
-after packing), and the floorplan of commit 21c874c: halves sharing 16 columns, capture
+tree of UI b and the shorter crossing-assignment recursion (42,525 LUT4, 4,750 PFUMX,
+7,728 CCU2C and 43,679 flip-flops after synthesis), and the floorplan of commit 21c874c: halves sharing 16 columns, capture
 boxes of 31 columns. A first attempt at this run also put both trigger handshakes in a box
 of their own between the captures (columns 56 to 70, rows 60 to 95); the static placer then
 did not finish its final strict legalisation on any of the four seeds within 16 minutes,

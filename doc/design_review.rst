@@ -134,8 +134,11 @@ issues of the README.
      - Every pair of clocks is asynchronous, and trigger times cross by
        handshake.
      - Top-level test ``clock_restart`` (pass). Routed crossing check of the
-       whole design, seed 1 at commit 725e22d: 2,389 crossing paths, all listed
-       and inside their bounds (pass, full-size run record).
+       whole design with the trigger handshakes, all four seeds of run 18 at
+       commit 21c874c: 2,487 crossing paths, every path between the two capture
+       clocks through a listed synchronizer of ``u_trigger_to_a`` or
+       ``u_trigger_to_b`` (worst held data 2.46 ns against 7 ns), all inside
+       their bounds (pass, full-size run record).
    * - 13
      - With host-controlled resync a trigger time from a synchronized channel
        leaves an unsynchronized one waiting for a time far ahead.

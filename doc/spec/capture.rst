@@ -90,7 +90,7 @@ of the last accepted trigger, so the host finds the trigger sample at offset
 t − S in the record.
 
 Only a synchronized channel with records enabled triggers, sends or accepts.
-Every trigger and every received time first passes the holdoff. A start S is
+Every free-running start, trigger and received time first passes the holdoff. A start S is
 accepted only if S is at least ``RECORD_INTERVAL`` x 8 samples after the previous
 accepted start of the channel, free-running, own or received; the first start
 after a synchronization always passes. A word with a trigger sample, a software
@@ -127,10 +127,14 @@ delay, and at most one start is waiting in the delay at a time, because the hold
 is far longer than the delay. Changing ``TRIGGER_CTRL`` takes effect at once and
 keeps the previous accepted start for the holdoff.
 
-Free-running starts are not held off themselves, so they stay on every multiple
-of the interval, but each one counts as the previous accepted start for the
-triggers and received times that follow it. The end of the holdoff is fixed when
-a start is accepted, from ``RECORD_INTERVAL`` at that time. Times are compared
+Free-running starts pass the holdoff too. A free-running start that fails it is
+skipped and counted in ``SKIP_HOLDOFF``, and the next one is due at the next
+multiple of the interval. Steady free-running starts are exactly one interval
+apart, so they always pass. Only a change of ``RECORD_INTERVAL`` or of the mode
+can put one inside the holdoff, for example a new interval whose next multiple
+follows the last start by less than the old interval, or a leader's start just
+before the switch to free-running. The end of the holdoff is fixed when a start is
+accepted, from ``RECORD_INTERVAL`` at that time. Times are compared
 modulo 2^48, and the times that a leader sends are multiples of 8. A follower's
 ``TRIGGER_TIME`` keeps the last received time that it accepted.
 

@@ -300,16 +300,22 @@ module capture
       countdown_zero <= countdown == '0 ? interval_less_one == '0 : countdown == 24'd1;
     end
 
-  // free-running start marks, taken where the word enters the delay
+  // free-running start marks, taken where the word enters the delay; a
+  // point inside the holdoff is skipped, which only a change of the interval
+  // or of the mode can cause
   logic free_running, leader, follower;
-  logic start_mark;
+  logic free_point, holdoff_passed, start_mark, free_skip;
+  logic signed [26:0] holdoff_words;
 
   assign leader       = trigger_mode == 2'd1;
   assign follower     = trigger_mode == 2'd2;
   assign free_running = !leader && !follower;
 
-  assign start_mark = free_running && channel_synchronized && records_enabled && phase_valid && !hit_1
+  assign free_point = free_running && channel_synchronized && records_enabled && phase_valid && !hit_1
                       && countdown_zero;
+  assign holdoff_passed = holdoff_words <= 27'sd0;
+  assign start_mark     = free_point && holdoff_passed;
+  assign free_skip      = free_point && !holdoff_passed;
 
   // a word has a valid time from the second cycle after the alignment hit
   logic word_valid, word_valid_1, triggers_allowed;
@@ -422,7 +428,7 @@ module capture
 
   logic              high_zero, high_ones, candidate_negative, candidate_sign;
   logic              candidate_late, candidate_early, candidate_allowed;
-  logic signed [26:0] candidate_words, holdoff_words;
+  logic signed [26:0] candidate_words;
 
   assign high_zero          = difference_borrow ? difference_high == 21'd1 : difference_high == '0;
   assign high_ones          = difference_borrow ? difference_high == '0 : difference_high == '1;
@@ -459,7 +465,7 @@ module capture
 
   // decision; its counts, the trigger time and the send follow a cycle later
   logic judged, accepted_last, holdoff_clear, accept;
-  logic sending, skipped, discarded_unsync, discarded_late, discarded_early;
+  logic sending, skipped, free_skipped, discarded_unsync, discarded_late, discarded_early;
   logic [47:0] decided_time;
 
   assign judged        = decision_valid && (decision_own ? leader : follower);
@@ -476,12 +482,14 @@ module capture
     if (rst_datapath) begin
       sending          <= 1'b0;
       skipped          <= 1'b0;
+      free_skipped     <= 1'b0;
       discarded_unsync <= 1'b0;
       discarded_late   <= 1'b0;
       discarded_early  <= 1'b0;
     end else begin
       sending          <= accept && decision_own;
       skipped          <= judged && decision_go && !holdoff_clear;
+      free_skipped     <= free_skip;
       discarded_unsync <= judged && !decision_own && decision_unsync;
       discarded_late   <= judged && decision_late;
       discarded_early  <= judged && decision_early;
@@ -571,7 +579,7 @@ module capture
     end else begin
       if (accepted_last)
         trigger_time <= decided_time;
-      if (skipped)
+      if (skipped || free_skipped)
         holdoff_skips <= holdoff_skips + 32'd1;
       if (discarded_late)
         late_discards <= late_discards + 32'd1;

@@ -307,11 +307,10 @@ package tb_trigger;
       holdoff_last[c] = last + holdoff(c);
     endfunction
 
-    // free-running starts are not held off, but hold off what follows them
-    function Start accept(int c, longint index, longint first, longint last, string cause, bit free_running);
+    function Start accept(int c, longint index, longint first, longint last, string cause);
       Start item;
       int result;
-      result = free_running ? 1 : passes(c, first, last);
+      result = passes(c, first, last);
       if (result < 0) begin
         ambiguous(c, {cause, " near the holdoff limit"}, index);
         return null;
@@ -436,7 +435,7 @@ package tb_trigger;
         end else if (unsure(c, index, index + lookahead)) begin
           ambiguous(c, "free-running start", index);
         end else begin
-          void'(accept(c, index, t, t, "free-running start", 1));
+          void'(accept(c, index, t, t, "free-running start"));
         end
       end
 
@@ -452,7 +451,7 @@ package tb_trigger;
           if (unsure(c, index, index + lookahead)) begin
             ambiguous(c, "event trigger", index);
           end else if (ready(c)) begin
-            item = accept(c, index, word_of(t), word_of(t), $sformatf("event trigger at %0d", t), 0);
+            item = accept(c, index, word_of(t), word_of(t), $sformatf("event trigger at %0d", t));
             if (item != null) begin
               time_first[c] = fault == "time" ? word_of(t) : t;
               time_last[c] = time_first[c];
@@ -476,7 +475,7 @@ package tb_trigger;
         return;
       end
       if (value[c][SET_MODE] != MODE_LEADER || !ready(c)) return;
-      start = accept(c, item.last, word_of(item.first - ramp[c]), word_of(item.last - ramp[c]), "software trigger", 0);
+      start = accept(c, item.last, word_of(item.first - ramp[c]), word_of(item.last - ramp[c]), "software trigger");
       if (start == null) return;
       time_first[c] = start.first;
       time_last[c] = start.last;

@@ -25,7 +25,7 @@ faults=(
   "trigger_tb@@capture/capture.sv@@assign holdoff_clear = accepted_last ? decision_clear_after : decision_clear;@@assign holdoff_clear = decision_clear;"
   "trigger_tb@@capture/capture.sv@@if (sending && !trigger_out_ready)@@if (sending)"
   "trigger_tb@@capture/capture.sv@@decision_unsync      <= !candidate_allowed;@@decision_unsync      <= 1'b0;"
-  "trigger_tb@@capture/capture.sv@@assign start_mark = free_running && @@assign start_mark = "
+  "trigger_tb@@capture/capture.sv@@assign free_point = free_running && @@assign free_point = "
   "trigger_tb@@capture/capture.sv@@assign trigger_out_time  = {decided_time[47:3], 3'd0};@@assign trigger_out_time  = decided_time;"
 )
 

@@ -26,7 +26,7 @@ module trigger_tb;
     if (!$value$plusargs("wrong=%s", wrong))
       wrong = "";
 
-  localparam int CHECKS = 26;
+  localparam int CHECKS = 28;
 
   string check_names [CHECKS];
   int    check_runs [CHECKS];
@@ -58,6 +58,8 @@ module trigger_tb;
     check_names[23] = "holdoff_resync";
     check_names[24] = "pair";
     check_names[25] = "not_sent";
+    check_names[26] = "free_running_interval";
+    check_names[27] = "free_running_after_trigger";
     for (int i = 0; i < CHECKS; i++)
       check_runs[i] = 0;
   end
@@ -709,6 +711,47 @@ module trigger_tb;
     expect_start(1'b0, before_a, s, "holdoff_free_running");
     check_counts(1'b0, "holdoff_free_running");
 
+    // free-running starts pass the holdoff: a new interval whose first
+    // multiple comes 60 words after the write
+    write_register(1'b0, CH_RECORD_INTERVAL, 2 * INTERVAL_MIN);
+    #1000;
+    set_trigger(1'b0, 0, 1'b0, 1'b0, 0);
+    #2000;
+    before_a = started(1'b0);
+    while (started(1'b0) == before_a)
+      @(posedge cap_a_clk);
+    first = start_of(1'b0, before_a);
+    t = now(1'b0) + 8 * 60;
+    write_register(1'b0, CH_RECORD_INTERVAL, 32'(t / 8));
+    if (t >= first + 16 * INTERVAL_MIN || t < access_time + 8 * 52)
+      fail("free_running_interval: the interval write came too late for the test");
+    wait_until(1'b0, t + 16);
+    write_register(1'b0, CH_RECORD_INTERVAL, INTERVAL_MIN);
+    wait_until(1'b0, t + 8 * 48);
+    expect_no_start(1'b0, before_a + 1, "free_running_interval");
+    expected_skip[0]++;
+    check_counts(1'b0, "free_running_interval");
+    expect_start(1'b0, before_a + 1, first + 16 * INTERVAL_MIN, "free_running_interval");
+
+    // and a free-running point 20 words after a leader's own start, with
+    // the mode changed once the start is decided
+    first = first + 16 * INTERVAL_MIN;
+    set_trigger(1'b0, 1, 1'b0, 1'b0, 0);
+    wait_until(1'b0, first + 8 * (2 * INTERVAL_MIN - 20));
+    before_a = started(1'b0);
+    write_register(1'b0, CH_TRIGGER_FIRE, 32'h1);
+    s = access_time;
+    repeat (6) @(posedge cap_a_clk);
+    set_trigger(1'b0, 0, 1'b0, 1'b0, 0);
+    if (s < first + 8 * INTERVAL_MIN || access_time >= first + 16 * INTERVAL_MIN - 8)
+      fail("free_running_after_trigger: the writes came too late for the test");
+    expected_skip[0]++;
+    expect_start(1'b0, before_a, s, "free_running_after_trigger");
+    wait_until(1'b0, first + 16 * INTERVAL_MIN + 8 * 48);
+    expect_no_start(1'b0, before_a + 1, "free_running_after_trigger");
+    check_counts(1'b0, "free_running_after_trigger");
+    expect_start(1'b0, before_a + 1, first + 24 * INTERVAL_MIN, "free_running_after_trigger");
+
     // received times on B, offered directly: W is B's time base in the
     // cycle the time is taken
     set_trigger(1'b0, 0, 1'b0, 1'b0, 0);
@@ -845,7 +888,8 @@ module trigger_tb;
     expect_start(1'b1, before_b, taken_at, "holdoff_resync");
     check_counts(1'b1, "holdoff_resync");
 
-    // free-running again on both
+    // free-running again on both, once B's holdoff has ended
+    wait_until(1'b1, taken_at + 8 * 4096);
     set_trigger(1'b1, 0, 1'b0, 1'b0, 0);
     write_register(1'b1, CH_RECORD_INTERVAL, INTERVAL_MIN);
     #3000;

@@ -52,6 +52,8 @@ Two captures share one ADC sample clock (channel B 0.37 ns behind) and are align
 | holdoff_accept, holdoff_skip | events whose starts are 512 and then 504 samples apart | the first two start, the third is counted in SKIP_HOLDOFF |
 | holdoff_consecutive | rising samples in two adjacent words | one start, one skip |
 | holdoff_free_running | a free-running start, then leader: TRIGGER_FIRE 44 and then 68 words later | the first skipped, the second started |
+| free_running_interval | free-running at 128 blocks, then an interval whose first multiple comes 60 words after the write, then 64 blocks again | no start at that multiple, SKIP_HOLDOFF, the next start one old interval after the last |
+| free_running_after_trigger | TRIGGER_FIRE on a leader 20 words before a free-running point, then free-running | the software start, no start at the point, SKIP_HOLDOFF, the next point started |
 | received_in_range | T = W | a record at T |
 | received_boundary | T = W − 224 | a record at T, written in time |
 | received_late | T = W − 232 | DISCARD_LATE |
@@ -75,6 +77,14 @@ check record_latency: fails, 3029000 ERROR A record at 512 written at time 784, 
 check received_boundary: fails, 61109370 ERROR received_boundary: B record starts at 58480, expected 58488
 check received_late: fails, 64145370 ERROR received_late: B started 0 records, expected none
 ```
+
+### New checks against the RTL before their fixes
+
+Each check below was run once with its expectation right against the capture RTL as it stood before the fix that it covers (the rest of the testbench as committed with the fix), and failed there. The runs used Icarus.
+
+| Check | RTL | First errors |
+|---|---|---|
+| free_running_interval, free_running_after_trigger | 21c874c | `free_running_interval: A started 1 records, expected 0`, `free_running_after_trigger: A SKIP_HOLDOFF 3, expected 5` |
 
 ## Planted faults
 

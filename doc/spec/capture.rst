@@ -90,11 +90,11 @@ of the last accepted trigger, so the host finds the trigger sample at offset
 t − S in the record.
 
 Only a synchronized channel with records enabled triggers, sends or accepts.
-Every free-running start, trigger and received time first passes the holdoff. A start S is
-accepted only if S is at least ``RECORD_INTERVAL`` x 8 samples after the previous
-accepted start of the channel, free-running, own or received; the first start
-after a synchronization always passes. A word with a trigger sample, a software
-trigger or a received time that fails the holdoff is counted in ``SKIP_HOLDOFF``.
+Every free-running start, trigger and received time first passes the holdoff.
+A start S is accepted only if S is at least ``RECORD_INTERVAL`` x 8 samples
+after the previous accepted start of the channel, free-running, own or
+received. A word with a trigger sample, a software trigger or a received time
+that fails the holdoff is counted in ``SKIP_HOLDOFF``.
 An accepted start counts for the holdoff even when no buffer is free and the
 record is skipped, so both channels of a leader and follower pair make the same
 holdoff decisions.
@@ -134,9 +134,19 @@ apart, so they always pass. Only a change of ``RECORD_INTERVAL`` or of the mode
 can put one inside the holdoff, for example a new interval whose next multiple
 follows the last start by less than the old interval, or a leader's start just
 before the switch to free-running. The end of the holdoff is fixed when a start is
-accepted, from ``RECORD_INTERVAL`` at that time. Times are compared
-modulo 2^48, and the times that a leader sends are multiples of 8. A follower's
-``TRIGGER_TIME`` keeps the last received time that it accepted.
+accepted, from ``RECORD_INTERVAL`` at that time.
+
+The holdoff is kept as a count of words from the word entering the delay, not as
+a time, so a resync neither ends nor moves it. A start accepted a few
+microseconds before a resync still holds off every start up to one record
+interval later, counted in the samples that arrived in between, although the
+resync has zeroed the time base. Only a reset of the capture datapath (a clock
+stop or a capture reset) clears the holdoff, and the first start after it
+passes.
+
+Times are compared modulo 2^48, and the times that a leader sends are multiples
+of 8. A follower's ``TRIGGER_TIME`` keeps the last received time that it
+accepted.
 
 The level and the slope in force when a word enters the delay apply to all its
 samples and to the sample before it, so a change of ``TRIGGER_CTRL`` never makes

@@ -496,8 +496,9 @@ module capture
     end
 
   // holdoff end in words from the word entering now; it rests at the floor
-  // once far in the past and is put there while the channel has no valid
-  // time, so the first start after a synchronization passes
+  // once far in the past. It counts on through a resync, because a start
+  // written before the resync still fills the buffer, and only a datapath
+  // reset clears it.
   always_ff @(posedge clk or posedge rst_datapath)
     if (rst_datapath) begin
       decision_valid <= 1'b0;
@@ -506,9 +507,7 @@ module capture
     end else begin
       decision_valid <= candidate_valid;
       accepted_last  <= accept;
-      if (!word_valid)
-        holdoff_words <= HOLDOFF_FLOOR;
-      else if (accept)
+      if (accept)
         holdoff_words <= decision_reach;
       else if (start_mark)
         holdoff_words <= $signed({3'd0, interval_less_one});

@@ -276,11 +276,21 @@ package tb_trigger;
       c = item.channel;
       windows[c].push_back(item);
       case (item.field)
+        // the holdoff runs on in words through a resync, so its end moves into the new time base,
+        // give or take the up to 7 samples by which the new word alignment can shift the words
         SET_RAMP: begin
+          if (has_last[c]) begin
+            holdoff_first[c] -= item.value - ramp[c] + 8;
+            holdoff_last[c] -= item.value - ramp[c] - 8;
+          end
           ramp[c] = item.value;
-          has_last[c] = 0;
           previous_valid[c] = 0;
           trigger_word[c] = -1;
+        end
+        // a datapath reset clears the holdoff
+        SET_HELD: begin
+          value[c][SET_HELD] = item.value;
+          if (item.value != 0) has_last[c] = 0;
         end
         SET_COUNTERS: begin
           for (int k = 0; k < COUNTERS; k++) counter[c][k] = 0;

@@ -468,12 +468,29 @@ module trigger_tb;
 
   // a received time on B, taken in the cycle in which it is offered;
   // W is the time of the word that enters the delay in that cycle
-  longint taken_at;
+  longint taken_at, taken_cycle, cycles_b;
+
+  initial cycles_b = 0;
+
+  always @(posedge cap_b_clk)
+    cycles_b <= cycles_b + 1;
 
   task automatic offer_b(input longint offset);
     @(negedge cap_b_clk);
     taken_at     = now(1'b1);
+    taken_cycle  = cycles_b;
     direct_time  = 48'(taken_at + offset);
+    direct_valid = 1'b1;
+    @(negedge cap_b_clk);
+    direct_valid = 1'b0;
+  endtask
+
+  // a time whose start word enters B's delay in the given cycle of B
+  task automatic offer_b_word(input longint cycle);
+    @(negedge cap_b_clk);
+    taken_at     = now(1'b1);
+    taken_cycle  = cycles_b;
+    direct_time  = 48'(taken_at + 8 * (cycle - cycles_b));
     direct_valid = 1'b1;
     @(negedge cap_b_clk);
     direct_valid = 1'b0;
@@ -520,7 +537,7 @@ module trigger_tb;
     place(t + 40, before_value);
   endtask
 
-  longint base, t, s, first;
+  longint base, t, s, first, holdoff_end;
   int     before_a, before_b;
 
   initial begin
@@ -873,23 +890,34 @@ module trigger_tb;
     resync(1'b1, 1'b1);
     #3000;
 
-    // the holdoff ends at a synchronization: a long interval on B, a start,
-    // then a resync and a start well inside the old holdoff
+    // the holdoff counts on in words across a resync: a long interval on B,
+    // a start, a resync, a time at once, then one word before the end of the
+    // holdoff and exactly at it, placed by B's cycles
     direct_b = 1'b1;
-    write_register(1'b1, CH_RECORD_INTERVAL, 4096);
+    write_register(1'b1, CH_RECORD_INTERVAL, 1024);
     #2000;
     before_b = started(1'b1);
     offer_b(0);
+    holdoff_end = taken_cycle + 1024;
     expect_start(1'b1, before_b, taken_at, "holdoff_resync");
     resync(1'b1, 1'b1);
-    #3000;
+    #1000;
     before_b = started(1'b1);
     offer_b(0);
-    expect_start(1'b1, before_b, taken_at, "holdoff_resync");
+    expected_skip[1]++;
+    #500;
+    offer_b_word(holdoff_end - 1);
+    expected_skip[1]++;
+    #500;
+    offer_b_word(holdoff_end);
+    s = longint'(direct_time);
+    if (s - taken_at > 8 * 1024)
+      fail("holdoff_resync: the last time came too early for the test");
+    expect_start(1'b1, before_b, s, "holdoff_resync");
     check_counts(1'b1, "holdoff_resync");
 
     // free-running again on both, once B's holdoff has ended
-    wait_until(1'b1, taken_at + 8 * 4096);
+    wait_until(1'b1, s + 8 * 1024);
     set_trigger(1'b1, 0, 1'b0, 1'b0, 0);
     write_register(1'b1, CH_RECORD_INTERVAL, INTERVAL_MIN);
     #3000;

@@ -64,7 +64,7 @@ Two captures share one ADC sample clock (channel B 0.37 ns behind) and are align
 | received_ignored | B free-running and leader | no count, TRIGGER_TIME unchanged |
 | pair | A leader, B follower through the handshake, an event on A | both start on the same sample; TRIGGER_TIME t on A and S on B |
 | not_sent | B's datapath held in reset, TRIGGER_FIRE on A | A starts, TRIGGER_NOT_SENT on A |
-| holdoff_resync | B follower with an interval of 4,096 blocks, a start, a resync, a start 3 µs later | both start |
+| holdoff_resync | B follower with an interval of 1,024 blocks, a start, a resync, then times whose start words enter 1 µs after the resync, one cycle of B before the end of the holdoff and exactly at it | the first and the last start, two SKIP_HOLDOFF |
 
 A check that never runs fails the test. In the pair case B takes A's time 6 words after the start word entered its delay.
 
@@ -85,6 +85,7 @@ Each check below was run once with its expectation right against the capture RTL
 | Check | RTL | First errors |
 |---|---|---|
 | free_running_interval, free_running_after_trigger | 21c874c | `free_running_interval: A started 1 records, expected 0`, `free_running_after_trigger: A SKIP_HOLDOFF 3, expected 5` |
+| holdoff_resync | 2400760 | `holdoff_resync: B record starts at 1752, expected 7016` (the time offered just after the resync was taken) |
 
 ## Planted faults
 

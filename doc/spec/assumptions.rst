@@ -13,7 +13,8 @@ ADC             Two 8-bit DDR buses of LVDS pairs at 500 Mb/s, even and odd samp
                 in the data eye. Offset-binary codes.
 ADC             SYNC is latched on the ADC's own sample clock, and the alignment ramp
                 (raw codes 0x00 to 0xFF, one a sample) starts the same fixed number of
-                samples after the latching edge in both ADCs.
+                samples after the latching edge in both ADCs. The ramp is exactly 256
+                samples long, and converted samples follow it at once.
 ADC             The forwarded clock stops only during a range change, which the host
                 starts with a serial-port write to that ADC.
 ADC             The analogue front end behaves as a single pole at 400 MHz. The resampler

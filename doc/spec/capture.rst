@@ -39,6 +39,9 @@ channel is then synchronized. The offset and the pin-to-buffer latency are the
 same for both channels after every resync because both ADCs latch the same
 SYNC edge and the pattern start is defined in samples, not in capture cycles.
 
+The pattern takes times 0 to 255 of the new time base. Because it crosses every
+trigger level, it is kept out of the triggers and record starts (see Triggers).
+
 The aligned samples pass a delay of 32 words (256 samples) before they reach
 the record buffer. The delay gives a trigger time from the other channel room to
 arrive before its start sample leaves the delay.
@@ -48,9 +51,9 @@ Records
 
 A record is L consecutive samples starting at a time base value S that is a
 multiple of 8. L is ``RECORD_BLOCKS`` x 8 (24,576 samples at the reset value
-3,072). In free-running mode a record starts at every S that is a multiple of
-the record interval, ``RECORD_INTERVAL`` x 8 samples (40,000 at the reset value
-5,000). The record interval is also the trigger holdoff: values below 5,000
+3,072). In free-running mode a record starts at every S after time 0 that is a
+multiple of the record interval, ``RECORD_INTERVAL`` x 8 samples (40,000 at the
+reset value 5,000). The record interval is also the trigger holdoff: values below 5,000
 blocks are raised to 5,000, so starts are at least 40,000 samples apart and the
 rate never exceeds 25,000 records/s, in every mode. Because both synchronized channels zero
 their time bases on the same sample, both start each free-running record on the
@@ -90,6 +93,13 @@ of the last accepted trigger, so the host finds the trigger sample at offset
 t − S in the record.
 
 Only a synchronized channel with records enabled triggers, sends or accepts.
+The event trigger ignores the alignment pattern. Its first possible trigger
+sample after a resync is at time 257, because the sample before time 256 is the
+top of the ramp. A resync also holds off every start, free-running, own or
+received, whose start word lies before time 256, so a software trigger or a
+received time in the pattern is counted in ``SKIP_HOLDOFF``. The first
+free-running start after a resync is at the first multiple of the interval
+after time 0.
 Every free-running start, trigger and received time first passes the holdoff.
 A start S is accepted only if S is at least ``RECORD_INTERVAL`` x 8 samples
 after the previous accepted start of the channel, free-running, own or

@@ -329,6 +329,24 @@ module capture
     else
       word_valid_1 <= word_valid;
 
+  // the alignment pattern (times 0 to 255) never triggers, and neither does
+  // the first sample after it, whose sample before is the top of the ramp
+  logic pattern_last, pattern_passed, pattern_first;
+
+  assign pattern_last = time_base[47:3] == 45'd31;
+
+  always_ff @(posedge clk or posedge rst_datapath)
+    if (rst_datapath) begin
+      pattern_passed <= 1'b0;
+      pattern_first  <= 1'b0;
+    end else begin
+      pattern_first <= pattern_last && !hit && !hit_1;
+      if (hit || hit_1)
+        pattern_passed <= 1'b0;
+      else if (pattern_last)
+        pattern_passed <= 1'b1;
+    end
+
   // event trigger: level compare of the word entering the delay, then the
   // first crossing against the sample before it; the sample before is
   // compared again with the level of the new word, so a change of the level
@@ -336,7 +354,7 @@ module capture
   logic [7:0]  level_reached, level_reached_1, level_before, crossing;
   logic [7:0]  last_sample;
   logic        last_level_reached;
-  logic        event_armed_1, fire_1, fire_request;
+  logic        event_armed_1, first_armed_1, fire_1, fire_request;
   logic [44:0] own_time_1;
   logic [2:0]  first_crossing;
   logic        own_next;
@@ -346,7 +364,8 @@ module capture
       level_reached[i] = $signed(aligned[i]) >= $signed(trigger_level);
 
   assign level_before = {level_reached_1[6:0], last_level_reached};
-  assign crossing     = falling_slope ? level_before & ~level_reached_1 : ~level_before & level_reached_1;
+  assign crossing     = (falling_slope ? level_before & ~level_reached_1 : ~level_before & level_reached_1)
+                        & {7'h7F, first_armed_1};
 
   always_comb begin
     first_crossing = '0;
@@ -367,9 +386,11 @@ module capture
   always_ff @(posedge clk or posedge rst_datapath)
     if (rst_datapath) begin
       event_armed_1 <= 1'b0;
+      first_armed_1 <= 1'b0;
       fire_1        <= 1'b0;
     end else begin
-      event_armed_1 <= leader && event_enabled && triggers_allowed && word_valid_1;
+      event_armed_1 <= leader && event_enabled && triggers_allowed && word_valid_1 && pattern_passed;
+      first_armed_1 <= !pattern_first;
       fire_1        <= leader && triggers_allowed && fire_request;
     end
 
@@ -498,7 +519,8 @@ module capture
   // holdoff end in words from the word entering now; it rests at the floor
   // once far in the past. It counts on through a resync, because a start
   // written before the resync still fills the buffer, and only a datapath
-  // reset clears it.
+  // reset clears it. A resync holds off at least to the end of the pattern
+  // (word 32), which the word after the alignment hit sees as 31.
   always_ff @(posedge clk or posedge rst_datapath)
     if (rst_datapath) begin
       decision_valid <= 1'b0;
@@ -511,6 +533,8 @@ module capture
         holdoff_words <= decision_reach;
       else if (start_mark)
         holdoff_words <= $signed({3'd0, interval_less_one});
+      else if (hit_1 && holdoff_words < 27'sd32)
+        holdoff_words <= 27'sd31;
       else if (holdoff_words[26:25] != 2'b10)
         holdoff_words <= holdoff_words - 27'sd1;
     end

@@ -43,7 +43,6 @@ package tb_trigger;
     longint first;
     longint last;
     longint at;
-    bit optional;
     string cause;
     Start partner;
     int record = -1;
@@ -88,6 +87,7 @@ package tb_trigger;
     // a start is judged up to the time its word leaves the delay
     longint lookahead = 320;
     longint late_limit = 224;
+    longint pattern_length = 256;
     int interval_min = 64;
     string fault = "";
 
@@ -283,6 +283,10 @@ package tb_trigger;
             holdoff_first[c] -= item.value - ramp[c] + 8;
             holdoff_last[c] -= item.value - ramp[c] - 8;
           end
+          // and lasts at least to the end of the ramp
+          if (!has_last[c] || holdoff_first[c] < pattern_length) holdoff_first[c] = pattern_length;
+          if (!has_last[c] || holdoff_last[c] < pattern_length) holdoff_last[c] = pattern_length;
+          has_last[c] = 1;
           ramp[c] = item.value;
           previous_valid[c] = 0;
           trigger_word[c] = -1;
@@ -430,27 +434,17 @@ package tb_trigger;
       Start item;
       t = index - ramp[c];
 
-      // free-running starts, the one at time zero inside the synchronization
-      if (value[c][SET_MODE] == MODE_FREE && ready(c) && t % interval(c) == 0) begin
-        if (t == 0) begin
-          item = new();
-          item.channel = c;
-          item.first = 0;
-          item.last = 0;
-          item.at = index;
-          item.optional = 1;
-          item.cause = "free-running start at time zero";
-          predicted[c].push_back(item);
-          hold(c, 0, 0);
-        end else if (unsure(c, index, index + lookahead)) begin
+      // free-running starts, none at time zero, which is the first sample of the ramp
+      if (value[c][SET_MODE] == MODE_FREE && ready(c) && t > 0 && t % interval(c) == 0) begin
+        if (unsure(c, index, index + lookahead)) begin
           ambiguous(c, "free-running start", index);
         end else begin
           void'(accept(c, index, t, t, "free-running start"));
         end
       end
 
-      // event trigger, first trigger sample of a word
-      if (value[c][SET_MODE] == MODE_LEADER && value[c][SET_EVENT] != 0 && previous_valid[c]) begin
+      // event trigger, first trigger sample of a word; the ramp and its step into the signal never trigger
+      if (value[c][SET_MODE] == MODE_LEADER && value[c][SET_EVENT] != 0 && previous_valid[c] && t > pattern_length) begin
         level = int'(value[c][SET_LEVEL]);
         if ((value[c][SET_FALLING] != 0) != (fault == "slope"))
           hit = previous[c] >= level && s < level;
@@ -574,8 +568,6 @@ package tb_trigger;
       Start item;
       while (logged[c].size() > 0) begin
         entry = logged[c][0];
-        while (predicted[c].size() > 0 && predicted[c][0].optional && predicted[c][0].first != entry.start)
-          void'(predicted[c].pop_front());
         if (predicted[c].size() > 0 && entry.start >= predicted[c][0].first && entry.start <= predicted[c][0].last) begin
           settle(predicted[c].pop_front(), entry);
           void'(logged[c].pop_front());
@@ -601,9 +593,8 @@ package tb_trigger;
     function void expect_all_logged(longint older_than);
       for (int c = 0; c < 2; c++)
         while (predicted[c].size() > 0 && predicted[c][0].at < older_than) begin
-          if (!predicted[c][0].optional)
-            fail($sformatf("channel %s: predicted start %0d (%s) has no record", channel_name(c), predicted[c][0].first,
-                           predicted[c][0].cause));
+          fail($sformatf("channel %s: predicted start %0d (%s) has no record", channel_name(c), predicted[c][0].first,
+                         predicted[c][0].cause));
           void'(predicted[c].pop_front());
         end
     endfunction
@@ -624,7 +615,7 @@ package tb_trigger;
     function int overdue(longint older_than);
       int count;
       count = 0;
-      for (int c = 0; c < 2; c++) foreach (predicted[c][i]) if (!predicted[c][i].optional && predicted[c][i].at < older_than) count++;
+      for (int c = 0; c < 2; c++) foreach (predicted[c][i]) if (predicted[c][i].at < older_than) count++;
       return count;
     endfunction
   endclass

@@ -26,7 +26,7 @@ module trigger_tb;
     if (!$value$plusargs("wrong=%s", wrong))
       wrong = "";
 
-  localparam int CHECKS = 28;
+  localparam int CHECKS = 31;
 
   string check_names [CHECKS];
   int    check_runs [CHECKS];
@@ -60,6 +60,9 @@ module trigger_tb;
     check_names[25] = "not_sent";
     check_names[26] = "free_running_interval";
     check_names[27] = "free_running_after_trigger";
+    check_names[28] = "pattern_event";
+    check_names[29] = "pattern_software";
+    check_names[30] = "pattern_received";
     for (int i = 0; i < CHECKS; i++)
       check_runs[i] = 0;
   end
@@ -889,6 +892,50 @@ module trigger_tb;
     set_trigger(1'b0, 0, 1'b0, 1'b0, 0);
     resync(1'b1, 1'b1);
     #3000;
+
+    // the pattern never triggers: A leads on rising events at level 0, which
+    // the ramp crosses at 128, then on falling ones, which the step from the
+    // top of the ramp into the signal makes at 256
+    for (int falling = 0; falling < 2; falling++) begin
+      set_trigger(1'b0, 1, 1'b1, falling[0], 0);
+      #1000;
+      before_a = started(1'b0);
+      resync(1'b1, 1'b1);
+      #1000;
+      expect_no_start(1'b0, before_a, "pattern_event");
+    end
+    check_counts(1'b0, "pattern_event");
+
+    // a software trigger on A and a received time on B in the pattern are
+    // held off
+    set_trigger(1'b0, 1, 1'b0, 1'b0, 0);
+    direct_b = 1'b1;
+    #1000;
+    before_a = started(1'b0);
+    before_b = started(1'b1);
+    @(posedge clk_control);
+    align_arm_a <= 1'b1;
+    align_arm_b <= 1'b1;
+    @(posedge clk_control);
+    align_arm_a <= 1'b0;
+    align_arm_b <= 1'b0;
+    #500;
+    pattern_starts[pattern_count] = 2 * bit_index + PATTERN_DELAY;
+    pattern_count++;
+    wait (capture_a.word_valid && capture_b.word_valid);
+    write_register(1'b0, CH_TRIGGER_FIRE, 32'h1);
+    s = access_time;
+    offer_b_time(8);
+    if (s >= 248 || taken_at > 232)
+      fail("pattern_software: the trigger and the time came too late for the test");
+    expected_skip[0]++;
+    expected_skip[1]++;
+    #2000;
+    expect_no_start(1'b0, before_a, "pattern_software");
+    expect_no_start(1'b1, before_b, "pattern_received");
+    check_counts(1'b0, "pattern_software");
+    check_counts(1'b1, "pattern_received");
+    set_trigger(1'b0, 0, 1'b0, 1'b0, 0);
 
     // the holdoff counts on in words across a resync: a long interval on B,
     // a start, a resync, a time at once, then one word before the end of the

@@ -75,15 +75,18 @@ CHANNEL = [
      "time of the last accepted trigger, on a follower the last accepted received time, bits 31:0 (reading "
      "latches TRIGGER_TIME_HI)"),
     ("TRIGGER_TIME_HI", 0x030, "RO", 0x00000000, "capture", "time of the last accepted trigger, bits 47:32, as latched"),
-    ("SKIP_HOLDOFF", 0x034, "RO", 0x00000000, "capture", "triggers and received trigger times inside the holdoff"),
+    ("SKIP_HOLDOFF", 0x034, "RO", 0x00000000, "capture", "free-running starts, words with a trigger sample, software triggers and received trigger times "
+     "inside the holdoff, saturating at 0xFFFFFFFF"),
     ("DISCARD_LATE", 0x038, "RO", 0x00000000, "capture",
-     "received trigger times whose start word had already left the delay"),
+     "received trigger times whose start word had already left the delay, saturating at 0xFFFFFFFF"),
     ("DISCARD_EARLY", 0x03C, "RO", 0x00000000, "capture",
-     "received trigger times more than one record interval ahead"),
+     "received trigger times more than one record interval ahead, saturating at 0xFFFFFFFF"),
     ("DISCARD_UNSYNC", 0x040, "RO", 0x00000000, "capture",
-     "received trigger times discarded because the channel was unsynchronized or its records disabled"),
+     "received trigger times discarded because the channel was unsynchronized or its records disabled, "
+     "saturating at 0xFFFFFFFF"),
     ("TRIGGER_NOT_SENT", 0x044, "RO", 0x00000000, "capture",
-     "accepted triggers not sent because the other channel was in reset or still taking the previous time"),
+     "accepted triggers not sent because the other channel was in reset or still taking the previous time, "
+     "saturating at 0xFFFFFFFF"),
 
     ("UI_PERIOD", 0x100, "RW", 0x00040000, "engine", "23:0 nominal UI T, u8.16 samples"),
     ("KP", 0x104, "RW", 0x000001EE, "engine", "16:0 proportional gain, value / 2^17"),

@@ -587,7 +587,8 @@ module capture
       end
     end
 
-  // trigger time and counts
+  // trigger time and counts, which saturate; a skip can come in every word,
+  // so a wrapping count would pass zero every 34 s
   logic [47:0] trigger_time;
   logic [31:0] holdoff_skips, late_discards, early_discards, unsync_discards, unsent_triggers;
 
@@ -602,15 +603,15 @@ module capture
     end else begin
       if (accepted_last)
         trigger_time <= decided_time;
-      if (skipped || free_skipped)
+      if ((skipped || free_skipped) && holdoff_skips != '1)
         holdoff_skips <= holdoff_skips + 32'd1;
-      if (discarded_late)
+      if (discarded_late && late_discards != '1)
         late_discards <= late_discards + 32'd1;
-      if (discarded_early)
+      if (discarded_early && early_discards != '1)
         early_discards <= early_discards + 32'd1;
-      if (discarded_unsync)
+      if (discarded_unsync && unsync_discards != '1)
         unsync_discards <= unsync_discards + 32'd1;
-      if (sending && !trigger_out_ready)
+      if (sending && !trigger_out_ready && unsent_triggers != '1)
         unsent_triggers <= unsent_triggers + 32'd1;
     end
 

@@ -23,7 +23,7 @@ faults=(
   "trigger_tb@@capture/capture.sv@@\$signed(aligned[i]) >= \$signed(trigger_level)@@\$signed(aligned[i]) > \$signed(trigger_level)"
   "trigger_tb@@capture/capture.sv@@decision_words[4:0] + 5'd30@@decision_words[4:0] + 5'd31"
   "trigger_tb@@capture/capture.sv@@assign holdoff_clear = accepted_last ? decision_clear_after : decision_clear;@@assign holdoff_clear = decision_clear;"
-  "trigger_tb@@capture/capture.sv@@if (sending && !trigger_out_ready)@@if (sending)"
+  "trigger_tb@@capture/capture.sv@@if (sending && !trigger_out_ready &&@@if (sending &&"
   "trigger_tb@@capture/capture.sv@@decision_unsync      <= !candidate_allowed;@@decision_unsync      <= 1'b0;"
   "trigger_tb@@capture/capture.sv@@assign free_point = free_running && @@assign free_point = "
   "trigger_tb@@capture/capture.sv@@assign trigger_out_time  = {decided_time[47:3], 3'd0};@@assign trigger_out_time  = decided_time;"

@@ -26,7 +26,7 @@ module trigger_tb;
     if (!$value$plusargs("wrong=%s", wrong))
       wrong = "";
 
-  localparam int CHECKS = 31;
+  localparam int CHECKS = 32;
 
   string check_names [CHECKS];
   int    check_runs [CHECKS];
@@ -63,6 +63,7 @@ module trigger_tb;
     check_names[28] = "pattern_event";
     check_names[29] = "pattern_software";
     check_names[30] = "pattern_received";
+    check_names[31] = "counter_saturation";
     for (int i = 0; i < CHECKS; i++)
       check_runs[i] = 0;
   end
@@ -383,6 +384,36 @@ module trigger_tb;
                 + (name == "received_unsync" ? moved : 0), name);
     check_count(channel_b, CH_TRIGGER_NOT_SENT, "TRIGGER_NOT_SENT", expected_unsent[channel_b]
                 + (name == "not_sent" ? moved : 0), name);
+  endtask
+
+  // every trigger counter of B put at its top, or only TRIGGER_NOT_SENT of
+  // A, so the next count shows whether it saturates
+  task automatic counters_to_top(input bit channel_b);
+    if (channel_b) begin
+      @(negedge cap_b_clk);
+      force capture_b.holdoff_skips   = '1;
+      force capture_b.late_discards   = '1;
+      force capture_b.early_discards  = '1;
+      force capture_b.unsync_discards = '1;
+      force capture_b.unsent_triggers = '1;
+      @(negedge cap_b_clk);
+      release capture_b.holdoff_skips;
+      release capture_b.late_discards;
+      release capture_b.early_discards;
+      release capture_b.unsync_discards;
+      release capture_b.unsent_triggers;
+      expected_skip[1]   = -1;
+      expected_late[1]   = -1;
+      expected_early[1]  = -1;
+      expected_unsync[1] = -1;
+      expected_unsent[1] = -1;
+    end else begin
+      @(negedge cap_a_clk);
+      force capture_a.unsent_triggers = '1;
+      @(negedge cap_a_clk);
+      release capture_a.unsent_triggers;
+      expected_unsent[0] = -1;
+    end
   endtask
 
   task automatic check_trigger_time(input bit channel_b, input longint t, input string name);
@@ -874,7 +905,8 @@ module trigger_tb;
     check_counts(1'b0, "pair");
     check_counts(1'b1, "pair");
 
-    // with B's capture in reset the time is not sent, and A still records
+    // with B's capture in reset the time is not sent, and A still records;
+    // then every counter of A at its top, and one more time not sent
     hold_b = 1'b1;
     #500;
     before_a = started(1'b0);
@@ -883,6 +915,12 @@ module trigger_tb;
     expected_unsent[0]++;
     expect_start(1'b0, before_a, s, "not_sent");
     check_counts(1'b0, "not_sent");
+    before_a = started(1'b0);
+    counters_to_top(1'b0);
+    wait_until(1'b0, s + 8 * (INTERVAL_MIN + 8));
+    write_register(1'b0, CH_TRIGGER_FIRE, 32'h1);
+    expect_start(1'b0, before_a, access_time, "counter_saturation");
+    check_counts(1'b0, "counter_saturation");
     hold_b = 1'b0;
     expected_skip[1]   = 0;
     expected_late[1]   = 0;
@@ -962,6 +1000,21 @@ module trigger_tb;
       fail("holdoff_resync: the last time came too early for the test");
     expect_start(1'b1, before_b, s, "holdoff_resync");
     check_counts(1'b1, "holdoff_resync");
+
+    // every counter of B at its top, then a late, an early, a held-off and
+    // an unsynchronized time
+    counters_to_top(1'b1);
+    offer_b(-232);
+    #500;
+    offer_b(8 * 1024 + 8);
+    #500;
+    offer_b(0);
+    #500;
+    write_register(1'b1, CH_CAP_CTRL, 32'h0);
+    offer_b(0);
+    write_register(1'b1, CH_CAP_CTRL, 32'h1);
+    #1000;
+    check_counts(1'b1, "counter_saturation");
 
     // free-running again on both, once B's holdoff has ended
     wait_until(1'b1, s + 8 * 1024);

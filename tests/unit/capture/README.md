@@ -64,6 +64,7 @@ Two captures share one ADC sample clock (channel B 0.37 ns behind) and are align
 | received_ignored | B free-running and leader | no count, TRIGGER_TIME unchanged |
 | pattern_event | A leader on rising and then on falling events at level 0 through a resync each, whose ramp crosses the level at 128 and steps from its top into the signal at 256 | no start, no count |
 | pattern_software, pattern_received | a resync with TRIGGER_FIRE on A leader and a received time T = 8 on B follower while the pattern enters the delay | no start on either, SKIP_HOLDOFF on both |
+| counter_saturation | B's five trigger counters and A's TRIGGER_NOT_SENT forced to 0xFFFFFFFF, then a late, an early, a held-off and an unsynchronized time on B and a time not sent from A | every counter still 0xFFFFFFFF |
 | pair | A leader, B follower through the handshake, an event on A | both start on the same sample; TRIGGER_TIME t on A and S on B |
 | not_sent | B's datapath held in reset, TRIGGER_FIRE on A | A starts, TRIGGER_NOT_SENT on A |
 | holdoff_resync | B follower with an interval of 1,024 blocks, a start, a resync, then times whose start words enter 1 µs after the resync, one cycle of B before the end of the holdoff and exactly at it | the first and the last start, two SKIP_HOLDOFF |
@@ -89,6 +90,7 @@ Each check below was run once with its expectation right against the capture RTL
 | free_running_interval, free_running_after_trigger | 21c874c | `free_running_interval: A started 1 records, expected 0`, `free_running_after_trigger: A SKIP_HOLDOFF 3, expected 5` |
 | holdoff_resync | 2400760 | `holdoff_resync: B record starts at 1752, expected 7016` (the time offered just after the resync was taken) |
 | pattern_event, pattern_software, pattern_received | 8d07001 | `pattern_event: A started 1 records, expected 0` (once for each slope), `pattern_software: A started 1 records, expected 0`, `pattern_received: B started 1 records, expected 0` |
+| counter_saturation | baaebc4 | `counter_saturation: A TRIGGER_NOT_SENT 0, expected -1`, then the same for SKIP_HOLDOFF, DISCARD_LATE, DISCARD_EARLY and DISCARD_UNSYNC of B (the bench prints 0xFFFFFFFF as -1) |
 | pattern_event | fixed RTL with the mask of the first sample after the pattern removed | `pattern_event: A started 1 records, expected 0` on the falling slope only |
 
 ## Planted faults

@@ -4,7 +4,8 @@ Design review
 The architecture was reviewed against the requirements before design work by
 working concrete cases through it. Each fault below was shown with a failing
 case, and the design was changed as stated. Rows 1 to 13 come from the first
-review of the plan and rows 14 to 19 from a second one. The last column names
+review of the plan, rows 14 to 19 from a second one and rows 20 to 23 from a
+review of the capture's trigger and record-start rules. The last column names
 the test or run that covers the row and its state, as run at commit 6ea495d
 (top-level testbench in CI) unless the row names another run. A row without a passing test is also listed in the known
 issues of the README.
@@ -218,3 +219,49 @@ issues of the README.
        at commit e7ea88d). A cell is not driven to saturation by hits alone,
        which takes 1,790 full records. Model unit tests of the sweep sum and
        saturation marker (pass).
+   * - 20
+     - Free-running at RECORD_INTERVAL 5,000, the host writes 5,100 during a
+       record, and the next multiple of the new interval comes 8,000 samples
+       after the last start. A leader's start decided just before the switch to
+       free-running is followed 40 samples later by a free-running start, so
+       two starts wait in the delay.
+     - high
+     - Free-running starts pass the holdoff. One that fails is skipped and
+       counted in SKIP_HOLDOFF. Steady free-running starts are one interval
+       apart and still pass.
+     - Capture trigger testbench, checks free_running_interval and
+       free_running_after_trigger (pass at commit facb0c6, both seen failing
+       on the RTL before the fix). Top-level trigger_event_a and
+       trigger_event_b, whose free-running start 6,992 samples after a trigger
+       is now skipped (pass at commit facb0c6).
+   * - 21
+     - A resync a few microseconds after a start zeroes the time bases, and
+       the first trigger after it passes the holdoff while the earlier record
+       is still being written.
+     - high
+     - The holdoff is kept as a count of words from the word entering the
+       delay and runs on through a resync. Only a datapath reset clears it.
+     - Capture trigger testbench, check holdoff_resync, which places times one
+       cycle before and exactly at the end of the holdoff after a resync (pass
+       at commit facb0c6, seen failing before the fix). No top-level test
+       was written for a holdoff carried through a resync.
+   * - 22
+     - The alignment ramp (times 0 to 255) crosses every trigger level, so a
+       leader with the event trigger on starts a record on it after every
+       resync, and a free-running start at time 0 lands on it.
+     - medium
+     - No event trigger before time 257, and a resync holds off every start
+       whose word lies before time 256. The ramp length is an ADC assumption.
+     - Capture trigger testbench, checks pattern_event, pattern_software and
+       pattern_received (pass at commit facb0c6, seen failing before the
+       fix). Top-level trigger_event_a and trigger_event_b resync with the
+       falling trigger armed, trigger_discard and trigger_fast with the rising
+       one (pass at commit facb0c6, all four seen failing before the fix).
+   * - 23
+     - SKIP_HOLDOFF counts up to 125 million words a second, so a 32-bit count
+       wraps in 34 s.
+     - low
+     - Every trigger counter saturates at 0xFFFFFFFF.
+     - Capture trigger testbench, check counter_saturation, with the counters
+       forced to their top (pass at commit facb0c6, seen failing before the
+       fix).

@@ -239,8 +239,10 @@ arrival of a leader's start at the follower        0 to 160 samples after the le
 synchronization after the first ramp sample        within 64 samples
 =================================================  ===============================================
 
-The reference leaves the following out. A free-running start at time zero
-falls inside the synchronization and may or may not be taken. SKIP_NO_BUFFER is
+The reference predicts no start whose word lies before time 256 after a
+resync and no event trigger before time 257. It carries the holdoff through a
+resync in samples, with a margin of 8 samples on either side for the shift of the
+word alignment. SKIP_NO_BUFFER is
 expected to stay at zero, since a buffer is always free at the rates of these
 tests. A clock stop does not show in the samples, so a test must give it to the
 reference as a change, as trigger_discard does for the serial-port write. The
@@ -498,21 +500,22 @@ last run record in ``runs/tb``.
      - leader A (or B) free-running for two records at 1,000 blocks, then
        event trigger at level 45, rising: starts one block inside and exactly
        at the holdoff, two trigger samples in one word; then falling with the
-       holdoff kept across the slope change; then a resync, whose ramp is a
-       falling trigger at 256; then free-running again, with the next start
-       6,992 samples after a trigger; pulses on the follower's own signal
-     - every start of both channels as predicted and paired, SKIP_HOLDOFF 3,
+       holdoff kept across the slope change; then a resync, whose ramp and
+       its step into the signal at 256 must not trigger; then free-running
+       again, with the next multiple of the interval 6,992 samples after a
+       trigger, which the holdoff skips; pulses on the follower's own signal
+     - every start of both channels as predicted and paired, SKIP_HOLDOFF 4,
        TRIGGER_TIME on the trigger sample and on the follower's last start,
        every record against the model
      - Triggers
-     - pass at c45d9a3
+     - pass at facb0c6
    * - trigger_software
      - TRIGGER_FIRE on leader A 15 µs apart, two writes back to back, one
        write on follower B
      - starts inside each write's window and paired, the second of the two
        skipped (SKIP_HOLDOFF 1), B's own write ignored, TRIGGER_TIME
      - Triggers
-     - pass at c45d9a3
+     - pass at facb0c6
    * - trigger_fast
      - event triggers every 29,630 samples (33.75 kHz) against the holdoff of
        5,000 blocks (25 kHz), EYE_RECORDS 4
@@ -520,7 +523,7 @@ last run record in ``runs/tb``.
        predicted, a sweep of each channel against the model while triggers
        come, SWEEPS_DONE advances by two or more, no record skipped
      - Triggers, review R5
-     - pass at c45d9a3
+     - pass at facb0c6
    * - trigger_discard
      - A leads while B has its records disabled, after a serial-port write to
        ADC B with automatic resync off, while capture B is held by RESET_CTRL
@@ -530,7 +533,7 @@ last run record in ``runs/tb``.
        predicted, A's starts as predicted, B's record 3,000 samples later at
        the same start, no record of B at a discarded time
      - Triggers, review R13
-     - pass at c45d9a3
+     - pass at facb0c6
 
    * - noise
      - records of 1,024 blocks, B's NU_LIMIT at 0x8, 24 records of white
@@ -706,6 +709,24 @@ records of fast triggers        a record per trigger required (``count``)   trig
 trigger counters readable       capture without the trigger registers       every trigger test: bus error
 back-to-back TRIGGER_FIRE       answers collected for 2 µs only             trigger_software: none of two writes done
 ==============================  ==========================================  =============================================================
+
+The rules of the reference that hold off free-running starts, carry the
+holdoff through a resync and keep the alignment pattern out of the triggers
+were run against the capture RTL of commit 21c874c, from before those rules,
+with the testbench of commit facb0c6. Four of the five trigger tests failed and
+trigger_software passed, as it makes no start that the rules change:
+
+=================  ==============================================================
+Test               First error
+=================  ==============================================================
+trigger_event_a    channel B record 5 starts at 256, no start predicted (the
+                   step from the ramp into the signal taken as a falling trigger)
+trigger_event_a    channel A record 11 starts at 48000, predicted 56000 (a
+                   free-running start 6,992 samples after a trigger)
+trigger_discard    channel B record 0 starts at 168, no start predicted (the ramp
+                   taken as a rising trigger)
+trigger_fast       channel B record 0 starts at 168, no start predicted
+=================  ==============================================================
 
 The bad inputs from the access at the end of a reset onward were planted in
 copies of the tree at commit e7ea88d, in the RTL or, where the table says so,

@@ -198,8 +198,9 @@
     wait_timebase(leader, k + 33000);
     trigger_checkpoint("rising and falling");
 
-    // after a resync the ramp into the signal is a falling trigger at 256; back in the
-    // free-running mode the next start is not held off by the trigger 6,992 samples before it
+    // after a resync the step from the top of the ramp into the signal at 256 must not
+    // trigger; back in the free-running mode the multiple of the interval 6,992 samples
+    // after a trigger is held off
     bench.resync();
     free_start = (timebase_now(leader) / HOLDOFF + 2) * HOLDOFF;
     if (free_start < 2 * HOLDOFF) free_start = 2 * HOLDOFF;

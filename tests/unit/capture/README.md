@@ -73,12 +73,14 @@ A check that never runs fails the test. In the pair case B takes A's time 6 word
 
 ### Checks seen to fail
 
-`make trigger-wrong` runs the testbench once for every check with `+wrong=NAME`, which moves that check's expectation by one (a start by a word, a time or a count by one, a sample by one code), and fails unless every such run fails. On the RTL of commit 6c0730d, whose later changes are comments, all 26 checks failed as they should, for example:
+`make trigger-wrong` runs the testbench once for every check with `+wrong=NAME`, which moves that check's expectation by one (a start by a word, a time or a count by one, a sample by one code), and fails unless every such run fails. On the RTL of commit 6c0730d, whose later changes are comments, all 26 checks of that time failed as they should, and on commit facb0c6 all 32 of the present list did, for example:
 
 ```
 check record_latency: fails, 3029000 ERROR A record at 512 written at time 784, 272 samples after its start
 check received_boundary: fails, 61109370 ERROR received_boundary: B record starts at 58480, expected 58488
 check received_late: fails, 64145370 ERROR received_late: B started 0 records, expected none
+check pattern_event: fails, 107710000 ERROR pattern_event: A started 0 records, expected 1
+check counter_saturation: fails, 98565000 ERROR counter_saturation: A record starts at 13320, expected 13328
 ```
 
 ### New checks against the RTL before their fixes
@@ -95,7 +97,7 @@ Each check below was run once with its expectation right against the capture RTL
 
 ## Planted faults
 
-`make mutants` plants each fault in a copy of the RTL and runs the testbench named for it. On the same RTL all twenty were caught (one core, 16 minutes).
+`make mutants` plants each fault in a copy of the RTL and runs the testbench named for it. On the same RTL all twenty were caught (one core, 16 minutes). Two of the faults were rewritten at commit facb0c6 to follow their lines (the free-running mark is now `free_point`, and the TRIGGER_NOT_SENT count has a saturation term), and `make mutants` has not been run since. Those two were planted by hand in the RTL of that commit and run in the trigger testbench under Icarus alone, and each was caught as the table states.
 
 | Fault | Testbench | Caught by |
 |---|---|---|

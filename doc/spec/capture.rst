@@ -39,6 +39,9 @@ channel is then synchronized. The offset and the pin-to-buffer latency are the
 same for both channels after every resync because both ADCs latch the same
 SYNC edge and the pattern start is defined in samples, not in capture cycles.
 
+The pattern takes times 0 to 255 of the new time base. Because it crosses every
+trigger level, it is kept out of the triggers and record starts (see Triggers).
+
 The aligned samples pass a delay of 32 words (256 samples) before they reach
 the record buffer. The delay gives a trigger time from the other channel room to
 arrive before its start sample leaves the delay.
@@ -48,9 +51,9 @@ Records
 
 A record is L consecutive samples starting at a time base value S that is a
 multiple of 8. L is ``RECORD_BLOCKS`` x 8 (24,576 samples at the reset value
-3,072). In free-running mode a record starts at every S that is a multiple of
-the record interval, ``RECORD_INTERVAL`` x 8 samples (40,000 at the reset value
-5,000). The record interval is also the trigger holdoff: values below 5,000
+3,072). In free-running mode a record starts at every S after time 0 that is a
+multiple of the record interval, ``RECORD_INTERVAL`` x 8 samples (40,000 at the
+reset value 5,000). The record interval is also the trigger holdoff: values below 5,000
 blocks are raised to 5,000, so starts are at least 40,000 samples apart and the
 rate never exceeds 25,000 records/s, in every mode. Because both synchronized channels zero
 their time bases on the same sample, both start each free-running record on the
@@ -90,11 +93,18 @@ of the last accepted trigger, so the host finds the trigger sample at offset
 t − S in the record.
 
 Only a synchronized channel with records enabled triggers, sends or accepts.
-Every trigger and every received time first passes the holdoff. A start S is
-accepted only if S is at least ``RECORD_INTERVAL`` x 8 samples after the previous
-accepted start of the channel, free-running, own or received; the first start
-after a synchronization always passes. A word with a trigger sample, a software
-trigger or a received time that fails the holdoff is counted in ``SKIP_HOLDOFF``.
+The event trigger ignores the alignment pattern. Its first possible trigger
+sample after a resync is at time 257, because the sample before time 256 is the
+top of the ramp. A resync also holds off every start, free-running, own or
+received, whose start word lies before time 256, so a software trigger or a
+received time in the pattern is counted in ``SKIP_HOLDOFF``. The first
+free-running start after a resync is at the first multiple of the interval
+after time 0.
+Every free-running start, trigger and received time first passes the holdoff.
+A start S is accepted only if S is at least ``RECORD_INTERVAL`` x 8 samples
+after the previous accepted start of the channel, free-running, own or
+received. A word with a trigger sample, a software trigger or a received time
+that fails the holdoff is counted in ``SKIP_HOLDOFF``.
 An accepted start counts for the holdoff even when no buffer is free and the
 record is skipped, so both channels of a leader and follower pair make the same
 holdoff decisions.
@@ -127,12 +137,26 @@ delay, and at most one start is waiting in the delay at a time, because the hold
 is far longer than the delay. Changing ``TRIGGER_CTRL`` takes effect at once and
 keeps the previous accepted start for the holdoff.
 
-Free-running starts are not held off themselves, so they stay on every multiple
-of the interval, but each one counts as the previous accepted start for the
-triggers and received times that follow it. The end of the holdoff is fixed when
-a start is accepted, from ``RECORD_INTERVAL`` at that time. Times are compared
-modulo 2^48, and the times that a leader sends are multiples of 8. A follower's
-``TRIGGER_TIME`` keeps the last received time that it accepted.
+Free-running starts pass the holdoff too. A free-running start that fails it is
+skipped and counted in ``SKIP_HOLDOFF``, and the next one is due at the next
+multiple of the interval. Steady free-running starts are exactly one interval
+apart, so they always pass. Only a change of ``RECORD_INTERVAL`` or of the mode
+can put one inside the holdoff, for example a new interval whose next multiple
+follows the last start by less than the old interval, or a leader's start just
+before the switch to free-running. The end of the holdoff is fixed when a start is
+accepted, from ``RECORD_INTERVAL`` at that time.
+
+The holdoff is kept as a count of words from the word entering the delay, not as
+a time, so a resync neither ends nor moves it. A start accepted a few
+microseconds before a resync still holds off every start up to one record
+interval later, counted in the samples that arrived in between, although the
+resync has zeroed the time base. Only a reset of the capture datapath (a clock
+stop or a capture reset) clears the holdoff, and the first start after it
+passes.
+
+Times are compared modulo 2^48, and the times that a leader sends are multiples
+of 8. A follower's ``TRIGGER_TIME`` keeps the last received time that it
+accepted.
 
 The level and the slope in force when a word enters the delay apply to all its
 samples and to the sample before it, so a change of ``TRIGGER_CTRL`` never makes

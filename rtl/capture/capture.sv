@@ -300,16 +300,22 @@ module capture
       countdown_zero <= countdown == '0 ? interval_less_one == '0 : countdown == 24'd1;
     end
 
-  // free-running start marks, taken where the word enters the delay
+  // free-running start marks, taken where the word enters the delay; a
+  // point inside the holdoff is skipped, which only a change of the interval
+  // or of the mode can cause
   logic free_running, leader, follower;
-  logic start_mark;
+  logic free_point, holdoff_passed, start_mark, free_skip;
+  logic signed [26:0] holdoff_words;
 
   assign leader       = trigger_mode == 2'd1;
   assign follower     = trigger_mode == 2'd2;
   assign free_running = !leader && !follower;
 
-  assign start_mark = free_running && channel_synchronized && records_enabled && phase_valid && !hit_1
+  assign free_point = free_running && channel_synchronized && records_enabled && phase_valid && !hit_1
                       && countdown_zero;
+  assign holdoff_passed = holdoff_words <= 27'sd0;
+  assign start_mark     = free_point && holdoff_passed;
+  assign free_skip      = free_point && !holdoff_passed;
 
   // a word has a valid time from the second cycle after the alignment hit
   logic word_valid, word_valid_1, triggers_allowed;
@@ -323,6 +329,24 @@ module capture
     else
       word_valid_1 <= word_valid;
 
+  // the alignment pattern (times 0 to 255) never triggers, and neither does
+  // the first sample after it, whose sample before is the top of the ramp
+  logic pattern_last, pattern_passed, pattern_first;
+
+  assign pattern_last = time_base[47:3] == 45'd31;
+
+  always_ff @(posedge clk or posedge rst_datapath)
+    if (rst_datapath) begin
+      pattern_passed <= 1'b0;
+      pattern_first  <= 1'b0;
+    end else begin
+      pattern_first <= pattern_last && !hit && !hit_1;
+      if (hit || hit_1)
+        pattern_passed <= 1'b0;
+      else if (pattern_last)
+        pattern_passed <= 1'b1;
+    end
+
   // event trigger: level compare of the word entering the delay, then the
   // first crossing against the sample before it; the sample before is
   // compared again with the level of the new word, so a change of the level
@@ -330,7 +354,7 @@ module capture
   logic [7:0]  level_reached, level_reached_1, level_before, crossing;
   logic [7:0]  last_sample;
   logic        last_level_reached;
-  logic        event_armed_1, fire_1, fire_request;
+  logic        event_armed_1, first_armed_1, fire_1, fire_request;
   logic [44:0] own_time_1;
   logic [2:0]  first_crossing;
   logic        own_next;
@@ -340,7 +364,8 @@ module capture
       level_reached[i] = $signed(aligned[i]) >= $signed(trigger_level);
 
   assign level_before = {level_reached_1[6:0], last_level_reached};
-  assign crossing     = falling_slope ? level_before & ~level_reached_1 : ~level_before & level_reached_1;
+  assign crossing     = (falling_slope ? level_before & ~level_reached_1 : ~level_before & level_reached_1)
+                        & {7'h7F, first_armed_1};
 
   always_comb begin
     first_crossing = '0;
@@ -361,9 +386,11 @@ module capture
   always_ff @(posedge clk or posedge rst_datapath)
     if (rst_datapath) begin
       event_armed_1 <= 1'b0;
+      first_armed_1 <= 1'b0;
       fire_1        <= 1'b0;
     end else begin
-      event_armed_1 <= leader && event_enabled && triggers_allowed && word_valid_1;
+      event_armed_1 <= leader && event_enabled && triggers_allowed && word_valid_1 && pattern_passed;
+      first_armed_1 <= !pattern_first;
       fire_1        <= leader && triggers_allowed && fire_request;
     end
 
@@ -422,7 +449,7 @@ module capture
 
   logic              high_zero, high_ones, candidate_negative, candidate_sign;
   logic              candidate_late, candidate_early, candidate_allowed;
-  logic signed [26:0] candidate_words, holdoff_words;
+  logic signed [26:0] candidate_words;
 
   assign high_zero          = difference_borrow ? difference_high == 21'd1 : difference_high == '0;
   assign high_ones          = difference_borrow ? difference_high == '0 : difference_high == '1;
@@ -459,7 +486,7 @@ module capture
 
   // decision; its counts, the trigger time and the send follow a cycle later
   logic judged, accepted_last, holdoff_clear, accept;
-  logic sending, skipped, discarded_unsync, discarded_late, discarded_early;
+  logic sending, skipped, free_skipped, discarded_unsync, discarded_late, discarded_early;
   logic [47:0] decided_time;
 
   assign judged        = decision_valid && (decision_own ? leader : follower);
@@ -476,20 +503,24 @@ module capture
     if (rst_datapath) begin
       sending          <= 1'b0;
       skipped          <= 1'b0;
+      free_skipped     <= 1'b0;
       discarded_unsync <= 1'b0;
       discarded_late   <= 1'b0;
       discarded_early  <= 1'b0;
     end else begin
       sending          <= accept && decision_own;
       skipped          <= judged && decision_go && !holdoff_clear;
+      free_skipped     <= free_skip;
       discarded_unsync <= judged && !decision_own && decision_unsync;
       discarded_late   <= judged && decision_late;
       discarded_early  <= judged && decision_early;
     end
 
   // holdoff end in words from the word entering now; it rests at the floor
-  // once far in the past and is put there while the channel has no valid
-  // time, so the first start after a synchronization passes
+  // once far in the past. It counts on through a resync, because a start
+  // written before the resync still fills the buffer, and only a datapath
+  // reset clears it. A resync holds off at least to the end of the pattern
+  // (word 32), which the word after the alignment hit sees as 31.
   always_ff @(posedge clk or posedge rst_datapath)
     if (rst_datapath) begin
       decision_valid <= 1'b0;
@@ -498,12 +529,12 @@ module capture
     end else begin
       decision_valid <= candidate_valid;
       accepted_last  <= accept;
-      if (!word_valid)
-        holdoff_words <= HOLDOFF_FLOOR;
-      else if (accept)
+      if (accept)
         holdoff_words <= decision_reach;
       else if (start_mark)
         holdoff_words <= $signed({3'd0, interval_less_one});
+      else if (hit_1 && holdoff_words < 27'sd32)
+        holdoff_words <= 27'sd31;
       else if (holdoff_words[26:25] != 2'b10)
         holdoff_words <= holdoff_words - 27'sd1;
     end
@@ -556,7 +587,8 @@ module capture
       end
     end
 
-  // trigger time and counts
+  // trigger time and counts, which saturate; a skip can come in every word,
+  // so a wrapping count would pass zero every 34 s
   logic [47:0] trigger_time;
   logic [31:0] holdoff_skips, late_discards, early_discards, unsync_discards, unsent_triggers;
 
@@ -571,15 +603,15 @@ module capture
     end else begin
       if (accepted_last)
         trigger_time <= decided_time;
-      if (skipped)
+      if ((skipped || free_skipped) && holdoff_skips != '1)
         holdoff_skips <= holdoff_skips + 32'd1;
-      if (discarded_late)
+      if (discarded_late && late_discards != '1)
         late_discards <= late_discards + 32'd1;
-      if (discarded_early)
+      if (discarded_early && early_discards != '1)
         early_discards <= early_discards + 32'd1;
-      if (discarded_unsync)
+      if (discarded_unsync && unsync_discards != '1)
         unsync_discards <= unsync_discards + 32'd1;
-      if (sending && !trigger_out_ready)
+      if (sending && !trigger_out_ready && unsent_triggers != '1)
         unsent_triggers <= unsent_triggers + 32'd1;
     end
 

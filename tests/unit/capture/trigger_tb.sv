@@ -26,7 +26,7 @@ module trigger_tb;
     if (!$value$plusargs("wrong=%s", wrong))
       wrong = "";
 
-  localparam int CHECKS = 26;
+  localparam int CHECKS = 32;
 
   string check_names [CHECKS];
   int    check_runs [CHECKS];
@@ -58,6 +58,12 @@ module trigger_tb;
     check_names[23] = "holdoff_resync";
     check_names[24] = "pair";
     check_names[25] = "not_sent";
+    check_names[26] = "free_running_interval";
+    check_names[27] = "free_running_after_trigger";
+    check_names[28] = "pattern_event";
+    check_names[29] = "pattern_software";
+    check_names[30] = "pattern_received";
+    check_names[31] = "counter_saturation";
     for (int i = 0; i < CHECKS; i++)
       check_runs[i] = 0;
   end
@@ -380,6 +386,36 @@ module trigger_tb;
                 + (name == "not_sent" ? moved : 0), name);
   endtask
 
+  // every trigger counter of B put at its top, or only TRIGGER_NOT_SENT of
+  // A, so the next count shows whether it saturates
+  task automatic counters_to_top(input bit channel_b);
+    if (channel_b) begin
+      @(negedge cap_b_clk);
+      force capture_b.holdoff_skips   = '1;
+      force capture_b.late_discards   = '1;
+      force capture_b.early_discards  = '1;
+      force capture_b.unsync_discards = '1;
+      force capture_b.unsent_triggers = '1;
+      @(negedge cap_b_clk);
+      release capture_b.holdoff_skips;
+      release capture_b.late_discards;
+      release capture_b.early_discards;
+      release capture_b.unsync_discards;
+      release capture_b.unsent_triggers;
+      expected_skip[1]   = -1;
+      expected_late[1]   = -1;
+      expected_early[1]  = -1;
+      expected_unsync[1] = -1;
+      expected_unsent[1] = -1;
+    end else begin
+      @(negedge cap_a_clk);
+      force capture_a.unsent_triggers = '1;
+      @(negedge cap_a_clk);
+      release capture_a.unsent_triggers;
+      expected_unsent[0] = -1;
+    end
+  endtask
+
   task automatic check_trigger_time(input bit channel_b, input longint t, input string name);
     logic [31:0] low, high;
     longint      expected;
@@ -466,12 +502,29 @@ module trigger_tb;
 
   // a received time on B, taken in the cycle in which it is offered;
   // W is the time of the word that enters the delay in that cycle
-  longint taken_at;
+  longint taken_at, taken_cycle, cycles_b;
+
+  initial cycles_b = 0;
+
+  always @(posedge cap_b_clk)
+    cycles_b <= cycles_b + 1;
 
   task automatic offer_b(input longint offset);
     @(negedge cap_b_clk);
     taken_at     = now(1'b1);
+    taken_cycle  = cycles_b;
     direct_time  = 48'(taken_at + offset);
+    direct_valid = 1'b1;
+    @(negedge cap_b_clk);
+    direct_valid = 1'b0;
+  endtask
+
+  // a time whose start word enters B's delay in the given cycle of B
+  task automatic offer_b_word(input longint cycle);
+    @(negedge cap_b_clk);
+    taken_at     = now(1'b1);
+    taken_cycle  = cycles_b;
+    direct_time  = 48'(taken_at + 8 * (cycle - cycles_b));
     direct_valid = 1'b1;
     @(negedge cap_b_clk);
     direct_valid = 1'b0;
@@ -518,7 +571,7 @@ module trigger_tb;
     place(t + 40, before_value);
   endtask
 
-  longint base, t, s, first;
+  longint base, t, s, first, holdoff_end;
   int     before_a, before_b;
 
   initial begin
@@ -709,6 +762,47 @@ module trigger_tb;
     expect_start(1'b0, before_a, s, "holdoff_free_running");
     check_counts(1'b0, "holdoff_free_running");
 
+    // free-running starts pass the holdoff: a new interval whose first
+    // multiple comes 60 words after the write
+    write_register(1'b0, CH_RECORD_INTERVAL, 2 * INTERVAL_MIN);
+    #1000;
+    set_trigger(1'b0, 0, 1'b0, 1'b0, 0);
+    #2000;
+    before_a = started(1'b0);
+    while (started(1'b0) == before_a)
+      @(posedge cap_a_clk);
+    first = start_of(1'b0, before_a);
+    t = now(1'b0) + 8 * 60;
+    write_register(1'b0, CH_RECORD_INTERVAL, 32'(t / 8));
+    if (t >= first + 16 * INTERVAL_MIN || t < access_time + 8 * 52)
+      fail("free_running_interval: the interval write came too late for the test");
+    wait_until(1'b0, t + 16);
+    write_register(1'b0, CH_RECORD_INTERVAL, INTERVAL_MIN);
+    wait_until(1'b0, t + 8 * 48);
+    expect_no_start(1'b0, before_a + 1, "free_running_interval");
+    expected_skip[0]++;
+    check_counts(1'b0, "free_running_interval");
+    expect_start(1'b0, before_a + 1, first + 16 * INTERVAL_MIN, "free_running_interval");
+
+    // and a free-running point 20 words after a leader's own start, with
+    // the mode changed once the start is decided
+    first = first + 16 * INTERVAL_MIN;
+    set_trigger(1'b0, 1, 1'b0, 1'b0, 0);
+    wait_until(1'b0, first + 8 * (2 * INTERVAL_MIN - 20));
+    before_a = started(1'b0);
+    write_register(1'b0, CH_TRIGGER_FIRE, 32'h1);
+    s = access_time;
+    repeat (6) @(posedge cap_a_clk);
+    set_trigger(1'b0, 0, 1'b0, 1'b0, 0);
+    if (s < first + 8 * INTERVAL_MIN || access_time >= first + 16 * INTERVAL_MIN - 8)
+      fail("free_running_after_trigger: the writes came too late for the test");
+    expected_skip[0]++;
+    expect_start(1'b0, before_a, s, "free_running_after_trigger");
+    wait_until(1'b0, first + 16 * INTERVAL_MIN + 8 * 48);
+    expect_no_start(1'b0, before_a + 1, "free_running_after_trigger");
+    check_counts(1'b0, "free_running_after_trigger");
+    expect_start(1'b0, before_a + 1, first + 24 * INTERVAL_MIN, "free_running_after_trigger");
+
     // received times on B, offered directly: W is B's time base in the
     // cycle the time is taken
     set_trigger(1'b0, 0, 1'b0, 1'b0, 0);
@@ -811,7 +905,8 @@ module trigger_tb;
     check_counts(1'b0, "pair");
     check_counts(1'b1, "pair");
 
-    // with B's capture in reset the time is not sent, and A still records
+    // with B's capture in reset the time is not sent, and A still records;
+    // then every counter of A at its top, and one more time not sent
     hold_b = 1'b1;
     #500;
     before_a = started(1'b0);
@@ -820,6 +915,12 @@ module trigger_tb;
     expected_unsent[0]++;
     expect_start(1'b0, before_a, s, "not_sent");
     check_counts(1'b0, "not_sent");
+    before_a = started(1'b0);
+    counters_to_top(1'b0);
+    wait_until(1'b0, s + 8 * (INTERVAL_MIN + 8));
+    write_register(1'b0, CH_TRIGGER_FIRE, 32'h1);
+    expect_start(1'b0, before_a, access_time, "counter_saturation");
+    check_counts(1'b0, "counter_saturation");
     hold_b = 1'b0;
     expected_skip[1]   = 0;
     expected_late[1]   = 0;
@@ -830,22 +931,93 @@ module trigger_tb;
     resync(1'b1, 1'b1);
     #3000;
 
-    // the holdoff ends at a synchronization: a long interval on B, a start,
-    // then a resync and a start well inside the old holdoff
+    // the pattern never triggers: A leads on rising events at level 0, which
+    // the ramp crosses at 128, then on falling ones, which the step from the
+    // top of the ramp into the signal makes at 256
+    for (int falling = 0; falling < 2; falling++) begin
+      set_trigger(1'b0, 1, 1'b1, falling[0], 0);
+      #1000;
+      before_a = started(1'b0);
+      resync(1'b1, 1'b1);
+      #1000;
+      expect_no_start(1'b0, before_a, "pattern_event");
+    end
+    check_counts(1'b0, "pattern_event");
+
+    // a software trigger on A and a received time on B in the pattern are
+    // held off
+    set_trigger(1'b0, 1, 1'b0, 1'b0, 0);
     direct_b = 1'b1;
-    write_register(1'b1, CH_RECORD_INTERVAL, 4096);
+    #1000;
+    before_a = started(1'b0);
+    before_b = started(1'b1);
+    @(posedge clk_control);
+    align_arm_a <= 1'b1;
+    align_arm_b <= 1'b1;
+    @(posedge clk_control);
+    align_arm_a <= 1'b0;
+    align_arm_b <= 1'b0;
+    #500;
+    pattern_starts[pattern_count] = 2 * bit_index + PATTERN_DELAY;
+    pattern_count++;
+    wait (capture_a.word_valid && capture_b.word_valid);
+    write_register(1'b0, CH_TRIGGER_FIRE, 32'h1);
+    s = access_time;
+    offer_b_time(8);
+    if (s >= 248 || taken_at > 232)
+      fail("pattern_software: the trigger and the time came too late for the test");
+    expected_skip[0]++;
+    expected_skip[1]++;
+    #2000;
+    expect_no_start(1'b0, before_a, "pattern_software");
+    expect_no_start(1'b1, before_b, "pattern_received");
+    check_counts(1'b0, "pattern_software");
+    check_counts(1'b1, "pattern_received");
+    set_trigger(1'b0, 0, 1'b0, 1'b0, 0);
+
+    // the holdoff counts on in words across a resync: a long interval on B,
+    // a start, a resync, a time at once, then one word before the end of the
+    // holdoff and exactly at it, placed by B's cycles
+    direct_b = 1'b1;
+    write_register(1'b1, CH_RECORD_INTERVAL, 1024);
     #2000;
     before_b = started(1'b1);
     offer_b(0);
+    holdoff_end = taken_cycle + 1024;
     expect_start(1'b1, before_b, taken_at, "holdoff_resync");
     resync(1'b1, 1'b1);
-    #3000;
+    #1000;
     before_b = started(1'b1);
     offer_b(0);
-    expect_start(1'b1, before_b, taken_at, "holdoff_resync");
+    expected_skip[1]++;
+    #500;
+    offer_b_word(holdoff_end - 1);
+    expected_skip[1]++;
+    #500;
+    offer_b_word(holdoff_end);
+    s = longint'(direct_time);
+    if (s - taken_at > 8 * 1024)
+      fail("holdoff_resync: the last time came too early for the test");
+    expect_start(1'b1, before_b, s, "holdoff_resync");
     check_counts(1'b1, "holdoff_resync");
 
-    // free-running again on both
+    // every counter of B at its top, then a late, an early, a held-off and
+    // an unsynchronized time
+    counters_to_top(1'b1);
+    offer_b(-232);
+    #500;
+    offer_b(8 * 1024 + 8);
+    #500;
+    offer_b(0);
+    #500;
+    write_register(1'b1, CH_CAP_CTRL, 32'h0);
+    offer_b(0);
+    write_register(1'b1, CH_CAP_CTRL, 32'h1);
+    #1000;
+    check_counts(1'b1, "counter_saturation");
+
+    // free-running again on both, once B's holdoff has ended
+    wait_until(1'b1, s + 8 * 1024);
     set_trigger(1'b1, 0, 1'b0, 1'b0, 0);
     write_register(1'b1, CH_RECORD_INTERVAL, INTERVAL_MIN);
     #3000;

@@ -52,6 +52,8 @@ Two captures share one ADC sample clock (channel B 0.37 ns behind) and are align
 | holdoff_accept, holdoff_skip | events whose starts are 512 and then 504 samples apart | the first two start, the third is counted in SKIP_HOLDOFF |
 | holdoff_consecutive | rising samples in two adjacent words | one start, one skip |
 | holdoff_free_running | a free-running start, then leader: TRIGGER_FIRE 44 and then 68 words later | the first skipped, the second started |
+| free_running_interval | free-running at 128 blocks, then an interval whose first multiple comes 60 words after the write, then 64 blocks again | no start at that multiple, SKIP_HOLDOFF, the next start one old interval after the last |
+| free_running_after_trigger | TRIGGER_FIRE on a leader 20 words before a free-running point, then free-running | the software start, no start at the point, SKIP_HOLDOFF, the next point started |
 | received_in_range | T = W | a record at T |
 | received_boundary | T = W − 224 | a record at T, written in time |
 | received_late | T = W − 232 | DISCARD_LATE |
@@ -60,25 +62,42 @@ Two captures share one ADC sample clock (channel B 0.37 ns behind) and are align
 | received_holdoff | T1 = W, then T1 + 504, then T1 + 512 | starts at T1 and T1 + 512, one SKIP_HOLDOFF |
 | received_unsync | records disabled, then B armed and not yet aligned | two DISCARD_UNSYNC, no start |
 | received_ignored | B free-running and leader | no count, TRIGGER_TIME unchanged |
+| pattern_event | A leader on rising and then on falling events at level 0 through a resync each, whose ramp crosses the level at 128 and steps from its top into the signal at 256 | no start, no count |
+| pattern_software, pattern_received | a resync with TRIGGER_FIRE on A leader and a received time T = 8 on B follower while the pattern enters the delay | no start on either, SKIP_HOLDOFF on both |
+| counter_saturation | B's five trigger counters and A's TRIGGER_NOT_SENT forced to 0xFFFFFFFF, then a late, an early, a held-off and an unsynchronized time on B and a time not sent from A | every counter still 0xFFFFFFFF |
 | pair | A leader, B follower through the handshake, an event on A | both start on the same sample; TRIGGER_TIME t on A and S on B |
 | not_sent | B's datapath held in reset, TRIGGER_FIRE on A | A starts, TRIGGER_NOT_SENT on A |
-| holdoff_resync | B follower with an interval of 4,096 blocks, a start, a resync, a start 3 µs later | both start |
+| holdoff_resync | B follower with an interval of 1,024 blocks, a start, a resync, then times whose start words enter 1 µs after the resync, one cycle of B before the end of the holdoff and exactly at it | the first and the last start, two SKIP_HOLDOFF |
 
 A check that never runs fails the test. In the pair case B takes A's time 6 words after the start word entered its delay.
 
 ### Checks seen to fail
 
-`make trigger-wrong` runs the testbench once for every check with `+wrong=NAME`, which moves that check's expectation by one (a start by a word, a time or a count by one, a sample by one code), and fails unless every such run fails. On the RTL of commit 6c0730d, whose later changes are comments, all 26 checks failed as they should, for example:
+`make trigger-wrong` runs the testbench once for every check with `+wrong=NAME`, which moves that check's expectation by one (a start by a word, a time or a count by one, a sample by one code), and fails unless every such run fails. On the RTL of commit 6c0730d, whose later changes are comments, all 26 checks of that time failed as they should, and on commit facb0c6 all 32 of the present list did, for example:
 
 ```
 check record_latency: fails, 3029000 ERROR A record at 512 written at time 784, 272 samples after its start
 check received_boundary: fails, 61109370 ERROR received_boundary: B record starts at 58480, expected 58488
 check received_late: fails, 64145370 ERROR received_late: B started 0 records, expected none
+check pattern_event: fails, 107710000 ERROR pattern_event: A started 0 records, expected 1
+check counter_saturation: fails, 98565000 ERROR counter_saturation: A record starts at 13320, expected 13328
 ```
+
+### New checks against the RTL before their fixes
+
+Each check below was run once with its expectation right against the capture RTL as it stood before the fix that it covers (the rest of the testbench as committed with the fix), and failed there. The runs used Icarus.
+
+| Check | RTL | First errors |
+|---|---|---|
+| free_running_interval, free_running_after_trigger | 21c874c | `free_running_interval: A started 1 records, expected 0`, `free_running_after_trigger: A SKIP_HOLDOFF 3, expected 5` |
+| holdoff_resync | 2400760 | `holdoff_resync: B record starts at 1752, expected 7016` (the time offered just after the resync was taken) |
+| pattern_event, pattern_software, pattern_received | 8d07001 | `pattern_event: A started 1 records, expected 0` (once for each slope), `pattern_software: A started 1 records, expected 0`, `pattern_received: B started 1 records, expected 0` |
+| counter_saturation | baaebc4 | `counter_saturation: A TRIGGER_NOT_SENT 0, expected -1`, then the same for SKIP_HOLDOFF, DISCARD_LATE, DISCARD_EARLY and DISCARD_UNSYNC of B (the bench prints 0xFFFFFFFF as -1) |
+| pattern_event | fixed RTL with the mask of the first sample after the pattern removed | `pattern_event: A started 1 records, expected 0` on the falling slope only |
 
 ## Planted faults
 
-`make mutants` plants each fault in a copy of the RTL and runs the testbench named for it. On the same RTL all twenty were caught (one core, 16 minutes).
+`make mutants` plants each fault in a copy of the RTL and runs the testbench named for it. On the same RTL all twenty were caught (one core, 16 minutes). Two of the faults were rewritten at commit facb0c6 to follow their lines (the free-running mark is now `free_point`, and the TRIGGER_NOT_SENT count has a saturation term), and `make mutants` has not been run since. Those two were planted by hand in the RTL of that commit and run in the trigger testbench under Icarus alone, and each was caught as the table states.
 
 | Fault | Testbench | Caught by |
 |---|---|---|

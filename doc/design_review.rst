@@ -3,9 +3,10 @@ Design review
 
 The architecture was reviewed against the requirements before design work by
 working concrete cases through it. Each fault below was shown with a failing
-case, and the design was changed as stated. Rows 1 to 13 come from the first
-review of the plan, rows 14 to 19 from a second one and rows 20 to 23 from a
-review of the capture's trigger and record-start rules. The last column names
+case, and the design was changed as stated unless the row says otherwise.
+Rows 1 to 13 come from the first review of the plan, rows 14 to 19 from a second
+one, and rows 20 to 29 from a review of the later changes: the trigger and
+record-start rules, the self-timed Ethernet reset and the floorplan. The last column names
 the test or run that covers the row and its state, as run at commit 6ea495d
 (top-level testbench in CI) unless the row names another run. A row without a passing test is also listed in the known
 issues of the README.
@@ -268,3 +269,63 @@ issues of the README.
      - Capture trigger testbench, check counter_saturation, with the counters
        forced to their top (pass at commit facb0c6, seen failing before the
        fix).
+   * - 24
+     - A follower takes a time at T = W − 224 and announces its record two
+       capture cycles before the first write. A clock stop in those two cycles
+       drops the record without an invalid hand-back, and the datapath reset
+       clears the counters, while the leader's record of the pair is valid.
+     - low
+     - None yet. Moving the late limit to W − 128 would leave every start at
+       least twelve capture cycles between its notice and its first write, more
+       than the stop detection and the notice crossing take; normal arrivals are
+       at W − 48 to W − 56.
+     - None (known issue).
+   * - 25
+     - Leader A at RECORD_INTERVAL 5,000 and follower B at 6,000: A accepts
+       triggers at 0, 45,000 and 90,000, B holds off the one at 45,000, and
+       A's record there has no partner. A channel left free-running ignores the
+       leader's times without counting them.
+     - low
+     - None in the design. The capture specification requires the same
+       RECORD_INTERVAL on a leader and its follower. A global interval, or
+       counting ignored times, was not built.
+     - None (known issue).
+   * - 26
+     - One write request of two words, RESET_CTRL = 0x8 and then RESYNC = 1. The
+       transport reset lands two or three control cycles after the first
+       word's acknowledge, and the second word's bus request is issued in the
+       second of those cycles, so the resync runs on some runs and not on others.
+     - low
+     - None yet. The fix is to stop issuing after a word that sets RESET_CTRL
+       bit 3 or bit 8; until then the register map asks for such a write to be
+       the last word of its request.
+     - None (known issue).
+   * - 27
+     - RESET_CTRL is read-write, so writing 0x8 to reset Ethernet also writes
+       bits 2 to 0 and releases a capture or engine reset that the host holds.
+     - low
+     - The register map states that RESET_CTRL is read, modified and written
+       by the host. The bits were not split into a write-only register.
+     - None; a documented rule.
+   * - 28
+     - The trigger handshakes are left free. In run 17 (seed 1) their cells
+       were placed beside channel B while the users of their merged reset
+       synchronizer sat beside channel A, and a path crossed the device twice
+       (cap_a 119.19 MHz, cap_b 106.35 MHz). A box between the captures stopped
+       the placer's final legalisation.
+     - medium
+     - None yet. Keeping the two handshakes' reset synchronizers apart and
+       placing each handshake's source side with the sending capture and its
+       destination side with the receiving one is the next step.
+     - Full-size runs 17 and 18 (run record). In run 18 the trigger crossings
+       reach 2.46 ns against 7 ns on all four seeds and no capture path runs
+       through a handshake; not fixed (known issue).
+   * - 29
+     - The floorplan table gave each capture box no multiplier, where each
+       holds 12 sites of row 58, and its logic as a quarter where capture and
+       buffers take about 31 %. The floorplan as committed had not been routed.
+     - low
+     - Table and text corrected. Run 18 routed the committed floorplan on all
+       four seeds.
+     - Full-size run 18 (pass for routing; timing in the known issues).
+

@@ -10,7 +10,7 @@ from partition import assign_groups
 # the two halves share a band in the middle, where the placer balances them;
 # capture and its record buffers sit against the ADC pins (rows 47 to 89 of each
 # edge), in a box that holds the 24 block RAMs of the buffers in EBR rows 46, 70, 82
-# at about a quarter of its logic
+# at about a third of its logic
 band = int(os.environ.get("FLOORPLAN_BAND", "8"))
 regions = {
     "a": ("channel_a_half", 0, 0, 63 + band, 95),

@@ -18,7 +18,8 @@ GLOBAL = [
     ("RESET_CTRL", 0x010, "RW", 0x00000000, "control",
      "1 holds a domain in reset until cleared: 0 capture A, 1 capture B, 2 engine; writing 1 to bit 3 resets the "
      "Ethernet receive and transmit domains for 64 control cycles (1.28 µs, self-clearing, reads 0); "
-     "writing 1 to bit 8 resets the register transport (self-clearing)"),
+     "writing 1 to bit 8 resets the register transport (self-clearing); a write sets bits 2:0 too, so the host "
+     "reads, modifies and writes, and a write that sets bit 3 or 8 must be the last word of its request"),
     ("RESYNC", 0x014, "WO", 0x00000000, "control",
      "writing 1 to bit 0 arms alignment on both channels and sends the SYNC request to the synthesizer"),
     ("SLIP", 0x018, "RW1C", 0x00000000, "control",

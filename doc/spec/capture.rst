@@ -72,7 +72,8 @@ reset mode. A leader starts records at its own triggers and sends each accepted
 trigger time to the other channel. A follower starts records only at the trigger
 times that it receives from the other channel. A typical setting makes one channel
 the leader and the other the follower, so both start every triggered record on
-the same sample. Times received by a channel that is not a follower are ignored
+the same sample. Both channels of such a pair must have the same
+``RECORD_INTERVAL``, because each applies its own holdoff. Times received by a channel that is not a follower are ignored
 and not counted.
 
 A leader has two trigger sources:

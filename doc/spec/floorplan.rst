@@ -11,10 +11,10 @@ Region                  Columns, rows       Logic cells  EBR   Multiplier  Holds
 ======================  ==================  ===========  ====  ==========  ===============
 channel A half          0 to 71, 0 to 95    47,600       120   90          channel A
 channel B half          56 to 126, 0 to 95  46,920       112   84          channel B
-capture A box           0 to 30, 40 to 95   11,600       36    0           capture A, its record
+capture A box           0 to 30, 40 to 95   11,600       36    12          capture A, its record
                                                                            buffers, the target side
                                                                            of its register bridge
-capture B box           96 to 126, 40 to 95 11,600       36    0           the same for channel B
+capture B box           96 to 126, 40 to 95 11,600       36    12          the same for channel B
 ======================  ==================  ===========  ====  ==========  ===============
 
 Logic tiles lie in columns 2 to 124 and in 85 of the rows 2 to 93, with eight logic cells
@@ -23,7 +23,8 @@ share the 16 columns 56 to 71, where the placer balances the two channels. A cha
 95 EBR, 24 of them for the record buffers inside its capture box, and 57 multipliers, so
 each half holds its channel's with room for the mask-test upgrade (at most five more EBR
 per channel). The capture boxes lie against the ADC pins (rows 38 to 89 of each edge) and
-hold the 24 record-buffer EBR in rows 46, 70 and 82 at about a quarter of their logic.
+hold the 24 record-buffer EBR in rows 46, 70 and 82, and capture, buffers and bridge
+take about a third of their logic.
 The trigger handshakes are left free, and the placer puts them between the two captures.
 
 A cell belongs to the unit whose instance path starts its name. Synthesis names some cells

@@ -45,6 +45,9 @@ the scoreboard into classes.
 
 ## Release runs
 
+Superseded by the release runs at 21c874c (last section), which repeat every
+run below on the frozen RTL.
+
 Line coverage, `./run.py --variant coverage` then `./coverage.py`: 93.0 % of the
 2,148 instrumented RTL lines from 29 runs (target 90 %). The lowest files are
 `udp_tx_pack.sv` (78.8 %, the drain paths after a FIFO reset),
@@ -211,3 +214,176 @@ Only the smoke test runs on the netlist; the other tests force or probe RTL
 names. The DP16KD model covers the configurations of this netlist and stops on
 any other, and a read on port B of the word that port A writes on the same edge
 is assumed to return the old word. The netlist run does not check timing.
+
+## Release runs at 21c874c
+
+Every release run was repeated on commit 21c874c, at which the RTL is frozen,
+from a worktree of that commit on this machine (15 cores shared with other
+jobs, load 2 to 17), with Verilator 5.046, Icarus Verilog 13.0 and yosys 0.69.
+Each build went to a folder outside the tree, with three compile jobs (two for
+the coverage build). The commands are given from `tests/tb/`.
+
+| Run | Command | Wall time | Result |
+|---|---|---|---|
+| CI list | `./run.py --known known_misses.txt --jobs 3` | 6 min 14 s, build 130 s | 36 passed, `slip` the known miss |
+| Line coverage | `./run.py --variant coverage --known known_misses.txt --jobs 2`, then `./coverage.py` | 8 min 42 s, build 172 s | fails, 89.4 % against 90 % |
+| Full length | `./run.py --variant full --list tests_full.txt --jobs 3` | 5 min 49 s, build 131 s | `full_rate` fails on its time limit, the other two pass |
+| Four-state | `make fourstate` | 24 s with the Icarus compile | pass |
+| Netlist smoke test | `./run.py --variant gate smoke` | 42 min 39 s, build 1,405 s | pass |
+
+### CI list
+
+All 37 tests of `tests.txt` ran, and only the known miss failed:
+
+```
+FAIL slip (6 s): one-sample SYNC slip between the ADCs not flagged
+testbench: build 130 s, whole run 374 s, logs in .../tb/logs/ci
+known misses: 1 (slip)
+36 passed, 0 failed
+```
+
+The longest tests were settings_change (80 s), stalls (60 s) and eye_rotation
+(59 s).
+
+### Line coverage
+
+The coverage build ran the same 37 tests (36 passed, `slip` the known miss)
+and wrote 37 coverage files. `coverage.py` then reported a figure below the
+target and exited with 1:
+
+```
+rtl/engine/resampler_coefficients.svh        0     65     0.0
+rtl/engine/eye_bank.sv                       2      5    40.0
+rtl/host/eth_rx_mac.sv                      32     43    74.4
+...
+all RTL                                   2014   2254    89.4
+line coverage 89.4 % from 37 runs, target 90 %, annotated sources in .../tb/coverage/annotated
+```
+
+The figure is wrong in two ways, both in `coverage.py` and both of the kind
+that lowers it. Its pattern for an annotated line takes exactly six digits of
+count, so a line executed a million times or more is counted neither as
+covered nor at all, while every missed line (`%000000`) is counted. The
+coefficient table shows 0 of 65 because its 192 used entries all have counts
+of seven digits or more, and only its 64 unused entries and the default were
+parsed. In addition, `verilator_coverage --annotate` writes only the files
+that have a line below the threshold unless `--annotate-all` is given, so 24
+files of `rtl/` with every line covered (among them `sda_top.sv`,
+`equalizer.sv` and `readout_store.sv`) are missing from the total. The same
+merged data, annotated with `--annotate-all` and parsed with counts of any
+width by a one-off script in the build folder (not committed), gives the
+following.
+
+| Count | Files | Lines | Covered | Percent |
+|---|---|---|---|---|
+| `coverage.py` as committed | 25 | 2,254 | 2,014 | 89.4 |
+| every annotated file of `rtl/` except `rtl/sim`, counts of any width | 49 | 4,854 | 4,614 | 95.1 |
+
+The 240 missed lines are the same in both counts. Six files of `rtl/` have no
+coverage point at all: the two packages, `channel.sv` and
+`registered_product.sv`, which hold only assignments and instances, and
+`async_fifo.sv` and `sync_pulse.sv`, which nothing instantiates. The release check as run
+stays failed, because the committed script gives 89.4 %. The figure of 93.0 %
+at c66f722 came from the same script and has the same omissions, by an amount
+that was not measured. The lowest files in the full count are these.
+
+| File | Percent | Lines not reached |
+|---|---|---|
+| `resampler_coefficients.svh` | 74.9 | the 64 centre-tap entries and the default, which no lane looks up since the lane forms 1,024 x1 itself (3ae7b57) |
+| `eth_rx_mac.sv` | 79.2 | a frame that breaks off in its preamble, RX_ER or another byte before the SFD, and the discard state |
+| `udp_tx_pack.sv` | 82.8 | a FIFO reset while a response is packed, a payload at the length limit, and the drain that follows both |
+| `control_bridge.sv` | 84.5 | the time-out of a waiting and of a launched transfer, the orphan state, and a target reset while the bridge waits for an answer |
+| `flash_port.sv` | 87.1 | refusals while the flash is busy, a receive phase after a send, and the return lines of the opcode check, which Verilator shows unreached although the function ran 45 times |
+
+### Full length
+
+`timestamps` and `trigger_fast` pass on 24,576-sample records, and
+`full_rate` fails:
+
+```
+PASS trigger_fast (26 s)
+PASS timestamps (62 s)
+FAIL full_rate (218 s): time limit of 20000 us reached
+testbench: build 131 s, whole run 349 s, logs in .../tb/logs/full
+2 passed, 1 failed
+```
+
+The rate lines of `full_rate`, both above its bound of 24,000 records/s:
+
+```
+channel A: 50 records started and 49 processed in 1991.1 us, 24610 records/s
+channel B: 49 records started and 50 processed in 1998.2 us, 25023 records/s
+```
+
+Up to the limit 492 records of A and 490 of B were checked against the model
+with none skipped, invalid or unlocked. The limit fell while the host was
+still reading the store of channel A, so the store comparison, the loss
+counters and RECORDS_SKIPPED were not reached. The timestamp test printed
+`6174 crossings stored from a 24576-sample record` and matched the model, in
+5.41 ms of its 6 ms limit. With full-length records `trigger_fast` gave
+`channel A 15 starts as predicted, 15 pairs`, SKIP_HOLDOFF 14 and the sweeps of
+both channels against the model, in 2.16 ms of simulated time.
+
+The cause of the failure is the host's read time. The test reads the store in
+128 requests of 128 words and drains both record logs between them, which
+took 18.997 ms in all at c66f722 (1 ms inside the limit). Both commits were
+run again with `+limit_us=40000 +trace` (c66f722 from a `git archive` export
+built the same way), and both pass.
+
+| Figure | c66f722 | 21c874c |
+|---|---|---|
+| read of 128 store words, request to answer | 45.75 µs | 50.85 µs |
+| read of 16 record log words | 8.25 µs | 8.85 µs |
+| read of one register | 3.55 µs | 3.55 µs |
+| simulated time of `full_rate` | 18,997 µs | 21,940 µs |
+| host requests | 2,536 | 2,813 |
+| store check | 903 records, 1,033,258 hits | 906 records, 1,033,249 hits |
+| wall time | 145 s | 231 s |
+
+Each word read from an engine now takes about two control cycles more (372 ns
+against 332 ns at the margin, 18.6 control cycles). This is consistent with
+the registers that the engine register path gained after c66f722 (requests
+registered at each engine's input, decoded a cycle ahead, read data
+registered), but the change was not bisected. A 128-word read returns 80.6 Mb/s of store data, well below the
+about 144 Mb/s (11 control cycles a word) that the specification's budget
+(Budgets, Rates) computes, but still above the 34 Mb/s that a sweep of both
+channels needs. The limit of 20,000 µs in `tests_full.txt` is therefore too
+short for this design. The test is listed as a known miss, and the limit was
+left as committed so that the release runs test the committed list.
+
+### Four-state run
+
+```
+resets released at 43.780 us, outputs sampled 100 times up to 46.280 us
+unknown bits seen (msb first, adc_a_reset_n ... flash_mosi): 00000000000000000000000000
+phy_reset_n released at 44.780 us, 1000 ns after the control reset
+PASS fourstate
+```
+
+### Netlist smoke test
+
+The netlist is the `make synth` output of 21c874c from the main tree. Its
+stage stamp equals the hash of this commit's `flow/rtl_files.f`,
+`flow/synth.sh` and synthesis command, so it was made from the frozen RTL. It
+was copied into the build folder and given to the runner as `NETLIST_JSON`.
+The block RAM model passed its own bench ahead of the build (`PASS dp16kd`).
+
+```
+[12323701000] channel A store: 32 chunks checked, 32 records, 664 hits
+[14200301000] channel B store: 32 chunks checked, 126 records, 2643 hits
+records checked: A 97, B 98; skipped A 0, B 0; locked A 97, B 98
+host: 567 requests, 0 retries, 0 stale responses; simulated 14277.9 us
+PASS smoke
+```
+
+The run simulated 14.28 ms, of which 10 ms wait for the PHY reset of the image,
+in 1,153 s (12.4 µs/s). As before, the UI and decision streams are checked on
+the netlist only through the CRCs of log words 8 and 9.
+
+### Not checked
+
+The store comparison of `full_rate` passed only in the diagnostic run with a
+40 ms limit, not in the listed run. The line coverage of 95.1 % comes from an
+uncommitted count and is not the release figure. `timestamps` used 90 % of its
+limit of simulated time. The netlist run does not check timing, and only the
+smoke test runs on the netlist.

@@ -66,7 +66,9 @@ issues of the README.
        states its own record range.
      - Top-level test ``store_slow_host`` on short records (pass); full-length
        release run at 25,000 records/s with the whole store read while records
-       kept coming, equal to the model bin for bin (pass, commit c66f722).
+       keep coming (fails at commit 21c874c: both rates met, but the store read
+       ends after the list's limit of simulated time; with a 40 ms limit the
+       store equals the model bin for bin).
    * - 5
      - An event trigger at 33.75 kHz keeps a full buffer waiting, so the engine
        never idles and the sweep never runs.
@@ -76,8 +78,8 @@ issues of the README.
      - Top-level test ``trigger_fast``: event triggers at 33.75 kHz against the
        holdoff of 5,000 blocks, starts at least 40,000 samples apart, every
        skipped trigger counted, sweeps complete against the model (pass at
-       commit c45d9a3), and the same test on full-length records in the
-       full list (pass at commit 7ba6156).
+       commit 21c874c), and the same test on full-length records in the
+       full list (pass at commit 21c874c).
    * - 6
      - Eye phases j/3 + m/64 pass the end of the UI for 63 of 192 instants,
        which then get the DFE correction of the wrong bit. The model reproduces
@@ -119,7 +121,7 @@ issues of the README.
        overflow is flagged.
      - Top-level test ``timestamps`` on short records (pass); full-length
        release run with a selected 1010 record at 250 Mb/s + 0.5 %, 6,174
-       crossings stored and equal to the model (pass, commit c66f722).
+       crossings stored and equal to the model (pass, commit 21c874c).
    * - 11
      - A snapshot held a record buffer, so the channel ran on one buffer at
        about 16,600 records/s.

@@ -505,14 +505,14 @@ last run record in ``runs/tb``.
        TRIGGER_TIME on the trigger sample and on the follower's last start,
        every record against the model
      - Triggers
-     - pass at c45d9a3
+     - pass
    * - trigger_software
      - TRIGGER_FIRE on leader A 15 µs apart, two writes back to back, one
        write on follower B
      - starts inside each write's window and paired, the second of the two
        skipped (SKIP_HOLDOFF 1), B's own write ignored, TRIGGER_TIME
      - Triggers
-     - pass at c45d9a3
+     - pass
    * - trigger_fast
      - event triggers every 29,630 samples (33.75 kHz) against the holdoff of
        5,000 blocks (25 kHz), EYE_RECORDS 4
@@ -520,7 +520,7 @@ last run record in ``runs/tb``.
        predicted, a sweep of each channel against the model while triggers
        come, SWEEPS_DONE advances by two or more, no record skipped
      - Triggers, review R5
-     - pass at c45d9a3
+     - pass
    * - trigger_discard
      - A leads while B has its records disabled, after a serial-port write to
        ADC B with automatic resync off, while capture B is held by RESET_CTRL
@@ -530,7 +530,7 @@ last run record in ``runs/tb``.
        predicted, A's starts as predicted, B's record 3,000 samples later at
        the same start, no record of B at a discarded time
      - Triggers, review R13
-     - pass at c45d9a3
+     - pass
 
    * - noise
      - records of 1,024 blocks, B's NU_LIMIT at 0x8, 24 records of white
@@ -558,12 +558,13 @@ last run record in ``runs/tb``.
      - the record rate of each channel, 50 records a channel plus a whole
        store of 32 chunks read while records flow, against the model
      - Rates, review R4
-     - pass
+     - fails: the rates are met, but the store read ends after the limit of
+       20,000 µs in the list (known miss)
    * - trigger_fast (full-length list)
      - the trigger_fast test on 24,576-sample records
      - as trigger_fast
      - review R5
-     - pass at 7ba6156
+     - pass
    * - timestamps (full-length list)
      - the timestamps test on a 24,576-sample record
      - 6,174 crossings stored and equal to the model
@@ -740,9 +741,14 @@ Release runs
 ``run.py --variant coverage`` builds with ``--coverage-line`` and writes one
 coverage file per test, and ``coverage.py`` merges them and reports the line
 coverage of every file under ``rtl/`` except the simulation models, with a
-target of 90 %. ``run.py --variant full --list tests/tb/tests_full.txt`` builds
-with ``RECORD_INTERVAL_MIN`` at its image value of 5,000 and runs the
-full-length tests. ``make -C tests/tb fourstate`` simulates the top level in
+target of 90 %. Note that ``coverage.py`` reads only annotated lines with a
+six-digit count, and that ``verilator_coverage`` writes only the files with a
+line below the threshold unless ``--annotate-all`` is given. The figure
+therefore leaves out every line run a million times or more and every file
+with all lines covered, which lowers it.
+``run.py --variant full --list tests/tb/tests_full.txt`` builds with
+``RECORD_INTERVAL_MIN`` at its image value of 5,000 and runs the full-length
+tests. ``make -C tests/tb fourstate`` simulates the top level in
 Icarus with the ADCs idle and checks every control output on both edges of
 ``clk_ref`` for 2 µs, starting 0.5 µs after the control and Ethernet transmit
 resets are released. It sets ``PHY_RESET_CYCLES`` to 50 and checks that

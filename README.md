@@ -44,8 +44,8 @@ Figures below name the commit or tree they come from.
 | Loop comparison against the floating-point loop | every acceptance limit met on the lagged loop (commit 130d5dc, `runs/model_loop`) |
 | Murphi models of the transport | both complete in about 2 minutes, nine planted bugs caught (`make model`) |
 | RTL of the main path | every unit built at full width and record length, each matching the model in its own bench |
-| Top-level testbench | 31 of the 32 CI tests pass end to end against the model, one known miss (`slip`); `run.py --known` at commit e7ea88d on three cores, 176 s. Each reset test places an access at the end of its reset (`runs/tb`) |
-| Release testbench runs (commit c66f722, `runs/tb`) | line coverage 93.0 % (target 90 %); full-length records at 25,000 records/s on both channels with the whole store and a 6,174-crossing timestamp record equal to the model; four-state Icarus run clean after reset. Not repeated on the current RTL, except the four-state run and the netlist smoke test, which pass at commit f81f92f |
+| Top-level testbench | 36 of the 37 CI tests pass end to end against the model, one known miss (`slip`); `run.py --known` at commit 21c874c on three cores, 374 s with a build of 130 s. Each reset test places an access at the end of its reset (`runs/tb`) |
+| Release testbench runs (commit 21c874c, `runs/tb`) | smoke test on the synthesized netlist and four-state Icarus run pass; full-length timestamp record (6,174 crossings) and fast-trigger run pass; `full_rate` shows 24,610 and 25,023 records/s but fails on its limit of simulated time; line coverage 89.4 % by `coverage.py` against 90 %, which misses the target (see known issue 12) |
 | CI (`make ci` on a clean clone, empty HOME) | 501 s, 142 passed, 0 failed (commit 1aa6a16; 459 s at dd4e40e) |
 | Out of context, a third above each clock | capture 198 MHz (target 166), buffer owner 150 MHz (120), engine back 134.93 MHz (120, commit 20ddc86), engine front 113.84 MHz with `-nowidelut` and 120.26 MHz with wide LUTs (120, commit 785b74d), host 170 to 178 MHz (166), control 116 MHz (67) |
 | Whole design after synthesis (wide LUTs) | 40,665 LUT4, 5,506 PFUMX, 7,282 CCU2C, 532 DPR16X4, 36,711 FF, 196 DP16KD, 114 MULT18X18D (commit 6ea495d) |
@@ -91,7 +91,7 @@ Every missed target, failing test and unbuilt part is listed here with its reaso
    had no block RAM, because the yosys cell library declares DP16KD as an empty
    black box, so every buffer read 0 and the ARP reply left with a zero address.
    With the DP16KD model of commit 6d03f27 the test passes on the netlist of
-   commit f81f92f (`runs/tb`). The PHY model drops frames while `phy_reset_n` is
+   commit f81f92f and on that of commit 21c874c (`runs/tb`). The PHY model drops frames while `phy_reset_n` is
    low since commit 0942565.
 8. Event and software triggers are not built; records are free-running only.
    Design-review rows 5 and 13 are therefore untested.
@@ -102,6 +102,13 @@ Every missed target, failing test and unbuilt part is listed here with its reaso
     until a control reset, because only Ethernet could clear it. It now resets
     them for 64 control cycles (1.28 µs), and the reset ends by itself.
 11. ECP5 dual-boot details and the flash block protection are assumptions.
-12. The line coverage and full-length release runs date from commit c66f722 and
-    were not repeated after the area cuts of the engine. The four-state run was
-    repeated at commit f81f92f and passes.
+12. Two release testbench runs at commit 21c874c fail. The full-length test
+    `full_rate` (known miss) meets both record rates, but the host's read of the
+    whole store ends at about 21.9 ms of simulated time, after the list's limit
+    of 20 ms, because each word read from an engine takes about two control
+    cycles more than at c66f722. Line coverage is 89.4 % by `coverage.py`
+    against the target of 90 %. That script parses only six-digit counts and
+    reads only the files that `verilator_coverage` writes without
+    `--annotate-all`, so it leaves out lines run a million times or more and
+    every fully covered file. Counted in full, the same data gives 95.1 %, a
+    figure from an uncommitted count (`runs/tb`).

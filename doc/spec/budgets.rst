@@ -28,10 +28,12 @@ records.
 A sweep of both channels is 2 x 16,384 words of 4 bytes, 128 KB, every 768
 records or 30.72 ms, which is 34 Mb/s. A read datagram carries 360 words. Each
 word crosses from the engine domain to the control domain through the bridge
-handshake in about 11 control cycles (222 ns: about 10 cycles for the
-handshake and 2 engine cycles of registers on the store read path), so one
-datagram takes about 80 µs of bus time and the transport can return about
-144 Mb/s of store data.
+handshake. The count from the handshake alone, about 11 control cycles a word,
+was too low: the full-length run at commit 21c874c read 128 store words in
+50.85 µs, about 18.6 control cycles a word (372 ns), because the engine answers
+three to six engine cycles after its request. The transport therefore returns
+about 80 Mb/s of store data, still more than twice the 34 Mb/s that the sweeps
+need.
 
 Memories
 --------

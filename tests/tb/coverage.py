@@ -10,8 +10,10 @@ from pathlib import Path
 HERE = Path(__file__).resolve().parent
 ROOT = HERE.parent.parent
 
-# an annotated line starts with its count, with '%' in front of a count below the threshold
-COUNT = re.compile(r"^([ %~+-])(\d{6})\s")
+# an annotated line starts with its count, at least six digits, with '%' in front of a
+# count below the threshold; a line that starts like one but does not parse stops the run
+COUNT = re.compile(r"^([ %~+-])(\d{6,})\s")
+ANNOTATED = re.compile(r"^[ %~+-]\d")
 
 
 def main():
@@ -30,8 +32,9 @@ def main():
     merged = args.out / "merged.dat"
     annotated = args.out / "annotated"
     subprocess.run(["verilator_coverage", "--write", str(merged)] + [str(r) for r in runs], check=True)
-    subprocess.run(["verilator_coverage", "--annotate", str(annotated), "--annotate-min", "1", str(merged)],
-                   check=True, stdout=subprocess.DEVNULL, cwd=ROOT)
+    # every file is written, fully covered ones too, so that their lines count
+    subprocess.run(["verilator_coverage", "--annotate", str(annotated), "--annotate-all", "--annotate-min", "1",
+                    str(merged)], check=True, stdout=subprocess.DEVNULL, cwd=ROOT)
 
     rows = []
     for path in sorted(annotated.rglob("*")):
@@ -50,6 +53,8 @@ def main():
         for number, line in enumerate(path.read_text(errors="replace").splitlines(), 1):
             match = COUNT.match(line)
             if not match:
+                if ANNOTATED.match(line):
+                    sys.exit(f"{path}:{number}: annotated line not understood: {line[:40]}")
                 continue
             total += 1
             if match.group(1) == "%":

@@ -88,7 +88,7 @@ wrap) is left to the transport's own bench. The PHY model passes frames while
 the synthesized netlist (`./run.py --variant gate smoke`, netlist of 16:21,
 older than c66f722) builds in 16.5 min but fails: the device sends no ARP reply
 within 200 µs and no frame at all, with no frame error counted. The cause has
-not been looked for.
+not been looked for. Both were resolved later (section on the netlist smoke test).
 
 ## Resets placed at their end, one-cycle stop, noise, saturation
 
@@ -133,8 +133,6 @@ control reset likewise (its first byte came 29 control cycles after the end).
 Each capture test sees the one CLKDIVF phase that its gearing restart gave.
 No test drives a cell to saturation by hits alone. The Ethernet reset test is
 unchanged.
-
-not been looked for. Both were resolved later (next section).
 
 ## Netlist smoke test and the Ethernet and PHY resets, commits 5c3f179 to f81f92f
 

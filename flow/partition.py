@@ -24,6 +24,9 @@ PLACEABLE = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D
 # nets with more users than this say nothing about where a cell belongs
 VOTE_FANOUT = 32
 
+# a logic output with more loads than this is not taken as sharing a slice with them
+PAIR_FANOUT = 8
+
 
 def entries(mapping):
     # the map iterators of the nextpnr bindings have no __iter__ of their own
@@ -65,7 +68,8 @@ def assign_groups(ctx):
             parent[find(parent, first)] = find(parent, second)
 
     # cells that the packer keeps together: the halves of a carry cell, carry chains,
-    # and a flip-flop fed by a lone logic output, which shares its slice
+    # and a flip-flop with the logic cell that feeds its data input, which may share
+    # its slice even when that output has other loads
     neighbours = {name: set() for name in cells}
     for name, net in entries(ctx.nets):
         driver = net.driver.cell.name if net.driver.cell is not None else None
@@ -74,9 +78,10 @@ def assign_groups(ctx):
             if net.driver.port in ("FCO", "FXA", "FXB", "OFX0", "OFX1"):
                 for user in users:
                     join(driver, user.cell.name)
-            if net.driver.port in ("F0", "F1", "F", "OFX") and len(users) == 1 \
-                    and users[0].cell.type == "TRELLIS_FF":
-                join(driver, users[0].cell.name)
+            if net.driver.port in ("F0", "F1", "F", "OFX") and len(users) <= PAIR_FANOUT:
+                for user in users:
+                    if user.cell.type == "TRELLIS_FF" and user.port == "DI":
+                        join(driver, user.cell.name)
         if len(users) <= VOTE_FANOUT:
             members = [driver] + [user.cell.name for user in users]
             members = [member for member in members if member in cells]

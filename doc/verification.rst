@@ -561,8 +561,9 @@ last run record in ``runs/tb``.
      - the record rate of each channel, 50 records a channel plus a whole
        store of 32 chunks read while records flow, against the model
      - Rates, review R4
-     - fails: the rates are met, but the store read ends after the limit of
-       20,000 µs in the list (known miss)
+     - pass at commit 4eeab18 (24,610 and 25,023 records/s); at commit 21c874c
+       it failed on the earlier limit of 20,000 µs, which the store read now
+       passes at 21.9 ms, and the limit is 30,000 µs since commit bf4310e
    * - trigger_fast (full-length list)
      - the trigger_fast test on 24,576-sample records
      - as trigger_fast
@@ -762,11 +763,14 @@ Release runs
 ``run.py --variant coverage`` builds with ``--coverage-line`` and writes one
 coverage file per test, and ``coverage.py`` merges them and reports the line
 coverage of every file under ``rtl/`` except the simulation models, with a
-target of 90 %. Note that ``coverage.py`` reads only annotated lines with a
-six-digit count, and that ``verilator_coverage`` writes only the files with a
-line below the threshold unless ``--annotate-all`` is given. The figure
-therefore leaves out every line run a million times or more and every file
-with all lines covered, which lowers it.
+target of 90 %. It has ``verilator_coverage`` annotate every file
+(``--annotate-all``), reads counts of any width and stops on an annotated line
+that it cannot parse. Before commit bf4310e it read only six-digit counts and
+only the files with a missed line, which left out every line run a million times
+or more and every fully covered file (89.4 % instead of 95.1 % on the data of
+commit 21c874c). The corrected script was seen to stop, with exit code 1, on an
+annotated line with a five-digit count written by a stand-in for
+``verilator_coverage``.
 ``run.py --variant full --list tests/tb/tests_full.txt`` builds with
 ``RECORD_INTERVAL_MIN`` at its image value of 5,000 and runs the full-length
 tests. ``make -C tests/tb fourstate`` simulates the top level in

@@ -281,7 +281,8 @@ The 240 missed lines are the same in both counts. Six files of `rtl/` have no
 coverage point at all: the two packages, `channel.sv` and
 `registered_product.sv`, which hold only assignments and instances, and
 `async_fifo.sv` and `sync_pulse.sv`, which nothing instantiates. The release check as run
-stays failed, because the committed script gives 89.4 %. The figure of 93.0 %
+stayed failed, because the script as committed then gave 89.4 %. Commit bf4310e
+corrected the script, which gives 95.1 % on the same coverage data. The figure of 93.0 %
 at c66f722 came from the same script and has the same omissions, by an amount
 that was not measured. The lowest files in the full count are these.
 
@@ -385,3 +386,31 @@ The store comparison of `full_rate` passed only in the diagnostic run with a
 uncommitted count and is not the release figure. `timestamps` used 90 % of its
 limit of simulated time. The netlist run does not check timing, and only the
 smoke test runs on the netlist.
+
+## Full length at 4eeab18, coverage script corrected
+
+`coverage.py` now has `verilator_coverage` annotate every file, accepts counts of any
+width and stops on an annotated line it cannot parse. On the coverage data of 21c874c
+above it gives 95.1 % (4,614 of 4,854 lines, 37 runs). A stand-in `verilator_coverage`
+that writes a line with a five-digit count makes it stop with exit code 1:
+
+```
+.../annotated/capture.sv:1: annotated line not understood:  12345   assign x = y;
+```
+
+The coverage runs were not repeated on the review fixes of capture (2400760 to
+facb0c6), which change only capture's trigger and start rules.
+
+The full-length list was run at commit 4eeab18 (the review fixes in), with the limits
+of bf4310e (`full_rate` 30 ms, `timestamps` 8 ms), `--jobs 3`: all three pass in 406 s
+with the build of 165 s.
+
+```
+channel A: 50 records started and 49 processed in 1991.1 us, 24610 records/s
+channel B: 49 records started and 50 processed in 1998.2 us, 25023 records/s
+PASS full_rate (241 s)
+6174 crossings stored from a 24576-sample record
+PASS timestamps (60 s)
+PASS trigger_fast (23 s)
+```
+

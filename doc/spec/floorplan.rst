@@ -31,5 +31,5 @@ A cell belongs to the unit whose instance path starts its name. Synthesis names 
 after a net of another unit, and the packer splits carry cells into cells without a path,
 so a cell whose name or source line does not place it takes the group of most of its
 neighbours. Cells that the packer keeps together (the halves of a carry cell, a carry
-chain, a flip-flop fed by a lone logic output) go whole to one group, because a cluster
+chain, a flip-flop with the logic cell that feeds its data input) go whole to one group, because a cluster
 split between a region and the free area has almost no legal site.

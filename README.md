@@ -44,9 +44,9 @@ Figures below name the commit or tree they come from.
 | Loop comparison against the floating-point loop | every acceptance limit met on the lagged loop (commit 130d5dc, `runs/model_loop`) |
 | Murphi models of the transport | both complete in about 2 minutes, nine planted bugs caught (`make model`) |
 | RTL | every unit of the requirements built, event and software triggers included |
-| Top-level testbench | 36 of the 37 CI tests pass end to end against the model, one known miss (`slip`), at commit facb0c6 (`runs/tb`). Each reset test places an access at the end of its reset; the trigger tests check every record start against a reference of the trigger rule |
-| Release testbench runs (`runs/tb`) | at commit 21c874c: smoke test on the synthesized netlist and four-state Icarus run pass; full-length records at 24,610 and 25,023 records/s on channels A and B, the 6,174-crossing timestamp record and the fast-trigger run equal to the model; line coverage 95.1 % of 4,854 RTL lines (target 90 %, `coverage.py` as corrected at commit bf4310e on the run's data). FULLRATE |
-| CI (`make ci` on a clean clone, empty HOME) | CIRESULT |
+| Top-level testbench | 36 of the 37 CI tests pass end to end against the model, one known miss (`slip`), at commit facb0c6 and in the CI run of commit 4eeab18 (`runs/tb`). Each reset test places an access at the end of its reset; the trigger tests check every record start against a reference of the trigger rule |
+| Release testbench runs (`runs/tb`) | at commit 21c874c: smoke test on the synthesized netlist and four-state Icarus run pass; full-length records at 24,610 and 25,023 records/s on channels A and B, the 6,174-crossing timestamp record and the fast-trigger run equal to the model; line coverage 95.1 % of 4,854 RTL lines (target 90 %, `coverage.py` as corrected at commit bf4310e on the run's data). The full-length list also passes at commit 4eeab18, with the review fixes in capture. Coverage was not repeated on those fixes |
+| CI (`make ci` on a clean clone, empty HOME) | 470 s, 150 passed, 0 failed (commit 4eeab18) |
 | Out of context, a third above each clock | capture 182.48 MHz (target 166, commit 6c0730d); buffer owner 150 MHz (120); whole engine of one channel 121.11, 117.56 and 118.11 MHz on seeds 1 to 3 (120, commit cee2d8c, `runs/ooc_engine`); engine front 119.10, 116.52 and 116.48 MHz (cee2d8c); engine back 122.73, 144.82 and 121.68 MHz (6b0b85f); host 170 to 178 MHz (166); control 116 MHz (67) |
 | Whole design after synthesis (wide LUTs) | 42,525 LUT4, 4,750 PFUMX, 7,728 CCU2C, 532 DPR16X4, 43,679 FF, 196 DP16KD, 114 MULT18X18D (commit 21c874c); per unit in the Budgets section (`make area`) |
 | Full-size place and route | with the floorplan every seed routes. `make release` at commit 21c874c (run 18): 64,752 logic cells (77.4 %), clk_engine 84.82, 67.93, 91.38 and 92.93 MHz on seeds 1 to 4 against 90 MHz, cap_a met on seed 2 only and cap_b on seeds 1 and 2, no hold violation, crossing check clean on all four seeds. No seed meets every clock. RUN19 Records in `runs/pnr_full` |

@@ -517,3 +517,55 @@ assignment), against 55 to 61 MHz before. The capture clocks, at 92 to 105 MHz b
 floorplan, reached 99 to 124 MHz with the capture boxes (run 16), 106 to 129 MHz with the
 bridges in the boxes (run 17) and 101 to 130 MHz with the wider boxes (run 18).
 `placement_run18.png` shows seed 4.
+
+## Run 19: the review fixes in capture, a cluster the partition split, `make release` at d8ffd22
+
+The netlist with the review fixes of capture (commits 2400760 to facb0c6; 42,698 LUT4, 4,718 PFUMX,
+7,749 CCU2C and 43,687 flip-flops) stopped the placers with the floorplan of run 18. The static placer did
+not finish its final strict legalisation on any of the four seeds within 10 minutes (run 18
+had finished it in under two), and a heap placer run on seed 1 said why:
+
+```
+ERROR: Unable to find legal placement for cell 'align_arm_a_LUT4_Z' of type 'TRELLIS_COMB'
+after 10001 attempts, check constraints and utilisation.
+```
+
+The partition joined a flip-flop to the logic cell feeding its data input only when that
+output had no other load, but the packer pairs them in one slice also when it has. This
+logic cell of the control unit, which also feeds other loads, shares its slice with the
+first flip-flop of capture A's alignment-arm crossing, which the partition held in the
+capture box. The partition now joins a flip-flop to the logic cell that feeds its data
+input for outputs of up to eight loads (commit d8ffd22). With that both placers legalised
+seed 1 in the usual time, and the same netlist placed without the capture boxes also
+legalised. The trigger-handshake box of the first attempt at run 18 most likely failed
+the same way.
+
+`make release` at d8ffd22 (64,977 logic cells, 77.7 %): seeds 1 and 3 routed (64 and 110
+iterations). Seeds 2 and 4 legalised, then stopped printing after iteration 5 of the
+simulated-annealing refinement and were stopped after 21 minutes without a line; why the
+refinement stalls was not found.
+
+| Clock | Target | Seed 1 | Seed 3 |
+|---|---|---|---|
+| clk_engine | 90 MHz | 79.38, failed | 93.01 |
+| cap_a | 125 MHz | 119.12, failed | 109.69, failed |
+| cap_b | 125 MHz | 119.79, failed | 101.21, failed |
+| clk_eth_rx | 125 MHz | 144.74 | 149.66 |
+| clk_eth_tx | 125 MHz | 136.48 | 136.69 |
+| clk_control | 50 MHz | 83.79 | 83.11 |
+| clk_ref | 25 MHz | 331.67 | 378.93 |
+
+No hold violation was reported, and the crossing check passed on both routed seeds (2,487
+crossing paths). The engine's worst path on seed 1 is the engine reset itself, a fabric net
+of thousands of synchronous resets routed across the half in one hop:
+
+```
+Info:   clk-to-q  0.40  0.40 Source rst_engine_TRELLIS_FF_Q.Q
+Info:    routing  11.92  12.31 Net rst_engine (55,74) -> (90,19)
+```
+
+A reset tree of registered copies per unit, or fewer synchronous resets on data
+registers, is the next fix for the engine; on seed 3 the worst engine path is again in the
+edge finder of channel B's front (1.94 ns of logic, 8.81 ns of routing). The capture clocks
+miss as in run 18, on the register read of capture and on record-start enables (cap_a 7.81 ns
+of routing into `record_start`'s enable on seed 3). `placement_run19.png` shows seed 3.

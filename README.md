@@ -49,7 +49,7 @@ Figures below name the commit or tree they come from.
 | CI (`make ci` on a clean clone, empty HOME) | 470 s, 150 passed, 0 failed (commit 4eeab18) |
 | Out of context, a third above each clock | capture 182.48 MHz (target 166, commit 6c0730d); buffer owner 150 MHz (120); whole engine of one channel 121.11, 117.56 and 118.11 MHz on seeds 1 to 3 (120, commit cee2d8c, `runs/ooc_engine`); engine front 119.10, 116.52 and 116.48 MHz (cee2d8c); engine back 122.73, 144.82 and 121.68 MHz (6b0b85f); host 170 to 178 MHz (166); control 116 MHz (67) |
 | Whole design after synthesis (wide LUTs) | 42,525 LUT4, 4,750 PFUMX, 7,728 CCU2C, 532 DPR16X4, 43,679 FF, 196 DP16KD, 114 MULT18X18D (commit 21c874c); per unit in the Budgets section (`make area`) |
-| Full-size place and route | with the floorplan every seed routes. `make release` at commit 21c874c (run 18): 64,752 logic cells (77.4 %), clk_engine 84.82, 67.93, 91.38 and 92.93 MHz on seeds 1 to 4 against 90 MHz, cap_a met on seed 2 only and cap_b on seeds 1 and 2, no hold violation, crossing check clean on all four seeds. No seed meets every clock. RUN19 Records in `runs/pnr_full` |
+| Full-size place and route | `make release` at commit 21c874c (run 18), with the floorplan, routed every seed: 64,752 logic cells (77.4 %), clk_engine 84.82, 67.93, 91.38 and 92.93 MHz on seeds 1 to 4 against 90 MHz, cap_a met on seed 2 only and cap_b on seeds 1 and 2, no hold violation, crossing check clean on all four seeds. No seed meets every clock. At commit d8ffd22 (run 19, with the review fixes in capture) seeds 1 and 3 routed (clk_engine 79.38 and 93.01 MHz, both capture clocks missed) and seeds 2 and 4 stalled in the placer's refinement. Records in `runs/pnr_full` |
 
 The loop lets the period correction reach the phase two pairs late, which was
 needed to close the engine clock (63.7 MHz before, 112 MHz after, out of
@@ -60,7 +60,7 @@ of the Numerics section correct for it.
 
 Every missed target, failing test and unbuilt part is listed here with its reason.
 
-1. The whole design takes 77.4 % of the device's logic cells (run 18) against the
+1. The whole design takes 77.7 % of the device's logic cells (run 19) against the
    58 % that the requirements' estimate of 48,500 LUTs implies, 196 EBR against
    140 and 114 multipliers against 88. The hierarchical synthesis of `make area`
    at commit 0454faa gives 66,546 LUTs, of which 29,823 are in channel A, 29,613
@@ -84,12 +84,18 @@ Every missed target, failing test and unbuilt part is listed here with its reaso
    bridges' target sides in the boxes (run 17), wider boxes (run 18). The next
    fix, a read over two cycles with address copies per byte, was not made. The
    Ethernet transmit clock missed once (122.87 MHz, seed 3 of run 18) on a reset
-   routed across the device. The review fixes of commits 2400760 to facb0c6 in
-   capture were not placed and routed.
+   routed across the device. At commit d8ffd22 (run 19), with the review fixes in
+   capture, seeds 1 and 3 routed with the engine at 79.38 and 93.01 MHz (on seed 1
+   the engine reset net itself, 11.92 ns of routing, for which a reset tree of
+   registered copies is the next fix) and both capture clocks missed (101.21 to
+   119.79 MHz); seeds 2 and 4 stopped printing in the static placer's
+   simulated-annealing refinement and were stopped after 21 minutes, cause not found.
 3. The floorplan holds each channel in its own half and capture against its pins,
-   but the trigger handshakes are free: a box of their own between the captures
-   stopped the static placer's legalisation, and a free placement once made a path
-   cross the device twice (run 17; design-review row 28).
+   but it depends on `flow/partition.py` finding every cluster that the packer
+   makes: a cluster it splits between two regions stops the placers (runs 18 and
+   19, fixed for the case found). The trigger handshakes are free: a box of their
+   own stopped the legalisation, most likely by such a split, and a free placement
+   once made a path cross the device twice (run 17; design-review row 28).
 4. The whole engine of one channel out of context (`runs/ooc_engine`, wide LUTs)
    meets 120 MHz on seed 1 only at commit cee2d8c (121.11, 117.56 and 118.11 MHz on
    seeds 1 to 3; best of the work 121.11, 120.09 and 120.90 MHz), and the engine
@@ -114,7 +120,10 @@ Every missed target, failing test and unbuilt part is listed here with its reaso
    trigger tests predict SKIP_NO_BUFFER only as zero, and no top-level test carries
    a holdoff through a resync (the capture trigger bench does, to the cycle).
    The one-cycle stop test moves its stop until the cycle count misses it, within
-   six attempts, so an unrelated timing change could make it fail. The DP16KD
+   six attempts, so an unrelated timing change could make it fail. The register
+   bridge's guard against a late request assumes that the target's reset lasts
+   longer than about two control cycles, which every reset source of the image
+   does (reasoned, not simulated). The DP16KD
    simulation model's 9-bit and 4-bit bit placement and its read-during-write
    behaviour are assumptions checked only by its own bench and the netlist smoke
    test.

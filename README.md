@@ -46,7 +46,7 @@ Figures below name the commit or tree they come from.
 | RTL | every unit of the requirements built, event and software triggers included |
 | Top-level testbench | 36 of the 37 CI tests pass end to end against the model, one known miss (`slip`), at commit facb0c6 and in the CI run of commit 4eeab18 (`runs/tb`). Each reset test places an access at the end of its reset; the trigger tests check every record start against a reference of the trigger rule |
 | Release testbench runs (`runs/tb`) | at commit 21c874c: smoke test on the synthesized netlist and four-state Icarus run pass; full-length records at 24,610 and 25,023 records/s on channels A and B, the 6,174-crossing timestamp record and the fast-trigger run equal to the model; line coverage 95.1 % of 4,854 RTL lines (target 90 %, `coverage.py` as corrected at commit bf4310e on the run's data). The full-length list also passes at commit 4eeab18, with the review fixes in capture. Coverage was not repeated on those fixes |
-| CI (`make ci` on a clean clone, empty HOME) | 470 s, 150 passed, 0 failed (commit 4eeab18) |
+| CI (`make ci` on a clean clone, empty HOME) | 507 s, 150 passed, 0 failed (commit 26cba97; 470 s at 4eeab18) |
 | Out of context, a third above each clock | capture 182.48 MHz (target 166, commit 6c0730d); buffer owner 150 MHz (120); whole engine of one channel 121.11, 117.56 and 118.11 MHz on seeds 1 to 3 (120, commit cee2d8c, `runs/ooc_engine`); engine front 119.10, 116.52 and 116.48 MHz (cee2d8c); engine back 122.73, 144.82 and 121.68 MHz (6b0b85f); host 170 to 178 MHz (166); control 116 MHz (67) |
 | Whole design after synthesis (wide LUTs) | 42,525 LUT4, 4,750 PFUMX, 7,728 CCU2C, 532 DPR16X4, 43,679 FF, 196 DP16KD, 114 MULT18X18D (commit 21c874c); per unit in the Budgets section (`make area`) |
 | Full-size place and route | `make release` at commit 21c874c (run 18), with the floorplan, routed every seed: 64,752 logic cells (77.4 %), clk_engine 84.82, 67.93, 91.38 and 92.93 MHz on seeds 1 to 4 against 90 MHz, cap_a met on seed 2 only and cap_b on seeds 1 and 2, no hold violation, crossing check clean on all four seeds. No seed meets every clock. At commit d8ffd22 (run 19, with the review fixes in capture) seeds 1 and 3 routed (clk_engine 79.38 and 93.01 MHz, both capture clocks missed) and seeds 2 and 4 stalled in the placer's refinement. Records in `runs/pnr_full` |

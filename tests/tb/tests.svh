@@ -1039,6 +1039,9 @@
       "meet_stores":      test_meet_stores();
       "meet_triggers":    test_meet_triggers();
       "meet_resync":      test_meet_resync();
+      "meet_stop_write":  test_meet_stop_write();
+      "meet_release":     test_meet_release();
+      "meet_sync_start":  test_meet_sync_start();
       "review_late_limit": test_review_late_limit();
       "review_follower_interval": test_review_follower_interval();
       "review_reset_pulse": test_review_reset_pulse();

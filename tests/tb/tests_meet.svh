@@ -424,3 +424,234 @@
     finish();
 `endif
   endtask
+
+`ifndef TB_GATE
+  localparam real MEET_STOP_NS = 200.0;
+
+  // faults of the meeting tests, for showing that their checks fail
+  function automatic string meet_fault();
+    string kind;
+    if (!$value$plusargs("meet_fault=%s", kind)) kind = "";
+    return kind;
+  endfunction
+
+  int cap_a_edges = 0;
+  always @(posedge dut.cap_a_clk) cap_a_edges++;
+
+  // a capture A transfer whose clock stops after the given number of capture edges: the edge
+  // that takes reg_req is the first, and the transfer takes effect on the second
+  task automatic stop_in_transfer(input logic [31:0] offset, input bit write, input logic [31:0] value,
+                                  input int edges, output int status);
+    logic [31:0] read_value;
+    int edges_at_stop;
+    bit placed;
+    placed = 0;
+    fork
+      if (write) host.write1(base(CH_A) + offset, value, status);
+      else host.read1(base(CH_A) + offset, read_value, status);
+      begin
+        do begin
+          @(posedge dut.cap_a_clk);
+          #0.001;
+        end while (!(dut.u_channel_a.u_capture.reg_req === 1'b1 && dut.u_channel_a.u_capture.reg_we === write
+                     && dut.u_channel_a.u_capture.reg_addr[11:0] == offset[11:0]));
+        repeat (edges) @(posedge dut.cap_a_clk);
+        #0.001;
+        adc_a.stop_clock(MEET_STOP_NS, 0);
+        edges_at_stop = cap_a_edges;
+        wait (dut.rst_datapath_a === 1'b1);
+        placed = cap_a_edges == edges_at_stop;
+      end
+    join
+    bench.check(placed, $sformatf("capture A offset %h: a capture edge came between the stop and the datapath reset", offset));
+  endtask
+
+  // capture A answers again once the owner has released its datapath
+  task automatic wait_capture_back(input logic [31:0] offset, output bit back);
+    logic [31:0] value;
+    int status;
+    back = 0;
+    for (int i = 0; i < 50 && !back; i++) begin
+      #(2000.0);
+      host.read1(base(CH_A) + offset, value, status);
+      back = status == ST_DONE;
+    end
+  endtask
+`endif
+
+  // capture register transfers that a clock stop cuts between their effect and their answer:
+  // a bus error for a write that took effect, and for one that did not
+  task automatic test_meet_stop_write();
+`ifdef TB_GATE
+    bench.check(0, "needs the RTL hierarchy, not run on the netlist");
+    finish();
+`else
+    logic [31:0] value;
+    int effect_edges;
+    int status;
+    bit back;
+    effect_edges = meet_fault() == "early" ? 1 : 2;
+    default_signal();
+    bench.bring_up();
+    bench.start_channels(MEET_BLOCKS, INTERVAL, ui_of(4.0), 896, 16);
+    bench.run_records(2, 2, 400000.0);
+    bench.drain_both();
+
+    // RECORD_BLOCKS and TRIGGER_CTRL written, then the clock stops before the answer
+    stop_in_transfer(CH_RECORD_BLOCKS, 1, 32'd512, effect_edges, status);
+    bench.check(status == ST_BUS_ERROR, $sformatf("RECORD_BLOCKS stopped after its effect: status %0d, a bus error expected", status));
+    wait_capture_back(CH_RECORD_INTERVAL, back);
+    bench.check(back, "capture A did not answer within 100 us of the stop");
+    bench.expect_register(base(CH_A) + CH_RECORD_BLOCKS, '1, 32'd512, "RECORD_BLOCKS written before the stop");
+    bench.drain_both();
+
+    stop_in_transfer(CH_TRIGGER_CTRL, 1, 32'h0000_2D08, effect_edges, status);
+    bench.check(status == ST_BUS_ERROR, $sformatf("TRIGGER_CTRL stopped after its effect: status %0d, a bus error expected", status));
+    wait_capture_back(CH_RECORD_INTERVAL, back);
+    bench.check(back, "capture A did not answer within 100 us of the stop");
+    bench.expect_register(base(CH_A) + CH_TRIGGER_CTRL, '1, 32'h0000_2D08, "TRIGGER_CTRL written before the stop");
+    bench.drain_both();
+
+    // the clock stops before the effect edge: the register keeps its value
+    stop_in_transfer(CH_RECORD_BLOCKS, 1, 32'd256, 1, status);
+    bench.check(status == ST_BUS_ERROR, $sformatf("RECORD_BLOCKS stopped before its effect: status %0d, a bus error expected", status));
+    wait_capture_back(CH_RECORD_INTERVAL, back);
+    bench.check(back, "capture A did not answer within 100 us of the stop");
+    bench.expect_register(base(CH_A) + CH_RECORD_BLOCKS, '1, 32'd512, "RECORD_BLOCKS after a write cut before its effect");
+    bench.drain_both();
+
+    // a read of ALIGN_STATUS that clears bit 8, then the stop sets it again
+    bench.channel_read(CH_A, CH_ALIGN_STATUS, value);
+    bench.expect_register(base(CH_A) + CH_ALIGN_STATUS, 32'h100, 32'h0, "ALIGN_STATUS bit 8 after a read");
+    stop_in_transfer(CH_ALIGN_STATUS, 0, 32'h0, effect_edges, status);
+    bench.check(status == ST_BUS_ERROR, $sformatf("ALIGN_STATUS read stopped after its effect: status %0d, a bus error expected", status));
+    wait_capture_back(CH_RECORD_INTERVAL, back);
+    bench.check(back, "capture A did not answer within 100 us of the stop");
+    bench.expect_register(base(CH_A) + CH_ALIGN_STATUS, 32'h103, 32'h100, "ALIGN_STATUS after a read cut by a stop");
+
+    // records of A resume after a resync with the length written, B went on throughout
+    bench.channel_write(CH_A, CH_TRIGGER_CTRL, 32'h0);
+    bench.record_blocks[CH_A] = 512;
+    bench.drain_both();
+    bench.sb.restart_numbering(CH_A);
+    bench.resync();
+    bench.run_records(2, 2, 400000.0);
+    bench.check(bench.entries[CH_A].exists(int'(bench.sb.last_record[CH_A]))
+                && bench.entries[CH_A][int'(bench.sb.last_record[CH_A])][4][15:0] < 16'd1536,
+                "channel A records after the resync are not of the shorter length");
+    for (int channel = 0; channel < 2; channel++)
+      bench.expect_counter(channel, CH_RECLOG_DROPPED, 0, "RECLOG_DROPPED");
+    finish();
+`endif
+  endtask
+
+  // RESET_CTRL releasing capture A and RESYNC in one request: the arm waits for the datapath,
+  // which the owner holds through its monitor window, so A misses the pattern and stays armed
+  task automatic test_meet_release();
+`ifdef TB_GATE
+    bench.check(0, "needs the RTL hierarchy, not run on the netlist");
+    finish();
+`else
+    logic [31:0] value;
+    words_t words;
+    int syncs;
+    int status;
+    bit back;
+    default_signal();
+    bench.bring_up();
+    bench.start_channels(MEET_BLOCKS, INTERVAL, ui_of(4.0), 896, 16);
+    bench.run_records(2, 2, 400000.0);
+    bench.drain_both();
+
+    bench.write_register(REG_RESET_CTRL, 32'h1);
+    #(5000.0);
+    syncs = synth.syncs;
+    if (meet_fault() == "release") begin
+      bench.write_register(REG_RESET_CTRL, 32'h0);
+      wait_capture_back(CH_RECORD_INTERVAL, back);
+      words = {32'h1};
+      host.write(REG_RESYNC, words, status);
+    end else begin
+      words = {32'h0, 32'h1};
+      host.write(REG_RESET_CTRL, words, status);
+    end
+    bench.check(status == ST_DONE, $sformatf("RESET_CTRL 0 and RESYNC in one request: status %0d", status));
+    wait_capture_back(CH_RECORD_INTERVAL, back);
+    bench.check(back, "capture A did not answer within 100 us of its release");
+    #(30000.0);
+    bench.check(synth.syncs == syncs + 1, $sformatf("%0d SYNC commands for one RESYNC", synth.syncs - syncs));
+    bench.expect_register(REG_STATUS, 32'h18, 32'h10, "STATUS after the release and RESYNC in one request");
+    bench.expect_register(base(CH_A) + CH_ALIGN_STATUS, 32'h3, 32'h1, "capture A ALIGN_STATUS, armed and not synchronized");
+
+    // a RESYNC once capture A answers synchronizes it, and its records resume
+    bench.drain_both();
+    bench.sb.restart_numbering(CH_A);
+    bench.channel_write(CH_A, CH_RECORD_BLOCKS, 32'(MEET_BLOCKS));
+    bench.channel_write(CH_A, CH_RECORD_INTERVAL, 32'(INTERVAL));
+    bench.resync();
+    bench.run_records(2, 2, 400000.0);
+    bench.no_losses();
+    finish();
+`endif
+  endtask
+
+`ifndef TB_GATE
+  // captures armed at each SYNC edge of the synthesizer
+  int sync_edges = 0;
+  int unarmed_syncs = 0;
+
+  always @(posedge sync) begin
+    sync_edges++;
+    if (!(dut.u_channel_a.u_capture.armed === 1'b1 && dut.u_channel_b.u_capture.armed === 1'b1)) begin
+      unarmed_syncs++;
+      $display("[%0t] SYNC %0d: capture A armed %b, capture B armed %b", $realtime, sync_edges,
+               dut.u_channel_a.u_capture.armed, dut.u_channel_b.u_capture.armed);
+    end
+  end
+`endif
+
+  // two RESYNC writes back to back while the serial port is idle: the second reaches the control
+  // unit while the SYNC command of the first is sent
+  task automatic test_meet_sync_start();
+`ifdef TB_GATE
+    bench.check(0, "needs the RTL hierarchy, not run on the netlist");
+    finish();
+`else
+    logic [31:0] addresses [$];
+    words_t values [$];
+    int statuses [$];
+    int syncs;
+    int unarmed;
+    default_signal();
+    bench.bring_up();
+    bench.start_channels(MEET_BLOCKS, INTERVAL, ui_of(4.0), 896, 16);
+    bench.run_records(2, 2, 400000.0);
+    bench.drain_both();
+
+    syncs = synth.syncs;
+    unarmed = unarmed_syncs;
+    if (meet_fault() == "spaced") begin
+      bench.write_register(REG_RESYNC, 32'h1);
+      #(30000.0);
+      bench.write_register(REG_RESYNC, 32'h1);
+    end else begin
+      addresses = {REG_RESYNC, REG_RESYNC};
+      values = {};
+      values.push_back(word_list(32'h1));
+      values.push_back(word_list(32'h1));
+      send_back_to_back(addresses, values, statuses);
+      bench.check(statuses[0] == ST_DONE && statuses[1] == ST_DONE,
+                  $sformatf("two RESYNC writes give status %0d and %0d", statuses[0], statuses[1]));
+    end
+    #(30000.0);
+    $display("[%0t] %0d SYNC commands for two RESYNC writes", $realtime, synth.syncs - syncs);
+    bench.check(unarmed_syncs == unarmed, $sformatf("%0d of %0d SYNC edges found a capture unarmed",
+                                                    unarmed_syncs - unarmed, synth.syncs - syncs));
+    bench.expect_register(REG_STATUS, 32'h18, 32'h18, "STATUS after two RESYNC writes");
+    bench.run_records(2, 2, 400000.0);
+    bench.check(adc_a.ramp_of(adc_a.epoch_count - 1) == adc_b.ramp_of(adc_b.epoch_count - 1)
+                && last_start[CH_A] == last_start[CH_B], "the channels do not start records on the same sample");
+    bench.no_losses();
+    finish();
+`endif
+  endtask

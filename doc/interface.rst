@@ -60,3 +60,4 @@ time inside a request, at most 180 ns a word and far inside the bridge time-out
 of 1,024 control cycles. Nothing else at the Ethernet level depends on it.
 
 .. include:: interface/formats.rst
+.. include:: interface/meetings.rst

@@ -40,7 +40,8 @@ channel is then synchronized. The offset and the pin-to-buffer latency are the
 same for both channels after every resync because both ADCs latch the same
 SYNC edge and the pattern start is defined in samples, not in capture cycles.
 
-The pattern takes times 0 to 255 of the new time base. Because it crosses every
+A record that is announced or being written when alignment is armed carries
+the resync and unsynchronized flags. The pattern takes times 0 to 255 of the new time base. Because it crosses every
 trigger level, it is kept out of the triggers and record starts (see Triggers).
 
 The aligned samples pass a delay of 32 words (256 samples) before they reach
@@ -60,6 +61,10 @@ rate never exceeds 25,000 records/s, in every mode. Because both synchronized ch
 their time bases on the same sample, both start each free-running record on the
 same sample without any message between them. Only synchronized channels start
 records.
+
+A record that is announced or being written when CAP_CTRL bit 0 is cleared is
+aborted and counted in RECORDS_INVALID, unless its last word is written in the
+first cycle after the write takes effect.
 
 Every started record is given the next record number of the channel (32 bits,
 zero after a capture reset). A start that finds no buffer is skipped and counted

@@ -317,7 +317,8 @@ next cycle, the effect cycle, in which writes load, reads sample their word
 and the read side effects happen. It raises ``reg_ack`` one cycle after the
 effect cycle, three cycles after ``reg_req``, with ``reg_err`` and no effect
 if the datapath is in reset in the cycle of ``reg_req`` or in the effect
-cycle. Reads of ALIGN_STATUS clear its bit 8, and reads of TIMEBASE_LO and
+cycle. Reads of ALIGN_STATUS clear its bit 8, unless a clock stop meets them, because
+a stop sets bit 8 again on the first capture edge of its datapath reset. Reads of TIMEBASE_LO and
 TRIGGER_TIME_LO latch TIMEBASE_HI and TRIGGER_TIME_HI, in the effect cycle
 of the read, so the latched high half belongs to the low half read.
 

@@ -64,7 +64,8 @@ Case                                                   Outcome
 target domain in reset when ``bus_req`` comes          bus error in the next cycle, no ``reg_req``
 target domain reset while the transfer is in flight    bus error once the reset is seen, at most
                                                        four cycles later; the transfer is not carried
-                                                       out after the reset
+                                                       out after the reset, but may have been carried
+                                                       out before it (below)
 no answer 1,024 cycles after ``bus_req``               bus error exactly 1,024 cycles after ``bus_req``
 answer after the limit                                 taken and dropped, never given to a later
                                                        transfer
@@ -76,6 +77,21 @@ control reset while a transfer is in flight            no answer; the target dro
                                                        answer, and a transfer in the first cycle
                                                        after the reset is carried out normally
 =====================================================  ================================================
+
+A bus error for a target reset does not tell whether the transfer took
+effect. A capture slave carries a transfer out in its effect cycle, the second
+capture edge after ``reg_req``, and answers a cycle later. A clock stop, or a
+serial-port write to the ADC, that resets the capture datapath after the effect
+cycle and before the answer reaches the control side (from the effect edge to
+about two control cycles after the answer edge) leaves the write in place,
+because the datapath reset leaves the capture settings alone, and leaves the
+read side effects done. A reset before the effect cycle leaves the transfer
+undone. After a bus error from a capture the host therefore reads the register
+back, or writes it again, once the capture answers. The engine bridge cannot
+meet a reset of its target from the host, because RESET_CTRL is a transfer
+itself and one transfer is outstanding at a time. Only power-on resets the
+engine under a transfer, and it resets the control domain with it, so the
+request is not answered at all.
 
 A target domain that never answers keeps its bridge busy, so every later
 transfer through it ends with the time-out error until that domain is reset
@@ -173,6 +189,26 @@ command later, long after both captures have taken the arm pulse. A request
 that arrives while a SYNC command is waiting is merged into it. The SYNC
 transfer leaves SPI_RX unchanged and raises no ``adc_write_stop``.
 
+A request that arrives from the cycle in which the SYNC command starts until
+its pattern has reached the captures is not merged. It queues a second SYNC
+command, which is sent after the first, but its arm pulse finds the captures
+already armed, and both captures take the pattern of the first SYNC and are no
+longer armed when the second arrives. The second pattern then passes into the
+records as samples, without a flag, and can fire an event trigger, while the
+time bases are kept. This is a weakness of the design. Two RESYNC writes in
+successive requests meet it whenever the port is idle, and so do the
+automatic resync requests of two captures that recover a few microseconds
+apart.
+
+The arm pulse reaches a capture through an event synchronizer that waits while
+the capture datapath is in reset. A capture that is held, recovering from a
+clock stop or released by RESET_CTRL less than its monitor window and gearing
+sequence ago (10 to 21 µs) takes the arm when its datapath leaves reset, after
+the pattern of that resync has passed. It then stays armed and unsynchronized
+until the next resync. The host therefore writes RESYNC once the capture's
+registers answer without a bus error, and a RESYNC in the same request as the
+RESET_CTRL write that releases a capture does not synchronize that capture.
+
 The synthesizer command word is an assumption of this design, and the
 ``control`` parameters ``SYNC_WORD`` and ``SYNC_BITS`` hold it: a 24-bit
 write, bit 23 = 0 (write), bits 22:16 the register address 0x3E, bits 15:0
@@ -244,6 +280,14 @@ bit 1. Any access to FLASH_CTRL with a write, to FLASH_DATA with a write, or
 to FLASH_BUFFER while busy ends with a bus error and changes nothing.
 Received bytes fill the buffer from byte 0, and the rest of the last word
 they touch reads 0. Byte counts above 512 are refused.
+
+The port's busy flag covers only the command that it sends. An erase or
+program goes on inside the flash after the chip select rises, and the port
+does not see it, so it sends a later command of any kind, a read of the golden
+region included. A busy flash answers every command but a status read with
+undefined bytes (assumed from the usual serial NOR behaviour), and the golden
+region is unchanged either way. The host polls the status register (0x05)
+until bit 0 is clear before any other command, as the field update below does.
 
 ============================================  ===============================================
 Opcodes                                       Permitted when

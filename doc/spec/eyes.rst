@@ -73,7 +73,12 @@ into the readout store, two samples per entry, as the engine reads them, so both
 record buffers stay in service. The request (ENGINE_CTRL bit 1) is taken by the
 first record that starts while the store is free and no sweep is running, and
 then clears. The store then holds the snapshot until the host frees it, and a
-sweep that falls due meanwhile waits. For a record selected by TS_SELECT, every crossing
+sweep that falls due meanwhile waits. The store is in the snapshot state, and
+readable, from the start of the record, so a read while the record is processed
+returns the earlier content of an entry not yet written, and a read of the
+entry written in the same cycle an undefined word, because the store's block
+RAM has no read-during-write check. The host reads the snapshot once the record
+log holds the entry of that record with flag 10 (snapshot taken). For a record selected by TS_SELECT, every crossing
 assigned to a processed UI goes into the channel's timestamp store with its time
 (u15.8) and phase error e(k). The store holds 7,168 entries of 36 bits in two
 banks of 3,584 (even and odd entry numbers, seven EBR each), because the loop
@@ -81,4 +86,13 @@ hands over up to two crossings a cycle. That holds every crossing of a record at
 250 Mb/s + 0.5 % with a 1010 pattern (6,175). Further crossings are dropped and
 flag overflow. TS_SELECT is taken by the next record that the engine processes
 and then clears. The host reads the entries once TS_STATUS shows the store
-complete, and reads before that end with a bus error.
+complete, and reads before that end with a bus error. The store stops being
+complete when the next selected record is taken, so a read that meets it ends
+with a bus error from the first word decoded after the take, and the words
+before it are entries of the previous record.
+
+A write of TS_SELECT, or of ENGINE_CTRL with its snapshot bit, in the cycle in
+which the engine takes a record wins over the clearing. The record is taken
+with the bit as it was before the write, and the written value stays for the
+next record. A 1 written in that cycle therefore selects two records in turn,
+and TS_RECORD names the one whose crossings the store holds.

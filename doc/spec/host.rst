@@ -34,7 +34,9 @@ a replay cache holding the whole last response.
   other number gets a sequence error carrying E and X.
 
 A stale retry is therefore never executed, because a late request carries an
-old epoch or an old number. Error responses are not cached. A request that
+old epoch or an old number. Error responses are not cached. The cache is
+matched on the epoch and the number alone, so any request that carries X gets
+the response of X, whatever its opcode and address. A request that
 resets the transport (RESET_PULSE bit 8, or bit 3 with the Ethernet domains) is
 dropped with the reset and gets no response. Its words up to that write are
 carried out and the words after it are not, and the next request gets an epoch
@@ -72,8 +74,9 @@ Offset  Bytes  Field
 The response has the same header with opcode | 0x80, the device's epoch, the
 request's sequence number, a 16-bit status in bytes 10 to 11 and, for a read,
 ``count`` data words (at most 1,440 bytes). For status 1 bytes 12 to 15 hold the
-index of the failing word, and for status 3 bytes 12 to 13 hold X. Reads stop
-at the first bus error.
+index of the failing word, and for status 3 bytes 12 to 13 hold X. A request
+stops at its first bus error, a write as well as a read, so the words after the
+failing one are not carried out.
 
 ======  ==================================================
 Status  Meaning

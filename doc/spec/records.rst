@@ -12,6 +12,14 @@ completed (see Exposure and sweep). Every record uses exactly one generation, an
 its record log entry carries the generation number. A second COMMIT while one is
 pending replaces the pending set and keeps its number.
 
+A COMMIT that reaches the engine in the cycle in which it takes a record
+defers the pending generation by one record, so that the set being replaced is
+never applied. When that record is the first after the closing sweep, it runs
+on the old generation and is binned, and if the store is still held when the
+next record starts, the exposure that the next sweep reads holds records of
+both generations under the new generation's number. This is a weakness of the
+design, reached only by a second COMMIT in that one engine cycle.
+
 Record flow
 -----------
 
@@ -26,7 +34,9 @@ The engine takes the full buffers in order. For each record it
 4. writes the record log entry and frees the buffer.
 
 A record is binned into the eyes unless a closing sweep is in progress. Between
-records the engine runs sweep chunks.
+records the engine runs sweep chunks. While ENGINE_CTRL bit 0 is clear the
+engine takes no record and starts no chunk, but it finishes the record or chunk
+in progress.
 
 Throughput
 ----------
@@ -53,5 +63,6 @@ Record log
 
 Every processed or dropped record adds one entry to the channel's record log
 (16 entries). The host reads the oldest entry at RECLOG_DATA and removes it with
-RECLOG_POP. An entry that finds the log full is dropped and counted in
-RECLOG_DROPPED. The entry format is given in the interface description.
+RECLOG_POP. An entry that finds the log full at its first word is dropped whole
+and counted in RECLOG_DROPPED, even if a pop frees a place while its later
+words are written. The entry format is given in the interface description.

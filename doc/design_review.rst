@@ -402,14 +402,17 @@ issues of the README.
        for a write that took effect. The control specification says only that
        such a transfer is not carried out after the reset.
      - low
-     - None in the RTL. The outcome table of the control specification and
-       the interface should state that a transfer answered with an error for a
-       target reset may have taken effect, so the host repeats a write or reads
-       the register back. Every capture read side effect is safe on repeat
+     - None in the RTL. The interface states the outcome (Where requests
+       meet, row 7) and the control specification the rule (Bridges): a
+       transfer answered with a bus error for a target reset may have taken
+       effect, so the host reads the register back, or writes it again, once
+       the capture answers. Every capture read side effect is safe on repeat
        (``clock_stopped`` is set again by the stop on edge 2).
-     - No test written (known issue). A capture unit check would stop the
-       capture clock one cycle after ``reg_req`` is taken and expect the
-       stated outcome.
+     - Top-level test ``meet_stop_write`` (pass at commit 2ef7c7d): the ADC
+       clock stopped after edge 1 of a RECORD_BLOCKS, a TRIGGER_CTRL write and
+       an ALIGN_STATUS read gives a bus error with the value written and bit 8
+       set, and after edge 0 a bus error with RECORD_BLOCKS unchanged. The
+       host sees an error for a write that took effect (known issue).
    * - 33
      - Engine front buffer read in two cycles: a request in cycle t puts its
        address on ``rd_addr``, the buffer registers the word and its select on

@@ -293,6 +293,8 @@ request, and ``+corrupt=KIND`` gives one check a wrong expected value (KIND is
 ``ui``, ``decision``, ``log``, ``timestamp``, ``bin``, ``register`` or
 ``crc``). ``+trigger_fault=KIND`` spoils one prediction of the trigger reference
 or one stimulus of a trigger test, as listed under Checks seen to fail.
+``+meet_fault=KIND`` moves the stimulus of one meeting test, as listed there
+too.
 
 Test plan
 ---------
@@ -558,6 +560,33 @@ last run record in ``runs/tb``.
        sweep, which matches the model with no chunk flagged
      - Eye binning, review R19
      - pass
+   * - meet_stop_write
+     - ADC A's clock stopped for 200 ns right after the capture edge on which a
+       RECORD_BLOCKS write, a TRIGGER_CTRL write and an ALIGN_STATUS read take
+       effect, and a RECORD_BLOCKS write with the stop one edge earlier; each
+       stop placed before the next capture edge
+     - a bus error for each, then RECORD_BLOCKS and TRIGGER_CTRL with the
+       values written, RECORD_BLOCKS unchanged by the write cut before its
+       effect, ALIGN_STATUS bit 8 set again, A's records after a resync of the
+       new length, B's records throughout against the model
+     - Control, Bridges; review row 32; Where requests meet, rows 2 and 7
+     - pass
+   * - meet_release
+     - capture A held by RESET_CTRL, then RESET_CTRL 0 and RESYNC in one
+       request
+     - one SYNC command, B synchronized, A armed and unsynchronized
+       (ALIGN_STATUS bits 1:0 01) after its capture answers, then a RESYNC
+       synchronizes A and its records match the model
+     - Control, Resync; Where requests meet, rows 41 and 49
+     - pass
+   * - meet_sync_start
+     - two RESYNC writes in back-to-back requests while the serial port is
+       idle
+     - every SYNC edge of the synthesizer finds both captures armed, both
+       channels synchronized, records on the same sample
+     - Control, Resync; Where requests meet, row 40
+     - fails: the second request queues a second SYNC command, whose edge
+       finds neither capture armed (known miss)
    * - full_rate (full-length list)
      - 24,576-sample records every 5,000 blocks on both channels, with the
        image holdoff, EYE_RECORDS 24
@@ -769,6 +798,28 @@ loop take check                 the registered pair flag of take not cleared by 
                                 (RTL edited)                                             the check
 engine record time              ``+limit=3160``                                          fails at 3,168 cycles
 ==============================  =======================================================  ====================================
+
+The meeting tests were given their bad inputs with ``+meet_fault=KIND`` at
+commit 2ef7c7d, each run once on its own. meet_sync_start fails on the design,
+which is its known miss, so its check was run once on an input for which it
+must pass: the same two writes 30 µs apart, after the first pattern, give two
+SYNC commands that each find both captures armed, and the test passes.
+
+==========================  ==============================================  ===========================================
+Check                       Bad input (``+meet_fault=``)                    Result
+==========================  ==============================================  ===========================================
+write kept behind a bus     stop one capture edge early, before the effect  meet_stop_write: RECORD_BLOCKS reads
+error                       edge (``early``)                                00000400, expected 00000200; TRIGGER_CTRL
+                                                                            reads 0; records not of the new length
+capture released and        RESYNC written only once capture A answers      meet_release: STATUS 0000001f, expected A
+RESYNC in one request       (``release``)                                   unsynchronized; ALIGN_STATUS 00000012
+SYNC edges with both        the two RESYNC writes 30 µs apart               meet_sync_start passes
+captures armed              (``spaced``)
+==========================  ==============================================  ===========================================
+
+The ALIGN_STATUS check of meet_stop_write expects bit 8 set whether or not
+the read took effect before the stop, so no bad input makes it fail. It shows
+only that the stop wins over the clearing read.
 
 Engine record time
 ------------------

@@ -130,11 +130,8 @@ Every missed target, failing test and unbuilt part is listed here with its reaso
    the engine clock, the bridges' guard with the shortest reset of any source,
    and the `meet_*` tests of requests that meet. The holdoff carried through a
    resync (`trigger_holdoff_resync`) is one of the known misses of item 6. The
-   interface document has no section yet that lists every place where two
-   requests meet with its outcome and test; the `meet_*` tests cover the SLIP
-   clear against a slip, the serial and flash ports while busy, settings during
-   a record, store reads during their writes, both leaders on one sample and a
-   resync during a record. The DP16KD simulation model's 9-bit and 4-bit bit
+   interface's section Where requests meet lists 49 meetings, of which 11 are
+   not tested, each with its reason. The DP16KD simulation model's 9-bit and 4-bit bit
    placement and its read-during-write behaviour are assumptions checked only
    by its own bench and the netlist smoke test.
 8. The register transport is not proved equivalent to its pipeline model; the
@@ -164,8 +161,16 @@ Every missed target, failing test and unbuilt part is listed here with its reaso
 13. Design-review row 32: a capture register write that takes effect in the
     cycle before the capture clock stops is answered with a bus error, and the
     written setting stays, because a datapath reset leaves the capture settings
-    alone. The interface does not yet say that a transfer answered with a
-    target-reset error may have taken effect. No test covers it.
+    alone. The interface states it and `meet_stop_write` checks it; the host
+    reads back or writes again after such an error.
 14. Design-review row 35: the RGMII receive budget gives its 39-tap input delay
     no spread, so its margins hold only while that delay stays within 0.50 ns
     of 0.975 ns.
+15. Top-level test `meet_sync_start` fails (known miss): a resync request that
+    reaches the control unit while a SYNC command is sent, or before its
+    pattern reaches the captures, queues a second SYNC whose pattern finds
+    neither capture armed and enters the records unflagged (two RESYNC writes
+    in successive requests are enough).
+16. A COMMIT in the engine cycle that takes the first record after a closing
+    sweep defers the new generation by one record, and that old-generation
+    record can share an exposure with the new generation. Not tested.

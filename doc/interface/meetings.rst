@@ -185,10 +185,10 @@ EPOCH and RESET_PULSE, because the address after RESET_PULSE is unmapped.
    * - 20
      - a request
      - a request that is executed or whose response is being sent
-     - Received into the request buffer and decided after the response in
-       flight has been handed to transmit. Responses leave in request order. A
-       datagram that finds the buffer full is dropped and counted in
-       ETH_DROP_BUSY, and the host's retry carries it.
+     - Waits in the receive buffer until the request slot is free, and is
+       decided once the previous response has been sent. Responses leave in
+       request order. A datagram that finds the receive buffer full is dropped
+       and counted in ETH_DROP_BUSY, and the host's retry carries it.
      - Register transport implementation, Pipeline
      - transport_cases (T7, T8); the full buffer is not tested
    * - 21

@@ -303,16 +303,45 @@ module loop_tracker (
   assign limit_pick = over ? limit_scaled : limit_scaled_negative;
   assign limit_short_pick = over ? limit_short : limit_short_negative;
   assign nu_short_next = clamp ? limit_short_pick : short_field(nu_sum, scale);
-  assign lambda_fresh = update && (take ? lambda_write == lambda_read + 2'd1 : lambda_write == lambda_read);
-  assign lambda_queued = take ? lambda_queue[lambda_read + 2'd1] : lambda_queue[lambda_read];
+  // The queue read and its bypass are decided a cycle ahead for both outcomes of take: fresh[j]
+  // says that the entry j past the read pointer is written in this cycle, so its lambda comes
+  // from the update itself, and field[k][j] selects the field of nu for scale k. Candidate j is
+  // the entry as it stands, taken from nu_short where the cycle before wrote it. Deciding here
+  // from the pointers put one decoded select on every bit of both heads (157 loads, 3.6 ns of
+  // routing in the full device), on the loop's path.
+  logic [1:0]         lambda_fresh_ahead;
+  logic [3:0][1:0]    lambda_field;
+  logic [1:0]         lambda_hit;
+  logic signed [19:0] lambda_entry [2];
+  logic signed [19:0] lambda_candidate [2];
+  logic [3:0]         lambda_select;
+
+  for (genvar j = 0; j < 2; j++) begin : g_candidate
+    assign lambda_candidate[j] = lambda_hit[j] ? nu_short : lambda_entry[j];
+  end
+
+  logic [1:0]      lambda_fresh_next;
+  logic [3:0][1:0] lambda_field_next;
+
+  for (genvar j = 0; j < 2; j++) begin : g_fresh
+    assign lambda_fresh_next[j] = advance && lambda_write + 2'(update) == lambda_read_next + 2'(j);
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_field
+    assign lambda_field_next[k] = lambda_fresh_next & {2{ki_exp[3:2] == 2'(k)}};
+    assign lambda_select[k] = take ? lambda_field[k][1] : lambda_field[k][0];
+  end
+
+  assign lambda_fresh = take ? lambda_fresh_ahead[1] : lambda_fresh_ahead[0];
+  assign lambda_queued = take ? lambda_candidate[1] : lambda_candidate[0];
   assign lambda_clamp = lambda_fresh && clamp;
 
   // the queue select joins the field select as an and-or with early selects, so that both can
   // share a level after the chain
-  assign lambda_quiet = ({20{lambda_fresh && scale == 2'd0}} & nu_sum[38:19])
-                        | ({20{lambda_fresh && scale == 2'd1}} & nu_sum[42:23])
-                        | ({20{lambda_fresh && scale == 2'd2}} & nu_sum[46:27])
-                        | ({20{lambda_fresh && scale == 2'd3}} & {nu_sum[49], nu_sum[49:31]})
+  assign lambda_quiet = ({20{lambda_select[0]}} & nu_sum[38:19])
+                        | ({20{lambda_select[1]}} & nu_sum[42:23])
+                        | ({20{lambda_select[2]}} & nu_sum[46:27])
+                        | ({20{lambda_select[3]}} & {nu_sum[49], nu_sum[49:31]})
                         | ({20{!lambda_fresh}} & lambda_queued);
 
   always_ff @(posedge clk or posedge rst) begin
@@ -326,6 +355,8 @@ module loop_tracker (
       next_valid <= 1'b0;
       armed <= 1'b0;
       next_open <= 1'b0;
+      lambda_fresh_ahead <= '0;
+      lambda_field <= '0;
     end else if (start) begin
       running <= 1'b0;
       ending <= 1'b0;
@@ -336,6 +367,8 @@ module loop_tracker (
       next_valid <= 1'b0;
       armed <= 1'b0;
       next_open <= 1'b0;
+      lambda_fresh_ahead <= '0;
+      lambda_field <= '0;
     end else begin
       if (first_valid) running <= 1'b1;
       if (refill) next_valid <= 1'b1;
@@ -350,6 +383,8 @@ module loop_tracker (
       end
       advance <= take;
       update <= advance;
+      lambda_fresh_ahead <= lambda_fresh_next;
+      lambda_field <= lambda_field_next;
       if (clamp) nu_limited <= 1'b1;
     end
   end
@@ -381,6 +416,10 @@ module loop_tracker (
       for (int i = 0; i < 4; i++) lambda_queue[i] <= 20'(nu_start >>> 16);
       lambda_read <= 2'd0;
       lambda_write <= 2'd3;
+      for (int j = 0; j < 2; j++) begin
+        lambda_entry[j] <= 20'(nu_start >>> 16);
+        lambda_hit[j] <= 1'b0;
+      end
       term_a <= '0;
       term_b <= '0;
     end else begin
@@ -393,6 +432,10 @@ module loop_tracker (
         lambda_write <= lambda_write + 2'd1;
       end
       lambda_read <= lambda_read_next;
+      for (int j = 0; j < 2; j++) begin
+        lambda_entry[j] <= lambda_queue[lambda_read_next + 2'(j)];
+        lambda_hit[j] <= update && lambda_write == lambda_read_next + 2'(j);
+      end
       term_a <= fine_a;
       term_b <= fine_b;
     end

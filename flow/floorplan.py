@@ -21,8 +21,8 @@ boxes = {
     "b": ("channel_b_half", 64 - band, 0, 126, 95),
     "a_capture": ("capture_a", 0, 40, 30, 95),
     "b_capture": ("capture_b", 96, 40, 126, 95),
-    "a_front": ("front_a", 0, 40, 41, 79),
-    "b_front": ("front_b", 82, 40, 126, 79),
+    "a_front": ("front_a", 0, 28, 41, 79),
+    "b_front": ("front_b", 82, 28, 126, 79),
 }
 for region, x0, y0, x1, y1 in boxes.values():
     ctx.createRectangularRegion(region, x0, y0, x1, y1)
@@ -76,6 +76,22 @@ for (owner, kind), count in sorted(counts.items()):
     print("floorplan: %d cells of group and type %s %s" % (count, owner, kind))
 for (kind, owner), bels in sorted(sites.items()):
     print("floorplan: %d sites of group and type %s %s" % (len(bels), owner, kind))
+
+# logic of each front and its capture against the sites of their two boxes; the final
+# legalisation of the static placer did not end at 80 % (run 22)
+logic_sites = {}
+for bel in ctx.getBels():
+    if ctx.getBelType(bel) == "TRELLIS_COMB":
+        location = ctx.getBelLocation(bel)
+        for channel in "ab":
+            inside = [name for name in (channel + "_capture", channel + "_front")
+                      if boxes[name][1] <= location.x <= boxes[name][3] and boxes[name][2] <= location.y <= boxes[name][4]]
+            if inside:
+                logic_sites[channel] = logic_sites.get(channel, 0) + 1
+for channel in "ab":
+    used = counts.get((channel + "_capture", "TRELLIS_COMB"), 0) + counts.get((channel + "_front", "TRELLIS_COMB"), 0)
+    print("floorplan: capture and front %s, %d logic cells on %d sites (%.0f %%)"
+          % (channel, used, logic_sites[channel], 100.0 * used / logic_sites[channel]))
 
 # a group with more blocks than sites would only stop the legaliser
 short = ["%s %s, %d cells and %d sites" % (owner, kind, count, len(sites.get((kind, owner), [])))

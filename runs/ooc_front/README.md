@@ -132,6 +132,14 @@ The oldest crossing of each bank is now a register, loaded on a take from the en
 
 The multipliers (9), block RAMs (2) and distributed RAMs (108 TRELLIS_DPR16X4) are unchanged. At b0f5fe0 the worst paths are the UI b error chain from `lambda_tree` into the multiplier input (seeds 1 and 3, 8.04 and 8.07 ns with about 5.5 ns of routing) and the phase recursion itself from the multiplier output back to its input (seed 2, 8.04 ns with 4.47 ns of logic). Every change keeps the loop's arithmetic and latency, and `make unit-engine-front` passes all 40 cases at b0f5fe0. A simulation check compares `take` with its original terms, and stops 27 of the 40 runs when the registered pair flag is not cleared by a take. The top-level testbench at b0f5fe0 passes 47 of 50 tests. The failures are the known miss `slip` and three tests of the trigger (`trigger_holdoff_resync`, `review_follower_interval`, `review_fire_switch`), which are open and not yet in the known-miss list. The change does not touch the trigger logic, but the testbench was not run at 7f8de94 for comparison.
 
+In run 21 of the whole device, channel B's loop crossed two nets derived from the λ queue's read pointer, with 157 and 71 loads and 3.5 to 3.6 ns to their far loads: the bypass flag and the queue read were decided from the pointers in the cycle of the update, and spread over every bit of both λ registers. At 52c22da both are decided a cycle ahead for both outcomes of `take`, as registers (the bypass flag and the field selects per scale, and the two queue candidates with their own bypass from `nu_short`), and `take` only picks between them. `make unit-engine-front` passes all 40 cases.
+
+| Run | Commit | Seed 1 | Seed 2 | Seed 3 | LUT4 | CCU2C | PFUMX, L6MUX21 | FF |
+|---|---|---|---|---|---|---|---|---|
+| λ queue read and bypass decided a cycle ahead | 52c22da | 127.00 MHz | 127.26 MHz | 129.52 MHz | 5,310 | 1,128 | 610, 33 | 4,241 |
+
+The worst paths are now the ν update into `lambda_tree` (seed 1, `term_a` to `lambda_tree`, 2.59 ns logic and 5.29 ns routing), the UI b error chain from `lambda_tree` into the multiplier input (seed 2, 2.43 and 5.43 ns) and the phase recursion through the multipliers (seed 3, 4.51 and 3.21 ns).
+
 ## Not met or not checked
 
 At b0f5fe0 `make ooc` meets 120 MHz on seeds 1 to 3 with 3.9 to 4.4 MHz to spare, which is less than the spread between seeds seen above, so another seed can still miss. Seed 4, `run.sh` and `-nowidelut` were not run at b0f5fe0. Other registers in the design that are marked keep were not checked for a twin without the mark. Up to 785b74d, the 120 MHz target was met on seeds 1 and 2 as `run.sh` synthesizes, and missed on seed 3 and on every seed with `-nowidelut`. The same logic placed with another seed moves by up to 13 MHz, more than most of the last changes gained. The kept idle terms raised the mean of the three seeds in both syntheses, but lost seed 2 without `-nowidelut`, so they were not committed. The front logic was not reduced: 785b74d places 8,718 TRELLIS_COMB against 8,782 before, above the estimate of 8,000 per channel. The top-level testbench passes at 785b74d (28 tests, with the known miss `slip`), but nothing here was placed in the full device. Only the setup figure of nextpnr is recorded, and hold was not examined. Whether nextpnr times the RST0 input of the multiplier against CLK0 was not checked. The registered modes of the model follow the primitive's parameters and the usual register behaviour of the family, and were not compared with the device or the vendor's simulation library. The kernels are measurement aids and are not part of the design. `kernels/mult18x18d_stub.sv` only declares the primitive for `read_slang`.

@@ -118,8 +118,8 @@ export FLOORPLAN_BAND
 export FLOORPLAN
 PNR_DIR = $(BUILD)/pnr/seed$(1)
 # every seed is stopped at this limit, so that synthesis, four seeds side by side and the
-# checks fit in 45 minutes
-PNR_TIME_LIMIT ?= 35m
+# checks fit in an hour
+PNR_TIME_LIMIT ?= 50m
 
 define pnr_stage
 $(STAGE) $(call PNR_DIR,$(1))/stamp --in $(NETLIST) --in constraints --in flow/pnr.sh --in flow/export_nets.py \

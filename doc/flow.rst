@@ -70,7 +70,7 @@ per-unit logic     ``read_slang --keep-hierarchy``, ``synth_ecp5 -top sda_top -n
                    with ``SYNTH_OPTIONS``
 packing            ``--85k --package CABGA554 --speed 8 --pack-only``, ``--write`` of the
                    packed design for the I/O cell check
-place and route    ``--placer static --router router2 --seed N``, ``--report``, ``--sdf``,
+place and route    ``--placer static --router router2 --tmg-ripup --seed N``, ``--report``, ``--sdf``,
                    ``--textcfg``, ``flow/floorplan.py`` before placement,
                    ``flow/export_placement.py`` after placement (drawn as ``placement.png``
                    by ``scripts/placement_png.py``) and ``flow/export_nets.py`` after routing
@@ -82,7 +82,10 @@ The whole design is synthesized with wide LUTs (PFUMX and L6MUX21), because five
 six-input functions then stay inside a slice. With ``-nowidelut`` the same design at
 commit 29dfd10 did not route on any of four seeds, and with wide LUTs it routed on
 seed 1 (see the full-size run record). The whole design is routed with router2, because
-router1 does not finish at its density.
+router1 does not finish at its density. Its timing-driven rip-up (``--tmg-ripup``) is on,
+because in run 23 the failing paths of every clock took detours of 3 to 7 ns between
+tiles one to nine columns apart, where the router had settled congestion without regard
+to the paths' slack.
 
 read_slang gives every DELAYG instance all the parameters of the library's
 declaration, so DEL_VALUE arrives as 0 where the RTL sets only DEL_MODE, and nextpnr
@@ -121,9 +124,10 @@ by ``flow/pnr.sh``. The crossing check reads every seed as well, while the utili
 check and the hard-path table read the committed seed only. ``make checks`` runs the
 same checks on ``SEED`` alone.
 
-Every seed runs under ``timeout`` with the limit ``PNR_TIME_LIMIT`` (default ``35m``, in
+Every seed runs under ``timeout`` with the limit ``PNR_TIME_LIMIT`` (default ``50m``, in
 the units of ``timeout``). Synthesis takes about 4 minutes and the checks of four seeds
-a few more, so a release with the default limit ends within 45 minutes. A seed still
+a few more, so a release with the default limit ends within an hour. Seeds took 30 to
+45 minutes each in run 23, four side by side with other work on a 15-core machine. A seed still
 running at the limit is stopped, and it is reported as failed, never left out. Each seed
 writes these files into its folder ``build/pnr/seed<n>/``:
 

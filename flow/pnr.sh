@@ -20,7 +20,7 @@ status=0
 SDA_NETS="$out/nets.json" SDA_PLACEMENT="$out/placement.csv" timeout --kill-after=1m "$limit" \
   nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json "$netlist" \
   --lpf constraints/pins.lpf --lpf "$clocks" \
-  --placer static --router router2 --seed "$seed" "${floorplan[@]}" \
+  --placer static --router router2 --tmg-ripup --seed "$seed" "${floorplan[@]}" \
   --report "$out/report.json" --textcfg "$out/sda_top.config" --sdf "$out/sda_top.sdf" \
   --pre-route flow/export_placement.py --post-route flow/export_nets.py -l "$out/nextpnr.log" -q || status=$?
 echo "$status" > "$out/nextpnr.rc"

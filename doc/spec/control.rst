@@ -52,10 +52,11 @@ when it follows the previous transfer at once, because the bridge first waits
 for the previous answer to fall. The host unit testbench measures both figures
 over every phase of the two clocks and fails on any other. The
 engine slave decodes a request in the cycle after it takes it and registers
-the read data of its memories at both ends. It answers registers and chunk
-headers three engine cycles after its ``reg_req``, record log words four,
+the read data of its memories at both ends. It answers chunk headers
+three engine cycles after its ``reg_req``, registers and record log words four,
 timestamps five and store words six (33 to 67 ns), so its transfers take 8 to
-12 control cycles. That range is computed from these answer times and the
+12 control cycles. A register read takes its word from a registered and-or of
+four groups of eight registers. That range is computed from these answer times and the
 handshake, and was not measured.
 
 =====================================================  ================================================

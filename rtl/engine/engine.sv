@@ -1006,9 +1006,25 @@ module engine
     {16'b0, stage_settle}, {17'b0, stage_edge_hysteresis, stage_edge_threshold}, {16'b0, stage_nu_limit},
     {4'b0, stage_ki_exp, 7'b0, stage_ki_mant}, {15'b0, stage_kp}, {8'b0, stage_ui_period}};
 
+  // The read select is an and-or over four registered groups and then over the groups, a
+  // cycle later, because the single and-or missed the engine clock through one congested
+  // route of the select in a full-device run. Register reads answer a cycle later for it.
+  localparam int GROUPS = (REGISTERS + 7) / 8;
+
+  logic [GROUPS-1:0][31:0] register_group;
+  logic                    register_read_pending;
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < GROUPS; g++) begin
+      register_group[g] <= '0;
+      for (int i = 8 * g; i < 8 * g + 8 && i < REGISTERS; i++)
+        if (access_select[i]) register_group[g] <= register_value[i];
+    end
+  end
+
   always_comb begin
     register_word = '0;
-    for (int i = 0; i < REGISTERS; i++) register_word |= access_select[i] ? register_value[i] : 32'd0;
+    for (int g = 0; g < GROUPS; g++) register_word |= register_group[g];
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -1034,6 +1050,7 @@ module engine
       ts_read_bank <= 1'b0;
       log_read_pending <= 1'b0;
       log_read_empty <= 1'b0;
+      register_read_pending <= 1'b0;
     end else begin
       reg_ack <= 1'b0;
       reg_err <= 1'b0;
@@ -1055,6 +1072,12 @@ module engine
                                         ts_read_bank ? ts_word_odd[11:0] : ts_word_even[11:0]};
         else reg_rdata <= ts_read_bank ? {ts_word_odd[35], 8'b0, ts_word_odd[34:12]}
                                        : {ts_word_even[35], 8'b0, ts_word_even[34:12]};
+      end
+
+      if (register_read_pending) begin
+        reg_ack <= 1'b1;
+        reg_rdata <= register_word;
+        register_read_pending <= 1'b0;
       end
 
       if (log_read_pending) begin
@@ -1097,8 +1120,12 @@ module engine
             reg_rdata <= chunk_word;
           end
           default: begin
-            reg_ack <= 1'b1;
-            reg_rdata <= reg_we ? 32'd0 : register_word;
+            if (reg_we) begin
+              reg_ack <= 1'b1;
+              reg_rdata <= '0;
+            end else begin
+              register_read_pending <= 1'b1;
+            end
             if (reg_we) begin
               unique case ({22'h0, access_offset})
                 CH_UI_PERIOD: stage_ui_period <= reg_wdata[23:0];

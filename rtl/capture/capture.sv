@@ -339,7 +339,8 @@ module capture
 
   assign free_point = free_running && channel_synchronized && records_enabled && phase_valid && !hit_1
                       && countdown_zero;
-  assign holdoff_passed = holdoff_words <= 27'sd0;
+  logic holdoff_below;
+
   assign start_mark     = free_point && holdoff_passed;
   assign free_skip      = free_point && !holdoff_passed;
 
@@ -561,23 +562,44 @@ module capture
   // written before the resync still fills the buffer, and only a datapath
   // reset clears it. A resync holds off at least to the end of the pattern
   // (word 32), which the word after the alignment hit sees as 31.
+  // The tests of the holdoff (at most 0, below 32) are flags loaded with the words, each
+  // from the source that the words take, so that no compare of the words lies between the
+  // words and their own enable. Compared at the words, the recursion missed the capture clock
+  // through congested routes in full-device runs.
   always_ff @(posedge clk or posedge rst_datapath)
     if (rst_datapath) begin
       decision_valid <= 1'b0;
       accepted_last  <= 1'b0;
       holdoff_words  <= HOLDOFF_FLOOR;
+      holdoff_passed <= 1'b1;
+      holdoff_below  <= 1'b1;
     end else begin
       decision_valid <= candidate_valid;
       accepted_last  <= accept;
-      if (accept)
-        holdoff_words <= decision_reach;
-      else if (start_mark)
-        holdoff_words <= $signed({3'd0, interval_less_one});
-      else if (hit_1 && holdoff_words < 27'sd32)
-        holdoff_words <= 27'sd31;
-      else if (holdoff_words[26:25] != 2'b10)
-        holdoff_words <= holdoff_words - 27'sd1;
+      if (accept) begin
+        holdoff_words  <= decision_reach;
+        holdoff_passed <= decision_reach <= 27'sd0;
+        holdoff_below  <= decision_reach < 27'sd32;
+      end else if (start_mark) begin
+        holdoff_words  <= $signed({3'd0, interval_less_one});
+        holdoff_passed <= interval_less_one == '0;
+        holdoff_below  <= interval_less_one < 24'd32;
+      end else if (hit_1 && holdoff_below) begin
+        holdoff_words  <= 27'sd31;
+        holdoff_passed <= 1'b0;
+        holdoff_below  <= 1'b1;
+      end else if (holdoff_words[26:25] != 2'b10) begin
+        holdoff_words  <= holdoff_words - 27'sd1;
+        holdoff_passed <= holdoff_words <= 27'sd1;
+        holdoff_below  <= holdoff_words < 27'sd33;
+      end
     end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (!rst_datapath && (holdoff_passed !== (holdoff_words <= 27'sd0) || holdoff_below !== (holdoff_words < 27'sd32)))
+      $error("capture: holdoff flags differ from the holdoff words");
+`endif
 
   // accepted start waiting for its word: a word already inside the delay
   // begins by count, and a later word is marked when it enters, as a

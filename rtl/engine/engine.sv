@@ -447,31 +447,44 @@ module engine
     end
   end
 
-  // record log entry
-  always_comb begin
-    log_value = 32'h0;
+  // record log entry, selected in two halves into registers of their own and joined a cycle
+  // later. A single select crossed the channel's half twice, from the state register to the
+  // results and back to the log, and missed the engine clock in a full-device run.
+  logic [31:0] log_part_record, log_part_result;
+
+  always_ff @(posedge clk) begin
+    log_part_record <= 32'h0;
     unique case (log_word)
-      4'd0: log_value = record_number;
-      4'd1: log_value = record_start[31:0];
-      4'd2: log_value = {generation, record_start[47:32]};
-      4'd3: log_value = {21'b0,
-                         record_snapshot,
-                         record_ts,
-                         record_binned && !record_dropped,
-                         result_nu_limited && !record_dropped,
-                         result_locked && !record_dropped,
-                         record_flags[4], record_flags[3], record_flags[2], record_flags[1], record_flags[0],
-                         !record_dropped};
-      4'd4: log_value = record_dropped ? 32'h0 : {ui_emitted, result_processed};
-      4'd5: log_value = record_dropped ? 32'h0 : {result_extra, result_crossings};
-      4'd6: log_value = record_dropped ? 32'h0 : {16'h0, result_wide};
-      4'd7: log_value = record_dropped ? 32'h0 : result_nu_end;
-      4'd8: log_value = record_dropped ? 32'h0 : ~decision_crc;
-      4'd9: log_value = record_dropped ? 32'h0 : ~tau_crc;
-      4'd10: log_value = record_dropped ? 32'h0 : result_tau_last;
-      default: log_value = 32'h0;
+      4'd0: log_part_record <= record_number;
+      4'd1: log_part_record <= record_start[31:0];
+      4'd2: log_part_record <= {generation, record_start[47:32]};
+      4'd3: log_part_record <= {21'b0,
+                                record_snapshot,
+                                record_ts,
+                                record_binned && !record_dropped,
+                                result_nu_limited && !record_dropped,
+                                result_locked && !record_dropped,
+                                record_flags[4], record_flags[3], record_flags[2], record_flags[1], record_flags[0],
+                                !record_dropped};
+      default: ;
     endcase
+
+    log_part_result <= 32'h0;
+    if (!record_dropped) begin
+      unique case (log_word)
+        4'd4: log_part_result <= {ui_emitted, result_processed};
+        4'd5: log_part_result <= {result_extra, result_crossings};
+        4'd6: log_part_result <= {16'h0, result_wide};
+        4'd7: log_part_result <= result_nu_end;
+        4'd8: log_part_result <= ~decision_crc;
+        4'd9: log_part_result <= ~tau_crc;
+        4'd10: log_part_result <= result_tau_last;
+        default: ;
+      endcase
+    end
   end
+
+  assign log_value = log_part_record | log_part_result;
 
   // The words of an entry reach the block ram through registers. An entry is
   // kept or dropped as a whole, on the state of the log at its first word,
@@ -485,9 +498,13 @@ module engine
   assign log_keep_now = log_word == 4'd0 ? !log_full : log_keep;
   assign log_pop_now = log_pop && log_count != 5'd0;
 
+  logic [7:0] log_stage_address;
+  logic       log_stage_write, log_stage_push;
+
   always_ff @(posedge clk) begin
     if (state == LOG && log_word == 4'd0) log_keep <= !log_full;
-    log_write_address <= {log_tail, log_word};
+    log_stage_address <= {log_tail, log_word};
+    log_write_address <= log_stage_address;
     log_write_data <= log_value;
     if (log_write) log_memory[log_write_address] <= log_write_data;
     log_read <= log_memory[{log_head, log_read_word}];
@@ -498,13 +515,17 @@ module engine
     if (rst) begin
       log_write <= 1'b0;
       log_push <= 1'b0;
+      log_stage_write <= 1'b0;
+      log_stage_push <= 1'b0;
       log_head <= '0;
       log_tail <= '0;
       log_count <= '0;
       log_dropped <= '0;
     end else begin
-      log_write <= state == LOG && log_keep_now;
-      log_push <= state == LOG && log_word == 4'd15 && log_keep_now;
+      log_stage_write <= state == LOG && log_keep_now;
+      log_stage_push <= state == LOG && log_word == 4'd15 && log_keep_now;
+      log_write <= log_stage_write;
+      log_push <= log_stage_push;
       if (log_push) log_tail <= log_tail + 4'd1;
       if (state == LOG && log_word == 4'd15 && !log_keep_now) log_dropped <= log_dropped + 32'd1;
       if (log_pop_now) log_head <= log_head + 4'd1;

@@ -641,3 +641,64 @@ script (an arc list converted twice), which was mended and then passed on the ru
 SDF files of seeds 1 and 2.
 
 ![placement of seed 1](placement_run21.png)
+
+## Run 22: every seed stops in the final legalisation, `make release` at bce5be8
+
+The first run with the registered bank heads and pair head of the engine front. All
+four seeds were stopped by the 35-minute limit in the static placer's strict
+legalisation, the step after the analytical placement:
+
+```
+Info: overlap: COMB=9.8%, FF=2.5%, RAM=0.0%, MUL=0.0%
+Info: Strict legalising 67363 cells...
+check_timing: build/pnr/seed1: FAIL: did not finish: stopped at the time limit, in placement, no report
+```
+
+The legaliser places the largest clusters first and then rips up and retries, in
+ever wider searches, while a region has too few free legal sites for what is left of
+it. A count of the logic sites of the floorplan's boxes (a script run before placement
+on the same netlist) gave 11,952 logic cells of capture A and front A on the 14,856
+sites of their two overlapping boxes (80 %), and 11,802 on 15,744 for channel B
+(75 %). The front's registers added since run 21 were a few hundred cells, so run 21
+had already been close to the limit. The fix moves the lower edge of both front boxes
+from row 40 to row 28, which gives the pair of boxes 18,376 and 19,528 sites (66 % and
+61 %), and `flow/floorplan.py` now prints that density before every placement.
+
+## Run 23: front boxes from row 28, every clock met on one seed but cap_a, `make release` at 156d175
+
+The same commit carried the λ queue read decided a cycle ahead (the engine front met
+120 MHz out of context at 127.00, 127.26 and 129.52 MHz, `runs/ooc_front`). Every
+seed legalised; seeds 1, 2 and 4 routed, and seed 3 was stopped in routing with its
+overuse growing again after iteration 61.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| cap_a | 125 | 107.49 | 127.80 | stopped | 130.38 |
+| cap_b | 125 | 135.67 | 130.80 | stopped | 114.46 |
+| clk_engine | 90 | 91.38 | 79.06 | stopped | 74.33 |
+| clk_eth_rx | 125 | 127.29 | 139.33 | stopped | 132.66 |
+| clk_eth_tx | 125 | 132.29 | 139.28 | stopped | 141.34 |
+| clk_control | 50 | 66.73 | 71.68 | stopped | 80.42 |
+
+Logic cells 68,134, flip-flops 47,527, 196 EBR, 114 multipliers. The crossing check
+passed on the three routed seeds. On seed 1 every hard place of the engine was met
+(loop setup slack 0.44 and 0.52 ns, the smallest 0.44 ns). The failing paths were
+short in logic and long in routing, with detours between close tiles:
+
+```
+seed 1 cap_a   holdoff words to their own enable   1.24 ns logic, 8.06 ns routing
+               routing 3.48 Net ...decision_clear..._B1[0] (20,93) -> (22,92)
+seed 2 engine  access_select to the engine's read word  1.29 ns logic, 11.35 ns routing
+               routing 7.68 Net u_channel_a.u_engine.access_select[1] (42,74) -> (41,65)
+seed 4 engine  term_a through the ν chain to nu_under   2.48 ns logic, 10.98 ns routing
+               routing 4.56 Net ...u_loop.term_a[17] (29,55) -> (30,55)
+seed 4 cap_b   holdoff words to their own data input    1.91 ns logic, 6.83 ns routing
+```
+
+A second copy of the run without the front boxes (fronts held only in their halves,
+seeds 1 and 2) legalised, but neither seed finished routing within the limit, so the
+boxes stay. The fixes that followed: router2's timing-driven rip-up (`--tmg-ripup`),
+because the router had resolved congestion on nets with no slack to spare; the
+holdoff tests of capture as flags loaded with the holdoff words, so that no compare
+lies between the words and their own enable; and the engine's register read from
+four registered groups, answered a cycle later.

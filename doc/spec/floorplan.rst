@@ -22,8 +22,8 @@ capture A box           0 to 30, 40 to 95    11,600       capture A, its record 
                                                           of its register bridge, and every trigger
                                                           handshake register clocked by ``cap_a``
 capture B box           96 to 126, 40 to 95  11,600       the same for channel B and ``cap_b``
-front A box             0 to 41, 40 to 79    11,840       the engine front of channel A
-front B box             82 to 126, 40 to 79  12,728       the engine front of channel B
+front A box             0 to 41, 28 to 79    15,360       the engine front of channel A
+front B box             82 to 126, 28 to 79  16,512       the engine front of channel B
 ======================  ===================  ===========  ===============================================
 
 Block RAM and multiplier sites are not shared. Each site belongs to exactly one group,
@@ -72,6 +72,14 @@ runs 18 and 19 channel B's front lay in narrow strips against the right edge (it
 finder within 4 to 6 columns of spread, against 10 to 18 for channel A's) and its crossing
 assignment 20 to 30 rows away from its loop, while channel A's lay in one block. With the
 boxes both fronts take the same shape (full-size run 21, commit 3267496).
+
+The front and capture boxes of a channel overlap, and the static placer's final
+legalisation must find a legal site for every cell of both inside them. With the front
+boxes from row 40 the two boxes together held 80 % of their logic sites on channel A,
+and every seed of run 22 was stopped in that legalisation. From row 28 they hold 68 %
+and 62 % (commit c933aa3), and ``flow/floorplan.py`` prints the figure before every
+placement. Without front boxes the same design legalised but did not finish routing on
+either seed tried (run 23).
 
 No two groups share a block site, because the simulated-annealing refinement of nextpnr
 0.11 swaps a cell with the cell on the site it picks without checking the second cell's

@@ -68,10 +68,15 @@
   endtask
 `endif
 
-  // the ADC epoch of each record, taken as its first word is written, because a record logged
-  // after a resync would otherwise be read in the time base of the new ramp
-  int record_epoch [2][int];
-  longint record_epoch_start [2][int];
+  // the ADC epoch of each record, by record number and start time, taken from its start notice
+  // to the buffer owner, because a record logged after a resync would otherwise be read in the
+  // time base of the new ramp; the start time is held on the notice port only while the notice
+  // is offered
+  int record_epoch [2][string];
+
+  function automatic string record_key(int record, longint start);
+    return $sformatf("%0d at %0d", record, start);
+  endfunction
 
   function automatic void note_epoch(int channel, int record, longint start);
     longint sent;
@@ -80,30 +85,36 @@
     for (int e = (channel == CH_A ? adc_a.epoch_count : adc_b.epoch_count) - 1; e >= 0; e--) begin
       first = (channel == CH_A ? adc_a.ramp_sent[e] : adc_b.ramp_sent[e]);
       if (first >= 0 && first + start <= sent && first + start >= sent - 4096) begin
-        record_epoch[channel][record] = e;
-        record_epoch_start[channel][record] = start;
+        record_epoch[channel][record_key(record, start)] = e;
         return;
       end
     end
   endfunction
 
 `ifndef TB_GATE
-  always @(posedge dut.u_channel_a.u_capture.writing)
-    note_epoch(CH_A, int'(dut.u_channel_a.u_capture.record_number), longint'(dut.u_channel_a.u_capture.record_start));
-  always @(posedge dut.u_channel_b.u_capture.writing)
-    note_epoch(CH_B, int'(dut.u_channel_b.u_capture.record_number), longint'(dut.u_channel_b.u_capture.record_start));
+  always @(negedge dut.u_channel_a.u_capture.clk)
+    if (dut.u_channel_a.u_capture.notice_valid === 1'b1 && dut.u_channel_a.u_capture.notice_kind === 2'd1)
+      note_epoch(CH_A, int'(dut.u_channel_a.u_capture.notice_record), longint'(dut.u_channel_a.u_capture.notice_start_time));
+  always @(negedge dut.u_channel_b.u_capture.clk)
+    if (dut.u_channel_b.u_capture.notice_valid === 1'b1 && dut.u_channel_b.u_capture.notice_kind === 2'd1)
+      note_epoch(CH_B, int'(dut.u_channel_b.u_capture.notice_record), longint'(dut.u_channel_b.u_capture.notice_start_time));
 `endif
 
   // record samples as the ADC sent them
-  function automatic ints_t record_samples(int channel, longint start, int length, int record = -1);
+  function automatic ints_t record_samples(int channel, longint start, int length, int record);
     ints_t samples;
     int epoch;
+    string key;
     epoch = (channel == CH_A) ? adc_a.epoch_of(start, length) : adc_b.epoch_of(start, length);
-    if (record >= 0 && record_epoch[channel].exists(record)) begin
-      if (record_epoch_start[channel][record] == start) epoch = record_epoch[channel][record];
-      record_epoch[channel].delete(record);
-      record_epoch_start[channel].delete(record);
+`ifndef TB_GATE
+    key = record_key(record, start);
+    if (record_epoch[channel].exists(key)) begin
+      epoch = record_epoch[channel][key];
+      record_epoch[channel].delete(key);
+    end else begin
+      bench.check(0, $sformatf("channel %s record %0d: no start notice at %0d seen", name_of(channel), record, start));
     end
+`endif
     if (epoch < 0) return samples;
     for (longint t = start; t < start + longint'(length); t++) begin
       if (channel == CH_A) begin

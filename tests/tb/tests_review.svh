@@ -19,14 +19,17 @@
   endtask
 
   // follower B with a longer RECORD_INTERVAL than leader A takes every time of A, and B left
-  // free-running counts A's times as ignored
+  // free-running counts A's times as ignored. B runs free in the second part, so its interval
+  // stays above the image holdoff: at 1,500 blocks it started a record every 12 us, and the
+  // host, which drains a log entry in about 12.4 us, fell further behind with every record.
   task automatic test_review_follower_interval();
+    localparam int FOLLOWER_INTERVAL = 3 * INTERVAL / 2;
     logic [31:0] rising;
     longint first;
     longint next;
     rising = trigger_ctrl(LEADER | EVENT, TRIGGER_LEVEL);
     trigger_setup(896, TRIGGER_INTERVAL, rising, FOLLOWER);
-    bench.channel_write(CH_B, CH_RECORD_INTERVAL, 32'(3 * TRIGGER_INTERVAL / 2));
+    bench.channel_write(CH_B, CH_RECORD_INTERVAL, 32'(FOLLOWER_INTERVAL));
     first = timebase_now(CH_A) + 3000;
     for (int i = 0; i < 4; i++) pulse(CH_A, first + longint'(i) * (HOLDOFF + 1000), 2);
     wait_timebase(CH_A, first + 3 * (HOLDOFF + 1000) + 3000);
@@ -34,7 +37,7 @@
     bench.check(trigger_ref.starts_matched[CH_B] == 4, $sformatf("follower B took %0d of 4 times", trigger_ref.starts_matched[CH_B]));
 
     // B free-running from just after one of its multiples
-    next = (timebase_now(CH_B) / (3 * HOLDOFF / 2) + 1) * (3 * HOLDOFF / 2);
+    next = (timebase_now(CH_B) / (8 * FOLLOWER_INTERVAL) + 1) * (8 * FOLLOWER_INTERVAL);
     wait_timebase(CH_B, next + 500);
     bench.channel_write(CH_B, CH_TRIGGER_CTRL, 32'h0);
     first = timebase_now(CH_A) + 2000;

@@ -139,21 +139,59 @@
 `endif
   endtask
 
-  // a software trigger dropped by a switch out of leader mode before its decision. The host
-  // cannot place a mode change within three capture cycles of a TRIGGER_FIRE write, because
-  // two transfers through the capture bridge are at least eight control cycles apart, so the
-  // bench sets the mode register through the hierarchy in the cycle after the write is taken.
+  // A software trigger is judged from the cycle in which its write takes effect (cycle 0, the
+  // cycle after reg_req) to its decision in cycle 3. The host cannot place a mode change within
+  // a few capture cycles of a TRIGGER_FIRE write, because two transfers through the capture
+  // bridge are at least eight control cycles apart, so the bench clears the mode register
+  // through the hierarchy in the chosen cycle and then writes the same mode over the bus.
+`ifndef TB_GATE
+  task automatic fire_and_switch(input int cycle, output longint fire_time, output bit placed);
+    placed = 0;
+    fire_time = -1;
+    fork
+      bench.channel_write(CH_A, CH_TRIGGER_FIRE, 32'h1);
+      begin
+        do begin
+          @(posedge dut.cap_a_clk);
+          #0.001;
+        end while (!(dut.u_channel_a.u_capture.reg_req === 1'b1 && dut.u_channel_a.u_capture.reg_we === 1'b1
+                     && dut.u_channel_a.u_capture.reg_addr[11:0] == CH_TRIGGER_FIRE[11:0]));
+        @(posedge dut.cap_a_clk);
+        #0.001;
+        fire_time = longint'(dut.u_channel_a.u_capture.time_base);
+        repeat (cycle) @(posedge dut.cap_a_clk);
+        #0.001;
+        dut.u_channel_a.u_capture.trigger_mode = 2'd0;
+        placed = 1;
+      end
+    join
+    bench.channel_write(CH_A, CH_TRIGGER_CTRL, 32'h0);
+    bench.check(placed, "the TRIGGER_FIRE write was not seen at capture A");
+  endtask
+`endif
+
+  // a switch out of leader mode in cycles 1 to 3 drops the trigger and counts it in
+  // TRIGGER_IGNORED; in cycle 4 the trigger has been decided and starts a pair
   task automatic test_review_fire_switch();
 `ifdef TB_GATE
     bench.check(0, "needs the RTL hierarchy, not run on the netlist");
     finish();
 `else
-    logic [31:0] value;
     words_t counts;
     longint fire_time;
+    longint start;
+    longint partner;
+    int shift;
+    int cycle;
     int seen_b;
     int status;
+    int skips;
     bit placed;
+    bit found;
+    string fault;
+    // bad inputs: the switch a cycle early or a cycle late
+    shift = 0;
+    if ($value$plusargs("trigger_fault=%s", fault)) shift = fault == "fire_early" ? -1 : fault == "fire_late" ? 1 : 0;
     default_signal();
     bench.bring_up();
     for (int channel = 0; channel < 2; channel++) begin
@@ -175,45 +213,64 @@
     bench.check(bench.records_seen[CH_A] == 1 && bench.records_seen[CH_B] == 1,
                 $sformatf("%0d and %0d records after a software trigger, a pair expected", bench.records_seen[CH_A],
                           bench.records_seen[CH_B]));
-    seen_b = bench.records_seen[CH_B];
 
-    // the next one, with the mode left in the cycle after it is taken
-    placed = 0;
-    fork
-      bench.channel_write(CH_A, CH_TRIGGER_FIRE, 32'h1);
-      begin
-        do begin
-          @(posedge dut.cap_a_clk);
-          #0.001;
-        end while (!(dut.u_channel_a.u_capture.reg_req === 1'b1 && dut.u_channel_a.u_capture.reg_we === 1'b1
-                     && dut.u_channel_a.u_capture.reg_addr[11:0] == CH_TRIGGER_FIRE[11:0]));
-        fire_time = longint'(dut.u_channel_a.u_capture.time_base);
-        @(posedge dut.cap_a_clk);
-        #0.001;
-        dut.u_channel_a.u_capture.trigger_mode = 2'd0;
-        placed = 1;
+    // dropped in cycles 1 to 3; A runs free between the triggers and leads again a holdoff
+    // before the next one
+    for (int k = 1; k <= 3; k++) begin
+      cycle = k + shift;
+      if (k > 1) begin
+        bench.channel_write(CH_A, CH_TRIGGER_CTRL, LEADER);
+        #(50000.0);
       end
-    join
-    bench.channel_write(CH_A, CH_TRIGGER_CTRL, 32'h0);
-    bench.check(placed, "the TRIGGER_FIRE write was not seen at capture A");
-
-    // A goes on free-running on multiples of the interval, B takes nothing
-    #(100000.0);
-    bench.run_records(2, 0, 200000.0);
-    bench.drain_both();
-    bench.check(bench.records_seen[CH_B] == seen_b, $sformatf("follower B took %0d starts after the dropped trigger",
-                                                              bench.records_seen[CH_B] - seen_b));
-    bench.check(last_start[CH_A] % (8 * INTERVAL) == 0, $sformatf("channel A record at %0d, not on the interval", last_start[CH_A]));
-    foreach (bench.entries[CH_A][r]) begin
-      longint start;
-      start = longint'({bench.entries[CH_A][r][2][15:0], bench.entries[CH_A][r][1]});
-      bench.check(start < fire_time - 2000 || start > fire_time + 2000,
-                  $sformatf("channel A record %0d starts at %0d, at the dropped trigger of %0d", r, start, fire_time));
+      bench.drain_both();
+      seen_b = bench.records_seen[CH_B];
+      fire_and_switch(cycle, fire_time, placed);
+      #(20000.0);
+      bench.drain_both();
+      bench.check(bench.records_seen[CH_B] == seen_b, $sformatf("switch in cycle %0d: follower B took %0d starts", cycle,
+                                                                bench.records_seen[CH_B] - seen_b));
+      foreach (bench.entries[CH_A][r]) begin
+        start = longint'({bench.entries[CH_A][r][2][15:0], bench.entries[CH_A][r][1]});
+        bench.check(start < fire_time - 2000 || start > fire_time + 2000,
+                    $sformatf("switch in cycle %0d: channel A record %0d starts at %0d, at the dropped trigger of %0d",
+                              cycle, r, start, fire_time));
+      end
+      host.read(base(CH_A) + CH_SKIP_HOLDOFF, 6, counts, status);
+      bench.check(status == ST_DONE && counts.size() == 6 && counts[0] == 0 && counts[5] == k,
+                  $sformatf("switch in cycle %0d: channel A SKIP_HOLDOFF and TRIGGER_IGNORED: status %0d, %0d and %0d, 0 and %0d expected",
+                            cycle, status, counts.size() == 6 ? counts[0] : 32'hx, counts.size() == 6 ? counts[5] : 32'hx, k));
     end
+
+    // A goes on free-running on multiples of the interval
+    bench.run_records(2, 0, 200000.0);
+    bench.check(last_start[CH_A] % (8 * INTERVAL) == 0, $sformatf("channel A record at %0d, not on the interval", last_start[CH_A]));
+
+    // decided in cycle 3, so a switch in cycle 4 leaves a pair at the trigger; the next
+    // free-running start falls inside its holdoff unless the trigger word is itself a multiple
+    // of the interval
+    cycle = 4 + shift;
+    bench.channel_write(CH_A, CH_TRIGGER_CTRL, LEADER);
+    #(50000.0);
+    bench.drain_both();
+    seen_b = bench.records_seen[CH_B];
+    fire_and_switch(cycle, fire_time, placed);
+    #(100000.0);
+    bench.drain_both();
+    found = 0;
+    foreach (bench.entries[CH_A][r])
+      if (longint'({bench.entries[CH_A][r][2][15:0], bench.entries[CH_A][r][1]}) == fire_time) found = 1;
+    bench.check(found, $sformatf("switch in cycle %0d: no channel A record at the trigger of %0d", cycle, fire_time));
+    partner = -1;
+    foreach (bench.entries[CH_B][r])
+      if (r >= seen_b) partner = longint'({bench.entries[CH_B][r][2][15:0], bench.entries[CH_B][r][1]});
+    bench.check(bench.records_seen[CH_B] == seen_b + 1 && partner == fire_time,
+                $sformatf("switch in cycle %0d: follower B took %0d starts, the last at %0d, one at %0d expected", cycle,
+                          bench.records_seen[CH_B] - seen_b, partner, fire_time));
+    skips = fire_time % (8 * INTERVAL) == 0 ? 0 : 1;
     host.read(base(CH_A) + CH_SKIP_HOLDOFF, 6, counts, status);
-    bench.check(status == ST_DONE && counts.size() == 6 && counts[0] == 0 && counts[5] == 1,
-                $sformatf("channel A SKIP_HOLDOFF and TRIGGER_IGNORED after the dropped trigger: status %0d, %0d and %0d",
-                          status, counts.size() == 6 ? counts[0] : 32'hx, counts.size() == 6 ? counts[5] : 32'hx));
+    bench.check(status == ST_DONE && counts.size() == 6 && counts[0] == skips && counts[5] == 3,
+                $sformatf("switch in cycle %0d: channel A SKIP_HOLDOFF and TRIGGER_IGNORED: status %0d, %0d and %0d, %0d and 3 expected",
+                          cycle, status, counts.size() == 6 ? counts[0] : 32'hx, counts.size() == 6 ? counts[5] : 32'hx, skips));
     finish();
 `endif
   endtask

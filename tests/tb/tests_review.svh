@@ -44,9 +44,12 @@
     pulse(CH_A, first, 2);
     pulse(CH_A, first + HOLDOFF + 1000, 2);
     wait_timebase(CH_A, first + 2 * HOLDOFF + 3000);
+    if (trigger_ref.fault != "free_wait") wait_timebase(CH_B, next + 8 * FOLLOWER_INTERVAL + 3000);
     trigger_checkpoint("times ignored by a free-running channel");
     bench.check(trigger_ref.counter[CH_B][tb_trigger::IGNORED] == 2,
                 $sformatf("the reference predicts %0d ignored times, 2 intended", trigger_ref.counter[CH_B][tb_trigger::IGNORED]));
+    bench.check(trigger_ref.starts_matched[CH_B] == 5, $sformatf("B has %0d starts, 4 received and 1 free-running intended",
+                                                                trigger_ref.starts_matched[CH_B]));
     finish();
   endtask
 

@@ -253,8 +253,8 @@ issues of the README.
        delay and runs on through a resync. Only a datapath reset clears it.
      - Capture trigger testbench, check holdoff_resync, which places times one
        cycle before and exactly at the end of the holdoff after a resync (pass
-       at commit facb0c6, seen failing before the fix). No top-level test
-       was written for a holdoff carried through a resync.
+       at commit facb0c6, seen failing before the fix). Top-level
+       trigger_holdoff_resync (pass at commit ca9900e).
    * - 22
      - The alignment ramp (times 0 to 255) crosses every trigger level, so a
        leader with the event trigger on starts a record on it after every
@@ -289,8 +289,9 @@ issues of the README.
        taken, its notice 13 cycles before the first write), received_late
        (W − 136 and W − 224 discarded) and notice_lead on every record (pass
        at commit f719134; received_late and notice_lead seen failing with the
-       old limit). Top-level test to follow; trigger_discard passes with the
-       new limit at commit 5e869ef.
+       old limit). Top-level review_late_limit, times at W − 186 discarded
+       (pass at commit ca9900e); trigger_discard passes with the new limit at
+       commit 5e869ef.
    * - 25
      - Leader A at RECORD_INTERVAL 5,000 and follower B at 6,000: A accepts
        triggers at 0, 45,000 and 90,000, B holds off the one at 45,000, and
@@ -305,9 +306,12 @@ issues of the README.
        new TRIGGER_IGNORED.
      - Capture trigger testbench, checks received_other_interval,
        received_ignored, software_switch and ignored_saturation (pass at
-       commit f719134, each seen failing before the fix). The top-level
-       trigger reference predicts TRIGGER_IGNORED, which is zero in every
-       present test. Top-level test to follow.
+       commit f719134, each seen failing before the fix). Top-level
+       review_follower_interval (follower B at 7,500 blocks takes every time
+       of leader A at 1,000, then ignores and counts them running free) and
+       review_fire_switch (a mode change in cycles 1 to 3 after a FIRE write
+       drops and counts it, one in cycle 4 leaves a pair), both pass at commit
+       ca9900e.
    * - 26
      - One write request of two words, RESET_CTRL = 0x8 and then RESYNC = 1. The
        transport reset lands two or three control cycles after the first
@@ -323,7 +327,8 @@ issues of the README.
        with ``bus_stop`` and the reset 0 to 3 cycles later, and the host
        system bench with RESET_PULSE driving the Ethernet resets (pass at
        commit 5d1c251; the transport before the fix issued the third word
-       at a delay of 3). Top-level test to follow.
+       at a delay of 3). Top-level review_reset_pulse (pass at commit
+       ca9900e).
    * - 27
      - RESET_CTRL is read-write, so writing 0x8 to reset Ethernet also writes
        bits 2 to 0 and releases a capture or engine reset that the host holds.
@@ -334,7 +339,7 @@ issues of the README.
      - Control unit bench: RESET_CTRL refuses bits 3 and 8, RESET_PULSE
        resets Ethernet while the engine stays held (pass at commit 5d1c251,
        9 checks seen failing on the control unit before the fix). Top-level
-       test to follow.
+       review_reset_pulse (pass at commit ca9900e).
    * - 28
      - The trigger handshakes are left free. In run 17 (seed 1) their cells
        were placed beside channel B while the users of their merged reset

@@ -82,6 +82,11 @@ Hierarchical name                                              Use
 ``grant_send``, ``grant_ready``, ``grant_cancel``, ``rst``
 ``u_channel_x.u_capture.reg_req``, ``writing``,                capture register port, record in progress,
 ``record_number``, ``resync_sync.request``                     resync request in flight
+``u_channel_x.u_capture.clk``, ``notice_valid``,               start notices, which give each record its ADC
+``notice_kind``, ``notice_record``, ``notice_start_time``      epoch
+``u_channel_a.u_capture.time_base``, ``trigger_mode``          word entering the delay at a TRIGGER_FIRE
+                                                               write, and the mode cleared in a chosen
+                                                               cycle after it (review_fire_switch)
 ``u_channel_x.u_engine.bus_req``, ``state``,                   engine register port, record in progress,
 ``record_number``, ``nu_start``                                ν at a record start
 ``u_channel_a.u_engine.u_back.g_eye[e].u_eye.g_bank[b]``       eye cells, preloaded by the saturation test
@@ -175,7 +180,8 @@ For every record log entry, in record order, the scoreboard
 * for an invalid or aborted record, calls ``sda_model_skip_record`` and checks
   that the record is not flagged binned,
 * otherwise pushes the record's samples (start time to start plus the record
-  length, from the ADC history) and calls ``sda_model_end_record`` with the
+  length, from the ADC history of the epoch noted at the record's start notice,
+  which capture offers with the record number and start time) and calls ``sda_model_end_record`` with the
   logged generation and binned flag, then compares log words 4 to 10 and the
   processed, locked and ν-limited flags with the model, the UI stream
   (k and τ of every emitted UI, in order) and the decision stream with
@@ -649,6 +655,9 @@ register expectation            ``+corrupt=register``                           
 frame CRC at the PHY            ``+corrupt=crc``                                         smoke fails, no ARP reply
 ``rgmii_txc`` window            ``+phy_window_ns=3``                                     smoke fails on setup violations
 record order                    host too slow for the record logs                        smoke failed with entries missing
+record epoch from its start     epoch noted at the first write from ``record_start``,    smoke and trigger_holdoff_resync
+notice                          as before commit 747d2c3 (testbench edited by hand)      fail, channel A record 0: no start
+                                                                                         notice seen
 chunk exposures                 chunk header whose first record was overwritten          smoke failed on the design
 timestamp flag                  log entry without flag 9                                 timestamps failed on the design
 engine chunk group check        group entry written one place on (RTL edited by hand)    smoke fails at the first sweep
@@ -707,7 +716,10 @@ samples the ``late`` fault was widened from ten to twenty times the limit,
 because ten times no longer reached the 2,000-sample offset of trigger_discard
 (the test passed with it). It was run again after that change and fails as
 shown, and ``holdoff``, ``short`` and ``pair`` were run again on trigger_event_a
-with the received holdoff of the image minimum and still fail.
+with the received holdoff of the image minimum and still fail. ``fire_early``,
+``fire_late`` and ``free_wait`` were run at commits 0256a86 and ca9900e on the test that they
+spoil. With ``fire_early`` every check of review_fire_switch fails except the two that
+``fire_late`` fails (a start of follower B and a record of A at a dropped trigger).
 
 ==============================  ==========================================  =============================================================
 Check                           Bad input (``+trigger_fault=``)             Result
@@ -732,6 +744,9 @@ capture B released              2 µs of polling (``poll``)                  tri
 start spacing                   twice the holdoff required (``spacing``)    trigger_fast: starts at 168 and 42032
 SWEEPS_DONE                     100 sweeps required (``sweeps``)            trigger_fast: from 1 to 4
 records of fast triggers        a record per trigger required (``count``)   trigger_fast: 15 records from 28 triggers
+free-running start of B        no wait for it (``free_wait``)              review_follower_interval: B has 4 starts, 5 intended
+mode switch after a FIRE write  switch a cycle early (``fire_early``)       review_fire_switch: cycle 0, TRIGGER_IGNORED 0, 1 expected
+mode switch after a FIRE write  switch a cycle late (``fire_late``)         review_fire_switch: cycle 4, follower B took a start
 trigger counters readable       capture without the trigger registers       every trigger test: bus error
 back-to-back TRIGGER_FIRE       answers collected for 2 µs only             trigger_software: none of two writes done
 ==============================  ==========================================  =============================================================

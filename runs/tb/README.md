@@ -414,3 +414,82 @@ PASS timestamps (60 s)
 PASS trigger_fast (23 s)
 ```
 
+
+## Three trigger tests after the three-cycle capture read, commits 747d2c3 to ca9900e
+
+At 3267496 and b0f5fe0, `trigger_holdoff_resync`, `review_follower_interval`
+and `review_fire_switch` failed and were listed as known misses. All three
+causes were in the testbench. The RTL was not changed.
+
+`trigger_holdoff_resync` failed on the epoch of its records, not on the holdoff.
+The record-log service noted each record's ADC epoch from capture's
+`record_number` and `record_start` at the rising edge of `writing`. Since
+d2f8482 `record_start` holds only while the start notice is offered and then
+follows the time base again, so at the first write it read 33 words past the
+start:
+
+```
+[198480060] probe: channel A record 0 writing, record_start 15984
+[300548000] check failed: channel A record 0: no start notice at 15720 seen
+[300548000] scoreboard: channel A record 0 log word 7 is 0000000f, model ffffffe1
+```
+
+No noted epoch matched a logged start after d2f8482, and every record fell back
+to the latest epoch whose history covered it. This test logs records that
+started before a resync, so they were replayed from the new ramp (record 0 of
+both channels, and record 1 through the period correction that the model
+carries over). The other tests pass with either choice of epoch. The epoch is now noted from the start notice on
+capture's notice port, which the specification defines to carry the record
+number and start time, and a logged record without a noted notice fails the
+test. The first two lines above come from a copy with the old probe, in which
+that check also fails smoke.
+
+`review_follower_interval` let follower B run free at RECORD_INTERVAL 1,500
+blocks, which only the CI build's holdoff of 64 blocks admits. B then started a
+64-block record every 12 µs (83,333 records/s against the image's 25,000),
+while the host takes 12.4 µs per log entry (a 16-word read in 8.85 µs and the
+pop in 3.55 µs). B's log count rose at every drain (4, 5, 6, 7), the
+checkpoint reached its 300 µs limit, and the starts from 468000 to 528000 were
+reported without a record. B's interval is now 7,500 blocks, still longer
+than A's 1,000 blocks and than the 9,000-sample spacing of A's triggers. The
+second checkpoint now also waits for B's first free-running start.
+
+`review_fire_switch` cleared the mode through the hierarchy in the cycle after
+`reg_req`, which became the effect cycle of the FIRE write with the
+three-cycle read. The write then found a channel that was not a leader, and
+by the specification it does nothing and is not counted, which is what the
+device did (SKIP_HOLDOFF 0, TRIGGER_IGNORED 0). The test now counts from the
+effect cycle. It clears the mode in cycles 1, 2 and 3, each dropped and
+counted, and in cycle 4, where the trigger is already decided and must start
+a pair, followed by a free-running start skipped in its holdoff.
+
+| Test | b0f5fe0 | ca9900e |
+|---|---|---|
+| trigger_holdoff_resync | fails, A record 0 log word 7 0000000f, model ffffffe1 | passes, 2 starts of each channel as predicted |
+| review_follower_interval | fails, B start 468000 without a record | passes, B 5 starts (4 received, 1 free-running), TRIGGER_IGNORED 2 |
+| review_fire_switch | fails, SKIP_HOLDOFF and TRIGGER_IGNORED 0 and 0 | passes, TRIGGER_IGNORED 1 to 3 after cycles 1 to 3, a pair after cycle 4 |
+
+The bad inputs of the new checks are in the verification document (Checks seen
+to fail): the old probe, and `+trigger_fault=fire_early`, `fire_late` and
+`free_wait`.
+
+`make tb` at ca9900e, with the testbench built from that tree, gave these
+results on this machine. Other jobs were running at the same time, with a load
+between 8 and 18.
+
+| Run | Result |
+|---|---|
+| `make tb` | 49 passed, `slip` the known miss, saturation stopped at its wall limit of 180 s |
+| `make tb` | 49 passed, `slip` the known miss, smoke stopped at its wall limit of 240 s |
+| `make tb` with `--jobs 8` | 50 passed, 0 failed, `slip` the known miss, 312 s |
+
+The same binary ran saturation alone in 85 s. A copy with the old probe ran it
+in 92 s, so the new notice process does not slow the simulation. The two
+time-outs come from the load, and the wall limits of `tests.txt` were not
+changed. At 0256a86, before the last change to `review_follower_interval`,
+`make tb` gave 50 passed, 0 failed, with `slip` the known miss.
+
+Not run: the coverage build, the full-length list, the netlist smoke test and
+the unit benches, because only the top-level testbench changed. On the netlist
+the start notices cannot be probed, so the record epoch there still falls back
+to the latest epoch that covers the record, without a check.

@@ -164,8 +164,9 @@ Every missed target, failing test and unbuilt part is listed here with its reaso
     no spread, so its margins hold only while that delay stays within 0.50 ns
     of 0.975 ns.
 15. The wall-time limits of the top-level tests are tight on a shared machine.
-    At ca9900e two of three `make tb` runs under a load of 8 to 18 from other
-    jobs each stopped one test at its wall limit (saturation, then smoke),
-    and the run with `--jobs 8` passed every test but `slip` (`runs/tb`). The
+    With the testbench of ca9900e, two of four `make tb` runs under a load of
+    8 to 18 from other jobs each stopped one test at its wall limit
+    (saturation, then smoke), and the other two passed every test but `slip`
+    (`runs/tb`). The
     netlist build cannot probe the start notices, so there a record's ADC epoch
     is still the latest one that covers it, unchecked.

@@ -482,6 +482,7 @@ between 8 and 18.
 | `make tb` | 49 passed, `slip` the known miss, saturation stopped at its wall limit of 180 s |
 | `make tb` | 49 passed, `slip` the known miss, smoke stopped at its wall limit of 240 s |
 | `make tb` with `--jobs 8` | 50 passed, 0 failed, `slip` the known miss, 312 s |
+| `make tb`, at f80f982 (documents only) | 50 passed, 0 failed, `slip` the known miss, 307 s, exit code 0 |
 
 The same binary ran saturation alone in 85 s. A copy with the old probe ran it
 in 92 s, so the new notice process does not slow the simulation. The two

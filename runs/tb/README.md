@@ -45,7 +45,7 @@ the scoreboard into classes.
 
 ## Release runs
 
-Superseded by the release runs at 21c874c (last section), which repeat every
+Superseded by the release runs at 21c874c and bce5be8 (later sections), which repeat every
 run below on the frozen RTL.
 
 Line coverage, `./run.py --variant coverage` then `./coverage.py`: 93.0 % of the
@@ -414,3 +414,137 @@ PASS timestamps (60 s)
 PASS trigger_fast (23 s)
 ```
 
+
+## Release runs at bce5be8
+
+Every release run was made again on commit bce5be8, from a worktree of that
+commit with no local change and the build folder outside the tree, on this
+machine (15 cores, shared with a four-seed place and route and other testbench
+builds, load 6 to 26), with Verilator 5.046, Icarus Verilog 13.0, yosys 0.69
+and rumur 2025.02.02 (Debian package, installed for this run). Each testbench
+build had three compile jobs (two for coverage). The commands are given from
+the top of the tree. All five pass.
+
+| Run | Command | Wall time | Result |
+|---|---|---|---|
+| Full length | `tests/tb/run.py --variant full --list tests/tb/tests_full.txt --jobs 3` | 19 min 46 s, build 550 s | pass, 3 of 3 |
+| Line coverage | `tests/tb/run.py --variant coverage --known tests/tb/known_misses.txt --jobs 2`, then `tests/tb/coverage.py` | 30 min 38 s, build 677 s, report 1.3 s | pass, 95.6 % of 4,864 lines |
+| Netlist smoke test | `make synth`, then `tests/tb/run.py --variant gate smoke` | synthesis 8 min 22 s, then 1 h 51 min 16 s, build 3,555 s | pass |
+| Four-state | `make -C tests/tb fourstate` | 78 s with the Icarus compile | pass |
+| Murphi models | `RUMUR_THREADS=2 make model` | 109 s | pass, nine mutants caught |
+
+### Full length
+
+```
+channel A: 50 records started and 49 processed in 1991.1 us, 24610 records/s
+channel B: 49 records started and 50 processed in 1998.2 us, 25023 records/s
+[21833701000] channel A store: 32 chunks checked, 906 records, 1033295 hits
+records checked: A 540, B 541; skipped A 0, B 0; locked A 540, B 541
+PASS full_rate (636 s)
+6172 crossings stored from a 24576-sample record
+PASS timestamps (174 s)
+PASS trigger_fast (66 s)
+```
+
+`full_rate` read the whole store of channel A against the model inside its
+limit (21.94 ms of 30 ms simulated), with no record skipped, invalid or
+unlocked. The selected timestamp record held 6,172 crossings, equal to the
+model and without overflow, in 5.41 ms of the 8 ms limit. At 4eeab18 the
+record that the select landed on held 6,174. The count depends on which record
+is selected and where the pattern lies in it, and the cause of the difference
+was not traced. `trigger_fast` on full-length records gave 14 starts as
+predicted on each channel and both stores equal to the model.
+
+Each test took about 2.6 times the wall time of the run at 4eeab18 (`full_rate`
+636 s against 241 s), with the same simulated time, because the machine was
+shared. Verilator reported 34.6 µs of simulated time a second for `full_rate`.
+
+### Line coverage
+
+The 51 tests of `tests.txt` ran with coverage, 47 passed and the four known
+misses failed as listed (`slip`, `trigger_holdoff_resync`,
+`review_follower_interval`, `review_fire_switch`). Their coverage files are
+counted with the others, as at 21c874c.
+
+```
+rtl/engine/resampler_coefficients.svh      194    259    74.9
+rtl/host/eth_rx_mac.sv                      42     53    79.2
+rtl/host/udp_tx_pack.sv                     52     63    82.5
+rtl/host/udp_rx_unpack.sv                   41     47    87.2
+rtl/control/control_bridge.sv               86     97    88.7
+rtl/control/flash_port.sv                  167    186    89.8
+...
+all RTL                                   4649   4864    95.6
+line coverage 95.6 % from 51 runs, target 90 %, annotated sources in .../build/tb/coverage/annotated
+```
+
+| Count | Commit | Runs | Lines | Covered | Percent |
+|---|---|---|---|---|---|
+| corrected script on the data of 21c874c | 21c874c | 37 | 4,854 | 4,614 | 95.1 |
+| `coverage.py` as committed | bce5be8 | 51 | 4,864 | 4,649 | 95.6 |
+
+The 215 lines not reached lie mostly in error paths that no top-level test
+drives: a frame that breaks off before its SFD or carries RX_ER
+(`eth_rx_mac.sv`), a FIFO reset while a response is packed or a request is
+unpacked (`udp_tx_pack.sv`, `udp_rx_unpack.sv`), the time-out and orphan
+states of `control_bridge.sv`, flash writes while busy and a receive phase
+after a send (`flash_port.sv`), and the 64 centre-tap entries of the
+coefficient table, which no lane looks up. Four files have no coverage point
+and are not counted: the two packages, `channel.sv` and
+`registered_product.sv`, which hold only assignments and instances.
+
+### Netlist smoke test
+
+The netlist is the `make synth` output of this commit in the build folder
+(stamp `3936191c`), which the runner takes by default. The block RAM model
+passed its bench ahead of the build (`PASS dp16kd`).
+
+```
+[12323901000] channel A store: 32 chunks checked, 32 records, 659 hits
+[14200501000] channel B store: 32 chunks checked, 126 records, 2628 hits
+records checked: A 97, B 98; skipped A 0, B 0; locked A 97, B 98
+host: 567 requests, 0 retries, 0 stale responses; simulated 14278.2 us
+PASS smoke
+```
+
+The run simulated 14.28 ms in 3,120 s (4.6 µs/s against 12.4 µs/s at
+21c874c), so it used 87 % of its wall limit of 3,600 s in `tests_gate.txt`. A
+more heavily shared machine can stop it on that limit before it ends. One
+translation unit of the netlist build compiled alone for about 45 minutes.
+
+### Four-state run
+
+```
+resets released at 43.780 us, outputs sampled 100 times up to 46.280 us
+unknown bits seen (msb first, adc_a_reset_n ... flash_mosi): 00000000000000000000000000
+phy_reset_n released at 44.820 us, 1000 ns after the control reset
+PASS fourstate
+```
+
+`phy_reset_n` rises 40 ns later than at 21c874c. The control unit now takes
+its reset through registered copies of the reset tree, released two control
+cycles after `rst_control`, and the PHY reset counts from that release.
+
+### Murphi models
+
+rumur was not installed on this machine and was installed from the Debian
+package. The models ran with two threads instead of the default four, because
+the machine was shared.
+
+```
+pass: transport_messages, 713248 states, 4958272 rules fired in 23 s
+pass: transport_pipeline, 58336 states, 609004 rules fired in 8 s
+caught: messages_epoch_wrap, assertion request executed twice, 284 states, 920 rules fired
+caught: pipeline_overlap_execute, invariant "frame in flight is intact" failed, 114611 states, 1137381 rules fired
+```
+
+All nine mutants were caught with the failure that each expects.
+
+### Not checked
+
+The four known misses of the CI list stay open. The netlist run does not
+check timing, and only the smoke test runs on the netlist. The wall limit of
+the netlist smoke test leaves little margin on a shared machine. The
+difference of two crossings in the timestamp record was not traced. This
+record covers the testbench runs and the Murphi models only, and no place and
+route or bitstream was run for it.

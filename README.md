@@ -45,7 +45,7 @@ Figures below name the commit or tree they come from.
 | Murphi models of the transport | both complete in about 2 minutes, nine planted bugs caught (`make model`) |
 | RTL | every unit of the requirements built, event and software triggers included |
 | Top-level testbench | 47 of the 51 CI tests pass end to end against the model at commit 3267496 (`make tb`); known misses `slip`, `trigger_holdoff_resync`, `review_follower_interval` and `review_fire_switch` (known issues 5 and 6). Each reset test places an access at the end of its reset; the trigger tests check every record start against a reference of the trigger rule |
-| Release testbench runs (`runs/tb`) | at commit 21c874c: smoke test on the synthesized netlist and four-state Icarus run pass; full-length records at 24,610 and 25,023 records/s on channels A and B, the 6,174-crossing timestamp record and the fast-trigger run equal to the model; line coverage 95.1 % of 4,854 RTL lines (target 90 %, `coverage.py` as corrected at commit bf4310e on the run's data). The full-length list also passes at commit 4eeab18, with the review fixes in capture. Coverage was not repeated on those fixes |
+| Release testbench runs (`runs/tb`) | at commit bce5be8 all pass: full-length records at 24,610 and 25,023 records/s on channels A and B with the whole store, a 6,172-crossing timestamp record and the fast-trigger run equal to the model; line coverage 95.6 % of 4,864 RTL lines (target 90 %); smoke test on the synthesized netlist (3,120 s of its 3,600 s wall limit); four-state Icarus run; `make model`, both models and nine mutants caught |
 | CI (`make ci` on a clean clone, empty HOME) | 507 s, 150 passed, 0 failed (commit 26cba97; 470 s at 4eeab18) |
 | Out of context, a third above each clock | capture 178.32, 176.68 and 173.40 MHz on seeds 1 to 3 (target 166, commit de75541, `runs/ooc_capture`; 156.13, 156.45 and 163.69 MHz at e2f61f4); buffer owner 150 MHz (120); whole engine of one channel 121.11, 117.56 and 118.11 MHz on seeds 1 to 3 (120, commit cee2d8c, `runs/ooc_engine`); engine front 124.41, 124.41 and 123.92 MHz (target 120, commit b0f5fe0, `runs/ooc_front`; 120.93, 118.22 and 126.02 MHz at 7f8de94), not yet placed in the whole design; engine back 122.73, 144.82 and 121.68 MHz (6b0b85f); host 170 to 178 MHz (166); control 116 MHz (67) |
 | Whole design after synthesis (wide LUTs) | 42,525 LUT4, 4,750 PFUMX, 7,728 CCU2C, 532 DPR16X4, 43,679 FF, 196 DP16KD, 114 MULT18X18D (commit 21c874c); per unit in the Budgets section (`make area`) |

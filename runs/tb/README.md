@@ -45,8 +45,8 @@ the scoreboard into classes.
 
 ## Release runs
 
-Superseded by the release runs at 21c874c and bce5be8 (later sections), which repeat every
-run below on the frozen RTL.
+Superseded by the release runs at 21c874c and bce5be8 (later sections), which
+repeat every run below on the frozen RTL.
 
 Line coverage, `./run.py --variant coverage` then `./coverage.py`: 93.0 % of the
 2,148 instrumented RTL lines from 29 runs (target 90 %). The lowest files are

@@ -698,6 +698,11 @@ netlist smoke test              the netlist with the black-box DP16KD           
 capture transfer time           stand-in capture slave answering in the cycle of its     control unit bench fails: 5 cycles
 (control unit bench)            ``reg_req``, as capture did before, or in the fourth     idle and 8 chained, or 6 to 7 idle
                                 cycle after it                                           and 10 chained
+holdoff flags against the       the below-32 flag of a decrement taken from the words    capture trigger bench fails in
+holdoff words (assertion)       before it (``< 32`` for ``< 33``, RTL edited by hand,    Verilator at 3,077 ns; in Icarus
+                                commit 1ee5aef)                                          330 ERROR lines, which the bench
+                                                                                         did not fail on until its Makefile
+                                                                                         also looked for them
 ==============================  =======================================================  ====================================
 
 The trigger checks were given their bad inputs with ``+trigger_fault=KIND`` at

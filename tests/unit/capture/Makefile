@@ -27,13 +27,15 @@ lint:
 cdc: cdc-icarus cdc-verilator
 
 # every run must end with a line reading PASS, so a crash or an early
-# $finish fails the target
+# $finish fails the target; Icarus goes on after a failed assertion, so an
+# ERROR line fails it as well
 cdc-icarus:
 	mkdir -p $(BUILD)
 	iverilog -g2012 -o $(BUILD)/cdc_tb.vvp $(LIB) cdc_tb.sv
 	$(TIMEOUT) vvp -n $(BUILD)/cdc_tb.vvp > $(BUILD)/cdc_icarus.log
 	tail -n 3 $(BUILD)/cdc_icarus.log
 	grep -qx PASS $(BUILD)/cdc_icarus.log
+	! grep -m 3 '^ERROR' $(BUILD)/cdc_icarus.log
 
 cdc-verilator:
 	mkdir -p $(BUILD)
@@ -54,6 +56,7 @@ bringup-icarus:
 	iverilog -g2012 -s capture_tb -o $(BUILD)/capture_tb.vvp timescale.sv $(RTL) capture_tb.sv
 	$(TIMEOUT) vvp -n $(BUILD)/capture_tb.vvp > $(BUILD)/bringup_icarus.log
 	grep -B 3 -x PASS $(BUILD)/bringup_icarus.log
+	! grep -m 3 '^ERROR' $(BUILD)/bringup_icarus.log
 
 bringup-verilator:
 	mkdir -p $(BUILD)
@@ -77,6 +80,7 @@ trigger-icarus:
 	iverilog -g2012 -s trigger_tb -o $(BUILD)/trigger_tb.vvp timescale.sv $(RTL) trigger_tb.sv
 	$(TIMEOUT) vvp -n $(BUILD)/trigger_tb.vvp $(TRIGGER_ARGS) > $(BUILD)/trigger_icarus.log
 	grep -B 1 -x PASS $(BUILD)/trigger_icarus.log
+	! grep -m 3 '^ERROR' $(BUILD)/trigger_icarus.log
 
 trigger-verilator:
 	mkdir -p $(BUILD)

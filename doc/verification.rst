@@ -280,7 +280,9 @@ Running
 
 ``tests/tb/run.py`` builds the testbench into ``build/tb/ci`` and runs
 ``tests/tb/tests.txt`` in parallel, one simulation per test, each with a
-limit of simulated time and of wall time. It prints one line per test and a
+limit of simulated time and of wall time. The wall limits are about four
+times a test's time on an idle machine, because under a load of 8 to 18 from
+other jobs single tests ran past limits of twice that time. It prints one line per test and a
 final line ``N passed, N failed``, and exits non-zero on any failure, including
 a test that did not build or gave no result line. With ``--known
 tests/tb/known_misses.txt``, which CI uses, a listed test that fails is

@@ -168,10 +168,11 @@ Every missed target, failing test and unbuilt part is listed here with its reaso
 16. A COMMIT in the engine cycle that takes the first record after a closing
     sweep defers the new generation by one record, and that old-generation
     record can share an exposure with the new generation. Not tested.
-17. The wall-time limits of the top-level tests are tight on a shared machine.
-    With the testbench of ca9900e, two of four `make tb` runs under a load of
+17. The wall-time limits of the top-level tests were tight on a shared machine:
+    with the testbench of ca9900e, two of four `make tb` runs under a load of
     8 to 18 from other jobs each stopped one test at its wall limit
     (saturation, then smoke), and the other two passed every test but `slip`
-    (`runs/tb`). The
-    netlist build cannot probe the start notices, so there a record's ADC epoch
-    is still the latest one that covers it, unchecked.
+    (`runs/tb`). The limits were doubled at commit 00671f7's successor; a
+    machine loaded still more can stop a test. The netlist build cannot probe
+    the start notices, so there a record's ADC epoch is still the latest one
+    that covers it, unchecked.

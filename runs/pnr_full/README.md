@@ -702,3 +702,49 @@ because the router had resolved congestion on nets with no slack to spare; the
 holdoff tests of capture as flags loaded with the holdoff words, so that no compare
 lies between the words and their own enable; and the engine's register read from
 four registered groups, answered a cycle later.
+
+## Run 24: timing-driven rip-up, every clock met on seed 1, `make release` at 4d749b7
+
+Run 23's netlist (same RTL, synthesis stage reused by content) with router2's
+timing-driven rip-up and a seed limit of 50 minutes. Seeds 1 and 2 routed; seeds 3
+and 4 were stopped in routing, with the overuse rising again after iteration 90 (as
+seed 3 of run 23 without the rip-up).
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| cap_a | 125 | 131.29 | 127.52 | stopped | stopped |
+| cap_b | 125 | 143.97 | 134.35 | stopped | stopped |
+| clk_engine | 90 | 90.80 | 89.65 | stopped | stopped |
+| clk_eth_rx | 125 | 127.29 | 137.23 | stopped | stopped |
+| clk_eth_tx | 125 | 132.29 | 139.28 | stopped | stopped |
+| clk_control | 50 | 69.02 | 68.30 | stopped | stopped |
+
+Seed 1 meets every clock, hold included, the first seed of the project to do so, and
+the crossing check passed on seeds 1 and 2. Every hard place of seed 1 is met, the
+loop with the least slack (0.21 and 0.35 ns setup):
+
+```
+  place            ch  clock        setup ns  logic  route levels  hold ns  status
+  loop             a   clk_engine       0.21   2.56   8.34      6     0.36  met
+  loop             b   clk_engine       0.35   2.49   8.27      6     0.36  met
+  dfe              a   clk_engine       1.64   1.99   7.48      5     0.36  met
+  multipliers      a   clk_engine       1.30   3.64   6.17      2     0.50  met
+  record reads     b   clk_engine       2.38   1.65   7.08      7     0.36  met
+```
+
+Seed 2 missed the engine clock by 0.35 MHz on the record log's word select, a
+counter of the engine's state machine at row 78 driving a select of results placed
+about row 41 and back into the log register at row 74:
+
+```
+routing  4.19  4.59 Net u_channel_b.u_engine.log_keep_LUT4_B_Z_LUT4_Z_C[0] (88,78) -> (98,41)
+routing  2.72 10.08 Net u_channel_b.u_engine.log_write_data_..._D[3] (108,41) -> (92,74)
+1.29 ns logic, 9.86 ns routing
+```
+
+The fixes that followed, together with run 23's capture holdoff flags and engine
+register read: the log word is selected in two registered halves and joined a cycle
+later. The routing of seeds 3 and 4 was not examined beyond the router's overuse
+figures.
+
+![placement of seed 1](placement_run24.png)

@@ -347,12 +347,15 @@ issues of the README.
        (cap_a 119.19 MHz, cap_b 106.35 MHz). A box between the captures stopped
        the placer's final legalisation.
      - medium
-     - None yet. Keeping the two handshakes' reset synchronizers apart and
-       placing each handshake's source side with the sending capture and its
-       destination side with the receiving one is the next step.
-     - Full-size runs 17 and 18 (run record). In run 18 the trigger crossings
-       reach 2.46 ns against 7 ns on all four seeds and no capture path runs
-       through a handshake; not fixed (known issue).
+     - Fixed since run 21: the floorplan places every handshake register by
+       its clock, the source side in the sending capture's box and the
+       destination side in the receiving one's, with the reset synchronizers
+       of the two directions kept apart (floorplan specification).
+     - Full-size runs 21 to 24 (run record). In run 24 (commit 4d749b7) the
+       trigger crossings reach 4.13 to 5.27 ns against 7 ns on seeds 1 and 2,
+       cap_a and cap_b are met on both (127.52 to 143.97 MHz), and the worst
+       capture paths of seed 1 lie inside each capture's trigger decision, not
+       through a handshake. Only the worst path of each clock was read.
    * - 29
      - The floorplan table gave each capture box no multiplier, where each
        holds 12 sites of row 58, and its logic as a quarter where capture and

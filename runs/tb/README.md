@@ -628,3 +628,27 @@ the netlist smoke test leaves little margin on a shared machine. The
 difference of two crossings in the timestamp record was not traced. This
 record covers the testbench runs and the Murphi models only, and no place and
 route or bitstream was run for it.
+
+## Release runs on the RTL of c933aa3
+
+Run in a clean clone of commit c933aa3, whose RTL, constraints and flow are those of
+full-size run 25, beside that run and other jobs on the same machine. The
+testbench is that of c933aa3, before the three trigger tests were corrected, so
+the coverage run still had five known misses.
+
+| Run | Command | Time | Result |
+|---|---|---|---|
+| Full length | `tests/tb/run.py --variant full --list tests/tb/tests_full.txt --jobs 3` | 21 min 21 s, build 741 s | pass, 3 of 3 |
+| Line coverage | `tests/tb/run.py --variant coverage --known tests/tb/known_misses.txt --jobs 3`, then `tests/tb/coverage.py` | 22 min 18 s, build 747 s | 49 passed, 5 known misses; 95.6 % of 4,915 lines (4,700) from 54 runs |
+| Four-state | `make -C tests/tb fourstate` | 1 min 33 s | pass, `phy_reset_n` released 1,000 ns after the control reset |
+| Murphi models | `RUMUR_THREADS=2 make model` | 2 min 43 s | both models pass, nine mutants caught |
+
+```
+channel A: 50 records started and 49 processed in 1991.2 us, 24608 records/s
+channel B: 49 records started and 50 processed in 1998.4 us, 25020 records/s
+6174 crossings stored from a 24576-sample record
+fast triggers: channel A 14 starts as predicted, 14 pairs
+line coverage 95.6 % from 54 runs, target 90 %
+```
+
+The netlist smoke test of this commit is recorded below once it has finished.

@@ -57,6 +57,9 @@ module eye_bank (
   assign base = ({18{from_near}} & write_data) | ({18{from_middle}} & written_data)
                 | ({18{from_far}} & older_data) | ({18{from_memory}} & prior);
 
+  // the saturation flag is taken from the base, which reaches the maximum on the
+  // next count exactly when its bits above bit 0 are all set, so that the
+  // increment's carry chain is not also in front of the flag's compare
   assign incremented = {1'b0, base} + 19'd1;
   assign next = incremented[18] ? MAXIMUM : incremented[17:0];
   assign update = compute_clear ? 18'd0 : next;
@@ -79,7 +82,7 @@ module eye_bank (
       write_enable <= compute_count || compute_clear;
       written_valid <= write_enable;
       value_valid <= compute_clear;
-      saturated <= compute_count && next == MAXIMUM;
+      saturated <= compute_count && &base[17:1];
     end
   end
 

@@ -39,15 +39,15 @@ Figures below name the commit or tree they come from.
 
 | Item | State |
 |---|---|
-| Specification, interface, review table | written; every review row names its covering test and state, row 28 open |
+| Specification, interface, review table | written; every review row names its covering test and state; the interface lists 49 places where requests meet (section Where requests meet), 11 of them not tested with a reason each |
 | Bit-exact model | full records of both channels, 74 unit tests pass |
 | Loop comparison against the floating-point loop | every acceptance limit met on the lagged loop (commit 130d5dc, `runs/model_loop`) |
 | Murphi models of the transport | both complete in about 2 minutes, nine planted bugs caught (`make model`) |
 | RTL | every unit of the requirements built, event and software triggers included |
-| Top-level testbench | 50 of the 51 CI tests pass end to end against the model at commit ca9900e (`make tb`, `runs/tb`); known miss `slip` (known issue 5). Each reset test places an access at the end of its reset; the trigger tests check every record start against a reference of the trigger rule |
+| Top-level testbench | 52 of the 54 CI tests pass end to end against the model in CI at commit 02e2523 (`make ci` on a clean clone); known misses `slip` and `meet_sync_start` (known issues 5 and 15). Each reset test places an access at the end of its reset; the trigger tests check every record start against a reference of the trigger rule |
 | Release testbench runs (`runs/tb`) | at commit bce5be8 all pass: full-length records at 24,610 and 25,023 records/s on channels A and B with the whole store, a 6,172-crossing timestamp record and the fast-trigger run equal to the model; line coverage 95.6 % of 4,864 RTL lines (target 90 %); smoke test on the synthesized netlist (3,120 s of its 3,600 s wall limit); four-state Icarus run; `make model`, both models and nine mutants caught |
-| CI (`make ci` on a clean clone, empty HOME) | 507 s, 150 passed, 0 failed (commit 26cba97; 470 s at 4eeab18) |
-| Out of context, a third above each clock | capture 178.32, 176.68 and 173.40 MHz on seeds 1 to 3 (target 166, commit de75541, `runs/ooc_capture`; 156.13, 156.45 and 163.69 MHz at e2f61f4); buffer owner 150 MHz (120); whole engine of one channel 121.11, 117.56 and 118.11 MHz on seeds 1 to 3 (120, commit cee2d8c, `runs/ooc_engine`); engine front 124.41, 124.41 and 123.92 MHz (target 120, commit b0f5fe0, `runs/ooc_front`; 120.93, 118.22 and 126.02 MHz at 7f8de94), not yet placed in the whole design; engine back 122.73, 144.82 and 121.68 MHz (6b0b85f); host 170 to 178 MHz (166); control 116 MHz (67) |
+| CI (`make ci` on a clean clone, empty HOME) | 1,560 s, 182 passed, 0 failed at commit 02e2523, beside place-and-route runs on the same machine (507 s at 26cba97 on an idle one) |
+| Out of context, a third above each clock | capture 178.32, 176.68 and 173.40 MHz on seeds 1 to 3 (target 166, commit de75541, `runs/ooc_capture`; 156.13, 156.45 and 163.69 MHz at e2f61f4); buffer owner 150 MHz (120); whole engine of one channel 121.11, 117.56 and 118.11 MHz on seeds 1 to 3 (120, commit cee2d8c, `runs/ooc_engine`); engine front 127.00, 127.26 and 129.52 MHz (target 120, commit 52c22da, `runs/ooc_front`; 124.41, 124.41 and 123.92 MHz at b0f5fe0); engine back 122.73, 144.82 and 121.68 MHz (6b0b85f); host 170 to 178 MHz (166); control 116 MHz (67) |
 | Whole design after synthesis (wide LUTs) | 42,525 LUT4, 4,750 PFUMX, 7,728 CCU2C, 532 DPR16X4, 43,679 FF, 196 DP16KD, 114 MULT18X18D (commit 21c874c); per unit in the Budgets section (`make area`) |
 | I/O timing | a budget for every external interface in the specification, two of them short (known issue 11); `check_io_cells.py` holds the I/O cells in `make pack` and in every place-and-route check, PASS on the pack of commit cb3f7b3 and on seed 1 of run 19 (commit d8ffd22); `make flow-selftest` 33 passed, 0 failed (cb3f7b3); `make faults` 5 passed, 0 failed (2c5ad6e) |
 | Full-size place and route | `make release` at commit 3267496 (run 21) placed and routed all four seeds, with every block site owned by one group, in about 17 minutes each: seed 1 meets every clock but clk_engine (80.17 MHz against 90), cap_a is met on all four seeds, cap_b on seed 1 only (114.06 to 131.56 MHz), clk_eth_rx and clk_eth_tx on all four, clk_engine 79.10 to 84.90 MHz; no hold violation, crossing check clean on all four seeds. The engine misses on the fronts' recursions only (hard-place table: loop setup -1.36 and -0.73 ns on seed 1, every other hard place met). No seed meets every clock. Records in `runs/pnr_full` |
@@ -93,18 +93,14 @@ Every missed target, failing test and unbuilt part is listed here with its reaso
 3. The floorplan holds each channel in its own half and capture against its pins,
    but it depends on `flow/partition.py` finding every cluster that the packer
    makes: a cluster it splits between two regions stops the placers (runs 18 and
-   19, fixed for the case found). Since run 21 the trigger handshakes are placed
-   by clock with their own capture; row 28 of the design review is not yet
-   updated with that run.
+   19, fixed for the case found). The static placer's final legalisation also
+   needs the front and capture boxes of a channel well below full: at 80 % every
+   seed of run 22 stopped there, and the boxes now hold 68 % and 62 %.
 4. The whole engine of one channel out of context (`runs/ooc_engine`, wide LUTs)
    meets 120 MHz on seed 1 only at commit cee2d8c (121.11, 117.56 and 118.11 MHz on
-   seeds 1 to 3; best of the work 121.11, 120.09 and 120.90 MHz), and the engine
-   front alone reaches 119.10, 116.52 and 116.48 MHz, against 120 MHz on every seed.
-   The misses are the front's recursions (crossing assignment and phase update),
-   with 5.5 to 6 ns of routing against 2.7 to 4.3 ns of logic. The eye banks'
-   read-modify-write adder still sits at block RAM ports. The record buffers'
-   output select is registered since commit d2f8482, and the front was not placed
-   out of context again after it.
+   seeds 1 to 3) and was not run again since. The engine front alone meets 120 MHz
+   on seeds 1 to 3 since commit b0f5fe0 (127.00, 127.26 and 129.52 MHz at 52c22da),
+   with about 6 MHz to spare, less than the spread seen between seeds.
 5. Top-level test `slip` fails (known miss): a SYNC latched one sample late by
    one ADC is not visible to the word-level time-base comparison. Detecting it
    needs the phase between the two forwarded clocks. What keeps it from

@@ -168,7 +168,7 @@ Every missed target, failing test and unbuilt part is listed here with its reaso
     with the testbench of ca9900e, two of four `make tb` runs under a load of
     8 to 18 from other jobs each stopped one test at its wall limit
     (saturation, then smoke), and the other two passed every test but `slip`
-    (`runs/tb`). The limits were doubled at commit 00671f7's successor; a
+    (`runs/tb`). The limits were doubled at commit 02e2523; a
     machine loaded still more can stop a test. The netlist build cannot probe
     the start notices, so there a record's ADC epoch is still the latest one
     that covers it, unchecked.

@@ -748,3 +748,39 @@ later. The routing of seeds 3 and 4 was not examined beyond the router's overuse
 figures.
 
 ![placement of seed 1](placement_run24.png)
+
+## Run 25: the holdoff flags, the engine register read and the log select, `make release` at c933aa3
+
+Seeds 2 and 3 routed and met every clock but clk_engine, each by about 0.4 MHz;
+seeds 1 and 4 were stopped in routing at the 50-minute limit.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| cap_a | 125 | stopped | 138.91 | 130.34 | stopped |
+| cap_b | 125 | stopped | 125.63 | 128.72 | stopped |
+| clk_engine | 90 | stopped | 89.60 | 89.53 | stopped |
+| clk_eth_rx | 125 | stopped | 142.05 | 142.47 | stopped |
+| clk_eth_tx | 125 | stopped | 133.55 | 128.85 | stopped |
+| clk_control | 50 | stopped | 81.77 | 83.77 | stopped |
+
+The capture clocks are met on both routed seeds, with the holdoff flags, and neither
+capture path of runs 23 and 24 appears. The crossing check passed on both. The two
+engine misses are a recursion each, again with most of the delay in routing:
+
+```
+seed 2  eye bank forwarding, from_far through the increment to the saturation flag
+        routing 4.65 Net ...g_bank[1].u_bank.base_PFUMX_Z_12_C0[2] (37,29) -> (39,26)
+        2.16 ns logic, 9.00 ns routing
+seed 3  ν update, nu_under through its limit chain to nu_over
+        routing 2.95 Net u_channel_b.u_engine.u_front.u_loop.nu_under[9] (85,55) -> (85,56)
+        2.83 ns logic, 8.34 ns routing
+```
+
+The router's log shows why seeds 1 and 4 did not finish. On seed 1 the overuse fell
+to about 30 wires by iteration 177 while the count of nets failing timing rose, and
+the timing-driven rip-up then tore up enough routes for the overuse to climb again
+(475 at iteration 297, 3,423 at 310). The same happened on seeds 3 and 4 of run 24.
+The rip-up closes the detours of a seed whose timing is nearly met and keeps a seed
+with many failing nets from converging. The fix that followed acts on seed 2's path:
+the eye bank's saturation flag is taken from the base, off the increment's carry chain.
+The ν update was not changed.

@@ -85,7 +85,10 @@ seed 1 (see the full-size run record). The whole design is routed with router2, 
 router1 does not finish at its density. Its timing-driven rip-up (``--tmg-ripup``) is on,
 because in run 23 the failing paths of every clock took detours of 3 to 7 ns between
 tiles one to nine columns apart, where the router had settled congestion without regard
-to the paths' slack.
+to the paths' slack. The rip-up gave the first seed that met every clock (run 24), but on
+a seed with many nets failing timing it tears up routes faster than the congestion
+clears, and such a seed is stopped at the time limit (two of four seeds in runs 24 and
+25).
 
 read_slang gives every DELAYG instance all the parameters of the library's
 declaration, so DEL_VALUE arrives as 0 where the RTL sets only DEL_MODE, and nextpnr
@@ -126,8 +129,9 @@ same checks on ``SEED`` alone.
 
 Every seed runs under ``timeout`` with the limit ``PNR_TIME_LIMIT`` (default ``50m``, in
 the units of ``timeout``). Synthesis takes about 4 minutes and the checks of four seeds
-a few more, so a release with the default limit ends within an hour. Seeds took 30 to
-45 minutes each in run 23, four side by side with other work on a 15-core machine. A seed still
+a few more, so a release with the default limit ends within an hour. Seeds that
+finished took 25 to 34 minutes each in runs 23 to 25, four side by side with other
+work on a 15-core machine. A seed still
 running at the limit is stopped, and it is reported as failed, never left out. Each seed
 writes these files into its folder ``build/pnr/seed<n>/``:
 

@@ -113,7 +113,7 @@ Every missed target, failing test and unbuilt part is listed here with its reaso
    capture trigger bench's software-switch case writes FIRE and the mode two
    capture cycles apart, closer than the bridge issues them, and the top-level
    `review_fire_switch` clears the mode through the hierarchy for the same
-   reason. Row 28 stays open (see issue 3).
+   reason. Row 28 is closed on the figures of full-size run 24.
 7. The gaps of the earlier test plan have top-level tests that pass at commit
    ca9900e (`make tb`: 50 passed, known miss `slip`): the epoch wrap
    (T4), SKIP_NO_BUFFER predicted non-zero, the one-cycle stop placed against

@@ -784,3 +784,63 @@ The rip-up closes the detours of a seed whose timing is nearly met and keeps a s
 with many failing nets from converging. The fix that followed acts on seed 2's path:
 the eye bank's saturation flag is taken from the base, off the increment's carry chain.
 The ν update was not changed.
+
+## Run 26: every clock met on three seeds, `make release` at 24317f5
+
+The eye bank's saturation flag taken from the base was the only change from run 25.
+All four seeds routed (27 to 38 minutes each), and seeds 1, 2 and 4 meet every clock,
+hold included. `make release` passed every check and packed the bitstream of seed 1.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| cap_a | 125 | 125.74 | 132.00 | 130.63 | 125.93 |
+| cap_b | 125 | 128.12 | 139.16 | 131.58 | 125.41 |
+| clk_engine | 90 | 90.73 | 91.17 | 89.29 | 90.13 |
+| clk_eth_rx | 125 | 137.89 | 130.31 | 129.85 | 129.25 |
+| clk_eth_tx | 125 | 134.39 | 139.20 | 129.85 | 139.59 |
+| clk_control | 50 | 70.26 | 72.97 | 75.86 | 74.83 |
+
+```
+check_timing: runs
+  build/pnr/seed1  committed  met
+  build/pnr/seed2             met
+  build/pnr/seed3             FAILED  missed clk_engine 89.29
+  build/pnr/seed4             met
+check_timing: 3 of 4 runs met timing, PASS
+check_crossings: build/pnr/seed1: 2489 crossing paths, PASS   (and seeds 2 to 4)
+check_io_cells: build/pnr/seed1: PASS                         (and seeds 2 to 4)
+hard_paths: build/pnr/seed1: PASS
+ecppack --compress build/pnr/seed1/sda_top.config build/pnr/seed1/sda_top.bit
+```
+
+Logic cells 68,314 (81.7 %), flip-flops 47,907, 196 of 208 EBR, 114 multipliers. The
+crossing paths reach at most 6.43 ns (a capture notice into the engine clock, bound
+10 ns). The hard places of seed 1, from the routed delays:
+
+```
+  place            ch  clock        setup ns  logic  route levels  hold ns  status
+  loop             a   clk_engine       0.21   2.66   8.24      6     0.36  met
+  loop             b   clk_engine       0.09   2.28   8.74      6     0.36  met
+  dfe              a   clk_engine       2.07   1.65   7.39      5     0.36  met
+  dfe              b   clk_engine       2.01   1.99   7.11      5     0.36  met
+  record reads     a   clk_engine       3.49   4.62   3.00      2     0.36  met
+  record reads     b   clk_engine       2.73   1.47   6.91      6     0.36  met
+  window to lanes  a   clk_engine       5.31   0.70   5.10      1     0.65  met
+  window to lanes  b   clk_engine       5.20   0.95   4.97      3     0.63  met
+  multipliers      a   clk_engine       0.66   4.29   6.16      3     0.67  met
+  multipliers      b   clk_engine       0.72   3.64   6.75      2     0.49  met
+  record select    a   clk_engine       3.49   4.62   3.00      2     0.36  met
+  record select    b   clk_engine       3.22   4.62   3.26      2     0.36  met
+  eye adder        a   clk_engine       6.95   0.57   3.59      0     0.63  met
+  eye adder        b   clk_engine       6.29   0.57   4.25      0     0.67  met
+```
+
+The margins are thin. The engine clock is met by 0.13 to 1.17 MHz, the loop of
+channel B by 0.09 ns, and cap_b of seed 4 by 0.41 MHz. Seed 3 misses the engine
+clock on the ν update of channel B (`term_b` to `nu_scaled`, 2.94 ns logic and
+8.26 ns routing), the recursion that also limited seed 3 of run 25. A change
+elsewhere in the design can move any of these seeds across the line, as runs 24 and
+25 show. The loop's ν update has no slack left to give without a change of the
+recursion itself.
+
+![placement of seed 1](placement_run26.png)

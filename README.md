@@ -33,6 +33,26 @@ report checks on spoiled reports and the planted faults. Full-size runs are
 outside CI: `make release` (four place-and-route seeds, every check, the
 bitstream) and `make model` (the Murphi models of the register transport).
 
+## Release 1.0
+
+Release 1.0 is commit 24317f5, whose RTL, constraints and flow are those of every
+figure below; later commits change documents only. The VERSION register reads
+0x00010000. The runs were made from clean clones of that commit.
+
+| Target of the specification | Figure | Run |
+|---|---|---|
+| cap_a and cap_b 125 MHz, clk_engine 90 MHz, clk_eth_rx and clk_eth_tx 125 MHz, clk_control 50 MHz, hold met, on the committed seed and one of three others, all four reported | met on seeds 1 (committed), 2 and 4; seed 3 misses clk_engine at 89.29 MHz; no hold violation; seed 1: 125.74, 128.12, 90.73, 137.89, 134.39 and 70.26 MHz | `make release`, run 26 (`runs/pnr_full`) |
+| Every clock crossing listed, synchronized and bounded in the routed delays | 2,489 crossing paths on each of the four seeds, worst 6.43 ns against 10 ns | run 26 |
+| Every port with its pin and I/O standard | 70 ports located, bank VCCIO consistent; I/O cells held to the I/O timing table on all four seeds | run 26 |
+| Each external interface with a timing budget, assumed figures marked | written in the specification (I/O timing); two budgets rest on fixed input delays and assumed figures (known issue 11) | |
+| Bitstream packs | `ecppack --compress` of seed 1 | run 26 |
+| 25,000 records/s per channel in full-length Verilator runs, timestamps and fast trigger equal to the model | records started every 5,000 blocks (25,000 records/s) on both channels and every one processed, none skipped, the whole store of channel A equal to the model (24,608 and 25,020 records/s counted over a 2 ms window); 6,174-crossing timestamp record equal to the model; 14 fast-trigger starts on each channel as predicted | `tests_full.txt` (`runs/tb`) |
+| Line coverage of the RTL at least 90 % | 95.6 % (4,700 of 4,915 lines, 54 runs) | coverage variant (`runs/tb`) |
+| Smoke test on the synthesized netlist | GATE | gate variant (`runs/tb`) |
+| No unknown control output after reset (four-state Icarus) | pass, `phy_reset_n` released 1,000 ns after the control reset | `make -C tests/tb fourstate` |
+| Murphi models of the register transport | both pass, nine planted bugs caught | `make model` |
+| Top-level testbench in CI | CIFIGURE | `make ci` on a clean clone |
+
 ## Status
 
 Figures below name the commit or tree they come from.
@@ -45,12 +65,12 @@ Figures below name the commit or tree they come from.
 | Murphi models of the transport | both complete in about 2 minutes, nine planted bugs caught (`make model`) |
 | RTL | every unit of the requirements built, event and software triggers included |
 | Top-level testbench | 52 of the 54 CI tests pass end to end against the model in CI at commit 02e2523 (`make ci` on a clean clone); known misses `slip` and `meet_sync_start` (known issues 5 and 15). Each reset test places an access at the end of its reset; the trigger tests check every record start against a reference of the trigger rule |
-| Release testbench runs (`runs/tb`) | at commit bce5be8 all pass: full-length records at 24,610 and 25,023 records/s on channels A and B with the whole store, a 6,172-crossing timestamp record and the fast-trigger run equal to the model; line coverage 95.6 % of 4,864 RTL lines (target 90 %); smoke test on the synthesized netlist (3,120 s of its 3,600 s wall limit); four-state Icarus run; `make model`, both models and nine mutants caught |
+| Release testbench runs (`runs/tb`) | at commit 24317f5, the release: see the release table. At c933aa3 (RTL one line before it) the same runs and the netlist smoke test pass |
 | CI (`make ci` on a clean clone, empty HOME) | 1,560 s, 182 passed, 0 failed at commit 02e2523, beside place-and-route runs on the same machine (507 s at 26cba97 on an idle one) |
 | Out of context, a third above each clock | capture 178.32, 176.68 and 173.40 MHz on seeds 1 to 3 (target 166, commit de75541, `runs/ooc_capture`; 156.13, 156.45 and 163.69 MHz at e2f61f4); buffer owner 150 MHz (120); whole engine of one channel 121.11, 117.56 and 118.11 MHz on seeds 1 to 3 (120, commit cee2d8c, `runs/ooc_engine`); engine front 127.00, 127.26 and 129.52 MHz (target 120, commit 52c22da, `runs/ooc_front`; 124.41, 124.41 and 123.92 MHz at b0f5fe0); engine back 122.73, 144.82 and 121.68 MHz (6b0b85f); host 170 to 178 MHz (166); control 116 MHz (67) |
 | Whole design after synthesis (wide LUTs) | 42,525 LUT4, 4,750 PFUMX, 7,728 CCU2C, 532 DPR16X4, 43,679 FF, 196 DP16KD, 114 MULT18X18D (commit 21c874c); per unit in the Budgets section (`make area`) |
 | I/O timing | a budget for every external interface in the specification, two of them short (known issue 11); `check_io_cells.py` holds the I/O cells in `make pack` and in every place-and-route check, PASS on the pack of commit cb3f7b3 and on seed 1 of run 19 (commit d8ffd22); `make flow-selftest` 33 passed, 0 failed (cb3f7b3); `make faults` 5 passed, 0 failed (2c5ad6e) |
-| Full-size place and route | `make release` at commit 3267496 (run 21) placed and routed all four seeds, with every block site owned by one group, in about 17 minutes each: seed 1 meets every clock but clk_engine (80.17 MHz against 90), cap_a is met on all four seeds, cap_b on seed 1 only (114.06 to 131.56 MHz), clk_eth_rx and clk_eth_tx on all four, clk_engine 79.10 to 84.90 MHz; no hold violation, crossing check clean on all four seeds. The engine misses on the fronts' recursions only (hard-place table: loop setup -1.36 and -0.73 ns on seed 1, every other hard place met). No seed meets every clock. Records in `runs/pnr_full` |
+| Full-size place and route | `make release` at commit 24317f5 (run 26) routed all four seeds and met every clock, hold included, on seeds 1 (committed), 2 and 4; seed 3 misses clk_engine at 89.29 MHz. Crossing check, I/O cell check and hard-place table pass on every seed that they read, and the bitstream packs. Runs 22 to 25 and their fixes in `runs/pnr_full` |
 
 The loop lets the period correction reach the phase two pairs late, which was
 needed to close the engine clock (63.7 MHz before, 112 MHz after, out of
@@ -61,7 +81,7 @@ of the Numerics section correct for it.
 
 Every missed target, failing test and unbuilt part is listed here with its reason.
 
-1. The whole design takes 77.7 % of the device's logic cells (run 19) against the
+1. The whole design takes 81.7 % of the device's logic cells (run 26) against the
    58 % that the requirements' estimate of 48,500 LUTs implies, 196 EBR against
    140 and 114 multipliers against 88. The hierarchical synthesis of `make area`
    at commit 0454faa gives 66,546 LUTs, of which 29,823 are in channel A, 29,613
@@ -70,26 +90,16 @@ Every missed target, failing test and unbuilt part is listed here with its reaso
    between the engine's units added about 900 logic cells and 2,600 flip-flops per
    engine, and the triggers about 1,300 logic cells per capture. The mask-test
    upgrade's ten more EBR would bring the device to 206 of 208.
-2. Routed timing is not met, so the release is not met (every clock on the
-   committed seed and one other; `make release` stops at the timing check and
-   packs no bitstream). In run 21 (commit 3267496) every seed routes; seed 1
-   meets every clock except clk_engine (80.17 MHz against 90 MHz), and the
-   engine misses on every seed (79.10 to 84.90 MHz) inside the engine fronts'
-   recursions: channel B's loop, through two nets decoded from the lambda
-   queue's read pointer with 157 and 71 loads (3.6 ns to the far load), and
-   channel A's crossing assignment, through one 3.8 ns route of the bank data.
-   The fix named by the run (a registered copy of the decoded select per group
-   of bits, the bank data registered beside its loads) is not made. Earlier
-   attempts on the engine, each acting on the cause its previous run named:
-   the floorplan (run 16), registered unit boundaries (run 17), the loop head
-   copy and a shorter crossing assignment (run 18, best 92.93 MHz on one seed),
-   the reset tree and front boxes (runs 20 and 21). cap_b misses on seeds 2 to
-   4 (114.06 to 119.27 MHz) on the trigger decision's 24-bit holdoff compare
-   into the buffer owner's clock enables; cap_a, clk_eth_rx and clk_eth_tx are
-   met on all four seeds since the three-cycle register read and the reset
-   tree. The stalls of runs 19 and 20 had their cause in the placer's
-   refinement pushing a block RAM out of its region (floorplan specification),
-   and no seed of run 21 stalled.
+2. Routed timing is met with thin margins. In run 26 (commit 24317f5) seeds 1, 2
+   and 4 meet every clock, hold included, with clk_engine at 90.73, 91.17 and
+   90.13 MHz against 90 and cap_b of seed 4 at 125.41 MHz against 125. Seed 3
+   misses clk_engine (89.29 MHz) on channel B's ν update, the recursion with
+   the least slack on seed 1 as well (0.09 ns). Runs 24 and 25 show that a small
+   change elsewhere moves a seed across the line, and that the timing-driven
+   rip-up of router2, which the flow needs to close the detours of runs 23 and
+   earlier, stops a seed with many failing nets at the time limit (two of four
+   seeds in each of those runs). The ν update has no slack left to give
+   without a change of the recursion itself.
 3. The floorplan holds each channel in its own half and capture against its pins,
    but it depends on `flow/partition.py` finding every cluster that the packer
    makes: a cluster it splits between two regions stops the placers (runs 18 and

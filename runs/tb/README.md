@@ -652,3 +652,32 @@ line coverage 95.6 % from 54 runs, target 90 %
 ```
 
 The netlist smoke test of this commit is recorded below once it has finished.
+
+The netlist smoke test of c933aa3 passed: `tests/tb/run.py --variant gate smoke`,
+build 1,932 s, simulation 2,600 s of its 3,600 s wall limit, 75 min 33 s in all.
+
+## Release runs at 24317f5
+
+Run in a clean clone of commit 24317f5, the commit of full-size run 26, whose only
+RTL change from c933aa3 is the eye bank's saturation flag. The netlist is run 26's
+synthesis, reused by content.
+
+| Run | Command | Time | Result |
+|---|---|---|---|
+| Full length | `tests/tb/run.py --variant full --list tests/tb/tests_full.txt --jobs 3` | 21 min 11 s | pass, 3 of 3 |
+| Line coverage | `tests/tb/run.py --variant coverage --known tests/tb/known_misses.txt --jobs 4`, then `tests/tb/coverage.py` | 20 min 15 s | 52 passed, known misses `slip` and `meet_sync_start`; 95.6 % of 4,915 lines (4,700) from 54 runs |
+| Four-state | `make -C tests/tb fourstate` | about 1 min | pass, `phy_reset_n` released 1,000 ns after the control reset |
+| Murphi models | `RUMUR_THREADS=2 make model` | about 2 min | both models pass, nine mutants caught |
+
+```
+channel A: 50 records started and 49 processed in 1991.2 us, 24608 records/s
+channel B: 49 records started and 50 processed in 1998.4 us, 25020 records/s
+6174 crossings stored from a 24576-sample record
+fast triggers: channel A 14 starts as predicted, 14 pairs; counters 14 0 0 0 0 0
+fast triggers: channel B 14 starts as predicted, 14 pairs; counters 0 0 0 0 0 0
+line coverage 95.6 % from 54 runs, target 90 %
+```
+
+Records start every 5,000 blocks (40 µs) on both channels and RECORDS_SKIPPED stays
+0, so every record is processed at 25,000 records/s. The two figures below 25,000
+and above it come from counting whole records over a window of about 2 ms.

@@ -76,8 +76,8 @@ boxes both fronts take the same shape (full-size run 21, commit 3267496).
 The front and capture boxes of a channel overlap, and the static placer's final
 legalisation must find a legal site for every cell of both inside them. With the front
 boxes from row 40 the two boxes together held 80 % of their logic sites on channel A,
-and every seed of run 22 was stopped in that legalisation. From row 28 they hold 68 %
-and 62 % (commit c933aa3), and ``flow/floorplan.py`` prints the figure before every
+and every seed of run 22 was stopped in that legalisation. From row 28 they hold 67 %
+and 61 % (commit 24317f5, run 26), and ``flow/floorplan.py`` prints the figure before every
 placement. Without front boxes the same design legalised but did not finish routing on
 either seed tried (run 23).
 

@@ -68,7 +68,7 @@ Figures below name the commit or tree they come from.
 | Release testbench runs (`runs/tb`) | at commit 24317f5, the release: see the release table. At c933aa3 (RTL one line before it) the same runs and the netlist smoke test pass |
 | CI (`make ci` on a clean clone, empty HOME) | 1,560 s, 182 passed, 0 failed at commit 02e2523, beside place-and-route runs on the same machine (507 s at 26cba97 on an idle one) |
 | Out of context, a third above each clock | capture 178.32, 176.68 and 173.40 MHz on seeds 1 to 3 (target 166, commit de75541, `runs/ooc_capture`; 156.13, 156.45 and 163.69 MHz at e2f61f4); buffer owner 150 MHz (120); whole engine of one channel 121.11, 117.56 and 118.11 MHz on seeds 1 to 3 (120, commit cee2d8c, `runs/ooc_engine`); engine front 127.00, 127.26 and 129.52 MHz (target 120, commit 52c22da, `runs/ooc_front`; 124.41, 124.41 and 123.92 MHz at b0f5fe0); engine back 122.73, 144.82 and 121.68 MHz (6b0b85f); host 170 to 178 MHz (166); control 116 MHz (67) |
-| Whole design after synthesis (wide LUTs) | 42,525 LUT4, 4,750 PFUMX, 7,728 CCU2C, 532 DPR16X4, 43,679 FF, 196 DP16KD, 114 MULT18X18D (commit 21c874c); per unit in the Budgets section (`make area`) |
+| Whole design after synthesis (wide LUTs) | 45,853 LUT4, 5,389 PFUMX, 65 L6MUX21, 7,829 CCU2C, 532 DPR16X4, 47,907 FF, 196 DP16KD, 114 MULT18X18D (commit 24317f5, run 26); per unit in the Budgets section (`make area`, commit 0454faa) |
 | I/O timing | a budget for every external interface in the specification, two of them short (known issue 11); `check_io_cells.py` holds the I/O cells in `make pack` and in every place-and-route check, PASS on the pack of commit cb3f7b3 and on seed 1 of run 19 (commit d8ffd22); `make flow-selftest` 33 passed, 0 failed (cb3f7b3); `make faults` 5 passed, 0 failed (2c5ad6e) |
 | Full-size place and route | `make release` at commit 24317f5 (run 26) routed all four seeds and met every clock, hold included, on seeds 1 (committed), 2 and 4; seed 3 misses clk_engine at 89.29 MHz. Crossing check, I/O cell check and hard-place table pass on every seed that they read, and the bitstream packs. Runs 22 to 25 and their fixes in `runs/pnr_full` |
 
@@ -105,7 +105,7 @@ Every missed target, failing test and unbuilt part is listed here with its reaso
    makes: a cluster it splits between two regions stops the placers (runs 18 and
    19, fixed for the case found). The static placer's final legalisation also
    needs the front and capture boxes of a channel well below full: at 80 % every
-   seed of run 22 stopped there, and the boxes now hold 68 % and 62 %.
+   seed of run 22 stopped there, and the boxes hold 67 % and 61 % in run 26.
 4. The whole engine of one channel out of context (`runs/ooc_engine`, wide LUTs)
    meets 120 MHz on seed 1 only at commit cee2d8c (121.11, 117.56 and 118.11 MHz on
    seeds 1 to 3) and was not run again since. The engine front alone meets 120 MHz

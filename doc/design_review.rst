@@ -72,9 +72,9 @@ issues of the README.
        states its own record range.
      - Top-level test ``store_slow_host`` on short records (pass); full-length
        release run at 25,000 records/s with the whole store read while records
-       keep coming (fails at commit 21c874c: both rates met, but the store read
-       ends after the list's limit of simulated time; with a 40 ms limit the
-       store equals the model bin for bin).
+       keep coming (pass at commit 24317f5, the release; at commit 21c874c it
+       failed on the list's limit of simulated time, which was raised at
+       bf4310e).
    * - 5
      - An event trigger at 33.75 kHz keeps a full buffer waiting, so the engine
        never idles and the sweep never runs.
@@ -127,7 +127,8 @@ issues of the README.
        overflow is flagged.
      - Top-level test ``timestamps`` on short records (pass); full-length
        release run with a selected 1010 record at 250 Mb/s + 0.5 %, 6,174
-       crossings stored and equal to the model (pass, commit 21c874c).
+       crossings stored and equal to the model (pass, commits 21c874c and
+       24317f5).
    * - 11
      - A snapshot held a record buffer, so the channel ran on one buffer at
        about 16,600 records/s.

@@ -601,7 +601,8 @@ last run record in ``runs/tb``.
      - the record rate of each channel, 50 records a channel plus a whole
        store of 32 chunks read while records flow, against the model
      - Rates, review R4
-     - pass at commit 4eeab18 (24,610 and 25,023 records/s); at commit 21c874c
+     - pass at commit 24317f5, the release (24,608 and 25,020 records/s
+       counted over the window, none skipped), and at 4eeab18; at commit 21c874c
        it failed on the earlier limit of 20,000 µs, which the store read now
        passes at 21.9 ms, and the limit is 30,000 µs since commit bf4310e
    * - trigger_fast (full-length list)

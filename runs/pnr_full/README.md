@@ -843,4 +843,24 @@ elsewhere in the design can move any of these seeds across the line, as runs 24 
 25 show. The loop's ν update has no slack left to give without a change of the
 recursion itself.
 
+Seed 1 before and after the work of runs 22 to 26:
+
+| Clock | Target | Run 21, 3267496 | Run 26, 24317f5 |
+|---|---|---|---|
+| cap_a | 125 | 125.93 | 125.74 |
+| cap_b | 125 | 131.56 | 128.12 |
+| clk_engine | 90 | 80.17 | 90.73 |
+| clk_eth_rx | 125 | 138.62 | 137.89 |
+| clk_eth_tx | 125 | 156.69 | 134.39 |
+| clk_control | 50 | 91.86 | 70.26 |
+| seeds meeting every clock | | 0 of 4 | 3 of 4 |
+
+This is the release run. It was made with `make release` in a clean clone of
+24317f5 with an empty build folder (synthesis, four seeds, every report check and
+the bitstream). The release testbench runs of the same commit are recorded in
+`runs/tb`, and CI in the README. Not run at the release commit: `make area`
+(per-unit logic, last at 0454faa), the out-of-context runs of the units (the engine
+front last at 52c22da, the whole engine at cee2d8c), and the I/O cell check on a
+packed design outside `make pack`, which CI runs.
+
 ![placement of seed 1](placement_run26.png)

@@ -51,7 +51,7 @@ figure below; later commits change documents only. The VERSION register reads
 | Smoke test on the synthesized netlist | GATE | gate variant (`runs/tb`) |
 | No unknown control output after reset (four-state Icarus) | pass, `phy_reset_n` released 1,000 ns after the control reset | `make -C tests/tb fourstate` |
 | Murphi models of the register transport | both pass, nine planted bugs caught | `make model` |
-| Top-level testbench in CI | CIFIGURE | `make ci` on a clean clone |
+| Top-level testbench in CI | 52 passed, known misses `slip` and `meet_sync_start`; CI 182 passed, 0 failed in 1,492 s at commit 239f1bf (same RTL) | `make ci` on a clean clone, empty HOME |
 
 ## Status
 
@@ -64,9 +64,9 @@ Figures below name the commit or tree they come from.
 | Loop comparison against the floating-point loop | every acceptance limit met on the lagged loop (commit 130d5dc, `runs/model_loop`) |
 | Murphi models of the transport | both complete in about 2 minutes, nine planted bugs caught (`make model`) |
 | RTL | every unit of the requirements built, event and software triggers included |
-| Top-level testbench | 52 of the 54 CI tests pass end to end against the model in CI at commit 02e2523 (`make ci` on a clean clone); known misses `slip` and `meet_sync_start` (known issues 5 and 15). Each reset test places an access at the end of its reset; the trigger tests check every record start against a reference of the trigger rule |
+| Top-level testbench | 52 of the 54 CI tests pass end to end against the model in CI at commits 02e2523 and 239f1bf (`make ci` on a clean clone); known misses `slip` and `meet_sync_start` (known issues 5 and 15). Each reset test places an access at the end of its reset; the trigger tests check every record start against a reference of the trigger rule |
 | Release testbench runs (`runs/tb`) | at commit 24317f5, the release: see the release table. At c933aa3 (RTL one line before it) the same runs and the netlist smoke test pass |
-| CI (`make ci` on a clean clone, empty HOME) | 1,560 s, 182 passed, 0 failed at commit 02e2523, beside place-and-route runs on the same machine (507 s at 26cba97 on an idle one) |
+| CI (`make ci` on a clean clone, empty HOME) | 1,492 s, 182 passed, 0 failed at commit 239f1bf, beside other runs on the same machine (1,560 s at 02e2523; 507 s at 26cba97 on an idle one) |
 | Out of context, a third above each clock | capture 178.32, 176.68 and 173.40 MHz on seeds 1 to 3 (target 166, commit de75541, `runs/ooc_capture`; 156.13, 156.45 and 163.69 MHz at e2f61f4); buffer owner 150 MHz (120); whole engine of one channel 121.11, 117.56 and 118.11 MHz on seeds 1 to 3 (120, commit cee2d8c, `runs/ooc_engine`); engine front 127.00, 127.26 and 129.52 MHz (target 120, commit 52c22da, `runs/ooc_front`; 124.41, 124.41 and 123.92 MHz at b0f5fe0); engine back 122.73, 144.82 and 121.68 MHz (6b0b85f); host 170 to 178 MHz (166); control 116 MHz (67) |
 | Whole design after synthesis (wide LUTs) | 45,853 LUT4, 5,389 PFUMX, 65 L6MUX21, 7,829 CCU2C, 532 DPR16X4, 47,907 FF, 196 DP16KD, 114 MULT18X18D (commit 24317f5, run 26); per unit in the Budgets section (`make area`, commit 0454faa) |
 | I/O timing | a budget for every external interface in the specification, two of them short (known issue 11); `check_io_cells.py` holds the I/O cells in `make pack` and in every place-and-route check, PASS on the pack of commit cb3f7b3 and on seed 1 of run 19 (commit d8ffd22); `make flow-selftest` 33 passed, 0 failed (cb3f7b3); `make faults` 5 passed, 0 failed (2c5ad6e) |

@@ -48,7 +48,7 @@ figure below; later commits change documents only. The VERSION register reads
 | Bitstream packs | `ecppack --compress` of seed 1 | run 26 |
 | 25,000 records/s per channel in full-length Verilator runs, timestamps and fast trigger equal to the model | records started every 5,000 blocks (25,000 records/s) on both channels and every one processed, none skipped, the whole store of channel A equal to the model (24,608 and 25,020 records/s counted over a 2 ms window); 6,174-crossing timestamp record equal to the model; 14 fast-trigger starts on each channel as predicted | `tests_full.txt` (`runs/tb`) |
 | Line coverage of the RTL at least 90 % | 95.6 % (4,700 of 4,915 lines, 54 runs) | coverage variant (`runs/tb`) |
-| Smoke test on the synthesized netlist | not finished at this commit; passed on the netlist of c933aa3, whose RTL differs from the release by the eye bank's saturation flag (build 1,932 s, simulation 2,600 s of its 3,600 s limit) | gate variant (`runs/tb`) |
+| Smoke test on the synthesized netlist | pass on run 26's netlist: records checked A 97, B 98, none skipped, both stores equal to the model (build 2,150 s, simulation 2,166 s of its 3,600 s limit) | gate variant (`runs/tb`) |
 | No unknown control output after reset (four-state Icarus) | pass, `phy_reset_n` released 1,000 ns after the control reset | `make -C tests/tb fourstate` |
 | Murphi models of the register transport | both pass, nine planted bugs caught | `make model` |
 | Top-level testbench in CI | 52 passed, known misses `slip` and `meet_sync_start`; CI 182 passed, 0 failed in 1,492 s at commit 239f1bf (same RTL) | `make ci` on a clean clone, empty HOME |

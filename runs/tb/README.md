@@ -668,6 +668,7 @@ synthesis, reused by content.
 | Line coverage | `tests/tb/run.py --variant coverage --known tests/tb/known_misses.txt --jobs 4`, then `tests/tb/coverage.py` | 20 min 15 s | 52 passed, known misses `slip` and `meet_sync_start`; 95.6 % of 4,915 lines (4,700) from 54 runs |
 | Four-state | `make -C tests/tb fourstate` | about 1 min | pass, `phy_reset_n` released 1,000 ns after the control reset |
 | Murphi models | `RUMUR_THREADS=2 make model` | about 2 min | both models pass, nine mutants caught |
+| Netlist smoke test | `tests/tb/run.py --variant gate smoke --jobs 1` | 71 min 57 s, build 2,150 s, simulation 2,166 s | pass: records checked A 97, B 98, none skipped, both stores equal to the model |
 
 ```
 channel A: 50 records started and 49 processed in 1991.2 us, 24608 records/s

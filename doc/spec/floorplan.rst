@@ -81,6 +81,12 @@ and 61 % (commit 24317f5, run 26), and ``flow/floorplan.py`` prints the figure b
 placement. Without front boxes the same design legalised but did not finish routing on
 either seed tried (run 23).
 
+The placement of the release (full-size run 26, commit 24317f5, seed 1) shows the
+final regions, each group in its own colour as ``scripts/placement_png.py`` draws it:
+
+.. image:: ../../runs/pnr_full/placement_run26.png
+   :alt: placement of full-size run 26, seed 1
+
 No two groups share a block site, because the simulated-annealing refinement of nextpnr
 0.11 swaps a cell with the cell on the site it picks without checking the second cell's
 region. Where regions overlap, a block RAM or multiplier can be pushed out of its region

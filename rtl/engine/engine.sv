@@ -183,10 +183,13 @@ module engine
 
   // mask sets and exposures
   logic        set_switch;
-  logic        mask_write, close_write, release_write;
+  logic        mask_request, mask_request_write, mask_host_pending, mask_host_done;
+  logic        mask_busy, commit_waiting, commit_value;
+  logic        close_write, release_write;
   logic [27:0] mask_write_limits, stage_limits, record_limits;
   logic [5:0]  limit_entry;
   logic [3:0]  limit_reading, limit_landing;
+  logic [1:0][3:0] limit_flight;
   logic [3:0][27:0] mask_limits;
   logic        record_checked, checked_now;
   logic        mask_bank, mask_frozen, clear_pending, close_due, close_by_host, close_by_generation;
@@ -197,6 +200,7 @@ module engine
   logic        open_has_first, open_hit_saturated, open_count_saturated;
   logic [31:0] open_first, open_last, open_checked, open_unchecked;
   logic [47:0] open_uis, open_samples, open_failing, open_not_stored;
+  logic        samples_saturated;
   logic [15:0] open_stored;
   logic [31:0] frozen_header [16];
   logic [9:0]  frozen_entries;
@@ -819,8 +823,8 @@ module engine
   end
 
   // mask sets; the current set's limits of the record's four time bins are
-  // read in the four cycles from START, well before the back takes them at
-  // the end of its setup
+  // read in the four cycles from START and land three cycles later, well
+  // before the back takes them at the end of its setup
   logic [2:0] limit_after;
 
   assign limit_reading = {limit_after, state == START};
@@ -828,10 +832,12 @@ module engine
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       limit_after <= 3'b000;
+      limit_flight <= '0;
       limit_landing <= 4'b0000;
     end else begin
       limit_after <= limit_reading[2:0];
-      limit_landing <= limit_reading;
+      limit_flight <= {limit_flight[0], limit_reading};
+      limit_landing <= limit_flight[1];
     end
   end
 
@@ -848,12 +854,16 @@ module engine
 
   mask_sets u_mask_sets (
     .clk, .rst,
-    .write(mask_write),
-    .stage_entry(mask_entry),
-    .write_limits(mask_write_limits),
+    .host_request(mask_request),
+    .host_write(mask_request_write),
+    .host_entry(mask_entry),
+    .host_limits(mask_write_limits),
+    .host_done(mask_host_done),
     .stage_limits,
+    .busy(mask_busy),
     .commit(commit_write),
     .switch_set(set_switch),
+    .record_read(|limit_reading),
     .record_entry(limit_entry),
     .record_limits
   );
@@ -865,7 +875,7 @@ module engine
     return sum[48] ? '1 : sum[47:0];
   endfunction
 
-  logic [47:0] next_uis, next_samples, next_failing, next_not_stored;
+  logic [47:0] next_uis, next_failing, next_not_stored;
 
   assign set_switch = record_taken && pending && closing_seen && !commit_write;
   // a close written in the take cycle is seen from the next take
@@ -874,7 +884,10 @@ module engine
   assign checked_now = record_binned && mask_enable && generation == open_generation;
 
   assign next_uis = add_total(open_uis, {2'b00, mask_uis});
-  assign next_samples = add_total(open_samples, {mask_uis, 2'b00});
+  // every checked ui has four checked samples, so the samples total is four
+  // times the uis total, saturated as if it were summed on its own
+  assign samples_saturated = open_uis[47:46] != 2'b00;
+  assign open_samples = samples_saturated ? '1 : {open_uis[45:0], 2'b00};
   assign next_failing = add_total(open_failing, {2'b00, mask_failing});
   assign next_not_stored = add_total(open_not_stored, {2'b00, mask_not_stored});
 
@@ -900,7 +913,6 @@ module engine
       open_checked <= '0;
       open_unchecked <= '0;
       open_uis <= '0;
-      open_samples <= '0;
       open_failing <= '0;
       open_not_stored <= '0;
       open_stored <= '0;
@@ -953,8 +965,7 @@ module engine
         open_checked <= '0;
         open_unchecked <= '0;
         open_uis <= '0;
-        open_samples <= '0;
-        open_failing <= '0;
+          open_failing <= '0;
         open_not_stored <= '0;
         open_stored <= '0;
       end else if (record_taken && close_now) begin
@@ -988,12 +999,11 @@ module engine
       // the checked record's totals, once the back is done with it
       if (state == LOG && log_word == 4'd0 && !record_dropped && record_checked) begin
         open_uis <= next_uis;
-        open_samples <= next_samples;
         open_failing <= next_failing;
         open_not_stored <= next_not_stored;
         open_stored <= open_stored + mask_stored;
         if (mask_saturated) open_hit_saturated <= 1'b1;
-        if (next_uis == '1 || next_samples == '1 || next_failing == '1 || next_not_stored == '1)
+        if (next_uis[47:46] != 2'b00 || next_failing == '1 || next_not_stored == '1)
           open_count_saturated <= 1'b1;
       end
     end
@@ -1374,7 +1384,11 @@ module engine
       log_read_pending <= 1'b0;
       log_read_empty <= 1'b0;
       register_read_pending <= 1'b0;
-      mask_write <= 1'b0;
+      mask_request <= 1'b0;
+      mask_request_write <= 1'b0;
+      mask_host_pending <= 1'b0;
+      commit_waiting <= 1'b0;
+      commit_value <= 1'b0;
       mask_write_limits <= '0;
       mask_read_word <= 1'b0;
       count_address <= '0;
@@ -1390,7 +1404,7 @@ module engine
       commit_write <= 1'b0;
       store_release <= 1'b0;
       log_pop <= 1'b0;
-      mask_write <= 1'b0;
+      mask_request <= 1'b0;
       close_write <= 1'b0;
       release_write <= 1'b0;
       count_read <= 1'b0;
@@ -1429,6 +1443,21 @@ module engine
         reg_ack <= 1'b1;
         reg_rdata <= count_word;
         count_read_pending <= 1'b0;
+      end
+
+      if (commit_waiting && !mask_busy) begin
+        reg_ack <= 1'b1;
+        reg_rdata <= '0;
+        commit_write <= commit_value;
+        commit_waiting <= 1'b0;
+      end
+
+      // the staging mask answers once its access is done
+      if (mask_host_pending && mask_host_done) begin
+        reg_ack <= 1'b1;
+        reg_rdata <= mask_request_write ? 32'd0 : {1'b0, stage_limits[27:21], 1'b0, stage_limits[20:14], 1'b0,
+                                                   stage_limits[13:7], 1'b0, stage_limits[6:0]};
+        mask_host_pending <= 1'b0;
       end
 
       if (mask_read_pending) begin
@@ -1474,15 +1503,10 @@ module engine
             reg_rdata <= chunk_word;
           end
           ACCESS_MASK: begin
-            reg_ack <= 1'b1;
-            if (reg_we) begin
-              reg_rdata <= '0;
-              mask_write <= 1'b1;
-              mask_write_limits <= {reg_wdata[30:24], reg_wdata[22:16], reg_wdata[14:8], reg_wdata[6:0]};
-            end else begin
-              reg_rdata <= {1'b0, stage_limits[27:21], 1'b0, stage_limits[20:14], 1'b0, stage_limits[13:7],
-                            1'b0, stage_limits[6:0]};
-            end
+            mask_request <= 1'b1;
+            mask_request_write <= reg_we;
+            mask_host_pending <= 1'b1;
+            mask_write_limits <= {reg_wdata[30:24], reg_wdata[22:16], reg_wdata[14:8], reg_wdata[6:0]};
           end
           ACCESS_MASK_HEADER: begin
             reg_ack <= 1'b1;
@@ -1528,7 +1552,16 @@ module engine
                 end
                 CH_EYE_RECORDS: stage_eye_records <= limit_records(reg_wdata);
                 CH_TS_SELECT: ts_select <= reg_wdata[0];
-                CH_COMMIT: commit_write <= reg_wdata[0];
+                // a commit waits while the mask sets copy or clear
+                CH_COMMIT: begin
+                  if (mask_busy) begin
+                    reg_ack <= 1'b0;
+                    commit_waiting <= 1'b1;
+                    commit_value <= reg_wdata[0];
+                  end else begin
+                    commit_write <= reg_wdata[0];
+                  end
+                end
                 CH_ENGINE_CTRL: begin
                   engine_enable <= reg_wdata[0];
                   snapshot_request <= reg_wdata[1];

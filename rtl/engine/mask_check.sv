@@ -315,27 +315,40 @@ module mask_check (
   end
 
   // stage 6: the record's counts
+  // The counters need no reset of their own, because every record clears
+  // them at its start and they are read only after counted.
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      counted <= 1'b0;
-      uis_checked <= '0;
-      uis_failing <= '0;
-      for (int t = 0; t < 4; t++)
-        for (int r = 0; r < 3; r++) slot_count[t][r] <= '0;
-    end else if (start) begin
-      counted <= 1'b0;
+    if (rst) counted <= 1'b0;
+    else if (start) counted <= 1'b0;
+    else counted <= m5_end;
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
       uis_checked <= '0;
       uis_failing <= '0;
       for (int t = 0; t < 4; t++)
         for (int r = 0; r < 3; r++) slot_count[t][r] <= '0;
     end else begin
-      counted <= m5_end;
       uis_checked <= uis_checked + 16'(m5_uis);
       uis_failing <= uis_failing + 16'(m5_failing);
       for (int t = 0; t < 4; t++)
         for (int r = 0; r < 3; r++) slot_count[t][r] <= slot_count[t][r] + 16'(m5_increment[t][r]);
     end
   end
+
+`ifndef SYNTHESIS
+  // the limits land a few cycles after the start and must hold while samples are checked
+  logic [27:0] limits_before [4];
+
+  always @(posedge clk) begin
+    for (int i = 0; i < 4; i++) limits_before[i] <= limits[i];
+    if (!rst && (in_valid || |m1_valid || |m2_checked)
+        && (limits[0] != limits_before[0] || limits[1] != limits_before[1] || limits[2] != limits_before[2]
+            || limits[3] != limits_before[3]))
+      $error("mask_check: limits changed while samples were checked");
+  end
+`endif
 
   // The bin of a difference above or below the window is not needed, because
   // the limits lie inside it, so the window is tested apart from the bin.

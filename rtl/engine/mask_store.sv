@@ -230,8 +230,6 @@ module mask_store (
       fits <= '1;
       record_open <= 1'b0;
       last_group <= '0;
-      stored <= '0;
-      not_stored <= '0;
       counted_taken <= 2'b00;
       counted_refused <= 2'b00;
     end else begin
@@ -261,13 +259,17 @@ module mask_store (
 
       counted_taken <= taken;
       counted_refused <= refused;
-      if (start) begin
-        stored <= '0;
-        not_stored <= '0;
-      end else begin
-        stored <= stored + 16'(counted_taken[0]) + 16'(counted_taken[1]);
-        not_stored <= not_stored + 16'(counted_refused[0]) + 16'(counted_refused[1]);
-      end
+    end
+  end
+
+  // cleared by every record start before they are read
+  always_ff @(posedge clk) begin
+    if (start) begin
+      stored <= '0;
+      not_stored <= '0;
+    end else begin
+      stored <= stored + 16'(counted_taken[0]) + 16'(counted_taken[1]);
+      not_stored <= not_stored + 16'(counted_refused[0]) + 16'(counted_refused[1]);
     end
   end
 

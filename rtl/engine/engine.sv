@@ -842,10 +842,14 @@ module engine
   end
 
   always_comb begin
+    logic [1:0] turn;
+
+    // the eye instants in phase order, as the back's lanes take them
+    turn = record_number[5:0] < 6'd22 ? 2'd0 : record_number[5:0] < 6'd43 ? 2'd1 : 2'd2;
     limit_entry = decision_phase;
-    if (limit_reading[0]) limit_entry = record_number[5:0];
-    else if (limit_reading[1]) limit_entry = record_number[5:0] + 6'd21;
-    else if (limit_reading[2]) limit_entry = record_number[5:0] + 6'd42;
+    for (int p = 2; p >= 0; p--) begin
+      if (limit_reading[p]) limit_entry = record_number[5:0] + 6'(21 * ((p + 3 - int'(turn)) % 3));
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -325,9 +325,9 @@ module engine_back (
   logic [17:0] equalized_value [8];
   logic [1:0]  saturated;
 
-  // differences and bins of the equalized eye, which the mask check shares
-  logic signed [16:0] eye_difference [2][3];
+  // bins of the equalized eye and their window relation, which the mask check shares
   logic [6:0]         eye_bin [2][3];
+  logic               eye_below [2][3], eye_above [2][3];
 
   // The eye instants are binned in phase order (eye rank k), which puts them
   // at lane position k, or k + 1 behind the decision instant. The rank of each
@@ -353,7 +353,11 @@ module engine_back (
     if (e == 1) begin : g_share
       for (genvar s = 0; s < 2; s++) begin : g_ui
         for (genvar k = 0; k < 3; k++) begin : g_rank
-          assign eye_difference[s][k] = difference[s][k];
+          always_ff @(posedge clk) begin
+            eye_below[s][k] <= difference[s][k][16];
+            eye_above[s][k] <= !difference[s][k][16] && above_window(difference[s][k][15:0], amplitude_shift);
+          end
+
           assign eye_bin[s][k] = bin[s][k];
         end
       end
@@ -523,8 +527,9 @@ module engine_back (
     .in_index(equalized_index),
     .in_w(equalized_w),
     .in_end(equalized_end),
-    .eye_difference,
     .eye_bin,
+    .eye_below,
+    .eye_above,
     .record_checked,
     .slot_used, .slot_bin, .slot_count,
     .uis_checked, .uis_failing,
@@ -649,22 +654,25 @@ module engine_back (
     logic [9:0]  by_four;
     logic [7:0]  by_two;
     logic [6:0]  by_one;
-    logic [15:7] above;
-    logic [15:0] reach;
 
     by_eight = shift[3] ? 14'(difference[15:8]) : difference[13:0];
     by_four = shift[2] ? by_eight[13:4] : by_eight[9:0];
     by_two = shift[1] ? by_four[9:2] : by_four[7:0];
     by_one = shift[0] ? by_two[7:1] : by_two[6:0];
 
-    // bits at or above 7 + shift
+    if (difference[16]) amplitude_bin = 7'd0;
+    else if (above_window(difference[15:0], shift)) amplitude_bin = 7'd127;
+    else amplitude_bin = by_one;
+  endfunction
+
+  // a bit set at or above 7 + shift
+  function automatic logic above_window(input logic [15:0] difference, input logic [3:0] shift);
+    logic [15:7] above;
+    logic [15:0] reach;
     above[15] = difference[15];
     for (int i = 14; i >= 7; i--) above[i] = above[i + 1] || difference[i];
     reach = 16'(above);
-
-    if (difference[16]) amplitude_bin = 7'd0;
-    else if (reach[shift]) amplitude_bin = 7'd127;
-    else amplitude_bin = by_one;
+    return reach[shift];
   endfunction
 
 endmodule

@@ -21,8 +21,9 @@ module mask_check (
   input  logic [1:0][15:0]       in_index,
   input  logic [15:0]            in_w [2][4],
   input  logic                   in_end,
-  input  logic signed [16:0]     eye_difference [2][3],
   input  logic [6:0]             eye_bin [2][3],
+  input  logic                   eye_below [2][3],
+  input  logic                   eye_above [2][3],
 
   output logic                   record_checked,
   output logic [3:0]             slot_used,
@@ -66,11 +67,10 @@ module mask_check (
     record_checked <= checked;
     sample_lane <= decision_rank;
     for (int j = 0; j < 3; j++) begin
-      lane_limits[eye_rank[j]] <= limits[j];
       instant_lane[j] <= eye_rank[j];
       slot_bin[eye_rank[j]] <= phase[j];
     end
-    lane_limits[3] <= limits[3];
+    for (int p = 0; p < 4; p++) lane_limits[p] <= limits[p];
     instant_lane[3] <= 2'd3;
     slot_bin[3] <= phase[3];
 
@@ -168,14 +168,19 @@ module mask_check (
   logic [19:0]               m2_tau [2];
   logic                      m2_below [2][4];
   logic                      m2_above [2][4];
+  logic                      m2_decision_below [2], m2_decision_above [2];
   logic [6:0]                m2_decision_bin [2];
   logic [6:0]                m2_bin [2][4];
 
   for (genvar s = 0; s < 2; s++) begin : g_bins
     for (genvar p = 0; p < 3; p++) begin : g_eye_lane
       assign m2_bin[s][p] = eye_bin[s][p];
+      assign m2_below[s][p] = eye_below[s][p];
+      assign m2_above[s][p] = eye_above[s][p];
     end
     assign m2_bin[s][3] = m2_decision_bin[s];
+    assign m2_below[s][3] = m2_decision_below[s];
+    assign m2_above[s][3] = m2_decision_above[s];
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -192,12 +197,8 @@ module mask_check (
     for (int s = 0; s < 2; s++) begin
       m2_index[s] <= m1_index[s][12:0];
       m2_tau[s] <= tau_word[m1_index[s][0]];
-      for (int p = 0; p < 3; p++) begin
-        m2_below[s][p] <= eye_difference[s][p][16];
-        m2_above[s][p] <= !eye_difference[s][p][16] && beyond_window(eye_difference[s][p][15:0], amplitude_shift);
-      end
-      m2_below[s][3] <= m1_difference[s][16];
-      m2_above[s][3] <= !m1_difference[s][16] && beyond_window(m1_difference[s][15:0], amplitude_shift);
+      m2_decision_below[s] <= m1_difference[s][16];
+      m2_decision_above[s] <= !m1_difference[s][16] && beyond_window(m1_difference[s][15:0], amplitude_shift);
       m2_decision_bin[s] <= window_bin(m1_difference[s][15:0], amplitude_shift);
     end
   end
@@ -228,10 +229,10 @@ module mask_check (
       for (int p = 0; p < 4; p++) begin
         logic [6:0] upper, lower, inner_low, inner_high;
         {inner_high, inner_low, lower, upper} = lane_limits[p];
-        m3_upper[s][p] <= m2_above[s][p] || (!m2_below[s][p] && m2_bin[s][p] > upper);
-        m3_lower[s][p] <= m2_below[s][p] || (!m2_above[s][p] && m2_bin[s][p] < lower);
-        m3_inner[s][p] <= !m2_below[s][p] && !m2_above[s][p] && m2_bin[s][p] >= inner_low
-                          && m2_bin[s][p] <= inner_high;
+        m3_upper[s][p] <= m2_above[s][p] || (!m2_below[s][p] && less(upper, m2_bin[s][p]));
+        m3_lower[s][p] <= m2_below[s][p] || (!m2_above[s][p] && less(m2_bin[s][p], lower));
+        m3_inner[s][p] <= !m2_below[s][p] && !m2_above[s][p] && !less(m2_bin[s][p], inner_low)
+                          && !less(inner_high, m2_bin[s][p]);
       end
     end
   end
@@ -292,15 +293,18 @@ module mask_check (
     end
   end
 
+  // At most four lanes count into a slot, its own lane of each ui and the
+  // decision lane where it is merged, so each increment is a count of four.
   always_ff @(posedge clk) begin
     for (int t = 0; t < 4; t++) begin
       for (int r = 0; r < 3; r++) begin
-        logic [2:0] sum;
-        sum = 3'd0;
-        for (int s = 0; s < 2; s++)
-          for (int p = 0; p < 4; p++)
-            sum = sum + 3'(slot_lanes[t][p] && m4_region[s][p] == 2'(r + 1));
-        m5_increment[t][r] <= sum;
+        logic [3:0] hits;
+        hits = '0;
+        for (int s = 0; s < 2; s++) begin
+          hits[s] = t < 3 && m4_region[s][t] == 2'(r + 1);
+          hits[s + 2] = slot_lanes[t][3] && m4_region[s][3] == 2'(r + 1);
+        end
+        m5_increment[t][r] <= count_four(hits);
       end
     end
   end
@@ -349,6 +353,19 @@ module mask_check (
       $error("mask_check: limits changed while samples were checked");
   end
 `endif
+
+  // compares and counts in logic, since a carry chain of a few bits costs
+  // more cells and the chain's output needs a cell of its own
+  function automatic logic less(input logic [6:0] a, input logic [6:0] b);
+    logic result;
+    result = 1'b0;
+    for (int i = 0; i < 7; i++) result = (!a[i] && b[i]) || (a[i] == b[i] && result);
+    return result;
+  endfunction
+
+  function automatic logic [2:0] count_four(input logic [3:0] v);
+    return {&v, (v[0] && v[1]) ^ (v[2] && v[3]) ^ ((v[0] ^ v[1]) && (v[2] ^ v[3])), ^v};
+  endfunction
 
   // The bin of a difference above or below the window is not needed, because
   // the limits lie inside it, so the window is tested apart from the bin.

@@ -359,7 +359,12 @@ module engine_back_tb;
         bin_enable = binned[0];
         snapshot_enable = snapshot[0];
         mask_checked = checked[0];
-        for (int i = 0; i < 3; i++) mask_limits[i] = limits_of(mask_words[(21 * i + number) % 64]);
+        // eye limits in phase order, lane p holding the p-th earliest of the bins m, m + 21 and m + 42
+        for (int p = 0; p < 3; p++) begin
+          int turn;
+          turn = number % 64 < 22 ? 0 : number % 64 < 43 ? 1 : 2;
+          mask_limits[p] = limits_of(mask_words[(number + 21 * ((p + 3 - turn) % 3)) % 64]);
+        end
         mask_limits[3] = limits_of(mask_words[phase]);
         mask_record = 32'(number);
         mask_start = 48'(start_time);

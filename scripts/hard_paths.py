@@ -34,6 +34,9 @@ PLACES = [
     ("record select", "clk_engine", [("from", r"u_channel_{c}\.u_buffers\.", None)]),
     ("eye adder", "clk_engine", [("from", None, ENGINE + r"u_back\.g_eye\[\d\]\.u_eye\.g_bank\[\d\]\.u_bank\.cells"
                                                  r"[.\d]*/DI")]),
+    ("mask check", "clk_engine", [("from", ENGINE + r"u_back\.u_mask_(check|counts|store)\.", None),
+                                  ("from", None, ENGINE + r"u_back\.u_mask_(check|counts|store)\.")]),
+    ("mask sets", "clk_engine", [("from", ENGINE + r"u_mask_sets\.", None), ("from", None, ENGINE + r"u_mask_sets\.")]),
 ]
 CHANNELS = ("a", "b")
 

@@ -459,8 +459,9 @@ EPOCH and RESET_PULSE, because the address after RESET_PULSE is unmapped.
      - staging-mask write
      - the take in which the pending set becomes current, and the load of a
        record's limits
-     - No meeting. The current set is the one captured at COMMIT, and a write
-       changes only the staging set, so the order is free.
+     - No meeting. A write changes only the staging set, and it waits while
+       the copy of a COMMIT runs, during which a pending entry not yet copied
+       reads through to the staging set, so the order is free.
      - Mask test, Mask
      - mask_meet (a write in the take cycle) and mask_staging_commit
    * - 56
@@ -482,7 +483,10 @@ EPOCH and RESET_PULSE, because the address after RESET_PULSE is unmapped.
      - engine reset
      - an open exposure, a frozen bank, staged and pending masks
      - All return to their reset values, accesses during the reset end with
-       a bus error, and an access in the first cycle after it is answered.
+       a bus error, and an access in the first cycle after it ends as every
+       engine register's does (Resets, End of a reset). The first transfer
+       that the bridge carries out waits for the clear of the staging mask,
+       at most 64 cycles, and reads the reset mask.
      - Mask test, Engine reset and clock stops
      - mask_staging_commit
    * - 59
@@ -500,8 +504,19 @@ EPOCH and RESET_PULSE, because the address after RESET_PULSE is unmapped.
        the next take. The eye exposure takes the record as in release 1.0.
      - Mask test, Exposures; Eyes, Exposure and sweep
      - mask_commit_take
+   * - 61
+     - COMMIT, or a staging-mask read or write
+     - the copy of the staging mask after an earlier COMMIT, or its clear
+       after an engine reset
+     - The access waits until the copy or the clear ends, at most 70 cycles,
+       and is then done in order. The pending set seen by a record in the
+       meantime is the staging set as it was at the earlier COMMIT. A
+       staging-mask read that meets the four limit reads of a record start
+       waits for them, at most four cycles.
+     - Record control, Mask unit
+     - mask_staging_commit and the mask sets unit bench
 
 Row 22 is a weakness of the design and is listed in the known issues.
-Of the 60 rows, 49 name a test that checks the outcome and 11 are not tested,
+Of the 61 rows, 50 name a test that checks the outcome and 11 are not tested,
 each with its reason. Of the 49, rows 20 and 47 leave the part that they name
 untested.

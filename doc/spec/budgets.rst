@@ -50,19 +50,21 @@ timestamp store                 2 x 3,584 x 36              14     2
 record log                      256 x 32                    1      2
 mask count banks                2 x 256 x 36                1      2
 failing-UI store                512 x 36                    1      2
+mask sets                       3 x 64 x 28                 1      2
 packet buffers and replay       receive, transmit, cache    5      1
 flash page buffer                                           1      1
-total                                                       200
+total                                                       202
 ==============================  ==========================  =====  ========
 
-The device has 208 EBR, 104 in each half. A channel needs 97. The mask unit's
+The device has 208 EBR, 104 in each half. A channel needs 98. The mask unit's
 count banks and failing-UI store may add a tenth of the eye banks (589,824 bits
 in 32 EBR) and the timestamp store (258,048 bits in 14 EBR) of a channel, that
 is 58,982 bits, 25,804 bits and 4.6 EBR. The count banks use 2 x 192 x 32 =
 12,288 bits and the store 512 x 36 = 18,432 bits, one EBR each, so the limit is
-4 EBR per channel and 204 for the device, and the design uses 200. The mask
-itself is 3 x 64 x 28 bits of distributed RAM per channel. Hierarchical
-synthesis at commit 0454faa used the 196 EBR of release 1.0.
+4 EBR per channel for the counts and the store. The mask sets take a third EBR
+per channel, because in distributed RAM with valid and stale bits they cost
+about 2,100 logic cells per channel (run 28), so the design uses 202 EBR,
+within the 204 of the device's limit. Release 1.0 uses 196.
 
 Multipliers
 -----------

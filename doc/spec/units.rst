@@ -127,7 +127,7 @@ which ``ui_ready`` and ``block_ready`` are low and a chunk request waits.
     // snapshot writes, one record word per cycle, while snapshot_enable
     input  logic               snapshot_enable
     output logic               eye_saturated [2]
-    // mask test, record constants held from seven cycles after START until done
+    // mask test, record constants held from nine cycles after START until done
     input  logic               mask_checked     // the record is checked
     input  logic [27:0]        mask_limits [4]  // {B, A, L, U} of instants 0 to 2 and the decision instant
     input  logic [31:0]        mask_record      // record number, for the record marker
@@ -153,24 +153,39 @@ which ``ui_ready`` and ``block_ready`` are low and a chunk request waits.
 Mask unit
 ---------
 
-The mask sets sit in the record control. Each set is 64 x 28 bits of
-distributed RAM (``mask_sets``), and every entry of every set has a valid bit,
-which the engine reset clears, so that an invalid entry reads as the reset
-mask. COMMIT does not copy the staging set. It marks every entry of the pending
-set stale, and a stale entry reads through to the staging set. A host write to
-staging entry e first writes the staging word it replaces into each set whose
-entry e is stale, through that set's own write port in the same cycle, and
-clears those stale bits. The generation switch at the take only flips the
-pointer to the current set, and the valid and stale bits go with their set. In
-the four cycles from START the current set is read at the record's four time
-bins into limit registers. The last of them reaches the back's port registers
-seven cycles after START, and the back's lane constants follow them a cycle
-later, long before the first UI, which leaves the setup at least ten cycles
-after START.
+The mask sets sit in the record control, in one EBR per channel
+(``mask_sets``): the staging set at words 0 to 63 and the two sets behind it
+at 64 to 127 and 128 to 191, 28 bits a word. The engine reset starts a clear
+that writes the reset mask into the 64 staging words, one a cycle, and marks
+both sets empty, and an empty set reads as the reset mask. COMMIT copies the
+staging set into the pending set, each word written in the cycle after its
+read, into the set that was pending at the COMMIT. While a clear or a copy
+runs, host accesses to the staging mask and a further COMMIT wait, so the
+staging set cannot change during a copy, and from the cycle after the COMMIT
+a pending entry reads through to its staging word until the edge that ends
+its write. The generation switch at the take only flips the pointer to the
+current set, and the record reads that follow use the new pointer, so a switch
+in mid-copy finds the new current set complete. The record reads take the
+read port first, so the copy can stall for four cycles, and the wait is at
+most 70 cycles after a COMMIT and 64 after the reset. A host write to the
+staging mask takes one cycle of the write port and a read one cycle of the
+read port, so either is answered two to three cycles after its access once
+the sets are idle, and a read that meets the four record reads waits for
+them.
+
+In the four cycles from START the current set is read at the record's four
+time bins, the eye bins in phase order and then the decision bin, so that each
+word lands in the limit register of its lane. Record reads have the read port
+first, and each word lands three cycles after its read. The last of them
+reaches the back's port registers nine cycles after START, and the back's lane
+constants follow a cycle later, long before the first UI, which leaves the
+setup at least ten cycles after START. A simulation assertion in
+``mask_check`` checks that the limits hold while samples are checked.
 
 ``mask_check`` takes the equalized values of all four lanes of each UI of the
 pair. Its stages are registered in turn: the 17-bit difference from the
-amplitude offset, the window relation (below, above or the bin in the window),
+amplitude offset, the window relation (below, above or the bin in the window,
+which the equalized eye registers beside its bins for the eye lanes),
 the three compares against the limits of the lane's time bin, the region code
 with the UI-fail bit, the increments of each slot and region, and the slot
 counters. The stages read nothing of the loop or the DFE recursion. The UI

@@ -21,29 +21,73 @@ for case in "250m_plus_half_percent +period=$((0x3FAE8))" "25m +period=$((40 << 
   grep -E '^(record|sweep) ' "$out/$name.log" || true
   if grep -qx "PASS record time" "$out/$name.log"; then echo "PASS $name"; else echo "FAIL $name"; status=1; fi
 done
-# mask sets against a plain model, then with three planted faults, each of which must fail
-sets_tb() {
+# mask sets against a plain model, then with planted faults, each of which must fail
+sets_build() {
   rm -rf "$2"
   verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style --top-module mask_sets_tb --Mdir "$2" \
-    tests/unit/engine/mask_sets_tb.sv "$1" > "$2.log" 2>&1 || { echo "FAIL: the mask sets bench did not build"; return 2; }
-  "$2/Vmask_sets_tb" > "$2.out" 2>&1
-  grep -qx "PASS mask sets" "$2.out"
+    tests/unit/engine/mask_sets_tb.sv "$1" > "$2.log" 2>&1
+}
+sets_icarus() {
+  iverilog -g2012 -s mask_sets_tb -o "$2.vvp" tests/unit/engine/mask_sets_tb.sv "$1" > "$2.log" 2>&1
 }
 
-if sets_tb rtl/engine/mask_sets.sv "$out/sets"; then echo "PASS mask sets"; else echo "FAIL mask sets"; status=1; fi
+# +apart keeps record reads out of switch cycles, as the engine does
+if sets_build rtl/engine/mask_sets.sv "$out/sets"; then
+  "$out/sets/Vmask_sets_tb" > "$out/sets.out" 2>&1 || true
+  "$out/sets/Vmask_sets_tb" +apart > "$out/sets_apart.out" 2>&1 || true
+else
+  echo "FAIL: the mask sets bench did not build"; status=1
+fi
+if sets_icarus rtl/engine/mask_sets.sv "$out/sets_icarus"; then
+  vvp -n "$out/sets_icarus.vvp" +apart > "$out/sets_icarus.out" 2>&1 || true
+else
+  echo "FAIL: the mask sets bench did not build in Icarus"; status=1
+fi
+for run in "sets:mask sets" "sets_apart:mask sets apart" "sets_icarus:mask sets four-state"; do
+  if grep -qx "PASS mask sets" "$out/${run%%:*}.out" 2>/dev/null; then echo "PASS ${run#*:}"
+  else grep -E '^FAIL mask sets' "$out/${run%%:*}.out" 2>/dev/null || true; echo "FAIL ${run#*:}"; status=1; fi
+done
+
 faults=(
-  "s/if (write \&\& set_stale\[b\]\[stage_entry\]) limits/if (write) limits/"
-  "s/if (commit) set_stale\[!current\] <= '1;/if (commit) set_stale[current] <= '1;/"
-  "s/staging_valid <= '0;/staging_valid <= staging_valid;/"
+  "s/record_at} >= sweep;/record_at} > sweep;/"
+  "s/write_address = {copy_target, !copy_target, copy_at};/write_address = {copy_target, !copy_target, copy_read[5:0]};/"
+  "s/if (sweep == 7'd63) clearing <= 1'b0;/if (sweep == 7'd31) clearing <= 1'b0;/"
+  "s/read_reset <= !set_filled\[current\] \&\& record_issue;/read_reset <= 1'b0;/"
+  "s/host_done <= read_host || write_host;/host_done <= read_host || write_host || host_issue;/"
+  "s/if (sweep == 7'd63) copying <= 1'b0;/if (sweep == 7'd127) copying <= 1'b0;/"
+  "s/if (host_request) host_waiting <= 1'b1;/if (host_request \&\& !clearing) host_waiting <= 1'b1;/"
 )
+# resets left out, which only the four-state run can see
+four_state_faults=(
+  "/host_done <= 1'b0;/d"
+  "/      clearing <= 1'b1;/d"
+)
+plant() {
+  sed "$1" rtl/engine/mask_sets.sv > "$2"
+  ! cmp -s "$2" rtl/engine/mask_sets.sv
+}
+# a run stopped by an assertion of the RTL counts only after a finding of the bench
+caught() {
+  if grep -qx "PASS mask sets" "$2"; then echo "FAIL mask sets $1: missed"; status=1
+  elif grep -qE '^(cycle [0-9]+: |FAIL mask sets)' "$2"; then echo "PASS mask sets $1 caught"
+  else echo "FAIL mask sets $1: stopped without a finding"; status=1; fi
+}
 for n in "${!faults[@]}"; do
-  sed "${faults[$n]}" rtl/engine/mask_sets.sv > "$out/sets_fault$n.sv"
-  if cmp -s "$out/sets_fault$n.sv" rtl/engine/mask_sets.sv; then
-    echo "FAIL mask sets fault $n: not planted"; status=1
-  elif sets_tb "$out/sets_fault$n.sv" "$out/sets_fault$n"; then
-    echo "FAIL mask sets fault $n: missed"; status=1
+  copy=$out/sets_fault$n
+  if ! plant "${faults[$n]}" "$copy.sv"; then echo "FAIL mask sets fault $n: not planted"; status=1
+  elif ! sets_build "$copy.sv" "$copy"; then echo "FAIL mask sets fault $n: did not build"; status=1
   else
-    echo "PASS mask sets fault $n caught"
+    "$copy/Vmask_sets_tb" +apart > "$copy.out" 2>&1 || true
+    caught "fault $n" "$copy.out"
+  fi
+done
+for n in "${!four_state_faults[@]}"; do
+  copy=$out/sets_four_state_fault$n
+  if ! plant "${four_state_faults[$n]}" "$copy.sv"; then echo "FAIL mask sets four-state fault $n: not planted"; status=1
+  elif ! sets_icarus "$copy.sv" "$copy"; then echo "FAIL mask sets four-state fault $n: did not build"; status=1
+  else
+    vvp -n "$copy.vvp" +apart > "$copy.out" 2>&1 || true
+    caught "four-state fault $n" "$copy.out"
   fi
 done
 exit "$status"

@@ -993,7 +993,7 @@ capture B released              2 µs of polling (``poll``)                  tri
 start spacing                   twice the holdoff required (``spacing``)    trigger_fast: starts at 168 and 42032
 SWEEPS_DONE                     100 sweeps required (``sweeps``)            trigger_fast: from 1 to 4
 records of fast triggers        a record per trigger required (``count``)   trigger_fast: 15 records from 28 triggers
-free-running start of B        no wait for it (``free_wait``)              review_follower_interval: B has 4 starts, 5 intended
+free-running start of B         no wait for it (``free_wait``)              review_follower_interval: B has 4 starts, 5 intended
 mode switch after a FIRE write  switch a cycle early (``fire_early``)       review_fire_switch: cycle 0, TRIGGER_IGNORED 0, 1 expected
 mode switch after a FIRE write  switch a cycle late (``fire_late``)         review_fire_switch: cycle 4, follower B took a start
 trigger counters readable       capture without the trigger registers       every trigger test: bus error
@@ -1021,6 +1021,10 @@ trigger_fast       channel B record 0 starts at 168, no start predicted
 The bad inputs from the access at the end of a reset onward were planted in
 copies of the tree at commit e7ea88d, in the RTL or, where the table says so,
 in the testbench, and each copy ran only the tests named.
+
+==============================  =======================================================  ====================================
+Check                           Bad input                                                Result
+==============================  =======================================================  ====================================
 engine chunk header check       chunk completion taken from its start (RTL edited)       smoke and store_slow_host stop at
                                                                                          chunk 0, swept one cycle after start
 loop clamp check                upper ν bias with the limit added instead of subtracted  39 of 40 front bench runs stop on
@@ -1038,9 +1042,8 @@ engine record time, mask        frozen header word 7 taken from the UI count    
                                 (RTL edited, commit 3f34b58)
 staging word read-back          lower limit written from bits 15:9 (RTL edited, commit   fails, word 1 reads 552a194c
                                 ca82ca8)
-mask sets bench                 stale entries not handed over, the commit marking the    fail on 34,175, 81,480 and 917
-                                current set, staging valid bits kept at reset (three     of 199,996 reads
-                                faults planted by ``run.sh``)
+mask sets bench                 nine faults planted by ``run.sh`` (section Engine        each caught at commit 6e25b98
+                                record time)
 ==============================  =======================================================  ====================================
 
 The meeting tests were given their bad inputs with ``+meet_fault=KIND`` at
@@ -1159,11 +1162,137 @@ UI, every UI failing, stored and not-stored UIs adding up, the upper counts
 against the samples, and three markers ahead of the stored UIs. It then
 releases the exposure and expects MASK_STATUS to show the clear.
 
-``mask_sets_tb.sv``, run by the same script, drives ``mask_sets`` alone for
-200,000 cycles of random staging writes, commits, set switches and reads on a
-few entries, with an engine reset every 50,000 cycles, and compares every read
-with three plain arrays that copy the staging set at a commit and the pending
-set at a switch.
+Mask sets
+~~~~~~~~~
+
+``mask_sets_tb.sv``, run by the same script, drives ``mask_sets`` alone through
+its host, commit, switch and record ports and compares every host read and
+every record read with three plain arrays. A commit copies the staging array
+into the pending one, a switch copies the pending array into the current one,
+and a reset sets all three to the reset word {0, 127, 0, 127}. A host write
+takes effect at its done, and a host read must return the staging word in the
+cycle of its done. A record read must return the current word three cycles
+after the read, as it was in the cycle of the read, so a switch in that same
+cycle is not yet seen.
+
+The bench keeps to the port rules of the sets. A host request comes at the
+earliest in the cycle after the previous done, and the entry, data and write
+flag are random in every other cycle. A commit is given only while ``busy`` is
+low and no host access is open, and never with a switch. A switch is given
+only while a committed set is pending, also in mid-copy and during a host
+access. Three of four host accesses and record reads address entries 0 to 7,
+so that entries are rewritten around every commit and switch. Record reads
+come in bursts of one to four with an idle cycle between bursts, and a burst of
+four starts every 100 to 400 cycles as at a record start. The rates of
+accesses, commits, switches and reads change every 4,096 cycles.
+
+A reset of one to four cycles is due 1,000 to 6,000 cycles after the previous
+one and is given at the first cycle of its kind from then on: in a copy, in a
+host access, or in any cycle. A fourth kind is due 0 to 40 cycles after the
+previous reset ends and is given in its clear. A reset whose cycle does not
+come within 3,000 cycles is given anyway. In the first cycle after a reset a
+host request and a burst of record reads each follow in half the cases.
+
+=================  ==========================================================
+Check              Fails when
+=================  ==========================================================
+host read          ``stage_limits`` in the done cycle differs from the model
+record read        ``record_limits`` three cycles after the read differs from
+                   the model
+host done          a done comes without an open access, or none within 1,000
+                   cycles of the request
+busy               ``busy`` is high for more than 200 cycles in a row
+four-state         ``host_done`` or ``busy`` is unknown (Icarus only)
+events             any count of the table below is short
+=================  ==========================================================
+
+A run of 400,000 cycles needs at least the counts below.
+
+===================================================  =======
+Event                                                Minimum
+===================================================  =======
+host reads, host writes                              5,000
+commits, switches                                    500
+record reads while busy, during a host access        10,000
+record reads in the cycle after a switch             100
+switches while busy, during a host access            300
+switches in the cycle of a record read, no +apart    50
+resets while copying, during a host access           20
+resets while clearing                                10
+host requests, read bursts in the first cycle after  20
+a reset
+===================================================  =======
+
+With ``+apart`` no switch is given in the cycle of a record read, as in the
+engine, where ``switch_set`` comes in TAKE and the limits are read from START
+on, and the bench then fails if any such switch occurs. ``+seed=N`` and
+``+cycles=N`` set the seed and the length, and ``+trace_from=N +trace_to=N``
+print the ports in every cycle of that range. The script runs the bench three
+times on the design, in Verilator without and with ``+apart`` and in Icarus
+Verilog with ``+apart``. The figures below are from
+``tests/unit/engine/run.sh`` at commit 6e25b98 (seed 1).
+
+========================================  =============  =============  =============
+Count                                     full           ``+apart``     four-state
+========================================  =============  =============  =============
+host reads / writes                       15,491/15,462  15,491/15,462  18,692/18,963
+longest host wait (cycles)                153            153            148
+commits / switches                        1,852/1,693    1,852/1,680    2,045/1,532
+switches while busy                       1,520          1,495          1,409
+switches in the cycle of a record read    539            0              0
+record reads compared                     103,817        103,817        100,127
+record reads while busy                   55,565         55,565         49,832
+record reads in the cycle after a switch  508            317            234
+resets (while copying / clearing)         167 (76/48)    167 (76/48)    146 (63/39)
+resets during a host access               136            136            113
+longest busy (cycles)                     150            150            146
+result                                    FAIL           PASS           PASS
+========================================  =============  =============  =============
+
+The full run fails (known miss, README known issue 24) because a record read in
+the cycle of ``switch_set`` returns the set after the switch. 204 of the 539
+such reads differ, the others read equal words in both sets, and every
+difference of the run is of this kind. The first is at cycle 1,077 (the bench's
+cycle n ends at the clock edge at 10n + 15 ns): entry 5 was written 0x3104C08
+in a request of cycle 1,039, COMMIT came in cycle 1,058, and in cycle 1,077,
+during the copy, ``switch_set`` and a record read of entry 5 came together.
+``record_limits`` in cycle 1,080 read 0x3104C08, while the set before the
+switch holds 0x6E6B077. The engine never reads in the cycle of a switch, so the
+image is not affected, but the sets do not meet their port rule. A copy of the
+bench whose model lets such a read see the new set passed the full run (build
+folder only, not committed).
+
+The faults below are planted by the script with ``sed`` in copies of
+``mask_sets.sv`` and run with ``+apart``. A run that an assertion of the RTL
+stops counts as caught only when the bench has already reported a finding.
+
+=================================================  ===========  ====================================
+Fault                                              Check        Result at commit 6e25b98
+=================================================  ===========  ====================================
+read-through only above the copy pointer           record read  252 errors, the first at cycle
+(``> sweep``)                                                   13,415
+copy written at the address of the next read       record read  78,690 errors from cycle 198
+(``copy_read`` for ``copy_at``)
+clear ended after 32 words                         host read    11,551 errors, staging entry 34 reads
+                                                                0 at cycle 245
+empty sets not read as the reset word              record read  5,312 errors from cycle 5
+a second done when a host read is issued           host done    done without an access at cycle 76,
+                                                                then the RTL's assertion stops the
+                                                                run
+copy never ended (``sweep == 127``)                busy         busy above 200 cycles at cycle 384,
+                                                                no done for the request of cycle
+                                                                188, then the assertion stops
+request ignored while clearing                     host done    118 errors, the first a request of
+                                                                cycle 2 without done
+``host_done`` left out of the reset (Icarus)       four-state   ``host_done`` unknown in cycle 2,
+                                                                41 errors
+``clearing`` left out of the reset (Icarus)        four-state   ``busy`` unknown from cycle 2
+=================================================  ===========  ====================================
+
+The event minimums were seen to fail on a run of 40,000 cycles
+(``+cycles=40000 +apart``), which is short of 14 of the counts, and the
+``+apart`` guard on a copy of the bench that switched in read cycles under
+``+apart``.
 
 Loop tracker against release 1.0
 --------------------------------

@@ -253,17 +253,6 @@ module mask_sets_tb;
           fail(n, "busy unknown");
         end
 
-        // model, a read sees the set ahead of a switch in its own cycle
-        if (record_read) begin
-          read_due[(n + 3) % 4] = 1'b1;
-          read_entry[(n + 3) % 4] = record_entry;
-          read_expected[(n + 3) % 4] = current_set[record_entry];
-          read_switch[(n + 3) % 4] = switch_set;
-          if (busy) busy_reads++;
-          if (outstanding) host_records++;
-          if (switch_set) read_switches++;
-          if (switch_before) after_reads++;
-        end
         if (commit) begin
           for (int e = 0; e < 64; e++) pending_set[e] = staging[e];
           pending = 1'b1;
@@ -276,6 +265,18 @@ module mask_sets_tb;
           switches++;
           if (busy) busy_switches++;
           if (outstanding) host_switches++;
+        end
+
+        // model, a read sees a switch in its own cycle
+        if (record_read) begin
+          read_due[(n + 3) % 4] = 1'b1;
+          read_entry[(n + 3) % 4] = record_entry;
+          read_expected[(n + 3) % 4] = current_set[record_entry];
+          read_switch[(n + 3) % 4] = switch_set;
+          if (busy) busy_reads++;
+          if (outstanding) host_records++;
+          if (switch_set) read_switches++;
+          if (switch_before) after_reads++;
         end
         switch_before = switch_set;
       end

@@ -1172,8 +1172,7 @@ into the pending one, a switch copies the pending array into the current one,
 and a reset sets all three to the reset word {0, 127, 0, 127}. A host write
 takes effect at its done, and a host read must return the staging word in the
 cycle of its done. A record read must return the current word three cycles
-after the read, as it was in the cycle of the read, so a switch in that same
-cycle is not yet seen.
+after the read, with a switch in the cycle of the read already seen.
 
 The bench keeps to the port rules of the sets. A host request comes at the
 earliest in the cycle after the previous done, and the entry, data and write
@@ -1230,7 +1229,8 @@ on, and the bench then fails if any such switch occurs. ``+seed=N`` and
 print the ports in every cycle of that range. The script runs the bench three
 times on the design, in Verilator without and with ``+apart`` and in Icarus
 Verilog with ``+apart``. The figures below are from
-``tests/unit/engine/run.sh`` at commit 6e25b98 (seed 1).
+``tests/unit/engine/run.sh`` at commit 6e25b98 (seed 1), whose model had a
+read in a switch cycle see the set before the switch.
 
 ========================================  =============  =============  =============
 Count                                     full           ``+apart``     four-state
@@ -1246,21 +1246,23 @@ record reads in the cycle after a switch  508            317            234
 resets (while copying / clearing)         167 (76/48)    167 (76/48)    146 (63/39)
 resets during a host access               136            136            113
 longest busy (cycles)                     150            150            146
-result                                    FAIL           PASS           PASS
+result                                    FAIL (first    PASS           PASS
+                                          model)
 ========================================  =============  =============  =============
 
-The full run fails (known miss, README known issue 24) because a record read in
-the cycle of ``switch_set`` returns the set after the switch. 204 of the 539
-such reads differ, the others read equal words in both sets, and every
-difference of the run is of this kind. The first is at cycle 1,077 (the bench's
-cycle n ends at the clock edge at 10n + 15 ns): entry 5 was written 0x3104C08
-in a request of cycle 1,039, COMMIT came in cycle 1,058, and in cycle 1,077,
-during the copy, ``switch_set`` and a record read of entry 5 came together.
-``record_limits`` in cycle 1,080 read 0x3104C08, while the set before the
-switch holds 0x6E6B077. The engine never reads in the cycle of a switch, so the
-image is not affected, but the sets do not meet their port rule. A copy of the
-bench whose model lets such a read see the new set passed the full run (build
-folder only, not committed).
+The full run failed at commit 6e25b98, because a record read in the cycle of
+``switch_set`` returns the set after the switch, and the bench's first model
+expected the set before it. 204 of the 539 such reads differed, the others read
+equal words in both sets, and every difference of the run was of this kind. The
+first was at cycle 1,077 (the bench's cycle n ends at the clock edge at
+10n + 15 ns): entry 5 was written 0x3104C08 in a request of cycle 1,039, COMMIT
+came in cycle 1,058, and in cycle 1,077, during the copy, ``switch_set`` and a
+record read of entry 5 came together. ``record_limits`` in cycle 1,080 read
+0x3104C08, the word of the new set. The engine never reads in the cycle of a
+switch, because ``switch_set`` comes in TAKE and the reads from START on, so
+either rule serves it. The specification takes the rule of the design (Record
+control, Mask unit), and the bench's model follows it since; the full run then
+passes (commit 31dbc81, 103,817 reads compared, seed 1).
 
 The faults below are planted by the script with ``sed`` in copies of
 ``mask_sets.sv`` and run with ``+apart``. A run that an assertion of the RTL

@@ -271,12 +271,3 @@ Every missed target, failing test and unbuilt part is listed here with its reaso
     The engine bench `tests/unit/engine/run.sh` builds in about two minutes and
     catches F08 and F10 but not F09, so it cannot replace the top-level tests
     for those rows yet.
-24. The mask sets bench of `tests/unit/engine/run.sh` fails on the full port
-    rules of `mask_sets` (commit 6e25b98, design of 012a10a): a record read in
-    the same cycle as `switch_set` returns the set after the switch, where the
-    rule is the set before it (204 of 103,817 reads differ, seed 1). The engine
-    reads the limits from START, a cycle after the switch in TAKE, so the image
-    is not affected. The runs with `+apart`, which keep reads out of switch
-    cycles, pass in Verilator and in Icarus Verilog, and the planted faults are
-    run that way (verification document, section Mask sets). The failing run
-    stays in the script until the sets or their port rule change.

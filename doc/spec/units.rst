@@ -164,8 +164,8 @@ runs, host accesses to the staging mask and a further COMMIT wait, so the
 staging set cannot change during a copy, and from the cycle after the COMMIT
 a pending entry reads through to its staging word until the edge that ends
 its write. The generation switch at the take only flips the pointer to the
-current set, and the record reads that follow use the new pointer, so a switch
-in mid-copy finds the new current set complete. The record reads take the
+current set, and a record read in the cycle of the switch or after it uses the
+new pointer, so a switch in mid-copy finds the new current set complete. The record reads take the
 read port first, so the copy can stall for four cycles, and the wait is at
 most 70 cycles after a COMMIT and 64 after the reset. A host write to the
 staging mask takes one cycle of the write port and a read one cycle of the

@@ -14,7 +14,11 @@ review that found no fault says what shows that the case holds. The last column 
 the test or run that covers the row and its state, as run at commit 6ea495d
 (top-level testbench in CI) unless the row names another run. A row without a passing test is also listed in the known
 issues of the README. Rows M1 to M6 come from a review of the mask-test upgrade
-against the requirements and the released specification.
+against the requirements and the released specification, and rows M7 to M10
+from a review of the mask sets' move into block RAM, worked from the
+specification of commit 9d8a7ed through a take in every cycle of a copy,
+COMMITs in quick succession, resets in a copy and in a host access, and the
+landing time of the limits.
 
 .. list-table::
    :header-rows: 1
@@ -522,3 +526,51 @@ against the requirements and the released specification.
        effect, and a record is checked only when its generation is the
        exposure's (Mask test, Checked samples and Exposures).
      - Top-level test ``mask_commit_take``: passes in CI at commit c0c1a39.
+   * - M7
+     - The mask sets in distributed RAM, with a valid bit for every staging
+       entry and a stale bit for every entry of the two sets behind it, take
+       about 2,100 logic cells per channel, and with them the design needs
+       94 % of the logic cells, at which no seed of run 28 legalised or routed.
+     - serious
+     - The three sets in one EBR per channel. COMMIT copies the staging set
+       into the pending set, host accesses and a further COMMIT wait while the
+       copy runs, and a pending entry not yet copied reads through to the
+       staging set. The reset clears the staging set and marks both sets empty
+       (Record control, Mask unit). The device uses 202 EBR, within the 204
+       of the Budgets section.
+     - Top-level tests ``mask_staging_commit``, ``mask_commit_take`` and
+       ``mask_meet``: pass with the rest of the list at commit 012a10a (68
+       passed, known miss ``slip``). Mask sets bench (``tests/unit/engine/run.sh``):
+       passes with nine planted faults caught at commit 31dbc81. Run 29:
+       74,777 logic cells (89 %).
+   * - M8
+     - A COMMIT at cycle C and a record start at C + 20: the record's four
+       limit reads take the read port first, so the copy ends at C + 70, not
+       C + 66 as first written, and a staging read that meets the four reads
+       waits for them.
+     - minor
+     - The specification gives 70 cycles and the wait of a staging read
+       (Record control, Mask unit; interface row 61).
+     - Mask sets bench: longest busy 150 cycles with resets and reads in
+       the copy, at most 200 allowed (commit 31dbc81).
+   * - M9
+     - Interface row 58 said that an access in the first cycle after an engine
+       reset is answered, while the engine bridge ends a request in its first
+       cycle with a bus error (Resets, End of a reset).
+     - minor
+     - Row 58 follows the bridge's rule, and the first transfer that the
+       bridge carries out waits for the clear and reads the reset mask.
+     - Top-level test ``mask_staging_commit`` (access after the reset): passes
+       at commit 012a10a.
+   * - M10
+     - The port list of the engine back still said that the mask constants
+       hold from seven cycles after START, while the last limit reaches the
+       back's port registers nine cycles after START. A back built to the
+       port list would check the first records with the previous record's
+       limits.
+     - minor
+     - The port list says nine cycles. The back's lane constants follow their
+       inputs every cycle, and ``mask_check`` asserts that the limits hold
+       while samples are checked.
+     - The assertion in every top-level mask test and in the engine back
+       bench (``make unit-engine-back``, 208 passed at commit c2ac6b4).

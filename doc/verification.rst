@@ -1116,8 +1116,10 @@ decision bin shared with    decision lane always in a slot of its own       mask
 an eye bin (M2)             (RTL, ``+plant_decision``)                      model 1850, in records 1 to 16
 frozen bank (M1)            bank pointer not flipped at the swap (RTL,      mask_slow_reader: bin 25 inner count 0,
                             ``+plant_bank``)                                model 42
-staging set before COMMIT   staging write without the hand-over to the      mask_staging_commit: bin 0 inner count 108,
-(M3)                        sets that read through (RTL, ``+plant_stale``)  model 0, under the old mask
+staging set before COMMIT   COMMIT copied into the current set, not the     mask_staging_commit: bin 0 region 0 count
+(M3)                        pending one (RTL edited at commit c6b5002; the  215, model 0; mask_commit_take and
+                            hand-over of the earlier sets was planted with  mask_compliance fail as well
+                            ``+plant_stale``)
 unbroken prefix (M4)        storing goes on after a refused UI (RTL,        mask_all_fail: store entry 56 differs from
                             ``+plant_thin``)                                the model's, 510 entries for 492 UIs on B
 COMMIT in the take cycle    switch also in the cycle of a COMMIT (RTL,      mask_commit_take: record 21 is not the last

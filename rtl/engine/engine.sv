@@ -841,15 +841,20 @@ module engine
     end
   end
 
+  // the eye instants in phase order, as the back's lanes take them: m, m + 21
+  // and m + 42 below 22, m + 42 first from 22, m + 21 first from 43
   always_comb begin
-    logic [1:0] turn;
+    logic [5:0] m;
+    logic [5:0] step [3];
 
-    // the eye instants in phase order, as the back's lanes take them
-    turn = record_number[5:0] < 6'd22 ? 2'd0 : record_number[5:0] < 6'd43 ? 2'd1 : 2'd2;
+    m = record_number[5:0];
+    if (m < 6'd22) step = '{6'd0, 6'd21, 6'd42};
+    else if (m < 6'd43) step = '{6'd42, 6'd0, 6'd21};
+    else step = '{6'd21, 6'd42, 6'd0};
     limit_entry = decision_phase;
-    for (int p = 2; p >= 0; p--) begin
-      if (limit_reading[p]) limit_entry = record_number[5:0] + 6'(21 * ((p + 3 - int'(turn)) % 3));
-    end
+    if (limit_reading[0]) limit_entry = m + step[0];
+    else if (limit_reading[1]) limit_entry = m + step[1];
+    else if (limit_reading[2]) limit_entry = m + step[2];
   end
 
   always_ff @(posedge clk) begin

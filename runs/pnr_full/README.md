@@ -933,3 +933,50 @@ per channel, so the fix is in its structure (the mask sets' flags and read
 paths, the check's eight barrel shifts and compares, the per-record slot
 counters) and in logic that release 1.0 spends elsewhere (known issue 1). No
 placement picture is kept of this run.
+
+## Run 29: the mask sets in block RAM, 89 % of the logic cells, stopped in routing, `make release` at c2ac6b4
+
+Run 28 named the size of the mask unit as the cause. Commits 012a10a and c2ac6b4
+moved the three mask sets into one EBR per channel (copy at COMMIT, no valid or
+stale flags), dropped the asynchronous reset of counters that every record start
+clears, derived the samples total from the UI total, had the engine read the limits
+in lane order and the equalized eye hand its window flags to the check, and wrote the
+check's short compares and slot increments as logic. Synthesis gave 49,654 LUT4,
+8,586 CCU2C, 656 TRELLIS_DPR16X4, 5,789 PFUMX, 54,425 FF, 202 DP16KD and 116
+MULT18X18D. Two of the multipliers were not meant: the lane order of the limit reads,
+written as `21 * ((p + 3 - turn) % 3)`, became a multiplier and a modulo on each
+channel's mask-set read address (fixed at c15a462 with a table of steps). The pins,
+clocks and floorplan regions are those of release 1.0 (`git diff 24317f5 c2ac6b4 --
+constraints flow/floorplan.py flow/partition.py` is empty).
+
+```
+Info: 	        TRELLIS_COMB:   74777/  83640    89%
+Info: Max frequency for clock              '$glbnet$clk_engine': 73.56 MHz (FAIL at 90.00 MHz)
+Info:     iter=40 wires=1513967 overused=415 overuse=416 tmgfail=578 archfail=NA
+Info:     iter=72 wires=1568751 overused=16997 overuse=17330 tmgfail=9467 archfail=NA
+```
+
+Every seed left the static placer's legalisation this time (two of run 28's did
+not), and the wire length after refinement was 546,000 to 557,000 against 503,000 in
+run 26. Before routing clk_engine reached 73.56, 71.20, 74.08 and 71.48 MHz on seeds
+1 to 4 (88.53 MHz on seed 1 of run 26, which routed at 90.73), and cap_a of seeds 3
+and 4 110.20 and 123.73 MHz. The router brought the overused wires down to 415, 253,
+1,261 and 1,627 (iterations 40, 56, 26 and 23), and from there the timing-driven
+rip-up, with 2,000 to 9,000 nets failing timing, raised them again to 16,997, 5,823,
+19,012 and 19,841 at the 50-minute limit. No seed wrote a report, so the crossing,
+I/O cell and hard-place checks had nothing to read (`check_timing: 0 of 4 runs met
+timing, FAIL`).
+
+| | Run 26 (24317f5) | Run 28 (c0c1a39) | Run 29 (c2ac6b4) |
+|---|---|---|---|
+| logic cells | 68,314 (81.7 %) | 79,268 (94 %) | 74,777 (89 %) |
+| FF | 47,907 | 54,817 | 54,425 |
+| EBR | 196 | 200 | 202 |
+| seeds through legalisation | 4 | 2 | 4 |
+| clk_engine before routing, seed 1 | 88.53 MHz | 49.41 MHz | 73.56 MHz |
+| seeds meeting every clock | 1, 2, 4 | none | none |
+
+The cause is still the size: at 89 % of the logic cells the placement gives the
+engine's paths about 72 MHz, and the router's timing rip-up does not converge with
+thousands of failing nets. A further 5,000 to 6,000 logic cells would have to go to
+reach run 26's density. The unintended multiplier was removed before the next run.

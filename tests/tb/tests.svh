@@ -1010,80 +1010,86 @@
 `include "tests_flash.svh"
 `include "tests_mask.svh"
 
-  initial begin
-    #1;
-    case (test_name)
-      "smoke":            test_smoke();
-      "stalls":           test_stalls();
-      "store_slow_host":  test_store_slow_host();
-      "errors":           test_errors();
-      "reset_capture_a":  test_reset_capture(CH_A);
-      "reset_capture_b":  test_reset_capture(CH_B);
-      "reset_engine":     test_reset_engine();
-      "reset_ethernet":   test_reset_ethernet();
-      "reset_transport":  test_reset_transport();
-      "reset_control":    test_reset_control();
-      "reset_short":      test_reset_short();
-      "drift":            test_drift();
-      "stop_2":           test_stop(16.0, 0);
-      "stop_10":          test_stop(80.0, 1);
-      "stop_75":          test_stop(600.0, 1);
-      "stop_50us":        test_stop(50000.0, 1);
-      "slip":             test_slip();
-      "eye_rotation":     test_eye_rotation();
-      "low_rate_25":      test_low_rate(40.0, 256);
-      "low_rate_10":      test_low_rate(100.0, 512);
-      "settings_change":  test_settings_change();
-      "clock_restart":    test_clock_restart();
-      "timestamps":       test_timestamps();
-      "snapshot":         test_snapshot();
-      "flash":            test_flash();
-      "flash_update_good": test_flash_update_good();
-      "flash_update_interrupted": test_flash_update_interrupted();
-      "flash_update_corrupt": test_flash_update_corrupt();
-      "flash_golden_refused": test_flash_golden_refused();
-      "registers":        test_registers();
-      "transport_cases":  test_transport_cases();
-      "epoch_wrap":       test_epoch_wrap();
-      "stop_1":           test_stop(8.0, 0);
-      "stop_one_cycle":   test_stop_one_cycle();
-      "noise":            test_noise();
-      "saturation":       test_saturation();
-      "full_rate":        test_full_rate();
-      "trigger_event_a":  test_trigger_event(CH_A);
-      "trigger_event_b":  test_trigger_event(CH_B);
-      "trigger_software": test_trigger_software();
-      "trigger_fast":     test_trigger_fast();
-      "trigger_discard":  test_trigger_discard();
-      "trigger_holdoff_resync": test_trigger_holdoff_resync();
-      "trigger_no_buffer": test_trigger_no_buffer(0);
-      "meet_control":     test_meet_control();
-      "meet_settings":    test_meet_settings();
-      "meet_stores":      test_meet_stores();
-      "meet_triggers":    test_meet_triggers();
-      "meet_resync":      test_meet_resync();
-      "meet_stop_write":  test_meet_stop_write();
-      "meet_release":     test_meet_release();
-      "meet_sync_start":  test_meet_sync_start();
-      "review_late_limit": test_review_late_limit();
-      "review_follower_interval": test_review_follower_interval();
-      "review_reset_pulse": test_review_reset_pulse();
-      "review_skip_saturation": test_trigger_no_buffer(1);
-      "review_fire_switch": test_review_fire_switch();
-      "mask_compliance":  test_mask_compliance();
-      "mask_slow_reader": test_mask_slow_reader();
-      "mask_decision_bin": test_mask_decision_bin();
-      "mask_staging_commit": test_mask_staging_commit();
-      "mask_all_fail":    test_mask_all_fail();
-      "mask_commit_take": test_mask_commit_take();
-      "mask_disabled":    test_mask_disabled();
-      "mask_saturation":  test_mask_saturation();
-      "mask_clock_stop":  test_mask_clock_stop();
-      "mask_rate":        test_mask_rate();
-      "mask_meet":        test_mask_meet();
-      default: begin
-        bench.check(0, $sformatf("unknown test %s", test_name));
-        finish();
-      end
-    endcase
+  // each test starts from its own initial block, so that Verilator writes one coroutine
+  // per test. Called from one case statement, every test was inlined into a single
+  // coroutine of about 15 MB of C++, which output splitting cannot divide.
+  bit test_found = 0;
+
+  function automatic bit chosen(string name);
+    if (name == test_name) test_found = 1;
+    return name == test_name;
+  endfunction
+
+  initial #1 if (chosen("smoke"))                    test_smoke();
+  initial #1 if (chosen("stalls"))                   test_stalls();
+  initial #1 if (chosen("store_slow_host"))          test_store_slow_host();
+  initial #1 if (chosen("errors"))                   test_errors();
+  initial #1 if (chosen("reset_capture_a"))          test_reset_capture(CH_A);
+  initial #1 if (chosen("reset_capture_b"))          test_reset_capture(CH_B);
+  initial #1 if (chosen("reset_engine"))             test_reset_engine();
+  initial #1 if (chosen("reset_ethernet"))           test_reset_ethernet();
+  initial #1 if (chosen("reset_transport"))          test_reset_transport();
+  initial #1 if (chosen("reset_control"))            test_reset_control();
+  initial #1 if (chosen("reset_short"))              test_reset_short();
+  initial #1 if (chosen("drift"))                    test_drift();
+  initial #1 if (chosen("stop_2"))                   test_stop(16.0, 0);
+  initial #1 if (chosen("stop_10"))                  test_stop(80.0, 1);
+  initial #1 if (chosen("stop_75"))                  test_stop(600.0, 1);
+  initial #1 if (chosen("stop_50us"))                test_stop(50000.0, 1);
+  initial #1 if (chosen("slip"))                     test_slip();
+  initial #1 if (chosen("eye_rotation"))             test_eye_rotation();
+  initial #1 if (chosen("low_rate_25"))              test_low_rate(40.0, 256);
+  initial #1 if (chosen("low_rate_10"))              test_low_rate(100.0, 512);
+  initial #1 if (chosen("settings_change"))          test_settings_change();
+  initial #1 if (chosen("clock_restart"))            test_clock_restart();
+  initial #1 if (chosen("timestamps"))               test_timestamps();
+  initial #1 if (chosen("snapshot"))                 test_snapshot();
+  initial #1 if (chosen("flash"))                    test_flash();
+  initial #1 if (chosen("flash_update_good"))        test_flash_update_good();
+  initial #1 if (chosen("flash_update_interrupted")) test_flash_update_interrupted();
+  initial #1 if (chosen("flash_update_corrupt"))     test_flash_update_corrupt();
+  initial #1 if (chosen("flash_golden_refused"))     test_flash_golden_refused();
+  initial #1 if (chosen("registers"))                test_registers();
+  initial #1 if (chosen("transport_cases"))          test_transport_cases();
+  initial #1 if (chosen("epoch_wrap"))               test_epoch_wrap();
+  initial #1 if (chosen("stop_1"))                   test_stop(8.0, 0);
+  initial #1 if (chosen("stop_one_cycle"))           test_stop_one_cycle();
+  initial #1 if (chosen("noise"))                    test_noise();
+  initial #1 if (chosen("saturation"))               test_saturation();
+  initial #1 if (chosen("full_rate"))                test_full_rate();
+  initial #1 if (chosen("trigger_event_a"))          test_trigger_event(CH_A);
+  initial #1 if (chosen("trigger_event_b"))          test_trigger_event(CH_B);
+  initial #1 if (chosen("trigger_software"))         test_trigger_software();
+  initial #1 if (chosen("trigger_fast"))             test_trigger_fast();
+  initial #1 if (chosen("trigger_discard"))          test_trigger_discard();
+  initial #1 if (chosen("trigger_holdoff_resync"))   test_trigger_holdoff_resync();
+  initial #1 if (chosen("trigger_no_buffer"))        test_trigger_no_buffer(0);
+  initial #1 if (chosen("meet_control"))             test_meet_control();
+  initial #1 if (chosen("meet_settings"))            test_meet_settings();
+  initial #1 if (chosen("meet_stores"))              test_meet_stores();
+  initial #1 if (chosen("meet_triggers"))            test_meet_triggers();
+  initial #1 if (chosen("meet_resync"))              test_meet_resync();
+  initial #1 if (chosen("meet_stop_write"))          test_meet_stop_write();
+  initial #1 if (chosen("meet_release"))             test_meet_release();
+  initial #1 if (chosen("meet_sync_start"))          test_meet_sync_start();
+  initial #1 if (chosen("review_late_limit"))        test_review_late_limit();
+  initial #1 if (chosen("review_follower_interval")) test_review_follower_interval();
+  initial #1 if (chosen("review_reset_pulse"))       test_review_reset_pulse();
+  initial #1 if (chosen("review_skip_saturation"))   test_trigger_no_buffer(1);
+  initial #1 if (chosen("review_fire_switch"))       test_review_fire_switch();
+  initial #1 if (chosen("mask_compliance"))          test_mask_compliance();
+  initial #1 if (chosen("mask_slow_reader"))         test_mask_slow_reader();
+  initial #1 if (chosen("mask_decision_bin"))        test_mask_decision_bin();
+  initial #1 if (chosen("mask_staging_commit"))      test_mask_staging_commit();
+  initial #1 if (chosen("mask_all_fail"))            test_mask_all_fail();
+  initial #1 if (chosen("mask_commit_take"))         test_mask_commit_take();
+  initial #1 if (chosen("mask_disabled"))            test_mask_disabled();
+  initial #1 if (chosen("mask_saturation"))          test_mask_saturation();
+  initial #1 if (chosen("mask_clock_stop"))          test_mask_clock_stop();
+  initial #1 if (chosen("mask_rate"))                test_mask_rate();
+  initial #1 if (chosen("mask_meet"))                test_mask_meet();
+
+  initial #2 if (!test_found) begin
+    bench.check(0, $sformatf("unknown test %s", test_name));
+    finish();
   end

@@ -38,7 +38,7 @@ DEFINES += +define+SDA_NO_MODEL
 MODEL_LIB :=
 endif
 
-VERILATOR_FLAGS := --binary --timing -O2 -j $(JOBS) --x-assign unique --x-initial unique \
+VERILATOR_FLAGS := --timing -O2 -j $(JOBS) --x-assign unique --x-initial unique \
 	--timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY --top-module tb \
 	-CFLAGS -O2 -LDFLAGS -lstdc++
 
@@ -64,11 +64,18 @@ $(O)/%/switches: FORCE
 	@cmp -s $@.new $@ || mv $@.new $@
 	@rm -f $@.new
 
+# a C++ file this large holds one huge function, which a single compiler process builds
+# for many minutes while the rest of the build waits, so the build stops before compiling.
+CPP_LIMIT_MB := 5
+
 define verilate
-	cd $(ROOT) && $(VERILATOR) $(VERILATOR_FLAGS) $(2) --Mdir $(dir $@) -o Vtb \
+	cd $(ROOT) && $(VERILATOR) --cc --exe --main $(VERILATOR_FLAGS) $(2) --Mdir $(dir $@) -o Vtb \
 		+define+TB_INTERVAL_MIN=$(1) $(filter-out +define+TB_INTERVAL_MIN=%,$(DEFINES)) \
 		$(filter %_pkg.sv,$(UNLISTED)) -f flow/rtl_files.f -f flow/sim_files.f $(filter-out %_pkg.sv,$(UNLISTED)) \
 		$(EXTRA_SOURCES) $(addprefix tests/tb/,$(TB_SOURCES)) +incdir+tests/tb $(MODEL_LIB)
+	@large=$$(find $(dir $@) -name '*.cpp' -size +$(CPP_LIMIT_MB)M); \
+	if [ -n "$$large" ]; then echo "tb: C++ files above $(CPP_LIMIT_MB) MB: $$(ls -s --block-size=M $$large)"; exit 1; fi
+	$(MAKE) -C $(dir $@) -f Vtb.mk -j $(JOBS) Vtb
 endef
 
 $(O)/ci/Vtb: $(DEPENDS) $(O)/ci/switches
@@ -94,7 +101,7 @@ $(O)/gate/gate.v: $(NETLIST_JSON)
 	$(YOSYS) -q -p "read_json $(NETLIST_JSON); write_verilog -noattr $@"
 
 $(O)/gate/Vtb: $(O)/gate/gate.v $(addprefix $(HERE)/,$(TB_SOURCES) $(TB_INCLUDES)) $(MODEL_LIB) $(O)/dp16kd/dp16kd.log
-	cd $(ROOT) && $(VERILATOR) $(VERILATOR_FLAGS) --Mdir $(dir $@) -o Vtb +define+TB_GATE \
+	cd $(ROOT) && $(VERILATOR) --binary $(VERILATOR_FLAGS) --Mdir $(dir $@) -o Vtb +define+TB_GATE \
 		$(filter-out +define+TB_INTERVAL_MIN=% +define+TB_ENGINE_PROBES,$(DEFINES)) -Wno-MULTIDRIVEN \
 		rtl/pkg/sda_regs_pkg.sv +incdir+$(CELLS) $(CELL_MODELS) $(CELLS)/../simcells.v -f flow/sim_files.f $(O)/gate/gate.v \
 		$(addprefix tests/tb/,$(TB_SOURCES)) +incdir+tests/tb $(MODEL_LIB)

@@ -109,10 +109,12 @@ def main():
         for name, _, reason, _ in results:
             print(f"FAIL {name}: {reason}")
     else:
+        # the longest wall limits start first, so that no long test is left running alone at the end
+        order = sorted(tests, key=lambda test: -test[2])
         with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
             futures = [pool.submit(run_one, binary, logs, name, limit_us, wall_s, extra + args.plusarg,
                                    args.variant == "coverage")
-                       for name, limit_us, wall_s, extra in tests]
+                       for name, limit_us, wall_s, extra in order]
             for future in concurrent.futures.as_completed(futures):
                 name, ok, reason, elapsed = future.result()
                 print(f"{'PASS' if ok else 'FAIL'} {name} ({elapsed:.0f} s){'' if ok else ': ' + reason}", flush=True)

@@ -5,6 +5,7 @@ import argparse
 import concurrent.futures
 import csv
 import difflib
+import os
 import pathlib
 import random
 import re
@@ -23,6 +24,9 @@ FIELDS = ["id", "file", "line", "operator", "original", "planted", "before", "af
 MATCH_RATIO = 0.75
 
 CHECK_TIMEOUT = 1800
+
+# the copies compile through the compiler cache of the tree
+os.environ.setdefault("CCACHE_DIR", str(ROOT / "build/ccache"))
 
 YOSYS_CELLS = subprocess.run(["yosys-config", "--datdir"], capture_output=True, text=True).stdout.strip() + \
     "/ecp5/cells_bb.v"

@@ -7,6 +7,11 @@ IVERILOG ?= iverilog
 PYTHON ?= python3
 JOBS ?= $(shell nproc)
 
+# where ccache is installed, a copy of the tree with a planted fault recompiles only the
+# files that its fault changed
+CCACHE := $(shell command -v ccache 2> /dev/null)
+export CCACHE_DIR ?= $(ROOT)/build/ccache
+
 # the CI build overrides the holdoff so that short records can run back to back
 INTERVAL_MIN ?= 64
 IMAGE_INTERVAL_MIN := 5000
@@ -75,7 +80,7 @@ define verilate
 		$(EXTRA_SOURCES) $(addprefix tests/tb/,$(TB_SOURCES)) +incdir+tests/tb $(MODEL_LIB)
 	@large=$$(find $(dir $@) -name '*.cpp' -size +$(CPP_LIMIT_MB)M); \
 	if [ -n "$$large" ]; then echo "tb: C++ files above $(CPP_LIMIT_MB) MB: $$(ls -s --block-size=M $$large)"; exit 1; fi
-	$(MAKE) -C $(dir $@) -f Vtb.mk -j $(JOBS) Vtb
+	$(MAKE) -C $(dir $@) -f Vtb.mk -j $(JOBS) OBJCACHE=$(CCACHE) Vtb
 endef
 
 $(O)/ci/Vtb: $(DEPENDS) $(O)/ci/switches

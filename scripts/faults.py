@@ -395,15 +395,8 @@ def run(args):
     clean = WORK / "clean"
     targets = sorted({target for row in rows for target in row["checks"].split()})
     copy_tree(clean)
-    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        outcomes = list(pool.map(lambda target: run_checks(clean, target, WORK / f"clean.{target}.log"), targets))
-    baseline = {}
-    for outcome in outcomes:
-        for target, (result, seconds) in outcome.items():
-            baseline[target] = result == 0
-            print(f"faults: baseline {target}: {'passes' if result == 0 else 'FAILS'} ({seconds:.0f} s)")
 
-    def judge(row):
+    def judge(row, baselines):
         copy = WORK / row["id"]
         copy_tree(copy)
         where, problem = plant(copy, row)
@@ -413,20 +406,29 @@ def run(args):
         log.write_text(f"{row['id']} {row['operator']} at {where}\n")
         if ".sv:" in where and not builds(copy, log):
             return False, f"{row['id']} DOES NOT BUILD at {where}, see {log.with_suffix('.slang.log')}"
-        usable = [target for target in row["checks"].split() if baseline[target]]
+        results = run_checks(copy, row["checks"], log)
+        usable = [target for target in row["checks"].split() if baselines[target].result()[target][0] == 0]
         if not usable:
             return False, f"{row['id']} UNDECIDED: no check of {row['checks']} passes on the unchanged tree"
-        results = run_checks(copy, " ".join(usable), log)
-        failing = [f"{target} ({result})" for target, (result, _) in results.items() if result != 0]
-        seconds = sum(value[1] for value in results.values())
+        failing = [f"{target} ({results[target][0]})" for target in usable if results[target][0] != 0]
+        seconds = sum(results[target][1] for target in usable)
         if not args.keep:
             shutil.rmtree(copy)
         if failing:
             return True, f"{row['id']} caught by {', '.join(failing)} at {where} ({seconds:.0f} s)"
         return False, f"{row['id']} MISSED at {where}: {', '.join(usable)} still pass ({seconds:.0f} s)"
 
+    # The rows run beside the checks of the unchanged copy and are judged once those end.
+    # Every baseline is submitted ahead of the rows, so a row never waits for a check that
+    # has not started.
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        verdicts = list(pool.map(judge, rows))
+        baselines = {target: pool.submit(run_checks, clean, target, WORK / f"clean.{target}.log")
+                     for target in targets}
+        judged = [pool.submit(judge, row, baselines) for row in rows]
+        for target, future in baselines.items():
+            result, seconds = future.result()[target]
+            print(f"faults: baseline {target}: {'passes' if result == 0 else 'FAILS'} ({seconds:.0f} s)", flush=True)
+        verdicts = [future.result() for future in judged]
     for ok, message in verdicts:
         print(f"faults: {message}")
     caught = sum(ok for ok, _ in verdicts)
@@ -446,7 +448,7 @@ def main():
     running.add_argument("--only", nargs="*")
     running.add_argument("--keep", action="store_true", help="keep the copies")
     running.add_argument("--scratch", action="store_true", help="allow a table that is not committed")
-    running.add_argument("--jobs", type=int, default=4, help="copies checked at the same time")
+    running.add_argument("--jobs", type=int, default=8, help="checks of copies run at the same time")
     args = parser.parse_args()
     return draw(args) if args.command == "draw" else run(args)
 

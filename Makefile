@@ -29,9 +29,9 @@ help:
 
 CI_STAGES := regmap-check pinplan-check lint model-test tb synth pack flow-selftest faults
 
-# synthesis starts with the first stage and is waited for in its turn
+# synthesis and the report self-test start with the first stage and are waited for in their turn
 ci:
-	CI_EARLY=synth flow/ci.sh $(CI_STAGES)
+	CI_EARLY="synth flow-selftest" flow/ci.sh $(CI_STAGES)
 
 # generated sources
 

@@ -631,9 +631,20 @@ runs the row's targets. The line is found again by its text, nearest to its old 
 number. Failing that, the most similar line of the same file and then of the other files
 of its pool is taken when the similarity of the line and its neighbours reaches 0.75, and
 the operator is applied to that line as it now reads, so a renamed or moved line keeps
-its fault. Every target is first run on an unchanged copy, and a target that fails there
+its fault. Every target is also run on an unchanged copy, and a target that fails there
 cannot count as catching a fault. A fault is caught when at least one of its targets
-fails. The run fails when a fault is missed, cannot be planted or cannot be judged.
+fails. The run fails when a fault is missed, cannot be planted or cannot be judged. The
+rows run beside the checks of the unchanged copy, eight checks at a time (``--jobs``),
+and each row is judged once the checks of its targets on the unchanged copy have ended.
+The judgement was seen on a scratch table (``--scratch``, commit 39d8bc9) whose rows
+reuse faults F04 and F07 with other targets. ``regmap-check`` alone gave MISSED, a make
+target that does not exist gave UNDECIDED, and beside ``pinplan-check`` the missing
+target was left out of the verdict, which named ``pinplan-check`` only.
+
+The copies compile the top-level testbench through the compiler cache of the tree
+(``build/ccache``) where ccache is installed. In CI the ``tb`` stage has filled it, so
+the unchanged copy compiles nothing and a copy with a fault in the mask unit recompiles
+one of the 25 files.
 
 Before its targets run, an RTL fault is elaborated with ``read_slang``, and one that
 does not elaborate is reported as not building. A row leaves the set of faults that are
@@ -646,10 +657,11 @@ only ``active`` rows are run.
 Continuous integration
 ----------------------
 
-``.ci/run`` installs what the flow needs and runs ``make ci``. The stages are
-``regmap-check``, ``pinplan-check``, ``lint``, ``model-test``, ``tb``, ``synth``,
-``pack``, ``flow-selftest`` and ``faults``. Synthesis needs nothing from the stages
-before it, so it starts with the first stage and runs beside them. Every stage runs even
-after a failure, its time is printed, and the last line sums the stages and the
-``N passed, N failed`` lines that the tools print themselves. A stage whose tool reports a failure fails even if it
-exits with zero. The log of each stage is kept in ``build/ci/``.
+``.ci/run`` installs what the flow needs, and ccache where it can, and runs ``make ci``.
+The stages are ``regmap-check``, ``pinplan-check``, ``lint``, ``model-test``, ``tb``,
+``synth``, ``pack``, ``flow-selftest`` and ``faults``. Synthesis and ``flow-selftest``
+need nothing from the stages before them, so they start with the first stage and run
+beside them. Every stage runs even after a failure, its time is printed, and the last
+line sums the stages and the ``N passed, N failed`` lines that the tools print
+themselves. A stage whose tool reports a failure fails even if it exits with zero. The
+log of each stage is kept in ``build/ci/``.

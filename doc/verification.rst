@@ -57,8 +57,13 @@ File (``tests/tb/``)        Contents
 
 The host model and the scoreboard are classes, because Verilator inlines a task
 at every call site and the frame code would otherwise be copied into every
-test. The record log is served by one process of the top level, which is also
-the only place that reads the ADC sample history.
+test. For the same reason each test starts from an initial block of its own,
+which runs it when ``+test`` names it. Verilator writes one coroutine for each
+initial block, and a coroutine is never split across C++ files. Started from
+one case statement, all tests made a single function of 15 MB that one compiler
+process took about 25 minutes to build. The record log is served by one process
+of the top level, which is also the only place that reads the ADC sample
+history.
 
 The testbench reaches into the device at the places below. A change of these
 names breaks the build of the testbench, not its results.
@@ -346,6 +351,15 @@ tests/tb/known_misses.txt``, which CI uses, a listed test that fails is
 reported on a line of its own, counted neither as passed nor as failed, and
 does not fail the run. ``make -C tests/tb`` has the targets ``build``,
 ``coverage``, ``full``, ``gate`` and ``fourstate``.
+
+The tests with the longest wall limits are started first, so that no long test
+is left to run alone at the end of the list. The ``build``, ``coverage`` and
+``full`` targets verilate first and compile afterwards. A generated C++ file
+above 5 MB stops the build before the compiler starts, because such a file
+holds one huge function that a single compiler process builds for many
+minutes. Where ccache is installed, the testbench compiles through it into
+``build/ccache`` (``CCACHE_DIR``), which the copies of the planted faults share,
+so a copy recompiles only the files that its fault changes.
 
 The CI build sets the ``sda_top`` parameter ``RECORD_INTERVAL_MIN`` to 64
 blocks. Most tests use records of 64 blocks (512 samples) every 5,000 blocks,
@@ -906,6 +920,9 @@ chunk exposures                 chunk header whose first record was overwritten 
 timestamp flag                  log entry without flag 9                                 timestamps failed on the design
 engine chunk group check        group entry written one place on (RTL edited by hand)    smoke fails at the first sweep
 runner                          a testbench that does not build, a wall limit of 1 s     every test fails, the run exits 1
+unknown test name               ``+test=nosuch``                                         fails at 2 ns, unknown test nosuch
+C++ file size of the build      the dispatch of commit 012a10a, all tests in one case    build stops after verilation, one
+                                statement                                                file of 15 MB
 coverage report                 no coverage data, coverage below the target              exits non-zero
 four-state run                  ``+check_from_us=1``, before the PLLs lock               fails on 504 unknown samples
 access at the end of a reset    capture A bridge's target side on ``rst_cap_a``, not     reset_capture_a fails, the access

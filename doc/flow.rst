@@ -643,8 +643,8 @@ target was left out of the verdict, which named ``pinplan-check`` only.
 
 The copies compile the top-level testbench through the compiler cache of the tree
 (``build/ccache``) where ccache is installed. In CI the ``tb`` stage has filled it, so
-the unchanged copy compiles nothing and a copy with a fault in the mask unit recompiles
-one of the 25 files.
+the unchanged copy compiles nothing and a copy recompiles only the files that its fault
+changes (one of 25 with F09 planted).
 
 Before its targets run, an RTL fault is elaborated with ``read_slang``, and one that
 does not elaborate is reported as not building. A row leaves the set of faults that are

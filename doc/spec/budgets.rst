@@ -74,7 +74,7 @@ the loop (A or A1, B, C or D, D and the K1 product for τ(b)), 24 in the
 resampler (eight lanes of three taps, because the fourth follows from the sum
 of 1024) and 24 in the FFE (eight lanes of three taps), 57 in all. The device
 has 156 MULT18X18D, 78 in each half, so each channel fits in its own half.
-Hierarchical synthesis at commit 0454faa maps exactly these products to
+Hierarchical synthesis at commit c15a462 maps exactly these products to
 MULT18X18D, 114 in the whole design.
 
 Logic
@@ -82,7 +82,7 @@ Logic
 
 The figures below are from a hierarchical synthesis of the whole design with the
 options of the real flow (``make area``, ``read_slang --keep-hierarchy`` and
-``synth_ecp5 -noflatten`` with wide LUTs) at commit 0454faa. A LUT is a LUT4 or
+``synth_ecp5 -noflatten`` with wide LUTs) at commit c15a462, with the mask unit. A LUT is a LUT4 or
 one half of a CCU2C or TRELLIS_DPR16X4 cell. PFUMX and L6MUX21 cells join the
 outputs of LUTs inside a slice, and are counted in the wide mux column and never
 as LUTs. The I/O, clock and configuration cells (DELAYG, IDDRX2F, IDDRX1F,
@@ -98,35 +98,53 @@ differ, the entry gives channel A and channel B in that order.
 ===============================================  ===============  =============  ======  ===  ====  ===========  ======
 Unit (one copy)                                  LUT              Wide mux       FF      EBR  MULT  Requirement  Copies
 ===============================================  ===============  =============  ======  ===  ====  ===========  ======
-capture                                          2,794            487            1,727   0    0     1,800        2
-buffer owner and record buffers                  753              219            417     24   0     700          2
-engine front                                     8,143 / 7,954    1,211 / 1,058  4,057   2    9     8,000        2
-engine back (resampler, FFE, DFE, eyes)          13,894 / 13,794  3,207 / 3,105  10,194  54   48    11,500       2
-engine record control and timestamps             4,239 / 4,318    210 / 287      3,455   15   0                  2
-host (MAC, IPv4, UDP, transport)                 4,689            682            3,505   5    0     4,500        1
-control                                          2,205            482            1,595   1    0                  1
-other (clocks, resets, time-base compare, glue)  216              44             258     0    0                  1
-whole design                                     66,546           11,698         45,058  196  114   48,500
+capture                                          2,913            280            1,962   0    0     1,800        2
+buffer owner and record buffers                  692              90             618     24   0     700          2
+engine front                                     7,630 / 7,636    854 / 864      4,053   2    9     8,000        2
+engine back (resampler, FFE, DFE, eyes)          17,443 / 17,385  4,163 / 4,127  13,651  56   48    11,500       2
+engine record control and timestamps             5,754 / 5,810    357 / 376      5,059   16   0                  2
+host (MAC, IPv4, UDP, transport)                 4,389            525            3,524   5    0     4,500        1
+control                                          2,388            645            1,616   1    0                  1
+other (clocks, resets, time-base compare, glue)  216              44             277     0    0                  1
+whole design                                     75,861           12,695         56,103  202  114   48,500
 ===============================================  ===============  =============  ======  ===  ====  ===========  ======
+
+Release 1.0 (commit 24317f5) gives 70,221 LUTs, 12,249 wide muxes, 49,401 FF and
+196 EBR in the same synthesis. The mask unit adds to the engine back its check,
+counts and store, and to the record control its sets, exposures and registers.
+Its modules take, per channel:
+
+===============  =====  ========  ===  ===
+Module           LUT    Wide mux  FF   EBR
+===============  =====  ========  ===  ===
+``mask_check``   1,302  216       883  0
+``mask_counts``  323    24        267  1
+``mask_store``   502    63        346  1
+``mask_sets``    115    13        102  1
+===============  =====  ========  ===  ===
+
+The exposure control, header and registers of the mask add about 1,250 LUTs to
+the record control of each channel (5,754 against 4,388 in release 1.0, less the
+sets).
 
 The requirement column is the requirements' estimate for the matching units,
 halved where it covers both copies, and the host row carries the whole estimate
 for Ethernet, register bus, framing and configuration. The engine back holds
 the eight resampler lanes (512 LUTs each), the instant scheduler, the equalizer and both eyes
-with their sweep and readout store. The record control holds the timestamp
+with their sweep and readout store, and the mask check, counts and store. The record control holds the timestamp
 store, the record log, the settings and the engine's registers, which the
 estimate places with the eyes and the register bus.
 
 The two channels have the same RTL apart from the register bases of the engine,
-yet synthesis maps some identical modules differently in the two copies. The
-edge finder takes 1,296 LUT4 in channel A and 1,109 in channel B, and the back
-scheduler 1,119 and 972. A difference of this size between the copies is
-therefore not a design difference.
+yet synthesis maps some identical modules differently in the two copies (the
+back scheduler takes 1,609 LUTs in channel A and 1,535 in channel B at commit
+1c1d386), so a difference of this size between the copies is not a design
+difference.
 
 A hierarchical synthesis keeps every port, so no logic is shared or removed
 across a module boundary. The flat synthesis of ``make synth`` on the same RTL
-(commit 900a3a7) gives 59,139 LUTs (42,615 LUT4, 7,730 CCU2C, 532
-TRELLIS_DPR16X4), 4,977 wide muxes and 43,673 FF, which is 11 % fewer LUTs than
-the whole-design row. The logic cells that the whole design takes after placement
+(commit c15a462, run 30) gives 49,659 LUT4, 8,594 CCU2C and 656
+TRELLIS_DPR16X4 (68,159 LUTs), 5,900 wide muxes and 54,425 FF, which is 10 %
+fewer LUTs than the whole-design row. The logic cells that the whole design takes after placement
 are given in the full-size place-and-route run record. The whole design exceeds
 the requirements' estimate of 48,500 LUTs, which is listed as a known issue.

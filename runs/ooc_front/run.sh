@@ -11,7 +11,7 @@ cd "$(dirname "$0")/../.."
 yosys -l "$out/synth.log" -p "
 read_slang -v $(yosys-config --datdir)/ecp5/cells_bb.v rtl/engine/engine_front.sv rtl/engine/edge_finder.sv rtl/engine/edge_reciprocal.sv \
   rtl/engine/front_crossings.sv rtl/engine/loop_gains.sv rtl/engine/loop_tracker.sv rtl/engine/front_emit.sv \
-  --top $top
+  rtl/lib/reset_copy.sv --top $top
 synth_ecp5 -top $top $* -json $out/$top.json
 tee -q -o $out/stat.txt stat
 " > /dev/null

@@ -344,6 +344,11 @@ record select      starting in ``u_buffers``: the block RAM outputs and their se
 eye adder          ending at a data input of an eye bank's block RAM
                    (``u_engine.u_back.g_eye[n].u_eye.g_bank[n].u_bank.cells``), the
                    read-modify-write adder
+mask check         starting or ending in the mask check, its count write-back or its
+                   failing-UI store (``u_engine.u_back.u_mask_check``,
+                   ``u_mask_counts``, ``u_mask_store``)
+mask sets          starting or ending in the mask sets (``u_engine.u_mask_sets``), the
+                   block RAM read address with its read-through choice
 =================  ===================================================================
 
 ==========  ====================================================================

@@ -193,7 +193,7 @@ The store decided the second UI of a pair behind the first, with two capacity ad
 | M5 | M4 with the counters | 1 | 107.0 | setup step decode, load enable of the lane limits, 7.75 ns routing | | | | 56 | constants without enable, eye differences and bins shared |
 | M6 | 3faa089 | 1 | 123.8 | window shift into the scheduler's distance take, 6.05 ns routing | 11,254 | 13,051 | 87 | 56 | none, target met |
 | M6 | 3faa089 | 2 | 122.0 | window shift into the scheduler's distance take, 6.17 ns routing | 11,254 | 13,051 | 87 | 56 | none, target met |
-| M7 | c15a462 | 1 | 124.8 | store: group markers of the pair into the store's exposure state, 8.01 ns | 10,894 | 13,051 | 87 | 56 | none, target met |
+| M7 | c15a462 | 1 | 124.8 | store: the take decision of a pair into the room count, 8.01 ns | 10,894 | 13,051 | 87 | 56 | none, target met |
 | M7 | c15a462 | 2 | 129.1 | window into the scheduler's distance take, 7.74 ns | 10,894 | 13,051 | 87 | 56 | none, target met |
 
 LUT4 and flip-flops are from the synthesis statistics of the run. The unit adds 1,581 LUT4, 318 CCU2C, 62 DPR16X4, 2,136 flip-flops and 2 DP16KD to the back (M6 against M0). M7 is the release candidate of release 2.0, after the compares and slot increments of the check were written as logic and the eye lanes' window flags came from the eye: 360 LUT4 fewer than M6 and 1,907 CCU2C. Seeds 3 and 4 were not run.

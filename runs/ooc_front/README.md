@@ -195,6 +195,8 @@ At 72936a7 the worst path of every seed is the phase recursion, from a multiplie
 2.85 ns logic, 4.37 ns routing
 ```
 
+At c15a462, the release candidate of release 2.0, whose front RTL is that of 72936a7, `runs/ooc_front/run.sh` (with the reset copies added to its sources) gives the same 131.77, 130.21 and 131.63 MHz on seeds 1 to 3.
+
 `make unit-engine-front` passes all 40 cases at 72936a7, and every intermediate step passed it before it was measured. `make unit-loop-equivalence` (commit 8c4547d) runs the tracker of 72936a7 beside that of 24317f5 on random records and finds no difference in eight seeds of 10^6 cycles. The whole design synthesized at 5fef3ac (RTL of 72936a7, `make synth` and `make pack`) has 44,505 LUT4, 7,791 CCU2C, 5,118 PFUMX, 57 L6MUX21 and 47,393 flip-flops against 45,853, 7,829, 5,389, 65 and 47,907 at 24317f5, and packs into 66,874 logic cells (80.0 %) against 68,314 (81.7 %) in run 26. The top-level testbench (`tests/tb/run.py --known tests/tb/known_misses.txt`, three jobs, 1,346 s) passes 52 tests at 8c4547d, with the known misses `slip` and `meet_sync_start`.
 
 ## Not met or not checked

@@ -980,3 +980,44 @@ The cause is still the size: at 89 % of the logic cells the placement gives the
 engine's paths about 72 MHz, and the router's timing rip-up does not converge with
 thousands of failing nets. A further 5,000 to 6,000 logic cells would have to go to
 reach run 26's density. The unintended multiplier was removed before the next run.
+
+## Run 30: the release candidate of release 2.0, stopped in routing, `make release` at c15a462
+
+The only RTL change from run 29 is the table of steps for the lane order of the
+limit reads, which took the two unintended multipliers out. Synthesis gave 49,659
+LUT4, 8,594 CCU2C, 656 TRELLIS_DPR16X4, 5,758 PFUMX, 142 L6MUX21, 54,425 FF, 202
+DP16KD and 114 MULT18X18D. `git diff 24317f5 c15a462 -- constraints flow/floorplan.py
+flow/partition.py` is empty. The run shared the machine with the release testbench
+builds, the out-of-context runs and a CI run (load 15 to 46 on 15 cores), so each
+seed got less of a core than in run 29 and reached fewer router iterations.
+
+```
+Info: 	        TRELLIS_COMB:   74806/  83640    89%
+Info: Max frequency for clock              '$glbnet$clk_engine': 83.45 MHz (FAIL at 90.00 MHz)
+check_timing: 0 of 4 runs met timing, FAIL
+```
+
+| Seed | clk_engine before routing | cap_a, cap_b before routing | fewest overused wires | at the limit |
+|---|---|---|---|---|
+| 1 | 64.71 MHz | 116.50, 114.21 MHz | 969 (iteration 33) | 7,118, 3,918 nets failing timing |
+| 2 | 83.45 MHz | 123.55, 123.12 MHz | 1,166 (27) | 6,539, 3,339 |
+| 3 | 72.43 MHz | 119.16, 122.79 MHz | 455 (45) | 6,908, 5,936 |
+| 4 | 83.45 MHz | 130.68, 124.81 MHz | 1,314 (33) | 6,161, 2,748 |
+
+Every seed legalised and stopped at the 50-minute limit in routing, as in run 29,
+so no report, crossing, I/O cell or hard-place check could be made and no bitstream
+was packed. The estimates of seeds 2 and 4, 83.45 MHz, are the best clk_engine
+figures of release 2.0, still 6.55 MHz below the target, and cap_a and cap_b miss
+125 MHz before routing on three seeds.
+
+A diagnostic route of run 29's seed 2 without the timing-driven rip-up (nextpnr run
+by hand with the flags of `flow/pnr.sh` less `--tmg-ripup`, 100-minute limit) did
+not converge either: the overused wires rose again from iteration 40 on and reached
+27,811 at iteration 124, when it was stopped. The congestion at 89 % of the logic
+cells is therefore the limit, not the rip-up.
+
+Runs 27, 28 and 29 were three attempts, each acting on the cause that the run
+before it named (the first integration, the timing changes of the mask unit, and
+the reduction of the mask unit by 4,500 logic cells), and run 30 is the release
+candidate. Every clock target of release 2.0 stays unmet, and the cause is the
+density of the design. No placement of release 2.0 has closed the engine clock.

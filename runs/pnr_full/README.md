@@ -1012,9 +1012,9 @@ figures of release 2.0, still 6.55 MHz below the target, and cap_a and cap_b mis
 
 A diagnostic route of run 29's seed 2 without the timing-driven rip-up (nextpnr run
 by hand with the flags of `flow/pnr.sh` less `--tmg-ripup`, 100-minute limit) did
-not converge either: the overused wires rose again from iteration 40 on and reached
-27,811 at iteration 124, when it was stopped. The congestion at 89 % of the logic
-cells is therefore the limit, not the rip-up.
+not converge either: the overused wires fell to 167 at iteration 61, rose again from
+iteration 70 on and reached 27,811 at iteration 124, when it was stopped. The
+congestion at 89 % of the logic cells is therefore the limit, not the rip-up.
 
 Runs 27, 28 and 29 were three attempts, each acting on the cause that the run
 before it named (the first integration, the timing changes of the mask unit, and

@@ -56,24 +56,33 @@ figure below; later commits change documents only. The VERSION register reads
 | Murphi models of the register transport | both pass, nine planted bugs caught | `make model` |
 | Top-level testbench in CI | 52 passed, known misses `slip` and `meet_sync_start`; CI 182 passed, 0 failed in 1,492 s at commit 239f1bf (same RTL) | `make ci` on a clean clone, empty HOME |
 
-## Release 2.0 (in progress)
+## Release 2.0 (not closed)
 
 Release 2.0 is the update image with the mask test (specification, Mask test),
-VERSION 0x00020000, ENGINE_STATUS bit 8 set. It is not released: the closure
-targets are not met. The figures below come from commit c0c1a39, whose RTL,
-constraints and flow are those of every later commit listed here.
+VERSION 0x00020000, ENGINE_STATUS bit 8 set. Its RTL is that of commit c15a462,
+and later commits change documents, run records, the out-of-context scripts and
+the simulated-time limit of one full-length test. It is not released, because no
+placement of it routes (known issue 22). The runs below were made from clean clones
+of c15a462 or of later commits with the same RTL, as named.
 
 | Target | Figure | Run |
 |---|---|---|
-| Every clock and hold met on the committed seed and one of three others | not met: at 94 % of the logic cells no seed closes; before routing clk_engine 49.41 MHz (seed 1) | `make release`, run 28 (`runs/pnr_full`) |
-| Pins, clocks and floorplan of release 1.0 | kept: the diff of `constraints/`, `flow/floorplan.py` and `flow/partition.py` against 24317f5 is empty | run 28 |
-| EBR at most 204 | 200 (count banks and failing-UI store one EBR each per channel) | synthesis in run 28 and in CI |
-| Loop slack | ν update restructured with the same integers (commit 72936a7); engine front out of context 131.77, 130.21 and 131.63 MHz at 120 MHz on seeds 1 to 3 (127.00, 127.26, 129.52 before); the full device did not route, so the 0.5 ns of slack in the loop and DFE places is not shown | `runs/ooc_front` |
-| Top-level testbench with the mask | 68 passed, known miss `slip` only, the eleven mask tests and four field-update tests included | `make ci` on a clean clone, c0c1a39 |
-| Golden and update flash image | `make flash-image` built a 16 MB image (golden rebuilt from 24317f5, equal byte for byte to run 26's bitstream; update from the tree of that run, whose RTL is release 1.0's); `check_flash_image.py` PASS; eleven spoiled images fail | flow document, Flash image |
+| Every clock and hold met on the committed seed and one of three others | not met: all four seeds stop in routing at the 50-minute limit at 89 % of the logic cells; best clk_engine estimate after placement 83.45 MHz (seeds 2 and 4), cap_a and cap_b below 125 MHz on three seeds. Three attempts (runs 27, 28, 29) acted in turn on the cause named by the run before | `make release` at c15a462, run 30 (`runs/pnr_full`) |
+| Loop and DFE hard places with 0.5 ns of setup slack, hard-place table with the mask check | not shown: no routed design; the table has the mask check and mask sets places (`scripts/hard_paths.py`) | run 30 |
+| Crossings, I/O cells and bitstream of the update image | not checked: no routed design, no bitstream | run 30 |
+| Pins, clocks and floorplan of release 1.0 | kept: the diff of `constraints/`, `flow/floorplan.py` and `flow/partition.py` against 24317f5 is empty | runs 29 and 30 |
+| EBR at most 204 | 202 (count banks, failing-UI store and mask sets one EBR each per channel) | run 30, `make area` at c15a462 |
+| Loop slack out of context | engine front 131.77, 130.21 and 131.63 MHz at 120 MHz on seeds 1 to 3 (release 1.0: 127.00, 127.26, 129.52) | `runs/ooc_front`, c15a462 |
+| Engine back out of context | 124.8 and 129.1 MHz on seeds 1 and 2 against 120 | `runs/ooc_back`, c15a462 |
+| Per-unit logic (`make area`) | 75,861 LUTs, 56,103 FF, 202 EBR in the hierarchical synthesis (release 1.0: 70,221, 49,401, 196); table in the Budgets section | c15a462 |
+| Top-level testbench with the mask | 68 passed, known miss `slip` only | `make ci` on a clean clone at 694a50a (RTL of c15a462) |
+| Full-length runs at 25,000 records/s with the mask on | pass, 3 of 3: records started every 5,000 blocks on both channels, none skipped (24,608 and 25,020 records/s over 2 ms), the last exposure of each channel equal to the model in every count; 6,174 crossings stored and equal to the model; 14 fast-trigger starts per channel as predicted | `tests_full.txt` at c0f713f, `timestamps` again at 7cb7e7a with its limit raised (`runs/tb`) |
+| Line coverage at least 90 % | 96.2 % (5,475 of 5,689 lines, 69 runs) | coverage variant at c0f713f |
+| Smoke test on the synthesized netlist | GATE_RESULT | gate variant, netlist of run 30 |
+| No unknown control output after reset (four-state Icarus) | pass, `phy_reset_n` released 1,000 ns after the control reset | `make -C tests/tb fourstate` at 7cb7e7a |
+| Murphi models | both pass, nine planted bugs caught | `make model` at 043eb76 |
+| Golden and update flash image | not built for the mask design, because `make flash-image` needs the packed update bitstream; the image target and its check were shown on release 1.0 bitstreams (golden rebuilt from 24317f5, equal to run 26's byte for byte) | flow document, Flash image |
 | Field update against the assumed boot decision | good update boots, interrupted and corrupted updates boot the golden image, golden region refused and unchanged | `flash_*` tests in CI |
-| Release testbench runs with the mask (full length, coverage, netlist smoke) | not run at c0c1a39 | |
-| `make area`, engine back and front out of context at the release commit | not run at c0c1a39; engine back 123.8 and 122.0 MHz on seeds 1 and 2 at 3faa089 | `runs/ooc_back` |
 
 ## Status
 
@@ -81,20 +90,20 @@ Figures below name the commit or tree they come from.
 
 | Item | State |
 |---|---|
-| Specification, interface, review table | written; every review row names its covering test and state, rows M1 to M6 of the mask-test review included; the interface lists 60 places where requests meet (section Where requests meet), 11 of them not tested with a reason each |
-| Bit-exact model | full records of both channels and the mask check, counts and store entries; `make model-test` 92 passed at c0c1a39 (CI); `make -C model planted` catches 15 errors planted in the mask model (commit 0b1489a) |
+| Specification, interface, review table | written; every review row names its covering test and state, rows M1 to M6 of the mask-test review and M7 to M10 of the review of the mask sets in block RAM included; the interface lists 61 places where requests meet (section Where requests meet), 11 of them not tested with a reason each |
+| Bit-exact model | full records of both channels and the mask check, counts and store entries; `make model-test` 92 passed at 694a50a (CI); `make -C model planted` catches 15 errors planted in the mask model (commit 0b1489a) |
 | Loop comparison against the floating-point loop | every acceptance limit met on the lagged loop (commit 130d5dc, `runs/model_loop`) |
-| Murphi models of the transport | both complete in about 2 minutes, nine planted bugs caught (`make model`) |
+| Murphi models of the transport | both complete in about 2 minutes, nine planted bugs caught (`make model`, again at 043eb76) |
 | RTL | every unit of the requirements built, event and software triggers included |
-| Top-level testbench | 68 of the 69 CI tests pass end to end against the model in CI on a clean clone at commit c0c1a39, known miss `slip` (known issue 5); the mask tests check every count, header word and stored entry of each frozen exposure against the model. After the merge of the full-length testbench fixes (commit b0381d7, same RTL) `timestamps`, `snapshot`, `meet_stores`, `trigger_fast`, `mask_compliance` and `mask_rate` pass; the rest of the default list was not run again at that commit |
-| Release testbench runs (`runs/tb`) | at commit 24317f5, the release: see the release table. At c933aa3 (RTL one line before it) the same runs and the netlist smoke test pass |
-| CI (`make ci` on a clean clone, empty HOME) | 5,859 s, 231 passed, 0 failed at commit c0c1a39, beside a four-seed `make release` and other testbench builds on the same machine (known issue 23); release 1.0: 1,492 s at 239f1bf |
-| Out of context, a third above each clock | capture 178.32, 176.68 and 173.40 MHz on seeds 1 to 3 (target 166, commit de75541, `runs/ooc_capture`; 156.13, 156.45 and 163.69 MHz at e2f61f4); buffer owner 150 MHz (120); whole engine of one channel 121.11, 117.56 and 118.11 MHz on seeds 1 to 3 (120, commit cee2d8c, `runs/ooc_engine`); engine front 131.77, 130.21 and 131.63 MHz (target 120, commit 72936a7, `runs/ooc_front`; 127.00, 127.26 and 129.52 MHz at 52c22da); engine back 122.73, 144.82 and 121.68 MHz (6b0b85f); host 170 to 178 MHz (166); control 116 MHz (67) |
-| Whole design after synthesis (wide LUTs) | 52,169 LUT4, 5,981 PFUMX, 8,790 CCU2C, 880 DPR16X4, 54,817 FF, 200 DP16KD, 114 MULT18X18D (commit c0c1a39, run 28); release 1.0: 45,853 LUT4, 7,829 CCU2C, 532 DPR16X4, 47,907 FF, 196 DP16KD (run 26); per unit in the Budgets section (`make area`, commit 0454faa, not rerun) |
-| I/O timing | a budget for every external interface in the specification, two of them short (known issue 11); `check_io_cells.py` holds the I/O cells in `make pack` and in every place-and-route check, PASS on the pack of commit cb3f7b3 and on seed 1 of run 19 (commit d8ffd22); `make flow-selftest` 33 passed, 0 failed (cb3f7b3); `make faults` 8 passed, 0 failed (c0c1a39, in CI, the mask unit rows F08 to F10 included) |
+| Top-level testbench | 68 of the 69 CI tests pass end to end against the model in CI on a clean clone at commit 694a50a (RTL of c15a462), known miss `slip` (known issue 5); the mask tests check every count, header word and stored entry of each frozen exposure against the model. The same list passed at 012a10a and c2ac6b4, the two steps of the mask unit's reduction. The mask sets' own bench (`tests/unit/engine/run.sh`) passes and catches nine planted faults (commit 31dbc81) |
+| Release testbench runs (`runs/tb`) | release 1.0 at 24317f5 and release 2.0 on the RTL of c15a462: see the release tables |
+| CI (`make ci` on a clean clone, empty HOME) | CI_FINAL; 1,634 s, 231 passed, 0 failed at 694a50a beside a four-seed `make release`, the netlist build and the out-of-context runs (load 15 to 46); 1,206 s at 84e9285 on 8 of the 15 cores (`runs/flow/ci.rst`); 5,859 s at c0c1a39 before the testbench build was split; release 1.0: 1,492 s at 239f1bf |
+| Out of context, a third above each clock | capture 178.32, 176.68 and 173.40 MHz on seeds 1 to 3 (target 166, commit de75541, `runs/ooc_capture`; 156.13, 156.45 and 163.69 MHz at e2f61f4); buffer owner 150 MHz (120); whole engine of one channel 121.11, 117.56 and 118.11 MHz on seeds 1 to 3 (120, commit cee2d8c, `runs/ooc_engine`); engine front 131.77, 130.21 and 131.63 MHz (target 120, commits 72936a7 and c15a462, `runs/ooc_front`; 127.00, 127.26 and 129.52 MHz at 52c22da); engine back 124.8 and 129.1 MHz on seeds 1 and 2 with the mask unit (c15a462, `runs/ooc_back`); host 170 to 178 MHz (166); control 116 MHz (67) |
+| Whole design after synthesis (wide LUTs) | 49,659 LUT4, 5,758 PFUMX, 8,594 CCU2C, 656 DPR16X4, 54,425 FF, 202 DP16KD, 114 MULT18X18D, 74,806 logic cells (89 %) (commit c15a462, run 30); run 28 at c0c1a39: 52,169 LUT4, 8,790 CCU2C, 880 DPR16X4, 79,268 logic cells; release 1.0: 45,853 LUT4, 7,829 CCU2C, 532 DPR16X4, 47,907 FF, 196 DP16KD, 68,314 logic cells (run 26); per unit in the Budgets section (`make area`, c15a462) |
+| I/O timing | a budget for every external interface in the specification, two of them short (known issue 11); `check_io_cells.py` holds the I/O cells in `make pack` and in every place-and-route check, PASS on the pack of commit cb3f7b3 and on seed 1 of run 19 (commit d8ffd22); `make flow-selftest` 33 passed, 0 failed (cb3f7b3); `make faults` 8 passed, 0 failed (694a50a, in CI, the mask unit rows F08 to F10 included) |
 | Flash image | `make flash-image` assembles update (0x000000, fast reads at 38.8 MHz), golden image of 24317f5 (0x800000) and jump command (0xFFFF00) with `ecppack` and `scripts/flash_image.py`; the golden rebuild equals run 26's bitstream byte for byte, and `check_flash_image.py` passes with every CRC good (first run 43 min on the tree of bd6c4f8, again at 201766d with every stage up to date); `make flow-selftest` 54 passed, 0 failed with eleven spoiled images (34b8534) |
 | Field update and dual boot | boot decision modelled in the testbench as an assumption; good, interrupted and corrupt updates and refused golden-region starts pass (`flash_update_*`, `flash_golden_refused`, commit 49aac74), each seen failing on a planted fault; the whole CI list with them gave 56 passed, 0 failed, known misses `slip` and `meet_sync_start` (`run.py --known`, 8 jobs, 1,354 s, commit e128396, beside other jobs) |
-| Full-size place and route | release 1.0: `make release` at 24317f5 (run 26) met every clock, hold included, on seeds 1, 2 and 4. Release 2.0: run 28 at c0c1a39 needs 94 % of the logic cells and no seed closes (known issue 22). Runs 22 to 28 and their fixes in `runs/pnr_full` |
+| Full-size place and route | release 1.0: `make release` at 24317f5 (run 26) met every clock, hold included, on seeds 1, 2 and 4. Release 2.0: runs 28 to 30 at 94 % and 89 % of the logic cells, no seed routes (known issue 22). Runs 22 to 30 and their fixes in `runs/pnr_full` |
 
 The loop lets the period correction reach the phase two pairs late, which was
 needed to close the engine clock (63.7 MHz before, 112 MHz after, out of
@@ -113,8 +122,8 @@ Every missed target, failing test and unbuilt part is listed here with its reaso
    flat synthesis of the same RTL gives 59,139 LUTs. Registering every port
    between the engine's units added about 900 logic cells and 2,600 flip-flops per
    engine, and the triggers about 1,300 logic cells per capture. With the mask
-   unit (release 2.0, item 22) the flat synthesis grows to 200 EBR, within the
-   204 that the Budgets section allows.
+   unit (release 2.0, item 22) the design needs 202 EBR, within the 204 that
+   the Budgets section allows, and 74,806 logic cells.
 2. Routed timing is met with thin margins. In run 26 (commit 24317f5) seeds 1, 2
    and 4 meet every clock, hold included, with clk_engine at 90.73, 91.17 and
    90.13 MHz against 90 and cap_b of seed 4 at 125.41 MHz against 125. Seed 3
@@ -128,9 +137,9 @@ Every missed target, failing test and unbuilt part is listed here with its reaso
    written off the update). Out of context its worst path is 0.29 to 0.79 ns
    shorter on seeds 1 to 3 and no longer the worst path of the engine front,
    but it leads the phase recursion by only 0.44 to 0.67 ns. The full device
-   has not closed with it, because run 28 (release 2.0 with the mask unit)
-   does not route at 94 % of the logic cells, so the margins above are those
-   of release 1.0.
+   has not closed with it, because runs 28 to 30 (release 2.0 with the mask
+   unit) do not route at 94 % and 89 % of the logic cells, so the margins
+   above are those of release 1.0.
 3. The floorplan holds each channel in its own half and capture against its pins,
    but it depends on `flow/partition.py` finding every cluster that the packer
    makes: a cluster it splits between two regions stops the placers (runs 18 and
@@ -253,21 +262,37 @@ Every missed target, failing test and unbuilt part is listed here with its reaso
     (reasoned, not run).
     `mask_clock_stop` therefore checks only the exposure that ends before the
     first record after the restart.
-22. The mask unit is large. The flat synthesis at commit c0c1a39 grows from
-    release 1.0's 45,853 LUT4, 7,829 CCU2C and 532 DPR16X4 to about 53,000
-    LUT4, 8,800 CCU2C and 880 DPR16X4, and from 47,907 to about 55,400 FF
-    (the ν update of 72936a7 gave back about 1,350 LUT4). Most of it is the
-    mask check of eight lanes a cycle, the per-record slot counters and the
-    mask sets with their valid and stale flags (about 1,700 LUTs per channel
-    in the sets alone). A placement of the first integration (run 27, commit
-    8a122c6) needed 96 % of the logic cells and was stopped; see the release
-    2.0 table for the closure run.
-23. CI takes far longer than twenty minutes: 5,859 s at commit c0c1a39 on a
-    loaded machine, of which 1,641 s is the Verilator build of the top-level
-    testbench and 3,578 s the planted faults. With the mask unit, Verilator
-    writes one 15 MB C++ file that a single compiler process takes about 25
-    minutes to build (`--output-split-cfuncs` did not split it), and the three
-    mask fault rows (F08 to F10, caught by `make tb-mask`) each build it again.
-    The engine bench `tests/unit/engine/run.sh` builds in about two minutes and
-    catches F08 and F10 but not F09, so it cannot replace the top-level tests
-    for those rows yet.
+22. Release 2.0 does not close, and every target that needs a routed design
+    is unmet: every clock and hold, the loop and DFE hard places with 0.5 ns
+    of slack, the crossings and I/O cells in the routed delays, the packed
+    update bitstream and the flash image of the mask design. The mask unit
+    takes the design from release 1.0's 68,314 logic cells (81.7 %) to 74,806
+    (89 %, commit c15a462), after a reduction from 79,268 (94 %, commit
+    c0c1a39) that moved the mask sets into block RAM and trimmed the check.
+    Runs 27, 28 and 29 were three attempts, each acting on the cause that the
+    run before it named, and run 30 is the release candidate: at 89 % every
+    seed legalises, but the router does not converge within the 50-minute
+    limit (a route without timing rip-up did not converge either). The best
+    figure is the estimate after placement of run 30, clk_engine 83.45 MHz
+    against 90 (seeds 2 and 4), with cap_a and cap_b below 125 MHz on three
+    seeds. What limits it is the density: about 5,000 to 6,000 logic cells
+    more would have to go to return to run 26's density, from the mask
+    unit (check 1,302, store 502 and counts 323 LUTs per channel, exposure
+    control and registers about 1,250) or from release 1.0's logic (known
+    issue 1). The figures are in `runs/pnr_full`, runs 28 to 30.
+23. Fixed at commit 84e9285. CI took 5,859 s at c0c1a39, mostly the Verilator
+    build of the testbench, whose dispatch of every test from one initial
+    block became one coroutine of 15 MB that a single compiler process built
+    in about 25 minutes, once more for each fault row of the mask unit. Each
+    test now starts from an initial block of its own, the build fails on a
+    C++ file over 5 MB, the fault rows share a compiler cache and run beside
+    the checks of the unchanged copy. The testbench builds in about 130 s and
+    CI took 1,206 s on 8 of the 15 cores of a loaded machine (`runs/flow/ci.rst`),
+    now led by synthesis. An idle machine was not measured.
+24. In the full-length runs the failing-UI store of the exposure that the tests
+    check holds no entry, because that exposure starts while the store of the
+    first one is still frozen, and its failing UIs are counted as not stored
+    (`timestamps` at 7cb7e7a: 2,076,535 failing UIs on channel A, 0 stored, as
+    the model predicts). Stored entries are compared with the model in the CI
+    tests `mask_compliance`, `mask_all_fail` and `mask_slow_reader`, at the
+    short record length only.

@@ -78,7 +78,7 @@ of c15a462 or of later commits with the same RTL, as named.
 | Top-level testbench with the mask | 68 passed, known miss `slip` only | `make ci` on a clean clone at 694a50a (RTL of c15a462) |
 | Full-length runs at 25,000 records/s with the mask on | pass, 3 of 3: records started every 5,000 blocks on both channels, none skipped (24,608 and 25,020 records/s over 2 ms), the last exposure of each channel equal to the model in every count; 6,174 crossings stored and equal to the model; 14 fast-trigger starts per channel as predicted | `tests_full.txt` at c0f713f, `timestamps` again at 7cb7e7a with its limit raised (`runs/tb`) |
 | Line coverage at least 90 % | 96.2 % (5,475 of 5,689 lines, 69 runs) | coverage variant at c0f713f |
-| Smoke test on the synthesized netlist | GATE_RESULT | gate variant, netlist of run 30 |
+| Smoke test on the synthesized netlist | pass on run 30's netlist: records checked A 97, B 98, none skipped, both stores equal to the model (build 3,866 s, simulation 3,197 s of its 3,600 s wall limit on a loaded machine) | gate variant, netlist of run 30 |
 | No unknown control output after reset (four-state Icarus) | pass, `phy_reset_n` released 1,000 ns after the control reset | `make -C tests/tb fourstate` at 7cb7e7a |
 | Murphi models | both pass, nine planted bugs caught | `make model` at 043eb76 |
 | Golden and update flash image | not built for the mask design, because `make flash-image` needs the packed update bitstream; the image target and its check were shown on release 1.0 bitstreams (golden rebuilt from 24317f5, equal to run 26's byte for byte) | flow document, Flash image |
@@ -234,7 +234,8 @@ Every missed target, failing test and unbuilt part is listed here with its reaso
     8 to 18 from other jobs each stopped one test at its wall limit
     (saturation, then smoke), and the other two passed every test but `slip`
     (`runs/tb`). The limits were doubled at commit 02e2523; a
-    machine loaded still more can stop a test. The netlist build cannot probe
+    machine loaded still more can stop a test. The netlist smoke test of release 2.0 took 3,197 s of
+    its 3,600 s wall limit beside a four-seed place and route. The netlist build cannot probe
     the start notices, so there a record's ADC epoch is still the latest one
     that covers it, unchecked.
 18. Fixed at commit c0c1a39. The first mask RTL did a MASK_CLOSE written in

@@ -723,3 +723,38 @@ synth` of 6644ad2 gives 45,866 LUT4 and 47,917 FF against 45,853 and 47,907 for
 the same RTL before the fix (run 26), the guard counter and the held flag being
 10 of the flip-flops. The coverage, full-length and netlist variants, `make ci`
 as a whole and place and route were not run on these commits.
+
+## Release runs of release 2.0 on the RTL of c15a462
+
+Run in clean clones. The coverage and full-length runs used commit c0f713f, whose
+testbench starts each test from an initial block of its own, the netlist smoke test
+and the first four-state run the earlier dispatch (commits c15a462 and 043eb76), and
+run 30's synthesis of c15a462 is the netlist.
+
+| Run | Command | Time | Result |
+|---|---|---|---|
+| Full length | `tests/tb/run.py --variant full --list tests/tb/tests_full.txt --jobs 3` | 20 min 27 s, build 232 s | 2 of 3: `timestamps` stopped at its simulated-time limit of 14,000 us |
+| `timestamps` again | `tests/tb/run.py --variant full --list tests/tb/tests_full.txt --no-build timestamps` at 7cb7e7a, limit 18,000 us | 407 s | pass, 14,604 us simulated |
+| Line coverage | `tests/tb/run.py --variant coverage --known tests/tb/known_misses.txt --jobs 4`, then `tests/tb/coverage.py` | 19 min 8 s, build 139 s | 68 passed, known miss `slip`; 96.2 % of 5,689 lines (5,475) from 69 runs |
+| Four-state | `make -C tests/tb fourstate` at 043eb76 and at 7cb7e7a | about 1 min | pass, `phy_reset_n` released 1,000 ns after the control reset |
+| Murphi models | `RUMUR_THREADS=2 make model` at 043eb76 | about 2 min | both models pass, nine mutants caught |
+| Netlist smoke test | `NETLIST_JSON=<run 30>/synth/sda_top.json tests/tb/run.py --variant gate smoke --jobs 1` | 117 min 44 s, build 3,866 s, simulation 3,197 s of its 3,600 s wall limit, beside run 30 and the other runs | pass: records checked A 97, B 98, none skipped, both stores equal to the model |
+
+```
+channel A: 50 records started and 49 processed in 1991.2 us, 24608 records/s
+channel B: 49 records started and 50 processed in 1998.4 us, 25020 records/s
+channel A mask exposure of generation 1 (records 0..558, 559 checked, 0 unchecked): hits upper 4108474, lower 4488619, inner 0; model 4108474, 4488619, 0; 0 counts differ
+6174 crossings stored from a 24576-sample record
+fast triggers: channel A 14 starts as predicted, 14 pairs; counters 14 0 0 0 0 0
+line coverage 96.2 % from 69 runs, target 90 %
+```
+
+`timestamps` with the mask on had read and compared its 6,174-crossing record and
+was checking channel B's mask exposures at 13.79 ms when its 14,000 us limit stopped
+it: the timestamp record is read in parts between the record logs (about 4.7 ms at
+full length), and the mask checks follow. The limit was raised to 18,000 us (commit
+7cb7e7a) and the test passes. The four mask files are covered in every line
+(`mask_check`, `mask_counts`, `mask_sets`, `mask_store`), and the lowest files are
+`eth_rx_mac.sv` (79.2 %), `udp_tx_pack.sv` (82.5 %) and `udp_rx_unpack.sv` (87.2 %).
+The lines of `engine.sv` that hold a COMMIT while the mask sets copy or clear were
+not reached by any test of this run.

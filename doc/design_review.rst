@@ -541,8 +541,9 @@ landing time of the limits.
      - Top-level tests ``mask_staging_commit``, ``mask_commit_take`` and
        ``mask_meet``: pass with the rest of the list at commit 012a10a (68
        passed, known miss ``slip``). Mask sets bench (``tests/unit/engine/run.sh``):
-       passes with nine planted faults caught at commit 31dbc81. Run 29:
-       74,777 logic cells (89 %).
+       passes with nine planted faults caught at commit 31dbc81. Runs 29
+       and 30: 74,777 and 74,806 logic cells (89 %), down from 79,268, and
+       still no seed routes (README known issue 22).
    * - M8
      - A COMMIT at cycle C and a record start at C + 20: the record's four
        limit reads take the read port first, so the copy ends at C + 70, not

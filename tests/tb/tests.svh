@@ -1088,6 +1088,7 @@
   initial #1 if (chosen("mask_clock_stop"))          test_mask_clock_stop();
   initial #1 if (chosen("mask_rate"))                test_mask_rate();
   initial #1 if (chosen("mask_meet"))                test_mask_meet();
+  initial #1 if (chosen("mask_commit_wait"))         test_mask_commit_wait();
 
   initial #2 if (!test_found) begin
     bench.check(0, $sformatf("unknown test %s", test_name));

@@ -894,6 +894,172 @@
 `endif
   endtask
 
+`ifndef TB_GATE
+  // requests at engine A's port and the end of its reset, in engine cycles
+  int port_cycle = 0;
+  int reset_end_cycle = -1;
+  int commit_cycles [$];
+  logic [31:0] commit_values [$];
+  int staging_cycles [$];
+  int commit_write_cycles [$];
+  logic port_request_before = 1'b0;
+  logic port_reset_before = 1'b0;
+
+  always @(posedge dut.clk_engine) begin
+    port_cycle++;
+    if (dut.u_channel_a.u_engine.rst_in !== 1'b1 && port_reset_before === 1'b1) reset_end_cycle = port_cycle;
+    if (dut.u_channel_a.u_engine.bus_req === 1'b1 && port_request_before !== 1'b1) begin
+      if (dut.u_channel_a.u_engine.bus_we === 1'b1 && dut.u_channel_a.u_engine.bus_addr[15:0] == CH_COMMIT[15:0]) begin
+        commit_cycles.push_back(port_cycle);
+        commit_values.push_back(dut.u_channel_a.u_engine.bus_wdata);
+      end
+      if (dut.u_channel_a.u_engine.bus_addr[15:0] >= MASK_OFFSET[15:0]
+          && dut.u_channel_a.u_engine.bus_addr[15:0] < MASK_OFFSET[15:0] + 16'h100)
+        staging_cycles.push_back(port_cycle);
+    end
+    if (dut.u_channel_a.u_engine.commit_write === 1'b1) commit_write_cycles.push_back(port_cycle);
+    port_request_before = dut.u_channel_a.u_engine.bus_req;
+    port_reset_before = dut.u_channel_a.u_engine.rst_in;
+  end
+
+  function automatic void clear_port_cycles();
+    commit_cycles = {};
+    commit_values = {};
+    staging_cycles = {};
+    commit_write_cycles = {};
+  endfunction
+
+  // the requests of a packet that ended done, in order, to the model
+  task automatic model_back_to_back(logic [31:0] addresses [$], words_t values [$], int statuses [$]);
+    words_t words;
+    foreach (addresses[i]) begin
+      if (statuses[i] != ST_DONE || addresses[i] < base(CH_A) || addresses[i] >= base(CH_A) + 32'h1_0000) continue;
+      words = values[i];
+      foreach (words[k]) bench.sb.write_setting(CH_A, {16'h0, addresses[i][15:0]} + 32'(4 * k), words[k]);
+    end
+  endtask
+
+  function automatic bit words_equal(words_t got, words_t want);
+    if (got.size() != want.size()) return 0;
+    foreach (want[i]) if (got[i] !== want[i]) return 0;
+    return 1;
+  endfunction
+`endif
+
+  // A COMMIT right behind the end of an engine reset meets the clear of the staging mask and
+  // waits for it. Behind it come a COMMIT written with bit 0 clear, which commits nothing, so the
+  // model can follow, and staging-mask accesses. The engine reset is held by the bench and ends
+  // when the first request reaches the transport, and no record starts meanwhile. The next
+  // request reaches the port about 80 engine cycles after the answer to the one before, when the
+  // copy of the waiting COMMIT has ended, so no request from the host meets a copy.
+  task automatic test_mask_commit_wait();
+`ifdef TB_GATE
+    bench.check(0, "needs the RTL hierarchy, not run on the netlist");
+    finish();
+`else
+    logic [31:0] addresses [$];
+    words_t values [$];
+    words_t replies [$];
+    int read_counts [$];
+    int statuses [$];
+    words_t written;
+    real first_ns;
+    int commit_gap;
+    int effect_gap;
+    int checked;
+    bit ok;
+    compliance_signal(CH_A);
+    compliance_signal(CH_B);
+    bench.bring_up();
+    compliance_taps(CH_A);
+    mask_start(3, compliance_mask(), 1, BLOCKS, INTERVAL, ui_of(4.0), 896);
+    bench.run_records(2, 2, 300000.0);
+
+    // engine reset with the records stopped
+    for (int channel = 0; channel < 2; channel++) bench.records_enable(channel, 0);
+    #(40000.0);
+    bench.drain_both();
+    bench.write_register(REG_RESET_CTRL, 32'h4);
+    hold_port(PORT_ENGINE, 1);
+    bench.write_register(REG_RESET_CTRL, 32'h0);
+    #(2000.0);
+
+    // COMMIT, COMMIT of 0, staging read, staging write and read back
+    written = reset_mask();
+    for (int q = 0; q < 64; q += 2) written[q] = mask_word(127, 0, 0, 127);
+    addresses = {base(CH_A) + CH_COMMIT, base(CH_A) + CH_COMMIT, base(CH_A) + MASK_OFFSET, base(CH_A) + MASK_OFFSET,
+                 base(CH_A) + MASK_OFFSET};
+    values = {};
+    values.push_back(word_list(32'h1));
+    values.push_back(word_list(32'h0));
+    values.push_back(word_list(32'h0, 1));
+    values.push_back(written);
+    values.push_back(word_list(32'h0, 1));
+    read_counts = {0, 0, 64, 0, 64};
+    clear_port_cycles();
+    fork
+      send_back_to_back_replies(addresses, values, read_counts, statuses, replies);
+      begin
+        wait_first_byte(20000.0, first_ns);
+        hold_port(PORT_ENGINE, 0);
+      end
+    join
+    free_port(PORT_ENGINE);
+    bench.sb.restart_models();
+    foreach (addresses[i]) bench.check(statuses[i] == ST_DONE, $sformatf("request %0d behind the reset: status %0d", i, statuses[i]));
+    model_back_to_back(addresses, values, statuses);
+    bench.check(words_equal(replies[2], reset_mask()), "the staging read behind the COMMITs is not the reset mask");
+    bench.check(words_equal(replies[4], written), "the staging read after the write differs from the words written");
+
+    // The clear writes a word a cycle, so a COMMIT at the port within 64 cycles of the end of the
+    // reset meets it, and its copy must not start before the 64th cycle.
+    foreach (commit_cycles[i])
+      $display("[%0t] COMMIT of %h at engine A's port %0d cycles after the end of the reset", $realtime, commit_values[i],
+               commit_cycles[i] - reset_end_cycle);
+    foreach (commit_write_cycles[i])
+      $display("[%0t] COMMIT taken %0d cycles after the end of the reset", $realtime, commit_write_cycles[i] - reset_end_cycle);
+    if (staging_cycles.size() > 0)
+      $display("[%0t] first staging read at the port %0d cycles after the end of the reset", $realtime, staging_cycles[0] - reset_end_cycle);
+    commit_gap = commit_cycles.size() == 2 ? commit_cycles[0] - reset_end_cycle : -1;
+    effect_gap = commit_write_cycles.size() == 1 ? commit_write_cycles[0] - reset_end_cycle : -1;
+    bench.check(commit_gap > 1 && commit_gap < 64,
+                $sformatf("the COMMIT reached the port %0d cycles after the end of the reset, 2 to 63 expected", commit_gap));
+    bench.check(commit_write_cycles.size() == 1 && effect_gap >= 64 && effect_gap <= 70,
+                $sformatf("%0d COMMITs taken, the first %0d cycles after the end of the reset; one expected, 64 to 70 cycles after it",
+                          commit_write_cycles.size(), effect_gap));
+    for (int channel = 0; channel < 2; channel++) bench.records_enable(channel, 1);
+
+    // exactly one new generation, of the reset settings with the mask off
+    bench.wait_mask_frozen(CH_A, MASK_WAIT_NS, ok);
+    bench.check(ok, "the COMMIT behind the reset froze no exposure");
+    bench.check_mask(CH_A, MASK_BY_GENERATION, 0.0, checked);
+    bench.check(checked == 0, $sformatf("channel A: %0d records checked in generation 0", checked));
+    bench.expect_register(base(CH_A) + CH_COMMIT, 32'hFFFF_0001, 32'h0001_0000, "COMMIT of channel A after the clear");
+
+    // the words written behind the COMMIT join the next generation, with the mask on
+    bench.free_store(CH_A);
+    for (int channel = 0; channel < 2; channel++) begin
+      bench.channel_write(channel, CH_SETTLE, 32'd16);
+      bench.channel_write(channel, CH_MASK_CTRL, 32'h1);
+      bench.commit(channel);
+    end
+    for (int channel = 0; channel < 2; channel++) begin
+      bench.wait_mask_frozen(channel, MASK_WAIT_NS, ok);
+      bench.check(ok, $sformatf("channel %s: the generation with the mask on froze no exposure", name_of(channel)));
+      bench.check_mask(channel, MASK_BY_GENERATION, 0.0, checked);
+      bench.check(checked == 0, $sformatf("channel %s: %0d records checked with the mask off", name_of(channel), checked));
+    end
+    bench.run_records(3, 3, 400000.0);
+    bench.expect_register(base(CH_A) + CH_COMMIT, 32'hFFFF_0001, 32'h0002_0000, "COMMIT of channel A after the next generation");
+    for (int channel = 0; channel < 2; channel++) begin
+      bench.close_and_check_mask(channel, MASK_WAIT_NS, checked);
+      bench.check(checked >= 2, $sformatf("channel %s: %0d records checked after the reset", name_of(channel), checked));
+    end
+    bench.no_losses();
+    finish();
+`endif
+  endtask
+
   // Hit counts of the open exposure preset through the hierarchy, in the count memory cell
   // 256 * bank + 4q + r of channel A, while its records are flat and add nothing. Exposure 1 is
   // in bank 1. The decision sample at bin 32 hits in every UI, so the preset below the top

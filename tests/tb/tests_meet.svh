@@ -37,19 +37,36 @@
   // requests sent back to back, so that each executes right behind the one before
   task automatic send_back_to_back(input logic [31:0] addresses [$], input words_t values [$],
                                    output int statuses [$]);
+    words_t replies [$];
+    int read_counts [$];
+    send_back_to_back_replies(addresses, values, read_counts, statuses, replies);
+  endtask
+
+  // the same, with reads of the given lengths (one word where none is given) and the data of
+  // each answer
+  task automatic send_back_to_back_replies(input logic [31:0] addresses [$], input words_t values [$],
+                                           input int read_counts [$], output int statuses [$], output words_t replies [$]);
     tb_host::Response answers [$];
     logic [15:0] number;
     number = host.next_sequence;
     foreach (addresses[i])
       host.send_request(values[i].size() > 0 ? OP_WRITE : OP_READ, host.epoch, number + 16'(i), addresses[i],
-                        values[i].size() > 0 ? values[i].size() : 1, values[i]);
+                        values[i].size() > 0 ? values[i].size() : (i < read_counts.size() ? read_counts[i] : 1), values[i]);
     host.collect(30000.0, answers);
     statuses = {};
+    replies = {};
     foreach (addresses[i]) begin
       int status;
+      words_t data;
       status = ST_NO_ANSWER;
-      foreach (answers[k]) if (answers[k].number == number + 16'(i)) status = answers[k].status;
+      data = {};
+      foreach (answers[k])
+        if (answers[k].number == number + 16'(i)) begin
+          status = answers[k].status;
+          data = answers[k].data;
+        end
       statuses.push_back(status);
+      replies.push_back(data);
     end
     host.next_sequence = number + 16'(addresses.size());
   endtask

@@ -807,6 +807,23 @@ last run record in ``runs/tb``.
      - fails: a MASK_CLOSE decoded in the take cycle of a switch is
        done at that take (known miss, README known issue 18); the other
        four meetings pass
+   * - mask_commit_wait
+     - an engine reset held by the bench until the first of five back-to-back
+       requests to channel A reaches the transport: COMMIT, COMMIT written
+       with 0, a staging-mask read, a staging-mask write and a read back
+     - every request done; the COMMIT reaches the port 2 to 63 engine cycles
+       after the end of the reset (measured 42) and is taken 64 to 70 cycles
+       after it (measured 66), so it waited for the clear; the read returns
+       the reset mask and the read back the written words; exactly one new
+       generation, and the next one, with the written words and the mask on,
+       against the model
+     - Record control, Mask unit; Where requests meet, rows 58 and 61
+     - pass at a12d96c. The request behind the COMMIT reaches the port 146
+       cycles after the end of the reset, 80 cycles after the COMMIT was
+       taken, when its copy has ended, so neither this test nor any other
+       top-level test has a request meet a copy. In the coverage build it
+       reaches the lines of ``engine.sv`` that hold a COMMIT while the sets
+       are busy and take it afterwards, once each
    * - full_rate (full-length list)
      - 24,576-sample records every 5,000 blocks on both channels, with the
        image holdoff, EYE_RECORDS 24
@@ -1153,6 +1170,11 @@ stored entries              ``+corrupt=mask_entry``                         mask
 hit counts                  ``+corrupt=mask``                               mask_meet: count of bin 0 upper in
                                                                             exposure 0
 close in the take cycle     the design                                      mask_meet: closed by 11, expected 10
+COMMIT waits for the clear  ``mask_busy`` ignored where COMMIT is written   mask_commit_wait: COMMIT taken 45 cycles
+                            (RTL of a12d96c, ``engine.sv`` edited by hand)  after the end of the reset, 64 to 70
+                                                                            expected; with the ``mask_sets``
+                                                                            assertion on, the run stops on "commit
+                                                                            while the sets are busy"
 ==========================  ==============================================  ===========================================
 
 Engine record time

@@ -514,7 +514,11 @@ EPOCH and RESET_PULSE, because the address after RESET_PULSE is unmapped.
        staging-mask read that meets the four limit reads of a record start
        waits for them, at most four cycles.
      - Record control, Mask unit
-     - mask_staging_commit and the mask sets unit bench
+     - mask_commit_wait (a COMMIT that meets the clear), mask_staging_commit
+       and the mask sets unit bench. A request from the host reaches the
+       engine about 80 cycles after the one before is answered (measured in
+       mask_commit_wait), later than a copy ends, so no top-level test has a
+       request meet a copy
 
 Row 22 is a weakness of the design and is listed in the known issues.
 Of the 61 rows, 50 name a test that checks the outcome and 11 are not tested,

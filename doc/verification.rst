@@ -790,9 +790,9 @@ last run record in ``runs/tb``.
      - at most 3,600 engine cycles from take to release, no record or start
        skipped, the exposure against the model
      - Throughput, Failing-UI store
-     - fails at dcdeea1: the mask store assertion stops the run at
-       1,511 µs (known miss, README known issue 19); passes with the
-       release left out of the assertion
+     - failed at dcdeea1, where the mask store assertion stopped the run at
+       1,511 µs (README known issue 19, fixed at c0c1a39); passes at
+       c0c1a39 and at 694a50a
    * - mask_meet
      - writes placed against a take: MASK_CLOSE in the take cycle of a
        generation switch and one cycle before it, MASK_RELEASE in the take
@@ -804,9 +804,9 @@ last run record in ``runs/tb``.
        staging set only, the write before COMMIT is in the generation and the
        one after it is not; every exposure against the model
      - Exposures, Mask; Where requests meet
-     - fails: a MASK_CLOSE decoded in the take cycle of a switch is
-       done at that take (known miss, README known issue 18); the other
-       four meetings pass
+     - failed before c0c1a39, where a MASK_CLOSE decoded in the take cycle
+       of a switch was done at that take (README known issue 18, fixed);
+       passes at c0c1a39 and at 694a50a
    * - mask_commit_wait
      - an engine reset held by the bench until the first of five back-to-back
        requests to channel A reaches the transport: COMMIT, COMMIT written
@@ -856,8 +856,9 @@ last run record in ``runs/tb``.
      - pass at 5895b5a with 318 and 319 records checked; before it the single
        4.7 ms timestamp read let both record logs overflow, which the test
        did not see because it ended after two more records (18 and 20
-       checked). With ``+mask`` it stops on the mask store assertion at the
-       release of exposure 0 (README known issue 19)
+       checked). With ``+mask`` it stopped on the mask store assertion at the
+       release of exposure 0 (README known issue 19, fixed at c0c1a39); the
+       full-length run with the mask passes at 7cb7e7a (``runs/tb``)
 
 Transport case T4 needs the epoch at 0xFFFF, which only a power-on count or
 65,000 transport resets give, so it is left to the transport's own bench.

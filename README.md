@@ -60,7 +60,8 @@ figure below; later commits change documents only. The VERSION register reads
 
 Release 2.0 is the update image with the mask test (specification, Mask test),
 VERSION 0x00020000, ENGINE_STATUS bit 8 set. Its RTL is that of commit c15a462,
-and later commits change documents, run records, the out-of-context scripts and
+and later commits change documents, run records, the out-of-context scripts, the
+testbench (each test from its own initial block, the test `mask_commit_wait`) and
 the simulated-time limit of one full-length test. It is not released, because no
 placement of it routes (known issue 22). The runs below were made from clean clones
 of c15a462 or of later commits with the same RTL, as named.
@@ -75,7 +76,7 @@ of c15a462 or of later commits with the same RTL, as named.
 | Loop slack out of context | engine front 131.77, 130.21 and 131.63 MHz at 120 MHz on seeds 1 to 3 (release 1.0: 127.00, 127.26, 129.52) | `runs/ooc_front`, c15a462 |
 | Engine back out of context | 124.8 and 129.1 MHz on seeds 1 and 2 against 120 | `runs/ooc_back`, c15a462 |
 | Per-unit logic (`make area`) | 75,861 LUTs, 56,103 FF, 202 EBR in the hierarchical synthesis (release 1.0: 70,221, 49,401, 196); table in the Budgets section | c15a462 |
-| Top-level testbench with the mask | 68 passed, known miss `slip` only | `make ci` on a clean clone at 694a50a (RTL of c15a462) |
+| Top-level testbench with the mask | 69 passed, known miss `slip` only | `make ci` on a clean clone at aad56ef (RTL of c15a462) |
 | Full-length runs at 25,000 records/s with the mask on | pass, 3 of 3: records started every 5,000 blocks on both channels, none skipped (24,608 and 25,020 records/s over 2 ms), the last exposure of each channel equal to the model in every count; 6,174 crossings stored and equal to the model; 14 fast-trigger starts per channel as predicted | `tests_full.txt` at c0f713f, `timestamps` again at 7cb7e7a with its limit raised (`runs/tb`) |
 | Line coverage at least 90 % | 96.2 % (5,475 of 5,689 lines, 69 runs) | coverage variant at c0f713f |
 | Smoke test on the synthesized netlist | pass on run 30's netlist: records checked A 97, B 98, none skipped, both stores equal to the model (build 3,866 s, simulation 3,197 s of its 3,600 s wall limit on a loaded machine) | gate variant, netlist of run 30 |
@@ -95,9 +96,9 @@ Figures below name the commit or tree they come from.
 | Loop comparison against the floating-point loop | every acceptance limit met on the lagged loop (commit 130d5dc, `runs/model_loop`) |
 | Murphi models of the transport | both complete in about 2 minutes, nine planted bugs caught (`make model`, again at 043eb76) |
 | RTL | every unit of the requirements built, event and software triggers included |
-| Top-level testbench | 68 of the 69 CI tests pass end to end against the model in CI on a clean clone at commit 694a50a (RTL of c15a462), known miss `slip` (known issue 5); the mask tests check every count, header word and stored entry of each frozen exposure against the model. The same list passed at 012a10a and c2ac6b4, the two steps of the mask unit's reduction. The mask sets' own bench (`tests/unit/engine/run.sh`) passes and catches nine planted faults (commit 31dbc81) |
+| Top-level testbench | 69 of the 70 CI tests pass end to end against the model in CI on a clean clone at commit aad56ef (RTL of c15a462), known miss `slip` (known issue 5), `mask_commit_wait` included; the mask tests check every count, header word and stored entry of each frozen exposure against the model. The same list passed at 012a10a and c2ac6b4, the two steps of the mask unit's reduction. The mask sets' own bench (`tests/unit/engine/run.sh`) passes and catches nine planted faults (commit 31dbc81) |
 | Release testbench runs (`runs/tb`) | release 1.0 at 24317f5 and release 2.0 on the RTL of c15a462: see the release tables |
-| CI (`make ci` on a clean clone, empty HOME) | CI_FINAL; 1,634 s, 231 passed, 0 failed at 694a50a beside a four-seed `make release`, the netlist build and the out-of-context runs (load 15 to 46); 1,206 s at 84e9285 on 8 of the 15 cores (`runs/flow/ci.rst`); 5,859 s at c0c1a39 before the testbench build was split; release 1.0: 1,492 s at 239f1bf |
+| CI (`make ci` on a clean clone, empty HOME) | 1,256 s, 232 passed, 0 failed at aad56ef on an otherwise idle machine; 1,634 s, 231 passed, 0 failed at 694a50a beside a four-seed `make release`, the netlist build and the out-of-context runs (load 15 to 46); 1,206 s at 84e9285 on 8 of the 15 cores (`runs/flow/ci.rst`); 5,859 s at c0c1a39 before the testbench build was split; release 1.0: 1,492 s at 239f1bf |
 | Out of context, a third above each clock | capture 178.32, 176.68 and 173.40 MHz on seeds 1 to 3 (target 166, commit de75541, `runs/ooc_capture`; 156.13, 156.45 and 163.69 MHz at e2f61f4); buffer owner 150 MHz (120); whole engine of one channel 121.11, 117.56 and 118.11 MHz on seeds 1 to 3 (120, commit cee2d8c, `runs/ooc_engine`); engine front 131.77, 130.21 and 131.63 MHz (target 120, commits 72936a7 and c15a462, `runs/ooc_front`; 127.00, 127.26 and 129.52 MHz at 52c22da); engine back 124.8 and 129.1 MHz on seeds 1 and 2 with the mask unit (c15a462, `runs/ooc_back`); host 170 to 178 MHz (166); control 116 MHz (67) |
 | Whole design after synthesis (wide LUTs) | 49,659 LUT4, 5,758 PFUMX, 8,594 CCU2C, 656 DPR16X4, 54,425 FF, 202 DP16KD, 114 MULT18X18D, 74,806 logic cells (89 %) (commit c15a462, run 30); run 28 at c0c1a39: 52,169 LUT4, 8,790 CCU2C, 880 DPR16X4, 79,268 logic cells; release 1.0: 45,853 LUT4, 7,829 CCU2C, 532 DPR16X4, 47,907 FF, 196 DP16KD, 68,314 logic cells (run 26); per unit in the Budgets section (`make area`, c15a462) |
 | I/O timing | a budget for every external interface in the specification, two of them short (known issue 11); `check_io_cells.py` holds the I/O cells in `make pack` and in every place-and-route check, PASS on the pack of commit cb3f7b3 and on seed 1 of run 19 (commit d8ffd22); `make flow-selftest` 33 passed, 0 failed (cb3f7b3); `make faults` 8 passed, 0 failed (694a50a, in CI, the mask unit rows F08 to F10 included) |
@@ -289,7 +290,8 @@ Every missed target, failing test and unbuilt part is listed here with its reaso
     C++ file over 5 MB, the fault rows share a compiler cache and run beside
     the checks of the unchanged copy. The testbench builds in about 130 s and
     CI took 1,206 s on 8 of the 15 cores of a loaded machine (`runs/flow/ci.rst`),
-    now led by synthesis. An idle machine was not measured.
+    now led by synthesis. At commit aad56ef CI took 1,256 s on an otherwise idle
+    machine, 232 passed, 0 failed.
 24. In the full-length runs the failing-UI store of the exposure that the tests
     check holds no entry, because that exposure starts while the store of the
     first one is still frozen, and its failing UIs are counted as not stored

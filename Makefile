@@ -238,6 +238,7 @@ flow-selftest: pin-probe
 	ecppack $(UPDATE_PACK) $(PROBE)/seed1/sda_top.config $(PROBE)/flash/update.bit
 	$(PYTHON) scripts/flash_image.py --update $(PROBE)/flash/update.bit --golden $(PROBE)/seed1/pin_probe.bit \
 	  --output $(PROBE)/flash/flash.bin
+	$(PYTHON) scripts/stage_selftest.py
 	$(PYTHON) scripts/check_selftest.py --build $(BUILD)
 
 clean:

@@ -9,8 +9,13 @@ never committed.
 
 A stage runs again only when the content of its inputs or its command line has changed.
 ``scripts/stage.py`` hashes the inputs (a ``.f`` file list together with every file it
-names) and keeps the hash in a ``stamp`` file beside the products, so a fresh checkout or
-a touched file alone does not rebuild anything.
+names and the ``.svh`` and ``.vh`` files of each ``+incdir+`` folder) and keeps the hash in
+a ``stamp`` file beside the products, so a fresh checkout or a touched file alone does not
+rebuild anything. ``scripts/stage_selftest.py``, run by ``make flow-selftest``, changes a
+listed source, an include file and the list in turn and fails unless each redoes the
+stage. Before the include files were hashed, a change to ``resampler_coefficients.svh``
+alone left synthesis in a kept build folder up to date, and the self-test run against that
+version of ``stage.py`` failed on its include case (5 passed, 1 failed).
 
 Sources
 -------

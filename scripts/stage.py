@@ -4,8 +4,9 @@ changed since its last successful run.
 
     stage.py STAMP [--in PATH]... [--out PATH]... -- COMMAND...
 
-An input ending in .f is a file list: its own text and every file it names
-are hashed. A directory input hashes every file below it."""
+An input ending in .f is a file list: its own text, every file it names and the
+include files (.svh, .vh) of each +incdir+ folder are hashed. A directory input
+hashes every file below it."""
 
 import hashlib
 import pathlib
@@ -13,11 +14,21 @@ import subprocess
 import sys
 
 
+INCLUDE_SUFFIXES = {".svh", ".vh"}
+
+
 def listed_files(path):
     names = []
     for line in path.read_text().splitlines():
         line = line.strip()
-        if line and not line.startswith(("#", "//", "+", "-")):
+        if line.startswith("+incdir+"):
+            for folder in line[len("+incdir+"):].split("+"):
+                if folder and not pathlib.Path(folder).is_dir():
+                    print(f"stage: include folder {folder} of {path} is missing", file=sys.stderr)
+                    sys.exit(2)
+                if folder:
+                    names += sorted(p for p in pathlib.Path(folder).iterdir() if p.suffix in INCLUDE_SUFFIXES)
+        elif line and not line.startswith(("#", "//", "+", "-")):
             names.append(pathlib.Path(line))
     return names
 

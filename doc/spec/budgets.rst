@@ -148,3 +148,42 @@ TRELLIS_DPR16X4 (68,159 LUTs), 5,900 wide muxes and 54,425 FF, which is 10 %
 fewer LUTs than the whole-design row. The logic cells that the whole design takes after placement
 are given in the full-size place-and-route run record. The whole design exceeds
 the requirements' estimate of 48,500 LUTs, which is listed as a known issue.
+
+Logic cells
+-----------
+
+The device figure that limits placement is the number of logic cells, nextpnr's
+TRELLIS_COMB, of which the LFE5U-85F has 83,640. A LUT4 takes one, a CCU2C two and
+a TRELLIS_DPR16X4 six (four RAM and two write-port LUTs). nextpnr also adds a
+feed-in and a feed-out CCU2C to every carry chain, so each adder, counter or
+comparator that becomes a chain costs four cells beyond its own. The sum
+reproduces ``make pack`` within 20 cells: at commit 0fcc839 the flat netlist has
+49,659 LUT4, 8,594 CCU2C in 1,002 chains and 656 TRELLIS_DPR16X4, which gives
+74,791 against the 74,806 that ``make pack`` reports (89 %). PFUMX and L6MUX21 take
+no cell of their own.
+
+The placer and router need the design well below full. Release 1.0 routed at
+68,314 cells (81.7 %), and no seed of release 2.0 routed at 74,806 (89 %), so the
+limit for release 2.0 is 80 %, 66,900 cells in ``make pack``, with every function
+and result kept. The same synthesis with the hierarchy kept gives about 10 % more
+cells, because no logic is shared across a module boundary. Per unit it ranks as
+follows at commit 0fcc839, with the share of the cut that each unit is budgeted to
+give (hierarchical cells, one copy):
+
+=============================================  =======  ===========  ======
+Unit (one copy)                                Cells    Budget       Copies
+=============================================  =======  ===========  ======
+engine back: resampler, FFE, DFE, scheduler    11,579   10,500       2
+engine front                                   8,546    7,900        2
+record control and timestamps                  6,175    4,700        2
+engine back: eyes, sweep, readout store        4,617    3,800        2
+capture                                        3,229    2,600        2
+engine back: mask check, counts, store, sets   2,630    2,000        2
+buffer owner and record buffers                716      716          2
+host and control                               7,301    6,800        1
+other                                          244      244          1
+whole design, hierarchical                     82,529   71,476
+=============================================  =======  ===========  ======
+
+At the flat synthesis's 10 % fewer cells the budgets give about 64,800 cells
+(77 %), which leaves about 2,100 cells for cuts that fall short.

@@ -193,6 +193,7 @@ module engine
   logic [3:0][27:0] mask_limits;
   logic        record_checked, checked_now;
   logic        mask_bank, mask_frozen, clear_pending, close_due, close_by_host, close_by_generation;
+  logic        restart_now, restart_seen, close_by_restart;
   logic        wait_counted, close_now, exposure_swap;
   logic [31:0] mask_close_waits;
   logic        mask_open, mask_release;
@@ -887,10 +888,12 @@ module engine
   logic [47:0] next_uis, next_failing, next_not_stored;
 
   assign set_switch = record_taken && pending && closing_seen && !commit_write;
+  // the record numbers restart at 0 after a capture reset
+  assign restart_now = record_taken && open_has_first && record_number <= open_last;
   // a close written in the take cycle is seen from the next take
-  assign close_now = close_due || set_switch;
+  assign close_now = close_due || set_switch || restart_now;
   assign exposure_swap = record_taken && close_now && !mask_frozen && !clear_pending;
-  assign checked_now = record_binned && mask_enable && generation == open_generation;
+  assign checked_now = record_binned && mask_enable && generation == open_generation && !restart_seen;
 
   assign next_uis = add_total(open_uis, {2'b00, mask_uis});
   // every checked ui has four checked samples, so the samples total is four
@@ -908,23 +911,14 @@ module engine
       close_due <= 1'b0;
       close_by_host <= 1'b0;
       close_by_generation <= 1'b0;
+      close_by_restart <= 1'b0;
+      restart_seen <= 1'b0;
       wait_counted <= 1'b0;
       mask_close_waits <= '0;
       mask_open <= 1'b0;
       mask_release <= 1'b0;
       record_checked <= 1'b0;
       open_generation <= '0;
-      open_has_first <= 1'b0;
-      open_hit_saturated <= 1'b0;
-      open_count_saturated <= 1'b0;
-      open_first <= '0;
-      open_last <= '0;
-      open_checked <= '0;
-      open_unchecked <= '0;
-      open_uis <= '0;
-      open_failing <= '0;
-      open_not_stored <= '0;
-      open_stored <= '0;
       frozen_entries <= '0;
       for (int w = 0; w < 16; w++) frozen_header[w] <= '0;
     end else begin
@@ -946,13 +940,15 @@ module engine
         close_due <= close_write;
         close_by_host <= close_write;
         close_by_generation <= 1'b0;
+        close_by_restart <= 1'b0;
+        restart_seen <= 1'b0;
         wait_counted <= 1'b0;
 
         frozen_header[0] <= open_first;
         frozen_header[1] <= open_last;
         frozen_header[2] <= open_checked;
         frozen_header[3] <= open_unchecked;
-        frozen_header[4] <= {12'b0, close_by_generation || set_switch, close_by_host,
+        frozen_header[4] <= {11'b0, close_by_restart || restart_now, close_by_generation || set_switch, close_by_host,
                              open_count_saturated, open_hit_saturated, open_generation};
         frozen_header[5] <= open_uis[31:0];
         frozen_header[6] <= {16'b0, open_uis[47:32]};
@@ -966,21 +962,14 @@ module engine
         frozen_entries <= mask_entries;
 
         open_generation <= set_switch ? pending_generation : generation;
-        open_has_first <= 1'b0;
-        open_hit_saturated <= 1'b0;
-        open_count_saturated <= 1'b0;
-        open_first <= '0;
-        open_last <= '0;
-        open_checked <= '0;
-        open_unchecked <= '0;
-        open_uis <= '0;
-          open_failing <= '0;
-        open_not_stored <= '0;
-        open_stored <= '0;
       end else if (record_taken && close_now) begin
         close_due <= 1'b1;
         if (close_write) close_by_host <= 1'b1;
         if (set_switch) close_by_generation <= 1'b1;
+        if (restart_now) begin
+          close_by_restart <= 1'b1;
+          restart_seen <= 1'b1;
+        end
         if (!wait_counted) begin
           mask_close_waits <= mask_close_waits + 32'd1;
           wait_counted <= 1'b1;
@@ -990,9 +979,28 @@ module engine
         close_by_host <= 1'b1;
       end
 
+      if (state == START) record_checked <= checked_now;
+    end
+  end
+
+  // The open exposure's counts are cleared by the reset and at the swap alike,
+  // which never meets a record start or a record's write-back.
+  always_ff @(posedge clk) begin
+    if (rst || exposure_swap) begin
+      open_has_first <= 1'b0;
+      open_hit_saturated <= 1'b0;
+      open_count_saturated <= 1'b0;
+      open_first <= '0;
+      open_last <= '0;
+      open_checked <= '0;
+      open_unchecked <= '0;
+      open_uis <= '0;
+      open_failing <= '0;
+      open_not_stored <= '0;
+      open_stored <= '0;
+    end else begin
       // records of the exposure
       if (state == START) begin
-        record_checked <= checked_now;
         if (checked_now) begin
           if (!open_has_first) open_first <= record_number;
           open_has_first <= 1'b1;
@@ -1136,7 +1144,11 @@ module engine
             end else begin
               nu_start <= (carry_valid && carry_generation == generation) ? nu_carry : '0;
             end
-            record_binned <= !(sweep_active && sweep_closing);
+            // A record taken while the new generation waits for a commit of
+            // the take cycle has the old settings and is not binned. The pending
+            // term is needed, because a closing sweep that was started before
+            // the switch leaves closing_seen set with nothing pending.
+            record_binned <= !(sweep_active && sweep_closing) && !(closing_seen && pending && !set_switch);
             record_ts <= ts_select;
             if (ts_select) begin
               ts_complete <= 1'b0;

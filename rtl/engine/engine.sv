@@ -1265,6 +1265,21 @@ module engine
       offset_match[i] = offset[15:10] == 6'd0 && offset[9:0] == REGISTER_OFFSETS[10 * i +: 10];
   end
 
+  // The regions are aligned to their sizes, so each is decoded from the high
+  // offset bits alone, without a compare chain of its own.
+  function automatic logic in_region(input logic [15:0] value, input logic [15:0] base, input int size);
+    return ((value ^ base) & ~16'(size - 1)) == 16'd0;
+  endfunction
+
+  localparam int LOG_SIZE = 'h40, CHUNK_SIZE = 'h200, MASK_SIZE = 'h100, MASK_HEADER_SIZE = 'h40,
+                 MASK_COUNTS_SIZE = 'h400, MASK_STORE_SIZE = 'h1000;
+
+  if (RECLOG_DATA_OFFSET % LOG_SIZE != 0 || CHUNK_OFFSET % CHUNK_SIZE != 0 || MASK_OFFSET % MASK_SIZE != 0
+      || MASK_HEADER_OFFSET % MASK_HEADER_SIZE != 0 || MASK_COUNTS_OFFSET % MASK_COUNTS_SIZE != 0
+      || MASK_STORE_OFFSET % MASK_STORE_SIZE != 0) begin : g_region_unaligned
+    $error("engine: a register region is not aligned to its size");
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       access <= 1'b0;
@@ -1286,22 +1301,22 @@ module engine
     end else if (!in_channel) begin
       access_kind <= ACCESS_ERROR;
       access_refused <= 1'b1;
-    end else if (offset >= RECLOG_DATA_OFFSET[15:0] && offset < RECLOG_DATA_OFFSET[15:0] + 16'h40) begin
+    end else if (in_region(offset, RECLOG_DATA_OFFSET[15:0], LOG_SIZE)) begin
       access_kind <= ACCESS_LOG;
       access_refused <= reg_we;
-    end else if (offset >= CHUNK_OFFSET[15:0] && offset < CHUNK_OFFSET[15:0] + 16'h200) begin
+    end else if (in_region(offset, CHUNK_OFFSET[15:0], CHUNK_SIZE)) begin
       access_kind <= ACCESS_CHUNK;
       access_refused <= reg_we;
-    end else if (offset >= MASK_OFFSET[15:0] && offset < MASK_OFFSET[15:0] + 16'h100) begin
+    end else if (in_region(offset, MASK_OFFSET[15:0], MASK_SIZE)) begin
       access_kind <= ACCESS_MASK;
       access_refused <= 1'b0;
-    end else if (offset >= MASK_HEADER_OFFSET[15:0] && offset < MASK_HEADER_OFFSET[15:0] + 16'h40) begin
+    end else if (in_region(offset, MASK_HEADER_OFFSET[15:0], MASK_HEADER_SIZE)) begin
       access_kind <= ACCESS_MASK_HEADER;
       access_refused <= reg_we || !mask_frozen;
-    end else if (offset >= MASK_COUNTS_OFFSET[15:0] && offset < MASK_COUNTS_OFFSET[15:0] + 16'h400) begin
+    end else if (in_region(offset, MASK_COUNTS_OFFSET[15:0], MASK_COUNTS_SIZE)) begin
       access_kind <= ACCESS_MASK_COUNTS;
       access_refused <= reg_we || !mask_frozen;
-    end else if (offset >= MASK_STORE_OFFSET[15:0] && offset < MASK_STORE_OFFSET[15:0] + 16'h1000) begin
+    end else if (in_region(offset, MASK_STORE_OFFSET[15:0], MASK_STORE_SIZE)) begin
       access_kind <= ACCESS_MASK_STORE;
       access_refused <= reg_we || !mask_frozen || {1'b0, offset[11:3]} >= frozen_entries;
     end else begin

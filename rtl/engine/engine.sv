@@ -642,12 +642,22 @@ module engine
 
   // timestamp entries, lane 0 is the earlier crossing, registered at this end
   // and again ahead of the block rams
-  function automatic logic [11:0] error_s47(input logic [17:0] error);
-    logic signed [17:0] value;
-    value = $signed(error) >>> 3;
-    if (value > 18'sd2047) return 12'h7FF;
-    if (value < -18'sd2048) return 12'h800;
-    return value[11:0];
+  // error / 8 saturated to 12 bits, from the sign and the bits above the result
+  function automatic logic [11:0] error_s47(input logic [17:3] error);
+    if (!error[17] && error[16:14] != 3'b000) return 12'h7FF;
+    if (error[17] && error[16:14] != 3'b111) return 12'h800;
+    return error[14:3];
+  endfunction
+
+  // 7168 is 7 x 1024, so the compares with it need only the bits from 10 up
+  localparam int TS_ENTRIES = 7168;
+
+  if (TS_ENTRIES % 1024 != 0) begin : g_ts_entries_check
+    $error("engine: the timestamp compares need a multiple of 1024 entries");
+  end
+
+  function automatic logic ts_below(input logic [12:10] entry);
+    return entry < 3'(TS_ENTRIES / 1024);
   endfunction
 
   logic [1:0]       crossing_valid;
@@ -676,9 +686,11 @@ module engine
     ts_data_next = '0;
     for (int lane = 0; lane < 2; lane++) begin
       logic [12:0] entry;
+      logic [17:3] error;
       entry = ts_count + ((lane == 1 && crossing_valid[0]) ? 13'd1 : 13'd0);
-      ts_entry[lane] = {crossing_rising[lane], crossing_time[lane], error_s47(crossing_error[lane])};
-      if (record_ts && crossing_valid[lane] && {1'b0, entry} < 14'd7168) begin
+      error = 15'(crossing_error[lane] >> 3);
+      ts_entry[lane] = {crossing_rising[lane], crossing_time[lane], error_s47(error)};
+      if (record_ts && crossing_valid[lane] && ts_below(entry[12:10])) begin
         ts_write_next[entry[0]] = 1'b1;
         ts_address_next[entry[0]] = entry[12:1];
         ts_data_next[entry[0]] = ts_entry[lane];
@@ -730,8 +742,8 @@ module engine
       ts_count <= '0;
       ts_overflow <= 1'b0;
     end else if (record_ts) begin
-      if (ts_total > 14'd7168) begin
-        ts_count <= 13'd7168;
+      if (ts_total[13] || !ts_below(ts_total[12:10]) && ts_total[9:0] != 10'd0) begin
+        ts_count <= 13'(TS_ENTRIES);
         ts_overflow <= 1'b1;
       end else begin
         ts_count <= ts_total[12:0];

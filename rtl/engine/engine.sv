@@ -200,10 +200,12 @@ module engine
   logic [15:0] open_generation;
   logic        open_has_first, open_hit_saturated, open_count_saturated;
   logic [31:0] open_first, open_last, open_checked, open_unchecked;
-  logic [47:0] open_uis, open_samples, open_failing, open_not_stored;
-  logic        samples_saturated;
+  logic [47:0] open_uis, open_failing, open_not_stored;
+  logic        open_checked_full, open_unchecked_full, open_uis_full, open_failing_full, open_not_stored_full;
   logic [15:0] open_stored;
   logic [31:0] frozen_header [16];
+  logic [15:0] frozen_full;
+  logic [31:0] header_view [16];
   logic [9:0]  frozen_entries;
   logic [31:0] header_word;
   logic        count_read, count_read_pending, count_valid;
@@ -891,13 +893,7 @@ module engine
   );
 
   // mask exposures
-  function automatic logic [47:0] add_total(input logic [47:0] total, input logic [17:0] amount);
-    logic [48:0] sum;
-    sum = {1'b0, total} + 49'(amount);
-    return sum[48] ? '1 : sum[47:0];
-  endfunction
-
-  logic [47:0] next_uis, next_failing, next_not_stored;
+  logic [48:0] next_uis, next_failing, next_not_stored;
 
   assign set_switch = record_taken && pending && closing_seen && !commit_write;
   // the record numbers restart at 0 after a capture reset
@@ -907,13 +903,12 @@ module engine
   assign exposure_swap = record_taken && close_now && !mask_frozen && !clear_pending;
   assign checked_now = record_binned && mask_enable && generation == open_generation && !restart_seen;
 
-  assign next_uis = add_total(open_uis, {2'b00, mask_uis});
-  // every checked ui has four checked samples, so the samples total is four
-  // times the uis total, saturated as if it were summed on its own
-  assign samples_saturated = open_uis[47:46] != 2'b00;
-  assign open_samples = samples_saturated ? '1 : {open_uis[45:0], 2'b00};
-  assign next_failing = add_total(open_failing, {2'b00, mask_failing});
-  assign next_not_stored = add_total(open_not_stored, {2'b00, mask_not_stored});
+  // The counts wrap, and a sticky flag of each marks it saturated. The header
+  // read returns the largest value for a flagged word, so no count needs a
+  // saturating adder.
+  assign next_uis = {1'b0, open_uis} + 49'(mask_uis);
+  assign next_failing = {1'b0, open_failing} + 49'(mask_failing);
+  assign next_not_stored = {1'b0, open_not_stored} + 49'(mask_not_stored);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -933,6 +928,7 @@ module engine
       open_generation <= '0;
       frozen_entries <= '0;
       for (int w = 0; w < 16; w++) frozen_header[w] <= '0;
+      frozen_full <= '0;
     end else begin
       mask_open <= exposure_swap;
       mask_release <= release_write && mask_frozen;
@@ -964,13 +960,17 @@ module engine
                              open_count_saturated, open_hit_saturated, open_generation};
         frozen_header[5] <= open_uis[31:0];
         frozen_header[6] <= {16'b0, open_uis[47:32]};
-        frozen_header[7] <= open_samples[31:0];
-        frozen_header[8] <= {16'b0, open_samples[47:32]};
         frozen_header[9] <= open_failing[31:0];
         frozen_header[10] <= {16'b0, open_failing[47:32]};
         frozen_header[11] <= open_not_stored[31:0];
         frozen_header[12] <= {16'b0, open_not_stored[47:32]};
         frozen_header[13] <= {6'b0, mask_entries, open_stored};
+
+        // every checked ui has four checked samples, so the samples total is
+        // four times the uis total, saturated as if it were summed on its own
+        frozen_full <= {3'b000, {2{open_not_stored_full}}, {2{open_failing_full}},
+                        {2{open_uis_full || open_uis[47:46] != 2'b00}}, {2{open_uis_full}},
+                        1'b0, open_unchecked_full, open_checked_full, 2'b00};
         frozen_entries <= mask_entries;
 
         open_generation <= set_switch ? pending_generation : generation;
@@ -1002,6 +1002,11 @@ module engine
       open_has_first <= 1'b0;
       open_hit_saturated <= 1'b0;
       open_count_saturated <= 1'b0;
+      open_checked_full <= 1'b0;
+      open_unchecked_full <= 1'b0;
+      open_uis_full <= 1'b0;
+      open_failing_full <= 1'b0;
+      open_not_stored_full <= 1'b0;
       open_first <= '0;
       open_last <= '0;
       open_checked <= '0;
@@ -1017,22 +1022,32 @@ module engine
           if (!open_has_first) open_first <= record_number;
           open_has_first <= 1'b1;
           open_last <= record_number;
-          if (open_checked != '1) open_checked <= open_checked + 32'd1;
-          if (open_checked == 32'hFFFFFFFE) open_count_saturated <= 1'b1;
+          open_checked <= open_checked + 32'd1;
+          if (open_checked == 32'hFFFFFFFE) begin
+            open_checked_full <= 1'b1;
+            open_count_saturated <= 1'b1;
+          end
         end else begin
-          if (open_unchecked != '1) open_unchecked <= open_unchecked + 32'd1;
-          if (open_unchecked == 32'hFFFFFFFE) open_count_saturated <= 1'b1;
+          open_unchecked <= open_unchecked + 32'd1;
+          if (open_unchecked == 32'hFFFFFFFE) begin
+            open_unchecked_full <= 1'b1;
+            open_count_saturated <= 1'b1;
+          end
         end
       end
 
       // the checked record's totals, once the back is done with it
       if (state == LOG && log_word == 4'd0 && !record_dropped && record_checked) begin
-        open_uis <= next_uis;
-        open_failing <= next_failing;
-        open_not_stored <= next_not_stored;
+        open_uis <= next_uis[47:0];
+        open_failing <= next_failing[47:0];
+        open_not_stored <= next_not_stored[47:0];
         open_stored <= open_stored + mask_stored;
+        if (next_uis[48]) open_uis_full <= 1'b1;
+        if (next_failing[48]) open_failing_full <= 1'b1;
+        if (next_not_stored[48]) open_not_stored_full <= 1'b1;
         if (mask_saturated) open_hit_saturated <= 1'b1;
-        if (next_uis[47:46] != 2'b00 || next_failing == '1 || next_not_stored == '1)
+        if (next_uis[48:46] != 3'b000 || next_failing[48] || next_failing[47:0] == '1
+            || next_not_stored[48] || next_not_stored[47:0] == '1)
           open_count_saturated <= 1'b1;
       end
     end
@@ -1348,8 +1363,19 @@ module engine
       endcase
     end
 
-    header_word <= frozen_header[offset[5:2]];
+    header_word <= header_view[offset[5:2]] | (frozen_full[offset[5:2]] ? header_full(offset[5:2]) : 32'd0);
   end
+
+  // the samples words are read from the uis words, shifted by two
+  always_comb begin
+    for (int w = 0; w < 16; w++) header_view[w] = frozen_header[w];
+    header_view[7] = {frozen_header[5][29:0], 2'b00};
+    header_view[8] = {16'b0, frozen_header[6][13:0], frozen_header[5][31:30]};
+  end
+
+  function automatic logic [31:0] header_full(input logic [3:0] word);
+    return (word > 4'd5 && !word[0]) ? 32'h0000FFFF : 32'hFFFFFFFF;
+  endfunction
 
   logic [23:0] stage_ui_period;
   logic [16:0] stage_kp, stage_ki_mant;

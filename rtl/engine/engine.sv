@@ -1434,11 +1434,71 @@ module engine
     for (int g = 0; g < GROUPS; g++) register_word |= register_group[g];
   end
 
+  // Read data. The slave answers one transfer at a time, so at most one word
+  // is selected in a cycle and the words are or-ed. A refused access outside
+  // the registers keeps the word of the last answer.
+  logic        rdata_load;
+  logic [31:0] rdata_next;
+
+  always_comb begin
+    rdata_load = 1'b0;
+    rdata_next = '0;
+    if (ts_read_pending) begin
+      rdata_load = 1'b1;
+      if (ts_read_word) rdata_next |= {{20{ts_read_bank ? ts_word_odd[11] : ts_word_even[11]}},
+                                       ts_read_bank ? ts_word_odd[11:0] : ts_word_even[11:0]};
+      else rdata_next |= ts_read_bank ? {ts_word_odd[35], 8'b0, ts_word_odd[34:12]}
+                                      : {ts_word_even[35], 8'b0, ts_word_even[34:12]};
+    end
+    if (register_read_pending) begin
+      rdata_load = 1'b1;
+      rdata_next |= register_word;
+    end
+    if (log_read_pending) begin
+      rdata_load = 1'b1;
+      if (!log_read_empty) rdata_next |= log_read_data;
+    end
+    if (count_read_pending && count_valid) begin
+      rdata_load = 1'b1;
+      rdata_next |= count_word;
+    end
+    if (commit_waiting && !mask_busy) rdata_load = 1'b1;
+    if (mask_host_pending && mask_host_done) begin
+      rdata_load = 1'b1;
+      if (!mask_request_write)
+        rdata_next |= {1'b0, stage_limits[27:21], 1'b0, stage_limits[20:14], 1'b0, stage_limits[13:7],
+                       1'b0, stage_limits[6:0]};
+    end
+    if (mask_read_pending && mask_read_delay == 3'd4) begin
+      rdata_load = 1'b1;
+      rdata_next |= mask_read_word ? {28'b0, mask_entry_word[35:32]} : mask_entry_word[31:0];
+    end
+    if (store_read_pending && store_read_delay == 2'd2) begin
+      rdata_load = 1'b1;
+      rdata_next |= {13'b0, store_word};
+    end
+    if (access) begin
+      if (access_kind == ACCESS_REGISTER && (access_refused || reg_we)) rdata_load = 1'b1;
+      if (!access_refused && access_kind == ACCESS_CHUNK) begin
+        rdata_load = 1'b1;
+        rdata_next |= chunk_word;
+      end
+      if (!access_refused && access_kind == ACCESS_MASK_HEADER) begin
+        rdata_load = 1'b1;
+        rdata_next |= header_word;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) reg_rdata <= '0;
+    else if (rdata_load) reg_rdata <= rdata_next;
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       reg_ack <= 1'b0;
       reg_err <= 1'b0;
-      reg_rdata <= '0;
       {stage_ui_period, stage_kp, stage_ki_mant, stage_ki_exp, stage_nu_limit,
        stage_edge_threshold, stage_edge_hysteresis, stage_settle, stage_decision_phase,
        stage_ffe_pre, stage_ffe_main, stage_ffe_post, stage_dfe1, stage_dfe2, stage_slicer,
@@ -1493,21 +1553,15 @@ module engine
       if (ts_read_pending) begin
         reg_ack <= 1'b1;
         ts_read_pending <= 1'b0;
-        if (ts_read_word) reg_rdata <= {{20{ts_read_bank ? ts_word_odd[11] : ts_word_even[11]}},
-                                        ts_read_bank ? ts_word_odd[11:0] : ts_word_even[11:0]};
-        else reg_rdata <= ts_read_bank ? {ts_word_odd[35], 8'b0, ts_word_odd[34:12]}
-                                       : {ts_word_even[35], 8'b0, ts_word_even[34:12]};
       end
 
       if (register_read_pending) begin
         reg_ack <= 1'b1;
-        reg_rdata <= register_word;
         register_read_pending <= 1'b0;
       end
 
       if (log_read_pending) begin
         reg_ack <= 1'b1;
-        reg_rdata <= log_read_empty ? 32'h0 : log_read_data;
         log_read_pending <= 1'b0;
       end
 
@@ -1515,13 +1569,11 @@ module engine
       // store entries four cycles after the access
       if (count_read_pending && count_valid) begin
         reg_ack <= 1'b1;
-        reg_rdata <= count_word;
         count_read_pending <= 1'b0;
       end
 
       if (commit_waiting && !mask_busy) begin
         reg_ack <= 1'b1;
-        reg_rdata <= '0;
         commit_write <= commit_value;
         commit_waiting <= 1'b0;
       end
@@ -1529,8 +1581,6 @@ module engine
       // the staging mask answers once its access is done
       if (mask_host_pending && mask_host_done) begin
         reg_ack <= 1'b1;
-        reg_rdata <= mask_request_write ? 32'd0 : {1'b0, stage_limits[27:21], 1'b0, stage_limits[20:14], 1'b0,
-                                                   stage_limits[13:7], 1'b0, stage_limits[6:0]};
         mask_host_pending <= 1'b0;
       end
 
@@ -1538,7 +1588,6 @@ module engine
         mask_read_delay <= mask_read_delay + 3'd1;
         if (mask_read_delay == 3'd4) begin
           reg_ack <= 1'b1;
-          reg_rdata <= mask_read_word ? {28'b0, mask_entry_word[35:32]} : mask_entry_word[31:0];
           mask_read_pending <= 1'b0;
         end
       end
@@ -1548,7 +1597,6 @@ module engine
         store_read_delay <= store_read_delay + 2'd1;
         if (store_read_delay == 2'd2) begin
           reg_ack <= 1'b1;
-          reg_rdata <= {13'b0, store_word};
           store_read_pending <= 1'b0;
         end
       end
@@ -1556,7 +1604,6 @@ module engine
       if (access && access_refused) begin
         reg_ack <= 1'b1;
         reg_err <= 1'b1;
-        if (access_kind == ACCESS_REGISTER) reg_rdata <= '0;
       end else if (access) begin
         unique case (access_kind)
           ACCESS_TIMESTAMP: begin
@@ -1574,7 +1621,6 @@ module engine
           end
           ACCESS_CHUNK: begin
             reg_ack <= 1'b1;
-            reg_rdata <= chunk_word;
           end
           ACCESS_MASK: begin
             mask_request <= 1'b1;
@@ -1584,7 +1630,6 @@ module engine
           end
           ACCESS_MASK_HEADER: begin
             reg_ack <= 1'b1;
-            reg_rdata <= header_word;
           end
           ACCESS_MASK_COUNTS: begin
             count_read <= 1'b1;
@@ -1599,7 +1644,6 @@ module engine
           default: begin
             if (reg_we) begin
               reg_ack <= 1'b1;
-              reg_rdata <= '0;
               unique case ({22'h0, access_offset})
                 CH_UI_PERIOD: stage_ui_period <= reg_wdata[23:0];
                 CH_KP: stage_kp <= reg_wdata[16:0];

@@ -218,7 +218,10 @@ ended (at once for a record that is not checked) and the store queue is empty.
 The engine then adds the record's UI counts into the 48-bit totals of the open
 exposure. Bank pointer, frozen flag, the due close and the headers are in the
 record control, and a swap at the take copies the open header into the frozen
-header registers.
+header registers. The totals and the record counts of the open exposure wrap,
+and each has a sticky flag, set when it passes its largest value and frozen
+with the header. The header read returns the largest value for a flagged word,
+and the samples words are read from the uis words shifted by two.
 
 Record buffers and ownership
 ----------------------------

@@ -193,16 +193,19 @@ module engine
   logic [3:0][27:0] mask_limits;
   logic        record_checked, checked_now;
   logic        mask_bank, mask_frozen, clear_pending, close_due, close_by_host, close_by_generation;
+  logic        restart_now, restart_seen, close_by_restart;
   logic        wait_counted, close_now, exposure_swap;
   logic [31:0] mask_close_waits;
   logic        mask_open, mask_release;
   logic [15:0] open_generation;
   logic        open_has_first, open_hit_saturated, open_count_saturated;
   logic [31:0] open_first, open_last, open_checked, open_unchecked;
-  logic [47:0] open_uis, open_samples, open_failing, open_not_stored;
-  logic        samples_saturated;
+  logic [47:0] open_uis, open_failing, open_not_stored;
+  logic        open_checked_full, open_unchecked_full, open_uis_full, open_failing_full, open_not_stored_full;
   logic [15:0] open_stored;
   logic [31:0] frozen_header [16];
+  logic [15:0] frozen_full;
+  logic [31:0] header_view [16];
   logic [9:0]  frozen_entries;
   logic [31:0] header_word;
   logic        count_read, count_read_pending, count_valid;
@@ -641,12 +644,22 @@ module engine
 
   // timestamp entries, lane 0 is the earlier crossing, registered at this end
   // and again ahead of the block rams
-  function automatic logic [11:0] error_s47(input logic [17:0] error);
-    logic signed [17:0] value;
-    value = $signed(error) >>> 3;
-    if (value > 18'sd2047) return 12'h7FF;
-    if (value < -18'sd2048) return 12'h800;
-    return value[11:0];
+  // error / 8 saturated to 12 bits, from the sign and the bits above the result
+  function automatic logic [11:0] error_s47(input logic [17:3] error);
+    if (!error[17] && error[16:14] != 3'b000) return 12'h7FF;
+    if (error[17] && error[16:14] != 3'b111) return 12'h800;
+    return error[14:3];
+  endfunction
+
+  // 7168 is 7 x 1024, so the compares with it need only the bits from 10 up
+  localparam int TS_ENTRIES = 7168;
+
+  if (TS_ENTRIES % 1024 != 0) begin : g_ts_entries_check
+    $error("engine: the timestamp compares need a multiple of 1024 entries");
+  end
+
+  function automatic logic ts_below(input logic [12:10] entry);
+    return entry < 3'(TS_ENTRIES / 1024);
   endfunction
 
   logic [1:0]       crossing_valid;
@@ -675,9 +688,11 @@ module engine
     ts_data_next = '0;
     for (int lane = 0; lane < 2; lane++) begin
       logic [12:0] entry;
+      logic [17:3] error;
       entry = ts_count + ((lane == 1 && crossing_valid[0]) ? 13'd1 : 13'd0);
-      ts_entry[lane] = {crossing_rising[lane], crossing_time[lane], error_s47(crossing_error[lane])};
-      if (record_ts && crossing_valid[lane] && {1'b0, entry} < 14'd7168) begin
+      error = 15'(crossing_error[lane] >> 3);
+      ts_entry[lane] = {crossing_rising[lane], crossing_time[lane], error_s47(error)};
+      if (record_ts && crossing_valid[lane] && ts_below(entry[12:10])) begin
         ts_write_next[entry[0]] = 1'b1;
         ts_address_next[entry[0]] = entry[12:1];
         ts_data_next[entry[0]] = ts_entry[lane];
@@ -729,8 +744,8 @@ module engine
       ts_count <= '0;
       ts_overflow <= 1'b0;
     end else if (record_ts) begin
-      if (ts_total > 14'd7168) begin
-        ts_count <= 13'd7168;
+      if (ts_total[13] || !ts_below(ts_total[12:10]) && ts_total[9:0] != 10'd0) begin
+        ts_count <= 13'(TS_ENTRIES);
         ts_overflow <= 1'b1;
       end else begin
         ts_count <= ts_total[12:0];
@@ -878,27 +893,22 @@ module engine
   );
 
   // mask exposures
-  function automatic logic [47:0] add_total(input logic [47:0] total, input logic [17:0] amount);
-    logic [48:0] sum;
-    sum = {1'b0, total} + 49'(amount);
-    return sum[48] ? '1 : sum[47:0];
-  endfunction
-
-  logic [47:0] next_uis, next_failing, next_not_stored;
+  logic [48:0] next_uis, next_failing, next_not_stored;
 
   assign set_switch = record_taken && pending && closing_seen && !commit_write;
+  // the record numbers restart at 0 after a capture reset
+  assign restart_now = record_taken && open_has_first && record_number <= open_last;
   // a close written in the take cycle is seen from the next take
-  assign close_now = close_due || set_switch;
+  assign close_now = close_due || set_switch || restart_now;
   assign exposure_swap = record_taken && close_now && !mask_frozen && !clear_pending;
-  assign checked_now = record_binned && mask_enable && generation == open_generation;
+  assign checked_now = record_binned && mask_enable && generation == open_generation && !restart_seen;
 
-  assign next_uis = add_total(open_uis, {2'b00, mask_uis});
-  // every checked ui has four checked samples, so the samples total is four
-  // times the uis total, saturated as if it were summed on its own
-  assign samples_saturated = open_uis[47:46] != 2'b00;
-  assign open_samples = samples_saturated ? '1 : {open_uis[45:0], 2'b00};
-  assign next_failing = add_total(open_failing, {2'b00, mask_failing});
-  assign next_not_stored = add_total(open_not_stored, {2'b00, mask_not_stored});
+  // The counts wrap, and a sticky flag of each marks it saturated. The header
+  // read returns the largest value for a flagged word, so no count needs a
+  // saturating adder.
+  assign next_uis = {1'b0, open_uis} + 49'(mask_uis);
+  assign next_failing = {1'b0, open_failing} + 49'(mask_failing);
+  assign next_not_stored = {1'b0, open_not_stored} + 49'(mask_not_stored);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -908,25 +918,17 @@ module engine
       close_due <= 1'b0;
       close_by_host <= 1'b0;
       close_by_generation <= 1'b0;
+      close_by_restart <= 1'b0;
+      restart_seen <= 1'b0;
       wait_counted <= 1'b0;
       mask_close_waits <= '0;
       mask_open <= 1'b0;
       mask_release <= 1'b0;
       record_checked <= 1'b0;
       open_generation <= '0;
-      open_has_first <= 1'b0;
-      open_hit_saturated <= 1'b0;
-      open_count_saturated <= 1'b0;
-      open_first <= '0;
-      open_last <= '0;
-      open_checked <= '0;
-      open_unchecked <= '0;
-      open_uis <= '0;
-      open_failing <= '0;
-      open_not_stored <= '0;
-      open_stored <= '0;
       frozen_entries <= '0;
       for (int w = 0; w < 16; w++) frozen_header[w] <= '0;
+      frozen_full <= '0;
     end else begin
       mask_open <= exposure_swap;
       mask_release <= release_write && mask_frozen;
@@ -946,41 +948,40 @@ module engine
         close_due <= close_write;
         close_by_host <= close_write;
         close_by_generation <= 1'b0;
+        close_by_restart <= 1'b0;
+        restart_seen <= 1'b0;
         wait_counted <= 1'b0;
 
         frozen_header[0] <= open_first;
         frozen_header[1] <= open_last;
         frozen_header[2] <= open_checked;
         frozen_header[3] <= open_unchecked;
-        frozen_header[4] <= {12'b0, close_by_generation || set_switch, close_by_host,
+        frozen_header[4] <= {11'b0, close_by_restart || restart_now, close_by_generation || set_switch, close_by_host,
                              open_count_saturated, open_hit_saturated, open_generation};
         frozen_header[5] <= open_uis[31:0];
         frozen_header[6] <= {16'b0, open_uis[47:32]};
-        frozen_header[7] <= open_samples[31:0];
-        frozen_header[8] <= {16'b0, open_samples[47:32]};
         frozen_header[9] <= open_failing[31:0];
         frozen_header[10] <= {16'b0, open_failing[47:32]};
         frozen_header[11] <= open_not_stored[31:0];
         frozen_header[12] <= {16'b0, open_not_stored[47:32]};
         frozen_header[13] <= {6'b0, mask_entries, open_stored};
+
+        // every checked ui has four checked samples, so the samples total is
+        // four times the uis total, saturated as if it were summed on its own
+        frozen_full <= {3'b000, {2{open_not_stored_full}}, {2{open_failing_full}},
+                        {2{open_uis_full || open_uis[47:46] != 2'b00}}, {2{open_uis_full}},
+                        1'b0, open_unchecked_full, open_checked_full, 2'b00};
         frozen_entries <= mask_entries;
 
         open_generation <= set_switch ? pending_generation : generation;
-        open_has_first <= 1'b0;
-        open_hit_saturated <= 1'b0;
-        open_count_saturated <= 1'b0;
-        open_first <= '0;
-        open_last <= '0;
-        open_checked <= '0;
-        open_unchecked <= '0;
-        open_uis <= '0;
-          open_failing <= '0;
-        open_not_stored <= '0;
-        open_stored <= '0;
       end else if (record_taken && close_now) begin
         close_due <= 1'b1;
         if (close_write) close_by_host <= 1'b1;
         if (set_switch) close_by_generation <= 1'b1;
+        if (restart_now) begin
+          close_by_restart <= 1'b1;
+          restart_seen <= 1'b1;
+        end
         if (!wait_counted) begin
           mask_close_waits <= mask_close_waits + 32'd1;
           wait_counted <= 1'b1;
@@ -990,29 +991,63 @@ module engine
         close_by_host <= 1'b1;
       end
 
+      if (state == START) record_checked <= checked_now;
+    end
+  end
+
+  // The open exposure's counts are cleared by the reset and at the swap alike,
+  // which never meets a record start or a record's write-back.
+  always_ff @(posedge clk) begin
+    if (rst || exposure_swap) begin
+      open_has_first <= 1'b0;
+      open_hit_saturated <= 1'b0;
+      open_count_saturated <= 1'b0;
+      open_checked_full <= 1'b0;
+      open_unchecked_full <= 1'b0;
+      open_uis_full <= 1'b0;
+      open_failing_full <= 1'b0;
+      open_not_stored_full <= 1'b0;
+      open_first <= '0;
+      open_last <= '0;
+      open_checked <= '0;
+      open_unchecked <= '0;
+      open_uis <= '0;
+      open_failing <= '0;
+      open_not_stored <= '0;
+      open_stored <= '0;
+    end else begin
       // records of the exposure
       if (state == START) begin
-        record_checked <= checked_now;
         if (checked_now) begin
           if (!open_has_first) open_first <= record_number;
           open_has_first <= 1'b1;
           open_last <= record_number;
-          if (open_checked != '1) open_checked <= open_checked + 32'd1;
-          if (open_checked == 32'hFFFFFFFE) open_count_saturated <= 1'b1;
+          open_checked <= open_checked + 32'd1;
+          if (open_checked == 32'hFFFFFFFE) begin
+            open_checked_full <= 1'b1;
+            open_count_saturated <= 1'b1;
+          end
         end else begin
-          if (open_unchecked != '1) open_unchecked <= open_unchecked + 32'd1;
-          if (open_unchecked == 32'hFFFFFFFE) open_count_saturated <= 1'b1;
+          open_unchecked <= open_unchecked + 32'd1;
+          if (open_unchecked == 32'hFFFFFFFE) begin
+            open_unchecked_full <= 1'b1;
+            open_count_saturated <= 1'b1;
+          end
         end
       end
 
       // the checked record's totals, once the back is done with it
       if (state == LOG && log_word == 4'd0 && !record_dropped && record_checked) begin
-        open_uis <= next_uis;
-        open_failing <= next_failing;
-        open_not_stored <= next_not_stored;
+        open_uis <= next_uis[47:0];
+        open_failing <= next_failing[47:0];
+        open_not_stored <= next_not_stored[47:0];
         open_stored <= open_stored + mask_stored;
+        if (next_uis[48]) open_uis_full <= 1'b1;
+        if (next_failing[48]) open_failing_full <= 1'b1;
+        if (next_not_stored[48]) open_not_stored_full <= 1'b1;
         if (mask_saturated) open_hit_saturated <= 1'b1;
-        if (next_uis[47:46] != 2'b00 || next_failing == '1 || next_not_stored == '1)
+        if (next_uis[48:46] != 3'b000 || next_failing[48] || next_failing[47:0] == '1
+            || next_not_stored[48] || next_not_stored[47:0] == '1)
           open_count_saturated <= 1'b1;
       end
     end
@@ -1136,7 +1171,11 @@ module engine
             end else begin
               nu_start <= (carry_valid && carry_generation == generation) ? nu_carry : '0;
             end
-            record_binned <= !(sweep_active && sweep_closing);
+            // A record taken while the new generation waits for a commit of
+            // the take cycle has the old settings and is not binned. The pending
+            // term is needed, because a closing sweep that was started before
+            // the switch leaves closing_seen set with nothing pending.
+            record_binned <= !(sweep_active && sweep_closing) && !(closing_seen && pending && !set_switch);
             record_ts <= ts_select;
             if (ts_select) begin
               ts_complete <= 1'b0;
@@ -1253,6 +1292,21 @@ module engine
       offset_match[i] = offset[15:10] == 6'd0 && offset[9:0] == REGISTER_OFFSETS[10 * i +: 10];
   end
 
+  // The regions are aligned to their sizes, so each is decoded from the high
+  // offset bits alone, without a compare chain of its own.
+  function automatic logic in_region(input logic [15:0] value, input logic [15:0] base, input int size);
+    return ((value ^ base) & ~16'(size - 1)) == 16'd0;
+  endfunction
+
+  localparam int LOG_SIZE = 'h40, CHUNK_SIZE = 'h200, MASK_SIZE = 'h100, MASK_HEADER_SIZE = 'h40,
+                 MASK_COUNTS_SIZE = 'h400, MASK_STORE_SIZE = 'h1000;
+
+  if (RECLOG_DATA_OFFSET % LOG_SIZE != 0 || CHUNK_OFFSET % CHUNK_SIZE != 0 || MASK_OFFSET % MASK_SIZE != 0
+      || MASK_HEADER_OFFSET % MASK_HEADER_SIZE != 0 || MASK_COUNTS_OFFSET % MASK_COUNTS_SIZE != 0
+      || MASK_STORE_OFFSET % MASK_STORE_SIZE != 0) begin : g_region_unaligned
+    $error("engine: a register region is not aligned to its size");
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       access <= 1'b0;
@@ -1274,22 +1328,22 @@ module engine
     end else if (!in_channel) begin
       access_kind <= ACCESS_ERROR;
       access_refused <= 1'b1;
-    end else if (offset >= RECLOG_DATA_OFFSET[15:0] && offset < RECLOG_DATA_OFFSET[15:0] + 16'h40) begin
+    end else if (in_region(offset, RECLOG_DATA_OFFSET[15:0], LOG_SIZE)) begin
       access_kind <= ACCESS_LOG;
       access_refused <= reg_we;
-    end else if (offset >= CHUNK_OFFSET[15:0] && offset < CHUNK_OFFSET[15:0] + 16'h200) begin
+    end else if (in_region(offset, CHUNK_OFFSET[15:0], CHUNK_SIZE)) begin
       access_kind <= ACCESS_CHUNK;
       access_refused <= reg_we;
-    end else if (offset >= MASK_OFFSET[15:0] && offset < MASK_OFFSET[15:0] + 16'h100) begin
+    end else if (in_region(offset, MASK_OFFSET[15:0], MASK_SIZE)) begin
       access_kind <= ACCESS_MASK;
       access_refused <= 1'b0;
-    end else if (offset >= MASK_HEADER_OFFSET[15:0] && offset < MASK_HEADER_OFFSET[15:0] + 16'h40) begin
+    end else if (in_region(offset, MASK_HEADER_OFFSET[15:0], MASK_HEADER_SIZE)) begin
       access_kind <= ACCESS_MASK_HEADER;
       access_refused <= reg_we || !mask_frozen;
-    end else if (offset >= MASK_COUNTS_OFFSET[15:0] && offset < MASK_COUNTS_OFFSET[15:0] + 16'h400) begin
+    end else if (in_region(offset, MASK_COUNTS_OFFSET[15:0], MASK_COUNTS_SIZE)) begin
       access_kind <= ACCESS_MASK_COUNTS;
       access_refused <= reg_we || !mask_frozen;
-    end else if (offset >= MASK_STORE_OFFSET[15:0] && offset < MASK_STORE_OFFSET[15:0] + 16'h1000) begin
+    end else if (in_region(offset, MASK_STORE_OFFSET[15:0], MASK_STORE_SIZE)) begin
       access_kind <= ACCESS_MASK_STORE;
       access_refused <= reg_we || !mask_frozen || {1'b0, offset[11:3]} >= frozen_entries;
     end else begin
@@ -1309,8 +1363,19 @@ module engine
       endcase
     end
 
-    header_word <= frozen_header[offset[5:2]];
+    header_word <= header_view[offset[5:2]] | (frozen_full[offset[5:2]] ? header_full(offset[5:2]) : 32'd0);
   end
+
+  // the samples words are read from the uis words, shifted by two
+  always_comb begin
+    for (int w = 0; w < 16; w++) header_view[w] = frozen_header[w];
+    header_view[7] = {frozen_header[5][29:0], 2'b00};
+    header_view[8] = {16'b0, frozen_header[6][13:0], frozen_header[5][31:30]};
+  end
+
+  function automatic logic [31:0] header_full(input logic [3:0] word);
+    return (word > 4'd5 && !word[0]) ? 32'h0000FFFF : 32'hFFFFFFFF;
+  endfunction
 
   logic [23:0] stage_ui_period;
   logic [16:0] stage_kp, stage_ki_mant;
@@ -1369,11 +1434,71 @@ module engine
     for (int g = 0; g < GROUPS; g++) register_word |= register_group[g];
   end
 
+  // Read data. The slave answers one transfer at a time, so at most one word
+  // is selected in a cycle and the words are or-ed. A refused access outside
+  // the registers keeps the word of the last answer.
+  logic        rdata_load;
+  logic [31:0] rdata_next;
+
+  always_comb begin
+    rdata_load = 1'b0;
+    rdata_next = '0;
+    if (ts_read_pending) begin
+      rdata_load = 1'b1;
+      if (ts_read_word) rdata_next |= {{20{ts_read_bank ? ts_word_odd[11] : ts_word_even[11]}},
+                                       ts_read_bank ? ts_word_odd[11:0] : ts_word_even[11:0]};
+      else rdata_next |= ts_read_bank ? {ts_word_odd[35], 8'b0, ts_word_odd[34:12]}
+                                      : {ts_word_even[35], 8'b0, ts_word_even[34:12]};
+    end
+    if (register_read_pending) begin
+      rdata_load = 1'b1;
+      rdata_next |= register_word;
+    end
+    if (log_read_pending) begin
+      rdata_load = 1'b1;
+      if (!log_read_empty) rdata_next |= log_read_data;
+    end
+    if (count_read_pending && count_valid) begin
+      rdata_load = 1'b1;
+      rdata_next |= count_word;
+    end
+    if (commit_waiting && !mask_busy) rdata_load = 1'b1;
+    if (mask_host_pending && mask_host_done) begin
+      rdata_load = 1'b1;
+      if (!mask_request_write)
+        rdata_next |= {1'b0, stage_limits[27:21], 1'b0, stage_limits[20:14], 1'b0, stage_limits[13:7],
+                       1'b0, stage_limits[6:0]};
+    end
+    if (mask_read_pending && mask_read_delay == 3'd4) begin
+      rdata_load = 1'b1;
+      rdata_next |= mask_read_word ? {28'b0, mask_entry_word[35:32]} : mask_entry_word[31:0];
+    end
+    if (store_read_pending && store_read_delay == 2'd2) begin
+      rdata_load = 1'b1;
+      rdata_next |= {13'b0, store_word};
+    end
+    if (access) begin
+      if (access_kind == ACCESS_REGISTER && (access_refused || reg_we)) rdata_load = 1'b1;
+      if (!access_refused && access_kind == ACCESS_CHUNK) begin
+        rdata_load = 1'b1;
+        rdata_next |= chunk_word;
+      end
+      if (!access_refused && access_kind == ACCESS_MASK_HEADER) begin
+        rdata_load = 1'b1;
+        rdata_next |= header_word;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) reg_rdata <= '0;
+    else if (rdata_load) reg_rdata <= rdata_next;
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       reg_ack <= 1'b0;
       reg_err <= 1'b0;
-      reg_rdata <= '0;
       {stage_ui_period, stage_kp, stage_ki_mant, stage_ki_exp, stage_nu_limit,
        stage_edge_threshold, stage_edge_hysteresis, stage_settle, stage_decision_phase,
        stage_ffe_pre, stage_ffe_main, stage_ffe_post, stage_dfe1, stage_dfe2, stage_slicer,
@@ -1428,21 +1553,15 @@ module engine
       if (ts_read_pending) begin
         reg_ack <= 1'b1;
         ts_read_pending <= 1'b0;
-        if (ts_read_word) reg_rdata <= {{20{ts_read_bank ? ts_word_odd[11] : ts_word_even[11]}},
-                                        ts_read_bank ? ts_word_odd[11:0] : ts_word_even[11:0]};
-        else reg_rdata <= ts_read_bank ? {ts_word_odd[35], 8'b0, ts_word_odd[34:12]}
-                                       : {ts_word_even[35], 8'b0, ts_word_even[34:12]};
       end
 
       if (register_read_pending) begin
         reg_ack <= 1'b1;
-        reg_rdata <= register_word;
         register_read_pending <= 1'b0;
       end
 
       if (log_read_pending) begin
         reg_ack <= 1'b1;
-        reg_rdata <= log_read_empty ? 32'h0 : log_read_data;
         log_read_pending <= 1'b0;
       end
 
@@ -1450,13 +1569,11 @@ module engine
       // store entries four cycles after the access
       if (count_read_pending && count_valid) begin
         reg_ack <= 1'b1;
-        reg_rdata <= count_word;
         count_read_pending <= 1'b0;
       end
 
       if (commit_waiting && !mask_busy) begin
         reg_ack <= 1'b1;
-        reg_rdata <= '0;
         commit_write <= commit_value;
         commit_waiting <= 1'b0;
       end
@@ -1464,8 +1581,6 @@ module engine
       // the staging mask answers once its access is done
       if (mask_host_pending && mask_host_done) begin
         reg_ack <= 1'b1;
-        reg_rdata <= mask_request_write ? 32'd0 : {1'b0, stage_limits[27:21], 1'b0, stage_limits[20:14], 1'b0,
-                                                   stage_limits[13:7], 1'b0, stage_limits[6:0]};
         mask_host_pending <= 1'b0;
       end
 
@@ -1473,7 +1588,6 @@ module engine
         mask_read_delay <= mask_read_delay + 3'd1;
         if (mask_read_delay == 3'd4) begin
           reg_ack <= 1'b1;
-          reg_rdata <= mask_read_word ? {28'b0, mask_entry_word[35:32]} : mask_entry_word[31:0];
           mask_read_pending <= 1'b0;
         end
       end
@@ -1483,7 +1597,6 @@ module engine
         store_read_delay <= store_read_delay + 2'd1;
         if (store_read_delay == 2'd2) begin
           reg_ack <= 1'b1;
-          reg_rdata <= {13'b0, store_word};
           store_read_pending <= 1'b0;
         end
       end
@@ -1491,7 +1604,6 @@ module engine
       if (access && access_refused) begin
         reg_ack <= 1'b1;
         reg_err <= 1'b1;
-        if (access_kind == ACCESS_REGISTER) reg_rdata <= '0;
       end else if (access) begin
         unique case (access_kind)
           ACCESS_TIMESTAMP: begin
@@ -1509,7 +1621,6 @@ module engine
           end
           ACCESS_CHUNK: begin
             reg_ack <= 1'b1;
-            reg_rdata <= chunk_word;
           end
           ACCESS_MASK: begin
             mask_request <= 1'b1;
@@ -1519,7 +1630,6 @@ module engine
           end
           ACCESS_MASK_HEADER: begin
             reg_ack <= 1'b1;
-            reg_rdata <= header_word;
           end
           ACCESS_MASK_COUNTS: begin
             count_read <= 1'b1;
@@ -1534,7 +1644,6 @@ module engine
           default: begin
             if (reg_we) begin
               reg_ack <= 1'b1;
-              reg_rdata <= '0;
               unique case ({22'h0, access_offset})
                 CH_UI_PERIOD: stage_ui_period <= reg_wdata[23:0];
                 CH_KP: stage_kp <= reg_wdata[16:0];

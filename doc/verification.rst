@@ -1066,8 +1066,9 @@ loop clamp check                upper ν bias with the limit added instead of su
                                 (RTL edited)                                             the check
 scheduler lone-UI check         UIs refused while a lone UI is held (RTL edited)         8 of 8 engine back scripts stop on
                                                                                          the check (seed 2)
-eye bank forwarding             no forward, and each of the three forwards left out or   eye bank testbench fails 715, 545,
-                                taken for the neighbouring cell (``mutants.py``)         523, 482 and 469 of 2,958 checks
+eye bank missed updates         missed updates not counted, each of the three updates    eye bank testbench fails 715, 510,
+                                ahead left out or counted for the neighbouring cell,     515, 497, 489 and 1 of 2,958 checks
+                                saturated flag a count early (``mutants.py``)            (commit of the counted updates)
 loop take check                 the registered pair flag of take not cleared by a take   27 of 40 front bench runs stop on
                                 (RTL edited)                                             the check
 engine record time              ``+limit=3160``                                          fails at 3,168 cycles

@@ -13,9 +13,9 @@ most two UIs handled in one cycle differ in parity, so the at most six hits of
 one eye in a cycle always go to different banks. Each bank is a read-modify-write
 pipeline with registers at both block RAM ports: a cell is read, incremented in
 the next cycle and written in the cycle after that. A read therefore misses the
-writes of the three hits or clears ahead of it, and the newest of those on the
-same cell is forwarded in place of the read result, so every hit counts, also on
-one cell in back-to-back cycles. A cell saturates at 2^18 - 1 and then stays there. The saturated flags of the eyes in
+writes of the three hits or clears ahead of it. The hits among those on the same
+cell since its newest clear are added to the read result, or to zero when such a
+clear was missed, so every hit counts, also on one cell in back-to-back cycles. A cell saturates at 2^18 - 1 and then stays there. The saturated flags of the eyes in
 ENGINE_STATUS stay set until an engine reset.
 
 Exposure and sweep

@@ -44,18 +44,18 @@ RTL_FAULTS = [
 
 # faults of the eye bank alone, which its own testbench must catch
 EYE_FAULTS = [
-    ("assign base = ({18{from_near}} & write_data) | ({18{from_middle}} & written_data)\n"
-     "                | ({18{from_far}} & older_data) | ({18{from_memory}} & prior);",
-     "assign base = prior;", "no forwarding"),
+    ("prior <= missed_clear ? 18'd0 : read_data;\n    step <= 3'(missed) + 3'(read_count);",
+     "prior <= read_data;\n    step <= 3'(read_count);", "no missed update counted"),
     ("assign match_near = (compute_count || compute_clear) && compute_address == read_address;",
-     "assign match_near = 1'b0;", "no forward from a cycle ahead"),
+     "assign match_near = 1'b0;", "update a cycle ahead not counted"),
     ("assign match_middle = write_enable && write_address == read_address;",
-     "assign match_middle = 1'b0;", "no forward from two cycles ahead"),
+     "assign match_middle = 1'b0;", "update two cycles ahead not counted"),
     ("assign match_far = written_valid && written_address == read_address;",
-     "assign match_far = 1'b0;", "no forward from three cycles ahead"),
+     "assign match_far = 1'b0;", "update three cycles ahead not counted"),
     ("assign match_far = written_valid && written_address == read_address;",
      "assign match_far = written_valid && written_address[10:1] == read_address[10:1];",
-     "forward from three cycles ahead also for the neighbouring cell"),
+     "update three cycles ahead also counted for the neighbouring cell"),
+    ("4'(prior[2:0]) + 4'(step) >= 4'd7", "4'(prior[2:0]) + 4'(step) >= 4'd6", "saturated flag a count early"),
 ]
 
 

@@ -323,6 +323,7 @@ module engine_back (
   logic [1:0]  value_valid;
   logic [17:0] raw_value [8];
   logic [17:0] equalized_value [8];
+  logic [7:0]  value_saturated [2];
   logic [1:0]  saturated;
 
   // bins of the equalized eye and their window relation, which the mask check shares
@@ -373,6 +374,7 @@ module engine_back (
       .sweep_address,
       .value_valid(value_valid[e]),
       .value,
+      .value_saturated(value_saturated[e]),
       .saturated(saturated[e])
     );
 
@@ -414,6 +416,7 @@ module engine_back (
     .clear(sweep_clear),
     .clear_address(sweep_address),
     .value_valid, .raw_value, .equalized_value,
+    .raw_saturated(value_saturated[0]), .equalized_saturated(value_saturated[1]),
     .store_write(sweep_write),
     .store_entry(sweep_entry),
     .store_data(sweep_data)

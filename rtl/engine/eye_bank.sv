@@ -9,6 +9,7 @@ module eye_bank (
 
   output logic         value_valid,
   output logic [17:0]  value,
+  output logic         value_saturated,
   output logic         saturated
 );
 
@@ -105,6 +106,7 @@ module eye_bank (
     prior <= missed_clear ? 18'd0 : read_data;
     step <= 3'(missed) + 3'(read_count);
     value <= next;
+    value_saturated <= reached;
     write_address <= compute_address;
     write_clear <= compute_clear;
     write_data <= compute_clear ? 18'd0 : next;

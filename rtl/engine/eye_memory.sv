@@ -15,6 +15,7 @@ module eye_memory (
 
   output logic                   value_valid,
   output logic [17:0]            value [8],
+  output logic [7:0]             value_saturated,
   output logic                   saturated
 );
 
@@ -80,6 +81,7 @@ module eye_memory (
       .clear_address(sweep_address),
       .value_valid(bank_value_valid[b]),
       .value(value[b]),
+      .value_saturated(value_saturated[b]),
       .saturated(bank_saturated[b])
     );
   end

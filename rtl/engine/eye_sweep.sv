@@ -13,6 +13,8 @@ module eye_sweep (
   input  logic [1:0]             value_valid,
   input  logic [17:0]            raw_value [8],
   input  logic [17:0]            equalized_value [8],
+  input  logic [7:0]             raw_saturated,
+  input  logic [7:0]             equalized_saturated,
 
   output logic                   store_write,
   output logic [13:0]            store_entry [4],
@@ -23,7 +25,6 @@ module eye_sweep (
 
   reset_copy unit_reset (.clk, .rst_in, .rst);
 
-  localparam logic [17:0] CELL_MAXIMUM = 18'h3FFFF;
   localparam logic [18:0] BIN_SATURATED = 19'h7FFFF;
 
   // after a reset every cell and store entry is cleared before any other work
@@ -80,13 +81,20 @@ module eye_sweep (
   end
 
   logic [17:0]           cells [8];
+  logic [7:0]            cells_saturated;
   logic                  cells_valid;
   logic                  cells_last;
   logic [6:0]            cells_amplitude;
   logic [4:0]            cells_chunk;
 
+  // the cells read as zero while clearing, so the sums clear the store
   always_comb begin
-    for (int b = 0; b < 8; b++) cells[b] = cells_chunk[4] ? equalized_value[b] : raw_value[b];
+    for (int b = 0; b < 8; b++) begin
+      if (clearing) cells[b] = 18'd0;
+      else cells[b] = cells_chunk[4] ? equalized_value[b] : raw_value[b];
+    end
+    if (clearing) cells_saturated = 8'h00;
+    else cells_saturated = cells_chunk[4] ? equalized_saturated : raw_saturated;
   end
   assign cells_valid = value_valid[cells_chunk[4]] && sum_stage[2];
   assign cells_last = last[2];
@@ -111,7 +119,7 @@ module eye_sweep (
         logic saturated_step;
         saturated_step = 1'b0;
         for (int q = 0; q < 4; q++) begin
-          saturated_step |= cells[q] == CELL_MAXIMUM || cells[q + 4] == CELL_MAXIMUM;
+          saturated_step |= cells_saturated[q] || cells_saturated[q + 4];
         end
         if (cells_amplitude == 7'd0) saturated_any <= saturated_step;
         else saturated_any <= saturated_any || saturated_step;
@@ -120,18 +128,13 @@ module eye_sweep (
     end
   end
 
+  // a saturated bin sets every bit of its register, instead of passing a select
   always_ff @(posedge clk) begin
     for (int q = 0; q < 4; q++) begin
-      logic [17:0] even, odd;
-      even = cells[q];
-      odd = cells[q + 4];
-      if (clearing) begin
-        store_entry[q] <= {step, 2'(q)};
-        store_data[q] <= 19'd0;
-      end else begin
-        store_entry[q] <= {cells_chunk[4], 2'(q), cells_chunk[3:0], cells_amplitude};
-        store_data[q] <= (even == CELL_MAXIMUM || odd == CELL_MAXIMUM) ? BIN_SATURATED : {1'b0, even} + {1'b0, odd};
-      end
+      if (clearing) store_entry[q] <= {step, 2'(q)};
+      else store_entry[q] <= {cells_chunk[4], 2'(q), cells_chunk[3:0], cells_amplitude};
+      if (cells_saturated[q] || cells_saturated[q + 4]) store_data[q] <= BIN_SATURATED;
+      else store_data[q] <= {1'b0, cells[q]} + {1'b0, cells[q + 4]};
     end
   end
 

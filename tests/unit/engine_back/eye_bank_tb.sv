@@ -13,7 +13,7 @@ module eye_bank_tb;
   logic        clear = 1'b0;
   logic [10:0] hit_address = '0;
   logic [10:0] clear_address = '0;
-  logic        value_valid, saturated;
+  logic        value_valid, value_saturated, saturated;
   logic [17:0] value;
 
   eye_bank dut (.*);
@@ -40,12 +40,13 @@ module eye_bank_tb;
         want = reads.pop_front();
         entry = read_cells.pop_front();
         if (checking) begin
-          if (value === 18'(want)) begin
+          if (value === 18'(want) && value_saturated === (want == MAXIMUM)) begin
             passed++;
           end else begin
             failed++;
             group_failed++;
-            if (group_failed <= 4) $display("  %s: cell %0d reads %0d, expected %0d", group, entry, value, want);
+            if (group_failed <= 4)
+              $display("  %s: cell %0d reads %0d (saturated %b), expected %0d", group, entry, value, value_saturated, want);
           end
         end
       end

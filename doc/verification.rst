@@ -1068,7 +1068,9 @@ scheduler lone-UI check         UIs refused while a lone UI is held (RTL edited)
                                                                                          the check (seed 2)
 eye bank missed updates         missed updates not counted, each of the three updates    eye bank testbench fails 715, 510,
                                 ahead left out or counted for the neighbouring cell,     515, 497, 489 and 1 of 2,958 checks
-                                saturated flag a count early (``mutants.py``)            (commit of the counted updates)
+                                saturated flag a count early (``mutants.py``)            (commit 3e8020d)
+eye bank saturated value flag   flag of a cleared value stuck at zero (``mutants.py``),  eye bank testbench fails 2 and 1 of
+                                or raised one count early (RTL edited)                   2,958 checks (commit 235b70c)
 loop take check                 the registered pair flag of take not cleared by a take   27 of 40 front bench runs stop on
                                 (RTL edited)                                             the check
 engine record time              ``+limit=3160``                                          fails at 3,168 cycles

@@ -56,6 +56,7 @@ EYE_FAULTS = [
      "assign match_far = written_valid && written_address[10:1] == read_address[10:1];",
      "update three cycles ahead also counted for the neighbouring cell"),
     ("4'(prior[2:0]) + 4'(step) >= 4'd7", "4'(prior[2:0]) + 4'(step) >= 4'd6", "saturated flag a count early"),
+    ("value_saturated <= reached;", "value_saturated <= 1'b0;", "saturated value flag stuck at zero"),
 ]
 
 

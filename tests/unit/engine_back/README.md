@@ -49,15 +49,17 @@ After every checked record the UIs checked and failing, the record's saturated f
 | random | 20,000 cycles of hits, clears and a hit with a clear in one cycle on eight neighbouring cells |
 | saturation | a cell hit 2^18 + 9 times in back-to-back cycles, its neighbour brought to 2^18 - 4, then both in turn |
 
-Every value read is compared, 2,957 in all, and the saturated flags are counted against the hits that leave a cell at 2^18 - 1. `mutants.py` builds the testbench on five copies of the bank with a fault in the forwarding, and each fails:
+Every value read is compared, together with the flag that marks a value of 2^18 - 1, and the saturated flags are counted against the hits that leave a cell at 2^18 - 1 (2,958 checks). `mutants.py` builds the testbench on seven copies of the bank with a fault in the counting of missed updates or in a flag, and each fails (commit 235b70c):
 
 | Fault | Failed checks |
 | --- | --- |
-| no forwarding, every update from the memory | 715 |
-| no forward of the update one cycle ahead | 545 |
-| no forward of the update two cycles ahead | 523 |
-| no forward of the update three cycles ahead | 482 |
-| the update three cycles ahead forwarded to its neighbouring cell as well | 469 |
+| no missed update counted, every update from the memory | 715 |
+| the update one cycle ahead not counted | 510 |
+| the update two cycles ahead not counted | 515 |
+| the update three cycles ahead not counted | 497 |
+| the update three cycles ahead counted for its neighbouring cell as well | 489 |
+| saturated flag raised one count early | 1 |
+| saturated flag of a cleared value stuck at zero | 2 |
 
 ## Results
 

@@ -19,11 +19,9 @@ module readout_store (
   // quarters of a sweep step and the four words of a snapshot block each
   // land in four different banks. The four entries of a write differ only
   // in those bits, so bank b takes the entry of writer b ^ key.
-  logic [1:0]       key;
   logic [1:0]       read_bank_now;
   logic [11:0]      read_address;
 
-  assign key = write_entry[0][12:11] ^ write_entry[0][1:0];
   assign read_bank_now = read_entry[12:11] ^ read_entry[1:0];
   assign read_address = {read_entry[13], read_entry[10:0]};
 
@@ -32,29 +30,39 @@ module readout_store (
   logic [1:0]  read_bank, word_bank;
   logic        read_pending;
 
-  // A write reaches its bank a cycle after it is offered, through registers
-  // that sit beside the memory. A host read that meets a write of its entry
-  // returns an undefined word, which can only happen while a snapshot fills
-  // the store, so the memory carries no collision logic.
+  // A write is registered as offered and rotated to the banks behind that
+  // register, so the rotation is selected by a register. A host read that
+  // meets a write of its entry returns an undefined word, which can only happen
+  // while a snapshot fills the store, so the memory carries no collision logic.
+  logic        write_enable;
+  logic [1:0]  key;
+  logic [9:0]  write_common;
+  logic [1:0]  write_low [4];
+  logic [18:0] write_word [4];
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) write_enable <= 1'b0;
+    else write_enable <= write;
+  end
+
+  always_ff @(posedge clk) begin
+    key <= write_entry[0][12:11] ^ write_entry[0][1:0];
+    write_common <= {write_entry[0][13], write_entry[0][10:2]};
+    for (int w = 0; w < 4; w++) begin
+      write_low[w] <= write_entry[w][1:0];
+      write_word[w] <= write_data[w];
+    end
+  end
+
   for (genvar b = 0; b < 4; b++) begin : g_bank
     (* no_rw_check *) logic [18:0] entries [4096];
-    logic        write_enable;
     logic [1:0]  writer;
-    logic [11:0] write_at;
-    logic [18:0] write_word;
     logic [18:0] read_word;
 
     assign writer = 2'(b) ^ key;
 
-    always_ff @(posedge clk or posedge rst) begin
-      if (rst) write_enable <= 1'b0;
-      else write_enable <= write;
-    end
-
     always_ff @(posedge clk) begin
-      write_at <= {write_entry[0][13], write_entry[0][10:2], write_entry[writer][1:0]};
-      write_word <= write_data[writer];
-      if (write_enable) entries[write_at] <= write_word;
+      if (write_enable) entries[{write_common, write_low[writer]}] <= write_word[writer];
       read_word <= entries[read_address];
     end
 

@@ -39,15 +39,47 @@ module equalizer (
   logic signed [18:0] bound [4];
   logic               slicer_floor;
 
+  // The settings hold through a record, so the negated terms and the bounds
+  // can follow a cycle behind the sums they come from.
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 4; i++) begin
-      logic signed [17:0] term1, term2;
-      term1 = i[1] ? -18'(dfe1) : 18'(dfe1);
-      term2 = i[0] ? -18'(dfe2) : 18'(dfe2);
-      feedback[i] <= term1 + term2;
-      bound[i] <= 19'(slicer) - 19'(term1 + term2);
-    end
+    feedback[0] <= 18'(dfe1) + 18'(dfe2);
+    feedback[1] <= 18'(dfe1) - 18'(dfe2);
+    feedback[2] <= 18'(dfe2) - 18'(dfe1);
+    feedback[3] <= -feedback[0];
+    for (int i = 0; i < 4; i++) bound[i] <= 19'(slicer) - 19'(feedback[i]);
     slicer_floor <= slicer == -16'sd32768;
+  end
+
+  // The multipliers are fed so that the three products of a ui come out
+  // together: main and post with the beat (post of the ui before it), pre with
+  // the beat after it or the end, which is zero.
+  logic signed [15:0]     previous_y [4];
+  logic signed [15:0]     waiting_y [4];
+  logic                   waiting_pair;
+  logic signed [15:0]     next_y [4];
+  logic signed [15:0]     pre_y [2][4];
+  logic signed [15:0]     post_y [2][4];
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      next_y[p] = in_valid ? $signed(in_y[0][p]) : 16'sd0;
+      pre_y[0][p] = waiting_pair ? waiting_y[p] : next_y[p];
+      pre_y[1][p] = next_y[p];
+      post_y[0][p] = previous_y[p];
+      post_y[1][p] = $signed(in_y[0][p]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      for (int p = 0; p < 4; p++) previous_y[p] <= 16'sd0;
+    end else if (in_valid) begin
+      waiting_pair <= in_pair;
+      for (int p = 0; p < 4; p++) begin
+        previous_y[p] <= in_pair ? in_y[1][p] : in_y[0][p];
+        waiting_y[p] <= in_y[1][p];
+      end
+    end
   end
 
   // products three cycles after their samples, all registers in the multipliers
@@ -109,9 +141,9 @@ module equalizer (
 
   for (genvar s = 0; s < 2; s++) begin : g_sample
     for (genvar p = 0; p < 4; p++) begin : g_position
-      registered_product u_pre (.clk, .a($signed(in_y[s][p])), .b(tap[0]), .p(product_pre[s][p]));
+      registered_product u_pre (.clk, .a(pre_y[s][p]), .b(tap[0]), .p(product_pre[s][p]));
       registered_product u_main (.clk, .a($signed(in_y[s][p])), .b(tap[1]), .p(product_main[s][p]));
-      registered_product u_post (.clk, .a($signed(in_y[s][p])), .b(tap[2]), .p(product_post[s][p]));
+      registered_product u_post (.clk, .a(post_y[s][p]), .b(tap[2]), .p(product_post[s][p]));
     end
   end
 
@@ -121,16 +153,9 @@ module equalizer (
   logic [1:0][15:0]       current_index;
   logic [15:0]            current_y [2][4];
   logic signed [33:0]     current_partial [2][4];
-  logic signed [31:0]     current_pre [2][4];
-  logic signed [31:0]     last_post [4];
   logic                   emit;
-  logic signed [31:0]     next_pre [4];
 
   assign emit = current_valid && (product_valid || product_end);
-
-  always_comb begin
-    for (int p = 0; p < 4; p++) next_pre[p] = product_valid ? product_pre[0][p] : 32'sd0;
-  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -145,20 +170,15 @@ module equalizer (
   end
 
   always_ff @(posedge clk) begin
-    if (start) begin
-      for (int p = 0; p < 4; p++) last_post[p] <= 32'sd0;
-    end else if (product_valid) begin
+    if (product_valid) begin
       current_pair <= product_pair;
       current_index <= product_index;
       current_binned <= product_binned;
-      for (int p = 0; p < 4; p++) begin
-        current_y[0][p] <= product_y[0][p];
-        current_y[1][p] <= product_y[1][p];
-        current_partial[0][p] <= 34'(product_main[0][p]) + 34'(last_post[p]);
-        current_partial[1][p] <= 34'(product_main[1][p]) + 34'(product_post[0][p]);
-        current_pre[0][p] <= product_pre[0][p];
-        current_pre[1][p] <= product_pre[1][p];
-        last_post[p] <= product_pair ? product_post[1][p] : product_post[0][p];
+      for (int s = 0; s < 2; s++) begin
+        for (int p = 0; p < 4; p++) begin
+          current_y[s][p] <= product_y[s][p];
+          current_partial[s][p] <= 34'(product_main[s][p]) + 34'(product_post[s][p]);
+        end
       end
     end
   end
@@ -195,13 +215,11 @@ module equalizer (
     sum_pair <= current_pair;
     sum_index <= current_index;
     sum_binned <= current_binned;
-    for (int p = 0; p < 4; p++) begin
-      logic signed [31:0] after_first;
-      sum_y[0][p] <= current_y[0][p];
-      sum_y[1][p] <= current_y[1][p];
-      after_first = current_pair ? current_pre[1][p] : next_pre[p];
-      sum[0][p] <= current_partial[0][p] + 34'(after_first);
-      sum[1][p] <= current_partial[1][p] + 34'(next_pre[p]);
+    for (int s = 0; s < 2; s++) begin
+      for (int p = 0; p < 4; p++) begin
+        sum_y[s][p] <= current_y[s][p];
+        sum[s][p] <= current_partial[s][p] + 34'(product_pre[s][p]);
+      end
     end
   end
 

@@ -34,6 +34,14 @@ module equalizer (
 
   reset_copy unit_reset (.clk, .rst_in, .rst);
 
+`include "resampler_coefficients.svh"
+
+  // The lanes round their sums to 16'(sum >>> 5), so y holds Y_WIDTH bits and
+  // three products of y and a 16-bit tap hold SUM_WIDTH.
+  localparam int Y_WIDTH = RESAMPLER_SUM_WIDTH - 5;
+  localparam int SUM_WIDTH = Y_WIDTH + 17;
+  localparam int ROUNDED_WIDTH = SUM_WIDTH - 12;
+
   // feedback terms and slicer bounds per pair of earlier decisions
   logic signed [17:0] feedback [4];
   logic signed [18:0] bound [4];
@@ -81,6 +89,15 @@ module equalizer (
       end
     end
   end
+
+`ifndef SYNTHESIS
+  always @(posedge clk) begin
+    for (int s = 0; s < 2; s++)
+      for (int p = 0; p < 4; p++)
+        if (in_valid && (s == 0 || in_pair) && in_y[s][p][15:Y_WIDTH-1] != {(17 - Y_WIDTH){in_y[s][p][15]}})
+          $error("equalizer: y %0d of lane %0d is wider than %0d bits", $signed(in_y[s][p]), p, Y_WIDTH);
+  end
+`endif
 
   // products three cycles after their samples, all registers in the multipliers
   logic                   operand_valid, operand_end, raw_valid, raw_end;
@@ -152,7 +169,7 @@ module equalizer (
   logic [1:0]             current_binned;
   logic [1:0][15:0]       current_index;
   logic [15:0]            current_y [2][4];
-  logic signed [33:0]     current_partial [2][4];
+  logic signed [SUM_WIDTH-1:0] current_partial [2][4];
   logic                   emit;
 
   assign emit = current_valid && (product_valid || product_end);
@@ -177,16 +194,16 @@ module equalizer (
       for (int s = 0; s < 2; s++) begin
         for (int p = 0; p < 4; p++) begin
           current_y[s][p] <= product_y[s][p];
-          current_partial[s][p] <= 34'(product_main[s][p]) + 34'(product_post[s][p]);
+          current_partial[s][p] <= SUM_WIDTH'(product_main[s][p]) + SUM_WIDTH'(product_post[s][p]);
         end
       end
     end
   end
 
-  function automatic logic signed [15:0] saturate23(input logic signed [22:0] value);
+  function automatic logic signed [15:0] saturate_rounded(input logic signed [ROUNDED_WIDTH-1:0] value);
     // in range when the bits above bit 15 all copy the sign
-    if (value[22:15] == {8{value[22]}}) saturate23 = value[15:0];
-    else saturate23 = value[22] ? 16'sh8000 : 16'sh7FFF;
+    if (value[ROUNDED_WIDTH-1:15] == {(ROUNDED_WIDTH - 15){value[ROUNDED_WIDTH-1]}}) saturate_rounded = value[15:0];
+    else saturate_rounded = value[ROUNDED_WIDTH-1] ? 16'sh8000 : 16'sh7FFF;
   endfunction
 
   function automatic logic signed [15:0] saturate18(input logic signed [17:0] value);
@@ -199,7 +216,7 @@ module equalizer (
   logic [1:0]             sum_binned;
   logic [1:0][15:0]       sum_index;
   logic [15:0]            sum_y [2][4];
-  logic signed [33:0]     sum [2][4];
+  logic signed [SUM_WIDTH-1:0] sum [2][4];
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -218,7 +235,7 @@ module equalizer (
     for (int s = 0; s < 2; s++) begin
       for (int p = 0; p < 4; p++) begin
         sum_y[s][p] <= current_y[s][p];
-        sum[s][p] <= current_partial[s][p] + 34'(product_pre[s][p]);
+        sum[s][p] <= current_partial[s][p] + SUM_WIDTH'(product_pre[s][p]);
       end
     end
   end
@@ -246,7 +263,7 @@ module equalizer (
     for (int s = 0; s < 2; s++) begin
       for (int p = 0; p < 4; p++) begin
         z_y[s][p] <= sum_y[s][p];
-        z[s][p] <= saturate23(23'(sum[s][p] >>> 12) + 23'(sum[s][p][11]));
+        z[s][p] <= saturate_rounded(ROUNDED_WIDTH'(sum[s][p] >>> 12) + ROUNDED_WIDTH'(sum[s][p][11]));
       end
     end
   end

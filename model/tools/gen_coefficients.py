@@ -196,9 +196,13 @@ def sum_width(table):
     largest = 0
     for h in table:
         center = [0, ONE, 0, 0]
+        # a reversed phase pairs the products of taps 3 and 2, and of tap 0 and
+        # the center, so both pairings are held for every phase
         forms = [(outer(h, 0), 0), (outer(h, 2), 0), (outer(h, 3), 0), (center, ROUNDING),
                  ([a + b for a, b in zip(outer(h, 0), outer(h, 2))], 0),
                  ([a + b for a, b in zip(outer(h, 3), center)], ROUNDING),
+                 ([a + b for a, b in zip(outer(h, 3), outer(h, 2))], 0),
+                 ([a + b for a, b in zip(outer(h, 0), center)], ROUNDING),
                  (h, ROUNDING)]
         largest = max([largest] + [reach(weights, constant) for weights, constant in forms])
     width = largest.bit_length() + 1
@@ -221,6 +225,20 @@ def render_svh(table):
     out.append("    default: resampler_coefficient = 12'sd0;")
     out.append("  endcase")
     out.append("endfunction")
+    out.append("")
+    # taps 0 and 3 of phases 1 to 32, phase 32 at index 0; phase 64 - m is
+    # phase m reversed, so these two taps serve every phase but 0
+    out.append("function automatic logic signed [11:0] resampler_outer_coefficient(input logic [4:0] coefficient_index, input logic coefficient_last);")
+    out.append("  case ({coefficient_index, coefficient_last})")
+    for index in range(PHASES // 2):
+        mu = index if index else PHASES // 2
+        for last in range(2):
+            value = table[mu][3 if last else 0]
+            literal = f"-12'sd{-value}" if value < 0 else f"12'sd{value}"
+            out.append(f"    6'd{index * 2 + last}: resampler_outer_coefficient = {literal};")
+    out.append("    default: resampler_outer_coefficient = 12'sd0;")
+    out.append("  endcase")
+    out.append("endfunction")
     return "\n".join(out) + "\n"
 
 
@@ -240,6 +258,9 @@ def check_table(table):
             raise SystemExit(f"phase {mu}: tap outside s2.10")
     if table[0] != [0, ONE, 0, 0]:
         raise SystemExit(f"phase 0 is {table[0]}, not the identity")
+    for mu in range(1, PHASES):
+        if table[mu] != list(reversed(table[PHASES - mu])):
+            raise SystemExit(f"phase {mu} is not phase {PHASES - mu} reversed, which the folded table needs")
 
 
 def main():

@@ -263,3 +263,73 @@ function automatic logic signed [11:0] resampler_coefficient(input logic [5:0] c
     default: resampler_coefficient = 12'sd0;
   endcase
 endfunction
+
+function automatic logic signed [11:0] resampler_outer_coefficient(input logic [4:0] coefficient_index, input logic coefficient_last);
+  case ({coefficient_index, coefficient_last})
+    6'd0: resampler_outer_coefficient = -12'sd76;
+    6'd1: resampler_outer_coefficient = -12'sd76;
+    6'd2: resampler_outer_coefficient = -12'sd6;
+    6'd3: resampler_outer_coefficient = -12'sd3;
+    6'd4: resampler_outer_coefficient = -12'sd12;
+    6'd5: resampler_outer_coefficient = -12'sd6;
+    6'd6: resampler_outer_coefficient = -12'sd17;
+    6'd7: resampler_outer_coefficient = -12'sd10;
+    6'd8: resampler_outer_coefficient = -12'sd22;
+    6'd9: resampler_outer_coefficient = -12'sd13;
+    6'd10: resampler_outer_coefficient = -12'sd27;
+    6'd11: resampler_outer_coefficient = -12'sd16;
+    6'd12: resampler_outer_coefficient = -12'sd32;
+    6'd13: resampler_outer_coefficient = -12'sd19;
+    6'd14: resampler_outer_coefficient = -12'sd37;
+    6'd15: resampler_outer_coefficient = -12'sd22;
+    6'd16: resampler_outer_coefficient = -12'sd41;
+    6'd17: resampler_outer_coefficient = -12'sd25;
+    6'd18: resampler_outer_coefficient = -12'sd45;
+    6'd19: resampler_outer_coefficient = -12'sd28;
+    6'd20: resampler_outer_coefficient = -12'sd49;
+    6'd21: resampler_outer_coefficient = -12'sd31;
+    6'd22: resampler_outer_coefficient = -12'sd52;
+    6'd23: resampler_outer_coefficient = -12'sd34;
+    6'd24: resampler_outer_coefficient = -12'sd55;
+    6'd25: resampler_outer_coefficient = -12'sd37;
+    6'd26: resampler_outer_coefficient = -12'sd58;
+    6'd27: resampler_outer_coefficient = -12'sd40;
+    6'd28: resampler_outer_coefficient = -12'sd61;
+    6'd29: resampler_outer_coefficient = -12'sd42;
+    6'd30: resampler_outer_coefficient = -12'sd64;
+    6'd31: resampler_outer_coefficient = -12'sd45;
+    6'd32: resampler_outer_coefficient = -12'sd66;
+    6'd33: resampler_outer_coefficient = -12'sd48;
+    6'd34: resampler_outer_coefficient = -12'sd68;
+    6'd35: resampler_outer_coefficient = -12'sd50;
+    6'd36: resampler_outer_coefficient = -12'sd70;
+    6'd37: resampler_outer_coefficient = -12'sd53;
+    6'd38: resampler_outer_coefficient = -12'sd72;
+    6'd39: resampler_outer_coefficient = -12'sd55;
+    6'd40: resampler_outer_coefficient = -12'sd73;
+    6'd41: resampler_outer_coefficient = -12'sd58;
+    6'd42: resampler_outer_coefficient = -12'sd74;
+    6'd43: resampler_outer_coefficient = -12'sd60;
+    6'd44: resampler_outer_coefficient = -12'sd75;
+    6'd45: resampler_outer_coefficient = -12'sd62;
+    6'd46: resampler_outer_coefficient = -12'sd76;
+    6'd47: resampler_outer_coefficient = -12'sd64;
+    6'd48: resampler_outer_coefficient = -12'sd77;
+    6'd49: resampler_outer_coefficient = -12'sd66;
+    6'd50: resampler_outer_coefficient = -12'sd78;
+    6'd51: resampler_outer_coefficient = -12'sd67;
+    6'd52: resampler_outer_coefficient = -12'sd78;
+    6'd53: resampler_outer_coefficient = -12'sd69;
+    6'd54: resampler_outer_coefficient = -12'sd78;
+    6'd55: resampler_outer_coefficient = -12'sd71;
+    6'd56: resampler_outer_coefficient = -12'sd78;
+    6'd57: resampler_outer_coefficient = -12'sd72;
+    6'd58: resampler_outer_coefficient = -12'sd78;
+    6'd59: resampler_outer_coefficient = -12'sd73;
+    6'd60: resampler_outer_coefficient = -12'sd78;
+    6'd61: resampler_outer_coefficient = -12'sd74;
+    6'd62: resampler_outer_coefficient = -12'sd77;
+    6'd63: resampler_outer_coefficient = -12'sd75;
+    default: resampler_outer_coefficient = 12'sd0;
+  endcase
+endfunction

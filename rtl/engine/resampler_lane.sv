@@ -26,11 +26,17 @@ module resampler_lane (
   localparam int WIDTH = RESAMPLER_SUM_WIDTH;
 
   // own copy of the eleven window samples that can hold the taps, and the
-  // coefficients of the four phases that share the low phase bits, so that
-  // the table costs one lut level and one 4:1 mux
+  // coefficients of h2 for the four phases that share the low phase bits, so
+  // that the table costs one lut level and one 4:1 mux
   logic                     group_valid;
   logic [1:0]               group_high;
-  logic signed [11:0]       candidate [4][3];
+  logic signed [11:0]       candidate [4];
+
+  // Phase 64 - m has the taps of phase m reversed, so h0 and h3 come from a
+  // table of phases 1 to 32, indexed by the folded phase. A reversed phase
+  // takes h0 (x3 - x1) + h3 (x0 - x1) instead, which swaps two slopes.
+  logic [4:0]               group_fold;
+  logic                     group_mirror, group_zero;
   logic [2:0]               group_offset;
   logic [1:0]               group_entry;
   logic [10:0][7:0]         group;
@@ -47,6 +53,7 @@ module resampler_lane (
   logic [1:0]               tap_entry, operand_entry;
   logic signed [7:0]        center [4];
   logic signed [8:0]        slope [3];
+  logic signed [8:0]        difference [4];
   logic signed [11:0]       coefficient [3];
 
   // products and sums, as wide as the table lets them grow
@@ -81,8 +88,10 @@ module resampler_lane (
 
   always_ff @(posedge clk) begin
     group_high <= phase[5:4];
-    for (int h = 0; h < 4; h++)
-      for (int n = 0; n < 3; n++) candidate[h][n] <= resampler_coefficient({2'(h), phase[3:0]}, outer(n));
+    for (int h = 0; h < 4; h++) candidate[h] <= resampler_coefficient({2'(h), phase[3:0]}, 2'd2);
+    for (int i = 0; i < 5; i++) group_fold[i] <= phase[i] ^ (phase[5] && (phase & ~(6'h3F << i)) != 6'd0);
+    group_mirror <= phase[5];
+    group_zero <= phase == 6'd0;
     group_offset <= offset[2:0];
     group_entry <= entry;
     case (offset[4:3])
@@ -93,10 +102,12 @@ module resampler_lane (
 
     tap_entry <= group_entry;
     center[0] <= taps[1];
-    for (int n = 0; n < 3; n++) begin
-      slope[n] <= 9'($signed(taps[outer(n)])) - 9'($signed(taps[1]));
-      coefficient[n] <= candidate[group_high][n];
-    end
+    slope[0] <= group_mirror ? difference[3] : difference[0];
+    slope[1] <= difference[2];
+    slope[2] <= group_mirror ? difference[0] : difference[3];
+    coefficient[0] <= group_zero ? 12'sd0 : resampler_outer_coefficient(group_fold, 1'b0);
+    coefficient[1] <= candidate[group_high];
+    coefficient[2] <= group_zero ? 12'sd0 : resampler_outer_coefficient(group_fold, 1'b1);
 
     operand_entry <= tap_entry;
     center[1] <= center[0];
@@ -120,6 +131,11 @@ module resampler_lane (
 
   assign sum = pair_sum[0] + pair_sum[1];
 
+  always_comb begin
+    difference[1] = 9'sd0;
+    for (int i = 0; i < 4; i++) if (i != 1) difference[i] = 9'($signed(taps[i])) - 9'($signed(taps[1]));
+  end
+
   for (genvar n = 0; n < 3; n++) begin : g_product
     assign product[n] = WIDTH'(full_product[n]);
 
@@ -127,9 +143,5 @@ module resampler_lane (
       .clk, .a(slope[n]), .b(coefficient[n]), .p(full_product[n])
     );
   end
-
-  function automatic logic [1:0] outer(input int n);
-    outer = n == 0 ? 2'd0 : 2'(n + 1);
-  endfunction
 
 endmodule

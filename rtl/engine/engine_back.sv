@@ -85,7 +85,7 @@ module engine_back (
   // record setup
   logic               setup_busy, setup_done;
   logic [3:0]         setup_step;
-  logic [29:0]        scaled [4];
+  logic signed [25:0] scaled [4];
   logic [1:0]         rank [4];
   logic [1:0]         phase_rank [4];
   logic [5:0]         sorted_phase [4], setup_phase [4];
@@ -137,15 +137,20 @@ module engine_back (
     end
     for (int k = 0; k < 4; k++) phase_rank[k] <= rank[k];
 
+    // Each step halves the sum, from the low phase bit up, which gives
+    // floor(phase x period / 64). The start value takes off the one sample
+    // (2^16 after the halving) by which the offsets are kept short.
     if (setup_busy && setup_step == 4'd1) begin
       for (int k = 0; k < 4; k++) begin
-        scaled[k] <= 30'd0;
+        scaled[k] <= -26'sh0400000;
         setup_phase[k] <= sorted_phase[k];
       end
     end else if (setup_busy && setup_step >= 4'd2 && setup_step <= 4'd7) begin
       for (int k = 0; k < 4; k++) begin
-        scaled[k] <= {scaled[k][28:0], 1'b0} + (setup_phase[k][5] ? {6'd0, ui_period} : 30'd0);
-        setup_phase[k] <= {setup_phase[k][4:0], 1'b0};
+        logic signed [25:0] total;
+        total = scaled[k] + (setup_phase[k][0] ? $signed({2'd0, ui_period}) : 26'sd0);
+        scaled[k] <= total >>> 1;
+        setup_phase[k] <= {1'b0, setup_phase[k][5:1]};
       end
     end
 
@@ -153,7 +158,7 @@ module engine_back (
     // lanes in time order, and kept one sample short, so that tau plus an
     // offset gives the first tap
     if (setup_busy && setup_step == 4'd8) begin
-      for (int k = 0; k < 4; k++) sorted_offset[k] <= $signed({1'b0, scaled[k][29:6]}) - 25'sh0010000;
+      for (int k = 0; k < 4; k++) sorted_offset[k] <= 25'(scaled[k]);
       decision_position <= phase_rank[3];
       for (int k = 0; k < 3; k++) rank_moved[k] <= phase_rank[3] <= 2'(k);
       quarter_used <= 4'b0000;

@@ -250,14 +250,14 @@ module back_scheduler #(
     end
 
     // The oldest block leaves as soon as nothing can need it. Later uis start
-    // no earlier than the first instant of the next ui known here, and once
-    // the block queue is nearly full with no ui waiting, the oldest block is
-    // older than any ui the front can still emit.
+    // no earlier than the earliest instant, in any lane, of the next ui known
+    // here, and once the block queue is nearly full with no ui waiting, the
+    // oldest block is older than any ui the front can still emit.
     newest = head + count[1:0] - 2'd1;
     parked = count == 3'd1 && entry_pending[head] == 4'b0000;
     if (ended) future_clear = 1'b1;
-    else if (distance_ui != 2'b00) future_clear = !distance_low[distance_first][0];
-    else future_clear = count != 3'd0 && !parked && !entry_low[newest][0];
+    else if (distance_ui != 2'b00) future_clear = distance_low[distance_first] == 4'b0000;
+    else future_clear = count != 3'd0 && !parked && entry_low[newest] == 4'b0000;
     idle = queue_empty && !instant_valid && distance_ui == 2'b00 && !held_valid;
     // The window is forced on when nothing fired last cycle and nothing can
     // fire before it moves. Only instants more than two blocks out of order

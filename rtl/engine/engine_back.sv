@@ -91,8 +91,6 @@ module engine_back (
   logic [5:0]         sorted_phase [4], setup_phase [4];
   logic signed [24:0] sorted_offset [4];
   logic [1:0]         eye_rank [3];
-  logic [1:0]         decision_position;
-  logic [2:0]         rank_moved;
   logic [3:0]         quarter_used, quarter_lower;
   logic [3:0]         quarter_column [4];
 
@@ -104,10 +102,11 @@ module engine_back (
       end
     end
     for (int i = 0; i < 3; i++) eye_rank[i] = phase_rank[i] - 2'(phase_rank[3] < phase_rank[i]);
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < 3; k++) begin
       sorted_phase[k] = phase[0];
-      for (int i = 1; i < 4; i++) if (phase_rank[i] == 2'(k)) sorted_phase[k] = phase[i];
+      for (int i = 1; i < 3; i++) if (eye_rank[i] == 2'(k)) sorted_phase[k] = phase[i];
     end
+    sorted_phase[3] = phase[3];
   end
 
   // The phases are held at the start and ranked in the first step, sorted in
@@ -154,13 +153,11 @@ module engine_back (
       end
     end
 
-    // the offsets are sorted by phase, so that the instants of a ui reach the
-    // lanes in time order, and kept one sample short, so that tau plus an
-    // offset gives the first tap
+    // The eye instants take lanes 0 to 2 in phase order and the decision
+    // instant lane 3, so no lane choice follows the lanes. The offsets are
+    // kept one sample short, so that tau plus an offset gives the first tap.
     if (setup_busy && setup_step == 4'd8) begin
       for (int k = 0; k < 4; k++) sorted_offset[k] <= 25'(scaled[k]);
-      decision_position <= phase_rank[3];
-      for (int k = 0; k < 3; k++) rank_moved[k] <= phase_rank[3] <= 2'(k);
       quarter_used <= 4'b0000;
       for (int j = 0; j < 3; j++) begin
         quarter_used[phase[j][5:4]] <= 1'b1;
@@ -283,7 +280,6 @@ module engine_back (
     .clk, .rst_in,
     .start,
     .ffe_pre, .ffe_main, .ffe_post, .dfe1, .dfe2, .slicer,
-    .decision_position,
     .in_valid(beat_valid),
     .in_pair(beat_pair),
     .in_y(beat_y),
@@ -334,10 +330,9 @@ module engine_back (
   logic [6:0]         eye_bin [2][3];
   logic               eye_below [2][3], eye_above [2][3];
 
-  // The eye instants are binned in phase order (eye rank k), which puts them
-  // at lane position k, or k + 1 behind the decision instant. The rank of each
-  // quarter is then q or q - 1, because three instants 21 bins apart fall in
-  // three different quarters in phase order.
+  // The eye instants are binned in phase order (eye rank k) from lane k. The
+  // rank of each quarter is then q or q - 1, because three instants 21 bins
+  // apart fall in three different quarters in phase order.
   for (genvar e = 0; e < 2; e++) begin : g_eye
     logic signed [16:0] difference [2][3];
     logic [6:0]         bin [2][3];
@@ -347,8 +342,7 @@ module engine_back (
       for (int s = 0; s < 2; s++) begin
         for (int k = 0; k < 3; k++) begin
           logic [15:0] sample;
-          if (e == 0) sample = rank_moved[k] ? equalized_y[s][k + 1] : equalized_y[s][k];
-          else sample = rank_moved[k] ? equalized_w[s][k + 1] : equalized_w[s][k];
+          sample = e == 0 ? equalized_y[s][k] : equalized_w[s][k];
           difference[s][k] <= 17'($signed(sample)) - 17'(amplitude_offset);
           bin[s][k] <= amplitude_bin(difference[s][k], amplitude_shift);
         end
@@ -519,7 +513,7 @@ module engine_back (
     .start,
     .phase,
     .eye_rank,
-    .decision_rank(phase_rank[3]),
+    .decision_rank(2'd3),
     .limits(instant_limits),
     .checked(load_checked),
     .amplitude_offset, .amplitude_shift,

@@ -9,7 +9,6 @@ module equalizer (
   input  logic signed [15:0]        dfe1,
   input  logic signed [15:0]        dfe2,
   input  logic signed [15:0]        slicer,
-  input  logic [1:0]                decision_position,
 
   input  logic                      in_valid,
   input  logic                      in_pair,
@@ -268,7 +267,7 @@ module equalizer (
     end
   end
 
-  // the decision lane is chosen in a stage of its own, ahead of the slicer compare
+  // the decision lane is registered in a stage of its own, ahead of the slicer compare
   logic                   select_valid, select_pair, select_end;
   logic [1:0]             select_binned;
   logic [1:0][15:0]       select_index;
@@ -295,7 +294,7 @@ module equalizer (
         select_y[s][p] <= z_y[s][p];
         select_z[s][p] <= z[s][p];
       end
-      select_decision[s] <= z[s][decision_position];
+      select_decision[s] <= z[s][3];
     end
   end
 

@@ -1079,6 +1079,10 @@ staging word read-back          lower limit written from bits 15:9 (RTL edited, 
                                 ca82ca8)
 mask sets bench                 nine faults planted by ``run.sh`` (section Engine        each caught at commit 6e25b98
                                 record time)
+equalizer sample width check    bound set six bits short (RTL edited, commit 9a759d6)    smoke seed 1 stops on the check at
+                                                                                         y -2392 of lane 0
+resampler table reversal check  phase 40 of the designed table changed by one            the generator stops, phase 24 is not
+                                (``check_table`` called on the copy, commit 7ce201e)     phase 40 reversed
 ==============================  =======================================================  ====================================
 
 The meeting tests were given their bad inputs with ``+meet_fault=KIND`` at

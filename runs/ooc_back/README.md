@@ -201,10 +201,11 @@ LUT4 and flip-flops are from the synthesis statistics of the run. The unit adds 
 
 ## Equalizer, lanes and lane order cut for the 80 % target
 
-The equalizer now feeds its multipliers so that the three products of a UI leave them in one cycle, and its sums are 31 bits wide, as the 14-bit samples of the lanes allow. The lanes take h0 and h3 from a table of 32 folded phases, the instant offsets are scaled from the low phase bit up, and the decision instant sits on lane 3 in every record, so no lane choice follows the lanes. `make ooc UNIT=engine_back FREQ=120 SEED=1` at commit 7d02a47:
+The equalizer now feeds its multipliers so that the three products of a UI leave them in one cycle, and its sums are 31 bits wide, as the 14-bit samples of the lanes allow. The lanes take h0 and h3 from a table of 32 folded phases, the instant offsets are scaled from the low phase bit up, and the decision instant sits on lane 3 in every record, so no lane choice follows the lanes. `make ooc UNIT=engine_back FREQ=120` at commit 7d02a47, seeds 1 and 2:
 
 | Run | Commit | Fmax (MHz) | Critical path | TRELLIS_COMB | LUT4 | CCU2C | FF | MULT18X18D | DP16KD |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
 | C1 | 7d02a47 | 126.41 | mask store, `mask_open` through a carry chain into a flag, 3.22 ns logic and 4.69 ns routing (7.91 ns) | 14,992 | 9,928 | 1,828 | 12,240 | 48 | 56 |
+| C1, seed 2 | 7d02a47 | 123.64 | mask store, the same flag, 2.93 ns logic and 5.16 ns routing (8.09 ns) | 14,992 | 9,928 | 1,828 | 12,240 | 48 | 56 |
 
-Synthesis of `engine_back` alone (`read_slang` and `synth_ecp5`, flattened, cells counted as LUT4 + 2 CCU2C + 6 DPR16X4 + 4 per carry chain) went from 16,116 cells at 0fcc839 to 14,990 at 7d02a47. Seed 2 was not run, and the DFE and window-to-lane places were not timed with `scripts/hard_paths.py`, which needs the routed whole design. The look-ahead recursion (`sigma1`, `sigma2`, the candidate choice) is unchanged in the RTL, and the decision lane choice ahead of the compare is gone.
+Synthesis of `engine_back` alone (`read_slang` and `synth_ecp5`, flattened, cells counted as LUT4 + 2 CCU2C + 6 DPR16X4 + 4 per carry chain) went from 16,116 cells at 0fcc839 to 14,990 at 7d02a47. Seeds 3 and 4 were not run, and the DFE and window-to-lane places were not timed with `scripts/hard_paths.py`, which needs the routed whole design. The look-ahead recursion (`sigma1`, `sigma2`, the candidate choice) is unchanged in the RTL, and the decision lane choice ahead of the compare is gone.

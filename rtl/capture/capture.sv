@@ -649,39 +649,14 @@ module capture
       end
     end
 
-  // trigger time and counts, which saturate; a skip can come in every word,
-  // so a wrapping count would pass zero every 34 s
+  // trigger time
   logic [47:0] trigger_time;
-  logic [31:0] holdoff_skips, late_discards, early_discards, unsync_discards, unsent_triggers;
-  logic [31:0] ignored_triggers;
-  logic [32:0] ignored_sum;
-
-  assign ignored_sum = {1'b0, ignored_triggers} + 33'(ignored);
 
   always_ff @(posedge clk or posedge rst_datapath)
-    if (rst_datapath) begin
-      trigger_time    <= '0;
-      holdoff_skips   <= '0;
-      late_discards   <= '0;
-      early_discards  <= '0;
-      unsync_discards <= '0;
-      unsent_triggers <= '0;
-      ignored_triggers <= '0;
-    end else begin
-      if (accepted_last)
-        trigger_time <= decided_time;
-      if ((skipped || free_skipped) && holdoff_skips != '1)
-        holdoff_skips <= holdoff_skips + 32'd1;
-      if (discarded_late && late_discards != '1)
-        late_discards <= late_discards + 32'd1;
-      if (discarded_early && early_discards != '1)
-        early_discards <= early_discards + 32'd1;
-      if (discarded_unsync && unsync_discards != '1)
-        unsync_discards <= unsync_discards + 32'd1;
-      if (sending && !trigger_out_ready && unsent_triggers != '1)
-        unsent_triggers <= unsent_triggers + 32'd1;
-      ignored_triggers <= ignored_sum[32] ? '1 : ignored_sum[31:0];
-    end
+    if (rst_datapath)
+      trigger_time <= '0;
+    else if (accepted_last)
+      trigger_time <= decided_time;
 
   // buffer held and record being written; a record is announced when its
   // start is marked, so the owner knows of it before the first word is
@@ -779,8 +754,7 @@ module capture
 
   wire notice_sent = notice_valid && notice_ready;
 
-  logic [31:0] records_started, records_skipped, records_invalid;
-  logic        count_start, count_skip;
+  logic count_start, count_skip;
 
   always_ff @(posedge clk or posedge rst_datapath)
     if (rst_datapath) begin
@@ -797,9 +771,6 @@ module capture
       record_flags    <= '0;
       start_pending   <= 1'b0;
       end_pending     <= 1'b0;
-      records_started <= '0;
-      records_skipped <= '0;
-      records_invalid <= '0;
       count_start     <= 1'b0;
       count_skip      <= 1'b0;
     end else begin
@@ -807,10 +778,6 @@ module capture
       // decision off their enables
       count_start <= record_marks;
       count_skip  <= skip_start;
-      if (count_start)
-        records_started <= records_started + 32'd1;
-      if (count_skip && records_skipped != '1)
-        records_skipped <= records_skipped + 32'd1;
 
       if (!link_up) begin
         // the owner frees every buffer, so the record is dropped
@@ -852,10 +819,8 @@ module capture
         if (record_ends || record_aborts) begin
           writing     <= 1'b0;
           end_pending <= 1'b1;
-          if (record_aborts) begin
-            record_flags    <= record_flags | 5'(1 << FLAG_ABORTED);
-            records_invalid <= records_invalid + 32'd1;
-          end
+          if (record_aborts)
+            record_flags <= record_flags | 5'(1 << FLAG_ABORTED);
         end
 
         if (notice_sent && notice_kind == NOTICE_START)
@@ -948,7 +913,7 @@ module capture
   // for the writes and the errors, and one per group of read words. The
   // transfer takes effect in the next cycle, where each group forms an and-or
   // of its words, and the answer follows a cycle later.
-  localparam int READ_GROUPS = 4;
+  localparam int READ_GROUPS = 2;
 
   logic                        request, request_write, request_held;
   logic [11:0]                 request_address;
@@ -1012,18 +977,147 @@ module capture
                   | pick(read_request[1] && read_offset[1] == CH_TIMEBASE_HI[6:2], {16'd0, time_high})
                   | pick(read_request[1] && read_offset[1] == CH_TRIGGER_TIME_LO[6:2], trigger_time[31:0])
                   | pick(read_request[1] && read_offset[1] == CH_TRIGGER_TIME_HI[6:2], {16'd0, trigger_time_high});
-
-    read_term[2] <= pick(read_request[2] && read_offset[2] == CH_RECORDS_STARTED[6:2], records_started)
-                  | pick(read_request[2] && read_offset[2] == CH_SKIP_NO_BUFFER[6:2], records_skipped)
-                  | pick(read_request[2] && read_offset[2] == CH_RECORDS_INVALID[6:2], records_invalid)
-                  | pick(read_request[2] && read_offset[2] == CH_TRIGGER_NOT_SENT[6:2], unsent_triggers)
-                  | pick(read_request[2] && read_offset[2] == CH_TRIGGER_IGNORED[6:2], ignored_triggers);
-
-    read_term[3] <= pick(read_request[3] && read_offset[3] == CH_SKIP_HOLDOFF[6:2], holdoff_skips)
-                  | pick(read_request[3] && read_offset[3] == CH_DISCARD_LATE[6:2], late_discards)
-                  | pick(read_request[3] && read_offset[3] == CH_DISCARD_EARLY[6:2], early_discards)
-                  | pick(read_request[3] && read_offset[3] == CH_DISCARD_UNSYNC[6:2], unsync_discards);
   end
+
+  // Event counts, one memory entry each at bits 5:2 of its address. Each
+  // count gathers its events in a small count of its own, which is added to
+  // the entry every 16 cycles in turn, and in the cycle after a host read,
+  // so a read returns every event up to the access. A skip can come in
+  // every word, so the skip and trigger counts saturate at 0xFFFFFFFF.
+  localparam logic [15:0] COUNT_SATURATING = 16'(1) << CH_SKIP_NO_BUFFER[5:2] | 16'(1) << CH_SKIP_HOLDOFF[5:2]
+                                             | 16'(1) << CH_DISCARD_LATE[5:2] | 16'(1) << CH_DISCARD_EARLY[5:2]
+                                             | 16'(1) << CH_DISCARD_UNSYNC[5:2]
+                                             | 16'(1) << CH_TRIGGER_NOT_SENT[5:2]
+                                             | 16'(1) << CH_TRIGGER_IGNORED[5:2];
+  localparam logic [15:0] COUNT_USED = COUNT_SATURATING | 16'(1) << CH_RECORDS_STARTED[5:2]
+                                       | 16'(1) << CH_RECORDS_INVALID[5:2];
+  localparam int GATHER_WIDTH = 7;
+
+  function automatic logic counted(input logic [4:0] word);
+    case (7'({word, 2'b00}))
+      CH_RECORDS_STARTED[6:0], CH_SKIP_NO_BUFFER[6:0], CH_RECORDS_INVALID[6:0], CH_SKIP_HOLDOFF[6:0],
+      CH_DISCARD_LATE[6:0], CH_DISCARD_EARLY[6:0], CH_DISCARD_UNSYNC[6:0], CH_TRIGGER_NOT_SENT[6:0],
+      CH_TRIGGER_IGNORED[6:0]:
+        return 1'b1;
+      default:
+        return 1'b0;
+    endcase
+  endfunction
+
+  // written out bit by bit, so the small counts stay in LUTs; only the
+  // ignored count takes more than one event a cycle and more than 5 bits
+  function automatic logic [GATHER_WIDTH-1:0] gather(input logic [GATHER_WIDTH-1:0] value, input logic [1:0] step,
+                                                     input logic wide);
+    logic [GATHER_WIDTH-1:0] sum;
+    logic                    carry;
+    sum[0] = value[0] ^ step[0];
+    carry  = value[0] & step[0];
+    sum[1] = value[1] ^ step[1] ^ carry;
+    carry  = (value[1] & step[1]) | (carry & (value[1] ^ step[1]));
+    for (int i = 2; i < GATHER_WIDTH; i++) begin
+      sum[i] = value[i] ^ carry;
+      carry  = value[i] & carry;
+    end
+    return wide ? sum : {2'b00, sum[4:0]};
+  endfunction
+
+  logic [15:0][1:0]              count_event;
+  logic [15:0][GATHER_WIDTH-1:0] count_gathered;
+  logic [3:0]                    count_turn, count_entry, count_entry_2;
+  logic                          count_asked, count_read, count_read_2;
+  logic                          count_live, count_repeat, count_store;
+  logic [15:0]                   count_valid;
+  logic [31:0]                   count_memory [16];
+  logic [31:0]                   count_base_2, count_sum, count_result;
+  logic [GATHER_WIDTH-1:0]       count_gathered_2;
+  logic                          count_saturating_2, count_carry;
+
+  always_comb begin
+    count_event = '0;
+    count_event[CH_RECORDS_STARTED[5:2]]  = {1'b0, count_start};
+    count_event[CH_SKIP_NO_BUFFER[5:2]]   = {1'b0, count_skip};
+    count_event[CH_RECORDS_INVALID[5:2]]  = {1'b0, link_up && record_aborts};
+    count_event[CH_SKIP_HOLDOFF[5:2]]     = {1'b0, skipped || free_skipped};
+    count_event[CH_DISCARD_LATE[5:2]]     = {1'b0, discarded_late};
+    count_event[CH_DISCARD_EARLY[5:2]]    = {1'b0, discarded_early};
+    count_event[CH_DISCARD_UNSYNC[5:2]]   = {1'b0, discarded_unsync};
+    count_event[CH_TRIGGER_NOT_SENT[5:2]] = {1'b0, sending && !trigger_out_ready};
+    count_event[CH_TRIGGER_IGNORED[5:2]]  = ignored;
+  end
+
+  // entry of the next cycle, a host read first
+  assign count_asked = reg_req && !reg_we && reg_addr[11:7] == '0 && reg_addr[1:0] == '0 && counted(reg_addr[6:2]);
+
+  always_ff @(posedge clk or posedge rst_datapath)
+    if (rst_datapath) begin
+      count_turn  <= '0;
+      count_entry <= '0;
+    end else if (count_asked)
+      count_entry <= reg_addr[5:2];
+    else begin
+      count_entry <= count_turn;
+      count_turn  <= count_turn + 4'd1;
+    end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      count_read   <= 1'b0;
+      count_read_2 <= 1'b0;
+    end else begin
+      count_read   <= count_asked;
+      count_read_2 <= count_read;
+    end
+
+  // gathered events, taken by the entry's turn
+  always_ff @(posedge clk or posedge rst_datapath)
+    if (rst_datapath)
+      count_gathered <= '0;
+    else
+      for (int e = 0; e < 16; e++)
+        if (COUNT_USED[e])
+          count_gathered[e] <= gather(count_entry == 4'(e) ? '0 : count_gathered[e], count_event[e],
+                                      4'(e) == CH_TRIGGER_IGNORED[5:2]);
+
+  // first stage reads the entry and takes its events. An entry taken in two
+  // cycles in a row is not written by the first, whose events pass to the
+  // second, because the memory is read before it is written.
+  assign count_repeat = count_live && count_entry == count_entry_2;
+  assign count_store  = count_live && !count_repeat;
+
+  always_ff @(posedge clk) begin
+    count_entry_2      <= count_entry;
+    count_saturating_2 <= COUNT_SATURATING[count_entry];
+    count_base_2       <= count_valid[count_entry] ? count_memory[count_entry] : '0;
+    count_gathered_2   <= count_gathered[count_entry] + (count_repeat ? count_gathered_2 : '0);
+  end
+
+  // second stage adds and writes back; an entry is zero until its first
+  // write after a datapath reset
+  assign {count_carry, count_sum} = {1'b0, count_base_2} + 33'(count_gathered_2);
+  assign count_result             = count_carry && count_saturating_2 ? '1 : count_sum;
+
+  always_ff @(posedge clk)
+    if (count_store)
+      count_memory[count_entry_2] <= count_result;
+
+  always_ff @(posedge clk or posedge rst_datapath)
+    if (rst_datapath) begin
+      count_live  <= 1'b0;
+      count_valid <= '0;
+    end else begin
+      count_live <= 1'b1;
+      if (count_store)
+        count_valid[count_entry_2] <= 1'b1;
+    end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (!rst_datapath)
+      for (int e = 0; e < 16; e++)
+        if (COUNT_USED[e] && count_entry != 4'(e)
+            && int'(count_gathered[e]) + int'(count_event[e]) >= (4'(e) == CH_TRIGGER_IGNORED[5:2] ? 128 : 32))
+          $error("capture: the gathered events of count %0d overflow", e);
+`endif
 
   // writes, read side effects and the answer
   logic answer, answer_error, answer_refused;
@@ -1063,7 +1157,7 @@ module capture
       answer_refused <= refused;
       reg_ack        <= answer;
       reg_err        <= answer_error;
-      reg_rdata      <= answer_refused ? '0 : read_term[0] | read_term[1] | read_term[2] | read_term[3];
+      reg_rdata      <= answer_refused ? '0 : read_term[0] | read_term[1] | (count_read_2 ? count_result : '0);
 
       if (access)
         case (request_address)

@@ -477,7 +477,16 @@
     bench.channel_write(CH_A, CH_ENGINE_CTRL, 32'h0);
 `ifndef TB_GATE
     if (saturate) begin
-      dut.u_channel_a.u_capture.records_skipped = 32'hFFFF_FFFE;
+      @(negedge dut.u_channel_a.u_capture.clk);
+      // SKIP_NO_BUFFER lives in its memory entry, its gathered events and the
+      // second stage when that stage holds the entry
+      dut.u_channel_a.u_capture.count_memory[CH_SKIP_NO_BUFFER[5:2]] = 32'hFFFF_FFFE;
+      dut.u_channel_a.u_capture.count_valid[CH_SKIP_NO_BUFFER[5:2]] = 1'b1;
+      dut.u_channel_a.u_capture.count_gathered[CH_SKIP_NO_BUFFER[5:2]] = '0;
+      if (dut.u_channel_a.u_capture.count_entry_2 == CH_SKIP_NO_BUFFER[5:2]) begin
+        dut.u_channel_a.u_capture.count_base_2 = 32'hFFFF_FFFE;
+        dut.u_channel_a.u_capture.count_gathered_2 = '0;
+      end
       trigger_ref.no_buffer[CH_A] = 64'hFFFF_FFFE;
     end
 `endif

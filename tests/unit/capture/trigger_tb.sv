@@ -478,23 +478,28 @@ module trigger_tb;
   endtask
 
   // every trigger counter of B put at its top, or only TRIGGER_NOT_SENT of
-  // A, so the next count shows whether it saturates
+  // A, so the next count shows whether it saturates; a count lives in the
+  // memory entry of its address, its gathered events and the second stage
+  // when that stage holds the entry
+`define PRESET_COUNT(unit, address, value) \
+      unit.count_memory[address[5:2]] = value; \
+      unit.count_valid[address[5:2]] = 1'b1; \
+      unit.count_gathered[address[5:2]] = '0; \
+      if (unit.count_entry_2 == address[5:2]) begin \
+        unit.count_base_2 = value; \
+        unit.count_gathered_2 = '0; \
+      end
+
   task automatic counters_to_top(input bit channel_b);
     if (channel_b) begin
       @(negedge cap_b_clk);
-      force capture_b.holdoff_skips   = '1;
-      force capture_b.late_discards   = '1;
-      force capture_b.early_discards  = '1;
-      force capture_b.unsync_discards = '1;
-      force capture_b.unsent_triggers = '1;
-      force capture_b.ignored_triggers = '1;
+      `PRESET_COUNT(capture_b, CH_SKIP_HOLDOFF, '1)
+      `PRESET_COUNT(capture_b, CH_DISCARD_LATE, '1)
+      `PRESET_COUNT(capture_b, CH_DISCARD_EARLY, '1)
+      `PRESET_COUNT(capture_b, CH_DISCARD_UNSYNC, '1)
+      `PRESET_COUNT(capture_b, CH_TRIGGER_NOT_SENT, '1)
+      `PRESET_COUNT(capture_b, CH_TRIGGER_IGNORED, '1)
       @(negedge cap_b_clk);
-      release capture_b.holdoff_skips;
-      release capture_b.late_discards;
-      release capture_b.early_discards;
-      release capture_b.unsync_discards;
-      release capture_b.unsent_triggers;
-      release capture_b.ignored_triggers;
       expected_ignored[1] = -1;
       expected_skip[1]   = -1;
       expected_late[1]   = -1;
@@ -503,9 +508,8 @@ module trigger_tb;
       expected_unsent[1] = -1;
     end else begin
       @(negedge cap_a_clk);
-      force capture_a.unsent_triggers = '1;
+      `PRESET_COUNT(capture_a, CH_TRIGGER_NOT_SENT, '1)
       @(negedge cap_a_clk);
-      release capture_a.unsent_triggers;
       expected_unsent[0] = -1;
     end
   endtask
@@ -1165,9 +1169,8 @@ module trigger_tb;
     owner_a.withhold = 1'b1;
     wait (!capture_a.holding);
     @(negedge cap_a_clk);
-    force capture_a.records_skipped = 32'hFFFFFFFE;
+    `PRESET_COUNT(capture_a, CH_SKIP_NO_BUFFER, 32'hFFFFFFFE)
     @(negedge cap_a_clk);
-    release capture_a.records_skipped;
     #(4 * 8 * INTERVAL_MIN * 1ns);
     check_count(1'b0, CH_SKIP_NO_BUFFER, "SKIP_NO_BUFFER", -1 + shift("skip_saturation"), "skip_saturation");
     owner_a.withhold = 1'b0;

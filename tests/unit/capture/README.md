@@ -10,7 +10,7 @@ These testbenches check the synchronizer cells, the models of the ECP5 primitive
 | `make bringup` | `capture_tb.sv`, two channels with ADC models, owners, buffers and the time-base comparison | 55 s, 30 s |
 | `make trigger` | `trigger_tb.sv`, event and software triggers, the holdoff and received trigger times, cycle by cycle | 5 s, 35 s |
 | `make trigger-wrong` | the trigger testbench once for every check, each time with that check's expectation wrong | 10 s |
-| `make mutants` | the bring-up and trigger testbenches on twenty planted faults | 15 min on one core |
+| `make mutants` | the bring-up and trigger testbenches on twenty-one planted faults | 15 min on one core |
 
 ## Bring-up testbench
 
@@ -67,7 +67,7 @@ Two captures share one ADC sample clock (channel B 0.37 ns behind) and are align
 | received_ignored | B free-running and leader | TRIGGER_IGNORED counts each time, TRIGGER_TIME unchanged |
 | pattern_event | A leader on rising and then on falling events at level 0 through a resync each, whose ramp crosses the level at 128 and steps from its top into the signal at 256 | no start, no count |
 | pattern_software, pattern_received | a resync with TRIGGER_FIRE on A leader and a received time T = 8 on B follower while the pattern enters the delay | no start on either, SKIP_HOLDOFF on both |
-| counter_saturation | B's six trigger counters and A's TRIGGER_NOT_SENT forced to 0xFFFFFFFF, then a late, an early, a held-off and an unsynchronized time on B and a time not sent from A | every counter still 0xFFFFFFFF |
+| counter_saturation | B's six trigger counters and A's TRIGGER_NOT_SENT preset to 0xFFFFFFFF in their memory entries, then a late, an early, a held-off and an unsynchronized time on B and a time not sent from A | every counter still 0xFFFFFFFF |
 | ignored_saturation | then a time offered to B free-running | TRIGGER_IGNORED still 0xFFFFFFFF |
 | skip_saturation | A free-running with its grants withheld, SKIP_NO_BUFFER forced to 0xFFFFFFFE, then four intervals | SKIP_NO_BUFFER 0xFFFFFFFF |
 | pair | A leader, B follower through the handshake, an event on A | both start on the same sample; TRIGGER_TIME t on A and S on B |
@@ -112,6 +112,8 @@ Each check below was run once with its expectation right against the capture RTL
 ## Planted faults
 
 `make mutants` plants each fault in a copy of the RTL and runs the testbench named for it. On the same RTL all twenty were caught (one core, 16 minutes). Two of the faults were rewritten at commit facb0c6 to follow their lines (the free-running mark is now `free_point`, and the TRIGGER_NOT_SENT count has a saturation term), and `make mutants` has not been run since. Those two were planted by hand in the RTL of that commit and run in the trigger testbench under Icarus alone, and each was caught as the table states. The late-limit fault was rewritten again with the limit of W − 128 (it now moves `32 - LATE_WORDS` to `33 - LATE_WORDS`) and was planted by hand and run in the trigger testbench under Verilator alone: `received_boundary: B started 0 records, expected one at 66648`.
+
+When the event counts moved into distributed memory, the TRIGGER_NOT_SENT fault was rewritten to drop `!trigger_out_ready` from that count's event, and a fault was added that drops the events passed on when one entry is taken in two cycles in a row. Only these two were run (Verilator, trigger testbench). The first is caught (`falling: A TRIGGER_NOT_SENT 16, expected 0`). The second is not caught, so `make mutants` fails on it: no testbench reads a count in the cycle after its turn while events of that count are waiting, and the path is checked only by reasoning.
 
 | Fault | Testbench | Caught by |
 |---|---|---|

@@ -445,7 +445,9 @@ Port                                Dir  Width  Domain      Use
 ``adc_write_stop``                  out  2      control     one cycle after a write to ADC A or B
 ``led``                             out  4      control     LED
 ``mac_address``, ``ip_address``     out  80     control     ETH_MAC_HI, ETH_MAC_LO, ETH_IP
-``eth_counts``                      in   7x32   control     Ethernet counters
+``count_read``                      out  1      control     read of an Ethernet count in this cycle
+``count_select``                    out  3      control     its index, 0 ETH_RX_GOOD to 6 ETH_TX_FRAMES
+``count_value``                     in   32     control     the count, in the same cycle
 ``spi_sclk``, ``spi_mosi``          out  1      pins        serial port
 ``spi_miso``                        in   1      pin         serial port
 ``spi_cs_n``                        out  3      pins        0 ADC A, 1 ADC B, 2 synthesizer

@@ -156,7 +156,11 @@ Address   Name               Access  Reset        Fields
 
 A new address takes effect for frames that start after its write has crossed
 into the Ethernet domains, a few cycles later. The counters are cleared by the
-control reset only and wrap at 2^32.
+control reset only and wrap at 2^32. The counts are kept in distributed memory
+in the control domain. Every control cycle one count adds the change of its
+Gray-crossed 4-bit source count since its last turn, the count that the bus
+reads in that cycle or else the next in turn, so a read returns every frame
+that has crossed.
 
 Resets
 ------
@@ -192,7 +196,9 @@ Port                              Dir  Width  Domain   Use
 ``ip_address``                    in   32     control  ETH_IP
 ``transport_reset_request``       in   1      control  one cycle, RESET_PULSE bit 8
 ``epoch``                         out  16     control  transport epoch, for EPOCH
-``eth_counts``                    out  7x32   control  ETH_RX_GOOD to ETH_TX_FRAMES, in address order
+``count_read``                    in   1      control  read of a count in this cycle
+``count_select``                  in   3      control  0 ETH_RX_GOOD to 6 ETH_TX_FRAMES, in address order
+``count_value``                   out  32     control  the selected count, in the same cycle
 ``bus_req`` to ``bus_rdata``      out  --     control  register bus master of the transport
 ``bus_stop``                      in   1      control  with ``bus_ack``, issue no further word
 ================================  ===  =====  =======  ============================================

@@ -80,7 +80,9 @@ module control
   // ethernet addresses and counters
   output logic [47:0] mac_address,
   output logic [31:0] ip_address,
-  input  logic [6:0][31:0] eth_counts,
+  output logic        count_read,
+  output logic [2:0]  count_select,
+  input  logic [31:0] count_value,
 
   // serial port, MDIO, flash
   output logic        spi_sclk,
@@ -171,6 +173,7 @@ module control
 
   // word offset in the global block
   wire [9:0] offset = bus_addr[11:2];
+  wire count_word = offset[9:3] == REG_ETH_COUNTERS[11:5] && offset[2:0] != 3'd7;
   wire spi_length_ok = spi_length >= 6'd1 && spi_length <= 6'd32;
   wire spi_start_host = global_req && bus_we && offset == REG_SPI_TX[11:2]
                         && !spi_busy && !sync_pending && !sync_held && spi_target != 2'd3 && spi_length_ok;
@@ -305,13 +308,17 @@ module control
             if (bus_we) ip_register <= bus_wdata;
           end
           default:
-            if (offset[9:3] == REG_ETH_COUNTERS[11:5] && offset[2:0] != 3'd7)
-              global_rdata <= eth_counts[offset[2:0]];
+            if (count_word)
+              global_rdata <= count_value;
             else
               global_err <= 1'b1;
         endcase
       end
     end
+
+  // ethernet counts, read from their memory in the host
+  assign count_read   = global_req && target == TO_GLOBAL && count_word;
+  assign count_select = offset[2:0];
 
   assign reset_hold  = {eth_reset, hold};
   assign bus_stop    = global_stop;

@@ -9,7 +9,9 @@ module eth_counters #(
 
   input  logic                                 clk,
   input  logic                                 rst_in,
-  output logic [RX_EVENTS+TX_EVENTS-1:0][31:0] count
+  input  logic                                 read,
+  input  logic [2:0]                           select,
+  output logic [31:0]                          value
 );
 
   logic rst;
@@ -62,18 +64,40 @@ module eth_counters #(
     else
       settle <= {settle[2:0], 1'b1};
 
-  for (genvar i = 0; i < EVENTS; i++) begin : accumulate
-    logic [3:0] last;
+  // The counts live in distributed memory. Every cycle one class adds the
+  // change of its crossed count since its last turn, the class that the bus
+  // reads or else the next in turn, so a read returns the count up to the
+  // crossing. Each class has a turn every 8 cycles, far more often than
+  // frames end, so the 4-bit change never wraps.
+  logic [7:0][3:0] crossed, taken;
+  logic [2:0]      turn, entry;
+  logic [7:0]      valid;
+  logic [31:0]     memory [8];
+  logic [3:0]      change;
 
-    always_ff @(posedge clk or posedge rst)
-      if (rst) begin
-        last     <= '0;
-        count[i] <= '0;
-      end else begin
-        last <= seen[i];
-        if (settle[3])
-          count[i] <= count[i] + {28'd0, seen[i] - last};
+  assign crossed = 32'(seen);
+  assign entry   = read ? select : turn;
+  assign change  = settle[3] ? crossed[entry] - taken[entry] : '0;
+  assign value   = (valid[entry] ? memory[entry] : '0) + 32'(change);
+
+  always_ff @(posedge clk)
+    memory[entry] <= value;
+
+  // until the first samples have settled, every class only takes its reference
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      turn  <= '0;
+      valid <= '0;
+      taken <= '0;
+    end else begin
+      if (!read)
+        turn <= turn + 3'd1;
+      if (!settle[3])
+        taken <= crossed;
+      else begin
+        taken[entry] <= crossed[entry];
+        valid[entry] <= 1'b1;
       end
-  end
+    end
 
 endmodule

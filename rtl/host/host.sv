@@ -21,7 +21,9 @@ module host
   input  logic [31:0] ip_address,
   input  logic        transport_reset_request,
   output logic [15:0] epoch,
-  output logic [6:0][31:0] eth_counts,
+  input  logic        count_read,
+  input  logic [2:0]  count_select,
+  output logic [31:0] count_value,
 
   output logic        bus_req,
   output logic        bus_we,
@@ -261,7 +263,7 @@ module host
   eth_counters u_counters (
     .clk_rx(clk_eth_rx), .rx_event(rx_events),
     .clk_tx(clk_eth_tx), .tx_event(frame_sent),
-    .clk(clk_control), .rst_in(rst_control_in), .count(eth_counts)
+    .clk(clk_control), .rst_in(rst_control_in), .read(count_read), .select(count_select), .value(count_value)
   );
 
 endmodule

@@ -99,7 +99,9 @@ module sda_top #(
   logic [15:0] epoch;
   logic [47:0] mac_address;
   logic [31:0] ip_address;
-  logic [6:0][31:0] eth_counts;
+  logic        count_read;
+  logic [2:0]  count_select;
+  logic [31:0] count_value;
   logic        mdio_out, mdio_oe;
 
   // time bases
@@ -182,7 +184,7 @@ module sda_top #(
     .clk_control, .rst_control_in(control_rst), .clk_eth_tx, .clk_eth_tx90,
     .rst_eth_tx_in(eth_tx_rst), .rst_eth_rx_in(eth_rx_rst),
     .rgmii_rxc, .rgmii_rxd, .rgmii_rx_ctl, .rgmii_txc, .rgmii_txd, .rgmii_tx_ctl,
-    .mac_address, .ip_address, .transport_reset_request, .epoch, .eth_counts,
+    .mac_address, .ip_address, .transport_reset_request, .epoch, .count_read, .count_select, .count_value,
     .bus_req, .bus_we, .bus_addr, .bus_wdata, .bus_ack, .bus_err, .bus_rdata, .bus_stop
   );
 
@@ -204,7 +206,7 @@ module sda_top #(
     .cap_a_synchronized(seen_synchronized_a), .cap_b_synchronized(seen_synchronized_b),
     .slip_event(slip_record), .slip_difference, .resync_request,
     .align_arm_a, .align_arm_b, .adc_write_stop, .led,
-    .mac_address, .ip_address, .eth_counts,
+    .mac_address, .ip_address, .count_read, .count_select, .count_value,
     .spi_sclk, .spi_mosi, .spi_miso, .spi_cs_n,
     .mdc, .mdio_out, .mdio_oe, .mdio_in(mdio), .phy_reset_n,
     .flash_cs_n, .flash_mosi, .flash_miso

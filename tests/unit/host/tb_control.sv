@@ -44,7 +44,9 @@ module tb_control;
   logic [1:0]  adc_write_stop;
   logic [47:0] mac_address;
   logic [31:0] ip_address;
-  logic [6:0][31:0] eth_counts;
+  logic        count_read;
+  logic [2:0]  count_select;
+  logic [31:0] count_value;
   logic        spi_sclk, spi_mosi, spi_miso;
   logic [2:0]  spi_cs_n;
   logic        mdc, mdio_out, mdio_oe, phy_reset_n;
@@ -52,9 +54,8 @@ module tb_control;
   logic        phy_drive, phy_value;
   wire         mdio = mdio_oe ? mdio_out : phy_drive ? phy_value : 1'b1;
 
-  for (genvar i = 0; i < 7; i++) begin : counters
-    assign eth_counts[i] = 32'h1000 * (i + 1) + 32'd7;
-  end
+  // the counts of the host, each a fixed value
+  assign count_value = 32'h1000 * (32'(count_select) + 1) + 32'd7;
 
   control #(.PHY_RESET_CYCLES(200)) dut (
     .clk, .rst_in(rst), .bus_req, .bus_we, .bus_addr, .bus_wdata, .bus_ack, .bus_err, .bus_rdata, .bus_stop,
@@ -67,7 +68,7 @@ module tb_control;
     .engine_b_reg_ack, .engine_b_reg_err, .engine_b_reg_rdata,
     .reset_hold, .transport_reset_request, .epoch, .engine_pll_locked, .eth_pll_locked, .synth_lock,
     .cap_a_synchronized, .cap_b_synchronized, .slip_event, .slip_difference, .resync_request,
-    .align_arm_a, .align_arm_b, .adc_write_stop, .led, .mac_address, .ip_address, .eth_counts,
+    .align_arm_a, .align_arm_b, .adc_write_stop, .led, .mac_address, .ip_address, .count_read, .count_select, .count_value,
     .spi_sclk, .spi_mosi, .spi_miso, .spi_cs_n, .mdc, .mdio_out, .mdio_oe, .mdio_in(mdio), .phy_reset_n,
     .flash_cs_n, .flash_mosi, .flash_miso
   );

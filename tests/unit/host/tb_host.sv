@@ -24,7 +24,9 @@ module tb_host;
   logic [3:0]  rgmii_rxd, rgmii_txd;
   logic        transport_reset_request = 1'b0;
   logic [15:0] epoch;
-  logic [6:0][31:0] eth_counts;
+  logic        count_read = 1'b0;
+  logic [2:0]  count_select = '0;
+  logic [31:0] count_value;
   logic        bus_req, bus_we;
   logic [31:0] bus_addr, bus_wdata;
 
@@ -34,7 +36,7 @@ module tb_host;
     .clk_control, .rst_control_in(rst_control), .clk_eth_tx, .clk_eth_tx90,
     .rst_eth_tx_in(rst_eth_tx), .rst_eth_rx_in(rst_eth_rx),
     .rgmii_rxc, .rgmii_rxd, .rgmii_rx_ctl, .rgmii_txc, .rgmii_txd, .rgmii_tx_ctl,
-    .mac_address(DEVICE_MAC), .ip_address(DEVICE_IP), .transport_reset_request, .epoch, .eth_counts,
+    .mac_address(DEVICE_MAC), .ip_address(DEVICE_IP), .transport_reset_request, .epoch, .count_read, .count_select, .count_value,
     .bus_req, .bus_we, .bus_addr, .bus_wdata, .bus_ack(1'b0), .bus_err(1'b0), .bus_rdata(32'h0),
     .bus_stop(1'b0)
   );
@@ -190,7 +192,21 @@ module tb_host;
   endtask
 
   int frames, good, bad, sent_before;
-  logic [6:0][31:0] counts_before;
+  logic [6:0][31:0] counts_before, counts_now;
+
+  // the counts are read through the port that the control registers use,
+  // each in a cycle of its own
+  task automatic read_counts(output logic [6:0][31:0] counts);
+    for (int i = 0; i < 7; i++) begin
+      @(negedge clk_control);
+      count_read   = 1'b1;
+      count_select = 3'(i);
+      #1;
+      counts[i] = count_value;
+    end
+    @(negedge clk_control);
+    count_read = 1'b0;
+  endtask
 
   initial begin
     #200;
@@ -244,7 +260,7 @@ module tb_host;
 
     // dropped frames, one of each kind
     settle(2);
-    counts_before = eth_counts;
+    read_counts(counts_before);
     frames = phy.received_count;
     build_udp(20, 8'h00);
     phy.send(62, 1);
@@ -273,14 +289,15 @@ module tb_host;
     send_arp(DEVICE_IP, 16'd2);
     settle(10);
     check(phy.received_count == frames, "drops: nothing answered");
-    check(eth_counts[1] - counts_before[1] == 2, "drops: crc and receive errors counted");
-    check(eth_counts[2] - counts_before[2] == 3, "drops: header errors counted");
-    check(eth_counts[3] - counts_before[3] == 4, "drops: other destinations counted");
-    check(eth_counts[4] - counts_before[4] == 3, "drops: unknown protocols counted");
-    check(eth_counts[0] == counts_before[0], "drops: no good frame counted");
+    read_counts(counts_now);
+    check(counts_now[1] - counts_before[1] == 2, "drops: crc and receive errors counted");
+    check(counts_now[2] - counts_before[2] == 3, "drops: header errors counted");
+    check(counts_now[3] - counts_before[3] == 4, "drops: other destinations counted");
+    check(counts_now[4] - counts_before[4] == 3, "drops: unknown protocols counted");
+    check(counts_now[0] == counts_before[0], "drops: no good frame counted");
 
     // frame length limits, short preambles and carrier extension between frames
-    counts_before = eth_counts;
+    read_counts(counts_before);
     frames = phy.received_count;
     build_udp(20, 8'h00);
     phy.send(56);
@@ -297,9 +314,10 @@ module tb_host;
     phy.send(padded(52), 0, -1, 12, 0);
     wait_frames(frames + 3);
     settle(2);
-    check(eth_counts[1] - counts_before[1] == 2, "runt and oversize frames dropped as errors");
+    read_counts(counts_now);
+    check(counts_now[1] - counts_before[1] == 2, "runt and oversize frames dropped as errors");
     check(phy.received_count == frames + 3, "arp and two pings with short preambles answered");
-    check(eth_counts[0] - counts_before[0] == 3, "carrier extension between frames ignored");
+    check(counts_now[0] - counts_before[0] == 3, "carrier extension between frames ignored");
 
     // replies and a long response leave interleaved, none lost
     frames = phy.received_count;
@@ -327,13 +345,14 @@ module tb_host;
     for (int k = 0; k < 4; k++) check_udp_response(frames + k, 100 + k, 8'(k * 16), "burst");
 
     // largest datagram, and one that finds the request buffer full
-    counts_before = eth_counts;
+    read_counts(counts_before);
     frames = phy.received_count;
     @(negedge clk_control) dut.u_transport.stall = 1'b1;
     send_udp(1472, 8'h77);
     send_udp(1472, 8'h11);
     settle(30);
-    check(eth_counts[5] - counts_before[5] == 1, "full: second request counted busy");
+    read_counts(counts_now);
+    check(counts_now[5] - counts_before[5] == 1, "full: second request counted busy");
     @(negedge clk_control) dut.u_transport.stall = 1'b0;
     wait_frames(frames + 1);
     settle(20);
@@ -422,7 +441,8 @@ module tb_host;
 
     check(phy.bad_frames == bad + 1, "no other malformed frame left the device");
     check(phy.shortest_gap >= 12, "inter-frame gap at least 12 bytes");
-    check(eth_counts[6] == phy.received_count + phy.bad_frames - sent_before,
+    read_counts(counts_now);
+    check(counts_now[6] == phy.received_count + phy.bad_frames - sent_before,
           "transmitted frames counted since the control reset");
 
     $display("%0d passed, %0d failed", passed, failed);

@@ -36,7 +36,9 @@ module tb_system;
   logic [3:0]  rgmii_rxd, rgmii_txd;
   logic        transport_reset_request;
   logic [15:0] epoch;
-  logic [6:0][31:0] eth_counts;
+  logic        count_read;
+  logic [2:0]  count_select;
+  logic [31:0] count_value;
   logic        bus_req, bus_we, bus_ack, bus_err, bus_stop;
   logic [31:0] bus_addr, bus_wdata, bus_rdata;
   logic [47:0] mac_address;
@@ -51,7 +53,7 @@ module tb_system;
     .clk_control, .rst_control_in(rst_control), .clk_eth_tx, .clk_eth_tx90,
     .rst_eth_tx_in(rst_eth_tx || reset_hold[3]), .rst_eth_rx_in(rst_eth_rx || reset_hold[3]),
     .rgmii_rxc, .rgmii_rxd, .rgmii_rx_ctl, .rgmii_txc, .rgmii_txd, .rgmii_tx_ctl,
-    .mac_address, .ip_address, .transport_reset_request, .epoch, .eth_counts,
+    .mac_address, .ip_address, .transport_reset_request, .epoch, .count_read, .count_select, .count_value,
     .bus_req, .bus_we, .bus_addr, .bus_wdata, .bus_ack, .bus_err, .bus_rdata, .bus_stop
   );
 
@@ -84,7 +86,7 @@ module tb_system;
     .reset_hold, .transport_reset_request, .epoch, .engine_pll_locked(1'b1), .eth_pll_locked(1'b1),
     .synth_lock(1'b1), .cap_a_synchronized(1'b1), .cap_b_synchronized(1'b0), .slip_event(1'b0),
     .slip_difference(8'h0), .resync_request(2'b00), .align_arm_a, .align_arm_b, .adc_write_stop, .led,
-    .mac_address, .ip_address, .eth_counts,
+    .mac_address, .ip_address, .count_read, .count_select, .count_value,
     .spi_sclk, .spi_mosi, .spi_miso(1'b0), .spi_cs_n, .mdc, .mdio_out, .mdio_oe, .mdio_in(1'b1), .phy_reset_n,
     .flash_cs_n, .flash_mosi, .flash_miso(1'b0)
   );

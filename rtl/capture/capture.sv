@@ -663,7 +663,7 @@ module capture
   // written, and writing begins when the marked word leaves the delay
   logic        holding, requested, announced, writing;
   logic        buffer;
-  logic [11:0] write_address, write_last;
+  logic [11:0] write_address;
   logic [31:0] record_number;
   logic [47:0] record_start;
   logic [11:0] record_length;
@@ -678,12 +678,18 @@ module capture
   assign record_marks  = (start_mark || trigger_mark) && link_up && holding && !announced && !writing && !end_pending;
   assign skip_start    = (start_mark || trigger_mark) && !record_marks;
   assign record_begins = announced && (announced_inside ? inside_begin : delayed_start);
-  assign record_ends   = writing && write_address == write_last;
+  assign record_ends   = writing && write_address + 12'd1 == record_length;
   assign record_aborts = writing && !records_enabled && !record_ends;
 
-  // delay line in distributed memory, read before it is written
-  logic [63:0] delay_memory [DELAY_WORDS];
+  // Delay line in distributed memory, two halves of 16 words in series,
+  // each read before it is written. The second half reads the entry after
+  // the one it writes, which it wrote 15 cycles before, so a word leaves 32
+  // cycles after it entered without a multiplexer between the halves.
+  logic [63:0] delay_first [DELAY_WORDS / 2];
+  logic [63:0] delay_second [DELAY_WORDS / 2];
+  logic [63:0] delay_middle;
   logic [4:0]  delay_index;
+  logic [3:0]  delay_ahead;
 
   // marks left in the memory from before a reset are ignored until it has
   // been written round once
@@ -692,18 +698,21 @@ module capture
   always_ff @(posedge clk or posedge rst_datapath)
     if (rst_datapath) begin
       delay_index  <= '0;
+      delay_ahead  <= 4'd1;
       delay_filled <= 1'b0;
     end else begin
       delay_index <= delay_index + 5'd1;
+      delay_ahead <= delay_ahead + 4'd1;
       if (delay_index == 5'(DELAY_WORDS - 1))
         delay_filled <= 1'b1;
     end
 
-  always_ff @(posedge clk)
-    delay_memory[delay_index] <= aligned;
-
-  always_ff @(posedge clk)
-    delayed_word <= delay_memory[delay_index];
+  always_ff @(posedge clk) begin
+    delay_first[delay_index[3:0]]  <= aligned;
+    delay_middle                   <= delay_first[delay_index[3:0]];
+    delay_second[delay_index[3:0]] <= delay_middle;
+    delayed_word                   <= delay_second[delay_ahead];
+  end
 
   // the start mark is registered and written a cycle after its word, into
   // the entry that the word took, to keep the mark logic off the memory's
@@ -765,7 +774,6 @@ module capture
       writing         <= 1'b0;
       buffer          <= 1'b0;
       write_address   <= '0;
-      write_last      <= '0;
       record_number   <= '0;
       record_length   <= '0;
       record_flags    <= '0;
@@ -809,7 +817,6 @@ module capture
           announced     <= 1'b0;
           writing       <= 1'b1;
           write_address <= 12'd1;
-          write_last    <= record_length - 12'd1;
         end else if (writing)
           write_address <= write_address + 12'd1;
 

@@ -8,7 +8,7 @@ work=${1:-$root/build/capture/mutants}
 
 faults=(
   "capture_tb@@capture/capture.sv@@window_delayed_2[4'(offset) + 4'(i)]@@window_delayed_2[4'(offset) + 4'(i) + 4'd1]"
-  "capture_tb@@capture/capture.sv@@write_last    <= record_length - 12'd1;@@write_last    <= record_length - 12'd2;"
+  "capture_tb@@capture/capture.sv@@write_address + 12'd1 == record_length@@write_address + 12'd2 == record_length"
   "capture_tb@@capture/capture.sv@@request_data[11:0] < 12'd16 ? 12'd16@@request_data[11:0] < 12'd1 ? 12'd16"
   "capture_tb@@capture/capture.sv@@else if (!start_hold[g])@@else if (1'b1)"
   "capture_tb@@capture/record_buffers.sv@@rd_addr[11:10] == 2'(d);@@rd_addr[11:10] == 2'(d) || d == 0;"

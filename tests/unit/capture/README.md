@@ -113,7 +113,7 @@ Each check below was run once with its expectation right against the capture RTL
 
 `make mutants` plants each fault in a copy of the RTL and runs the testbench named for it. On the same RTL all twenty were caught (one core, 16 minutes). Two of the faults were rewritten at commit facb0c6 to follow their lines (the free-running mark is now `free_point`, and the TRIGGER_NOT_SENT count has a saturation term), and `make mutants` has not been run since. Those two were planted by hand in the RTL of that commit and run in the trigger testbench under Icarus alone, and each was caught as the table states. The late-limit fault was rewritten again with the limit of W − 128 (it now moves `32 - LATE_WORDS` to `33 - LATE_WORDS`) and was planted by hand and run in the trigger testbench under Verilator alone: `received_boundary: B started 0 records, expected one at 66648`.
 
-When the event counts moved into distributed memory, the TRIGGER_NOT_SENT fault was rewritten to drop `!trigger_out_ready` from that count's event, and a fault was added that drops the events passed on when one entry is taken in two cycles in a row. Only these two were run (Verilator, trigger testbench). The first is caught (`falling: A TRIGGER_NOT_SENT 16, expected 0`). The second is not caught, so `make mutants` fails on it: no testbench reads a count in the cycle after its turn while events of that count are waiting, and the path is checked only by reasoning.
+When the event counts moved into distributed memory, the TRIGGER_NOT_SENT fault was rewritten to drop `!trigger_out_ready` from that count's event, and a fault was added that drops the events passed on when one entry is taken in two cycles in a row. Only these two were run (Verilator, trigger testbench). The first is caught (`falling: A TRIGGER_NOT_SENT 16, expected 0`). The second is not caught, so `make mutants` fails on it: no testbench reads a count in the cycle after its turn while events of that count are waiting, and the path is checked only by reasoning. In simulation capture also stops with an error if the gathered events of a count would wrap before its turn; with the limit lowered to one event the trigger testbench (Icarus) reported it for RECORDS_STARTED, so the check is live.
 
 | Fault | Testbench | Caught by |
 |---|---|---|

@@ -8,7 +8,7 @@ work=${1:-$root/build/capture/mutants}
 
 faults=(
   "capture_tb@@capture/capture.sv@@window_delayed_2[4'(offset) + 4'(i)]@@window_delayed_2[4'(offset) + 4'(i) + 4'd1]"
-  "capture_tb@@capture/capture.sv@@write_last    <= record_length - 12'd1;@@write_last    <= record_length - 12'd2;"
+  "capture_tb@@capture/capture.sv@@write_address + 12'd1 == record_length@@write_address + 12'd2 == record_length"
   "capture_tb@@capture/capture.sv@@request_data[11:0] < 12'd16 ? 12'd16@@request_data[11:0] < 12'd1 ? 12'd16"
   "capture_tb@@capture/capture.sv@@else if (!start_hold[g])@@else if (1'b1)"
   "capture_tb@@capture/record_buffers.sv@@rd_addr[11:10] == 2'(d);@@rd_addr[11:10] == 2'(d) || d == 0;"
@@ -25,7 +25,8 @@ faults=(
   "trigger_tb@@capture/capture.sv@@\$signed(aligned[i]) >= \$signed(trigger_level)@@\$signed(aligned[i]) > \$signed(trigger_level)"
   "trigger_tb@@capture/capture.sv@@decision_words[4:0] + 5'd30@@decision_words[4:0] + 5'd31"
   "trigger_tb@@capture/capture.sv@@assign holdoff_clear = accepted_last ? decision_clear_after : decision_clear;@@assign holdoff_clear = decision_clear;"
-  "trigger_tb@@capture/capture.sv@@if (sending && !trigger_out_ready &&@@if (sending &&"
+  "trigger_tb@@capture/capture.sv@@{1'b0, sending && !trigger_out_ready}@@{1'b0, sending}"
+  "trigger_tb@@capture/capture.sv@@(count_repeat ? count_gathered_2 : '0)@@'0"
   "trigger_tb@@capture/capture.sv@@decision_unsync      <= !candidate_allowed;@@decision_unsync      <= 1'b0;"
   "trigger_tb@@capture/capture.sv@@assign free_point = free_running && @@assign free_point = "
   "trigger_tb@@capture/capture.sv@@assign trigger_out_time  = {decided_time[47:3], 3'd0};@@assign trigger_out_time  = decided_time;"

@@ -13,6 +13,8 @@ struct Handle {
     sda::Channel channel;
     std::vector<int> samples;
     std::vector<uint64_t> mask_entries;
+    sda::MaskExposure exposure;
+    bool exposure_selected = false;
 };
 
 Handle& handle(void* m) {
@@ -48,6 +50,18 @@ void* sda_model_create(int channel) { return new Handle(channel); }
 
 void sda_model_write(void* m, int offset, int value) {
     handle(m).channel.write(uint32_t(offset), uint32_t(value));
+}
+
+// the write of COMMIT with bit 0 set, where the design already holds a pending generation
+void sda_model_commit(void* m, int replace_pending) { handle(m).channel.commit(replace_pending != 0); }
+
+int sda_model_take_rule(int closing_sweep_running, int closing_sweep_done, int commit_at_take) {
+    sda::TakeState state;
+    state.closing_sweep_running = closing_sweep_running != 0;
+    state.closing_sweep_done = closing_sweep_done != 0;
+    state.commit_at_take = commit_at_take != 0;
+    const sda::TakeOutcome outcome = sda::take_rule(state);
+    return (outcome.binned ? 1 : 0) | (outcome.switch_generation ? 2 : 0);
 }
 
 void sda_model_push_sample(void* m, int code) {
@@ -157,6 +171,35 @@ int sda_model_mask_capacity_uis(void* m, int first_record, int last_record, int 
     check_index("mask_capacity_uis capacity", capacity, sda::mask_store_capacity + 1);
     return int(handle(m).channel.mask_capacity_uis(uint32_t(first_record), uint32_t(last_record),
                                                    uint32_t(generation), capacity));
+}
+
+int sda_model_mask_takes(void* m) { return int(handle(m).channel.mask_takes().size()); }
+
+int sda_model_mask_exposure(void* m, int first_take, int takes, int generation) {
+    Handle& h = handle(m);
+    check_generation(h, generation);
+    if (first_take < 0 || takes < 0) {
+        std::fprintf(stderr, "sda model: exposure of %d takes from take %d\n", takes, first_take);
+        std::abort();
+    }
+    h.exposure = h.channel.mask_exposure(size_t(first_take), size_t(takes), uint32_t(generation));
+    h.channel.select_exposure(h.exposure);
+    h.exposure_selected = true;
+    return int(h.exposure.checked);
+}
+
+// header words 0 to 3 of the selected exposure, 4 the restart bit, 5 whether its closing take is known
+int sda_model_mask_exposure_word(void* m, int word) {
+    Handle& h = handle(m);
+    if (!h.exposure_selected) {
+        std::fprintf(stderr, "sda model: exposure word %d with no exposure selected\n", word);
+        std::abort();
+    }
+    check_index("mask_exposure_word", word, 6);
+    const sda::MaskExposure& e = h.exposure;
+    const uint32_t words[6] = {e.any_checked ? e.first : 0u, e.any_checked ? e.last : 0u, e.checked, e.unchecked,
+                               e.restart ? 1u : 0u, e.closing_known ? 1u : 0u};
+    return int(words[word]);
 }
 
 void sda_model_destroy(void* m) { delete static_cast<Handle*>(m); }

@@ -297,6 +297,45 @@ private:
 
 enum MaskTotal { total_uis = 0, total_samples = 1, total_failing = 2, total_records = 3 };
 
+// a processed record as the mask exposures see it at its take
+struct MaskTake {
+    uint32_t record_number = 0;
+    uint32_t generation = 0;
+    bool binned = false;
+    int mask_record = -1;   // index into the mask history, -1 when the mask was off
+};
+
+// the records of one exposure by the rules of its takes, header words 0 to 3 and bit 20
+struct MaskExposure {
+    uint32_t generation = 0;
+    bool any_checked = false;
+    uint32_t first = 0, last = 0;
+    uint32_t checked = 0, unchecked = 0;
+    bool restart = false;          // a restart was found at a take up to the closing one
+    bool closing_known = false;    // the take that closed the exposure has been seen
+    std::vector<int> records;      // mask history indices of the checked records
+};
+
+// a take finds a restart when the open exposure has a checked record and the taken number
+// is not above the last one, compared unsigned
+inline bool mask_restart(bool any_checked, uint32_t last_checked, uint32_t record_number) {
+    return any_checked && record_number <= last_checked;
+}
+
+// the settings generation rule at the take of a processed record
+struct TakeState {
+    bool closing_sweep_running = false;
+    bool closing_sweep_done = false;   // a closing sweep has completed and its generation is pending
+    bool commit_at_take = false;       // a COMMIT decoded in the take cycle
+};
+
+struct TakeOutcome {
+    bool switch_generation = false;
+    bool binned = false;
+};
+
+TakeOutcome take_rule(const TakeState& state);
+
 // settings generations, carried nu and hit history of one channel
 class Channel {
 public:
@@ -304,7 +343,7 @@ public:
     int channel() const { return channel_; }
 
     void write(uint32_t offset, uint32_t value);
-    void commit(bool replace_latest);
+    void commit(bool replace_pending);
     uint32_t latest_generation() const { return latest_; }
     bool has_generation(uint32_t generation) const { return generations_.count(generation) != 0; }
     const Settings& settings(uint32_t generation) const;
@@ -327,14 +366,21 @@ public:
     uint32_t mask_capacity_uis(uint32_t first_record, uint32_t last_record, uint32_t generation,
                                int capacity) const;
 
+    // exposures by take: the processed records in order, and the one that closes the exposure after them
+    const std::vector<MaskTake>& mask_takes() const { return takes_; }
+    MaskExposure mask_exposure(size_t first_take, size_t takes, uint32_t generation) const;
+    // the range queries above then see only the checked records of that exposure
+    void select_exposure(const MaskExposure& exposure);
+    void select_all() { selected_.clear(); selection_ = false; }
+
 private:
-    bool mask_selected(const MaskRecord& record, uint32_t first_record, uint32_t last_record,
-                       uint32_t generation) const;
+    bool mask_selected(size_t index, uint32_t first_record, uint32_t last_record, uint32_t generation) const;
 
     int channel_;
     RegisterSet staging_;
     std::map<uint32_t, Settings> generations_;
     uint32_t latest_ = 0;
+    bool latest_taken_ = false;
     bool carry_valid_ = false;
     int64_t carry_nu_ = 0;
     uint32_t carry_generation_ = 0;
@@ -343,6 +389,9 @@ private:
     uint64_t start_time_ = 0;
     bool start_known_ = false;
     std::vector<MaskRecord> mask_history_;
+    std::vector<MaskTake> takes_;
+    bool selection_ = false;
+    std::vector<bool> selected_;
 };
 
 // eye memories, sweep chunks and the readout store
@@ -383,6 +432,7 @@ class Acquisition {
 public:
     Acquisition(int channel, int chunks_per_gap, int release_delay);
     void write(uint32_t offset, uint32_t value);
+    void commit_at_take();   // a COMMIT decoded in the take cycle of the next record
     const RecordResult& record(const std::vector<int>& x, uint32_t record_number);
     void invalid_record(uint32_t record_number, uint32_t flags);
     void idle(int chunks);   // engine time without records, in sweep chunks
@@ -414,6 +464,8 @@ private:
     int release_delay_;
     uint32_t current_ = 0;
     bool pending_ = false;
+    bool closing_seen_ = false;
+    bool commit_take_ = false;
     bool sweep_running_ = false;
     bool sweep_closing_ = false;
     bool sweep_waiting_ = false;

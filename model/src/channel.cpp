@@ -16,8 +16,19 @@ void Channel::write(uint32_t offset, uint32_t value) {
     staging_.write(offset, value);
 }
 
-void Channel::commit(bool replace_latest) {
-    if (!replace_latest || latest_ == 0) latest_++;
+// A COMMIT while a generation is pending replaces its settings and keeps its number, as in the
+// design, so replacing a generation that a record already ran on is a caller error.
+void Channel::commit(bool replace_pending) {
+    if (replace_pending) {
+        if (latest_ == 0 || latest_taken_) {
+            std::fprintf(stderr, "sda model: channel %d has no pending generation to replace (latest %u%s)\n",
+                         channel_, latest_, latest_taken_ ? ", already taken" : "");
+            std::abort();
+        }
+    } else {
+        latest_++;
+        latest_taken_ = false;
+    }
     generations_[latest_] = staging_.decode();
 }
 
@@ -45,13 +56,20 @@ const RecordResult& Channel::end_record(const std::vector<int>& x, uint32_t reco
     carry_valid_ = last_.loop.locked;
     carry_nu_ = last_.loop.nu_end;
     carry_generation_ = generation;
+    if (generation == latest_) latest_taken_ = true;
     if (binned) history_.push_back(last_.hits);
 
+    MaskTake take;
+    take.record_number = record_number;
+    take.generation = generation;
+    take.binned = binned;
     if (binned && s.mask_enable) {
+        take.mask_record = int(mask_history_.size());
         mask_history_.push_back(check_mask(last_, s));
         mask_history_.back().start_time = start_time_;
         mask_history_.back().start_known = start_known_;
     }
+    takes_.push_back(take);
     start_time_ = 0;
     start_known_ = false;
     return last_;

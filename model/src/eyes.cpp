@@ -61,6 +61,16 @@ void Eyes::free_store() {
     for (ChunkHeader& header : headers_) header.status &= ~(1u << 17);
 }
 
+// The pending generation takes effect at the first take after its closing sweep. A COMMIT
+// decoded in that take cycle defers it by one record, which keeps the old settings and is
+// not binned, so no eye exposure holds a record of another generation.
+TakeOutcome take_rule(const TakeState& state) {
+    TakeOutcome outcome;
+    outcome.switch_generation = state.closing_sweep_done && !state.commit_at_take;
+    outcome.binned = !state.closing_sweep_running && !(state.closing_sweep_done && state.commit_at_take);
+    return outcome;
+}
+
 Acquisition::Acquisition(int channel, int chunks_per_gap, int release_delay)
     : channel_(channel), chunks_per_gap_(chunks_per_gap), release_delay_(release_delay) {}
 
@@ -74,6 +84,8 @@ void Acquisition::write(uint32_t offset, uint32_t value) {
     }
     channel_.write(offset, value);
 }
+
+void Acquisition::commit_at_take() { commit_take_ = true; }
 
 void Acquisition::start_sweep_if_due() {
     if (sweep_running_) return;
@@ -105,8 +117,7 @@ void Acquisition::run_chunks(int chunks) {
         for (int c = 0; c < chunk_count; c++) done.headers[size_t(c)] = eyes_.header(c);
         completed_.push_back(done);
         if (sweep_closing_) {
-            current_ = channel_.latest_generation();
-            pending_ = false;
+            closing_seen_ = true;
             sweep_closing_ = false;
         }
     }
@@ -122,7 +133,21 @@ void Acquisition::gap() {
 }
 
 const RecordResult& Acquisition::record(const std::vector<int>& x, uint32_t record_number) {
-    const bool binned = !(sweep_running_ && sweep_closing_);
+    TakeState state;
+    state.closing_sweep_running = sweep_running_ && sweep_closing_;
+    state.closing_sweep_done = pending_ && closing_seen_;
+    state.commit_at_take = commit_take_;
+    const TakeOutcome outcome = take_rule(state);
+    if (outcome.switch_generation) {
+        current_ = channel_.latest_generation();
+        pending_ = false;
+        closing_seen_ = false;
+    }
+    if (commit_take_) {
+        write(sda_regs::CH_COMMIT, 1);
+        commit_take_ = false;
+    }
+    const bool binned = outcome.binned;
     if (!binned) records_unbinned_++;
     const RecordResult& result = channel_.end_record(x, record_number, current_, binned);
     if (binned) {

@@ -96,17 +96,58 @@ bool MaskStore::add(const MaskRecord& record, const FailingUi& ui) {
     return true;
 }
 
-bool Channel::mask_selected(const MaskRecord& record, uint32_t first_record, uint32_t last_record,
-                            uint32_t generation) const {
+bool Channel::mask_selected(size_t index, uint32_t first_record, uint32_t last_record, uint32_t generation) const {
+    if (selection_ && (index >= selected_.size() || !selected_[index])) return false;
+    const MaskRecord& record = mask_history_[index];
     return record.record_number >= first_record && record.record_number <= last_record &&
            record.generation == generation;
+}
+
+// The takes of an exposure in order. From the take that finds a restart on, every record is
+// unchecked, so the checked records have rising numbers. The take after the last one closed the
+// exposure, and a restart found there took part in the close as well.
+MaskExposure Channel::mask_exposure(size_t first_take, size_t takes, uint32_t generation) const {
+    if (first_take + takes > takes_.size()) {
+        std::fprintf(stderr, "sda model: exposure of takes %zu to %zu, %zu taken\n", first_take,
+                     first_take + takes, takes_.size());
+        std::abort();
+    }
+    MaskExposure exposure;
+    exposure.generation = generation;
+    for (size_t i = first_take; i < first_take + takes; i++) {
+        const MaskTake& take = takes_[i];
+        if (mask_restart(exposure.any_checked, exposure.last, take.record_number)) exposure.restart = true;
+        const bool checked = !exposure.restart && take.mask_record >= 0 && take.generation == generation;
+        if (!checked) {
+            exposure.unchecked++;
+            continue;
+        }
+        if (!exposure.any_checked) exposure.first = take.record_number;
+        exposure.any_checked = true;
+        exposure.last = take.record_number;
+        exposure.checked++;
+        exposure.records.push_back(take.mask_record);
+    }
+    if (first_take + takes < takes_.size()) {
+        exposure.closing_known = true;
+        if (mask_restart(exposure.any_checked, exposure.last, takes_[first_take + takes].record_number))
+            exposure.restart = true;
+    }
+    return exposure;
+}
+
+void Channel::select_exposure(const MaskExposure& exposure) {
+    selected_.assign(mask_history_.size(), false);
+    for (int index : exposure.records) selected_[size_t(index)] = true;
+    selection_ = true;
 }
 
 uint32_t Channel::mask_count(int q, int region, uint32_t first_record, uint32_t last_record,
                              uint32_t generation) const {
     uint64_t sum = 0;
-    for (const MaskRecord& record : mask_history_) {
-        if (!mask_selected(record, first_record, last_record, generation)) continue;
+    for (size_t index = 0; index < mask_history_.size(); index++) {
+        if (!mask_selected(index, first_record, last_record, generation)) continue;
+        const MaskRecord& record = mask_history_[index];
         for (int n = 0; n < record.set_count; n++)
             if (record.sets[size_t(n)].bin == uint32_t(q)) sum += record.sets[size_t(n)].hits[size_t(region)];
     }
@@ -116,8 +157,9 @@ uint32_t Channel::mask_count(int q, int region, uint32_t first_record, uint32_t 
 uint64_t Channel::mask_total(MaskTotal which, uint32_t first_record, uint32_t last_record,
                              uint32_t generation) const {
     uint64_t sum = 0;
-    for (const MaskRecord& record : mask_history_) {
-        if (!mask_selected(record, first_record, last_record, generation)) continue;
+    for (size_t index = 0; index < mask_history_.size(); index++) {
+        if (!mask_selected(index, first_record, last_record, generation)) continue;
+        const MaskRecord& record = mask_history_[index];
         switch (which) {
         case total_uis: sum += record.uis_checked; break;
         case total_samples: sum += uint64_t(lanes) * record.uis_checked; break;
@@ -145,8 +187,9 @@ static void need_start(const MaskRecord& record) {
 std::vector<uint64_t> Channel::mask_entries(uint32_t first_record, uint32_t last_record, uint32_t generation,
                                             uint32_t stored_uis) const {
     MaskStore store(1 << 30);
-    for (const MaskRecord& record : mask_history_) {
-        if (!mask_selected(record, first_record, last_record, generation)) continue;
+    for (size_t index = 0; index < mask_history_.size(); index++) {
+        if (!mask_selected(index, first_record, last_record, generation)) continue;
+        const MaskRecord& record = mask_history_[index];
         for (size_t i = 0; i < record.failing_count && store.stored() < stored_uis; i++) {
             need_kept(record, i);
             need_start(record);
@@ -164,8 +207,9 @@ std::vector<uint64_t> Channel::mask_entries(uint32_t first_record, uint32_t last
 uint32_t Channel::mask_capacity_uis(uint32_t first_record, uint32_t last_record, uint32_t generation,
                                     int capacity) const {
     MaskStore store(capacity);
-    for (const MaskRecord& record : mask_history_) {
-        if (!mask_selected(record, first_record, last_record, generation)) continue;
+    for (size_t index = 0; index < mask_history_.size(); index++) {
+        if (!mask_selected(index, first_record, last_record, generation)) continue;
+        const MaskRecord& record = mask_history_[index];
         for (size_t i = 0; i < record.failing_count; i++) {
             need_kept(record, i);
             if (!store.add(record, record.failing[i])) return store.stored();

@@ -788,11 +788,11 @@ TEST(acquisition_sweeps) {
     acquisition.write(sda_regs::CH_EYE_RECORDS, 4);
     acquisition.write(sda_regs::CH_COMMIT, 1);
     acquisition.idle(32);
-    expect_eq(acquisition.current_generation(), 1, "closing sweep of generation 0 done while idle");
-    expect_eq(acquisition.sweeps_done(), 1, "one sweep");
+    expect_eq(acquisition.sweeps_done(), 1, "closing sweep of generation 0 done while idle");
 
     const std::vector<int> x = square_wave(1024, 4, 60);
     for (uint32_t n = 0; n < 4; n++) acquisition.record(x, n);
+    expect_eq(acquisition.current_generation(), 1, "generation 1 from the first take");
     // the sweep after record 3 runs 8 chunks a gap: done after record 6 (records 4 to 6 still binned)
     for (uint32_t n = 4; n < 8; n++) acquisition.record(x, n);
     expect_eq(acquisition.sweeps_done(), 2, "sweep after N records");
@@ -1294,6 +1294,203 @@ TEST(mask_dpi_layer) {
     expect_eq(sda_model_mask_total(m, 3, 0, int(0x7FFFFFF0u), int(0x80000002u), 1), 1, "range across 2^31");
     expect_eq(sda_model_mask_total(m, 3, 0, 0, int(0xFFFFFFFFu), 1), 3, "full range");
     sda_model_destroy(m);
+}
+
+// exposures across a restart of the record numbers
+
+// every bin with L = 127, so every checked sample of the square wave is a lower hit
+void failing_mask(Channel& channel) {
+    for (int q = 0; q < 64; q++) channel.write(sda_regs::MASK_OFFSET + 4u * uint32_t(q), 0x007F7F7Fu);
+    channel.write(sda_regs::CH_MASK_CTRL, 1);
+    channel.write(sda_regs::CH_COMMIT, 1);
+}
+
+TEST(mask_restart_exposure) {
+    const std::vector<int> x = square_wave(1024, 4, 60);
+    Channel channel(0);
+    failing_mask(channel);
+
+    // takes 0 to 5: records 0 to 5; takes 6 to 8: records 0 to 2 after a capture reset
+    for (uint32_t record = 0; record < 6; record++) channel.end_record(x, record, 1, true);
+    channel.skip_record(6);
+    for (uint32_t record = 0; record < 3; record++) channel.end_record(x, record, 1, true);
+    expect_eq(long(channel.mask_takes().size()), 9, "nine takes, the skipped record in none");
+
+    // closed at the restart take: checked 0 to 5, the restart named by the take after it
+    MaskExposure before = channel.mask_exposure(0, 6, 1);
+    expect_eq(before.first, 0, "first checked before the restart");
+    expect_eq(before.last, 5, "last checked before the restart");
+    expect_eq(before.checked, 6, "records checked before the restart");
+    expect_eq(before.unchecked, 0, "none unchecked before the restart");
+    expect_true(before.closing_known, "the restart take is known");
+    expect_true(before.restart, "a restart took part in the close");
+
+    // the next exposure: only the records after the restart, although numbers 0 to 2 repeat
+    MaskExposure after = channel.mask_exposure(6, 3, 1);
+    expect_eq(after.first, 0, "first checked after the restart");
+    expect_eq(after.last, 2, "last checked after the restart");
+    expect_eq(after.checked, 3, "records checked after the restart");
+    expect_true(!after.restart, "no restart in the next exposure");
+    expect_true(!after.closing_known, "no take after the last");
+    channel.select_exposure(after);
+    expect_eq(long(channel.mask_total(total_records, 0, 0xFFFFFFFFu, 1)), 3, "range sees the selected records only");
+    expect_eq(long(channel.mask_total(total_uis, 0, 2, 1)), 3L * channel.mask_history()[6].uis_checked,
+              "UIs of the records after the restart");
+    channel.select_all();
+    expect_eq(long(channel.mask_total(total_records, 0, 2, 1)), 6, "both numberings without a selection");
+
+    // a close that waits: the exposure spans the restart, and every take from the restart on is unchecked
+    MaskExposure spanning = channel.mask_exposure(0, 8, 1);
+    expect_eq(spanning.first, 0, "first checked of the spanning exposure");
+    expect_eq(spanning.last, 5, "last checked of the spanning exposure");
+    expect_eq(spanning.checked, 6, "checked records of the spanning exposure");
+    expect_eq(spanning.unchecked, 2, "records after the restart unchecked");
+    expect_true(spanning.restart && spanning.closing_known, "restart flag of the spanning exposure");
+
+    // a number equal to the last checked one is a restart; without a checked record there is none
+    Channel equal(0);
+    failing_mask(equal);
+    equal.end_record(x, 0, 1, true);
+    equal.end_record(x, 0, 1, true);
+    const MaskExposure repeated = equal.mask_exposure(0, 2, 1);
+    expect_eq(repeated.checked, 1, "record 0 again is not checked");
+    expect_true(repeated.restart, "record 0 after record 0 is a restart");
+    equal.end_record(x, 0, 0, true);
+    const MaskExposure unchecked = equal.mask_exposure(2, 0, 0);
+    expect_true(!unchecked.restart, "an exposure without a checked record finds no restart");
+
+    // the wrap after 2^32 is a restart as well, and numbers above 2^31 are no restart
+    Channel wrap(0);
+    failing_mask(wrap);
+    wrap.end_record(x, 0x7FFFFFFFu, 1, true);
+    wrap.end_record(x, 0x80000000u, 1, true);
+    wrap.end_record(x, 0xFFFFFFFFu, 1, true);
+    wrap.end_record(x, 0, 1, true);
+    const MaskExposure wrapped = wrap.mask_exposure(0, 4, 1);
+    expect_eq(wrapped.checked, 3, "records up to 2^32 - 1 checked");
+    expect_eq(wrapped.unchecked, 1, "record 0 after the wrap unchecked");
+    expect_eq(wrapped.last, 0xFFFFFFFFu, "last checked before the wrap");
+}
+
+TEST(mask_restart_dpi) {
+    const std::vector<int> x = square_wave(1024, 4, 60);
+    void* m = sda_model_create(1);
+    for (int q = 0; q < 64; q++) sda_model_write(m, int(sda_regs::MASK_OFFSET) + 4 * q, 0x007F7F7F);
+    sda_model_write(m, int(sda_regs::CH_MASK_CTRL), 1);
+    sda_model_write(m, int(sda_regs::CH_COMMIT), 1);
+    const uint32_t numbers[6] = {20, 21, 22, 0, 1, 2};
+    for (uint32_t record : numbers) {
+        for (int v : x) sda_model_push_sample(m, v);
+        sda_model_record_start(m, int(1000 * record), 0);
+        sda_model_end_record(m, int(record), 1, 1);
+    }
+    expect_eq(sda_model_mask_takes(m), 6, "takes");
+    expect_eq(sda_model_mask_exposure(m, 0, 3, 1), 3, "checked of the exposure closed at the restart take");
+    expect_eq(sda_model_mask_exposure_word(m, 4), 1, "restart found at the closing take");
+    expect_eq(sda_model_mask_exposure(m, 0, 4, 1), 3, "checked of the exposure that holds the restart");
+    const long words[6] = {20, 22, 3, 1, 1, 1};
+    for (int w = 0; w < 6; w++) expect_eq(sda_model_mask_exposure_word(m, w), words[w], "exposure word");
+    const int uis = sda_model_mask_total(m, 0, 0, 20, 22, 1);
+    expect_true(uis > 0, "UIs of the checked records");
+    expect_eq(sda_model_mask_total(m, 3, 0, 0, int(0xFFFFFFFFu), 1), 3, "no record after the restart");
+
+    expect_eq(sda_model_mask_exposure(m, 4, 2, 1), 2, "checked of the next exposure");
+    expect_eq(sda_model_mask_exposure_word(m, 0), 1, "first of the next exposure");
+    expect_eq(sda_model_mask_exposure_word(m, 5), 0, "its closing take not yet seen");
+    expect_eq(sda_model_mask_total(m, 0, 0, 0, int(0xFFFFFFFFu), 1), long(uis) * 2 / 3, "UIs of records 1 and 2");
+    const int entries = sda_model_mask_entries(m, 0, int(0xFFFFFFFFu), 1, 1);
+    expect_eq(entries, 4, "markers and the first failing UI");
+    expect_eq(sda_model_mask_entry(m, 0, 0), 1, "record marker of record 1, not of an earlier numbering");
+    expect_eq(sda_model_mask_entry(m, 1, 0), 1000, "start marker of record 1");
+    sda_model_destroy(m);
+}
+
+// settings generations at the take
+
+TEST(take_rule) {
+    // bit 0 a COMMIT in the take cycle, bit 1 the closing sweep done, bit 2 a closing sweep running
+    const bool expected_binned[8] = {true, true, true, false, false, false, false, false};
+    const bool expected_switch[8] = {false, false, true, false, false, false, false, false};
+    for (int i = 0; i < 8; i++) {
+        TakeState state;
+        state.commit_at_take = (i & 1) != 0;
+        state.closing_sweep_done = (i & 2) != 0;
+        state.closing_sweep_running = (i & 4) != 0;
+        const TakeOutcome outcome = take_rule(state);
+        const int dpi = sda_model_take_rule(state.closing_sweep_running, state.closing_sweep_done,
+                                            state.commit_at_take);
+        if (state.closing_sweep_running && state.closing_sweep_done) continue;
+        expect_eq(outcome.binned, expected_binned[i], "binned at the take");
+        expect_eq(outcome.switch_generation, expected_switch[i], "generation switch at the take");
+        expect_eq(dpi, (expected_binned[i] ? 1 : 0) | (expected_switch[i] ? 2 : 0), "take rule through the DPI layer");
+    }
+}
+
+TEST(commit_replaces_pending) {
+    Channel channel(0);
+    channel.write(sda_regs::CH_SLICER, 10);
+    channel.commit(false);
+    channel.write(sda_regs::CH_SLICER, 20);
+    channel.commit(true);
+    expect_eq(channel.latest_generation(), 1, "the replacing COMMIT keeps number 1");
+    expect_eq(channel.settings(1).slicer, 20, "generation 1 has the replaced settings");
+    channel.write(sda_regs::CH_SLICER, 30);
+    channel.commit(false);
+    expect_eq(channel.latest_generation(), 2, "a COMMIT with nothing pending numbers generation 2");
+
+    void* m = sda_model_create(0);
+    const std::vector<int> x = square_wave(1024, 4, 60);
+    sda_model_write(m, int(sda_regs::CH_FFE_POST), -300);
+    sda_model_write(m, int(sda_regs::CH_COMMIT), 1);
+    sda_model_write(m, int(sda_regs::CH_FFE_POST), 0);
+    sda_model_commit(m, 1);
+    for (int v : x) sda_model_push_sample(m, v);
+    sda_model_end_record(m, 3, 1, 1);
+    Channel plain(0);
+    const RecordResult& reference = plain.end_record(x, 3, 0, true);
+    expect_eq(uint32_t(sda_model_log_word(m, 8)), reference.log[8], "decisions of the replaced generation");
+    expect_eq(uint32_t(sda_model_log_word(m, 2)) >> 16, 1, "record of generation 1");
+    sda_model_destroy(m);
+}
+
+TEST(acquisition_commit_take) {
+    // one chunk a gap and the store freed only by finish, so the closing sweep ends before record 1
+    Acquisition acquisition(0, 32, 100);
+    acquisition.write(sda_regs::CH_EYE_RECORDS, 896);
+    acquisition.write(sda_regs::CH_COMMIT, 1);
+    acquisition.idle(32);
+    const std::vector<int> x = square_wave(1024, 4, 60);
+    acquisition.record(x, 0);
+    expect_eq(acquisition.current_generation(), 1, "generation 1 at the first take");
+    acquisition.finish();
+
+    Acquisition deferred(0, 32, 0);
+    deferred.write(sda_regs::CH_COMMIT, 1);
+    deferred.idle(32);
+    deferred.record(x, 0);
+    deferred.record(x, 1);
+    deferred.write(sda_regs::CH_SLICER, 10);
+    deferred.write(sda_regs::CH_COMMIT, 1);
+    deferred.record(x, 2);   // the closing sweep of generation 2 runs after record 2
+    expect_eq(deferred.current_generation(), 1, "generation 2 pending after its closing sweep");
+    deferred.write(sda_regs::CH_SLICER, 20);
+    deferred.commit_at_take();
+    const uint32_t unbinned = deferred.records_unbinned();
+    const RecordResult& held = deferred.record(x, 3);
+    expect_eq(held.generation, 1, "the record of the COMMIT in the take cycle keeps generation 1");
+    expect_true(!held.binned, "and is not binned");
+    expect_eq(deferred.records_unbinned(), unbinned + 1, "RECORDS_UNBINNED counts it");
+    const RecordResult& next = deferred.record(x, 4);
+    expect_eq(next.generation, 2, "generation 2 at the next take, number kept");
+    expect_true(next.binned, "binned with the new generation");
+    expect_eq(deferred.channel().settings(2).slicer, 20, "the replaced settings");
+    deferred.finish();
+    for (const auto& sweep : deferred.sweeps())
+        for (int c = 0; c < chunk_count; c++) {
+            const ChunkHeader& h = sweep.headers[size_t(c)];
+            if ((h.status & 0xFFFF) == 2 && h.count > 0) expect_true(h.first > 3, "no record of generation 1 in a chunk of 2");
+        }
+    expect_eq(deferred.sweeps().back().headers[0].first, 4, "the eye exposure of generation 2 starts at record 4");
 }
 
 }  // namespace

@@ -194,6 +194,8 @@ int main(int argc, char** argv) {
             channels[c]->write(uint32_t(offset), uint32_t(value));
         } else if (command == "commit") {
             channels[channel_index(tokens)]->write(0x140, 1);
+        } else if (command == "commit_take") {
+            channels[channel_index(tokens)]->commit_at_take();
         } else if (command == "record") {
             const int c = channel_index(tokens);
             const long long number = tokens.number("record number");

@@ -18,7 +18,9 @@ against the requirements and the released specification, and rows M7 to M10
 from a review of the mask sets' move into block RAM, worked from the
 specification of commit 9d8a7ed through a take in every cycle of a copy,
 COMMITs in quick succession, resets in a copy and in a host access, and the
-landing time of the limits.
+landing time of the limits. Rows M11 to M14 record the fixes of four
+weaknesses of the mask test that were listed in the known issues of the
+README.
 
 .. list-table::
    :header-rows: 1
@@ -575,3 +577,59 @@ landing time of the limits.
        while samples are checked.
      - The assertion in every top-level mask test and in the engine back
        bench (``make unit-engine-back``, 208 passed at commit c2ac6b4).
+   * - M11
+     - A COMMIT decoded in the take cycle of the first record after a closing
+       sweep defers the new generation by one record, and that record of the
+       old generation was binned into the eye exposure of the new one. With
+       the store still held at the next record, every chunk header of the next
+       sweep named the new generation over a record of the old one.
+     - minor
+     - The deferred record is processed with the old settings and is not
+       binned (RECORDS_UNBINNED), so it is unchecked in the open mask exposure
+       of the old generation, which closes at the next take (Eyes, Exposure and
+       sweep). The model's take rule gives binned and switch for every take.
+     - Top-level test ``mask_commit_take``: fails on the RTL of c15a462 (record
+       22 binned, the eye chunks of generation 2 hold it); see the
+       verification plan for the state with the fix.
+   * - M12
+     - After a capture clock stop and resync the record numbers of a channel
+       start again at 0 while the mask exposure goes on, so an exposure that
+       spans the restart has header words 0 and 1 that do not name its
+       checked records (first above last), and a store's record markers
+       repeat numbers. The same holds after the wrap at 2^32.
+     - minor
+     - A take whose number is not above the exposure's last checked record
+       (unsigned) makes a close due. It is done as any close, and until it is
+       done every record of the open exposure is unchecked. Header bit 20
+       marks a restart in the close (Mask test, Exposures and Exposure header).
+     - Top-level test ``mask_clock_stop`` (a restart with the bank free and one
+       with the bank held): fails on the RTL of c15a462, where no close falls
+       due at the restart; see the verification plan for the state with the
+       fix. Model tests ``mask_restart_exposure`` and ``mask_restart_dpi``.
+   * - M13
+     - The model's DPI-C layer numbered a new generation at every COMMIT, while
+       the design keeps the number of a pending generation that a COMMIT
+       replaces. The testbench renumbered the model's generations by hand in
+       ``mask_commit_take``, and any other test that committed twice before a
+       record would have compared against the wrong settings.
+     - minor
+     - ``sda_model_commit(m, 1)`` replaces the pending generation and keeps its
+       number, and the testbench passes a COMMIT that way where the test knows
+       that a generation is pending. No test renumbers by hand.
+     - Model test ``commit_replaces_pending`` and the second part of
+       ``mask_commit_take``, which commits twice with the takes held; with the
+       second COMMIT numbered as a new generation (``+plant_renumber``) the
+       exposure of the replaced mask differs from the model.
+   * - M14
+     - In the full-length runs the exposure that the tests check started while
+       the store of the first exposure was still frozen, so its failing UIs
+       were counted as not stored and no stored entry was compared at full
+       length.
+     - minor
+     - The full-length ``timestamps`` test reads and releases the first
+       exposure while its records are flat, as a host would, so the next
+       exposure stores its first failing UIs, and checks that some are stored.
+     - ``timestamps`` of the full-length list with ``+mask``; the check fails
+       with the release left to the end (``+plant_late_release``, short
+       records: 0 failing UIs stored). See the verification plan for the
+       full-length result.

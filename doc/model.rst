@@ -57,6 +57,7 @@ Command                       Meaning
 ``write CH OFFSET VALUE``     write a channel register (offset as in the register map) into the
                               staging set (COMMIT, 0x140, with bit 0 set commits it)
 ``commit CH``                 the same as ``write CH 0x140 1``
+``commit_take CH``            a COMMIT decoded in the take cycle of the channel's next record
 ``idle CH CHUNKS``            engine time without records, long enough for CHUNKS sweep chunks
 ``record CH NUMBER LENGTH``   a record of LENGTH samples (a multiple of 8, at most 24,576),
                               followed by its LENGTH samples as two's complement codes
@@ -67,7 +68,11 @@ Records are processed in file order. The record number sets the eye rotation
 (m is the record number modulo 64).
 
 The driver runs each channel's records with an idealized timing. A commit
-makes a pending generation. A fixed number of sweep chunks runs between two
+makes a pending generation, and a commit while one is pending replaces its
+settings and keeps its number. The pending generation takes effect at the first
+record after its closing sweep, or one record later when ``commit_take`` puts a
+COMMIT in that record's take cycle, and the record in between is not binned
+(``take_rule``, as in the Eyes section of the specification). A fixed number of sweep chunks runs between two
 records (``--chunks-per-gap``, 3 by default, from 384 idle cycles at 128
 cycles a chunk). The host frees a full store a set number of records after it
 fills (``--release-delay``, 0 by default). The closing sweep, the binned and
@@ -138,13 +143,19 @@ linked into the simulation as ``libsda_model.a`` with ``-lstdc++``.
 
 Each handle is one channel. ``sda_model_write`` takes channel register
 offsets. Writes to UI_PERIOD through TS_SELECT, MASK_CTRL and the MASK region
-go to the staging set, and a
-write to COMMIT with bit 0 set makes the staging set generation g + 1, where g
-is the generation of the previous commit (0 at reset). A second commit while
-the design still holds the first as pending keeps its number in the design,
-so a testbench that commits twice in that state must not pass the second
-commit to the model, or must pass both commits to the design only after the
-first took effect.
+go to the staging set, and a write to COMMIT with bit 0 set makes the staging
+set generation g + 1, where g is the generation of the previous commit (0 at
+reset). ``sda_model_commit(m, 1)`` is the COMMIT that the design decodes while
+it holds a pending generation: the staging set replaces the settings of that
+generation, which keeps its number, as the engine does. The caller knows when a
+generation is pending (for example with the takes held), and the model stops
+with a message when the generation to replace has already been given to a
+record. ``sda_model_commit(m, 0)`` equals the write of COMMIT.
+``sda_model_take_rule(running, done, commit)`` returns the outcome of a take
+from the state that the testbench sees there: bit 0 binned, bit 1 the pending
+generation takes effect. Its inputs are a closing sweep running, a completed
+closing sweep with its generation pending, and a COMMIT decoded in the take
+cycle.
 
 ``sda_model_end_record`` processes the pushed samples with the settings of
 the given generation, and that generation must have been committed. It
@@ -174,10 +185,20 @@ number of failing UIs and the first 512 failing UIs with k, τ(k) and the four
 region codes. A store takes at most 509 UIs of one record, so this limit never
 shortens a stream that the design can hold.
 
-The model has no exposures. The caller gives the record range and the
-generation of an exposure, and the model sums over the checked records of that
-generation in the range. This leaves out a record of another generation as
-the design does when it counts such a record as unchecked. ``MaskStore`` adds
+The model keeps every processed record as a take, in order, with its number,
+generation and binned flag. ``sda_model_mask_exposure`` applies the rules of
+the Exposures section to a run of takes that the caller names by its first take
+and its length, which the testbench knows from the logs and the header's
+checked and unchecked counts. A take is checked when it is binned, its mask is
+on, its generation is the exposure's and no restart has been found before it in
+the exposure. A take finds a restart when the exposure has a checked record and
+its number is not above the last checked one (unsigned). The take after the
+run closed the exposure, and a restart found there sets the restart bit as
+well. The range queries then see only the checked records of that exposure,
+so a record number that a capture reset has used twice selects the right
+record. Without a selection they see every checked record of the channel.
+This leaves out a record of another generation as the design does when it
+counts such a record as unchecked. ``MaskStore`` adds
 one failing UI at a time with its markers and refuses every UI after the first
 that does not fit. The queue in front of the store and a frozen store are not
 modelled. The number of stored UIs must therefore come from the design's header
@@ -200,6 +221,12 @@ Function                                                           Result
                                                                    35:32 (word 1)
 ``sda_model_mask_capacity_uis(m, first, last, generation, n)``     the failing UIs that fit into n entries
                                                                    (0 to 512) by the capacity rule alone
+``sda_model_mask_takes(m)``                                        processed records given to the model
+``sda_model_mask_exposure(m, first_take, takes, generation)``      selects the exposure of that run of takes and
+                                                                   returns its checked records
+``sda_model_mask_exposure_word(m, word)``                          header words 0 to 3 of the selection, 4 the
+                                                                   restart bit (header bit 20), 5 whether the
+                                                                   closing take has been given
 =================================================================  ==============================================
 
 Record numbers are compared unsigned, so a range may cross 2^31. The bits of a
@@ -209,7 +236,9 @@ generation, a bin, region or capacity out of range, a request for more failing
 UIs than the range holds, and a stored UI of a record without a start time.
 
 The unit tests of the mask were each seen to fail on errors planted in a copy
-of the model. ``make -C model planted`` at commit 0b1489a caught all 15. The
+of the model. ``make -C model planted`` at commit 0b1489a caught all 15, and
+with the take rule, the replacing COMMIT and the restart at commit 601de34 all
+23. The
 runner fails a plant whose text is not found, that does not build or that a
 named test does not catch, and it was seen to fail on a plant that changes only
 a comment and on one whose text is absent.
@@ -234,6 +263,17 @@ A and B fields exchanged                           ``mask_settings``
 staging mask written into the latest generation    ``mask_settings``
 start time bits 47:32 one bit low                  ``mask_dpi_layer``
 record numbers compared signed                     ``mask_dpi_layer``, ``mask_disabled``
+record of a COMMIT in the take cycle binned        ``take_rule``, ``acquisition_commit_take``
+switch also in the take cycle of a COMMIT          ``take_rule``, ``acquisition_commit_take``
+COMMIT while pending numbers a new generation      ``commit_replaces_pending``,
+                                                   ``acquisition_commit_take``
+restart missed on a number equal to the last       ``mask_restart_exposure``
+checked
+restart compared signed                            ``mask_restart_exposure``
+records after the restart still checked            ``mask_restart_exposure``, ``mask_restart_dpi``
+restart at the closing take ignored                ``mask_restart_exposure``, ``mask_restart_dpi``
+range queries not limited to the selected          ``mask_restart_exposure``, ``mask_restart_dpi``
+exposure
 =================================================  ===================================================
 
 The set of its own is caught by the number of sets only. The count query adds

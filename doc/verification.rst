@@ -216,7 +216,10 @@ For every record log entry, in record order, the scoreboard
   length, from the ADC history of the epoch noted at the record's start notice,
   which capture offers with the record number and start time) and calls ``sda_model_end_record`` with the
   logged generation and binned flag, then compares log words 4 to 10 and the
-  processed, locked and ν-limited flags with the model, the UI stream
+  processed, locked and ν-limited flags with the model, the binned flag and
+  whether the generation changed with ``sda_model_take_rule`` on the state that
+  the probes saw at the record's take (a closing sweep running, a completed
+  closing sweep with its generation pending, a COMMIT decoded in the take cycle), the UI stream
   (k and τ of every emitted UI, in order) and the decision stream with
   ``sda_model_ui_index``, ``sda_model_ui_tau`` and ``sda_model_decision``,
 * for a record flagged with timestamps, compares the count and both words of
@@ -238,12 +241,14 @@ For every frozen mask exposure that a test reads, the scoreboard takes the
 header, the 256 count words and the written store entries, and
 
 * finds the exposure's records in the logs: it begins at the first processed
-  record after the previous exposure (or after the engine reset) and holds as
-  many processed records as header words 2 and 3 add up to, so a record lost
-  between two exposures or counted in both fails, and it opens with a record of
-  the header's generation,
-* checks that the model checks exactly the header's records checked, the first
-  and the last of them (``sda_model_mask_total`` on each record alone),
+  record after the previous exposure (or after the engine reset), in log order
+  and not by number, and holds as many processed records as header words 2 and
+  3 add up to, so a record lost between two exposures or counted in both
+  fails, and it opens with a record of the header's generation,
+* waits until the record whose take closed the exposure is logged, selects the
+  exposure in the model by those takes (``sda_model_mask_exposure``) and
+  compares header words 0 to 3 and bit 20 with the model's, which applies the
+  restart rule of the specification,
 * compares every hit count (64 bins by three regions, word 4q + 3 zero) with
   ``sda_model_mask_count`` over the header's range and generation, plus any
   preset, saturated at 0xFFFFFFFF, and the totals of words 5 to 12 with
@@ -373,7 +378,10 @@ request, and ``+corrupt=KIND`` gives one check a wrong expected value (KIND is
 ``mask`` for the first mask count compared or ``mask_entry`` for the first
 store entry). ``+mask`` runs the tests of the full-length list with the
 compliance mask on, and they check the mask exposure that spans their records
-at the end. ``+trigger_fault=KIND`` spoils one prediction of the trigger reference
+at the end. ``+plant_renumber`` numbers the second COMMIT of mask_commit_take's
+last part as a new generation in the model, and ``+plant_late_release`` leaves
+the release of the first exposure in the timestamps test with ``+mask`` to the
+end, as the test did before commit TBCOMMIT. ``+trigger_fault=KIND`` spoils one prediction of the trigger reference
 or one stimulus of a trigger test, as listed under Checks seen to fail.
 ``+meet_fault=KIND`` moves the stimulus of one meeting test, as listed there
 too, and ``+flash_fault=KIND`` spoils the boot model or the field update.
@@ -756,13 +764,17 @@ last run record in ``runs/tb``.
      - a COMMIT with a new mask, the engine held from the end of its closing
        sweep, a second COMMIT with another mask placed in the take cycle of
        the first record after the sweep, the store still held at the next
-       record
-     - that record runs on the old generation and ends the old mask exposure,
-       both mask exposures against the model, COMMIT shows the next
-       generation, the next eye sweep holds that record under the new
-       generation as the specification says and its bins equal the model
-     - Settings generations, review M6, known issue 16
-     - pass at dcdeea1
+       record; then two COMMITs with different masks while the takes are
+       held after the first one's closing sweep
+     - that record runs on the old generation, is not binned (log flag,
+       RECORDS_UNBINNED up by one, the take rule of the model) and ends the
+       old mask exposure unchecked, both mask exposures against the model,
+       COMMIT shows the next generation, the eye sweep of the new generation
+       holds no record of the old one and its bins equal the model; the
+       second pair of COMMITs leaves one generation pending with the replaced
+       mask, compared with the model without renumbering
+     - Settings generations, Exposure and sweep, reviews M6, M11 and M13
+     - STATE_COMMIT_TAKE
    * - mask_disabled
      - a mask in which every sample hits, written with the enable off
      - every count zero, every record unchecked, a second MASK_RELEASE
@@ -777,13 +789,18 @@ last run record in ``runs/tb``.
      - Checked samples (saturation)
      - pass at dcdeea1
    * - mask_clock_stop
-     - ADC B stopped for 600 ns in mid-record in an exposure, a MASK_CLOSE
-       while B is unsynchronized, then a resync
-     - one invalid record, the close waits for the first record after the
-       resync, the exposure holds the records before the stop and not the
-       invalid one and equals the model; A unaffected
-     - Engine reset and clock stops
-     - pass at dcdeea1
+     - ADC B stopped for 600 ns in mid-record twice, each time followed by a
+       resync that restarts its record numbers at 0: first with the other
+       bank free, then with the bank held by the host, three records
+       logged before the release; the records around each close are flat
+     - one invalid record per stop; the first restart closes the exposure at
+       the take of record 0 (header bit 20, no wait); the second close waits
+       (MASK_STATUS, MASK_CLOSE_WAITS up by one), the exposure spans the
+       restart with the records after it unchecked and bit 20 set; every
+       exposure, the one after the second restart included, against the
+       model in counts, header words and stored entries; A unaffected
+     - Exposures, Engine reset and clock stops, review M12
+     - STATE_CLOCK_STOP
    * - mask_rate
      - 24,576-sample records every 5,000 blocks at 250 Mb/s + 0.5 % with every
        UI failing, both channels
@@ -849,9 +866,11 @@ last run record in ``runs/tb``.
      - pass; with ``+mask`` pass with the testbench of commit 5895b5a (run
        before its change to the timestamp comparison) and the RTL of 3f34b58
    * - timestamps (full-length list)
-     - the timestamps test on a 24,576-sample record
+     - the timestamps test on a 24,576-sample record; with ``+mask`` the
+       records flat until the first exposure is read and released
      - 6,174 crossings stored and equal to the model; with ``+mask`` the
-       exposure of every record against the model
+       exposure of every record against the model, some failing UIs stored
+       and every stored entry equal to the model (review M14)
      - review R10
      - pass at 5895b5a with 318 and 319 records checked; before it the single
        4.7 ms timestamp read let both record logs overflow, which the test

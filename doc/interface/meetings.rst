@@ -203,11 +203,10 @@ EPOCH and RESET_PULSE, because the address after RESET_PULSE is unmapped.
      - the engine taking a record, in the same engine cycle
      - The pending set is replaced and keeps its number, and it is applied one
        record later. The record taken in that cycle runs on the old generation
-       and is binned. If the store is still held when the next record starts,
-       one exposure then holds records of two generations, and the chunk
-       headers of its sweep name the new one. This is a known weakness.
-     - Record processing, Settings generations
-     - Not tested. The window is one engine cycle, and no test places it.
+       and is not binned (RECORDS_UNBINNED), so no eye exposure holds records
+       of two generations.
+     - Eyes, Exposure and sweep
+     - mask_commit_take, which places the COMMIT in the take cycle
    * - 23
      - RECORD_BLOCKS write
      - a record being marked or written
@@ -493,15 +492,17 @@ EPOCH and RESET_PULSE, because the address after RESET_PULSE is unmapped.
      - capture clock stop
      - an open exposure
      - The record being written is invalid, belongs to no exposure, and the
-       exposure goes on.
+       exposure goes on. The first record after the resync is numbered 0 and
+       finds a restart, which closes the exposure at its take when the other
+       bank is free (header bit 20).
      - Mask test, Engine reset and clock stops
      - mask_clock_stop
    * - 60
      - COMMIT
      - the take of the first record after a closing sweep, same engine cycle
      - The record keeps the old generation and stays in the old exposure,
-       checked with the old mask. The new generation and the swap follow at
-       the next take. The eye exposure takes the record as in release 1.0.
+       counted as unchecked because it is not binned. The new generation and
+       the swap follow at the next take. No eye exposure takes the record.
      - Mask test, Exposures; Eyes, Exposure and sweep
      - mask_commit_take
    * - 61
@@ -519,8 +520,18 @@ EPOCH and RESET_PULSE, because the address after RESET_PULSE is unmapped.
        engine about 80 cycles after the one before is answered (measured in
        mask_commit_wait), later than a copy ends, so no top-level test has a
        request meet a copy
+   * - 62
+     - a take that finds a restart of the record numbers
+     - a close that is already due, or the other bank frozen or being cleared
+     - Merged with the due close. The close waits, is counted once in
+       MASK_CLOSE_WAITS, and every record of the open exposure is counted as
+       unchecked until it is done. Header bit 20 is set beside bit 18 or 19
+       when those closes took part as well.
+     - Mask test, Exposures
+     - mask_clock_stop (the bank held by the host at the restart); a restart
+       at the take of a generation switch is not tested, because no test
+       commits while a channel is stopped
 
-Row 22 is a weakness of the design and is listed in the known issues.
-Of the 61 rows, 50 name a test that checks the outcome and 11 are not tested,
-each with its reason. Of the 49, rows 20 and 47 leave the part that they name
-untested.
+Of the 62 rows, 52 name a test that checks the outcome and 10 are not tested,
+each with its reason. Of the 52, rows 20, 47 and 62 leave the part that they
+name untested.

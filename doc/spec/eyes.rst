@@ -47,8 +47,14 @@ and a saturated flag. No hit is lost or counted twice.
 A sweep due to a new settings generation is a closing sweep. While it runs the
 engine still processes records with the old settings but bins none of them
 (``RECORDS_UNBINNED``), and the new generation takes effect at the first record
-start after the closing sweep completes. An exposure therefore never mixes two
-generations. A sweep that falls due while the host still holds the store waits
+start after the closing sweep completes. A COMMIT written while a generation is
+pending replaces the pending settings and keeps the pending generation number.
+When it is decoded in the take cycle of a record that finds the closing sweep
+completed, the switch is deferred by one record. That record is processed with
+the old settings and is not binned either, so an exposure holds only records of
+its own generation. Being not binned, the record is not checked by the mask and
+counts as unchecked in the open mask exposure, which is that of the old
+generation and closes at the next take (Mask test, Exposures). A sweep that falls due while the host still holds the store waits
 and is counted (``SWEEP_WAITS``). The exposure goes on meanwhile, and a bin that
 fills a cell is marked saturated.
 

@@ -53,9 +53,10 @@ off.
 Checked samples
 ---------------
 
-A record is checked when it is binned, the mask enable of its settings is 1 and
+A record is checked when it is binned, the mask enable of its settings is 1,
 its settings generation equals the generation of the exposure that it belongs
-to. Each UI of a checked record that enters the equalized eye (an emitted UI
+to, and no restart of the record numbers has been found in that exposure
+(Exposures). Each UI of a checked record that enters the equalized eye (an emitted UI
 with ``k >= settle_count``) is checked with its four samples: the equalized
 values w_j(k) of the eye instants j = 0, 1, 2 at time bins
 ``q_j = (21 * j + m) mod 64`` and the decision lane's value w_d(k) at the
@@ -83,8 +84,11 @@ bank is free. The other bank is then frozen with the closed exposure's counts
 and header, and the open exposure's bank starts from zero. A close falls due
 
 * at the take in which a new settings generation takes effect (the closing
-  sweep's record start), and
-* when the host writes 1 to MASK_CLOSE bit 0.
+  sweep's record start),
+* when the host writes 1 to MASK_CLOSE bit 0, and
+* at the take of a processed record when the open exposure has a checked record
+  and the taken record's number is not above the number of the exposure's last
+  checked record, both taken as unsigned 32-bit numbers (a restart).
 
 A due close stays due until it is done, and a second close that falls due
 meanwhile is merged with it. The new exposure has the settings generation of
@@ -94,6 +98,17 @@ Meanwhile the exposure goes on, and records of a newer generation are counted as
 unchecked. A MASK_CLOSE write is seen by the takes from the cycle after its
 decode, so a write in the take cycle is taken by the next take. The close waits
 for a record. With the engine idle, it is done at the next record.
+
+The record numbers of a channel start again at 0 after a capture reset (for
+example after a clock stop and the resync that follows it) and wrap after
+2^32, which the third case above finds. The close that a restart makes due is
+done like any other: at that take if the other bank is free, and the record then
+opens the next exposure and is checked there as usual, otherwise at a later take,
+and it is counted once in MASK_CLOSE_WAITS like any waiting close. From the take
+that finds the restart until the close is done, every record of the open
+exposure is counted as unchecked. The checked records of an exposure therefore
+always have rising numbers, and header words 0 and 1 name them without
+ambiguity.
 
 The host reads the frozen counts, header and failing-UI store at its own pace
 and writes MASK_RELEASE bit 0 to free them. The released bank is then cleared
@@ -130,7 +145,8 @@ Word  Contents
 3     records unchecked
 4     15:0 settings generation of the exposure, 16 a hit count saturated, 17 a
       count of words 2, 3, 5 to 12 saturated, 18 closed by MASK_CLOSE, 19 closed
-      by a new settings generation
+      by a new settings generation, 20 a restart of the record numbers took part
+      in the close
 5, 6  UIs checked, bits 31:0 and 47:32
 7, 8  samples checked, bits 31:0 and 47:32
 9, 10 failing UIs, bits 31:0 and 47:32
@@ -140,7 +156,8 @@ Word  Contents
 ====  ===========================================================================
 
 Word 11 and 12 equal words 9 and 10 less the stored UIs, saturated like the
-counts. Words 2 and 3 saturate at 0xFFFFFFFF.
+counts. Words 2 and 3 saturate at 0xFFFFFFFF. Closes that fall due before the
+swap are merged into it, so more than one of bits 18 to 20 can be set.
 
 Failing-UI store
 ----------------
@@ -217,4 +234,6 @@ open exposure. The register port refuses every access while the engine is in
 reset, as for every engine register. A capture clock stop during an exposure
 makes the record invalid. That record is not processed and belongs to no
 exposure, so the exposure goes on with the next valid record and its counts
-are those of its checked records.
+are those of its checked records. The capture reset of the recovery restarts the
+record numbers at 0, so the first record after the resync finds a restart when
+the exposure has a checked record, and the exposure closes as Exposures states.

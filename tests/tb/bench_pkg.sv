@@ -10,6 +10,9 @@ package tb_bench;
 `ifndef SDA_NO_MODEL
   import "DPI-C" function chandle sda_model_create(input int channel);
   import "DPI-C" function void sda_model_write(input chandle m, input int offset, input int value);
+  import "DPI-C" function void sda_model_commit(input chandle m, input int replace_pending);
+  import "DPI-C" function int sda_model_take_rule(input int closing_sweep_running, input int closing_sweep_done,
+                                                  input int commit_at_take);
   import "DPI-C" function void sda_model_push_sample(input chandle m, input int code);
   import "DPI-C" function void sda_model_end_record(input chandle m, input int record_number, input int generation, input int binned);
   import "DPI-C" function void sda_model_skip_record(input chandle m, input int record_number);
@@ -32,6 +35,9 @@ package tb_bench;
   import "DPI-C" function int sda_model_mask_entry(input chandle m, input int i, input int word);
   import "DPI-C" function int sda_model_mask_capacity_uis(input chandle m, input int first_record, input int last_record,
                                                           input int generation, input int capacity);
+  import "DPI-C" function int sda_model_mask_takes(input chandle m);
+  import "DPI-C" function int sda_model_mask_exposure(input chandle m, input int first_take, input int takes, input int generation);
+  import "DPI-C" function int sda_model_mask_exposure_word(input chandle m, input int word);
 `endif
 
   class Scoreboard;
@@ -99,12 +105,31 @@ package tb_bench;
     // every eye cell of the channel preloaded with this value before the next checked store
     int preloaded [2] = '{0, 0};
 
+    // A test that writes COMMIT while the design holds a pending generation sets this first, and
+    // the model then replaces that generation as the design does.
+    bit commit_replaces [2] = '{0, 0};
+
     // settings as written by the host
     function void write_setting(int channel, logic [31:0] offset, logic [31:0] value);
 `ifndef SDA_NO_MODEL
+      if (offset == CH_COMMIT && value[0] && commit_replaces[channel]) begin
+        commit_replaces[channel] = 0;
+        sda_model_commit(model[channel], 1);
+        return;
+      end
       sda_model_write(model[channel], int'(offset), int'(value));
 `endif
     endfunction
+
+    // generation state at each take from the probes: bit 0 a closing sweep running, bit 1 the
+    // closing sweep done with the generation pending, bit 2 a COMMIT decoded in the take cycle
+    int take_state [2][int];
+    int previous_generation [2] = '{-1, -1};
+    int take_rule_checks [2] = '{0, 0};
+
+    // processed records in log order, as the model numbers its takes
+    int take_numbers [2][$];
+    int take_generations [2][$];
 
     // records handed to the model, for the chunk checks
     int record_generation [2][int];
@@ -216,8 +241,29 @@ package tb_bench;
       end
       sda_model_record_start(model[channel], int'(entry[1]), int'(entry[2][15:0]));
       foreach (samples[i]) sda_model_push_sample(model[channel], samples[i]);
-      sda_model_end_record(model[channel], record, model_generation(channel, generation), int'(flags[F_BINNED]));
+      sda_model_end_record(model[channel], record, generation, int'(flags[F_BINNED]));
+      take_numbers[channel].push_back(record);
+      take_generations[channel].push_back(generation);
       if (flags[F_LOCKED]) records_locked[channel]++;
+
+      // binned flag and generation switch against the model's take rule
+      if (take_state[channel].exists(record)) begin
+        int state;
+        int rule;
+        state = take_state[channel][record];
+        take_state[channel].delete(record);
+        rule = sda_model_take_rule(state & 1, (state >> 1) & 1, (state >> 2) & 1);
+        take_rule_checks[channel]++;
+        if (flags[F_BINNED] != rule[0])
+          fail($sformatf("%s binned %0d, the take rule gives %0d (closing sweep running %0d, done %0d, COMMIT at the take %0d)",
+                         where, flags[F_BINNED], rule[0], state & 1, (state >> 1) & 1, (state >> 2) & 1));
+        if (previous_generation[channel] >= 0 && (generation != previous_generation[channel]) != rule[1])
+          fail($sformatf("%s of generation %0d after %0d, the take rule gives switch %0d", where, generation,
+                         previous_generation[channel], rule[1]));
+      end else if (probes) begin
+        fail($sformatf("%s: no take seen by the probes", where));
+      end
+      previous_generation[channel] = generation;
 
       // log words against the model
       if (((flags ^ 32'(sda_model_log_word(model[channel], 3))) & MODEL_FLAGS) != 0)
@@ -336,11 +382,7 @@ package tb_bench;
             end
             if (record_binned[channel][r]) begin
               binned++;
-              if (r == mixed_record[channel] && record_generation[channel][r] != generation) begin
-                mixed_seen[channel]++;
-                $display("[%0t] %s of generation %0d holds record %0d of generation %0d", $realtime, where, generation, r,
-                         record_generation[channel][r]);
-              end else if (record_generation[channel][r] != generation) begin
+              if (record_generation[channel][r] != generation) begin
                 fail($sformatf("%s of generation %0d holds record %0d of generation %0d", where, generation, r,
                                record_generation[channel][r]));
               end
@@ -390,13 +432,11 @@ package tb_bench;
       return records;
     endfunction
 
-    // a record whose COMMIT met its take may share an eye exposure with the next generation
-    int mixed_record [2] = '{-1, -1};
-    int mixed_seen [2] = '{0, 0};
-
-    // Mask exposures. mask_after is the last record of the exposure before the open one, -1 while
-    // none has closed since the engine reset and -2 once one went by unchecked.
+    // Mask exposures. mask_after is the number of the last record of the exposure before the open
+    // one, -1 while none has closed since the engine reset, and mask_next_take the open exposure's
+    // first take in log order.
     longint mask_after [2] = '{-1, -1};
+    int mask_next_take [2] = '{0, 0};
     int mask_exposures [2] = '{0, 0};
 
     // every failing UI that fits must be stored, in tests where no burst can end the prefix
@@ -405,31 +445,8 @@ package tb_bench;
     // counts preset through the hierarchy in the bank of the next exposure checked, by word 4q + r
     longint mask_preset [2][int];
 
-    // A COMMIT that replaces a pending generation keeps its number in the device and makes a new
-    // one in the model, so from each generation listed here on the model's number is one higher.
-    int replaced [2][$];
-
-    function int model_generation(int channel, int generation);
-      int shifted;
-      shifted = generation;
-      foreach (replaced[channel][i]) if (generation >= replaced[channel][i]) shifted++;
-      return shifted;
-    endfunction
-
-    function void replace_generation(int channel, int generation);
-      replaced[channel].push_back(generation);
-    endfunction
-
     function longint unsigned_word(int value);
       return longint'(value) & 64'hFFFF_FFFF;
-    endfunction
-
-    function bit mask_record_checked(int channel, int record, int generation);
-`ifdef SDA_NO_MODEL
-      return 0;
-`else
-      return sda_model_mask_total(model[channel], 3, 0, record, record, model_generation(channel, generation)) != 0;
-`endif
     endfunction
 
     // The frozen exposure against the model. closed_by is the expected value of header bits
@@ -441,16 +458,11 @@ package tb_bench;
       int checked;
       int unchecked;
       int generation;
-      int in_model;
       int stored;
       int entries;
       int capacity;
       int processed;
-      int seen_checked;
-      longint seen_first;
-      longint seen_last;
-      longint start;
-      longint r;
+      int start;
       longint want;
       longint got;
       longint total [3];
@@ -458,6 +470,7 @@ package tb_bench;
       longint sum_model [3];
       longint preset [int];
       int mismatches;
+      int restart;
       bit saturated;
       if (header.size() != 16 || counts.size() != 256) begin
         fail($sformatf("channel %s mask exposure: %0d header and %0d count words read", (channel == 0 ? "A" : "B"),
@@ -469,64 +482,51 @@ package tb_bench;
       checked = int'(header[2]);
       unchecked = int'(header[3]);
       generation = int'(header[4][15:0]);
-      in_model = model_generation(channel, generation);
-      stored = int'(header[13][15:0]);
+            stored = int'(header[13][15:0]);
       entries = int'(header[13][25:16]);
       mask_exposures[channel]++;
       where = $sformatf("channel %s mask exposure of generation %0d (records %0d..%0d, %0d checked, %0d unchecked)",
                         (channel == 0 ? "A" : "B"), generation, first, last, checked, unchecked);
       $display("[%0t] %s: header %p", $realtime, where, header);
-      if (header[14] != 0 || header[15] != 0 || header[4][31:20] != 0 || header[13][31:26] != 0 || header[6][31:16] != 0
+      if (header[14] != 0 || header[15] != 0 || header[4][31:21] != 0 || header[13][31:26] != 0 || header[6][31:16] != 0
           || header[8][31:16] != 0 || header[10][31:16] != 0 || header[12][31:16] != 0)
         fail($sformatf("%s: reserved header bits set", where));
       if (checked == 0 && (first != 0 || last != 0))
         fail($sformatf("%s: no record checked but the range is not 0..0", where));
 
-      // the exposure's records from the logs: it starts after the previous one and holds as many
-      // processed records as it counts
-      if (mask_after[channel] == -2) begin
-        $display("[%0t] %s: the exposure before it went unchecked, its start is not known", $realtime, where);
-      end else begin
-        processed = 0;
-        seen_checked = 0;
-        seen_first = -1;
-        seen_last = -1;
-        start = -1;
-        r = mask_after[channel] + 1;
-        if (mask_after[channel] == -1) begin
-          int key;
-          r = 0;
-          if (record_processed[channel].first(key)) r = longint'(key);
-        end
-        while (processed < checked + unchecked) begin
-          if (!record_processed[channel].exists(int'(r))) begin
-            fail($sformatf("%s: record %0d not seen, %0d of %0d processed records found", where, r, processed,
-                           checked + unchecked));
-            break;
-          end
-          if (record_processed[channel][int'(r)]) begin
-            if (start < 0) start = r;
-            processed++;
-            if (mask_record_checked(channel, int'(r), generation)) begin
-              seen_checked++;
-              if (seen_first < 0) seen_first = r;
-              seen_last = r;
-            end
-          end
-          r++;
-        end
-        if (processed == checked + unchecked) begin
-          if (processed > 0) mask_after[channel] = r - 1;
-          $display("[%0t] %s: records %0d..%0d of the logs", $realtime, where, start, r - 1);
-          if (seen_checked != checked)
-            fail($sformatf("%s: %0d of its records are checked in the model", where, seen_checked));
-          else if (checked > 0 && (seen_first != longint'(first) || seen_last != longint'(last)))
-            fail($sformatf("%s: the model checks records %0d..%0d", where, seen_first, seen_last));
-          if (start >= 0 && record_generation[channel][int'(start)] != generation)
-            fail($sformatf("%s opens at record %0d of generation %0d", where, start,
-                           record_generation[channel][int'(start)]));
-        end
+      // The exposure's records from the logs: it starts at the first processed record after the
+      // previous one and holds as many processed records as it counts. The model applies the rules
+      // of its takes to them, the record-number restart included, and gives header words 0 to 3
+      // and bit 20; the take after them closed it.
+      start = mask_next_take[channel];
+      processed = checked + unchecked;
+      if (longint'(start) + longint'(processed) > longint'(take_numbers[channel].size())) begin
+        fail($sformatf("%s: %0d processed records logged since the exposure opened, %0d counted", where,
+                       take_numbers[channel].size() - start, processed));
+        return checked;
       end
+`ifndef SDA_NO_MODEL
+      void'(sda_model_mask_exposure(model[channel], start, processed, generation));
+      for (int w = 0; w < 4; w++)
+        if (header[w] != 32'(sda_model_mask_exposure_word(model[channel], w)))
+          fail($sformatf("%s: header word %0d is %0d, model %0d", where, w, header[w],
+                         sda_model_mask_exposure_word(model[channel], w)));
+      restart = sda_model_mask_exposure_word(model[channel], 4);
+      if (sda_model_mask_exposure_word(model[channel], 5) == 0)
+        fail($sformatf("%s: the record whose take closed it is not logged", where));
+      else if (int'(header[4][20]) != restart)
+        fail($sformatf("%s: restart bit %0d, model %0d", where, header[4][20], restart));
+`endif
+      if (processed > 0) begin
+        mask_after[channel] = longint'(take_numbers[channel][start + processed - 1]);
+        $display("[%0t] %s: records %0d..%0d of the logs (takes %0d to %0d)%s", $realtime, where,
+                 take_numbers[channel][start], mask_after[channel], start, start + processed - 1,
+                 header[4][20] ? ", closed with a restart" : "");
+        if (take_generations[channel][start] != generation)
+          fail($sformatf("%s opens at record %0d of generation %0d", where, take_numbers[channel][start],
+                         take_generations[channel][start]));
+      end
+      mask_next_take[channel] = start + processed;
 
 `ifdef SDA_NO_MODEL
       fail($sformatf("%s: reference model not linked", where));
@@ -542,7 +542,7 @@ package tb_bench;
       end
       for (int q = 0; q < 64; q++) begin
         for (int region = 0; region < 3; region++) begin
-          want = checked == 0 ? 0 : unsigned_word(sda_model_mask_count(model[channel], q, region, first, last, in_model));
+          want = checked == 0 ? 0 : unsigned_word(sda_model_mask_count(model[channel], q, region, first, last, generation));
           if (preset.exists(4 * q + region)) want += preset[4 * q + region];
           if (want >= 64'hFFFF_FFFF) begin
             want = 64'hFFFF_FFFF;
@@ -567,14 +567,14 @@ package tb_bench;
 
       // totals and flags
       for (int which = 0; which < 3; which++) begin
-        total[which] = checked == 0 ? 0 : unsigned_word(sda_model_mask_total(model[channel], which, 0, first, last, in_model))
-                       | (unsigned_word(sda_model_mask_total(model[channel], which, 1, first, last, in_model)) << 32);
+        total[which] = checked == 0 ? 0 : unsigned_word(sda_model_mask_total(model[channel], which, 0, first, last, generation))
+                       | (unsigned_word(sda_model_mask_total(model[channel], which, 1, first, last, generation)) << 32);
         got = longint'(header[5 + 2 * which]) | (longint'(header[6 + 2 * which]) << 32);
         if (got != total[which])
           fail($sformatf("%s: header words %0d and %0d give %0d, model %0d", where, 5 + 2 * which, 6 + 2 * which, got,
                          total[which]));
       end
-      want = checked == 0 ? 0 : unsigned_word(sda_model_mask_total(model[channel], 3, 0, first, last, in_model));
+      want = checked == 0 ? 0 : unsigned_word(sda_model_mask_total(model[channel], 3, 0, first, last, generation));
       if (longint'(checked) != want) fail($sformatf("%s: the model checks %0d records in the range", where, want));
       got = longint'(header[11]) | (longint'(header[12]) << 32);
       if (got != total[2] - longint'(stored))
@@ -585,7 +585,7 @@ package tb_bench;
         fail($sformatf("%s: closed by %b, expected %b", where, header[4][19:18], 2'(closed_by)));
 
       // failing-UI store: a prefix of the exposure's failing UIs, in the model's coding
-      capacity = checked == 0 ? 0 : sda_model_mask_capacity_uis(model[channel], first, last, in_model, 512);
+      capacity = checked == 0 ? 0 : sda_model_mask_capacity_uis(model[channel], first, last, generation, 512);
       $display("[%0t] %s: %0d failing UIs, %0d stored in %0d entries, %0d would fit", $realtime, where, total[2], stored,
                entries, capacity);
       if (stored > capacity || longint'(stored) > total[2])
@@ -596,7 +596,7 @@ package tb_bench;
         if (entries != 0) fail($sformatf("%s: %0d store entries without a checked record", where, entries));
       end else begin
         int n;
-        n = sda_model_mask_entries(model[channel], first, last, in_model, stored);
+        n = sda_model_mask_entries(model[channel], first, last, generation, stored);
         if (n != entries) fail($sformatf("%s: %0d store entries, model %0d for %0d UIs", where, entries, n, stored));
         if (store.size() < 2 * entries) begin
           fail($sformatf("%s: %0d store words read for %0d entries", where, store.size(), entries));
@@ -645,8 +645,13 @@ package tb_bench;
         record_binned[channel].delete();
         record_processed[channel].delete();
         mask_after[channel] = -1;
+        mask_next_take[channel] = 0;
         mask_preset[channel].delete();
-        replaced[channel].delete();
+        take_numbers[channel].delete();
+        take_generations[channel].delete();
+        take_state[channel].delete();
+        previous_generation[channel] = -1;
+        commit_replaces[channel] = 0;
       end
     endfunction
 
@@ -1040,6 +1045,18 @@ package tb_bench;
       int entries;
       host.read(base(channel) + MASK_HEADER_OFFSET, 16, header, status);
       check(status == ST_DONE, $sformatf("channel %s mask header read: status %0d", name_of(channel), status));
+
+      // the record whose take closed the exposure is processed by now, and its entry shows a restart
+      if (header.size() == 16) begin
+        real end_ns;
+        end_ns = $realtime + 400000.0;
+        drain_both();
+        while (longint'(sb.take_numbers[channel].size()) <= longint'(sb.mask_next_take[channel]) + longint'(header[2])
+                                                             + longint'(header[3]) && $realtime < end_ns) begin
+          #(1000.0);
+          drain_both();
+        end
+      end
       counts = {};
       if (pause_ns == 0.0) begin
         host.read(base(channel) + MASK_COUNTS_OFFSET, 256, counts, status);

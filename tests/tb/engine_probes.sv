@@ -10,7 +10,11 @@ module engine_probes #(
   input  logic [1:0][15:0] ui_index,
   input  logic [1:0]       decision_valid,
   input  logic [1:0]       decision,
-  input  logic [31:0]      record_number
+  input  logic [31:0]      record_number,
+  input  logic             record_taken,
+  input  logic             closing_running,
+  input  logic             closing_done,
+  input  logic             commit
 );
   import tb_bench::*;
 
@@ -30,6 +34,10 @@ module engine_probes #(
     end
     if (decision_valid[0]) bench.sb.decision_seen[CHANNEL][record].push_back(int'(decision[0]));
     if (decision_valid[1]) bench.sb.decision_seen[CHANNEL][record].push_back(int'(decision[1]));
+
+    // generation state at the take, for the take rule
+    if (record_taken === 1'b1)
+      bench.sb.take_state[CHANNEL][record] = {29'b0, commit === 1'b1, closing_done === 1'b1, closing_running === 1'b1};
   end
 
 endmodule

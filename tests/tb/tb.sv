@@ -123,7 +123,11 @@ module tb;
     .ui_index(tb.dut.u_channel_a.u_engine.u_front.ui_index),
     .decision_valid(tb.dut.u_channel_a.u_engine.u_back.decision_valid),
     .decision(tb.dut.u_channel_a.u_engine.u_back.decision),
-    .record_number(tb.dut.u_channel_a.u_engine.record_number)
+    .record_number(tb.dut.u_channel_a.u_engine.record_number),
+    .record_taken(tb.dut.u_channel_a.u_engine.record_taken),
+    .closing_running(tb.dut.u_channel_a.u_engine.sweep_active && tb.dut.u_channel_a.u_engine.sweep_closing),
+    .closing_done(tb.dut.u_channel_a.u_engine.pending && tb.dut.u_channel_a.u_engine.closing_seen),
+    .commit(tb.dut.u_channel_a.u_engine.commit_write)
   );
 
   engine_probes #(.CHANNEL(1)) probes_b (
@@ -134,7 +138,11 @@ module tb;
     .ui_index(tb.dut.u_channel_b.u_engine.u_front.ui_index),
     .decision_valid(tb.dut.u_channel_b.u_engine.u_back.decision_valid),
     .decision(tb.dut.u_channel_b.u_engine.u_back.decision),
-    .record_number(tb.dut.u_channel_b.u_engine.record_number)
+    .record_number(tb.dut.u_channel_b.u_engine.record_number),
+    .record_taken(tb.dut.u_channel_b.u_engine.record_taken),
+    .closing_running(tb.dut.u_channel_b.u_engine.sweep_active && tb.dut.u_channel_b.u_engine.sweep_closing),
+    .closing_done(tb.dut.u_channel_b.u_engine.pending && tb.dut.u_channel_b.u_engine.closing_seen),
+    .commit(tb.dut.u_channel_b.u_engine.commit_write)
   );
 `endif
 

@@ -439,12 +439,42 @@
     finish();
   endtask
 
-  // A capture clock stop in the middle of an exposure of B: the invalid record belongs to no
-  // exposure. Automatic resync is off, so the close that the host writes waits for the first record
-  // after the resync, whose numbers start again at 0; the exposure under test starts past the
-  // records that the new numbering reaches before it is checked.
+  // B's frozen exposure read and checked, with the restart bit that the model gives
+  task automatic check_restart_exposure(input int channel, input int closed_by, input bit restart, output int checked);
+    words_t header;
+    words_t counts;
+    words_t store;
+    bench.drain_both();
+    bench.read_mask(channel, 0.0, header, counts, store);
+    bench.drain_both();
+    checked = bench.sb.check_mask_exposure(channel, header, counts, store, closed_by);
+    bench.check(header.size() == 16 && header[4][20] == restart,
+                $sformatf("channel %s: header word 4 is %h, restart bit %0d expected", name_of(channel),
+                          header.size() == 16 ? header[4] : 32'hX, restart));
+    bench.release_mask(channel);
+  endtask
+
+  // B stopped in mid-record and resynchronized with automatic resync off, so its records
+  // restart at 0; A goes on
+  task automatic stop_and_restart_b();
+    wait_sample(next_record_middle(CH_B));
+    adc_b.stop_clock(600.0, 1);
+    #(40000.0);
+    bench.run_records(2, 0, 200000.0);
+    bench.drain_both();
+    bench.sb.restart_numbering(CH_B);
+    bench.resync();
+  endtask
+
+  // Two capture clock stops of B, each followed by a resync that restarts its record numbers.
+  // The invalid record belongs to no exposure. At the first restart the other bank is free, so
+  // the take of record 0 closes the exposure (bit 20) and opens the next one. At the second the
+  // bank is held, so the close waits, is counted, and the exposure spans the restart with the
+  // records after it unchecked until the host releases the bank. The records around each close
+  // and release are flat, so the stores of the exposures after them are not cut short.
   task automatic test_mask_clock_stop();
-    logic [31:0] value;
+    logic [31:0] waits;
+    int invalid;
     int checked;
     bit ok;
     compliance_signal(CH_A);
@@ -452,26 +482,58 @@
     bench.bring_up();
     for (int channel = 0; channel < 2; channel++) compliance_taps(channel);
     mask_start(3, compliance_mask(), 1, BLOCKS, INTERVAL, ui_of(4.0), 896);
-    bench.run_records(4, 4, 400000.0);
-    bench.close_and_check_mask(CH_B, MASK_WAIT_NS, checked);
     bench.run_records(3, 3, 400000.0);
+    flat_signal(CH_B);
+    bench.run_records(0, 2, 200000.0);
+    bench.close_and_check_mask(CH_B, MASK_WAIT_NS, checked);
+    compliance_signal(CH_B);
+    bench.run_records(0, 3, 300000.0);
 
-    wait_sample(next_record_middle(CH_B));
-    adc_b.stop_clock(600.0, 1);
-    #(40000.0);
-    bench.run_records(2, 0, 200000.0);
-    bench.drain_both();
-    bench.check(bench.invalid_records[CH_B] == 1, $sformatf("channel B: %0d invalid records after the stop", bench.invalid_records[CH_B]));
-    bench.channel_write(CH_B, CH_MASK_CLOSE, 32'h1);
-    #(20000.0);
-    bench.expect_register(base(CH_B) + CH_MASK_STATUS, 32'h3, 32'h2, "MASK_STATUS with a close waiting for a record");
-    bench.sb.restart_numbering(CH_B);
-    bench.resync();
+    // first restart, the other bank free: closed at the take of record 0
+    invalid = bench.invalid_records[CH_B];
+    flat_signal(CH_B);
+    stop_and_restart_b();
     bench.wait_mask_frozen(CH_B, MASK_WAIT_NS, ok);
-    bench.check(ok, "channel B: the close after the stop froze no exposure");
-    bench.check(bench.sb.last_record[CH_B] < 4, $sformatf("channel B: record %0d logged before the check", bench.sb.last_record[CH_B]));
+    bench.check(ok, "channel B: the first record after the restart froze no exposure");
+    bench.check(bench.invalid_records[CH_B] == invalid + 1, $sformatf("channel B: %0d invalid records after the stop",
+                                                                      bench.invalid_records[CH_B] - invalid));
+    check_restart_exposure(CH_B, 0, 1, checked);
+    bench.check(checked >= 3, $sformatf("channel B: %0d records checked before the first restart", checked));
+    bench.expect_counter(CH_B, CH_MASK_CLOSE_WAITS, 0, "MASK_CLOSE_WAITS after a restart with the bank free");
+
+    // the exposure opened by record 0, closed by the host and held
+    compliance_signal(CH_B);
+    bench.run_records(0, 3, 300000.0);
+    flat_signal(CH_B);
+    bench.run_records(0, 1, 200000.0);
+    bench.channel_write(CH_B, CH_MASK_CLOSE, 32'h1);
+    bench.wait_mask_frozen(CH_B, MASK_WAIT_NS, ok);
+    bench.check(ok, "channel B: MASK_CLOSE froze no exposure");
+    compliance_signal(CH_B);
+    bench.run_records(0, 2, 200000.0);
+
+    // second restart, the bank held: the close waits and the exposure spans the restart
+    bench.channel_read(CH_B, CH_MASK_CLOSE_WAITS, waits);
+    flat_signal(CH_B);
+    stop_and_restart_b();
+    bench.run_records(0, 3, 300000.0);
+    bench.expect_register(base(CH_B) + CH_MASK_STATUS, 32'h3, 32'h3, "MASK_STATUS with the restart close waiting");
+    bench.expect_counter(CH_B, CH_MASK_CLOSE_WAITS, waits + 1, "MASK_CLOSE_WAITS after a restart with the bank held");
     bench.check_mask(CH_B, MASK_BY_HOST, 0.0, checked);
-    bench.check(checked >= 3, $sformatf("channel B: %0d records checked around the stop", checked));
+    bench.check(checked >= 3, $sformatf("channel B: %0d records checked in the exposure after the first restart", checked));
+    bench.wait_mask_frozen(CH_B, MASK_WAIT_NS, ok);
+    bench.check(ok, "channel B: the waiting restart close froze no exposure");
+    check_restart_exposure(CH_B, 0, 1, checked);
+    bench.check(checked >= 2, $sformatf("channel B: %0d records checked in the exposure that spans the restart", checked));
+    bench.expect_counter(CH_B, CH_MASK_CLOSE_WAITS, waits + 1, "MASK_CLOSE_WAITS after the waiting restart close");
+
+    // the exposure after it, on the new numbering
+    compliance_signal(CH_B);
+    bench.run_records(0, 3, 300000.0);
+    flat_signal(CH_B);
+    bench.run_records(0, 1, 200000.0);
+    bench.close_and_check_mask(CH_B, MASK_WAIT_NS, checked);
+    bench.check(checked >= 3, $sformatf("channel B: %0d records checked after the second restart", checked));
     bench.close_and_check_mask(CH_A, MASK_WAIT_NS, checked);
     bench.check(checked >= 8, $sformatf("channel A: %0d records checked while B stopped", checked));
     bench.expect_counter(CH_A, CH_RECLOG_DROPPED, 0, "RECLOG_DROPPED");
@@ -672,8 +734,10 @@
 `endif
 
   // M6: a COMMIT in the take cycle of the first record after a closing sweep defers the new
-  // generation by one record; that record is checked with the old mask in the old exposure, and
-  // in the eyes it shares the next exposure with the new generation, as the specification says
+  // generation by one record. That record runs on the old settings, is not binned and counts as
+  // unchecked in the old mask exposure, whose close follows at the next take, so the eye exposure
+  // of the new generation holds none of its records. Then two COMMITs before a record: the
+  // second replaces the pending settings and keeps the number, in the design and in the model.
   task automatic test_mask_commit_take();
 `ifdef TB_GATE
     bench.check(0, "needs the RTL hierarchy, not run on the netlist");
@@ -681,6 +745,7 @@
 `else
     words_t mask;
     logic [31:0] value;
+    logic [31:0] unbinned [2];
     longint record;
     int generation;
     int checked;
@@ -701,24 +766,32 @@
     bench.write_mask(CH_A, mask);
     bench.channel_write(CH_A, CH_EYE_RECORDS, 32'd3);
     commit_and_hold(CH_A);
+    bench.channel_read(CH_A, CH_RECORDS_UNBINNED, unbinned[0]);
 
-    // second commit in the take cycle of the first record after the sweep, with other bins
+    // second commit in the take cycle of the first record after the sweep, with other bins; it
+    // replaces the pending generation
     mask = compliance_mask();
     for (int q = 1; q < 64; q += 3) mask[q] = mask_word(127, 0, 0, 127);
     bench.write_mask(CH_A, mask);
+    bench.sb.commit_replaces[CH_A] = 1;
     place_at_take(CH_A, CH_COMMIT, 32'h1, 0, placed, record);
-    bench.sb.mixed_record[CH_A] = int'(record);
-    if (placed) bench.sb.replace_generation(CH_A, generation + 1);
 
     // the store still holds the closing sweep when the next record starts
     while (bench.sb.last_record[CH_A] < record + 2 && bench.failures + bench.sb.errors == 0) bench.run_records(1, 0, 100000.0);
     bench.check(bench.entries[CH_A].exists(int'(record)) && int'(bench.entries[CH_A][int'(record)][2][31:16]) == generation
+                && !bench.entries[CH_A][int'(record)][3][8]
                 && bench.entries[CH_A].exists(int'(record) + 1)
-                && int'(bench.entries[CH_A][int'(record) + 1][2][31:16]) == generation + 1,
-                $sformatf("channel A: record %0d is not the last of generation %0d", record, generation));
+                && int'(bench.entries[CH_A][int'(record) + 1][2][31:16]) == generation + 1
+                && bench.entries[CH_A][int'(record) + 1][3][8],
+                $sformatf("channel A: record %0d is not the last of generation %0d, unbinned, before a binned record of %0d",
+                          record, generation, generation + 1));
+    bench.channel_read(CH_A, CH_RECORDS_UNBINNED, unbinned[1]);
+    bench.check(unbinned[1] == unbinned[0] + 1, $sformatf("channel A: RECORDS_UNBINNED went from %0d to %0d, one record expected",
+                                                          unbinned[0], unbinned[1]));
+    bench.check(bench.sb.take_rule_checks[CH_A] > 0, "channel A: no take compared with the take rule");
     bench.expect_register(base(CH_A) + CH_COMMIT, 32'hFFFF_0001, {16'(generation + 1), 16'h0}, "COMMIT after the deferred generation");
 
-    // the mask exposure of the old generation holds the deferred record and closes at the next take
+    // the mask exposure of the old generation holds the deferred record unchecked and closes at the next take
     bench.wait_mask_frozen(CH_A, MASK_WAIT_NS, ok);
     bench.check(ok, "channel A: the deferred generation froze no exposure");
     bench.check_mask(CH_A, MASK_BY_GENERATION, 0.0, checked);
@@ -728,14 +801,35 @@
     bench.close_and_check_mask(CH_A, MASK_WAIT_NS, checked);
     bench.check(checked >= 3, $sformatf("channel A: %0d records checked in the new generation", checked));
 
-    // eyes: the closing sweep, then the exposure that holds the deferred record
+    // eyes: the closing sweep, then the exposure of the new generation, which must not hold the
+    // deferred record (the store check fails on a record of another generation)
     bench.check_sweep(CH_A, CHUNKS, 1, checked);
     bench.release_store(CH_A);
     bench.sweep_and_check(CH_A, CHUNKS);
-    $display("channel A: the deferred record %0d was found in %0d eye chunk exposures of generation %0d", record,
-             bench.sb.mixed_seen[CH_A], generation + 1);
-    bench.check(bench.sb.mixed_seen[CH_A] > 0, $sformatf("channel A: the deferred record %0d is in no eye exposure of generation %0d",
-                                                        record, generation + 1));
+    mask_quiesce(CH_A);
+
+    // two COMMITs before a record, the engine held after the first one's closing sweep
+    bench.channel_read(CH_A, CH_COMMIT, value);
+    generation = int'(value[31:16]);
+    mask = compliance_mask();
+    for (int q = 0; q < 64; q += 4) mask[q] = mask_word(127, 0, 0, 127);
+    bench.write_mask(CH_A, mask);
+    commit_and_hold(CH_A);
+    mask = compliance_mask();
+    for (int q = 2; q < 64; q += 4) mask[q] = mask_word(127, 0, 0, 127);
+    bench.write_mask(CH_A, mask);
+    if (!$test$plusargs("plant_renumber")) bench.sb.commit_replaces[CH_A] = 1;
+    bench.commit(CH_A);
+    bench.expect_register(base(CH_A) + CH_COMMIT, 32'hFFFF_0001, {16'(generation), 16'h1}, "COMMIT with the replaced generation pending");
+    bench.release_store(CH_A);
+    bench.channel_write(CH_A, CH_ENGINE_CTRL, 32'h1);
+    bench.wait_mask_frozen(CH_A, MASK_WAIT_NS, ok);
+    bench.check(ok, "channel A: the replaced generation froze no exposure");
+    bench.check_mask(CH_A, MASK_BY_GENERATION, 0.0, checked);
+    bench.run_records(4, 0, 400000.0);
+    bench.expect_register(base(CH_A) + CH_COMMIT, 32'hFFFF_0001, {16'(generation + 1), 16'h0}, "COMMIT after the replaced generation");
+    bench.close_and_check_mask(CH_A, MASK_WAIT_NS, checked);
+    bench.check(checked >= 3, $sformatf("channel A: %0d records checked with the replaced mask", checked));
     bench.close_and_check_mask(CH_B, MASK_WAIT_NS, checked);
     bench.no_losses();
     finish();
@@ -1139,6 +1233,31 @@
       checked = 0;
       if (ok) bench.check_mask(channel, MASK_BY_HOST, 0.0, checked);
       bench.check(checked > 0, $sformatf("channel %s: no record checked by the mask", name_of(channel)));
+    end
+  endtask
+
+  // the exposure after the one released early stores its first failing UIs, compared with the model
+  task automatic full_mask_last_stored();
+    words_t header;
+    words_t counts;
+    words_t store;
+    int checked;
+    bit ok;
+    for (int channel = 0; channel < 2; channel++) begin
+      bench.wait_mask_frozen(channel, 2.0 * MASK_WAIT_NS, ok);
+      bench.check(ok, $sformatf("channel %s: MASK_CLOSE froze no exposure", name_of(channel)));
+      if (!ok) continue;
+      bench.drain_both();
+      bench.read_mask(channel, 0.0, header, counts, store);
+      bench.drain_both();
+      checked = bench.sb.check_mask_exposure(channel, header, counts, store, MASK_BY_HOST);
+      bench.release_mask(channel);
+      bench.check(checked > 0, $sformatf("channel %s: no record checked by the mask", name_of(channel)));
+      bench.check(header.size() == 16 && header[13][15:0] > 0 && store.size() == 2 * int'(header[13][25:16]),
+                  $sformatf("channel %s: no failing UI stored (header word 13 %h, %0d store words read)", name_of(channel),
+                            header.size() == 16 ? header[13] : 32'hX, store.size()));
+      $display("[%0t] channel %s: %0d failing UIs stored in %0d entries, compared with the model", $realtime, name_of(channel),
+               header[13][15:0], header[13][25:16]);
     end
   endtask
 

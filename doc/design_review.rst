@@ -589,8 +589,10 @@ README.
        of the old generation, which closes at the next take (Eyes, Exposure and
        sweep). The model's take rule gives binned and switch for every take.
      - Top-level test ``mask_commit_take``: fails on the RTL of c15a462 (record
-       22 binned, the eye chunks of generation 2 hold it); see the
-       verification plan for the state with the fix.
+       22 binned, the eye chunks of generation 2 hold it), passes at 8ad7257
+       with the record control d801f3c, and so does the CI list (69 passed,
+       known miss ``slip``). Model tests ``take_rule`` and
+       ``acquisition_commit_take``.
    * - M12
      - After a capture clock stop and resync the record numbers of a channel
        start again at 0 while the mask exposure goes on, so an exposure that
@@ -604,8 +606,8 @@ README.
        marks a restart in the close (Mask test, Exposures and Exposure header).
      - Top-level test ``mask_clock_stop`` (a restart with the bank free and one
        with the bank held): fails on the RTL of c15a462, where no close falls
-       due at the restart; see the verification plan for the state with the
-       fix. Model tests ``mask_restart_exposure`` and ``mask_restart_dpi``.
+       due at the restart, passes at 8ad7257 with d801f3c. Model tests
+       ``mask_restart_exposure`` and ``mask_restart_dpi``.
    * - M13
      - The model's DPI-C layer numbered a new generation at every COMMIT, while
        the design keeps the number of a pending generation that a COMMIT
@@ -631,5 +633,6 @@ README.
        exposure stores its first failing UIs, and checks that some are stored.
      - ``timestamps`` of the full-length list with ``+mask``; the check fails
        with the release left to the end (``+plant_late_release``, short
-       records: 0 failing UIs stored). See the verification plan for the
-       full-length result.
+       records: 0 failing UIs stored). At 8ad7257 with d801f3c the full-length
+       run passes with 52 failing UIs stored in 55 entries on each channel,
+       each equal to the model.

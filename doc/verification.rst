@@ -381,7 +381,7 @@ compliance mask on, and they check the mask exposure that spans their records
 at the end. ``+plant_renumber`` numbers the second COMMIT of mask_commit_take's
 last part as a new generation in the model, and ``+plant_late_release`` leaves
 the release of the first exposure in the timestamps test with ``+mask`` to the
-end, as the test did before commit TBCOMMIT. ``+trigger_fault=KIND`` spoils one prediction of the trigger reference
+end, as the test did before commit 8ad7257. ``+trigger_fault=KIND`` spoils one prediction of the trigger reference
 or one stimulus of a trigger test, as listed under Checks seen to fail.
 ``+meet_fault=KIND`` moves the stimulus of one meeting test, as listed there
 too, and ``+flash_fault=KIND`` spoils the boot model or the field update.
@@ -774,7 +774,9 @@ last run record in ``runs/tb``.
        second pair of COMMITs leaves one generation pending with the replaced
        mask, compared with the model without renumbering
      - Settings generations, Exposure and sweep, reviews M6, M11 and M13
-     - STATE_COMMIT_TAKE
+     - failed on the RTL of c15a462 with the testbench of 8ad7257 (the
+       deferred record binned into generation 2's eye exposure); passes at
+       8ad7257 with the record control d801f3c merged, 7 ms of simulated time
    * - mask_disabled
      - a mask in which every sample hits, written with the enable off
      - every count zero, every record unchecked, a second MASK_RELEASE
@@ -800,7 +802,9 @@ last run record in ``runs/tb``.
        exposure, the one after the second restart included, against the
        model in counts, header words and stored entries; A unaffected
      - Exposures, Engine reset and clock stops, review M12
-     - STATE_CLOCK_STOP
+     - failed on the RTL of c15a462 with the testbench of 8ad7257 (no close
+       at the restart); passes at 8ad7257 with the record control d801f3c
+       merged
    * - mask_rate
      - 24,576-sample records every 5,000 blocks at 250 Mb/s + 0.5 % with every
        UI failing, both channels
@@ -877,7 +881,13 @@ last run record in ``runs/tb``.
        did not see because it ended after two more records (18 and 20
        checked). With ``+mask`` it stopped on the mask store assertion at the
        release of exposure 0 (README known issue 19, fixed at c0c1a39); the
-       full-length run with the mask passes at 7cb7e7a (``runs/tb``)
+       full-length run with the mask passes at 7cb7e7a (``runs/tb``). At
+       8ad7257 with the record control d801f3c merged the first exposure is
+       released while the records are flat, and the run passes in 361 s of
+       wall time and 15 ms of its 18,000 µs limit: 338 records checked on each
+       channel, 1,969,568 and 1,969,509 failing UIs, 52 stored in 55 entries on
+       each channel (a burst filled the queue) and every entry equal to the
+       model. ``full_rate`` and ``trigger_fast`` were not run again
 
 Transport case T4 needs the epoch at 0xFFFF, which only a power-on count or
 65,000 transport resets give, so it is left to the transport's own bench.
@@ -1195,6 +1205,17 @@ COMMIT waits for the clear  ``mask_busy`` ignored where COMMIT is written   mask
                                                                             expected; with the ``mask_sets``
                                                                             assertion on, the run stops on "commit
                                                                             while the sets are busy"
+take rule (M11)             the RTL of c15a462, which bins the record of a  mask_commit_take: record 22 binned 1, the
+                            COMMIT in the take cycle (testbench of          take rule gives 0; chunks 0 to 31 of
+                            8ad7257)                                        generation 2 hold record 22
+restart close (M12)         the RTL of c15a462, no close at a restart       mask_clock_stop: header words 1 to 3 and
+                            (testbench of 8ad7257)                          bit 20 differ from the model, the first
+                                                                            restart froze no exposure
+replacing COMMIT (M13)      ``+plant_renumber`` (8ad7257 with d801f3c)      mask_commit_take: exposure of generation
+                                                                            3, count of bin 0 region 2 is 0, model
+                                                                            110
+stored entries at full      ``+plant_late_release``, timestamps with        no failing UI stored on channel A
+length (M14)                ``+mask`` on short records (8ad7257)
 ==========================  ==============================================  ===========================================
 
 Engine record time

@@ -136,24 +136,24 @@ Exposure header
 
 The header of the frozen exposure is the MASK_HEADER region.
 
-====  ===========================================================================
-Word  Contents
-====  ===========================================================================
-0     number of the first checked record (0 if none)
-1     number of the last checked record (0 if none)
-2     records checked
-3     records unchecked
-4     15:0 settings generation of the exposure, 16 a hit count saturated, 17 a
-      count of words 2, 3, 5 to 12 saturated, 18 closed by MASK_CLOSE, 19 closed
-      by a new settings generation, 20 a restart of the record numbers took part
-      in the close
-5, 6  UIs checked, bits 31:0 and 47:32
-7, 8  samples checked, bits 31:0 and 47:32
-9, 10 failing UIs, bits 31:0 and 47:32
-11, 12 failing UIs not stored, bits 31:0 and 47:32
-13    15:0 failing UIs stored, 25:16 store entries written (0 to 512)
-14-15 0
-====  ===========================================================================
+======  ===========================================================================
+Word    Contents
+======  ===========================================================================
+0       number of the first checked record (0 if none)
+1       number of the last checked record (0 if none)
+2       records checked
+3       records unchecked
+4       15:0 settings generation of the exposure, 16 a hit count saturated, 17 a
+        count of words 2, 3, 5 to 12 saturated, 18 closed by MASK_CLOSE, 19 closed
+        by a new settings generation, 20 a restart of the record numbers took part
+        in the close
+5, 6    UIs checked, bits 31:0 and 47:32
+7, 8    samples checked, bits 31:0 and 47:32
+9, 10   failing UIs, bits 31:0 and 47:32
+11, 12  failing UIs not stored, bits 31:0 and 47:32
+13      15:0 failing UIs stored, 25:16 store entries written (0 to 512)
+14-15   0
+======  ===========================================================================
 
 Word 11 and 12 equal words 9 and 10 less the stored UIs, saturated like the
 counts. Words 2 and 3 saturate at 0xFFFFFFFF. Closes that fall due before the

@@ -54,7 +54,15 @@ completed, the switch is deferred by one record. That record is processed with
 the old settings and is not binned either, so an exposure holds only records of
 its own generation. Being not binned, the record is not checked by the mask and
 counts as unchecked in the open mask exposure, which is that of the old
-generation and closes at the next take (Mask test, Exposures). A sweep that falls due while the host still holds the store waits
+generation and closes at the next take (Mask test, Exposures).
+
+A closing sweep can start again while its generation is still pending, when the
+host frees the store before a record arrives, and a record taken during that
+sweep then switches to the new generation. That sweep completes no closing
+sweep for a later generation, so a COMMIT after it is switched only after a
+closing sweep of its own.
+
+A sweep that falls due while the host still holds the store waits
 and is counted (``SWEEP_WAITS``). The exposure goes on meanwhile, and a bin that
 fills a cell is marked saturated.
 

@@ -117,7 +117,7 @@ void Acquisition::run_chunks(int chunks) {
         for (int c = 0; c < chunk_count; c++) done.headers[size_t(c)] = eyes_.header(c);
         completed_.push_back(done);
         if (sweep_closing_) {
-            closing_seen_ = true;
+            if (pending_) closing_seen_ = true;
             sweep_closing_ = false;
         }
     }

@@ -1232,7 +1232,8 @@ module engine
             if (sweep_chunk == 5'd31) begin
               sweep_active <= 1'b0;
               sweep_closing <= 1'b0;
-              if (sweep_closing) closing_seen <= 1'b1;
+              // a generation that switched during this sweep needs no second one
+              if (sweep_closing && pending) closing_seen <= 1'b1;
               sweeps_done <= sweeps_done + 32'd1;
               store_state <= STORE_FULL;
             end

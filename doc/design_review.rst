@@ -454,6 +454,11 @@ README.
        no hit meets the clear that drops it.
      - Reasoning above. Engine back unit benches (``make unit-engine-back``,
        with the eye bank bench) pass at commit 7f8de94, run for this review.
+       Commit 3e8020d replaced the forwarding select by a count of the hits
+       on the cell among the three updates ahead, added to the read value in
+       the compute stage. The same distances pass the eye bank bench (2,958
+       checks) with its seven planted faults caught at commit 0d55ce0; the
+       change was not reviewed again by reasoning.
    * - 35
      - Input delays: the ADC data and RGMII receive budgets recomputed from
        their tables (ADC 0.320 ns each side against 0.500 ns of valid data;

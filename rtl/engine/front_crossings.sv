@@ -135,20 +135,20 @@ module front_crossings (
 
   // record constants from the settings, which hold from before the start until the record is
   // done; the derived ones settle a few cycles after the start, long before the first crossing
-  logic [35:0]        end_bound, half_plus_one;
-  logic signed [35:0] period_long, first_step;
-  logic signed [35:0] late_a, late_b, late_end, early_a, early_b;
+  // x - H - 1 is taken as x + ~H
+  logic [14:0]        end_sample;
+  logic signed [35:0] period_long, first_step, half_inverse;
+  logic signed [35:0] late_a, late_b, early_a, early_b;
 
   always_ff @(posedge clk) begin
-    end_bound <= {5'd0, {record_blocks, 3'd0} - 15'd1, 16'd0};
-    half_plus_one <= 36'(ui_period >> 1) + 36'd1;
+    end_sample <= {record_blocks - 12'd1, 3'b111};
+    half_inverse <= ~36'(ui_period >> 1);
     period_long <= 36'(ui_period);
     first_step <= 36'(ui_period) + 36'(nu_start_short);
-    late_a <= (period_long <<< 4) + period_long - half_plus_one;
-    late_b <= (period_long <<< 4) + (period_long <<< 1) - half_plus_one;
-    late_end <= late_b - end_bound;
-    early_a <= first_step - half_plus_one;
-    early_b <= (first_step <<< 1) - half_plus_one;
+    late_a <= (period_long <<< 4) + period_long + half_inverse;
+    late_b <= late_a + period_long;
+    early_a <= first_step + half_inverse;
+    early_b <= early_a + first_step;
   end
 
   // start state of every pair, kept until the pair eight later is bounded
@@ -164,22 +164,21 @@ module front_crossings (
   end
 
   // pairs below 8 step from the record start, later pairs take 17 and 18 periods from their base
-  logic [15:0]        next_pair;
+  logic [3:0]         early_pairs;
   logic               generate_go, early;
   logic signed [35:0] first_a, first_b;
   logic [35:0]        queue_tau, queue_nu, queue_nu16;
-  logic               bound_valid, bound_end;
+  logic               bound_valid;
   logic signed [27:0] bound_a, bound_b;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [35:0] end_test, late_bound_a, late_bound_b;
+  logic signed [35:0] late_bound_a, late_bound_b;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [3:0]         bounds_load;
 
-  assign early = next_pair < 16'd8;
+  assign early = !early_pairs[3];
   assign queue_tau = 36'(base_tau_queue[base_read]);
   assign queue_nu = 36'(base_nu_queue[base_read]);
   assign queue_nu16 = queue_nu << 4;
-  assign end_test = sum4(queue_tau, late_end, queue_nu16, queue_nu << 1);
   assign late_bound_a = sum4(queue_tau, late_a, queue_nu16, queue_nu);
   assign late_bound_b = sum4(queue_tau, late_b, queue_nu16, queue_nu << 1);
 
@@ -195,11 +194,9 @@ module front_crossings (
     if (early) begin
       bound_a <= first_a[35:8];
       bound_b <= first_b[35:8];
-      bound_end <= first_b >= signed'(end_bound);
     end else begin
       bound_a <= late_bound_a[35:8];
       bound_b <= late_bound_b[35:8];
-      bound_end <= !end_test[35];
     end
   end
 
@@ -222,9 +219,11 @@ module front_crossings (
     return x[23:0];
   endfunction
 
+  // W(2j+2) <= 2^16 * (L - 1) has no bits below the sample on its right, so the sample field of
+  // bound b alone decides the end test
   assign push_time_a = bound_a;
   assign push_time_b = bound_b;
-  assign push_end = bound_end;
+  assign push_end = signed'(bound_b[27:8]) >= signed'(20'(end_sample));
 
   // every bound is written, and a bound that goes straight to the head is skipped in the queue,
   // which keeps the pop of the head out of the write enables
@@ -263,19 +262,19 @@ module front_crossings (
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       bound_valid <= 1'b0;
-      next_pair <= '0;
+      early_pairs <= '0;
       base_count <= '0;
       base_read <= '0;
       base_write <= '0;
     end else if (start) begin
       bound_valid <= 1'b0;
-      next_pair <= '0;
+      early_pairs <= '0;
       base_count <= '0;
       base_read <= '0;
       base_write <= '0;
     end else begin
       bound_valid <= generate_go;
-      if (generate_go) next_pair <= next_pair + 16'd1;
+      if (generate_go && early) early_pairs <= early_pairs + 4'd1;
       if (base_valid) base_write <= base_write + 4'd1;
       if (generate_go && !early) base_read <= base_read + 4'd1;
       base_count <= base_count + 4'(base_valid) - 4'(generate_go && !early);

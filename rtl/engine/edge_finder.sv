@@ -121,6 +121,7 @@ module edge_finder (
   logic [11:0]           index4;
   logic [3:0]            slot_rising4;
   logic [3:0][2:0]       slot_position4;
+  logic                  borrow4;
   logic signed [7:0]     slot_previous4 [4];
   logic signed [7:0]     slot_current4 [4];
   logic [3:0]            total4;
@@ -173,6 +174,7 @@ module edge_finder (
       end
       slot_rising4 <= rising3;
       slot_position4 <= position3;
+      borrow4 <= cross3[0];
       total4 <= total3;
       index4 <= index3;
       last4 <= last3;
@@ -185,7 +187,8 @@ module edge_finder (
   logic [3:0]            total5;
   logic [3:0]            slot_rising5;
   logic [3:0][2:0]       slot_position5;
-  logic [3:0][7:0]       step5;
+  logic                  borrow5;
+  logic [3:0][8:0]       step5;
   logic signed [8:0]     numerator5 [4];
 
   always_ff @(posedge clk or posedge rst) begin
@@ -198,12 +201,13 @@ module edge_finder (
       for (int q = 0; q < 4; q++) begin
         logic signed [8:0] difference;
         difference = 9'(slot_current4[q]) - 9'(slot_previous4[q]);
-        step5[q] <= difference[8] ? 8'(-difference) : difference[7:0];
+        step5[q] <= difference;
         numerator5[q] <= slot_rising4[q] ? 9'(level) - 9'(slot_previous4[q])
                                          : 9'(slot_previous4[q]) - 9'(level);
       end
       slot_rising5 <= slot_rising4;
       slot_position5 <= slot_position4;
+      borrow5 <= borrow4;
       total5 <= total4;
       index5 <= index4;
       last5 <= last4;
@@ -230,6 +234,7 @@ module edge_finder (
   logic [3:0]            total6;
   logic [3:0]            slot_rising6;
   logic [3:0][2:0]       slot_position6;
+  logic                  borrow6;
   logic signed [8:0]     numerator6 [4];
 
   always_ff @(posedge clk or posedge rst) begin
@@ -240,6 +245,7 @@ module edge_finder (
   always_ff @(posedge clk) begin
     slot_rising6 <= slot_rising5;
     slot_position6 <= slot_position5;
+    borrow6 <= borrow5;
     for (int q = 0; q < 4; q++) numerator6[q] <= numerator5[q];
     total6 <= total5;
     index6 <= index5;
@@ -252,6 +258,7 @@ module edge_finder (
   logic [3:0]            total7;
   logic [3:0]            slot_rising7, negative7;
   logic [3:0][2:0]       slot_position7;
+  logic                  borrow7;
   logic [3:0][7:0]       numerator7;
   logic [3:0][15:0]      reciprocal7;
 
@@ -263,6 +270,7 @@ module edge_finder (
   always_ff @(posedge clk) begin
     slot_rising7 <= slot_rising6;
     slot_position7 <= slot_position6;
+    borrow7 <= borrow6;
     for (int q = 0; q < 4; q++) begin
       negative7[q] <= numerator6[q][8];
       numerator7[q] <= numerator6[q][7:0];
@@ -279,6 +287,7 @@ module edge_finder (
   logic [3:0]            total8;
   logic [3:0]            slot_rising8, negative8;
   logic [3:0][2:0]       slot_position8;
+  logic                  borrow8;
   logic [23:0]           product8 [4];
 
   always_ff @(posedge clk or posedge rst) begin
@@ -289,6 +298,7 @@ module edge_finder (
   always_ff @(posedge clk) begin
     slot_rising8 <= slot_rising7;
     slot_position8 <= slot_position7;
+    borrow8 <= borrow7;
     negative8 <= negative7;
     for (int q = 0; q < 4; q++) product8[q] <= numerator7[q] * reciprocal7[q];
     total8 <= total7;
@@ -304,13 +314,17 @@ module edge_finder (
 
   logic [3:0][7:0]       fraction8;
   logic [3:0][14:0]      sample8;
+  logic [11:0]           block8;
+
+  // only the first slot can hold sample 0, whose time starts in the block before
+  assign block8 = borrow8 ? index8 - 12'd1 : index8;
 
   always_comb begin
     for (int q = 0; q < 4; q++) begin
       if (negative8[q]) fraction8[q] = '0;
       else if (product8[q][23:16] != 8'd0) fraction8[q] = 8'hFF;
       else fraction8[q] = product8[q][15:8];
-      sample8[q] = {index8, slot_position8[q]} - 15'd1;
+      sample8[q] = {q == 0 ? block8 : index8, slot_position8[q] - 3'd1};
     end
   end
 

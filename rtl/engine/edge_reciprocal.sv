@@ -1,7 +1,7 @@
 module edge_reciprocal (
   input  logic        clk,
-  input  logic [7:0]  address_a,
-  input  logic [7:0]  address_b,
+  input  logic [8:0]  address_a,
+  input  logic [8:0]  address_b,
   output logic [15:0] value_a,
   output logic [15:0] value_b
 );
@@ -13,10 +13,11 @@ module edge_reciprocal (
     return value > 65535 ? 16'hFFFF : 16'(value);
   endfunction
 
-  logic [15:0] table_rom [256];
+  // addressed by the signed step, so the table holds R[|d|] twice
+  logic [15:0] table_rom [512];
 
   initial begin
-    for (int a = 0; a < 256; a++) table_rom[a] = reciprocal(a);
+    for (int a = 0; a < 512; a++) table_rom[a] = reciprocal(a < 256 ? a : 512 - a);
   end
 
   always_ff @(posedge clk) begin

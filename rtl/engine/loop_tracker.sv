@@ -87,8 +87,8 @@ module loop_tracker (
     term_shift <= ~ki_exp[3:1];
     fine_shift <= ~ki_exp[0];
     limit <= NU'({nu_limit, 16'd0});
-    limit_negative <= -NU'({nu_limit, 16'd0});
-    over_low <= -(BIAS'({nu_limit, 17'd0}) + BIAS'(1));
+    limit_negative <= {-17'(nu_limit), 16'd0};
+    over_low <= ~BIAS'({nu_limit, 17'd0});
     under_high <= BIAS'({nu_limit, 17'd0});
   end
 
@@ -386,8 +386,8 @@ module loop_tracker (
   always_ff @(posedge clk) begin
     if (start) begin
       nu <= NU'(nu_start);
-      nu_over <= BIAS'(nu_start) - BIAS'({nu_limit, 16'd0}) - BIAS'(1);
-      nu_under <= BIAS'(nu_start) + BIAS'({nu_limit, 16'd0});
+      nu_over <= BIAS'(nu_start) + ~BIAS'({nu_limit, 16'd0});
+      nu_under <= {18'(nu_start[33:16]) + 18'(nu_limit), nu_start[15:0]};
       for (int i = 0; i < 4; i++) lambda_queue[i] <= 20'(nu_start >>> 16);
       lambda_read <= 2'd0;
       lambda_write <= 2'd3;

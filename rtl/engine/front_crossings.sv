@@ -138,7 +138,7 @@ module front_crossings (
   // x - H - 1 is taken as x + ~H
   logic [14:0]        end_sample;
   logic signed [35:0] period_long, first_step, half_inverse;
-  logic signed [35:0] late_a, late_b, early_a, early_b;
+  logic signed [35:0] late_a, late_b, early_a;
 
   always_ff @(posedge clk) begin
     end_sample <= {record_blocks - 12'd1, 3'b111};
@@ -148,7 +148,6 @@ module front_crossings (
     late_a <= (period_long <<< 4) + period_long + half_inverse;
     late_b <= late_a + period_long;
     early_a <= first_step + half_inverse;
-    early_b <= early_a + first_step;
   end
 
   // start state of every pair, kept until the pair eight later is bounded
@@ -181,14 +180,13 @@ module front_crossings (
   assign queue_nu16 = queue_nu << 4;
   assign late_bound_a = sum4(queue_tau, late_a, queue_nu16, queue_nu);
   assign late_bound_b = sum4(queue_tau, late_b, queue_nu16, queue_nu << 1);
+  assign first_b = first_a + first_step;
 
   always_ff @(posedge clk) begin
     if (phase == WAIT_FIRST) begin
       first_a <= 36'({bank_data[0][22:0], 8'd0}) + early_a;
-      first_b <= 36'({bank_data[0][22:0], 8'd0}) + early_b;
     end else if (generate_go && early) begin
       first_a <= first_a + (first_step <<< 1);
-      first_b <= first_b + (first_step <<< 1);
     end
 
     if (early) begin

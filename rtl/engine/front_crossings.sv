@@ -117,22 +117,6 @@ module front_crossings (
   end
 
   // bounds of each pair, W - 1 in 2^-16 sample
-  function automatic logic [35:0] save36(input logic [35:0] x, input logic [35:0] y, input logic [35:0] z);
-    return x ^ y ^ z;
-  endfunction
-
-  function automatic logic [35:0] carry36(input logic [35:0] x, input logic [35:0] y, input logic [35:0] z);
-    return ((x & y) | (x & z) | (y & z)) << 1;
-  endfunction
-
-  function automatic logic [35:0] sum4(input logic [35:0] w, input logic [35:0] x, input logic [35:0] y,
-                                       input logic [35:0] z);
-    logic [35:0] save, carry;
-    save = save36(w, x, y);
-    carry = carry36(w, x, y);
-    return save36(save, carry, z) + carry36(save, carry, z);
-  endfunction
-
   // record constants from the settings, which hold from before the start until the record is
   // done; the derived ones settle a few cycles after the start, long before the first crossing
   // x - H - 1 is taken as x + ~H
@@ -150,14 +134,15 @@ module front_crossings (
     early_a <= first_step + half_inverse;
   end
 
-  // start state of every pair, kept until the pair eight later is bounded
+  // start state of every pair, kept until the pair eight later is bounded; the queue holds
+  // tau + 17 nu, which the bounds of both uis share
   logic [3:0]         base_count, base_read, base_write;
-  logic [31:0]        base_tau_queue [16];
+  logic signed [33:0] base_start_queue [16];
   logic signed [19:0] base_nu_queue [16];
 
   always_ff @(posedge clk) begin
     if (base_valid) begin
-      base_tau_queue[base_write] <= base_tau;
+      base_start_queue[base_write] <= 34'(base_tau) + (34'(base_nu_short) <<< 4) + 34'(base_nu_short);
       base_nu_queue[base_write] <= base_nu_short;
     end
   end
@@ -166,7 +151,7 @@ module front_crossings (
   logic [3:0]         early_pairs;
   logic               generate_go, early;
   logic signed [35:0] first_a, first_b;
-  logic [35:0]        queue_tau, queue_nu, queue_nu16;
+  logic signed [35:0] queue_start, queue_nu;
   logic               bound_valid;
   logic signed [27:0] bound_a, bound_b;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -175,11 +160,10 @@ module front_crossings (
   logic [3:0]         bounds_load;
 
   assign early = !early_pairs[3];
-  assign queue_tau = 36'(base_tau_queue[base_read]);
+  assign queue_start = 36'(base_start_queue[base_read]);
   assign queue_nu = 36'(base_nu_queue[base_read]);
-  assign queue_nu16 = queue_nu << 4;
-  assign late_bound_a = sum4(queue_tau, late_a, queue_nu16, queue_nu);
-  assign late_bound_b = sum4(queue_tau, late_b, queue_nu16, queue_nu << 1);
+  assign late_bound_a = queue_start + late_a;
+  assign late_bound_b = queue_start + late_b + queue_nu;
   assign first_b = first_a + first_step;
 
   always_ff @(posedge clk) begin

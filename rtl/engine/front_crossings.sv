@@ -150,12 +150,12 @@ module front_crossings (
   // pairs below 8 step from the record start, later pairs take 17 and 18 periods from their base
   logic [3:0]         early_pairs;
   logic               generate_go, early;
-  logic signed [35:0] first_a, first_b;
+  logic signed [35:0] first_a;
   logic signed [35:0] queue_start, queue_nu;
   logic               bound_valid;
   logic signed [27:0] bound_a, bound_b;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [35:0] late_bound_a, late_bound_b;
+  logic signed [35:0] first_b, late_bound_a, late_bound_b;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [3:0]         bounds_load;
 

@@ -7,7 +7,9 @@ module front_emit (
 
   input  logic                   result_valid,
   input  logic                   result_end,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [15:0]            result_index,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [31:0]            result_tau_a,
   input  logic [31:0]            result_tau_b,
   input  logic signed [17:0]     result_error_a,
@@ -71,7 +73,7 @@ module front_emit (
   // stage 1: error of ui b and the emission tests, both registered here
   logic               valid1, end1, a1, b1, rising_a1, rising_b1, successor1;
   logic               emit_a, emit_b, emit_next;
-  logic [15:0]        index1;
+  logic [14:0]        pair_index1;
   logic [31:0]        tau_a1, tau_b1;
   logic signed [17:0] error_a1, error_b1;
   logic [22:0]        time_a1, time_b1;
@@ -87,7 +89,7 @@ module front_emit (
     b1 <= result_b;
     rising_a1 <= result_rising_a;
     rising_b1 <= result_rising_b;
-    index1 <= result_index;
+    pair_index1 <= result_index[15:1];
     tau_a1 <= result_tau_a;
     tau_b1 <= result_tau_b;
     successor1 <= result_successor;
@@ -157,17 +159,16 @@ module front_emit (
   logic               held_valid, held_sure;
   logic [1:0]         held_lanes;
   logic [1:0][31:0]   held_tau;
-  logic [1:0][15:0]   held_index;
+  // a pair starts at an even ui, so each index is the pair and whether lane 0 holds ui b
+  logic [14:0]        held_pair;
+  logic               held_first_b;
   logic [1:0]         new_lanes;
   logic [1:0][31:0]   new_tau;
-  logic [1:0][15:0]   new_index;
 
   always_comb begin
     new_lanes = {emit_a && emit_b, emit_a || emit_b};
     new_tau[0] = emit_a ? tau_a1 : tau_b1;
-    new_index[0] = emit_a ? index1 : index1 + 16'd1;
     new_tau[1] = tau_b1;
-    new_index[1] = index1 + 16'd1;
   end
 
   logic               push;
@@ -207,30 +208,32 @@ module front_emit (
       held_sure <= successor1 && emit_next;
       held_lanes <= new_lanes;
       held_tau <= new_tau;
-      held_index <= new_index;
+      held_pair <= pair_index1;
+      held_first_b <= !emit_a;
     end
   end
 
   // beats to the back; push comes late from the emission tests, so it selects between two
   // counts instead of entering the adder
-  localparam int BEAT = 1 + 2 + 64 + 32;
+  localparam int BEAT = 1 + 2 + 64 + 16;
   logic [BEAT-1:0]    beats [DEPTH];
   logic [3:0]         write_pointer, read_pointer;
   logic [4:0]         count;
   logic               pop;
 
   always_ff @(posedge clk) begin
-    if (push) beats[write_pointer] <= {push_last, push_lanes, held_tau, held_index};
+    if (push) beats[write_pointer] <= {push_last, push_lanes, held_tau, held_pair, held_first_b};
   end
 
   // the port registers load straight from the queue
-  logic               out_valid, out_last;
+  logic               out_valid, out_last, out_first_b;
   logic [1:0]         out_lanes;
+  logic [14:0]        out_pair;
 
   assign pop = count != 5'd0 && (!out_valid || ui_ready);
 
   always_ff @(posedge clk) begin
-    if (pop) {out_last, out_lanes, ui_tau, ui_index} <= beats[read_pointer];
+    if (pop) {out_last, out_lanes, ui_tau, out_pair, out_first_b} <= beats[read_pointer];
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -239,6 +242,7 @@ module front_emit (
     else if (!out_valid || ui_ready) out_valid <= count != 5'd0;
   end
 
+  assign ui_index = {{out_pair, 1'b1}, {out_pair, out_first_b}};
   assign ui_last = out_valid && out_last;
   assign ui_valid = out_valid ? out_lanes : 2'b00;
 

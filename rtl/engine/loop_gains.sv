@@ -19,12 +19,14 @@ module loop_gains (
 
   typedef enum logic [1:0] {IDLE, FIRST, MULTIPLY, LAST} phase_t;
 
-  // two shift-and-add products, one bit a cycle, since the gains change only at a record start
+  // Two shift-and-add products, one bit a cycle from the low end, since the gains change only
+  // at a record start. The multiplicands enter doubled, so after 18 steps the products hold
+  // bits 34:17 of K1 * K1 and of D * (2^17 - K1).
   phase_t      phase;
   logic [4:0]  step;
   logic [16:0] ki17;
   logic [17:0] multiplier_square, multiplier_integral;
-  logic [35:0] product_square, product_integral;
+  logic [18:0] product_square, product_integral;
   logic [17:0] k1_sum;
 
   assign k1_sum = 18'(kp) + 18'(ki17);
@@ -66,14 +68,14 @@ module loop_gains (
         product_integral <= '0;
       end
       MULTIPLY: begin
-        product_square <= (product_square << 1) + (multiplier_square[17] ? 36'(gain_k1) : 36'd0);
-        product_integral <= (product_integral << 1) + (multiplier_integral[17] ? 36'(ki_mant) : 36'd0);
-        multiplier_square <= multiplier_square << 1;
-        multiplier_integral <= multiplier_integral << 1;
+        product_square <= 19'((20'(product_square) + (multiplier_square[0] ? {2'd0, gain_k1, 1'b0} : 20'd0)) >> 1);
+        product_integral <= 19'((20'(product_integral) + (multiplier_integral[0] ? {2'd0, ki_mant, 1'b0} : 20'd0)) >> 1);
+        multiplier_square <= multiplier_square >> 1;
+        multiplier_integral <= multiplier_integral >> 1;
       end
       LAST: begin
-        gain_a <= gain_k1 - product_square[33:17];
-        gain_c <= product_integral[33:17];
+        gain_a <= gain_k1 - product_square[16:0];
+        gain_c <= product_integral[16:0];
       end
       default: ;
     endcase

@@ -116,22 +116,21 @@ module front_crossings (
     end
   end
 
-  // bounds of each pair, W - 1 in 2^-16 sample
-  // record constants from the settings, which hold from before the start until the record is
-  // done; the derived ones settle a few cycles after the start, long before the first crossing
-  // x - H - 1 is taken as x + ~H
+  // Bounds of each pair are W - 1 in 2^-16 sample, and x - H - 1 is taken as x + ~H. The
+  // record constants follow the settings, which hold from before the start until the record is
+  // done, and settle a few cycles after the start, long before the first crossing. 18 T is
+  // below 2^29 and T + nu below 2^25, which sets their widths.
   logic [14:0]        end_sample;
-  logic signed [35:0] period_long, first_step, half_inverse;
-  logic signed [35:0] late_a, late_b, early_a;
+  logic [29:0]        half_inverse, late_a, late_b;
+  logic signed [25:0] first_step, early_a;
 
   always_ff @(posedge clk) begin
     end_sample <= {record_blocks - 12'd1, 3'b111};
-    half_inverse <= ~36'(ui_period >> 1);
-    period_long <= 36'(ui_period);
-    first_step <= 36'(ui_period) + 36'(nu_start_short);
-    late_a <= (period_long <<< 4) + period_long + half_inverse;
-    late_b <= late_a + period_long;
-    early_a <= first_step + half_inverse;
+    half_inverse <= ~30'(ui_period >> 1);
+    first_step <= 26'(ui_period) + 26'(nu_start_short);
+    late_a <= 30'({ui_period, 4'd0}) + 30'(ui_period) + half_inverse;
+    late_b <= late_a + 30'(ui_period);
+    early_a <= first_step + signed'(26'(half_inverse));
   end
 
   // start state of every pair, kept until the pair eight later is bounded; the queue holds
@@ -162,15 +161,15 @@ module front_crossings (
   assign early = !early_pairs[3];
   assign queue_start = 36'(base_start_queue[base_read]);
   assign queue_nu = 36'(base_nu_queue[base_read]);
-  assign late_bound_a = queue_start + late_a;
-  assign late_bound_b = queue_start + late_b + queue_nu;
-  assign first_b = first_a + first_step;
+  assign late_bound_a = queue_start + 36'(late_a);
+  assign late_bound_b = queue_start + 36'(late_b) + queue_nu;
+  assign first_b = first_a + 36'(first_step);
 
   always_ff @(posedge clk) begin
     if (phase == WAIT_FIRST) begin
-      first_a <= 36'({bank_data[0][22:0], 8'd0}) + early_a;
+      first_a <= 36'({bank_data[0][22:0], 8'd0}) + 36'(early_a);
     end else if (generate_go && early) begin
-      first_a <= first_a + (first_step <<< 1);
+      first_a <= first_a + (36'(first_step) <<< 1);
     end
 
     if (early) begin

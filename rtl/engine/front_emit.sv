@@ -63,11 +63,14 @@ module front_emit (
     return tau[31:16] != 16'd0 && (room >> 33) == 34'd0;
   endfunction
 
+  // |e| > limit as one difference: with m = e or ~e by the sign, 2 limit + (e >= 0) - 2 m - 1 is
+  // negative exactly for a wide error
   function automatic logic wide(input logic signed [17:0] error, input logic [15:0] limit);
-    logic [18:0] above, below;
-    above = 19'(limit) - 19'(error);
-    below = 19'(error) + 19'(limit);
-    return (above >> 18) != 19'd0 || (below >> 18) != 19'd0;
+    logic [16:0] magnitude;
+    logic [18:0] room;
+    magnitude = error[17] ? ~error[16:0] : error[16:0];
+    room = {2'd0, limit, !error[17]} - {1'b0, magnitude, 1'b1};
+    return room[18];
   endfunction
 
   // stage 1: error of ui b and the emission tests, both registered here

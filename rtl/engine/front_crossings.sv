@@ -296,10 +296,11 @@ module front_crossings (
   assign take_before = {take_now[2:0], take_now[3]};
 
   // compares as the sign of a difference, which maps to one carry chain
+  // the limit is at least -1, so the difference fits 24 bits
   function automatic logic not_after(input logic [22:0] time_value, input logic signed [23:0] limit);
-    logic [24:0] difference;
-    difference = 25'(limit) - {2'd0, time_value};
-    return (difference >> 24) == 25'd0;
+    logic [23:0] difference;
+    difference = limit - {1'b0, time_value};
+    return (difference >> 23) == 24'd0;
   endfunction
 
   always_comb begin

@@ -70,7 +70,7 @@ module front_emit (
     logic [18:0] room;
     magnitude = error[17] ? ~error[16:0] : error[16:0];
     room = {2'd0, limit, !error[17]} - {1'b0, magnitude, 1'b1};
-    return room[18];
+    return (room >> 18) != 19'd0;
   endfunction
 
   // stage 1: error of ui b and the emission tests, both registered here

@@ -155,12 +155,14 @@ module edge_finder (
       position3[q] = '0;
       previous3[q] = '0;
       current3[q] = '0;
-      for (int i = 0; i < 8; i++) begin
+      // slot q takes a crossing at sample q or later, and each crossing has one rank, so the
+      // selects exclude each other and merge by or
+      for (int i = q; i < 8; i++) begin
         if (cross3[i] && rank3[i] == 3'(q)) begin
-          rising3[q] = state3[i];
-          position3[q] = 3'(i);
-          previous3[q] = (i == 0) ? before3 : x3[(i + 7) % 8];
-          current3[q] = x3[i];
+          rising3[q] |= state3[i];
+          position3[q] |= 3'(i);
+          previous3[q] |= (i == 0) ? before3 : x3[(i + 7) % 8];
+          current3[q] |= x3[i];
         end
       end
     end

@@ -199,6 +199,22 @@ At c15a462, the release candidate of release 2.0, whose front RTL is that of 729
 
 `make unit-engine-front` passes all 40 cases at 72936a7, and every intermediate step passed it before it was measured. `make unit-loop-equivalence` (commit 8c4547d) runs the tracker of 72936a7 beside that of 24317f5 on random records and finds no difference in eight seeds of 10^6 cycles. The whole design synthesized at 5fef3ac (RTL of 72936a7, `make synth` and `make pack`) has 44,505 LUT4, 7,791 CCU2C, 5,118 PFUMX, 57 L6MUX21 and 47,393 flip-flops against 45,853, 7,829, 5,389, 65 and 47,907 at 24317f5, and packs into 66,874 logic cells (80.0 %) against 68,314 (81.7 %) in run 26. The top-level testbench (`tests/tb/run.py --known tests/tb/known_misses.txt`, three jobs, 1,346 s) passes 52 tests at 8c4547d, with the known misses `slip` and `meet_sync_start`.
 
+## Area cut
+
+The front logic was cut without changing its results or its record lengths. The end test of a pair is decided by the sample field of bound b, the base queue holds tau + 17 nu so that both bounds are short sums, the early bound b is bound a plus one step, and the record constants lost an adder and their unused width (crossings). The reciprocal table is addressed by the signed step and only the first slot forms the block index less one (edge finder). The UI indices are held as the pair index and a lane bit, and the wide test is one difference (emission). The gain products run from the low end, and the tracker forms its record limits and start biases without full-width negations, off the recursion.
+
+| Measure | 0fcc839 | 593b38e |
+|---|---|---|
+| `modarea.py` flattened, logic cells | 7,920 | 7,109 |
+| `modarea.py` with hierarchy, logic cells | 8,612 | 8,162 |
+| `make ooc` seed 1 | 131.77 MHz | 127.40 MHz |
+| `make ooc` seed 2 | 130.21 MHz | 129.80 MHz |
+| `make ooc` seed 3 | 131.63 MHz | 127.06 MHz |
+
+At 593b38e nextpnr packs 7,189 TRELLIS_COMB out of context, and every seed is limited by the phase recursion (multiplier output, error chain, multiplier input register, 7.70 to 7.87 ns of which 3.31 to 3.51 ns routing), which the cut did not touch. With the hierarchy kept, abc9 maps the edge finder alone for its own depth and duplicates logic, so its figure moves by up to 400 cells from one formulation to the next (1,695 at 0fcc839, 1,932 at 593b38e). The whole device synthesizes flattened, so the flattened figure is the one that follows `make pack`. The TRELLIS_COMB count of 0fcc839 out of context was not rerun.
+
+The whole design at 593b38e (`make pack`) packs 72,814 TRELLIS_COMB against 74,806 at 0fcc839, with 202 DP16KD and 114 MULT18X18D as before.
+
 ## Not met or not checked
 
 At 72936a7 the ν update is 0.29 to 0.79 ns shorter out of context, not the 1.5 ns that was aimed at, and it leads the phase recursion by less than the spread between seeds. The whole device was not placed with it, so its effect on run 26's margins is not known, and the whole engine out of context was not run either. Seed 4, `run.sh` and `-nowidelut` were not run at 72936a7, and hold was not examined. The equivalence with release 1.0 rests on the random co-simulation and the model benches, not on a proof.

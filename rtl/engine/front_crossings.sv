@@ -116,90 +116,68 @@ module front_crossings (
     end
   end
 
-  // bounds of each pair, W - 1 in 2^-16 sample
-  function automatic logic [35:0] save36(input logic [35:0] x, input logic [35:0] y, input logic [35:0] z);
-    return x ^ y ^ z;
-  endfunction
-
-  function automatic logic [35:0] carry36(input logic [35:0] x, input logic [35:0] y, input logic [35:0] z);
-    return ((x & y) | (x & z) | (y & z)) << 1;
-  endfunction
-
-  function automatic logic [35:0] sum4(input logic [35:0] w, input logic [35:0] x, input logic [35:0] y,
-                                       input logic [35:0] z);
-    logic [35:0] save, carry;
-    save = save36(w, x, y);
-    carry = carry36(w, x, y);
-    return save36(save, carry, z) + carry36(save, carry, z);
-  endfunction
-
-  // record constants from the settings, which hold from before the start until the record is
-  // done; the derived ones settle a few cycles after the start, long before the first crossing
-  logic [35:0]        end_bound, half_plus_one;
-  logic signed [35:0] period_long, first_step;
-  logic signed [35:0] late_a, late_b, late_end, early_a, early_b;
+  // Bounds of each pair are W - 1 in 2^-16 sample, and x - H - 1 is taken as x + ~H. The
+  // record constants follow the settings, which hold from before the start until the record is
+  // done, and settle a few cycles after the start, long before the first crossing. 18 T is
+  // below 2^29 and T + nu below 2^25, which sets their widths.
+  logic [14:0]        end_sample;
+  logic [29:0]        half_inverse, late_a, late_b;
+  logic signed [25:0] first_step, early_a;
 
   always_ff @(posedge clk) begin
-    end_bound <= {5'd0, {record_blocks, 3'd0} - 15'd1, 16'd0};
-    half_plus_one <= 36'(ui_period >> 1) + 36'd1;
-    period_long <= 36'(ui_period);
-    first_step <= 36'(ui_period) + 36'(nu_start_short);
-    late_a <= (period_long <<< 4) + period_long - half_plus_one;
-    late_b <= (period_long <<< 4) + (period_long <<< 1) - half_plus_one;
-    late_end <= late_b - end_bound;
-    early_a <= first_step - half_plus_one;
-    early_b <= (first_step <<< 1) - half_plus_one;
+    end_sample <= {record_blocks - 12'd1, 3'b111};
+    half_inverse <= ~30'(ui_period >> 1);
+    first_step <= 26'(ui_period) + 26'(nu_start_short);
+    late_a <= 30'({ui_period, 4'd0}) + 30'(ui_period) + half_inverse;
+    late_b <= late_a + 30'(ui_period);
+    early_a <= first_step + signed'(26'(half_inverse));
   end
 
-  // start state of every pair, kept until the pair eight later is bounded
+  // start state of every pair, kept until the pair eight later is bounded; the queue holds
+  // tau + 17 nu, which the bounds of both uis share
   logic [3:0]         base_count, base_read, base_write;
-  logic [31:0]        base_tau_queue [16];
+  logic signed [33:0] base_start_queue [16];
   logic signed [19:0] base_nu_queue [16];
 
   always_ff @(posedge clk) begin
     if (base_valid) begin
-      base_tau_queue[base_write] <= base_tau;
+      base_start_queue[base_write] <= 34'(base_tau) + (34'(base_nu_short) <<< 4) + 34'(base_nu_short);
       base_nu_queue[base_write] <= base_nu_short;
     end
   end
 
   // pairs below 8 step from the record start, later pairs take 17 and 18 periods from their base
-  logic [15:0]        next_pair;
+  logic [3:0]         early_pairs;
   logic               generate_go, early;
-  logic signed [35:0] first_a, first_b;
-  logic [35:0]        queue_tau, queue_nu, queue_nu16;
-  logic               bound_valid, bound_end;
+  logic signed [35:0] first_a;
+  logic signed [35:0] queue_start, queue_nu;
+  logic               bound_valid;
   logic signed [27:0] bound_a, bound_b;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [35:0] end_test, late_bound_a, late_bound_b;
+  logic signed [35:0] first_b, late_bound_a, late_bound_b;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [3:0]         bounds_load;
 
-  assign early = next_pair < 16'd8;
-  assign queue_tau = 36'(base_tau_queue[base_read]);
+  assign early = !early_pairs[3];
+  assign queue_start = 36'(base_start_queue[base_read]);
   assign queue_nu = 36'(base_nu_queue[base_read]);
-  assign queue_nu16 = queue_nu << 4;
-  assign end_test = sum4(queue_tau, late_end, queue_nu16, queue_nu << 1);
-  assign late_bound_a = sum4(queue_tau, late_a, queue_nu16, queue_nu);
-  assign late_bound_b = sum4(queue_tau, late_b, queue_nu16, queue_nu << 1);
+  assign late_bound_a = queue_start + 36'(late_a);
+  assign late_bound_b = queue_start + 36'(late_b) + queue_nu;
+  assign first_b = first_a + 36'(first_step);
 
   always_ff @(posedge clk) begin
     if (phase == WAIT_FIRST) begin
-      first_a <= 36'({bank_data[0][22:0], 8'd0}) + early_a;
-      first_b <= 36'({bank_data[0][22:0], 8'd0}) + early_b;
+      first_a <= 36'({bank_data[0][22:0], 8'd0}) + 36'(early_a);
     end else if (generate_go && early) begin
-      first_a <= first_a + (first_step <<< 1);
-      first_b <= first_b + (first_step <<< 1);
+      first_a <= first_a + (36'(first_step) <<< 1);
     end
 
     if (early) begin
       bound_a <= first_a[35:8];
       bound_b <= first_b[35:8];
-      bound_end <= first_b >= signed'(end_bound);
     end else begin
       bound_a <= late_bound_a[35:8];
       bound_b <= late_bound_b[35:8];
-      bound_end <= !end_test[35];
     end
   end
 
@@ -222,9 +200,11 @@ module front_crossings (
     return x[23:0];
   endfunction
 
+  // W(2j+2) <= 2^16 * (L - 1) has no bits below the sample on its right, so the sample field of
+  // bound b alone decides the end test
   assign push_time_a = bound_a;
   assign push_time_b = bound_b;
-  assign push_end = bound_end;
+  assign push_end = signed'(bound_b[27:8]) >= signed'(20'(end_sample));
 
   // every bound is written, and a bound that goes straight to the head is skipped in the queue,
   // which keeps the pop of the head out of the write enables
@@ -263,19 +243,19 @@ module front_crossings (
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       bound_valid <= 1'b0;
-      next_pair <= '0;
+      early_pairs <= '0;
       base_count <= '0;
       base_read <= '0;
       base_write <= '0;
     end else if (start) begin
       bound_valid <= 1'b0;
-      next_pair <= '0;
+      early_pairs <= '0;
       base_count <= '0;
       base_read <= '0;
       base_write <= '0;
     end else begin
       bound_valid <= generate_go;
-      if (generate_go) next_pair <= next_pair + 16'd1;
+      if (generate_go && early) early_pairs <= early_pairs + 4'd1;
       if (base_valid) base_write <= base_write + 4'd1;
       if (generate_go && !early) base_read <= base_read + 4'd1;
       base_count <= base_count + 4'(base_valid) - 4'(generate_go && !early);
@@ -316,10 +296,11 @@ module front_crossings (
   assign take_before = {take_now[2:0], take_now[3]};
 
   // compares as the sign of a difference, which maps to one carry chain
+  // the limit is at least -1, so the difference fits 24 bits
   function automatic logic not_after(input logic [22:0] time_value, input logic signed [23:0] limit);
-    logic [24:0] difference;
-    difference = 25'(limit) - {2'd0, time_value};
-    return (difference >> 24) == 25'd0;
+    logic [23:0] difference;
+    difference = limit - {1'b0, time_value};
+    return (difference >> 23) == 24'd0;
   endfunction
 
   always_comb begin

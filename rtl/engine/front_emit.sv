@@ -7,7 +7,9 @@ module front_emit (
 
   input  logic                   result_valid,
   input  logic                   result_end,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [15:0]            result_index,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [31:0]            result_tau_a,
   input  logic [31:0]            result_tau_b,
   input  logic signed [17:0]     result_error_a,
@@ -61,17 +63,20 @@ module front_emit (
     return tau[31:16] != 16'd0 && (room >> 33) == 34'd0;
   endfunction
 
+  // |e| > limit as one difference: with m = e or ~e by the sign, 2 limit + (e >= 0) - 2 m - 1 is
+  // negative exactly for a wide error
   function automatic logic wide(input logic signed [17:0] error, input logic [15:0] limit);
-    logic [18:0] above, below;
-    above = 19'(limit) - 19'(error);
-    below = 19'(error) + 19'(limit);
-    return (above >> 18) != 19'd0 || (below >> 18) != 19'd0;
+    logic [16:0] magnitude;
+    logic [18:0] room;
+    magnitude = error[17] ? ~error[16:0] : error[16:0];
+    room = {2'd0, limit, !error[17]} - {1'b0, magnitude, 1'b1};
+    return (room >> 18) != 19'd0;
   endfunction
 
   // stage 1: error of ui b and the emission tests, both registered here
   logic               valid1, end1, a1, b1, rising_a1, rising_b1, successor1;
   logic               emit_a, emit_b, emit_next;
-  logic [15:0]        index1;
+  logic [14:0]        pair_index1;
   logic [31:0]        tau_a1, tau_b1;
   logic signed [17:0] error_a1, error_b1;
   logic [22:0]        time_a1, time_b1;
@@ -87,7 +92,7 @@ module front_emit (
     b1 <= result_b;
     rising_a1 <= result_rising_a;
     rising_b1 <= result_rising_b;
-    index1 <= result_index;
+    pair_index1 <= result_index[15:1];
     tau_a1 <= result_tau_a;
     tau_b1 <= result_tau_b;
     successor1 <= result_successor;
@@ -157,17 +162,16 @@ module front_emit (
   logic               held_valid, held_sure;
   logic [1:0]         held_lanes;
   logic [1:0][31:0]   held_tau;
-  logic [1:0][15:0]   held_index;
+  // a pair starts at an even ui, so each index is the pair and whether lane 0 holds ui b
+  logic [14:0]        held_pair;
+  logic               held_first_b;
   logic [1:0]         new_lanes;
   logic [1:0][31:0]   new_tau;
-  logic [1:0][15:0]   new_index;
 
   always_comb begin
     new_lanes = {emit_a && emit_b, emit_a || emit_b};
     new_tau[0] = emit_a ? tau_a1 : tau_b1;
-    new_index[0] = emit_a ? index1 : index1 + 16'd1;
     new_tau[1] = tau_b1;
-    new_index[1] = index1 + 16'd1;
   end
 
   logic               push;
@@ -207,30 +211,32 @@ module front_emit (
       held_sure <= successor1 && emit_next;
       held_lanes <= new_lanes;
       held_tau <= new_tau;
-      held_index <= new_index;
+      held_pair <= pair_index1;
+      held_first_b <= !emit_a;
     end
   end
 
   // beats to the back; push comes late from the emission tests, so it selects between two
   // counts instead of entering the adder
-  localparam int BEAT = 1 + 2 + 64 + 32;
+  localparam int BEAT = 1 + 2 + 64 + 16;
   logic [BEAT-1:0]    beats [DEPTH];
   logic [3:0]         write_pointer, read_pointer;
   logic [4:0]         count;
   logic               pop;
 
   always_ff @(posedge clk) begin
-    if (push) beats[write_pointer] <= {push_last, push_lanes, held_tau, held_index};
+    if (push) beats[write_pointer] <= {push_last, push_lanes, held_tau, held_pair, held_first_b};
   end
 
   // the port registers load straight from the queue
-  logic               out_valid, out_last;
+  logic               out_valid, out_last, out_first_b;
   logic [1:0]         out_lanes;
+  logic [14:0]        out_pair;
 
   assign pop = count != 5'd0 && (!out_valid || ui_ready);
 
   always_ff @(posedge clk) begin
-    if (pop) {out_last, out_lanes, ui_tau, ui_index} <= beats[read_pointer];
+    if (pop) {out_last, out_lanes, ui_tau, out_pair, out_first_b} <= beats[read_pointer];
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -239,6 +245,7 @@ module front_emit (
     else if (!out_valid || ui_ready) out_valid <= count != 5'd0;
   end
 
+  assign ui_index = {{out_pair, 1'b1}, {out_pair, out_first_b}};
   assign ui_last = out_valid && out_last;
   assign ui_valid = out_valid ? out_lanes : 2'b00;
 

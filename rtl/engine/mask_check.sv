@@ -198,7 +198,7 @@ module mask_check (
       m2_index[s] <= m1_index[s][12:0];
       m2_tau[s] <= tau_word[m1_index[s][0]];
       m2_decision_below[s] <= m1_difference[s][16];
-      m2_decision_above[s] <= !m1_difference[s][16] && beyond_window(m1_difference[s][15:0], amplitude_shift);
+      m2_decision_above[s] <= !m1_difference[s][16] && above_window(m1_difference[s][15:0], amplitude_shift);
       m2_decision_bin[s] <= window_bin(m1_difference[s][15:0], amplitude_shift);
     end
   end
@@ -367,25 +367,6 @@ module mask_check (
     return {&v, (v[0] && v[1]) ^ (v[2] && v[3]) ^ ((v[0] ^ v[1]) && (v[2] ^ v[3])), ^v};
   endfunction
 
-  // The bin of a difference above or below the window is not needed, because
-  // the limits lie inside it, so the window is tested apart from the bin.
-  function automatic logic beyond_window(input logic [15:0] difference, input logic [3:0] shift);
-    logic [15:7] above;
-    logic [15:0] reach;
-    above[15] = difference[15];
-    for (int i = 14; i >= 7; i--) above[i] = above[i + 1] || difference[i];
-    reach = 16'(above);
-    return reach[shift];
-  endfunction
-
-  function automatic logic [6:0] window_bin(input logic [15:0] difference, input logic [3:0] shift);
-    logic [13:0] by_eight;
-    logic [9:0]  by_four;
-    logic [7:0]  by_two;
-    by_eight = shift[3] ? 14'(difference[15:8]) : difference[13:0];
-    by_four = shift[2] ? by_eight[13:4] : by_eight[9:0];
-    by_two = shift[1] ? by_four[9:2] : by_four[7:0];
-    return shift[0] ? by_two[7:1] : by_two[6:0];
-  endfunction
+`include "amplitude_bins.svh"
 
 endmodule

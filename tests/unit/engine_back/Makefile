@@ -8,7 +8,7 @@ SOURCES := $(addprefix $(ROOT)/rtl/engine/,back_fifo.sv back_window.sv back_sche
   mask_counts.sv mask_store.sv engine_back.sv)
 SOURCES += $(ROOT)/rtl/engine/registered_product.sv $(ROOT)/rtl/engine/skid_buffer.sv $(ROOT)/rtl/sim/MULT18X18D.sv \
   $(ROOT)/rtl/lib/reset_copy.sv
-INCLUDES := $(ROOT)/rtl/engine/resampler_coefficients.svh
+INCLUDES := $(ROOT)/rtl/engine/resampler_coefficients.svh $(ROOT)/rtl/engine/amplitude_bins.svh
 SCRIPTS := $(wildcard *.script)
 SMOKE ?= smoke
 SEEDS ?= 1 2

@@ -190,9 +190,14 @@ the three compares against the limits of the lane's time bin, the region code
 with the UI-fail bit, the increments of each slot and region, and the slot
 counters. The stages read nothing of the loop or the DFE recursion. The UI
 number is carried through the equalizer, and τ(k) bits 30:11 are kept as the
-UIs enter at the back's port in two 64-entry RAMs, one for each parity,
-indexed by ``k mod 128``. Simulation checks that no later UI has overwritten
-the entry that a UI reads.
+UIs enter at the back's port in two 32-entry RAMs, one for each parity,
+indexed by ``k mod 64``. The back holds at most 52 UIs between its port and
+the check (the most seen in every script of the engine back testbench, with
+the port, the scheduler queue and the pipeline full), so an entry is read
+before UI k + 64 can overwrite it. Simulation checks that no later UI has
+overwritten the entry that a UI reads. The two taus of a failing pair go to
+``mask_store`` in parity order, and its writer picks the one of the UI that
+it writes.
 
 A record has a slot of three 16-bit region counters for each lane in phase
 order. When the decision bin equals an eye bin, the decision lane ranks just

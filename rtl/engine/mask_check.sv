@@ -36,7 +36,7 @@ module mask_check (
   output logic [1:0]             fail,
   output logic [1:0][12:0]       fail_index,
   output logic [1:0][7:0]        fail_regions,
-  output logic [1:0][19:0]       fail_tau
+  output logic [1:0][19:0]       fail_tau          // by ui parity
 );
 
   // Record constants. Lanes 0 to 2 are the eye instants in phase order, as
@@ -83,12 +83,14 @@ module mask_check (
     end
   end
 
-  // taus by ui number modulo 128, one bank per parity
+  // Taus by ui number modulo 64, one bank per parity. At most 52 uis are
+  // taken ahead of the ui being checked, so no entry is overwritten before
+  // its read, which the simulation check below confirms.
   logic [1:0]       tau_write_q;
   logic [1:0][15:0] tau_index_q;
   logic [1:0][19:0] tau_value_q;
   logic [19:0]      tau_word [2];
-  logic [5:0]       tau_read [2];
+  logic [4:0]       tau_read [2];
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) tau_write_q <= 2'b00;
@@ -126,35 +128,35 @@ module mask_check (
   end
 
   for (genvar b = 0; b < 2; b++) begin : g_tau
-    logic [19:0] taus [64];
+    logic [19:0] taus [32];
     logic        write_bank;
-    logic [5:0]  write_at;
+    logic [4:0]  write_at;
     logic [19:0] write_word;
 
     logic from_second;
 
     assign from_second = tau_write_q[1] && tau_index_q[1][0] == 1'(b);
     assign write_bank = from_second || (tau_write_q[0] && tau_index_q[0][0] == 1'(b));
-    assign write_at = from_second ? tau_index_q[1][6:1] : tau_index_q[0][6:1];
+    assign write_at = from_second ? tau_index_q[1][5:1] : tau_index_q[0][5:1];
     assign write_word = from_second ? tau_value_q[1] : tau_value_q[0];
 
     always_ff @(posedge clk) begin
       if (write_bank) taus[write_at] <= write_word;
     end
 
-    assign tau_read[b] = m1_index[0][0] == 1'(b) ? m1_index[0][6:1] : m1_index[1][6:1];
+    assign tau_read[b] = m1_index[0][0] == 1'(b) ? m1_index[0][5:1] : m1_index[1][5:1];
     assign tau_word[b] = taus[tau_read[b]];
 
 `ifndef SYNTHESIS
     // the ui number beside each tau, to show that no later ui overwrote it
-    logic [15:0] owners [64];
+    logic [15:0] owners [32];
 
     always @(posedge clk) begin
       if (write_bank) owners[write_at] <= from_second ? tau_index_q[1] : tau_index_q[0];
       for (int s = 0; s < 2; s++) begin
-        if (!rst && m1_valid[s] && m1_index[s][0] == 1'(b) && owners[m1_index[s][6:1]] != m1_index[s])
+        if (!rst && m1_valid[s] && m1_index[s][0] == 1'(b) && owners[m1_index[s][5:1]] != m1_index[s])
           $error("mask_check: tau of ui %0d overwritten by ui %0d before the check", m1_index[s],
-                 owners[m1_index[s][6:1]]);
+                 owners[m1_index[s][5:1]]);
       end
     end
 `endif
@@ -196,7 +198,7 @@ module mask_check (
   always_ff @(posedge clk) begin
     for (int s = 0; s < 2; s++) begin
       m2_index[s] <= m1_index[s][12:0];
-      m2_tau[s] <= tau_word[m1_index[s][0]];
+      m2_tau[s] <= tau_word[s];
       m2_decision_below[s] <= m1_difference[s][16];
       m2_decision_above[s] <= !m1_difference[s][16] && above_window(m1_difference[s][15:0], amplitude_shift);
       m2_decision_bin[s] <= window_bin(m1_difference[s][15:0], amplitude_shift);

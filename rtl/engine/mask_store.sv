@@ -9,7 +9,7 @@ module mask_store (
   input  logic [31:0]      record_number,
   input  logic [47:0]      record_start,
 
-  // failing uis, lane 0 earlier
+  // failing uis, lane 0 earlier, and their taus by ui parity
   input  logic [1:0]       fail,
   input  logic [1:0][12:0] fail_index,
   input  logic [1:0][7:0]  fail_regions,
@@ -202,7 +202,8 @@ module mask_store (
       2'd0: write_word <= {4'b1000, record_number};
       2'd1: write_word <= {4'b1010, record_start[31:0]};
       2'd2: write_word <= {3'b110, 11'd0, current_index[pick_ui][12:7], record_start[47:32]};
-      default: write_word <= {1'b0, current_index[pick_ui][6:0], current_regions[pick_ui], current_tau[pick_ui]};
+      default: write_word <= {1'b0, current_index[pick_ui][6:0], current_regions[pick_ui],
+                              current_tau[current_index[pick_ui][0]]};
     endcase
   end
 

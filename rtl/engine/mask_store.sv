@@ -83,7 +83,7 @@ module mask_store (
     need_after = after_group ? 3'd2 : 3'd1;
     alone_group = !record_open || differ_second;
     need_alone = !record_open ? 3'd4 : differ_second ? 3'd2 : 3'd1;
-    pair_need = need_first + need_after;
+    pair_need = sum(need_first, need_after);
     fits_after_first = fits[pair_need];
     fits_alone = fits[need_alone];
 
@@ -107,7 +107,7 @@ module mask_store (
     open_after = record_open || taken[0] || taken[1];
     group_after = taken[1] ? in_index[1][12:7] : taken[0] ? in_index[0][12:7] : last_group;
 
-    for (int k = 1; k <= 12; k++) room_at_least[k] = room >= 10'(k);
+    for (int k = 1; k <= 12; k++) room_at_least[k] = room[9:4] != 6'd0 || !below(room[3:0], 4'(k));
     for (int k = 1; k <= 6; k++) fits_after[k] = room_at_least[k + 32'(used)];
   end
 
@@ -263,15 +263,13 @@ module mask_store (
     end
   end
 
-  // cleared by every record start before they are read
+  // Cleared by every record start before they are read. Both counts share
+  // one carry chain, and none crosses into not_stored because stored never
+  // passes the 512 entries.
   always_ff @(posedge clk) begin
-    if (start) begin
-      stored <= '0;
-      not_stored <= '0;
-    end else begin
-      stored <= stored + 16'(counted_taken[0]) + 16'(counted_taken[1]);
-      not_stored <= not_stored + 16'(counted_refused[0]) + 16'(counted_refused[1]);
-    end
+    if (start) {not_stored, stored} <= '0;
+    else {not_stored, stored} <= {not_stored, stored} + {14'd0, pair_count(counted_refused), 14'd0,
+                                                         pair_count(counted_taken)};
   end
 
   assign entries = written;
@@ -291,5 +289,28 @@ module mask_store (
       $error("mask_store: entry beyond the capacity");
   end
 `endif
+
+  // small compares and sums in logic, since a carry chain costs more cells
+  function automatic logic below(input logic [3:0] a, input logic [3:0] b);
+    logic result;
+    result = 1'b0;
+    for (int i = 0; i < 4; i++) result = (!a[i] && b[i]) || (a[i] == b[i] && result);
+    return result;
+  endfunction
+
+  function automatic logic [1:0] pair_count(input logic [1:0] v);
+    return {&v, ^v};
+  endfunction
+
+  function automatic logic [2:0] sum(input logic [2:0] a, input logic [2:0] b);
+    logic [2:0] result;
+    logic       carry;
+    carry = 1'b0;
+    for (int i = 0; i < 3; i++) begin
+      result[i] = a[i] ^ b[i] ^ carry;
+      carry = (a[i] && b[i]) || (carry && (a[i] ^ b[i]));
+    end
+    return result;
+  endfunction
 
 endmodule

@@ -322,7 +322,9 @@ module mask_check (
 
   // stage 6: the record's counts
   // The counters need no reset of their own, because every record clears
-  // them at its start and they are read only after counted.
+  // them at its start and they are read only after counted. Two counters
+  // share each carry chain. A record has at most one ui per sample, so no
+  // count reaches 2 x 24,576 and no carry crosses from one to the other.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) counted <= 1'b0;
     else if (start) counted <= 1'b0;
@@ -336,10 +338,13 @@ module mask_check (
       for (int t = 0; t < 4; t++)
         for (int r = 0; r < 3; r++) slot_count[t][r] <= '0;
     end else begin
-      uis_checked <= uis_checked + 16'(m5_uis);
-      uis_failing <= uis_failing + 16'(m5_failing);
+      {uis_checked, uis_failing} <= {uis_checked, uis_failing} + {14'd0, m5_uis, 14'd0, m5_failing};
       for (int t = 0; t < 4; t++)
-        for (int r = 0; r < 3; r++) slot_count[t][r] <= slot_count[t][r] + 16'(m5_increment[t][r]);
+        {slot_count[t][1], slot_count[t][0]} <= {slot_count[t][1], slot_count[t][0]}
+                                                + {13'd0, m5_increment[t][1], 13'd0, m5_increment[t][0]};
+      for (int t = 0; t < 4; t += 2)
+        {slot_count[t + 1][2], slot_count[t][2]} <= {slot_count[t + 1][2], slot_count[t][2]}
+                                                    + {13'd0, m5_increment[t + 1][2], 13'd0, m5_increment[t][2]};
     end
   end
 

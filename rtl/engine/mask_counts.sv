@@ -91,6 +91,7 @@ module mask_counts (
   logic        host_waiting, issue_host, issue_read, issue_update, issue_last;
   logic [8:0]  host_address, issue_address;
   logic [15:0] issue_increment;
+  logic [15:0] by_region [4];
 
   assign issue_host = host_waiting && !walking;
 
@@ -134,9 +135,15 @@ module mask_counts (
     end
   end
 
+  // the region is picked before the slot, which maps to fewer cells than one select of twelve
+  always_comb begin
+    for (int t = 0; t < 4; t++)
+      by_region[t] = item_region[1] ? slot_count[t][2] : item_region[0] ? slot_count[t][1] : slot_count[t][0];
+  end
+
   always_ff @(posedge clk) begin
     issue_address <= walking ? {bank, slot_bin[item_slot], item_region} : host_address;
-    issue_increment <= slot_count[item_slot][item_region];
+    issue_increment <= by_region[item_slot];
     fetch_word <= counts[issue_address];
     fetch_address <= issue_address;
     fetch_increment <= issue_increment;

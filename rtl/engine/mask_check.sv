@@ -162,8 +162,8 @@ module mask_check (
 `endif
   end
 
-  // stage 2: the unclipped bin as below, above or a bin of the window; the eye
-  // lanes take their bin from the eye, which is clipped only outside it
+  // stage 2: the bin clipped to the window, with flags for below and above it;
+  // the eye lanes take both from the eye
   logic                      m2_end;
   logic [1:0]                m2_checked;
   logic [12:0]               m2_index [2];
@@ -201,11 +201,13 @@ module mask_check (
       m2_tau[s] <= tau_word[s];
       m2_decision_below[s] <= m1_difference[s][16];
       m2_decision_above[s] <= !m1_difference[s][16] && above_window(m1_difference[s][15:0], amplitude_shift);
-      m2_decision_bin[s] <= window_bin(m1_difference[s][15:0], amplitude_shift);
+      m2_decision_bin[s] <= amplitude_bin(m1_difference[s], amplitude_shift);
     end
   end
 
-  // stage 3: compares with the limits of each lane's time bin
+  // Stage 3: compares with the limits of each lane's time bin. A sample
+  // outside the window is an upper or lower hit, which takes priority over an
+  // inner hit, so its clipped bin needs no guard in the compares.
   logic                      m3_end;
   logic [1:0]                m3_checked;
   logic [12:0]               m3_index [2];
@@ -231,10 +233,9 @@ module mask_check (
       for (int p = 0; p < 4; p++) begin
         logic [6:0] upper, lower, inner_low, inner_high;
         {inner_high, inner_low, lower, upper} = lane_limits[p];
-        m3_upper[s][p] <= m2_above[s][p] || (!m2_below[s][p] && less(upper, m2_bin[s][p]));
-        m3_lower[s][p] <= m2_below[s][p] || (!m2_above[s][p] && less(m2_bin[s][p], lower));
-        m3_inner[s][p] <= !m2_below[s][p] && !m2_above[s][p] && !less(m2_bin[s][p], inner_low)
-                          && !less(inner_high, m2_bin[s][p]);
+        m3_upper[s][p] <= m2_above[s][p] || less(upper, m2_bin[s][p]);
+        m3_lower[s][p] <= m2_below[s][p] || less(m2_bin[s][p], lower);
+        m3_inner[s][p] <= !less(m2_bin[s][p], inner_low) && !less(inner_high, m2_bin[s][p]);
       end
     end
   end

@@ -25,9 +25,9 @@ endfunction
 
 // min(127, max(0, difference >>> shift))
 function automatic logic [6:0] amplitude_bin(input logic signed [16:0] difference, input logic [3:0] shift);
-  if (difference[16]) return 7'd0;
-  else if (above_window(difference[15:0], shift)) return 7'd127;
-  else return window_bin(difference[15:0], shift);
+  if (difference[16]) amplitude_bin = 7'd0;
+  else if (above_window(difference[15:0], shift)) amplitude_bin = 7'd127;
+  else amplitude_bin = window_bin(difference[15:0], shift);
 endfunction
 
 // verilator lint_on VARHIDDEN

@@ -184,11 +184,14 @@ setup at least ten cycles after START. A simulation assertion in
 
 ``mask_check`` takes the equalized values of all four lanes of each UI of the
 pair. Its stages are registered in turn: the 17-bit difference from the
-amplitude offset, the window relation (below, above or the bin in the window,
-which the equalized eye registers beside its bins for the eye lanes),
-the three compares against the limits of the lane's time bin, the region code
-with the UI-fail bit, the increments of each slot and region, and the slot
-counters. The stages read nothing of the loop or the DFE recursion. The UI
+amplitude offset, the window relation (below and above flags and the bin
+clipped to the window, which the equalized eye registers beside its bins for
+the eye lanes), the three compares against the limits of the lane's time bin,
+the region code with the UI-fail bit, the increments of each slot and region,
+and the slot counters. A sample outside the window is an upper or lower hit by
+its flag, which takes priority over an inner hit, so the compares need no
+guard for the clipped bin. Two 16-bit counters share each 32-bit carry chain,
+because a record has at most one UI per sample and no count reaches 2^16. The stages read nothing of the loop or the DFE recursion. The UI
 number is carried through the equalizer, and τ(k) bits 30:11 are kept as the
 UIs enter at the back's port in two 32-entry RAMs, one for each parity,
 indexed by ``k mod 64``. The back holds at most 52 UIs between its port and

@@ -36,7 +36,7 @@ module mask_check (
   output logic [1:0]             fail,
   output logic [1:0][12:0]       fail_index,
   output logic [1:0][7:0]        fail_regions,
-  output logic [1:0][19:0]       fail_tau
+  output logic [1:0][19:0]       fail_tau          // by ui parity
 );
 
   // Record constants. Lanes 0 to 2 are the eye instants in phase order, as
@@ -83,12 +83,14 @@ module mask_check (
     end
   end
 
-  // taus by ui number modulo 128, one bank per parity
+  // Taus by ui number modulo 64, one bank per parity. At most 52 uis are
+  // taken ahead of the ui being checked, so no entry is overwritten before
+  // its read, which the simulation check below confirms.
   logic [1:0]       tau_write_q;
   logic [1:0][15:0] tau_index_q;
   logic [1:0][19:0] tau_value_q;
   logic [19:0]      tau_word [2];
-  logic [5:0]       tau_read [2];
+  logic [4:0]       tau_read [2];
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) tau_write_q <= 2'b00;
@@ -126,42 +128,42 @@ module mask_check (
   end
 
   for (genvar b = 0; b < 2; b++) begin : g_tau
-    logic [19:0] taus [64];
+    logic [19:0] taus [32];
     logic        write_bank;
-    logic [5:0]  write_at;
+    logic [4:0]  write_at;
     logic [19:0] write_word;
 
     logic from_second;
 
     assign from_second = tau_write_q[1] && tau_index_q[1][0] == 1'(b);
     assign write_bank = from_second || (tau_write_q[0] && tau_index_q[0][0] == 1'(b));
-    assign write_at = from_second ? tau_index_q[1][6:1] : tau_index_q[0][6:1];
+    assign write_at = from_second ? tau_index_q[1][5:1] : tau_index_q[0][5:1];
     assign write_word = from_second ? tau_value_q[1] : tau_value_q[0];
 
     always_ff @(posedge clk) begin
       if (write_bank) taus[write_at] <= write_word;
     end
 
-    assign tau_read[b] = m1_index[0][0] == 1'(b) ? m1_index[0][6:1] : m1_index[1][6:1];
+    assign tau_read[b] = m1_index[0][0] == 1'(b) ? m1_index[0][5:1] : m1_index[1][5:1];
     assign tau_word[b] = taus[tau_read[b]];
 
 `ifndef SYNTHESIS
     // the ui number beside each tau, to show that no later ui overwrote it
-    logic [15:0] owners [64];
+    logic [15:0] owners [32];
 
     always @(posedge clk) begin
       if (write_bank) owners[write_at] <= from_second ? tau_index_q[1] : tau_index_q[0];
       for (int s = 0; s < 2; s++) begin
-        if (!rst && m1_valid[s] && m1_index[s][0] == 1'(b) && owners[m1_index[s][6:1]] != m1_index[s])
+        if (!rst && m1_valid[s] && m1_index[s][0] == 1'(b) && owners[m1_index[s][5:1]] != m1_index[s])
           $error("mask_check: tau of ui %0d overwritten by ui %0d before the check", m1_index[s],
-                 owners[m1_index[s][6:1]]);
+                 owners[m1_index[s][5:1]]);
       end
     end
 `endif
   end
 
-  // stage 2: the unclipped bin as below, above or a bin of the window; the eye
-  // lanes take their bin from the eye, which is clipped only outside it
+  // stage 2: the bin clipped to the window, with flags for below and above it;
+  // the eye lanes take both from the eye
   logic                      m2_end;
   logic [1:0]                m2_checked;
   logic [12:0]               m2_index [2];
@@ -196,14 +198,16 @@ module mask_check (
   always_ff @(posedge clk) begin
     for (int s = 0; s < 2; s++) begin
       m2_index[s] <= m1_index[s][12:0];
-      m2_tau[s] <= tau_word[m1_index[s][0]];
+      m2_tau[s] <= tau_word[s];
       m2_decision_below[s] <= m1_difference[s][16];
-      m2_decision_above[s] <= !m1_difference[s][16] && beyond_window(m1_difference[s][15:0], amplitude_shift);
-      m2_decision_bin[s] <= window_bin(m1_difference[s][15:0], amplitude_shift);
+      m2_decision_above[s] <= !m1_difference[s][16] && above_window(m1_difference[s][15:0], amplitude_shift);
+      m2_decision_bin[s] <= amplitude_bin(m1_difference[s], amplitude_shift);
     end
   end
 
-  // stage 3: compares with the limits of each lane's time bin
+  // Stage 3: compares with the limits of each lane's time bin. A sample
+  // outside the window is an upper or lower hit, which takes priority over an
+  // inner hit, so its clipped bin needs no guard in the compares.
   logic                      m3_end;
   logic [1:0]                m3_checked;
   logic [12:0]               m3_index [2];
@@ -229,10 +233,9 @@ module mask_check (
       for (int p = 0; p < 4; p++) begin
         logic [6:0] upper, lower, inner_low, inner_high;
         {inner_high, inner_low, lower, upper} = lane_limits[p];
-        m3_upper[s][p] <= m2_above[s][p] || (!m2_below[s][p] && less(upper, m2_bin[s][p]));
-        m3_lower[s][p] <= m2_below[s][p] || (!m2_above[s][p] && less(m2_bin[s][p], lower));
-        m3_inner[s][p] <= !m2_below[s][p] && !m2_above[s][p] && !less(m2_bin[s][p], inner_low)
-                          && !less(inner_high, m2_bin[s][p]);
+        m3_upper[s][p] <= m2_above[s][p] || less(upper, m2_bin[s][p]);
+        m3_lower[s][p] <= m2_below[s][p] || less(m2_bin[s][p], lower);
+        m3_inner[s][p] <= !less(m2_bin[s][p], inner_low) && !less(inner_high, m2_bin[s][p]);
       end
     end
   end
@@ -320,7 +323,9 @@ module mask_check (
 
   // stage 6: the record's counts
   // The counters need no reset of their own, because every record clears
-  // them at its start and they are read only after counted.
+  // them at its start and they are read only after counted. Two counters
+  // share each carry chain. A record has at most one ui per sample, so no
+  // count reaches 2 x 24,576 and no carry crosses from one to the other.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) counted <= 1'b0;
     else if (start) counted <= 1'b0;
@@ -334,10 +339,13 @@ module mask_check (
       for (int t = 0; t < 4; t++)
         for (int r = 0; r < 3; r++) slot_count[t][r] <= '0;
     end else begin
-      uis_checked <= uis_checked + 16'(m5_uis);
-      uis_failing <= uis_failing + 16'(m5_failing);
+      {uis_checked, uis_failing} <= {uis_checked, uis_failing} + {14'd0, m5_uis, 14'd0, m5_failing};
       for (int t = 0; t < 4; t++)
-        for (int r = 0; r < 3; r++) slot_count[t][r] <= slot_count[t][r] + 16'(m5_increment[t][r]);
+        {slot_count[t][1], slot_count[t][0]} <= {slot_count[t][1], slot_count[t][0]}
+                                                + {13'd0, m5_increment[t][1], 13'd0, m5_increment[t][0]};
+      for (int t = 0; t < 4; t += 2)
+        {slot_count[t + 1][2], slot_count[t][2]} <= {slot_count[t + 1][2], slot_count[t][2]}
+                                                    + {13'd0, m5_increment[t + 1][2], 13'd0, m5_increment[t][2]};
     end
   end
 
@@ -367,25 +375,6 @@ module mask_check (
     return {&v, (v[0] && v[1]) ^ (v[2] && v[3]) ^ ((v[0] ^ v[1]) && (v[2] ^ v[3])), ^v};
   endfunction
 
-  // The bin of a difference above or below the window is not needed, because
-  // the limits lie inside it, so the window is tested apart from the bin.
-  function automatic logic beyond_window(input logic [15:0] difference, input logic [3:0] shift);
-    logic [15:7] above;
-    logic [15:0] reach;
-    above[15] = difference[15];
-    for (int i = 14; i >= 7; i--) above[i] = above[i + 1] || difference[i];
-    reach = 16'(above);
-    return reach[shift];
-  endfunction
-
-  function automatic logic [6:0] window_bin(input logic [15:0] difference, input logic [3:0] shift);
-    logic [13:0] by_eight;
-    logic [9:0]  by_four;
-    logic [7:0]  by_two;
-    by_eight = shift[3] ? 14'(difference[15:8]) : difference[13:0];
-    by_four = shift[2] ? by_eight[13:4] : by_eight[9:0];
-    by_two = shift[1] ? by_four[9:2] : by_four[7:0];
-    return shift[0] ? by_two[7:1] : by_two[6:0];
-  endfunction
+`include "amplitude_bins.svh"
 
 endmodule

@@ -451,6 +451,135 @@
     finish();
   endtask
 
+  // every full store read and released until none is due, with the records stopped
+  task automatic drain_sweeps(int channel);
+    logic [31:0] value;
+    int records;
+    for (int i = 0; i < 8; i++) begin
+      bench.channel_read(channel, CH_ENGINE_STATUS, value);
+      if (value[1:0] == 2'(STORE_FREE) && !value[2]) return;
+      if (value[1:0] == 2'(STORE_FULL)) begin
+        bench.check_sweep(channel, CHUNKS, 1, records);
+        bench.release_store(channel);
+      end
+      #(20000.0);
+    end
+    bench.check(0, $sformatf("channel %s: sweeps still due with the records stopped, ENGINE_STATUS %h", name_of(channel), value));
+  endtask
+
+`ifndef TB_GATE
+  // generation state at the first take of channel A after the call
+  task automatic first_take_a(input real limit_ns, output longint record, output bit closing_running, output bit closing_done);
+    real end_ns;
+    end_ns = $realtime + limit_ns;
+    record = -1;
+    while (record < 0 && $realtime < end_ns) begin
+      @(posedge dut.clk_engine);
+      #0.001;
+      if (dut.u_channel_a.u_engine.record_taken === 1'b1) begin
+        record = longint'(dut.u_channel_a.u_engine.record_number);
+        closing_running = dut.u_channel_a.u_engine.sweep_active && dut.u_channel_a.u_engine.sweep_closing;
+        closing_done = dut.u_channel_a.u_engine.pending && dut.u_channel_a.u_engine.closing_seen;
+      end
+    end
+  endtask
+`endif
+
+  // A COMMIT with the records of A stopped: its closing sweep completes and the store is freed
+  // before a record arrives, so a second closing sweep starts with the generation still pending,
+  // and the first record, taken during it, switches the generation unbinned. A second COMMIT,
+  // written while the store is held, must then wait for a closing sweep of its own, so its
+  // records keep the old generation and no eye exposure mixes the two.
+  task automatic test_eye_closing_again();
+`ifdef TB_GATE
+    bench.check(0, "needs the RTL hierarchy, not run on the netlist");
+    finish();
+`else
+    logic [31:0] value;
+    longint again;
+    longint after_commit;
+    int generation;
+    int records;
+    bit closing_running;
+    bit closing_done;
+    bit ok;
+    default_signal();
+    bench.bring_up();
+    bench.records_enable(CH_B, 0);
+    bench.configure(CH_A, BLOCKS, 2500, ui_of(4.0));
+    bench.channel_write(CH_A, CH_EYE_RECORDS, 32'd4);
+    bench.channel_write(CH_A, CH_SETTLE, 32'd16);
+    bench.commit(CH_A);
+    bench.settle_generation(CH_A);
+    bench.resync();
+    bench.run_records(6, 0, 400000.0);
+    bench.channel_read(CH_A, CH_COMMIT, value);
+    generation = int'(value[31:16]);
+
+    // records stopped and every due sweep read, so the closing sweep starts at the COMMIT
+    bench.records_enable(CH_A, 0);
+    #(30000.0);
+    bench.drain_both();
+    drain_sweeps(CH_A);
+    bench.channel_write(CH_A, CH_FFE_POST, 32'(16'(-300)));
+    bench.commit(CH_A);
+    bench.wait_store(CH_A, STORE_FULL, 200000.0, ok);
+    bench.check(ok, "channel A: the closing sweep did not fill the store");
+    bench.expect_register(base(CH_A) + CH_ENGINE_STATUS, 32'hF, 32'hE, "ENGINE_STATUS after the closing sweep, generation pending");
+    bench.check_sweep(CH_A, CHUNKS, 1, records);
+
+    // the store freed with no record waiting: the second closing sweep starts, then records
+    fork
+      first_take_a(400000.0, again, closing_running, closing_done);
+      begin
+        bench.release_store(CH_A);
+        bench.records_enable(CH_A, 1);
+      end
+    join
+    $display("[%0t] channel A: first record %0d taken with closing sweep running %0d, closing sweep done %0d", $realtime,
+             again, closing_running, closing_done);
+    bench.check(again >= 0 && closing_running && closing_done,
+                $sformatf("channel A: record %0d taken with closing sweep running %0d and done %0d, both intended",
+                          again, closing_running, closing_done));
+    bench.wait_store(CH_A, STORE_FULL, 400000.0, ok);
+    bench.check(ok, "channel A: the second closing sweep did not fill the store");
+    while (bench.sb.last_record[CH_A] < again + 1 && bench.failures + bench.sb.errors == 0) bench.run_records(1, 0, 100000.0);
+    bench.check(bench.entries[CH_A].exists(int'(again)) && int'(bench.entries[CH_A][int'(again)][2][31:16]) == generation + 1
+                && !bench.entries[CH_A][int'(again)][3][8],
+                $sformatf("channel A: record %0d is not an unbinned record of generation %0d", again, generation + 1));
+    bench.expect_register(base(CH_A) + CH_COMMIT, 32'hFFFF_0001, {16'(generation + 1), 16'h0}, "COMMIT after the second closing sweep");
+    bench.check_sweep(CH_A, CHUNKS, 1, records);
+
+    // second COMMIT with the store still held: its records keep the old generation and are binned
+    bench.run_records(3, 0, 300000.0);
+    bench.channel_write(CH_A, CH_FFE_POST, 32'(16'(-500)));
+    bench.commit(CH_A);
+    first_take_a(100000.0, after_commit, closing_running, closing_done);
+    bench.check(after_commit >= 0 && !closing_running, $sformatf("channel A: first take after the second COMMIT, record %0d, %s",
+                                                                 after_commit, "not seen with the closing sweep waiting"));
+    while (bench.sb.last_record[CH_A] < after_commit + 2 && bench.failures + bench.sb.errors == 0) bench.run_records(1, 0, 100000.0);
+    for (longint r = after_commit; r <= after_commit + 2; r++)
+      bench.check(bench.entries[CH_A].exists(int'(r)) && int'(bench.entries[CH_A][int'(r)][2][31:16]) == generation + 1
+                  && bench.entries[CH_A][int'(r)][3][8],
+                  $sformatf("channel A: record %0d after the second COMMIT is of generation %0d binned %0d, %s %0d", r,
+                            bench.entries[CH_A].exists(int'(r)) ? int'(bench.entries[CH_A][int'(r)][2][31:16]) : -1,
+                            bench.entries[CH_A].exists(int'(r)) ? int'(bench.entries[CH_A][int'(r)][3][8]) : -1,
+                            "before a closing sweep of its own; a binned record of generation", generation + 1));
+    bench.expect_register(base(CH_A) + CH_COMMIT, 32'hFFFF_0001, {16'(generation + 1), 16'h1}, "COMMIT with the store held");
+
+    // the closing sweep of the second COMMIT holds the records binned before it, then the new generation
+    bench.release_store(CH_A);
+    bench.wait_store(CH_A, STORE_FULL, 400000.0, ok);
+    bench.check(ok, "channel A: the closing sweep of the second COMMIT did not fill the store");
+    bench.check_sweep(CH_A, CHUNKS, 1, records);
+    bench.check(records > 0, "channel A: the closing sweep of the second COMMIT holds no binned record");
+    bench.release_store(CH_A);
+    bench.sweep_and_check(CH_A, CHUNKS);
+    bench.expect_register(base(CH_A) + CH_COMMIT, 32'hFFFF_0001, {16'(generation + 2), 16'h0}, "COMMIT after the second generation");
+    finish();
+`endif
+  endtask
+
   // restarts of ADC B at every phase of its forwarded clock, so some land on the other CLKDIVF phase
   task automatic test_clock_restart();
     int phases [4] = '{1, 2, 4, 7};
@@ -1055,6 +1184,7 @@
   initial #1 if (chosen("low_rate_25"))              test_low_rate(40.0, 256);
   initial #1 if (chosen("low_rate_10"))              test_low_rate(100.0, 512);
   initial #1 if (chosen("settings_change"))          test_settings_change();
+  initial #1 if (chosen("eye_closing_again"))        test_eye_closing_again();
   initial #1 if (chosen("clock_restart"))            test_clock_restart();
   initial #1 if (chosen("timestamps"))               test_timestamps();
   initial #1 if (chosen("snapshot"))                 test_snapshot();

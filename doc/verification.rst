@@ -107,6 +107,8 @@ Hierarchical name                                              Use
 ``release_buffer``, ``store_state``, ``pending``,              COMMIT, a waiting record, the end of a
 ``engine_enable`` (written)                                    closing sweep, the take held and released
 ``u_channel_a.u_engine.u_back.u_mask_counts.counts``           mask count memory, preset by mask_saturation
+``u_channel_x.u_engine.record_taken``, ``sweep_active``,       generation state at a take, for the probes
+``sweep_closing``, ``closing_seen``                            and eye_closing_again
 ``u_host.u_rx_unpack.state``, ``meta_index``, ``fifo_valid``   last header byte of a datagram
 ``u_host.request_*``, ``reply_*``, ``response_*``,             Ethernet buffer ports, for the monitors
 ``rst_eth_rx``, ``rst_eth_tx``, ``clk_eth_tx``, ``rgmii_rxc``
@@ -368,8 +370,8 @@ so a copy recompiles only the files that its fault changes.
 
 The CI build sets the ``sda_top`` parameter ``RECORD_INTERVAL_MIN`` to 64
 blocks. Most tests use records of 64 blocks (512 samples) every 5,000 blocks,
-the record rate of the image with short records, and eye_rotation runs one
-channel every 2,500 blocks. At that rate
+the record rate of the image with short records, and eye_rotation and
+eye_closing_again run one channel every 2,500 blocks. At that rate
 draining both record logs takes about 60 % of the host link. Variables start at
 zero unless a test line asks for random initial values
 (``+verilator+seed+N +verilator+rand+reset+2``). ``+trace`` prints every host
@@ -546,6 +548,25 @@ last run record in ``runs/tb``.
        2, later sweeps against the model
      - Settings generations, review R8
      - pass
+   * - eye_closing_again
+     - channel A alone, records every 2,500 blocks; a COMMIT with the records
+       stopped, its closing sweep read and the store freed before a record
+       arrives, so a second closing sweep starts with the generation pending
+       and the first record is taken during it; then a second COMMIT while
+       the store of that sweep is held, with records flowing
+     - the first record is taken with the closing sweep running and done,
+       switches the generation and is not binned; the three records after the
+       second COMMIT keep the old generation and are binned, COMMIT reads
+       pending until the closing sweep of its own, that sweep and the next one
+       against the model with no chunk mixing generations
+     - Exposure and sweep, Settings generations
+     - failed on b7186b1 with its ``engine.sv`` and ``eyes.cpp`` lines
+       reverted (record 31 after the second COMMIT of generation 3 and
+       binned, chunks 0 to 31 of generation 3 hold records 9 to 30 of
+       generation 2); passes at b6aceba, 4.8 ms of simulated time. The
+       take rule comparison passed on the reverted copy, because it takes
+       the generation state from the design, and the model's sweep scheduling
+       (``Acquisition``) is not run by the testbench
    * - clock_restart
      - ADC B stopped for 120 ns and restarted at sample phases 1, 2, 4 and 7,
        each followed by a resync
@@ -958,6 +979,10 @@ swept bins                      ``+corrupt=bin``                                
 timestamps                      ``+corrupt=timestamp``                                   timestamps fails at entry 0
 register expectation            ``+corrupt=register``                                    errors fails at its first expectation
 frame CRC at the PHY            ``+corrupt=crc``                                         smoke fails, no ARP reply
+closing sweep started again     b7186b1 with its two code lines reverted, so a           eye_closing_again: record 31 after
+                                sweep's end sets ``closing_seen`` with nothing           the second COMMIT of generation 3,
+                                pending                                                  binned; generation 3 chunks hold
+                                                                                         generation 2 records
 ``rgmii_txc`` window            ``+phy_window_ns=3``                                     smoke fails on setup violations
 record order                    host too slow for the record logs                        smoke failed with entries missing
 record epoch from its start     epoch noted at the first write from ``record_start``,    smoke and trigger_holdoff_resync

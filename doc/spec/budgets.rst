@@ -187,3 +187,40 @@ whole design, hierarchical                     82,529   71,476
 
 At the flat synthesis's 10 % fewer cells the budgets give about 64,800 cells
 (77 %), which leaves about 2,100 cells for cuts that fall short.
+
+The cuts were made unit by unit, each on commits of its own, without a change
+of any register, format, width, rule or latency that the specification states.
+Each was measured alone on commit 0fcc839 with ``make pack``:
+
+==========================================  ================  ===========  ===============================================
+Unit                                        Last commit       make pack    Main cuts
+==========================================  ================  ===========  ===============================================
+record control                              0d004f0           73,655       region decode from the high offset bits,
+                                                                           timestamp compares and error saturation
+                                                                           without carry chains, exposure totals that
+                                                                           wrap behind sticky flags, read data as an
+                                                                           or of the answering words
+eyes, sweep, readout store                  0d55ce0           72,893       eye bank adds the count of missed updates
+                                                                           in place of a forwarding select, saturated
+                                                                           flags from the banks to the sweep, readout
+                                                                           store write rotated behind its register
+resampler, equalizer, engine back           564aa36           72,504       equalizer products chosen by their inputs,
+                                                                           sums as wide as the samples need, folded
+                                                                           h0 and h3 table, eye instants on fixed lanes
+mask check, store, counts                   3ef1f9e           73,715       tau tables of 32 entries per parity, two
+                                                                           counters to a chain, room compares in logic,
+                                                                           compares on the clipped bin
+capture, host, control                      fdb1476           73,320       event counts in distributed memory with one
+                                                                           shared adder, Ethernet counts likewise,
+                                                                           delay line in two memories
+engine front                                1989ea9           72,814       short bounds and compares in the crossings,
+                                                                           reciprocal table by the signed step, gains
+                                                                           from the low end, pair-index UI numbers
+==========================================  ================  ===========  ===============================================
+
+Per module, the hierarchical figures of a module alone move by up to 400 cells
+with the way it is written, because abc maps each module for its own depth, so
+the flat figures and ``make pack`` are the ones that count. Added up, the cuts
+remove 9,935 cells from the 74,806 of commit 0fcc839. Together, at commit
+80e8939, the design packs into 66,051 cells (79.0 %), with 202 EBR and 114
+multipliers, 849 cells inside the limit (run 31).

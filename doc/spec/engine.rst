@@ -159,7 +159,7 @@ products, because a ν that entered the same pair's second error would put the
 subtraction, a multiplier, the accumulation, the limit and the exponent shift
 into one cycle of the recursion. The floating-point reference loop of the
 loop comparison has the same lag. The wrap of the error is safe because an
-assigned crossing lies within half a UI of the predicted grid, and |t - τ|
+assigned crossing lies within half a UI of the predicted grid, and ``|t - τ|``
 stays below 128 samples for every supported UI.
 
 Lock. A UI with a crossing whose error satisfies ``|e(k)| > T >> 8`` (a

@@ -209,18 +209,18 @@ Registers and regions
 
 The registers are listed in the register map. The regions are:
 
-===========  ==================  ==========  ==============================================
-Region       Channel offset      Size        Contents
-===========  ==================  ==========  ==============================================
-MASK         0x400               64 words    staging mask, word q: 6:0 U, 14:8 L, 22:16 A,
-                                             30:24 B, other bits read 0 (RW)
-MASK_HEADER  0x500               16 words    header of the frozen exposure (RO)
-MASK_COUNTS  0xC00               256 words   frozen hit counts, word 4q + r for region r
-                                             (0 upper, 1 lower, 2 inner), word 4q + 3
-                                             reads 0 (RO)
-MASK_STORE   0x1000              1,024 words entry i in words 2i (bits 31:0) and 2i + 1
-                                             (bits 35:32 in 3:0) (RO)
-===========  ==================  ==========  ==============================================
+===========  ==================  ============  ==============================================
+Region       Channel offset      Size          Contents
+===========  ==================  ============  ==============================================
+MASK         0x400               64 words      staging mask, word q: 6:0 U, 14:8 L, 22:16 A,
+                                               30:24 B, other bits read 0 (RW)
+MASK_HEADER  0x500               16 words      header of the frozen exposure (RO)
+MASK_COUNTS  0xC00               256 words     frozen hit counts, word 4q + r for region r
+                                               (0 upper, 1 lower, 2 inner), word 4q + 3
+                                               reads 0 (RO)
+MASK_STORE   0x1000              1,024 words   entry i in words 2i (bits 31:0) and 2i + 1
+                                               (bits 35:32 in 3:0) (RO)
+===========  ==================  ============  ==============================================
 
 A read of MASK_STORE beyond the entries written ends with a bus error. Writes
 to the RO regions end with a bus error.

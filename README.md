@@ -59,30 +59,31 @@ figure below; later commits change documents only. The VERSION register reads
 ## Release 2.0 (not closed)
 
 Release 2.0 is the update image with the mask test (specification, Mask test),
-VERSION 0x00020000, ENGINE_STATUS bit 8 set. Its RTL is that of commit c15a462,
-and later commits change documents, run records, the out-of-context scripts, the
-testbench (each test from its own initial block, the test `mask_commit_wait`) and
-the simulated-time limit of one full-length test. It is not released, because no
-placement of it routes (known issue 22). The runs below were made from clean clones
-of c15a462 or of later commits with the same RTL, as named.
+VERSION 0x00020000, ENGINE_STATUS bit 8 set. Its RTL is that of commit 80e8939,
+which cuts the design to 66,051 logic cells (79.0 %) with every function and
+result kept and fixes four defects of the mask test; later commits add a
+top-level test (`eye_closing_again`, with the RTL fix it covers, commit b7186b1,
+already in 80e8939) and change documents only. It is not released, because no
+placement of it meets the engine clock (known issue 22). The runs below were
+made from clean clones of 80e8939, as named.
 
 | Target | Figure | Run |
 |---|---|---|
-| Every clock and hold met on the committed seed and one of three others | not met: all four seeds stop in routing at the 50-minute limit at 89 % of the logic cells; best clk_engine estimate after placement 83.45 MHz (seeds 2 and 4), cap_a and cap_b below 125 MHz on three seeds. Three attempts (runs 27, 28, 29) acted in turn on the cause named by the run before | `make release` at c15a462, run 30 (`runs/pnr_full`) |
-| Loop and DFE hard places with 0.5 ns of setup slack, hard-place table with the mask check | not shown: no routed design; the table has the mask check and mask sets places (`scripts/hard_paths.py`) | run 30 |
-| Crossings, I/O cells and bitstream of the update image | not checked: no routed design, no bitstream | run 30 |
-| Pins, clocks and floorplan of release 1.0 | kept: the diff of `constraints/`, `flow/floorplan.py` and `flow/partition.py` against 24317f5 is empty | runs 29 and 30 |
-| EBR at most 204 | 202 (count banks, failing-UI store and mask sets one EBR each per channel) | run 30, `make area` at c15a462 |
-| Loop slack out of context | engine front 131.77, 130.21 and 131.63 MHz at 120 MHz on seeds 1 to 3 (release 1.0: 127.00, 127.26, 129.52) | `runs/ooc_front`, c15a462 |
-| Engine back out of context | 124.8 and 129.1 MHz on seeds 1 and 2 against 120 | `runs/ooc_back`, c15a462 |
-| Per-unit logic (`make area`) | 75,861 LUTs, 56,103 FF, 202 EBR in the hierarchical synthesis (release 1.0: 70,221, 49,401, 196); table in the Budgets section | c15a462 |
-| Top-level testbench with the mask | 69 passed, known miss `slip` only | `make ci` on a clean clone at aad56ef (RTL of c15a462) |
-| Full-length runs at 25,000 records/s with the mask on | pass, 3 of 3: records started every 5,000 blocks on both channels, none skipped (24,608 and 25,020 records/s over 2 ms), the last exposure of each channel equal to the model in every count; 6,174 crossings stored and equal to the model; 14 fast-trigger starts per channel as predicted | `tests_full.txt` at c0f713f, `timestamps` again at 7cb7e7a with its limit raised (`runs/tb`) |
-| Line coverage at least 90 % | 96.2 % (5,475 of 5,689 lines, 69 runs) | coverage variant at c0f713f |
-| Smoke test on the synthesized netlist | pass on run 30's netlist: records checked A 97, B 98, none skipped, both stores equal to the model (build 3,866 s, simulation 3,197 s of its 3,600 s wall limit on a loaded machine) | gate variant, netlist of run 30 |
-| No unknown control output after reset (four-state Icarus) | pass, `phy_reset_n` released 1,000 ns after the control reset | `make -C tests/tb fourstate` at 7cb7e7a |
-| Murphi models | both pass, nine planted bugs caught | `make model` at 043eb76 |
-| Golden and update flash image | not built for the mask design, because `make flash-image` needs the packed update bitstream; the image target and its check were shown on release 1.0 bitstreams (golden rebuilt from 24317f5, equal to run 26's byte for byte) | flow document, Flash image |
+| At most 66,900 logic cells (80 %) in `make pack`, EBR at most 204, multipliers unchanged | met: 66,051 TRELLIS_COMB (79.0 %), 50,528 FF, 202 DP16KD, 114 MULT18X18D; 74,806 (89 %) before the cuts at 0fcc839 | `make pack` in the clean clone of run 31 |
+| Every clock and hold met on the committed seed and one of three others | not met: no seed finished routing within the 50-minute limit; clk_engine before routing 84.77, 76.34, 77.37 and 72.25 MHz on seeds 1 to 4, cap_a 108.39 to 114.55 MHz and cap_b 109.72 to 122.19 MHz; ROUTED_FIGURES | `make release` at 80e8939, run 31 (`runs/pnr_full`) |
+| Loop and DFE hard places with 0.5 ns of setup slack, hard-place table with the mask check | not shown: no routed seed of the release flow | run 31 |
+| Crossings, I/O cells and bitstream of the update image | not checked: no routed seed, no bitstream | run 31 |
+| Pins, clocks and floorplan of release 1.0 | kept: the diff of `constraints/`, `flow/floorplan.py` and `flow/partition.py` against 24317f5 is empty | run 31 |
+| Golden and update flash image | not built: `make flash-image` needs the update bitstream. The golden half was rebuilt from 24317f5 in run 31's clone (`make golden`, 37 minutes beside the four seeds), equal to run 26's bitstream byte for byte | run 31 |
+| Loop slack out of context | engine front 127.40, 129.80 and 127.06 MHz at 120 MHz on seeds 1 to 3 | `runs/ooc_front`, 593b38e |
+| Engine back out of context | 126.41 and 123.64 MHz on seeds 1 and 2 against 120, before the mask and eye cuts were merged | `runs/ooc_back`, 7d02a47 |
+| Capture out of context | 169.69 MHz on seed 1 against 166 | efd1d78 |
+| Top-level testbench | CI_STATUS; the mask tests check every count, header word and stored entry of each frozen exposure against the model, and the scoreboard checks every record's binned flag and generation switch against the model's take rule. Each cut of 80e8939 passed the CI list on its own branch. The unit benches (`make unit-engine-back unit-engine-front unit-capture unit-host unit-transport`, `tests/unit/engine/run.sh`) and `make faults` pass at 80e8939 |
+| Full-length runs at 25,000 records/s with the mask on | pass, 3 of 3 (885 s): 24,608 and 25,020 records/s over 2 ms, none skipped; `timestamps` releases the first exposure as a host would and its next exposure stores 52 failing UIs in 55 entries per channel, each equal to the model | `tests_full.txt` at 80e8939 (`runs/tb`) |
+| Line coverage at least 90 % | 94.1 % (5,510 of 5,854 lines, 70 runs) | coverage variant at 80e8939 |
+| Smoke test on the synthesized netlist | not run at 80e8939 (about two hours; last pass on run 30's netlist at c15a462) | |
+| No unknown control output after reset (four-state Icarus) | pass, `phy_reset_n` released 1,000 ns after the control reset | `make -C tests/tb fourstate` at 80e8939 |
+| Murphi models | both pass, nine planted bugs caught; not run again, the transport is unchanged since | `make model` at 043eb76 |
 | Field update against the assumed boot decision | good update boots, interrupted and corrupted updates boot the golden image, golden region refused and unchanged | `flash_*` tests in CI |
 
 ## Status
@@ -91,20 +92,20 @@ Figures below name the commit or tree they come from.
 
 | Item | State |
 |---|---|
-| Specification, interface, review table | written; every review row names its covering test and state, rows M1 to M6 of the mask-test review and M7 to M10 of the review of the mask sets in block RAM included; the interface lists 61 places where requests meet (section Where requests meet), 11 of them not tested with a reason each |
-| Bit-exact model | full records of both channels and the mask check, counts and store entries; `make model-test` 92 passed at 694a50a (CI); `make -C model planted` catches 15 errors planted in the mask model (commit 0b1489a) |
+| Specification, interface, review table | written; every review row names its covering test and state, rows M1 to M6 of the mask-test review, M7 to M10 of the review of the mask sets in block RAM and M11 to M14 of the mask defects fixed at 80e8939 included; the interface lists 62 places where requests meet (section Where requests meet), 10 of them not tested with a reason each |
+| Bit-exact model | full records of both channels and the mask check, counts and store entries, the take rule of a COMMIT in the take cycle, the record-number restart of the mask exposures and the replacement of a pending generation through the DPI-C interface; `make model-test` 102 passed and `make -C model planted` 23 of 23 planted errors caught (commit 8ad7257) |
 | Loop comparison against the floating-point loop | every acceptance limit met on the lagged loop (commit 130d5dc, `runs/model_loop`) |
 | Murphi models of the transport | both complete in about 2 minutes, nine planted bugs caught (`make model`, again at 043eb76) |
 | RTL | every unit of the requirements built, event and software triggers included |
 | Top-level testbench | 69 of the 70 CI tests pass end to end against the model in CI on a clean clone at commit aad56ef (RTL of c15a462), known miss `slip` (known issue 5), `mask_commit_wait` included; the mask tests check every count, header word and stored entry of each frozen exposure against the model. The same list passed at 012a10a and c2ac6b4, the two steps of the mask unit's reduction. The mask sets' own bench (`tests/unit/engine/run.sh`) passes and catches nine planted faults (commit 31dbc81) |
-| Release testbench runs (`runs/tb`) | release 1.0 at 24317f5 and release 2.0 on the RTL of c15a462: see the release tables |
+| Release testbench runs (`runs/tb`) | release 1.0 at 24317f5 and release 2.0 at 80e8939: see the release tables |
 | CI (`make ci` on a clean clone, empty HOME) | 1,256 s, 232 passed, 0 failed at aad56ef on an otherwise idle machine; 1,634 s, 231 passed, 0 failed at 694a50a beside a four-seed `make release`, the netlist build and the out-of-context runs (load 15 to 46); 1,206 s at 84e9285 on 8 of the 15 cores (`runs/flow/ci.rst`); 5,859 s at c0c1a39 before the testbench build was split; release 1.0: 1,492 s at 239f1bf |
-| Out of context, a third above each clock | capture 178.32, 176.68 and 173.40 MHz on seeds 1 to 3 (target 166, commit de75541, `runs/ooc_capture`; 156.13, 156.45 and 163.69 MHz at e2f61f4); buffer owner 150 MHz (120); whole engine of one channel 121.11, 117.56 and 118.11 MHz on seeds 1 to 3 (120, commit cee2d8c, `runs/ooc_engine`); engine front 131.77, 130.21 and 131.63 MHz (target 120, commits 72936a7 and c15a462, `runs/ooc_front`; 127.00, 127.26 and 129.52 MHz at 52c22da); engine back 124.8 and 129.1 MHz on seeds 1 and 2 with the mask unit (c15a462, `runs/ooc_back`); host 170 to 178 MHz (166); control 116 MHz (67) |
-| Whole design after synthesis (wide LUTs) | 49,659 LUT4, 5,758 PFUMX, 8,594 CCU2C, 656 DPR16X4, 54,425 FF, 202 DP16KD, 114 MULT18X18D, 74,806 logic cells (89 %) (commit c15a462, run 30); run 28 at c0c1a39: 52,169 LUT4, 8,790 CCU2C, 880 DPR16X4, 79,268 logic cells; release 1.0: 45,853 LUT4, 7,829 CCU2C, 532 DPR16X4, 47,907 FF, 196 DP16KD, 68,314 logic cells (run 26); per unit in the Budgets section (`make area`, c15a462) |
+| Out of context, a third above each clock | after the cuts of release 2.0: engine front 127.40, 129.80 and 127.06 MHz on seeds 1 to 3 (120, 593b38e), engine back 126.41 and 123.64 MHz on seeds 1 and 2 (120, 7d02a47, before the mask and eye cuts), capture 169.69 MHz on seed 1 (166, efd1d78); the record control, eyes and mask unit not run after their cuts (known issue 29). Earlier: capture 178.32, 176.68 and 173.40 MHz on seeds 1 to 3 (target 166, commit de75541, `runs/ooc_capture`; 156.13, 156.45 and 163.69 MHz at e2f61f4); buffer owner 150 MHz (120); whole engine of one channel 121.11, 117.56 and 118.11 MHz on seeds 1 to 3 (120, commit cee2d8c, `runs/ooc_engine`); engine front 131.77, 130.21 and 131.63 MHz (target 120, commits 72936a7 and c15a462, `runs/ooc_front`; 127.00, 127.26 and 129.52 MHz at 52c22da); engine back 124.8 and 129.1 MHz on seeds 1 and 2 with the mask unit (c15a462, `runs/ooc_back`); host 170 to 178 MHz (166); control 116 MHz (67) |
+| Whole design after synthesis (wide LUTs) | 43,378 LUT4, 4,430 PFUMX, 56 L6MUX21, 7,647 CCU2C, 634 DPR16X4, 50,528 FF, 202 DP16KD, 114 MULT18X18D, 66,051 logic cells (79.0 %) (commit 80e8939, run 31); 74,806 (89 %) at c15a462 and 0fcc839 (run 30), 79,268 at c0c1a39 (run 28); release 1.0: 45,853 LUT4, 7,829 CCU2C, 532 DPR16X4, 47,907 FF, 196 DP16KD, 68,314 logic cells (run 26); per unit and per cut in the Budgets section |
 | I/O timing | a budget for every external interface in the specification, two of them short (known issue 11); `check_io_cells.py` holds the I/O cells in `make pack` and in every place-and-route check, PASS on the pack of commit cb3f7b3 and on seed 1 of run 19 (commit d8ffd22); `make flow-selftest` 33 passed, 0 failed (cb3f7b3); `make faults` 8 passed, 0 failed (694a50a, in CI, the mask unit rows F08 to F10 included) |
 | Flash image | `make flash-image` assembles update (0x000000, fast reads at 38.8 MHz), golden image of 24317f5 (0x800000) and jump command (0xFFFF00) with `ecppack` and `scripts/flash_image.py`; the golden rebuild equals run 26's bitstream byte for byte, and `check_flash_image.py` passes with every CRC good (first run 43 min on the tree of bd6c4f8, again at 201766d with every stage up to date); `make flow-selftest` 54 passed, 0 failed with eleven spoiled images (34b8534) |
 | Field update and dual boot | boot decision modelled in the testbench as an assumption; good, interrupted and corrupt updates and refused golden-region starts pass (`flash_update_*`, `flash_golden_refused`, commit 49aac74), each seen failing on a planted fault; the whole CI list with them gave 56 passed, 0 failed, known misses `slip` and `meet_sync_start` (`run.py --known`, 8 jobs, 1,354 s, commit e128396, beside other jobs) |
-| Full-size place and route | release 1.0: `make release` at 24317f5 (run 26) met every clock, hold included, on seeds 1, 2 and 4. Release 2.0: runs 28 to 30 at 94 % and 89 % of the logic cells, no seed routes (known issue 22). Runs 22 to 30 and their fixes in `runs/pnr_full` |
+| Full-size place and route | release 1.0: `make release` at 24317f5 (run 26) met every clock, hold included, on seeds 1, 2 and 4. Release 2.0: runs 28 to 30 at 94 % and 89 % of the logic cells and run 31 at 79.0 %, no seed finishes routing (known issue 22). Runs 22 to 31 and their fixes in `runs/pnr_full` |
 
 The loop lets the period correction reach the phase two pairs late, which was
 needed to close the engine clock (63.7 MHz before, 112 MHz after, out of
@@ -115,16 +116,14 @@ of the Numerics section correct for it.
 
 Every missed target, failing test and unbuilt part is listed here with its reason.
 
-1. The whole design takes 81.7 % of the device's logic cells (run 26) against the
-   58 % that the requirements' estimate of 48,500 LUTs implies, 196 EBR against
-   140 and 114 multipliers against 88. The hierarchical synthesis of `make area`
-   at commit 0454faa gives 66,546 LUTs, of which 29,823 are in channel A, 29,613
-   in channel B, 6,894 in host and control and 216 outside every unit, and the
-   flat synthesis of the same RTL gives 59,139 LUTs. Registering every port
-   between the engine's units added about 900 logic cells and 2,600 flip-flops per
-   engine, and the triggers about 1,300 logic cells per capture. With the mask
-   unit (release 2.0, item 22) the design needs 202 EBR, within the 204 that
-   the Budgets section allows, and 74,806 logic cells.
+1. The whole design takes 79.0 % of the device's logic cells (66,051, commit
+   80e8939, run 31) against the 58 % that the requirements' estimate of 48,500
+   LUTs implies, 202 EBR against 140 and 114 multipliers against 88. Release 1.0
+   took 68,314 (81.7 %, run 26) and release 2.0 before its cuts 74,806 (89 %,
+   commit 0fcc839). The Budgets section (specification) gives the cell count
+   per unit against the estimate and the cuts of each unit. Registering every
+   port between the engine's units added about 900 logic cells and 2,600
+   flip-flops per engine, and the triggers about 1,300 logic cells per capture.
 2. Routed timing is met with thin margins. In run 26 (commit 24317f5) seeds 1, 2
    and 4 meet every clock, hold included, with clk_engine at 90.73, 91.17 and
    90.13 MHz against 90 and cap_b of seed 4 at 125.41 MHz against 125. Seed 3
@@ -138,9 +137,9 @@ Every missed target, failing test and unbuilt part is listed here with its reaso
    written off the update). Out of context its worst path is 0.29 to 0.79 ns
    shorter on seeds 1 to 3 and no longer the worst path of the engine front,
    but it leads the phase recursion by only 0.44 to 0.67 ns. The full device
-   has not closed with it, because runs 28 to 30 (release 2.0 with the mask
-   unit) do not route at 94 % and 89 % of the logic cells, so the margins
-   above are those of release 1.0.
+   has not closed with it, because no seed of release 2.0 has finished
+   routing (runs 28 to 31, known issue 22), so the margins above are those of
+   release 1.0.
 3. The floorplan holds each channel in its own half and capture against its pins,
    but it depends on `flow/partition.py` finding every cluster that the packer
    makes: a cluster it splits between two regions stops the placers (runs 18 and
@@ -221,15 +220,17 @@ Every missed target, failing test and unbuilt part is listed here with its reaso
     (specification, section Resync). `meet_sync_start` passes and is no
     longer a known miss. The 10 µs guard rests on assumed bounds, the SYNC
     edge within 5 µs of the chip select and the ramp within 1 µs of SYNC.
-16. A COMMIT in the engine cycle that takes the first record after a closing
-    sweep defers the new generation by one record, and that old-generation
-    record is binned into the eye exposure of the new generation, as the
-    specification (Eyes, Exposure and sweep) says. The top-level test
-    `mask_commit_take` places the COMMIT in that cycle and passes: the record
-    runs on the old generation and is binned into all 32 chunk exposures of
-    the new one, while the mask counts it in the exposure of the old
-    generation, whose close follows at the next take. The eyes keep this
-    weakness of release 1.0.
+16. Fixed at commit d801f3c (record control) with the specification, model
+    and tests of 601de34 and 8ad7257. A record taken in the cycle of a COMMIT
+    that defers the new generation runs on the old settings and is not binned
+    (RECORDS_UNBINNED), so no eye exposure holds records of two generations,
+    and it counts as unchecked in the old generation's mask exposure.
+    `mask_commit_take` failed on c15a462 (the record binned into all 32 chunks
+    of the new generation) and passes since. Commit b7186b1 fixes a second way
+    to the same fault, found by reasoning: a closing sweep started again while
+    its generation was pending left `closing_seen` set with nothing pending,
+    so a later COMMIT switched without a closing sweep. `eye_closing_again`
+    failed on the tree without b7186b1 and passes since.
 17. The wall-time limits of the top-level tests were tight on a shared machine:
     with the testbench of ca9900e, two of four `make tb` runs under a load of
     8 to 18 from other jobs each stopped one test at its wall limit
@@ -252,36 +253,32 @@ Every missed target, failing test and unbuilt part is listed here with its reaso
     `timestamps` of the full-length list with the mask on had stopped on it at
     the release of exposure 0 (commit 4f45c78), after `full_rate` had kept
     24,608 and 25,020 records/s with the mask on.
-20. The model's DPI-C interface has no way to replace a pending generation:
-    every COMMIT written to the model numbers a new one. The testbench
-    renumbers the model's generations where a test knows that a COMMIT
-    replaced a pending one (`mask_commit_take`); any other test that commits
-    twice before a record would compare with the wrong settings.
-21. After a capture clock stop and resync the record numbers of that channel
-    start again at 0 while the mask exposure goes on, so an exposure that
-    spans the restart would have a header range whose first record is above
-    its last, and the model's range selection could not pick its records
-    (reasoned, not run).
-    `mask_clock_stop` therefore checks only the exposure that ends before the
-    first record after the restart.
+20. Fixed at commit 601de34. The model's DPI-C interface replaces a pending
+    generation and keeps its number, as the design does, and no test renumbers
+    generations by hand. `mask_commit_take` commits twice with the takes held
+    and fails when the second COMMIT is numbered as a new generation
+    (`+plant_renumber`).
+21. Fixed for the mask at commit d801f3c with model 601de34 and tests
+    8ad7257. A take whose record number is not above the open exposure's last
+    checked one (after a capture clock stop the record numbers start again at
+    0) makes a close due, the records stay unchecked until it is done, and
+    header word 4 bit 20 marks it, so the header names the exposure's records
+    without ambiguity. `mask_clock_stop` checks an exposure closed at the
+    restart and one that spans it with the bank held, and failed on the tree
+    before the fix. The eye chunk headers keep the ambiguity (known issue 25).
 22. Release 2.0 does not close, and every target that needs a routed design
     is unmet: every clock and hold, the loop and DFE hard places with 0.5 ns
     of slack, the crossings and I/O cells in the routed delays, the packed
-    update bitstream and the flash image of the mask design. The mask unit
-    takes the design from release 1.0's 68,314 logic cells (81.7 %) to 74,806
-    (89 %, commit c15a462), after a reduction from 79,268 (94 %, commit
-    c0c1a39) that moved the mask sets into block RAM and trimmed the check.
-    Runs 27, 28 and 29 were three attempts, each acting on the cause that the
-    run before it named, and run 30 is the release candidate: at 89 % every
-    seed legalises, but the router does not converge within the 50-minute
-    limit (a route without timing rip-up did not converge either). The best
-    figure is the estimate after placement of run 30, clk_engine 83.45 MHz
-    against 90 (seeds 2 and 4), with cap_a and cap_b below 125 MHz on three
-    seeds. What limits it is the density: about 5,000 to 6,000 logic cells
-    more would have to go to return to run 26's density, from the mask
-    unit (check 1,302, store 502 and counts 323 LUTs per channel, exposure
-    control and registers about 1,250) or from release 1.0's logic (known
-    issue 1). The figures are in `runs/pnr_full`, runs 28 to 30.
+    update bitstream and the flash image of the mask design. Runs 27 to 30
+    (at 89 % to 94 % of the logic cells) did not route. The cuts of 80e8939
+    brought the design to 66,051 cells (79.0 %), and in run 31 the router now
+    brings the overused wires to 0 or 1 on seeds 2 to 4, but it does not end,
+    because 234 to 275 nets still fail timing under its timing-driven rip-up,
+    and seed 1 diverged (11,151 overused wires at the 50-minute limit). Before
+    routing clk_engine reaches 72.25 to 84.77 MHz against 90 (88.53 MHz on
+    seed 1 of release 1.0, which routed at 90.73), and cap_a and cap_b 108.39
+    to 122.19 MHz against 125. ROUTED_CAUSE Run 31 is the first closure run at
+    the logic target; the next one acts on the paths named in its record.
 23. Fixed at commit 84e9285. CI took 5,859 s at c0c1a39, mostly the Verilator
     build of the testbench, whose dispatch of every test from one initial
     block became one coroutine of 15 MB that a single compiler process built
@@ -292,10 +289,50 @@ Every missed target, failing test and unbuilt part is listed here with its reaso
     CI took 1,206 s on 8 of the 15 cores of a loaded machine (`runs/flow/ci.rst`),
     now led by synthesis. At commit aad56ef CI took 1,256 s on an otherwise idle
     machine, 232 passed, 0 failed.
-24. In the full-length runs the failing-UI store of the exposure that the tests
-    check holds no entry, because that exposure starts while the store of the
-    first one is still frozen, and its failing UIs are counted as not stored
-    (`timestamps` at 7cb7e7a: 2,076,535 failing UIs on channel A, 0 stored, as
-    the model predicts). Stored entries are compared with the model in the CI
-    tests `mask_compliance`, `mask_all_fail` and `mask_slow_reader`, at the
-    short record length only.
+24. Fixed at commit 8ad7257. The full-length `timestamps` test reads and
+    releases the first exposure as a host would, and its next exposure stores
+    52 failing UIs in 55 entries per channel, each equal to the model (80e8939,
+    885 s for the full-length list). Only 52 are stored because a burst fills
+    the queue in front of the store, which the specification allows. The test
+    stores nothing with the release planted late (`+plant_late_release`).
+25. The eye chunk headers keep the ambiguity of known issue 21: the eyes do not
+    close at a record-number restart, so a chunk exposure that spans a capture
+    clock stop and resync can have its first record number above its last
+    (reasoned, not run). The testbench's store check walks records by number
+    and would misjudge such a chunk.
+26. The saturation of the mask header's counts (words 2, 3 and 5 to 12) is not
+    reached by any test. Commit 1239c3f lets those totals wrap behind sticky
+    flags, and the header read returns the largest value of a flagged word;
+    that path was checked by reading only.
+27. The capture event counts (commit 9d4e1c4) gather events in short local
+    counts added into distributed memory every 16 cycles. The case of a host
+    read in the cycle after a counter's own update is reached by no testbench,
+    and a mutant planted there is not caught, so `make -C tests/unit/capture
+    mutants` fails on it (listed in the capture test README); the path rests on
+    reasoning.
+28. Some cuts rest on bounds that only simulation checks: the equalizer's
+    narrower sums need 14-bit samples from the lanes (a simulation check
+    stops otherwise), the mask check's tau tables need at most 52 UIs in
+    flight (measured by a monitor, guarded by the owners assertion), and its
+    shared counter chains need at most 65,535 UIs per record, which holds for
+    at most one UI per sample but is not enforced by a floor on UI_PERIOD.
+29. Timing of the cut units was checked out of context only in part: the engine
+    front at 593b38e (127.40, 129.80 and 127.06 MHz at 120), the engine back at
+    7d02a47 before the mask and eye cuts were merged (126.41 and 123.64 MHz) and
+    the capture at efd1d78 (169.69 MHz against 166, seed 1). The record control,
+    the eyes and the mask unit were not run out of context after their cuts, and
+    the netlist smoke test was not run at 80e8939.
+30. The eye bank of commit 3e8020d adds the count of the updates that a read
+    misses instead of forwarding their values. It passes the eye bank bench and
+    its planted faults, but it was not reviewed again by reasoning (design
+    review row 34).
+31. The planted-fault table's rows F01, F02 and F07 give line numbers that no
+    longer match (`scripts/faults.py` finds their lines by text), and row F03
+    has never built (status left), so seven rows are active. The model half of
+    commit b7186b1 is reached by no test, because the testbench does not use
+    the model's sweep scheduling, and the model unit tests have no case of a
+    closing sweep that starts again.
+32. After an exposure in which no record was binned, a chunk header repeats
+    the previous first and last record numbers where the model gives 0 and 0.
+    The formats section does not say what words 0 and 1 hold for an empty
+    chunk, and the scoreboard checks the range only for a chunk with records.

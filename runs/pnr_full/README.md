@@ -1021,3 +1021,50 @@ before it named (the first integration, the timing changes of the mask unit, and
 the reduction of the mask unit by 4,500 logic cells), and run 30 is the release
 candidate. Every clock target of release 2.0 stays unmet, and the cause is the
 density of the design. No placement of release 2.0 has closed the engine clock.
+
+## Run 31: release 2.0 at 79 % of the logic cells, routed to zero overuse but not ended, `make release` at 80e8939
+
+Runs 28 to 30 named the density as the cause. Commit 80e8939 cuts the design by
+8,755 logic cells with every result kept (Budgets section, Logic cells) and
+fixes the mask defects of known issues 16, 20, 21 and 24. Synthesis gave 43,378
+LUT4, 7,647 CCU2C, 634 TRELLIS_DPR16X4, 4,430 PFUMX, 56 L6MUX21, 50,528 FF, 202
+DP16KD and 114 MULT18X18D. `git diff 24317f5 80e8939 -- constraints
+flow/floorplan.py flow/partition.py` is empty. The run shared the machine with
+the golden rebuild, the release testbench runs and a CI run (load 10 to 16).
+
+```
+Info: 	        TRELLIS_COMB:   66051/  83640    78%
+floorplan: capture and front a, 10239 logic cells on 18376 sites (56 %)
+Info: Max frequency for clock              '$glbnet$clk_engine': 84.77 MHz (FAIL at 90.00 MHz)
+Info:     iter=767 wires=1356502 overused=0 overuse=0 tmgfail=275 archfail=NA
+check_timing: 0 of 4 runs met timing, FAIL
+```
+
+| Seed | clk_engine before routing | cap_a, cap_b before routing | fewest overused wires | at the limit |
+|---|---|---|---|---|
+| 1 | 84.77 MHz | 112.01, 122.19 MHz | 33 (iteration 130) | 11,151 overused, 12,754 nets failing timing |
+| 2 | 76.34 MHz | 114.55, 109.72 MHz | 1 (113) | 1 overused, 272 failing |
+| 3 | 77.37 MHz | 108.39, 114.82 MHz | 0 (147) | 0 overused, 275 failing |
+| 4 | 72.25 MHz | 109.79, 116.88 MHz | 0 | 0 overused, 234 failing |
+
+| | Run 26 (24317f5) | Run 30 (c15a462) | Run 31 (80e8939) |
+|---|---|---|---|
+| logic cells | 68,314 (81.7 %) | 74,806 (89 %) | 66,051 (79.0 %) |
+| FF | 47,907 | 54,425 | 50,528 |
+| EBR | 196 | 202 | 202 |
+| wire length after refinement, seed 1 | 503,000 | | 507,585 |
+| clk_engine before routing, best seed | 88.53 MHz | 83.45 MHz | 84.77 MHz |
+| fewest overused wires | 0 | 455 | 0 |
+| seeds meeting every clock | 1, 2, 4 | none | none |
+
+The density is no longer the limit: the capture and front boxes hold 56 % and
+52 % against 67 % and 61 % in run 26, three seeds route to one overused wire or
+none, and the wire length is that of run 26. What keeps the router going is
+timing: router2 with `--tmg-ripup` rips up the nets that fail timing in every
+iteration and does not end while 234 to 275 nets fail, so every seed was stopped
+at the 50-minute limit without a report and no crossing, I/O cell or hard-place
+check could be made, nor a bitstream packed. Before routing the engine clock is
+5 to 18 MHz short on every seed and cap_a and cap_b 3 to 17 MHz short, where
+release 1.0 was 1.5 MHz short before routing and met after it.
+
+DIAGNOSTIC_ROUTE

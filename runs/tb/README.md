@@ -758,3 +758,34 @@ full length), and the mask checks follow. The limit was raised to 18,000 us (com
 `eth_rx_mac.sv` (79.2 %), `udp_tx_pack.sv` (82.5 %) and `udp_rx_unpack.sv` (87.2 %).
 The lines of `engine.sv` that hold a COMMIT while the mask sets copy or clear were
 not reached by any test of this run.
+
+## Release runs of release 2.0 at 80e8939
+
+Run in clean clones of commit 80e8939, the RTL after the cuts to 66,051 logic
+cells and the mask defect fixes, beside run 31 and a CI run. The netlist smoke
+test was not run at this commit (about two hours), and `make model` was not run
+again, because the transport has not changed since 043eb76.
+
+| Run | Command | Time | Result |
+|---|---|---|---|
+| Full length | `tests/tb/run.py --variant full --list tests/tb/tests_full.txt --jobs 3` | 885 s, build 146 s | 3 of 3 pass: `full_rate` 738 s, `timestamps` 505 s, `trigger_fast` 145 s |
+| Line coverage | `tests/tb/run.py --variant coverage --known tests/tb/known_misses.txt --jobs 3`, then `tests/tb/coverage.py` | 1,307 s, build 203 s | 69 passed, known miss `slip`; 94.1 % of 5,854 lines (5,510) from 70 runs |
+| Four-state | `make -C tests/tb fourstate` | about 1 min | pass, `phy_reset_n` released 1,000 ns after the control reset |
+
+```
+channel A: 50 records started and 49 processed in 1991.2 us, 24608 records/s
+channel B: 49 records started and 50 processed in 1998.4 us, 25020 records/s
+channel A: 52 failing UIs stored in 55 entries, compared with the model
+channel B: 52 failing UIs stored in 55 entries, compared with the model
+6174 crossings stored from a 24576-sample record
+fast triggers: channel A 14 starts as predicted, 14 pairs; counters 14 0 0 0 0 0
+line coverage 94.1 % from 70 runs, target 90 %
+```
+
+`timestamps` now reads and releases the first mask exposure while records run,
+as a host would, so its next exposure stores failing UIs (52 in 55 entries per
+channel, each equal to the model) where the run at c15a462 stored none. The
+lowest file is the folded coefficient table of the resampler lanes,
+`resampler_coefficients.svh` (40.5 % of its 326 lines), then `eth_rx_mac.sv`
+(79.2 %), `udp_tx_pack.sv` (82.5 %) and `udp_rx_unpack.sv` (87.2 %). The
+coverage run predates `eye_closing_again`.

@@ -82,7 +82,8 @@ Logic
 
 The figures below are from a hierarchical synthesis of the whole design with the
 options of the real flow (``make area``, ``read_slang --keep-hierarchy`` and
-``synth_ecp5 -noflatten`` with wide LUTs) at commit c15a462, with the mask unit. A LUT is a LUT4 or
+``synth_ecp5 -noflatten`` with wide LUTs) at commit 80e8939, with the mask unit and
+the cuts of release 2.0. A LUT is a LUT4 or
 one half of a CCU2C or TRELLIS_DPR16X4 cell. PFUMX and L6MUX21 cells join the
 outputs of LUTs inside a slice, and are counted in the wide mux column and never
 as LUTs. The I/O, clock and configuration cells (DELAYG, IDDRX2F, IDDRX1F,
@@ -98,21 +99,22 @@ differ, the entry gives channel A and channel B in that order.
 ===============================================  ===============  =============  ======  ===  ====  ===========  ======
 Unit (one copy)                                  LUT              Wide mux       FF      EBR  MULT  Requirement  Copies
 ===============================================  ===============  =============  ======  ===  ====  ===========  ======
-capture                                          2,913            280            1,962   0    0     1,800        2
-buffer owner and record buffers                  692              90             618     24   0     700          2
-engine front                                     7,630 / 7,636    854 / 864      4,053   2    9     8,000        2
-engine back (resampler, FFE, DFE, eyes)          17,443 / 17,385  4,163 / 4,127  13,651  56   48    11,500       2
-engine record control and timestamps             5,754 / 5,810    357 / 376      5,059   16   0                  2
-host (MAC, IPv4, UDP, transport)                 4,389            525            3,524   5    0     4,500        1
-control                                          2,388            645            1,616   1    0                  1
+capture                                          2,451 / 2,449    224 / 214      1,772   0    0     1,800        2
+buffer owner and record buffers                  695              93             618     24   0     700          2
+engine front                                     6,957 / 7,127    747 / 913      3,811   2    9     8,000        2
+engine back (resampler, FFE, DFE, eyes)          14,575 / 14,649  2,997 / 3,078  12,594  56   48    11,500       2
+engine record control and timestamps             5,293 / 5,342    340 / 357      5,025   16   0                  2
+host (MAC, IPv4, UDP, transport)                 4,337            562            3,315   5    0     4,500        1
+control                                          1,867            320            1,616   1    0                  1
 other (clocks, resets, time-base compare, glue)  216              44             277     0    0                  1
-whole design                                     75,861           12,695         56,103  202  114   48,500
+whole design                                     66,653           9,982          52,848  202  114   48,500
 ===============================================  ===============  =============  ======  ===  ====  ===========  ======
 
 Release 1.0 (commit 24317f5) gives 70,221 LUTs, 12,249 wide muxes, 49,401 FF and
-196 EBR in the same synthesis. The mask unit adds to the engine back its check,
+196 EBR in the same synthesis, and commit c15a462, with the mask unit before the
+cuts, 75,861 LUTs, 12,695 wide muxes, 56,103 FF and 202 EBR. The mask unit adds to the engine back its check,
 counts and store, and to the record control its sets, exposures and registers.
-Its modules take, per channel:
+Its modules took, per channel, at c15a462:
 
 ===============  =====  ========  ===  ===
 Module           LUT    Wide mux  FF   EBR
@@ -130,7 +132,7 @@ sets).
 The requirement column is the requirements' estimate for the matching units,
 halved where it covers both copies, and the host row carries the whole estimate
 for Ethernet, register bus, framing and configuration. The engine back holds
-the eight resampler lanes (512 LUTs each), the instant scheduler, the equalizer and both eyes
+the eight resampler lanes, the instant scheduler, the equalizer and both eyes
 with their sweep and readout store, and the mask check, counts and store. The record control holds the timestamp
 store, the record log, the settings and the engine's registers, which the
 estimate places with the eyes and the register bus.
@@ -143,8 +145,8 @@ difference.
 
 A hierarchical synthesis keeps every port, so no logic is shared or removed
 across a module boundary. The flat synthesis of ``make synth`` on the same RTL
-(commit c15a462, run 30) gives 49,659 LUT4, 8,594 CCU2C and 656
-TRELLIS_DPR16X4 (68,159 LUTs), 5,900 wide muxes and 54,425 FF, which is 10 %
+(commit 80e8939, run 31) gives 43,378 LUT4, 7,647 CCU2C and 634
+TRELLIS_DPR16X4 (59,940 LUTs), 4,486 wide muxes and 50,528 FF, which is 10 %
 fewer LUTs than the whole-design row. The logic cells that the whole design takes after placement
 are given in the full-size place-and-route run record. The whole design exceeds
 the requirements' estimate of 48,500 LUTs, which is listed as a known issue.

@@ -75,6 +75,7 @@ made from clean clones of 80e8939, as named.
 | Crossings, I/O cells and bitstream of the update image | not checked: no routed seed, no bitstream | run 31 |
 | Pins, clocks and floorplan of release 1.0 | kept: the diff of `constraints/`, `flow/floorplan.py` and `flow/partition.py` against 24317f5 is empty | run 31 |
 | Golden and update flash image | not built: `make flash-image` needs the update bitstream. The golden half was rebuilt from 24317f5 in run 31's clone (`make golden`, 37 minutes beside the four seeds), equal to run 26's bitstream byte for byte | run 31 |
+| Per-unit logic (`make area`) | 66,653 LUTs, 9,982 wide muxes, 52,848 FF, 202 EBR in the hierarchical synthesis (75,861 LUTs at c15a462, release 1.0 70,221); table in the Budgets section | 80e8939, run 31's clone |
 | Loop slack out of context | engine front 127.40, 129.80 and 127.06 MHz at 120 MHz on seeds 1 to 3 | `runs/ooc_front`, 593b38e |
 | Engine back out of context | 126.41 and 123.64 MHz on seeds 1 and 2 against 120, before the mask and eye cuts were merged | `runs/ooc_back`, 7d02a47 |
 | Capture out of context | 169.69 MHz on seed 1 against 166 | efd1d78 |

@@ -4,23 +4,23 @@ Data formats
 Record log entry
 ----------------
 
-====  ==================================================================================
-Word  Contents
-====  ==================================================================================
-0     record number
-1     start time, bits 31:0
-2     15:0 start time bits 47:32, 31:16 settings generation
-3     flags: 0 processed, 1 invalid, 2 aborted, 3 unsynchronized, 4 resync, 5 slip,
-      6 locked, 7 ν limited, 8 binned, 9 timestamps stored, 10 snapshot taken
-4     15:0 UIs processed, 31:16 UIs emitted
-5     15:0 crossings found, 31:16 extra crossings
-6     15:0 wide errors
-7     ν at the record end, bits 35:4 (s4.28)
-8     CRC-32 of the decisions of the emitted UIs, in order
-9     CRC-32 of τ(k) of the emitted UIs, in order
-10    τ of the last processed UI (u16.16)
-11-15 0
-====  ==================================================================================
+=====  ==================================================================================
+Word   Contents
+=====  ==================================================================================
+0      record number
+1      start time, bits 31:0
+2      15:0 start time bits 47:32, 31:16 settings generation
+3      flags: 0 processed, 1 invalid, 2 aborted, 3 unsynchronized, 4 resync, 5 slip,
+       6 locked, 7 ν limited, 8 binned, 9 timestamps stored, 10 snapshot taken
+4      15:0 UIs processed, 31:16 UIs emitted
+5      15:0 crossings found, 31:16 extra crossings
+6      15:0 wide errors
+7      ν at the record end, bits 35:4 (s4.28)
+8      CRC-32 of the decisions of the emitted UIs, in order
+9      CRC-32 of τ(k) of the emitted UIs, in order
+10     τ of the last processed UI (u16.16)
+11-15  0
+=====  ==================================================================================
 
 The CRCs are the Ethernet CRC-32 in its reflected form: the register starts at
 0xFFFFFFFF, each bit b is taken as ``crc = (crc >> 1) ^ (((crc ^ b) & 1) ? 0xEDB88320 : 0)``,

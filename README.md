@@ -70,7 +70,7 @@ made from clean clones of 80e8939, as named.
 | Target | Figure | Run |
 |---|---|---|
 | At most 66,900 logic cells (80 %) in `make pack`, EBR at most 204, multipliers unchanged | met: 66,051 TRELLIS_COMB (79.0 %), 50,528 FF, 202 DP16KD, 114 MULT18X18D; 74,806 (89 %) before the cuts at 0fcc839 | `make pack` in the clean clone of run 31 |
-| Every clock and hold met on the committed seed and one of three others | not met: no seed finished routing within the 50-minute limit; clk_engine before routing 84.77, 76.34, 77.37 and 72.25 MHz on seeds 1 to 4, cap_a 108.39 to 114.55 MHz and cap_b 109.72 to 122.19 MHz; ROUTED_FIGURES | `make release` at 80e8939, run 31 (`runs/pnr_full`) |
+| Every clock and hold met on the committed seed and one of three others | not met: no seed finished routing within the 50-minute limit; clk_engine before routing 84.77, 76.34, 77.37 and 72.25 MHz on seeds 1 to 4, cap_a 108.39 to 114.55 MHz and cap_b 109.72 to 122.19 MHz; routed by hand without the timing rip-up (not a release run), seeds 3 and 4 give clk_engine 71.43 and 76.24 MHz, cap_a 98.15 and 116.25 MHz, cap_b 114.47 and 115.41 MHz, the other clocks met | `make release` at 80e8939, run 31 (`runs/pnr_full`) |
 | Loop and DFE hard places with 0.5 ns of setup slack, hard-place table with the mask check | not shown: no routed seed of the release flow | run 31 |
 | Crossings, I/O cells and bitstream of the update image | not checked: no routed seed, no bitstream | run 31 |
 | Pins, clocks and floorplan of release 1.0 | kept: the diff of `constraints/`, `flow/floorplan.py` and `flow/partition.py` against 24317f5 is empty | run 31 |
@@ -278,7 +278,13 @@ Every missed target, failing test and unbuilt part is listed here with its reaso
     and seed 1 diverged (11,151 overused wires at the 50-minute limit). Before
     routing clk_engine reaches 72.25 to 84.77 MHz against 90 (88.53 MHz on
     seed 1 of release 1.0, which routed at 90.73), and cap_a and cap_b 108.39
-    to 122.19 MHz against 125. ROUTED_CAUSE Run 31 is the first closure run at
+    to 122.19 MHz against 125. Routed by hand without the rip-up, seeds 3 and 4
+    end with clk_engine at 71.43 and 76.24 MHz, the best figure of release
+    2.0. The worst engine path runs from channel A's mask store
+    (`group_markers`, its frozen and room logic) to the record control's
+    `mask_release`, 13.12 to 14.00 ns of which three quarters is routing; the
+    capture clocks miss on trigger and record-flag control paths (`candidate_time`,
+    `decision_unsync`). Run 31 is the first closure run at
     the logic target; the next one acts on the paths named in its record.
 23. Fixed at commit 84e9285. CI took 5,859 s at c0c1a39, mostly the Verilator
     build of the testbench, whose dispatch of every test from one initial

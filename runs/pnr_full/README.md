@@ -1067,4 +1067,31 @@ check could be made, nor a bitstream packed. Before routing the engine clock is
 5 to 18 MHz short on every seed and cap_a and cap_b 3 to 17 MHz short, where
 release 1.0 was 1.5 MHz short before routing and met after it.
 
-DIAGNOSTIC_ROUTE
+To name the failing paths, seeds 3 and 4 were placed and routed again by hand
+with the flags of `flow/pnr.sh` less `--tmg-ripup` (same netlist, seeds and
+floorplan, 50-minute limit, not a release run). Both routed to zero overused
+wires (iterations 110 and 84) and wrote their reports:
+
+```
+seed 3: clk_engine 71.43 MHz, cap_a 98.15 MHz, cap_b 114.47 MHz (FAIL)
+seed 4: clk_engine 76.24 MHz, cap_a 116.25 MHz, cap_b 115.41 MHz (FAIL)
+clk_eth_rx 150.67 / 145.94, clk_eth_tx 149.45 / 147.97, clk_control 74.61 / 71.28 MHz (PASS)
+```
+
+| Clock | Worst path (seeds 3 and 4) | Delay | Routing |
+|---|---|---|---|
+| clk_engine | channel A's mask store `group_markers` through the store's frozen and room logic to the record control's `mask_release` | 14.00 and 13.12 ns | 10.74 and 9.67 ns |
+| cap_a | `write_address` through `resync_event` to `decision_unsync` (record flags) | 10.19 and 8.60 ns | 7.69 and 6.11 ns |
+| cap_b | `request_write` and `level_reached` through `own_next` to the reset of `candidate_time` (trigger) | 8.74 and 8.67 ns | 6.61 and 6.54 ns |
+
+The engine path is the one that the engine back out of context already showed as
+its worst (7.91 and 8.09 ns at 120 MHz): a flag of the mask store, a chain of
+about ten LUTs, into the record control's release logic, placed across the
+channel's half, so three quarters of it is routing. The capture paths are
+control paths of the triggers and record flags that the capture cuts left
+unregistered. The next run acts on these: register the mask store's release and
+frozen flags at the record control's end (one cycle more from MASK_RELEASE to
+the clear, inside the specification's 256-cycle clear), and register the trigger
+and resync decisions of the capture ahead of their loads. Without the rip-up the
+routes end, so the timing-driven rip-up is not what stops the design; the paths
+above are.

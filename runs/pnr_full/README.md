@@ -1090,8 +1090,8 @@ about ten LUTs, into the record control's release logic, placed across the
 channel's half, so three quarters of it is routing. The capture paths are
 control paths of the triggers and record flags that the capture cuts left
 unregistered. The next run acts on these: register the mask store's release and
-frozen flags at the record control's end (one cycle more from MASK_RELEASE to
-the clear, inside the specification's 256-cycle clear), and register the trigger
+frozen flags at the record control's end (a cycle more from MASK_RELEASE to
+the clear, which goes through the specification and the model), and register the trigger
 and resync decisions of the capture ahead of their loads. Without the rip-up the
 routes end, so the timing-driven rip-up is not what stops the design; the paths
 above are.

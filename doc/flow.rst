@@ -554,7 +554,9 @@ I/O cells                               every route out of the ``spi_miso`` pad 
 I/O cells                               ``synth_lock`` left out of the I/O cell table
 I/O cells                               packed design missing
 flash image                             a bit flipped in an uncompressed golden frame
-                                        (CRC error) and in a compressed update frame
+                                        (CRC error) and in the first literal byte of a
+                                        compressed update frame in the middle of the slot
+                                        (the frame keeps its length, CRC error)
 flash image                             the jump command pointing at 0x810000
 flash image                             the update padded with dummy bytes so that it
                                         ends 16 bytes into the golden region
@@ -574,6 +576,17 @@ images are read without ``ecpunpack`` to save time. ``ecpunpack`` was seen faili
 by hand on the golden frame bit, with the same CRCs as the script's
 (``crc fail, calculated 0x1be8 but expecting 0xcf15``). ``make flow-selftest`` gave
 54 passed, 0 failed at commit 34b8534, 16 s for the checks after ``make pin-probe``.
+
+The compressed-frame case first flipped a bit at the fixed offset 0x1000. Where that
+bit lands depends on the placement of the stand-in: on a host whose placement differed,
+CI at a6f3126 reported the case missed (the flip changed the length of a prefix code,
+so the parse lost the frame boundaries and stopped with "runs past 0x7FFFFF" instead of
+a CRC error). The same happened here with the stand-in placed on seeds 2, 4 and 5
+(53 passed, 1 failed). The case now parses the good update, takes the first literal
+byte (prefix ``11``) of the frames from the middle of the slot on and flips one of its
+eight data bits, which keeps every frame's length: 54 passed, 0 failed on seeds 1 to 5.
+With the CRC compare of ``check_flash_image.py`` disabled by hand, both flipped-bit
+cases are reported missed (52 passed, 2 failed).
 
 The per-unit logic generator is not part of ``make flow-selftest``, because it needs a
 hierarchical synthesis of about three minutes. It was run by hand with the script of

@@ -115,7 +115,9 @@ def parse_frames(reader, command, facts, errors):
     if count != FRAMES:
         errors.append(f"{count} frames, the LFE5U-85F has {FRAMES}")
     symbols = FRAME_BYTES + (7 - (FRAME_BYTES - 1) % 8) if command == 0xB8 else FRAME_BYTES
+    facts["frame_at"] = []
     for frame in range(count):
+        facts["frame_at"].append(reader.position)
         if command == 0xB8:
             skip_compressed(reader, symbols)
         else:

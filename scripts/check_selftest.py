@@ -247,6 +247,32 @@ def flip_bit(offset):
     return change
 
 
+def flip_literal(start, end):
+    """Flips a bit inside the first literal byte of a compressed frame in the middle of the
+    slot at start, so the frame keeps its length and only its CRC can tell."""
+    def change(data):
+        sys.path.insert(0, str(ROOT / "scripts"))
+        import check_flash_image
+        facts, _, errors = check_flash_image.parse_slot(bytes(data), start, end, "the next slot")
+        if errors or not facts.get("compressed"):
+            raise RuntimeError(f"the good update does not parse as a compressed bitstream: {errors}")
+        frames = facts["frame_at"]
+        for position in frames[len(frames) // 2:]:
+            bits = format(int.from_bytes(data[position:position + 200], "big"), "01600b")
+            bit = 0
+            for _ in range(check_flash_image.FRAME_BYTES):
+                if bits[bit] == "0":
+                    bit += 1
+                elif bits[bit + 1] == "0":
+                    bit += 6
+                else:
+                    flip = bit + 2 + 3
+                    data[position + flip // 8] ^= 0x80 >> (flip % 8)
+                    return
+        raise RuntimeError("no literal byte in the compressed frames")
+    return change
+
+
 def replace_once(old, new, start=0, end=GOLDEN_ADDRESS):
     def change(data):
         at = data.find(old, start, end)
@@ -272,7 +298,7 @@ FLASH_CASES = [
     ("flash image: a flipped bit in a golden frame", "golden: CRC error after frame",
      lambda case: flash_check(spoiled_image(case, flip_bit(GOLDEN_ADDRESS + 0x1000)))),
     ("flash image: a flipped bit in a compressed update frame", "update: CRC error after frame",
-     lambda case: flash_check(spoiled_image(case, flip_bit(0x1000)))),
+     lambda case: flash_check(spoiled_image(case, flip_literal(0, GOLDEN_ADDRESS)))),
     ("flash image: jump command to another address", "points at 0x810000",
      lambda case: flash_check(spoiled_image(case, replace_once(bytes([0x7E, 0, 0, 0, 3, 0x80]),
                                                                 bytes([0x7E, 0, 0, 0, 3, 0x81]),

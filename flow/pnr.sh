@@ -6,6 +6,13 @@ seed=$3
 clocks=${CLOCK_LPF:-constraints/clocks.lpf}
 mkdir -p "$out"
 
+# PNR_TMG_RIPUP=0 routes without the timing rip-up, which ends on a design that misses
+# timing and so gives a report of every path (a diagnostic route, not a release run)
+ripup=(--tmg-ripup)
+if [ "${PNR_TMG_RIPUP:-1}" = 0 ]; then
+  ripup=()
+fi
+
 floorplan=()
 if [ -n "${FLOORPLAN:-}" ]; then
   floorplan=(--pre-place flow/floorplan.py)
@@ -20,7 +27,7 @@ status=0
 SDA_NETS="$out/nets.json" SDA_PLACEMENT="$out/placement.csv" timeout --kill-after=1m "$limit" \
   nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json "$netlist" \
   --lpf constraints/pins.lpf --lpf "$clocks" \
-  --placer static --router router2 --tmg-ripup --seed "$seed" "${floorplan[@]}" \
+  --placer static --router router2 "${ripup[@]}" --seed "$seed" "${floorplan[@]}" \
   --report "$out/report.json" --textcfg "$out/sda_top.config" --sdf "$out/sda_top.sdf" \
   --pre-route flow/export_placement.py --post-route flow/export_nets.py -l "$out/nextpnr.log" -q || status=$?
 echo "$status" > "$out/nextpnr.rc"

@@ -1496,6 +1496,22 @@ module engine
     else if (rdata_load) reg_rdata <= rdata_next;
   end
 
+`ifndef SYNTHESIS
+  // the or of the answers above is right only while one answer loads at a time
+  logic [10:0] answers;
+
+  assign answers = {ts_read_pending, register_read_pending, log_read_pending, count_read_pending && count_valid,
+                    commit_waiting && !mask_busy, mask_host_pending && mask_host_done,
+                    mask_read_pending && mask_read_delay == 3'd4, store_read_pending && store_read_delay == 2'd2,
+                    access && access_kind == ACCESS_REGISTER && (access_refused || reg_we),
+                    access && !access_refused && access_kind == ACCESS_CHUNK,
+                    access && !access_refused && access_kind == ACCESS_MASK_HEADER};
+
+  always @(posedge clk)
+    if (!rst && $countones(answers) > 1)
+      $error("engine: %0d answers loaded in one cycle (%b)", $countones(answers), answers);
+`endif
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       reg_ack <= 1'b0;

@@ -35,6 +35,18 @@ module mask_store (
   logic [19:0]      in_tau [2];
   logic             same_group;
 
+  // The group of each ui is compared here, a cycle ahead, with each value
+  // that the last group can take in the next cycle: the last group now or
+  // the group of either ui now. The decision then picks one of the three
+  // results by where the last group came from, so no compare of the last
+  // group sits in the loop from one decision to the next.
+  localparam logic [1:0] FROM_LAST = 2'd0, FROM_FIRST = 2'd1, FROM_SECOND = 2'd2;
+
+  logic [5:0] last_group;
+  logic [1:0] group_from, group_from_after;
+  logic [1:0] same_as_last, same_as_first, same_as_second;
+  logic       differ_first, differ_second;
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) in_fail <= 2'b00;
     else in_fail <= fail;
@@ -47,6 +59,9 @@ module mask_store (
       in_tau[s] <= fail_tau[s];
     end
     same_group <= fail_index[1][12:7] == fail_index[0][12:7];
+    same_as_last <= {fail_index[1][12:7] == last_group, fail_index[0][12:7] == last_group};
+    same_as_first <= {fail_index[1][12:7] == in_index[0][12:7], fail_index[0][12:7] == in_index[0][12:7]};
+    same_as_second <= {fail_index[1][12:7] == in_index[1][12:7], fail_index[0][12:7] == in_index[1][12:7]};
   end
 
   // A ui is taken only while its whole prefix was taken, the store is not
@@ -57,7 +72,6 @@ module mask_store (
   // both outcomes of the first at once, so that neither an adder nor the
   // first decision sits in front of the second.
   logic       record_open, full, push, ready;
-  logic [5:0] last_group;
   logic [9:0] room;
   logic [6:1] fits;
   logic [4:0] queued;
@@ -68,14 +82,18 @@ module mask_store (
   logic [12:1] room_at_least;
   logic [6:1]  fits_after;
 
-  assign full = queued == 5'(DEPTH);
+  // the queue holds at most DEPTH pairs, so its top bit marks it full
+  assign full = queued[4];
   assign ready = storing && !frozen && !full;
 
   always_comb begin
     logic [2:0] need_first, need_after, need_alone, pair_need;
-    logic       differ_first, differ_second, after_group, alone_group, fits_after_first, fits_alone;
-    differ_first = in_index[0][12:7] != last_group;
-    differ_second = in_index[1][12:7] != last_group;
+    logic       after_group, alone_group, fits_after_first, fits_alone;
+    unique case (group_from)
+      FROM_FIRST: {differ_second, differ_first} = ~same_as_first;
+      FROM_SECOND: {differ_second, differ_first} = ~same_as_second;
+      default: {differ_second, differ_first} = ~same_as_last;
+    endcase
     need_first = !record_open ? 3'd4 : differ_first ? 3'd2 : 3'd1;
 
     // the second ui behind a taken first one, or as the first of the cycle
@@ -106,6 +124,7 @@ module mask_store (
     storing_after = storing && !refused[0] && !refused[1];
     open_after = record_open || taken[0] || taken[1];
     group_after = taken[1] ? in_index[1][12:7] : taken[0] ? in_index[0][12:7] : last_group;
+    group_from_after = taken[1] ? FROM_SECOND : taken[0] ? FROM_FIRST : FROM_LAST;
 
     for (int k = 1; k <= 12; k++) room_at_least[k] = room[9:4] != 6'd0 || !below(room[3:0], 4'(k));
     for (int k = 1; k <= 6; k++) fits_after[k] = room_at_least[k + 32'(used)];
@@ -231,6 +250,7 @@ module mask_store (
       fits <= '1;
       record_open <= 1'b0;
       last_group <= '0;
+      group_from <= FROM_LAST;
       counted_taken <= 2'b00;
       counted_refused <= 2'b00;
     end else begin
@@ -242,12 +262,15 @@ module mask_store (
       if (open) begin
         storing <= 1'b1;
         record_open <= 1'b0;
+        group_from <= FROM_LAST;
       end else if (start) begin
         record_open <= 1'b0;
+        group_from <= FROM_LAST;
       end else begin
         storing <= storing_after;
         record_open <= open_after;
         last_group <= group_after;
+        group_from <= group_from_after;
       end
 
       if (empty) begin
@@ -287,6 +310,12 @@ module mask_store (
       $error("mask_store: store emptied with entries on the way");
     if (!rst && current_valid && written >= 10'(CAPACITY))
       $error("mask_store: entry beyond the capacity");
+    if (!rst && queued > 5'(DEPTH))
+      $error("mask_store: more pairs queued than the queue holds");
+    // the picked compare must be the compare with the last group
+    if (!rst && ({differ_second, differ_first}
+            != {in_index[1][12:7] != last_group, in_index[0][12:7] != last_group}))
+      $error("mask_store: group compare made ahead differs from the last group");
   end
 `endif
 

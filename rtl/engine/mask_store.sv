@@ -105,22 +105,29 @@ module mask_store (
     fits_after_first = fits[pair_need];
     fits_alone = fits[need_alone];
 
+    // fits is a thermometer and a pair needs more than its first ui, so the
+    // second ui is decided without the first decision
     taken[0] = in_fail[0] && ready && fits[need_first];
     refused[0] = in_fail[0] && !taken[0];
-    taken[1] = in_fail[1] && ready && (taken[0] ? fits_after_first : !in_fail[0] && fits_alone);
+    taken[1] = in_fail[1] && ready && (in_fail[0] ? fits_after_first : fits_alone);
     refused[1] = in_fail[1] && !taken[1];
 
+    // the second ui's markers matter only when it is taken, and then the
+    // first is taken exactly when it failed
     record_markers[0] = !record_open;
     group_markers[0] = !record_open || differ_first;
-    record_markers[1] = !taken[0] && !record_open;
-    group_markers[1] = taken[0] ? after_group : alone_group;
+    record_markers[1] = !in_fail[0] && !record_open;
+    group_markers[1] = in_fail[0] ? after_group : alone_group;
 
-    unique case ({taken[1], taken[0]})
-      2'b01: used = need_first;
-      2'b10: used = need_alone;
-      2'b11: used = pair_need;
-      default: used = 3'd0;
-    endcase
+    used = 3'd0;
+    if (ready) begin
+      unique case (in_fail)
+        2'b11: used = fits_after_first ? pair_need : fits[need_first] ? need_first : 3'd0;
+        2'b01: used = fits[need_first] ? need_first : 3'd0;
+        2'b10: used = fits_alone ? need_alone : 3'd0;
+        default: ;
+      endcase
+    end
     storing_after = storing && !refused[0] && !refused[1];
     open_after = record_open || taken[0] || taken[1];
     group_after = taken[1] ? in_index[1][12:7] : taken[0] ? in_index[0][12:7] : last_group;
@@ -141,9 +148,12 @@ module mask_store (
   logic                  pop;
   logic [ITEM_WIDTH-1:0] head;
 
+  // The free slot at the write pointer is written in every cycle that the
+  // queue is not full, so the decision reaches the queue's data but not its
+  // write enable. A slot is only read once the pointer has passed it.
   always_ff @(posedge clk) begin
-    if (push) queue[write_pointer] <= {taken, record_markers, group_markers, in_index[1], in_index[0], in_regions[1],
-                                       in_regions[0], in_tau[1], in_tau[0]};
+    if (!full) queue[write_pointer] <= {taken, record_markers, group_markers, in_index[1], in_index[0], in_regions[1],
+                                        in_regions[0], in_tau[1], in_tau[0]};
   end
 
   assign head = queue[read_pointer];
@@ -236,8 +246,24 @@ module mask_store (
   end
 
   // queue pointers and the exposure's prefix; the uis are counted a cycle
-  // after their decision
+  // after their decision. The room and the queued count take sums made from
+  // their registers alone, so the decision reaches a select and no carry
+  // chain.
   logic [1:0] counted_taken, counted_refused;
+  logic [3:0] room_low_less [7];
+  logic [6:0] room_borrow;
+  logic [5:0] room_high_less;
+  logic [4:0] queued_up, queued_down;
+
+  always_comb begin
+    for (int k = 0; k <= 6; k++) begin
+      room_low_less[k] = room[3:0] - 4'(k);
+      room_borrow[k] = below(room[3:0], 4'(k));
+    end
+    room_high_less = room[9:4] - 6'd1;
+    queued_up = queued + 5'd1;
+    queued_down = queued - 5'd1;
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -257,7 +283,11 @@ module mask_store (
       if (push) write_pointer <= write_pointer + 4'd1;
       if (pop) read_pointer <= read_pointer + 4'd1;
       fill <= fill + 5'(push) - 5'(pop);
-      queued <= queued + 5'(push) - 5'(last_item);
+      unique case ({push, last_item})
+        2'b10: queued <= queued_up;
+        2'b01: queued <= queued_down;
+        default: ;
+      endcase
 
       if (open) begin
         storing <= 1'b1;
@@ -277,7 +307,7 @@ module mask_store (
         room <= CAPACITY;
         fits <= '1;
       end else if (!open && !start) begin
-        room <= room - 10'(used);
+        room <= {room_borrow[used] ? room_high_less : room[9:4], room_low_less[used]};
         fits <= fits_after;
       end
 
@@ -310,6 +340,8 @@ module mask_store (
       $error("mask_store: store emptied with entries on the way");
     if (!rst && current_valid && written >= 10'(CAPACITY))
       $error("mask_store: entry beyond the capacity");
+    if (!rst && fits != (fits | (fits >> 1)))
+      $error("mask_store: room flags are not a thermometer");
     if (!rst && queued > 5'(DEPTH))
       $error("mask_store: more pairs queued than the queue holds");
     // the picked compare must be the compare with the last group

@@ -309,6 +309,25 @@ Synchronizers are found by their instance names from the top level, so no regist
 a special name. A synchronizer of ``rtl/lib`` takes its input in bit 0 of its ``chain``,
 and the held data of ``sync_handshake`` (``hold``) counts as part of an instance entry.
 
+Failing paths
+-------------
+
+nextpnr reports one critical path per clock, so a run that misses timing names one path
+of each clock. ``scripts/timing_paths.py`` times every endpoint of a routed run from its
+SDF with the timing graph of the hard-place script below, keeps those whose setup slack is
+below ``--margin`` (0 ns by default), and groups them by the RTL signal where the worst
+path of each starts and ends. Each group gives its worst slack, its count of endpoints,
+the logic and routing delay, the LUT levels, the cell positions and the RTL line of the
+start and end cell, and with ``--pins`` every pin of the path. It is a report, not a
+check, and exits non-zero only when it cannot read the run.
+
+A route with ``--tmg-ripup`` does not end while nets fail timing, so a design far from
+closure stops at the time limit without a report. ``PNR_TMG_RIPUP=0 flow/pnr.sh``
+routes without the rip-up, which ends once no wire is overused and writes every report.
+Such a diagnostic route is not a release run. On run 31 seed 3 (commit 80e8939) it gave
+the same clock figures as the route by hand of the run record, and the tool listed 187
+failing ``clk_engine`` endpoints, 11 of ``cap_a`` and 6 of ``cap_b``.
+
 Hard places
 -----------
 

@@ -58,18 +58,17 @@ module loop_tracker (
   localparam int NU = 33;
   localparam int BIAS = 34;
   localparam int LOW = 10;
-  localparam int TERM = 50;
-  localparam int SUM = NU + LOW;
-  localparam int TEST = 52;
+  localparam int TERM = 41;
+  localparam int TEST = 42;
 
   // A pair is taken one cycle before it advances the phase, and its nu update follows one cycle
   // after that. A cycle without a pair carries zero coefficients and no period step, so the phase
   // state has no enable. nu is held in its own unit of 2^-32 sample, and the exponent shift is
-  // taken before the update: each nu product is registered shifted left by 15 - ki_exp, which
+  // taken before the update: the sum of the two nu products is shifted left by 15 - ki_exp, which
   // puts LOW = 10 bits below the unit of nu (the low bit of the shift in the coefficient, the rest
-  // a select after the multiplier). The update adds both terms to nu with LOW zero bits appended
-  // and drops the low bits of the sum, which is the floor of the shifted sum of the products, as
-  // the product sum is shifted exactly before its floor. nu >>> 16 is then a fixed field.
+  // a select after the adder), and only the bits from the unit of nu up are registered as the
+  // term. Dropping the low bits there is the floor of the shifted product sum, because nu has no
+  // bits below its unit. nu >>> 16 is then a fixed field.
 
   // record constants
   logic [23:0]            period, period_double, period_triple;
@@ -142,22 +141,6 @@ module loop_tracker (
   endfunction
 
   function automatic logic [23:0] carry24(input logic [23:0] x, input logic [23:0] y, input logic [23:0] z);
-    return ((x & y) | (x & z) | (y & z)) << 1;
-  endfunction
-
-  function automatic logic [SUM-1:0] save_sum(input logic [SUM-1:0] x, input logic [SUM-1:0] y, input logic [SUM-1:0] z);
-    return x ^ y ^ z;
-  endfunction
-
-  function automatic logic [SUM-1:0] carry_sum(input logic [SUM-1:0] x, input logic [SUM-1:0] y, input logic [SUM-1:0] z);
-    return ((x & y) | (x & z) | (y & z)) << 1;
-  endfunction
-
-  function automatic logic [TEST-1:0] save_test(input logic [TEST-1:0] x, input logic [TEST-1:0] y, input logic [TEST-1:0] z);
-    return x ^ y ^ z;
-  endfunction
-
-  function automatic logic [TEST-1:0] carry_test(input logic [TEST-1:0] x, input logic [TEST-1:0] y, input logic [TEST-1:0] z);
     return ((x & y) | (x & z) | (y & z)) << 1;
   endfunction
 
@@ -263,34 +246,27 @@ module loop_tracker (
     end
   end
 
-  // nu update from registered terms, limit tests on parallel chains. nu is also held with each
-  // limit bias added, which keeps every chain to three operands. The biases have no bits below
-  // the unit of nu, so the floor commutes with them. The sum needs no bits above those of nu,
-  // since it is replaced by a limit whenever it leaves them, but the tests must see the terms in
-  // full.
-  logic signed [TERM-1:0] term_a, term_b, shifted_a, shifted_b;
+  // nu update from the registered term, limit tests on parallel chains. nu is also held with
+  // each limit bias added, so every chain adds two operands. The products are added before
+  // their shift, so the update sees one term and no carry-save level. The sum needs no bits above
+  // those of nu, since it is replaced by a limit whenever it leaves them, but the tests must see
+  // the term in full.
+  logic signed [36:0]     product_sum;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [SUM-1:0]  nu_sum;
-  logic signed [TEST-1:0] test_a, test_b, over_sum, under_sum;
+  logic signed [TERM+LOW-1:0] shifted;
+  logic signed [TEST-1:0] over_sum, under_sum;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic signed [TERM-1:0] term;
+  logic signed [NU-1:0]   nu_sum;
   logic signed [BIAS-1:0] nu_over, nu_under;
   logic                   over, under, clamp;
   logic signed [NU-1:0]   limit_pick, nu_next;
 
-  function automatic logic [TERM-1:0] shift(input logic [35:0] product, input logic [2:0] select);
-    return TERM'(signed'(product)) << {select, 1'b0};
-  endfunction
-
-  assign shifted_a = shift(product_nu_a, term_shift);
-  assign shifted_b = shift(product_nu_b, term_shift);
-  assign test_a = TEST'(term_a);
-  assign test_b = TEST'(term_b);
-  assign nu_sum = save_sum({nu, LOW'(0)}, SUM'(term_a), SUM'(term_b))
-                  + carry_sum({nu, LOW'(0)}, SUM'(term_a), SUM'(term_b));
-  assign over_sum = save_test({(TEST-LOW)'(nu_over), LOW'(0)}, test_a, test_b)
-                    + carry_test({(TEST-LOW)'(nu_over), LOW'(0)}, test_a, test_b);
-  assign under_sum = save_test({(TEST-LOW)'(nu_under), LOW'(0)}, test_a, test_b)
-                     + carry_test({(TEST-LOW)'(nu_under), LOW'(0)}, test_a, test_b);
+  assign product_sum = 37'(signed'(product_nu_a)) + 37'(signed'(product_nu_b));
+  assign shifted = (TERM+LOW)'(product_sum) << {term_shift, 1'b0};
+  assign nu_sum = nu + NU'(term);
+  assign over_sum = TEST'(nu_over) + TEST'(term);
+  assign under_sum = TEST'(nu_under) + TEST'(term);
   assign over = !over_sum[TEST-1];
   assign under = under_sum[TEST-1];
   // The terms are zero outside an update and nu stays inside its limits, so a
@@ -298,7 +274,7 @@ module loop_tracker (
   // term, which leaves one level between the limit tests and the registers.
   assign clamp = over || under;
   assign limit_pick = over ? limit : limit_negative;
-  assign nu_next = clamp ? limit_pick : nu_sum[SUM-1:LOW];
+  assign nu_next = clamp ? limit_pick : nu_sum;
   assign nu_short = 20'(nu >>> 16);
   assign nu_short_next = 20'(nu_next >>> 16);
 
@@ -395,12 +371,11 @@ module loop_tracker (
         lambda_entry[j] <= 20'(nu_start >>> 16);
         lambda_hit[j] <= 1'b0;
       end
-      term_a <= '0;
-      term_b <= '0;
+      term <= '0;
     end else begin
       nu <= nu_next;
-      nu_over <= clamp ? (over ? -BIAS'(1) : over_low) : over_sum[LOW+BIAS-1:LOW];
-      nu_under <= clamp ? (over ? under_high : '0) : under_sum[LOW+BIAS-1:LOW];
+      nu_over <= clamp ? (over ? -BIAS'(1) : over_low) : over_sum[BIAS-1:0];
+      nu_under <= clamp ? (over ? under_high : '0) : under_sum[BIAS-1:0];
       if (update) begin
         lambda_queue[lambda_write] <= nu_short_next;
         lambda_write <= lambda_write + 2'd1;
@@ -410,8 +385,7 @@ module loop_tracker (
         lambda_entry[j] <= lambda_queue[lambda_read_next + 2'(j)];
         lambda_hit[j] <= update && lambda_write == lambda_read_next + 2'(j);
       end
-      term_a <= shifted_a;
-      term_b <= shifted_b;
+      term <= TERM'(shifted >>> LOW);
     end
   end
 

@@ -251,24 +251,50 @@ module loop_tracker (
   // their shift, so the update sees one term and no carry-save level. The sum needs no bits above
   // those of nu, since it is replaced by a limit whenever it leaves them, but the tests must see
   // the term in full.
+  //
+  // nu, nu_over and nu_under each take both limit tests from chains of their own, over a term
+  // register of their own, so that each copy of the decision selects one register of about 34
+  // bits rather than all three. Every term register carries keep, because synthesis merges the
+  // copies and their chains otherwise.
   logic signed [36:0]     product_sum;
   /* verilator lint_off UNUSEDSIGNAL */
   logic signed [TERM+LOW-1:0] shifted;
-  logic signed [TEST-1:0] over_sum, under_sum;
+  logic signed [TEST-1:0] over_sum, under_sum, over_test, under_test, over_own, under_own;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic signed [TERM-1:0] term;
+  logic signed [TERM-1:0] term_next, term, term_over, term_under;
   logic signed [NU-1:0]   nu_sum;
   logic signed [BIAS-1:0] nu_over, nu_under;
   logic                   over, under, clamp;
+  logic                   over_at_over, under_at_over, over_at_under, under_at_under;
   logic signed [NU-1:0]   limit_pick, nu_next;
 
   assign product_sum = 37'(signed'(product_nu_a)) + 37'(signed'(product_nu_b));
   assign shifted = (TERM+LOW)'(product_sum) << {term_shift, 1'b0};
+  assign term_next = TERM'(shifted >>> LOW);
+
+  (* keep *) always_ff @(posedge clk) term <= start ? '0 : term_next;
+  (* keep *) always_ff @(posedge clk) term_over <= start ? '0 : term_next;
+  (* keep *) always_ff @(posedge clk) term_under <= start ? '0 : term_next;
+
+  // tests of nu
   assign nu_sum = nu + NU'(term);
-  assign over_sum = TEST'(nu_over) + TEST'(term);
-  assign under_sum = TEST'(nu_under) + TEST'(term);
-  assign over = !over_sum[TEST-1];
-  assign under = under_sum[TEST-1];
+  assign over_test = TEST'(nu_over) + TEST'(term);
+  assign under_test = TEST'(nu_under) + TEST'(term);
+  assign over = !over_test[TEST-1];
+  assign under = under_test[TEST-1];
+
+  // tests of nu_over
+  assign over_sum = TEST'(nu_over) + TEST'(term_over);
+  assign under_own = TEST'(nu_under) + TEST'(term_over);
+  assign over_at_over = !over_sum[TEST-1];
+  assign under_at_over = under_own[TEST-1];
+
+  // tests of nu_under
+  assign over_own = TEST'(nu_over) + TEST'(term_under);
+  assign under_sum = TEST'(nu_under) + TEST'(term_under);
+  assign over_at_under = !over_own[TEST-1];
+  assign under_at_under = under_sum[TEST-1];
+
   // The terms are zero outside an update and nu stays inside its limits, so a
   // limit is crossed only in an update. The clamp therefore needs no update
   // term, which leaves one level between the limit tests and the registers.
@@ -371,11 +397,10 @@ module loop_tracker (
         lambda_entry[j] <= 20'(nu_start >>> 16);
         lambda_hit[j] <= 1'b0;
       end
-      term <= '0;
     end else begin
       nu <= nu_next;
-      nu_over <= clamp ? (over ? -BIAS'(1) : over_low) : over_sum[BIAS-1:0];
-      nu_under <= clamp ? (over ? under_high : '0) : under_sum[BIAS-1:0];
+      nu_over <= over_at_over ? -BIAS'(1) : under_at_over ? over_low : over_sum[BIAS-1:0];
+      nu_under <= over_at_under ? under_high : under_at_under ? '0 : under_sum[BIAS-1:0];
       if (update) begin
         lambda_queue[lambda_write] <= nu_short_next;
         lambda_write <= lambda_write + 2'd1;
@@ -385,7 +410,6 @@ module loop_tracker (
         lambda_entry[j] <= lambda_queue[lambda_read_next + 2'(j)];
         lambda_hit[j] <= update && lambda_write == lambda_read_next + 2'(j);
       end
-      term <= TERM'(shifted >>> LOW);
     end
   end
 

@@ -58,17 +58,18 @@ module loop_tracker (
   localparam int NU = 33;
   localparam int BIAS = 34;
   localparam int LOW = 10;
-  localparam int TERM = 41;
-  localparam int TEST = 42;
+  localparam int TERM = 50;
+  localparam int SUM = NU + LOW;
+  localparam int TEST = 52;
 
   // A pair is taken one cycle before it advances the phase, and its nu update follows one cycle
   // after that. A cycle without a pair carries zero coefficients and no period step, so the phase
   // state has no enable. nu is held in its own unit of 2^-32 sample, and the exponent shift is
-  // taken before the update: the sum of the two nu products is shifted left by 15 - ki_exp, which
+  // taken before the update: each nu product is registered shifted left by 15 - ki_exp, which
   // puts LOW = 10 bits below the unit of nu (the low bit of the shift in the coefficient, the rest
-  // a select after the adder), and only the bits from the unit of nu up are registered as the
-  // term. Dropping the low bits there is the floor of the shifted product sum, because nu has no
-  // bits below its unit. nu >>> 16 is then a fixed field.
+  // a select after the multiplier). The update adds both terms to nu with LOW zero bits appended
+  // and drops the low bits of the sum, which is the floor of the shifted sum of the products, as
+  // the product sum is shifted exactly before its floor. nu >>> 16 is then a fixed field.
 
   // record constants
   logic [23:0]            period, period_double, period_triple;
@@ -141,6 +142,22 @@ module loop_tracker (
   endfunction
 
   function automatic logic [23:0] carry24(input logic [23:0] x, input logic [23:0] y, input logic [23:0] z);
+    return ((x & y) | (x & z) | (y & z)) << 1;
+  endfunction
+
+  function automatic logic [SUM-1:0] save_sum(input logic [SUM-1:0] x, input logic [SUM-1:0] y, input logic [SUM-1:0] z);
+    return x ^ y ^ z;
+  endfunction
+
+  function automatic logic [SUM-1:0] carry_sum(input logic [SUM-1:0] x, input logic [SUM-1:0] y, input logic [SUM-1:0] z);
+    return ((x & y) | (x & z) | (y & z)) << 1;
+  endfunction
+
+  function automatic logic [TEST-1:0] save_test(input logic [TEST-1:0] x, input logic [TEST-1:0] y, input logic [TEST-1:0] z);
+    return x ^ y ^ z;
+  endfunction
+
+  function automatic logic [TEST-1:0] carry_test(input logic [TEST-1:0] x, input logic [TEST-1:0] y, input logic [TEST-1:0] z);
     return ((x & y) | (x & z) | (y & z)) << 1;
   endfunction
 
@@ -246,61 +263,74 @@ module loop_tracker (
     end
   end
 
-  // nu update from the registered term, limit tests on parallel chains. nu is also held with
-  // each limit bias added, so every chain adds two operands. The products are added before
-  // their shift, so the update sees one term and no carry-save level. The sum needs no bits above
-  // those of nu, since it is replaced by a limit whenever it leaves them, but the tests must see
-  // the term in full.
+  // nu update from registered terms, limit tests on parallel chains. nu is also held with each
+  // limit bias added, which keeps every chain to three operands. The biases have no bits below
+  // the unit of nu, so the floor commutes with them. The sum needs no bits above those of nu,
+  // since it is replaced by a limit whenever it leaves them, but the tests must see the terms in
+  // full.
   //
-  // nu, nu_over and nu_under each take both limit tests from chains of their own, over a term
-  // register of their own, so that each copy of the decision selects one register of about 34
-  // bits rather than all three. Every term register carries keep, because synthesis merges the
-  // copies and their chains otherwise.
-  logic signed [36:0]     product_sum;
+  // Each chain reads terms of its own, kept, so that a term register feeds one carry-save level
+  // rather than three. nu_over and nu_under hold the biased sums as they come, with the limit
+  // tests beside them, and the clamp is applied as they are read. That moves the clamp select of
+  // both biased copies from behind the limit tests to the front of the next update, so the tests
+  // drive only the clamp of nu.
+  logic signed [TERM-1:0] term_a, term_b, term_over_a, term_over_b, term_under_a, term_under_b;
+  logic signed [TERM-1:0] shifted_a, shifted_b;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [TERM+LOW-1:0] shifted;
-  logic signed [TEST-1:0] over_sum, under_sum, over_test, under_test, over_own, under_own;
+  logic signed [SUM-1:0]  nu_sum;
+  logic signed [TEST-1:0] over_a, over_b, under_a, under_b, over_sum, under_sum;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic signed [TERM-1:0] term_next, term, term_over, term_under;
-  logic signed [NU-1:0]   nu_sum;
-  logic signed [BIAS-1:0] nu_over, nu_under;
+  logic signed [BIAS-1:0] nu_over, nu_under, over_held, under_held;
   logic                   over, under, clamp;
-  logic                   over_at_over, under_at_over, over_at_under, under_at_under;
+  logic [1:0]             clamped_over, clamped_under;
   logic signed [NU-1:0]   limit_pick, nu_next;
 
-  assign product_sum = 37'(signed'(product_nu_a)) + 37'(signed'(product_nu_b));
-  assign shifted = (TERM+LOW)'(product_sum) << {term_shift, 1'b0};
-  assign term_next = TERM'(shifted >>> LOW);
+  function automatic logic [TERM-1:0] shift(input logic [35:0] product, input logic [2:0] select);
+    return TERM'(signed'(product)) << {select, 1'b0};
+  endfunction
 
-  (* keep *) always_ff @(posedge clk) term <= start ? '0 : term_next;
-  (* keep *) always_ff @(posedge clk) term_over <= start ? '0 : term_next;
-  (* keep *) always_ff @(posedge clk) term_under <= start ? '0 : term_next;
+  assign shifted_a = shift(product_nu_a, term_shift);
+  assign shifted_b = shift(product_nu_b, term_shift);
+  (* keep *) always_ff @(posedge clk) begin
+    term_a <= start ? '0 : shifted_a;
+    term_b <= start ? '0 : shifted_b;
+  end
 
-  // tests of nu
-  assign nu_sum = nu + NU'(term);
-  assign over_test = TEST'(nu_over) + TEST'(term);
-  assign under_test = TEST'(nu_under) + TEST'(term);
-  assign over = !over_test[TEST-1];
-  assign under = under_test[TEST-1];
+  (* keep *) always_ff @(posedge clk) begin
+    term_over_a <= start ? '0 : shifted_a;
+    term_over_b <= start ? '0 : shifted_b;
+  end
 
-  // tests of nu_over
-  assign over_sum = TEST'(nu_over) + TEST'(term_over);
-  assign under_own = TEST'(nu_under) + TEST'(term_over);
-  assign over_at_over = !over_sum[TEST-1];
-  assign under_at_over = under_own[TEST-1];
+  (* keep *) always_ff @(posedge clk) begin
+    term_under_a <= start ? '0 : shifted_a;
+    term_under_b <= start ? '0 : shifted_b;
+  end
 
-  // tests of nu_under
-  assign over_own = TEST'(nu_over) + TEST'(term_under);
-  assign under_sum = TEST'(nu_under) + TEST'(term_under);
-  assign over_at_under = !over_own[TEST-1];
-  assign under_at_under = under_sum[TEST-1];
+  // biased copies with the clamp of the update before
+  (* keep *) always_ff @(posedge clk) clamped_over <= start ? '0 : {over, under};
+  (* keep *) always_ff @(posedge clk) clamped_under <= start ? '0 : {over, under};
 
+  assign nu_over = clamped_over[1] ? -BIAS'(1) : clamped_over[0] ? over_low : over_held;
+  assign nu_under = clamped_under[1] ? under_high : clamped_under[0] ? '0 : under_held;
+
+  assign over_a = TEST'(term_over_a);
+  assign over_b = TEST'(term_over_b);
+  assign under_a = TEST'(term_under_a);
+  assign under_b = TEST'(term_under_b);
+  assign nu_sum = save_sum({nu, LOW'(0)}, SUM'(term_a), SUM'(term_b))
+                  + carry_sum({nu, LOW'(0)}, SUM'(term_a), SUM'(term_b));
+  assign over_sum = save_test({(TEST-LOW)'(nu_over), LOW'(0)}, over_a, over_b)
+                    + carry_test({(TEST-LOW)'(nu_over), LOW'(0)}, over_a, over_b);
+  assign under_sum = save_test({(TEST-LOW)'(nu_under), LOW'(0)}, under_a, under_b)
+                     + carry_test({(TEST-LOW)'(nu_under), LOW'(0)}, under_a, under_b);
+  assign over = !over_sum[TEST-1];
+  assign under = under_sum[TEST-1];
   // The terms are zero outside an update and nu stays inside its limits, so a
   // limit is crossed only in an update. The clamp therefore needs no update
   // term, which leaves one level between the limit tests and the registers.
   assign clamp = over || under;
   assign limit_pick = over ? limit : limit_negative;
-  assign nu_next = clamp ? limit_pick : nu_sum;
+  assign nu_next = clamp ? limit_pick : nu_sum[SUM-1:LOW];
   assign nu_short = 20'(nu >>> 16);
   assign nu_short_next = 20'(nu_next >>> 16);
 
@@ -388,8 +418,8 @@ module loop_tracker (
   always_ff @(posedge clk) begin
     if (start) begin
       nu <= NU'(nu_start);
-      nu_over <= BIAS'(nu_start) + ~BIAS'({nu_limit, 16'd0});
-      nu_under <= {18'(nu_start[33:16]) + 18'(nu_limit), nu_start[15:0]};
+      over_held <= BIAS'(nu_start) + ~BIAS'({nu_limit, 16'd0});
+      under_held <= {18'(nu_start[33:16]) + 18'(nu_limit), nu_start[15:0]};
       for (int i = 0; i < 4; i++) lambda_queue[i] <= 20'(nu_start >>> 16);
       lambda_read <= 2'd0;
       lambda_write <= 2'd3;
@@ -399,8 +429,8 @@ module loop_tracker (
       end
     end else begin
       nu <= nu_next;
-      nu_over <= over_at_over ? -BIAS'(1) : under_at_over ? over_low : over_sum[BIAS-1:0];
-      nu_under <= over_at_under ? under_high : under_at_under ? '0 : under_sum[BIAS-1:0];
+      over_held <= over_sum[LOW+BIAS-1:LOW];
+      under_held <= under_sum[LOW+BIAS-1:LOW];
       if (update) begin
         lambda_queue[lambda_write] <= nu_short_next;
         lambda_write <= lambda_write + 2'd1;

@@ -16,7 +16,7 @@ TRACKER = ROOT / "rtl/engine/loop_tracker.sv"
 SUPPORT = [ROOT / "rtl/lib/reset_copy.sv", ROOT / "rtl/sim/MULT18X18D.sv"]
 
 # the planted fault of --spoil: the update rounds the exponent shift instead of taking its floor
-SPOIL = ("TERM'(shifted >>> LOW)", "TERM'((shifted + (TERM+LOW)'(512)) >>> LOW)")
+SPOIL = ("{nu, LOW'(0)}", "{nu, LOW'(512)}")
 
 
 def run(command, timeout, **kwargs):

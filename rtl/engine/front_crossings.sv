@@ -190,7 +190,8 @@ module front_crossings (
   logic [2:0]         queue_read, queue_write;
   logic [3:0]         queue_count;
   logic               head_valid, head_end, head_pop, head_load, head_free, queue_ready;
-  logic signed [23:0] limit_a, limit_b;
+  logic signed [23:0] limit_a, limit_b_next;
+  logic [4:0][23:0]   limit_b;
   logic               queue_write_enable;
 
   // crossing times are 23 bits, so a limit is clamped to -1 ... 2^23 - 1 for a short compare
@@ -219,14 +220,21 @@ module front_crossings (
     if (head_load) begin
       if (queue_count != 4'd0) begin
         limit_a <= clamp_limit(queue_time_a[queue_read]);
-        limit_b <= clamp_limit(queue_time_b[queue_read]);
         head_end <= queue_end[queue_read];
       end else begin
         limit_a <= clamp_limit(push_time_a);
-        limit_b <= clamp_limit(push_time_b);
         head_end <= push_end;
       end
     end
+  end
+
+  // Each compare with the bound of ui b reads a copy of the limit of its own (four banks and the
+  // covered time), because one register fanned out to five chains across the assignment. The
+  // copies carry keep, because synthesis merges identical registers.
+  assign limit_b_next = clamp_limit(queue_count != 4'd0 ? queue_time_b[queue_read] : push_time_b);
+
+  for (genvar z = 0; z < 5; z++) begin : g_limit_b
+    (* keep *) always_ff @(posedge clk) if (head_load) limit_b[z] <= limit_b_next;
   end
 
   assign generate_go = phase == ASSIGN && 4'(bounds_load) < 4'd8 && (early || base_count != 4'd0);
@@ -306,7 +314,7 @@ module front_crossings (
   always_comb begin
     for (int z = 0; z < 4; z++) begin
       below_a_bank[z] = not_after(bank_data[z][22:0], limit_a);
-      below_b_bank[z] = not_after(bank_data[z][22:0], limit_b);
+      below_b_bank[z] = not_after(bank_data[z][22:0], signed'(limit_b[z]));
       a_bank[z] = bank_valid[z] && below_a_bank[z];
       take_bank[z] = bank_valid[z] && (flushing || below_b_bank[z]);
       take_now[z] = stepping && take_bank[z];
@@ -315,7 +323,7 @@ module front_crossings (
     complete = beyond || (few && covered_b);
   end
 
-  assign covered_b = covered_all || !not_after(covered_time, limit_b);
+  assign covered_b = covered_all || !not_after(covered_time, signed'(limit_b[4]));
 
   // The head load is built from three kept terms over the compares, so that synthesis does not
   // derive it from the shared complete flag, which costs levels.

@@ -122,8 +122,8 @@ module edge_finder (
   logic [3:0]            slot_rising4;
   logic [3:0][2:0]       slot_position4;
   logic                  borrow4;
-  logic signed [7:0]     slot_previous4 [4];
-  logic signed [7:0]     slot_current4 [4];
+  logic signed [7:0]     x4 [8];
+  logic signed [7:0]     before4;
   logic [3:0]            total4;
 
   logic [2:0]            rank3 [8];
@@ -146,23 +146,20 @@ module edge_finder (
 
   logic [3:0]            rising3;
   logic [3:0][2:0]       position3;
-  logic signed [7:0]     previous3 [4];
-  logic signed [7:0]     current3 [4];
 
+  // Only the position and direction of each slot are found here. The samples around a crossing
+  // are selected by its position in the next stage, which keeps the rank decode and a select of
+  // eight samples out of one cycle.
   always_comb begin
     for (int q = 0; q < 4; q++) begin
       rising3[q] = 1'b0;
       position3[q] = '0;
-      previous3[q] = '0;
-      current3[q] = '0;
       // slot q takes a crossing at sample q or later, and each crossing has one rank, so the
       // selects exclude each other and merge by or
       for (int i = q; i < 8; i++) begin
         if (cross3[i] && rank3[i] == 3'(q)) begin
           rising3[q] |= state3[i];
           position3[q] |= 3'(i);
-          previous3[q] |= (i == 0) ? before3 : x3[(i + 7) % 8];
-          current3[q] |= x3[i];
         end
       end
     end
@@ -170,10 +167,8 @@ module edge_finder (
 
   always_ff @(posedge clk) begin
     if (valid3) begin
-      for (int q = 0; q < 4; q++) begin
-        slot_previous4[q] <= previous3[q];
-        slot_current4[q] <= current3[q];
-      end
+      for (int i = 0; i < 8; i++) x4[i] <= x3[i];
+      before4 <= before3;
       slot_rising4 <= rising3;
       slot_position4 <= position3;
       borrow4 <= cross3[0];
@@ -196,6 +191,22 @@ module edge_finder (
   always_ff @(posedge clk or posedge rst) begin
     if (rst) valid5 <= 1'b0;
     else valid5 <= valid4;
+  end
+
+  // samples around each crossing; a slot without a crossing takes zeros
+  logic signed [7:0]     slot_previous4 [4];
+  logic signed [7:0]     slot_current4 [4];
+
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      if (total4 > 4'(q)) begin
+        slot_current4[q] = x4[slot_position4[q]];
+        slot_previous4[q] = slot_position4[q] == 3'd0 ? before4 : x4[slot_position4[q] - 3'd1];
+      end else begin
+        slot_current4[q] = '0;
+        slot_previous4[q] = '0;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin

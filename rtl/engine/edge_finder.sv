@@ -124,6 +124,7 @@ module edge_finder (
   logic                  borrow4;
   logic signed [7:0]     x4 [8];
   logic signed [7:0]     before4;
+  logic [3:0][7:0]       slot_select4;
   logic [3:0]            total4;
 
   logic [2:0]            rank3 [8];
@@ -146,20 +147,23 @@ module edge_finder (
 
   logic [3:0]            rising3;
   logic [3:0][2:0]       position3;
+  logic [3:0][7:0]       select3;
 
-  // Only the position and direction of each slot are found here. The samples around a crossing
-  // are selected by its position in the next stage, which keeps the rank decode and a select of
-  // eight samples out of one cycle.
+  // The one-hot select of each slot is registered here, and the samples around a crossing are
+  // selected with it in the next stage, which keeps the rank decode and the select of the
+  // samples out of one cycle.
   always_comb begin
     for (int q = 0; q < 4; q++) begin
       rising3[q] = 1'b0;
       position3[q] = '0;
+      select3[q] = '0;
       // slot q takes a crossing at sample q or later, and each crossing has one rank, so the
       // selects exclude each other and merge by or
       for (int i = q; i < 8; i++) begin
         if (cross3[i] && rank3[i] == 3'(q)) begin
           rising3[q] |= state3[i];
           position3[q] |= 3'(i);
+          select3[q][i] = 1'b1;
         end
       end
     end
@@ -169,6 +173,7 @@ module edge_finder (
     if (valid3) begin
       for (int i = 0; i < 8; i++) x4[i] <= x3[i];
       before4 <= before3;
+      slot_select4 <= select3;
       slot_rising4 <= rising3;
       slot_position4 <= position3;
       borrow4 <= cross3[0];
@@ -199,12 +204,13 @@ module edge_finder (
 
   always_comb begin
     for (int q = 0; q < 4; q++) begin
-      if (total4 > 4'(q)) begin
-        slot_current4[q] = x4[slot_position4[q]];
-        slot_previous4[q] = slot_position4[q] == 3'd0 ? before4 : x4[slot_position4[q] - 3'd1];
-      end else begin
-        slot_current4[q] = '0;
-        slot_previous4[q] = '0;
+      slot_current4[q] = '0;
+      slot_previous4[q] = '0;
+      for (int i = q; i < 8; i++) begin
+        if (slot_select4[q][i]) begin
+          slot_current4[q] |= x4[i];
+          slot_previous4[q] |= (i == 0) ? before4 : x4[i - 1];
+        end
       end
     end
   end

@@ -215,8 +215,26 @@ At 593b38e nextpnr packs 7,189 TRELLIS_COMB out of context, and every seed is li
 
 The whole design at 593b38e (`make pack`) packs 72,814 TRELLIS_COMB against 74,806 at 0fcc839, with 202 DP16KD and 114 MULT18X18D as before.
 
+## Front paths of the full device
+
+A diagnostic route of the whole device at ac0008e gives clk_engine 71.43 MHz. The front's failing groups there are the ν update (term registers through the carry-save level and the 52-bit limit tests into the clamp select of ν, ν_over and ν_under, -2.77 ns, 6 levels, 9 to 11.4 ns of routing), the rank decode of the edge finder into the slot registers (-0.45 ns, 7 to 9 levels) and the bound of ui b into the queue count of the crossings (-0.16 ns, 7 levels). Out of context none of them is critical, so each change was judged by its `make ooc` seeds and by the endpoint list of `scripts/timing_paths.py` on an out-of-context route of seed 1 with the net and placement exports.
+
+The first attempt added the two ν products before their shift and registered one term, which made every limit test a two-operand chain of 42 bits and cut 384 logic cells a channel. The sum then sits behind the multiplier output (3.05 ns) with the shift select after it, and that stage became the critical path of every seed (79b11b0). Splitting the clamp decision into one copy for each biased register added three term registers on the same select and made it worse (5680391). Both were replaced by f45783c, which keeps the registered shifted terms. The biased copies hold their sums unclamped with the clamp flags of the update before and apply the clamp as they are read, so the limit tests drive only the clamp of ν, and every chain reads kept term registers of its own.
+
+| Commit | Seed 1 | Seed 2 | Seed 3 | Logic cells a channel | Limited by |
+|---|---|---|---|---|---|
+| ac0008e | 127.40 MHz | 129.80 MHz | 127.06 MHz | 6,763 | phase recursion |
+| 79b11b0 | 122.13 MHz | 116.82 MHz | 119.57 MHz | 6,379 | product sum and shift into the term |
+| 5680391 | 111.15 MHz | 111.87 MHz | 114.23 MHz | 6,569 | the same, into three term copies |
+| f45783c | 126.53 MHz | 122.29 MHz | 125.11 MHz | 6,793 | phase recursion |
+| a35c406 | 127.99 MHz | 127.10 MHz | 127.98 MHz | 6,730 | phase recursion |
+
+Logic cells are LUT4 + 2 x CCU2C + 6 x DPR16X4 of the `make ooc` synthesis. At a35c406 the crossings compare against five kept copies of the bound of ui b and the edge finder registers a one-hot select of each slot, so the samples are selected in the next stage. On seed 1 out of context, the rank decode and the bound of ui b no longer have an endpoint within 1.5 ns of the target (1.30 and 1.39 ns of slack at ac0008e). The ν update now runs from the clamp flags through the read select, the carry-save level and the test chain into ν and the `nu_limited` enable (6 levels, 1.18 to 1.38 ns of slack, against 1.29 ns from the terms at ac0008e), and the term stage with its copies has 0.91 ns (1.26 ns at ac0008e). 200 endpoints are within 1.5 ns of the target, against 135 at ac0008e, most of them the term copies.
+
 ## Not met or not checked
 
 At 72936a7 the ν update is 0.29 to 0.79 ns shorter out of context, not the 1.5 ns that was aimed at, and it leads the phase recursion by less than the spread between seeds. The whole device was not placed with it, so its effect on run 26's margins is not known, and the whole engine out of context was not run either. Seed 4, `run.sh` and `-nowidelut` were not run at 72936a7, and hold was not examined. The equivalence with release 1.0 rests on the random co-simulation and the model benches, not on a proof.
 
 At b0f5fe0 `make ooc` meets 120 MHz on seeds 1 to 3 with 3.9 to 4.4 MHz to spare, which is less than the spread between seeds seen above, so another seed can still miss. Seed 4, `run.sh` and `-nowidelut` were not run at b0f5fe0. Other registers in the design that are marked keep were not checked for a twin without the mark. Up to 785b74d, the 120 MHz target was met on seeds 1 and 2 as `run.sh` synthesizes, and missed on seed 3 and on every seed with `-nowidelut`. The same logic placed with another seed moves by up to 13 MHz, more than most of the last changes gained. The kept idle terms raised the mean of the three seeds in both syntheses, but lost seed 2 without `-nowidelut`, so they were not committed. The front logic was not reduced: 785b74d places 8,718 TRELLIS_COMB against 8,782 before, above the estimate of 8,000 per channel. The top-level testbench passes at 785b74d (28 tests, with the known miss `slip`), but nothing here was placed in the full device. Only the setup figure of nextpnr is recorded, and hold was not examined. Whether nextpnr times the RST0 input of the multiplier against CLK0 was not checked. The registered modes of the model follow the primitive's parameters and the usual register behaviour of the family, and were not compared with the device or the vendor's simulation library. The kernels are measurement aids and are not part of the design. `kernels/mult18x18d_stub.sv` only declares the primitive for `read_slang`.
+
+At a35c406 the whole device was not placed, so the effect of the ν update, edge finder and crossing changes on the failing paths of the diagnostic route is not known. The term stage lost 0.35 ns out of context to its kept copies, and the phase recursion groups of the diagnostic route (open terms, τ and the products into the multiplier inputs) were not changed. Seed 4, `run.sh`, hold and the whole engine out of context were not run.

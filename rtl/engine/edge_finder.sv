@@ -124,7 +124,7 @@ module edge_finder (
   logic                  borrow4;
   logic signed [7:0]     x4 [8];
   logic signed [7:0]     before4;
-  logic [3:0][7:0]       slot_select4;
+  logic [7:0]            slot_select4 [4];
   logic [3:0]            total4;
 
   logic [2:0]            rank3 [8];
@@ -147,7 +147,7 @@ module edge_finder (
 
   logic [3:0]            rising3;
   logic [3:0][2:0]       position3;
-  logic [3:0][7:0]       select3;
+  logic [7:0]            select3 [4];
 
   // The one-hot select of each slot is registered here, and the samples around a crossing are
   // selected with it in the next stage, which keeps the rank decode and the select of the
@@ -173,7 +173,7 @@ module edge_finder (
     if (valid3) begin
       for (int i = 0; i < 8; i++) x4[i] <= x3[i];
       before4 <= before3;
-      slot_select4 <= select3;
+      for (int q = 0; q < 4; q++) slot_select4[q] <= select3[q];
       slot_rising4 <= rising3;
       slot_position4 <= position3;
       borrow4 <= cross3[0];

@@ -274,9 +274,10 @@ module loop_tracker (
   // tests beside them, and the clamp is applied as they are read. That moves the clamp select of
   // both biased copies from behind the limit tests to the front of the next update, so the tests
   // drive only the clamp of nu.
-  logic signed [TERM-1:0] term_a, term_b, term_over_a, term_over_b, term_under_a, term_under_b;
+  logic signed [TERM-1:0] term_over_a, term_over_b, term_under_a, term_under_b;
   logic signed [TERM-1:0] shifted_a, shifted_b;
   /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [TERM-1:0] term_a, term_b;
   logic signed [SUM-1:0]  nu_sum;
   logic signed [TEST-1:0] over_a, over_b, under_a, under_b, over_sum, under_sum;
   /* verilator lint_on UNUSEDSIGNAL */

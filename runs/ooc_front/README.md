@@ -228,8 +228,9 @@ The first attempt added the two ν products before their shift and registered on
 | 5680391 | 111.15 MHz | 111.87 MHz | 114.23 MHz | 6,569 | the same, into three term copies |
 | f45783c | 126.53 MHz | 122.29 MHz | 125.11 MHz | 6,793 | phase recursion |
 | a35c406 | 127.99 MHz | 127.10 MHz | 127.98 MHz | 6,730 | phase recursion |
+| this commit | 126.31 MHz | 126.42 MHz | 126.41 MHz | 6,747 | phase recursion (seeds 1, 3), ν update from the clamp flags (seed 2) |
 
-Logic cells are LUT4 + 2 x CCU2C + 6 x DPR16X4 of the `make ooc` synthesis. At a35c406 the crossings compare against five kept copies of the bound of ui b and the edge finder registers a one-hot select of each slot, so the samples are selected in the next stage. On seed 1 out of context, the rank decode and the bound of ui b no longer have an endpoint within 1.5 ns of the target (1.30 and 1.39 ns of slack at ac0008e). The ν update now runs from the clamp flags through the read select, the carry-save level and the test chain into ν and the `nu_limited` enable (6 levels, 1.18 to 1.38 ns of slack, against 1.29 ns from the terms at ac0008e), and the term stage with its copies has 0.91 ns (1.26 ns at ac0008e). 200 endpoints are within 1.5 ns of the target, against 135 at ac0008e, most of them the term copies.
+Logic cells are LUT4 + 2 x CCU2C + 6 x DPR16X4 of the `make ooc` synthesis. The last row differs from a35c406 only in holding the slot selects as unpacked arrays, which Icarus needs, and in the lint waiver of the unused high bits of the ν terms. At a35c406 the crossings compare against five kept copies of the bound of ui b and the edge finder registers a one-hot select of each slot, so the samples are selected in the next stage. On seed 1 out of context, the rank decode and the bound of ui b no longer have an endpoint within 1.5 ns of the target (1.30 and 1.39 ns of slack at ac0008e). The ν update now runs from the clamp flags through the read select, the carry-save level and the test chain into ν and the `nu_limited` enable (6 levels, 1.18 to 1.38 ns of slack, against 1.29 ns from the terms at ac0008e), and the term stage with its copies has 0.91 ns (1.26 ns at ac0008e). 200 endpoints are within 1.5 ns of the target, against 135 at ac0008e, most of them the term copies.
 
 ## Not met or not checked
 
@@ -237,4 +238,4 @@ At 72936a7 the ν update is 0.29 to 0.79 ns shorter out of context, not the 1.5 
 
 At b0f5fe0 `make ooc` meets 120 MHz on seeds 1 to 3 with 3.9 to 4.4 MHz to spare, which is less than the spread between seeds seen above, so another seed can still miss. Seed 4, `run.sh` and `-nowidelut` were not run at b0f5fe0. Other registers in the design that are marked keep were not checked for a twin without the mark. Up to 785b74d, the 120 MHz target was met on seeds 1 and 2 as `run.sh` synthesizes, and missed on seed 3 and on every seed with `-nowidelut`. The same logic placed with another seed moves by up to 13 MHz, more than most of the last changes gained. The kept idle terms raised the mean of the three seeds in both syntheses, but lost seed 2 without `-nowidelut`, so they were not committed. The front logic was not reduced: 785b74d places 8,718 TRELLIS_COMB against 8,782 before, above the estimate of 8,000 per channel. The top-level testbench passes at 785b74d (28 tests, with the known miss `slip`), but nothing here was placed in the full device. Only the setup figure of nextpnr is recorded, and hold was not examined. Whether nextpnr times the RST0 input of the multiplier against CLK0 was not checked. The registered modes of the model follow the primitive's parameters and the usual register behaviour of the family, and were not compared with the device or the vendor's simulation library. The kernels are measurement aids and are not part of the design. `kernels/mult18x18d_stub.sv` only declares the primitive for `read_slang`.
 
-At a35c406 the whole device was not placed, so the effect of the ν update, edge finder and crossing changes on the failing paths of the diagnostic route is not known. The term stage lost 0.35 ns out of context to its kept copies, and the phase recursion groups of the diagnostic route (open terms, τ and the products into the multiplier inputs) were not changed. Seed 4, `run.sh`, hold and the whole engine out of context were not run.
+Here the whole device was not placed, so the effect of the ν update, edge finder and crossing changes on the failing paths of the diagnostic route is not known. The term stage lost 0.35 ns out of context to its kept copies, and the phase recursion groups of the diagnostic route (open terms, τ and the products into the multiplier inputs) were not changed. Seed 4, `run.sh`, hold and the whole engine out of context were not run.

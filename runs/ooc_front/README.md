@@ -228,9 +228,9 @@ The first attempt added the two ν products before their shift and registered on
 | 5680391 | 111.15 MHz | 111.87 MHz | 114.23 MHz | 6,569 | the same, into three term copies |
 | f45783c | 126.53 MHz | 122.29 MHz | 125.11 MHz | 6,793 | phase recursion |
 | a35c406 | 127.99 MHz | 127.10 MHz | 127.98 MHz | 6,730 | phase recursion |
-| this commit | 126.31 MHz | 126.42 MHz | 126.41 MHz | 6,747 | phase recursion (seeds 1, 3), ν update from the clamp flags (seed 2) |
+| c08a5f8 | 126.31 MHz | 126.42 MHz | 126.41 MHz | 6,747 | phase recursion (seeds 1, 3), ν update from the clamp flags (seed 2) |
 
-Logic cells are LUT4 + 2 x CCU2C + 6 x DPR16X4 of the `make ooc` synthesis. The last row differs from a35c406 only in holding the slot selects as unpacked arrays, which Icarus needs, and in the lint waiver of the unused high bits of the ν terms. At a35c406 the crossings compare against five kept copies of the bound of ui b and the edge finder registers a one-hot select of each slot, so the samples are selected in the next stage. On seed 1 out of context, the rank decode and the bound of ui b no longer have an endpoint within 1.5 ns of the target (1.30 and 1.39 ns of slack at ac0008e). The ν update now runs from the clamp flags through the read select, the carry-save level and the test chain into ν and the `nu_limited` enable (6 levels, 1.18 to 1.38 ns of slack, against 1.29 ns from the terms at ac0008e), and the term stage with its copies has 0.91 ns (1.26 ns at ac0008e). 200 endpoints are within 1.5 ns of the target, against 135 at ac0008e, most of them the term copies.
+Logic cells are LUT4 + 2 x CCU2C + 6 x DPR16X4 of the `make ooc` synthesis. c08a5f8 differs from a35c406 only in holding the slot selects as unpacked arrays, which Icarus needs, and in the lint waiver of the unused high bits of the ν terms. At a35c406 the crossings compare against five kept copies of the bound of ui b and the edge finder registers a one-hot select of each slot, so the samples are selected in the next stage. On seed 1 out of context, the rank decode and the bound of ui b no longer have an endpoint within 1.5 ns of the target (1.30 and 1.39 ns of slack at ac0008e). The ν update now runs from the clamp flags through the read select, the carry-save level and the test chain into ν and the `nu_limited` enable (6 levels, 1.18 to 1.38 ns of slack, against 1.29 ns from the terms at ac0008e), and the term stage with its copies has 0.91 ns (1.26 ns at ac0008e). 200 endpoints are within 1.5 ns of the target, against 135 at ac0008e, most of them the term copies.
 
 ## Not met or not checked
 

@@ -268,13 +268,22 @@ module loop_tracker (
   // the unit of nu, so the floor commutes with them. The sum needs no bits above those of nu,
   // since it is replaced by a limit whenever it leaves them, but the tests must see the terms in
   // full.
-  logic signed [TERM-1:0] term_a, term_b, shifted_a, shifted_b;
+  //
+  // Each chain reads terms of its own, kept, so that a term register feeds one carry-save level
+  // rather than three. nu_over and nu_under hold the biased sums as they come, with the limit
+  // tests beside them, and the clamp is applied as they are read. That moves the clamp select of
+  // both biased copies from behind the limit tests to the front of the next update, so the tests
+  // drive only the clamp of nu.
+  logic signed [TERM-1:0] term_over_a, term_over_b, term_under_a, term_under_b;
+  logic signed [TERM-1:0] shifted_a, shifted_b;
   /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [TERM-1:0] term_a, term_b;
   logic signed [SUM-1:0]  nu_sum;
-  logic signed [TEST-1:0] test_a, test_b, over_sum, under_sum;
+  logic signed [TEST-1:0] over_a, over_b, under_a, under_b, over_sum, under_sum;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic signed [BIAS-1:0] nu_over, nu_under;
+  logic signed [BIAS-1:0] nu_over, nu_under, over_held, under_held;
   logic                   over, under, clamp;
+  logic [1:0]             clamped_over, clamped_under;
   logic signed [NU-1:0]   limit_pick, nu_next;
 
   function automatic logic [TERM-1:0] shift(input logic [35:0] product, input logic [2:0] select);
@@ -283,14 +292,38 @@ module loop_tracker (
 
   assign shifted_a = shift(product_nu_a, term_shift);
   assign shifted_b = shift(product_nu_b, term_shift);
-  assign test_a = TEST'(term_a);
-  assign test_b = TEST'(term_b);
+  (* keep *) always_ff @(posedge clk) begin
+    term_a <= start ? '0 : shifted_a;
+    term_b <= start ? '0 : shifted_b;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    term_over_a <= start ? '0 : shifted_a;
+    term_over_b <= start ? '0 : shifted_b;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    term_under_a <= start ? '0 : shifted_a;
+    term_under_b <= start ? '0 : shifted_b;
+  end
+
+  // biased copies with the clamp of the update before
+  (* keep *) always_ff @(posedge clk) clamped_over <= start ? '0 : {over, under};
+  (* keep *) always_ff @(posedge clk) clamped_under <= start ? '0 : {over, under};
+
+  assign nu_over = clamped_over[1] ? -BIAS'(1) : clamped_over[0] ? over_low : over_held;
+  assign nu_under = clamped_under[1] ? under_high : clamped_under[0] ? '0 : under_held;
+
+  assign over_a = TEST'(term_over_a);
+  assign over_b = TEST'(term_over_b);
+  assign under_a = TEST'(term_under_a);
+  assign under_b = TEST'(term_under_b);
   assign nu_sum = save_sum({nu, LOW'(0)}, SUM'(term_a), SUM'(term_b))
                   + carry_sum({nu, LOW'(0)}, SUM'(term_a), SUM'(term_b));
-  assign over_sum = save_test({(TEST-LOW)'(nu_over), LOW'(0)}, test_a, test_b)
-                    + carry_test({(TEST-LOW)'(nu_over), LOW'(0)}, test_a, test_b);
-  assign under_sum = save_test({(TEST-LOW)'(nu_under), LOW'(0)}, test_a, test_b)
-                     + carry_test({(TEST-LOW)'(nu_under), LOW'(0)}, test_a, test_b);
+  assign over_sum = save_test({(TEST-LOW)'(nu_over), LOW'(0)}, over_a, over_b)
+                    + carry_test({(TEST-LOW)'(nu_over), LOW'(0)}, over_a, over_b);
+  assign under_sum = save_test({(TEST-LOW)'(nu_under), LOW'(0)}, under_a, under_b)
+                     + carry_test({(TEST-LOW)'(nu_under), LOW'(0)}, under_a, under_b);
   assign over = !over_sum[TEST-1];
   assign under = under_sum[TEST-1];
   // The terms are zero outside an update and nu stays inside its limits, so a
@@ -386,8 +419,8 @@ module loop_tracker (
   always_ff @(posedge clk) begin
     if (start) begin
       nu <= NU'(nu_start);
-      nu_over <= BIAS'(nu_start) + ~BIAS'({nu_limit, 16'd0});
-      nu_under <= {18'(nu_start[33:16]) + 18'(nu_limit), nu_start[15:0]};
+      over_held <= BIAS'(nu_start) + ~BIAS'({nu_limit, 16'd0});
+      under_held <= {18'(nu_start[33:16]) + 18'(nu_limit), nu_start[15:0]};
       for (int i = 0; i < 4; i++) lambda_queue[i] <= 20'(nu_start >>> 16);
       lambda_read <= 2'd0;
       lambda_write <= 2'd3;
@@ -395,12 +428,10 @@ module loop_tracker (
         lambda_entry[j] <= 20'(nu_start >>> 16);
         lambda_hit[j] <= 1'b0;
       end
-      term_a <= '0;
-      term_b <= '0;
     end else begin
       nu <= nu_next;
-      nu_over <= clamp ? (over ? -BIAS'(1) : over_low) : over_sum[LOW+BIAS-1:LOW];
-      nu_under <= clamp ? (over ? under_high : '0) : under_sum[LOW+BIAS-1:LOW];
+      over_held <= over_sum[LOW+BIAS-1:LOW];
+      under_held <= under_sum[LOW+BIAS-1:LOW];
       if (update) begin
         lambda_queue[lambda_write] <= nu_short_next;
         lambda_write <= lambda_write + 2'd1;
@@ -410,8 +441,6 @@ module loop_tracker (
         lambda_entry[j] <= lambda_queue[lambda_read_next + 2'(j)];
         lambda_hit[j] <= update && lambda_write == lambda_read_next + 2'(j);
       end
-      term_a <= shifted_a;
-      term_b <= shifted_b;
     end
   end
 

@@ -326,6 +326,29 @@ module capture
       countdown_zero <= countdown == '0 ? interval_less_one == '0 : countdown == 24'd1;
     end
 
+  // a word has a valid time from the second cycle after the alignment hit.
+  // The flag is loaded from the hit and the arm event that set
+  // channel_synchronized and hit_1, so the many trigger and start enables that
+  // read it start at a register.
+  logic word_valid, word_valid_1, triggers_allowed;
+
+  assign triggers_allowed = word_valid && records_enabled;
+
+  always_ff @(posedge clk or posedge rst_datapath)
+    if (rst_datapath) begin
+      word_valid   <= 1'b0;
+      word_valid_1 <= 1'b0;
+    end else begin
+      word_valid   <= channel_synchronized && !armed_event && !hit;
+      word_valid_1 <= word_valid;
+    end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (!rst_datapath && word_valid !== (channel_synchronized && !hit_1))
+      $error("capture: the word valid flag differs from the alignment state");
+`endif
+
   // free-running start marks, taken where the word enters the delay; a
   // point inside the holdoff is skipped, which only a change of the interval
   // or of the mode can cause
@@ -337,24 +360,11 @@ module capture
   assign follower     = trigger_mode == 2'd2;
   assign free_running = !leader && !follower;
 
-  assign free_point = free_running && channel_synchronized && records_enabled && phase_valid && !hit_1
-                      && countdown_zero;
+  assign free_point = free_running && triggers_allowed && phase_valid && countdown_zero;
   logic holdoff_below;
 
   assign start_mark     = free_point && holdoff_passed;
   assign free_skip      = free_point && !holdoff_passed;
-
-  // a word has a valid time from the second cycle after the alignment hit
-  logic word_valid, word_valid_1, triggers_allowed;
-
-  assign word_valid       = channel_synchronized && !hit_1;
-  assign triggers_allowed = word_valid && records_enabled;
-
-  always_ff @(posedge clk or posedge rst_datapath)
-    if (rst_datapath)
-      word_valid_1 <= 1'b0;
-    else
-      word_valid_1 <= word_valid;
 
   // the alignment pattern (times 0 to 255) never triggers, and neither does
   // the first sample after it, whose sample before is the top of the ramp
@@ -666,7 +676,8 @@ module capture
   logic [11:0] write_address;
   logic [31:0] record_number;
   logic [47:0] record_start;
-  logic [11:0] record_length;
+  logic [11:0] record_length, last_address;
+  logic        write_last;
   logic [4:0]  record_flags;
   logic        start_pending, end_pending;
   logic        record_marks, record_begins, record_ends, record_aborts;
@@ -678,7 +689,7 @@ module capture
   assign record_marks  = (start_mark || trigger_mark) && link_up && holding && !announced && !writing && !end_pending;
   assign skip_start    = (start_mark || trigger_mark) && !record_marks;
   assign record_begins = announced && (announced_inside ? inside_begin : delayed_start);
-  assign record_ends   = writing && write_address + 12'd1 == record_length;
+  assign record_ends   = writing && write_last;
   assign record_aborts = writing && !records_enabled && !record_ends;
 
   // Delay line in distributed memory, two halves of 16 words in series,
@@ -776,6 +787,8 @@ module capture
       write_address   <= '0;
       record_number   <= '0;
       record_length   <= '0;
+      last_address    <= '0;
+      write_last      <= 1'b0;
       record_flags    <= '0;
       start_pending   <= 1'b0;
       end_pending     <= 1'b0;
@@ -809,16 +822,22 @@ module capture
           announced       <= 1'b1;
           announced_inside <= inside_mark;
           record_length   <= record_blocks;
+          last_address    <= record_blocks - 12'd2;
           record_flags    <= '0;
           start_pending   <= 1'b1;
         end
 
+        // the last write is flagged a cycle ahead, so the end of a record
+        // reaches its many enables and the aborted count from a register
         if (record_begins) begin
           announced     <= 1'b0;
           writing       <= 1'b1;
           write_address <= 12'd1;
-        end else if (writing)
+          write_last    <= last_address == '0;
+        end else if (writing) begin
           write_address <= write_address + 12'd1;
+          write_last    <= write_address == last_address;
+        end
 
         if ((announced || writing) && armed_event)
           record_flags <= record_flags | 5'(1 << FLAG_RESYNC) | 5'(1 << FLAG_UNSYNCHRONIZED);
@@ -840,6 +859,12 @@ module capture
         end
       end
     end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (!rst_datapath && writing && write_last !== (write_address + 12'd1 == record_length))
+      $error("capture: the last write flag differs from the write address");
+`endif
 
   // The start time follows the start of the current word until a start notice
   // is pending, and holds until the notice is sent, which is the only time it

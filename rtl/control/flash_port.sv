@@ -62,8 +62,10 @@ module flash_port
     endcase
   endfunction
 
-  // buffer, 128 words, byte 0 in bits 31:24 of word 0
-  logic [31:0] buffer [128];
+  // buffer, 128 words, byte 0 in bits 31:24 of word 0. A cycle either reads
+  // or writes the buffer, so the data read in a write cycle is never used and
+  // synthesis needs no bypass around the block RAM.
+  (* no_rw_check *) logic [31:0] buffer [128];
   logic        buffer_en, buffer_we;
   logic [6:0]  buffer_addr;
   logic [31:0] buffer_wdata, buffer_rdata;

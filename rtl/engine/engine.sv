@@ -49,6 +49,7 @@ module engine
   logic [13:0] store_read_address;
   logic [5:0]  mask_entry;
   logic [8:0]  mask_store_entry;
+  logic [1:0][3:0] header_select;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) reg_req <= 1'b0;
@@ -68,6 +69,7 @@ module engine
   (* keep *) always_ff @(posedge clk) if (bus_req) store_read_address <= bus_addr[15:2];
   (* keep *) always_ff @(posedge clk) if (bus_req) mask_entry <= bus_addr[7:2];
   (* keep *) always_ff @(posedge clk) if (bus_req) mask_store_entry <= bus_addr[11:3];
+  (* keep *) always_ff @(posedge clk) if (bus_req) header_select <= {2{bus_addr[5:2]}};
 
   localparam int SETTINGS_WIDTH = 24 + 17 + 17 + 4 + 16 + 8 + 7 + 16 + 6 + 16 * 7 + 4 + 11 + 1;
 
@@ -194,7 +196,7 @@ module engine
   logic        record_checked, checked_now;
   logic        mask_bank, mask_frozen, clear_pending, close_due, close_by_host, close_by_generation;
   logic        restart_now, restart_seen, close_by_restart;
-  logic        wait_counted, close_now, exposure_swap;
+  logic        wait_counted, exposure_swap;
   logic [31:0] mask_close_waits;
   logic        mask_open, mask_release;
   logic [15:0] open_generation;
@@ -208,6 +210,7 @@ module engine
   logic [31:0] header_view [16];
   logic [9:0]  frozen_entries;
   logic [31:0] header_word;
+  logic [15:0] header_low_full, header_high_full;
   logic        count_read, count_read_pending, count_valid;
   logic [8:0]  count_address;
   logic [31:0] count_word;
@@ -895,12 +898,76 @@ module engine
   // mask exposures
   logic [48:0] next_uis, next_failing, next_not_stored;
 
-  assign set_switch = record_taken && pending && closing_seen && !commit_write;
+  // Take decisions. They are registered in the idle cycle before the take from
+  // the values that the take cycle will see, because their enables reach
+  // several hundred registers. A commit of the take cycle is known only in
+  // that cycle, so it gates the registered terms there. Each group of loads
+  // has copies of its own.
+  localparam int SWITCH_COPIES = 5, SWAP_COPIES = 6;
+
+  logic take_ahead, free_ahead, close_ahead, switch_ahead;
+  logic [SWITCH_COPIES-1:0] switch_taken, set_switches;
+  logic [SWAP_COPIES-1:0]   swap_close, swap_switch, exposure_swaps;
+  logic                     wait_close, wait_switch, close_wait;
+
+  assign take_ahead = state == IDLE && engine_enable && full_valid && !full_flags[0] && !full_flags[1];
+  assign free_ahead = !mask_frozen && !(clear_pending && !mask_cleared);
   // the record numbers restart at 0 after a capture reset
-  assign restart_now = record_taken && open_has_first && record_number <= open_last;
+  assign close_ahead = close_due || close_write || (open_has_first && full_record <= open_last);
+  assign switch_ahead = (pending || commit_write) && closing_seen;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      record_taken <= 1'b0;
+      restart_now <= 1'b0;
+      wait_close <= 1'b0;
+      wait_switch <= 1'b0;
+    end else begin
+      record_taken <= take_ahead;
+      restart_now <= take_ahead && open_has_first && full_record <= open_last;
+      wait_close <= take_ahead && !free_ahead && close_ahead;
+      wait_switch <= take_ahead && !free_ahead && switch_ahead;
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      switch_taken <= '0;
+      swap_close <= '0;
+      swap_switch <= '0;
+    end else begin
+      switch_taken <= {SWITCH_COPIES{take_ahead && switch_ahead}};
+      swap_close <= {SWAP_COPIES{take_ahead && free_ahead && close_ahead}};
+      swap_switch <= {SWAP_COPIES{take_ahead && free_ahead && switch_ahead}};
+    end
+  end
+
+  assign set_switches = switch_taken & {SWITCH_COPIES{!commit_write}};
+  assign exposure_swaps = swap_close | (swap_switch & {SWAP_COPIES{!commit_write}});
+  assign set_switch = set_switches[0];
+  assign exposure_swap = exposure_swaps[0];
   // a close written in the take cycle is seen from the next take
-  assign close_now = close_due || set_switch || restart_now;
-  assign exposure_swap = record_taken && close_now && !mask_frozen && !clear_pending;
+  assign close_wait = wait_close || (wait_switch && !commit_write);
+
+`ifndef SYNTHESIS
+  // the registered decisions against the take cycle's own values
+  logic take_check, switch_check, restart_check, close_check;
+
+  assign take_check = state == TAKE && !record_flags[0] && !record_flags[1];
+  assign switch_check = take_check && pending && closing_seen && !commit_write;
+  assign restart_check = take_check && open_has_first && record_number <= open_last;
+  assign close_check = take_check && (close_due || switch_check || restart_check);
+
+  always @(posedge clk)
+    if (!rst && (record_taken != take_check || set_switches != {SWITCH_COPIES{switch_check}}
+                 || restart_now != restart_check
+                 || exposure_swaps != {SWAP_COPIES{close_check && !mask_frozen && !clear_pending}}
+                 || close_wait != (close_check && (mask_frozen || clear_pending))))
+      $error("engine: take decision %b %b %b %b %b differs from the take cycle's %b %b %b %b %b",
+             record_taken, set_switch, restart_now, exposure_swap, close_wait, take_check, switch_check,
+             restart_check, close_check && !mask_frozen && !clear_pending, close_check && (mask_frozen || clear_pending));
+`endif
+
   assign checked_now = record_binned && mask_enable && generation == open_generation && !restart_seen;
 
   // The counts wrap, and a sticky flag of each marks it saturated. The header
@@ -926,9 +993,6 @@ module engine
       mask_release <= 1'b0;
       record_checked <= 1'b0;
       open_generation <= '0;
-      frozen_entries <= '0;
-      for (int w = 0; w < 16; w++) frozen_header[w] <= '0;
-      frozen_full <= '0;
     end else begin
       mask_open <= exposure_swap;
       mask_release <= release_write && mask_frozen;
@@ -951,30 +1015,8 @@ module engine
         close_by_restart <= 1'b0;
         restart_seen <= 1'b0;
         wait_counted <= 1'b0;
-
-        frozen_header[0] <= open_first;
-        frozen_header[1] <= open_last;
-        frozen_header[2] <= open_checked;
-        frozen_header[3] <= open_unchecked;
-        frozen_header[4] <= {11'b0, close_by_restart || restart_now, close_by_generation || set_switch, close_by_host,
-                             open_count_saturated, open_hit_saturated, open_generation};
-        frozen_header[5] <= open_uis[31:0];
-        frozen_header[6] <= {16'b0, open_uis[47:32]};
-        frozen_header[9] <= open_failing[31:0];
-        frozen_header[10] <= {16'b0, open_failing[47:32]};
-        frozen_header[11] <= open_not_stored[31:0];
-        frozen_header[12] <= {16'b0, open_not_stored[47:32]};
-        frozen_header[13] <= {6'b0, mask_entries, open_stored};
-
-        // every checked ui has four checked samples, so the samples total is
-        // four times the uis total, saturated as if it were summed on its own
-        frozen_full <= {3'b000, {2{open_not_stored_full}}, {2{open_failing_full}},
-                        {2{open_uis_full || open_uis[47:46] != 2'b00}}, {2{open_uis_full}},
-                        1'b0, open_unchecked_full, open_checked_full, 2'b00};
-        frozen_entries <= mask_entries;
-
         open_generation <= set_switch ? pending_generation : generation;
-      end else if (record_taken && close_now) begin
+      end else if (close_wait) begin
         close_due <= 1'b1;
         if (close_write) close_by_host <= 1'b1;
         if (set_switch) close_by_generation <= 1'b1;
@@ -995,46 +1037,102 @@ module engine
     end
   end
 
+  // frozen header
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      frozen_header[0] <= '0;
+      frozen_header[1] <= '0;
+      frozen_header[2] <= '0;
+      frozen_header[3] <= '0;
+    end else if (exposure_swaps[1]) begin
+      frozen_header[0] <= open_first;
+      frozen_header[1] <= open_last;
+      frozen_header[2] <= open_checked;
+      frozen_header[3] <= open_unchecked;
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      frozen_header[4] <= '0;
+      frozen_header[5] <= '0;
+      frozen_header[6] <= '0;
+      frozen_header[7] <= '0;
+      frozen_header[8] <= '0;
+      frozen_header[13] <= '0;
+      frozen_header[14] <= '0;
+      frozen_header[15] <= '0;
+      frozen_full <= '0;
+      frozen_entries <= '0;
+    end else if (exposure_swaps[2]) begin
+      frozen_header[4] <= {11'b0, close_by_restart || restart_now, close_by_generation || set_switch, close_by_host,
+                           open_count_saturated, open_hit_saturated, open_generation};
+      frozen_header[5] <= open_uis[31:0];
+      frozen_header[6] <= {16'b0, open_uis[47:32]};
+      frozen_header[13] <= {6'b0, mask_entries, open_stored};
+
+      // every checked ui has four checked samples, so the samples total is
+      // four times the uis total, saturated as if it were summed on its own
+      frozen_full <= {3'b000, {2{open_not_stored_full}}, {2{open_failing_full}},
+                      {2{open_uis_full || open_uis[47:46] != 2'b00}}, {2{open_uis_full}},
+                      1'b0, open_unchecked_full, open_checked_full, 2'b00};
+      frozen_entries <= mask_entries;
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      frozen_header[9] <= '0;
+      frozen_header[10] <= '0;
+      frozen_header[11] <= '0;
+      frozen_header[12] <= '0;
+    end else if (exposure_swaps[3]) begin
+      frozen_header[9] <= open_failing[31:0];
+      frozen_header[10] <= {16'b0, open_failing[47:32]};
+      frozen_header[11] <= open_not_stored[31:0];
+      frozen_header[12] <= {16'b0, open_not_stored[47:32]};
+    end
+  end
+
   // The open exposure's counts are cleared by the reset and at the swap alike,
   // which never meets a record start or a record's write-back.
   always_ff @(posedge clk) begin
-    if (rst || exposure_swap) begin
+    if (rst || exposure_swaps[4]) begin
       open_has_first <= 1'b0;
-      open_hit_saturated <= 1'b0;
-      open_count_saturated <= 1'b0;
       open_checked_full <= 1'b0;
       open_unchecked_full <= 1'b0;
-      open_uis_full <= 1'b0;
-      open_failing_full <= 1'b0;
-      open_not_stored_full <= 1'b0;
       open_first <= '0;
       open_last <= '0;
       open_checked <= '0;
       open_unchecked <= '0;
+    end else if (state == START) begin
+      if (checked_now) begin
+        if (!open_has_first) open_first <= record_number;
+        open_has_first <= 1'b1;
+        open_last <= record_number;
+        open_checked <= open_checked + 32'd1;
+        if (open_checked == 32'hFFFFFFFE) open_checked_full <= 1'b1;
+      end else begin
+        open_unchecked <= open_unchecked + 32'd1;
+        if (open_unchecked == 32'hFFFFFFFE) open_unchecked_full <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || exposure_swaps[5]) begin
+      open_hit_saturated <= 1'b0;
+      open_count_saturated <= 1'b0;
+      open_uis_full <= 1'b0;
+      open_failing_full <= 1'b0;
+      open_not_stored_full <= 1'b0;
       open_uis <= '0;
       open_failing <= '0;
       open_not_stored <= '0;
       open_stored <= '0;
     end else begin
-      // records of the exposure
-      if (state == START) begin
-        if (checked_now) begin
-          if (!open_has_first) open_first <= record_number;
-          open_has_first <= 1'b1;
-          open_last <= record_number;
-          open_checked <= open_checked + 32'd1;
-          if (open_checked == 32'hFFFFFFFE) begin
-            open_checked_full <= 1'b1;
-            open_count_saturated <= 1'b1;
-          end
-        end else begin
-          open_unchecked <= open_unchecked + 32'd1;
-          if (open_unchecked == 32'hFFFFFFFE) begin
-            open_unchecked_full <= 1'b1;
-            open_count_saturated <= 1'b1;
-          end
-        end
-      end
+      if (state == START && (checked_now ? open_checked == 32'hFFFFFFFE : open_unchecked == 32'hFFFFFFFE))
+        open_count_saturated <= 1'b1;
 
       // the checked record's totals, once the back is done with it
       if (state == LOG && log_word == 4'd0 && !record_dropped && record_checked) begin
@@ -1075,6 +1173,19 @@ module engine
     end
   end
 
+  // the active set loads in four parts, each on a switch copy of its own
+  localparam int SET_PART = (SETTINGS_WIDTH + 3) / 4;
+
+  for (genvar p = 0; p < 4; p++) begin : g_active_part
+    localparam int LOW = p * SET_PART;
+    localparam int HIGH = (p + 1) * SET_PART < SETTINGS_WIDTH ? (p + 1) * SET_PART - 1 : SETTINGS_WIDTH - 1;
+
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) active_set[HIGH:LOW] <= RESET_SET[HIGH:LOW];
+      else if (set_switches[p + 1]) active_set[HIGH:LOW] <= pending_set[HIGH:LOW];
+    end
+  end
+
   // record control
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -1088,7 +1199,6 @@ module engine
       back_done_seen <= 1'b0;
       nu_start <= '0;
       carry_valid <= 1'b0;
-      active_set <= RESET_SET;
       pending <= 1'b0;
       closing_seen <= 1'b0;
       generation <= '0;
@@ -1163,7 +1273,6 @@ module engine
           end else begin
             record_dropped <= 1'b0;
             if (set_switch) begin
-              active_set <= pending_set;
               generation <= pending_generation;
               pending <= 1'b0;
               closing_seen <= 1'b0;
@@ -1254,7 +1363,6 @@ module engine
   assign in_store = reg_addr[31:16] == STORE_BASE[31:16];
   assign in_timestamps = reg_addr[31:16] == STORE_BASE[31:16] + 16'd1;
   assign store_readable = store_state == STORE_FULL || store_state == STORE_SNAPSHOT;
-  assign record_taken = state == TAKE && !record_flags[0] && !record_flags[1];
   assign ts_taken = record_taken && ts_select;
   assign snapshot_taken = record_taken && snapshot_request && store_state == STORE_FREE && !sweep_active;
 
@@ -1364,7 +1472,19 @@ module engine
       endcase
     end
 
-    header_word <= header_view[offset[5:2]] | (frozen_full[offset[5:2]] ? header_full(offset[5:2]) : 32'd0);
+    // the word select is a copy of its own taken with the request, which is
+    // offset[5:2] because the channel base has those bits clear
+    header_word[15:0] <= header_view[header_select[0]][15:0]
+                         | (frozen_full[header_select[0]] ? header_low_full : 16'd0);
+    header_word[31:16] <= header_view[header_select[1]][31:16]
+                          | (frozen_full[header_select[1]] ? header_high_full : 16'd0);
+  end
+
+  assign header_low_full = 16'(header_full(header_select[0]));
+  assign header_high_full = 16'(header_full(header_select[1]) >> 16);
+
+  if (CHANNEL_BASE[5:0] != 6'd0) begin : g_header_select_base
+    $error("engine: the header word select needs a channel base with bits 5 to 0 clear");
   end
 
   // the samples words are read from the uis words, shifted by two

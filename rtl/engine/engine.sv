@@ -49,7 +49,7 @@ module engine
   logic [13:0] store_read_address;
   logic [5:0]  mask_entry;
   logic [8:0]  mask_store_entry;
-  logic [1:0][3:0] header_select;
+  logic [3:0]  header_select;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) reg_req <= 1'b0;
@@ -69,7 +69,7 @@ module engine
   (* keep *) always_ff @(posedge clk) if (bus_req) store_read_address <= bus_addr[15:2];
   (* keep *) always_ff @(posedge clk) if (bus_req) mask_entry <= bus_addr[7:2];
   (* keep *) always_ff @(posedge clk) if (bus_req) mask_store_entry <= bus_addr[11:3];
-  (* keep *) always_ff @(posedge clk) if (bus_req) header_select <= {2{bus_addr[5:2]}};
+  (* keep *) always_ff @(posedge clk) if (bus_req) header_select <= bus_addr[5:2];
 
   localparam int SETTINGS_WIDTH = 24 + 17 + 17 + 4 + 16 + 8 + 7 + 16 + 6 + 16 * 7 + 4 + 11 + 1;
 
@@ -210,7 +210,6 @@ module engine
   logic [31:0] header_view [16];
   logic [9:0]  frozen_entries;
   logic [31:0] header_word;
-  logic [15:0] header_low_full, header_high_full;
   logic        count_read, count_read_pending, count_valid;
   logic [8:0]  count_address;
   logic [31:0] count_word;
@@ -901,14 +900,10 @@ module engine
   // Take decisions. They are registered in the idle cycle before the take from
   // the values that the take cycle will see, because their enables reach
   // several hundred registers. A commit of the take cycle is known only in
-  // that cycle, so it gates the registered terms there. Each group of loads
-  // has copies of its own.
-  localparam int SWITCH_COPIES = 5, SWAP_COPIES = 6;
-
+  // that cycle, so it gates the registered terms there.
   logic take_ahead, free_ahead, close_ahead, switch_ahead;
-  logic [SWITCH_COPIES-1:0] switch_taken, set_switches;
-  logic [SWAP_COPIES-1:0]   swap_close, swap_switch, exposure_swaps;
-  logic                     wait_close, wait_switch, close_wait;
+  logic switch_taken, swap_close, swap_switch;
+  logic wait_close, wait_switch, close_wait;
 
   assign take_ahead = state == IDLE && engine_enable && full_valid && !full_flags[0] && !full_flags[1];
   assign free_ahead = !mask_frozen && !(clear_pending && !mask_cleared);
@@ -920,32 +915,24 @@ module engine
     if (rst) begin
       record_taken <= 1'b0;
       restart_now <= 1'b0;
+      switch_taken <= 1'b0;
+      swap_close <= 1'b0;
+      swap_switch <= 1'b0;
       wait_close <= 1'b0;
       wait_switch <= 1'b0;
     end else begin
       record_taken <= take_ahead;
       restart_now <= take_ahead && open_has_first && full_record <= open_last;
+      switch_taken <= take_ahead && switch_ahead;
+      swap_close <= take_ahead && free_ahead && close_ahead;
+      swap_switch <= take_ahead && free_ahead && switch_ahead;
       wait_close <= take_ahead && !free_ahead && close_ahead;
       wait_switch <= take_ahead && !free_ahead && switch_ahead;
     end
   end
 
-  (* keep *) always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      switch_taken <= '0;
-      swap_close <= '0;
-      swap_switch <= '0;
-    end else begin
-      switch_taken <= {SWITCH_COPIES{take_ahead && switch_ahead}};
-      swap_close <= {SWAP_COPIES{take_ahead && free_ahead && close_ahead}};
-      swap_switch <= {SWAP_COPIES{take_ahead && free_ahead && switch_ahead}};
-    end
-  end
-
-  assign set_switches = switch_taken & {SWITCH_COPIES{!commit_write}};
-  assign exposure_swaps = swap_close | (swap_switch & {SWAP_COPIES{!commit_write}});
-  assign set_switch = set_switches[0];
-  assign exposure_swap = exposure_swaps[0];
+  assign set_switch = switch_taken && !commit_write;
+  assign exposure_swap = swap_close || (swap_switch && !commit_write);
   // a close written in the take cycle is seen from the next take
   assign close_wait = wait_close || (wait_switch && !commit_write);
 
@@ -959,9 +946,8 @@ module engine
   assign close_check = take_check && (close_due || switch_check || restart_check);
 
   always @(posedge clk)
-    if (!rst && (record_taken != take_check || set_switches != {SWITCH_COPIES{switch_check}}
-                 || restart_now != restart_check
-                 || exposure_swaps != {SWAP_COPIES{close_check && !mask_frozen && !clear_pending}}
+    if (!rst && (record_taken != take_check || set_switch != switch_check || restart_now != restart_check
+                 || exposure_swap != (close_check && !mask_frozen && !clear_pending)
                  || close_wait != (close_check && (mask_frozen || clear_pending))))
       $error("engine: take decision %b %b %b %b %b differs from the take cycle's %b %b %b %b %b",
              record_taken, set_switch, restart_now, exposure_swap, close_wait, take_check, switch_check,
@@ -1044,7 +1030,7 @@ module engine
       frozen_header[1] <= '0;
       frozen_header[2] <= '0;
       frozen_header[3] <= '0;
-    end else if (exposure_swaps[1]) begin
+    end else if (exposure_swap) begin
       frozen_header[0] <= open_first;
       frozen_header[1] <= open_last;
       frozen_header[2] <= open_checked;
@@ -1064,7 +1050,7 @@ module engine
       frozen_header[15] <= '0;
       frozen_full <= '0;
       frozen_entries <= '0;
-    end else if (exposure_swaps[2]) begin
+    end else if (exposure_swap) begin
       frozen_header[4] <= {11'b0, close_by_restart || restart_now, close_by_generation || set_switch, close_by_host,
                            open_count_saturated, open_hit_saturated, open_generation};
       frozen_header[5] <= open_uis[31:0];
@@ -1086,7 +1072,7 @@ module engine
       frozen_header[10] <= '0;
       frozen_header[11] <= '0;
       frozen_header[12] <= '0;
-    end else if (exposure_swaps[3]) begin
+    end else if (exposure_swap) begin
       frozen_header[9] <= open_failing[31:0];
       frozen_header[10] <= {16'b0, open_failing[47:32]};
       frozen_header[11] <= open_not_stored[31:0];
@@ -1097,7 +1083,7 @@ module engine
   // The open exposure's counts are cleared by the reset and at the swap alike,
   // which never meets a record start or a record's write-back.
   always_ff @(posedge clk) begin
-    if (rst || exposure_swaps[4]) begin
+    if (rst || exposure_swap) begin
       open_has_first <= 1'b0;
       open_checked_full <= 1'b0;
       open_unchecked_full <= 1'b0;
@@ -1120,7 +1106,7 @@ module engine
   end
 
   always_ff @(posedge clk) begin
-    if (rst || exposure_swaps[5]) begin
+    if (rst || exposure_swap) begin
       open_hit_saturated <= 1'b0;
       open_count_saturated <= 1'b0;
       open_uis_full <= 1'b0;
@@ -1173,17 +1159,9 @@ module engine
     end
   end
 
-  // the active set loads in four parts, each on a switch copy of its own
-  localparam int SET_PART = (SETTINGS_WIDTH + 3) / 4;
-
-  for (genvar p = 0; p < 4; p++) begin : g_active_part
-    localparam int LOW = p * SET_PART;
-    localparam int HIGH = (p + 1) * SET_PART < SETTINGS_WIDTH ? (p + 1) * SET_PART - 1 : SETTINGS_WIDTH - 1;
-
-    always_ff @(posedge clk or posedge rst) begin
-      if (rst) active_set[HIGH:LOW] <= RESET_SET[HIGH:LOW];
-      else if (set_switches[p + 1]) active_set[HIGH:LOW] <= pending_set[HIGH:LOW];
-    end
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) active_set <= RESET_SET;
+    else if (set_switch) active_set <= pending_set;
   end
 
   // record control
@@ -1474,14 +1452,8 @@ module engine
 
     // the word select is a copy of its own taken with the request, which is
     // offset[5:2] because the channel base has those bits clear
-    header_word[15:0] <= header_view[header_select[0]][15:0]
-                         | (frozen_full[header_select[0]] ? header_low_full : 16'd0);
-    header_word[31:16] <= header_view[header_select[1]][31:16]
-                          | (frozen_full[header_select[1]] ? header_high_full : 16'd0);
+    header_word <= header_view[header_select] | (frozen_full[header_select] ? header_full(header_select) : 32'd0);
   end
-
-  assign header_low_full = 16'(header_full(header_select[0]));
-  assign header_high_full = 16'(header_full(header_select[1]) >> 16);
 
   if (CHANNEL_BASE[5:0] != 6'd0) begin : g_header_select_base
     $error("engine: the header word select needs a channel base with bits 5 to 0 clear");

@@ -1140,6 +1140,19 @@ equalizer sample width check    bound set six bits short (RTL edited, commit 9a7
                                                                                          y -2392 of lane 0
 resampler table reversal check  phase 40 of the designed table changed by one            the generator stops, phase 24 is not
                                 (``check_table`` called on the copy, commit 7ce201e)     phase 40 reversed
+mask store group compare        the group of a taken second UI recorded as the first's   engine back ``mask`` script seed 1
+                                (RTL edited, commit ac0008e)                             stops at 63,905 ns
+mask store room thermometer     room flag for three entries held at zero (RTL edited,    engine back ``mask`` script seed 1
+                                commit a6d8be6)                                          stops at 55,000 ns
+record control read answers     a timestamp answer raised with every register read       registers stops at 62,238 ns, two
+                                (RTL edited, commit ac0008e)                             answers in one cycle
+record control take decisions   COMMIT gate left out of the swap decided a cycle ahead   mask_commit_take stops, decision
+                                (RTL edited, commit c2b0015)                             1 0 0 1 0 against the take cycle's
+                                                                                         1 0 0 0 0
+capture last write flag         flag set one address early (RTL edited, commit 83c4f6e)  capture bring-up bench stops on the
+                                                                                         check
+capture word valid flag         flag loaded without the arm event (RTL edited, commit    capture bring-up bench stops on the
+                                83c4f6e)                                                 check
 ==============================  =======================================================  ====================================
 
 The meeting tests were given their bad inputs with ``+meet_fault=KIND`` at

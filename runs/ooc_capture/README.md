@@ -106,3 +106,15 @@ A run of capture alone leaves the bridge's address as input ports, so the read p
 | 3 | 167.03 MHz | 5.99 ns, 7 levels | 177.40 MHz | 2.60 ns, 1 level |
 
 At de75541 the worst paths of these runs are the start decision into the record length and state (5.64 to 5.88 ns), and the read stage takes 4.90 to 5.36 ns. A first version of the wrapper that also held the record buffers did not finish the static placer's analytic placement within 20 minutes (block RAM overlap stayed at 16.7 %), so the buffers were left out. Their new read register (engine clock) and write registers were therefore not placed out of context, and no run of the whole design was made with these changes.
+
+## The record end and word valid flags from registers, commit 83c4f6e
+
+A diagnostic route of the whole design at 80e8939 (seed 3, without the timing rip-up) missed cap_a by 2.19 ns and cap_b by 0.26 ns. The failing capture paths started at `write_address` and ran through the record end compare (`write_address + 1 == record_length`) and about ten levels into the event counts, the owner's notice request and the flag enables, or from `hit_1` through the word valid logic into the holdoff compare and `start_hold`. Commit 83c4f6e loads `write_last` a cycle ahead from `write_address == last_address` and `word_valid` from `channel_synchronized && !armed_event && !hit`, with the same results in the same cycles. `make ooc UNIT=capture FREQ=166`:
+
+| Seed | ac0008e | 83c4f6e | Worst path at 83c4f6e |
+|---|---|---|---|
+| 1 | 169.69 MHz | 190.99 MHz | `decision_clear` chain into the holdoff registers, 5.24 ns |
+| 2 | 151.58 MHz | 175.47 MHz | `level_reached_1` through `own_next` to `candidate_time`, 5.70 ns |
+| 3 | 157.53 MHz | 184.26 MHz | `confirmed_1` through `hit` to `word_valid`, 5.43 ns |
+
+Before it, the worst path of every seed ran from the alignment and settings registers through `record_marks` and `start_next` to `start_hold`, 5 levels. `make pack` grew by 115 logic cells for both channels. Two further steps were tried and left out: finding the event crossing a cycle ahead put the level compare's chain in front of it (143 to 153 MHz), and a `point_due` flag for the start mark gave 189.97, 187.02 and 180.15 MHz at 163 logic cells. Paths of 5 levels remain through `accept` and `own_next`.

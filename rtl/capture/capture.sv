@@ -451,7 +451,7 @@ module capture
     if (trigger_in_valid)
       received_time <= trigger_in_time;
     if (own_next) begin
-      candidate_time    <= {own_time_1, fire_1 ? 3'd0 : first_crossing};
+      candidate_time    <= {own_time_1, first_crossing & {3{!fire_1}}};
       difference_borrow <= 1'b1;
       difference_low    <= 24'hFFFFFE;
       difference_high   <= '0;
@@ -1119,7 +1119,9 @@ module capture
   always_ff @(posedge clk) begin
     count_entry_2      <= count_entry;
     count_saturating_2 <= COUNT_SATURATING[count_entry];
-    count_base_2       <= count_valid[count_entry] ? count_memory[count_entry] : '0;
+    // masked rather than selected, so that the valid bit reaches the data
+    // inputs and not a synchronous reset
+    count_base_2       <= count_memory[count_entry] & {32{count_valid[count_entry]}};
     count_gathered_2   <= count_gathered[count_entry] + (count_repeat ? count_gathered_2 : '0);
   end
 

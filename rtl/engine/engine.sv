@@ -193,7 +193,7 @@ module engine
   logic [3:0]  limit_reading, limit_landing;
   logic [1:0][3:0] limit_flight;
   logic [3:0][27:0] mask_limits;
-  logic        record_checked, checked_now;
+  logic        record_checked, checked_now, generation_match;
   logic        mask_bank, mask_frozen, clear_pending, close_due, close_by_host, close_by_generation;
   logic        restart_now, restart_seen, close_by_restart;
   logic        wait_counted, exposure_swap;
@@ -954,7 +954,19 @@ module engine
              restart_check, close_check && !mask_frozen && !clear_pending, close_check && (mask_frozen || clear_pending));
 `endif
 
-  assign checked_now = record_binned && mask_enable && generation == open_generation && !restart_seen;
+  assign checked_now = record_binned && mask_enable && generation_match && !restart_seen;
+
+  // The generations are compared in the take cycle with the values that they
+  // take there, since checked_now is only used in the start cycle after it.
+  // A swap gives the open exposure the take's own generation.
+  always_ff @(posedge clk)
+    generation_match <= exposure_swap || (set_switch ? pending_generation : generation) == open_generation;
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (!rst && state == START && generation_match != (generation == open_generation))
+      $error("engine: generation compare made in the take cycle differs from the start cycle's");
+`endif
 
   // The counts wrap, and a sticky flag of each marks it saturated. The header
   // read returns the largest value for a flagged word, so no count needs a

@@ -283,7 +283,7 @@ module loop_tracker (
   /* verilator lint_on UNUSEDSIGNAL */
   logic signed [BIAS-1:0] nu_over, nu_under, over_held, under_held;
   logic                   over, under, clamp;
-  logic [1:0]             clamped_over, clamped_under;
+  logic [3:0][1:0]        clamped_over, clamped_under;
   logic signed [NU-1:0]   limit_pick, nu_next;
 
   function automatic logic [TERM-1:0] shift(input logic [35:0] product, input logic [2:0] select);
@@ -308,11 +308,17 @@ module loop_tracker (
   end
 
   // biased copies with the clamp of the update before
-  (* keep *) always_ff @(posedge clk) clamped_over <= start ? '0 : {over, under};
-  (* keep *) always_ff @(posedge clk) clamped_under <= start ? '0 : {over, under};
+  // four copies of each, a quarter of the bits each, so that no flag's route
+  // to its selects is long
+  for (genvar c = 0; c < 4; c++) begin : g_clamped
+    (* keep *) always_ff @(posedge clk) clamped_over[c] <= start ? '0 : {over, under};
+    (* keep *) always_ff @(posedge clk) clamped_under[c] <= start ? '0 : {over, under};
+  end
 
-  assign nu_over = clamped_over[1] ? -BIAS'(1) : clamped_over[0] ? over_low : over_held;
-  assign nu_under = clamped_under[1] ? under_high : clamped_under[0] ? '0 : under_held;
+  for (genvar i = 0; i < BIAS; i++) begin : g_clamp_select
+    assign nu_over[i] = clamped_over[i / 9][1] ? 1'b1 : clamped_over[i / 9][0] ? over_low[i] : over_held[i];
+    assign nu_under[i] = clamped_under[i / 9][1] ? under_high[i] : !clamped_under[i / 9][0] && under_held[i];
+  end
 
   assign over_a = TEST'(term_over_a);
   assign over_b = TEST'(term_over_b);

@@ -1095,3 +1095,62 @@ the clear, which goes through the specification and the model), and register the
 and resync decisions of the capture ahead of their loads. Without the rip-up the
 routes end, so the timing-driven rip-up is not what stops the design; the paths
 above are.
+
+## Run 32: every seed routes, each misses by at most 1.7 MHz, `make release` at a2072b4
+
+Run 31 stopped every seed on timing without a report. Routes of seed 3 without the
+timing rip-up (`PNR_TMG_RIPUP=0`, diagnostic only) and `scripts/timing_paths.py`, which
+lists every failing endpoint of a routed run by where its path starts and ends, gave 187
+failing clk_engine endpoints, 11 of cap_a and 6 of cap_b. Commit a2072b4 acts on each
+group: the mask store's decision loop (14 levels, the second UI decided without the
+first, no carry chain or write enable after the decision), the record control's take
+decisions registered a cycle ahead and its header select from its own copy, the loop's
+limit sums held unclamped with the clamp applied on reading them, kept limit copies in
+the crossings and one-hot slot selects in the edge finder, and the capture's record end
+and word valid flags from registers. The flash buffer lost its read bypass, because the
+capture change had moved it into a capture group by the partition's vote (25 EBR in
+24 sites, the floorplan stopped). `git diff 24317f5 a2072b4 -- constraints
+flow/floorplan.py flow/partition.py` is empty.
+
+```
+Info: 	        TRELLIS_COMB:   66263/  83640    79%
+check_timing: 0 of 4 runs met timing, FAIL
+check_crossings: build/pnr/seed1: 2489 crossing paths, PASS   (seeds 2 to 4 alike)
+check_io_cells: build/pnr/seed1: PASS                          (seeds 2 to 4 alike)
+```
+
+| Seed | clk_engine before routing | clk_engine | cap_a | cap_b | clk_control | routing ended at |
+|---|---|---|---|---|---|---|
+| 1 | 76.70 | 88.29 | 132.59 | 124.39 | 59.06 | iteration 113 |
+| 2 | 82.60 | 86.60 | 129.58 | 128.42 | 69.08 | iteration 298 |
+| 3 | 83.02 | 87.37 | 126.39 | 137.67 | 66.96 | iteration 142 |
+| 4 | 83.89 | 90.03 | 124.16 | 131.72 | 66.62 | iteration 145 |
+
+Every seed finished with zero overused wires and no net failing in the router's view,
+so the rip-up ended on each, and every check ran. The Ethernet clocks met on all
+seeds and no hold path was reported. What is left is a few endpoints a seed:
+
+| Seed | Failing groups (setup slack) |
+|---|---|
+| 1 | loop B `clamped_over` to `lambda_queue` and `nu` (-0.21, -0.08 ns, 8 levels, 8.16 ns routing); `reg_addr` to `access_refused` (-0.17 ns, 10 levels); `open_generation` to the `open_first` enables (-0.07 ns, 8 levels); cap_b `count_entry` to the synchronous reset of `count_base_2` (-0.04 ns, 4.42 ns of it one route) |
+| 2 | loop A and B `clamped_over` to `lambda_queue` (-0.44 to -0.02 ns) |
+| 3 | channel B's mask store decision (-0.33 ns, 13 levels); loop `clamped_over` and `clamped_under` to `lambda_queue` and `nu` (-0.29 to -0.10 ns) |
+| 4 | cap_a `level_reached_1` through `own_next` to the synchronous reset of `candidate_time` (-0.05 ns) |
+
+Hard places of seed 1: loop A 0.39 ns and loop B -0.21 ns (target 0.5 ns), DFE 1.95
+and 1.39 ns, multipliers 0.39 and 0.06 ns, mask check 1.84 and 0.21 ns, hold 0.32 ns or
+more. The first hop of the worst loop path is the 1.47 ns route from `clamped_over` to
+the 34 selects of the biased limit, where each flag drives every bit.
+
+| | Run 26 (24317f5) | Run 31 (80e8939) | Run 32 (a2072b4) |
+|---|---|---|---|
+| logic cells | 68,314 (81.7 %) | 66,051 (79.0 %) | 66,263 (79.2 %) |
+| seeds that finish routing | 4 | 0 | 4 |
+| best clk_engine | 91.17 MHz | none reported | 90.03 MHz (seed 4) |
+| seeds meeting every clock | 1, 2, 4 | none | none |
+
+The next run acts on these: four copies of each clamp flag, a quarter of the bits each;
+the count base and the own candidate time masked instead of selected, so that their
+valid and fire terms reach data inputs instead of a synchronous reset; and the
+generation compare of the record control made in the take cycle. The mask store's
+decision and the register decode were not changed again.

@@ -1149,6 +1149,8 @@ record control read answers     a timestamp answer raised with every register re
 record control take decisions   COMMIT gate left out of the swap decided a cycle ahead   mask_commit_take stops, decision
                                 (RTL edited, commit c2b0015)                             1 0 0 1 0 against the take cycle's
                                                                                          1 0 0 0 0
+record control generation       the swap term left out of the compare made in the take   mask_compliance and mask_commit_take
+compare                         cycle (RTL edited, commit ff81afe)                       stop on the check (channel B)
 capture last write flag         flag set one address early (RTL edited, commit 83c4f6e)  capture bring-up bench stops on the
                                                                                          check
 capture word valid flag         flag loaded without the arm event (RTL edited, commit    capture bring-up bench stops on the

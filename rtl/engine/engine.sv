@@ -1406,6 +1406,30 @@ module engine
     $error("engine: a register region is not aligned to its size");
   end
 
+  // The refusal is an or of one term a region, since the regions never
+  // overlap, which keeps the decode of every region in parallel.
+  logic refused_now;
+
+  always_comb begin
+    logic in_log, in_chunk, in_mask, in_header, in_counts, in_mask_store, in_registers;
+    in_log = in_region(offset, RECLOG_DATA_OFFSET[15:0], LOG_SIZE);
+    in_chunk = in_region(offset, CHUNK_OFFSET[15:0], CHUNK_SIZE);
+    in_mask = in_region(offset, MASK_OFFSET[15:0], MASK_SIZE);
+    in_header = in_region(offset, MASK_HEADER_OFFSET[15:0], MASK_HEADER_SIZE);
+    in_counts = in_region(offset, MASK_COUNTS_OFFSET[15:0], MASK_COUNTS_SIZE);
+    in_mask_store = in_region(offset, MASK_STORE_OFFSET[15:0], MASK_STORE_SIZE);
+    in_registers = !(in_log || in_chunk || in_mask || in_header || in_counts || in_mask_store);
+    refused_now = (in_timestamps && (reg_we || !ts_complete || reg_addr[15:3] >= ts_count))
+                  || (!in_timestamps && in_store && (reg_we || !store_readable))
+                  || (!in_timestamps && !in_store && !in_channel)
+                  || (!in_timestamps && !in_store && in_channel
+                      && ((in_log && reg_we) || (in_chunk && reg_we)
+                          || (in_header && (reg_we || !mask_frozen))
+                          || (in_counts && (reg_we || !mask_frozen))
+                          || (in_mask_store && (reg_we || !mask_frozen || {1'b0, offset[11:3]} >= frozen_entries))
+                          || (in_registers && offset_match == '0)));
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       access <= 1'b0;
@@ -1420,35 +1444,26 @@ module engine
     access_offset <= offset[9:0];
     if (in_timestamps) begin
       access_kind <= ACCESS_TIMESTAMP;
-      access_refused <= reg_we || !ts_complete || reg_addr[15:3] >= ts_count;
     end else if (in_store) begin
       access_kind <= ACCESS_STORE;
-      access_refused <= reg_we || !store_readable;
     end else if (!in_channel) begin
       access_kind <= ACCESS_ERROR;
-      access_refused <= 1'b1;
     end else if (in_region(offset, RECLOG_DATA_OFFSET[15:0], LOG_SIZE)) begin
       access_kind <= ACCESS_LOG;
-      access_refused <= reg_we;
     end else if (in_region(offset, CHUNK_OFFSET[15:0], CHUNK_SIZE)) begin
       access_kind <= ACCESS_CHUNK;
-      access_refused <= reg_we;
     end else if (in_region(offset, MASK_OFFSET[15:0], MASK_SIZE)) begin
       access_kind <= ACCESS_MASK;
-      access_refused <= 1'b0;
     end else if (in_region(offset, MASK_HEADER_OFFSET[15:0], MASK_HEADER_SIZE)) begin
       access_kind <= ACCESS_MASK_HEADER;
-      access_refused <= reg_we || !mask_frozen;
     end else if (in_region(offset, MASK_COUNTS_OFFSET[15:0], MASK_COUNTS_SIZE)) begin
       access_kind <= ACCESS_MASK_COUNTS;
-      access_refused <= reg_we || !mask_frozen;
     end else if (in_region(offset, MASK_STORE_OFFSET[15:0], MASK_STORE_SIZE)) begin
       access_kind <= ACCESS_MASK_STORE;
-      access_refused <= reg_we || !mask_frozen || {1'b0, offset[11:3]} >= frozen_entries;
     end else begin
       access_kind <= ACCESS_REGISTER;
-      access_refused <= offset_match == '0;
     end
+    access_refused <= refused_now;
     access_select <= offset_match;
 
     if (!chunk_history[offset[8:4]]) chunk_word <= '0;

@@ -76,11 +76,14 @@ module mask_store (
   logic [6:1] fits;
   logic [4:0] queued;
   logic [1:0] taken, refused, record_markers, group_markers;
-  logic [2:0] used;
   logic       storing_after, open_after;
   logic [5:0] group_after;
   logic [12:1] room_at_least;
-  logic [6:1]  fits_after;
+  logic [3:0] room_low_less [7];
+  logic [6:0] room_borrow;
+  logic [5:0] room_high_less;
+  logic [6:1]  fits_after, fits_if_first, fits_if_alone, fits_if_pair;
+  logic [9:0]  room_after, room_if_first, room_if_alone, room_if_pair;
 
   // the queue holds at most DEPTH pairs, so its top bit marks it full
   assign full = queued[4];
@@ -119,22 +122,29 @@ module mask_store (
     record_markers[1] = !in_fail[0] && !record_open;
     group_markers[1] = in_fail[0] ? after_group : alone_group;
 
-    used = 3'd0;
-    if (ready) begin
-      unique case (in_fail)
-        2'b11: used = fits_after_first ? pair_need : fits[need_first] ? need_first : 3'd0;
-        2'b01: used = fits[need_first] ? need_first : 3'd0;
-        2'b10: used = fits_alone ? need_alone : 3'd0;
-        default: ;
-      endcase
-    end
     storing_after = storing && !refused[0] && !refused[1];
     open_after = record_open || taken[0] || taken[1];
     group_after = taken[1] ? in_index[1][12:7] : taken[0] ? in_index[0][12:7] : last_group;
     group_from_after = taken[1] ? FROM_SECOND : taken[0] ? FROM_FIRST : FROM_LAST;
 
+    // The room after each outcome comes from the needs alone, beside the
+    // decision, which then only picks one of them.
     for (int k = 1; k <= 12; k++) room_at_least[k] = room[9:4] != 6'd0 || !below(room[3:0], 4'(k));
-    for (int k = 1; k <= 6; k++) fits_after[k] = room_at_least[k + 32'(used)];
+    for (int k = 1; k <= 6; k++) begin
+      fits_if_first[k] = room_at_least[k + 32'(need_first)];
+      fits_if_alone[k] = room_at_least[k + 32'(need_alone)];
+      fits_if_pair[k] = room_at_least[k + 32'(pair_need)];
+    end
+    room_if_first = {room_borrow[need_first] ? room_high_less : room[9:4], room_low_less[need_first]};
+    room_if_alone = {room_borrow[need_alone] ? room_high_less : room[9:4], room_low_less[need_alone]};
+    room_if_pair = {room_borrow[pair_need] ? room_high_less : room[9:4], room_low_less[pair_need]};
+
+    unique case ({taken[1], taken[0]})
+      2'b01: {room_after, fits_after} = {room_if_first, fits_if_first};
+      2'b10: {room_after, fits_after} = {room_if_alone, fits_if_alone};
+      2'b11: {room_after, fits_after} = {room_if_pair, fits_if_pair};
+      default: {room_after, fits_after} = {room, room_at_least[6:1]};
+    endcase
   end
 
   assign push = |taken;
@@ -250,9 +260,6 @@ module mask_store (
   // their registers alone, so the decision reaches a select and no carry
   // chain.
   logic [1:0] counted_taken, counted_refused;
-  logic [3:0] room_low_less [7];
-  logic [6:0] room_borrow;
-  logic [5:0] room_high_less;
   logic [4:0] queued_up, queued_down;
 
   always_comb begin
@@ -307,7 +314,7 @@ module mask_store (
         room <= CAPACITY;
         fits <= '1;
       end else if (!open && !start) begin
-        room <= {room_borrow[used] ? room_high_less : room[9:4], room_low_less[used]};
+        room <= room_after;
         fits <= fits_after;
       end
 

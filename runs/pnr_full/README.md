@@ -1154,3 +1154,36 @@ the count base and the own candidate time masked instead of selected, so that th
 valid and fire terms reach data inputs instead of a synchronous reset; and the
 generation compare of the record control made in the take cycle. The mask store's
 decision and the register decode were not changed again.
+
+## Run 33: one seed meets clk_engine, every seed misses one clock by less than 2.7 MHz, `make release` at ff81afe
+
+Commit ff81afe acts on run 32's reports: four copies of each clamp flag of the loop, the
+capture's count base and own candidate time masked instead of selected (no synchronous
+reset on their deep terms), and the record control's generation compare made in the
+take cycle. Synthesis gave 66,164 logic cells in `make pack`. CI passed at ff81afe
+(249 passed, 0 failed, 774 s) beside the run.
+
+| Seed | clk_engine before routing | clk_engine | cap_a | cap_b | clk_control | routing ended at |
+|---|---|---|---|---|---|---|
+| 1 | 80.94 | 87.57 | 141.36 | 133.30 | 50.33 | iteration 155 |
+| 2 | 80.13 | 87.47 | 125.64 | 124.94 | 52.88 | iteration 164 |
+| 3 | 76.70 | 89.40 | 124.78 | 143.78 | 50.20 | iteration 138 |
+| 4 | 80.53 | 90.42 | 126.61 | 132.68 | 49.47 | iteration 96 |
+
+Every seed routed and reported, crossings (2,489 paths) and I/O cells pass on all four,
+no hold path failed. The loop paths of run 32 are gone (loop B 0.26 ns on seed 1), and
+the failing groups are now spread over many places, each within 0.35 ns:
+
+| Seed | Failing groups (setup slack) |
+|---|---|
+| 1 | edge finder A `cross3` through the rank decode to the synchronous reset of `slot_position4` (-0.31 ns, 12 levels); loop A multiplier 0 to multiplier 3 (-0.03 ns, the phase recursion) |
+| 2 | engine back B scheduler `head_pair` to `distance_fit` and `entry_fit` (-0.32 to -0.09 ns, 10 and 11 levels); mask store B decision (-0.00 ns, 14 levels); cap_b count read (-0.00 ns) |
+| 3 | mask store A decision (-0.07 ns, 14 levels); edge finder B (-0.07 ns); `reg_addr` to `access_refused` (-0.06 ns, 13 levels); cap_a `hit` to `aligned` (-0.01 ns) |
+| 4 | clk_control: the host bus address through the RESYNC decode and the arm to the arm synchronizer of capture B (-0.21 ns, 9 levels, 17.76 ns of routing across the device) |
+
+clk_control had 9 to 19 MHz of margin in run 32 and the same logic; its one path
+crosses from the host to a capture's synchronizer, so its length follows where the
+placer puts the two ends. Hard places of seed 1: loop and multipliers A -0.03 ns, loop B
+0.26 ns, DFE 2.47 and 0.37 ns, mask check 0.46 and 1.08 ns. The mask store's decision
+and the register refusal were already changed for the next run when this one ended
+(commit 14982a2, run 34).

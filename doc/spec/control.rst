@@ -183,8 +183,10 @@ Resync
 ------
 
 A RESYNC write, or a ``resync_request`` pulse from either capture, starts the
-sequence. Both ``align_arm_a`` and ``align_arm_b`` pulse in the same cycle, so
-both captures are armed, and the SYNC command is queued for the serial port.
+sequence. Both ``align_arm_a`` and ``align_arm_b`` pulse in the same cycle, one
+control cycle after the write or the request is taken (the arm leaves the control
+unit from a register), so both captures are armed, and the SYNC command is queued
+for the serial port.
 It is sent to the synthesizer as soon as the port is free, after a transfer
 that may be running, and the SYNC edge follows at least the 24 bits of the
 command later, long after both captures have taken the arm pulse. A request

@@ -347,8 +347,17 @@ module control
   wire sync_in_flight = sync_start || sync_active || sync_guard != '0;
   wire arm            = (resync || sync_held) && !sync_in_flight;
 
-  assign align_arm_a = arm;
-  assign align_arm_b = arm;
+  // The arm leaves for the captures from a register, because their
+  // synchronizers sit far from the bus decode. It still arrives long before
+  // the sync command has gone out over the serial port.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      align_arm_a <= 1'b0;
+      align_arm_b <= 1'b0;
+    end else begin
+      align_arm_a <= arm;
+      align_arm_b <= arm;
+    end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin

@@ -413,6 +413,8 @@ module tb_control;
     // a request while the sync command is sent is held, and armed only when the guard after the command ends
     #10000;
     write(REG_RESYNC, 32'h1);
+    // the arm leaves from a register, a cycle after the write is taken
+    repeat (2) @(posedge clk);
     check(arms_a == 3 && arms_b == 3, "RESYNC arms both captures");
     wait (spi_cs_n[2] === 1'b0);
     #2000;

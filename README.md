@@ -147,6 +147,13 @@ Every missed target, failing test and unbuilt part is listed here with its reaso
    19, fixed for the case found). The static placer's final legalisation also
    needs the front and capture boxes of a channel well below full: at 80 % every
    seed of run 22 stopped there, and the boxes hold 67 % and 61 % in run 26.
+   Cells without a name inside a channel or an RTL source line are placed by
+   the vote of their neighbours, so a change elsewhere can move them: the
+   capture change of 83c4f6e moved the flash buffer's block RAM and its read
+   bypass into a capture group (25 EBR in 24 sites, the floorplan stopped).
+   The buffer now has no bypass (commit 0dc62f8) and is placed with the rest,
+   found by replaying the partition on the packed netlist by hand; no check in
+   `make pack` replays it, so a run can still stop on such a move.
 4. The whole engine of one channel out of context (`runs/ooc_engine`, wide LUTs)
    meets 120 MHz on seed 1 only at commit cee2d8c (121.11, 117.56 and 118.11 MHz on
    seeds 1 to 3) and was not run again since. The engine front alone meets 120 MHz
@@ -343,3 +350,26 @@ Every missed target, failing test and unbuilt part is listed here with its reaso
     the previous first and last record numbers where the model gives 0 and 0.
     The formats section does not say what words 0 and 1 hold for an empty
     chunk, and the scoreboard checks the range only for a chunk with records.
+33. The record control's take decisions made a cycle ahead (commit c2b0015)
+    are compared with the take cycle's own expressions in simulation, but no
+    test reaches some of their terms: with the `clear_pending` term of the free
+    prediction, or either full flag of the take prediction, left out, the check
+    stayed silent in `mask_slow_reader`, `mask_compliance` and
+    `mask_clock_stop`, and a close request or COMMIT in the cycle just before a
+    take is not exercised. One lookup table still drives about 340 and 240
+    enables of the swap and the set switch.
+34. The closure changes of release 2.0 rest on simulation checks and unit
+    benches, not on proofs: the mask store's thermometer of room flags and its
+    ahead-of-time group compare, the capture's registered record end and word
+    valid, the generation compare of the take cycle and the one-hot read
+    answers each have a simulation check seen failing once (Verification,
+    Checks seen to fail). The loop's clamp copies and limit copies and the
+    crossings' limit copies rely on `(* keep *)` on their processes, checked
+    only by flip-flop counts. The flash buffer's missing bypass rests on the
+    argument that a read follows only a read cycle (commit 0dc62f8); simulation
+    cannot show it, because the attribute changes synthesis only, and the
+    netlist smoke test was not run since.
+35. The control bench's second RESYNC check waits two clock cycles after the
+    write since commit 51485fc, because the arm now leaves from a register (the
+    specification, Control, Resync, states the cycle). It failed on the
+    registered arm before the wait was added (122 passed, 1 failed).

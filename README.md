@@ -59,32 +59,33 @@ figure below; later commits change documents only. The VERSION register reads
 ## Release 2.0 (not closed)
 
 Release 2.0 is the update image with the mask test (specification, Mask test),
-VERSION 0x00020000, ENGINE_STATUS bit 8 set. Its RTL is that of commit 80e8939,
-which cuts the design to 66,051 logic cells (79.0 %) with every function and
-result kept and fixes four defects of the mask test; later commits add a
-top-level test (`eye_closing_again`, with the RTL fix it covers, commit b7186b1,
-already in 80e8939) and change documents only. It is not released, because no
-placement of it meets the engine clock (known issue 22). The runs below were
-made from clean clones of 80e8939, as named.
+VERSION 0x00020000, ENGINE_STATUS bit 8 set. Its candidate RTL is that of commit
+51485fc: the cuts of 80e8939 (66,051 logic cells with every function and result
+kept, four defects of the mask test fixed) and the closure changes of runs 32 to
+35, none of which changes a result; one changes a stated timing (the capture arm
+a control cycle later, specification, Control, Resync). It is not released,
+because no seed meets every clock (known issue 22). The runs below were made from
+clean clones of the named commits.
 
 | Target | Figure | Run |
 |---|---|---|
-| At most 66,900 logic cells (80 %) in `make pack`, EBR at most 204, multipliers unchanged | met: 66,051 TRELLIS_COMB (79.0 %), 50,528 FF, 202 DP16KD, 114 MULT18X18D; 74,806 (89 %) before the cuts at 0fcc839 | `make pack` in the clean clone of run 31 |
-| Every clock and hold met on the committed seed and one of three others | not met: no seed finished routing within the 50-minute limit; clk_engine before routing 84.77, 76.34, 77.37 and 72.25 MHz on seeds 1 to 4, cap_a 108.39 to 114.55 MHz and cap_b 109.72 to 122.19 MHz; routed by hand without the timing rip-up (not a release run), seeds 3 and 4 give clk_engine 71.43 and 76.24 MHz, cap_a 98.15 and 116.25 MHz, cap_b 114.47 and 115.41 MHz, the other clocks met | `make release` at 80e8939, run 31 (`runs/pnr_full`) |
-| Loop and DFE hard places with 0.5 ns of setup slack, hard-place table with the mask check | not shown: no routed seed of the release flow | run 31 |
-| Crossings, I/O cells and bitstream of the update image | not checked: no routed seed, no bitstream | run 31 |
-| Pins, clocks and floorplan of release 1.0 | kept: the diff of `constraints/`, `flow/floorplan.py` and `flow/partition.py` against 24317f5 is empty | run 31 |
-| Golden and update flash image | not built: `make flash-image` needs the update bitstream. The golden half was rebuilt from 24317f5 in run 31's clone (`make golden`, 37 minutes beside the four seeds), equal to run 26's bitstream byte for byte | run 31 |
-| Per-unit logic (`make area`) | 66,653 LUTs, 9,982 wide muxes, 52,848 FF, 202 EBR in the hierarchical synthesis (75,861 LUTs at c15a462, release 1.0 70,221); table in the Budgets section | 80e8939, run 31's clone |
-| Loop slack out of context | engine front 127.40, 129.80 and 127.06 MHz at 120 MHz on seeds 1 to 3 | `runs/ooc_front`, 593b38e |
-| Engine back out of context | 126.41 and 123.64 MHz on seeds 1 and 2 against 120, before the mask and eye cuts were merged | `runs/ooc_back`, 7d02a47 |
-| Capture out of context | 169.69 MHz on seed 1 against 166 | efd1d78 |
-| Top-level testbench | 70 of the 71 CI tests pass end to end against the model in CI on a clean clone at commit 95c30c1 (RTL of 80e8939), known miss `slip` (known issue 5); the mask tests check every count, header word and stored entry of each frozen exposure against the model, and the scoreboard checks every record's binned flag and generation switch against the model's take rule. Each cut of 80e8939 passed the CI list on its own branch. The unit benches (`make unit-engine-back unit-engine-front unit-capture unit-host unit-transport`, `tests/unit/engine/run.sh`) and `make faults` pass at 80e8939 |
-| Full-length runs at 25,000 records/s with the mask on | pass, 3 of 3 (885 s): 24,608 and 25,020 records/s over 2 ms, none skipped; `timestamps` releases the first exposure as a host would and its next exposure stores 52 failing UIs in 55 entries per channel, each equal to the model | `tests_full.txt` at 80e8939 (`runs/tb`) |
-| Line coverage at least 90 % | 94.1 % (5,510 of 5,854 lines, 70 runs) | coverage variant at 80e8939 |
-| Smoke test on the synthesized netlist | not run at 80e8939 (about two hours; last pass on run 30's netlist at c15a462) | |
-| No unknown control output after reset (four-state Icarus) | pass, `phy_reset_n` released 1,000 ns after the control reset | `make -C tests/tb fourstate` at 80e8939 |
-| Murphi models | both pass, nine planted bugs caught; not run again, the transport is unchanged since | `make model` at 043eb76 |
+| At most 66,900 logic cells (80 %) in `make pack`, EBR at most 204, multipliers unchanged | met: 66,393 TRELLIS_COMB (79.4 %), 202 DP16KD, 114 MULT18X18D at 51485fc; 66,051 at 80e8939 (run 31), 74,806 (89 %) before the cuts at 0fcc839 | `make pack` (runs 31 to 35) |
+| Every clock and hold met on the committed seed and one of three others | not met. Best seeds: clk_engine 90.42 MHz with clk_control 49.47 MHz (run 33 seed 4), clk_engine 89.98 MHz with every other clock met (run 34 seed 4, one endpoint 0.00 ns short). Committed seed 1: clk_engine 88.29, 87.57, 88.27 and RUN35_S1 MHz in runs 32 to 35. Every routed seed meets the Ethernet clocks and hold | `make release`, runs 32 to 35 (`runs/pnr_full`) |
+| Loop and DFE hard places with 0.5 ns of setup slack, hard-place table with the mask check | not met on seed 1 of run 34: loop A 0.60 ns, loop B 0.02 ns, DFE 3.15 and 1.92 ns, mask check -0.22 and 0.73 ns | run 34 |
+| Every crossing listed, synchronized and bounded in the routed delays | met on every routed seed of runs 32 to 34: 2,489 crossing paths | runs 32 to 34 |
+| Every port with its pin and standard, I/O cells held to the I/O timing table | met on every routed seed of runs 32 to 34 | runs 32 to 34 |
+| Pins, clocks and floorplan of release 1.0 | kept: the diff of `constraints/`, `flow/floorplan.py` and `flow/partition.py` against 24317f5 is empty | runs 31 to 35 |
+| Update bitstream and flash image | not built by the release flow, which packs only a seed that passes its checks. By hand, the configuration of run 34 seed 1 (not closed) packed for the update slot (1,867,017 bytes) with the golden image rebuilt from 24317f5 (1,850,968 bytes, equal to run 26's) assembles, and `check_flash_image.py` passes on it | run 34's clone |
+| Per-unit logic (`make area`) | 66,653 LUTs, 9,982 wide muxes, 52,848 FF, 202 EBR in the hierarchical synthesis at 80e8939; not run again after the closure changes | 80e8939 |
+| Engine front out of context, 120 MHz, seeds 1 to 3 | OOC_FRONT | `make ooc`, 51485fc |
+| Engine back out of context | 126.41 and 123.64 MHz on seeds 1 and 2 at 7d02a47; not run at 51485fc | `runs/ooc_back` |
+| Capture out of context, 166 MHz | 190.99, 175.47 and 184.26 MHz on seeds 1 to 3 | `runs/ooc_capture`, 83c4f6e |
+| Top-level testbench | 70 of the 71 CI tests pass end to end against the model, known miss `slip` (known issue 5); CI on clean clones with empty HOME: 249 passed, 0 failed at 51485fc (725 s), 14982a2 (759 s) and ff81afe (774 s) | `make ci` |
+| Full-length runs at 25,000 records/s with the mask on | FULL35 | `tests_full.txt` |
+| Line coverage at least 90 % | 94.1 % (5,510 of 5,854 lines) at 80e8939; not run again | coverage variant |
+| Smoke test on the synthesized netlist | not run at any release 2.0 commit (about two hours; last pass on run 30's netlist at c15a462) | |
+| No unknown control output after reset (four-state Icarus) | pass at 80e8939; not run again | `make -C tests/tb fourstate` |
+| Murphi models | both pass, nine planted bugs caught; the transport is unchanged since | `make model` at 043eb76 |
 | Field update against the assumed boot decision | good update boots, interrupted and corrupted updates boot the golden image, golden region refused and unchanged | `flash_*` tests in CI |
 
 ## Status
@@ -100,13 +101,13 @@ Figures below name the commit or tree they come from.
 | RTL | every unit of the requirements built, event and software triggers included |
 | Top-level testbench | 69 of the 70 CI tests pass end to end against the model in CI on a clean clone at commit aad56ef (RTL of c15a462), known miss `slip` (known issue 5), `mask_commit_wait` included; the mask tests check every count, header word and stored entry of each frozen exposure against the model. The same list passed at 012a10a and c2ac6b4, the two steps of the mask unit's reduction. The mask sets' own bench (`tests/unit/engine/run.sh`) passes and catches nine planted faults (commit 31dbc81) |
 | Release testbench runs (`runs/tb`) | release 1.0 at 24317f5 and release 2.0 at 80e8939: see the release tables |
-| CI (`make ci` on a clean clone, empty HOME) | 1,648 s, 249 passed, 0 failed at 95c30c1 beside the release testbench runs and run 31's routing (load 10 to 16); 1,256 s, 232 passed, 0 failed at aad56ef on an otherwise idle machine; 1,634 s, 231 passed, 0 failed at 694a50a beside a four-seed `make release`, the netlist build and the out-of-context runs (load 15 to 46); 1,206 s at 84e9285 on 8 of the 15 cores (`runs/flow/ci.rst`); 5,859 s at c0c1a39 before the testbench build was split; release 1.0: 1,492 s at 239f1bf |
-| Out of context, a third above each clock | after the cuts of release 2.0: engine front 127.40, 129.80 and 127.06 MHz on seeds 1 to 3 (120, 593b38e), engine back 126.41 and 123.64 MHz on seeds 1 and 2 (120, 7d02a47, before the mask and eye cuts), capture 169.69 MHz on seed 1 (166, efd1d78); the record control, eyes and mask unit not run after their cuts (known issue 29). Earlier: capture 178.32, 176.68 and 173.40 MHz on seeds 1 to 3 (target 166, commit de75541, `runs/ooc_capture`; 156.13, 156.45 and 163.69 MHz at e2f61f4); buffer owner 150 MHz (120); whole engine of one channel 121.11, 117.56 and 118.11 MHz on seeds 1 to 3 (120, commit cee2d8c, `runs/ooc_engine`); engine front 131.77, 130.21 and 131.63 MHz (target 120, commits 72936a7 and c15a462, `runs/ooc_front`; 127.00, 127.26 and 129.52 MHz at 52c22da); engine back 124.8 and 129.1 MHz on seeds 1 and 2 with the mask unit (c15a462, `runs/ooc_back`); host 170 to 178 MHz (166); control 116 MHz (67) |
-| Whole design after synthesis (wide LUTs) | 43,378 LUT4, 4,430 PFUMX, 56 L6MUX21, 7,647 CCU2C, 634 DPR16X4, 50,528 FF, 202 DP16KD, 114 MULT18X18D, 66,051 logic cells (79.0 %) (commit 80e8939, run 31); 74,806 (89 %) at c15a462 and 0fcc839 (run 30), 79,268 at c0c1a39 (run 28); release 1.0: 45,853 LUT4, 7,829 CCU2C, 532 DPR16X4, 47,907 FF, 196 DP16KD, 68,314 logic cells (run 26); per unit and per cut in the Budgets section |
+| CI (`make ci` on a clean clone, empty HOME) | 725 s, 249 passed, 0 failed at 51485fc beside runs 34 and 35 (also 759 s at 14982a2 and 774 s at ff81afe); 1,648 s, 249 passed, 0 failed at 95c30c1 beside the release testbench runs and run 31's routing (load 10 to 16); 1,256 s, 232 passed, 0 failed at aad56ef on an otherwise idle machine; 1,634 s, 231 passed, 0 failed at 694a50a beside a four-seed `make release`, the netlist build and the out-of-context runs (load 15 to 46); 1,206 s at 84e9285 on 8 of the 15 cores (`runs/flow/ci.rst`); 5,859 s at c0c1a39 before the testbench build was split; release 1.0: 1,492 s at 239f1bf |
+| Out of context, a third above each clock | after the closure changes: engine front OOC_FRONT (120, 51485fc), capture 190.99, 175.47 and 184.26 MHz (166, 83c4f6e), mask store alone 164.47 MHz (120, 14982a2); after the cuts of release 2.0: engine front 127.40, 129.80 and 127.06 MHz on seeds 1 to 3 (120, 593b38e), engine back 126.41 and 123.64 MHz on seeds 1 and 2 (120, 7d02a47, before the mask and eye cuts), capture 169.69 MHz on seed 1 (166, efd1d78); the record control, eyes and mask unit not run after their cuts (known issue 29). Earlier: capture 178.32, 176.68 and 173.40 MHz on seeds 1 to 3 (target 166, commit de75541, `runs/ooc_capture`; 156.13, 156.45 and 163.69 MHz at e2f61f4); buffer owner 150 MHz (120); whole engine of one channel 121.11, 117.56 and 118.11 MHz on seeds 1 to 3 (120, commit cee2d8c, `runs/ooc_engine`); engine front 131.77, 130.21 and 131.63 MHz (target 120, commits 72936a7 and c15a462, `runs/ooc_front`; 127.00, 127.26 and 129.52 MHz at 52c22da); engine back 124.8 and 129.1 MHz on seeds 1 and 2 with the mask unit (c15a462, `runs/ooc_back`); host 170 to 178 MHz (166); control 116 MHz (67) |
+| Whole design after synthesis (wide LUTs) | 66,393 logic cells (79.4 %) in `make pack` at 51485fc, 202 DP16KD, 114 MULT18X18D; 43,378 LUT4, 4,430 PFUMX, 56 L6MUX21, 7,647 CCU2C, 634 DPR16X4, 50,528 FF, 202 DP16KD, 114 MULT18X18D, 66,051 logic cells (79.0 %) (commit 80e8939, run 31); 74,806 (89 %) at c15a462 and 0fcc839 (run 30), 79,268 at c0c1a39 (run 28); release 1.0: 45,853 LUT4, 7,829 CCU2C, 532 DPR16X4, 47,907 FF, 196 DP16KD, 68,314 logic cells (run 26); per unit and per cut in the Budgets section |
 | I/O timing | a budget for every external interface in the specification, two of them short (known issue 11); `check_io_cells.py` holds the I/O cells in `make pack` and in every place-and-route check, PASS on the pack of commit cb3f7b3 and on seed 1 of run 19 (commit d8ffd22); `make flow-selftest` 33 passed, 0 failed (cb3f7b3); `make faults` 8 passed, 0 failed (694a50a, in CI, the mask unit rows F08 to F10 included) |
 | Flash image | `make flash-image` assembles update (0x000000, fast reads at 38.8 MHz), golden image of 24317f5 (0x800000) and jump command (0xFFFF00) with `ecppack` and `scripts/flash_image.py`; the golden rebuild equals run 26's bitstream byte for byte, and `check_flash_image.py` passes with every CRC good (first run 43 min on the tree of bd6c4f8, again at 201766d with every stage up to date); `make flow-selftest` 54 passed, 0 failed with eleven spoiled images (34b8534) |
 | Field update and dual boot | boot decision modelled in the testbench as an assumption; good, interrupted and corrupt updates and refused golden-region starts pass (`flash_update_*`, `flash_golden_refused`, commit 49aac74), each seen failing on a planted fault; the whole CI list with them gave 56 passed, 0 failed, known misses `slip` and `meet_sync_start` (`run.py --known`, 8 jobs, 1,354 s, commit e128396, beside other jobs) |
-| Full-size place and route | release 1.0: `make release` at 24317f5 (run 26) met every clock, hold included, on seeds 1, 2 and 4. Release 2.0: runs 28 to 30 at 94 % and 89 % of the logic cells and run 31 at 79.0 %, no seed finishes routing (known issue 22). Runs 22 to 31 and their fixes in `runs/pnr_full` |
+| Full-size place and route | release 1.0: `make release` at 24317f5 (run 26) met every clock, hold included, on seeds 1, 2 and 4. Release 2.0: runs 28 to 30 at 94 % and 89 % of the logic cells and run 31 at 79.0 %, no seed finishes routing; runs 32 to 35 (a2072b4, ff81afe, 14982a2, 51485fc) route every seed but one, and each seed misses one clock by up to 2.7 MHz (known issue 22). Runs 22 to 35 and their fixes in `runs/pnr_full` |
 
 The loop lets the period correction reach the phase two pairs late, which was
 needed to close the engine clock (63.7 MHz before, 112 MHz after, out of
@@ -117,8 +118,8 @@ of the Numerics section correct for it.
 
 Every missed target, failing test and unbuilt part is listed here with its reason.
 
-1. The whole design takes 79.0 % of the device's logic cells (66,051, commit
-   80e8939, run 31) against the 58 % that the requirements' estimate of 48,500
+1. The whole design takes 79.4 % of the device's logic cells (66,393, commit
+   51485fc, run 35; 66,051 at 80e8939 before the closure changes) against the 58 % that the requirements' estimate of 48,500
    LUTs implies, 202 EBR against 140 and 114 multipliers against 88. Release 1.0
    took 68,314 (81.7 %, run 26) and release 2.0 before its cuts 74,806 (89 %,
    commit 0fcc839). The Budgets section (specification) gives the cell count
@@ -274,25 +275,32 @@ Every missed target, failing test and unbuilt part is listed here with its reaso
     without ambiguity. `mask_clock_stop` checks an exposure closed at the
     restart and one that spans it with the bank held, and failed on the tree
     before the fix. The eye chunk headers keep the ambiguity (known issue 25).
-22. Release 2.0 does not close, and every target that needs a routed design
-    is unmet: every clock and hold, the loop and DFE hard places with 0.5 ns
-    of slack, the crossings and I/O cells in the routed delays, the packed
-    update bitstream and the flash image of the mask design. Runs 27 to 30
-    (at 89 % to 94 % of the logic cells) did not route. The cuts of 80e8939
-    brought the design to 66,051 cells (79.0 %), and in run 31 the router now
-    brings the overused wires to 0 or 1 on seeds 2 to 4, but it does not end,
-    because 234 to 275 nets still fail timing under its timing-driven rip-up,
-    and seed 1 diverged (11,151 overused wires at the 50-minute limit). Before
-    routing clk_engine reaches 72.25 to 84.77 MHz against 90 (88.53 MHz on
-    seed 1 of release 1.0, which routed at 90.73), and cap_a and cap_b 108.39
-    to 122.19 MHz against 125. Routed by hand without the rip-up, seeds 3 and 4
-    end with clk_engine at 71.43 and 76.24 MHz, the best figure of release
-    2.0. The worst engine path runs from channel A's mask store
-    (`group_markers`, its frozen and room logic) to the record control's
-    `mask_release`, 13.12 to 14.00 ns of which three quarters is routing; the
-    capture clocks miss on trigger and record-flag control paths (`candidate_time`,
-    `decision_unsync`). Run 31 is the first closure run at
-    the logic target; the next one acts on the paths named in its record.
+22. Release 2.0 does not close. Runs 27 to 30 (89 % to 94 % of the logic
+    cells) did not route, and in run 31 (80e8939, 79.0 %) every seed stopped at
+    the 50-minute limit with 234 to 275 nets failing timing under the router's
+    timing rip-up. A route without the rip-up and `scripts/timing_paths.py`
+    then named every failing path, and runs 32 to 35 each acted on the groups
+    that the run before reported: the mask store's decision loop, the record
+    control's take decisions and header select, the loop's clamp selects, the
+    crossings' limits, the edge finder's slot selects, the capture's record end,
+    word valid and count base, the register refusal and the capture arm. Since
+    run 32 every seed but one (run 34 seed 2, diverged) finishes routing, and
+    crossings, I/O cells and hold pass on all of them. No seed meets every
+    clock: the best are run 33 seed 4 (clk_engine 90.42 MHz, clk_control 49.47
+    MHz) and run 34 seed 4 (clk_engine 89.98 MHz, one endpoint 0.00 ns short,
+    every other clock met); the committed seed reaches 87.57 to 88.29 MHz
+    (RUN35_SUMMARY). What limits it is no longer one path but about ten groups
+    that each miss by up to 0.35 ns on some seed, three quarters of each path
+    routing: the mask store's decision (11 to 14 levels, the most frequent), the
+    engine back scheduler's `head_pair` and window shift into the distance
+    stage (10 to 13 levels), the edge finder's rank decode into
+    `slot_position4`, the loop's phase recursion through the multipliers (the
+    hard place, 0.02 ns on loop B of run 34), `back_start` fanning out across
+    channel A (10.7 ns of routing), and capture and control paths within
+    0.05 ns. The loop and DFE hard places do not reach 0.5 ns of slack on the
+    committed seed, the update bitstream is not packed by the release flow, and
+    the flash image of the mask design was assembled by hand only from a seed
+    that does not close.
 23. Fixed at commit 84e9285. CI took 5,859 s at c0c1a39, mostly the Verilator
     build of the testbench, whose dispatch of every test from one initial
     block became one coroutine of 15 MB that a single compiler process built
@@ -330,12 +338,14 @@ Every missed target, failing test and unbuilt part is listed here with its reaso
     flight (measured by a monitor, guarded by the owners assertion), and its
     shared counter chains need at most 65,535 UIs per record, which holds for
     at most one UI per sample but is not enforced by a floor on UI_PERIOD.
-29. Timing of the cut units was checked out of context only in part: the engine
-    front at 593b38e (127.40, 129.80 and 127.06 MHz at 120), the engine back at
-    7d02a47 before the mask and eye cuts were merged (126.41 and 123.64 MHz) and
-    the capture at efd1d78 (169.69 MHz against 166, seed 1). The record control,
-    the eyes and the mask unit were not run out of context after their cuts, and
-    the netlist smoke test was not run at 80e8939.
+29. Timing of the units out of context was checked only in part after the
+    closure changes: the engine front at 51485fc (OOC_FRONT), the capture at
+    83c4f6e (190.99, 175.47 and 184.26 MHz against 166) and the mask store
+    alone at 14982a2 (164.47 MHz against 120, seed 1). The engine back was last
+    run at 7d02a47 (126.41 and 123.64 MHz), and the record control, the eyes and
+    the whole engine not since their cuts. The netlist smoke test was not run
+    at any release 2.0 commit, so the flash buffer without its bypass and every
+    closure change are checked in RTL simulation only.
 30. The eye bank of commit 3e8020d adds the count of the updates that a read
     misses instead of forwarding their values. It passes the eye bank bench and
     its planted faults, but it was not reviewed again by reasoning (design

@@ -230,21 +230,15 @@ multipliers, 849 cells inside the limit (run 31).
 The closure changes of runs 32 to 35 add logic back where the routed paths were
 too deep. Measured with ``make pack`` on each integrated commit:
 
-==========================================  ================  ===========
-Commit                                      Change            make pack
-==========================================  ================  ===========
-80e8939                                     cuts              66,051
-a2072b4                                     mask store loop,  66,263
-                                            record control,
-                                            engine front,
-                                            capture, flash
-                                            buffer
-ff81afe                                     clamp copies,     66,164
-                                            masks, generation
-                                            compare
-14982a2                                     mask store        66,409
-                                            outcomes, refusal
-51485fc                                     capture arm       66,393
-==========================================  ================  ===========
+==========  ============================================  =========
+Commit      Change                                        make pack
+==========  ============================================  =========
+80e8939     cuts                                          66,051
+a2072b4     mask store loop, record control, engine       66,263
+            front, capture, flash buffer                
+ff81afe     clamp copies, masks, generation compare       66,164
+14982a2     mask store outcomes, refusal                  66,409
+51485fc     capture arm                                   66,393
+==========  ============================================  =========
 
 The release candidate packs into 66,393 cells (79.4 %), 507 cells inside the limit.

@@ -239,3 +239,9 @@ At 72936a7 the ν update is 0.29 to 0.79 ns shorter out of context, not the 1.5 
 At b0f5fe0 `make ooc` meets 120 MHz on seeds 1 to 3 with 3.9 to 4.4 MHz to spare, which is less than the spread between seeds seen above, so another seed can still miss. Seed 4, `run.sh` and `-nowidelut` were not run at b0f5fe0. Other registers in the design that are marked keep were not checked for a twin without the mark. Up to 785b74d, the 120 MHz target was met on seeds 1 and 2 as `run.sh` synthesizes, and missed on seed 3 and on every seed with `-nowidelut`. The same logic placed with another seed moves by up to 13 MHz, more than most of the last changes gained. The kept idle terms raised the mean of the three seeds in both syntheses, but lost seed 2 without `-nowidelut`, so they were not committed. The front logic was not reduced: 785b74d places 8,718 TRELLIS_COMB against 8,782 before, above the estimate of 8,000 per channel. The top-level testbench passes at 785b74d (28 tests, with the known miss `slip`), but nothing here was placed in the full device. Only the setup figure of nextpnr is recorded, and hold was not examined. Whether nextpnr times the RST0 input of the multiplier against CLK0 was not checked. The registered modes of the model follow the primitive's parameters and the usual register behaviour of the family, and were not compared with the device or the vendor's simulation library. The kernels are measurement aids and are not part of the design. `kernels/mult18x18d_stub.sv` only declares the primitive for `read_slang`.
 
 Here the whole device was not placed, so the effect of the ν update, edge finder and crossing changes on the failing paths of the diagnostic route is not known. The term stage lost 0.35 ns out of context to its kept copies, and the phase recursion groups of the diagnostic route (open terms, τ and the products into the multiplier inputs) were not changed. Seed 4, `run.sh`, hold and the whole engine out of context were not run.
+
+At 51485fc, after the clamp flags of the loop were split into four copies (ff81afe),
+`make ooc UNIT=engine_front FREQ=120` gives 127.47, 125.74 and 129.10 MHz on seeds 1 to
+3 (4,198 LUT4, 953 CCU2C, 105 DPR16X4, 4,123 FF, seed 1). The worst path is the phase
+recursion on every seed: `tau_low` into multiplier 1 (seeds 1 and 3, 7.84 and 7.74 ns)
+and multiplier 1's output into multiplier 2 (seed 2, 7.95 ns).

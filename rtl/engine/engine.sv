@@ -859,20 +859,35 @@ module engine
   end
 
   // the eye instants in phase order, as the back's lanes take them: m, m + 21
-  // and m + 42 below 22, m + 42 first from 22, m + 21 first from 43
-  always_comb begin
-    logic [5:0] m;
-    logic [5:0] step [3];
+  // and m + 42 below 22, m + 42 first from 22, m + 21 first from 43. They are
+  // registered from the record number, which is loaded in IDLE and so has
+  // been steady for a cycle when the reads begin in START.
+  logic [5:0] instant_entry [3];
 
-    m = record_number[5:0];
+  function automatic logic [5:0] instant_of(input logic [5:0] m, input logic [1:0] k);
+    logic [5:0] step [3];
     if (m < 6'd22) step = '{6'd0, 6'd21, 6'd42};
     else if (m < 6'd43) step = '{6'd42, 6'd0, 6'd21};
     else step = '{6'd21, 6'd42, 6'd0};
+    return m + step[k];
+  endfunction
+
+  always_ff @(posedge clk)
+    for (int k = 0; k < 3; k++) instant_entry[k] <= instant_of(record_number[5:0], 2'(k));
+
+  always_comb begin
     limit_entry = decision_phase;
-    if (limit_reading[0]) limit_entry = m + step[0];
-    else if (limit_reading[1]) limit_entry = m + step[1];
-    else if (limit_reading[2]) limit_entry = m + step[2];
+    if (limit_reading[0]) limit_entry = instant_entry[0];
+    else if (limit_reading[1]) limit_entry = instant_entry[1];
+    else if (limit_reading[2]) limit_entry = instant_entry[2];
   end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    for (int k = 0; k < 3; k++)
+      if (!rst && limit_reading[k] && instant_entry[k] != instant_of(record_number[5:0], 2'(k)))
+        $error("engine: registered eye instant %0d differs from the record number's", k);
+`endif
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) if (limit_landing[i]) mask_limits[i] <= record_limits;

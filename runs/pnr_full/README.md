@@ -1187,3 +1187,34 @@ placer puts the two ends. Hard places of seed 1: loop and multipliers A -0.03 ns
 0.26 ns, DFE 2.47 and 0.37 ns, mask check 0.46 and 1.08 ns. The mask store's decision
 and the register refusal were already changed for the next run when this one ended
 (commit 14982a2, run 34).
+
+## Run 34: clk_engine within 0.02 MHz on seed 4, `make release` at 14982a2
+
+Commit 14982a2 acts on the mask store's decision, the most frequent failing group of
+runs 32 and 33: the room and its flags after each outcome (first UI, lone UI, pair) are
+made from the needs beside the decision, which then only picks one (the decision no
+longer the worst path of the store out of context, 164.47 MHz against 120), and the
+register refusal becomes an or of one term a region. `make pack` gave 66,409 logic
+cells. CI passed at 14982a2 (249 passed, 0 failed, 759 s).
+
+| Seed | clk_engine before routing | clk_engine | cap_a | cap_b | clk_control | routing |
+|---|---|---|---|---|---|---|
+| 1 | 74.23 | 88.27 | 139.35 | 138.97 | 65.30 | ended, iteration 184 |
+| 2 | 73.22 | - | - | - | - | diverged, 7,929 overused wires at iteration 107, stopped at the limit |
+| 3 | 70.04 | 88.53 | 140.96 | 124.92 | 64.01 | ended, iteration 199 |
+| 4 | 73.22 | 89.98 | 139.86 | 143.08 | 56.44 | ended, iteration 258 |
+
+Before routing the engine clock reads 6 to 10 MHz lower than in run 33, but after
+routing the routed seeds come out as high or higher. Seed 4 fails on one endpoint by
+0.00 ns (a register of channel B's mask store through 12 levels), every other clock met.
+Seed 1 fails on channel A's mask store decision (-0.22 ns, 11 levels, 8.99 ns of
+routing) and on channel B's window shift into the scheduler's distance stage
+(-0.05 ns, 13 levels); seed 3 on `back_start` fanning out across channel A (-0.18 ns,
+one level, 10.72 ns of routing) and on a capture B register read (-0.01 ns). Hard places
+of seed 1: loop 0.60 and 0.02 ns, DFE 3.15 and 1.92 ns, multipliers 0.60 and 0.02 ns,
+mask check -0.22 and 0.73 ns. Crossings (2,489 paths) and I/O cells pass on seeds 1, 3
+and 4.
+
+The configuration of seed 1, packed for the update slot by hand (1,867,017 bytes) with
+the golden image rebuilt in this clone (1,850,968 bytes, equal to run 26's), assembles
+into a flash image that `check_flash_image.py` passes. It is not a release image.

@@ -1151,6 +1151,8 @@ record control take decisions   COMMIT gate left out of the swap decided a cycle
                                                                                          1 0 0 0 0
 record control generation       the swap term left out of the compare made in the take   mask_compliance and mask_commit_take
 compare                         cycle (RTL edited, commit ff81afe)                       stop on the check (channel B)
+record control eye instants     the instants registered from the next record number      mask_compliance stops on the check
+                                (RTL edited, commit f1148ba)                             at 327,493 ns (channel B)
 capture last write flag         flag set one address early (RTL edited, commit 83c4f6e)  capture bring-up bench stops on the
                                                                                          check
 capture word valid flag         flag loaded without the arm event (RTL edited, commit    capture bring-up bench stops on the

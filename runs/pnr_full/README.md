@@ -1218,3 +1218,41 @@ and 4.
 The configuration of seed 1, packed for the update slot by hand (1,867,017 bytes) with
 the golden image rebuilt in this clone (1,850,968 bytes, equal to run 26's), assembles
 into a flash image that `check_flash_image.py` passes. It is not a release image.
+
+## Run 35: seed 2 meets every clock, `make release` at 51485fc
+
+Commit 51485fc adds one change to run 34's tree: the capture arm leaves the control
+unit from a register (run 33 seed 4 missed clk_control on it). `make pack` gave 66,393
+logic cells, and CI passed at 51485fc (249 passed, 0 failed, 725 s).
+
+```
+check_timing: runs
+  build/pnr/seed1  committed  FAILED  missed clk_engine 89.14
+  build/pnr/seed2             met
+  build/pnr/seed3             FAILED  missed clk_engine 89.21
+  build/pnr/seed4             FAILED  missed clk_engine 89.95
+check_timing: 1 of 4 runs met timing, FAIL
+```
+
+| Seed | clk_engine before routing | clk_engine | cap_a | cap_b | clk_control | routing ended at |
+|---|---|---|---|---|---|---|
+| 1 | 80.53 | 89.14 | 134.66 | 135.17 | 68.99 | iteration 83 |
+| 2 | 74.58 | 90.03 | 132.42 | 137.21 | 72.87 | iteration 134 |
+| 3 | 77.07 | 89.21 | 138.70 | 136.39 | 71.25 | iteration 106 |
+| 4 | 73.56 | 89.95 | 133.56 | 137.95 | 70.67 | iteration 99 |
+
+Seed 2 is the first placement of release 2.0 that meets every clock (clk_eth_rx 130.99,
+clk_eth_tx 155.06 MHz), with no hold violation, crossings and I/O cells passing. Every
+seed routed and passes the crossing (2,489 paths) and I/O cell checks. Each of the other
+seeds misses clk_engine on a single group:
+
+| Seed | Failing group |
+|---|---|
+| 1 | `record_number` to the mask sets' `record_at`, one endpoint, -0.11 ns (8 levels, 8.70 ns of routing): the eye instants of the mask limit reads computed from the record number in the read cycle |
+| 3 | channel A's mask store decision from the registered open flag, six endpoints, -0.10 ns (10 levels) |
+| 4 | loop A's phase tree (`tree_fresh`) into multiplier 3, one endpoint, -0.01 ns |
+
+Hard places of seed 1: loop 0.23 and 0.15 ns (target 0.5 ns, not met), DFE 2.36 and
+1.69 ns, multipliers 0.23 and 0.15 ns, mask check 0.99 and 1.84 ns. The next run
+registers the three eye instants from the record number, which is steady for a cycle
+before the reads begin (commit f1148ba).

@@ -60,32 +60,34 @@ figure below; later commits change documents only. The VERSION register reads
 
 Release 2.0 is the update image with the mask test (specification, Mask test),
 VERSION 0x00020000, ENGINE_STATUS bit 8 set. Its candidate RTL is that of commit
-51485fc: the cuts of 80e8939 (66,051 logic cells with every function and result
+f1148ba: the cuts of 80e8939 (66,051 logic cells with every function and result
 kept, four defects of the mask test fixed) and the closure changes of runs 32 to
-35, none of which changes a result; one changes a stated timing (the capture arm
-a control cycle later, specification, Control, Resync). It is not released,
-because no seed meets every clock (known issue 22). The runs below were made from
-clean clones of the named commits.
+36, none of which changes a result; one changes a stated timing (the capture arm
+a control cycle later, specification, Control, Resync). Later commits change
+documents and run records only. It is not released: one seed of run 35 (commit
+51485fc) meets every clock, but the committed seed does not, and run 36 (f1148ba,
+which fixes the committed seed's one failing path) stopped in placement (known
+issues 3 and 22). The runs below were made from clean clones of the named commits.
 
 | Target | Figure | Run |
 |---|---|---|
-| At most 66,900 logic cells (80 %) in `make pack`, EBR at most 204, multipliers unchanged | met: 66,393 TRELLIS_COMB (79.4 %), 202 DP16KD, 114 MULT18X18D at 51485fc; 66,051 at 80e8939 (run 31), 74,806 (89 %) before the cuts at 0fcc839 | `make pack` (runs 31 to 35) |
-| Every clock and hold met on the committed seed and one of three others | not met. Best seeds: clk_engine 90.42 MHz with clk_control 49.47 MHz (run 33 seed 4), clk_engine 89.98 MHz with every other clock met (run 34 seed 4, one endpoint 0.00 ns short). Committed seed 1: clk_engine 88.29, 87.57, 88.27 and RUN35_S1 MHz in runs 32 to 35. Every routed seed meets the Ethernet clocks and hold | `make release`, runs 32 to 35 (`runs/pnr_full`) |
-| Loop and DFE hard places with 0.5 ns of setup slack, hard-place table with the mask check | not met on seed 1 of run 34: loop A 0.60 ns, loop B 0.02 ns, DFE 3.15 and 1.92 ns, mask check -0.22 and 0.73 ns | run 34 |
-| Every crossing listed, synchronized and bounded in the routed delays | met on every routed seed of runs 32 to 34: 2,489 crossing paths | runs 32 to 34 |
-| Every port with its pin and standard, I/O cells held to the I/O timing table | met on every routed seed of runs 32 to 34 | runs 32 to 34 |
-| Pins, clocks and floorplan of release 1.0 | kept: the diff of `constraints/`, `flow/floorplan.py` and `flow/partition.py` against 24317f5 is empty | runs 31 to 35 |
+| At most 66,900 logic cells (80 %) in `make pack`, EBR at most 204, multipliers unchanged | met: 66,323 TRELLIS_COMB (79.3 %), 202 DP16KD, 114 MULT18X18D at f1148ba; 66,393 at 51485fc, 66,051 at 80e8939 (run 31), 74,806 (89 %) before the cuts at 0fcc839 | `make pack` (runs 31 to 36) |
+| Every clock and hold met on the committed seed and one of three others | not met. Run 35 (51485fc) seed 2 meets every clock and hold: cap_a 132.42, cap_b 137.21, clk_engine 90.03, clk_eth_rx 130.99, clk_eth_tx 155.06, clk_control 72.87 MHz. The committed seed 1 misses clk_engine at 89.14 MHz on one endpoint (-0.11 ns, the mask limit read address), seeds 3 and 4 at 89.21 and 89.95 MHz. Committed seed in runs 32 to 34: 88.29, 87.57 and 88.27 MHz. Run 36 (f1148ba, the fix of that endpoint): RUN36 | `make release`, runs 32 to 36 (`runs/pnr_full`) |
+| Loop and DFE hard places with 0.5 ns of setup slack, hard-place table with the mask check | not met on seed 1 of run 35: loop A 0.23 ns and loop B 0.15 ns (DFE 2.36 and 1.69 ns, mask check 0.99 and 1.84 ns, hold 0.36 ns or more) | run 35 |
+| Every crossing listed, synchronized and bounded in the routed delays | met on every routed seed of runs 32 to 35: 2,489 crossing paths | runs 32 to 35 |
+| Every port with its pin and standard, I/O cells held to the I/O timing table | met on every routed seed of runs 32 to 35 | runs 32 to 35 |
+| Pins, clocks and floorplan of release 1.0 | kept: the diff of `constraints/`, `flow/floorplan.py` and `flow/partition.py` against 24317f5 is empty | runs 31 to 36 |
 | Update bitstream and flash image | not built by the release flow, which packs only a seed that passes its checks. By hand, the configuration of run 34 seed 1 (not closed) packed for the update slot (1,867,017 bytes) with the golden image rebuilt from 24317f5 (1,850,968 bytes, equal to run 26's) assembles, and `check_flash_image.py` passes on it | run 34's clone |
-| Per-unit logic (`make area`) | 66,653 LUTs, 9,982 wide muxes, 52,848 FF, 202 EBR in the hierarchical synthesis at 80e8939; not run again after the closure changes | 80e8939 |
-| Engine front out of context, 120 MHz, seeds 1 to 3 | 127.47, 125.74 and 129.10 MHz on seeds 1 to 3 | `make ooc`, 51485fc |
-| Engine back out of context | 126.41 and 123.64 MHz on seeds 1 and 2 at 7d02a47; not run at 51485fc | `runs/ooc_back` |
+| Per-unit logic (`make area`) | 65,766 LUTs, 8,931 wide muxes, 53,540 FF, 202 EBR in the hierarchical synthesis at f1148ba (66,653 LUTs at 80e8939) | `make area` at f00edaf |
+| Engine front out of context, 120 MHz, seeds 1 to 3 | 127.47, 125.74 and 129.10 MHz (the engine front is the same at f1148ba) | `make ooc`, 51485fc (`runs/ooc_front`) |
+| Engine back out of context, 120 MHz, seeds 1 to 3 | 135.10, 138.24 and 135.80 MHz (the engine back is the same at f1148ba) | `make ooc`, 51485fc |
 | Capture out of context, 166 MHz | 190.99, 175.47 and 184.26 MHz on seeds 1 to 3 | `runs/ooc_capture`, 83c4f6e |
-| Top-level testbench | 70 of the 71 CI tests pass end to end against the model, known miss `slip` (known issue 5); CI on clean clones with empty HOME: 249 passed, 0 failed at 51485fc (725 s), 14982a2 (759 s) and ff81afe (774 s) | `make ci` |
-| Full-length runs at 25,000 records/s with the mask on | FULL35 | `tests_full.txt` |
-| Line coverage at least 90 % | 94.1 % (5,510 of 5,854 lines) at 80e8939; not run again | coverage variant |
+| Top-level testbench | 70 of the 71 CI tests pass end to end against the model, known miss `slip` (known issue 5); CI on clean clones with empty HOME: 249 passed, 0 failed at e9e74e2 (RTL of f1148ba, 828 s), 51485fc (725 s), 14982a2 (759 s) and ff81afe (774 s) | `make ci` |
+| Full-length runs at 25,000 records/s with the mask on | pass, 3 of 3 (572 s): 24,608 and 25,020 records/s over 2 ms, none skipped; `timestamps` releases the first exposure and its next exposure stores 52 failing UIs in 55 entries per channel, each equal to the model | `tests_full.txt` at f00edaf (RTL of f1148ba; also 3 of 3 at 51485fc) |
+| Line coverage at least 90 % | met: 94.3 % (5,634 of 5,977 lines, 71 runs) | coverage variant at f00edaf |
 | Smoke test on the synthesized netlist | not run at any release 2.0 commit (about two hours; last pass on run 30's netlist at c15a462) | |
-| No unknown control output after reset (four-state Icarus) | pass at 80e8939; not run again | `make -C tests/tb fourstate` |
-| Murphi models | both pass, nine planted bugs caught; the transport is unchanged since | `make model` at 043eb76 |
+| No unknown control output after reset (four-state Icarus) | pass | `make -C tests/tb fourstate` at f00edaf |
+| Murphi models | both pass, nine planted bugs caught | `make model` at f00edaf |
 | Field update against the assumed boot decision | good update boots, interrupted and corrupted updates boot the golden image, golden region refused and unchanged | `flash_*` tests in CI |
 
 ## Status
@@ -279,28 +281,31 @@ Every missed target, failing test and unbuilt part is listed here with its reaso
     cells) did not route, and in run 31 (80e8939, 79.0 %) every seed stopped at
     the 50-minute limit with 234 to 275 nets failing timing under the router's
     timing rip-up. A route without the rip-up and `scripts/timing_paths.py`
-    then named every failing path, and runs 32 to 35 each acted on the groups
+    then named every failing path, and runs 32 to 36 each acted on the groups
     that the run before reported: the mask store's decision loop, the record
     control's take decisions and header select, the loop's clamp selects, the
     crossings' limits, the edge finder's slot selects, the capture's record end,
-    word valid and count base, the register refusal and the capture arm. Since
-    run 32 every seed but one (run 34 seed 2, diverged) finishes routing, and
-    crossings, I/O cells and hold pass on all of them. No seed meets every
-    clock: the best are run 33 seed 4 (clk_engine 90.42 MHz, clk_control 49.47
-    MHz) and run 34 seed 4 (clk_engine 89.98 MHz, one endpoint 0.00 ns short,
-    every other clock met); the committed seed reaches 87.57 to 88.29 MHz
-    (RUN35_SUMMARY). What limits it is no longer one path but about ten groups
-    that each miss by up to 0.35 ns on some seed, three quarters of each path
-    routing: the mask store's decision (11 to 14 levels, the most frequent), the
-    engine back scheduler's `head_pair` and window shift into the distance
-    stage (10 to 13 levels), the edge finder's rank decode into
-    `slot_position4`, the loop's phase recursion through the multipliers (the
-    hard place, 0.02 ns on loop B of run 34), `back_start` fanning out across
+    word valid and count base, the register refusal, the capture arm and the
+    eye instants of the mask limit reads. From run 32 to run 35 every seed but
+    one (run 34 seed 2, diverged) finished routing, and crossings, I/O cells and
+    hold passed on all of them. Run 35 (51485fc) seed 2 meets every clock, the
+    first placement of release 2.0 to do so, but the committed seed misses
+    clk_engine at 89.14 MHz on one endpoint (-0.11 ns, `record_number` to the
+    mask sets' read address) and seeds 3 and 4 at 89.21 and 89.95 MHz on one
+    group each (channel A's mask store decision, -0.10 ns; loop A's phase tree
+    into a multiplier, -0.01 ns). Commit f1148ba registers that read address;
+    its run 36 RUN36_KI. Across runs 32 to 35 what limits the engine clock is
+    no longer one path but about ten groups that each miss by up to 0.35 ns on
+    some seed, three quarters of each path routing: the mask store's decision
+    (10 to 14 levels, the most frequent), the engine back scheduler's
+    `head_pair` and window shift into the distance stage (10 to 13 levels), the
+    edge finder's rank decode into `slot_position4`, the loop's phase recursion
+    through the multipliers (the hard place), `back_start` fanning out across
     channel A (10.7 ns of routing), and capture and control paths within
-    0.05 ns. The loop and DFE hard places do not reach 0.5 ns of slack on the
-    committed seed, the update bitstream is not packed by the release flow, and
-    the flash image of the mask design was assembled by hand only from a seed
-    that does not close.
+    0.05 ns. The loop hard place does not reach 0.5 ns of slack on the
+    committed seed (0.23 and 0.15 ns in run 35), the update bitstream is not
+    packed by the release flow, and the flash image of the mask design was
+    assembled by hand only, from a seed that does not close (run 34 seed 1).
 23. Fixed at commit 84e9285. CI took 5,859 s at c0c1a39, mostly the Verilator
     build of the testbench, whose dispatch of every test from one initial
     block became one coroutine of 15 MB that a single compiler process built

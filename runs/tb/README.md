@@ -789,3 +789,18 @@ lowest file is the folded coefficient table of the resampler lanes,
 `resampler_coefficients.svh` (40.5 % of its 326 lines), then `eth_rx_mac.sv`
 (79.2 %), `udp_tx_pack.sv` (82.5 %) and `udp_rx_unpack.sv` (87.2 %). The
 coverage run predates `eye_closing_again`.
+
+## Release testbench runs at f00edaf (RTL of f1148ba)
+
+After the closure changes of runs 32 to 36, from the main tree at f00edaf:
+
+```
+PASS full_rate (471 s)    channel A 24608 records/s, channel B 25020 records/s
+PASS timestamps (323 s)   6174 crossings; channel A exposure of generation 1: 52 stored in 55 entries
+PASS trigger_fast (63 s)
+line coverage 94.3 % from 71 runs, target 90 %
+PASS fourstate
+```
+
+The full-length list also passed at 51485fc (3 of 3). `make model` passed with every
+planted bug caught. The netlist smoke test was not run at any release 2.0 commit.

@@ -1256,3 +1256,28 @@ Hard places of seed 1: loop 0.23 and 0.15 ns (target 0.5 ns, not met), DFE 2.36 
 1.69 ns, multipliers 0.23 and 0.15 ns, mask check 0.99 and 1.84 ns. The next run
 registers the three eye instants from the record number, which is steady for a cycle
 before the reads begin (commit f1148ba).
+
+## Run 36: every seed stops in the final legalisation, `make release` at f1148ba
+
+Commit f1148ba registers the three eye instants of the mask limit reads from the record
+number (run 35 seed 1's one failing endpoint); `make pack` gave 66,323 logic cells and
+the partition the same groups and EBR counts as run 35 (replayed by hand on the packed
+netlist). CI passed at e9e74e2 with this RTL (249 passed, 0 failed, 828 s).
+
+```
+check_timing: runs
+  build/pnr/seed1  committed  FAILED  did not finish: stopped at the time limit, in placement, no report
+  build/pnr/seed2             FAILED  did not finish: stopped at the time limit, in placement, no report
+  build/pnr/seed3             FAILED  did not finish: stopped at the time limit, in placement, no report
+  build/pnr/seed4             FAILED  did not finish: stopped at the time limit, in placement, no report
+```
+
+All four seeds finished the static placer's analytic iterations at about the overlap of
+run 35 (COMB 9.9 to 10.0 %, FF 2.8 to 3.1 %) and then stayed in `Strict legalising 70066
+cells` from about six minutes after their start to the 50-minute limit; in run 35 that
+step took a small part of a 20-minute run. The capture and front boxes held 56 % and
+52 %, as in run 35. This is the stall of run 22 and known issue 3, at far lower box
+density, so its cause is not the density of the boxes; this run gives no timing figure
+for f1148ba, and no fix of the stall was made. The run shared the machine with the
+coverage and full-length runs, the CI run and `make area` (load up to 23 at the start
+of its placement).

@@ -72,7 +72,7 @@ issues 3 and 22). The runs below were made from clean clones of the named commit
 | Target | Figure | Run |
 |---|---|---|
 | At most 66,900 logic cells (80 %) in `make pack`, EBR at most 204, multipliers unchanged | met: 66,323 TRELLIS_COMB (79.3 %), 202 DP16KD, 114 MULT18X18D at f1148ba; 66,393 at 51485fc, 66,051 at 80e8939 (run 31), 74,806 (89 %) before the cuts at 0fcc839 | `make pack` (runs 31 to 36) |
-| Every clock and hold met on the committed seed and one of three others | not met. Run 35 (51485fc) seed 2 meets every clock and hold: cap_a 132.42, cap_b 137.21, clk_engine 90.03, clk_eth_rx 130.99, clk_eth_tx 155.06, clk_control 72.87 MHz. The committed seed 1 misses clk_engine at 89.14 MHz on one endpoint (-0.11 ns, the mask limit read address), seeds 3 and 4 at 89.21 and 89.95 MHz. Committed seed in runs 32 to 34: 88.29, 87.57 and 88.27 MHz. Run 36 (f1148ba, the fix of that endpoint): RUN36 | `make release`, runs 32 to 36 (`runs/pnr_full`) |
+| Every clock and hold met on the committed seed and one of three others | not met. Run 35 (51485fc) seed 2 meets every clock and hold: cap_a 132.42, cap_b 137.21, clk_engine 90.03, clk_eth_rx 130.99, clk_eth_tx 155.06, clk_control 72.87 MHz. The committed seed 1 misses clk_engine at 89.14 MHz on one endpoint (-0.11 ns, the mask limit read address), seeds 3 and 4 at 89.21 and 89.95 MHz. Committed seed in runs 32 to 34: 88.29, 87.57 and 88.27 MHz. Run 36 (f1148ba, the fix of that endpoint): every seed stopped in the final legalisation of the placer at the 50-minute limit, no figure | `make release`, runs 32 to 36 (`runs/pnr_full`) |
 | Loop and DFE hard places with 0.5 ns of setup slack, hard-place table with the mask check | not met on seed 1 of run 35: loop A 0.23 ns and loop B 0.15 ns (DFE 2.36 and 1.69 ns, mask check 0.99 and 1.84 ns, hold 0.36 ns or more) | run 35 |
 | Every crossing listed, synchronized and bounded in the routed delays | met on every routed seed of runs 32 to 35: 2,489 crossing paths | runs 32 to 35 |
 | Every port with its pin and standard, I/O cells held to the I/O timing table | met on every routed seed of runs 32 to 35 | runs 32 to 35 |
@@ -156,7 +156,10 @@ Every missed target, failing test and unbuilt part is listed here with its reaso
    bypass into a capture group (25 EBR in 24 sites, the floorplan stopped).
    The buffer now has no bypass (commit 0dc62f8) and is placed with the rest,
    found by replaying the partition on the packed netlist by hand; no check in
-   `make pack` replays it, so a run can still stop on such a move.
+   `make pack` replays it, so a run can still stop on such a move. In run 36
+   (f1148ba) every seed stayed in the strict legalisation from its sixth minute
+   to the 50-minute limit with the boxes at 56 % and 52 %, where run 35, one
+   small change earlier, passed it on every seed; the cause is not known.
 4. The whole engine of one channel out of context (`runs/ooc_engine`, wide LUTs)
    meets 120 MHz on seed 1 only at commit cee2d8c (121.11, 117.56 and 118.11 MHz on
    seeds 1 to 3) and was not run again since. The engine front alone meets 120 MHz
@@ -294,7 +297,7 @@ Every missed target, failing test and unbuilt part is listed here with its reaso
     mask sets' read address) and seeds 3 and 4 at 89.21 and 89.95 MHz on one
     group each (channel A's mask store decision, -0.10 ns; loop A's phase tree
     into a multiplier, -0.01 ns). Commit f1148ba registers that read address;
-    its run 36 RUN36_KI. Across runs 32 to 35 what limits the engine clock is
+    its run 36 stopped on every seed in the placer's final legalisation (known issue 3), so the fix has no routed figure. Across runs 32 to 35 what limits the engine clock is
     no longer one path but about ten groups that each miss by up to 0.35 ns on
     some seed, three quarters of each path routing: the mask store's decision
     (10 to 14 levels, the most frequent), the engine back scheduler's

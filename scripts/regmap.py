@@ -41,7 +41,8 @@ GLOBAL = [
     ("MDIO_DATA", 0x204, "RW", 0x00000000, "control", "15:0 write data or read result, 31 busy (RO)"),
     ("FLASH_CTRL", 0x300, "RW", 0x00000000, "control",
      "7:0 opcode, 17:8 bytes sent from FLASH_BUFFER (0 to 512), 27:18 bytes received into it, "
-     "28 send the 24-bit FLASH_DATA address after the opcode, 31 writing 1 starts the command (reads 0)"),
+     "28 send the 24-bit FLASH_DATA address after the opcode, 30:29 no effect, read back as written, "
+     "31 writing 1 starts the command (reads 0)"),
     ("FLASH_DATA", 0x304, "RW", 0x00000000, "control", "23:0 flash address"),
     ("FLASH_STATUS", 0x308, "RO", 0x00000000, "control", "0 busy, 1 the last start was refused"),
     ("ETH_MAC_HI", 0x400, "RW", 0x00000200, "control", "15:0 MAC address bits 47:32"),
@@ -67,7 +68,9 @@ CHANNEL = [
     ("RECORD_INTERVAL", 0x00C, "RW", 0x00001388, "capture",
      "23:0 record interval in blocks, the free-running period and the trigger holdoff; values below the "
      "image holdoff are raised to it"),
-    ("TIMEBASE_LO", 0x010, "RO", 0x00000000, "capture", "time base, bits 31:0 (reading latches TIMEBASE_HI)"),
+    ("TIMEBASE_LO", 0x010, "RO", 0x00000000, "capture",
+     "time base, bits 31:0, the time of the first sample of a word, a multiple of 8 (reading latches "
+     "TIMEBASE_HI)"),
     ("TIMEBASE_HI", 0x014, "RO", 0x00000000, "capture", "time base, bits 47:32, as latched"),
     ("RECORDS_STARTED", 0x018, "RO", 0x00000000, "capture", "records started since capture reset"),
     ("SKIP_NO_BUFFER", 0x01C, "RO", 0x00000000, "capture",
@@ -114,7 +117,9 @@ CHANNEL = [
     ("SLICER", 0x130, "RW", 0x00000000, "engine", "15:0 slicer threshold, s11.5"),
     ("AMPLITUDE", 0x134, "RW", 0x0006F000, "engine",
      "15:0 amplitude window lower edge s11.5, 19:16 log2 of the bin height"),
-    ("EYE_RECORDS", 0x138, "RW", 0x00000300, "engine", "10:0 records per sweep N, 1 to 896 (values outside are limited)"),
+    ("EYE_RECORDS", 0x138, "RW", 0x00000300, "engine",
+     "10:0 records per sweep N, 1 to 896 (the written word is limited to this range as a whole, bits 31:11 "
+     "included)"),
     ("TS_SELECT", 0x13C, "RW", 0x00000000, "engine",
      "0 store the crossings of the next record (self-clearing when the record is taken)"),
     ("COMMIT", 0x140, "RW", 0x00000000, "engine",
@@ -138,7 +143,7 @@ CHANNEL = [
     ("MASK_CLOSE", 0x1AC, "WO", 0x00000000, "engine", "writing 1 to bit 0 closes the mask exposure at a later take"),
     ("MASK_RELEASE", 0x1B0, "WO", 0x00000000, "engine",
      "writing 1 to bit 0 frees the frozen mask counts, header and failing-UI store"),
-    ("MASK_STATUS", 0x1B4, "RO", 0x00000000, "engine",
+    ("MASK_STATUS", 0x1B4, "RO", 0x0000000C, "engine",
      "0 an exposure is frozen, 1 a close is due, 2 the open exposure still stores failing UIs, "
      "3 a count bank is being cleared"),
     ("MASK_CLOSE_WAITS", 0x1B8, "RO", 0x00000000, "engine", "closes that found the other bank frozen or being cleared"),
@@ -146,6 +151,9 @@ CHANNEL = [
     ("RECLOG_POP", 0x204, "WO", 0x00000000, "engine", "writing 1 removes the oldest entry"),
     ("RECLOG_DROPPED", 0x208, "RO", 0x00000000, "engine", "entries lost because the log was full"),
 ]
+
+# a note after the reset value in the tables
+RESET_NOTES = {"MASK_STATUS": "0x00000004 once the clear is done"}
 
 CHANNEL_BASE = {"A": 0x00010000, "B": 0x00020000}
 STORE_BASE = {"A": 0x00100000, "B": 0x00200000}
@@ -229,8 +237,15 @@ def c_header():
 
 def rst_table(rows, offset_title):
     header = (offset_title, "Name", "Access", "Reset", "Domain", "Fields")
-    body = [("0x%03X" % off, name, acc, "0x%08X" % rst, dom, desc) for name, off, acc, rst, dom, desc in rows]
+    body = [("0x%03X" % off, name, acc, reset_text(name, rst), dom, desc) for name, off, acc, rst, dom, desc in rows]
     return list_table(header, body)
+
+
+def reset_text(name, value):
+    text = "0x%08X" % value
+    if name in RESET_NOTES:
+        text += " (%s)" % RESET_NOTES[name]
+    return text
 
 
 def list_table(header, body):
@@ -247,6 +262,8 @@ def rst_document():
            "Addresses are byte addresses of 32-bit words on the register bus. Global registers are at",
            "0x0000_0000, channel A registers at 0x0001_0000 and channel B registers at 0x0002_0000.",
            "RO registers ignore writes, WO registers read 0, RW1C bits clear when written with 1.",
+           "Bits outside the fields of a register read 0 and ignore writes. A field whose values are limited",
+           "reads back the limited value.",
            "An access to a register whose domain is in reset, or to an unmapped address, ends with a bus error.",
            "", "Global registers", "----------------", "", rst_table(GLOBAL, "Address"), "",
            "Channel registers", "-----------------", "", rst_table(CHANNEL, "Offset"), "",

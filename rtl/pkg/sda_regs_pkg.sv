@@ -174,7 +174,7 @@ package sda_regs_pkg;
   localparam logic [31:0] CH_MASK_RELEASE = 32'h000001B0;
   localparam logic [31:0] RESET_MASK_RELEASE = 32'h00000000;
   localparam logic [31:0] CH_MASK_STATUS = 32'h000001B4;
-  localparam logic [31:0] RESET_MASK_STATUS = 32'h00000000;
+  localparam logic [31:0] RESET_MASK_STATUS = 32'h0000000C;
   localparam logic [31:0] CH_MASK_CLOSE_WAITS = 32'h000001B8;
   localparam logic [31:0] RESET_MASK_CLOSE_WAITS = 32'h00000000;
   localparam logic [31:0] CH_RECLOG_COUNT = 32'h00000200;

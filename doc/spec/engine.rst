@@ -163,9 +163,10 @@ assigned crossing lies within half a UI of the predicted grid, and ``|t - τ|``
 stays below 128 samples for every supported UI.
 
 Lock. A UI with a crossing whose error satisfies ``|e(k)| > T >> 8`` (a
-quarter UI in 2^-10 sample) is a wide error. A record is
-locked when its number of wide errors, times 16, is at most its number of UIs
-with a crossing, and ν never reached the limit in the record.
+quarter UI in 2^-10 sample) is a wide error. A record is locked when its number
+of wide errors, times 16, is at most its number of UIs with a crossing, and ν
+was not limited in the record, that is ``|ν + step|`` exceeded the limit in no
+update (the clamp never acted), with step = ``Pν >>> ki_exp``.
 
 Record start and carry-over. ν at a record start is the ν at the end of the
 previous record of the channel if that record was processed, was locked and used

@@ -4,21 +4,19 @@ Record processing
 Settings generations
 --------------------
 
-The engine settings (UI_PERIOD to TS_SELECT in the register map) are written
-into a staging set. Writing COMMIT makes the staging set the pending generation,
-numbered one above the current generation. A pending generation takes effect at
-a record start, and only after the closing sweep of the current generation has
-completed (see Exposure and sweep). Every record uses exactly one generation, and
-its record log entry carries the generation number. A second COMMIT while one is
-pending replaces the pending set and keeps its number.
+The engine settings (UI_PERIOD to EYE_RECORDS, MASK_CTRL and the MASK region in
+the register map) are written into a staging set. Reads of these registers
+return the staging set. Writing COMMIT makes the staging set the pending
+generation, numbered one above the current generation. A pending generation
+takes effect at a record start, and only after the closing sweep of the current
+generation has completed (see Exposure and sweep). Every record uses exactly one
+generation, and its record log entry carries the generation number. A second
+COMMIT while one is pending replaces the pending set and keeps its number.
 
 A COMMIT that reaches the engine in the cycle in which it takes a record
 defers the pending generation by one record, so that the set being replaced is
-never applied. When that record is the first after the closing sweep, it runs
-on the old generation and is binned, and if the store is still held when the
-next record starts, the exposure that the next sweep reads holds records of
-both generations under the new generation's number. This is a weakness of the
-design, reached only by a second COMMIT in that one engine cycle.
+never applied. That record runs on the old settings and is not binned (see
+Exposure and sweep).
 
 Record flow
 -----------
@@ -33,7 +31,8 @@ The engine takes the full buffers in order. For each record it
    and eyes on it,
 4. writes the record log entry and frees the buffer.
 
-A record is binned into the eyes unless a closing sweep is in progress. Between
+A record is binned into the eyes unless a closing sweep is in progress or a
+COMMIT in its take cycle deferred the pending generation (above). Between
 records the engine runs sweep chunks. While ENGINE_CTRL bit 0 is clear the
 engine takes no record and starts no chunk, but it finishes the record or chunk
 in progress.

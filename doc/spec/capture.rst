@@ -41,7 +41,8 @@ same for both channels after every resync because both ADCs latch the same
 SYNC edge and the pattern start is defined in samples, not in capture cycles.
 
 A record that is announced or being written when alignment is armed carries
-the resync and unsynchronized flags. The pattern takes times 0 to 255 of the new time base. Because it crosses every
+the resync and unsynchronized flags. Its samples are not defined. The pattern
+takes times 0 to 255 of the new time base. Because it crosses every
 trigger level, it is kept out of the triggers and record starts (see Triggers).
 
 The aligned samples pass a delay of 32 words (256 samples) before they reach

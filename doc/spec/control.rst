@@ -260,7 +260,9 @@ Configuration flash
 The flash is a 128 Mbit (16 MB) serial NOR flash on the configuration pins.
 Its clock comes from the USRMCLK cell, which drives the configuration clock
 pin from the fabric, at 6.25 MHz (half a period is 4 control cycles), SPI
-mode 0. ``flash_miso`` is synchronized and taken at the end of the high phase.
+mode 0. The low phase lasts six control cycles before each byte sent from the
+buffer, and five after each byte received. ``flash_miso`` is synchronized and
+taken at the end of the high phase.
 
 ================  ===================  ====================================================
 Region            Addresses            Contents

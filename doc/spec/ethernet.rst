@@ -117,8 +117,9 @@ UDP         to the response's MAC (above), ``tx_dst_ip`` and ``tx_dst_port``, fr
 ==========  ==============================================================================
 
 Every IPv4 frame has version 4, IHL 5, DSCP 0, DF set, TTL 64 and an
-identification that counts IPv4 frames sent. The source addresses are those of
-ETH_MAC_HI, ETH_MAC_LO and ETH_IP.
+identification that counts IPv4 frames sent since the power-on reset or the
+last Ethernet reset. The source addresses are those of ETH_MAC_HI, ETH_MAC_LO
+and ETH_IP.
 
 Sizes
 -----

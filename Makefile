@@ -239,6 +239,7 @@ flow-selftest: pin-probe
 	$(PYTHON) scripts/flash_image.py --update $(PROBE)/flash/update.bit --golden $(PROBE)/seed1/pin_probe.bit \
 	  --output $(PROBE)/flash/flash.bin
 	$(PYTHON) scripts/stage_selftest.py
+	$(PYTHON) scripts/faults_selftest.py
 	$(PYTHON) scripts/check_selftest.py --build $(BUILD)
 
 clean:

@@ -657,6 +657,22 @@ drop_option         an option is removed from a tool command line
 change_device       the device, speed grade or package is changed
 ==================  ====================================================================
 
+Only lines of design logic are drawn. Comments are left out, and so are the RTL lines
+that synthesis never sees or that only check the design:
+
+* every line of a branch that is not taken when ``SYNTHESIS`` is defined, as
+  ``read_slang`` defines it, with the branches nested in it (an ``ifndef SYNTHESIS``
+  block, or the ``else`` of an ``ifdef SYNTHESIS`` block)
+* assertions (``assert``, ``assume``, ``cover``) with their action blocks, and
+  property and sequence declarations
+* an ``if`` without ``else`` whose only action is ``$error``, ``$fatal``, ``$warning``
+  or ``$info``, as in the elaboration checks of parameters
+
+Each is left out over all of its lines. ``scripts/faults_selftest.py``, run by ``make
+flow-selftest``, draws the pool of ``tests/cases/fault_pool.sv`` and fails unless it
+holds every line marked ``// in`` and none marked ``// out``. Given the path of another
+version of ``faults.py``, it checks that version's pool.
+
 The targets of a row follow from its file. A constraint fault must be caught by
 ``pack`` (and a pin fault also by ``pinplan-check``), a fault in ``flow/synth.sh`` or
 ``flow/pack.sh`` by ``synth`` and ``pack``, and one in ``flow/pnr.sh`` by ``pin-probe``. An

@@ -1045,6 +1045,9 @@ holdoff words (assertion)       before it (``< 32`` for ``< 33``, RTL edited by 
                                 commit 1ee5aef)                                          330 ERROR lines, which the bench
                                                                                          did not fail on until its Makefile
                                                                                          also looked for them
+planted-fault draw pool         ``scripts/faults.py`` of commit 7f019c1, whose pool      fails 15 of 30 marked lines, every
+(``faults_selftest.py``)        leaves out comments only                                 ``// out`` line with an operator
+                                                                                         drawn into the pool
 ==============================  =======================================================  ====================================
 
 The trigger checks were given their bad inputs with ``+trigger_fault=KIND`` at

@@ -200,15 +200,154 @@ def code_line(text):
     return bool(stripped) and not stripped.startswith(("//", "#", "/*", "*"))
 
 
+# lines without design logic
+
+def blank_comments(text):
+    """The text with comments and the insides of strings replaced by spaces, lines kept."""
+    pattern = re.compile(r'//[^\n]*|/\*.*?\*/|"(?:\\.|[^"\\\n])*"', re.S)
+    return pattern.sub(lambda match: re.sub(r"[^\n]", " ", match.group()), text)
+
+
+def skipped_by_synthesis(lines):
+    """Numbers of the lines in a branch that synthesis, which defines SYNTHESIS, does not take."""
+    numbers = set()
+    stack = []
+    for number, line in enumerate(lines, start=1):
+        match = re.match(r"\s*`(ifdef|ifndef|elsif|else|endif)\b\s*(\w*)", line)
+        if match is None:
+            if any(("SYNTHESIS", False) in branch for branch, _ in stack):
+                numbers.add(number)
+            continue
+        directive, macro = match.groups()
+        if directive in ("ifdef", "ifndef"):
+            wanted = directive == "ifdef"
+            stack.append(([(macro, wanted)], [(macro, not wanted)]))
+        elif not stack:
+            raise SystemExit(f"faults: `{directive} at line {number} without `ifdef")
+        elif directive == "elsif":
+            _, earlier = stack.pop()
+            stack.append((earlier + [(macro, True)], earlier + [(macro, False)]))
+        elif directive == "else":
+            _, earlier = stack.pop()
+            stack.append((earlier, earlier))
+        else:
+            stack.pop()
+    if stack:
+        raise SystemExit("faults: `ifdef or `ifndef without `endif")
+    return numbers
+
+
+def tokens(text):
+    words = []
+    for number, line in enumerate(text.split("\n"), start=1):
+        words += [(word, number) for word in re.findall(r"\$?\w+|\S", line)]
+    return words
+
+
+def statement_end(words, index):
+    """Index of the last token of the statement that starts at index."""
+    if index >= len(words):
+        return len(words) - 1
+    word = words[index][0]
+    if word == "begin":
+        depth = 0
+        for position in range(index, len(words)):
+            depth += {"begin": 1, "end": -1}.get(words[position][0], 0)
+            if depth == 0:
+                return position
+        return len(words) - 1
+    if word == "if":
+        close = matching_paren(words, index + 1)
+        end = statement_end(words, close + 1)
+        if end + 1 < len(words) and words[end + 1][0] == "else":
+            end = statement_end(words, end + 2)
+        return end
+    depth = 0
+    for position in range(index, len(words)):
+        depth += {"(": 1, "[": 1, "{": 1, ")": -1, "]": -1, "}": -1}.get(words[position][0], 0)
+        if depth == 0 and words[position][0] == ";":
+            return position
+    return len(words) - 1
+
+
+def matching_paren(words, index):
+    while index < len(words) and words[index][0] != "(":
+        index += 1
+    depth = 0
+    for position in range(index, len(words)):
+        depth += {"(": 1, ")": -1}.get(words[position][0], 0)
+        if depth == 0:
+            return position
+    return len(words) - 1
+
+
+SEVERITY_TASKS = ("$error", "$fatal", "$warning", "$info")
+ASSERTIONS = ("assert", "assume", "cover", "restrict", "expect")
+
+
+def only_severity(words, start, end):
+    """Whether the statement from start to end does nothing but call severity tasks."""
+    position = start
+    if words[position][0] == "begin":
+        position += 3 if position + 1 <= end and words[position + 1][0] == ":" else 1
+        end -= 1
+    called = False
+    while position <= end:
+        if words[position][0] not in SEVERITY_TASKS:
+            return False
+        position = matching_paren(words, position) + 1 if position + 1 <= end and \
+            words[position + 1][0] == "(" else position + 1
+        if position > end + 1 or words[position][0] != ";":
+            return False
+        position += 1
+        called = True
+    return called
+
+
+def check_lines(text):
+    """Numbers of the lines of a SystemVerilog file that hold no design logic: branches
+    that synthesis skips, assertions and property or sequence declarations, and if
+    statements whose only action is a severity task, each over all of its lines."""
+    lines = blank_comments(text).splitlines()
+    numbers = skipped_by_synthesis(lines)
+    kept = "\n".join("" if number in numbers or re.match(r"\s*`", line) else line
+                     for number, line in enumerate(lines, start=1))
+    words = tokens(kept)
+    for index, (word, number) in enumerate(words):
+        previous = words[index - 1][0] if index else ""
+        end = None
+        if word in ASSERTIONS:
+            end = matching_paren(words, index + 1)
+            if end + 1 < len(words) and words[end + 1][0] != "else":
+                end = statement_end(words, end + 1)
+            if end + 1 < len(words) and words[end + 1][0] == "else":
+                end = statement_end(words, end + 2)
+        elif word in ("property", "sequence") and previous not in ASSERTIONS:
+            closing = "end" + word
+            end = next((position for position in range(index, len(words)) if words[position][0] == closing),
+                       len(words) - 1)
+        elif word == "if":
+            close = matching_paren(words, index + 1)
+            action = statement_end(words, close + 1)
+            alternative = action + 1 < len(words) and words[action + 1][0] == "else"
+            if not alternative and only_severity(words, close + 1, action):
+                end = action
+        if end is not None:
+            numbers.update(range(number, words[end][1] + 1))
+    return numbers
+
+
 def candidates(root, files, operators):
     lines = []
     for name in files:
         path = root / name
         if not path.is_file():
             continue
-        text = path.read_text().splitlines()
+        content = path.read_text()
+        skipped = check_lines(content) if name.endswith((".sv", ".svh")) else set()
+        text = content.splitlines()
         for number, line in enumerate(text, start=1):
-            if not code_line(line) or "generated by" in line:
+            if not code_line(line) or "generated by" in line or number in skipped:
                 continue
             usable = [op for op, apply in operators.items() if apply(line) not in (None, line)]
             if usable:

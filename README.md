@@ -106,7 +106,7 @@ Figures below name the commit or tree they come from.
 | CI (`make ci` on a clean clone, empty HOME) | 583 s, 249 passed, 0 failed at dd653dd (RTL of f1148ba) on an otherwise idle machine; 725 s, 249 passed, 0 failed at 51485fc beside runs 34 and 35 (also 759 s at 14982a2 and 774 s at ff81afe); 1,648 s, 249 passed, 0 failed at 95c30c1 beside the release testbench runs and run 31's routing (load 10 to 16); 1,256 s, 232 passed, 0 failed at aad56ef on an otherwise idle machine; 1,634 s, 231 passed, 0 failed at 694a50a beside a four-seed `make release`, the netlist build and the out-of-context runs (load 15 to 46); 1,206 s at 84e9285 on 8 of the 15 cores (`runs/flow/ci.rst`); 5,859 s at c0c1a39 before the testbench build was split; release 1.0: 1,492 s at 239f1bf |
 | Out of context, a third above each clock | after the closure changes: engine front 127.47, 125.74 and 129.10 MHz and engine back 135.10, 138.24 and 135.80 MHz on seeds 1 to 3 (120, 51485fc), capture 190.99, 175.47 and 184.26 MHz (166, 83c4f6e), mask store alone 164.47 MHz (120, 14982a2); after the cuts of release 2.0: engine front 127.40, 129.80 and 127.06 MHz on seeds 1 to 3 (120, 593b38e), engine back 126.41 and 123.64 MHz on seeds 1 and 2 (120, 7d02a47, before the mask and eye cuts), capture 169.69 MHz on seed 1 (166, efd1d78); the record control, eyes and mask unit not run after their cuts (known issue 29). Earlier: capture 178.32, 176.68 and 173.40 MHz on seeds 1 to 3 (target 166, commit de75541, `runs/ooc_capture`; 156.13, 156.45 and 163.69 MHz at e2f61f4); buffer owner 150 MHz (120); whole engine of one channel 121.11, 117.56 and 118.11 MHz on seeds 1 to 3 (120, commit cee2d8c, `runs/ooc_engine`); engine front 131.77, 130.21 and 131.63 MHz (target 120, commits 72936a7 and c15a462, `runs/ooc_front`; 127.00, 127.26 and 129.52 MHz at 52c22da); engine back 124.8 and 129.1 MHz on seeds 1 and 2 with the mask unit (c15a462, `runs/ooc_back`); host 170 to 178 MHz (166); control 116 MHz (67) |
 | Whole design after synthesis (wide LUTs) | 66,393 logic cells (79.4 %) in `make pack` at 51485fc, 202 DP16KD, 114 MULT18X18D; 43,378 LUT4, 4,430 PFUMX, 56 L6MUX21, 7,647 CCU2C, 634 DPR16X4, 50,528 FF, 202 DP16KD, 114 MULT18X18D, 66,051 logic cells (79.0 %) (commit 80e8939, run 31); 74,806 (89 %) at c15a462 and 0fcc839 (run 30), 79,268 at c0c1a39 (run 28); release 1.0: 45,853 LUT4, 7,829 CCU2C, 532 DPR16X4, 47,907 FF, 196 DP16KD, 68,314 logic cells (run 26); per unit and per cut in the Budgets section |
-| I/O timing | a budget for every external interface in the specification, two of them short (known issue 11); `check_io_cells.py` holds the I/O cells in `make pack` and in every place-and-route check, PASS on the pack of commit cb3f7b3 and on seed 1 of run 19 (commit d8ffd22); `make flow-selftest` 33 passed, 0 failed (cb3f7b3); `make faults` 8 passed, 0 failed (694a50a, in CI, the mask unit rows F08 to F10 included) |
+| I/O timing | a budget for every external interface in the specification, two of them short (known issue 11); `check_io_cells.py` holds the I/O cells in `make pack` and in every place-and-route check, PASS on the pack of commit cb3f7b3 and on seed 1 of run 19 (commit d8ffd22); `make flow-selftest` 33 passed, 0 failed (cb3f7b3); `make faults` 8 passed, 0 failed (9608aed, 556 s on 4 cores, `runs/flow/faults.rst`), the mask unit rows F09, F10 and F11 included, F11 caught only by the write-back assertion of `mask_counts` (with that assertion not stopping the run, the three mask tests pass against the model); F08 changes no design logic and is listed as equivalent; the draw pool's own check in `make flow-selftest` 30 passed, 0 failed (9608aed) |
 | Flash image | `make flash-image` assembles update (0x000000, fast reads at 38.8 MHz), golden image of 24317f5 (0x800000) and jump command (0xFFFF00) with `ecppack` and `scripts/flash_image.py`; the golden rebuild equals run 26's bitstream byte for byte, and `check_flash_image.py` passes with every CRC good (first run 43 min on the tree of bd6c4f8, again at 201766d with every stage up to date); `make flow-selftest` 54 passed, 0 failed with eleven spoiled images (34b8534) |
 | Field update and dual boot | boot decision modelled in the testbench as an assumption; good, interrupted and corrupt updates and refused golden-region starts pass (`flash_update_*`, `flash_golden_refused`, commit 49aac74), each seen failing on a planted fault; the whole CI list with them gave 56 passed, 0 failed, known misses `slip` and `meet_sync_start` (`run.py --known`, 8 jobs, 1,354 s, commit e128396, beside other jobs) |
 | Full-size place and route | release 1.0: `make release` at 24317f5 (run 26) met every clock, hold included, on seeds 1, 2 and 4. Release 2.0: runs 28 to 30 at 94 % and 89 % of the logic cells and run 31 at 79.0 %, no seed finishes routing; runs 32 to 35 (a2072b4, ff81afe, 14982a2, 51485fc) route every seed but one, run 35 seed 2 meets every clock, the committed seed misses clk_engine by 0.86 MHz, and run 36 (f1148ba) stopped in placement on every seed (known issue 22). Runs 22 to 36 and their fixes in `runs/pnr_full` |
@@ -358,9 +358,11 @@ Every missed target, failing test and unbuilt part is listed here with its reaso
     misses instead of forwarding their values. It passes the eye bank bench and
     its planted faults, but it was not reviewed again by reasoning (design
     review row 34).
-31. The planted-fault table's rows F01, F02 and F07 give line numbers that no
-    longer match (`scripts/faults.py` finds their lines by text), and row F03
-    has never built (status left), so seven rows are active. The model half of
+31. Rows of the planted-fault table give the line number of their draw, and
+    those of F01, F02, F07, F09 and F10 no longer match (`scripts/faults.py`
+    finds their lines by text). Rows F03 and F06 have never built (status
+    left) and F08 changes no design logic (status equivalent), so eight rows
+    are active. The model half of
     commit b7186b1 is reached by no test, because the testbench does not use
     the model's sweep scheduling, and the model unit tests have no case of a
     closing sweep that starts again.

@@ -128,8 +128,12 @@ module eth_rx_parse
                       && (is_udp && !in_range(header_part, at, 34, 41) ? before_udp_end : before_ip_end);
 
   // one's complement sums, folded after the frame
-  logic [24:0] ip_sum, l4_sum;
-  wire  [24:0] byte_weight = high_byte ? {9'd0, data, 8'd0} : {17'd0, data};
+  // largest transport sum 746 words (1,480 bytes and six of the pseudo header)
+  localparam int SUM_WORDS = (IP_MTU - 20) / 2 + 6;
+  localparam int SUM_WIDTH = $clog2(SUM_WORDS * 65535 + 1);
+
+  logic [SUM_WIDTH-1:0] ip_sum, l4_sum;
+  wire  [SUM_WIDTH-1:0] byte_weight = SUM_WIDTH'(high_byte ? {data, 8'd0} : {8'd0, data});
 
   always_ff @(posedge clk or posedge rst)
     if (rst)
@@ -261,7 +265,7 @@ module eth_rx_parse
     end
 
   // checks, pipelined behind the end of the frame
-  logic [24:0] l4_total;
+  logic [SUM_WIDTH-1:0] l4_total;
   logic [16:0] ip_partial, l4_partial;
   logic [15:0] ip_folded, l4_folded;
   logic        ip_checksum_ok, l4_checksum_ok;
@@ -287,9 +291,9 @@ module eth_rx_parse
       end_stage <= {end_stage[3:0], frame_end};
 
   always_ff @(posedge clk) begin
-    l4_total        <= l4_sum + (is_udp ? {9'd0, udp_length} + 25'd17 : 25'd0);
-    ip_partial      <= {1'b0, ip_sum[15:0]} + {8'd0, ip_sum[24:16]};
-    l4_partial      <= {1'b0, l4_total[15:0]} + {8'd0, l4_total[24:16]};
+    l4_total        <= l4_sum + (is_udp ? SUM_WIDTH'(udp_length) + SUM_WIDTH'(17) : '0);
+    ip_partial      <= {1'b0, ip_sum[15:0]} + 17'(ip_sum[SUM_WIDTH-1:16]);
+    l4_partial      <= {1'b0, l4_total[15:0]} + 17'(l4_total[SUM_WIDTH-1:16]);
     ip_folded       <= ip_partial[15:0] + {15'd0, ip_partial[16]};
     l4_folded       <= l4_partial[15:0] + {15'd0, l4_partial[16]};
     ip_checksum_ok  <= ip_folded == 16'hFFFF;

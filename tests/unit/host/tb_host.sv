@@ -101,13 +101,14 @@ module tb_host;
     phy.send(padded(42));
   endtask
 
+  // echo data byte i is i * 7 + 3, or fill where it is given
   task automatic send_ping(input int data_length, input logic [7:0] kind = 8'd8,
-                           input logic [31:0] destination = DEVICE_IP);
+                           input logic [31:0] destination = DEVICE_IP, input int fill = -1);
     ethernet(DEVICE_MAC, 16'h0800);
     ipv4(28 + data_length, 8'd1, destination);
     put_bytes(34, 4, {kind, 8'd0, 16'h0000});
     put_bytes(38, 4, 32'hBEEF0007);
-    for (int i = 0; i < data_length; i++) phy.frame[42 + i] = 8'(i * 7 + 3);
+    for (int i = 0; i < data_length; i++) phy.frame[42 + i] = fill < 0 ? 8'(i * 7 + 3) : 8'(fill);
     put_bytes(36, 2, ~sum_bytes(34, 8 + data_length, 0));
     phy.send(padded(42 + data_length));
   endtask
@@ -127,6 +128,17 @@ module tb_host;
       pseudo = HOST_IP[31:16] + HOST_IP[15:0] + destination[31:16] + destination[15:0] + 17 + 8 + payload;
       put_bytes(40, 2, ~sum_bytes(34, 8 + payload, pseudo));
     end
+  endtask
+
+  // payload of one value under a good checksum
+  task automatic fill_udp(input int payload, input logic [7:0] value);
+    logic [31:0] pseudo;
+    logic [15:0] checksum;
+    for (int i = 0; i < payload; i++) phy.frame[42 + i] = value;
+    put_bytes(40, 2, 16'h0000);
+    pseudo   = HOST_IP[31:16] + HOST_IP[15:0] + DEVICE_IP[31:16] + DEVICE_IP[15:0] + 17 + 8 + payload;
+    checksum = ~sum_bytes(34, 8 + payload, pseudo);
+    put_bytes(40, 2, checksum == 16'h0000 ? 16'hFFFF : checksum);
   endtask
 
   task automatic send_udp(input int payload, input logic [7:0] seed, input bit with_checksum = 0,
@@ -257,6 +269,30 @@ module tb_host;
     send_udp(333, 8'h40, 1);
     wait_frames(frames + 1);
     check_udp_response(frames, 333, 8'h40, "udp with checksum");
+
+    // sums past 2^25: 300 words of all ones to the flash buffer, and an echo
+    // request of 1,400 bytes of 0xFF
+    read_counts(counts_before);
+    frames = phy.received_count;
+    build_udp(1216, 8'h00);
+    fill_udp(1216, 8'hFF);
+    phy.send(42 + 1216);
+    send_ping(1400, 8'd8, DEVICE_IP, 8'hFF);
+    wait_frames(frames + 2);
+    settle(2);
+    read_counts(counts_now);
+    check(counts_now[0] - counts_before[0] == 2 && counts_now[2] == counts_before[2],
+          "all-ones datagram and echo request accepted");
+    check(phy.received_count == frames + 2, "all-ones datagram and echo request answered");
+    good = 0;
+    for (int k = 0; k < 2; k++)
+      if (field(frames + k, 23, 1) == 8'd1 && phy.received_length[(frames + k) % 16] == 42 + 1400
+          && received_sum(frames + k, 34, 8 + 1400, 0) == 16'hFFFF && field(frames + k, 42, 8) == '1)
+        good++;
+      else if (field(frames + k, 23, 1) == 8'd17 && field(frames + k, 38, 2) == 8 + 1216
+               && field(frames + k, 42, 8) == '0 && field(frames + k, 42 + 1208, 8) == '0)
+        good++;
+    check(good == 2, "all-ones datagram and echo request: replies");
 
     // dropped frames, one of each kind
     settle(2);

@@ -112,9 +112,12 @@ module eth_rx_parse
         ip_done  <= 1'b0;
         udp_done <= 1'b0;
       end else if (data_valid) begin
-        if ({1'b0, position} == ip_last && !in_range(header_part, at, 0, 17))
+        // an end takes a cycle after the last byte of its length field, and
+        // until then holds part of the last frame's length, so it is compared
+        // only from bytes 19 and 41 on
+        if ({1'b0, position} == ip_last && !in_range(header_part, at, 0, 18))
           ip_done <= 1'b1;
-        if ({1'b0, position} == udp_last && !in_range(header_part, at, 0, 39))
+        if ({1'b0, position} == udp_last && !in_range(header_part, at, 0, 40))
           udp_done <= 1'b1;
       end
     end

@@ -294,6 +294,32 @@ module tb_host;
         good++;
     check(good == 2, "all-ones datagram and echo request: replies");
 
+    // a total length of 0x05xx after a frame whose bytes 16 and 17 end in a
+    // zero nibble (arp here) must not end the packet at byte 18
+    read_counts(counts_before);
+    frames = phy.received_count;
+    send_arp(DEVICE_IP);
+    send_udp(1252, 8'h5A, 1);
+    send_arp(DEVICE_IP);
+    send_ping(1252);
+    wait_frames(frames + 4);
+    settle(2);
+    read_counts(counts_now);
+    check(counts_now[0] - counts_before[0] == 4 && counts_now[2] == counts_before[2],
+          "length 0x0500 after arp: all four frames accepted");
+    check(phy.received_count == frames + 4, "length 0x0500 after arp: all four answered");
+    good = 0;
+    for (int k = 0; k < 4; k++)
+      if (field(frames + k, 12, 2) == 16'h0800 && field(frames + k, 23, 1) == 8'd17) begin
+        check_udp_response(frames + k, 1252, 8'h5A, "length 0x0500 after arp");
+        good++;
+      end else if (field(frames + k, 12, 2) == 16'h0800) begin
+        check(field(frames + k, 16, 2) == 1280 && received_sum(frames + k, 34, 1260, 0) == 16'hFFFF,
+              "length 0x0500 after arp: echo reply");
+        good++;
+      end
+    check(good == 2, "length 0x0500 after arp: one response and one echo reply");
+
     // dropped frames, one of each kind
     settle(2);
     read_counts(counts_before);

@@ -93,12 +93,14 @@ module eth_rx_parse
 
   // ends of the ipv4 packet and the datagram; flags mark that the last byte has
   // passed, so no byte needs a magnitude compare
-  logic [11:0] ip_end, udp_end, ip_last, udp_last;
+  logic [11:0] ip_end, ip_last, udp_last;
+  logic [16:0] udp_end;
   logic        ip_done, udp_done;
 
+  // the udp length is not limited ahead of its check, so its end keeps every bit
   always_ff @(posedge clk) begin
     ip_end   <= 12'd14 + total_length[11:0];
-    udp_end  <= 12'd34 + udp_length[11:0];
+    udp_end  <= 17'd34 + 17'(udp_length);
     ip_last  <= 12'd13 + total_length[11:0];
     udp_last <= 12'd33 + udp_length[11:0];
   end
@@ -313,7 +315,7 @@ module eth_rx_parse
     icmp_echo       <= icmp_type == 8'd8 && icmp_code == 8'd0;
     icmp_length_ok  <= total_length >= 16'd28;
     udp_port_ok     <= udp_port == TRANSPORT_PORT;
-    udp_length_ok   <= udp_length > 16'd8 && udp_end <= ip_end;
+    udp_length_ok   <= udp_length > 16'd8 && udp_end <= 17'(ip_end);
     udp_unchecked   <= udp_checksum == 16'd0;
     if (frame_end) begin
       good_stage <= frame_good;

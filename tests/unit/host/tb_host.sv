@@ -320,6 +320,21 @@ module tb_host;
       end
     check(good == 2, "length 0x0500 after arp: one response and one echo reply");
 
+    // a udp length that wraps the 12-bit end of the datagram
+    read_counts(counts_before);
+    frames = phy.received_count;
+    build_udp(20, 8'h00);
+    put_bytes(38, 2, 16'h0FE0);
+    phy.send(62);
+    build_udp(20, 8'h00);
+    put_bytes(38, 2, 16'h1010);
+    phy.send(62);
+    settle(5);
+    read_counts(counts_now);
+    check(counts_now[2] - counts_before[2] == 2 && counts_now[0] == counts_before[0],
+          "udp length past the packet: dropped as header errors");
+    check(phy.received_count == frames, "udp length past the packet: not answered");
+
     // dropped frames, one of each kind
     settle(2);
     read_counts(counts_before);

@@ -191,16 +191,19 @@ module tb_host;
     check(field(n, 26, 4) == DEVICE_IP && field(n, 30, 4) == HOST_IP, {what, ": addresses"});
   endtask
 
+  // the stub answers with the payload inverted
+  function automatic bit answered_payload(input int n, input int payload, input logic [7:0] seed);
+    for (int i = 0; i < payload; i++)
+      if (phy.received[n % 16][42 + i] != ~(seed + 8'(i))) return 0;
+    return 1;
+  endfunction
+
   task automatic check_udp_response(input int n, input int payload, input logic [7:0] seed,
                                     input string what);
-    logic ok;
     check_ipv4(n, 8'd17, 28 + payload, what);
     check(field(n, 34, 2) == PORT && field(n, 36, 2) == HOST_PORT, {what, ": ports"});
     check(field(n, 38, 2) == 8 + payload, {what, ": udp length"});
-    ok = 1;
-    for (int i = 0; i < payload; i++)
-      if (phy.received[n % 16][42 + i] != ~(seed + 8'(i))) ok = 0;
-    check(ok, {what, ": payload"});
+    check(answered_payload(n, payload, seed), {what, ": payload"});
   endtask
 
   int frames, good, bad, sent_before;
@@ -286,7 +289,9 @@ module tb_host;
     check(phy.received_count == frames + 2, "all-ones datagram and echo request answered");
     good = 0;
     for (int k = 0; k < 2; k++)
-      if (field(frames + k, 23, 1) == 8'd1 && phy.received_length[(frames + k) % 16] == 42 + 1400
+      if (field(frames + k, 12, 2) != 16'h0800)
+        continue;
+      else if (field(frames + k, 23, 1) == 8'd1 && phy.received_length[(frames + k) % 16] == 42 + 1400
           && received_sum(frames + k, 34, 8 + 1400, 0) == 16'hFFFF && field(frames + k, 42, 8) == '1)
         good++;
       else if (field(frames + k, 23, 1) == 8'd17 && field(frames + k, 38, 2) == 8 + 1216
@@ -310,15 +315,15 @@ module tb_host;
     check(phy.received_count == frames + 4, "length 0x0500 after arp: all four answered");
     good = 0;
     for (int k = 0; k < 4; k++)
-      if (field(frames + k, 12, 2) == 16'h0800 && field(frames + k, 23, 1) == 8'd17) begin
-        check_udp_response(frames + k, 1252, 8'h5A, "length 0x0500 after arp");
+      if (field(frames + k, 12, 2) != 16'h0800)
+        continue;
+      else if (field(frames + k, 23, 1) == 8'd17 && field(frames + k, 38, 2) == 8 + 1252
+               && answered_payload(frames + k, 1252, 8'h5A))
         good++;
-      end else if (field(frames + k, 12, 2) == 16'h0800) begin
-        check(field(frames + k, 16, 2) == 1280 && received_sum(frames + k, 34, 1260, 0) == 16'hFFFF,
-              "length 0x0500 after arp: echo reply");
+      else if (field(frames + k, 23, 1) == 8'd1 && field(frames + k, 16, 2) == 1280
+               && received_sum(frames + k, 34, 1260, 0) == 16'hFFFF)
         good++;
-      end
-    check(good == 2, "length 0x0500 after arp: one response and one echo reply");
+    check(good == 2, "length 0x0500 after arp: the response and the echo reply");
 
     // a udp length that wraps the 12-bit end of the datagram
     read_counts(counts_before);
@@ -329,11 +334,14 @@ module tb_host;
     build_udp(20, 8'h00);
     put_bytes(38, 2, 16'h1010);
     phy.send(62);
-    settle(5);
+    send_udp(24, 8'h31);
+    wait_frames(frames + 1);
+    settle(2);
     read_counts(counts_now);
-    check(counts_now[2] - counts_before[2] == 2 && counts_now[0] == counts_before[0],
+    check(counts_now[2] - counts_before[2] == 2 && counts_now[0] - counts_before[0] == 1,
           "udp length past the packet: dropped as header errors");
-    check(phy.received_count == frames, "udp length past the packet: not answered");
+    check(phy.received_count == frames + 1 && answered_payload(frames, 24, 8'h31),
+          "udp length past the packet: only the next request answered");
 
     // dropped frames, one of each kind
     settle(2);

@@ -1045,7 +1045,21 @@ holdoff words (assertion)       before it (``< 32`` for ``< 33``, RTL edited by 
                                 commit 1ee5aef)                                          330 ERROR lines, which the bench
                                                                                          did not fail on until its Makefile
                                                                                          also looked for them
+one's complement sums at        sums of 25 bits (parser of commit cfb3957 edited by      3 checks fail, the all-ones datagram
+full length (host unit bench)   hand)                                                    and echo request are dropped as
+                                                                                         header errors
+packet ends from whole length   ends compared from bytes 18 and 40 (parser of commit     3 checks fail, after an ARP request
+fields (host unit bench)        cfb3957 edited by hand)                                  the datagram and echo request of
+                                                                                         total length 0x0500 are dropped as
+                                                                                         header errors
+UDP length within the packet    datagram end of 12 bits (parser of commit cfb3957        both checks fail, UDP lengths 0x0FE0
+(host unit bench)               edited by hand)                                          and 0x1010 are accepted, and 27
+                                                                                         later checks fail behind them
 ==============================  =======================================================  ====================================
+
+The three host unit bench rows were run with the bench of commit b2e3f84 in
+Icarus and Verilator, each change reverted alone. The parser of commit 7f019c1
+fails all eight of their checks.
 
 The trigger checks were given their bad inputs with ``+trigger_fault=KIND`` at
 commit c45d9a3, except the last two rows, which failed on the design and

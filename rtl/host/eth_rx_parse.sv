@@ -93,12 +93,14 @@ module eth_rx_parse
 
   // ends of the ipv4 packet and the datagram; flags mark that the last byte has
   // passed, so no byte needs a magnitude compare
-  logic [11:0] ip_end, udp_end, ip_last, udp_last;
+  logic [11:0] ip_end, ip_last, udp_last;
+  logic [16:0] udp_end;
   logic        ip_done, udp_done;
 
+  // the udp length is not limited ahead of its check, so its end keeps every bit
   always_ff @(posedge clk) begin
     ip_end   <= 12'd14 + total_length[11:0];
-    udp_end  <= 12'd34 + udp_length[11:0];
+    udp_end  <= 17'd34 + 17'(udp_length);
     ip_last  <= 12'd13 + total_length[11:0];
     udp_last <= 12'd33 + udp_length[11:0];
   end
@@ -112,9 +114,12 @@ module eth_rx_parse
         ip_done  <= 1'b0;
         udp_done <= 1'b0;
       end else if (data_valid) begin
-        if ({1'b0, position} == ip_last && !in_range(header_part, at, 0, 17))
+        // an end takes a cycle after the last byte of its length field, and
+        // until then holds part of the last frame's length, so it is compared
+        // only from bytes 19 and 41 on
+        if ({1'b0, position} == ip_last && !in_range(header_part, at, 0, 18))
           ip_done <= 1'b1;
-        if ({1'b0, position} == udp_last && !in_range(header_part, at, 0, 39))
+        if ({1'b0, position} == udp_last && !in_range(header_part, at, 0, 40))
           udp_done <= 1'b1;
       end
     end
@@ -128,8 +133,12 @@ module eth_rx_parse
                       && (is_udp && !in_range(header_part, at, 34, 41) ? before_udp_end : before_ip_end);
 
   // one's complement sums, folded after the frame
-  logic [24:0] ip_sum, l4_sum;
-  wire  [24:0] byte_weight = high_byte ? {9'd0, data, 8'd0} : {17'd0, data};
+  // largest transport sum 746 words (1,480 bytes and six of the pseudo header)
+  localparam int SUM_WORDS = (IP_MTU - 20) / 2 + 6;
+  localparam int SUM_WIDTH = $clog2(SUM_WORDS * 65535 + 1);
+
+  logic [SUM_WIDTH-1:0] ip_sum, l4_sum;
+  wire  [SUM_WIDTH-1:0] byte_weight = SUM_WIDTH'(high_byte ? {data, 8'd0} : {8'd0, data});
 
   always_ff @(posedge clk or posedge rst)
     if (rst)
@@ -261,7 +270,7 @@ module eth_rx_parse
     end
 
   // checks, pipelined behind the end of the frame
-  logic [24:0] l4_total;
+  logic [SUM_WIDTH-1:0] l4_total;
   logic [16:0] ip_partial, l4_partial;
   logic [15:0] ip_folded, l4_folded;
   logic        ip_checksum_ok, l4_checksum_ok;
@@ -287,9 +296,9 @@ module eth_rx_parse
       end_stage <= {end_stage[3:0], frame_end};
 
   always_ff @(posedge clk) begin
-    l4_total        <= l4_sum + (is_udp ? {9'd0, udp_length} + 25'd17 : 25'd0);
-    ip_partial      <= {1'b0, ip_sum[15:0]} + {8'd0, ip_sum[24:16]};
-    l4_partial      <= {1'b0, l4_total[15:0]} + {8'd0, l4_total[24:16]};
+    l4_total        <= l4_sum + (is_udp ? SUM_WIDTH'(udp_length) + SUM_WIDTH'(17) : '0);
+    ip_partial      <= {1'b0, ip_sum[15:0]} + 17'(ip_sum[SUM_WIDTH-1:16]);
+    l4_partial      <= {1'b0, l4_total[15:0]} + 17'(l4_total[SUM_WIDTH-1:16]);
     ip_folded       <= ip_partial[15:0] + {15'd0, ip_partial[16]};
     l4_folded       <= l4_partial[15:0] + {15'd0, l4_partial[16]};
     ip_checksum_ok  <= ip_folded == 16'hFFFF;
@@ -306,7 +315,7 @@ module eth_rx_parse
     icmp_echo       <= icmp_type == 8'd8 && icmp_code == 8'd0;
     icmp_length_ok  <= total_length >= 16'd28;
     udp_port_ok     <= udp_port == TRANSPORT_PORT;
-    udp_length_ok   <= udp_length > 16'd8 && udp_end <= ip_end;
+    udp_length_ok   <= udp_length > 16'd8 && udp_end <= 17'(ip_end);
     udp_unchecked   <= udp_checksum == 16'd0;
     if (frame_end) begin
       good_stage <= frame_good;

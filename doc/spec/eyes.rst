@@ -64,7 +64,11 @@ closing sweep of its own.
 
 A sweep that falls due while the host still holds the store waits
 and is counted (``SWEEP_WAITS``). The exposure goes on meanwhile, and a bin that
-fills a cell is marked saturated.
+fills a cell is marked saturated. The count is made once while the sweep stays
+due, however often the store is freed and held again in that time. A sweep
+stops being due without starting when a record start switches to the pending
+generation while fewer than N records have been binned since the previous sweep
+started, and a sweep that falls due after that is counted again.
 
 At N = 768 a bin takes at most 36 records x 6,175 UIs = 222,300 hits, and a cell
 saturates only after 1,790 records of one exposure at 250 Mb/s + 0.5 %.

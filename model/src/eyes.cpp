@@ -91,7 +91,11 @@ void Acquisition::start_sweep_if_due() {
     if (sweep_running_) return;
     const uint32_t records = channel_.settings(current_).eye_records;
     const bool due = pending_ || binned_since_start_ >= records;
-    if (!due) return;
+    // one count for each spell of a due sweep that meets a held store
+    if (!due) {
+        sweep_waiting_ = false;
+        return;
+    }
     if (store_full_) {
         if (!sweep_waiting_) sweep_waits_++;
         sweep_waiting_ = true;

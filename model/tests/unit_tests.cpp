@@ -819,6 +819,26 @@ TEST(acquisition_sweeps) {
     expect_true(closing.headers[31].last < generation_change, "no chunk mixes generations");
 }
 
+TEST(acquisition_sweep_waits) {
+    // the host never frees the store
+    Acquisition acquisition(0, 32, 1000);
+    acquisition.write(sda_regs::CH_COMMIT, 1);
+    acquisition.idle(32);
+    acquisition.idle(0);
+    expect_eq(acquisition.sweep_waits(), 1, "the sweep of the pending generation meets the full store");
+
+    // the switch at the take ends that due sweep without a start
+    const std::vector<int> x = square_wave(1024, 4, 60);
+    acquisition.record(x, 0);
+    expect_eq(acquisition.current_generation(), 1, "generation 1 from the first take");
+    acquisition.write(sda_regs::CH_SLICER, 10);
+    acquisition.write(sda_regs::CH_COMMIT, 1);
+    acquisition.idle(0);
+    expect_eq(acquisition.sweep_waits(), 2, "the closing sweep of generation 2 is counted");
+    acquisition.idle(0);
+    expect_eq(acquisition.sweep_waits(), 2, "and counted once");
+}
+
 TEST(alignment) {
     // ramp at every word offset: the aligned word after confirmation starts with code 8 at time 8
     bool all = true;

@@ -1239,7 +1239,10 @@ module engine
         chunk_swept_flag <= '0;
       end
 
-      if (sweep_due && store_state != STORE_FREE && !sweep_wait_counted) begin
+      // one count for each spell of a due sweep that meets a held store
+      if (!sweep_due) begin
+        sweep_wait_counted <= 1'b0;
+      end else if (store_state != STORE_FREE && !sweep_wait_counted) begin
         sweep_waits <= sweep_waits + 32'd1;
         sweep_wait_counted <= 1'b1;
       end
@@ -1258,7 +1261,6 @@ module engine
               sweep_closing <= pending;
               sweep_chunk <= '0;
               exposure <= '0;
-              sweep_wait_counted <= 1'b0;
               store_state <= STORE_FILLING;
             end
             chunk_start <= 1'b1;

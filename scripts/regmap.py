@@ -120,7 +120,8 @@ CHANNEL = [
     ("COMMIT", 0x140, "RW", 0x00000000, "engine",
      "writing 1 to bit 0 makes the staged settings the pending generation; reads 0 pending, 31:16 current generation"),
     ("ENGINE_CTRL", 0x144, "RW", 0x00000001, "engine",
-     "0 engine enabled, 1 snapshot of the next record (self-clearing when the record is taken)"),
+     "0 engine enabled, 1 snapshot of the next record (self-clearing when the record is taken, and a "
+     "write of 0 withdraws a request that no record has taken)"),
     ("MASK_CTRL", 0x148, "RW", 0x00000000, "engine", "0 mask enable, an engine setting like UI_PERIOD"),
     ("ENGINE_STATUS", 0x180, "RO", 0x00000100, "engine",
      "1:0 store state (0 free, 1 filling, 2 full, 3 snapshot), 2 sweep due, 3 generation pending, "

@@ -59,7 +59,8 @@ EPOCH and RESET_PULSE, because the address after RESET_PULSE is unmapped.
      - the engine taking a record for a snapshot request, in the same engine
        cycle
      - As in row 3 for bit 1. A write with bit 1 clear withdraws a request
-       that no record has taken.
+       that no record has taken, and a due sweep that the request held back
+       can then start (row 63).
      - Eyes, Snapshots and timestamps
      - Not tested, as row 3.
    * - 5
@@ -74,9 +75,9 @@ EPOCH and RESET_PULSE, because the address after RESET_PULSE is unmapped.
    * - 6
      - STORE_RELEASE
      - a sweep that waits for the store
-     - The sweep starts when the engine is next between records. It was
-       counted once in SWEEP_WAITS, and its chunks hold the exposure that went
-       on meanwhile.
+     - The sweep starts when the engine is next between records, unless a
+       snapshot request waits (row 63). It was counted once in SWEEP_WAITS,
+       and its chunks hold the exposure that went on meanwhile.
      - Eyes, Exposure and sweep
      - stalls
    * - 7
@@ -531,7 +532,21 @@ EPOCH and RESET_PULSE, because the address after RESET_PULSE is unmapped.
      - mask_clock_stop (the bank held by the host at the restart); a restart
        at the take of a generation switch is not tested, because no test
        commits while a channel is stopped
+   * - 63
+     - snapshot request (ENGINE_CTRL bit 1)
+     - a due sweep, with the store free or freed by STORE_RELEASE
+     - The request goes first. The sweep does not start while the request
+       waits and the store is free, the next record takes the snapshot, and
+       the sweep waits for the host to free the snapshot, counted once in
+       SWEEP_WAITS for as long as it stays due. With no record arriving the
+       sweep waits until bit 1 is written 0. A request that reaches the
+       engine in the cycle in which a sweep starts, or later, waits for the
+       store that this sweep fills to be freed.
+     - Eyes, Exposure and sweep; Eyes, Snapshots and timestamps
+     - sweep and snapshot bench (``tests/unit/engine/run.sh``). The request
+       in the cycle of a sweep start is not tested, because the bench does
+       not place a write on one engine cycle
 
-Of the 62 rows, 52 name a test that checks the outcome and 10 are not tested,
-each with its reason. Of the 52, rows 20, 47 and 62 leave the part that they
-name untested.
+Of the 63 rows, 53 name a test that checks the outcome and 10 are not tested,
+each with its reason. Of the 53, rows 20, 47, 62 and 63 leave the part that
+they name untested.

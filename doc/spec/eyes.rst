@@ -24,8 +24,8 @@ Exposure and sweep
 The records binned since a chunk of the eye was last swept form that chunk's
 exposure. A sweep falls due when ``EYE_RECORDS`` (N, reset value 768) records
 have been binned since the previous sweep started, or when a new settings
-generation is pending. It starts when it is due, the readout store is free and
-the engine is between records.
+generation is pending. It starts when it is due, the readout store is free, no
+snapshot request waits and the engine is between records.
 
 The sweep reads and clears every bin. The value of bin (q, a) is the sum of its
 even and odd cells, 19 bits wide. If either cell is saturated the stored value
@@ -70,6 +70,15 @@ stops being due without starting when a record start switches to the pending
 generation while fewer than N records have been binned since the previous sweep
 started, and a sweep that falls due after that is counted again.
 
+A snapshot request goes before a due sweep. While the request waits and the
+store is free, the due sweep does not start, and the next record to start takes
+the snapshot. The sweep then waits for the host to free the snapshot and is
+counted as any sweep that meets a held store. With no record arriving, the sweep
+waits for as long as the request stays set, and a write of 0 to ENGINE_CTRL bit
+1 withdraws the request and lets the sweep start. A sweep that has started runs
+to its end, and a request made meanwhile waits for the store that it fills to be
+freed.
+
 At N = 768 a bin takes at most 36 records x 6,175 UIs = 222,300 hits, and a cell
 saturates only after 1,790 records of one exposure at 250 Mb/s + 0.5 %.
 
@@ -90,8 +99,11 @@ A snapshot copies the raw samples of the next record that the engine reads
 into the readout store, two samples per entry, as the engine reads them, so both
 record buffers stay in service. The request (ENGINE_CTRL bit 1) is taken by the
 first record that starts while the store is free and no sweep is running, and
-then clears. The store then holds the snapshot until the host frees it, and a
-sweep that falls due meanwhile waits. The store is in the snapshot state, and
+then clears. A due sweep does not start while the request waits (Exposure and
+sweep), so once the host frees the store the next record takes the snapshot.
+The store then holds the snapshot until the host frees it, and a sweep that
+falls due meanwhile waits. Writing 0 to bit 1 withdraws a request that no
+record has taken. The store is in the snapshot state, and
 readable, from the start of the record, so a read while the record is processed
 returns the earlier content of an entry not yet written, and a read of the
 entry written in the same cycle an undefined word, because the store's block

@@ -1251,11 +1251,15 @@ module engine
         pending <= 1'b1;
 
       unique case (state)
+        // A due sweep leaves a free store to a waiting snapshot request, which
+        // the next record takes. Sweeps that keep falling due would otherwise
+        // hold the store at every take and starve the request.
         IDLE: begin
           if (engine_enable && full_valid) begin
             full_take <= 1'b1;
             state <= TAKE;
-          end else if (engine_enable && (sweep_active || (sweep_due && store_state == STORE_FREE))) begin
+          end else if (engine_enable
+                       && (sweep_active || (sweep_due && store_state == STORE_FREE && !snapshot_request))) begin
             if (!sweep_active) begin
               sweep_active <= 1'b1;
               sweep_closing <= pending;

@@ -77,7 +77,8 @@ records (``--chunks-per-gap``, 3 by default, from 384 idle cycles at 128
 cycles a chunk). The host frees a full store a set number of records after it
 fills (``--release-delay``, 0 by default). The closing sweep, the binned and
 unbinned records and the chunk exposures then follow the Eyes section of the
-specification. At the end of the file a final sweep is run with the host ready.
+specification. Snapshots are not modelled, so no sweep waits for one. At the
+end of the file a final sweep is run with the host ready.
 Because a commit before the first record still needs its closing sweep, cases
 follow the first commit with ``idle CH 32``.
 
@@ -238,7 +239,8 @@ UIs than the range holds, and a stored UI of a record without a start time.
 The unit tests of the mask were each seen to fail on errors planted in a copy
 of the model. ``make -C model planted`` at commit 0b1489a caught all 15, and
 with the take rule, the replacing COMMIT and the restart at commit 601de34 all
-23. The
+23. With the count of sweeps that wait for the store it caught all 24 at
+commit 3502fab. The
 runner fails a plant whose text is not found, that does not build or that a
 named test does not catch, and it was seen to fail on a plant that changes only
 a comment and on one whose text is absent.
@@ -267,6 +269,7 @@ record of a COMMIT in the take cycle binned        ``take_rule``, ``acquisition_
 switch also in the take cycle of a COMMIT          ``take_rule``, ``acquisition_commit_take``
 COMMIT while pending numbers a new generation      ``commit_replaces_pending``,
                                                    ``acquisition_commit_take``
+sweep wait cleared only at a sweep start           ``acquisition_sweep_waits``
 restart missed on a number equal to the last       ``mask_restart_exposure``
 checked
 restart compared signed                            ``mask_restart_exposure``

@@ -1157,6 +1157,27 @@ capture last write flag         flag set one address early (RTL edited, commit 8
                                                                                          check
 capture word valid flag         flag loaded without the arm event (RTL edited, commit    capture bring-up bench stops on the
                                 83c4f6e)                                                 check
+sweep wait count (sweep and     the record control of commit 7f019c1, before the fix     ``waits`` fails, ENGINE_STATUS
+snapshot bench)                                                                          0000010e and SWEEP_WAITS 1 after
+                                                                                         the COMMIT, 2 expected
+snapshot before a due sweep     the record control of commit 7f019c1, before the fix     ``snapshot`` fails, no snapshot
+(sweep and snapshot bench)                                                               after 10 releases, and
+                                                                                         ``withdrawn`` fails, ENGINE_STATUS
+                                                                                         00000102 with the request set
+snapshot flag (sweep and        log flag 10 tied to 0 (RTL edited, commit 23206f9)       ``snapshot`` fails, the flag on no
+snapshot bench)                                                                          record
+one count behind a snapshot     wait flag also cleared while the store is free (RTL      ``snapshot`` fails, SWEEP_WAITS 3,
+(sweep and snapshot bench)      edited, commit 23206f9)                                  2 expected
+held snapshot (sweep and        due sweep also started over a held snapshot (RTL         ``snapshot`` fails, ENGINE_STATUS
+snapshot bench)                 edited, commit 23206f9)                                  00000106 with the snapshot held
+sweep after a freed snapshot    STORE_RELEASE freeing only a full store (RTL edited,     ``snapshot`` fails, ENGINE_STATUS
+(sweep and snapshot bench)      commit 23206f9)                                          00000107 after the release
+withdrawn request (sweep and    ENGINE_CTRL bit 1 only set by writes (RTL edited,        ``withdrawn`` fails, ENGINE_CTRL
+snapshot bench)                 commit 23206f9)                                          00000003 and no sweep
+first closing sweep (sweep      request term of the sweep start inverted (RTL edited,    every case stops, ENGINE_STATUS
+and snapshot bench)             commit 23206f9)                                          0000010c
+model sweep wait count          flag cleared only at a sweep start (planted error of     ``acquisition_sweep_waits`` fails
+                                ``make -C model planted``)
 ==============================  =======================================================  ====================================
 
 The meeting tests were given their bad inputs with ``+meet_fault=KIND`` at
@@ -1292,6 +1313,34 @@ other: the first and last record numbers, the records checked, four samples per
 UI, every UI failing, stored and not-stored UIs adding up, the upper counts
 against the samples, and three markers ahead of the stored UIs. It then
 releases the exposure and expects MASK_STATUS to show the clear.
+
+Sweeps and snapshots
+~~~~~~~~~~~~~~~~~~~~
+
+``tb_sweep_snapshot.sv``, run by the same script, drives the same ``engine``
+with records of 32 blocks and runs three cases (``+case=``). Each starts from a
+reset with a closing sweep that must fill the store, or the case stops:
+
+=============  ==============================================================  ==============================================
+Case           Drives                                                          Checks
+=============  ==============================================================  ==============================================
+``waits``      the store left full, one record that switches the generation,   ENGINE_STATUS 0x10E and SWEEP_WAITS one higher
+               then a setting and COMMIT with no record                        than before the COMMIT
+``snapshot``   EYE_RECORDS 1, a record every 3,600 cycles, ENGINE_CTRL 3, the  the store holds a snapshot within 10 releases,
+               host freeing every full store                                   the log flags the record that took it, the due
+                                                                               sweep waits, SWEEP_WAITS stays at its value of
+                                                                               the last release if a sweep was due then and
+                                                                               one higher if not, also over the next two
+                                                                               records, and a sweep fills the store once the
+                                                                               snapshot is freed
+``withdrawn``  EYE_RECORDS 1, the store full with a sweep due, ENGINE_CTRL 3,  the sweep waits with the store free for 6,000
+               the store freed, no record                                      cycles, and fills the store once ENGINE_CTRL
+                                                                               is written 1, which then reads 1
+=============  ==============================================================  ==============================================
+
+All three cases pass on the record control of commit 23206f9. On that of
+commit 7f019c1 every case fails, and on that of commit 3502fab ``waits``
+passes and the other two fail (Checks seen to fail).
 
 Mask sets
 ~~~~~~~~~

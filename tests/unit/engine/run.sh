@@ -21,6 +21,19 @@ for case in "250m_plus_half_percent +period=$((0x3FAE8))" "25m +period=$((40 << 
   grep -E '^(record|sweep) ' "$out/$name.log" || true
   if grep -qx "PASS record time" "$out/$name.log"; then echo "PASS $name"; else echo "FAIL $name"; status=1; fi
 done
+
+# sweeps and snapshots sharing the readout store
+if verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_sweep_snapshot -Irtl/engine \
+    --Mdir "$out/sweep" tests/unit/engine/tb_sweep_snapshot.sv rtl/sim/MULT18X18D.sv $sources > "$out/sweep.log" 2>&1; then
+  for case in waits snapshot withdrawn; do
+    "$out/sweep/Vtb_sweep_snapshot" +case=$case > "$out/sweep_$case.log" 2>&1 || true
+    grep -E '^(SWEEP_WAITS|FAIL) | releases, the last' "$out/sweep_$case.log" || true
+    if grep -qx "PASS sweep and snapshot $case" "$out/sweep_$case.log"; then echo "PASS sweep and snapshot $case"
+    else echo "FAIL sweep and snapshot $case"; status=1; fi
+  done
+else
+  tail -20 "$out/sweep.log"; echo "FAIL: the sweep and snapshot bench did not build"; status=1
+fi
 # mask sets against a plain model, then with planted faults, each of which must fail
 sets_build() {
   rm -rf "$2"

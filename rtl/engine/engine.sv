@@ -1239,7 +1239,10 @@ module engine
         chunk_swept_flag <= '0;
       end
 
-      if (sweep_due && store_state != STORE_FREE && !sweep_wait_counted) begin
+      // one count for each spell of a due sweep that meets a held store
+      if (!sweep_due) begin
+        sweep_wait_counted <= 1'b0;
+      end else if (store_state != STORE_FREE && !sweep_wait_counted) begin
         sweep_waits <= sweep_waits + 32'd1;
         sweep_wait_counted <= 1'b1;
       end
@@ -1248,17 +1251,20 @@ module engine
         pending <= 1'b1;
 
       unique case (state)
+        // A due sweep leaves a free store to a waiting snapshot request, which
+        // the next record takes. Sweeps that keep falling due would otherwise
+        // hold the store at every take and starve the request.
         IDLE: begin
           if (engine_enable && full_valid) begin
             full_take <= 1'b1;
             state <= TAKE;
-          end else if (engine_enable && (sweep_active || (sweep_due && store_state == STORE_FREE))) begin
+          end else if (engine_enable
+                       && (sweep_active || (sweep_due && store_state == STORE_FREE && !snapshot_request))) begin
             if (!sweep_active) begin
               sweep_active <= 1'b1;
               sweep_closing <= pending;
               sweep_chunk <= '0;
               exposure <= '0;
-              sweep_wait_counted <= 1'b0;
               store_state <= STORE_FILLING;
             end
             chunk_start <= 1'b1;

@@ -6,7 +6,7 @@ STAGE := $(PYTHON) scripts/stage.py
 
 .PHONY: help ci regmap-check pinplan-check pinplan lint model-test tb synth pack pnr bit checks \
         release golden flash-image tb-mask ooc pin-probe flow-selftest faults faults-draw model area clean \
-        unit-capture unit-engine-front unit-engine-back unit-host unit-transport unit-loop-equivalence
+        unit-capture unit-engine unit-engine-front unit-engine-back unit-host unit-transport unit-loop-equivalence
 
 help:
 	@echo "make ci             the CI stages (see doc/flow.rst)"
@@ -81,6 +81,9 @@ unit-loop-equivalence:
 
 unit-engine-back:
 	$(MAKE) -C tests/unit/engine_back test
+
+unit-engine:
+	bash tests/unit/engine/run.sh
 
 unit-host:
 	bash tests/unit/host/run.sh

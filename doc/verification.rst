@@ -1308,7 +1308,7 @@ length (M14)                ``+mask`` on short records (8ad7257)
 Engine record time
 ------------------
 
-``tests/unit/engine/run.sh`` drives the ``engine`` of one channel alone, with a
+``tests/unit/engine/run.sh`` (``make unit-engine``) drives the ``engine`` of one channel alone, with a
 record buffer model and its register bus. It writes a UI period and COMMIT,
 waits for the closing sweep, then offers full records of 3,072 blocks back to
 back, each as soon as the previous one is freed. The signal is a 1010 pattern

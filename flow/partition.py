@@ -32,8 +32,14 @@ CAPTURE_CLOCKS = {"cap_a_clk": "a_capture", "cap_b_clk": "b_capture"}
 # nets with more users than this say nothing about where a cell belongs
 VOTE_FANOUT = 32
 
-# a logic output with more loads than this is not taken as sharing a slice with them
-PAIR_FANOUT = 8
+# inputs that the packer connects only inside one cluster: the carry input, the second
+# LUT of a LUT5, the inputs of a wider mux, the data input of a flip-flop that shares
+# the slice of the logic cell feeding it, and the write ports of distributed RAM
+CLUSTER_INPUTS = {"FCI", "F1", "FXA", "FXB", "DI", "WAD0", "WAD1", "WAD2", "WAD3", "WD"}
+
+# the parts of a carry cell or of a distributed RAM keep its name with a suffix
+CLUSTER_SUFFIXES = ("$CCU2_COMB", "$RAMW_SLICE", "$RAMW_BLOCK", "$DPRAM_COMB")
+CONSTANTS = ("$PACKER_GND", "$PACKER_VCC")
 
 
 def entries(mapping):
@@ -97,31 +103,25 @@ def assign_groups(ctx):
         if first in parent and second in parent:
             parent[find(parent, first)] = find(parent, second)
 
-    # cells that the packer keeps together: the halves of a carry cell, carry chains,
-    # and a flip-flop with the logic cell that feeds its data input, which may share
-    # its slice even when that output has other loads
+    # cells that the packer keeps together
     neighbours = {name: set() for name in cells}
     for name, net in entries(ctx.nets):
         driver = net.driver.cell.name if net.driver.cell is not None else None
         users = [user for user in entries(net.users)]
-        if driver in cells:
-            if net.driver.port in ("FCO", "FXA", "FXB", "OFX0", "OFX1"):
-                for user in users:
+        if driver in cells and driver not in CONSTANTS:
+            for user in users:
+                if user.port in CLUSTER_INPUTS:
                     join(driver, user.cell.name)
-            if net.driver.port in ("F0", "F1", "F", "OFX") and len(users) <= PAIR_FANOUT:
-                for user in users:
-                    if user.cell.type == "TRELLIS_FF" and user.port == "DI":
-                        join(driver, user.cell.name)
         if len(users) <= VOTE_FANOUT:
             members = [driver] + [user.cell.name for user in users]
             members = [member for member in members if member in cells]
             for member in members:
                 neighbours[member].update(members)
+    first_part = {}
     for name in cells:
-        if name.startswith("$nextpnr_CCU2C_") and "$" in name[1:]:
-            stem = name[: name.index("$", 1)]
-            for half in ("$CCU2_COMB0", "$CCU2_COMB1"):
-                join(name, stem + half)
+        for suffix in CLUSTER_SUFFIXES:
+            if suffix in name:
+                join(name, first_part.setdefault(name[: name.rindex(suffix)], name))
 
     # unnamed cells take the group of most of their neighbours, in a few passes
     for _ in range(8):

@@ -4,7 +4,7 @@ PYTHON ?= python3
 BUILD := build
 STAGE := $(PYTHON) scripts/stage.py
 
-.PHONY: help ci regmap-check pinplan-check pinplan lint model-test tb synth pack pnr bit checks \
+.PHONY: help ci regmap-check pinplan-check pinplan lint model-test tb synth pack regions pnr bit checks \
         release golden flash-image tb-mask ooc pin-probe flow-selftest faults faults-draw model area clean \
         unit-capture unit-engine-front unit-engine-back unit-host unit-transport unit-loop-equivalence
 
@@ -14,6 +14,7 @@ help:
 	@echo "make synth          yosys synthesis of sda_top"
 	@echo "make area           per-unit logic from a hierarchical synthesis"
 	@echo "make pack           nextpnr packing for the device"
+	@echo "make regions        the floorplan's regions against the packed cells"
 	@echo "make pnr [SEED=n]   place and route one seed, then its checks"
 	@echo "make bit            bitstream of the committed seed"
 	@echo "make release        four seeds side by side, all checks, bitstream"
@@ -106,6 +107,7 @@ pack: synth
 	$(PYTHON) scripts/check_timing.py --pack $(BUILD)/pack/nextpnr.log
 	$(PYTHON) scripts/check_utilization.py --report $(BUILD)/pack/report.json
 	$(PYTHON) scripts/check_io_cells.py --packed $(BUILD)/pack/packed.json
+	$(REGION_CHECK)
 
 # per-unit logic, with the hierarchy kept
 
@@ -125,6 +127,14 @@ FLOORPLAN ?= 1
 FLOORPLAN_BAND ?= 8
 export FLOORPLAN_BAND
 export FLOORPLAN
+
+# the regions of the floorplan against the packed cells, before any placement
+REGION_CHECK = $(STAGE) $(BUILD)/regions/stamp --in $(NETLIST) --in constraints --in flow/floorplan.py \
+  --in flow/partition.py --in scripts/check_regions.py -- env FLOORPLAN_BAND="$(FLOORPLAN_BAND)" \
+  $(PYTHON) scripts/check_regions.py --netlist $(NETLIST) --log $(BUILD)/regions/nextpnr.log
+
+regions: synth
+	$(REGION_CHECK)
 PNR_DIR = $(BUILD)/pnr/seed$(1)
 # every seed is stopped at this limit, so that synthesis, four seeds side by side and the
 # checks fit in an hour
@@ -150,6 +160,7 @@ REPORT_CHECKS = \
 	exit $$status
 
 pnr: synth
+	$(if $(FLOORPLAN),$(REGION_CHECK))
 	$(call pnr_stage,$(SEED))
 	$(call REPORT_CHECKS,$(SEED))
 
@@ -163,6 +174,7 @@ bit: pnr
 # every seed is run to the end so that all four are reported, then judged
 release: synth
 	$(PYTHON) scripts/check_pins.py --netlist $(NETLIST)
+	$(if $(FLOORPLAN),$(REGION_CHECK))
 	mkdir -p $(BUILD)/pnr
 	for seed in $(RELEASE_SEEDS); do \
 	  ( $(call pnr_stage,$$seed) ) > $(BUILD)/pnr/seed$$seed.out 2>&1 & \

@@ -80,6 +80,37 @@ def io_cells(run, *extra):
     return ["scripts/check_io_cells.py", *extra]
 
 
+def regions(run, *extra):
+    return ["scripts/check_regions.py", "--netlist", str(NETLIST), "--log", str(run / "regions.log"), *extra]
+
+
+def flow_copy(run, name, *edits):
+    path = run / name
+    shutil.copy(ROOT / "flow" / name, path)
+    for old, new in edits:
+        edit_text(path, old, new)
+    return path
+
+
+def grouped(run, *groups, cluster_rule=None):
+    # the stand-in's cells by name into the floorplan's groups
+    lines = "".join(f'    ("{prefix}", "{group}"),\n' for prefix, group in groups)
+    edits = [("PREFIXES = [\n", "PREFIXES = [\n" + lines)]
+    if cluster_rule:
+        edits.append(("if user.port in CLUSTER_INPUTS:", cluster_rule))
+    return ["--partition", str(flow_copy(run, "partition.py", *edits))]
+
+
+# the cluster rule of run 36, which took the ports of nextpnr's former slice cell
+OLD_CLUSTER_RULE = 'if net.driver.port in ("FCO", "FXA", "FXB", "OFX0", "OFX1"):'
+
+
+def small_box(run, columns=1, rows=1):
+    # capture A's box cut down to a few logic tiles from column 2, row 50
+    box = f'"a_capture": ("capture_a", 2, 50, {1 + columns}, {49 + rows})'
+    return ["--floorplan", str(flow_copy(run, "floorplan.py", ('"a_capture": ("capture_a", 0, 40, 30, 95)', box)))]
+
+
 def packed_copy(run, change):
     path = run / "packed.json"
     shutil.copy(PROBE / "pack/packed.json", path)
@@ -220,6 +251,22 @@ CASES = [
                   io_cells(run, "--run", str(run), "--table", str(run / "table.rst")))[2]),
     ("io cells: packed design missing", "packed.json",
      lambda run: io_cells(run, "--packed", str(run / "packed.json"))),
+    ("regions: a LUT5 pair split between the two capture boxes",
+     "split between capture_a and capture_b, no common tile",
+     lambda run: regions(run, *grouped(run, ("capture_a.parity_TRELLIS_FF_Q_DI_LUT4_Z_D_PFUMX_Z_ALUT", "a_capture"),
+                                       ("capture_a.parity_TRELLIS_FF_Q_DI_LUT4_Z_D_PFUMX_Z_BLUT", "b_capture"),
+                                       cluster_rule=OLD_CLUSTER_RULE))),
+    ("regions: more logic cells than a box has sites", "TRELLIS_COMB cells on 8 sites",
+     lambda run: regions(run, *grouped(run, ("capture_a.", "a_capture")), *small_box(run))),
+    ("regions: a carry chain longer than a box is wide", "needs 2 tiles in a row, the region has at most 1",
+     lambda run: regions(run, *grouped(run, ("engine_count", "a_capture")), *small_box(run, rows=8))),
+    ("regions: flip-flops by clock and reset for four tiles in a box of three",
+     "the flip-flops need 4 tiles by clock, reset and enable",
+     lambda run: regions(run, *grouped(run, ("led_", "a_capture"), ("tx_word_TRELLIS_FF_Q_9", "a_capture")),
+                         *small_box(run, columns=3))),
+    ("regions: netlist missing", "missing",
+     lambda run: ["scripts/check_regions.py", "--netlist", str(run / "pin_probe.json"), "--log",
+                  str(run / "regions.log")]),
 ]
 
 
@@ -341,6 +388,7 @@ def main():
     passed = failed = 0
     baseline = [timing(good), utilization(good), crossings(good, *ALLOW), pins(good, ROOT / "constraints/pins.lpf"),
                 hard_paths(good), io_cells(good, "--run", str(good), "--packed", str(PROBE / "pack/packed.json")),
+                regions(WORK),
                 flash_check(PROBE / "flash/flash.bin", "--update", str(PROBE / "flash/update.bit"),
                             "--golden", str(PROBE / "seed1/pin_probe.bit"))]
     for command in baseline:

@@ -49,7 +49,9 @@ Target                  Action
 ``area``                hierarchical synthesis of ``sda_top`` and its per-unit logic
                         table, in ``build/area/units.rst`` (outside CI)
 ``pack``                nextpnr packing for the device, then the pin, constraint,
-                        utilization and I/O cell checks
+                        utilization, I/O cell and region checks
+``regions``             the region check alone, which ``pnr`` and ``release`` also run
+                        before placement
 ``pnr``                 place and route of ``SEED`` (default 1), then the report checks
 ``bit``                 ``pnr`` and the bitstream of the committed seed
 ``release``             seeds 1, 2, 3 and 4 side by side, every check, the bitstream
@@ -118,7 +120,8 @@ output port and leaves the input gearing to the whole design.
 ``FLOORPLAN=1``, the default, adds ``flow/floorplan.py`` before placement. It sorts
 every packed cell with ``flow/partition.py`` into channel A, capture A, channel B,
 capture B, the trigger handshakes or the rest, and holds each group in the region of the
-floorplan in the specification (section Floorplan). ``FLOORPLAN_BAND`` (default 8) is
+floorplan in the specification (section Floorplan). With the floorplan, ``make pnr`` and
+``make release`` run the region check (section Regions) before any seed is placed. ``FLOORPLAN_BAND`` (default 8) is
 the number of columns by which each half reaches over the middle of the device.
 ``flow/export_placement.py`` writes every placed cell's tile and group after placement,
 and ``scripts/placement_png.py`` draws them as ``placement.png`` in the colours of the
@@ -229,6 +232,13 @@ Check                        Input                  Fails on
                                                     every other seed failing
 ``check_utilization.py``     report                 a resource above the device, a resource missing from
                                                     the report, more than 16 global clocks
+``check_regions.py``         netlist packed by      a cluster of the packer split between two regions, a
+                             nextpnr, floorplan,    set of regions holding more cells of a site type than
+                             partition              it has sites, flip-flops that need more tiles by clock,
+                                                    reset and enable than the regions have, a carry chain
+                                                    longer than its region's longest row of tiles, a
+                                                    floorplan that stops on its own block count, no
+                                                    verdict from the run inside nextpnr
 ``check_crossings.py``       SDF, net export,       a path between two clock domains that neither ends in
                              netlist, crossing      a listed synchronizer nor starts at a listed
                              list                   held-data register, or whose delay exceeds the bound
@@ -269,6 +279,53 @@ and clocks again from the net export and takes the delay of every path between a
 and its fabric registers from the SDF, which the packed design does not have. The pad
 buffers are in neither, and the budgets add them. The check took 15 s on seed 1 of the
 full-size run 19 and 23 s for the whole ``make pack`` stage with its other checks.
+
+Regions
+-------
+
+The static placer's final legalisation places the clusters of the packer whole, largest
+first, with each cell on a site of its own region, and retries a cluster without limit
+until it finds such a place. A cluster whose cells lie in regions with no common tile
+therefore keeps the placer in that step until the time limit, with no message (full-size
+runs 22 and 36), and a region with fewer sites than cells cannot be legalised either.
+``scripts/check_regions.py`` finds these cases on the packed netlist before placement.
+It runs nextpnr with itself as the script before placement, applies
+``flow/floorplan.py`` to a context that records the regions and the cells held in them,
+checks, and ends nextpnr there. On the whole design it takes about 80 s, most of
+it packing, and its log is ``build/regions/nextpnr.log``.
+
+The clusters are found from the packed netlist of nextpnr 0.11, in which some inputs are
+connected only inside a cluster: the carry input ``FCI``, the LUT5 input ``F1`` and the
+wide mux inputs ``FXA`` and ``FXB`` of ``TRELLIS_COMB``, the data input ``DI`` of a
+flip-flop paired with the logic cell in its slice, and the write ports ``WAD0`` to
+``WAD3`` and ``WD`` of distributed RAM. The parts of a carry cell and of a distributed
+RAM also share its name before the suffixes ``$CCU2_COMB``, ``$RAMW_SLICE``,
+``$RAMW_BLOCK`` and ``$DPRAM_COMB``. A cluster fails when its cells are held in two
+different regions, even where they overlap, because the partition gives every cluster
+to one group, and the message gives the tiles that the regions have in common (none for
+two boxes apart). A cluster with free cells and cells of one region is counted in the
+summary line only.
+
+For every site type, each set of regions is checked against the cells held in its
+regions, which is the condition for every cell to find a site of its own. The table
+gives each region and the fullest set of more than one. Flip-flops are also counted in
+tiles: the eight of a tile share their clock and reset and the two of a slice their
+enable, so each clock and reset needs its own tiles. A carry chain runs along a row,
+four slices a tile, and needs that many neighbouring tiles of its region in one row.
+The check does not model the DSP blocks' shared clock, enable and reset inputs or the
+positions that a wide mux takes in its slice.
+
+On the netlist of f1148ba the check passes with the partition of commit 6eb2cfb:
+
+.. code-block:: text
+
+   check_regions: 20465 clusters of the packer, 0 split between regions, 0 with cells of a
+                  region and free cells, longest carry chain 28 slices
+   check_regions: PASS
+
+There the capture boxes hold 29 % and 27 % of their logic sites, the front boxes 46 %
+and 43 %, the halves 42 %, every region together 72 %, and the captures' block RAMs
+fill their 24 sites each.
 
 Clock crossings
 ---------------
@@ -572,6 +629,16 @@ I/O cells                               every route out of the ``spi_miso`` pad 
                                         in the SDF
 I/O cells                               ``synth_lock`` left out of the I/O cell table
 I/O cells                               packed design missing
+regions                                 a LUT5 pair of the stand-in named into capture A
+                                        and capture B, under the cluster rule of
+                                        ``flow/partition.py`` before commit 6eb2cfb
+regions                                 capture A's box cut to one tile, capture A's
+                                        logic of the stand-in in it
+regions                                 a carry chain of six slices in a box of one
+                                        column
+regions                                 flip-flops that need four tiles by clock and
+                                        reset in a box of three tiles
+regions                                 netlist missing
 flash image                             a bit flipped in an uncompressed golden frame
                                         (CRC error) and in the first literal byte of a
                                         compressed update frame in the middle of the slot
@@ -593,8 +660,13 @@ update slot (compressed, 284,449 bytes) and its uncompressed ``pin_probe.bit``
 (1,927,725 bytes) as the golden image, so both frame forms are parsed. The spoiled
 images are read without ``ecpunpack`` to save time. ``ecpunpack`` was seen failing
 by hand on the golden frame bit, with the same CRCs as the script's
-(``crc fail, calculated 0x1be8 but expecting 0xcf15``). ``make flow-selftest`` gave
-54 passed, 0 failed at commit 34b8534, 16 s for the checks after ``make pin-probe``.
+(``crc fail, calculated 0x1be8 but expecting 0xcf15``).
+
+The region cases give the check spoiled copies of ``flow/partition.py`` (prefixes that
+name some of the stand-in's cells into a group, and the old cluster rule) and of
+``flow/floorplan.py`` (capture A's box cut down from column 2, row 50), and each case
+packs the stand-in again in about 10 s. ``make flow-selftest`` gave 60 passed, 0 failed
+at commit a761163, 66 s with ``make pin-probe``.
 
 The compressed-frame case first flipped a bit at the fixed offset 0x1000. Where that
 bit lands depends on the placement of the stand-in: on a host whose placement differed,

@@ -1267,6 +1267,21 @@ stored entries at full      ``+plant_late_release``, timestamps with        no f
 length (M14)                ``+mask`` on short records (8ad7257)
 ==========================  ==============================================  ===========================================
 
+The region check of the flow (flow document, section Regions) was run on the netlist of
+f1148ba, synthesized at commit 7f019c1, with the script of commit a761163. Its cases on
+the stand-in top level are in ``make flow-selftest``.
+
+==========================  ==============================================  ===========================================
+Check                       Bad input                                       Result
+==========================  ==============================================  ===========================================
+region check, clusters      ``flow/partition.py`` of full-size run 36       fails: the LUT5 pair of ``u_control.arm``
+                            (commit 7f019c1)                                split between capture_a and capture_b, no
+                                                                            common tile, and two flip-flop pairs
+                                                                            split between a half and its front box
+region check, site counts   capture A's box cut to rows 40 to 53 in a copy  fails: capture_a, 3,339 TRELLIS_COMB cells
+                            of ``flow/floorplan.py``                        on 3,016 sites
+==========================  ==============================================  ===========================================
+
 Engine record time
 ------------------
 

@@ -48,7 +48,8 @@ Every group must fit its sites. With the netlist of commit d8ffd22 a channel use
 (2 of them in its front) and 57 multipliers (9 in its front), each capture 24 EBR, and
 host and control 6 EBR, so each channel keeps 5 EBR for the mask-test upgrade. A group
 with more blocks than sites stops ``flow/floorplan.py`` before placement, with the group
-named.
+named, and the region check of the flow (flow document, section Regions) counts every site
+type of every region before placement.
 
 Reasons
 -------
@@ -113,8 +114,12 @@ A cell belongs to the unit whose instance path starts its name, and the first ma
 prefix of ``flow/partition.py`` names its group. Synthesis names some cells after a net
 of another unit, and the packer splits carry cells into cells without a path, so a cell
 whose name or source line does not place it takes the group of most of its neighbours.
-Cells that the packer keeps together (the halves of a carry cell, a carry chain, a
-flip-flop with the logic cell that feeds its data input) go whole to one group, because
-a cluster split between a region and the free area has almost no legal site. A
+Cells that the packer keeps together (a carry chain, the LUTs of a LUT5 or of a wider
+mux, a flip-flop with the logic cell in its slice, a distributed RAM) go whole to one
+group. The placers place a cluster whole, with each cell in its own region, so a cluster
+split between two boxes with no common tile has no legal site, and the final
+legalisation of the static placer searches for one without end (full-size run 36). The
+partition finds the clusters by the inputs that the packer connects only inside one, as
+the region check does. A
 register copy of a reset (``reset_copy``) inside a unit is named after that unit's path
 and follows it, as long as synthesis keeps each copy a register of its own.

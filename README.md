@@ -67,7 +67,9 @@ a control cycle later, specification, Control, Resync). Later commits change
 documents and run records only. It is not released: one seed of run 35 (commit
 51485fc) meets every clock, but the committed seed does not, and run 36 (f1148ba,
 which fixes the committed seed's one failing path) stopped in placement (known
-issues 3 and 22). The runs below were made from clean clones of the named commits.
+issues 3 and 22). With the partition of 6eb2cfb the same netlist passes placement on
+every seed (run 37), and its one routed seed so far misses cap_a and clk_engine by
+one endpoint each. The runs below were made from clean clones of the named commits.
 
 | Target | Figure | Run |
 |---|---|---|
@@ -76,7 +78,7 @@ issues 3 and 22). The runs below were made from clean clones of the named commit
 | Loop and DFE hard places with 0.5 ns of setup slack, hard-place table with the mask check | not met on seed 1 of run 35: loop A 0.23 ns and loop B 0.15 ns (DFE 2.36 and 1.69 ns, mask check 0.99 and 1.84 ns, hold 0.36 ns or more) | run 35 |
 | Every crossing listed, synchronized and bounded in the routed delays | met on every routed seed of runs 32 to 35: 2,489 crossing paths | runs 32 to 35 |
 | Every port with its pin and standard, I/O cells held to the I/O timing table | met on every routed seed of runs 32 to 35 | runs 32 to 35 |
-| Pins, clocks and floorplan of release 1.0 | kept: the diff of `constraints/`, `flow/floorplan.py` and `flow/partition.py` against 24317f5 is empty | runs 31 to 36 |
+| Pins, clocks and floorplan of release 1.0 | kept: the diff of `constraints/` and `flow/floorplan.py` (the regions) against 24317f5 is empty; `flow/partition.py`, which sorts the cells into the regions, joins the packer's clusters by the inputs of nextpnr 0.11 since 6eb2cfb (known issue 3) | runs 31 to 37 |
 | Update bitstream and flash image | not built by the release flow, which packs only a seed that passes its checks. By hand, the configuration of run 34 seed 1 (not closed) packed for the update slot (1,867,017 bytes) with the golden image rebuilt from 24317f5 (1,850,968 bytes, equal to run 26's) assembles, and `check_flash_image.py` passes on it | run 34's clone |
 | Per-unit logic (`make area`) | 65,766 LUTs, 8,931 wide muxes, 53,540 FF, 202 EBR in the hierarchical synthesis at f1148ba (66,653 LUTs at 80e8939) | `make area` at f00edaf |
 | Engine front out of context, 120 MHz, seeds 1 to 3 | 127.47, 125.74 and 129.10 MHz (the engine front is the same at f1148ba) | `make ooc`, 51485fc (`runs/ooc_front`) |
@@ -109,7 +111,7 @@ Figures below name the commit or tree they come from.
 | I/O timing | a budget for every external interface in the specification, two of them short (known issue 11); `check_io_cells.py` holds the I/O cells in `make pack` and in every place-and-route check, PASS on the pack of commit cb3f7b3 and on seed 1 of run 19 (commit d8ffd22); `make flow-selftest` 33 passed, 0 failed (cb3f7b3); `make faults` 8 passed, 0 failed (694a50a, in CI, the mask unit rows F08 to F10 included) |
 | Flash image | `make flash-image` assembles update (0x000000, fast reads at 38.8 MHz), golden image of 24317f5 (0x800000) and jump command (0xFFFF00) with `ecppack` and `scripts/flash_image.py`; the golden rebuild equals run 26's bitstream byte for byte, and `check_flash_image.py` passes with every CRC good (first run 43 min on the tree of bd6c4f8, again at 201766d with every stage up to date); `make flow-selftest` 54 passed, 0 failed with eleven spoiled images (34b8534) |
 | Field update and dual boot | boot decision modelled in the testbench as an assumption; good, interrupted and corrupt updates and refused golden-region starts pass (`flash_update_*`, `flash_golden_refused`, commit 49aac74), each seen failing on a planted fault; the whole CI list with them gave 56 passed, 0 failed, known misses `slip` and `meet_sync_start` (`run.py --known`, 8 jobs, 1,354 s, commit e128396, beside other jobs) |
-| Full-size place and route | release 1.0: `make release` at 24317f5 (run 26) met every clock, hold included, on seeds 1, 2 and 4. Release 2.0: runs 28 to 30 at 94 % and 89 % of the logic cells and run 31 at 79.0 %, no seed finishes routing; runs 32 to 35 (a2072b4, ff81afe, 14982a2, 51485fc) route every seed but one, run 35 seed 2 meets every clock, the committed seed misses clk_engine by 0.86 MHz, and run 36 (f1148ba) stopped in placement on every seed (known issue 22). Runs 22 to 36 and their fixes in `runs/pnr_full` |
+| Full-size place and route | release 1.0: `make release` at 24317f5 (run 26) met every clock, hold included, on seeds 1, 2 and 4. Release 2.0: runs 28 to 30 at 94 % and 89 % of the logic cells and run 31 at 79.0 %, no seed finishes routing; runs 32 to 35 (a2072b4, ff81afe, 14982a2, 51485fc) route every seed but one, run 35 seed 2 meets every clock, the committed seed misses clk_engine by 0.86 MHz, run 36 (f1148ba) stopped in placement on every seed (known issue 3), and run 37 placed every seed of the same netlist with the partition of 6eb2cfb. Runs 22 to 36 and their fixes in `runs/pnr_full` |
 
 The loop lets the period correction reach the phase two pairs late, which was
 needed to close the engine clock (63.7 MHz before, 112 MHz after, out of
@@ -145,21 +147,25 @@ Every missed target, failing test and unbuilt part is listed here with its reaso
    routing (runs 28 to 31, known issue 22), so the margins above are those of
    release 1.0.
 3. The floorplan holds each channel in its own half and capture against its pins,
-   but it depends on `flow/partition.py` finding every cluster that the packer
-   makes: a cluster it splits between two regions stops the placers (runs 18 and
-   19, fixed for the case found). The static placer's final legalisation also
-   needs the front and capture boxes of a channel well below full: at 80 % every
-   seed of run 22 stopped there, and the boxes hold 67 % and 61 % in run 26.
-   Cells without a name inside a channel or an RTL source line are placed by
-   the vote of their neighbours, so a change elsewhere can move them: the
-   capture change of 83c4f6e moved the flash buffer's block RAM and its read
-   bypass into a capture group (25 EBR in 24 sites, the floorplan stopped).
-   The buffer now has no bypass (commit 0dc62f8) and is placed with the rest,
-   found by replaying the partition on the packed netlist by hand; no check in
-   `make pack` replays it, so a run can still stop on such a move. In run 36
-   (f1148ba) every seed stayed in the strict legalisation from its sixth minute
-   to the 50-minute limit with the boxes at 56 % and 52 %, where run 35, one
-   small change earlier, passed it on every seed; the cause is not known.
+   and it depends on `flow/partition.py` giving every cluster of the packer whole
+   to one group: a cluster split between two boxes with no common tile keeps the
+   static placer's final legalisation searching until the time limit, without a
+   message. Until commit 6eb2cfb the partition found clusters by the ports of
+   nextpnr's former slice cell, so no LUT5 pair and no wider mux was joined. Cells
+   whose only source line is in the yosys cell library are placed by the vote of
+   their neighbours, and at f1148ba one LUT5 pair of the control unit's arm logic
+   went half to capture A and half to capture B, which stopped every seed of run
+   36. The netlist of bce5be8 has two such pairs, so run 22 stopped on the same
+   fault and not on the 80 % density of its boxes, as this list said before. The
+   partition now joins clusters by the inputs that only a cluster uses, and
+   `scripts/check_regions.py` fails before placement (`make pack`, `make pnr`,
+   `make release`) on a split cluster, a region with more cells than sites, too
+   few tiles for the flip-flops' clocks and resets, or a carry chain longer than
+   its region is wide (run 37). It does not model the DSP blocks' shared control
+   inputs or the slice positions of wide muxes. Cells placed by their neighbours
+   can still move between groups with a change elsewhere (the flash buffer's
+   block RAM in a capture group at 83c4f6e, 25 EBR in 24 sites), and the check
+   now reports such a move on the packed netlist.
 4. The whole engine of one channel out of context (`runs/ooc_engine`, wide LUTs)
    meets 120 MHz on seed 1 only at commit cee2d8c (121.11, 117.56 and 118.11 MHz on
    seeds 1 to 3) and was not run again since. The engine front alone meets 120 MHz
@@ -297,7 +303,7 @@ Every missed target, failing test and unbuilt part is listed here with its reaso
     mask sets' read address) and seeds 3 and 4 at 89.21 and 89.95 MHz on one
     group each (channel A's mask store decision, -0.10 ns; loop A's phase tree
     into a multiplier, -0.01 ns). Commit f1148ba registers that read address;
-    its run 36 stopped on every seed in the placer's final legalisation (known issue 3), so the fix has no routed figure. Across runs 32 to 35 what limits the engine clock is
+    its run 36 stopped on every seed in the placer's final legalisation (known issue 3). In run 37, with the partition mended, the committed seed did not finish routing and seed 2 misses clk_engine at 89.77 MHz on loop A's phase recursion (-0.03 ns, one endpoint) and cap_a at 124.02 MHz. Across runs 32 to 35 what limits the engine clock is
     no longer one path but about ten groups that each miss by up to 0.35 ns on
     some seed, three quarters of each path routing: the mask store's decision
     (10 to 14 levels, the most frequent), the engine back scheduler's

@@ -1281,3 +1281,61 @@ density, so its cause is not the density of the boxes; this run gives no timing 
 for f1148ba, and no fix of the stall was made. The run shared the machine with the
 coverage and full-length runs, the CI run and `make area` (load up to 23 at the start
 of its placement).
+
+## Run 37: the stall of runs 22 and 36 was a LUT5 pair split between the capture boxes
+
+Every seed of run 36 stayed in the static placer's strict legalisation because one
+cluster of the packer had no legal place. The partition had put the two LUTs of a LUT5
+in the control unit's arm logic into capture A and capture B, whose boxes have no tile
+in common. nextpnr places a cluster whole with every cell in its own region, and the
+static placer's strict legalisation retries a cluster without any attempt limit, so it
+searched without end and printed nothing. The heap placer, run with the same floorplan
+on the same netlist, has a limit and names the cell; on the netlist of 51485fc it
+placed in 526 s.
+
+```
+Info: Strict legalising 70066 cells...        (static, seed 1, last line for 11 minutes)
+ERROR: Unable to find legal placement for cell 'u_control.arm_LUT4_C_Z_TRELLIS_FF_CE_Q_PFUMX_Z_BLUT_LUT4_Z'
+       of type 'TRELLIS_COMB' after 148314281 attempts           (heap, f1148ba)
+```
+
+The partition's cluster rule took the ports of nextpnr's former slice cell (`FXA`,
+`FXB`, `OFX0`, `OFX1` as driver ports). The packed cells of nextpnr 0.11 join the two
+LUTs of a LUT5 at `F1` and a wider mux at `FXA` and `FXB`, so no such cluster was ever
+joined. The two cells of this pair have only the yosys cell library as source line, so
+each took the group of its neighbours: capture A's resync acknowledge for one, logic
+voted into capture B for the other. Synthesis maps the logic around the arm differently
+at 51485fc, where this pair does not exist. The netlist of bce5be8, synthesized again,
+has two LUT5 pairs of the engine reset split the same way, so run 22 stopped on this
+fault as well and not on the 80 % of its boxes.
+
+Commit 6eb2cfb joins clusters by the inputs that the packer connects only inside one
+(`FCI`, `F1`, `FXA`, `FXB`, the `DI` of a paired flip-flop and the write ports of
+distributed RAM) and by the names of a carry cell's and a distributed RAM's parts.
+Commit a761163 adds `scripts/check_regions.py`, which replays the floorplan on the
+packed netlist before placement (flow document, section Regions):
+
+| Netlist, partition | Clusters split between regions | With free cells | Check |
+|---|---|---|---|
+| bce5be8 (run 22), its own | 4, two with no common tile | 22 | FAIL |
+| 51485fc (run 35), 7f019c1 | 2, both between a half and its front box | 3 | FAIL |
+| f1148ba (run 36), 7f019c1 | 3, `u_control.arm` with no common tile | 11 | FAIL |
+| f1148ba, 6eb2cfb | 0 | 0 | PASS, about 80 s |
+
+With the partition of 6eb2cfb, `make pnr` ran seeds 1 to 4 of f1148ba's netlist, two
+and two side by side. Every seed passed the strict legalisation within six minutes of
+its start, against none of four in run 36:
+
+| Seed | Legalisation | Routing | cap_a | clk_engine | Other clocks |
+|---|---|---|---|---|---|
+| 1 | passed | stopped at the 50-minute limit, overuse 30 at iteration 91, 18,382 at 183 | - | - | - |
+| 2 | passed | ended, 24 minutes | 124.02 | 89.77 | met |
+| 3 | passed | still routing when this record was written | | | |
+| 4 | passed | still routing when this record was written | | | |
+
+Seed 2 misses each clock on one endpoint: cap_a by 0.06 ns from capture A's
+`count_entry` to `decision_early` (6.59 ns of routing), and clk_engine by 0.03 ns from
+loop A's multiplier 3 to `term_b` (the phase recursion, hard places loop and multipliers
+A). Crossings (2,489 paths) and I/O cells pass on it. Seed 1 diverged under the
+timing-driven rip-up, as seeds of runs 24, 25 and 34 did (known issue 2). These are
+single `make pnr` runs, not a release run, and no bitstream was packed.

@@ -200,9 +200,12 @@ record. Without a selection they see every checked record of the channel.
 This leaves out a record of another generation as the design does when it
 counts such a record as unchecked. ``MaskStore`` adds
 one failing UI at a time with its markers and refuses every UI after the first
-that does not fit. The queue in front of the store and a frozen store are not
-modelled. The number of stored UIs must therefore come from the design's header
-(word 13) when a burst or a frozen store can end the prefix.
+that does not fit. An exposure stores into a bank of its own, which is empty
+when it opens, so the selection also gives the failing UIs of its checked
+records that fit into 512 entries and the entries they take, whatever the
+exposure before it holds. The queue in front of the store is not modelled, so
+the number of stored UIs must come from the design's header (word 13) when a
+burst can end the prefix.
 
 =================================================================  ==============================================
 Function                                                           Result
@@ -226,7 +229,9 @@ Function                                                           Result
                                                                    returns its checked records
 ``sda_model_mask_exposure_word(m, word)``                          header words 0 to 3 of the selection, 4 the
                                                                    restart bit (header bit 20), 5 whether the
-                                                                   closing take has been given
+                                                                   closing take has been given, 6 and 7 the
+                                                                   failing UIs and entries that its own store
+                                                                   bank takes by the capacity rule
 =================================================================  ==============================================
 
 Record numbers are compared unsigned, so a range may cross 2^31. The bits of a
@@ -236,9 +241,9 @@ generation, a bin, region or capacity out of range, a request for more failing
 UIs than the range holds, and a stored UI of a record without a start time.
 
 The unit tests of the mask were each seen to fail on errors planted in a copy
-of the model. ``make -C model planted`` at commit 0b1489a caught all 15, and
+of the model. ``make -C model planted`` at commit 0b1489a caught all 15,
 with the take rule, the replacing COMMIT and the restart at commit 601de34 all
-23. The
+23, and with a store bank for each exposure all 24. The
 runner fails a plant whose text is not found, that does not build or that a
 named test does not catch, and it was seen to fail on a plant that changes only
 a comment and on one whose text is absent.
@@ -274,6 +279,8 @@ records after the restart still checked            ``mask_restart_exposure``, ``
 restart at the closing take ignored                ``mask_restart_exposure``, ``mask_restart_dpi``
 range queries not limited to the selected          ``mask_restart_exposure``, ``mask_restart_dpi``
 exposure
+one store bank for every exposure, still full at   ``mask_store_banks``
+the next open
 =================================================  ===================================================
 
 The set of its own is caught by the number of sets only. The count query adds

@@ -188,17 +188,18 @@ int sda_model_mask_exposure(void* m, int first_take, int takes, int generation) 
     return int(h.exposure.checked);
 }
 
-// header words 0 to 3 of the selected exposure, 4 the restart bit, 5 whether its closing take is known
+// header words 0 to 3 of the selected exposure, 4 the restart bit, 5 whether its closing take is known,
+// 6 and 7 the failing UIs and entries that its own store bank takes
 int sda_model_mask_exposure_word(void* m, int word) {
     Handle& h = handle(m);
     if (!h.exposure_selected) {
         std::fprintf(stderr, "sda model: exposure word %d with no exposure selected\n", word);
         std::abort();
     }
-    check_index("mask_exposure_word", word, 6);
+    check_index("mask_exposure_word", word, 8);
     const sda::MaskExposure& e = h.exposure;
-    const uint32_t words[6] = {e.any_checked ? e.first : 0u, e.any_checked ? e.last : 0u, e.checked, e.unchecked,
-                               e.restart ? 1u : 0u, e.closing_known ? 1u : 0u};
+    const uint32_t words[8] = {e.any_checked ? e.first : 0u, e.any_checked ? e.last : 0u, e.checked, e.unchecked,
+                               e.restart ? 1u : 0u, e.closing_known ? 1u : 0u, e.stored, e.entries};
     return int(words[word]);
 }
 

@@ -314,6 +314,9 @@ struct MaskExposure {
     bool restart = false;          // a restart was found at a take up to the closing one
     bool closing_known = false;    // the take that closed the exposure has been seen
     std::vector<int> records;      // mask history indices of the checked records
+    // the store bank of the exposure, empty at its open, by the capacity rule alone
+    uint32_t stored = 0;
+    uint32_t entries = 0;
 };
 
 // a take finds a restart when the open exposure has a checked record and the taken number

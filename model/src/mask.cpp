@@ -96,6 +96,13 @@ bool MaskStore::add(const MaskRecord& record, const FailingUi& ui) {
     return true;
 }
 
+static void need_kept(const MaskRecord& record, size_t i) {
+    if (i < record.failing.size()) return;
+    std::fprintf(stderr, "sda model: failing UI %zu of record %u is past the %d kept\n", i, record.record_number,
+                 mask_store_capacity);
+    std::abort();
+}
+
 bool Channel::mask_selected(size_t index, uint32_t first_record, uint32_t last_record, uint32_t generation) const {
     if (selection_ && (index >= selected_.size() || !selected_[index])) return false;
     const MaskRecord& record = mask_history_[index];
@@ -133,6 +140,21 @@ MaskExposure Channel::mask_exposure(size_t first_take, size_t takes, uint32_t ge
         if (mask_restart(exposure.any_checked, exposure.last, takes_[first_take + takes].record_number))
             exposure.restart = true;
     }
+
+    // Each exposure writes the store bank of its own count bank, which is empty when it opens,
+    // so what it stores never depends on when the exposure before it was released.
+    MaskStore store;
+    for (int index : exposure.records) {
+        const MaskRecord& record = mask_history_[size_t(index)];
+        bool fits = true;
+        for (size_t i = 0; fits && i < record.failing_count; i++) {
+            need_kept(record, i);
+            fits = store.add(record, record.failing[i]);
+        }
+        if (!fits) break;
+    }
+    exposure.stored = store.stored();
+    exposure.entries = uint32_t(store.entries().size());
     return exposure;
 }
 
@@ -169,13 +191,6 @@ uint64_t Channel::mask_total(MaskTotal which, uint32_t first_record, uint32_t la
     }
     const uint64_t largest = which == total_records ? 0xFFFFFFFFull : (uint64_t(1) << 48) - 1;
     return sum > largest ? largest : sum;
-}
-
-static void need_kept(const MaskRecord& record, size_t i) {
-    if (i < record.failing.size()) return;
-    std::fprintf(stderr, "sda model: failing UI %zu of record %u is past the %d kept\n", i, record.record_number,
-                 mask_store_capacity);
-    std::abort();
 }
 
 static void need_start(const MaskRecord& record) {

@@ -91,7 +91,15 @@ PLANTS = [
     ("range queries not limited to the selected exposure", "src/mask.cpp",
      "if (selection_ && (index >= selected_.size() || !selected_[index])) return false;",
      "if (false) return false;",
-     ["mask_restart_exposure", "mask_restart_dpi"]),
+     ["mask_restart_exposure", "mask_restart_dpi"]),    ("one store bank for every exposure, still full at the next open", "src/mask.cpp",
+     "    MaskStore store;\n    for (int index : exposure.records) {\n",
+     "    MaskStore store;\n"
+     "    for (size_t i = 0; i < first_take; i++)\n"
+     "        if (takes_[i].mask_record >= 0)\n"
+     "            for (const FailingUi& ui : mask_history_[size_t(takes_[i].mask_record)].failing)\n"
+     "                store.add(mask_history_[size_t(takes_[i].mask_record)], ui);\n"
+     "    for (int index : exposure.records) {\n",
+     ["mask_store_banks"]),
 ]
 
 

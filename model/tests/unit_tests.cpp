@@ -1405,6 +1405,50 @@ TEST(mask_restart_dpi) {
     sda_model_destroy(m);
 }
 
+// An exposure stores into the bank of its own counts, empty at its open, even when the exposure
+// before it filled its bank and is still frozen.
+TEST(mask_store_banks) {
+    const std::vector<int> x = square_wave(1024, 4, 60);
+    Channel channel(0);
+    failing_mask(channel);
+    void* m = sda_model_create(0);
+    for (int q = 0; q < 64; q++) sda_model_write(m, int(sda_regs::MASK_OFFSET) + 4 * q, 0x007F7F7F);
+    sda_model_write(m, int(sda_regs::CH_MASK_CTRL), 1);
+    sda_model_write(m, int(sda_regs::CH_COMMIT), 1);
+    for (uint32_t record = 0; record < 5; record++) {
+        channel.record_start(100 * record);
+        channel.end_record(x, record, 1, true);
+        for (int v : x) sda_model_push_sample(m, v);
+        sda_model_record_start(m, int(100 * record), 0);
+        sda_model_end_record(m, int(record), 1, 1);
+    }
+
+    // records 0 to 2 overflow a bank of 512 entries, each record taking its UIs and four markers
+    const uint32_t count = channel.mask_history().at(0).failing_count;
+    expect_true(3 * (count + 4) > 512 && 2 * (count + 4) <= 512, "three records overflow a bank, two fit");
+    const MaskExposure closed = channel.mask_exposure(0, 3, 1);
+    channel.select_exposure(closed);
+    expect_eq(closed.stored, channel.mask_capacity_uis(0, 2, 1, 512), "closed exposure, prefix of a full bank");
+    expect_true(closed.stored < 3 * count && closed.entries <= 512, "closed exposure fills its bank");
+
+    // the next exposure opens on the other bank while the first is frozen
+    const MaskExposure next = channel.mask_exposure(3, 2, 1);
+    expect_eq(next.stored, 2 * count, "next exposure stores every failing UI of records 3 and 4");
+    expect_eq(next.entries, 2 * (count + 4), "next exposure's entries from an empty bank");
+    channel.select_exposure(next);
+    expect_eq(long(channel.mask_entries(3, 4, 1, next.stored).size()), long(next.entries),
+              "entries of the stream of its stored UIs");
+
+    // through the DPI layer
+    expect_eq(sda_model_mask_exposure(m, 0, 3, 1), 3, "closed exposure through the DPI layer");
+    expect_eq(sda_model_mask_exposure_word(m, 6), long(closed.stored), "its stored UIs");
+    expect_eq(sda_model_mask_exposure_word(m, 7), long(closed.entries), "its entries");
+    expect_eq(sda_model_mask_exposure(m, 3, 2, 1), 2, "next exposure through the DPI layer");
+    expect_eq(sda_model_mask_exposure_word(m, 6), long(next.stored), "its stored UIs");
+    expect_eq(sda_model_mask_exposure_word(m, 7), long(next.entries), "its entries");
+    sda_model_destroy(m);
+}
+
 // settings generations at the take
 
 TEST(take_rule) {

@@ -303,7 +303,7 @@ module engine
     back_snapshot <= snapshot_enable;
   end
 
-  logic               back_mask_checked, back_mask_bank, back_mask_frozen;
+  logic               back_mask_checked, back_mask_bank;
   logic [3:0][27:0]   back_mask_limits;
   logic [31:0]        back_mask_record;
   logic [47:0]        back_mask_start;
@@ -314,7 +314,6 @@ module engine
     back_mask_record <= record_number;
     back_mask_start <= record_start;
     back_mask_bank <= mask_bank;
-    back_mask_frozen <= mask_frozen;
   end
 
   engine_front u_front (
@@ -357,7 +356,6 @@ module engine
     .mask_start(back_mask_start),
     .mask_bank(back_mask_bank),
     .mask_open,
-    .mask_frozen(back_mask_frozen),
     .mask_release,
     .mask_uis(back_mask_uis),
     .mask_failing(back_mask_failing),
@@ -371,7 +369,9 @@ module engine
     .mask_count_address(count_address),
     .mask_count_valid(back_count_valid),
     .mask_count_data(back_count_data),
-    .mask_store_address(mask_store_entry),
+    // The frozen bank joins the entry after the request's own cycle, because a
+    // swap in that cycle still lets the read through.
+    .mask_store_address({!mask_bank, mask_store_entry}),
     .mask_store_data(back_store_data)
   );
 

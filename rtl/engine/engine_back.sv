@@ -51,7 +51,6 @@ module engine_back (
   input  logic [47:0]            mask_start,
   input  logic                   mask_bank,
   input  logic                   mask_open,
-  input  logic                   mask_frozen,
   input  logic                   mask_release,
   output logic [15:0]            mask_uis,
   output logic [15:0]            mask_failing,
@@ -65,7 +64,7 @@ module engine_back (
   input  logic [8:0]             mask_count_address,
   output logic                   mask_count_valid,
   output logic [31:0]            mask_count_data,
-  input  logic [8:0]             mask_store_address,
+  input  logic [9:0]             mask_store_address,
   output logic [35:0]            mask_store_data
 );
 
@@ -465,13 +464,14 @@ module engine_back (
   );
 
   // mask inputs, registered at this end
-  logic               load_checked, load_bank, open_exposure, store_frozen, release_exposure;
+  logic               load_checked, load_bank, open_exposure, release_exposure;
   logic [3:0][27:0]   load_limits;
   logic [27:0]        instant_limits [4];
   logic [31:0]        load_record;
   logic [47:0]        load_start;
   logic               count_read;
-  logic [8:0]         count_address, store_address;
+  logic [8:0]         count_address;
+  logic [9:0]         store_address;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -491,7 +491,6 @@ module engine_back (
     load_record <= mask_record;
     load_start <= mask_start;
     load_bank <= mask_bank;
-    store_frozen <= mask_frozen;
     count_address <= mask_count_address;
     store_address <= mask_store_address;
   end
@@ -573,7 +572,7 @@ module engine_back (
     .clk, .rst,
     .start,
     .open(open_exposure),
-    .frozen(store_frozen),
+    .bank(load_bank),
     .empty(release_exposure),
     .record_number(load_record),
     .record_start(load_start),

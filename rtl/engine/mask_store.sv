@@ -4,7 +4,7 @@ module mask_store (
 
   input  logic             start,
   input  logic             open,
-  input  logic             frozen,
+  input  logic             bank,
   input  logic             empty,
   input  logic [31:0]      record_number,
   input  logic [47:0]      record_start,
@@ -21,7 +21,8 @@ module mask_store (
   output logic [15:0]      stored,
   output logic [15:0]      not_stored,
 
-  input  logic [8:0]       read_entry,
+  // the frozen bank's entries
+  input  logic [9:0]       read_entry,
   output logic [35:0]      read_data
 );
 
@@ -64,8 +65,8 @@ module mask_store (
     same_as_second <= {fail_index[1][12:7] == in_index[1][12:7], fail_index[0][12:7] == in_index[1][12:7]};
   end
 
-  // A ui is taken only while its whole prefix was taken, the store is not
-  // frozen, the queue has room and its entries with their markers still fit.
+  // A ui is taken only while its whole prefix was taken, the queue has room
+  // and its entries with their markers still fit.
   // The entries are counted here as they are promised, so the writer behind
   // the queue never runs out of room. The room left is kept as registered
   // flags for one to six entries, and the second ui of a pair is decided for
@@ -87,7 +88,7 @@ module mask_store (
 
   // the queue holds at most DEPTH pairs, so its top bit marks it full
   assign full = queued[4];
-  assign ready = storing && !frozen && !full;
+  assign ready = storing && !full;
 
   always_comb begin
     logic [2:0] need_first, need_after, need_alone, pair_need;
@@ -220,7 +221,7 @@ module mask_store (
 
   // entry bits 35:33 name a marker, 100 record, 101 start, 110 group
   logic        write_enable;
-  logic [8:0]  write_address;
+  logic [9:0]  write_address;
   logic [35:0] write_word;
   logic [9:0]  written;
 
@@ -230,13 +231,13 @@ module mask_store (
       written <= '0;
     end else begin
       write_enable <= current_valid;
-      if (empty) written <= '0;
+      if (open) written <= '0;
       else if (current_valid) written <= written + 10'd1;
     end
   end
 
   always_ff @(posedge clk) begin
-    write_address <= written[8:0];
+    write_address <= {bank, written[8:0]};
     unique case (pick_kind)
       2'd0: write_word <= {4'b1000, record_number};
       2'd1: write_word <= {4'b1010, record_start[31:0]};
@@ -246,7 +247,8 @@ module mask_store (
     endcase
   end
 
-  (* no_rw_check *) logic [35:0] store [512];
+  // one bank of 512 entries for each count bank
+  (* no_rw_check *) logic [35:0] store [1024];
   logic [35:0] read_word;
 
   always_ff @(posedge clk) begin
@@ -310,10 +312,10 @@ module mask_store (
         group_from <= group_from_after;
       end
 
-      if (empty) begin
+      if (open) begin
         room <= CAPACITY;
         fits <= '1;
-      end else if (!open && !start) begin
+      end else if (!start) begin
         room <= room_after;
         fits <= fits_after;
       end
@@ -337,14 +339,23 @@ module mask_store (
                 && counted_refused == 2'b00;
 
 `ifndef SYNTHESIS
+  // the bank that is not open is held from the open to its release
+  logic held;
+
+  always @(posedge clk or posedge rst)
+    if (rst) held <= 1'b0;
+    else if (open) held <= 1'b1;
+    else if (empty) held <= 1'b0;
+
   always @(posedge clk) begin
     if (!rst && (open || start) && (in_fail != 2'b00 || !idle))
       $error("mask_store: exposure or record changed with failing uis on the way");
 
-    // A release can meet failing uis of the open exposure, which the frozen
-    // store refuses, so only the queue and the writer must be empty then.
-    if (!rst && empty && (push || fill != 5'd0 || current_valid || write_enable))
-      $error("mask_store: store emptied with entries on the way");
+    // the host reads the frozen bank until its release, so no write may reach it
+    if (!rst && held && write_enable && write_address[9] == read_entry[9])
+      $error("mask_store: write into the frozen bank");
+    if (!rst && open && held)
+      $error("mask_store: exposure opened on a bank that is still held");
     if (!rst && current_valid && written >= 10'(CAPACITY))
       $error("mask_store: entry beyond the capacity");
     if (!rst && fits != (fits | (fits >> 1)))

@@ -33,8 +33,6 @@ package tb_bench;
   import "DPI-C" function int sda_model_mask_entries(input chandle m, input int first_record, input int last_record,
                                                      input int generation, input int stored_uis);
   import "DPI-C" function int sda_model_mask_entry(input chandle m, input int i, input int word);
-  import "DPI-C" function int sda_model_mask_capacity_uis(input chandle m, input int first_record, input int last_record,
-                                                          input int generation, input int capacity);
   import "DPI-C" function int sda_model_mask_takes(input chandle m);
   import "DPI-C" function int sda_model_mask_exposure(input chandle m, input int first_take, input int takes, input int generation);
   import "DPI-C" function int sda_model_mask_exposure_word(input chandle m, input int word);
@@ -584,14 +582,18 @@ package tb_bench;
       if (closed_by >= 0 && int'(header[4][19:18]) != closed_by)
         fail($sformatf("%s: closed by %b, expected %b", where, header[4][19:18], 2'(closed_by)));
 
-      // failing-UI store: a prefix of the exposure's failing UIs, in the model's coding
-      capacity = checked == 0 ? 0 : sda_model_mask_capacity_uis(model[channel], first, last, generation, 512);
+      // Failing-UI store: a prefix of the exposure's failing UIs, in the model's coding. The
+      // exposure's own bank is empty at its open, and its queue of 16 pairs is empty then, so
+      // only a burst after the first 16 failing UIs can end the prefix before the bank is full.
+      capacity = sda_model_mask_exposure_word(model[channel], 6);
       $display("[%0t] %s: %0d failing UIs, %0d stored in %0d entries, %0d would fit", $realtime, where, total[2], stored,
                entries, capacity);
       if (stored > capacity || longint'(stored) > total[2])
         fail($sformatf("%s: %0d failing UIs stored, at most %0d fit", where, stored, capacity));
       else if (mask_full_prefix[channel] && stored != capacity)
         fail($sformatf("%s: %0d failing UIs stored, %0d fit and no burst ends the prefix", where, stored, capacity));
+      else if (stored < (capacity < 16 ? capacity : 16))
+        fail($sformatf("%s: %0d failing UIs stored, %0d fit and the queue takes the first 16", where, stored, capacity));
       if (checked == 0) begin
         if (entries != 0) fail($sformatf("%s: %0d store entries without a checked record", where, entries));
       end else begin
@@ -1069,12 +1071,19 @@ package tb_bench;
         drain_both();
         #(pause_ns);
       end
+      // A full store is 1,024 words, about 400 us of reads, so the record logs are served
+      // between parts of 128 words.
       store = {};
       entries = header.size() == 16 ? int'(header[13][25:16]) : 0;
-      if (entries > 0) begin
-        host.read(base(channel) + MASK_STORE_OFFSET, 2 * entries, store, status);
-        check(status == ST_DONE, $sformatf("channel %s mask store read of %0d entries: status %0d", name_of(channel),
-                                           entries, status));
+      drain_both();
+      for (int first = 0; first < 2 * entries; first += 128) begin
+        int count;
+        count = 2 * entries - first < 128 ? 2 * entries - first : 128;
+        host.read(base(channel) + MASK_STORE_OFFSET + 32'(4 * first), count, part, status);
+        check(status == ST_DONE, $sformatf("channel %s mask store read of %0d words at word %0d: status %0d",
+                                           name_of(channel), count, first, status));
+        foreach (part[k]) store.push_back(part[k]);
+        drain_both();
       end
     endtask
 

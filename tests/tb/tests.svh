@@ -610,17 +610,7 @@
     signal_both(CLOCK, 4.0 / 1.005, 70.0, 1.0, 1.0);
     bench.bring_up();
     if ($test$plusargs("mask")) full_mask_setup();
-    if ($test$plusargs("mask") && !$test$plusargs("plant_late_release")) begin
-      flat_signal(CH_A);
-      flat_signal(CH_B);
-    end
     bench.start_channels(blocks, INTERVAL, ui_of(4.0 / 1.005), 896, 16);
-
-    // exposure 0 read and released while the records are flat, so the next one stores
-    if ($test$plusargs("mask") && !$test$plusargs("plant_late_release")) begin
-      full_mask_first();
-      signal_both(CLOCK, 4.0 / 1.005, 70.0, 1.0, 1.0);
-    end
     bench.run_records(2, 2, 300000.0);
     bench.channel_write(CH_A, CH_TS_SELECT, 32'h1);
     end_ns = $realtime + 200000.0;
@@ -650,8 +640,9 @@
     bench.sb.expect_timestamps(CH_A, int'(record), int'(value[12:0]), words);
     bench.run_records(2, 2, 300000.0);
     bench.check(bench.flag_count[CH_A][9] == 1, $sformatf("%0d records flagged with timestamps", bench.flag_count[CH_A][9]));
+    // Exposure 0 stays frozen until here, while the next exposure stores into its own bank.
     if ($test$plusargs("mask")) begin
-      if ($test$plusargs("plant_late_release")) full_mask_first();
+      full_mask_first();
       full_mask_close();
       full_mask_last_stored();
     end

@@ -44,7 +44,7 @@
     else adc_b.set_signal(PRBS7, 4.0, 60.0, 3.0, 2.5);
   endtask
 
-  // a record without crossings has no UI, so nothing fails while the store is still frozen
+  // a record without crossings has no UI, so none of its UIs fails
   task automatic flat_signal(int channel);
     if (channel == CH_A) adc_a.set_signal(PRBS7, 4.0, 0.0, 3.0, 0.0);
     else adc_b.set_signal(PRBS7, 4.0, 0.0, 3.0, 0.0);
@@ -102,8 +102,8 @@
   endtask
 
   // A compliance mask on records with intersymbol interference and noise, on both channels.
-  // Failing UIs are sparse, and the records around each close are flat, so every failing UI
-  // that fits is stored.
+  // Failing UIs are sparse, so no burst fills the store's queue, and every failing UI that fits
+  // is stored, also where it arrives while the exposure before is frozen and read.
   task automatic test_mask_compliance();
     words_t mask;
     words_t words;
@@ -139,15 +139,12 @@
       bench.expect_register(base(channel) + CH_MASK_STATUS, 32'hF, 32'h4, "MASK_STATUS while the exposure stores");
     end
 
-    // two exposures of noisy records, each closed on flat ones
+    // two exposures of noisy records, the second opened while the first is frozen
     bench.sb.mask_full_prefix = '{1, 1};
+    compliance_signal(CH_A);
+    compliance_signal(CH_B);
     for (int exposure = 0; exposure < 2; exposure++) begin
-      compliance_signal(CH_A);
-      compliance_signal(CH_B);
       bench.run_records(5 - exposure, 5 - exposure, 600000.0);
-      flat_signal(CH_A);
-      flat_signal(CH_B);
-      bench.run_records(2, 2, 300000.0);
       for (int channel = 0; channel < 2; channel++) begin
         bench.channel_write(channel, CH_MASK_CLOSE, 32'h1);
         bench.wait_mask_frozen(channel, MASK_WAIT_NS, ok);
@@ -470,8 +467,7 @@
   // The invalid record belongs to no exposure. At the first restart the other bank is free, so
   // the take of record 0 closes the exposure (bit 20) and opens the next one. At the second the
   // bank is held, so the close waits, is counted, and the exposure spans the restart with the
-  // records after it unchecked until the host releases the bank. The records around each close
-  // and release are flat, so the stores of the exposures after them are not cut short.
+  // records after it unchecked until the host releases the bank.
   task automatic test_mask_clock_stop();
     logic [31:0] waits;
     int invalid;
@@ -1236,7 +1232,7 @@
     end
   endtask
 
-  // the exposure after the one released early stores its first failing UIs, compared with the model
+  // the exposure after exposure 0 stores its first failing UIs, compared with the model
   task automatic full_mask_last_stored();
     words_t header;
     words_t counts;

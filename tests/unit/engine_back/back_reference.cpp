@@ -38,17 +38,19 @@ struct Record {
 };
 
 // The mask test written from the specification alone: hit counts of both
-// banks and the failing-ui store under its capacity rule, without the queue.
+// banks and the failing-ui store of each bank under its capacity rule, without
+// the queue.
 struct Mask {
     std::array<uint32_t, 64> words{};
     std::array<uint64_t, 512> counts{};
     int bank = 0;
-    bool frozen = false;
     bool storing = true;
     bool record_open = false;
     uint32_t last_group = 0;
     std::vector<uint64_t> entries;
     std::vector<size_t> ui_ends;  // entry count after each stored ui
+    std::vector<uint64_t> frozen_entries;
+    size_t frozen_uis = 0;
 
     Mask() { words.fill(0x0000007Fu); }
 
@@ -67,7 +69,7 @@ struct Mask {
         if (!storing) return;
         const uint32_t group = (k >> 7) & 63u;
         const size_t need = !record_open ? 4 : group != last_group ? 2 : 1;
-        if (frozen || entries.size() + need > 512) {
+        if (entries.size() + need > 512) {
             storing = false;
             return;
         }
@@ -128,9 +130,9 @@ public:
     }
 
     void counts(int exact) {
-        std::fprintf(out_, "counts %d %zu %zu\n", exact, mask.ui_ends.size(), mask.entries.size());
+        std::fprintf(out_, "counts %d %zu %zu\n", exact, mask.frozen_uis, mask.frozen_entries.size());
         for (int i = 0; i < 256; i++) std::fprintf(out_, "%08" PRIx64 "\n", mask.counts[size_t(256 * (1 - mask.bank) + i)]);
-        for (uint64_t entry : mask.entries) std::fprintf(out_, "%09" PRIx64 "\n", entry);
+        for (uint64_t entry : mask.frozen_entries) std::fprintf(out_, "%09" PRIx64 "\n", entry);
     }
 
     void command(const char* word) { std::fprintf(out_, "%s\n", word); }
@@ -433,8 +435,12 @@ int main(int argc, char** argv) {
             std::fprintf(out, "countload %u %u\n", 256 * mask.bank + word, value);
         } else if (command == "freeze") {
             writer.command("freeze");
+            // the closed exposure's store freezes, the new one starts on the empty bank
             mask.bank = 1 - mask.bank;
-            mask.frozen = true;
+            mask.frozen_entries = std::move(mask.entries);
+            mask.frozen_uis = mask.ui_ends.size();
+            mask.entries.clear();
+            mask.ui_ends.clear();
             mask.storing = true;
             mask.record_open = false;
         } else if (command == "counts") {
@@ -442,9 +448,8 @@ int main(int argc, char** argv) {
         } else if (command == "release") {
             writer.command("release");
             for (int i = 0; i < 256; i++) mask.counts[size_t(256 * (1 - mask.bank) + i)] = 0;
-            mask.entries.clear();
-            mask.ui_ends.clear();
-            mask.frozen = false;
+            mask.frozen_entries.clear();
+            mask.frozen_uis = 0;
         } else {
             fail("unknown command '" + command + "'");
         }

@@ -37,20 +37,22 @@ module engine_back_tb;
   logic [3:0][27:0]   mask_limits;
   logic [31:0]        mask_record;
   logic [47:0]        mask_start;
-  logic               mask_bank, mask_open, mask_frozen, mask_release;
+  logic               mask_bank, mask_open, mask_release;
   logic [15:0]        mask_uis, mask_failing, mask_stored, mask_not_stored;
   logic               mask_saturated, mask_storing, mask_cleared;
   logic [9:0]         mask_entries;
   logic               mask_count_read, mask_count_valid;
-  logic [8:0]         mask_count_address, mask_store_address;
+  logic [8:0]         mask_count_address;
+  logic [9:0]         mask_store_address;
   logic [31:0]        mask_count_data;
   logic [35:0]        mask_store_data;
 
   engine_back dut (.*, .rst_in(rst));
 
-  // mask words in the register format, and the stored uis of the open and frozen exposures
+  // mask words in the register format, the stored uis of the open and frozen exposures and the
+  // entries of the frozen one
   logic [31:0] mask_words [64];
-  integer      stored_open, stored_frozen, cleared_count;
+  integer      stored_open, stored_frozen, entries_frozen, cleared_count;
 
   always @(posedge clk) if (mask_cleared) cleared_count = cleared_count + 1;
 
@@ -245,7 +247,7 @@ module engine_back_tb;
 
   task automatic read_entry(input integer entry, output logic [35:0] value);
     @(negedge clk);
-    mask_store_address = 9'(entry);
+    mask_store_address = {!mask_bank, 9'(entry)};
     repeat (6) @(negedge clk);
     value = mask_store_data;
   endtask
@@ -300,7 +302,6 @@ module engine_back_tb;
     mask_start = '0;
     mask_bank = 1'b0;
     mask_open = 1'b0;
-    mask_frozen = 1'b0;
     mask_release = 1'b0;
     mask_count_read = 1'b0;
     mask_count_address = '0;
@@ -308,6 +309,7 @@ module engine_back_tb;
     for (int q = 0; q < 64; q++) mask_words[q] = 32'h0000007F;
     stored_open = 0;
     stored_frozen = 0;
+    entries_frozen = 0;
     cleared_count = 0;
     records = 0;
     sweeps = 0;
@@ -417,7 +419,6 @@ module engine_back_tb;
           snapshot_enable = 1'b0;
           records = records + 1;
           mask_bank = 1'b0;
-          mask_frozen = 1'b0;
           stored_open = 0;
           continue;
         end
@@ -519,8 +520,8 @@ module engine_back_tb;
         dut.u_mask_counts.counts[address] = preset;
       end else if (word == "freeze") begin
         @(negedge clk);
+        entries_frozen = int'(mask_entries);
         mask_bank = !mask_bank;
-        mask_frozen = 1'b1;
         mask_open = 1'b1;
         @(negedge clk);
         mask_open = 1'b0;
@@ -530,7 +531,6 @@ module engine_back_tb;
         @(negedge clk);
         cleared_count = 0;
         mask_release = 1'b1;
-        mask_frozen = 1'b0;
         @(negedge clk);
         mask_release = 1'b0;
         cycles = 0;
@@ -558,7 +558,7 @@ module engine_back_tb;
         // the store holds a prefix of the reference's entries that ends with a ui; it is the whole of
         // them when no burst can fill the queue
         errors = 0;
-        written = int'(mask_entries);
+        written = entries_frozen;
         ui_entries = 0;
         for (int i = 0; i < model_entries; i++) begin
           status = $fscanf(file, "%h", model_entry);

@@ -37,6 +37,7 @@ RTL_FAULTS = [
     ("mask_check.sv", "assign tau_read[b] = m1_index[0][0] == 1'(b) ? m1_index[0][5:1] : m1_index[1][5:1];",
      "assign tau_read[b] = m1_index[0][5:1];", "mask"),
     ("mask_store.sv", "differ_first = in_index[0][12:7] != last_group;", "differ_first = 1'b0;", "mask"),
+    ("mask_store.sv", "if (open) begin\n        room <= CAPACITY;", "if (1'b0) begin\n        room <= CAPACITY;", "mask"),
     ("mask_counts.sv", "fetch_host <= issue_read;", "fetch_host <= issue_host;", "mask"),
     ("mask_counts.sv", "update_word <= total[32] ? MAXIMUM : total[31:0];", "update_word <= total[31:0];", "mask"),
 ]

@@ -75,12 +75,14 @@ assignment 20 to 30 rows away from its loop, while channel A's lay in one block.
 boxes both fronts take the same shape (full-size run 21, commit 3267496).
 
 The front and capture boxes of a channel overlap, and the static placer's final
-legalisation must find a legal site for every cell of both inside them. With the front
-boxes from row 40 the two boxes together held 80 % of their logic sites on channel A,
-and every seed of run 22 was stopped in that legalisation. From row 28 they hold 67 %
-and 61 % (commit 24317f5, run 26), and ``flow/floorplan.py`` prints the figure before every
-placement. Without front boxes the same design legalised but did not finish routing on
-either seed tried (run 23).
+legalisation must find a legal site for every cell of both inside them. The front boxes
+began at row 40, where the two boxes together held 80 % of their logic sites on channel
+A. Every seed of run 22 stopped in that legalisation, and the boxes were moved to row 28,
+where they hold 67 % and 61 % (commit 24317f5, run 26) and 56 % and 52 % at f1148ba.
+The cause of run 22's stop was a LUT5 pair split between the capture boxes, and with the
+partition mended its netlist passes the legalisation at 80 % (full-size run 37).
+``flow/floorplan.py`` prints the figure before every placement. Without front boxes the
+design of run 23 legalised but did not finish routing on either seed tried.
 
 The placement of the release (full-size run 26, commit 24317f5, seed 1) shows the
 final regions, each group in its own colour as ``scripts/placement_png.py`` draws it:

@@ -68,8 +68,8 @@ documents and run records only. It is not released: one seed of run 35 (commit
 51485fc) meets every clock, but the committed seed does not, and run 36 (f1148ba,
 which fixes the committed seed's one failing path) stopped in placement (known
 issues 3 and 22). With the partition of 6eb2cfb the same netlist passes placement on
-every seed (run 37), and its one routed seed so far misses cap_a and clk_engine by
-one endpoint each. The runs below were made from clean clones of the named commits.
+every seed (run 37); seed 2 routed and misses cap_a and clk_engine by one endpoint
+each, and seeds 1, 3 and 4 were stopped at the limit in routing. The runs below were made from clean clones of the named commits.
 
 | Target | Figure | Run |
 |---|---|---|
@@ -154,18 +154,18 @@ Every missed target, failing test and unbuilt part is listed here with its reaso
    nextpnr's former slice cell, so no LUT5 pair and no wider mux was joined. Cells
    whose only source line is in the yosys cell library are placed by the vote of
    their neighbours, and at f1148ba one LUT5 pair of the control unit's arm logic
-   went half to capture A and half to capture B, which stopped every seed of run
-   36. The netlist of bce5be8 has two such pairs, so run 22 stopped on the same
-   fault and not on the 80 % density of its boxes, as this list said before. The
-   partition now joins clusters by the inputs that only a cluster uses, and
-   `scripts/check_regions.py` fails before placement (`make pack`, `make pnr`,
-   `make release`) on a split cluster, a region with more cells than sites, too
-   few tiles for the flip-flops' clocks and resets, or a carry chain longer than
-   its region is wide (run 37). It does not model the DSP blocks' shared control
-   inputs or the slice positions of wide muxes. Cells placed by their neighbours
-   can still move between groups with a change elsewhere (the flash buffer's
-   block RAM in a capture group at 83c4f6e, 25 EBR in 24 sites), and the check
-   now reports such a move on the packed netlist.
+   went half to capture A and half to capture B, which stopped every seed of
+   run 36. The netlist of bce5be8 has two such pairs, so run 22 stopped on the same
+   fault and not on the 80 % density of its boxes (with the partition mended, that
+   netlist passes the legalisation at 80 %). The partition now joins clusters by
+   the inputs that only a cluster uses, and `scripts/check_regions.py` fails before
+   placement (`make pack`, `make pnr`, `make release`) on a split cluster, a region
+   with more cells than sites, too few tiles for the flip-flops' clocks and resets,
+   or a carry chain longer than its region is wide (run 37). It does not model the
+   DSP blocks' shared control inputs or the slice positions of wide muxes. Cells
+   placed by their neighbours can still move between groups with a change elsewhere
+   (the flash buffer's block RAM in a capture group at 83c4f6e, 25 EBR in 24
+   sites), and the check now reports such a move on the packed netlist.
 4. The whole engine of one channel out of context (`runs/ooc_engine`, wide LUTs)
    meets 120 MHz on seed 1 only at commit cee2d8c (121.11, 117.56 and 118.11 MHz on
    seeds 1 to 3) and was not run again since. The engine front alone meets 120 MHz

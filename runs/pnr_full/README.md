@@ -1307,7 +1307,10 @@ each took the group of its neighbours: capture A's resync acknowledge for one, l
 voted into capture B for the other. Synthesis maps the logic around the arm differently
 at 51485fc, where this pair does not exist. The netlist of bce5be8, synthesized again,
 has two LUT5 pairs of the engine reset split the same way, so run 22 stopped on this
-fault as well and not on the 80 % of its boxes.
+fault as well and not on the 80 % of its boxes: with the mended partition, seed 1 of
+that netlist with the floorplan of bce5be8 passed `Strict legalising 67363 cells` (the
+count of run 22's log) in its eighth minute, and was then stopped by hand in the
+refinement.
 
 Commit 6eb2cfb joins clusters by the inputs that the packer connects only inside one
 (`FCI`, `F1`, `FXA`, `FXB`, the `DI` of a paired flip-flop and the write ports of
@@ -1330,12 +1333,14 @@ its start, against none of four in run 36:
 |---|---|---|---|---|---|
 | 1 | passed | stopped at the 50-minute limit, overuse 30 at iteration 91, 18,382 at 183 | - | - | - |
 | 2 | passed | ended, 24 minutes | 124.02 | 89.77 | met |
-| 3 | passed | still routing when this record was written | | | |
-| 4 | passed | still routing when this record was written | | | |
+| 3 | passed | stopped at the 50-minute limit, no overuse from iteration 200 on, 330 to 550 nets failing timing to iteration 1,040 | - | - | - |
+| 4 | passed | stopped at the 50-minute limit, overuse 43 at iteration 73, 16,126 at 179 | - | - | - |
 
 Seed 2 misses each clock on one endpoint: cap_a by 0.06 ns from capture A's
 `count_entry` to `decision_early` (6.59 ns of routing), and clk_engine by 0.03 ns from
 loop A's multiplier 3 to `term_b` (the phase recursion, hard places loop and multipliers
-A). Crossings (2,489 paths) and I/O cells pass on it. Seed 1 diverged under the
-timing-driven rip-up, as seeds of runs 24, 25 and 34 did (known issue 2). These are
-single `make pnr` runs, not a release run, and no bitstream was packed.
+A). Crossings (2,489 paths) and I/O cells pass on it. Seeds 1 and 4 diverged under the
+timing-driven rip-up, as seeds of runs 24, 25 and 34 did, and seed 3 routed without
+overuse but the rip-up did not end while nets failed timing (known issue 2). Seeds 3
+and 4 ran beside seed 1 and the region check. These are `make pnr` runs, not a release
+run, the timing of seeds 1, 3 and 4 was not read, and no bitstream was packed.

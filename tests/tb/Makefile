@@ -17,7 +17,7 @@ INTERVAL_MIN ?= 64
 IMAGE_INTERVAL_MIN := 5000
 
 TB_SOURCES := tb_pkg.sv host_pkg.sv trigger_reference.sv bench_pkg.sv adc_model.sv synth_model.sv rgmii_phy.sv flash_model.sv engine_probes.sv port_monitor.sv tb.sv
-TB_INCLUDES := tb_tasks.svh tests.svh tests_trigger.svh tests_resets.svh tests_robustness.svh tests_meet.svh tests_review.svh tests_mask.svh \
+TB_INCLUDES := tb_tasks.svh tests.svh tests_trigger.svh tests_resets.svh tests_robustness.svh tests_meet.svh tests_review.svh tests_mask.svh tests_ethernet.svh \
 	tests_flash.svh dual_boot.svh port_monitors.svh
 RTL_LISTS := $(ROOT)/flow/rtl_files.f $(ROOT)/flow/sim_files.f
 LISTED := $(shell sed -n '/^[^+#]/p' $(RTL_LISTS) 2>/dev/null)

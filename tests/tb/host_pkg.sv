@@ -256,6 +256,12 @@ package tb_host;
 
     // echo request with a counted payload
     task ping(input int length, output bit ok);
+      bytes_t data;
+      for (int i = 0; i < length; i++) put8(data, 8'(i * 7 + 3));
+      ping_data(data, ok);
+    endtask
+
+    task ping_data(input bytes_t data, output bit ok);
       bytes_t icmp;
       bytes_t r;
       logic [15:0] sum;
@@ -266,7 +272,7 @@ package tb_host;
       put16(icmp, 16'h0000);
       put16(icmp, 16'h5DA0);
       put16(icmp, 16'(ip_id));
-      for (int i = 0; i < length; i++) put8(icmp, 8'(i * 7 + 3));
+      foreach (data[i]) put8(icmp, data[i]);
       sum = ~ones_sum(icmp, 0, icmp.size());
       icmp[2] = sum[15:8];
       icmp[3] = sum[7:0];
@@ -538,6 +544,14 @@ package tb_host;
         if (result.size() > 0) read_value = result[0];
       end
       if (read_status == ST_DONE || read_status == ST_BUS_ERROR) next_sequence++;
+    endtask
+
+    // zero bytes without a valid FCS, shorter than the 64-byte minimum
+    task send_runt(int length);
+      for (int i = 0; i < 7; i++) link.rx_symbols.push_back(10'h155);
+      link.rx_symbols.push_back(10'h1D5);
+      for (int i = 0; i < length; i++) link.rx_symbols.push_back(10'h100);
+      for (int i = 0; i < 12; i++) link.rx_symbols.push_back(10'h000);
     endtask
 
     // a frame of another EtherType, which the device must drop

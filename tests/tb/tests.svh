@@ -686,6 +686,187 @@
     finish();
   endtask
 
+  // Channel A alone with EYE_RECORDS at 896, so that only a new generation makes a sweep due.
+  // The store of a closing sweep stays held across the switch to its generation, and a COMMIT
+  // written after the switch, with the records stopped, must count a sweep that waits.
+  task automatic test_sweep_waits_after_switch();
+    logic [31:0] value;
+    logic [31:0] waits;
+    int generation;
+    int records;
+    bit ok;
+    default_signal();
+    bench.bring_up();
+    bench.records_enable(CH_B, 0);
+    bench.configure(CH_A, BLOCKS, INTERVAL, ui_of(4.0));
+    bench.channel_write(CH_A, CH_EYE_RECORDS, 32'd896);
+    bench.channel_write(CH_A, CH_SETTLE, 32'd16);
+    bench.commit(CH_A);
+    bench.settle_generation(CH_A);
+    bench.resync();
+    bench.run_records(3, 0, 300000.0);
+    bench.free_store(CH_A);
+    bench.channel_read(CH_A, CH_COMMIT, value);
+    generation = int'(value[31:16]);
+
+    // COMMIT with records running; its closing sweep fills the store, which stays held
+    bench.channel_write(CH_A, CH_FFE_POST, 32'(16'(-300)));
+    bench.commit(CH_A);
+    bench.wait_store(CH_A, STORE_FULL, 200000.0, ok);
+    bench.check(ok, "channel A: the closing sweep did not fill the store");
+    for (int i = 0; i < 4 && bench.sb.previous_generation[CH_A] != generation + 1; i++) bench.run_records(1, 0, 100000.0);
+    bench.check(bench.sb.previous_generation[CH_A] == generation + 1,
+                $sformatf("channel A: records of generation %0d with the closing sweep's store held, %0d expected",
+                          bench.sb.previous_generation[CH_A], generation + 1));
+    bench.run_records(2, 0, 200000.0);
+    bench.expect_register(base(CH_A) + CH_ENGINE_STATUS, 32'hF, 32'h2, "ENGINE_STATUS after the switch, store held");
+
+    // records stopped, then a COMMIT with the store still held
+    bench.records_enable(CH_A, 0);
+    #(30000.0);
+    bench.drain_both();
+    bench.channel_read(CH_A, CH_SWEEP_WAITS, waits);
+    bench.channel_write(CH_A, CH_FFE_POST, 32'(16'(-500)));
+    bench.commit(CH_A);
+    bench.channel_read(CH_A, CH_ENGINE_STATUS, value);
+    $display("[%0t] channel A: ENGINE_STATUS %h, SWEEP_WAITS %0d before the COMMIT", $realtime, value, waits);
+    bench.check(value[3:0] == 4'hE, $sformatf("channel A: ENGINE_STATUS %h after the COMMIT, sweep due and store held expected", value));
+    bench.expect_counter(CH_A, CH_SWEEP_WAITS, waits + 32'd1, "SWEEP_WAITS after a COMMIT with the store held");
+
+    // the held store, then the closing sweep of the second COMMIT at the release
+    bench.check_sweep(CH_A, CHUNKS, 1, records);
+    bench.check(records > 0, "channel A: the held store holds no binned record");
+    bench.release_store(CH_A);
+    bench.wait_store(CH_A, STORE_FULL, 200000.0, ok);
+    bench.check(ok, "channel A: the waiting closing sweep did not fill the store");
+    bench.check_sweep(CH_A, CHUNKS, 1, records);
+    bench.check(records > 0, "channel A: the closing sweep of the second COMMIT holds no binned record");
+    bench.release_store(CH_A);
+    bench.records_enable(CH_A, 1);
+    for (int i = 0; i < 4 && bench.sb.previous_generation[CH_A] != generation + 2; i++) bench.run_records(1, 0, 100000.0);
+    bench.check(bench.sb.previous_generation[CH_A] == generation + 2,
+                $sformatf("channel A: records of generation %0d after the second closing sweep, %0d expected",
+                          bench.sb.previous_generation[CH_A], generation + 2));
+    bench.expect_counter(CH_A, CH_RECLOG_DROPPED, 0, "RECLOG_DROPPED");
+    finish();
+  endtask
+
+  // the channel's time base as a store release is sent and as it is answered
+  longint released_from = 0;
+  longint released_to = 0;
+
+  task automatic release_store_timed(int channel);
+    released_from = timebase_now(channel);
+    bench.release_store(channel);
+    released_to = timebase_now(channel);
+  endtask
+
+  // Channel A alone, records of 32 blocks every 5,000 and EYE_RECORDS 1, so a sweep is due after
+  // every record. The snapshot request is set while the store is held, and the host releases
+  // every full store at once. The first record that starts after the first release must take
+  // the snapshot, and the sweep that was due runs after the snapshot is released.
+  task automatic test_snapshot_with_sweeps();
+    localparam int SHORT = 32;
+    logic [31:0] value;
+    logic [31:0] sweeps;
+    logic [31:0] waits;
+    words_t words;
+    longint record;
+    longint first_end;
+    longint snapshot_end;
+    int releases;
+    int records;
+    int status;
+    bit ok;
+    default_signal();
+    bench.bring_up();
+    bench.records_enable(CH_B, 0);
+    bench.configure(CH_A, SHORT, INTERVAL, ui_of(4.0));
+    bench.channel_write(CH_A, CH_EYE_RECORDS, 32'd1);
+    bench.channel_write(CH_A, CH_SETTLE, 32'd16);
+    bench.commit(CH_A);
+    bench.settle_generation(CH_A);
+    bench.resync();
+    bench.run_records(1, 0, 200000.0);
+    bench.free_store(CH_A);
+    bench.wait_store(CH_A, STORE_FULL, 200000.0, ok);
+    bench.check(ok, "channel A: no sweep filled the store after the first record");
+    bench.channel_write(CH_A, CH_ENGINE_CTRL, 32'h3);
+
+    // every full store released at once, until a record takes the snapshot
+    releases = 0;
+    value = '0;
+    while (releases < 10 && bench.failures + bench.sb.errors == 0) begin
+      bench.channel_read(CH_A, CH_ENGINE_STATUS, value);
+      if (value[1:0] == 2'(STORE_SNAPSHOT)) break;
+      if (value[1:0] == 2'(STORE_FULL)) begin
+        if (releases == 0) begin
+          bench.channel_read(CH_A, CH_SWEEPS_DONE, sweeps);
+          bench.channel_read(CH_A, CH_SWEEP_WAITS, waits);
+        end
+        release_store_timed(CH_A);
+        bench.sb.lost_exposures(CH_A);
+        releases++;
+        $display("[%0t] channel A: store released (%0d), time base %0d to %0d", $realtime, releases, released_from,
+                 released_to);
+      end
+      bench.drain_both();
+      #(2000.0);
+    end
+    if (value[1:0] != 2'(STORE_SNAPSHOT)) begin
+      bench.channel_read(CH_A, CH_ENGINE_CTRL, value);
+      bench.check(0, $sformatf("channel A: no record took the snapshot after %0d releases, ENGINE_CTRL %h", releases, value));
+      finish();
+      return;
+    end
+    bench.check(releases == 1, $sformatf("channel A: the snapshot taken after %0d releases, after the first expected", releases));
+    bench.expect_register(base(CH_A) + CH_ENGINE_CTRL, 32'h3, 32'h1, "ENGINE_CTRL once the snapshot is taken");
+
+    // the snapshot record is the first to end after the release
+    for (int i = 0; i < 50 && bench.snapshot_record < 0; i++) bench.run_records(1, 0, 100000.0);
+    record = bench.snapshot_record;
+    bench.check(record > 0 && bench.entries[CH_A].exists(int'(record)) && bench.entries[CH_A].exists(int'(record - 1)),
+                $sformatf("channel A: snapshot record %0d or the one before it not logged", record));
+    if (record > 0 && bench.entries[CH_A].exists(int'(record)) && bench.entries[CH_A].exists(int'(record - 1))) begin
+      first_end = longint'({bench.entries[CH_A][int'(record - 1)][2][15:0], bench.entries[CH_A][int'(record - 1)][1]})
+                  + 8 * SHORT;
+      snapshot_end = longint'({bench.entries[CH_A][int'(record)][2][15:0], bench.entries[CH_A][int'(record)][1]})
+                     + 8 * SHORT;
+      $display("[%0t] channel A: snapshot of record %0d, which ends at %0d, record %0d at %0d", $realtime, record,
+               snapshot_end, record - 1, first_end);
+      bench.check(first_end < released_to && snapshot_end > released_from,
+                  $sformatf("channel A: snapshot of record %0d, not of the first record to end after the release", record));
+    end
+
+    // the due sweep waits for the snapshot
+    bench.channel_read(CH_A, CH_ENGINE_STATUS, value);
+    bench.check(value[2:0] == 3'b111, $sformatf("channel A: ENGINE_STATUS %h with the snapshot held, a sweep due expected", value));
+    bench.expect_counter(CH_A, CH_SWEEPS_DONE, sweeps, "SWEEPS_DONE with the snapshot held");
+    host.read(STORE_A_BASE, 4 * SHORT, words, status);
+    bench.check(status == ST_DONE, $sformatf("snapshot read: status %0d", status));
+    bench.check(bench.snapshot_samples.size() == 8 * SHORT, "channel A: no samples of the snapshot record");
+    if (bench.snapshot_samples.size() == 8 * SHORT && words.size() == 4 * SHORT)
+      for (int w = 0; w < 4 * SHORT; w++)
+        if (words[w] != {16'h0, 8'(bench.snapshot_samples[2 * w + 1]), 8'(bench.snapshot_samples[2 * w])}) begin
+          bench.check(0, $sformatf("snapshot word %0d is %h", w, words[w]));
+          break;
+        end
+
+    // the sweep runs once the snapshot is released
+    bench.release_store(CH_A);
+    bench.wait_store(CH_A, STORE_FULL, 200000.0, ok);
+    bench.check(ok, "channel A: the due sweep did not run after the snapshot was released");
+    bench.expect_counter(CH_A, CH_SWEEPS_DONE, sweeps + 32'd1, "SWEEPS_DONE after the snapshot");
+    bench.channel_read(CH_A, CH_SWEEP_WAITS, value);
+    $display("[%0t] channel A: SWEEP_WAITS %0d before the first release, %0d after the snapshot", $realtime, waits, value);
+    bench.check_sweep(CH_A, CHUNKS, 1, records);
+    bench.check(records > 0, "channel A: the sweep after the snapshot holds no binned record");
+    bench.release_store(CH_A);
+    bench.expect_counter(CH_A, CH_RECLOG_DROPPED, 0, "RECLOG_DROPPED");
+    bench.expect_counter(CH_A, CH_SKIP_NO_BUFFER, 0, "SKIP_NO_BUFFER");
+    finish();
+  endtask
+
   // one command through the flash port; a refused start ends with a bus error
   task automatic flash_command(input logic [7:0] opcode, input int sent, input int received, input bit with_address,
                                input logic [23:0] address, output int status);
@@ -1152,6 +1333,7 @@
 `include "tests_review.svh"
 `include "tests_flash.svh"
 `include "tests_mask.svh"
+`include "tests_ethernet.svh"
 
   // each test starts from its own initial block, so that Verilator writes one coroutine
   // per test. Called from one case statement, every test was inlined into a single
@@ -1233,6 +1415,11 @@
   initial #1 if (chosen("mask_rate"))                test_mask_rate();
   initial #1 if (chosen("mask_meet"))                test_mask_meet();
   initial #1 if (chosen("mask_commit_wait"))         test_mask_commit_wait();
+  initial #1 if (chosen("eth_checksum_carry"))       test_eth_checksum_carry();
+  initial #1 if (chosen("eth_length_after_nibble"))  test_eth_length_after_nibble();
+  initial #1 if (chosen("sweep_waits_after_switch")) test_sweep_waits_after_switch();
+  initial #1 if (chosen("snapshot_with_sweeps"))     test_snapshot_with_sweeps();
+  initial #1 if (chosen("mask_store_each_exposure")) test_mask_store_each_exposure();
 
   initial #2 if (!test_found) begin
     bench.check(0, $sformatf("unknown test %s", test_name));

@@ -1266,3 +1266,39 @@
     full_mask_close();
     full_mask_last();
   endtask
+
+  // Channel A with every high bit failing at the decision bin (32, the default decision phase),
+  // so every record has failing UIs, also while the previous exposure is frozen. Each exposure
+  // is closed by MASK_CLOSE, read as soon as it is frozen and released, and must store the first
+  // failing UIs of its records in its own bank.
+  task automatic test_mask_store_each_exposure();
+    words_t mask;
+    words_t header;
+    words_t counts;
+    words_t store;
+    int checked;
+    bit ok;
+    default_signal();
+    bench.bring_up();
+    mask = reset_mask();
+    mask[32] = mask_word(64, 0, 127, 0);
+    mask_start(1, mask, 1, BLOCKS, INTERVAL, ui_of(4.0), 896);
+    bench.sb.mask_full_prefix[CH_A] = 1;
+    for (int exposure = 1; exposure <= 4; exposure++) begin
+      bench.run_records(2, 0, 200000.0);
+      bench.channel_write(CH_A, CH_MASK_CLOSE, 32'h1);
+      bench.wait_mask_frozen(CH_A, MASK_WAIT_NS, ok);
+      bench.check(ok, $sformatf("channel A: MASK_CLOSE froze no exposure %0d", exposure));
+      if (!ok) break;
+      bench.read_mask(CH_A, 0.0, header, counts, store);
+      bench.release_mask(CH_A);
+      bench.drain_both();
+      checked = bench.sb.check_mask_exposure(CH_A, header, counts, store, MASK_BY_HOST);
+      bench.check(checked >= 2, $sformatf("channel A: %0d records checked in exposure %0d", checked, exposure));
+      bench.check(header.size() == 16 && header[9] > 0 && header[13][15:0] > 0,
+                  $sformatf("channel A: exposure %0d stores none of its failing UIs (header words 9 and 13: %h, %h)",
+                            exposure, header.size() == 16 ? header[9] : 32'hX, header.size() == 16 ? header[13] : 32'hX));
+    end
+    bench.no_losses();
+    finish();
+  endtask

@@ -45,6 +45,7 @@ File (``tests/tb/``)        Contents
                             the jump command
 ``tests_mask.svh``          the mask tests, the mask setup of the full-length list and the
                             placement of a write against a take
+``tests_ethernet.svh``      the receive checks on long datagrams
 ``fourstate_tb.sv``         top level of the four-state run
 ``dp16kd_tb.sv``            the block RAM model of the netlist build, against its own
                             expectations
@@ -866,6 +867,52 @@ last run record in ``runs/tb``.
        top-level test has a request meet a copy. In the coverage build it
        reaches the lines of ``engine.sv`` that hold a COMMIT while the sets
        are busy and take it afterwards, once each
+   * - eth_checksum_carry
+     - a write of 300 words of 0xFFFFFFFF to FLASH_BUFFER (1,216 bytes of UDP
+       payload) and an echo request of 1,400 bytes of 0xFF, both with correct
+       checksums
+     - the write answered on its first attempt with a bus error at word 128,
+       FLASH_BUFFER reads all ones, the echo answered, ETH_RX_GOOD up by
+       every frame and no drop counter moved
+     - Ethernet, Receive
+     - fails at 7f019c1, both dropped as header errors
+   * - eth_length_after_nibble
+     - 360-word writes (IPv4 total length 0x05CC) right after an ARP request,
+       a one-word write (total length 0x0030) and a 63-byte runt of zeros,
+       then a 1,300-byte echo request (0x0530) right after an ARP request
+     - each write answered on its first attempt, the echo answered, ETH_RX_GOOD
+       up by every good frame, ETH_DROP_CRC by the runt, ETH_DROP_HEADER
+       unchanged
+     - Ethernet, Receive
+     - fails at 7f019c1, the first attempt of each dropped as a header error
+   * - sweep_waits_after_switch
+     - channel A alone, EYE_RECORDS 896; a COMMIT while records run, the store
+       of its closing sweep held across the switch to the new generation; the
+       records stopped and a second COMMIT with the store still held
+     - the switch to the new generation with the store held, ENGINE_STATUS
+       with the sweep due and the store full, SWEEP_WAITS up by one at the
+       second COMMIT, both stores against the model, the records of the third
+       generation after the release
+     - Exposure and sweep
+     - fails at 7f019c1, SWEEP_WAITS unchanged
+   * - snapshot_with_sweeps
+     - channel A alone, records of 32 blocks every 5,000, EYE_RECORDS 1;
+       ENGINE_CTRL 3 while the store is held, then every full store released
+       at once
+     - the snapshot taken by the first record to end after the first release,
+       ENGINE_CTRL bit 1 clear, the log flag, the snapshot equal to the
+       record's samples, the sweep due and SWEEPS_DONE unchanged while it is
+       held, the sweep after its release against the model
+     - Snapshots and timestamps, Exposure and sweep
+     - fails at 7f019c1, no snapshot after ten releases
+   * - mask_store_each_exposure
+     - channel A with every high bit failing at the decision bin (upper limit
+       64 at bin 32), four exposures each closed by MASK_CLOSE, read as soon
+       as it is frozen and released
+     - every exposure against the model, each with every failing UI stored
+       that fits (none ends the prefix) and at least one
+     - Failing-UI store
+     - fails at 7f019c1, no exposure stores a failing UI
    * - full_rate (full-length list)
      - 24,576-sample records every 5,000 blocks on both channels, with the
        image holdoff, EYE_RECORDS 24
@@ -1265,6 +1312,27 @@ replacing COMMIT (M13)      ``+plant_renumber`` (8ad7257 with d801f3c)      mask
                                                                             110
 stored entries at full      ``+plant_late_release``, timestamps with        no failing UI stored on channel A
 length (M14)                ``+mask`` on short records (8ad7257)
+==========================  ==============================================  ===========================================
+
+The five tests below were run once each on the design of commit 7f019c1,
+which breaks the rule that each of them checks.
+
+==========================  ==============================================  ===========================================
+Check                       Bad input                                       Result at 7f019c1
+==========================  ==============================================  ===========================================
+write answered, echo        datagrams of all ones                           eth_checksum_carry: no answer to 4 tries of
+answered, no header drop                                                    the write, FLASH_BUFFER word 0 reads 0, no
+                                                                            echo reply, ETH_DROP_HEADER up by 5
+write answered on the       360-word writes and an echo request after an    eth_length_after_nibble: each write
+first attempt               ARP request, a one-word write and a runt        answered after 1 retry, no echo reply,
+                                                                            ETH_DROP_HEADER up by 4
+SWEEP_WAITS at a COMMIT     COMMIT after the switch with the store of the   sweep_waits_after_switch: ENGINE_STATUS
+with the store held         closing sweep held                              0x10E, SWEEP_WAITS 3 before and after
+snapshot among due sweeps   EYE_RECORDS 1, the store released at once       snapshot_with_sweeps: no record took the
+                                                                            snapshot after 10 releases, ENGINE_CTRL 3
+failing UIs stored in each  records failing while the previous exposure     mask_store_each_exposure: 0 of 390, 336,
+exposure                    is frozen                                       332 and 330 failing UIs stored, all of them
+                                                                            fit
 ==========================  ==============================================  ===========================================
 
 Engine record time

@@ -764,7 +764,8 @@
   // Channel A alone, records of 32 blocks every 5,000 and EYE_RECORDS 1, so a sweep is due after
   // every record. The snapshot request is set while the store is held, and the host releases
   // every full store at once. The first record that starts after the first release must take
-  // the snapshot, and the sweep that was due runs after the snapshot is released.
+  // the snapshot, and the sweep that was due at that release runs after the snapshot is
+  // released, counted once in SWEEP_WAITS.
   task automatic test_snapshot_with_sweeps();
     localparam int SHORT = 32;
     logic [31:0] value;
@@ -800,7 +801,14 @@
       bench.channel_read(CH_A, CH_ENGINE_STATUS, value);
       if (value[1:0] == 2'(STORE_SNAPSHOT)) break;
       if (value[1:0] == 2'(STORE_FULL)) begin
+        // the first release waits for a record to make the next sweep due, which is then counted
+        for (int i = 0; i < 50 && releases == 0 && !value[2]; i++) begin
+          #(2000.0);
+          bench.drain_both();
+          bench.channel_read(CH_A, CH_ENGINE_STATUS, value);
+        end
         if (releases == 0) begin
+          bench.check(value[2], $sformatf("channel A: ENGINE_STATUS %h, no sweep due with the store held", value));
           bench.channel_read(CH_A, CH_SWEEPS_DONE, sweeps);
           bench.channel_read(CH_A, CH_SWEEP_WAITS, waits);
         end
@@ -842,6 +850,7 @@
     bench.channel_read(CH_A, CH_ENGINE_STATUS, value);
     bench.check(value[2:0] == 3'b111, $sformatf("channel A: ENGINE_STATUS %h with the snapshot held, a sweep due expected", value));
     bench.expect_counter(CH_A, CH_SWEEPS_DONE, sweeps, "SWEEPS_DONE with the snapshot held");
+    bench.expect_counter(CH_A, CH_SWEEP_WAITS, waits, "SWEEP_WAITS with the snapshot held, the sweep due since the first release");
     host.read(STORE_A_BASE, 4 * SHORT, words, status);
     bench.check(status == ST_DONE, $sformatf("snapshot read: status %0d", status));
     bench.check(bench.snapshot_samples.size() == 8 * SHORT, "channel A: no samples of the snapshot record");
@@ -857,8 +866,6 @@
     bench.wait_store(CH_A, STORE_FULL, 200000.0, ok);
     bench.check(ok, "channel A: the due sweep did not run after the snapshot was released");
     bench.expect_counter(CH_A, CH_SWEEPS_DONE, sweeps + 32'd1, "SWEEPS_DONE after the snapshot");
-    bench.channel_read(CH_A, CH_SWEEP_WAITS, value);
-    $display("[%0t] channel A: SWEEP_WAITS %0d before the first release, %0d after the snapshot", $realtime, waits, value);
     bench.check_sweep(CH_A, CHUNKS, 1, records);
     bench.check(records > 0, "channel A: the sweep after the snapshot holds no binned record");
     bench.release_store(CH_A);

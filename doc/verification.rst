@@ -897,12 +897,13 @@ last run record in ``runs/tb``.
      - fails at 7f019c1, SWEEP_WAITS unchanged
    * - snapshot_with_sweeps
      - channel A alone, records of 32 blocks every 5,000, EYE_RECORDS 1;
-       ENGINE_CTRL 3 while the store is held, then every full store released
-       at once
+       ENGINE_CTRL 3 while the store is held, the first full store released
+       once a sweep is due, every later one at once
      - the snapshot taken by the first record to end after the first release,
        ENGINE_CTRL bit 1 clear, the log flag, the snapshot equal to the
-       record's samples, the sweep due and SWEEPS_DONE unchanged while it is
-       held, the sweep after its release against the model
+       record's samples; while it is held the sweep due, SWEEPS_DONE and
+       SWEEP_WAITS unchanged since the release; the sweep after its release
+       against the model
      - Snapshots and timestamps, Exposure and sweep
      - fails at 7f019c1, no snapshot after ten releases
    * - mask_store_each_exposure

@@ -907,9 +907,9 @@ last run record in ``runs/tb``.
      - Snapshots and timestamps, Exposure and sweep
      - fails at 7f019c1, no snapshot after ten releases
    * - mask_store_each_exposure
-     - channel A with every high bit failing at the decision bin (upper limit
-       64 at bin 32), four exposures each closed by MASK_CLOSE, read as soon
-       as it is frozen and released
+     - channel A, records of 32 blocks with every high bit failing at the
+       decision bin (upper limit 64 at bin 32), three exposures each closed
+       by MASK_CLOSE, read as soon as it is frozen and released
      - every exposure against the model, each with every failing UI stored
        that fits (none ends the prefix) and at least one
      - Failing-UI store
@@ -1331,8 +1331,8 @@ SWEEP_WAITS at a COMMIT     COMMIT after the switch with the store of the   swee
 with the store held         closing sweep held                              0x10E, SWEEP_WAITS 3 before and after
 snapshot among due sweeps   EYE_RECORDS 1, the store released at once       snapshot_with_sweeps: no record took the
                                                                             snapshot after 10 releases, ENGINE_CTRL 3
-failing UIs stored in each  records failing while the previous exposure     mask_store_each_exposure: 0 of 390, 336,
-exposure                    is frozen                                       332 and 330 failing UIs stored, all of them
+failing UIs stored in each  records failing while the previous exposure     mask_store_each_exposure: 0 of 167, 141
+exposure                    is frozen                                       and 139 failing UIs stored, all of them
                                                                             fit
 ==========================  ==============================================  ===========================================
 

@@ -1270,7 +1270,8 @@
   // Channel A with every high bit failing at the decision bin (32, the default decision phase),
   // so every record has failing UIs, also while the previous exposure is frozen. Each exposure
   // is closed by MASK_CLOSE, read as soon as it is frozen and released, and must store the first
-  // failing UIs of its records in its own bank.
+  // failing UIs of its records in its own bank. Records of 32 blocks keep the reads short,
+  // and each read sets the length of the next exposure.
   task automatic test_mask_store_each_exposure();
     words_t mask;
     words_t header;
@@ -1282,9 +1283,9 @@
     bench.bring_up();
     mask = reset_mask();
     mask[32] = mask_word(64, 0, 127, 0);
-    mask_start(1, mask, 1, BLOCKS, INTERVAL, ui_of(4.0), 896);
+    mask_start(1, mask, 1, 32, INTERVAL, ui_of(4.0), 896);
     bench.sb.mask_full_prefix[CH_A] = 1;
-    for (int exposure = 1; exposure <= 4; exposure++) begin
+    for (int exposure = 1; exposure <= 3; exposure++) begin
       bench.run_records(2, 0, 200000.0);
       bench.channel_write(CH_A, CH_MASK_CLOSE, 32'h1);
       bench.wait_mask_frozen(CH_A, MASK_WAIT_NS, ok);

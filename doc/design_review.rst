@@ -633,11 +633,15 @@ README.
        were counted as not stored and no stored entry was compared at full
        length.
      - minor
-     - The full-length ``timestamps`` test reads and releases the first
-       exposure while its records are flat, as a host would, so the next
-       exposure stores its first failing UIs, and checks that some are stored.
-     - ``timestamps`` of the full-length list with ``+mask``; the check fails
-       with the release left to the end (``+plant_late_release``, short
-       records: 0 failing UIs stored). At 8ad7257 with d801f3c the full-length
-       run passes with 52 failing UIs stored in 55 entries on each channel,
-       each equal to the model.
+     - The store has a bank for each count bank, so a new exposure stores
+       into an empty bank while the closed one is frozen (Mask test,
+       Failing-UI store). The ``timestamps`` test with ``+mask`` keeps the
+       first exposure frozen to its end and checks that the next one stores
+       failing UIs.
+     - ``timestamps`` with ``+mask``; on short records the check fails on the
+       RTL of 7f019c1, whose single store refused the next exposure's UIs
+       while the first was frozen (0 failing UIs stored), and passes at
+       adbb282. At 8ad7257 with d801f3c, with the first exposure released on
+       flat records, the full-length run passed with 52 failing UIs stored in
+       55 entries on each channel, each equal to the model; the full-length
+       run was not repeated at adbb282.

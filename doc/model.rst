@@ -243,7 +243,7 @@ UIs than the range holds, and a stored UI of a record without a start time.
 The unit tests of the mask were each seen to fail on errors planted in a copy
 of the model. ``make -C model planted`` at commit 0b1489a caught all 15,
 with the take rule, the replacing COMMIT and the restart at commit 601de34 all
-23, and with a store bank for each exposure all 24. The
+23, and with a store bank for each exposure at commit 3cf4b87 all 24. The
 runner fails a plant whose text is not found, that does not build or that a
 named test does not catch, and it was seen to fail on a plant that changes only
 a comment and on one whose text is absent.

@@ -258,10 +258,12 @@ header, the 256 count words and the written store entries, and
   stored ones,
 * checks the saturation flags, the close flags that the test expects and the
   reserved words and bits,
-* checks that the stored UIs are no more than ``sda_model_mask_capacity_uis``
-  allows, and exactly that many in tests where no burst of failing UIs can end
-  the prefix, and compares every written entry with the model's stream for the
-  stored UIs (``sda_model_mask_entries``, ``sda_model_mask_entry``).
+* checks that the stored UIs are no more than the exposure's own store bank
+  takes in the model (``sda_model_mask_exposure_word`` 6), at least the first
+  16 of them, which the queue always takes, and exactly that many in tests
+  where no burst of failing UIs can end the prefix, and compares every written
+  entry with the model's stream for the stored UIs (``sda_model_mask_entries``,
+  ``sda_model_mask_entry``).
 
 The record start time of each processed record (log words 1 and 2) goes to the
 model with ``sda_model_record_start`` before the record itself. Host writes of
@@ -381,9 +383,7 @@ request, and ``+corrupt=KIND`` gives one check a wrong expected value (KIND is
 store entry). ``+mask`` runs the tests of the full-length list with the
 compliance mask on, and they check the mask exposure that spans their records
 at the end. ``+plant_renumber`` numbers the second COMMIT of mask_commit_take's
-last part as a new generation in the model, and ``+plant_late_release`` leaves
-the release of the first exposure in the timestamps test with ``+mask`` to the
-end, as the test did before commit 8ad7257. ``+trigger_fault=KIND`` spoils one prediction of the trigger reference
+last part as a new generation in the model. ``+trigger_fault=KIND`` spoils one prediction of the trigger reference
 or one stimulus of a trigger test, as listed under Checks seen to fail.
 ``+meet_fault=KIND`` moves the stimulus of one meeting test, as listed there
 too, and ``+flash_fault=KIND`` spoils the boot model or the field update.
@@ -739,14 +739,17 @@ last run record in ``runs/tb``.
      - both channels, a first-order channel of 3 ns and noise of 2.5 codes
        rms, FFE and DFE taps, a hexagon mask with upper and lower limits
        written with stray bits in every word, two exposures of noisy records
-       each closed by MASK_CLOSE on flat records
+       each closed by MASK_CLOSE while the records go on, so the second opens
+       while the first is frozen and read
      - counts, header and every stored entry against the model, every failing
-       UI that fits stored, staging words read back without the stray bits,
+       UI that fits stored, also in the exposure opened while the first is
+       frozen, staging words read back without the stray bits,
        bus errors for reads with nothing frozen, for a store read beyond the
        entries written and for writes to the read-only regions, VERSION,
        ENGINE_STATUS bit 8, MASK_STATUS
      - Mask test, Failing-UI store, Registers and regions
-     - pass at dcdeea1
+     - pass at adbb282 (6.9 ms); fails on the RTL of 7f019c1, whose frozen
+       store refused the second exposure's UIs (0 stored, 413 fit)
    * - mask_slow_reader
      - records at 25,000 records/s, the frozen counts of A read in eight parts
        with pauses (over 80 µs), one MASK_CLOSE before and one during the read
@@ -754,14 +757,15 @@ last run record in ``runs/tb``.
        processed record in exactly one of them, MASK_STATUS with a close due,
        MASK_CLOSE_WAITS counts the waiting close once
      - Exposures, review M1
-     - pass at dcdeea1
+     - pass at dcdeea1 and adbb282; the scoreboard's check of the first 16
+       failing UIs fails on the RTL of 7f019c1 (0 stored, 361 fit)
    * - mask_decision_bin
      - channel A every 2,500 blocks up to record 55, every sample at bin 32 a
        hit, other limits at bins 11 and 54, default decision phase
      - exposures closed after records 12, 33 and 55 (m = 11, 32 and 54)
        against the model
      - Checked samples, review M2
-     - pass at dcdeea1
+     - pass at dcdeea1 and adbb282
    * - mask_staging_commit
      - the staging entries of the next records' bins rewritten one record
        apart before COMMIT, then an engine reset while both engines process a
@@ -773,14 +777,16 @@ last run record in ``runs/tb``.
        value, MASK_CTRL 0, nothing frozen, no close waits, exposure 0
        unchecked, the reset mask's hits against the model
      - Mask, Engine reset and clock stops, review M3
-     - pass at dcdeea1
+     - pass at dcdeea1 and adbb282; the scoreboard's check of the first 16
+       failing UIs fails on the RTL of 7f019c1, which stored no failing UI in
+       any exposure of this test (0 stored, 416 fit)
    * - mask_all_fail
      - 1010 at 250 Mb/s + 0.5 %, every sample a hit, both channels
      - failing UIs equal to the UIs checked, some stored, the stored entries
        equal to the model's stream for that many UIs, the not-stored count
        exact
      - Failing-UI store, review M4
-     - pass at dcdeea1
+     - pass at dcdeea1 and adbb282
    * - mask_commit_take
      - a COMMIT with a new mask, the engine held from the end of its closing
        sweep, a second COMMIT with another mask placed in the take cycle of
@@ -797,20 +803,21 @@ last run record in ``runs/tb``.
      - Settings generations, Exposure and sweep, reviews M6, M11 and M13
      - failed on the RTL of c15a462 with the testbench of 8ad7257 (the
        deferred record binned into generation 2's eye exposure); passes at
-       8ad7257 with the record control d801f3c merged, 7 ms of simulated time
+       8ad7257 with the record control d801f3c merged, 7 ms of simulated time,
+       and at adbb282 (9.1 ms)
    * - mask_disabled
      - a mask in which every sample hits, written with the enable off
      - every count zero, every record unchecked, a second MASK_RELEASE
        ignored
      - Checked samples
-     - pass at dcdeea1
+     - pass at dcdeea1 and adbb282
    * - mask_saturation
      - two hit counts of the open bank of A preset through the hierarchy
        (0xFFFFFFC0 where every UI hits, 0x12345678 where none does)
      - the first reads 0xFFFFFFFF with header bit 16 set, the second keeps
        its value, the next exposure starts from zero with the flag clear
      - Checked samples (saturation)
-     - pass at dcdeea1
+     - pass at dcdeea1 and adbb282
    * - mask_clock_stop
      - ADC B stopped for 600 ns in mid-record twice, each time followed by a
        resync that restarts its record numbers at 0: first with the other
@@ -825,7 +832,7 @@ last run record in ``runs/tb``.
      - Exposures, Engine reset and clock stops, review M12
      - failed on the RTL of c15a462 with the testbench of 8ad7257 (no close
        at the restart); passes at 8ad7257 with the record control d801f3c
-       merged
+       merged and at adbb282
    * - mask_rate
      - 24,576-sample records every 5,000 blocks at 250 Mb/s + 0.5 % with every
        UI failing, both channels
@@ -834,7 +841,7 @@ last run record in ``runs/tb``.
      - Throughput, Failing-UI store
      - failed at dcdeea1, where the mask store assertion stopped the run at
        1,511 µs (README known issue 19, fixed at c0c1a39); passes at
-       c0c1a39 and at 694a50a
+       c0c1a39, 694a50a and adbb282
    * - mask_meet
      - writes placed against a take: MASK_CLOSE in the take cycle of a
        generation switch and one cycle before it, MASK_RELEASE in the take
@@ -848,7 +855,7 @@ last run record in ``runs/tb``.
      - Exposures, Mask; Where requests meet
      - failed before c0c1a39, where a MASK_CLOSE decoded in the take cycle
        of a switch was done at that take (README known issue 18, fixed);
-       passes at c0c1a39 and at 694a50a
+       passes at c0c1a39, 694a50a and adbb282 (14.9 ms)
    * - mask_commit_wait
      - an engine reset held by the bench until the first of five back-to-back
        requests to channel A reaches the transport: COMMIT, COMMIT written
@@ -860,10 +867,10 @@ last run record in ``runs/tb``.
        generation, and the next one, with the written words and the mask on,
        against the model
      - Record control, Mask unit; Where requests meet, rows 58 and 61
-     - pass at a12d96c. The request behind the COMMIT reaches the port 146
-       cycles after the end of the reset, 80 cycles after the COMMIT was
-       taken, when its copy has ended, so neither this test nor any other
-       top-level test has a request meet a copy. In the coverage build it
+     - pass at a12d96c and adbb282. The request behind the COMMIT reaches
+       the port 146 cycles after the end of the reset, 80 cycles after the
+       COMMIT was taken, when its copy has ended, so neither this test nor any
+       other top-level test has a request meet a copy. In the coverage build it
        reaches the lines of ``engine.sv`` that hold a COMMIT while the sets
        are busy and take it afterwards, once each
    * - full_rate (full-length list)
@@ -892,7 +899,7 @@ last run record in ``runs/tb``.
        before its change to the timestamp comparison) and the RTL of 3f34b58
    * - timestamps (full-length list)
      - the timestamps test on a 24,576-sample record; with ``+mask`` the
-       records flat until the first exposure is read and released
+       first exposure frozen until the end of the test
      - 6,174 crossings stored and equal to the model; with ``+mask`` the
        exposure of every record against the model, some failing UIs stored
        and every stored entry equal to the model (review M14)
@@ -908,7 +915,11 @@ last run record in ``runs/tb``.
        wall time and 15 ms of its 18,000 µs limit: 338 records checked on each
        channel, 1,969,568 and 1,969,509 failing UIs, 52 stored in 55 entries on
        each channel (a burst filled the queue) and every entry equal to the
-       model. ``full_rate`` and ``trigger_fast`` were not run again
+       model. ``full_rate`` and ``trigger_fast`` were not run again. Since
+       adbb282 the first exposure stays frozen to the end and the next one
+       still stores: with ``+mask`` on short records 52 failing UIs in 55
+       entries on each channel, equal to the model. The full-length list was
+       not run at adbb282
 
 Transport case T4 needs the epoch at 0xFFFF, which only a power-on count or
 65,000 transport resets give, so it is left to the transport's own bench.
@@ -1144,6 +1155,20 @@ mask store group compare        the group of a taken second UI recorded as the f
                                 (RTL edited, commit ac0008e)                             stops at 63,905 ns
 mask store room thermometer     room flag for three entries held at zero (RTL edited,    engine back ``mask`` script seed 1
                                 commit a6d8be6)                                          stops at 55,000 ns
+mask store write into the       write bank of the store tied to 0 (RTL edited, commit    engine back ``mask`` script seed 1
+frozen bank                     adbb282)                                                 stops at 134,795 ns
+mask store open on a held bank  the ``mask`` script with its first release left out      engine back ``mask`` script seed 1
+                                (commit adbb282)                                         stops at 145,285 ns
+store of an exposure opened     room not restored at the open, the single store's rule   engine back ``mask`` script fails 1
+beside a frozen one             (``mutants.py``, commit adbb282)                         check
+first 16 failing UIs stored     the RTL of 7f019c1, testbench of adbb282                 mask_slow_reader and
+                                                                                         mask_staging_commit fail, 0 stored,
+                                                                                         361 and 416 fit
+every fitting UI stored in an   the RTL of 7f019c1, testbench of adbb282                 mask_compliance fails, 0 stored, 413
+exposure opened while one is                                                             fit
+frozen
+failing UIs stored behind an    the RTL of 7f019c1, timestamps with ``+mask`` on short   no failing UI stored on channel A
+exposure frozen to the end      records (testbench of adbb282)
 record control read answers     a timestamp answer raised with every register read       registers stops at 62,238 ns, two
                                 (RTL edited, commit ac0008e)                             answers in one cycle
 record control take decisions   COMMIT gate left out of the swap decided a cycle ahead   mask_commit_take stops, decision

@@ -466,18 +466,19 @@ EPOCH and RESET_PULSE, because the address after RESET_PULSE is unmapped.
    * - 56
      - read of MASK_COUNTS, MASK_HEADER or MASK_STORE
      - the write-back or store writes of the open exposure
-     - No meeting on one word. Reads reach only the frozen bank and store,
-       which take no writes. A read waits for the memory port behind a
+     - No meeting on one word. Reads reach only the frozen count and store
+       banks, which take no writes. A read waits for the memory port behind a
        write-back and is answered later.
      - Mask test, Exposures
      - mask_slow_reader
    * - 57
-     - a failing UI
-     - the store frozen and not yet released
-     - Not stored, and no later failing UI of that exposure is stored. The
-       UI counts as not stored.
+     - a failing UI of the open exposure
+     - the closed exposure's store bank frozen and not yet released
+     - No meeting. The UI goes to the open exposure's own store bank, which
+       was empty when the exposure opened, and is stored unless the queue is
+       full or the UI does not fit.
      - Mask test, Failing-UI store
-     - mask_slow_reader
+     - mask_compliance, mask_slow_reader
    * - 58
      - engine reset
      - an open exposure, a frozen bank, staged and pending masks

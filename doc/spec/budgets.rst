@@ -49,22 +49,29 @@ readout store                   4 x 4,096 x 19              20     2
 timestamp store                 2 x 3,584 x 36              14     2
 record log                      256 x 32                    1      2
 mask count banks                2 x 256 x 36                1      2
-failing-UI store                512 x 36                    1      2
+failing-UI store                2 x 512 x 36                2      2
 mask sets                       3 x 64 x 28                 1      2
 packet buffers and replay       receive, transmit, cache    5      1
 flash page buffer                                           1      1
-total                                                       202
+total                                                       204
 ==============================  ==========================  =====  ========
 
-The device has 208 EBR, 104 in each half. A channel needs 98. The mask unit's
+The device has 208 EBR, 104 in each half. A channel needs 99. The mask unit's
 count banks and failing-UI store may add a tenth of the eye banks (589,824 bits
 in 32 EBR) and the timestamp store (258,048 bits in 14 EBR) of a channel, that
-is 58,982 bits, 25,804 bits and 4.6 EBR. The count banks use 2 x 192 x 32 =
-12,288 bits and the store 512 x 36 = 18,432 bits, one EBR each, so the limit is
-4 EBR per channel for the counts and the store. The mask sets take a third EBR
-per channel, because in distributed RAM with valid and stale bits they cost
-about 2,100 logic cells per channel (run 28), so the design uses 202 EBR,
-within the 204 of the device's limit. Release 1.0 uses 196.
+is 58,982 bits, 25,804 bits and 4.6 EBR, 84,787 bits for the two together. The
+count banks use 2 x 192 x 32 = 12,288 bits in one EBR and the two store banks
+2 x 512 x 36 = 36,864 bits in two, so the counts and the store take 49,152 bits
+and 3 EBR per channel, within the limit of 4. The store alone is above a tenth
+of the timestamp store (36,864 against 25,804 bits), so the limit in bits holds
+only for the counts and the store together. The second store bank takes
+the first failing UIs of a new exposure, which arrive within microseconds of
+the close, while the closed exposure's bank is frozen (Mask test, Failing-UI
+store). The mask
+sets take a fourth EBR per channel, because in distributed RAM with valid and
+stale bits they cost about 2,100 logic cells per channel (run 28), so the design
+uses 204 EBR (``make pack`` at adbb282), at the device's limit of 204. A channel then holds 75 EBR on the
+76 sites of its floorplan group. Release 1.0 uses 196.
 
 Multipliers
 -----------

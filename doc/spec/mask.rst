@@ -76,12 +76,15 @@ that is not checked is counted as unchecked. A record that is not processed
 Exposures
 ---------
 
-The records between two bank swaps form an exposure. The count memory has two
-banks. The open exposure counts into one bank while the other is free or
-frozen. An exposure is closed at the take of a processed record, and that
-record is the first of the next exposure, when a close is due and the other
-bank is free. The other bank is then frozen with the closed exposure's counts
-and header, and the open exposure's bank starts from zero. A close falls due
+The records between two bank swaps form an exposure. The count memory and the
+failing-UI store have two banks each, and store bank b belongs to count bank b.
+The open exposure counts into one count bank and stores into its store bank
+while the other two banks are free or frozen. An exposure is closed at the take
+of a processed record, and that record is the first of the next exposure, when
+a close is due and the other banks are free. The closed exposure's banks are
+then frozen with its counts, header and stored UIs, and the new exposure starts
+on the other count bank at zero and the other store bank empty. A close falls
+due
 
 * at the take in which a new settings generation takes effect (the closing
   sweep's record start),
@@ -111,16 +114,17 @@ always have rising numbers, and header words 0 and 1 name them without
 ambiguity.
 
 The host reads the frozen counts, header and failing-UI store at its own pace
-and writes MASK_RELEASE bit 0 to free them. The released bank is then cleared
-in 256 cycles (MASK_STATUS bit 3) and is free afterwards. A MASK_RELEASE with
-nothing frozen is ignored. Reads of the counts, the header or the store while
-nothing is frozen end with a bus error. Because the open exposure never writes
-the frozen bank and the store is written only while not frozen, a host read
-never meets a write of the same memory.
+and writes MASK_RELEASE bit 0 to free them. The released count bank is then
+cleared in 256 cycles (MASK_STATUS bit 3), its store bank is empty, and both
+are free afterwards. A MASK_RELEASE with nothing frozen is ignored. Reads of
+the counts, the header or the store while nothing is frozen end with a bus
+error. The open exposure writes only its own count and store banks, so a host
+read never meets a write of the bank that it reads, and a failing UI of the
+open exposure never meets the frozen store.
 
 After an engine reset, exposure 0 opens with generation 0 in bank 0, nothing is
-frozen, and both banks are cleared in 512 cycles. The write-back of a record
-that ends before the clear waits for it.
+frozen, both count banks are cleared in 512 cycles, and both store banks are
+empty. The write-back of a record that ends before the clear waits for it.
 
 Per record, the hits go first into registers for the record's own time bins,
 one set for each eye bin and one for the decision bin when it differs from all
@@ -162,10 +166,12 @@ swap are merged into it, so more than one of bits 18 to 20 can be set.
 Failing-UI store
 ----------------
 
-The store holds 512 entries of 36 bits per channel in one block RAM and takes
-one entry per cycle. A failing UI is written as one UI entry, preceded by
-marker entries that give its record and the high bits of its UI number when
-these differ from those of the UI stored before it in the exposure.
+Each channel has two store banks of 512 entries of 36 bits, in two block RAMs,
+one bank for each count bank (Exposures). The open exposure's bank takes one
+entry per cycle, starting at entry 0. A failing UI is written as one UI entry,
+preceded by marker entries that give its record and the high bits of its UI
+number when these differ from those of the UI stored before it in the
+exposure.
 
 ===========  =====================================================================
 Entry bits   UI entry (bit 35 = 0)
@@ -193,16 +199,20 @@ group marker when bits 12:7 of its UI number differ from those of the UI stored
 before it. The time of a failing UI on the channel's time base is the record
 start time plus bits 19:0 of its entry in 1/32 sample.
 
-The store holds an unbroken prefix of the exposure's failing UIs, in UI order.
-A failing UI is not stored when the store is frozen when it fails, when the
-queue in front of the store is full, or when it does not fit with its markers
-into the entries left, and then no later failing UI of the exposure is stored.
-The queue holds 16 pairs of UIs. Up to two UIs fail in a cycle and the store
-takes one entry a cycle, so a burst of failing UIs that lasts longer than the
-queue ends the prefix before the store is full, and only then does the length
-of the prefix depend on cycle timing. The counts stay exact either way. The
-store freezes with the count bank and is emptied by MASK_RELEASE. The queue is
-empty before the engine reports the record done.
+The store bank of an exposure holds an unbroken prefix of the exposure's
+failing UIs, in UI order. A failing UI is not stored when the queue in front of
+the store is full or when it does not fit with its markers into the entries
+left in the bank, and then no later failing UI of the exposure is stored. The
+queue holds 16 pairs of UIs. Up to two UIs fail in a cycle and the store takes
+one entry a cycle, so a burst of failing UIs that lasts longer than the queue
+ends the prefix before the bank is full, and only then does the length of the
+prefix depend on cycle timing. The queue is empty when an exposure opens and
+before the engine reports a record done, so an exposure stores at least its
+first 16 failing UIs, or all of them that fit when fewer fit. The counts stay
+exact either way. The bank freezes with the count bank at the close, and the
+host reads it (MASK_STORE) until MASK_RELEASE. The failing UIs of the new
+exposure go to its own bank, so what an exposure stores does not depend on
+when the host releases the exposure before it.
 
 Registers and regions
 ---------------------
@@ -218,8 +228,8 @@ MASK_HEADER  0x500               16 words      header of the frozen exposure (RO
 MASK_COUNTS  0xC00               256 words     frozen hit counts, word 4q + r for region r
                                                (0 upper, 1 lower, 2 inner), word 4q + 3
                                                reads 0 (RO)
-MASK_STORE   0x1000              1,024 words   entry i in words 2i (bits 31:0) and 2i + 1
-                                               (bits 35:32 in 3:0) (RO)
+MASK_STORE   0x1000              1,024 words   frozen store bank, entry i in words 2i (bits
+                                               31:0) and 2i + 1 (bits 35:32 in 3:0) (RO)
 ===========  ==================  ============  ==============================================
 
 A read of MASK_STORE beyond the entries written ends with a bus error. Writes
@@ -228,10 +238,10 @@ to the RO regions end with a bus error.
 Engine reset and clock stops
 ----------------------------
 
-An engine reset alone returns the three mask sets, the enable, both banks, the
-headers, the store and MASK_CLOSE_WAITS to their reset values, and drops the
-open exposure. The register port refuses every access while the engine is in
-reset, as for every engine register. A capture clock stop during an exposure
+An engine reset alone returns the three mask sets, the enable, both count
+banks, both store banks, the headers and MASK_CLOSE_WAITS to their reset
+values, and drops the open exposure. The register port refuses every access
+while the engine is in reset, as for every engine register. A capture clock stop during an exposure
 makes the record invalid. That record is not processed and belongs to no
 exposure, so the exposure goes on with the next valid record and its counts
 are those of its checked records. The capture reset of the recovery restarts the

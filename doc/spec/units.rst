@@ -132,14 +132,13 @@ which ``ui_ready`` and ``block_ready`` are low and a chunk request waits.
     input  logic [27:0]        mask_limits [4]  // {B, A, L, U} of instants 0 to 2 and the decision instant
     input  logic [31:0]        mask_record      // record number, for the record marker
     input  logic [47:0]        mask_start       // record start time, for the start and group markers
-    input  logic               mask_bank        // bank of the open exposure
-    input  logic               mask_open        // one cycle: a new exposure opens
-    input  logic               mask_frozen      // the store holds a frozen exposure
-    input  logic               mask_release     // one cycle: empty the store, clear the bank not open
+    input  logic               mask_bank        // count and store bank of the open exposure
+    input  logic               mask_open        // one cycle: a new exposure opens on the other banks
+    input  logic               mask_release     // one cycle: clear the count bank not open
     output logic [15:0]        mask_uis, mask_failing, mask_stored, mask_not_stored  // of the record, at done
     output logic               mask_saturated   // a hit count of the record reached 0xFFFFFFFF
     output logic               mask_storing     // the open exposure still stores
-    output logic [9:0]         mask_entries     // store entries written
+    output logic [9:0]         mask_entries     // store entries written in the open bank
     output logic               mask_cleared     // one cycle: a bank clear has ended
     // count memory, host side, answered with mask_count_valid after any write-back
     input  logic               mask_count_read
@@ -147,7 +146,7 @@ which ``ui_ready`` and ``block_ready`` are low and a chunk request waits.
     output logic               mask_count_valid
     output logic [31:0]        mask_count_data
     // failing-UI store, host side, data five cycles after the address
-    input  logic [8:0]         mask_store_address
+    input  logic [9:0]         mask_store_address   // 512 b + entry, b the frozen bank
     output logic [35:0]        mask_store_data
 
 Mask unit
@@ -215,11 +214,15 @@ write-back in progress. Host reads of the frozen bank share the read port and
 wait for the write-back.
 
 ``mask_store`` decides for each failing UI, in UI order, whether it is stored.
-It counts the entries promised to the queue, so that the prefix rule (store
-frozen, queue of 16 pairs full, or not enough entries left for the UI and its
-markers) is applied before the queue and the writer behind it never runs out
-of room. The writer takes one entry a cycle from the head pair into a 512 x 36
-EBR.
+It counts the entries promised to the queue, so that the prefix rule (queue of
+16 pairs full, or not enough entries left for the UI and its markers) is
+applied before the queue and the writer behind it never runs out of room. The
+writer takes one entry a cycle from the head pair into the open exposure's
+bank of a 1,024 x 36 memory (two EBR, entry 512 b + i), and ``mask_open``
+starts the new exposure at entry 0 of the other bank. The host reads the
+frozen bank through the same memory's read port, so the bank bit of the host
+address is added in the record control after the request's own cycle, when no
+swap can come between the refusal and the read.
 
 The back reports ``done`` once the eyes have their last hit, the write-back has
 ended (at once for a record that is not checked) and the store queue is empty.

@@ -209,3 +209,14 @@ The equalizer now feeds its multipliers so that the three products of a UI leave
 | C1, seed 2 | 7d02a47 | 123.64 | mask store, the same flag, 2.93 ns logic and 5.16 ns routing (8.09 ns) | 14,992 | 9,928 | 1,828 | 12,240 | 48 | 56 |
 
 Synthesis of `engine_back` alone (`read_slang` and `synth_ecp5`, flattened, cells counted as LUT4 + 2 CCU2C + 6 DPR16X4 + 4 per carry chain) went from 16,116 cells at 0fcc839 to 14,990 at 7d02a47. Seeds 3 and 4 were not run, and the DFE and window-to-lane places were not timed with `scripts/hard_paths.py`, which needs the routed whole design. The look-ahead recursion (`sigma1`, `sigma2`, the candidate choice) is unchanged in the RTL, and the decision lane choice ahead of the compare is gone.
+
+## Failing-UI store in two banks
+
+Commit adbb282 gives the failing-UI store a bank for each count bank, one 1,024 x 36 memory in two DP16KD, and drops the frozen term from the store's take decision. `make ooc UNIT=engine_back FREQ=120 SEED=1`, against the same run at 7f019c1:
+
+| Run | Commit | Fmax (MHz) | Critical path | TRELLIS_COMB | LUT4 | PFUMX, L6MUX21 | FF | DP16KD |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| S0 | 7f019c1 | 135.10 | scheduler distance flag into an entry enable, 1.61 ns logic and 5.79 ns routing | 13,962 | 9,152 | 1,482, 72 | 11,678 | 56 |
+| S1 | adbb282 | 144.86 | scheduler running flag into the UI queue, 1.51 ns logic and 5.39 ns routing | 14,163 | 9,353 | 1,601, 134 | 11,679 | 57 |
+
+The store adds one flip-flop, the bank bit of its write address, and one DP16KD. The 201 LUT4 more of S1 are within the spread of the mapping: `mask_store` synthesized alone with `synth_ecp5` takes 570 LUT4 at 7f019c1 and 487 at adbb282, and in the hierarchical `make area` its two copies take 464 and 470 LUT4 at 7f019c1 against 534 and 491 at adbb282, while `back_scheduler`, which did not change, moved by +212 and -64. Neither the synthesis log nor the flip-flop count shows a read bypass on the store. Seeds 2 and 3 were not run.

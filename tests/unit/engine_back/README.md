@@ -28,14 +28,14 @@ Lead moves each UI that many blocks earlier against the blocks. Stale blocks car
 | cases | records of the committed model cases with the UI streams of the model loop, sweep |
 | throughput | full 24,576-sample records at 250 Mb/s + 0.5 %, 250 Mb/s, 500 Mb/s and 10 Mb/s, sweep |
 | robust | UI streams out of time order; exact where the window covers the disorder, completion only where it cannot |
-| mask | a loose mask whose failing UIs come singly, with counts preloaded near 2^32 - 1 in time bin 53, records at m = 32, 11 and 54 where the decision bin equals an eye bin, a record whose pairs start at an odd UI, a store filled to its 512 entries, a freeze with a record while the store is frozen, a release; then a dense mask with every UI failing, so that a burst ends the prefix, and the reset mask |
+| mask | a loose mask whose failing UIs come singly, with counts preloaded near 2^32 - 1 in time bin 53, records at m = 32, 11 and 54 where the decision bin equals an eye bin, a record whose pairs start at an odd UI, a store bank filled to its 512 entries, a freeze with a record while that bank is frozen, which stores into the other bank, a release; then a dense mask with every UI failing, so that a burst ends the prefix, and the reset mask |
 | resets | resets 25 and 700 cycles into a record: ports refuse work during and right after the reset, a chunk asked for in the first cycle after it waits for the clear of both eyes and the store, and later records and the sweep start from empty eyes |
 
 ## Mask
 
-The model has no mask test yet, so `back_reference` holds one of its own, written from the Mask test section of the specification: the unclipped bin of each equalized value, the region codes, the hit counts of both banks with saturation, the UI counts and the failing-UI store under its capacity rule, with the record, start and group markers. The testbench drives the back's mask ports as the record control would. It sets the limits of the record's four time bins, and `freeze` and `release` stand for a swap and a host release.
+The model has no mask test yet, so `back_reference` holds one of its own, written from the Mask test section of the specification: the unclipped bin of each equalized value, the region codes, the hit counts of both banks with saturation, the UI counts and the failing-UI store under its capacity rule, with the record, start and group markers. The testbench drives the back's mask ports as the record control would. It sets the limits of the record's four time bins, and `freeze` and `release` stand for a swap and a host release. At a freeze the reference sets the open bank's entries aside as the frozen bank's, and the new exposure stores from an empty bank.
 
-After every checked record the UIs checked and failing, the record's saturated flag and the sum of stored and not-stored UIs are compared. `counts` reads the 256 words of the frozen bank through the host port and the store through its own port. The store must be a prefix of the reference's entries that ends with a UI entry and holds as many UIs as the back reported stored. Where no burst can fill the queue (`exact=1`) it must be the whole of them. After a release the bank must be cleared in 250 to 300 cycles.
+After every checked record the UIs checked and failing, the record's saturated flag and the sum of stored and not-stored UIs are compared. `counts` reads the 256 words of the frozen bank through the host port and the frozen store bank through its own port, with the entry count taken at the freeze. The store must be a prefix of the reference's entries that ends with a UI entry and holds as many UIs as the back reported stored. Where no burst can fill the queue (`exact=1`) it must be the whole of them. After a release the bank must be cleared in 250 to 300 cycles.
 
 
 `eye_bank_tb.sv` drives one `eye_bank` alone. The testbench keeps the count of every cell and reads the cells back through the clear port, which returns a cell's value and clears it. The first sweep after the reset only clears the cells, whose start values are unknown.
@@ -74,7 +74,7 @@ At commit 3faa089 seeds 1 and 2 give 213 passed and 0 failed under Verilator, an
 
 In the first three `done` follows the acceptance of the last UI by 35 or 36 cycles, which is the back's share of the fixed per-record overhead. The 10 Mb/s record is limited by the blocks, one a cycle. A checked record adds the write-back of its twelve count words, 18 cycles in the engine record-time bench.
 
-The planted faults of the mask are the upper compare taken as `>=`, a decision lane that keeps its own slot where its bin equals an eye bin (so its hits are never written back), the τ of the second UI of a pair read from the first UI's entry, the group marker of the first UI of a pair left out, the count read data taken a cycle early (the fault that the first run of the mask script found in the RTL) and the write-back without saturation.
+The planted faults of the mask are the upper compare taken as `>=`, a decision lane that keeps its own slot where its bin equals an eye bin (so its hits are never written back), the τ of the second UI of a pair read from the first UI's entry, the group marker of the first UI of a pair left out, the count read data taken a cycle early (the fault that the first run of the mask script found in the RTL), the write-back without saturation and the room of the store not restored when an exposure opens on the other bank, which is the single frozen store's rule. The last fails one check of the mask script (commit adbb282, run by hand on the mask store faults only). The group marker fault no longer finds its text, since the group compare was formed ahead at commit 14982a2.
 
 All twenty-three planted faults are caught, the six of the mask and the forward of the update a cycle ahead (by the saturation script), the five forwarding faults of the eye bank testbench, cell saturation, the clear after a reset, the second look-ahead decision, the resampler's rounding constant, lane sharing, snapshot word order, the chunk saturated flag, `done`, and wrong decisions, store entries and flags in the expected results.
 

@@ -265,14 +265,14 @@ Every missed target, failing test and unbuilt part is listed here with its reaso
     read 11), where the specification (Mask test, Exposures) has it taken by
     the next take, which then waits for the frozen bank. `mask_meet` found it
     and passes since.
-19. Fixed at commit c0c1a39. The mask store's simulation assertion stopped
-    the run when a MASK_RELEASE emptied the store while failing UIs of the open
-    exposure arrived (`mask_rate`, `mask_decision_bin`). Those UIs are refused
-    by the frozen store, as specified, so the assertion now requires only the
-    queue and the writer to be empty at a release. `full_rate` and
-    `timestamps` of the full-length list with the mask on had stopped on it at
-    the release of exposure 0 (commit 4f45c78), after `full_rate` had kept
-    24,608 and 25,020 records/s with the mask on.
+19. Fixed at commit c0c1a39, and the rule behind it changed at adbb282. The
+    mask store's simulation assertion had stopped the run when a MASK_RELEASE
+    emptied the store while failing UIs of the open exposure arrived
+    (`mask_rate`, `mask_decision_bin`). Since adbb282 each count bank has a
+    failing-UI store bank of its own, the open exposure's bank is never frozen,
+    and the assertions check that no write reaches the bank the host holds and
+    that no exposure opens on a held bank (both seen failing in the engine back
+    bench).
 20. Fixed at commit 601de34. The model's DPI-C interface replaces a pending
     generation and keeps its number, as the design does, and no test renumbers
     generations by hand. `mask_commit_take` commits twice with the takes held
@@ -325,12 +325,11 @@ Every missed target, failing test and unbuilt part is listed here with its reaso
     CI took 1,206 s on 8 of the 15 cores of a loaded machine (`runs/flow/ci.rst`),
     now led by synthesis. At commit aad56ef CI took 1,256 s on an otherwise idle
     machine, 232 passed, 0 failed.
-24. Fixed at commit 8ad7257. The full-length `timestamps` test reads and
-    releases the first exposure as a host would, and its next exposure stores
-    52 failing UIs in 55 entries per channel, each equal to the model (80e8939,
-    885 s for the full-length list). Only 52 are stored because a burst fills
-    the queue in front of the store, which the specification allows. The test
-    stores nothing with the release planted late (`+plant_late_release`).
+24. Fixed at commit 8ad7257, changed with the store banks at adbb282. The
+    full-length `timestamps` test with the mask on holds exposure 0 frozen
+    until its end, while the next exposure stores into its own bank, and
+    checks every stored entry against the model. Its figures at the current
+    RTL are in the release 2.0 table.
 25. The eye chunk headers keep the ambiguity of known issue 21: the eyes do not
     close at a record-number restart, so a chunk exposure that spans a capture
     clock stop and resync can have its first record number above its last
@@ -372,11 +371,7 @@ Every missed target, failing test and unbuilt part is listed here with its reaso
     commit b7186b1 is reached by no test, because the testbench does not use
     the model's sweep scheduling, and the model unit tests have no case of a
     closing sweep that starts again.
-32. After an exposure in which no record was binned, a chunk header repeats
-    the previous first and last record numbers where the model gives 0 and 0.
-    The formats section does not say what words 0 and 1 hold for an empty
-    chunk, and the scoreboard checks the range only for a chunk with records.
-33. The record control's take decisions made a cycle ahead (commit c2b0015)
+32. The record control's take decisions made a cycle ahead (commit c2b0015)
     are compared with the take cycle's own expressions in simulation, but no
     test reaches some of their terms: with the `clear_pending` term of the free
     prediction, or either full flag of the take prediction, left out, the check
@@ -384,7 +379,7 @@ Every missed target, failing test and unbuilt part is listed here with its reaso
     `mask_clock_stop`, and a close request or COMMIT in the cycle just before a
     take is not exercised. One lookup table still drives about 340 and 240
     enables of the swap and the set switch.
-34. The closure changes of release 2.0 rest on simulation checks and unit
+33. The closure changes of release 2.0 rest on simulation checks and unit
     benches, not on proofs: the mask store's thermometer of room flags and its
     ahead-of-time group compare, the capture's registered record end and word
     valid, the generation compare of the take cycle and the one-hot read
@@ -395,7 +390,49 @@ Every missed target, failing test and unbuilt part is listed here with its reaso
     argument that a read follows only a read cycle (commit 0dc62f8); simulation
     cannot show it, because the attribute changes synthesis only, and the
     netlist smoke test was not run since.
-35. The control bench's second RESYNC check waits two clock cycles after the
+34. The control bench's second RESYNC check waits two clock cycles after the
     write since commit 51485fc, because the arm now leaves from a register (the
     specification, Control, Resync, states the cycle). It failed on the
     registered arm before the wait was added (122 passed, 1 failed).
+35. The golden image (release 1.0, commit 24317f5) keeps four defects that the
+    update image fixes, because the golden region is never rewritten: the
+    receive parser's 25-bit one's-complement sums drop a UDP datagram or echo
+    request of about 1,000 bytes or more of all-ones data, the receive parser
+    compares a packet end formed from the previous frame's length byte, so a
+    datagram of IPv4 total length 0x0500 to 0x05FF after a frame whose length
+    field ends in a zero nibble is dropped once (a retry passes), SWEEP_WAITS
+    misses a wait after a due sweep that ended without starting, and a snapshot
+    request is never taken while a due sweep starts at every release of the
+    store. The golden image runs only when an update is bad.
+36. Out of the five defects fixed in the RTL of 99a8480, the failing-UI store
+    banks change the architecture and were not given a separate design review;
+    design review row M14 is updated with them. The store alone (2 x 512 x 36 =
+    36,864 bits a channel) is above a tenth of the timestamp store (25,804
+    bits); the counts and the store together (49,152 bits, 3 EBR) are within a
+    tenth of the eye banks and the timestamp store together (84,787 bits, 4.6
+    EBR), which is how the Budgets section reads the requirement.
+37. Under the rule that a waiting snapshot request goes before a due sweep, a
+    request left set while no record arrives holds back every sweep, the
+    closing sweep of a COMMIT included, until the host withdraws it (ENGINE_CTRL
+    bit 1 written 0) or a record takes it. `snapshot_with_sweeps` does not
+    write the withdrawal, and a request that arrives in the cycle in which a
+    sweep starts (Where requests meet, row 63) is not tested at the top level.
+    The model has no snapshots, and its SWEEP_WAITS is compared with the RTL
+    by no test; it also misses the count after a closing sweep whose store the
+    host still holds when a record comes next.
+38. Register fields that the register map does not state exactly: EYE_RECORDS
+    is limited from the whole written word in the RTL (a write of 0x1000 reads
+    896) and from bits 10:0 in the model (1), a difference no test reaches;
+    FLASH_CTRL keeps bits 30:29 as written; MDIO_CTRL bit 31 reads the busy
+    flag; SPI_CTRL takes lengths 0 and 33 to 63 without limiting them.
+39. `make ooc UNIT=host` stops in packing (the DDR output cells are not made
+    ports) and `runs/ooc_host/run.sh` lacks a file, so the host was not timed out
+    of context with the make target. A private copy of the script with both
+    fixed gave clk_eth_rx 159.77 to 165.21 MHz at 7f019c1 against the 166 MHz
+    target (seeds 1 to 3), on the packet buffer's Gray decode into its free
+    space, and 161.26 to 162.31 MHz with the receive parser fixes. The four-state
+    Icarus run sends no Ethernet frame, so it cannot see the parser's compares
+    go unknown.
+40. The engine back's mutant script (`tests/unit/engine_back/mutants.py`) has a
+    mask store mutant whose text is not found since commit 14982a2, so that
+    script counts it as missed.

@@ -882,7 +882,7 @@ last run record in ``runs/tb``.
        FLASH_BUFFER reads all ones, the echo answered, ETH_RX_GOOD up by
        every frame and no drop counter moved
      - Ethernet, Receive
-     - fails at 7f019c1, both dropped as header errors
+     - pass (41f168c), failed at 7f019c1
    * - eth_length_after_nibble
      - 360-word writes (IPv4 total length 0x05CC) right after an ARP request,
        a one-word write (total length 0x0030) and a 63-byte runt of zeros,
@@ -891,7 +891,7 @@ last run record in ``runs/tb``.
        up by every good frame, ETH_DROP_CRC by the runt, ETH_DROP_HEADER
        unchanged
      - Ethernet, Receive
-     - fails at 7f019c1, the first attempt of each dropped as a header error
+     - pass (41f168c), failed at 7f019c1
    * - sweep_waits_after_switch
      - channel A alone, EYE_RECORDS 896; a COMMIT while records run, the store
        of its closing sweep held across the switch to the new generation; the
@@ -901,7 +901,7 @@ last run record in ``runs/tb``.
        second COMMIT, both stores against the model, the records of the third
        generation after the release
      - Exposure and sweep
-     - fails at 7f019c1, SWEEP_WAITS unchanged
+     - pass (41f168c), failed at 7f019c1
    * - snapshot_with_sweeps
      - channel A alone, records of 32 blocks every 5,000, EYE_RECORDS 1;
        ENGINE_CTRL 3 while the store is held, the first full store released
@@ -912,7 +912,7 @@ last run record in ``runs/tb``.
        SWEEP_WAITS unchanged since the release; the sweep after its release
        against the model
      - Snapshots and timestamps, Exposure and sweep
-     - fails at 7f019c1, no snapshot after ten releases
+     - pass (41f168c), failed at 7f019c1
    * - mask_store_each_exposure
      - channel A, records of 32 blocks with every high bit failing at the
        decision bin (upper limit 64 at bin 32), three exposures each closed
@@ -920,7 +920,7 @@ last run record in ``runs/tb``.
      - every exposure against the model, each with every failing UI stored
        that fits (none ends the prefix) and at least one
      - Failing-UI store
-     - fails at 7f019c1, no exposure stores a failing UI
+     - pass (41f168c), failed at 7f019c1
    * - full_rate (full-length list)
      - 24,576-sample records every 5,000 blocks on both channels, with the
        image holdoff, EYE_RECORDS 24

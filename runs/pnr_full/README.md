@@ -1344,3 +1344,56 @@ timing-driven rip-up, as seeds of runs 24, 25 and 34 did, and seed 3 routed with
 overuse but the rip-up did not end while nets failed timing (known issue 2). Seeds 3
 and 4 ran beside seed 1 and the region check. These are `make pnr` runs, not a release
 run, the timing of seeds 1, 3 and 4 was not read, and no bitstream was packed.
+
+## Run 38: four of fourteen seeds meet every clock at 99a8480
+
+Commit 99a8480 carries the five RTL fixes of the receive parser, the record control
+and the failing-UI store (a second store block RAM in each channel, 204 EBR) with the
+partition of 6eb2cfb. `make release` ran seeds 1 to 4 from a clean clone, and `make pnr`
+seeds 5 to 14 from a second clean clone of the same commit (the same netlist, md5
+2d1cee52). `make pack` in CI at 41f168c (same RTL) gave 66,450 logic cells (79.4 %),
+204 DP16KD and 114 MULT18X18D, and the region check passed with 75 EBR on the 76 sites
+of each channel. Every seed passed the placer's legalisation.
+
+| Seed | cap_a | cap_b | clk_engine | clk_eth_rx | clk_eth_tx | clk_control | Checks |
+|---|---|---|---|---|---|---|---|
+| 1 | 130.09 | 136.31 | 89.81 | 139.45 | 149.84 | 69.79 | clk_engine, one endpoint |
+| 2 | 133.35 | 140.65 | 89.06 | 134.86 | 148.48 | 66.76 | clk_engine, one endpoint |
+| 3 | 127.83 | 136.67 | 87.89 | 133.92 | 150.49 | 69.49 | clk_engine, two endpoints |
+| 4 | 130.96 | 129.25 | 89.14 | 135.83 | 153.63 | 68.86 | clk_engine, two endpoints |
+| 5 | 128.25 | 127.31 | 88.03 | 124.75 | 139.35 | 69.94 | clk_engine, clk_eth_rx |
+| 6 | 140.21 | 123.56 | 90.76 | 146.35 | 166.00 | 66.36 | cap_b, one endpoint |
+| 7 | 133.37 | 127.67 | 90.45 | 141.40 | 142.61 | 71.43 | pass |
+| 8 | 127.99 | 148.54 | 90.02 | 136.78 | 158.68 | 65.30 | pass |
+| 9 | 138.10 | 128.92 | 89.98 | 129.75 | 164.45 | 66.57 | clk_engine |
+| 10 | 141.06 | 132.84 | 90.88 | 129.92 | 157.43 | 70.26 | pass |
+| 11 | - | - | - | - | - | - | stopped at the limit in routing, 38 nets failing timing at iteration 325 |
+| 12 | 123.96 | 133.89 | 89.69 | 135.89 | 161.84 | 68.59 | cap_a, clk_engine |
+| 13 | 130.72 | 130.99 | 90.59 | 137.91 | 150.08 | 64.87 | pass |
+| 14 | 131.35 | 132.80 | 89.56 | 138.77 | 146.09 | 66.65 | clk_engine |
+
+Seeds 7, 8, 10 and 13 pass every check: setup and hold of every clock, 2,489 crossing
+paths, the I/O cells and the hard-place table. The seeds that miss do so by up to 0.27
+ns on one to seven endpoints, each in a group named by earlier runs
+(`scripts/timing_paths.py`):
+
+```
+seed 1  -0.02 ns  u_channel_b.u_engine.u_front.u_loop.nu[32] -> open_a[19]   route 9.39 levels 6 (loop B)
+seed 2  -0.12 ns  u_channel_b.u_engine.reg_addr[13] -> access_refused        route 9.39 levels 8
+seed 3  -0.27 ns  u_channel_b.u_engine.reg_addr[14] -> access_refused        route 9.35 levels 9
+seed 4  -0.11 ns  channel A back_window fetch -> back scheduler running      route 8.84 levels 11
+seed 5  -0.25 ns  channel B mask_store same_as_first -> same_as_second tree  route 8.91 levels 11
+seed 6  -0.09 ns  cap_b count_gathered_2[4] -> reg_rdata[18]                 route 5.91 levels 4
+```
+
+The hard places of the four passing seeds (setup slack in ns, loop A/B, DFE A/B):
+seed 7 0.46/0.06, 1.95/1.18; seed 8 0.02/0.46, 0.57/2.59; seed 10 0.42/0.11,
+2.42/1.88; seed 13 0.47/0.07, 2.32/2.44. No seed gives the loop 0.5 ns on both
+channels. Hold slack is 0.36 ns or more on every hard place.
+
+Seed 1, the committed seed until then, misses by one endpoint. Seed 10, the passing
+seed with the highest clk_engine, became the committed seed, and the three other seeds
+of the release, 15, 16 and 17, were fixed before any of them ran (run 39), so that the
+other seeds of the release are not chosen from results. Seeds 1 to 4 ran beside
+seeds 5 to 7, the CI run and the full-length testbench runs, seeds 8 to 14 beside the
+coverage run. The placement picture is seed 7's.

@@ -1396,4 +1396,4 @@ seed with the highest clk_engine, became the committed seed, and the three other
 of the release, 15, 16 and 17, were fixed before any of them ran (run 39), so that the
 other seeds of the release are not chosen from results. Seeds 1 to 4 ran beside
 seeds 5 to 7, the CI run and the full-length testbench runs, seeds 8 to 14 beside the
-coverage run. The placement picture is seed 7's.
+coverage run. The placement picture is seed 10's.

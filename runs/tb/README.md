@@ -804,3 +804,24 @@ PASS fourstate
 
 The full-length list also passed at 51485fc (3 of 3). `make model` passed with every
 planted bug caught. The netlist smoke test was not run at any release 2.0 commit.
+
+## Release testbench runs at 8170019 (RTL of 99a8480)
+
+With the receive parser, record control and failing-UI store fixes, from a clean
+clone of 8170019:
+
+```
+PASS full_rate (534 s)    channel A 24608 records/s, channel B 25020 records/s
+PASS timestamps (344 s)   6174 crossings; exposure 1 of each channel: 52 failing UIs stored in 55 entries, compared with the model
+PASS trigger_fast (68 s)  14 starts as predicted on each channel
+line coverage 94.3 % from 76 runs (5,640 of 5,982 lines), target 90 %, 75 passed, known miss slip
+PASS fourstate
+make model: both models pass, nine planted bugs caught
+```
+
+`timestamps` with the mask on holds exposure 0 frozen to its end, and the next
+exposure stores into its own bank. Its 52 stored UIs end where a burst fills the
+queue in front of the store, as the specification allows. The lowest files are
+as before: `resampler_coefficients.svh` (40.5 %), `eth_rx_mac.sv` (79.2 %),
+`udp_tx_pack.sv` (82.5 %) and `udp_rx_unpack.sv` (87.2 %). The runs shared the
+machine with place-and-route runs 38 and 39.

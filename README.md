@@ -56,40 +56,38 @@ figure below; later commits change documents only. The VERSION register reads
 | Murphi models of the register transport | both pass, nine planted bugs caught | `make model` |
 | Top-level testbench in CI | 52 passed, known misses `slip` and `meet_sync_start`; CI 182 passed, 0 failed in 1,492 s at commit 239f1bf (same RTL) | `make ci` on a clean clone, empty HOME |
 
-## Release 2.0 (not closed)
+## Release 2.0
 
 Release 2.0 is the update image with the mask test (specification, Mask test),
-VERSION 0x00020000, ENGINE_STATUS bit 8 set. Its candidate RTL is that of commit
-f1148ba: the cuts of 80e8939 (66,051 logic cells with every function and result
-kept, four defects of the mask test fixed) and the closure changes of runs 32 to
-36, none of which changes a result; one changes a stated timing (the capture arm
-a control cycle later, specification, Control, Resync). Later commits change
-documents and run records only. It is not released: one seed of run 35 (commit
-51485fc) meets every clock, but the committed seed does not, and run 36 (f1148ba,
-which fixes the committed seed's one failing path) stopped in placement (known
-issues 3 and 22). With the partition of 6eb2cfb the same netlist passes placement on
-every seed (run 37); seed 2 routed and misses cap_a and clk_engine by one endpoint
-each, and seeds 1, 3 and 4 were stopped at the limit in routing. The runs below were made from clean clones of the named commits.
+VERSION 0x00020000, ENGINE_STATUS bit 8 set. Its RTL is that of commit 99a8480:
+the cuts of 80e8939, the closure changes of runs 32 to 36 and five fixes made
+after them, each with a top-level test that failed before it (the receive
+parser's checksum width and length compare, SWEEP_WAITS after a due sweep that
+ended without starting, a snapshot request going before a due sweep, and a
+failing-UI store bank for each count bank). The partition of the floorplan joins
+the packer's clusters since 6eb2cfb (known issue 3). Later commits change the
+committed seed, documents and run records only. RUN39_SUMMARY The runs below
+were made from clean clones of the named commits.
 
 | Target | Figure | Run |
 |---|---|---|
-| At most 66,900 logic cells (80 %) in `make pack`, EBR at most 204, multipliers unchanged | met: 66,323 TRELLIS_COMB (79.3 %), 202 DP16KD, 114 MULT18X18D at f1148ba; 66,393 at 51485fc, 66,051 at 80e8939 (run 31), 74,806 (89 %) before the cuts at 0fcc839 | `make pack` (runs 31 to 36) |
-| Every clock and hold met on the committed seed and one of three others | not met. Run 35 (51485fc) seed 2 meets every clock and hold: cap_a 132.42, cap_b 137.21, clk_engine 90.03, clk_eth_rx 130.99, clk_eth_tx 155.06, clk_control 72.87 MHz. The committed seed 1 misses clk_engine at 89.14 MHz on one endpoint (-0.11 ns, the mask limit read address), seeds 3 and 4 at 89.21 and 89.95 MHz. Committed seed in runs 32 to 34: 88.29, 87.57 and 88.27 MHz. Run 36 (f1148ba, the fix of that endpoint): every seed stopped in the final legalisation of the placer at the 50-minute limit, no figure | `make release`, runs 32 to 36 (`runs/pnr_full`) |
-| Loop and DFE hard places with 0.5 ns of setup slack, hard-place table with the mask check | not met on seed 1 of run 35: loop A 0.23 ns and loop B 0.15 ns (DFE 2.36 and 1.69 ns, mask check 0.99 and 1.84 ns, hold 0.36 ns or more) | run 35 |
-| Every crossing listed, synchronized and bounded in the routed delays | met on every routed seed of runs 32 to 35: 2,489 crossing paths | runs 32 to 35 |
-| Every port with its pin and standard, I/O cells held to the I/O timing table | met on every routed seed of runs 32 to 35 | runs 32 to 35 |
+| At most 66,900 logic cells (80 %) in `make pack`, EBR at most 204, multipliers unchanged | met: 66,450 TRELLIS_COMB (79.4 %), 204 DP16KD, 114 MULT18X18D at 41f168c (RTL of 99a8480); 66,323 at f1148ba, 66,051 at 80e8939 (run 31), 74,806 (89 %) before the cuts at 0fcc839 | `make pack` in CI, runs 31 to 39 |
+| Every clock and hold met on the committed seed and one of three others | RUN39_CLOCKS | `make release`, run 39; `make release` and `make pnr`, run 38 (`runs/pnr_full`) |
+| Loop and DFE hard places with 0.5 ns of setup slack, hard-place table with the mask check | not met: committed seed 10 of run 38 gives loop A 0.42 ns and loop B 0.11 ns (DFE 2.42 and 1.88 ns, hold 0.36 ns or more); no seed of run 38 gives both loops 0.5 ns | run 38 |
+| Every crossing listed, synchronized and bounded in the routed delays | met on every routed seed of runs 32 to 39: 2,489 crossing paths | runs 32 to 39 |
+| Every port with its pin and standard, I/O cells held to the I/O timing table | met on every routed seed of runs 32 to 39 | runs 32 to 39 |
 | Pins, clocks and floorplan of release 1.0 | kept: the diff of `constraints/` and `flow/floorplan.py` (the regions) against 24317f5 is empty; `flow/partition.py`, which sorts the cells into the regions, joins the packer's clusters by the inputs of nextpnr 0.11 since 6eb2cfb (known issue 3) | runs 31 to 37 |
-| Update bitstream and flash image | not built by the release flow, which packs only a seed that passes its checks. By hand, the configuration of run 34 seed 1 (not closed) packed for the update slot (1,867,017 bytes) with the golden image rebuilt from 24317f5 (1,850,968 bytes, equal to run 26's) assembles, and `check_flash_image.py` passes on it | run 34's clone |
-| Per-unit logic (`make area`) | 65,766 LUTs, 8,931 wide muxes, 53,540 FF, 202 EBR in the hierarchical synthesis at f1148ba (66,653 LUTs at 80e8939) | `make area` at f00edaf |
-| Engine front out of context, 120 MHz, seeds 1 to 3 | 127.47, 125.74 and 129.10 MHz (the engine front is the same at f1148ba) | `make ooc`, 51485fc (`runs/ooc_front`) |
-| Engine back out of context, 120 MHz, seeds 1 to 3 | 135.10, 138.24 and 135.80 MHz (the engine back is the same at f1148ba) | `make ooc`, 51485fc |
+| Update bitstream and flash image | RUN39_FLASH | run 39 |
+| Per-unit logic (`make area`) | 65,973 LUTs, 9,067 wide muxes, 53,540 FF, 204 EBR in the hierarchical synthesis at adbb282 (RTL of 99a8480 but for the receive parser and record control fixes); 65,766 LUTs at f1148ba | `make area` |
+| Engine front out of context, 120 MHz, seeds 1 to 3 | 127.47, 125.74 and 129.10 MHz (the engine front is the same at 99a8480) | `make ooc`, 51485fc (`runs/ooc_front`) |
+| Engine back out of context, 120 MHz | 144.86 MHz on seed 1 with the store banks (adbb282); 135.10, 138.24 and 135.80 MHz on seeds 1 to 3 at 51485fc | `make ooc` (`runs/ooc_back`) |
 | Capture out of context, 166 MHz | 190.99, 175.47 and 184.26 MHz on seeds 1 to 3 | `runs/ooc_capture`, 83c4f6e |
-| Top-level testbench | 70 of the 71 CI tests pass end to end against the model, known miss `slip` (known issue 5); CI on clean clones with empty HOME: 249 passed, 0 failed at e9e74e2 (RTL of f1148ba, 828 s), 51485fc (725 s), 14982a2 (759 s) and ff81afe (774 s) | `make ci` |
-| Full-length runs at 25,000 records/s with the mask on | pass, 3 of 3 (572 s): 24,608 and 25,020 records/s over 2 ms, none skipped; `timestamps` releases the first exposure and its next exposure stores 52 failing UIs in 55 entries per channel, each equal to the model | `tests_full.txt` at f00edaf (RTL of f1148ba; also 3 of 3 at 51485fc) |
-| Line coverage at least 90 % | met: 94.3 % (5,634 of 5,977 lines, 71 runs) | coverage variant at f00edaf |
-| Smoke test on the synthesized netlist | not run at any release 2.0 commit (about two hours; last pass on run 30's netlist at c15a462) | |
-| No unknown control output after reset (four-state Icarus) | pass | `make -C tests/tb fourstate` at f00edaf |
-| Murphi models | both pass, nine planted bugs caught | `make model` at f00edaf |
+| Top-level testbench | 75 of the 76 CI tests pass end to end against the model, known miss `slip` (known issue 5); CI on a clean clone with empty HOME: RUN39_CI; 294 passed, 0 failed at 41f168c (RTL of 99a8480, 1,146 s beside run 38) | `make ci` |
+| Full-length runs at 25,000 records/s with the mask on | pass, 3 of 3: 24,608 and 25,020 records/s over 2 ms, none skipped; `timestamps` holds exposure 0 frozen while exposure 1 stores 52 failing UIs in 55 entries per channel, each equal to the model | `tests_full.txt` at 8170019 (RTL of 99a8480) |
+| Line coverage at least 90 % | met: 94.3 % (5,640 of 5,982 lines, 76 runs) | coverage variant at 8170019 |
+| Smoke test on the synthesized netlist | RUN39_GATE | gate variant |
+| No unknown control output after reset (four-state Icarus) | pass | `make -C tests/tb fourstate` at 8170019 |
+| Murphi models | both pass, nine planted bugs caught | `make model` at 8170019 |
 | Field update against the assumed boot decision | good update boots, interrupted and corrupted updates boot the golden image, golden region refused and unchanged | `flash_*` tests in CI |
 
 ## Status
@@ -99,19 +97,19 @@ Figures below name the commit or tree they come from.
 | Item | State |
 |---|---|
 | Specification, interface, review table | written; every review row names its covering test and state, rows M1 to M6 of the mask-test review, M7 to M10 of the review of the mask sets in block RAM and M11 to M14 of the mask defects fixed at 80e8939 included; the interface lists 62 places where requests meet (section Where requests meet), 10 of them not tested with a reason each |
-| Bit-exact model | full records of both channels and the mask check, counts and store entries, the take rule of a COMMIT in the take cycle, the record-number restart of the mask exposures and the replacement of a pending generation through the DPI-C interface; `make model-test` 102 passed and `make -C model planted` 23 of 23 planted errors caught (commit 8ad7257) |
+| Bit-exact model | full records of both channels and the mask check, counts and store entries, the take rule of a COMMIT in the take cycle, the record-number restart of the mask exposures and the replacement of a pending generation through the DPI-C interface; `make model-test` 106 passed and `make -C model planted` 25 of 25 planted errors caught (commit 99a8480), the count of waiting sweeps and the store bank of each exposure included; the model has no snapshots |
 | Loop comparison against the floating-point loop | every acceptance limit met on the lagged loop (commit 130d5dc, `runs/model_loop`) |
 | Murphi models of the transport | both complete in about 2 minutes, nine planted bugs caught (`make model`, again at 043eb76) |
 | RTL | every unit of the requirements built, event and software triggers included |
-| Top-level testbench | 69 of the 70 CI tests pass end to end against the model in CI on a clean clone at commit aad56ef (RTL of c15a462), known miss `slip` (known issue 5), `mask_commit_wait` included; the mask tests check every count, header word and stored entry of each frozen exposure against the model. The same list passed at 012a10a and c2ac6b4, the two steps of the mask unit's reduction. The mask sets' own bench (`tests/unit/engine/run.sh`) passes and catches nine planted faults (commit 31dbc81) |
-| Release testbench runs (`runs/tb`) | release 1.0 at 24317f5 and release 2.0 at 80e8939: see the release tables |
-| CI (`make ci` on a clean clone, empty HOME) | 583 s, 249 passed, 0 failed at dd653dd (RTL of f1148ba) on an otherwise idle machine; 725 s, 249 passed, 0 failed at 51485fc beside runs 34 and 35 (also 759 s at 14982a2 and 774 s at ff81afe); 1,648 s, 249 passed, 0 failed at 95c30c1 beside the release testbench runs and run 31's routing (load 10 to 16); 1,256 s, 232 passed, 0 failed at aad56ef on an otherwise idle machine; 1,634 s, 231 passed, 0 failed at 694a50a beside a four-seed `make release`, the netlist build and the out-of-context runs (load 15 to 46); 1,206 s at 84e9285 on 8 of the 15 cores (`runs/flow/ci.rst`); 5,859 s at c0c1a39 before the testbench build was split; release 1.0: 1,492 s at 239f1bf |
+| Top-level testbench | 75 of the 76 CI tests pass end to end against the model in CI on a clean clone at 41f168c (RTL of 99a8480), known miss `slip` (known issue 5); the five tests of the fixes of 99a8480 (`eth_checksum_carry`, `eth_length_after_nibble`, `sweep_waits_after_switch`, `snapshot_with_sweeps`, `mask_store_each_exposure`) each failed at 7f019c1; the mask tests check every count, header word and stored entry of each frozen exposure against the model. The engine's own benches run with `make unit-engine` |
+| Release testbench runs (`runs/tb`) | release 1.0 at 24317f5 and release 2.0 at 8170019 (RTL of 99a8480): see the release tables |
+| CI (`make ci` on a clean clone, empty HOME) | RUN39_CI; 1,146 s, 294 passed, 0 failed at 41f168c (RTL of 99a8480) beside place-and-route run 38; 583 s, 249 passed, 0 failed at dd653dd (RTL of f1148ba) on an otherwise idle machine; 725 s, 249 passed, 0 failed at 51485fc beside runs 34 and 35 (also 759 s at 14982a2 and 774 s at ff81afe); 1,648 s, 249 passed, 0 failed at 95c30c1 beside the release testbench runs and run 31's routing (load 10 to 16); 1,256 s, 232 passed, 0 failed at aad56ef on an otherwise idle machine; 1,634 s, 231 passed, 0 failed at 694a50a beside a four-seed `make release`, the netlist build and the out-of-context runs (load 15 to 46); 1,206 s at 84e9285 on 8 of the 15 cores (`runs/flow/ci.rst`); 5,859 s at c0c1a39 before the testbench build was split; release 1.0: 1,492 s at 239f1bf |
 | Out of context, a third above each clock | after the closure changes: engine front 127.47, 125.74 and 129.10 MHz and engine back 135.10, 138.24 and 135.80 MHz on seeds 1 to 3 (120, 51485fc), capture 190.99, 175.47 and 184.26 MHz (166, 83c4f6e), mask store alone 164.47 MHz (120, 14982a2); after the cuts of release 2.0: engine front 127.40, 129.80 and 127.06 MHz on seeds 1 to 3 (120, 593b38e), engine back 126.41 and 123.64 MHz on seeds 1 and 2 (120, 7d02a47, before the mask and eye cuts), capture 169.69 MHz on seed 1 (166, efd1d78); the record control, eyes and mask unit not run after their cuts (known issue 29). Earlier: capture 178.32, 176.68 and 173.40 MHz on seeds 1 to 3 (target 166, commit de75541, `runs/ooc_capture`; 156.13, 156.45 and 163.69 MHz at e2f61f4); buffer owner 150 MHz (120); whole engine of one channel 121.11, 117.56 and 118.11 MHz on seeds 1 to 3 (120, commit cee2d8c, `runs/ooc_engine`); engine front 131.77, 130.21 and 131.63 MHz (target 120, commits 72936a7 and c15a462, `runs/ooc_front`; 127.00, 127.26 and 129.52 MHz at 52c22da); engine back 124.8 and 129.1 MHz on seeds 1 and 2 with the mask unit (c15a462, `runs/ooc_back`); host 170 to 178 MHz (166); control 116 MHz (67) |
-| Whole design after synthesis (wide LUTs) | 66,393 logic cells (79.4 %) in `make pack` at 51485fc, 202 DP16KD, 114 MULT18X18D; 43,378 LUT4, 4,430 PFUMX, 56 L6MUX21, 7,647 CCU2C, 634 DPR16X4, 50,528 FF, 202 DP16KD, 114 MULT18X18D, 66,051 logic cells (79.0 %) (commit 80e8939, run 31); 74,806 (89 %) at c15a462 and 0fcc839 (run 30), 79,268 at c0c1a39 (run 28); release 1.0: 45,853 LUT4, 7,829 CCU2C, 532 DPR16X4, 47,907 FF, 196 DP16KD, 68,314 logic cells (run 26); per unit and per cut in the Budgets section |
-| I/O timing | a budget for every external interface in the specification, two of them short (known issue 11); `check_io_cells.py` holds the I/O cells in `make pack` and in every place-and-route check, PASS on the pack of commit cb3f7b3 and on seed 1 of run 19 (commit d8ffd22); `make flow-selftest` 33 passed, 0 failed (cb3f7b3); `make faults` 8 passed, 0 failed (9608aed, 556 s on 4 cores, `runs/flow/faults.rst`), the mask unit rows F09, F10 and F11 included, F11 caught only by the write-back assertion of `mask_counts` (with that assertion not stopping the run, the three mask tests pass against the model); F08 changes no design logic and is listed as equivalent; the draw pool's own check in `make flow-selftest` 30 passed, 0 failed (9608aed) |
+| Whole design after synthesis (wide LUTs) | 66,450 logic cells (79.4 %) in `make pack` at 41f168c (RTL of 99a8480), 204 DP16KD, 114 MULT18X18D; 66,393 logic cells (79.4 %) in `make pack` at 51485fc, 202 DP16KD, 114 MULT18X18D; 43,378 LUT4, 4,430 PFUMX, 56 L6MUX21, 7,647 CCU2C, 634 DPR16X4, 50,528 FF, 202 DP16KD, 114 MULT18X18D, 66,051 logic cells (79.0 %) (commit 80e8939, run 31); 74,806 (89 %) at c15a462 and 0fcc839 (run 30), 79,268 at c0c1a39 (run 28); release 1.0: 45,853 LUT4, 7,829 CCU2C, 532 DPR16X4, 47,907 FF, 196 DP16KD, 68,314 logic cells (run 26); per unit and per cut in the Budgets section |
+| I/O timing | a budget for every external interface in the specification, two of them short (known issue 11); `check_io_cells.py` holds the I/O cells in `make pack` and in every place-and-route check, PASS on the pack of commit cb3f7b3 and on seed 1 of run 19 (commit d8ffd22); `make flow-selftest` 6, 30 and 60 passed, 0 failed (41f168c, the region check and the fault pool included); `make faults` 8 passed, 0 failed (9608aed, 556 s on 4 cores, `runs/flow/faults.rst`), the mask unit rows F09, F10 and F11 included, F11 caught only by the write-back assertion of `mask_counts` (with that assertion not stopping the run, the three mask tests pass against the model); F08 changes no design logic and is listed as equivalent; the draw pool's own check in `make flow-selftest` 30 passed, 0 failed (9608aed) |
 | Flash image | `make flash-image` assembles update (0x000000, fast reads at 38.8 MHz), golden image of 24317f5 (0x800000) and jump command (0xFFFF00) with `ecppack` and `scripts/flash_image.py`; the golden rebuild equals run 26's bitstream byte for byte, and `check_flash_image.py` passes with every CRC good (first run 43 min on the tree of bd6c4f8, again at 201766d with every stage up to date); `make flow-selftest` 54 passed, 0 failed with eleven spoiled images (34b8534) |
 | Field update and dual boot | boot decision modelled in the testbench as an assumption; good, interrupted and corrupt updates and refused golden-region starts pass (`flash_update_*`, `flash_golden_refused`, commit 49aac74), each seen failing on a planted fault; the whole CI list with them gave 56 passed, 0 failed, known misses `slip` and `meet_sync_start` (`run.py --known`, 8 jobs, 1,354 s, commit e128396, beside other jobs) |
-| Full-size place and route | release 1.0: `make release` at 24317f5 (run 26) met every clock, hold included, on seeds 1, 2 and 4. Release 2.0: runs 28 to 30 at 94 % and 89 % of the logic cells and run 31 at 79.0 %, no seed finishes routing; runs 32 to 35 (a2072b4, ff81afe, 14982a2, 51485fc) route every seed but one, run 35 seed 2 meets every clock, the committed seed misses clk_engine by 0.86 MHz, run 36 (f1148ba) stopped in placement on every seed (known issue 3), and run 37 placed every seed of the same netlist with the partition of 6eb2cfb. Runs 22 to 36 and their fixes in `runs/pnr_full` |
+| Full-size place and route | release 1.0: `make release` at 24317f5 (run 26) met every clock, hold included, on seeds 1, 2 and 4. Release 2.0: runs 28 to 31 do not route, runs 32 to 35 route and one seed closes, run 36 stops in placement on a cluster split by the partition (known issue 3), run 37 places with the mended partition, run 38 (99a8480) closes seeds 7, 8, 10 and 13 of 1 to 14, RUN39_PNR. Runs 22 to 39 and their fixes in `runs/pnr_full` |
 
 The loop lets the period correction reach the phase two pairs late, which was
 needed to close the engine clock (63.7 MHz before, 112 MHz after, out of
@@ -122,9 +120,10 @@ of the Numerics section correct for it.
 
 Every missed target, failing test and unbuilt part is listed here with its reason.
 
-1. The whole design takes 79.4 % of the device's logic cells (66,393, commit
-   51485fc, run 35; 66,051 at 80e8939 before the closure changes) against the 58 % that the requirements' estimate of 48,500
-   LUTs implies, 202 EBR against 140 and 114 multipliers against 88. Release 1.0
+1. The whole design takes 79.4 % of the device's logic cells (66,450 at
+   99a8480, run 38; 66,051 at 80e8939 before the closure changes) against the
+   58 % that the requirements' estimate of 48,500 LUTs implies, 204 EBR (the
+   device's limit of 204, 208 sites) against 140 and 114 multipliers against 88. Release 1.0
    took 68,314 (81.7 %, run 26) and release 2.0 before its cuts 74,806 (89 %,
    commit 0fcc839). The Budgets section (specification) gives the cell count
    per unit against the estimate and the cuts of each unit. Registering every

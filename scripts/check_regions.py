@@ -16,6 +16,9 @@ VERDICT = "check_regions: verdict "
 LOGIC = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
 BLOCKS = ("DP16KD", "MULT18X18D", "ALU54B")
 
+# The cluster rule is kept apart from that of flow/partition.py, so that the check does not
+# share a mistake of the partition.
+
 # input ports that exist in the packed design only between cells of one cluster: the carry, the
 # LUT5 mux input, the wide mux inputs, a flip-flop fed from its own slice and distributed RAM writes
 CLUSTER_PORTS = {"FCI", "F1", "FXA", "FXB", "DI", "WAD0", "WAD1", "WAD2", "WAD3", "WD"}

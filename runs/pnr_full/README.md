@@ -1397,3 +1397,42 @@ of the release, 15, 16 and 17, were fixed before any of them ran (run 39), so th
 other seeds of the release are not chosen from results. Seeds 1 to 4 ran beside
 seeds 5 to 7, the CI run and the full-length testbench runs, seeds 8 to 14 beside the
 coverage run. The placement picture is seed 10's.
+
+## Run 39: release run at 6bae34d, the committed seed and two of the three others meet every clock
+
+`make release` from a clean clone of 6bae34d (RTL of 99a8480, committed seed 10, other
+seeds 15, 16 and 17 fixed before they ran), with `make golden` beside it and
+`make flash-image` after both. Synthesis gave the netlist of run 38 (md5 2d1cee52), and
+seed 10 repeated run 38's placement and timing exactly (same refinement figures, same
+Fmax), so the flow is repeatable from the committed files.
+
+```
+check_timing: runs
+  build/pnr/seed10  committed  met
+  build/pnr/seed15             FAILED  missed clk_engine 89.89
+  build/pnr/seed16             met
+  build/pnr/seed17             met
+check_timing: 3 of 4 runs met timing, PASS
+check_crossings: 2489 crossing paths, PASS (every seed)
+check_io_cells: PASS (every seed)
+hard_paths: build/pnr/seed10: PASS
+check_flash_image: PASS
+```
+
+| Seed | cap_a | cap_b | clk_engine | clk_eth_rx | clk_eth_tx | clk_control |
+|---|---|---|---|---|---|---|
+| 10 (committed) | 141.06 | 132.84 | 90.88 | 129.92 | 157.43 | 70.26 |
+| 15 | 129.84 | 126.01 | 89.89 | 134.32 | 157.78 | 64.24 |
+| 16 | 140.85 | 131.87 | 91.81 | 132.94 | 159.74 | 63.68 |
+| 17 | 127.45 | 126.73 | 90.16 | 144.01 | 157.70 | 71.12 |
+
+Seed 15 misses clk_engine by 0.01 ns on four endpoints, channel B's `access_kind` to the
+enables of the staged FFE settings (9.47 ns of routing). No hold violation on any seed.
+On seed 10 the loop hard places have 0.42 and 0.11 ns of setup slack, below the 0.5 ns
+target, the DFE 2.42 and 1.88 ns, the mask check 0.54 and 1.18 ns, and every hard place
+0.36 ns of hold slack or more. The bitstream of seed 10 packs (1,875,808 bytes
+compressed), and the flash image holds it in the update slot with fast reads at 38.8 MHz
+(1,875,812 bytes), the golden image of 24317f5 rebuilt by `make golden` (1,850,968 bytes,
+the size of run 26's) and the jump command; `check_flash_image.py` reads both slots back
+with every CRC good. The placement is that of run 38 seed 10. The run shared the machine
+with the netlist build of the smoke test.

@@ -66,18 +66,18 @@ parser's checksum width and length compare, SWEEP_WAITS after a due sweep that
 ended without starting, a snapshot request going before a due sweep, and a
 failing-UI store bank for each count bank). The partition of the floorplan joins
 the packer's clusters since 6eb2cfb (known issue 3). Later commits change the
-committed seed, documents and run records only. RUN39_SUMMARY The runs below
+committed seed, documents and run records only. `make release` at 6bae34d (run 39) meets every clock and hold on the committed seed 10 and on seeds 16 and 17 of the three others, and packs the update bitstream and the flash image. The runs below
 were made from clean clones of the named commits.
 
 | Target | Figure | Run |
 |---|---|---|
 | At most 66,900 logic cells (80 %) in `make pack`, EBR at most 204, multipliers unchanged | met: 66,450 TRELLIS_COMB (79.4 %), 204 DP16KD, 114 MULT18X18D at 41f168c (RTL of 99a8480); 66,323 at f1148ba, 66,051 at 80e8939 (run 31), 74,806 (89 %) before the cuts at 0fcc839 | `make pack` in CI, runs 31 to 39 |
-| Every clock and hold met on the committed seed and one of three others | RUN39_CLOCKS | `make release`, run 39; `make release` and `make pnr`, run 38 (`runs/pnr_full`) |
+| Every clock and hold met on the committed seed and one of three others | met. Run 39 (6bae34d): committed seed 10 cap_a 141.06, cap_b 132.84, clk_engine 90.88, clk_eth_rx 129.92, clk_eth_tx 157.43, clk_control 70.26 MHz; seeds 16 and 17 meet every clock (clk_engine 91.81 and 90.16 MHz), seed 15 misses clk_engine at 89.89 MHz (-0.01 ns); no hold violation. Seed 10 was taken from run 38 (seeds 1 to 14 on the same netlist, of which 7, 8, 10 and 13 met every clock and seed 1, committed until then, missed by 0.02 ns on one endpoint); seeds 15 to 17 were fixed before they ran | `make release`, run 39; `make release` and `make pnr`, run 38 (`runs/pnr_full`) |
 | Loop and DFE hard places with 0.5 ns of setup slack, hard-place table with the mask check | not met: committed seed 10 of run 38 gives loop A 0.42 ns and loop B 0.11 ns (DFE 2.42 and 1.88 ns, hold 0.36 ns or more); no seed of run 38 gives both loops 0.5 ns | run 38 |
 | Every crossing listed, synchronized and bounded in the routed delays | met on every routed seed of runs 32 to 39: 2,489 crossing paths | runs 32 to 39 |
 | Every port with its pin and standard, I/O cells held to the I/O timing table | met on every routed seed of runs 32 to 39 | runs 32 to 39 |
 | Pins, clocks and floorplan of release 1.0 | kept: the diff of `constraints/` and `flow/floorplan.py` (the regions) against 24317f5 is empty; `flow/partition.py`, which sorts the cells into the regions, joins the packer's clusters by the inputs of nextpnr 0.11 since 6eb2cfb (known issue 3) | runs 31 to 37 |
-| Update bitstream and flash image | RUN39_FLASH | run 39 |
+| Update bitstream and flash image | met: `make release` packs seed 10 (1,875,808 bytes), and `make flash-image` assembles the update (fast reads at 38.8 MHz), the golden image of 24317f5 rebuilt by `make golden` (1,850,968 bytes) and the jump command; `check_flash_image.py` passes with every CRC good | run 39 |
 | Per-unit logic (`make area`) | 65,973 LUTs, 9,067 wide muxes, 53,540 FF, 204 EBR in the hierarchical synthesis at adbb282 (RTL of 99a8480 but for the receive parser and record control fixes); 65,766 LUTs at f1148ba | `make area` |
 | Engine front out of context, 120 MHz, seeds 1 to 3 | 127.47, 125.74 and 129.10 MHz (the engine front is the same at 99a8480) | `make ooc`, 51485fc (`runs/ooc_front`) |
 | Engine back out of context, 120 MHz | 144.86 MHz on seed 1 with the store banks (adbb282); 135.10, 138.24 and 135.80 MHz on seeds 1 to 3 at 51485fc | `make ooc` (`runs/ooc_back`) |
@@ -109,7 +109,7 @@ Figures below name the commit or tree they come from.
 | I/O timing | a budget for every external interface in the specification, two of them short (known issue 11); `check_io_cells.py` holds the I/O cells in `make pack` and in every place-and-route check, PASS on the pack of commit cb3f7b3 and on seed 1 of run 19 (commit d8ffd22); `make flow-selftest` 6, 30 and 60 passed, 0 failed (41f168c, the region check and the fault pool included); `make faults` 8 passed, 0 failed (9608aed, 556 s on 4 cores, `runs/flow/faults.rst`), the mask unit rows F09, F10 and F11 included, F11 caught only by the write-back assertion of `mask_counts` (with that assertion not stopping the run, the three mask tests pass against the model); F08 changes no design logic and is listed as equivalent; the draw pool's own check in `make flow-selftest` 30 passed, 0 failed (9608aed) |
 | Flash image | `make flash-image` assembles update (0x000000, fast reads at 38.8 MHz), golden image of 24317f5 (0x800000) and jump command (0xFFFF00) with `ecppack` and `scripts/flash_image.py`; the golden rebuild equals run 26's bitstream byte for byte, and `check_flash_image.py` passes with every CRC good (first run 43 min on the tree of bd6c4f8, again at 201766d with every stage up to date); `make flow-selftest` 54 passed, 0 failed with eleven spoiled images (34b8534) |
 | Field update and dual boot | boot decision modelled in the testbench as an assumption; good, interrupted and corrupt updates and refused golden-region starts pass (`flash_update_*`, `flash_golden_refused`, commit 49aac74), each seen failing on a planted fault; the whole CI list with them gave 56 passed, 0 failed, known misses `slip` and `meet_sync_start` (`run.py --known`, 8 jobs, 1,354 s, commit e128396, beside other jobs) |
-| Full-size place and route | release 1.0: `make release` at 24317f5 (run 26) met every clock, hold included, on seeds 1, 2 and 4. Release 2.0: runs 28 to 31 do not route, runs 32 to 35 route and one seed closes, run 36 stops in placement on a cluster split by the partition (known issue 3), run 37 places with the mended partition, run 38 (99a8480) closes seeds 7, 8, 10 and 13 of 1 to 14, RUN39_PNR. Runs 22 to 39 and their fixes in `runs/pnr_full` |
+| Full-size place and route | release 1.0: `make release` at 24317f5 (run 26) met every clock, hold included, on seeds 1, 2 and 4. Release 2.0: runs 28 to 31 do not route, runs 32 to 35 route and one seed closes, run 36 stops in placement on a cluster split by the partition (known issue 3), run 37 places with the mended partition, run 38 (99a8480) closes seeds 7, 8, 10 and 13 of 1 to 14, run 39 (`make release` at 6bae34d) closes the committed seed 10 and seeds 16 and 17. Runs 22 to 39 and their fixes in `runs/pnr_full` |
 
 The loop lets the period correction reach the phase two pairs late, which was
 needed to close the engine clock (63.7 MHz before, 112 MHz after, out of
@@ -141,10 +141,8 @@ Every missed target, failing test and unbuilt part is listed here with its reaso
    (ν held unscaled with the exponent shift on its terms, the λ registers
    written off the update). Out of context its worst path is 0.29 to 0.79 ns
    shorter on seeds 1 to 3 and no longer the worst path of the engine front,
-   but it leads the phase recursion by only 0.44 to 0.67 ns. The full device
-   has not closed with it, because no seed of release 2.0 has finished
-   routing (runs 28 to 31, known issue 22), so the margins above are those of
-   release 1.0.
+   but it leads the phase recursion by only 0.44 to 0.67 ns. Release 2.0,
+   which carries it, closes with margins as thin (known issue 22).
 3. The floorplan holds each channel in its own half and capture against its pins,
    and it depends on `flow/partition.py` giving every cluster of the packer whole
    to one group: a cluster split between two boxes with no common tile keeps the
@@ -285,35 +283,20 @@ Every missed target, failing test and unbuilt part is listed here with its reaso
     without ambiguity. `mask_clock_stop` checks an exposure closed at the
     restart and one that spans it with the bank held, and failed on the tree
     before the fix. The eye chunk headers keep the ambiguity (known issue 25).
-22. Release 2.0 does not close. Runs 27 to 30 (89 % to 94 % of the logic
-    cells) did not route, and in run 31 (80e8939, 79.0 %) every seed stopped at
-    the 50-minute limit with 234 to 275 nets failing timing under the router's
-    timing rip-up. A route without the rip-up and `scripts/timing_paths.py`
-    then named every failing path, and runs 32 to 36 each acted on the groups
-    that the run before reported: the mask store's decision loop, the record
-    control's take decisions and header select, the loop's clamp selects, the
-    crossings' limits, the edge finder's slot selects, the capture's record end,
-    word valid and count base, the register refusal, the capture arm and the
-    eye instants of the mask limit reads. From run 32 to run 35 every seed but
-    one (run 34 seed 2, diverged) finished routing, and crossings, I/O cells and
-    hold passed on all of them. Run 35 (51485fc) seed 2 meets every clock, the
-    first placement of release 2.0 to do so, but the committed seed misses
-    clk_engine at 89.14 MHz on one endpoint (-0.11 ns, `record_number` to the
-    mask sets' read address) and seeds 3 and 4 at 89.21 and 89.95 MHz on one
-    group each (channel A's mask store decision, -0.10 ns; loop A's phase tree
-    into a multiplier, -0.01 ns). Commit f1148ba registers that read address;
-    its run 36 stopped on every seed in the placer's final legalisation (known issue 3). In run 37, with the partition mended, the committed seed did not finish routing and seed 2 misses clk_engine at 89.77 MHz on loop A's phase recursion (-0.03 ns, one endpoint) and cap_a at 124.02 MHz. Across runs 32 to 35 what limits the engine clock is
-    no longer one path but about ten groups that each miss by up to 0.35 ns on
-    some seed, three quarters of each path routing: the mask store's decision
-    (10 to 14 levels, the most frequent), the engine back scheduler's
-    `head_pair` and window shift into the distance stage (10 to 13 levels), the
-    edge finder's rank decode into `slot_position4`, the loop's phase recursion
-    through the multipliers (the hard place), `back_start` fanning out across
-    channel A (10.7 ns of routing), and capture and control paths within
-    0.05 ns. The loop hard place does not reach 0.5 ns of slack on the
-    committed seed (0.23 and 0.15 ns in run 35), the update bitstream is not
-    packed by the release flow, and the flash image of the mask design was
-    assembled by hand only, from a seed that does not close (run 34 seed 1).
+22. Release 2.0 closes with thin margins and not at the loop's hard-place
+    target. Runs 27 to 31 did not route or close, runs 32 to 35 closed one seed
+    each at most, and the partition fault of known issue 3 stopped run 36. At
+    99a8480 four of seeds 1 to 14 (7, 8, 10, 13) met every clock (run 38), and
+    `make release` at 6bae34d met it on the committed seed 10 and on seeds 16
+    and 17 (run 39). The seeds that miss do so by 0.01 to 0.27 ns on one to
+    seven endpoints, each in a group named by the runs before: channel B's
+    register refusal (`reg_addr` to `access_refused`) and `access_kind` to the
+    staged settings' enables, loop B's ν into the second-order term, the back
+    window into the scheduler, the mask store's group compare, and one capture
+    and one receive path. About three quarters of each such path is routing.
+    The loop hard place stays below the 0.5 ns target on every seed (committed
+    seed 10: loop A 0.42 ns, loop B 0.11 ns), so a small change can still move
+    the committed seed across the line, as runs 24, 25 and 35 showed.
 23. Fixed at commit 84e9285. CI took 5,859 s at c0c1a39, mostly the Verilator
     build of the testbench, whose dispatch of every test from one initial
     block became one coroutine of 15 MB that a single compiler process built

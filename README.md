@@ -336,9 +336,10 @@ Every missed target, failing test and unbuilt part is listed here with its reaso
 29. Timing of the units out of context was checked only in part after the
     closure changes: the engine front at 51485fc (127.47, 125.74 and 129.10 MHz on seeds 1 to 3), the capture at
     83c4f6e (190.99, 175.47 and 184.26 MHz against 166) and the mask store
-    alone at 14982a2 (164.47 MHz against 120, seed 1). The engine back was last
-    run at 7d02a47 (126.41 and 123.64 MHz), and the record control, the eyes and
-    the whole engine not since their cuts. The netlist smoke test was not run
+    alone at 14982a2 (164.47 MHz against 120, seed 1). The engine back ran at
+    51485fc (135.10, 138.24 and 135.80 MHz) and with the store banks at adbb282
+    (144.86 MHz, seed 1 only); the record control, the eyes and the whole engine
+    not since their cuts, and the host not with the make target (known issue 39). The netlist smoke test was not run
     at any release 2.0 commit, so the flash buffer without its bypass and every
     closure change are checked in RTL simulation only.
 30. The eye bank of commit 3e8020d adds the count of the updates that a read

@@ -179,7 +179,7 @@ REGIONS = [
     ("MASK_HEADER", "channel base + 0x500", "16 words", "engine", "header of the frozen mask exposure, see Mask test"),
     ("MASK_COUNTS", "channel base + 0xC00", "256 words", "engine",
      "frozen hit counts, word 4q + r for region r (0 upper, 1 lower, 2 inner)"),
-    ("MASK_STORE", "channel base + 0x1000", "1,024 words", "engine", "failing-UI store, two words an entry"),
+    ("MASK_STORE", "channel base + 0x1000", "1,024 words", "engine", "frozen bank of the failing-UI store, two words an entry"),
     ("STORE", "0x0010_0000 (A), 0x0020_0000 (B)", "16,384 words", "engine",
      "readout store, bits 18:0 of each word"),
     ("TIMESTAMPS", "0x0011_0000 (A), 0x0021_0000 (B)", "2 x 7,168 words", "engine",

@@ -85,7 +85,7 @@ were made from clean clones of the named commits.
 | Top-level testbench | 75 of the 76 CI tests pass end to end against the model, known miss `slip` (known issue 5); CI on a clean clone with empty HOME: RUN39_CI; 294 passed, 0 failed at 41f168c (RTL of 99a8480, 1,146 s beside run 38) | `make ci` |
 | Full-length runs at 25,000 records/s with the mask on | pass, 3 of 3: 24,608 and 25,020 records/s over 2 ms, none skipped; `timestamps` holds exposure 0 frozen while exposure 1 stores 52 failing UIs in 55 entries per channel, each equal to the model | `tests_full.txt` at 8170019 (RTL of 99a8480) |
 | Line coverage at least 90 % | met: 94.3 % (5,640 of 5,982 lines, 76 runs) | coverage variant at 8170019 |
-| Smoke test on the synthesized netlist | RUN39_GATE | gate variant |
+| Smoke test on the synthesized netlist | pass on the netlist of runs 38 and 39 (RTL of 99a8480): records checked A 97, B 98, none skipped, both stores checked against the model (build 1,823 s, simulation 1,894 s of its 3,600 s limit) | gate variant at 8170019 |
 | No unknown control output after reset (four-state Icarus) | pass | `make -C tests/tb fourstate` at 8170019 |
 | Murphi models | both pass, nine planted bugs caught | `make model` at 8170019 |
 | Field update against the assumed boot decision | good update boots, interrupted and corrupted updates boot the golden image, golden region refused and unchanged | `flash_*` tests in CI |
@@ -339,9 +339,8 @@ Every missed target, failing test and unbuilt part is listed here with its reaso
     alone at 14982a2 (164.47 MHz against 120, seed 1). The engine back ran at
     51485fc (135.10, 138.24 and 135.80 MHz) and with the store banks at adbb282
     (144.86 MHz, seed 1 only); the record control, the eyes and the whole engine
-    not since their cuts, and the host not with the make target (known issue 39). The netlist smoke test was not run
-    at any release 2.0 commit, so the flash buffer without its bypass and every
-    closure change are checked in RTL simulation only.
+    not since their cuts, and the host not with the make target (known issue 39).
+    The netlist smoke test passes on the netlist of 99a8480.
 30. The eye bank of commit 3e8020d adds the count of the updates that a read
     misses instead of forwarding their values. It passes the eye bank bench and
     its planted faults, but it was not reviewed again by reasoning (design
@@ -372,7 +371,8 @@ Every missed target, failing test and unbuilt part is listed here with its reaso
     only by flip-flop counts. The flash buffer's missing bypass rests on the
     argument that a read follows only a read cycle (commit 0dc62f8); simulation
     cannot show it, because the attribute changes synthesis only, and the
-    netlist smoke test was not run since.
+    netlist smoke test, which passes on the netlist of 99a8480, does not write
+    the flash buffer.
 34. The control bench's second RESYNC check waits two clock cycles after the
     write since commit 51485fc, because the arm now leaves from a register (the
     specification, Control, Resync, states the cycle). It failed on the

@@ -825,3 +825,18 @@ queue in front of the store, as the specification allows. The lowest files are
 as before: `resampler_coefficients.svh` (40.5 %), `eth_rx_mac.sv` (79.2 %),
 `udp_tx_pack.sv` (82.5 %) and `udp_rx_unpack.sv` (87.2 %). The runs shared the
 machine with place-and-route runs 38 and 39.
+
+## Netlist smoke test at 8170019 (netlist of runs 38 and 39)
+
+`tests/tb/run.py --variant gate` on the synthesized netlist of 99a8480 (md5 2d1cee52,
+the netlist that runs 38 and 39 placed), beside the release place and route:
+
+```
+records checked: A 97, B 98; skipped A 0, B 0; locked A 97, B 98
+channel B store: 32 chunks checked, 126 records, 2640 hits
+PASS smoke (1894 s)
+testbench: build 1823 s, whole run 3717 s
+```
+
+The smoke test does not write the flash buffer, so the buffer without its read
+bypass is still checked in RTL simulation only.

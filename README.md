@@ -82,7 +82,7 @@ were made from clean clones of the named commits.
 | Engine front out of context, 120 MHz, seeds 1 to 3 | 127.47, 125.74 and 129.10 MHz (the engine front is the same at 99a8480) | `make ooc`, 51485fc (`runs/ooc_front`) |
 | Engine back out of context, 120 MHz | 144.86 MHz on seed 1 with the store banks (adbb282); 135.10, 138.24 and 135.80 MHz on seeds 1 to 3 at 51485fc | `make ooc` (`runs/ooc_back`) |
 | Capture out of context, 166 MHz | 190.99, 175.47 and 184.26 MHz on seeds 1 to 3 | `runs/ooc_capture`, 83c4f6e |
-| Top-level testbench | 75 of the 76 CI tests pass end to end against the model, known miss `slip` (known issue 5); CI on a clean clone with empty HOME: RUN39_CI; 294 passed, 0 failed at 41f168c (RTL of 99a8480, 1,146 s beside run 38) | `make ci` |
+| Top-level testbench | 75 of the 76 CI tests pass end to end against the model, known miss `slip` (known issue 5); CI on a clean clone with empty HOME: 294 passed, 0 failed at af1f7f9 (RTL of 99a8480, 864 s); 294 passed, 0 failed at 41f168c (RTL of 99a8480, 1,146 s beside run 38) | `make ci` |
 | Full-length runs at 25,000 records/s with the mask on | pass, 3 of 3: 24,608 and 25,020 records/s over 2 ms, none skipped; `timestamps` holds exposure 0 frozen while exposure 1 stores 52 failing UIs in 55 entries per channel, each equal to the model | `tests_full.txt` at 8170019 (RTL of 99a8480) |
 | Line coverage at least 90 % | met: 94.3 % (5,640 of 5,982 lines, 76 runs) | coverage variant at 8170019 |
 | Smoke test on the synthesized netlist | pass on the netlist of runs 38 and 39 (RTL of 99a8480): records checked A 97, B 98, none skipped, both stores checked against the model (build 1,823 s, simulation 1,894 s of its 3,600 s limit) | gate variant at 8170019 |
@@ -103,7 +103,7 @@ Figures below name the commit or tree they come from.
 | RTL | every unit of the requirements built, event and software triggers included |
 | Top-level testbench | 75 of the 76 CI tests pass end to end against the model in CI on a clean clone at 41f168c (RTL of 99a8480), known miss `slip` (known issue 5); the five tests of the fixes of 99a8480 (`eth_checksum_carry`, `eth_length_after_nibble`, `sweep_waits_after_switch`, `snapshot_with_sweeps`, `mask_store_each_exposure`) each failed at 7f019c1; the mask tests check every count, header word and stored entry of each frozen exposure against the model. The engine's own benches run with `make unit-engine` |
 | Release testbench runs (`runs/tb`) | release 1.0 at 24317f5 and release 2.0 at 8170019 (RTL of 99a8480): see the release tables |
-| CI (`make ci` on a clean clone, empty HOME) | RUN39_CI; 1,146 s, 294 passed, 0 failed at 41f168c (RTL of 99a8480) beside place-and-route run 38; 583 s, 249 passed, 0 failed at dd653dd (RTL of f1148ba) on an otherwise idle machine; 725 s, 249 passed, 0 failed at 51485fc beside runs 34 and 35 (also 759 s at 14982a2 and 774 s at ff81afe); 1,648 s, 249 passed, 0 failed at 95c30c1 beside the release testbench runs and run 31's routing (load 10 to 16); 1,256 s, 232 passed, 0 failed at aad56ef on an otherwise idle machine; 1,634 s, 231 passed, 0 failed at 694a50a beside a four-seed `make release`, the netlist build and the out-of-context runs (load 15 to 46); 1,206 s at 84e9285 on 8 of the 15 cores (`runs/flow/ci.rst`); 5,859 s at c0c1a39 before the testbench build was split; release 1.0: 1,492 s at 239f1bf |
+| CI (`make ci` on a clean clone, empty HOME) | 864 s, 294 passed, 0 failed at af1f7f9 (RTL of 99a8480) beside the netlist smoke test; 1,146 s, 294 passed, 0 failed at 41f168c (RTL of 99a8480) beside place-and-route run 38; 583 s, 249 passed, 0 failed at dd653dd (RTL of f1148ba) on an otherwise idle machine; 725 s, 249 passed, 0 failed at 51485fc beside runs 34 and 35 (also 759 s at 14982a2 and 774 s at ff81afe); 1,648 s, 249 passed, 0 failed at 95c30c1 beside the release testbench runs and run 31's routing (load 10 to 16); 1,256 s, 232 passed, 0 failed at aad56ef on an otherwise idle machine; 1,634 s, 231 passed, 0 failed at 694a50a beside a four-seed `make release`, the netlist build and the out-of-context runs (load 15 to 46); 1,206 s at 84e9285 on 8 of the 15 cores (`runs/flow/ci.rst`); 5,859 s at c0c1a39 before the testbench build was split; release 1.0: 1,492 s at 239f1bf |
 | Out of context, a third above each clock | after the closure changes: engine front 127.47, 125.74 and 129.10 MHz and engine back 135.10, 138.24 and 135.80 MHz on seeds 1 to 3 (120, 51485fc), capture 190.99, 175.47 and 184.26 MHz (166, 83c4f6e), mask store alone 164.47 MHz (120, 14982a2); after the cuts of release 2.0: engine front 127.40, 129.80 and 127.06 MHz on seeds 1 to 3 (120, 593b38e), engine back 126.41 and 123.64 MHz on seeds 1 and 2 (120, 7d02a47, before the mask and eye cuts), capture 169.69 MHz on seed 1 (166, efd1d78); the record control, eyes and mask unit not run after their cuts (known issue 29). Earlier: capture 178.32, 176.68 and 173.40 MHz on seeds 1 to 3 (target 166, commit de75541, `runs/ooc_capture`; 156.13, 156.45 and 163.69 MHz at e2f61f4); buffer owner 150 MHz (120); whole engine of one channel 121.11, 117.56 and 118.11 MHz on seeds 1 to 3 (120, commit cee2d8c, `runs/ooc_engine`); engine front 131.77, 130.21 and 131.63 MHz (target 120, commits 72936a7 and c15a462, `runs/ooc_front`; 127.00, 127.26 and 129.52 MHz at 52c22da); engine back 124.8 and 129.1 MHz on seeds 1 and 2 with the mask unit (c15a462, `runs/ooc_back`); host 170 to 178 MHz (166); control 116 MHz (67) |
 | Whole design after synthesis (wide LUTs) | 66,450 logic cells (79.4 %) in `make pack` at 41f168c (RTL of 99a8480), 204 DP16KD, 114 MULT18X18D; 66,393 logic cells (79.4 %) in `make pack` at 51485fc, 202 DP16KD, 114 MULT18X18D; 43,378 LUT4, 4,430 PFUMX, 56 L6MUX21, 7,647 CCU2C, 634 DPR16X4, 50,528 FF, 202 DP16KD, 114 MULT18X18D, 66,051 logic cells (79.0 %) (commit 80e8939, run 31); 74,806 (89 %) at c15a462 and 0fcc839 (run 30), 79,268 at c0c1a39 (run 28); release 1.0: 45,853 LUT4, 7,829 CCU2C, 532 DPR16X4, 47,907 FF, 196 DP16KD, 68,314 logic cells (run 26); per unit and per cut in the Budgets section |
 | I/O timing | a budget for every external interface in the specification, two of them short (known issue 11); `check_io_cells.py` holds the I/O cells in `make pack` and in every place-and-route check, PASS on the pack of commit cb3f7b3 and on seed 1 of run 19 (commit d8ffd22); `make flow-selftest` 6, 30 and 60 passed, 0 failed (41f168c, the region check and the fault pool included); `make faults` 8 passed, 0 failed (9608aed, 556 s on 4 cores, `runs/flow/faults.rst`), the mask unit rows F09, F10 and F11 included, F11 caught only by the write-back assertion of `mask_counts` (with that assertion not stopping the run, the three mask tests pass against the model); F08 changes no design logic and is listed as equivalent; the draw pool's own check in `make flow-selftest` 30 passed, 0 failed (9608aed) |

@@ -543,8 +543,8 @@ README.
        into the pending set, host accesses and a further COMMIT wait while the
        copy runs, and a pending entry not yet copied reads through to the
        staging set. The reset clears the staging set and marks both sets empty
-       (Record control, Mask unit). The device uses 202 EBR, within the 204
-       of the Budgets section.
+       (Record control, Mask unit). The device uses 204 EBR with the
+       failing-UI store banks (99a8480), within the 204 of the Budgets section.
      - Top-level tests ``mask_staging_commit``, ``mask_commit_take`` and
        ``mask_meet``: pass with the rest of the list at commit 012a10a (68
        passed, known miss ``slip``). Mask sets bench (``tests/unit/engine/run.sh``):

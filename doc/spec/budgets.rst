@@ -246,6 +246,9 @@ a2072b4     mask store loop, record control, engine       66,263
 ff81afe     clamp copies, masks, generation compare       66,164
 14982a2     mask store outcomes, refusal                  66,409
 51485fc     capture arm                                   66,393
+f1148ba     eye instants of the mask limit reads          66,323
+99a8480     receive parser, record control, store banks   66,450
 ==========  ============================================  =========
 
-The release candidate packs into 66,393 cells (79.4 %), 507 cells inside the limit.
+Release 2.0 (RTL of 99a8480) packs into 66,450 cells (79.4 %), 450 cells inside the
+limit, with 204 EBR.

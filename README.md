@@ -66,7 +66,7 @@ parser's checksum width and length compare, SWEEP_WAITS after a due sweep that
 ended without starting, a snapshot request going before a due sweep, and a
 failing-UI store bank for each count bank). The partition of the floorplan joins
 the packer's clusters since 6eb2cfb (known issue 3). Later commits change the
-committed seed, documents and run records only. `make release` at 6bae34d (run 39) meets every clock and hold on the committed seed 10 and on seeds 16 and 17 of the three others, and packs the update bitstream and the flash image. The runs below
+committed seed, documents, run records and comments only. `make release` at 6bae34d (run 39) meets every clock and hold on the committed seed 10 and on seeds 16 and 17 of the three others, and packs the update bitstream and the flash image. The runs below
 were made from clean clones of the named commits.
 
 | Target | Figure | Run |

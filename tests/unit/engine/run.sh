@@ -7,7 +7,7 @@ mkdir -p "$out"
 cd "$root"
 
 sources=$(grep -E '^rtl/(pkg|engine)/|^rtl/lib/reset_copy' flow/rtl_files.f)
-verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_record_time -Irtl/engine \
+verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_record_time -Irtl/engine -Itests/unit/engine \
   --Mdir "$out/verilator" tests/unit/engine/tb_record_time.sv rtl/sim/MULT18X18D.sv $sources > "$out/build.log" 2>&1 \
   || { tail -20 "$out/build.log"; echo "FAIL: the record time bench did not build"; exit 1; }
 
@@ -23,7 +23,7 @@ for case in "250m_plus_half_percent +period=$((0x3FAE8))" "25m +period=$((40 << 
 done
 
 # sweeps and snapshots sharing the readout store
-if verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_sweep_snapshot -Irtl/engine \
+if verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_sweep_snapshot -Irtl/engine -Itests/unit/engine \
     --Mdir "$out/sweep" tests/unit/engine/tb_sweep_snapshot.sv rtl/sim/MULT18X18D.sv $sources > "$out/sweep.log" 2>&1; then
   for case in waits snapshot withdrawn; do
     "$out/sweep/Vtb_sweep_snapshot" +case=$case > "$out/sweep_$case.log" 2>&1 || true

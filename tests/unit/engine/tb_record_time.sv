@@ -3,24 +3,7 @@
 module tb_record_time;
   import sda_regs_pkg::*;
 
-  logic clk = 1'b0;
-  logic rst = 1'b1;
-
-  always #5.5 clk = ~clk;
-
-  // device under test
-  logic        full_valid, full_buffer, full_take, release_buffer;
-  logic [31:0] full_record;
-  logic [47:0] full_start_time;
-  logic [4:0]  full_flags;
-  logic [11:0] full_blocks;
-  logic        rd_en, rd_buffer;
-  logic [11:0] rd_addr;
-  logic [63:0] rd_data;
-  logic        bus_req, bus_we, reg_ack, reg_err;
-  logic [31:0] bus_addr, bus_wdata, reg_rdata;
-
-  engine dut (.*, .rst_in(rst));
+  `include "engine_harness.svh"
 
   // both record buffers hold the same signal
   logic [63:0] record_memory [3072];
@@ -50,23 +33,6 @@ module tb_record_time;
       end
     end
   end
-
-  task automatic bus_access(input logic write, input logic [31:0] address, input logic [31:0] data,
-                            output logic [31:0] value);
-    @(negedge clk);
-    bus_req = 1'b1;
-    bus_we = write;
-    bus_addr = address;
-    bus_wdata = data;
-    @(negedge clk);
-    bus_req = 1'b0;
-    while (!reg_ack) @(negedge clk);
-    if (reg_err) begin
-      $display("FAIL bus error at %08x", address);
-      $finish;
-    end
-    value = reg_rdata;
-  endtask
 
   // records are offered back to back, each as soon as the last one is freed
   int cycle = 0;

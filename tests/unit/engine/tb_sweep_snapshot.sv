@@ -3,46 +3,12 @@
 module tb_sweep_snapshot;
   import sda_regs_pkg::*;
 
-  logic clk = 1'b0;
-  logic rst = 1'b1;
-
-  always #5.5 clk = ~clk;
-
-  // device under test
-  logic        full_valid, full_buffer, full_take, release_buffer;
-  logic [31:0] full_record;
-  logic [47:0] full_start_time;
-  logic [4:0]  full_flags;
-  logic [11:0] full_blocks;
-  logic        rd_en, rd_buffer;
-  logic [11:0] rd_addr;
-  logic [63:0] rd_data;
-  logic        bus_req, bus_we, reg_ack, reg_err;
-  logic [31:0] bus_addr, bus_wdata, reg_rdata;
-
-  engine dut (.*, .rst_in(rst));
+  `include "engine_harness.svh"
 
   // a 1010 pattern of 8 samples a UI in both buffers
   always_ff @(posedge clk) begin
     if (rd_en) rd_data <= {8{rd_addr[0] ? 8'h20 : 8'hE0}};
   end
-
-  task automatic bus_access(input logic write, input logic [31:0] address, input logic [31:0] data,
-                            output logic [31:0] value);
-    @(negedge clk);
-    bus_req = 1'b1;
-    bus_we = write;
-    bus_addr = address;
-    bus_wdata = data;
-    @(negedge clk);
-    bus_req = 1'b0;
-    while (!reg_ack) @(negedge clk);
-    if (reg_err) begin
-      $display("FAIL bus error at %08x", address);
-      $finish;
-    end
-    value = reg_rdata;
-  endtask
 
   task automatic write_channel(input logic [31:0] offset, input logic [31:0] data);
     logic [31:0] value;

@@ -96,7 +96,7 @@ Figures below name the commit or tree they come from.
 
 | Item | State |
 |---|---|
-| Specification, interface, review table | written; every review row names its covering test and state, rows M1 to M6 of the mask-test review, M7 to M10 of the review of the mask sets in block RAM and M11 to M14 of the mask defects fixed at 80e8939 included; the interface lists 62 places where requests meet (section Where requests meet), 10 of them not tested with a reason each |
+| Specification, interface, review table | written; every review row names its covering test and state, rows M1 to M6 of the mask-test review, M7 to M10 of the review of the mask sets in block RAM and M11 to M14 of the mask defects fixed at 80e8939 included; the interface lists 63 places where requests meet (section Where requests meet), 10 of them not tested with a reason each |
 | Bit-exact model | full records of both channels and the mask check, counts and store entries, the take rule of a COMMIT in the take cycle, the record-number restart of the mask exposures and the replacement of a pending generation through the DPI-C interface; `make model-test` 106 passed and `make -C model planted` 25 of 25 planted errors caught (commit 99a8480), the count of waiting sweeps and the store bank of each exposure included; the model has no snapshots |
 | Loop comparison against the floating-point loop | every acceptance limit met on the lagged loop (commit 130d5dc, `runs/model_loop`) |
 | Murphi models of the transport | both complete in about 2 minutes, nine planted bugs caught (`make model`, again at 043eb76) |

@@ -10,6 +10,7 @@ namespace sda {
 constexpr int max_record_samples = 24576;
 constexpr int timestamp_entries = 7168;
 constexpr int store_entries = 16384;
+constexpr uint32_t instant_reach = 1024u << 16;   // 1,024 samples, u16.16
 constexpr int chunk_count = 32;
 constexpr uint32_t cell_max = (1u << 18) - 1;
 constexpr uint32_t bin_saturated = (1u << 19) - 1;
@@ -160,6 +161,8 @@ int32_t resample(const std::vector<int>& x, uint32_t instant);
 std::array<uint32_t, 3> eye_phases(uint32_t record_number);
 uint32_t instant_offset(uint32_t phase, uint32_t ui_period);
 bool emitted(uint32_t tau, uint32_t ui_period, int length);
+// the instants' base for a ui, given the largest tau of the stream before it
+uint32_t instant_base(uint32_t tau, uint32_t latest);
 int amplitude_bin(int32_t value, int32_t offset, uint32_t shift);
 
 constexpr int lanes = 4;   // eye lanes 0 to 2, decision lane 3

@@ -29,6 +29,11 @@ bool emitted(uint32_t tau, uint32_t ui_period, int length) {
     return tau >= (1u << 16) && uint64_t(tau) + ui_period <= (uint64_t(length - 3) << 16);
 }
 
+uint32_t instant_base(uint32_t tau, uint32_t latest) {
+    const uint32_t floor = latest >= instant_reach ? latest - instant_reach : 0;
+    return tau < floor ? floor : tau;
+}
+
 int amplitude_bin(int32_t value, int32_t offset, uint32_t shift) {
     const int64_t bin = asr(int64_t(value) - offset, int(shift));
     return int(bin < 0 ? 0 : (bin > 127 ? 127 : bin));
@@ -75,13 +80,17 @@ RecordResult process_record(const std::vector<int>& x, const Settings& s, uint32
     for (int j = 0; j < 3; j++) offsets[j] = instant_offset(phases[j], s.ui_period);
     offsets[decision_lane] = instant_offset(s.decision_phase, s.ui_period);
 
+    // instants start no earlier than instant_reach before the largest tau of the stream so far
+    uint32_t latest = 0;
     for (const LoopUi& ui : r.loop.uis) {
         if (!emitted(ui.tau, s.ui_period, r.length)) continue;
         EmittedUi out{};
         out.k = ui.k;
         out.tau = ui.tau;
-        for (int lane = 0; lane < lanes; lane++) out.y[lane] = resample(x, ui.tau + offsets[lane]);
+        const uint32_t start = instant_base(ui.tau, latest);
+        for (int lane = 0; lane < lanes; lane++) out.y[lane] = resample(x, start + offsets[lane]);
         r.stream.push_back(out);
+        if (ui.tau > latest) latest = ui.tau;
     }
     equalize(r.stream, s);
 

@@ -19,6 +19,10 @@ module back_scheduler #(
   input  logic                     block_available,
   input  logic                     crowded,
   output logic                     advance,
+  output logic                     rewind,
+  output logic [11:0]              rewind_block,
+  output logic                     retain_valid,
+  output logic [11:0]              retain_block,
   output logic                     finished,
 
   output logic [7:0]               lane_fire,
@@ -55,9 +59,10 @@ module back_scheduler #(
   logic                      distance_valid, distance_last, distance_take, distance_done, distance_first;
   logic [1:0]                distance_ui;
   logic [15:0]               distance_index [2];
-  logic [7:0]                distance_block [2][4];
+  logic [11:0]               distance_block [2][4];
   logic [2:0]                distance_sample [2][4];
   logic [5:0]                distance_phase [2][4];
+  logic [3:0]                distance_behind [2];
   logic [3:0]                distance_low [2];
   logic [3:0]                distance_fit [2];
 
@@ -65,9 +70,10 @@ module back_scheduler #(
   logic [3:0]                entry_valid;
   logic [15:0]               entry_index [4];
   logic [3:0]                entry_pending [4];
-  logic [7:0]                entry_block [4][4];
+  logic [11:0]               entry_block [4][4];
   logic [2:0]                entry_sample [4][4];
   logic [5:0]                entry_phase [4][4];
+  logic [3:0]                entry_behind [4];
   logic [3:0]                entry_low [4];
   logic [3:0]                entry_fit [4];
   logic [1:0]                head;
@@ -75,27 +81,45 @@ module back_scheduler #(
   logic [2:0]                count;
   logic [11:0]               base;
 
-  // Low means that the first tap is in the oldest window block and fit that
-  // every tap is in the window, for the window moved on by the given blocks.
-  function automatic logic [1:0] classify(input logic signed [12:0] distance, input logic [2:0] sample,
+  // Behind means that the first tap lies before the oldest window block, low
+  // that it lies in the oldest block or before it, and fit that every tap is
+  // in the window, for the window moved on by the given blocks.
+  function automatic logic [2:0] classify(input logic signed [12:0] distance, input logic [2:0] sample,
                                           input logic moved);
-    logic straddle;
+    logic straddle, behind;
     logic [3:0] at;
     straddle = sample >= 3'd5;
     for (int k = 0; k < 4; k++) at[k] = distance == 13'(k);
-    if (moved) classify = {distance[12] || at[0] || at[1], distance[12] || at[0] || at[1] || at[2] || (at[3] && !straddle)};
-    else classify = {distance[12] || at[0], distance[12] || at[0] || at[1] || (at[2] && !straddle)};
+    if (moved) begin
+      behind = distance[12] || at[0];
+      classify = {behind, behind || at[1], at[1] || at[2] || (at[3] && !straddle)};
+    end else begin
+      behind = distance[12];
+      classify = {behind, behind || at[0], at[0] || at[1] || (at[2] && !straddle)};
+    end
   endfunction
 
-  // The window only moves on by one block, so both flags only ever rise, and
-  // each rises at one distance. Distances are taken in eight bits, which hold
-  // every distance that the block queue allows.
-  function automatic logic [1:0] move(input logic [1:0] flags, input logic [7:0] block, input logic [2:0] sample,
-                                      input logic [7:0] oldest);
-    logic [7:0] distance;
+  // The window moves on by one block at a time except when it is moved back,
+  // so between moves back the flags behind and low only rise, each at one
+  // distance, and fit rises and falls once.
+  function automatic logic [2:0] move(input logic [2:0] flags, input logic [11:0] block, input logic [2:0] sample,
+                                      input logic [11:0] oldest);
+    logic [11:0] distance;
+    logic behind;
     distance = block - oldest;
-    move = {flags[1] || distance == 8'd1,
-            flags[0] || distance == 8'd2 || (distance == 8'd3 && sample < 3'd5)};
+    behind = flags[2] || distance == 12'd0;
+    move = {behind, flags[1] || distance == 12'd1,
+            !behind && (flags[0] || distance == 12'd2 || (distance == 12'd3 && sample < 3'd5))};
+  endfunction
+
+  // the flags from scratch, after the window has been moved back
+  function automatic logic [2:0] place(input logic [11:0] block, input logic [2:0] sample, input logic [11:0] oldest);
+    logic [11:0] distance;
+    logic behind;
+    distance = block - oldest;
+    behind = distance[11];
+    place = {behind, behind || distance == 12'd0,
+             distance == 12'd0 || distance == 12'd1 || (distance == 12'd2 && sample < 3'd5)};
   endfunction
 
   // The queue holds pairs, so that lone uis from the front cost no load slot.
@@ -226,6 +250,10 @@ module back_scheduler #(
   logic [3:0] remaining [4];
   logic [3:0] complete;
   logic       any_fire, fired, need, low_waiting, future_clear, idle, stalled, parked;
+  logic       rewind_request, rewinding, recompute;
+  logic [1:0] rewind_step;
+  logic [3:0] rewind_want [4];
+  logic [11:0] rewind_target, rewind_pick;
   logic [1:0] newest;
   logic [1:0] retired;
   logic [2:0] loaded;
@@ -235,15 +263,18 @@ module back_scheduler #(
     any_fire = 1'b0;
     need = 1'b0;
     low_waiting = 1'b0;
+    rewind_request = 1'b0;
     for (int e = 0; e < 4; e++) begin
       for (int p = 0; p < 4; p++) begin
         logic blocked;
         // a ui shares its lanes with the ui two places ahead of it
         blocked = (2'(e) - head) >= 2'd2 && entry_pending[e ^ 2][p];
-        fire[e][p] = window_ready && entry_pending[e][p] && entry_fit[e][p] && !blocked;
+        fire[e][p] = window_ready && !rewinding && entry_pending[e][p] && entry_fit[e][p] && !blocked;
         remaining[e][p] = entry_pending[e][p] && !fire[e][p];
         need |= entry_pending[e][p] && !entry_fit[e][p];
         low_waiting |= entry_pending[e][p] && entry_low[e][p] && blocked;
+        rewind_want[e][p] = entry_pending[e][p] && entry_behind[e][p] && !blocked;
+        rewind_request |= rewind_want[e][p];
       end
       complete[e] = entry_valid[e] && remaining[e] == 4'b0000;
       any_fire |= fire[e] != 4'b0000;
@@ -261,9 +292,9 @@ module back_scheduler #(
     idle = queue_empty && !instant_valid && distance_ui == 2'b00 && !held_valid;
     // The window is forced on when nothing fired last cycle and nothing can
     // fire before it moves. Only instants more than two blocks out of order
-    // get here.
+    // get here, and an instant that it leaves behind moves it back later.
     stalled = need && !fired && (count >= 3'd3 || ended);
-    advance_now = window_ready && block_available &&
+    advance_now = window_ready && block_available && !rewinding && !rewind_request &&
                   ((!low_waiting && (future_clear || (crowded && idle))) || stalled);
 
     // Uis retire in pairs from an even entry, so that each side of the
@@ -272,6 +303,70 @@ module back_scheduler #(
     // no longer matters.
     retired[0] = complete[head] && (complete[head + 2'd1] || (ended && count == 3'd1));
     retired[1] = complete[head] && complete[head + 2'd1];
+  end
+
+  // Moving back takes three cycles without firing: the target is picked, the
+  // base moves and the window reloads, and then every flag is formed anew
+  // from the moved base. Entries are not loaded in the last of them.
+  assign rewinding = rewind_step != 2'd0;
+  assign recompute = rewind_step == 2'd2;
+
+  always_comb begin
+    rewind_target = '0;
+    for (int e = 3; e >= 0; e--)
+      for (int p = 3; p >= 0; p--)
+        if (rewind_want[e][p]) rewind_target = entry_block[e][p];
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      rewind_step <= 2'd0;
+      rewind <= 1'b0;
+    end else if (start) begin
+      rewind_step <= 2'd0;
+      rewind <= 1'b0;
+    end else begin
+      rewind <= rewind_step == 2'd1;
+      case (rewind_step)
+        2'd0: if (rewind_request) rewind_step <= 2'd1;
+        2'd1: rewind_step <= 2'd2;
+        default: rewind_step <= 2'd0;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rewinding) rewind_pick <= rewind_target;
+    if (rewind_step == 2'd1) rewind_block <= rewind_pick;
+  end
+
+  // Blocks that a ui can still need. Every ui after the retired ones starts
+  // no earlier than 1,024 samples before the latest retired ui, which lies at
+  // most a period (up to 256 samples) before its first lane instant, so 161
+  // blocks before the latest retired first lane instant are kept.
+  logic [11:0] retired_block;
+  logic        retired_seen;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      retired_seen <= 1'b0;
+      retain_valid <= 1'b0;
+    end else if (start) begin
+      retired_seen <= 1'b0;
+      retain_valid <= 1'b0;
+    end else begin
+      if (retired[0]) retired_seen <= 1'b1;
+      retain_valid <= retired_seen;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    logic [11:0] latest;
+    latest = retired_seen ? retired_block : 12'd0;
+    if (retired[0] && entry_block[head][0] > latest) latest = entry_block[head][0];
+    if (retired[1] && entry_block[head + 2'd1][0] > latest) latest = entry_block[head + 2'd1][0];
+    retired_block <= latest;
+    retain_block <= retired_block >= 12'd161 ? retired_block - 12'd161 : 12'd0;
   end
 
   // registered to the lanes and the window, which both act a cycle later
@@ -308,7 +403,7 @@ module back_scheduler #(
   // loading
   // a pair goes into the entries whole, so the take depends on the count alone
   assign distance_left = distance_ui[0] && distance_ui[1] ? 2'd2 : (distance_ui != 2'b00 ? 2'd1 : 2'd0);
-  assign distance_done = distance_valid && (distance_ui == 2'b11 ? count <= 3'd2 : count <= 3'd3);
+  assign distance_done = distance_valid && !recompute && (distance_ui == 2'b11 ? count <= 3'd2 : count <= 3'd3);
   assign loaded = distance_done ? 3'(distance_left) : 3'd0;
   assign distance_take = !distance_valid || distance_done;
   assign instant_take = !instant_valid || distance_take;
@@ -361,6 +456,7 @@ module back_scheduler #(
       if (retired[1]) entry_valid[head + 2'd1] <= 1'b0;
       if (retired[1]) head_pair <= !head_pair;
       if (advance_now) base <= base + 12'd1;
+      else if (rewind_step == 2'd1) base <= rewind_pick;
 
       // load
       if (loaded != 3'd0) begin
@@ -397,13 +493,13 @@ module back_scheduler #(
   end
 
   // distance stage flags a block on
-  logic [1:0] distance_moved [2][4];
+  logic [2:0] distance_moved [2][4];
 
   always_comb begin
     for (int s = 0; s < 2; s++)
       for (int p = 0; p < 4; p++)
-        distance_moved[s][p] = move({distance_low[s][p], distance_fit[s][p]}, distance_block[s][p],
-                                    distance_sample[s][p], base[7:0]);
+        distance_moved[s][p] = move({distance_behind[s][p], distance_low[s][p], distance_fit[s][p]},
+                                    distance_block[s][p], distance_sample[s][p], base);
   end
 
   // entry data
@@ -416,13 +512,16 @@ module back_scheduler #(
       for (int p = 0; p < 4; p++) begin
         if (load) begin
           entry_block[e][p] <= distance_block[source][p];
-          {entry_low[e][p], entry_fit[e][p]} <= advance_now ? distance_moved[source][p]
-                                                            : {distance_low[source][p], distance_fit[source][p]};
+          {entry_behind[e][p], entry_low[e][p], entry_fit[e][p]} <=
+            advance_now ? distance_moved[source][p]
+                        : {distance_behind[source][p], distance_low[source][p], distance_fit[source][p]};
           entry_sample[e][p] <= distance_sample[source][p];
           entry_phase[e][p] <= distance_phase[source][p];
+        end else if (recompute) begin
+          {entry_behind[e][p], entry_low[e][p], entry_fit[e][p]} <= place(entry_block[e][p], entry_sample[e][p], base);
         end else if (advance_now) begin
-          {entry_low[e][p], entry_fit[e][p]} <= move({entry_low[e][p], entry_fit[e][p]}, entry_block[e][p],
-                                                     entry_sample[e][p], base[7:0]);
+          {entry_behind[e][p], entry_low[e][p], entry_fit[e][p]} <=
+            move({entry_behind[e][p], entry_low[e][p], entry_fit[e][p]}, entry_block[e][p], entry_sample[e][p], base);
         end
       end
       if (load) entry_index[e] <= distance_index[source];
@@ -436,12 +535,16 @@ module back_scheduler #(
         if (distance_take) begin
           logic signed [12:0] distance;
           distance = $signed({1'b0, instant_block[s][p]}) - $signed({1'b0, base});
-          distance_block[s][p] <= instant_block[s][p][7:0];
-          {distance_low[s][p], distance_fit[s][p]} <= classify(distance, instant_sample[s][p], advance_now);
+          distance_block[s][p] <= instant_block[s][p];
+          {distance_behind[s][p], distance_low[s][p], distance_fit[s][p]} <=
+            classify(distance, instant_sample[s][p], advance_now);
           distance_sample[s][p] <= instant_sample[s][p];
           distance_phase[s][p] <= instant_phase[s][p];
+        end else if (recompute) begin
+          {distance_behind[s][p], distance_low[s][p], distance_fit[s][p]} <=
+            place(distance_block[s][p], distance_sample[s][p], base);
         end else if (advance_now) begin
-          {distance_low[s][p], distance_fit[s][p]} <= distance_moved[s][p];
+          {distance_behind[s][p], distance_low[s][p], distance_fit[s][p]} <= distance_moved[s][p];
         end
       end
       if (distance_take) distance_index[s] <= instant_index[s];
@@ -471,8 +574,8 @@ module back_scheduler #(
       $error("engine_back: pair of uis on the wrong sides for its entries");
     for (int e = 0; e < 4; e++)
       for (int p = 0; p < 4; p++)
-        if (fire[e][p] && $signed(entry_block[e][p] - base[7:0]) < 0)
-          $warning("engine_back: instant of ui %0d fired after its first block left the window", entry_index[e]);
+        if (fire[e][p] && $signed(entry_block[e][p] - base) < 0)
+          $error("engine_back: instant of ui %0d fired after its first block left the window", entry_index[e]);
   end
 `endif
 

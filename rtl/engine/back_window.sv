@@ -1,5 +1,6 @@
 module back_window #(
-  parameter int DEPTH = 64
+  parameter int DEPTH = 64,
+  parameter int STORE = 512
 ) (
   input  logic              clk,
   input  logic              rst_in,
@@ -17,6 +18,10 @@ module back_window #(
   output logic [11:0]       arrived_index,
 
   input  logic              advance,
+  input  logic              rewind,
+  input  logic [11:0]       rewind_block,
+  input  logic              retain_valid,
+  input  logic [11:0]       retain_block,
   output logic              window_ready,
   output logic              block_available,
   output logic              crowded,
@@ -27,19 +32,21 @@ module back_window #(
 
   reset_copy unit_reset (.clk, .rst_in, .rst);
 
+  localparam int ADDRESS = $clog2(STORE);
+
   logic        active, synced;
-  logic        taken, store;
-  logic        fifo_read, fifo_empty, fifo_full, fifo_nearly_full;
-  logic [$clog2(DEPTH):0] fifo_count;
-  logic [63:0] fifo_data;
+  logic        taken, store, full;
+  logic [12:0] accepted, written, next_fetch;
+  logic [11:0] base;
+  logic        fetch, fetchable, fetched_valid, shift;
+  logic [63:0] fetched;
   logic [1:0]  filled;
-  logic        shift;
 
   // Blocks enter through a register stage at the port. Blocks that belong to
   // no record are taken and dropped, so that a front that runs on after the
   // last ui never stalls. Stale blocks of the previous record that arrive
   // before block 0 are dropped too. A stored block waits a cycle in a
-  // register, so that the queue write starts from flip-flops.
+  // register, so that the memory write starts from flip-flops.
   logic        held, incoming, arrived_valid, arrived_ready;
   logic [63:0] incoming_data;
 
@@ -55,7 +62,15 @@ module back_window #(
     .out_data({arrived_index, arrived_data})
   );
 
-  assign arrived_ready = !held && !(active && (fifo_full || (fifo_nearly_full && incoming)));
+  // The store keeps the blocks behind the window as well, so that the window
+  // can be moved back to an instant that lies out of order. A block is only
+  // overwritten once it lies before every block that a ui can still need.
+  logic [12:0] lookahead, kept;
+
+  assign lookahead = accepted - {1'b0, base};
+  assign kept = accepted - {1'b0, retain_block};
+  assign full = lookahead >= 13'(DEPTH + 3) || (retain_valid && kept >= 13'(STORE));
+  assign arrived_ready = !held && !(active && full);
   assign taken = arrived_valid && arrived_ready;
   assign record_block = taken && (synced || arrived_index == 12'd0);
   assign store = record_block && active;
@@ -84,41 +99,76 @@ module back_window #(
     incoming_data <= arrived_data;
   end
 
-  back_fifo #(.WIDTH(64), .DEPTH(DEPTH), .BLOCK_RAM(1'b1)) u_blocks (
-    .clk, .rst,
-    .flush(start || finished),
-    .write(incoming),
-    .write_data(incoming_data),
-    .read(fifo_read),
-    .read_data(fifo_data),
-    .empty(fifo_empty),
-    .count(fifo_count)
-  );
+  (* no_rw_check *) logic [63:0] memory [STORE];
 
-  assign fifo_full = fifo_count == ($clog2(DEPTH)+1)'(DEPTH);
-  assign fifo_nearly_full = fifo_count == ($clog2(DEPTH)+1)'(DEPTH - 1);
+  // a fetch only reads blocks written in an earlier cycle, so the memory needs no bypass
+  always_ff @(posedge clk) begin
+    if (incoming) memory[written[ADDRESS-1:0]] <= incoming_data;
+    if (fetch) fetched <= memory[next_fetch[ADDRESS-1:0]];
+  end
+
+  // three blocks, oldest in window[0], and the next one in the memory's output register
+  assign fetchable = next_fetch != written;
+  assign shift = fetched_valid && (filled != 2'd3 || advance);
+  assign fetch = (!fetched_valid || shift) && fetchable && !rewind;
+  assign window_ready = filled == 2'd3;
+  // the scheduler decides an advance a cycle before the window moves, so a
+  // block that this shift takes is not offered again
+  assign block_available = advance ? fetched_valid && fetchable : fetched_valid || fetchable;
+
+  always_ff @(posedge clk) begin
+    if (shift) window <= {fetched, window[2], window[1]};
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      accepted <= '0;
+      written <= '0;
+      next_fetch <= '0;
+      base <= '0;
+      filled <= 2'd0;
+      fetched_valid <= 1'b0;
+    end else if (start) begin
+      accepted <= '0;
+      written <= '0;
+      next_fetch <= '0;
+      base <= '0;
+      filled <= 2'd0;
+      fetched_valid <= 1'b0;
+    end else begin
+      if (store) accepted <= accepted + 13'd1;
+      if (incoming) written <= written + 13'd1;
+      if (rewind) begin
+        next_fetch <= {1'b0, rewind_block};
+        base <= rewind_block;
+        filled <= 2'd0;
+        fetched_valid <= 1'b0;
+      end else begin
+        if (fetch) next_fetch <= next_fetch + 13'd1;
+        if (advance) base <= base + 12'd1;
+        if (shift && filled != 2'd3) filled <= filled + 2'd1;
+        fetched_valid <= fetch || (fetched_valid && !shift);
+      end
+    end
+  end
+
   // a cycle late, which the two spare places absorb
   always_ff @(posedge clk or posedge rst) begin
     if (rst) crowded <= 1'b0;
-    else crowded <= fifo_count >= ($clog2(DEPTH)+1)'(DEPTH - 2);
+    else crowded <= lookahead >= 13'(DEPTH + 1);
   end
 
-  // three blocks, oldest in window[0]
-  assign shift = !fifo_empty && (filled != 2'd3 || advance);
-  assign fifo_read = shift;
-  // the scheduler decides an advance a cycle before the window moves, so a
-  // block that this shift takes is not offered again
-  assign window_ready = filled == 2'd3;
-  assign block_available = advance ? fifo_count[$clog2(DEPTH):1] != '0 : fifo_count != '0;
-
-  always_ff @(posedge clk) begin
-    if (shift) window <= {fifo_data, window[2], window[1]};
+`ifndef SYNTHESIS
+  always @(posedge clk) begin
+    if (!rst && rewind && {1'b0, rewind_block} >= written)
+      $error("back_window: rewind to block %0d, which is not stored yet", rewind_block);
+    if (!rst && rewind && written - {1'b0, rewind_block} > 13'(STORE))
+      $error("back_window: rewind to block %0d, which has been overwritten", rewind_block);
+    if (!rst && rewind && retain_valid && rewind_block < retain_block)
+      $error("back_window: rewind to block %0d, before the kept block %0d", rewind_block, retain_block);
+    if (!rst && advance && !shift)
+      $error("back_window: advance without a block to take");
   end
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) filled <= 2'd0;
-    else if (start) filled <= 2'd0;
-    else if (shift && filled != 2'd3) filled <= filled + 2'd1;
-  end
+`endif
 
 endmodule

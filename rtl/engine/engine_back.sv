@@ -169,6 +169,8 @@ module engine_back (
   // block window and instant scheduling
   logic             clearing;
   logic             advance, finished, window_ready, block_available, crowded, record_block;
+  logic             rewind, retain_valid;
+  logic [11:0]      rewind_block, retain_block;
   logic [63:0]      arrived_data;
   logic [11:0]      arrived_index;
   logic [2:0][63:0] window;
@@ -188,6 +190,8 @@ module engine_back (
     .block_valid, .block_ready, .block_data, .block_index,
     .record_block, .arrived_data, .arrived_index,
     .advance,
+    .rewind, .rewind_block,
+    .retain_valid, .retain_block,
     .window_ready,
     .block_available,
     .crowded,
@@ -217,17 +221,48 @@ module engine_back (
     .out_data({taken_last, taken_lanes, taken_tau, taken_index})
   );
 
+  // The instants of a ui start no earlier than 1,024 samples before the
+  // latest ui of the stream, which bounds the blocks the window keeps.
+  localparam logic [31:0] REACH = 32'h0400_0000;
+
+  logic [31:0]      latest_tau, floor_latest, floor_first;
+  logic [1:0][31:0] clamped_tau;
+
+  assign floor_latest = latest_tau >= REACH ? latest_tau - REACH : '0;
+  assign floor_first = taken_tau[0] >= REACH ? taken_tau[0] - REACH : '0;
+
+  always_comb begin
+    clamped_tau[0] = taken_tau[0] < floor_latest ? floor_latest : taken_tau[0];
+    clamped_tau[1] = taken_tau[1];
+    if (taken_tau[1] < floor_latest || taken_tau[1] < floor_first)
+      clamped_tau[1] = floor_first > floor_latest ? floor_first : floor_latest;
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      latest_tau <= '0;
+    end else if (taken_valid && scheduler_ready) begin
+      logic [31:0] latest;
+      latest = latest_tau;
+      if (taken_lanes[0] && taken_tau[0] > latest) latest = taken_tau[0];
+      if (taken_lanes[1] && taken_tau[1] > latest) latest = taken_tau[1];
+      latest_tau <= latest;
+    end
+  end
+
   back_scheduler u_scheduler (
     .clk, .rst_in,
     .start,
     .enable(setup_done && !clearing),
     .offset(sorted_offset),
-    .ui_valid(taken_valid ? taken_lanes : 2'b00), .ui_ready(scheduler_ready), .ui_tau(taken_tau),
+    .ui_valid(taken_valid ? taken_lanes : 2'b00), .ui_ready(scheduler_ready), .ui_tau(clamped_tau),
     .ui_index(taken_index), .ui_last(taken_valid && taken_last), .accepting(scheduler_running),
     .window_ready,
     .block_available,
     .crowded,
     .advance,
+    .rewind, .rewind_block,
+    .retain_valid, .retain_block,
     .finished,
     .lane_fire, .lane_phase, .lane_offset, .lane_entry,
     .retire_valid, .retire_entry, .retire_index

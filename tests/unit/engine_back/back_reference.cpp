@@ -1,6 +1,7 @@
 // Stimulus and expected results for the engine_back testbench, computed with
 // the bit-exact model library.
 
+#include <algorithm>
 #include <cinttypes>
 #include <cstdio>
 #include <cstdlib>
@@ -152,13 +153,16 @@ void run_back(Record& r, sda::Eyes& eyes) {
     offsets[sda::decision_lane] = sda::instant_offset(s.decision_phase, s.ui_period);
 
     std::vector<sda::EmittedUi> stream;
+    uint32_t latest = 0;
     for (const Ui& ui : r.uis) {
         sda::EmittedUi out{};
         out.k = ui.k;
         out.tau = ui.tau;
+        const uint32_t start = sda::instant_base(ui.tau, latest);
         for (int lane = 0; lane < sda::lanes; lane++)
-            out.y[size_t(lane)] = sda::resample(r.x, ui.tau + offsets[size_t(lane)]);
+            out.y[size_t(lane)] = sda::resample(r.x, start + offsets[size_t(lane)]);
         stream.push_back(out);
+        latest = std::max(latest, ui.tau);
     }
     sda::equalize(stream, s);
 
@@ -288,6 +292,17 @@ Record synthetic(const Options& o, const sda::Settings& base, std::mt19937_64& r
         }
         r.uis.push_back({k, uint32_t(tau), 0});
     }
+
+    // every period uis, the next ones step back by step (2^-16 sample) and catch up again
+    const long long back_every = o.get("back_every", 0);
+    const int64_t back_step = o.get("back_step", 0);
+    const int64_t back_uis = o.get("back_uis", 1);
+    if (back_every > 0)
+        for (size_t n = size_t(back_every); n < r.uis.size(); n += size_t(back_every))
+            for (size_t m = 0; m < size_t(back_uis) && n + m < r.uis.size(); m++) {
+                const int64_t tau = int64_t(r.uis[n + m].tau) - back_step;
+                r.uis[n + m].tau = uint32_t(std::max<int64_t>(tau, 1 << 16));
+            }
 
     // swap the instants of uis n and n + 2 every 16 uis, so that a ui starts before the ui two ahead of it
     const long long swap = o.get("swap", -1);

@@ -43,7 +43,7 @@ Memory                          Organization                EBR    Copies
 ==============================  ==========================  =====  ========
 record buffers                  2 x 3,072 x 64              24     2
 reciprocal table                512 x 16, two read ports    2      2
-block window                    64 x 64                     2      2
+block store                     512 x 64                    2      2
 raw and equalized eyes          2 x 8 x 2,048 x 18          32     2
 readout store                   4 x 4,096 x 19              20     2
 timestamp store                 2 x 3,584 x 36              14     2

@@ -176,7 +176,7 @@ is not processed and clears the carried ν.
 Instants
 --------
 
-Each UI yields four instants u = τ(k) + o, with offsets fixed per record:
+Each UI yields four instants u = τs(k) + o, with offsets fixed per record:
 
 * three eye instants with phase bins ``q_j = (21 * j + m) mod 64`` for
   j = 0, 1, 2, where m is the record number modulo 64,
@@ -188,6 +188,19 @@ UI k is emitted to the resampler when ``τ(k) >= 2^16`` and
 eye bin is hit by each eye instant once in 64 records, and the three eye
 instants of a UI lie at least 21 bins apart, in three different quarters of
 the UI.
+
+The loop can step τ back, so a UI of the stream may start before UIs ahead of
+it. The instants of a UI start from
+
+* ``τs(k) = max(τ(k), M(k) - 2^26)``, where M(k) is the largest τ of the
+  stream UIs before UI k (0 for the first),
+
+so no instant lies more than 1,024 samples before the largest τ of the stream
+so far. The limit bounds the samples that the engine must keep. Because
+K1 < 1, each update moves τ to at least the lower of τ and the crossing, plus
+``T + λ > 0``, so while ``|t - τ|`` stays below 128 samples no UI starts 128
+samples or more before an earlier one and the limit does not act. The τ CRC,
+the record log and the timestamps carry τ(k) itself.
 
 Resampler
 ---------

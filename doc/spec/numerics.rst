@@ -119,9 +119,9 @@ A = K1 - K1² and A1 = K1 to be non-negative 18-bit words, and at 1/20 with
 pairs earlier, so a loop that moves the edge by a large part of a UI within
 16 UIs can assign a crossing to the wrong UI. At 1/20 with sinusoidal jitter
 of 0.05 UI no crossing left its window. Gains above the upper end (K1 above
-0.35 or Ki above 0.025) are not supported. The loop can then move an edge
-instant back past the samples that the resampler holds, and the decisions and
-eyes differ from the model.
+0.35 or Ki above 0.025) are not supported. The engine's results still follow the arithmetic of the Engine
+section at every gain and ν limit, also where the loop steps an edge instant
+back (see Engine, Instants).
 
 The lower end is set by the gain resolution. Kp steps by 2^-17, so the
 relative bandwidth step is about ``1 / kp``. A step of 1 % or finer needs

@@ -91,9 +91,17 @@ Engine back
 UI, resamples, equalizes, slices and bins, and runs the sweep and the readout
 store. After ``start`` it takes blocks from block 0 on and finishes the record
 with ``ui_last``; blocks that arrive after that are taken and dropped. The
-block queue holds 64 blocks, so the front must offer every UI before it has sent
-more than 60 blocks past the block that holds the UI's first tap. The front
-stays within about 40 blocks at the lowest supported rate. After an engine
+block store holds 512 blocks. At most 64 of them lie past the three-block
+window, so the front must offer every UI before it has sent more than 60 blocks
+past the block that holds the UI's first tap. The front stays within about 40
+blocks at the lowest supported rate.
+
+The blocks behind the window stay in the store, and the window moves back when
+a UI has an instant before it (see Engine, Instants). A move back costs about
+eight cycles. A block is overwritten only once it lies more than 161 blocks
+before the first-lane instant of the latest retired UI. Every later UI starts
+at most 1,024 samples before the largest τ of the stream, which lies at most
+one UI period past that instant, so it needs no overwritten block. After an engine
 reset the back clears both eyes and the readout store in 4,096 cycles, during
 which ``ui_ready`` and ``block_ready`` are low and a chunk request waits.
 

@@ -199,7 +199,7 @@ module engine_back (
   );
 
   // uis enter through a register stage at the port
-  logic             accepting, taken_valid, taken_last, scheduler_ready, scheduler_running;
+  logic             accepting, taken_valid, taken_ready, taken_last, scheduler_ready, scheduler_running;
   logic [1:0]       taken_lanes;
   logic [1:0][31:0] taken_tau;
   logic [1:0][15:0] taken_index;
@@ -217,14 +217,21 @@ module engine_back (
     .in_ready(ui_ready),
     .in_data({ui_last, ui_valid, ui_tau, ui_index}),
     .out_valid(taken_valid),
-    .out_ready(scheduler_ready),
+    .out_ready(taken_ready),
     .out_data({taken_last, taken_lanes, taken_tau, taken_index})
   );
 
   // The instants of a ui start no earlier than 1,024 samples before the
-  // latest ui of the stream, which bounds the blocks the window keeps.
+  // latest ui of the stream, which bounds the blocks the window keeps. The
+  // limited uis pass through a second register stage, so that the compares
+  // stay off the scheduler's queue. The mask check takes each ui's own tau
+  // behind that stage, which keeps its count of uis in flight as it was.
   localparam logic [31:0] REACH = 32'h0400_0000;
 
+  logic             limited_valid, limited_last;
+  logic [1:0]       limited_lanes;
+  logic [1:0][31:0] limited_tau, limited_own_tau;
+  logic [1:0][15:0] limited_index;
   logic [31:0]      latest_tau, floor_latest, floor_first;
   logic [1:0][31:0] clamped_tau;
 
@@ -241,7 +248,7 @@ module engine_back (
   always_ff @(posedge clk) begin
     if (start) begin
       latest_tau <= '0;
-    end else if (taken_valid && scheduler_ready) begin
+    end else if (taken_valid && taken_ready) begin
       logic [31:0] latest;
       latest = latest_tau;
       if (taken_lanes[0] && taken_tau[0] > latest) latest = taken_tau[0];
@@ -250,13 +257,25 @@ module engine_back (
     end
   end
 
+  skid_buffer #(.WIDTH(1 + 2 + 64 + 64 + 32)) u_ui_limited (
+    .clk, .rst,
+    .flush(start),
+    .hold(1'b0),
+    .in_valid(taken_valid),
+    .in_ready(taken_ready),
+    .in_data({taken_last, taken_lanes, clamped_tau, taken_tau, taken_index}),
+    .out_valid(limited_valid),
+    .out_ready(scheduler_ready),
+    .out_data({limited_last, limited_lanes, limited_tau, limited_own_tau, limited_index})
+  );
+
   back_scheduler u_scheduler (
     .clk, .rst_in,
     .start,
     .enable(setup_done && !clearing),
     .offset(sorted_offset),
-    .ui_valid(taken_valid ? taken_lanes : 2'b00), .ui_ready(scheduler_ready), .ui_tau(clamped_tau),
-    .ui_index(taken_index), .ui_last(taken_valid && taken_last), .accepting(scheduler_running),
+    .ui_valid(limited_valid ? limited_lanes : 2'b00), .ui_ready(scheduler_ready), .ui_tau(limited_tau),
+    .ui_index(limited_index), .ui_last(limited_valid && limited_last), .accepting(scheduler_running),
     .window_ready,
     .block_available,
     .crowded,
@@ -554,9 +573,9 @@ module engine_back (
     .limits(instant_limits),
     .checked(load_checked),
     .amplitude_offset, .amplitude_shift,
-    .tau_write(ui_ready && ui_valid[0] ? ui_valid : 2'b00),
-    .tau_value(ui_tau),
-    .tau_index(ui_index),
+    .tau_write(scheduler_ready && limited_valid && limited_lanes[0] ? limited_lanes : 2'b00),
+    .tau_value(limited_own_tau),
+    .tau_index(limited_index),
     .in_valid(equalized_valid),
     .in_pair(equalized_pair),
     .in_binned(equalized_binned),

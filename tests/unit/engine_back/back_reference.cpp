@@ -283,14 +283,15 @@ Record synthetic(const Options& o, const sda::Settings& base, std::mt19937_64& r
 
     std::uniform_int_distribution<int64_t> spread(-jitter, jitter);
     uint32_t k = uint32_t(o.get("k0", 0));
-    for (int64_t n = 0;; n++, k++) {
+    // uis outside the emitted range are left out without a gap in k, as the loop's stream has none
+    for (int64_t n = 0;; n++) {
         int64_t tau = first + n * int64_t(period) + (jitter ? spread(random) : 0) + ((n & 1) ? wobble : -wobble);
         if (tau < 0) continue;
         if (!sda::emitted(uint32_t(tau), period, length)) {
             if (tau > (int64_t(length) << 16)) break;
             continue;
         }
-        r.uis.push_back({k, uint32_t(tau), 0});
+        r.uis.push_back({k++, uint32_t(tau), 0});
     }
 
     // every period uis, the next ones step back by step (2^-16 sample) and catch up again

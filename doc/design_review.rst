@@ -20,7 +20,8 @@ specification of commit 9d8a7ed through a take in every cycle of a copy,
 COMMITs in quick succession, resets in a copy and in a host access, and the
 landing time of the limits. Rows M11 to M14 record the fixes of four
 weaknesses of the mask test that were listed in the known issues of the
-README.
+README. Row 36 records the move of the engine back's window to a block store
+that keeps the blocks behind the window.
 
 .. list-table::
    :header-rows: 1
@@ -472,6 +473,21 @@ README.
        tap spread should be added to the RGMII table as an assumed figure.
      - Not tested. The taps are checked on the packed design only
        (``check_io_cells``), which was not run for this review.
+   * - 36
+     - With a ν limit that is wide against T (for example 0xFFFF at 8 samples per
+       UI and the 1/20 gains, on noise), τ steps back by up to 12.8 samples, and
+       a later UI's instant lies in a block that has already left the
+       three-block window. It is resampled from other samples, so the decision
+       CRC and eye hits differ from the arithmetic.
+     - high
+     - The block store keeps 512 blocks and the window moves back to a block
+       behind it when a UI needs one. Instants start no earlier than 1,024
+       samples before the largest τ of the stream (Engine, Instants), and a
+       block is overwritten only once it lies before every block that a UI can
+       still need (Units, Engine back).
+     - Top-level test ``resampler_step_back``; engine back bench script
+       ``robust`` (step-back streams, and steps beyond 1,024 samples), exact
+       on seeds 1 to 6; three mutants of the move back caught.
    * - M1
      - The host reads about 200 count words in place over 40 to 74 µs while
        records, every 40 µs, add their counts back. A read that has passed bins

@@ -294,7 +294,7 @@ module back_scheduler #(
     // fire before it moves. Only instants more than two blocks out of order
     // get here, and an instant that it leaves behind moves it back later.
     stalled = need && !fired && (count >= 3'd3 || ended);
-    advance_now = window_ready && block_available && !rewinding && !rewind_request &&
+    advance_now = window_ready && block_available && !rewinding &&
                   ((!low_waiting && (future_clear || (crowded && idle))) || stalled);
 
     // Uis retire in pairs from an even entry, so that each side of the

@@ -108,7 +108,7 @@ module back_window #(
   end
 
   // three blocks, oldest in window[0], and the next one in the memory's output register
-  assign fetchable = next_fetch != written;
+
   assign shift = fetched_valid && (filled != 2'd3 || advance);
   assign fetch = (!fetched_valid || shift) && fetchable && !rewind;
   assign window_ready = filled == 2'd3;
@@ -128,6 +128,7 @@ module back_window #(
       base <= '0;
       filled <= 2'd0;
       fetched_valid <= 1'b0;
+      fetchable <= 1'b0;
     end else if (start) begin
       accepted <= '0;
       written <= '0;
@@ -135,7 +136,13 @@ module back_window #(
       base <= '0;
       filled <= 2'd0;
       fetched_valid <= 1'b0;
+      fetchable <= 1'b0;
     end else begin
+      logic [12:0] fetch_after, written_after;
+      fetch_after = rewind ? {1'b0, rewind_block} : next_fetch + 13'(fetch);
+      written_after = written + 13'(incoming);
+      // whether a stored block waits to be fetched, a register so that it stays off the advance decision
+      fetchable <= fetch_after != written_after;
       if (store) accepted <= accepted + 13'd1;
       if (incoming) written <= written + 13'd1;
       if (rewind) begin

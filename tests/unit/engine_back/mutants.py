@@ -24,6 +24,12 @@ RTL_FAULTS = [
     ("resampler_lane.sv", "pair_sum[1] <= product[2] + WIDTH'($signed({center[3], 10'd16}));",
      "pair_sum[1] <= product[2] + WIDTH'($signed({center[3], 10'd0}));", "smoke"),
     ("back_scheduler.sv", "blocked = (2'(e) - head) >= 2'd2 && entry_pending[e ^ 2][p];", "blocked = 1'b0;", "robust"),
+    ("back_scheduler.sv", "rewind_request |= rewind_want[e][p];", "rewind_request |= 1'b0;", "robust"),
+    ("back_scheduler.sv",
+     "{entry_behind[e][p], entry_low[e][p], entry_fit[e][p]} <= place(entry_block[e][p], entry_sample[e][p], base);",
+     "{entry_behind[e][p], entry_low[e][p], entry_fit[e][p]} <= 3'b001;", "robust"),
+    ("engine_back.sv", "clamped_tau[0] = taken_tau[0] < floor_latest ? floor_latest : taken_tau[0];",
+     "clamped_tau[0] = taken_tau[0];", "robust"),
     ("engine_back.sv", "store_data[i] = {3'd0, snapshot_data[16 * i +: 16]};",
      "store_data[i] = {3'd0, snapshot_data[16 * (3 - i) +: 16]};", "smoke"),
     ("eye_sweep.sv", "if (cells_last) chunk_saturated <= saturated_any || saturated_step;",
@@ -75,7 +81,8 @@ def run_eye(binary):
     result = subprocess.run([str(binary), "+seed=1"], capture_output=True, text=True, timeout=600)
     lines = [line for line in result.stdout.splitlines() if line.endswith(" failed") and " passed, " in line]
     if not lines:
-        return None
+        # a run stopped by an assertion of the RTL has caught the fault; any other stop has not
+        return "assertion" if "Assertion failed" in result.stdout + result.stderr else None
     return int(lines[-1].split(" passed, ")[1].split()[0])
 
 
@@ -98,7 +105,8 @@ def run(binary, stimulus):
                             text=True, timeout=600)
     lines = [line for line in result.stdout.splitlines() if line.endswith(" failed") and " passed, " in line]
     if not lines:
-        return None
+        # a run stopped by an assertion of the RTL has caught the fault; any other stop has not
+        return "assertion" if "Assertion failed" in result.stdout + result.stderr else None
     return int(lines[-1].split(" passed, ")[1].split()[0])
 
 

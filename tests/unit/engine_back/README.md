@@ -1,6 +1,6 @@
 # Engine back testbench
 
-The testbench drives `engine_back` alone and compares it with the bit-exact model. `back_reference` links the model library and turns a script into a stimulus file: the record samples, the emitted UI stream (k and τ), the decision of every UI, and after each sweep the chunk saturated flags and all 16,384 readout store entries. The UI streams come either from the model loop on a model case file or from a synthetic generator that sets τ directly, so that the back is also tried on streams the loop would not produce. Expected values are formed with the model's own resampler, equalizer, slicer, bin and eye functions.
+The testbench drives `engine_back` alone and compares it with the bit-exact model. `back_reference` links the model library and turns a script into a stimulus file: the record samples, the emitted UI stream (k and τ), the decision of every UI, and after each sweep the chunk saturated flags and all 16,384 readout store entries. The UI streams come either from the model loop on a model case file or from a synthetic generator that sets τ directly, so that the back is also tried on streams the loop would not produce. The generator numbers its emitted UIs without gaps, as the loop's stream does. Expected values are formed with the model's own instant limit, resampler, equalizer, slicer, bin and eye functions.
 
 `engine_back_tb.sv` plays the front. Blocks go out in order, and a UI is offered once the blocks that the real front needs to find it have gone out. The front never sends a block more than `lookahead` blocks past the first tap of a UI it has not yet emitted, which is the bound the back relies on. Each record is started with `start`, and `done` must pulse exactly once with one decision per UI. A sweep runs all 32 chunks with `chunk_start`, checks `chunk_saturated` at each `chunk_done`, and reads the store through `store_rd_en` and `store_rd_addr`. A record with its snapshot flag set is read back from the store afterwards and compared with its samples.
 
@@ -27,7 +27,7 @@ Lead moves each UI that many blocks earlier against the blocks. Stale blocks car
 | saturation | cells preloaded near 2^18 - 1, constant input that hits one cell per lane and parity in back-to-back cycles, two sweeps |
 | cases | records of the committed model cases with the UI streams of the model loop, sweep |
 | throughput | full 24,576-sample records at 250 Mb/s + 0.5 %, 250 Mb/s, 500 Mb/s and 10 Mb/s, sweep |
-| robust | UI streams out of time order; exact where the window covers the disorder, completion only where it cannot |
+| robust | UI streams out of time order, all exact: wobble and jitter beyond a block, UIs swapped with the UI two ahead, runs of UIs stepping back by 20 to 300 samples, and steps back beyond 1,024 samples, which start at that limit |
 | mask | a loose mask whose failing UIs come singly, with counts preloaded near 2^32 - 1 in time bin 53, records at m = 32, 11 and 54 where the decision bin equals an eye bin, a record whose pairs start at an odd UI, a store bank filled to its 512 entries, a freeze with a record while that bank is frozen, which stores into the other bank, a release; then a dense mask with every UI failing, so that a burst ends the prefix, and the reset mask |
 | resets | resets 25 and 700 cycles into a record: ports refuse work during and right after the reset, a chunk asked for in the first cycle after it waits for the clear of both eyes and the store, and later records and the sweep start from empty eyes |
 

@@ -1414,6 +1414,23 @@ region check, site counts   capture A's box cut to rows 40 to 53 in a copy  fail
                             of ``flow/floorplan.py``                        on 3,016 sites
 ==========================  ==============================================  ===========================================
 
+The engine back bench (``tests/unit/engine_back``) was run with the ``robust`` script
+and reference of commit b7a0a4f on the RTL of c721ed4, whose window let a block go once
+the next UI known did not need it, and with the three mutants of the move back in
+``mutants.py``.
+
+==========================  ==============================================  ===========================================
+Check                       Bad input                                       Result
+==========================  ==============================================  ===========================================
+robust, streams out of      RTL of c721ed4                                  seed 1: records 5, 6, 10, 11 and 12 differ
+order                                                                       (7 passed, 5 failed); seed 2: 4 passed,
+                                                                            8 failed
+move back                   no move back requested                          caught by robust
+flags after a move back     entry flags not formed anew                     caught by robust
+instant limit               first UI of a pair not limited                  caught by robust (the window's assertion
+                                                                            on a move back before the kept block)
+==========================  ==============================================  ===========================================
+
 Engine record time
 ------------------
 

@@ -345,6 +345,7 @@ module back_scheduler #(
   // most a period (up to 256 samples) before its first lane instant, so 161
   // blocks before the latest retired first lane instant are kept.
   logic [11:0] retired_block;
+  logic [11:0] retire_first [2];
   logic        retired_seen;
 
   always_ff @(posedge clk or posedge rst) begin
@@ -355,16 +356,18 @@ module back_scheduler #(
       retired_seen <= 1'b0;
       retain_valid <= 1'b0;
     end else begin
-      if (retired[0]) retired_seen <= 1'b1;
+      if (retire_valid[0]) retired_seen <= 1'b1;
       retain_valid <= retired_seen;
     end
   end
 
   always_ff @(posedge clk) begin
     logic [11:0] latest;
+    retire_first[0] <= entry_block[head][0];
+    retire_first[1] <= entry_block[head + 2'd1][0];
     latest = retired_seen ? retired_block : 12'd0;
-    if (retired[0] && entry_block[head][0] > latest) latest = entry_block[head][0];
-    if (retired[1] && entry_block[head + 2'd1][0] > latest) latest = entry_block[head + 2'd1][0];
+    if (retire_valid[0] && retire_first[0] > latest) latest = retire_first[0];
+    if (retire_valid[1] && retire_first[1] > latest) latest = retire_first[1];
     retired_block <= latest;
     retain_block <= retired_block >= 12'd161 ? retired_block - 12'd161 : 12'd0;
   end
@@ -510,18 +513,24 @@ module back_scheduler #(
       load = loaded != 3'd0 && (2'(e) == head + count[1:0] || (loaded == 3'd2 && 2'(e) == head + count[1:0] + 2'd1));
       source = e[0];
       for (int p = 0; p < 4; p++) begin
+        // both outcomes are formed ahead of the advance, which comes last
+        logic [2:0] flags, kept, moved;
+        flags = {entry_behind[e][p], entry_low[e][p], entry_fit[e][p]};
+        if (load) begin
+          kept = {distance_behind[source][p], distance_low[source][p], distance_fit[source][p]};
+          moved = distance_moved[source][p];
+        end else if (recompute) begin
+          kept = place(entry_block[e][p], entry_sample[e][p], base);
+          moved = kept;
+        end else begin
+          kept = flags;
+          moved = move(flags, entry_block[e][p], entry_sample[e][p], base);
+        end
+        {entry_behind[e][p], entry_low[e][p], entry_fit[e][p]} <= advance_now ? moved : kept;
         if (load) begin
           entry_block[e][p] <= distance_block[source][p];
-          {entry_behind[e][p], entry_low[e][p], entry_fit[e][p]} <=
-            advance_now ? distance_moved[source][p]
-                        : {distance_behind[source][p], distance_low[source][p], distance_fit[source][p]};
           entry_sample[e][p] <= distance_sample[source][p];
           entry_phase[e][p] <= distance_phase[source][p];
-        end else if (recompute) begin
-          {entry_behind[e][p], entry_low[e][p], entry_fit[e][p]} <= place(entry_block[e][p], entry_sample[e][p], base);
-        end else if (advance_now) begin
-          {entry_behind[e][p], entry_low[e][p], entry_fit[e][p]} <=
-            move({entry_behind[e][p], entry_low[e][p], entry_fit[e][p]}, entry_block[e][p], entry_sample[e][p], base);
         end
       end
       if (load) entry_index[e] <= distance_index[source];
@@ -532,19 +541,24 @@ module back_scheduler #(
   always_ff @(posedge clk) begin
     for (int s = 0; s < 2; s++) begin
       for (int p = 0; p < 4; p++) begin
+        logic signed [12:0] distance;
+        logic [2:0] kept, moved;
+        distance = $signed({1'b0, instant_block[s][p]}) - $signed({1'b0, base});
         if (distance_take) begin
-          logic signed [12:0] distance;
-          distance = $signed({1'b0, instant_block[s][p]}) - $signed({1'b0, base});
+          kept = classify(distance, instant_sample[s][p], 1'b0);
+          moved = classify(distance, instant_sample[s][p], 1'b1);
+        end else if (recompute) begin
+          kept = place(distance_block[s][p], distance_sample[s][p], base);
+          moved = kept;
+        end else begin
+          kept = {distance_behind[s][p], distance_low[s][p], distance_fit[s][p]};
+          moved = distance_moved[s][p];
+        end
+        {distance_behind[s][p], distance_low[s][p], distance_fit[s][p]} <= advance_now ? moved : kept;
+        if (distance_take) begin
           distance_block[s][p] <= instant_block[s][p];
-          {distance_behind[s][p], distance_low[s][p], distance_fit[s][p]} <=
-            classify(distance, instant_sample[s][p], advance_now);
           distance_sample[s][p] <= instant_sample[s][p];
           distance_phase[s][p] <= instant_phase[s][p];
-        end else if (recompute) begin
-          {distance_behind[s][p], distance_low[s][p], distance_fit[s][p]} <=
-            place(distance_block[s][p], distance_sample[s][p], base);
-        end else if (advance_now) begin
-          {distance_behind[s][p], distance_low[s][p], distance_fit[s][p]} <= distance_moved[s][p];
         end
       end
       if (distance_take) distance_index[s] <= instant_index[s];

@@ -38,7 +38,7 @@ File (``tests/tb/``)        Contents
 ``tb_tasks.svh``            result line, time limit and the record-log service
 ``tests.svh``               the tests, with ``tests_resets.svh`` (resets and the placement of
                             an access at the end of a reset) and ``tests_robustness.svh``
-                            (one-cycle stop, noise, saturation)
+                            (one-cycle stop, noise, saturation, instants that step back)
 ``tests_trigger.svh``       the trigger tests and the feed of the trigger reference
 ``tests_flash.svh``         the field-update tests
 ``dual_boot.svh``           the assumed boot decision of the device, reduced bitstreams and
@@ -134,9 +134,10 @@ SYNC latch                        on the first sample edge at least 0.15 ns afte
 ramp start                        48 samples after the latching sample, raw codes 0x00 to 0xFF
 output latency                    11 ns from the sample instant
 signal                            PRBS7, PRBS15 or 1010 at any bit period, through a first-order
-                                  channel, plus Gaussian noise and optional sinusoidal jitter, all
-                                  evaluated at the real sample instants; or a case file of two's
-                                  complement samples, one a line, which no test uses yet
+                                  channel, plus Gaussian noise, uniform noise of whole codes
+                                  (``noise_uniform``, the half width) and optional sinusoidal
+                                  jitter, all evaluated at the real sample instants; or a case file
+                                  of two's complement samples, one a line, which no test uses yet
 marker pulses                     ``pulse_height`` added to the signal over chosen ranges of samples,
                                   so that it crosses a trigger level at known samples
 pattern shift                     ``pattern_shift`` starts the ramp that many samples later, which
@@ -237,8 +238,14 @@ equals the binned records in the range, every one of them has the chunk's
 generation, and no binned record after the chunk's previous exposure is
 missing from this one. Each bin of a checked chunk must equal
 ``sda_model_bin_range`` over the chunk's range, or read 0x7FFFF where the
-model reports saturation. A test may check a subset of the 32 chunks to save
-time, and of a chunk with no records only one of its four rows is read.
+model reports saturation. After the first bin that differs, only the headers
+of the remaining chunks are checked. A test may check a subset of the 32
+chunks to save time, and of a chunk with no records only one of its four rows
+is read. resampler_step_back reads only the rows of the phase bins that the
+chunk's records hit, and the rows it does not read are compared as 0, which
+the model must give there. The scoreboard also counts, in every processed
+record, the UIs of the model's stream whose τ lies before the τ of the UI
+before them, and keeps the largest such step, which that test reads.
 
 For every frozen mask exposure that a test reads, the scoreboard takes the
 header, the 256 count words and the written store entries, and
@@ -275,7 +282,8 @@ Every test also fails on a frame from the device with a bad CRC, a bad
 preamble, RX_ER, fewer than 64 bytes or a gap below 12 bytes, on a setup or
 hold violation at ``rgmii_txc`` after the first microsecond, on a response
 with a bad IPv4 or UDP checksum, on an ADC serial-port transfer of the wrong
-length and on an unknown synthesizer command.
+length, on an unknown synthesizer command and on any ``$warning`` or
+``$error`` of the design or the testbench (see Running).
 
 Trigger reference
 ~~~~~~~~~~~~~~~~~
@@ -356,7 +364,10 @@ limit of simulated time and of wall time. The wall limits are about four
 times a test's time on an idle machine, because under a load of 8 to 18 from
 other jobs single tests ran past limits of twice that time. It prints one line per test and a
 final line ``N passed, N failed``, and exits non-zero on any failure, including
-a test that did not build or gave no result line. With ``--known
+a test that did not build or gave no result line. A test whose log holds a
+line of a ``$warning`` or ``$error`` (Verilator prints ``[time] %Warning:`` or
+``[time] %Error:``) fails whatever its result line says, because a
+``$warning`` does not stop the simulation. With ``--known
 tests/tb/known_misses.txt``, which CI uses, a listed test that fails is
 reported on a line of its own, counted neither as passed nor as failed, and
 does not fail the run. ``make -C tests/tb`` has the targets ``build``,
@@ -921,6 +932,22 @@ last run record in ``runs/tb``.
        that fits (none ends the prefix) and at least one
      - Failing-UI store
      - pass (41f168c), failed at 7f019c1
+   * - resampler_step_back
+     - channel A alone, records of 429 blocks every 5,000 let through one at
+       a time, EYE_RECORDS 1, EDGE 0x09F4, SETTLE 5, AMPLITUDE 0x6F7B7; uniform
+       noise of ±100 codes at UI_PERIOD 8 samples (KP 0xA465, KI 0x0501961D,
+       NU_LIMIT 0xFFFF), an NRZ of ±60 codes in uniform noise of ±80 codes at
+       the same settings, the noise at 3 samples (KP 0xA667, KI 0x05019999)
+       and at 4 samples with NU_LIMIT 0x4000, each after a COMMIT
+     - every log word, the UI and decision streams and every sweep against
+       the model (of each chunk the rows of the phase bins its records hit),
+       three binned records of each noise setting and two of the NRZ, each of
+       the new generation, processed and on the record interval; the model's
+       instants step back in every setting and by more than a UI in at
+       least one
+     - Loop and UI assignment, Instants, Resampler
+     - fails at 60373b0 (see Checks seen to fail); 6.3 ms of simulated time,
+       119 s of wall time alone and 146 s in the whole list on 10 jobs
    * - full_rate (full-length list)
      - 24,576-sample records every 5,000 blocks on both channels, with the
        image holdoff, EYE_RECORDS 24
@@ -1117,11 +1144,45 @@ fields (host unit bench)        cfb3957 edited by hand)                         
 UDP length within the packet    datagram end of 12 bits (parser of commit cfb3957        both checks fail, UDP lengths 0x0FE0
 (host unit bench)               edited by hand)                                          and 0x1010 are accepted, and 27
                                                                                          later checks fail behind them
+resampling instants that step   the design of 60373b0                                    resampler_step_back fails in three
+back (resampler_step_back)                                                               of its four settings, see below
+simulation warning or error     a stand-in simulation printing one ``%Warning`` line     ``run.py`` fails it: 1 simulation
+                                and the PASS line, given to ``run_one`` of ``run.py``    warnings or errors
+every check of                  the condition of each of its nine checks inverted, in    eight fail in every setting; the
+resampler_step_back             a copy of the tree                                       ninth runs only when its polls run
+                                                                                         out (see below)
 ==============================  =======================================================  ====================================
 
 The three host unit bench rows were run with the bench of commit b2e3f84 in
 Icarus and Verilator, each change reverted alone. The parser of commit 7f019c1
 fails all eight of their checks.
+
+resampler_step_back fails on the design of 60373b0 in the three settings of
+noise alone and passes in the NRZ setting. The model steps an instant back by
+up to 1.93, 1.26, 2.28 and 0.92 UI in the four settings. In every record the
+UI stream (k and τ) equals the model's, and the first differences are
+
+* 8 samples a UI: record 1, log word 8 is 77ac94dc where the model gives
+  86769176, decision 148 is 1 where the model gives 0, raw eye bin (1, 0)
+  holds 54 hits where the model holds 55,
+* 3 samples a UI: records 5, 6 and 7, log word 8 e439e9df, 0b0beb74 and
+  33b0ccfb where the model gives ba1d3a96, ec5ab519 and 458ff3b4, and raw eye
+  bins (5, 1), (48, 0) and (49, 8) one, two and one hit short,
+* 4 samples a UI, NU_LIMIT 0x4000: records 8, 9 and 10, every log word equal
+  to the model's, and raw eye bins (8, 17), (9, 0) and (10, 4) one hit short.
+
+Every record of the test is logged with flags 0x181 (processed, ν limited,
+binned, not locked). The design prints the warning ``engine_back: instant of
+ui N fired after its first block left the window`` 168 times, 3 times in the
+first setting (from UI 148 of record 1), 144 times in the third and 21 times
+in the fourth, and ``run.py`` reports the first difference and the count of
+warnings on the test's line.
+
+The check that sweeps are no longer due after the last record fails only when
+twelve polls of ENGINE_STATUS find the store still busy. It failed in a first
+version of the test that released the closing sweep's store before the first
+record of the new generation, so that closing sweeps kept coming (ENGINE_STATUS
+0x109).
 
 The trigger checks were given their bad inputs with ``+trigger_fault=KIND`` at
 commit c45d9a3, except the last two rows, which failed on the design and

@@ -37,6 +37,8 @@ module adc_model #(
   real level_offset = 0.0;
   real isi_tau_ns = 0.0;
   real noise_rms = 0.0;
+  // half width of the uniform noise, in whole codes
+  int  noise_uniform = 0;
   real jitter_ns = 0.0;
   real jitter_period_ns = 1000.0;
   logic [63:0] noise_state = 64'h9E37_79B9_7F4A_7C15 + 64'(CHANNEL);
@@ -157,6 +159,7 @@ module adc_model #(
     longint base;
     v = analog_at(t) + level_offset;
     if (noise_rms > 0.0) v += noise_rms * gaussian();
+    if (noise_uniform > 0) v += real'(int'(next_random() % 64'(2 * noise_uniform + 1)) - noise_uniform);
     while (pulse_end.size() > 0 && pulse_end[0] <= n) begin
       void'(pulse_start.pop_front());
       void'(pulse_end.pop_front());

@@ -139,6 +139,10 @@ package tb_bench;
     int records_skipped [2] = '{0, 0};
     int records_locked [2] = '{0, 0};
 
+    // edge instants of the model's UI stream that lie before the instant of the UI before them
+    int step_backs [2] = '{0, 0};
+    longint step_back_most [2] = '{0, 0};
+
     // timestamps read by the host for a selected record
     words_t timestamp_words [2][int];
     int timestamp_count [2][int];
@@ -270,6 +274,13 @@ package tb_bench;
         if (entry[w] != 32'(expected("log", sda_model_log_word(model[channel], w))))
           fail($sformatf("%s log word %0d is %h, model %h", where, w, entry[w], sda_model_log_word(model[channel], w)));
 
+      for (int i = 1; i < sda_model_ui_count(model[channel]); i++) begin
+        longint back;
+        back = unsigned_word(sda_model_ui_tau(model[channel], i - 1)) - unsigned_word(sda_model_ui_tau(model[channel], i));
+        if (back > 0) step_backs[channel]++;
+        if (back > step_back_most[channel]) step_back_most[channel] = back;
+      end
+
       // UI and decision streams
       if (!probes && gate) begin
         if (records_checked[channel] == 0)
@@ -346,9 +357,11 @@ package tb_bench;
       int swept;
       int hits;
       int records;
+      bit differ;
       swept = 0;
       hits = 0;
       records = 0;
+      differ = 0;
       checks++;
       if (headers.size() != 128 || store.size() != 16384) begin
         fail($sformatf("channel %0d store read incomplete (%0d headers, %0d words)", channel, headers.size(), store.size()));
@@ -397,16 +410,18 @@ package tb_bench;
           covered[channel][c] = longint'(last);
         end
         if (binned != count) fail($sformatf("%s counts %0d records, %0d binned in %0d..%0d", where, count, binned, first, last));
-        if (!mask[c]) continue;
+
+        // after the first bin that differs only the headers are checked, which keeps the chunk exposures followed
+        if (!mask[c] || differ) continue;
 
 `ifdef SDA_NO_MODEL
         fail($sformatf("%s: reference model not linked", where));
         return records;
 `else
-        for (int j = 0; j < 4; j++) begin
+        for (int j = 0; j < 4 && !differ; j++) begin
           int q;
           q = (c & 15) + 16 * j;
-          for (int a = 0; a < 128; a++) begin
+          for (int a = 0; a < 128 && !differ; a++) begin
             int want;
             int got;
             want = (count == 0) ? 0 : sda_model_bin_range(model[channel], c >> 4, q, a, first, last);
@@ -417,7 +432,7 @@ package tb_bench;
               fail($sformatf("%s bin (%0d, %0d) has upper bits set", where, q, a));
             if (got != expected("bin", want) && !(want >= 32'h3FFFF && got == 32'h7FFFF)) begin
               fail($sformatf("%s bin (%0d, %0d) is %0d, model %0d over records %0d..%0d", where, q, a, got, want, first, last));
-              return records;
+              differ = 1;
             end
           end
         end

@@ -51,8 +51,13 @@ def run_one(binary, logs, name, limit_us, wall_s, extra, coverage):
     text = log.read_text(errors="replace")
     passed = re.search(rf"^PASS {re.escape(test)}$", text, re.M)
     failed = re.search(rf"^FAIL {re.escape(test)}: (.*)$", text, re.M)
+    # a $warning or $error of the design or the testbench fails the test whatever its result line
+    alarms = re.findall(r"^\[[0-9.]+\] %(?:Warning|Error): (.*)$", text, re.M)
+    alarm = f"{len(alarms)} simulation warnings or errors, the first: {alarms[0]}" if alarms else ""
     if failed:
-        return name, False, failed.group(1), elapsed
+        return name, False, failed.group(1) + (f"; {alarm}" if alarm else ""), elapsed
+    if alarms:
+        return name, False, alarm, elapsed
     if passed and code == 0:
         return name, True, "", elapsed
     return name, False, f"no result line, exit code {code}", elapsed

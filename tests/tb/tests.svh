@@ -1418,6 +1418,7 @@
   initial #1 if (chosen("sweep_waits_after_switch")) test_sweep_waits_after_switch();
   initial #1 if (chosen("snapshot_with_sweeps"))     test_snapshot_with_sweeps();
   initial #1 if (chosen("mask_store_each_exposure")) test_mask_store_each_exposure();
+  initial #1 if (chosen("resampler_step_back"))      test_resampler_step_back();
 
   initial #2 if (!test_found) begin
     bench.check(0, $sformatf("unknown test %s", test_name));

@@ -355,3 +355,142 @@
 
 `undef PRELOAD_BANK
 `endif
+
+  // Loop settings under which an edge instant τ(k+1) can lie before τ(k), by more than a UI at
+  // times: the gains of the 1/20, 2 dB setting or higher and crossings of noise or of a noisy NRZ
+  // far from the grid. Channel A alone, records of 429 blocks let through one at a time, and a
+  // sweep after every record.
+  localparam int STEP_BLOCKS = 429;
+
+  // largest step back of the model's instants over the cases, in 2^-16 UI
+  longint step_back_ui = 0;
+
+  // A full store of A against the model, then released. Of each chunk only the rows of the
+  // phase bins that its records hit (Instants) are read, because the host link takes about
+  // 50 us a row. The rows not read are compared as 0, which the model must give there.
+  task automatic check_step_store();
+    words_t headers;
+    words_t store;
+    words_t part;
+    int status;
+    int address;
+    bit hit;
+    bench.drain_both();
+    host.read(base(CH_A) + CHUNK_OFFSET, 128, headers, status);
+    bench.check(status == ST_DONE && headers.size() == 128, $sformatf("channel A chunk headers: status %0d", status));
+    if (headers.size() != 128) return;
+    for (int i = 0; i < 16384; i++) store.push_back(32'h0);
+    for (int c = 0; c < 32; c++) begin
+      if (!headers[4 * c + 3][17] || headers[4 * c + 2] == 0) continue;
+      for (int q = c & 15; q < 64; q += 16) begin
+        hit = 0;
+        for (longint m = longint'(headers[4 * c]); m <= longint'(headers[4 * c + 1]) && !hit; m++)
+          for (int j = 0; j < 3; j++) if ((longint'(21 * j) + m) % 64 == longint'(q)) hit = 1;
+        if (!hit) continue;
+        address = 8192 * (c >> 4) + 128 * q;
+        host.read(STORE_A_BASE + 32'(4 * address), 128, part, status);
+        bench.check(status == ST_DONE && part.size() == 128, $sformatf("channel A store read at %0d: status %0d", address, status));
+        for (int i = 0; i < part.size(); i++) store[address + i] = part[i];
+        bench.drain_both();
+      end
+    end
+    void'(bench.sb.check_store(CH_A, headers, store, 32'hFFFF_FFFF));
+    bench.release_store(CH_A);
+  endtask
+
+  // records enabled for the next record start of A only
+  task automatic one_step_record();
+    bench.records_enable(CH_A, 1);
+    wait_sample(next_record_middle(CH_A) + longint'(4 * STEP_BLOCKS) + 800);
+    bench.records_enable(CH_A, 0);
+  endtask
+
+  // every full store read until none is due
+  task automatic drain_step_stores(string name);
+    logic [31:0] value;
+    for (int i = 0; i < 12; i++) begin
+      bench.channel_read(CH_A, CH_ENGINE_STATUS, value);
+      if (value[1:0] == 2'(STORE_FREE) && !value[2]) return;
+      if (value[1:0] == 2'(STORE_FULL)) check_step_store();
+      else #(10000.0);
+    end
+    bench.check(0, $sformatf("case %s: sweeps still due with the records stopped, ENGINE_STATUS %h", name, value));
+  endtask
+
+  task automatic step_back_case(string name, int records, logic [31:0] ui_period, logic [31:0] kp, logic [31:0] ki,
+                                logic [31:0] nu_limit, int amplitude, int noise);
+    logic [31:0] value;
+    logic [31:0] flags;
+    int generation;
+    int first;
+    int binned;
+    int steps;
+    bit ok;
+    $display("[%0t] case %s: UI_PERIOD %h, KP %h, KI %h, NU_LIMIT %h, NRZ of %0d codes, uniform noise of %0d codes",
+             $realtime, name, ui_period, kp, ki, nu_limit, amplitude, noise);
+    adc_a.set_signal(PRBS7, real'(ui_period) / 65536.0, real'(amplitude), 0.0, 0.0);
+    adc_a.noise_uniform = noise;
+    bench.channel_read(CH_A, CH_COMMIT, value);
+    generation = int'(value[31:16]) + 1;
+    bench.channel_write(CH_A, CH_UI_PERIOD, ui_period);
+    bench.channel_write(CH_A, CH_KP, kp);
+    bench.channel_write(CH_A, CH_KI, ki);
+    bench.channel_write(CH_A, CH_NU_LIMIT, nu_limit);
+    bench.channel_write(CH_A, CH_EDGE, 32'h0000_09F4);
+    bench.channel_write(CH_A, CH_SETTLE, 32'd5);
+    bench.channel_write(CH_A, CH_AMPLITUDE, 32'h0006_F7B7);
+    bench.channel_write(CH_A, CH_EYE_RECORDS, 32'd1);
+    bench.commit(CH_A);
+
+    // The store of the closing sweep is held until the first record has started, which then
+    // switches to the new generation. Released earlier, it would fill again and again.
+    bench.wait_store(CH_A, STORE_FULL, 200000.0, ok);
+    bench.check(ok, $sformatf("case %s: the closing sweep did not fill the store", name));
+
+    // one record at a time, each followed by its sweep
+    first = int'(bench.sb.last_record[CH_A]) + 1;
+    steps = bench.sb.step_backs[CH_A];
+    bench.sb.step_back_most[CH_A] = 0;
+    binned = 0;
+    for (int i = 0; i < 2 * records && binned < records; i++) begin
+      one_step_record();
+      bench.run_records(1, 0, 200000.0);
+      drain_step_stores(name);
+      binned = 0;
+      for (int r = first; r <= int'(bench.sb.last_record[CH_A]); r++)
+        if (bench.entries[CH_A].exists(r) && bench.entries[CH_A][r][3][8]) binned++;
+    end
+
+    // log words 0 to 3 of the case's records; words 4 to 10 are the scoreboard's
+    for (int r = first; r <= int'(bench.sb.last_record[CH_A]); r++) begin
+      bench.check(bench.entries[CH_A].exists(r), $sformatf("case %s: record %0d not logged", name, r));
+      if (!bench.entries[CH_A].exists(r)) continue;
+      flags = bench.entries[CH_A][r][3];
+      bench.check(int'(bench.entries[CH_A][r][2][31:16]) == generation && flags[0] && (flags & 32'hFFFF_FE3E) == 0
+                  && {bench.entries[CH_A][r][2][15:0], bench.entries[CH_A][r][1]} % 48'(8 * INTERVAL) == 0,
+                  $sformatf("case %s: record %0d of generation %0d, flags %h, start %0d", name, r,
+                            bench.entries[CH_A][r][2][31:16], flags, {bench.entries[CH_A][r][2][15:0], bench.entries[CH_A][r][1]}));
+    end
+    $display("[%0t] case %s: records %0d to %0d, %0d binned; the model steps an instant back %0d times, at most by %0.3f UI",
+             $realtime, name, first, bench.sb.last_record[CH_A], binned, bench.sb.step_backs[CH_A] - steps,
+             real'(bench.sb.step_back_most[CH_A]) / real'(ui_period));
+    bench.check(binned >= records, $sformatf("case %s: %0d records binned, %0d intended", name, binned, records));
+    bench.check(bench.sb.step_backs[CH_A] > steps, $sformatf("case %s: no instant of the model steps back", name));
+    if ((bench.sb.step_back_most[CH_A] << 16) / longint'(ui_period) > step_back_ui)
+      step_back_ui = (bench.sb.step_back_most[CH_A] << 16) / longint'(ui_period);
+  endtask
+
+  task automatic test_resampler_step_back();
+    bench.bring_up();
+    for (int channel = 0; channel < 2; channel++) bench.records_enable(channel, 0);
+    bench.channel_write(CH_A, CH_RECORD_BLOCKS, 32'(STEP_BLOCKS));
+    bench.channel_write(CH_A, CH_RECORD_INTERVAL, 32'(INTERVAL));
+    bench.resync();
+    step_back_case("1, noise, 8 samples a UI", 3, 32'h0008_0000, 32'h0000_A465, 32'h0501_961D, 32'h0000_FFFF, 0, 100);
+    step_back_case("2, NRZ in noise, 8 samples a UI", 2, 32'h0008_0000, 32'h0000_A465, 32'h0501_961D, 32'h0000_FFFF, 60, 80);
+    step_back_case("3, noise, 3 samples a UI", 3, 32'h0003_0000, 32'h0000_A667, 32'h0501_9999, 32'h0000_FFFF, 0, 100);
+    step_back_case("4, noise, 4 samples a UI", 3, 32'h0004_0000, 32'h0000_A465, 32'h0501_961D, 32'h0000_4000, 0, 100);
+    bench.check(step_back_ui > 32'h1_0000, "no instant of the model steps back by more than a UI");
+    bench.no_losses();
+    finish();
+  endtask

@@ -840,3 +840,63 @@ testbench: build 1823 s, whole run 3717 s
 
 The smoke test does not write the flash buffer, so the buffer without its read
 bypass is still checked in RTL simulation only.
+
+## Instants that step back, testbench of 48f3671 on the RTL of 60373b0
+
+`resampler_step_back` was added to the CI list to show the engine resampling at
+the instants of the Engine section when the loop steps τ back. It was run on the
+RTL of 60373b0, which it was written to fail, from a clean export of 48f3671 with
+the command that CI uses for the list:
+
+```
+python3 tests/tb/run.py --variant ci --known tests/tb/known_misses.txt resampler_step_back
+FAIL resampler_step_back (125 s): channel A record 1 log word 8 is 77ac94dc, model 86769176; 168 simulation warnings or errors, the first: back_scheduler.sv:475: tb.dut.u_channel_a.u_engine.u_back.u_scheduler.unnamedblk24.unnamedblk25: engine_back: instant of ui 148 fired after its first block left the window
+testbench: build 73 s, whole run 198 s, logs in .../build/tb/logs/ci
+0 passed, 1 failed
+```
+
+The test simulates 6.3 ms. Of the log, per setting:
+
+```
+case 1, noise, 8 samples a UI: records 0 to 2, 3 binned; the model steps an instant back 56 times, at most by 1.926 UI
+case 2, NRZ in noise, 8 samples a UI: records 3 to 4, 2 binned; the model steps an instant back 25 times, at most by 1.256 UI
+case 3, noise, 3 samples a UI: records 5 to 7, 3 binned; the model steps an instant back 143 times, at most by 2.279 UI
+case 4, noise, 4 samples a UI: records 8 to 10, 3 binned; the model steps an instant back 104 times, at most by 0.920 UI
+scoreboard: channel A record 1 log word 8 is 77ac94dc, model 86769176
+scoreboard: channel A record 1 decision 148 is 1, model 0
+scoreboard: channel A chunk 1 bin (1, 0) is 54, model 55 over records 1..1
+scoreboard: channel A record 5 log word 8 is e439e9df, model ba1d3a96
+scoreboard: channel A chunk 5 bin (5, 1) is 18, model 19 over records 5..5
+scoreboard: channel A record 6 log word 8 is 0b0beb74, model ec5ab519
+scoreboard: channel A chunk 0 bin (48, 0) is 129, model 131 over records 6..6
+scoreboard: channel A record 7 log word 8 is 33b0ccfb, model 458ff3b4
+scoreboard: channel A chunk 1 bin (49, 8) is 7, model 8 over records 7..7
+scoreboard: channel A chunk 8 bin (8, 17) is 7, model 8 over records 8..8
+scoreboard: channel A chunk 9 bin (9, 0) is 92, model 93 over records 9..9
+scoreboard: channel A chunk 10 bin (10, 4) is 12, model 13 over records 10..10
+```
+
+Every record is logged with flags 0x181 and its UI stream equals the model's. The
+NRZ setting passes on this RTL, and the warnings fall in the other three (3, 144
+and 21). A first version of the test read the whole store after free-running
+records and ran out of its 20,000 µs: a 128-word row takes about 55 µs on the
+host link, so a full store takes about 7.5 ms, while records kept coming every
+40 µs. The test now lets one record through at a time (CAP_CTRL) and reads only
+the rows that its records hit.
+
+The whole CI list on the same tree (`run.py --known known_misses.txt --jobs 10`,
+the testbench already built, beside other jobs at a load of about 6) took 417 s:
+75 passed, `slip` a known miss, `resampler_step_back` failed as above in 146 s.
+No other test's log holds a `%Warning` or `%Error` line, so the rule of
+`run.py` on them changes no other result. `mask_meet` was the longest at 356 s.
+
+| Check | Bad input | Result |
+|---|---|---|
+| the test's nine checks | each condition inverted in a copy of the tree | eight fail in every setting; the check of sweeps still due after the last record runs only when its polls run out, and it failed in the first version, which released the closing sweep's store before a record (ENGINE_STATUS 0x109) |
+| `run.py` on a `$warning` | a stand-in simulation printing one `%Warning` line and `PASS`, given to `run_one` | fails: `1 simulation warnings or errors, the first: ...` |
+
+The coverage, full-length and netlist variants were not run, and `make ci` was
+not run as a whole. The ADC model's uniform noise was compiled in Icarus as part
+of the four-state sources but the four-state run itself was not made. The test
+has not yet been seen to pass, since no engine RTL with the instants fixed was
+available.

@@ -65,11 +65,9 @@ module back_window #(
   // The store keeps the blocks behind the window as well, so that the window
   // can be moved back to an instant that lies out of order. A block is only
   // overwritten once it lies before every block that a ui can still need.
-  logic [12:0] lookahead, kept;
+  logic [12:0] lookahead, accepted_after, base_after;
 
   assign lookahead = accepted - {1'b0, base};
-  assign kept = accepted - {1'b0, retain_block};
-  assign full = lookahead >= 13'(DEPTH + 3) || (retain_valid && kept >= 13'(STORE));
   assign arrived_ready = !held && !(active && full);
   assign taken = arrived_valid && arrived_ready;
   assign record_block = taken && (synced || arrived_index == 12'd0);
@@ -120,6 +118,9 @@ module back_window #(
     if (shift) window <= {fetched, window[2], window[1]};
   end
 
+  assign accepted_after = accepted + 13'(store);
+  assign base_after = rewind ? {1'b0, rewind_block} : {1'b0, base} + 13'(advance);
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       accepted <= '0;
@@ -129,6 +130,7 @@ module back_window #(
       filled <= 2'd0;
       fetched_valid <= 1'b0;
       fetchable <= 1'b0;
+      full <= 1'b0;
     end else if (start) begin
       accepted <= '0;
       written <= '0;
@@ -137,12 +139,16 @@ module back_window #(
       filled <= 2'd0;
       fetched_valid <= 1'b0;
       fetchable <= 1'b0;
+      full <= 1'b0;
     end else begin
       logic [12:0] fetch_after, written_after;
       fetch_after = rewind ? {1'b0, rewind_block} : next_fetch + 13'(fetch);
       written_after = written + 13'(incoming);
       // whether a stored block waits to be fetched, a register so that it stays off the advance decision
       fetchable <= fetch_after != written_after;
+      // the store is full for the next cycle, from the counts after this one
+      full <= accepted_after - base_after >= 13'(DEPTH + 3) ||
+              (retain_valid && accepted_after - {1'b0, retain_block} >= 13'(STORE));
       if (store) accepted <= accepted + 13'd1;
       if (incoming) written <= written + 13'd1;
       if (rewind) begin

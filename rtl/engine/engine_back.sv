@@ -233,27 +233,37 @@ module engine_back (
   logic [1:0][31:0] limited_tau, limited_own_tau;
   logic [1:0][15:0] limited_index;
   logic [31:0]      latest_tau, floor_latest, floor_first;
+  logic [32:0]      spread;
   logic [1:0][31:0] clamped_tau;
+  logic             first_low, second_low, second_far, first_latest;
 
-  assign floor_latest = latest_tau >= REACH ? latest_tau - REACH : '0;
+  // The compares run side by side from registers, with the floor of the
+  // latest tau kept beside it, so that one carry chain stands before the
+  // register stage.
   assign floor_first = taken_tau[0] >= REACH ? taken_tau[0] - REACH : '0;
+  assign spread = {1'b0, taken_tau[0]} - {1'b0, taken_tau[1]};
+  assign first_low = taken_tau[0] < floor_latest;
+  assign second_low = taken_tau[1] < floor_latest;
+  assign second_far = !spread[32] && spread[31:0] > REACH;
+  assign first_latest = taken_tau[0] > latest_tau;
 
   always_comb begin
-    clamped_tau[0] = taken_tau[0] < floor_latest ? floor_latest : taken_tau[0];
+    clamped_tau[0] = first_low ? floor_latest : taken_tau[0];
     clamped_tau[1] = taken_tau[1];
-    if (taken_tau[1] < floor_latest || taken_tau[1] < floor_first)
-      clamped_tau[1] = floor_first > floor_latest ? floor_first : floor_latest;
+    if (second_low || second_far) clamped_tau[1] = first_latest ? floor_first : floor_latest;
   end
 
   always_ff @(posedge clk) begin
     if (start) begin
       latest_tau <= '0;
+      floor_latest <= '0;
     end else if (taken_valid && taken_ready) begin
       logic [31:0] latest;
       latest = latest_tau;
       if (taken_lanes[0] && taken_tau[0] > latest) latest = taken_tau[0];
       if (taken_lanes[1] && taken_tau[1] > latest) latest = taken_tau[1];
       latest_tau <= latest;
+      floor_latest <= latest >= REACH ? latest - REACH : '0;
     end
   end
 

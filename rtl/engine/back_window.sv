@@ -65,9 +65,9 @@ module back_window #(
   // The store keeps the blocks behind the window as well, so that the window
   // can be moved back to an instant that lies out of order. A block is only
   // overwritten once it lies before every block that a ui can still need.
-  logic [12:0] lookahead, accepted_after, base_after;
+  logic [12:0] lookahead, kept;
 
-  assign lookahead = accepted - {1'b0, base};
+  assign kept = accepted - {1'b0, retain_block};
   assign arrived_ready = !held && !(active && full);
   assign taken = arrived_valid && arrived_ready;
   assign record_block = taken && (synced || arrived_index == 12'd0);
@@ -118,8 +118,6 @@ module back_window #(
     if (shift) window <= {fetched, window[2], window[1]};
   end
 
-  assign accepted_after = accepted + 13'(store);
-  assign base_after = rewind ? {1'b0, rewind_block} : {1'b0, base} + 13'(advance);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -131,6 +129,7 @@ module back_window #(
       fetched_valid <= 1'b0;
       fetchable <= 1'b0;
       full <= 1'b0;
+      lookahead <= '0;
     end else if (start) begin
       accepted <= '0;
       written <= '0;
@@ -140,15 +139,19 @@ module back_window #(
       fetched_valid <= 1'b0;
       fetchable <= 1'b0;
       full <= 1'b0;
+      lookahead <= '0;
     end else begin
       logic [12:0] fetch_after, written_after;
       fetch_after = rewind ? {1'b0, rewind_block} : next_fetch + 13'(fetch);
       written_after = written + 13'(incoming);
       // whether a stored block waits to be fetched, a register so that it stays off the advance decision
       fetchable <= fetch_after != written_after;
-      // the store is full for the next cycle, from the counts after this one
-      full <= accepted_after - base_after >= 13'(DEPTH + 3) ||
-              (retain_valid && accepted_after - {1'b0, retain_block} >= 13'(STORE));
+      // Full is formed from this cycle's counts with one block to spare, since
+      // a cycle adds at most one block and the kept block only rises. The
+      // blocks from the base on are counted beside the base.
+      full <= lookahead >= 13'(DEPTH + 2) || (retain_valid && kept >= 13'(STORE - 1));
+      if (rewind) lookahead <= accepted + 13'(store) - {1'b0, rewind_block};
+      else lookahead <= lookahead + 13'(store) - 13'(advance);
       if (store) accepted <= accepted + 13'd1;
       if (incoming) written <= written + 13'd1;
       if (rewind) begin

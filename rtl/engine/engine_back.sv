@@ -232,15 +232,17 @@ module engine_back (
   logic [1:0]       limited_lanes;
   logic [1:0][31:0] limited_tau, limited_own_tau;
   logic [1:0][15:0] limited_index;
-  logic [31:0]      latest_tau, floor_latest, floor_first;
+  logic [31:0]      latest_tau, floor_latest, floor_first, floor_second;
   logic [32:0]      spread;
   logic [1:0][31:0] clamped_tau;
-  logic             first_low, second_low, second_far, first_latest;
+  logic             first_low, second_low, second_far, first_latest, second_below;
 
   // The compares run side by side from registers, with the floor of the
   // latest tau kept beside it, so that one carry chain stands before the
   // register stage.
   assign floor_first = taken_tau[0] >= REACH ? taken_tau[0] - REACH : '0;
+  assign floor_second = taken_tau[1] >= REACH ? taken_tau[1] - REACH : '0;
+  assign second_below = taken_tau[1] < taken_tau[0];
   assign spread = {1'b0, taken_tau[0]} - {1'b0, taken_tau[1]};
   assign first_low = taken_tau[0] < floor_latest;
   assign second_low = taken_tau[1] < floor_latest;
@@ -258,12 +260,14 @@ module engine_back (
       latest_tau <= '0;
       floor_latest <= '0;
     end else if (taken_valid && taken_ready) begin
-      logic [31:0] latest;
-      latest = latest_tau;
-      if (taken_lanes[0] && taken_tau[0] > latest) latest = taken_tau[0];
-      if (taken_lanes[1] && taken_tau[1] > latest) latest = taken_tau[1];
-      latest_tau <= latest;
-      floor_latest <= latest >= REACH ? latest - REACH : '0;
+      // the largest of three, chosen from compares that run side by side
+      if (taken_lanes[1] && taken_tau[1] > latest_tau && !second_below) begin
+        latest_tau <= taken_tau[1];
+        floor_latest <= floor_second;
+      end else if (taken_lanes[0] && first_latest) begin
+        latest_tau <= taken_tau[0];
+        floor_latest <= floor_first;
+      end
     end
   end
 

@@ -224,13 +224,15 @@ module engine_back (
   // The instants of a ui start no earlier than 1,024 samples before the
   // latest ui of the stream, which bounds the blocks the window keeps. The
   // limited uis pass through a second register stage, so that the compares
-  // stay off the scheduler's queue. The mask check takes each ui's own tau
-  // behind that stage, which keeps its count of uis in flight as it was.
+  // stay off the scheduler's queue. The mask check takes the bits it keeps of
+  // each ui's own tau behind that stage, which keeps its count of uis in
+  // flight as it was.
   localparam logic [31:0] REACH = 32'h0400_0000;
 
   logic             limited_valid, limited_last;
   logic [1:0]       limited_lanes;
-  logic [1:0][31:0] limited_tau, limited_own_tau;
+  logic [1:0][31:0] limited_tau;
+  logic [1:0][19:0] limited_own_tau;
   logic [1:0][15:0] limited_index;
   logic [31:0]      latest_tau, floor_latest, floor_first, floor_second;
   logic [32:0]      spread;
@@ -271,17 +273,23 @@ module engine_back (
     end
   end
 
-  skid_buffer #(.WIDTH(1 + 2 + 64 + 64 + 32)) u_ui_limited (
-    .clk, .rst,
-    .flush(start),
-    .hold(1'b0),
-    .in_valid(taken_valid),
-    .in_ready(taken_ready),
-    .in_data({taken_last, taken_lanes, clamped_tau, taken_tau, taken_index}),
-    .out_valid(limited_valid),
-    .out_ready(scheduler_ready),
-    .out_data({limited_last, limited_lanes, limited_tau, limited_own_tau, limited_index})
-  );
+  assign taken_ready = !limited_valid || scheduler_ready;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) limited_valid <= 1'b0;
+    else if (start) limited_valid <= 1'b0;
+    else if (taken_ready) limited_valid <= taken_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (taken_ready) begin
+      limited_last <= taken_last;
+      limited_lanes <= taken_lanes;
+      limited_tau <= clamped_tau;
+      limited_own_tau <= {taken_tau[1][30:11], taken_tau[0][30:11]};
+      limited_index <= taken_index;
+    end
+  end
 
   back_scheduler u_scheduler (
     .clk, .rst_in,
@@ -588,7 +596,7 @@ module engine_back (
     .checked(load_checked),
     .amplitude_offset, .amplitude_shift,
     .tau_write(scheduler_ready && limited_valid && limited_lanes[0] ? limited_lanes : 2'b00),
-    .tau_value(limited_own_tau),
+    .tau_value({{1'b0, limited_own_tau[1], 11'd0}, {1'b0, limited_own_tau[0], 11'd0}}),
     .tau_index(limited_index),
     .in_valid(equalized_valid),
     .in_pair(equalized_pair),

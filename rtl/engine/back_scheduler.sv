@@ -269,7 +269,7 @@ module back_scheduler #(
         logic blocked;
         // a ui shares its lanes with the ui two places ahead of it
         blocked = (2'(e) - head) >= 2'd2 && entry_pending[e ^ 2][p];
-        fire[e][p] = window_ready && !rewinding && entry_pending[e][p] && entry_fit[e][p] && !blocked;
+        fire[e][p] = window_ready && entry_pending[e][p] && entry_fit[e][p] && !blocked;
         remaining[e][p] = entry_pending[e][p] && !fire[e][p];
         need |= entry_pending[e][p] && !entry_fit[e][p];
         low_waiting |= entry_pending[e][p] && entry_low[e][p] && blocked;
@@ -305,9 +305,10 @@ module back_scheduler #(
     retired[1] = complete[head] && complete[head + 2'd1];
   end
 
-  // Moving back takes three cycles without firing: the target is picked, the
-  // base moves and the window reloads, and then every flag is formed anew
-  // from the moved base. Entries are not loaded in the last of them.
+  // Moving back takes three cycles: the target is picked, the base moves, and
+  // then every flag is formed anew from the moved base while the window
+  // starts to reload. The window is not ready in that last cycle, so nothing
+  // fires on the old flags, and entries are not loaded in it.
   assign rewinding = rewind_step != 2'd0;
   assign recompute = rewind_step == 2'd2;
 

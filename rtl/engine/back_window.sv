@@ -109,7 +109,7 @@ module back_window #(
 
   assign shift = fetched_valid && (filled != 2'd3 || advance);
   assign fetch = (!fetched_valid || shift) && fetchable && !rewind;
-  assign window_ready = filled == 2'd3;
+  assign window_ready = filled == 2'd3 && !rewind;
   // the scheduler decides an advance a cycle before the window moves, so a
   // block that this shift takes is not offered again
   assign block_available = advance ? fetched_valid && fetchable : fetched_valid || fetchable;

@@ -82,8 +82,14 @@ RecordResult process_record(const std::vector<int>& x, const Settings& s, uint32
 
     // instants start no earlier than instant_reach before the largest tau of the stream so far
     uint32_t latest = 0;
+    bool started = false;
     for (const LoopUi& ui : r.loop.uis) {
-        if (!emitted(ui.tau, s.ui_period, r.length)) continue;
+        // the stream ends at the first ui not emitted after an emitted one
+        if (!emitted(ui.tau, s.ui_period, r.length)) {
+            if (started) break;
+            continue;
+        }
+        started = true;
         EmittedUi out{};
         out.k = ui.k;
         out.tau = ui.tau;

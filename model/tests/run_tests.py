@@ -251,6 +251,17 @@ def committed_cases(c, build):
 
 
 @test
+def stream_without_gap(c, build):
+    # the loop leaves UI 702 past the emitted range and steps UI 703 back into it
+    result = run([str(build / "sda_run"), "--no-crossings", str(CASES / "stream_gap_at_end.case")])
+    c.eq(result.returncode, 0, "driver status")
+    numbers = [int(line.split()[1]) for line in result.stdout.splitlines() if line.startswith("ui ")]
+    c.true(len(numbers) > 600, "stream of the gap case")
+    c.eq(numbers, list(range(numbers[0], numbers[0] + len(numbers))) if numbers else [], "stream numbers without a gap")
+    c.eq(numbers[-1] if numbers else -1, 701, "stream ends before the first UI left out")
+
+
+@test
 def full_record_run_time(c, build):
     with tempfile.TemporaryDirectory() as folder:
         path = pathlib.Path(folder) / "case"

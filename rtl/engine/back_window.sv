@@ -146,12 +146,22 @@ module back_window #(
       written_after = written + 13'(incoming);
       // whether a stored block waits to be fetched, a register so that it stays off the advance decision
       fetchable <= fetch_after != written_after;
-      // Full is formed from this cycle's counts with one block to spare, since
-      // a cycle adds at most one block and the kept block only rises. The
-      // blocks from the base on are counted beside the base.
-      full <= lookahead >= 13'(DEPTH + 2) || (retain_valid && kept >= 13'(STORE - 1));
-      if (rewind) lookahead <= accepted + 13'(store) - {1'b0, rewind_block};
-      else lookahead <= lookahead + 13'(store) - 13'(advance);
+      // The blocks from the base on are counted beside the base, and full is
+      // formed for the next cycle from compares of that count that the late
+      // store and advance only choose between. The kept count is taken from
+      // this cycle with one block to spare, since a cycle adds at most one
+      // block and the kept block only rises, and a move back is full for a
+      // cycle while the count is formed anew.
+      if (rewind) begin
+        lookahead <= accepted + 13'(store) - {1'b0, rewind_block};
+        full <= 1'b1;
+      end else begin
+        lookahead <= lookahead + 13'(store) - 13'(advance);
+        if (store && !advance) full <= lookahead >= 13'(DEPTH + 2);
+        else if (advance && !store) full <= lookahead >= 13'(DEPTH + 4);
+        else full <= lookahead >= 13'(DEPTH + 3);
+        if (retain_valid && kept >= 13'(STORE - 1)) full <= 1'b1;
+      end
       if (store) accepted <= accepted + 13'd1;
       if (incoming) written <= written + 13'd1;
       if (rewind) begin

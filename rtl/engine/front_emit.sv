@@ -168,10 +168,33 @@ module front_emit (
   logic [1:0]         new_lanes;
   logic [1:0][31:0]   new_tau;
 
+  // The stream ends at the first ui that is not emitted after an emitted one,
+  // so that it has no gap in k and the two uis of a beat differ in parity.
+  logic               stream_started, stream_ended;
+  logic               out_a, out_b, ended_after_a, started_after_a, ended_after_b;
+
   always_comb begin
-    new_lanes = {emit_a && emit_b, emit_a || emit_b};
-    new_tau[0] = emit_a ? tau_a1 : tau_b1;
+    out_a = emit_a && !stream_ended;
+    ended_after_a = stream_ended || (stream_started && !emit_a);
+    started_after_a = stream_started || out_a;
+    out_b = emit_b && !ended_after_a;
+    ended_after_b = ended_after_a || (started_after_a && !emit_b);
+    new_lanes = {out_a && out_b, out_a || out_b};
+    new_tau[0] = out_a ? tau_a1 : tau_b1;
     new_tau[1] = tau_b1;
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      stream_started <= 1'b0;
+      stream_ended <= 1'b0;
+    end else if (start) begin
+      stream_started <= 1'b0;
+      stream_ended <= 1'b0;
+    end else if (pair1) begin
+      stream_started <= started_after_a || out_b;
+      stream_ended <= ended_after_b;
+    end
   end
 
   logic               push;
@@ -208,11 +231,11 @@ module front_emit (
 
   always_ff @(posedge clk) begin
     if (take_new) begin
-      held_sure <= successor1 && emit_next;
+      held_sure <= successor1 && emit_next && !ended_after_b;
       held_lanes <= new_lanes;
       held_tau <= new_tau;
       held_pair <= pair_index1;
-      held_first_b <= !emit_a;
+      held_first_b <= !out_a;
     end
   end
 

@@ -80,6 +80,7 @@ module back_scheduler #(
   logic                      head_pair;
   logic [2:0]                count;
   logic [11:0]               base;
+  logic [3:0][11:0]          base_ahead;
 
   // Behind means that the first tap lies before the oldest window block, low
   // that it lies in the oldest block or before it, and fit that every tap is
@@ -102,14 +103,14 @@ module back_scheduler #(
   // The window moves on by one block at a time except when it is moved back,
   // so between moves back the flags behind and low only rise, each at one
   // distance, and fit rises and falls once.
+  // The distances are found as equalities with the base and its next three
+  // blocks, which are kept as registers, so that no carry chain comes first.
   function automatic logic [2:0] move(input logic [2:0] flags, input logic [11:0] block, input logic [2:0] sample,
-                                      input logic [11:0] oldest);
-    logic [11:0] distance;
+                                      input logic [3:0][11:0] ahead);
     logic behind;
-    distance = block - oldest;
-    behind = flags[2] || distance == 12'd0;
-    move = {behind, flags[1] || distance == 12'd1,
-            !behind && (flags[0] || distance == 12'd2 || (distance == 12'd3 && sample < 3'd5))};
+    behind = flags[2] || block == ahead[0];
+    move = {behind, flags[1] || block == ahead[1],
+            !behind && (flags[0] || block == ahead[2] || (block == ahead[3] && sample < 3'd5))};
   endfunction
 
   // the flags from scratch, after the window has been moved back
@@ -432,6 +433,7 @@ module back_scheduler #(
       head_pair <= 1'b0;
       count <= 3'd0;
       base <= 12'd0;
+      for (int k = 0; k < 4; k++) base_ahead[k] <= 12'(k);
     end else if (start) begin
       running <= 1'b1;
       last_seen <= 1'b0;
@@ -450,6 +452,7 @@ module back_scheduler #(
       head_pair <= 1'b0;
       count <= 3'd0;
       base <= 12'd0;
+      for (int k = 0; k < 4; k++) base_ahead[k] <= 12'(k);
     end else begin
       finished <= 1'b0;
       if (queue_write && queue_in[98]) last_seen <= 1'b1;
@@ -459,8 +462,13 @@ module back_scheduler #(
       if (retired[0]) entry_valid[head] <= 1'b0;
       if (retired[1]) entry_valid[head + 2'd1] <= 1'b0;
       if (retired[1]) head_pair <= !head_pair;
-      if (advance_now) base <= base + 12'd1;
-      else if (rewind_step == 2'd1) base <= rewind_pick;
+      if (advance_now) begin
+        base <= base + 12'd1;
+        for (int k = 0; k < 4; k++) base_ahead[k] <= base_ahead[k] + 12'd1;
+      end else if (rewind_step == 2'd1) begin
+        base <= rewind_pick;
+        for (int k = 0; k < 4; k++) base_ahead[k] <= rewind_pick + 12'(k);
+      end
 
       // load
       if (loaded != 3'd0) begin
@@ -503,7 +511,7 @@ module back_scheduler #(
     for (int s = 0; s < 2; s++)
       for (int p = 0; p < 4; p++)
         distance_moved[s][p] = move({distance_behind[s][p], distance_low[s][p], distance_fit[s][p]},
-                                    distance_block[s][p], distance_sample[s][p], base);
+                                    distance_block[s][p], distance_sample[s][p], base_ahead);
   end
 
   // entry data
@@ -525,7 +533,7 @@ module back_scheduler #(
           moved = kept;
         end else begin
           kept = flags;
-          moved = move(flags, entry_block[e][p], entry_sample[e][p], base);
+          moved = move(flags, entry_block[e][p], entry_sample[e][p], base_ahead);
         end
         {entry_behind[e][p], entry_low[e][p], entry_fit[e][p]} <= advance_now ? moved : kept;
         if (load) begin
@@ -585,6 +593,8 @@ module back_scheduler #(
 
 `ifndef SYNTHESIS
   always @(posedge clk) begin
+    for (int k = 0; k < 4; k++)
+      if (!rst && base_ahead[k] != base + 12'(k)) $error("engine_back: base copy %0d is not base + %0d", k, k);
     if (loaded != 3'd0 && (head[0] ^ count[0]) != distance_first)
       $error("engine_back: pair of uis on the wrong sides for its entries");
     for (int e = 0; e < 4; e++)

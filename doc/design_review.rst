@@ -21,7 +21,10 @@ COMMITs in quick succession, resets in a copy and in a host access, and the
 landing time of the limits. Rows M11 to M14 record the fixes of four
 weaknesses of the mask test that were listed in the known issues of the
 README. Row 36 records the move of the engine back's window to a block store
-that keeps the blocks behind the window.
+that keeps the blocks behind the window, and row 37 a fault found by a review
+of that change, worked from the RTL at commit 361e463 through step-back
+streams, resets inside a move back, the first and last UIs of a record and the
+retention bound.
 
 .. list-table::
    :header-rows: 1
@@ -488,6 +491,19 @@ that keeps the blocks behind the window.
      - Top-level test ``resampler_step_back``; engine back bench script
        ``robust`` (step-back streams, and steps beyond 1,024 samples), exact
        on seeds 1 to 6; three mutants of the move back caught.
+   * - 37
+     - The loop leaves a UI out of the emitted range after the record end and
+       steps the next one back into it (T = 4.118 samples, K1 = 0.35, ν limit
+       0xFFFF, on noise: UIs 700, 701, 703). UIs 701 and 703 meet in one beat
+       with the same parity, the eye memory drops a hit and the mask check
+       loses a τ. 66 of 3,000 loop records on noise had such a gap.
+     - medium
+     - The stream ends at the first UI that is not emitted after an emitted one
+       (Engine, Instants), in the model and in the front, so the stream has no
+       gap in k.
+     - Model test ``stream_without_gap`` on ``tests/cases/stream_gap_at_end.case``
+       (fails on the model of c721ed4, whose stream ends 700, 701, 703); the
+       engine front bench runs the case against the front.
    * - M1
      - The host reads about 200 count words in place over 40 to 74 µs while
        records, every 40 µs, add their counts back. A read that has passed bins

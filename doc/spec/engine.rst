@@ -184,7 +184,9 @@ Each UI yields four instants u = τs(k) + o, with offsets fixed per record:
 * ``o = (q * T) >> 6``, in 2^-16 sample.
 
 UI k is emitted to the resampler when ``τ(k) >= 2^16`` and
-``τ(k) + T <= 2^16 * (L - 3)``. Emitted UIs form a stream in order of k. Every
+``τ(k) + T <= 2^16 * (L - 3)``, and the stream ends at the first UI that is not
+emitted after an emitted one, even if the loop steps a later τ back into the
+range. Emitted UIs form a stream in order of k with no gap in k. Every
 eye bin is hit by each eye instant once in 64 records, and the three eye
 instants of a UI lie at least 21 bins apart, in three different quarters of
 the UI.
@@ -196,11 +198,11 @@ it. The instants of a UI start from
   stream UIs before UI k (0 for the first),
 
 so no instant lies more than 1,024 samples before the largest τ of the stream
-so far. The limit bounds the samples that the engine must keep. Because
-K1 < 1, each update moves τ to at least the lower of τ and the crossing, plus
-``T + λ > 0``, so while ``|t - τ|`` stays below 128 samples no UI starts 128
-samples or more before an earlier one and the limit does not act. The τ CRC,
-the record log and the timestamps carry τ(k) itself.
+so far. The limit bounds the samples that the engine must keep. The errors are
+wrapped to 128 samples and K1 < 1, so one update moves τ back by less than 257
+samples. The limit acts only where τ keeps falling over several updates. The
+loops of the verification cases step τ back by at most 2.3 UI. The τ CRC, the
+record log and the timestamps carry τ(k) itself.
 
 Resampler
 ---------

@@ -93,15 +93,23 @@ store. After ``start`` it takes blocks from block 0 on and finishes the record
 with ``ui_last``; blocks that arrive after that are taken and dropped. The
 block store holds 512 blocks. At most 64 of them lie past the three-block
 window, so the front must offer every UI before it has sent more than 60 blocks
-past the block that holds the UI's first tap. The front stays within about 40
-blocks at the lowest supported rate.
+past the block that holds the first tap of the UI, or of the largest τ of the
+stream before it if that is later. The front stays within about 40 blocks at
+the lowest supported rate.
 
 The blocks behind the window stay in the store, and the window moves back when
-a UI has an instant before it (see Engine, Instants). A move back costs about
-eight cycles. A block is overwritten only once it lies more than 161 blocks
-before the first-lane instant of the latest retired UI. Every later UI starts
-at most 1,024 samples before the largest τ of the stream, which lies at most
-one UI period past that instant, so it needs no overwritten block. After an engine
+a UI has an instant before it (see Engine, Instants). A move back of d blocks
+costs about 7 + d cycles, because the window then walks forward again one block
+a cycle. A block is overwritten only once it lies more than 161 blocks before
+the first-lane instant of the latest retired UI. That instant lies at most one
+UI period (32 blocks) after the retired UI's start τs, which is at most the
+largest τ of the stream, and every later UI starts at most 1,024 samples (128
+blocks) before that τ, so it needs no overwritten block. The kept blocks hold
+the front back only once it has sent about 350 blocks past the first-lane block
+of the latest retired UI. One update moves τ forward by less than 513 samples
+(64 blocks), and the pending UIs lie within a few updates of the retired one,
+so a stream of the loop never gets there. A UI stream that jumps forward by
+about 2,800 samples at once would hold the front back for good. After an engine
 reset the back clears both eyes and the readout store in 4,096 cycles, during
 which ``ui_ready`` and ``block_ready`` are low and a chunk request waits.
 

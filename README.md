@@ -377,7 +377,7 @@ Every missed target, failing test and unbuilt part is listed here with its reaso
     write since commit 51485fc, because the arm now leaves from a register (the
     specification, Control, Resync, states the cycle). It failed on the
     registered arm before the wait was added (122 passed, 1 failed).
-35. The golden image (release 1.0, commit 24317f5) keeps five defects that the
+35. The golden image (release 1.0, commit 24317f5) keeps six defects that the
     update image fixes, because the golden region is never rewritten: the
     receive parser's 25-bit one's-complement sums drop a UDP datagram or echo
     request of about 1,000 bytes or more of all-ones data, the receive parser
@@ -389,8 +389,10 @@ Every missed target, failing test and unbuilt part is listed here with its reaso
     store, and the engine back lets a block leave its window while a later UI
     that the loop has stepped back still needs it, so with a ν limit that is
     wide against T (for example NU_LIMIT 0xFFFF at 8 samples a UI and the 1/20
-    gains, on noise) decisions and eye hits differ from the arithmetic. The
-    golden image runs only when an update is bad.
+    gains, on noise) decisions and eye hits differ from the arithmetic, and a
+    loop that steps τ back into the emitted range after the record end leaves a
+    gap in the stream, so two UIs of one parity meet in the eye memory and a
+    hit is lost. The golden image runs only when an update is bad.
 36. Out of the five defects fixed in the RTL of 99a8480, the failing-UI store
     banks change the architecture and were not given a separate design review;
     design review row M14 is updated with them. The store alone (2 x 512 x 36 =
@@ -423,23 +425,20 @@ Every missed target, failing test and unbuilt part is listed here with its reaso
 40. The engine back's mutant script (`tests/unit/engine_back/mutants.py`) has a
     mask store mutant whose text is not found since commit 14982a2, so that
     script counts it as missed.
-41. The eye banks and the mask check's τ store are chosen by the parity of the
-    UI number k, and the at most two UIs of a cycle are assumed to differ in
-    parity. A stream with a gap in k, which the loop gives only when τ steps
-    back across the first sample or back into the emitted range after the
-    record end, can place two UIs of one parity in a cycle, and one hit or τ
-    is then lost. No top-level test reaches such a gap; the engine back
-    bench's synthetic streams had gaps (the eye memory warned in its `robust`
-    records) and now number their UIs without them.
-42. A move of the engine back's window costs about eight cycles, so a record
-    whose loop steps τ back often takes longer: in the engine back bench a
-    record whose UIs swing 48 samples either way takes 2,306 cycles against
-    about 560. The records-per-second targets are met for loops that converge
-    (full-length runs); `resampler_step_back` processes every record of its
-    cases, at one record per 5,000 blocks.
-43. The block store is overwritten only past a bound formed from the latest
+41. A move of the engine back's window by d blocks costs about 7 + d cycles,
+    so a record whose loop steps τ back often takes longer: in the engine back
+    bench a record whose UIs swing 48 samples either way takes about 2,300
+    cycles against about 560, and ten moves of 1,024 samples in a full record
+    would pass the 3,600 cycles of a record period. The records-per-second
+    targets are met for loops that converge (full-length runs);
+    `resampler_step_back` processes every record of its cases, at one record
+    per 5,000 blocks.
+42. The block store is overwritten only past a bound formed from the latest
     retired UI (Units, Engine back). Before the first UI of a record retires,
     and when the window moves on with the block queue nearly full and no UI
     waiting, the bound rests on the front's lead over the back (at most 60
     blocks past a UI's first tap), as the window did before; an RTL assertion
-    stops a simulation that moves the window back before the kept blocks.
+    stops a simulation that moves the window back before the kept blocks. A
+    UI stream that jumps forward by about 2,800 samples at once, which the
+    loop cannot give, holds the front back for good (engine back bench,
+    synthetic stream).

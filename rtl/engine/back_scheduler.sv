@@ -114,13 +114,11 @@ module back_scheduler #(
   endfunction
 
   // the flags from scratch, after the window has been moved back
-  function automatic logic [2:0] place(input logic [11:0] block, input logic [2:0] sample, input logic [11:0] oldest);
-    logic [11:0] distance;
+  function automatic logic [2:0] place(input logic [11:0] block, input logic [2:0] sample, input logic [2:0][11:0] ahead);
     logic behind;
-    distance = block - oldest;
-    behind = distance[11];
-    place = {behind, behind || distance == 12'd0,
-             distance == 12'd0 || distance == 12'd1 || (distance == 12'd2 && sample < 3'd5)};
+    behind = block < ahead[0];
+    place = {behind, behind || block == ahead[0],
+             block == ahead[0] || block == ahead[1] || (block == ahead[2] && sample < 3'd5)};
   endfunction
 
   // The queue holds pairs, so that lone uis from the front cost no load slot.
@@ -529,7 +527,7 @@ module back_scheduler #(
           kept = {distance_behind[source][p], distance_low[source][p], distance_fit[source][p]};
           moved = distance_moved[source][p];
         end else if (recompute) begin
-          kept = place(entry_block[e][p], entry_sample[e][p], base);
+          kept = place(entry_block[e][p], entry_sample[e][p], base_ahead[2:0]);
           moved = kept;
         end else begin
           kept = flags;
@@ -557,7 +555,7 @@ module back_scheduler #(
           kept = classify(distance, instant_sample[s][p], 1'b0);
           moved = classify(distance, instant_sample[s][p], 1'b1);
         end else if (recompute) begin
-          kept = place(distance_block[s][p], distance_sample[s][p], base);
+          kept = place(distance_block[s][p], distance_sample[s][p], base_ahead[2:0]);
           moved = kept;
         end else begin
           kept = {distance_behind[s][p], distance_low[s][p], distance_fit[s][p]};

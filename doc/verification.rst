@@ -1490,6 +1490,8 @@ move back                   no move back requested                          caug
 flags after a move back     entry flags not formed anew                     caught by robust
 instant limit               first UI of a pair not limited                  caught by robust (the window's assertion
                                                                             on a move back before the kept block)
+stream without a gap        model driver of c721ed4 on                      ``stream_without_gap`` fails: the stream
+                            ``stream_gap_at_end.case``                      ends with UIs 700, 701 and 703
 ==========================  ==============================================  ===========================================
 
 Engine record time

@@ -85,17 +85,17 @@ module back_scheduler #(
   // Behind means that the first tap lies before the oldest window block, low
   // that it lies in the oldest block or before it, and fit that every tap is
   // in the window, for the window moved on by the given blocks.
-  function automatic logic [2:0] classify(input logic signed [12:0] distance, input logic [2:0] sample,
-                                          input logic moved);
+  function automatic logic [2:0] classify(input logic [11:0] block, input logic [2:0] sample,
+                                          input logic [3:0][11:0] ahead, input logic moved);
     logic straddle, behind;
     logic [3:0] at;
     straddle = sample >= 3'd5;
-    for (int k = 0; k < 4; k++) at[k] = distance == 13'(k);
+    for (int k = 0; k < 4; k++) at[k] = block == ahead[k];
     if (moved) begin
-      behind = distance[12] || at[0];
+      behind = block < ahead[0] || at[0];
       classify = {behind, behind || at[1], at[1] || at[2] || (at[3] && !straddle)};
     end else begin
-      behind = distance[12];
+      behind = block < ahead[0];
       classify = {behind, behind || at[0], at[0] || at[1] || (at[2] && !straddle)};
     end
   endfunction
@@ -548,12 +548,10 @@ module back_scheduler #(
   always_ff @(posedge clk) begin
     for (int s = 0; s < 2; s++) begin
       for (int p = 0; p < 4; p++) begin
-        logic signed [12:0] distance;
         logic [2:0] kept, moved;
-        distance = $signed({1'b0, instant_block[s][p]}) - $signed({1'b0, base});
         if (distance_take) begin
-          kept = classify(distance, instant_sample[s][p], 1'b0);
-          moved = classify(distance, instant_sample[s][p], 1'b1);
+          kept = classify(instant_block[s][p], instant_sample[s][p], base_ahead, 1'b0);
+          moved = classify(instant_block[s][p], instant_sample[s][p], base_ahead, 1'b1);
         end else if (recompute) begin
           kept = place(distance_block[s][p], distance_sample[s][p], base_ahead[2:0]);
           moved = kept;

@@ -352,23 +352,25 @@ module back_scheduler #(
     if (rst) begin
       retired_seen <= 1'b0;
       retain_valid <= 1'b0;
+      retired_block <= 12'd0;
     end else if (start) begin
       retired_seen <= 1'b0;
       retain_valid <= 1'b0;
+      retired_block <= 12'd0;
     end else begin
       if (retire_valid[0]) retired_seen <= 1'b1;
       retain_valid <= retired_seen;
+      // the largest of three, chosen from compares that run side by side
+      if (retire_valid[1] && retire_first[1] > retired_block && retire_first[1] >= retire_first[0])
+        retired_block <= retire_first[1];
+      else if (retire_valid[0] && retire_first[0] > retired_block)
+        retired_block <= retire_first[0];
     end
   end
 
   always_ff @(posedge clk) begin
-    logic [11:0] latest;
     retire_first[0] <= entry_block[head][0];
     retire_first[1] <= entry_block[head + 2'd1][0];
-    latest = retired_seen ? retired_block : 12'd0;
-    if (retire_valid[0] && retire_first[0] > latest) latest = retire_first[0];
-    if (retire_valid[1] && retire_first[1] > latest) latest = retire_first[1];
-    retired_block <= latest;
     retain_block <= retired_block >= 12'd161 ? retired_block - 12'd161 : 12'd0;
   end
 

@@ -4,6 +4,12 @@ PYTHON ?= python3
 BUILD := build
 STAGE := $(PYTHON) scripts/stage.py
 
+# Yosys runs opt_clean on worker threads, and on this design a worker
+# sometimes fails an assertion whose report crashes the run (7 of 10 whole
+# syntheses of the engine with its block store, none of 3 on one thread), so
+# yosys keeps to one thread.
+export YOSYS_MAX_THREADS := 1
+
 .PHONY: help ci regmap-check pinplan-check pinplan lint model-test tb synth pack regions pnr bit checks \
         release golden flash-image tb-mask ooc pin-probe flow-selftest faults faults-draw model area clean \
         unit-capture unit-engine unit-engine-front unit-engine-back unit-host unit-transport unit-loop-equivalence

@@ -220,3 +220,26 @@ Commit adbb282 gives the failing-UI store a bank for each count bank, one 1,024 
 | S1 | adbb282 | 144.86 | scheduler running flag into the UI queue, 1.51 ns logic and 5.39 ns routing | 14,163 | 9,353 | 1,601, 134 | 11,679 | 57 |
 
 The store adds one flip-flop, the bank bit of its write address, and one DP16KD. The 201 LUT4 more of S1 are within the spread of the mapping: `mask_store` synthesized alone with `synth_ecp5` takes 570 LUT4 at 7f019c1 and 487 at adbb282, and in the hierarchical `make area` its two copies take 464 and 470 LUT4 at 7f019c1 against 534 and 491 at adbb282, while `back_scheduler`, which did not change, moved by +212 and -64. Neither the synthesis log nor the flip-flop count shows a read bypass on the store. Seeds 2 and 3 were not run.
+
+## Block store and moves back
+
+The block window became a 512-block store with moves back, a τ limit stage ahead of the scheduler and a third flag per instant. `make ooc UNIT=engine_back FREQ=120`, each row a commit of that change and the fix that followed from its report:
+
+| Run | Commit | Seeds 1, 2, 3, 4 (MHz) | Critical path | Fix in the next run |
+| --- | --- | --- | --- | --- |
+| B1 | 0966022 | 101.55, 101.72 | latest τ through the limit's subtraction and compares into the queue write | limit in a register stage of its own |
+| B2 | b7a0a4f | 100.64, 106.86 | the fetch compare of the store and the move-back request in the advance decision | fetchable as a register, no request term in the advance |
+| B3 | 361e463 | 110.16, 114.84 | flag update mux after the advance; retire into a 12-bit compare | both outcomes formed ahead of the advance, retired block from registered retire outputs |
+| B4 | 47c7bc9 | 112.35, 92.76, 114.14 | store lookahead subtraction into the block port's ready; two carry chains of the limit in a row | full flag as a register, limit compares side by side |
+| B5 | f8e80bb | -, 107.71 | full flag update chain (adder, subtraction, compare) | lookahead counter |
+| B6 | d0efa6c | 91.20, 88.65, 92.40 | latest τ: compare, mux, compare, subtraction | latest τ and its floor from side-by-side compares |
+| B7 | 308da2b | 124.33, 120.90, 124.69 | fire into the distance take | (15,794 TRELLIS_COMB) |
+| B8 | 5209a76 | 123.43, 113.40, 120.34 | fire through the move-back gate into the distance take | window not ready during a move back instead of a fire term |
+| B9 | 2a68b46 | 119.55, 118.02, 121.43 | 12-bit subtraction of the flag move | (full flag exact again, B10) |
+| B10 | 668fae2 | 118.96, 121.26, 117.83 | the same subtraction | equalities with registered copies of the base |
+| B11 | 5f967da | 116.52, 113.35, 120.25 | subtraction of the flags formed anew after a move back | one compare and the same equalities |
+| B12 | 3f8ebad | 127.84, 112.13, 116.18, 107.17 | 13-bit subtraction of the distance stage's classify | the same equalities |
+| B13 | c57e81e | 119.53, 116.25, 115.94, 120.86 | retired block, two compares in a row (seed 1); advance into the distance flags | side-by-side compares |
+| B14 | ebb0360 | 131.51, 125.96, 120.26, 134.14 | seed 3: the scheduler's running flag through the advance into a distance flag, 1.24 ns logic and 6.67 ns routing | none, target met on every seed |
+
+B14 is the RTL of the release run. It takes 16,697 TRELLIS_COMB against 14,163 at adbb282 (S1), of which about 1,600 come with the store, the move back and the limit (B7) and about 900 with the equalities and side-by-side compares that the timing needed (B8 to B14). The spread between seeds is wide (B12: 107 to 128 MHz), so each fix was judged on the path its report named, not on one seed's figure. Seed 3 was first run at B4 and seed 4 at B12.

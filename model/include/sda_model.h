@@ -10,7 +10,7 @@ namespace sda {
 constexpr int max_record_samples = 24576;
 constexpr int timestamp_entries = 7168;
 constexpr int store_entries = 16384;
-constexpr uint32_t instant_reach = 1024u << 16;   // 1,024 samples, u16.16
+constexpr uint32_t instant_reach_blocks = 128;   // 1,024 samples
 constexpr int chunk_count = 32;
 constexpr uint32_t cell_max = (1u << 18) - 1;
 constexpr uint32_t bin_saturated = (1u << 19) - 1;

@@ -30,7 +30,8 @@ bool emitted(uint32_t tau, uint32_t ui_period, int length) {
 }
 
 uint32_t instant_base(uint32_t tau, uint32_t latest) {
-    const uint32_t floor = latest >= instant_reach ? latest - instant_reach : 0;
+    const uint32_t block = latest >> 19;
+    const uint32_t floor = block >= instant_reach_blocks ? (block - instant_reach_blocks) << 19 : 0;
     return tau < floor ? floor : tau;
 }
 
@@ -80,7 +81,7 @@ RecordResult process_record(const std::vector<int>& x, const Settings& s, uint32
     for (int j = 0; j < 3; j++) offsets[j] = instant_offset(phases[j], s.ui_period);
     offsets[decision_lane] = instant_offset(s.decision_phase, s.ui_period);
 
-    // instants start no earlier than instant_reach before the largest tau of the stream so far
+    // instants start no earlier than instant_reach_blocks before the block of the largest tau so far
     uint32_t latest = 0;
     bool started = false;
     for (const LoopUi& ui : r.loop.uis) {

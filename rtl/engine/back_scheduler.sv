@@ -59,7 +59,8 @@ module back_scheduler #(
   logic                      distance_valid, distance_last, distance_take, distance_done, distance_first;
   logic [1:0]                distance_ui;
   logic [15:0]               distance_index [2];
-  logic [11:0]               distance_block [2][4];
+  logic [8:0]                distance_block [2][4];
+  logic [11:0]               distance_first_block [2];
   logic [2:0]                distance_sample [2][4];
   logic [5:0]                distance_phase [2][4];
   logic [3:0]                distance_behind [2];
@@ -70,7 +71,8 @@ module back_scheduler #(
   logic [3:0]                entry_valid;
   logic [15:0]               entry_index [4];
   logic [3:0]                entry_pending [4];
-  logic [11:0]               entry_block [4][4];
+  logic [8:0]                entry_block [4][4];
+  logic [11:0]               entry_first_block [4];
   logic [2:0]                entry_sample [4][4];
   logic [5:0]                entry_phase [4][4];
   logic [3:0]                entry_behind [4];
@@ -80,22 +82,22 @@ module back_scheduler #(
   logic                      head_pair;
   logic [2:0]                count;
   logic [11:0]               base;
-  logic [3:0][11:0]          base_ahead;
 
   // Behind means that the first tap lies before the oldest window block, low
   // that it lies in the oldest block or before it, and fit that every tap is
-  // in the window, for the window moved on by the given blocks.
-  function automatic logic [2:0] classify(input logic [11:0] block, input logic [2:0] sample,
-                                          input logic [3:0][11:0] ahead, input logic moved);
+  // in the window, for the window moved on by the given blocks. Distances are
+  // taken in nine bits, which hold every distance that the block store and the
+  // instant limit allow.
+  function automatic logic [2:0] classify(input logic [8:0] distance, input logic [2:0] sample, input logic moved);
     logic straddle, behind;
     logic [3:0] at;
     straddle = sample >= 3'd5;
-    for (int k = 0; k < 4; k++) at[k] = block == ahead[k];
+    for (int k = 0; k < 4; k++) at[k] = distance == 9'(k);
     if (moved) begin
-      behind = block < ahead[0] || at[0];
+      behind = distance[8] || at[0];
       classify = {behind, behind || at[1], at[1] || at[2] || (at[3] && !straddle)};
     end else begin
-      behind = block < ahead[0];
+      behind = distance[8];
       classify = {behind, behind || at[0], at[0] || at[1] || (at[2] && !straddle)};
     end
   endfunction
@@ -103,22 +105,11 @@ module back_scheduler #(
   // The window moves on by one block at a time except when it is moved back,
   // so between moves back the flags behind and low only rise, each at one
   // distance, and fit rises and falls once.
-  // The distances are found as equalities with the base and its next three
-  // blocks, which are kept as registers, so that no carry chain comes first.
-  function automatic logic [2:0] move(input logic [2:0] flags, input logic [11:0] block, input logic [2:0] sample,
-                                      input logic [3:0][11:0] ahead);
+  function automatic logic [2:0] move(input logic [2:0] flags, input logic [8:0] distance, input logic [2:0] sample);
     logic behind;
-    behind = flags[2] || block == ahead[0];
-    move = {behind, flags[1] || block == ahead[1],
-            !behind && (flags[0] || block == ahead[2] || (block == ahead[3] && sample < 3'd5))};
-  endfunction
-
-  // the flags from scratch, after the window has been moved back
-  function automatic logic [2:0] place(input logic [11:0] block, input logic [2:0] sample, input logic [2:0][11:0] ahead);
-    logic behind;
-    behind = block < ahead[0];
-    place = {behind, behind || block == ahead[0],
-             block == ahead[0] || block == ahead[1] || (block == ahead[2] && sample < 3'd5)};
+    behind = flags[2] || distance == 9'd0;
+    move = {behind, flags[1] || distance == 9'd1,
+            !behind && (flags[0] || distance == 9'd2 || (distance == 9'd3 && sample < 3'd5))};
   endfunction
 
   // The queue holds pairs, so that lone uis from the front cost no load slot.
@@ -252,7 +243,9 @@ module back_scheduler #(
   logic       rewind_request, rewinding, recompute;
   logic [1:0] rewind_step;
   logic [3:0] rewind_want [4];
-  logic [11:0] rewind_target, rewind_pick;
+  logic [8:0] rewind_target, rewind_pick;
+  logic [8:0] rewind_span;
+  logic [11:0] rewind_full;
   logic [1:0] newest;
   logic [1:0] retired;
   logic [2:0] loaded;
@@ -318,6 +311,11 @@ module back_scheduler #(
         if (rewind_want[e][p]) rewind_target = entry_block[e][p];
   end
 
+
+  // the target in whole blocks, from the nine low bits that the entries keep
+  assign rewind_span = rewind_pick - base[8:0];
+  assign rewind_full = base + {{3{rewind_span[8]}}, rewind_span};
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       rewind_step <= 2'd0;
@@ -337,13 +335,14 @@ module back_scheduler #(
 
   always_ff @(posedge clk) begin
     if (!rewinding) rewind_pick <= rewind_target;
-    if (rewind_step == 2'd1) rewind_block <= rewind_pick;
+    if (rewind_step == 2'd1) rewind_block <= rewind_full;
   end
 
   // Blocks that a ui can still need. Every ui after the retired ones starts
-  // no earlier than 1,024 samples before the latest retired ui, which lies at
-  // most a period (up to 256 samples) before its first lane instant, so 161
-  // blocks before the latest retired first lane instant are kept.
+  // no earlier than 128 blocks before the block of the latest retired ui's
+  // tau, which lies at most a period (up to 32 blocks) before its first lane
+  // instant, so 163 blocks before the latest retired first lane instant are
+  // kept, with the first tap and the roundings.
   logic [11:0] retired_block;
   logic [11:0] retire_first [2];
   logic        retired_seen;
@@ -369,9 +368,9 @@ module back_scheduler #(
   end
 
   always_ff @(posedge clk) begin
-    retire_first[0] <= entry_block[head][0];
-    retire_first[1] <= entry_block[head + 2'd1][0];
-    retain_block <= retired_block >= 12'd161 ? retired_block - 12'd161 : 12'd0;
+    retire_first[0] <= entry_first_block[head];
+    retire_first[1] <= entry_first_block[head + 2'd1];
+    retain_block <= retired_block >= 12'd163 ? retired_block - 12'd163 : 12'd0;
   end
 
   // registered to the lanes and the window, which both act a cycle later
@@ -433,7 +432,6 @@ module back_scheduler #(
       head_pair <= 1'b0;
       count <= 3'd0;
       base <= 12'd0;
-      for (int k = 0; k < 4; k++) base_ahead[k] <= 12'(k);
     end else if (start) begin
       running <= 1'b1;
       last_seen <= 1'b0;
@@ -452,7 +450,6 @@ module back_scheduler #(
       head_pair <= 1'b0;
       count <= 3'd0;
       base <= 12'd0;
-      for (int k = 0; k < 4; k++) base_ahead[k] <= 12'(k);
     end else begin
       finished <= 1'b0;
       if (queue_write && queue_in[98]) last_seen <= 1'b1;
@@ -462,13 +459,8 @@ module back_scheduler #(
       if (retired[0]) entry_valid[head] <= 1'b0;
       if (retired[1]) entry_valid[head + 2'd1] <= 1'b0;
       if (retired[1]) head_pair <= !head_pair;
-      if (advance_now) begin
-        base <= base + 12'd1;
-        for (int k = 0; k < 4; k++) base_ahead[k] <= base_ahead[k] + 12'd1;
-      end else if (rewind_step == 2'd1) begin
-        base <= rewind_pick;
-        for (int k = 0; k < 4; k++) base_ahead[k] <= rewind_pick + 12'(k);
-      end
+      if (advance_now) base <= base + 12'd1;
+      else if (rewind_step == 2'd1) base <= rewind_full;
 
       // load
       if (loaded != 3'd0) begin
@@ -511,7 +503,7 @@ module back_scheduler #(
     for (int s = 0; s < 2; s++)
       for (int p = 0; p < 4; p++)
         distance_moved[s][p] = move({distance_behind[s][p], distance_low[s][p], distance_fit[s][p]},
-                                    distance_block[s][p], distance_sample[s][p], base_ahead);
+                                    9'(distance_block[s][p] - base[8:0]), distance_sample[s][p]);
   end
 
   // entry data
@@ -529,15 +521,16 @@ module back_scheduler #(
           kept = {distance_behind[source][p], distance_low[source][p], distance_fit[source][p]};
           moved = distance_moved[source][p];
         end else if (recompute) begin
-          kept = place(entry_block[e][p], entry_sample[e][p], base_ahead[2:0]);
+          kept = classify(9'(entry_block[e][p] - base[8:0]), entry_sample[e][p], 1'b0);
           moved = kept;
         end else begin
           kept = flags;
-          moved = move(flags, entry_block[e][p], entry_sample[e][p], base_ahead);
+          moved = move(flags, 9'(entry_block[e][p] - base[8:0]), entry_sample[e][p]);
         end
         {entry_behind[e][p], entry_low[e][p], entry_fit[e][p]} <= advance_now ? moved : kept;
         if (load) begin
           entry_block[e][p] <= distance_block[source][p];
+          if (p == 0) entry_first_block[e] <= distance_first_block[source];
           entry_sample[e][p] <= distance_sample[source][p];
           entry_phase[e][p] <= distance_phase[source][p];
         end
@@ -552,10 +545,10 @@ module back_scheduler #(
       for (int p = 0; p < 4; p++) begin
         logic [2:0] kept, moved;
         if (distance_take) begin
-          kept = classify(instant_block[s][p], instant_sample[s][p], base_ahead, 1'b0);
-          moved = classify(instant_block[s][p], instant_sample[s][p], base_ahead, 1'b1);
+          kept = classify(9'(instant_block[s][p][8:0] - base[8:0]), instant_sample[s][p], 1'b0);
+          moved = classify(9'(instant_block[s][p][8:0] - base[8:0]), instant_sample[s][p], 1'b1);
         end else if (recompute) begin
-          kept = place(distance_block[s][p], distance_sample[s][p], base_ahead[2:0]);
+          kept = classify(9'(distance_block[s][p] - base[8:0]), distance_sample[s][p], 1'b0);
           moved = kept;
         end else begin
           kept = {distance_behind[s][p], distance_low[s][p], distance_fit[s][p]};
@@ -563,12 +556,15 @@ module back_scheduler #(
         end
         {distance_behind[s][p], distance_low[s][p], distance_fit[s][p]} <= advance_now ? moved : kept;
         if (distance_take) begin
-          distance_block[s][p] <= instant_block[s][p];
+          distance_block[s][p] <= instant_block[s][p][8:0];
           distance_sample[s][p] <= instant_sample[s][p];
           distance_phase[s][p] <= instant_phase[s][p];
         end
       end
-      if (distance_take) distance_index[s] <= instant_index[s];
+      if (distance_take) begin
+        distance_index[s] <= instant_index[s];
+        distance_first_block[s] <= instant_block[s][0];
+      end
     end
   end
 
@@ -591,13 +587,18 @@ module back_scheduler #(
 
 `ifndef SYNTHESIS
   always @(posedge clk) begin
-    for (int k = 0; k < 4; k++)
-      if (!rst && base_ahead[k] != base + 12'(k)) $error("engine_back: base copy %0d is not base + %0d", k, k);
+    for (int s = 0; s < 2; s++)
+      for (int p = 0; p < 4; p++)
+        if (!rst && distance_take && instant_valid && instant_ui[s]
+            && ($signed({1'b0, instant_block[s][p]}) - $signed({1'b0, base}) > 13'sd255
+                || $signed({1'b0, instant_block[s][p]}) - $signed({1'b0, base}) < -13'sd256))
+          $error("engine_back: instant of ui %0d lies %0d blocks from the window, beyond nine bits", instant_index[s],
+                 $signed({1'b0, instant_block[s][p]}) - $signed({1'b0, base}));
     if (loaded != 3'd0 && (head[0] ^ count[0]) != distance_first)
       $error("engine_back: pair of uis on the wrong sides for its entries");
     for (int e = 0; e < 4; e++)
       for (int p = 0; p < 4; p++)
-        if (fire[e][p] && $signed(entry_block[e][p] - base) < 0)
+        if (fire[e][p] && $signed(entry_block[e][p] - base[8:0]) < 0)
           $error("engine_back: instant of ui %0d fired after its first block left the window", entry_index[e]);
   end
 `endif

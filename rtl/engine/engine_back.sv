@@ -221,53 +221,52 @@ module engine_back (
     .out_data({taken_last, taken_lanes, taken_tau, taken_index})
   );
 
-  // The instants of a ui start no earlier than 1,024 samples before the
-  // latest ui of the stream, which bounds the blocks the window keeps. The
-  // limited uis pass through a second register stage, so that the compares
-  // stay off the scheduler's queue. The mask check takes the bits it keeps of
-  // each ui's own tau behind that stage, which keeps its count of uis in
-  // flight as it was.
-  localparam logic [31:0] REACH = 32'h0400_0000;
+  // The instants of a ui start no earlier than the block 128 blocks before the
+  // block of the latest tau of the stream, which bounds the blocks the window
+  // keeps. The limit works on blocks (tau bits 31:19), and the limited uis
+  // pass through a register stage of their own, so that the compares stay off
+  // the scheduler's queue. The mask check takes the bits it keeps of each ui's
+  // own tau behind that stage, which keeps its count of uis in flight as it
+  // was.
+  localparam logic [12:0] REACH = 13'd128;
 
   logic             limited_valid, limited_last;
   logic [1:0]       limited_lanes;
   logic [1:0][31:0] limited_tau;
   logic [1:0][19:0] limited_own_tau;
   logic [1:0][15:0] limited_index;
-  logic [31:0]      latest_tau, floor_latest, floor_first, floor_second;
-  logic [32:0]      spread;
+  logic [12:0]      first_block, second_block, latest_block, floor_latest, floor_first, floor_second;
   logic [1:0][31:0] clamped_tau;
   logic             first_low, second_low, second_far, first_latest, second_below;
 
-  // The compares run side by side from registers, with the floor of the
-  // latest tau kept beside it, so that one carry chain stands before the
-  // register stage.
-  assign floor_first = taken_tau[0] >= REACH ? taken_tau[0] - REACH : '0;
-  assign floor_second = taken_tau[1] >= REACH ? taken_tau[1] - REACH : '0;
-  assign second_below = taken_tau[1] < taken_tau[0];
-  assign spread = {1'b0, taken_tau[0]} - {1'b0, taken_tau[1]};
-  assign first_low = taken_tau[0] < floor_latest;
-  assign second_low = taken_tau[1] < floor_latest;
-  assign second_far = !spread[32] && spread[31:0] > REACH;
-  assign first_latest = taken_tau[0] > latest_tau;
+  // the compares run side by side from registers, the floor of the latest block kept beside it
+  assign first_block = taken_tau[0][31:19];
+  assign second_block = taken_tau[1][31:19];
+  assign floor_first = first_block >= REACH ? first_block - REACH : '0;
+  assign floor_second = second_block >= REACH ? second_block - REACH : '0;
+  assign second_below = second_block < first_block;
+  assign first_low = first_block < floor_latest;
+  assign second_low = second_block < floor_latest;
+  assign second_far = second_block < floor_first;
+  assign first_latest = first_block > latest_block;
 
   always_comb begin
-    clamped_tau[0] = first_low ? floor_latest : taken_tau[0];
+    clamped_tau[0] = first_low ? {floor_latest, 19'd0} : taken_tau[0];
     clamped_tau[1] = taken_tau[1];
-    if (second_low || second_far) clamped_tau[1] = first_latest ? floor_first : floor_latest;
+    if (second_low || second_far) clamped_tau[1] = {first_latest ? floor_first : floor_latest, 19'd0};
   end
 
   always_ff @(posedge clk) begin
     if (start) begin
-      latest_tau <= '0;
+      latest_block <= '0;
       floor_latest <= '0;
     end else if (taken_valid && taken_ready) begin
       // the largest of three, chosen from compares that run side by side
-      if (taken_lanes[1] && taken_tau[1] > latest_tau && !second_below) begin
-        latest_tau <= taken_tau[1];
+      if (taken_lanes[1] && second_block > latest_block && !second_below) begin
+        latest_block <= second_block;
         floor_latest <= floor_second;
       end else if (taken_lanes[0] && first_latest) begin
-        latest_tau <= taken_tau[0];
+        latest_block <= first_block;
         floor_latest <= floor_first;
       end
     end

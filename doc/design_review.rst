@@ -484,8 +484,9 @@ retention bound.
        CRC and eye hits differ from the arithmetic.
      - high
      - The block store keeps 512 blocks and the window moves back to a block
-       behind it when a UI needs one. Instants start no earlier than 1,024
-       samples before the largest τ of the stream (Engine, Instants), and a
+       behind it when a UI needs one. Instants start no earlier than 128
+       blocks before the block of the largest τ of the stream (Engine,
+       Instants), and a
        block is overwritten only once it lies before every block that a UI can
        still need (Units, Engine back).
      - Top-level test ``resampler_step_back``; engine back bench script

@@ -194,14 +194,15 @@ the UI.
 The loop can step τ back, so a UI of the stream may start before UIs ahead of
 it. The instants of a UI start from
 
-* ``τs(k) = max(τ(k), M(k) - 2^26)``, where M(k) is the largest τ of the
-  stream UIs before UI k (0 for the first),
+* ``τs(k) = max(τ(k), 2^19 * max(0, (M(k) >> 19) - 128))``, where M(k) is the
+  largest τ of the stream UIs before UI k (0 for the first),
 
-so no instant lies more than 1,024 samples before the largest τ of the stream
-so far. The limit bounds the samples that the engine must keep. The errors are
-wrapped to 128 samples and K1 < 1, so one update moves τ back by less than 257
-samples. The limit acts only where τ keeps falling over several updates. The
-loops of the verification cases step τ back by at most 2.3 UI. The τ CRC, the
+so no UI starts before the block 128 blocks (1,024 samples) before the block of
+the largest τ of the stream so far. The limit bounds the samples that the engine
+must keep. The errors are wrapped to 128 samples and K1 < 1, so one update
+moves τ back by less than 257 samples. The limit acts only where τ keeps falling
+over several updates. The loops of the verification cases step τ back by at
+most 2.3 UI. The τ CRC, the
 record log and the timestamps carry τ(k) itself.
 
 Resampler

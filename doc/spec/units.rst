@@ -100,11 +100,12 @@ the lowest supported rate.
 The blocks behind the window stay in the store, and the window moves back when
 a UI has an instant before it (see Engine, Instants). A move back of d blocks
 costs about 7 + d cycles, because the window then walks forward again one block
-a cycle. A block is overwritten only once it lies more than 161 blocks before
+a cycle. A block is overwritten only once it lies more than 163 blocks before
 the first-lane instant of the latest retired UI. That instant lies at most one
 UI period (32 blocks) after the retired UI's start τs, which is at most the
-largest τ of the stream, and every later UI starts at most 1,024 samples (128
-blocks) before that τ, so it needs no overwritten block. The kept blocks hold
+largest τ of the stream, and every later UI starts at most 128 blocks before
+the block of that τ, so with the first tap and the roundings it needs no
+overwritten block. The kept blocks hold
 the front back only once it has sent about 350 blocks past the first-lane block
 of the latest retired UI. One update moves τ forward by less than 513 samples
 (64 blocks), and the pending UIs lie within a few updates of the retired one,

@@ -27,7 +27,7 @@ Lead moves each UI that many blocks earlier against the blocks. Stale blocks car
 | saturation | cells preloaded near 2^18 - 1, constant input that hits one cell per lane and parity in back-to-back cycles, two sweeps |
 | cases | records of the committed model cases with the UI streams of the model loop, sweep |
 | throughput | full 24,576-sample records at 250 Mb/s + 0.5 %, 250 Mb/s, 500 Mb/s and 10 Mb/s, sweep |
-| robust | UI streams out of time order, all exact: wobble and jitter beyond a block, UIs swapped with the UI two ahead, runs of UIs stepping back by 20 to 300 samples, and steps back beyond 1,024 samples, which start at that limit |
+| robust | UI streams out of time order, all exact: wobble and jitter beyond a block, UIs swapped with the UI two ahead, runs of UIs stepping back by 20 to 300 samples, and steps back beyond 128 blocks, which start at that limit |
 | mask | a loose mask whose failing UIs come singly, with counts preloaded near 2^32 - 1 in time bin 53, records at m = 32, 11 and 54 where the decision bin equals an eye bin, a record whose pairs start at an odd UI, a store bank filled to its 512 entries, a freeze with a record while that bank is frozen, which stores into the other bank, a release; then a dense mask with every UI failing, so that a burst ends the prefix, and the reset mask |
 | resets | resets 25 and 700 cycles into a record: ports refuse work during and right after the reset, a chunk asked for in the first cycle after it waits for the clear of both eyes and the store, and later records and the sweep start from empty eyes |
 

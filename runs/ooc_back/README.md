@@ -240,6 +240,7 @@ The block window became a 512-block store with moves back, a τ limit stage ahea
 | B11 | 5f967da | 116.52, 113.35, 120.25 | subtraction of the flags formed anew after a move back | one compare and the same equalities |
 | B12 | 3f8ebad | 127.84, 112.13, 116.18, 107.17 | 13-bit subtraction of the distance stage's classify | the same equalities |
 | B13 | c57e81e | 119.53, 116.25, 115.94, 120.86 | retired block, two compares in a row (seed 1); advance into the distance flags | side-by-side compares |
-| B14 | ebb0360 | 131.51, 125.96, 120.26, 134.14 | seed 3: the scheduler's running flag through the advance into a distance flag, 1.24 ns logic and 6.67 ns routing | none, target met on every seed |
+| B14 | ebb0360 | 131.51, 125.96, 120.26, 134.14 | seed 3: the scheduler's running flag through the advance into a distance flag, 1.24 ns logic and 6.67 ns routing | target met on every seed; cells cut after run 40 did not route |
+| B15 | eabf917 | 132.05, 125.44, 132.73, 127.98 | seed 2: the block port's ready into the input register of the block port (15,218 TRELLIS_COMB) | none, target met on every seed |
 
-B14 is the RTL of the release run. It takes 16,697 TRELLIS_COMB against 14,163 at adbb282 (S1), of which about 1,600 come with the store, the move back and the limit (B7) and about 900 with the equalities and side-by-side compares that the timing needed (B8 to B14). The spread between seeds is wide (B12: 107 to 128 MHz), so each fix was judged on the path its report named, not on one seed's figure. Seed 3 was first run at B4 and seed 4 at B12.
+B14 is the RTL of full-size run 40, which did not route at 85.8 % of the logic cells. It takes 16,697 TRELLIS_COMB against 14,163 at adbb282 (S1), of which about 1,600 came with the store, the move back and the limit (B7) and about 900 with the equalities and side-by-side compares of B8 to B14. B15, the RTL of run 41, takes the distances in nine bits by subtraction again, without the copies of the base, and works the instant limit on whole blocks (tau bits 31:19); the scheduler alone takes 1,636 LUT4 against 2,898 at B14 and 1,113 at c721ed4. The spread between seeds is wide (B12: 107 to 128 MHz), so each fix was judged on the path its report named, not on one seed's figure. Seed 3 was first run at B4 and seed 4 at B12.

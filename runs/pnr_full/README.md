@@ -1436,3 +1436,34 @@ compressed), and the flash image holds it in the update slot with fast reads at 
 the size of run 26's) and the jump command; `check_flash_image.py` reads both slots back
 with every CRC good. The placement is that of run 38 seed 10. The run shared the machine
 with the netlist build of the smoke test.
+
+## Run 40: no seed routes at 85.8 % of the logic cells, `make release` at c3ec484
+
+Commit c3ec484 carries the engine back's block store with moves back, the instant limit
+and the stream that ends at the first UI left out, with the timing fixes of the
+out-of-context runs B1 to B14 (`runs/ooc_back`). `make pack` in CI gave 71,734
+TRELLIS_COMB (85.8 %, against 66,450 at 99a8480), 204 DP16KD and 114 MULT18X18D. CI
+passed at c3ec484 (297 passed, 0 failed, 931 s).
+
+```
+check_timing: runs
+  build/pnr/seed10  committed  FAILED  did not finish: stopped at the time limit, in routing, no report
+  build/pnr/seed15             FAILED  did not finish: stopped at the time limit, in routing, no report
+  build/pnr/seed16             FAILED  did not finish: stopped at the time limit, in routing, no report
+  build/pnr/seed17             FAILED  did not finish: stopped at the time limit, in routing, no report
+check_timing: 0 of 4 runs met timing, FAIL
+```
+
+Every seed placed and the router came down to about 1,000 overused wires by its 30th
+iteration (seed 10: 104,239 at iteration 1, 1,418 at 20, 1,001 at 30), then rose again as
+the timing-driven rip-up took over (6,835 at 50, 27,722 at 65) and was still rising at
+the 50-minute limit (26,000 to 31,000 on the four seeds). Seeds 1 to 6, run beside it
+from a second clone on the same netlist with `make pnr`, showed the same curve and were
+stopped by hand at 11,000 to 19,000. Runs 28 to 31 at 89 % did not route either, and
+runs 32 to 39 at 79 % did, so the cells the fix added are the cause. The scheduler alone
+had grown from 1,113 LUT4 at c721ed4 to 2,898: its distances had become equalities with
+copies of the base for timing (B10 to B13), which cost about 1,200 LUT4 a channel. The
+fix that followed, eabf917, takes the distances in nine bits by subtraction again and
+works the instant limit on whole blocks: the scheduler takes 1,636 LUT4, `make pack`
+68,482 TRELLIS_COMB (81.9 %), and the engine back out of context 132.05, 125.44, 132.73
+and 127.98 MHz on seeds 1 to 4.

@@ -900,3 +900,22 @@ not run as a whole. The ADC model's uniform noise was compiled in Icarus as part
 of the four-state sources but the four-state run itself was not made. The test
 has not yet been seen to pass, since no engine RTL with the instants fixed was
 available.
+
+## Release testbench runs at eabf917
+
+The RTL of eabf917 has the engine back's block store with moves back, the instant
+limit on whole blocks and the stream that ends at the first UI left out. The runs
+were made from a clean clone of eabf917, beside place-and-route run 41.
+
+| Run | Command | Time | Result |
+|---|---|---|---|
+| CI list | `make ci` on a clean clone, empty HOME | 936 s for all of CI, testbench 410 s | 76 passed, known miss `slip`; `resampler_step_back` passes (it failed at 60373b0) |
+| Full-length | `run.py --variant full --list tests_full.txt --jobs 3` | 537 s | 3 of 3 pass: 24,608 and 25,020 records/s over 2 ms; `timestamps` stores 53 failing UIs in 56 entries on channel A and 52 in 55 on B, each equal to the model; 14 fast-trigger starts per channel as predicted |
+| Coverage | `run.py --variant coverage --jobs 5`, `coverage.py` | 881 s | 94.4 % (5,794 of 6,135 lines, 77 runs); `back_scheduler.sv` 308 of 310, `back_window.sv`, `engine_back.sv` and `front_emit.sv` every line; `slip` fails there as in CI |
+| Four-state | `make -C tests/tb fourstate` | | pass |
+
+Channel A's exposure in `timestamps` holds one failing UI more than at 8170019 (53
+against 52); the count follows the model, whose stream and instants changed with the
+instant limit and the end of the stream. The netlist smoke test was not run on the
+netlist of eabf917 (its build and run take about 75 minutes), and `make model` (the
+transport's Murphi models, whose RTL did not change) was not run again.

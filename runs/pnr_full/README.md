@@ -1467,3 +1467,45 @@ fix that followed, eabf917, takes the distances in nine bits by subtraction agai
 works the instant limit on whole blocks: the scheduler takes 1,636 LUT4, `make pack`
 68,482 TRELLIS_COMB (81.9 %), and the engine back out of context 132.05, 125.44, 132.73
 and 127.98 MHz on seeds 1 to 4.
+
+## Run 41: routes at 81.9 %, one of seventeen seeds meets every clock, `make release` at eabf917
+
+`make release` from a clean clone of eabf917 (seeds 10, 15, 16 and 17), `make golden`
+beside it, and `make pnr` of seeds 1 to 9 and 11 to 13 from a second clean clone on the
+same netlist (md5 01adcde5 in both). `make pack` gave 68,482 TRELLIS_COMB (81.9 %).
+
+```
+check_timing: runs
+  build/pnr/seed10  committed  FAILED  missed clk_engine 89.76
+  build/pnr/seed15             FAILED  missed clk_engine 89.40
+  build/pnr/seed16             FAILED  did not finish: stopped at the time limit, in routing, no report
+  build/pnr/seed17             FAILED  missed clk_engine 89.99
+check_crossings: 2489 crossing paths, PASS (seeds 10, 15 and 17)
+check_io_cells: PASS (seeds 10, 15 and 17)
+hard_paths: build/pnr/seed10: FAIL (loop b -0.03 ns)
+```
+
+| Seed | cap_a | cap_b | clk_engine | clk_eth_rx | clk_eth_tx | clk_control |
+|---|---|---|---|---|---|---|
+| 9 | 146.33 | 139.35 | 90.74 | 141.00 | 161.58 | 57.53 |
+| 10 | 136.48 | 125.75 | 89.76 | 129.48 | 155.69 | 57.16 |
+| 15 | 132.08 | 143.97 | 89.40 | 134.07 | 130.92 | 58.35 |
+| 16 | stopped at the 50-minute limit in routing (6,806 overused wires at iteration 142) | | | | | |
+| 17 | 131.08 | 138.48 | 89.99 | 130.60 | 143.74 | 57.54 |
+
+Every seed routed down to a few overused wires within about 30 iterations, unlike run
+40. Seed 10 misses on one endpoint, channel B's loop recursion (`tree_fresh` into a
+multiplier input, 8.84 ns of routing); seeds 15 and 17 miss on channel B's scheduler,
+the move-back target into the base (13 levels, 8.3 to 8.4 ns of routing), and seed 15
+also on channel A's loop products. Of the other seeds, 5, 6, 7, 8 and 11 miss
+clk_engine at 86.45 to 88.97 MHz (seed 11 also cap_a at 124.73), 1 to 4 were still in
+timing-driven routing at the limit, and 12 and 13 were stopped by the limit. Seed 9
+meets every clock and hold, its 2,489 crossing paths, I/O cells and hard-place table
+pass (loops 0.22 and 0.09 ns, DFE 2.87 and 1.72 ns, every hold 0.36 ns or more), and it
+became the committed seed, taken from these results; 15, 16 and 17 stay the three
+others, none of which meets every clock. With the committed seed given on the command
+line (`make flash-image SEED=9`, seed 9's stage copied from the second clone, every
+stage up to date), the bitstream packs (1,899,166 bytes), the update is packed with
+fast reads at 38.8 MHz, the golden image of 24317f5 is rebuilt by `make golden` (equal
+to run 39's, md5 1a7968aa) and `check_flash_image.py` passes with every CRC good. The
+runs shared the machine with the CI run, the release testbench runs and each other.

@@ -59,35 +59,41 @@ figure below; later commits change documents only. The VERSION register reads
 ## Release 2.0
 
 Release 2.0 is the update image with the mask test (specification, Mask test),
-VERSION 0x00020000, ENGINE_STATUS bit 8 set. Its RTL is that of commit 99a8480:
-the cuts of 80e8939, the closure changes of runs 32 to 36 and five fixes made
-after them, each with a top-level test that failed before it (the receive
-parser's checksum width and length compare, SWEEP_WAITS after a due sweep that
-ended without starting, a snapshot request going before a due sweep, and a
-failing-UI store bank for each count bank). The partition of the floorplan joins
-the packer's clusters since 6eb2cfb (known issue 3). Later commits change the
-committed seed, documents, run records and comments only. `make release` at 6bae34d (run 39) meets every clock and hold on the committed seed 10 and on seeds 16 and 17 of the three others, and packs the update bitstream and the flash image. The runs below
-were made from clean clones of the named commits.
+VERSION 0x00020000, ENGINE_STATUS bit 8 set. Its RTL is that of commit eabf917:
+the cuts of 80e8939, the closure changes of runs 32 to 36, the five fixes of
+99a8480 (the receive parser's checksum width and length compare, SWEEP_WAITS
+after a due sweep that ended without starting, a snapshot request going before a
+due sweep, and a failing-UI store bank for each count bank), and the engine
+back's block store, which moves its window back to instants that the loop steps
+back, with the instant limit and the stream that ends at the first UI left out
+(Engine, Instants), each with a test that failed before it. The partition of the
+floorplan joins the packer's clusters since 6eb2cfb (known issue 3). Later
+commits change the committed seed, documents, run records and the engine back's
+mutant script only. Run 41 (`make release` at eabf917 and `make pnr` of seeds 1
+to 13 on the same netlist) meets every clock and hold on seed 9, which became the
+committed seed, but on none of the three others (known issue 2), and packs the
+update bitstream and the flash image. The runs below were made from clean clones
+of the named commits.
 
 | Target | Figure | Run |
 |---|---|---|
-| At most 66,900 logic cells (80 %) in `make pack`, EBR at most 204, multipliers unchanged | met: 66,450 TRELLIS_COMB (79.4 %), 204 DP16KD, 114 MULT18X18D at 41f168c (RTL of 99a8480); 66,323 at f1148ba, 66,051 at 80e8939 (run 31), 74,806 (89 %) before the cuts at 0fcc839 | `make pack` in CI, runs 31 to 39 |
-| Every clock and hold met on the committed seed and one of three others | met. Run 39 (6bae34d): committed seed 10 cap_a 141.06, cap_b 132.84, clk_engine 90.88, clk_eth_rx 129.92, clk_eth_tx 157.43, clk_control 70.26 MHz; seeds 16 and 17 meet every clock (clk_engine 91.81 and 90.16 MHz), seed 15 misses clk_engine at 89.89 MHz (-0.01 ns); no hold violation. Seed 10 was taken from run 38 (seeds 1 to 14 on the same netlist, of which 7, 8, 10 and 13 met every clock and seed 1, committed until then, missed by 0.02 ns on one endpoint); seeds 15 to 17 were fixed before they ran | `make release`, run 39; `make release` and `make pnr`, run 38 (`runs/pnr_full`) |
-| Loop and DFE hard places with 0.5 ns of setup slack, hard-place table with the mask check | not met: committed seed 10 of run 38 gives loop A 0.42 ns and loop B 0.11 ns (DFE 2.42 and 1.88 ns, hold 0.36 ns or more); no seed of run 38 gives both loops 0.5 ns | run 38 |
-| Every crossing listed, synchronized and bounded in the routed delays | met on every routed seed of runs 32 to 39: 2,489 crossing paths | runs 32 to 39 |
-| Every port with its pin and standard, I/O cells held to the I/O timing table | met on every routed seed of runs 32 to 39 | runs 32 to 39 |
+| At most 66,900 logic cells (80 %) in `make pack`, EBR at most 204, multipliers unchanged | not met: 68,482 TRELLIS_COMB (81.9 %), 204 DP16KD, 114 MULT18X18D at eabf917 (known issue 1); 71,734 at c3ec484 (run 40, does not route); 66,450 (79.4 %) at 41f168c (RTL of 99a8480); 66,323 at f1148ba, 66,051 at 80e8939 (run 31), 74,806 (89 %) before the cuts at 0fcc839 | `make pack` in CI, runs 31 to 39 |
+| Every clock and hold met on the committed seed and one of three others | not met. Run 41 (eabf917): committed seed 9 cap_a 146.33, cap_b 139.35, clk_engine 90.74, clk_eth_rx 141.00, clk_eth_tx 161.58, clk_control 57.53 MHz, no hold violation; of the three others, seeds 15 and 17 miss clk_engine at 89.40 and 89.99 MHz and seed 16 stopped at the 50-minute limit in routing. Seed 9 was taken from the results of seeds 1 to 17 on one netlist, of which it alone met every clock (seed 10, committed until then, 89.76 MHz); seeds 15 to 17 were fixed before they ran. Release 2.0 at 99a8480 met it in run 39 (seed 10, and seeds 16 and 17) | `make release` and `make pnr`, run 41 (`runs/pnr_full`) |
+| Loop and DFE hard places with 0.5 ns of setup slack, hard-place table with the mask check | not met: committed seed 9 of run 41 gives loop A 0.22 ns and loop B 0.09 ns (DFE 2.87 and 1.72 ns, hold 0.36 ns or more); the table passes with every place met | run 41 |
+| Every crossing listed, synchronized and bounded in the routed delays | met on every routed seed of runs 32 to 39 and 41: 2,489 crossing paths | runs 32 to 41 |
+| Every port with its pin and standard, I/O cells held to the I/O timing table | met on every routed seed of runs 32 to 39 and 41 | runs 32 to 41 |
 | Pins, clocks and floorplan of release 1.0 | kept: the diff of `constraints/` and `flow/floorplan.py` (the regions) against 24317f5 is empty; `flow/partition.py`, which sorts the cells into the regions, joins the packer's clusters by the inputs of nextpnr 0.11 since 6eb2cfb (known issue 3) | runs 31 to 37 |
-| Update bitstream and flash image | met: `make release` packs seed 10 (1,875,808 bytes), and `make flash-image` assembles the update (fast reads at 38.8 MHz), the golden image of 24317f5 rebuilt by `make golden` (1,850,968 bytes) and the jump command; `check_flash_image.py` passes with every CRC good | run 39 |
-| Per-unit logic (`make area`) | 65,973 LUTs, 9,067 wide muxes, 53,540 FF, 204 EBR in the hierarchical synthesis at adbb282 (RTL of 99a8480 but for the receive parser and record control fixes); 65,766 LUTs at f1148ba | `make area` |
-| Engine front out of context, 120 MHz, seeds 1 to 3 | 127.47, 125.74 and 129.10 MHz (the engine front is the same at 99a8480) | `make ooc`, 51485fc (`runs/ooc_front`) |
-| Engine back out of context, 120 MHz | 144.86 MHz on seed 1 with the store banks (adbb282); 135.10, 138.24 and 135.80 MHz on seeds 1 to 3 at 51485fc | `make ooc` (`runs/ooc_back`) |
+| Update bitstream and flash image | met: seed 9 of run 41 packs (1,899,166 bytes), and `make flash-image SEED=9` assembles the update (fast reads at 38.8 MHz), the golden image of 24317f5 rebuilt by `make golden` (equal to run 39's) and the jump command; `check_flash_image.py` passes with every CRC good | run 41 |
+| Per-unit logic (`make area`) | not run at eabf917 (known issue 43); 65,973 LUTs, 9,067 wide muxes, 53,540 FF, 204 EBR in the hierarchical synthesis at adbb282 (RTL of 99a8480 but for the receive parser and record control fixes); 65,766 LUTs at f1148ba | `make area` |
+| Engine front out of context, 120 MHz | 125.94 MHz on seed 1 with the end of the stream (668fae2; seeds 2 and 3 not run); 127.47, 125.74 and 129.10 MHz on seeds 1 to 3 at 51485fc | `make ooc` (`runs/ooc_front`) |
+| Engine back out of context, 120 MHz | 132.05, 125.44, 132.73 and 127.98 MHz on seeds 1 to 4 with the block store (eabf917, runs B1 to B15); 144.86 MHz on seed 1 with the store banks (adbb282); 135.10, 138.24 and 135.80 MHz on seeds 1 to 3 at 51485fc | `make ooc` (`runs/ooc_back`) |
 | Capture out of context, 166 MHz | 190.99, 175.47 and 184.26 MHz on seeds 1 to 3 | `runs/ooc_capture`, 83c4f6e |
-| Top-level testbench | 75 of the 76 CI tests pass end to end against the model, known miss `slip` (known issue 5); CI on a clean clone with empty HOME: 294 passed, 0 failed at af1f7f9 (RTL of 99a8480, 864 s); 294 passed, 0 failed at 41f168c (RTL of 99a8480, 1,146 s beside run 38) | `make ci` |
-| Full-length runs at 25,000 records/s with the mask on | pass, 3 of 3: 24,608 and 25,020 records/s over 2 ms, none skipped; `timestamps` holds exposure 0 frozen while exposure 1 stores 52 failing UIs in 55 entries per channel, each equal to the model | `tests_full.txt` at 8170019 (RTL of 99a8480) |
-| Line coverage at least 90 % | met: 94.3 % (5,640 of 5,982 lines, 76 runs) | coverage variant at 8170019 |
-| Smoke test on the synthesized netlist | pass on the netlist of runs 38 and 39 (RTL of 99a8480): records checked A 97, B 98, none skipped, both stores checked against the model (build 1,823 s, simulation 1,894 s of its 3,600 s limit) | gate variant at 8170019 |
-| No unknown control output after reset (four-state Icarus) | pass | `make -C tests/tb fourstate` at 8170019 |
-| Murphi models | both pass, nine planted bugs caught | `make model` at 8170019 |
+| Top-level testbench | 76 of the 77 CI tests pass end to end against the model, known miss `slip` (known issue 5); CI on a clean clone with empty HOME: 297 passed, 0 failed at eabf917 (936 s beside run 41) | `make ci` |
+| Full-length runs at 25,000 records/s with the mask on | pass, 3 of 3: 24,608 and 25,020 records/s over 2 ms, none skipped; `timestamps` holds exposure 0 frozen while exposure 1 stores 53 and 52 failing UIs in 56 and 55 entries, each equal to the model | `tests_full.txt` at eabf917 |
+| Line coverage at least 90 % | met: 94.4 % (5,794 of 6,135 lines, 77 runs) | coverage variant at eabf917 |
+| Smoke test on the synthesized netlist | not run on the netlist of eabf917 (known issue 43); pass on the netlist of runs 38 and 39 (RTL of 99a8480): records checked A 97, B 98, none skipped | gate variant at 8170019 |
+| No unknown control output after reset (four-state Icarus) | pass | `make -C tests/tb fourstate` at eabf917 |
+| Murphi models | both pass, nine planted bugs caught (the transport is unchanged since) | `make model` at 8170019 |
 | Field update against the assumed boot decision | good update boots, interrupted and corrupted updates boot the golden image, golden region refused and unchanged | `flash_*` tests in CI |
 
 ## Status
@@ -102,14 +108,14 @@ Figures below name the commit or tree they come from.
 | Murphi models of the transport | both complete in about 2 minutes, nine planted bugs caught (`make model`, again at 043eb76) |
 | RTL | every unit of the requirements built, event and software triggers included |
 | Top-level testbench | 76 of the 77 CI tests pass end to end against the model in CI on a clean clone at eabf917, known miss `slip` (known issue 5); a simulation warning or error fails a test; `resampler_step_back` (loops that step τ back by up to 2.3 UI) failed at 60373b0 on log word 8, the decisions and eye bins; the five tests of the fixes of 99a8480 (`eth_checksum_carry`, `eth_length_after_nibble`, `sweep_waits_after_switch`, `snapshot_with_sweeps`, `mask_store_each_exposure`) each failed at 7f019c1; the mask tests check every count, header word and stored entry of each frozen exposure against the model. The engine's own benches run with `make unit-engine` |
-| Release testbench runs (`runs/tb`) | release 1.0 at 24317f5 and release 2.0 at 8170019 (RTL of 99a8480): see the release tables |
+| Release testbench runs (`runs/tb`) | release 1.0 at 24317f5 and release 2.0 at eabf917 (full-length, coverage, four-state; the netlist smoke test last at 8170019): see the release tables |
 | CI (`make ci` on a clean clone, empty HOME) | 936 s, 297 passed, 0 failed at eabf917 beside place-and-route run 41; 931 s, 297 passed, 0 failed at c3ec484 beside run 40; 864 s, 294 passed, 0 failed at af1f7f9 (RTL of 99a8480) beside the netlist smoke test; 1,146 s, 294 passed, 0 failed at 41f168c (RTL of 99a8480) beside place-and-route run 38; 583 s, 249 passed, 0 failed at dd653dd (RTL of f1148ba) on an otherwise idle machine; 725 s, 249 passed, 0 failed at 51485fc beside runs 34 and 35 (also 759 s at 14982a2 and 774 s at ff81afe); 1,648 s, 249 passed, 0 failed at 95c30c1 beside the release testbench runs and run 31's routing (load 10 to 16); 1,256 s, 232 passed, 0 failed at aad56ef on an otherwise idle machine; 1,634 s, 231 passed, 0 failed at 694a50a beside a four-seed `make release`, the netlist build and the out-of-context runs (load 15 to 46); 1,206 s at 84e9285 on 8 of the 15 cores (`runs/flow/ci.rst`); 5,859 s at c0c1a39 before the testbench build was split; release 1.0: 1,492 s at 239f1bf |
 | Out of context, a third above each clock | engine back with the block store: 132.05, 125.44, 132.73 and 127.98 MHz on seeds 1 to 4 (120, eabf917, `runs/ooc_back`, runs B1 to B15); engine front with the end of the stream 125.94 MHz on seed 1 (120, 668fae2); after the closure changes: engine front 127.47, 125.74 and 129.10 MHz and engine back 135.10, 138.24 and 135.80 MHz on seeds 1 to 3 (120, 51485fc), capture 190.99, 175.47 and 184.26 MHz (166, 83c4f6e), mask store alone 164.47 MHz (120, 14982a2); after the cuts of release 2.0: engine front 127.40, 129.80 and 127.06 MHz on seeds 1 to 3 (120, 593b38e), engine back 126.41 and 123.64 MHz on seeds 1 and 2 (120, 7d02a47, before the mask and eye cuts), capture 169.69 MHz on seed 1 (166, efd1d78); the record control, eyes and mask unit not run after their cuts (known issue 29). Earlier: capture 178.32, 176.68 and 173.40 MHz on seeds 1 to 3 (target 166, commit de75541, `runs/ooc_capture`; 156.13, 156.45 and 163.69 MHz at e2f61f4); buffer owner 150 MHz (120); whole engine of one channel 121.11, 117.56 and 118.11 MHz on seeds 1 to 3 (120, commit cee2d8c, `runs/ooc_engine`); engine front 131.77, 130.21 and 131.63 MHz (target 120, commits 72936a7 and c15a462, `runs/ooc_front`; 127.00, 127.26 and 129.52 MHz at 52c22da); engine back 124.8 and 129.1 MHz on seeds 1 and 2 with the mask unit (c15a462, `runs/ooc_back`); host 170 to 178 MHz (166); control 116 MHz (67) |
 | Whole design after synthesis (wide LUTs) | 68,482 logic cells (81.9 %) in `make pack` at eabf917, 204 DP16KD, 114 MULT18X18D (known issue 1); 71,734 (85.8 %) at c3ec484 (run 40, does not route); 66,450 logic cells (79.4 %) in `make pack` at 41f168c (RTL of 99a8480), 204 DP16KD, 114 MULT18X18D; 66,393 logic cells (79.4 %) in `make pack` at 51485fc, 202 DP16KD, 114 MULT18X18D; 43,378 LUT4, 4,430 PFUMX, 56 L6MUX21, 7,647 CCU2C, 634 DPR16X4, 50,528 FF, 202 DP16KD, 114 MULT18X18D, 66,051 logic cells (79.0 %) (commit 80e8939, run 31); 74,806 (89 %) at c15a462 and 0fcc839 (run 30), 79,268 at c0c1a39 (run 28); release 1.0: 45,853 LUT4, 7,829 CCU2C, 532 DPR16X4, 47,907 FF, 196 DP16KD, 68,314 logic cells (run 26); per unit and per cut in the Budgets section |
 | I/O timing | a budget for every external interface in the specification, two of them short (known issue 11); `check_io_cells.py` holds the I/O cells in `make pack` and in every place-and-route check, PASS on the pack of commit cb3f7b3 and on seed 1 of run 19 (commit d8ffd22); `make flow-selftest` 6, 30 and 60 passed, 0 failed (eabf917 in CI, the region check and the fault pool included); `make faults` 8 passed, 0 failed (eabf917 in CI; 9608aed, 556 s on 4 cores, `runs/flow/faults.rst`), the mask unit rows F09, F10 and F11 included, F11 caught only by the write-back assertion of `mask_counts` (with that assertion not stopping the run, the three mask tests pass against the model); F08 changes no design logic and is listed as equivalent; the draw pool's own check in `make flow-selftest` 30 passed, 0 failed (9608aed) |
 | Flash image | `make flash-image` assembles update (0x000000, fast reads at 38.8 MHz), golden image of 24317f5 (0x800000) and jump command (0xFFFF00) with `ecppack` and `scripts/flash_image.py`; the golden rebuild equals run 26's bitstream byte for byte, and `check_flash_image.py` passes with every CRC good (first run 43 min on the tree of bd6c4f8, again at 201766d with every stage up to date); `make flow-selftest` 54 passed, 0 failed with eleven spoiled images (34b8534) |
 | Field update and dual boot | boot decision modelled in the testbench as an assumption; good, interrupted and corrupt updates and refused golden-region starts pass (`flash_update_*`, `flash_golden_refused`, commit 49aac74), each seen failing on a planted fault; the whole CI list with them gave 56 passed, 0 failed, known misses `slip` and `meet_sync_start` (`run.py --known`, 8 jobs, 1,354 s, commit e128396, beside other jobs) |
-| Full-size place and route | release 1.0: `make release` at 24317f5 (run 26) met every clock, hold included, on seeds 1, 2 and 4. Release 2.0: runs 28 to 31 do not route, runs 32 to 35 route and one seed closes, run 36 stops in placement on a cluster split by the partition (known issue 3), run 37 places with the mended partition, run 38 (99a8480) closes seeds 7, 8, 10 and 13 of 1 to 14, run 39 (`make release` at 6bae34d) closes the committed seed 10 and seeds 16 and 17. Runs 22 to 39 and their fixes in `runs/pnr_full` |
+| Full-size place and route | release 1.0: `make release` at 24317f5 (run 26) met every clock, hold included, on seeds 1, 2 and 4. Release 2.0: runs 28 to 31 do not route, runs 32 to 35 route and one seed closes, run 36 stops in placement on a cluster split by the partition (known issue 3), run 37 places with the mended partition, run 38 (99a8480) closes seeds 7, 8, 10 and 13 of 1 to 14, run 39 (`make release` at 6bae34d) closes the committed seed 10 and seeds 16 and 17, run 40 (c3ec484, 85.8 %) does not route, run 41 (eabf917, 81.9 %) closes seed 9 of seeds 1 to 17, now the committed seed, and none of the three others. Runs 22 to 41 and their fixes in `runs/pnr_full` |
 
 The loop lets the period correction reach the phase two pairs late, which was
 needed to close the engine clock (63.7 MHz before, 112 MHz after, out of
@@ -145,7 +151,14 @@ Every missed target, failing test and unbuilt part is listed here with its reaso
    written off the update). Out of context its worst path is 0.29 to 0.79 ns
    shorter on seeds 1 to 3 and no longer the worst path of the engine front,
    but it leads the phase recursion by only 0.44 to 0.67 ns. Release 2.0,
-   which carries it, closes with margins as thin (known issue 22).
+   which carries it, closes with margins as thin (known issue 22). At eabf917
+   (run 41) the release target is not met: the committed seed 9 meets every
+   clock (clk_engine 90.74 MHz), taken from seventeen seeds of which it alone
+   does, while the three others miss clk_engine (seed 15 at 89.40 and seed 17
+   at 89.99 MHz, on channel B's move-back target into the scheduler's base and
+   channel A's loop products) or stop at the time limit in routing (seed 16).
+   The scheduler's path could be cut by registering the move-back target a
+   cycle earlier; that change was not made or laid out.
 3. The floorplan holds each channel in its own half and capture against its pins,
    and it depends on `flow/partition.py` giving every cluster of the packer whole
    to one group: a cluster split between two boxes with no common tile keeps the
@@ -445,3 +458,10 @@ Every missed target, failing test and unbuilt part is listed here with its reaso
     UI stream that jumps forward by about 2,800 samples at once, which the
     loop cannot give, holds the front back for good (engine back bench,
     synthetic stream).
+43. Not run on the RTL of eabf917: the netlist smoke test (last pass on the
+    netlist of 99a8480, runs 38 and 39), `make area` (last at adbb282), the
+    engine front out of context on seeds 2 and 3, and the transport's Murphi
+    models (the transport is unchanged). The engine back's mutant script was
+    last run at ebb0360 (26 caught; the two move-back mutants whose text had
+    changed were rewritten after it and not run again, and the stale mask store
+    mutant of known issue 40).

@@ -1478,7 +1478,8 @@ region check, site counts   capture A's box cut to rows 40 to 53 in a copy  fail
 The engine back bench (``tests/unit/engine_back``) was run with the ``robust`` script
 and reference of commit b7a0a4f on the RTL of c721ed4, whose window let a block go once
 the next UI known did not need it, and with the three mutants of the move back in
-``mutants.py``.
+``mutants.py`` on the RTL of eabf917 (28 of its 29 faults caught, the stale mask
+store fault not found).
 
 ==========================  ==============================================  ===========================================
 Check                       Bad input                                       Result

@@ -461,7 +461,6 @@ Every missed target, failing test and unbuilt part is listed here with its reaso
 43. Not run on the RTL of eabf917: the netlist smoke test (last pass on the
     netlist of 99a8480, runs 38 and 39), `make area` (last at adbb282), the
     engine front out of context on seeds 2 and 3, and the transport's Murphi
-    models (the transport is unchanged). The engine back's mutant script was
-    last run at ebb0360 (26 caught; the two move-back mutants whose text had
-    changed were rewritten after it and not run again, and the stale mask store
-    mutant of known issue 40).
+    models (the transport is unchanged). The engine back's mutant script, run
+    by hand at eabf917, catches 28 of 29, the three of the move back among them,
+    and misses the stale mask store mutant of known issue 40.

@@ -99,7 +99,7 @@ the lowest supported rate.
 
 The blocks behind the window stay in the store, and the window moves back when
 a UI has an instant before it (see Engine, Instants). A move back of d blocks
-costs about 7 + d cycles, because the window then walks forward again one block
+costs about 8 + d cycles, because the window then walks forward again one block
 a cycle. A block is overwritten only once it lies more than 163 blocks before
 the first-lane instant of the latest retired UI. That instant lies at most one
 UI period (32 blocks) after the retired UI's start τs, which is at most the

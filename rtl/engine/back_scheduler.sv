@@ -297,12 +297,14 @@ module back_scheduler #(
     retired[1] = complete[head] && complete[head + 2'd1];
   end
 
-  // Moving back takes three cycles: the target is picked, the base moves, and
-  // then every flag is formed anew from the moved base while the window
-  // starts to reload. The window is not ready in that last cycle, so nothing
-  // fires on the old flags, and entries are not loaded in it.
+  // Moving back takes four cycles: the target is picked, it is formed in
+  // whole blocks, the base moves, and then every flag is formed anew from the
+  // moved base while the window starts to reload. The window is not ready in
+  // that last cycle, so nothing fires on the old flags, and entries are not
+  // loaded in it. The whole target is registered before it reaches the base
+  // to keep its two carry chains off the base's path.
   assign rewinding = rewind_step != 2'd0;
-  assign recompute = rewind_step == 2'd2;
+  assign recompute = rewind_step == 2'd3;
 
   always_comb begin
     rewind_target = '0;
@@ -310,7 +312,6 @@ module back_scheduler #(
       for (int p = 3; p >= 0; p--)
         if (rewind_want[e][p]) rewind_target = entry_block[e][p];
   end
-
 
   // the target in whole blocks, from the nine low bits that the entries keep
   assign rewind_span = rewind_pick - base[8:0];
@@ -324,12 +325,8 @@ module back_scheduler #(
       rewind_step <= 2'd0;
       rewind <= 1'b0;
     end else begin
-      rewind <= rewind_step == 2'd1;
-      case (rewind_step)
-        2'd0: if (rewind_request) rewind_step <= 2'd1;
-        2'd1: rewind_step <= 2'd2;
-        default: rewind_step <= 2'd0;
-      endcase
+      rewind <= rewind_step == 2'd2;
+      if (rewind_step != 2'd0 || rewind_request) rewind_step <= rewind_step + 2'd1;
     end
   end
 
@@ -460,7 +457,7 @@ module back_scheduler #(
       if (retired[1]) entry_valid[head + 2'd1] <= 1'b0;
       if (retired[1]) head_pair <= !head_pair;
       if (advance_now) base <= base + 12'd1;
-      else if (rewind_step == 2'd1) base <= rewind_full;
+      else if (rewind_step == 2'd2) base <= rewind_block;
 
       // load
       if (loaded != 3'd0) begin
@@ -544,9 +541,11 @@ module back_scheduler #(
     for (int s = 0; s < 2; s++) begin
       for (int p = 0; p < 4; p++) begin
         logic [2:0] kept, moved;
+        logic [8:0] ahead;
+        ahead = instant_block[s][p][8:0] - base[8:0];
         if (distance_take) begin
-          kept = classify(9'(instant_block[s][p][8:0] - base[8:0]), instant_sample[s][p], 1'b0);
-          moved = classify(9'(instant_block[s][p][8:0] - base[8:0]), instant_sample[s][p], 1'b1);
+          kept = classify(ahead, instant_sample[s][p], 1'b0);
+          moved = classify(ahead, instant_sample[s][p], 1'b1);
         end else if (recompute) begin
           kept = classify(9'(distance_block[s][p] - base[8:0]), distance_sample[s][p], 1'b0);
           moved = kept;

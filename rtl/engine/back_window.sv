@@ -118,7 +118,6 @@ module back_window #(
     if (shift) window <= {fetched, window[2], window[1]};
   end
 
-
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       accepted <= '0;

@@ -441,7 +441,7 @@ Every missed target, failing test and unbuilt part is listed here with its reaso
 40. The engine back's mutant script (`tests/unit/engine_back/mutants.py`) has a
     mask store mutant whose text is not found since commit 14982a2, so that
     script counts it as missed.
-41. A move of the engine back's window by d blocks costs about 7 + d cycles,
+41. A move of the engine back's window by d blocks costs about 8 + d cycles,
     so a record whose loop steps τ back often takes longer: in the engine back
     bench a record whose UIs swing 48 samples either way takes about 2,300
     cycles against about 560, and ten moves of 1,024 samples in a full record

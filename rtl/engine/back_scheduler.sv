@@ -63,9 +63,7 @@ module back_scheduler #(
   logic [11:0]               distance_first_block [2];
   logic [2:0]                distance_sample [2][4];
   logic [5:0]                distance_phase [2][4];
-  logic [3:0]                distance_behind [2];
   logic [3:0]                distance_low [2];
-  logic [3:0]                distance_fit [2];
 
   // entries, a ring of four uis in stream order
   logic [3:0]                entry_valid;
@@ -85,9 +83,9 @@ module back_scheduler #(
 
   // Behind means that the first tap lies before the oldest window block, low
   // that it lies in the oldest block or before it, and fit that every tap is
-  // in the window, for the window moved on by the given blocks. Distances are
-  // taken in nine bits, which hold every distance that the block store and the
-  // instant limit allow.
+  // in the window, for the window as it is or moved on by one block. Distances
+  // are taken in nine bits, which hold every distance that the block store and
+  // the instant limit allow.
   function automatic logic [2:0] classify(input logic [8:0] distance, input logic [2:0] sample, input logic moved);
     logic straddle, behind;
     logic [3:0] at;
@@ -100,16 +98,6 @@ module back_scheduler #(
       behind = distance[8];
       classify = {behind, behind || at[0], at[0] || at[1] || (at[2] && !straddle)};
     end
-  endfunction
-
-  // The window moves on by one block at a time except when it is moved back,
-  // so between moves back the flags behind and low only rise, each at one
-  // distance, and fit rises and falls once.
-  function automatic logic [2:0] move(input logic [2:0] flags, input logic [8:0] distance, input logic [2:0] sample);
-    logic behind;
-    behind = flags[2] || distance == 9'd0;
-    move = {behind, flags[1] || distance == 9'd1,
-            !behind && (flags[0] || distance == 9'd2 || (distance == 9'd3 && sample < 3'd5))};
   endfunction
 
   // The queue holds pairs, so that lone uis from the front cost no load slot.
@@ -238,6 +226,7 @@ module back_scheduler #(
   // firing
   logic [3:0] fire [4];
   logic [3:0] remaining [4];
+  logic [3:0] blocked [4];
   logic [3:0] complete;
   logic       any_fire, fired, need, low_waiting, future_clear, idle, stalled, parked;
   logic       rewind_request, rewinding, recompute;
@@ -258,14 +247,11 @@ module back_scheduler #(
     rewind_request = 1'b0;
     for (int e = 0; e < 4; e++) begin
       for (int p = 0; p < 4; p++) begin
-        logic blocked;
-        // a ui shares its lanes with the ui two places ahead of it
-        blocked = (2'(e) - head) >= 2'd2 && entry_pending[e ^ 2][p];
-        fire[e][p] = window_ready && entry_pending[e][p] && entry_fit[e][p] && !blocked;
+        fire[e][p] = window_ready && entry_pending[e][p] && entry_fit[e][p] && !blocked[e][p];
         remaining[e][p] = entry_pending[e][p] && !fire[e][p];
         need |= entry_pending[e][p] && !entry_fit[e][p];
-        low_waiting |= entry_pending[e][p] && entry_low[e][p] && blocked;
-        rewind_want[e][p] = entry_pending[e][p] && entry_behind[e][p] && !blocked;
+        low_waiting |= entry_pending[e][p] && entry_low[e][p] && blocked[e][p];
+        rewind_want[e][p] = entry_pending[e][p] && entry_behind[e][p] && !blocked[e][p];
         rewind_request |= rewind_want[e][p];
       end
       complete[e] = entry_valid[e] && remaining[e] == 4'b0000;
@@ -298,11 +284,12 @@ module back_scheduler #(
   end
 
   // Moving back takes four cycles: the target is picked, it is formed in
-  // whole blocks, the base moves, and then every flag is formed anew from the
-  // moved base while the window starts to reload. The window is not ready in
-  // that last cycle, so nothing fires on the old flags, and entries are not
-  // loaded in it. The whole target is registered before it reaches the base
-  // to keep its two carry chains off the base's path.
+  // whole blocks, the base moves, and then the flags, which follow the base a
+  // cycle late, are formed from the moved base while the window starts to
+  // reload. The window is not ready in that last cycle, so nothing fires on
+  // the old flags, and entries are not loaded in it. The whole target is
+  // registered before it reaches the base to keep its two carry chains off
+  // the base's path.
   assign rewinding = rewind_step != 2'd0;
   assign recompute = rewind_step == 2'd3;
 
@@ -493,14 +480,44 @@ module back_scheduler #(
     end
   end
 
-  // distance stage flags a block on
+  // Every flag is formed from its block and the base, for the base as it is
+  // and moved on by one block, and the advance, which comes last, picks one.
+  logic [2:0] distance_kept [2][4];
   logic [2:0] distance_moved [2][4];
 
   always_comb begin
     for (int s = 0; s < 2; s++)
-      for (int p = 0; p < 4; p++)
-        distance_moved[s][p] = move({distance_behind[s][p], distance_low[s][p], distance_fit[s][p]},
-                                    9'(distance_block[s][p] - base[8:0]), distance_sample[s][p]);
+      for (int p = 0; p < 4; p++) begin
+        logic [8:0] ahead;
+        ahead = distance_block[s][p] - base[8:0];
+        distance_kept[s][p] = classify(ahead, distance_sample[s][p], 1'b0);
+        distance_moved[s][p] = classify(ahead, distance_sample[s][p], 1'b1);
+      end
+  end
+
+  // A ui shares its lanes with the ui two places ahead of it. Whether it
+  // waits for that ui is registered from the next pending flags and head.
+  logic       head_next;
+  logic [3:0] pending_next [4];
+
+  always_comb begin
+    head_next = head_pair ^ retired[1];
+    for (int e = 0; e < 4; e++) pending_next[e] = remaining[e];
+    if (loaded != 3'd0) begin
+      pending_next[head + count[1:0]] = 4'b1111;
+      if (loaded == 3'd2) pending_next[head + count[1:0] + 2'd1] = 4'b1111;
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      for (int e = 0; e < 4; e++) blocked[e] <= 4'b0000;
+    end else if (start) begin
+      for (int e = 0; e < 4; e++) blocked[e] <= 4'b0000;
+    end else begin
+      for (int e = 0; e < 4; e++)
+        blocked[e] <= (2'(e) - {head_next, 1'b0}) >= 2'd2 ? pending_next[e ^ 2] : 4'b0000;
+    end
   end
 
   // entry data
@@ -511,18 +528,15 @@ module back_scheduler #(
       load = loaded != 3'd0 && (2'(e) == head + count[1:0] || (loaded == 3'd2 && 2'(e) == head + count[1:0] + 2'd1));
       source = e[0];
       for (int p = 0; p < 4; p++) begin
-        // both outcomes are formed ahead of the advance, which comes last
-        logic [2:0] flags, kept, moved;
-        flags = {entry_behind[e][p], entry_low[e][p], entry_fit[e][p]};
+        logic [2:0] kept, moved;
+        logic [8:0] ahead;
+        ahead = entry_block[e][p] - base[8:0];
         if (load) begin
-          kept = {distance_behind[source][p], distance_low[source][p], distance_fit[source][p]};
+          kept = distance_kept[source][p];
           moved = distance_moved[source][p];
-        end else if (recompute) begin
-          kept = classify(9'(entry_block[e][p] - base[8:0]), entry_sample[e][p], 1'b0);
-          moved = kept;
         end else begin
-          kept = flags;
-          moved = move(flags, 9'(entry_block[e][p] - base[8:0]), entry_sample[e][p]);
+          kept = classify(ahead, entry_sample[e][p], 1'b0);
+          moved = classify(ahead, entry_sample[e][p], 1'b1);
         end
         {entry_behind[e][p], entry_low[e][p], entry_fit[e][p]} <= advance_now ? moved : kept;
         if (load) begin
@@ -540,20 +554,11 @@ module back_scheduler #(
   always_ff @(posedge clk) begin
     for (int s = 0; s < 2; s++) begin
       for (int p = 0; p < 4; p++) begin
-        logic [2:0] kept, moved;
         logic [8:0] ahead;
-        ahead = instant_block[s][p][8:0] - base[8:0];
-        if (distance_take) begin
-          kept = classify(ahead, instant_sample[s][p], 1'b0);
-          moved = classify(ahead, instant_sample[s][p], 1'b1);
-        end else if (recompute) begin
-          kept = classify(9'(distance_block[s][p] - base[8:0]), distance_sample[s][p], 1'b0);
-          moved = kept;
-        end else begin
-          kept = {distance_behind[s][p], distance_low[s][p], distance_fit[s][p]};
-          moved = distance_moved[s][p];
-        end
-        {distance_behind[s][p], distance_low[s][p], distance_fit[s][p]} <= advance_now ? moved : kept;
+        logic       low;
+        ahead = (distance_take ? instant_block[s][p][8:0] : distance_block[s][p]) - base[8:0];
+        low = ahead[8] || ahead == 9'd0;
+        distance_low[s][p] <= low || (advance_now && ahead == 9'd1);
         if (distance_take) begin
           distance_block[s][p] <= instant_block[s][p][8:0];
           distance_sample[s][p] <= instant_sample[s][p];
@@ -593,6 +598,12 @@ module back_scheduler #(
                 || $signed({1'b0, instant_block[s][p]}) - $signed({1'b0, base}) < -13'sd256))
           $error("engine_back: instant of ui %0d lies %0d blocks from the window, beyond nine bits", instant_index[s],
                  $signed({1'b0, instant_block[s][p]}) - $signed({1'b0, base}));
+    // the flags are formed from nine-bit distances, which must not wrap while a ui is held
+    for (int e = 0; e < 4; e++)
+      if (!rst && entry_valid[e] && ($signed({1'b0, entry_first_block[e]}) - $signed({1'b0, base}) > 13'sd200
+                                     || $signed({1'b0, entry_first_block[e]}) - $signed({1'b0, base}) < -13'sd200))
+        $error("engine_back: ui %0d held %0d blocks from the window", entry_index[e],
+               $signed({1'b0, entry_first_block[e]}) - $signed({1'b0, base}));
     if (loaded != 3'd0 && (head[0] ^ count[0]) != distance_first)
       $error("engine_back: pair of uis on the wrong sides for its entries");
     for (int e = 0; e < 4; e++)

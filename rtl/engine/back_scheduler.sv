@@ -598,6 +598,9 @@ module back_scheduler #(
                 || $signed({1'b0, instant_block[s][p]}) - $signed({1'b0, base}) < -13'sd256))
           $error("engine_back: instant of ui %0d lies %0d blocks from the window, beyond nine bits", instant_index[s],
                  $signed({1'b0, instant_block[s][p]}) - $signed({1'b0, base}));
+    for (int e = 0; e < 4; e++)
+      if (!rst && blocked[e] != ((2'(e) - head) >= 2'd2 ? entry_pending[e ^ 2] : 4'b0000))
+        $error("engine_back: registered wait of entry %0d differs from its pending flags", e);
     // the flags are formed from nine-bit distances, which must not wrap while a ui is held
     for (int e = 0; e < 4; e++)
       if (!rst && entry_valid[e] && ($signed({1'b0, entry_first_block[e]}) - $signed({1'b0, base}) > 13'sd200

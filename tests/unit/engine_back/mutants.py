@@ -26,6 +26,8 @@ RTL_FAULTS = [
     ("back_scheduler.sv", "blocked[e] <= (2'(e) - {head_next, 1'b0}) >= 2'd2 ? pending_next[e ^ 2] : 4'b0000;",
      "blocked[e] <= 4'b0000;", "robust"),
     ("back_scheduler.sv", "rewind_request |= rewind_want[e][p];", "rewind_request |= 1'b0;", "robust"),
+    # equivalent since the flags are formed from the base every cycle: the stale flags are formed anew in the
+    # next cycle, while the window still refills, and at most repeat the same move back
     ("back_scheduler.sv", "kept = classify(ahead, entry_sample[e][p], 1'b0);",
      "kept = recompute ? {entry_behind[e][p], entry_low[e][p], entry_fit[e][p]} : classify(ahead, entry_sample[e][p], 1'b0);",
      "robust"),
@@ -47,6 +49,8 @@ RTL_FAULTS = [
     ("mask_store.sv", "if (open) begin\n        room <= CAPACITY;", "if (1'b0) begin\n        room <= CAPACITY;", "mask"),
     ("mask_counts.sv", "fetch_host <= issue_read;", "fetch_host <= issue_host;", "mask"),
     ("mask_counts.sv", "update_word <= total[32] ? MAXIMUM : total[31:0];", "update_word <= total[31:0];", "mask"),
+    ("back_scheduler.sv", "assign rewind_full = base + {{3{rewind_span[8]}}, rewind_span};",
+     "assign rewind_full = base + {3'b000, rewind_span};", "robust"),
 ]
 
 

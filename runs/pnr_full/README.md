@@ -1509,3 +1509,49 @@ stage up to date), the bitstream packs (1,899,166 bytes), the update is packed w
 fast reads at 38.8 MHz, the golden image of 24317f5 is rebuilt by `make golden` (equal
 to run 39's, md5 1a7968aa) and `check_flash_image.py` passes with every CRC good. The
 runs shared the machine with the CI run, the release testbench runs and each other.
+
+## Run 42: no routed seed meets clk_engine with the move-back target registered, `make release` at b5860da
+
+Commit b5860da registers the scheduler's move-back target in whole blocks a cycle
+before it reaches the base, the path on which seeds 15 and 17 of run 41 missed.
+`make release` ran from a clean clone of b5860da (seeds 9, 15, 16 and 17) and `make pnr`
+of seeds 1 to 8 from a second clean clone on the same netlist (md5 1c6c119e in both).
+The floorplan's region check counts 68,496 logic cells (62,511 of them in the regions).
+The golden stage was taken up to date from run 41's rebuild, since `flow/golden.sh` did
+not change.
+
+```
+check_timing: runs
+  build/pnr/seed9   committed  FAILED  did not finish: stopped at the time limit, in routing, no report
+  build/pnr/seed15             FAILED  missed clk_engine 87.89
+  build/pnr/seed16             FAILED  did not finish: stopped at the time limit, in routing, no report
+  build/pnr/seed17             FAILED  missed clk_engine 88.89
+check_timing: 0 of 4 runs met timing, FAIL
+```
+
+| Seed | cap_a | cap_b | clk_engine | clk_eth_rx | clk_eth_tx | clk_control | Worst clk_engine endpoint |
+|---|---|---|---|---|---|---|---|
+| 2 | 124.10 | 131.89 | 88.54 | 144.28 | 164.26 | 67.64 | channel A scheduler, entry flag to entry flag, 10 levels |
+| 3 | 124.83 | 126.79 | 88.10 | 132.42 | 147.80 | 68.49 | channel A mask store, group compare to the fill count, 11 levels |
+| 5 | 128.49 | 133.87 | 89.55 | 129.75 | 155.30 | 63.06 | channel B loop, τ into a multiplier |
+| 6 | 126.82 | 127.55 | 88.72 | 138.58 | 143.60 | 69.46 | channel B loop, `head_fresh` |
+| 8 | 123.93 | 127.40 | 88.27 | 140.33 | 159.36 | 65.56 | channel A scheduler, head to the flags, 13 levels |
+| 15 | 127.86 | 131.68 | 87.89 | 138.37 | 128.63 | 67.34 | channel B scheduler, head to the distance flags, 11 levels |
+| 17 | 141.04 | 126.61 | 88.89 | 136.86 | 151.06 | 67.07 | channel A loop, `next_end` into `open_b` |
+
+Seeds 1, 4, 7, 9 and 16 were stopped at the 50-minute limit in routing: each came down
+to 44 to 119 overused wires within 50 to 180 iterations and then climbed to tens of
+thousands while the timing rip-up worked on thousands of failing nets. The registered
+target is gone from the failing paths, but the scheduler's own decision now leads on
+three seeds: from the head (`head_pair`) or an entry flag through the lane-sharing test,
+the wait for low instants and the advance into the flags of the entries and the distance
+stage, 10 to 13 levels with 8.6 to 9.0 ns of routing. The loop and the mask store miss
+on the others by 0.06 to 0.24 ns.
+
+Fix that followed (bc0fd20): whether a UI waits for the UI two places ahead is a
+register formed from the next pending flags and head, and every flag is classified from
+its nine-bit distance for the base as it is and moved on, so that the advance chooses
+between two values formed from registers. Out of context at 120 MHz the engine back
+then gives 132.05, 131.56 and 129.27 MHz on seeds 2 to 4 (124.55, 129.22 and 127.40 at
+b5860da). No bitstream or flash image was made of run 42. `placement_run42.png` shows
+seed 15.

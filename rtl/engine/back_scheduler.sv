@@ -293,11 +293,14 @@ module back_scheduler #(
   assign rewinding = rewind_step != 2'd0;
   assign recompute = rewind_step == 2'd3;
 
+  // the first wanting instant in entry and lane order, chosen in parallel
+  // rather than through a chain of sixteen muxes
   always_comb begin
+    logic [15:0] want, first;
+    for (int e = 0; e < 4; e++) want[4 * e +: 4] = rewind_want[e];
+    first = want & ~(want - 16'd1);
     rewind_target = '0;
-    for (int e = 3; e >= 0; e--)
-      for (int p = 3; p >= 0; p--)
-        if (rewind_want[e][p]) rewind_target = entry_block[e][p];
+    for (int i = 0; i < 16; i++) rewind_target |= first[i] ? entry_block[i >> 2][i & 3] : 9'd0;
   end
 
   // the target in whole blocks, from the nine low bits that the entries keep
@@ -555,10 +558,11 @@ module back_scheduler #(
     for (int s = 0; s < 2; s++) begin
       for (int p = 0; p < 4; p++) begin
         logic [8:0] ahead;
-        logic       low;
-        ahead = (distance_take ? instant_block[s][p][8:0] : distance_block[s][p]) - base[8:0];
-        low = ahead[8] || ahead == 9'd0;
-        distance_low[s][p] <= low || (advance_now && ahead == 9'd1);
+        logic [1:0] low;
+        ahead = instant_block[s][p][8:0] - base[8:0];
+        low = distance_take ? {ahead[8] || ahead == 9'd0 || ahead == 9'd1, ahead[8] || ahead == 9'd0}
+                            : {distance_moved[s][p][1], distance_kept[s][p][1]};
+        distance_low[s][p] <= advance_now ? low[1] : low[0];
         if (distance_take) begin
           distance_block[s][p] <= instant_block[s][p][8:0];
           distance_sample[s][p] <= instant_sample[s][p];

@@ -140,11 +140,14 @@ module back_window #(
       full <= 1'b0;
       lookahead <= '0;
     end else begin
-      logic [12:0] fetch_after, written_after;
-      fetch_after = rewind ? {1'b0, rewind_block} : next_fetch + 13'(fetch);
+      logic [12:0] written_after;
       written_after = written + 13'(incoming);
-      // whether a stored block waits to be fetched, a register so that it stays off the advance decision
-      fetchable <= fetch_after != written_after;
+      // Whether a stored block waits to be fetched, a register so that it
+      // stays off the advance decision. The compares are formed for both
+      // outcomes of the fetch, which only chooses.
+      if (rewind) fetchable <= {1'b0, rewind_block} != written_after;
+      else if (fetch) fetchable <= next_fetch + 13'd1 != written_after;
+      else fetchable <= next_fetch != written_after;
       // The blocks from the base on are counted beside the base, and full is
       // formed for the next cycle from compares of that count that the late
       // store and advance only choose between. The kept count is taken from

@@ -52,10 +52,15 @@ def entries(mapping):
             return
 
 
-def named_group(name, source):
+def named_group(name, source, kind=""):
     for prefix, group in PREFIXES:
         if name.startswith(prefix):
             return group
+    # a block RAM is named after the memory it holds, whatever its source line in
+    # the cell library, so its name places it; voted by its neighbours, the flash
+    # buffer went to a capture box whose block RAM sites were all taken
+    if kind == "DP16KD" and not name.startswith("$"):
+        return "rest"
     if name.startswith("$") or not source.startswith("rtl/") \
             or any(folder in source for folder in CHANNEL_SOURCES):
         return None
@@ -92,7 +97,7 @@ def find(parent, name):
 
 def assign_groups(ctx):
     cells = {name: cell for name, cell in entries(ctx.cells) if cell.type in PLACEABLE}
-    group = {name: named_group(name, str(cell.attrs["src"]) if "src" in cell.attrs else "")
+    group = {name: named_group(name, str(cell.attrs["src"]) if "src" in cell.attrs else "", cell.type)
              for name, cell in cells.items()}
     for name, cell in cells.items():
         if name.startswith(HANDSHAKES):

@@ -130,8 +130,8 @@ area:
 # place and route
 
 # the committed seed was taken from the seeds that met every clock on the netlist of
-# bc0fd20; the three others were fixed before any of them was run
-SEED ?= 10
+# 322afae; the three others were fixed before any of them was run
+SEED ?= 9
 RELEASE_SEEDS := $(SEED) 15 16 17
 # each channel in its own half, the two halves sharing a band of 16 columns in the middle
 FLOORPLAN ?= 1

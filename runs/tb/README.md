@@ -910,12 +910,33 @@ were made from a clean clone of eabf917, beside place-and-route run 41.
 | Run | Command | Time | Result |
 |---|---|---|---|
 | CI list | `make ci` on a clean clone, empty HOME | 936 s for all of CI, testbench 410 s | 76 passed, known miss `slip`; `resampler_step_back` passes (it failed at 60373b0) |
-| Full-length | `run.py --variant full --list tests_full.txt --jobs 3` | 537 s | 3 of 3 pass: 24,608 and 25,020 records/s over 2 ms; `timestamps` stores 53 failing UIs in 56 entries on channel A and 52 in 55 on B, each equal to the model; 14 fast-trigger starts per channel as predicted |
+| Full-length | `run.py --variant full --list tests_full.txt --jobs 3` | 537 s | 3 of 3 pass: 24,608 and 25,020 records/s over 2 ms; `timestamps` stores 52 failing UIs in 55 entries on each channel and `trigger_fast`'s exposure 53 in 56 on channel A and 52 in 55 on B, each equal to the model; 14 fast-trigger starts per channel as predicted |
 | Coverage | `run.py --variant coverage --jobs 5`, `coverage.py` | 881 s | 94.4 % (5,794 of 6,135 lines, 77 runs); `back_scheduler.sv` 308 of 310, `back_window.sv`, `engine_back.sv` and `front_emit.sv` every line; `slip` fails there as in CI |
 | Four-state | `make -C tests/tb fourstate` | | pass |
 
-Channel A's exposure in `timestamps` holds one failing UI more than at 8170019 (53
+Channel A's exposure in `trigger_fast` holds one failing UI more than at 8170019 (53
 against 52); the count follows the model, whose stream and instants changed with the
 instant limit and the end of the stream. The netlist smoke test was not run on the
 netlist of eabf917 (its build and run take about 75 minutes), and `make model` (the
 transport's Murphi models, whose RTL did not change) was not run again.
+
+## Release testbench runs at b5860da and a646ac1
+
+b5860da registers the scheduler's move-back target a cycle earlier, and a646ac1 has
+the RTL of bc0fd20 (the scheduler's flags formed from the base every cycle and the
+registered wait on the shared lanes) with a simulation check of that wait. The runs
+were made from clean clones beside place-and-route runs 42 and 43; the netlist smoke
+test took the netlist of each run, which the clone's own synthesis would give (the
+check is outside synthesis).
+
+| Run | Commit | Command | Time | Result |
+|---|---|---|---|---|
+| Full-length | b5860da | `run.py --variant full --list tests_full.txt --jobs 3` | 531 s | 3 of 3 pass, every figure as at eabf917 |
+| Netlist smoke test | b5860da, netlist of run 42 (md5 1c6c119e) | `run.py --variant gate --jobs 1` | build 1,281 s, whole run 2,710 s | pass: records checked A 97, B 98, none skipped, both stores equal to the model |
+| Full-length | a646ac1 | `run.py --variant full --list tests_full.txt --jobs 3` | 678 s | 3 of 3 pass: 24,608 and 25,020 records/s over 2 ms; `timestamps` stores 52 failing UIs in 55 entries on each channel, equal to the model; 14 fast-trigger starts per channel as predicted |
+| Coverage | a646ac1 | `run.py --variant coverage --jobs 5`, `coverage.py` | 1,016 s | 94.4 % (5,796 of 6,137 lines, 77 runs); `back_scheduler.sv` 310 of 312, `back_window.sv`, `engine_back.sv` and `front_emit.sv` every line; `slip` fails there as in CI |
+| Four-state | a646ac1 | `make -C tests/tb fourstate` | | pass |
+| Murphi models | a646ac1 | `make model` | | both pass, every planted bug caught |
+
+The eabf917 record above first gave the `trigger_fast` counts as those of
+`timestamps`; the logs of both commits show `timestamps` at 52 in 55 on each channel.

@@ -491,8 +491,9 @@ retention bound.
        still need (Units, Engine back).
      - Top-level test ``resampler_step_back``; engine back bench script
        ``robust`` (step-back streams, and steps beyond 1,024 samples), exact
-       on seeds 1 to 6 at eabf917; mutants of the move-back request, the
-       flags formed anew and the instant limit in ``mutants.py``.
+       on seeds 1 to 6 at eabf917 and again at 322afae; mutants of the
+       move-back request, the move-back target and the instant limit in
+       ``mutants.py``.
    * - 37
      - The loop leaves a UI out of the emitted range after the record end and
        steps the next one back into it (T = 4.118 samples, K1 = 0.35, ν limit

@@ -1477,9 +1477,12 @@ region check, site counts   capture A's box cut to rows 40 to 53 in a copy  fail
 
 The engine back bench (``tests/unit/engine_back``) was run with the ``robust`` script
 and reference of commit b7a0a4f on the RTL of c721ed4, whose window let a block go once
-the next UI known did not need it, and with the three mutants of the move back in
-``mutants.py`` on the RTL of eabf917 (28 of its 29 faults caught, the stale mask
-store fault not found).
+the next UI known did not need it, and with the mutants of the move back in
+``mutants.py`` on the RTL of 322afae (28 of its 30 faults caught; the stale mask
+store fault is not found, and the flags kept for the cycle after a move back are
+equivalent, because every flag is formed from the base again in the next cycle,
+while the window still refills, and at most repeats the same move back). At eabf917
+the same script caught 28 of 29, the kept flags among them.
 
 ==========================  ==============================================  ===========================================
 Check                       Bad input                                       Result
@@ -1488,7 +1491,10 @@ robust, streams out of      RTL of c721ed4                                  seed
 order                                                                       (7 passed, 5 failed); seed 2: 4 passed,
                                                                             8 failed
 move back                   no move back requested                          caught by robust
-flags after a move back     entry flags not formed anew                     caught by robust
+flags after a move back     entry flags kept for the cycle after a move     equivalent at 322afae (caught at eabf917,
+                            back                                            where flags were only moved on)
+move-back target            target's nine-bit span not sign-extended        caught by robust (the window's assertion
+                                                                            on a move back to a block not stored)
 instant limit               first UI of a pair not limited                  caught by robust (the window's assertion
                                                                             on a move back before the kept block)
 stream without a gap        model driver of c721ed4 on                      ``stream_without_gap`` fails: the stream

@@ -59,41 +59,42 @@ figure below; later commits change documents only. The VERSION register reads
 ## Release 2.0
 
 Release 2.0 is the update image with the mask test (specification, Mask test),
-VERSION 0x00020000, ENGINE_STATUS bit 8 set. Its RTL is that of commit eabf917:
+VERSION 0x00020000, ENGINE_STATUS bit 8 set. Its RTL is that of commit 322afae:
 the cuts of 80e8939, the closure changes of runs 32 to 36, the five fixes of
 99a8480 (the receive parser's checksum width and length compare, SWEEP_WAITS
 after a due sweep that ended without starting, a snapshot request going before a
 due sweep, and a failing-UI store bank for each count bank), and the engine
 back's block store, which moves its window back to instants that the loop steps
 back, with the instant limit and the stream that ends at the first UI left out
-(Engine, Instants), each with a test that failed before it. The partition of the
-floorplan joins the packer's clusters since 6eb2cfb (known issue 3). Later
-commits change the committed seed, documents, run records and the engine back's
-mutant script only. Run 41 (`make release` at eabf917 and `make pnr` of seeds 1
-to 13 on the same netlist) meets every clock and hold on seed 9, which became the
-committed seed, but on none of the three others (known issue 2), and packs the
-update bitstream and the flash image. The runs below were made from clean clones
-of the named commits.
+(Engine, Instants), each with a test that failed before it, and the scheduler
+paths cut after runs 41 to 43. The partition of the floorplan joins the packer's
+clusters since 6eb2cfb and places the block RAMs outside the channels by name since
+985e4d7 (known issue 3). Later commits change the committed seed, documents and run
+records only. Run 44 (`make release` at 985e4d7 and `make pnr` of seeds 1 to 9 on
+the same netlist) meets every clock and hold on seed 9, which became the committed
+seed, but on none of the three others (known issue 2), and packs the update
+bitstream and the flash image. The runs below were made from clean clones of the
+named commits.
 
 | Target | Figure | Run |
 |---|---|---|
-| At most 66,900 logic cells (80 %) in `make pack`, EBR at most 204, multipliers unchanged | not met: 68,482 TRELLIS_COMB (81.9 %), 204 DP16KD, 114 MULT18X18D at eabf917 (known issue 1); 71,734 at c3ec484 (run 40, does not route); 66,450 (79.4 %) at 41f168c (RTL of 99a8480); 66,323 at f1148ba, 66,051 at 80e8939 (run 31), 74,806 (89 %) before the cuts at 0fcc839 | `make pack` in CI, runs 31 to 39 |
-| Every clock and hold met on the committed seed and one of three others | not met. Run 41 (eabf917): committed seed 9 cap_a 146.33, cap_b 139.35, clk_engine 90.74, clk_eth_rx 141.00, clk_eth_tx 161.58, clk_control 57.53 MHz, no hold violation; of the three others, seeds 15 and 17 miss clk_engine at 89.40 and 89.99 MHz and seed 16 stopped at the 50-minute limit in routing. Seed 9 was taken from the results of seeds 1 to 17 on one netlist, of which it alone met every clock (seed 10, committed until then, 89.76 MHz); seeds 15 to 17 were fixed before they ran. Release 2.0 at 99a8480 met it in run 39 (seed 10, and seeds 16 and 17) | `make release` and `make pnr`, run 41 (`runs/pnr_full`) |
-| Loop and DFE hard places with 0.5 ns of setup slack, hard-place table with the mask check | not met: committed seed 9 of run 41 gives loop A 0.22 ns and loop B 0.09 ns (DFE 2.87 and 1.72 ns, hold 0.36 ns or more); the table passes with every place met | run 41 |
-| Every crossing listed, synchronized and bounded in the routed delays | met on every routed seed of runs 32 to 39 and 41: 2,489 crossing paths | runs 32 to 41 |
-| Every port with its pin and standard, I/O cells held to the I/O timing table | met on every routed seed of runs 32 to 39 and 41 | runs 32 to 41 |
+| At most 66,900 logic cells (80 %) in `make pack`, EBR at most 204, multipliers unchanged | not met: 68,054 TRELLIS_COMB (81.4 %), 204 DP16KD, 114 MULT18X18D at 985e4d7 (known issue 1); 68,293 at bc0fd20 (run 43), 68,496 at b5860da (run 42), 68,482 at eabf917 (run 41); 71,734 at c3ec484 (run 40, does not route); 66,450 (79.4 %) at 41f168c (RTL of 99a8480); 66,323 at f1148ba, 66,051 at 80e8939 (run 31), 74,806 (89 %) before the cuts at 0fcc839 | `make pack` in CI, runs 31 to 39 |
+| Every clock and hold met on the committed seed and one of three others | not met after four attempts (runs 41 to 44, known issue 2). Run 44 (985e4d7): committed seed 9 cap_a 132.45, cap_b 130.86, clk_engine 90.33, clk_eth_rx 129.38, clk_eth_tx 162.07, clk_control 62.08 MHz, no hold violation; seeds 15, 16 and 17 stopped at the 50-minute limit in routing. Seed 9 was taken from the results of seeds 1 to 10 on one netlist, of which it alone met every clock (seed 10, committed until then, 89.70 MHz); seeds 15 to 17 were fixed before any of them ran. In runs 41 to 43 the committed seed met every clock as well, and of the three others seed 17 came closest (89.99 MHz in run 41). Release 2.0 at 99a8480 met the target in run 39 (seed 10, and seeds 16 and 17) | `make release` and `make pnr`, runs 41 to 44 (`runs/pnr_full`) |
+| Loop and DFE hard places with 0.5 ns of setup slack, hard-place table with the mask check | not met: committed seed 9 of run 44 gives loop A 0.04 ns and loop B 0.08 ns (DFE 2.10 and 1.57 ns, hold 0.36 ns or more); the table passes with every place met | run 44 |
+| Every crossing listed, synchronized and bounded in the routed delays | met on every routed seed of runs 32 to 39 and 41 to 44: 2,489 crossing paths | runs 32 to 44 |
+| Every port with its pin and standard, I/O cells held to the I/O timing table | met on every routed seed of runs 32 to 39 and 41 to 44 | runs 32 to 44 |
 | Pins, clocks and floorplan of release 1.0 | kept: the diff of `constraints/` and `flow/floorplan.py` (the regions) against 24317f5 is empty; `flow/partition.py`, which sorts the cells into the regions, joins the packer's clusters by the inputs of nextpnr 0.11 since 6eb2cfb (known issue 3) | runs 31 to 37 |
-| Update bitstream and flash image | met: seed 9 of run 41 packs (1,899,166 bytes), and `make flash-image SEED=9` assembles the update (fast reads at 38.8 MHz), the golden image of 24317f5 rebuilt by `make golden` (equal to run 39's) and the jump command; `check_flash_image.py` passes with every CRC good | run 41 |
-| Per-unit logic (`make area`) | not run at eabf917 (known issue 43); 65,973 LUTs, 9,067 wide muxes, 53,540 FF, 204 EBR in the hierarchical synthesis at adbb282 (RTL of 99a8480 but for the receive parser and record control fixes); 65,766 LUTs at f1148ba | `make area` |
-| Engine front out of context, 120 MHz | 125.94 MHz on seed 1 with the end of the stream (668fae2; seeds 2 and 3 not run); 127.47, 125.74 and 129.10 MHz on seeds 1 to 3 at 51485fc | `make ooc` (`runs/ooc_front`) |
-| Engine back out of context, 120 MHz | 132.05, 125.44, 132.73 and 127.98 MHz on seeds 1 to 4 with the block store (eabf917, runs B1 to B15); 144.86 MHz on seed 1 with the store banks (adbb282); 135.10, 138.24 and 135.80 MHz on seeds 1 to 3 at 51485fc | `make ooc` (`runs/ooc_back`) |
+| Update bitstream and flash image | met: seed 9 of run 44 packs (1,889,491 bytes), and `make flash-image SEED=9` at 985e4d7 assembles the update (fast reads at 38.8 MHz), the golden image of 24317f5 (rebuilt by `make golden` for run 41, equal to run 39's, md5 1a7968aa, and taken up to date since `flow/golden.sh` is unchanged) and the jump command; `check_flash_image.py` passes with every CRC good | run 44 |
+| Per-unit logic (`make area`) | 67,378 LUTs, 8,700 wide muxes, 54,198 FF, 204 EBR at b5860da (not run again at bc0fd20 or 322afae); 65,973 LUTs, 9,067 wide muxes, 53,540 FF, 204 EBR in the hierarchical synthesis at adbb282 (RTL of 99a8480 but for the receive parser and record control fixes); 65,766 LUTs at f1148ba | `make area` |
+| Engine front out of context, 120 MHz | 125.94, 127.34 and 125.94 MHz on seeds 1 to 3 with the end of the stream (seed 1 at 668fae2, seeds 2 and 3 at a646ac1, same front RTL); 127.47, 125.74 and 129.10 MHz on seeds 1 to 3 at 51485fc | `make ooc` (`runs/ooc_front`) |
+| Engine back out of context, 120 MHz | 129.12 and 129.20 MHz on seeds 1 and 2 at 322afae (run B18; seeds 3 and 4 not run); 122.40, 132.05, 131.56 and 129.27 MHz on seeds 1 to 4 at bc0fd20 (B17); 132.05, 125.44, 132.73 and 127.98 MHz on seeds 1 to 4 with the block store (eabf917, runs B1 to B15); 144.86 MHz on seed 1 with the store banks (adbb282); 135.10, 138.24 and 135.80 MHz on seeds 1 to 3 at 51485fc | `make ooc` (`runs/ooc_back`) |
 | Capture out of context, 166 MHz | 190.99, 175.47 and 184.26 MHz on seeds 1 to 3 | `runs/ooc_capture`, 83c4f6e |
-| Top-level testbench | 76 of the 77 CI tests pass end to end against the model, known miss `slip` (known issue 5); CI on a clean clone with empty HOME: 297 passed, 0 failed at eabf917 (936 s beside run 41) | `make ci` |
+| Top-level testbench | 76 of the 77 CI tests pass end to end against the model, known miss `slip` (known issue 5); CI on a clean clone with empty HOME: 297 passed, 0 failed at b301f07 (1,021 s beside the netlist smoke test) | `make ci` |
 | Full-length runs at 25,000 records/s with the mask on | pass, 3 of 3: 24,608 and 25,020 records/s over 2 ms, none skipped; `timestamps` holds exposure 0 frozen while exposure 1 stores 53 and 52 failing UIs in 56 and 55 entries, each equal to the model | `tests_full.txt` at eabf917 |
 | Line coverage at least 90 % | met: 94.4 % (5,794 of 6,135 lines, 77 runs) | coverage variant at eabf917 |
 | Smoke test on the synthesized netlist | not run on the netlist of eabf917 (known issue 43); pass on the netlist of runs 38 and 39 (RTL of 99a8480): records checked A 97, B 98, none skipped | gate variant at 8170019 |
 | No unknown control output after reset (four-state Icarus) | pass | `make -C tests/tb fourstate` at eabf917 |
-| Murphi models | both pass, nine planted bugs caught (the transport is unchanged since) | `make model` at 8170019 |
+| Murphi models | both pass, nine planted bugs caught (the transport is unchanged since) | `make model` at a646ac1 |
 | Field update against the assumed boot decision | good update boots, interrupted and corrupted updates boot the golden image, golden region refused and unchanged | `flash_*` tests in CI |
 
 ## Status
@@ -105,17 +106,17 @@ Figures below name the commit or tree they come from.
 | Specification, interface, review table | written; every review row names its covering test and state, rows M1 to M6 of the mask-test review, M7 to M10 of the review of the mask sets in block RAM and M11 to M14 of the mask defects fixed at 80e8939 and rows 36 and 37 of the engine back's block store and the stream's end included; the interface lists 63 places where requests meet (section Where requests meet), 10 of them not tested with a reason each |
 | Bit-exact model | full records of both channels and the mask check, counts and store entries, the take rule of a COMMIT in the take cycle, the record-number restart of the mask exposures and the replacement of a pending generation through the DPI-C interface; `make model-test` 108 passed (eabf917; the instant limit and the end of the stream at the first UI left out included) and `make -C model planted` 25 of 25 planted errors caught (commit 99a8480), the count of waiting sweeps and the store bank of each exposure included; the model has no snapshots |
 | Loop comparison against the floating-point loop | every acceptance limit met on the lagged loop (commit 130d5dc, `runs/model_loop`) |
-| Murphi models of the transport | both complete in about 2 minutes, nine planted bugs caught (`make model`, again at 043eb76) |
+| Murphi models of the transport | both complete in about 2 minutes, nine planted bugs caught (`make model` at a646ac1, again at 043eb76) |
 | RTL | every unit of the requirements built, event and software triggers included |
-| Top-level testbench | 76 of the 77 CI tests pass end to end against the model in CI on a clean clone at eabf917, known miss `slip` (known issue 5); a simulation warning or error fails a test; `resampler_step_back` (loops that step τ back by up to 2.3 UI) failed at 60373b0 on log word 8, the decisions and eye bins; the five tests of the fixes of 99a8480 (`eth_checksum_carry`, `eth_length_after_nibble`, `sweep_waits_after_switch`, `snapshot_with_sweeps`, `mask_store_each_exposure`) each failed at 7f019c1; the mask tests check every count, header word and stored entry of each frozen exposure against the model. The engine's own benches run with `make unit-engine` |
+| Top-level testbench | 76 of the 77 CI tests pass end to end against the model in CI on a clean clone at b301f07 (RTL of 322afae), known miss `slip` (known issue 5); a simulation warning or error fails a test; `resampler_step_back` (loops that step τ back by up to 2.3 UI) failed at 60373b0 on log word 8, the decisions and eye bins; the five tests of the fixes of 99a8480 (`eth_checksum_carry`, `eth_length_after_nibble`, `sweep_waits_after_switch`, `snapshot_with_sweeps`, `mask_store_each_exposure`) each failed at 7f019c1; the mask tests check every count, header word and stored entry of each frozen exposure against the model. The engine's own benches run with `make unit-engine` |
 | Release testbench runs (`runs/tb`) | release 1.0 at 24317f5 and release 2.0 at eabf917 (full-length, coverage, four-state; the netlist smoke test last at 8170019): see the release tables |
-| CI (`make ci` on a clean clone, empty HOME) | 792 s, 297 passed, 0 failed at 4cb7443 (RTL of eabf917); 936 s, 297 passed, 0 failed at eabf917 beside place-and-route run 41; 931 s, 297 passed, 0 failed at c3ec484 beside run 40; 864 s, 294 passed, 0 failed at af1f7f9 (RTL of 99a8480) beside the netlist smoke test; 1,146 s, 294 passed, 0 failed at 41f168c (RTL of 99a8480) beside place-and-route run 38; 583 s, 249 passed, 0 failed at dd653dd (RTL of f1148ba) on an otherwise idle machine; 725 s, 249 passed, 0 failed at 51485fc beside runs 34 and 35 (also 759 s at 14982a2 and 774 s at ff81afe); 1,648 s, 249 passed, 0 failed at 95c30c1 beside the release testbench runs and run 31's routing (load 10 to 16); 1,256 s, 232 passed, 0 failed at aad56ef on an otherwise idle machine; 1,634 s, 231 passed, 0 failed at 694a50a beside a four-seed `make release`, the netlist build and the out-of-context runs (load 15 to 46); 1,206 s at 84e9285 on 8 of the 15 cores (`runs/flow/ci.rst`); 5,859 s at c0c1a39 before the testbench build was split; release 1.0: 1,492 s at 239f1bf |
-| Out of context, a third above each clock | engine back with the block store: 132.05, 125.44, 132.73 and 127.98 MHz on seeds 1 to 4 (120, eabf917, `runs/ooc_back`, runs B1 to B15); engine front with the end of the stream 125.94 MHz on seed 1 (120, 668fae2); after the closure changes: engine front 127.47, 125.74 and 129.10 MHz and engine back 135.10, 138.24 and 135.80 MHz on seeds 1 to 3 (120, 51485fc), capture 190.99, 175.47 and 184.26 MHz (166, 83c4f6e), mask store alone 164.47 MHz (120, 14982a2); after the cuts of release 2.0: engine front 127.40, 129.80 and 127.06 MHz on seeds 1 to 3 (120, 593b38e), engine back 126.41 and 123.64 MHz on seeds 1 and 2 (120, 7d02a47, before the mask and eye cuts), capture 169.69 MHz on seed 1 (166, efd1d78); the record control, eyes and mask unit not run after their cuts (known issue 29). Earlier: capture 178.32, 176.68 and 173.40 MHz on seeds 1 to 3 (target 166, commit de75541, `runs/ooc_capture`; 156.13, 156.45 and 163.69 MHz at e2f61f4); buffer owner 150 MHz (120); whole engine of one channel 121.11, 117.56 and 118.11 MHz on seeds 1 to 3 (120, commit cee2d8c, `runs/ooc_engine`); engine front 131.77, 130.21 and 131.63 MHz (target 120, commits 72936a7 and c15a462, `runs/ooc_front`; 127.00, 127.26 and 129.52 MHz at 52c22da); engine back 124.8 and 129.1 MHz on seeds 1 and 2 with the mask unit (c15a462, `runs/ooc_back`); host 170 to 178 MHz (166); control 116 MHz (67) |
-| Whole design after synthesis (wide LUTs) | 68,482 logic cells (81.9 %) in `make pack` at eabf917, 204 DP16KD, 114 MULT18X18D (known issue 1); 71,734 (85.8 %) at c3ec484 (run 40, does not route); 66,450 logic cells (79.4 %) in `make pack` at 41f168c (RTL of 99a8480), 204 DP16KD, 114 MULT18X18D; 66,393 logic cells (79.4 %) in `make pack` at 51485fc, 202 DP16KD, 114 MULT18X18D; 43,378 LUT4, 4,430 PFUMX, 56 L6MUX21, 7,647 CCU2C, 634 DPR16X4, 50,528 FF, 202 DP16KD, 114 MULT18X18D, 66,051 logic cells (79.0 %) (commit 80e8939, run 31); 74,806 (89 %) at c15a462 and 0fcc839 (run 30), 79,268 at c0c1a39 (run 28); release 1.0: 45,853 LUT4, 7,829 CCU2C, 532 DPR16X4, 47,907 FF, 196 DP16KD, 68,314 logic cells (run 26); per unit and per cut in the Budgets section |
+| CI (`make ci` on a clean clone, empty HOME) | 1,021 s, 297 passed, 0 failed at b301f07 (RTL of 322afae) beside the netlist smoke test; at 5c43a89 (RTL of 322afae before the partition fix) the planted-fault stage stopped on its baseline `make pack`, whose region check failed as in run 44, and the run was ended; 792 s, 297 passed, 0 failed at 4cb7443 (RTL of eabf917); 936 s, 297 passed, 0 failed at eabf917 beside place-and-route run 41; 931 s, 297 passed, 0 failed at c3ec484 beside run 40; 864 s, 294 passed, 0 failed at af1f7f9 (RTL of 99a8480) beside the netlist smoke test; 1,146 s, 294 passed, 0 failed at 41f168c (RTL of 99a8480) beside place-and-route run 38; 583 s, 249 passed, 0 failed at dd653dd (RTL of f1148ba) on an otherwise idle machine; 725 s, 249 passed, 0 failed at 51485fc beside runs 34 and 35 (also 759 s at 14982a2 and 774 s at ff81afe); 1,648 s, 249 passed, 0 failed at 95c30c1 beside the release testbench runs and run 31's routing (load 10 to 16); 1,256 s, 232 passed, 0 failed at aad56ef on an otherwise idle machine; 1,634 s, 231 passed, 0 failed at 694a50a beside a four-seed `make release`, the netlist build and the out-of-context runs (load 15 to 46); 1,206 s at 84e9285 on 8 of the 15 cores (`runs/flow/ci.rst`); 5,859 s at c0c1a39 before the testbench build was split; release 1.0: 1,492 s at 239f1bf |
+| Out of context, a third above each clock | engine back at 322afae 129.12 and 129.20 MHz on seeds 1 and 2 (B18), at bc0fd20 122.40, 132.05, 131.56 and 129.27 MHz (B17), at b5860da 124.70, 124.55, 129.22 and 127.40 MHz (B16); engine front 127.34 and 125.94 MHz on seeds 2 and 3 at a646ac1; engine back with the block store: 132.05, 125.44, 132.73 and 127.98 MHz on seeds 1 to 4 (120, eabf917, `runs/ooc_back`, runs B1 to B15); engine front with the end of the stream 125.94 MHz on seed 1 (120, 668fae2); after the closure changes: engine front 127.47, 125.74 and 129.10 MHz and engine back 135.10, 138.24 and 135.80 MHz on seeds 1 to 3 (120, 51485fc), capture 190.99, 175.47 and 184.26 MHz (166, 83c4f6e), mask store alone 164.47 MHz (120, 14982a2); after the cuts of release 2.0: engine front 127.40, 129.80 and 127.06 MHz on seeds 1 to 3 (120, 593b38e), engine back 126.41 and 123.64 MHz on seeds 1 and 2 (120, 7d02a47, before the mask and eye cuts), capture 169.69 MHz on seed 1 (166, efd1d78); the record control, eyes and mask unit not run after their cuts (known issue 29). Earlier: capture 178.32, 176.68 and 173.40 MHz on seeds 1 to 3 (target 166, commit de75541, `runs/ooc_capture`; 156.13, 156.45 and 163.69 MHz at e2f61f4); buffer owner 150 MHz (120); whole engine of one channel 121.11, 117.56 and 118.11 MHz on seeds 1 to 3 (120, commit cee2d8c, `runs/ooc_engine`); engine front 131.77, 130.21 and 131.63 MHz (target 120, commits 72936a7 and c15a462, `runs/ooc_front`; 127.00, 127.26 and 129.52 MHz at 52c22da); engine back 124.8 and 129.1 MHz on seeds 1 and 2 with the mask unit (c15a462, `runs/ooc_back`); host 170 to 178 MHz (166); control 116 MHz (67) |
+| Whole design after synthesis (wide LUTs) | 68,054 logic cells (81.4 %) in `make pack` at b301f07 (RTL of 322afae, netlist md5 ee1e5b3e as in run 44), 204 DP16KD, 114 MULT18X18D (known issue 1); 68,482 logic cells (81.9 %) in `make pack` at eabf917, 204 DP16KD, 114 MULT18X18D (known issue 1); 71,734 (85.8 %) at c3ec484 (run 40, does not route); 66,450 logic cells (79.4 %) in `make pack` at 41f168c (RTL of 99a8480), 204 DP16KD, 114 MULT18X18D; 66,393 logic cells (79.4 %) in `make pack` at 51485fc, 202 DP16KD, 114 MULT18X18D; 43,378 LUT4, 4,430 PFUMX, 56 L6MUX21, 7,647 CCU2C, 634 DPR16X4, 50,528 FF, 202 DP16KD, 114 MULT18X18D, 66,051 logic cells (79.0 %) (commit 80e8939, run 31); 74,806 (89 %) at c15a462 and 0fcc839 (run 30), 79,268 at c0c1a39 (run 28); release 1.0: 45,853 LUT4, 7,829 CCU2C, 532 DPR16X4, 47,907 FF, 196 DP16KD, 68,314 logic cells (run 26); per unit and per cut in the Budgets section |
 | I/O timing | a budget for every external interface in the specification, two of them short (known issue 11); `check_io_cells.py` holds the I/O cells in `make pack` and in every place-and-route check, PASS on the pack of commit cb3f7b3 and on seed 1 of run 19 (commit d8ffd22); `make flow-selftest` 6, 30 and 60 passed, 0 failed (eabf917 in CI, the region check and the fault pool included); `make faults` 8 passed, 0 failed (eabf917 in CI; 9608aed, 556 s on 4 cores, `runs/flow/faults.rst`), the mask unit rows F09, F10 and F11 included, F11 caught only by the write-back assertion of `mask_counts` (with that assertion not stopping the run, the three mask tests pass against the model); F08 changes no design logic and is listed as equivalent; the draw pool's own check in `make flow-selftest` 30 passed, 0 failed (9608aed) |
 | Flash image | `make flash-image` assembles update (0x000000, fast reads at 38.8 MHz), golden image of 24317f5 (0x800000) and jump command (0xFFFF00) with `ecppack` and `scripts/flash_image.py`; the golden rebuild equals run 26's bitstream byte for byte, and `check_flash_image.py` passes with every CRC good (first run 43 min on the tree of bd6c4f8, again at 201766d with every stage up to date); `make flow-selftest` 54 passed, 0 failed with eleven spoiled images (34b8534) |
 | Field update and dual boot | boot decision modelled in the testbench as an assumption; good, interrupted and corrupt updates and refused golden-region starts pass (`flash_update_*`, `flash_golden_refused`, commit 49aac74), each seen failing on a planted fault; the whole CI list with them gave 56 passed, 0 failed, known misses `slip` and `meet_sync_start` (`run.py --known`, 8 jobs, 1,354 s, commit e128396, beside other jobs) |
-| Full-size place and route | release 1.0: `make release` at 24317f5 (run 26) met every clock, hold included, on seeds 1, 2 and 4. Release 2.0: runs 28 to 31 do not route, runs 32 to 35 route and one seed closes, run 36 stops in placement on a cluster split by the partition (known issue 3), run 37 places with the mended partition, run 38 (99a8480) closes seeds 7, 8, 10 and 13 of 1 to 14, run 39 (`make release` at 6bae34d) closes the committed seed 10 and seeds 16 and 17, run 40 (c3ec484, 85.8 %) does not route, run 41 (eabf917, 81.9 %) closes seed 9 of seeds 1 to 17, now the committed seed, and none of the three others. Runs 22 to 41 and their fixes in `runs/pnr_full` |
+| Full-size place and route | release 1.0: `make release` at 24317f5 (run 26) met every clock, hold included, on seeds 1, 2 and 4. Release 2.0: runs 28 to 31 do not route, runs 32 to 35 route and one seed closes, run 36 stops in placement on a cluster split by the partition (known issue 3), run 37 places with the mended partition, run 38 (99a8480) closes seeds 7, 8, 10 and 13 of 1 to 14, run 39 (`make release` at 6bae34d) closes the committed seed 10 and seeds 16 and 17, run 40 (c3ec484, 85.8 %) does not route, run 41 (eabf917, 81.9 %) closes seed 9 of seeds 1 to 17 and none of the three others, runs 42 to 44 (scheduler cuts, 81.4 % at 322afae) close one committed seed each and none of the three others, and seed 9 of run 44 is the committed seed. Runs 22 to 44 and their fixes in `runs/pnr_full` |
 
 The loop lets the period correction reach the phase two pairs late, which was
 needed to close the engine clock (63.7 MHz before, 112 MHz after, out of
@@ -126,8 +127,8 @@ of the Numerics section correct for it.
 
 Every missed target, failing test and unbuilt part is listed here with its reason.
 
-1. The whole design takes 81.9 % of the device's logic cells (68,482 in `make
-   pack` at eabf917), above release 2.0's limit of 80 % (66,900) and against the
+1. The whole design takes 81.4 % of the device's logic cells (68,054 in `make
+   pack` at 985e4d7), above release 2.0's limit of 80 % (66,900) and against the
    58 % that the requirements' estimate of 48,500 LUTs implies, 204 EBR (the
    device's limit of 204, 208 sites) against 140 and 114 multipliers against 88. Release 1.0
    took 68,314 (81.7 %, run 26) and release 2.0 before its cuts 74,806 (89 %,
@@ -137,7 +138,10 @@ Every missed target, failing test and unbuilt part is listed here with its reaso
    flip-flops per engine, and the triggers about 1,300 logic cells per capture.
    The engine back's block store with moves back and the instant limit add
    about 1,000 logic cells per channel (66,450 at 99a8480, run 38); at 71,734
-   (85.8 %, c3ec484, run 40) no seed routed.
+   (85.8 %, c3ec484, run 40) no seed routed. The scheduler cuts of runs 42 to 44
+   took off about 430 of them. No cut that keeps every result and brings the
+   design under the limit was found within the scheduler, the largest single
+   growth, and cuts elsewhere were not made.
 2. Routed timing is met with thin margins. In run 26 (commit 24317f5) seeds 1, 2
    and 4 meet every clock, hold included, with clk_engine at 90.73, 91.17 and
    90.13 MHz against 90 and cap_b of seed 4 at 125.41 MHz against 125. Seed 3
@@ -157,8 +161,19 @@ Every missed target, failing test and unbuilt part is listed here with its reaso
    does, while the three others miss clk_engine (seed 15 at 89.40 and seed 17
    at 89.99 MHz, on channel B's move-back target into the scheduler's base and
    channel A's loop products) or stop at the time limit in routing (seed 16).
-   The scheduler's path could be cut by registering the move-back target a
-   cycle earlier; that change was not made or laid out.
+   Three further attempts each cut the scheduler paths that the run before
+   named (runs 42 to 44, `runs/pnr_full`): the move-back target registered
+   (b5860da), the wait on the shared lanes registered and the flags formed
+   from the base every cycle (bc0fd20), and the move-back pick, the distance
+   stage's low flag and the window's fetchable flag chosen after their
+   subtractions (322afae). Each run closed its committed seed, taken from the
+   results (seed 10 of run 43, seed 9 of run 44), and none of the three
+   others: routed seeds miss clk_engine by 0.01 to 0.27 ns, by the end at
+   least as often in the loop recursion and the DFE as in the scheduler, and
+   most other seeds stop at the 50-minute limit after their overuse climbs
+   again under the timing rip-up. The target stays missed, with the committed
+   seed of run 44 as the best figure; the cause is the density above 80 %
+   (known issue 1), at which the loop's hard place keeps 0.04 to 0.22 ns.
 3. The floorplan holds each channel in its own half and capture against its pins,
    and it depends on `flow/partition.py` giving every cluster of the packer whole
    to one group: a cluster split between two boxes with no common tile keeps the
@@ -177,8 +192,10 @@ Every missed target, failing test and unbuilt part is listed here with its reaso
    or a carry chain longer than its region is wide (run 37). It does not model the
    DSP blocks' shared control inputs or the slice positions of wide muxes. Cells
    placed by their neighbours can still move between groups with a change elsewhere
-   (the flash buffer's block RAM in a capture group at 83c4f6e, 25 EBR in 24
-   sites), and the check now reports such a move on the packed netlist.
+   (a block RAM outside the channels in a capture group at 83c4f6e and again at
+   322afae, 25 EBR in 24 sites), and the check reports such a move on the packed
+   netlist. Block RAMs are placed by their names since 985e4d7, so only logic
+   cells are still voted.
 4. The whole engine of one channel out of context (`runs/ooc_engine`, wide LUTs)
    meets 120 MHz on seed 1 only at commit cee2d8c (121.11, 117.56 and 118.11 MHz on
    seeds 1 to 3) and was not run again since. The engine front alone meets 120 MHz
@@ -443,8 +460,8 @@ Every missed target, failing test and unbuilt part is listed here with its reaso
     script counts it as missed.
 41. A move of the engine back's window by d blocks costs about 8 + d cycles,
     so a record whose loop steps τ back often takes longer: in the engine back
-    bench a record whose UIs swing 48 samples either way takes about 2,300
-    cycles against about 560, and ten moves of 1,024 samples in a full record
+    bench at eabf917 a record whose UIs swing 48 samples either way took about
+    2,300 cycles against about 560, and ten moves of 1,024 samples in a full record
     would pass the 3,600 cycles of a record period. The records-per-second
     targets are met for loops that converge (full-length runs);
     `resampler_step_back` processes every record of its cases, at one record
@@ -458,9 +475,9 @@ Every missed target, failing test and unbuilt part is listed here with its reaso
     UI stream that jumps forward by about 2,800 samples at once, which the
     loop cannot give, holds the front back for good (engine back bench,
     synthetic stream).
-43. Not run on the RTL of eabf917: the netlist smoke test (last pass on the
-    netlist of 99a8480, runs 38 and 39), `make area` (last at adbb282), the
-    engine front out of context on seeds 2 and 3, and the transport's Murphi
-    models (the transport is unchanged). The engine back's mutant script, run
-    by hand at eabf917, catches 28 of 29, the three of the move back among them,
-    and misses the stale mask store mutant of known issue 40.
+43. Not run on the RTL of 322afae: `make area` (last at b5860da, 67,378 LUTs)
+    and the engine back out of context on seeds 3 and 4. The engine back's
+    mutant script, run by hand at 322afae, catches 28 of 30: it misses the
+    stale mask store mutant of known issue 40, and the mutant that keeps the
+    flags for the cycle after a move back is equivalent since the flags are
+    formed from the base every cycle (it was caught at eabf917).

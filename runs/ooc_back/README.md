@@ -244,5 +244,6 @@ The block window became a 512-block store with moves back, a τ limit stage ahea
 | B15 | eabf917 | 132.05, 125.44, 132.73, 127.98 | seed 2: the block port's ready into the input register of the block port (15,218 TRELLIS_COMB) | none, target met on every seed |
 | B16 | b5860da | 124.70, 124.55, 129.22, 127.40 | seed 2: an entry flag through the firing and the advance into the base's enable; seed 1: the retire into the head (15,304 TRELLIS_COMB) | target met; full-size run 42 missed on the same advance, see below |
 | B17 | bc0fd20 | 122.40, 132.05, 131.56, 129.27 | seed 1: the distance stage's nine-bit subtraction through its classify into an entry flag on a load, 2.07 ns logic and 6.10 ns routing (15,149 TRELLIS_COMB) | none, target met on every seed |
+| B18 | 322afae | 129.12, 129.20, -, - | seed 1: the distance stage's nine-bit subtraction of the base into its low flag, 2.00 ns logic and 5.74 ns routing; seed 2: the instant limit's floor subtraction into the limited τ register's reset (15,174 TRELLIS_COMB) | none, target met on seeds 1 and 2 (3 and 4 not run) |
 
-B14 is the RTL of full-size run 40, which did not route at 85.8 % of the logic cells. It takes 16,697 TRELLIS_COMB against 14,163 at adbb282 (S1), of which about 1,600 came with the store, the move back and the limit (B7) and about 900 with the equalities and side-by-side compares of B8 to B14. B15, the RTL of run 41, takes the distances in nine bits by subtraction again, without the copies of the base, and works the instant limit on whole blocks (tau bits 31:19); the scheduler alone takes 1,636 LUT4 against 2,898 at B14 and 1,113 at c721ed4. The spread between seeds is wide (B12: 107 to 128 MHz), so each fix was judged on the path its report named, not on one seed's figure. Seed 3 was first run at B4 and seed 4 at B12. B16 registers the move-back target in whole blocks before it reaches the base, the path on which seeds 15 and 17 of full-size run 41 missed. In full-size run 42 (B16) the scheduler's own decision led on three seeds, from the head or a flag through the lane-sharing test and the advance into the flags. B17 registers that test and forms every flag from its distance for the base as it is and moved on, so the advance picks between two values formed from registers; its seeds 2 to 4 are 1.3 to 7.5 MHz faster than B16's, and seed 1, 2.3 MHz slower, ends on a path that does not pass the advance.
+B14 is the RTL of full-size run 40, which did not route at 85.8 % of the logic cells. It takes 16,697 TRELLIS_COMB against 14,163 at adbb282 (S1), of which about 1,600 came with the store, the move back and the limit (B7) and about 900 with the equalities and side-by-side compares of B8 to B14. B15, the RTL of run 41, takes the distances in nine bits by subtraction again, without the copies of the base, and works the instant limit on whole blocks (tau bits 31:19); the scheduler alone takes 1,636 LUT4 against 2,898 at B14 and 1,113 at c721ed4. The spread between seeds is wide (B12: 107 to 128 MHz), so each fix was judged on the path its report named, not on one seed's figure. Seed 3 was first run at B4 and seed 4 at B12. B16 registers the move-back target in whole blocks before it reaches the base, the path on which seeds 15 and 17 of full-size run 41 missed. In full-size run 42 (B16) the scheduler's own decision led on three seeds, from the head or a flag through the lane-sharing test and the advance into the flags. B17 registers that test and forms every flag from its distance for the base as it is and moved on, so the advance picks between two values formed from registers; its seeds 2 to 4 are 1.3 to 7.5 MHz faster than B16's, and seed 1, 2.3 MHz slower, ends on a path that does not pass the advance. B18 follows full-size run 43, where the move-back pick, the distance stage's low flag and the window's fetchable flag led on three seeds; seed 1 gains 6.7 MHz over B17.

@@ -940,3 +940,25 @@ check is outside synthesis).
 
 The eabf917 record above first gave the `trigger_fast` counts as those of
 `timestamps`; the logs of both commits show `timestamps` at 52 in 55 on each channel.
+
+## Release testbench runs at b301f07
+
+b301f07 has the RTL of 322afae, the release 2.0 RTL laid out in place-and-route run 44.
+The runs were made from a clean clone of b301f07; the netlist smoke test took run 44's
+netlist (md5 ee1e5b3e, the one that CI's synthesis of b301f07 also gives).
+
+| Run | Command | Time | Result |
+|---|---|---|---|
+| CI | `make ci` on a clean clone, empty HOME | 1,021 s, testbench 421 s | 297 passed, 0 failed; testbench 76 passed, known miss `slip` |
+| Full-length | `run.py --variant full --list tests_full.txt --jobs 3` | 661 s | 3 of 3 pass: 24,608 and 25,020 records/s over 2 ms; `timestamps` 52 failing UIs in 55 entries on each channel, `trigger_fast` 53 in 56 on A and 52 in 55 on B, each equal to the model; 14 fast-trigger starts per channel as predicted |
+| Coverage | `run.py --variant coverage --jobs 5`, `coverage.py` | 936 s | 94.4 % (5,799 of 6,140 lines, 77 runs); `back_scheduler.sv` 312 of 314, `back_window.sv`, `engine_back.sv` and `front_emit.sv` every line; `slip` fails there as in CI |
+| Four-state | `make -C tests/tb fourstate` | | pass |
+| Netlist smoke test | `run.py --variant gate --jobs 1` | build 1,939 s, simulation 2,019 s of its 3,600 s limit | pass: records checked A 97, B 98, none skipped, both stores equal to the model |
+
+Two runs beside place-and-route run 44 failed on their wall-time limits, not on a
+check, and were not counted: the netlist smoke test of run 43's netlist at a646ac1,
+started at the lowest priority, did not finish within its 3,600 s (build 2,413 s), and
+a CI run at 985e4d7 at a lowered priority had nine testbench tests stopped at their
+wall-time limits of 480 to 1,000 s. Both were made again on a machine without the
+place-and-route seeds (the CI row above; the smoke test on run 44's netlist instead,
+since run 44 holds the release).

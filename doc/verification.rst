@@ -1495,6 +1495,11 @@ flags after a move back     entry flags kept for the cycle after a move     equi
                             back                                            where flags were only moved on)
 move-back target            target's nine-bit span not sign-extended        caught by robust (the window's assertion
                                                                             on a move back to a block not stored)
+registered wait check       wait register loaded from the present head      stops the bench on smoke: "registered
+                            instead of the next one (a646ac1)               wait of entry 0 differs from its pending
+                                                                            flags"
+held distance check         base moved on by 255 blocks at an advance       stops the bench on smoke: "ui 2 held
+                            (322afae)                                       -254 blocks from the window"
 instant limit               first UI of a pair not limited                  caught by robust (the window's assertion
                                                                             on a move back before the kept block)
 stream without a gap        model driver of c721ed4 on                      ``stream_without_gap`` fails: the stream

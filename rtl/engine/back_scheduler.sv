@@ -594,23 +594,25 @@ module back_scheduler #(
   end
 
 `ifndef SYNTHESIS
+  function automatic logic signed [12:0] from_base(input logic [11:0] block);
+    from_base = $signed({1'b0, block}) - $signed({1'b0, base});
+  endfunction
+
   always @(posedge clk) begin
     for (int s = 0; s < 2; s++)
       for (int p = 0; p < 4; p++)
         if (!rst && distance_take && instant_valid && instant_ui[s]
-            && ($signed({1'b0, instant_block[s][p]}) - $signed({1'b0, base}) > 13'sd255
-                || $signed({1'b0, instant_block[s][p]}) - $signed({1'b0, base}) < -13'sd256))
+            && (from_base(instant_block[s][p]) > 13'sd255 || from_base(instant_block[s][p]) < -13'sd256))
           $error("engine_back: instant of ui %0d lies %0d blocks from the window, beyond nine bits", instant_index[s],
-                 $signed({1'b0, instant_block[s][p]}) - $signed({1'b0, base}));
+                 from_base(instant_block[s][p]));
     for (int e = 0; e < 4; e++)
       if (!rst && blocked[e] != ((2'(e) - head) >= 2'd2 ? entry_pending[e ^ 2] : 4'b0000))
         $error("engine_back: registered wait of entry %0d differs from its pending flags", e);
     // the flags are formed from nine-bit distances, which must not wrap while a ui is held
     for (int e = 0; e < 4; e++)
-      if (!rst && entry_valid[e] && ($signed({1'b0, entry_first_block[e]}) - $signed({1'b0, base}) > 13'sd200
-                                     || $signed({1'b0, entry_first_block[e]}) - $signed({1'b0, base}) < -13'sd200))
-        $error("engine_back: ui %0d held %0d blocks from the window", entry_index[e],
-               $signed({1'b0, entry_first_block[e]}) - $signed({1'b0, base}));
+      if (!rst && entry_valid[e]
+          && (from_base(entry_first_block[e]) > 13'sd200 || from_base(entry_first_block[e]) < -13'sd200))
+        $error("engine_back: ui %0d held %0d blocks from the window", entry_index[e], from_base(entry_first_block[e]));
     if (loaded != 3'd0 && (head[0] ^ count[0]) != distance_first)
       $error("engine_back: pair of uis on the wrong sides for its entries");
     for (int e = 0; e < 4; e++)

@@ -91,7 +91,10 @@ retention bound.
        never idles and the sweep never runs.
      - high
      - Record starts are at least 40,000 samples apart (the holdoff), which
-       leaves at least 384 idle engine cycles per record.
+       leaves at least 384 idle engine cycles per record of at most 3,216
+       cycles (Budgets, Rates). Input with many crossings takes longer, and
+       above about 5,812 cycles a record the engine is never idle again
+       (README known issue 44, not tested).
      - Top-level test ``trigger_fast``: event triggers at 33.75 kHz against the
        holdoff of 5,000 blocks, starts at least 40,000 samples apart, every
        skipped trigger counted, sweeps complete against the model (pass at
@@ -585,7 +588,7 @@ retention bound.
        passed, known miss ``slip``). Mask sets bench (``tests/unit/engine/run.sh``):
        passes with nine planted faults caught at commit 31dbc81. Runs 29
        and 30: 74,777 and 74,806 logic cells (89 %), down from 79,268, and
-       still no seed routes (README known issue 22).
+       still no seed routes.
    * - M8
      - A COMMIT at cycle C and a record start at C + 20: the record's four
        limit reads take the read port first, so the copy ends at C + 70, not

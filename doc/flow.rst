@@ -52,15 +52,18 @@ Target                  Action
                         utilization, I/O cell and region checks
 ``regions``             the region check alone, which ``pnr`` and ``release`` also run
                         before placement
-``pnr``                 place and route of ``SEED`` (default 1), then the report checks
+``pnr``                 place and route of ``SEED`` (default the committed seed), then
+                        the report checks
 ``bit``                 ``pnr`` and the bitstream of the committed seed
-``release``             seeds 1, 2, 3 and 4 side by side, every check, the bitstream
+``release``             the committed seed and seeds 15, 16 and 17 side by side, every
+                        check, the bitstream of the committed seed
 ``golden``              the bitstream of release 1.0 from a worktree of commit 24317f5
                         and that commit's own ``make bit``, in ``build/golden/``
 ``flash-image``         ``bit`` and ``golden``, the update bitstream packed for its
                         slot, the 16 MB flash image and its check, in ``build/flash/``
 ``ooc``                 out-of-context place and route of ``UNIT`` at ``FREQ`` MHz, seed
-                        ``SEED`` (default 1), in ``build/ooc/<unit>/seed<n>/``
+                        ``SEED`` (default the committed seed), in
+                        ``build/ooc/<unit>/seed<n>/``
 ``pin-probe``           the pin plan and the report checks on a stand-in top level
 ``flow-selftest``       every report check shown failing on spoiled reports
 ``faults``              the planted faults of ``tests/faults/faults.csv``
@@ -129,11 +132,10 @@ groups. ``FLOORPLAN=`` places the design without regions. No
 run uses ``--timing-allow-fail`` or ``--lpf-allow-unconstrained``. A place-and-route run
 that misses timing exits non-zero but still writes its reports, which the checks then
 judge. The committed seed is 9, the default of every make target. It was taken
-from the results of seeds 1 to 17 on the netlist of eabf917 (run 41), of which
-seed 9 alone met every clock; seed 10, committed until then (taken from run 38
-on the netlist of 99a8480), missed clk_engine by 0.03 ns on one endpoint. The
-three other seeds of a release, 15, 16 and 17, were fixed before any of them was
-run, so they are not chosen from results. A release
+from the results of run 44 on the netlist of 322afae (seeds 1 to 10, and 15, 16
+and 17), of which seed 9 alone met every clock. The three other seeds of a
+release, 15, 16 and 17, were fixed before any of them was run, so they are not
+chosen from results. A release
 needs the committed seed and at least one of the three others to meet every
 clock, and all four are reported.
 

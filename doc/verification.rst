@@ -1519,7 +1519,9 @@ prints the cycles from ``full_take`` to ``release_buffer``, and for the
 chunks of the sweep after the first the cycles from the chunk start until the
 engine is idle again. It fails when a record of the new generation takes more
 than 3,216 cycles, more than 128 cycles above ``max(L / 8, U / 2)``, or when
-the records do not carry the new generation.
+the records do not carry the new generation. Its signal has one crossing in
+every UI, the case for which Record processing, Throughput states that bound,
+and no run of the bench gives a pair four crossings or more.
 
 A third run enables the mask with an upper limit of 0 in every time bin, so
 that every UI fails. Before that it reads two staging words back after writing

@@ -10,20 +10,43 @@ capture writes eight samples per 125 MHz cycle (1 GS/s). The engine reads one
 block per cycle, at most 720 MS/s against the 614.4 MS/s that 25,000 records/s
 need.
 
-At 250 Mb/s + 0.5 % a record holds 24,576 / 4 x 1.005 = 6,175 UIs. Two UIs per
-cycle take 3,088 cycles, and the per-record overhead (fill, drain, settings,
-record log) is at most 128 cycles, so a record takes at most 3,216 cycles and
-leaves at least 384 idle cycles in every record period. The design takes
-3,168 cycles (Record processing), which leaves 432. The trigger holdoff of
-40,000 samples keeps that margin at any trigger rate.
+At 250 Mb/s + 0.5 % a record holds 24,576 / 4 x 1.005 = 6,175 UIs. When every
+pair of UIs takes at most three crossings, as with an NRZ signal whose
+hysteresis leaves one crossing at each edge, two UIs per cycle take 3,088
+cycles, and the per-record overhead (fill, drain, settings, record log) is at
+most 128 cycles, so a record takes at most 3,216 cycles and leaves at least 384
+idle cycles in every record period. The design takes 3,168 cycles for a 1010
+pattern (Record processing, Throughput), which leaves 432. The trigger holdoff
+of 40,000 samples keeps that margin at any trigger rate.
 
 A sweep is 32 chunks, each holding the engine for 137 cycles. A chunk starts
 whenever the engine is idle and no record waits, and delays a record that
 arrives meanwhile by at most 137 cycles, which 3,216 + 137 = 3,353 cycles
-still fit into a record period. The 384 idle cycles of every record period
-therefore run at least 384 / 137 = 2.8 chunks on average, and the 4,384 cycles
-of a sweep complete within 12 records, far inside the exposure of N = 768
-records.
+still fit into a record period. With records of at most 3,216 cycles the 384
+idle cycles of every record period therefore run at least 384 / 137 = 2.8
+chunks on average, and the 4,384 cycles of a sweep complete within 12 records,
+far inside the exposure of N = 768 records.
+
+Input with more crossings takes longer. Noise with a hysteresis below its
+amplitude gives several crossings in a UI, and every four crossings that a pair
+takes add a cycle, up to 9,360 cycles for a full record (Record processing,
+Throughput). At 250 Mb/s + 0.5 %, a signal with two crossings in every UI, such
+as a clock pattern at twice the set bit rate, takes about 6,176 cycles and the
+overhead. Every move of the engine back's window back by d blocks adds about
+8 + d cycles.
+
+A record that takes longer than the 3,600 cycles of a record period delays the
+takes after it. With a start in every record period, a start that finds both
+record buffers held is then skipped and counted in ``SKIP_NO_BUFFER``
+(Capture), so fewer records are processed than started. Because a waiting
+record goes first, the sweep chunks then run only in the idle cycles that the
+skipped starts leave. Once every record takes more than about 5,812 cycles (the
+record period and the 2,212 cycles in which the capture writes a record), the
+other buffer is always full when the engine frees one, and the engine is never
+idle. No sweep then runs, the eyes are not swept into the readout store, and a
+pending generation waits for its closing sweep until the starts stop (CAP_CTRL
+bit 0 cleared) or the records get shorter. These consequences follow from the
+rules above, and no test runs such input.
 
 A sweep of both channels is 2 x 16,384 words of 4 bytes, 128 KB, every 768
 records or 30.72 ms, which is 34 Mb/s. A read datagram carries 360 words. Each
@@ -234,8 +257,10 @@ remove 9,935 cells from the 74,806 of commit 0fcc839. Together, at commit
 80e8939, the design packs into 66,051 cells (79.0 %), with 202 EBR and 114
 multipliers, 849 cells inside the limit (run 31).
 
-The closure changes of runs 32 to 35 add logic back where the routed paths were
-too deep. Measured with ``make pack`` on each integrated commit:
+The closure changes of runs 32 to 35 and 41 to 43 add logic back where the
+routed paths were too deep, and the fixes of 99a8480 and the engine back's block
+store add logic of their own. Measured with ``make pack`` on each integrated
+commit:
 
 ==========  ============================================  =========
 Commit      Change                                        make pack
@@ -248,7 +273,13 @@ ff81afe     clamp copies, masks, generation compare       66,164
 51485fc     capture arm                                   66,393
 f1148ba     eye instants of the mask limit reads          66,323
 99a8480     receive parser, record control, store banks   66,450
+eabf917     block store, moves back, instant limit,       68,482
+            end of the stream
+b5860da     move-back target registered                   68,496
+bc0fd20     registered lane wait, flags from the base     68,293
+322afae     move-back pick, low and fetchable flags       68,054
 ==========  ============================================  =========
 
-Release 2.0 (RTL of 99a8480) packs into 66,450 cells (79.4 %), 450 cells inside the
-limit, with 204 EBR.
+Release 2.0 (RTL of 322afae) packs into 68,054 cells (81.4 %), 1,154 cells above
+the limit, with 204 EBR and 114 multipliers. The limit is not met, which is
+listed as a known issue.

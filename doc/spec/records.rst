@@ -40,12 +40,44 @@ in progress.
 Throughput
 ----------
 
-The edge finder takes one block per cycle, the loop two UIs per cycle and the
-resampler eight instants (two UIs) per cycle. A record of L samples with U UIs
-therefore takes ``max(L / 8, U / 2)`` cycles plus a fixed overhead of at most
-128 cycles, whatever the alignment of the UI grid to the block grid. At
-250 Mb/s + 0.5 % a full record is 6,175 UIs and takes at most 3,088 + 128 =
-3,216 cycles of the 3,600 in a record period at 25,000 records/s.
+The edge finder takes one block per cycle and keeps at most four crossings of
+it. The crossing assignment (Engine, Loop and UI assignment) handles one pair of
+UIs at a time. In each cycle it compares the four oldest crossings not yet
+taken with the pair's bound, so a pair to whose two UIs n crossings are
+assigned (the extra ones included) needs at most ``1 + floor(n / 4)`` cycles,
+and exactly that many whenever a crossing after the pair has been found. The
+crossings after the last pair are taken four a cycle. The loop takes one pair
+per cycle, and the resampler eight instants (two UIs) per cycle while the
+instants move forward. The record reader waits while the crossing buffer (64
+crossings) has no room for four crossings of every block in flight, and the
+assignment waits for crossings that the edge finder has not yet found, so the
+reader and the assignment overlap only as far as that buffer allows.
+
+With ``S`` the sum of ``1 + floor(n / 4)`` over the pairs of a record, a record
+of L samples with U UIs takes at least ``max(L / 8, U / 2)`` and at most
+``L / 8 + S`` cycles, plus a fixed overhead of at most 128 cycles and about
+8 + d cycles for every move of the engine back's window back by d blocks (Units,
+Engine back), whatever the alignment of the UI grid to the block grid. The edge
+finder keeps at most ``L / 2`` crossings, so S is at most ``U / 2 + L / 8``, and
+a full record at 250 Mb/s + 0.5 % takes at most 3,088 + 2 x 3,072 + 128 = 9,360
+cycles without moves back.
+
+Where every pair takes at most three crossings, as with an NRZ signal whose
+hysteresis leaves one crossing at each edge, S is ``U / 2``. Every pair then
+takes one cycle and spans about two UI periods, so the slower of the two units
+sets the pace over the whole record, and a record takes ``max(L / 8, U / 2)``
+cycles plus the overhead. At 250 Mb/s + 0.5 % a full record is 6,175 UIs and
+then takes at most 3,088 + 128 = 3,216 cycles of the 3,600 in a record period at
+25,000 records/s.
+
+More crossings, such as noise with a hysteresis below its amplitude gives, add
+a cycle for every four crossings that a pair takes. The crossing buffer lets
+the reader and the assignment overlap, so a record normally takes
+``max(L / 8, S)`` cycles plus the overhead. Only where the lead between them
+changes over spans shorter than the buffer can it take longer, up to
+``L / 8 + S``. A record that takes longer than a record period delays the takes
+after it, and starts that then find no buffer are skipped and counted in
+``SKIP_NO_BUFFER`` (Budgets, Rates).
 
 The overhead is the latency from the first block read to the last eye hit and
 the record control around it: the cycles that take the buffer and start the

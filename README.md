@@ -110,7 +110,7 @@ Figures below name the commit or tree they come from.
 | RTL | every unit of the requirements built, event and software triggers included |
 | Top-level testbench | 76 of the 77 CI tests pass end to end against the model in CI on a clean clone at b301f07 (RTL of 322afae), known miss `slip` (known issue 5); a simulation warning or error fails a test; `resampler_step_back` (loops that step τ back by up to 2.3 UI) failed at 60373b0 on log word 8, the decisions and eye bins; the five tests of the fixes of 99a8480 (`eth_checksum_carry`, `eth_length_after_nibble`, `sweep_waits_after_switch`, `snapshot_with_sweeps`, `mask_store_each_exposure`) each failed at 7f019c1; the mask tests check every count, header word and stored entry of each frozen exposure against the model. The engine's own benches run with `make unit-engine` |
 | Release testbench runs (`runs/tb`) | release 1.0 at 24317f5 and release 2.0 at b301f07 (full-length, coverage, four-state, and the netlist smoke test on run 44's netlist): see the release tables |
-| CI (`make ci` on a clean clone, empty HOME) | 877 s, 297 passed, 0 failed at 5e03c67 (RTL of 322afae) on an otherwise idle machine; 1,021 s, 297 passed, 0 failed at b301f07 beside the netlist smoke test; at 5c43a89 (RTL of 322afae before the partition fix) the planted-fault stage stopped on its baseline `make pack`, whose region check failed as in run 44, and the run was ended; 792 s, 297 passed, 0 failed at 4cb7443 (RTL of eabf917); 936 s, 297 passed, 0 failed at eabf917 beside place-and-route run 41; 931 s, 297 passed, 0 failed at c3ec484 beside run 40; 864 s, 294 passed, 0 failed at af1f7f9 (RTL of 99a8480) beside the netlist smoke test; 1,146 s, 294 passed, 0 failed at 41f168c (RTL of 99a8480) beside place-and-route run 38; 583 s, 249 passed, 0 failed at dd653dd (RTL of f1148ba) on an otherwise idle machine; 725 s, 249 passed, 0 failed at 51485fc beside runs 34 and 35 (also 759 s at 14982a2 and 774 s at ff81afe); 1,648 s, 249 passed, 0 failed at 95c30c1 beside the release testbench runs and run 31's routing (load 10 to 16); 1,256 s, 232 passed, 0 failed at aad56ef on an otherwise idle machine; 1,634 s, 231 passed, 0 failed at 694a50a beside a four-seed `make release`, the netlist build and the out-of-context runs (load 15 to 46); 1,206 s at 84e9285 on 8 of the 15 cores (`runs/flow/ci.rst`); 5,859 s at c0c1a39 before the testbench build was split; release 1.0: 1,492 s at 239f1bf |
+| CI (`make ci` on a clean clone, empty HOME) | 770 s, 297 passed, 0 failed at a781f00 (RTL of 322afae, documents changed since 5e03c67) on an otherwise idle machine; 877 s, 297 passed, 0 failed at 5e03c67 (RTL of 322afae) on an otherwise idle machine; 1,021 s, 297 passed, 0 failed at b301f07 beside the netlist smoke test; at 5c43a89 (RTL of 322afae before the partition fix) the planted-fault stage stopped on its baseline `make pack`, whose region check failed as in run 44, and the run was ended; 792 s, 297 passed, 0 failed at 4cb7443 (RTL of eabf917); 936 s, 297 passed, 0 failed at eabf917 beside place-and-route run 41; 931 s, 297 passed, 0 failed at c3ec484 beside run 40; 864 s, 294 passed, 0 failed at af1f7f9 (RTL of 99a8480) beside the netlist smoke test; 1,146 s, 294 passed, 0 failed at 41f168c (RTL of 99a8480) beside place-and-route run 38; 583 s, 249 passed, 0 failed at dd653dd (RTL of f1148ba) on an otherwise idle machine; 725 s, 249 passed, 0 failed at 51485fc beside runs 34 and 35 (also 759 s at 14982a2 and 774 s at ff81afe); 1,648 s, 249 passed, 0 failed at 95c30c1 beside the release testbench runs and run 31's routing (load 10 to 16); 1,256 s, 232 passed, 0 failed at aad56ef on an otherwise idle machine; 1,634 s, 231 passed, 0 failed at 694a50a beside a four-seed `make release`, the netlist build and the out-of-context runs (load 15 to 46); 1,206 s at 84e9285 on 8 of the 15 cores (`runs/flow/ci.rst`); 5,859 s at c0c1a39 before the testbench build was split; release 1.0: 1,492 s at 239f1bf |
 | Out of context, a third above each clock | engine back at 322afae 129.12 and 129.20 MHz on seeds 1 and 2 (B18), at bc0fd20 122.40, 132.05, 131.56 and 129.27 MHz (B17), at b5860da 124.70, 124.55, 129.22 and 127.40 MHz (B16); engine front 127.34 and 125.94 MHz on seeds 2 and 3 at a646ac1; engine back with the block store: 132.05, 125.44, 132.73 and 127.98 MHz on seeds 1 to 4 (120, eabf917, `runs/ooc_back`, runs B1 to B15); engine front with the end of the stream 125.94 MHz on seed 1 (120, 668fae2); after the closure changes: engine front 127.47, 125.74 and 129.10 MHz and engine back 135.10, 138.24 and 135.80 MHz on seeds 1 to 3 (120, 51485fc), capture 190.99, 175.47 and 184.26 MHz (166, 83c4f6e), mask store alone 164.47 MHz (120, 14982a2); after the cuts of release 2.0: engine front 127.40, 129.80 and 127.06 MHz on seeds 1 to 3 (120, 593b38e), engine back 126.41 and 123.64 MHz on seeds 1 and 2 (120, 7d02a47, before the mask and eye cuts), capture 169.69 MHz on seed 1 (166, efd1d78); the record control, eyes and mask unit not run after their cuts (known issue 29). Earlier: capture 178.32, 176.68 and 173.40 MHz on seeds 1 to 3 (target 166, commit de75541, `runs/ooc_capture`; 156.13, 156.45 and 163.69 MHz at e2f61f4); buffer owner 150 MHz (120); whole engine of one channel 121.11, 117.56 and 118.11 MHz on seeds 1 to 3 (120, commit cee2d8c, `runs/ooc_engine`); engine front 131.77, 130.21 and 131.63 MHz (target 120, commits 72936a7 and c15a462, `runs/ooc_front`; 127.00, 127.26 and 129.52 MHz at 52c22da); engine back 124.8 and 129.1 MHz on seeds 1 and 2 with the mask unit (c15a462, `runs/ooc_back`); host 170 to 178 MHz (166); control 116 MHz (67) |
 | Whole design after synthesis (wide LUTs) | 68,054 logic cells (81.4 %) in `make pack` at b301f07 (RTL of 322afae, netlist md5 ee1e5b3e as in run 44), 204 DP16KD, 114 MULT18X18D (known issue 1); the figure of each earlier commit and the cells of each unit are in the specification (Budgets, Logic cells); release 1.0 took 68,314 logic cells (run 26) |
 | I/O timing | a budget for every external interface in the specification, two of them short (known issue 11); `check_io_cells.py` holds the I/O cells in `make pack` and in every place-and-route check, PASS on the pack of commit cb3f7b3 and on seed 1 of run 19 (commit d8ffd22); `make flow-selftest` 6, 30 and 60 passed, 0 failed (b301f07 in CI, the region check and the fault pool included); `make faults` 8 passed, 0 failed (b301f07 in CI; 9608aed, 556 s on 4 cores, `runs/flow/faults.rst`), the mask unit rows F09, F10 and F11 included, F11 caught only by the write-back assertion of `mask_counts` (with that assertion not stopping the run, the three mask tests pass against the model); F08 changes no design logic and is listed as equivalent; the draw pool's own check in `make flow-selftest` 30 passed, 0 failed (9608aed) |
